@@ -1,0 +1,649 @@
+Bourree-FRER interface
+======================
+
+This document defines what is seen at the ports of ``frer`` and in its
+configuration space. A testbench can be written from it alone. The stream
+identification and recovery functions follow IEEE 802.1CB, Frame Replication
+and Elimination for Reliability, clauses 6 and 7, with the simplifications
+stated here.
+
+Normal operation
+----------------
+
+Each of the four port domains taps its MAC's receive stream. Every good frame
+that the port admits produces exactly one descriptor on the east edge, in the
+order in which the frames ended on that port. Frames of different ports may
+leave in any order. A frame that is refused, cut off, in error or lost to a
+port reset produces no descriptor. The forwarding engine matches descriptors
+to frames by the frame number (``dsc_frame``).
+
+Configuration packets arrive on ``cfg_in_*``. Each packet gets exactly one
+response packet on ``cfg_out_*``, in request order.
+
+Ports
+-----
+
+All resets are asynchronous and active low. Every output is driven from a
+register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 140 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     -
+     - core reset
+   * - ``rx_clkN``
+     - in
+     - 1
+     -
+     - receive clock of port N (N = 0 to 3), 125 MHz +-100 ppm, may stop
+   * - ``rx_rst_nN``
+     - in
+     - 1
+     -
+     - reset of port N
+   * - ``rxN_valid``
+     - in
+     - 1
+     - ``rx_clkN``
+     - ``rxN_data`` holds a byte of the frame
+   * - ``rxN_sof``
+     - in
+     - 1
+     - ``rx_clkN``
+     - with ``rxN_valid``: first byte (first byte of the destination address)
+   * - ``rxN_eof``
+     - in
+     - 1
+     - ``rx_clkN``
+     - with ``rxN_valid``: last byte of the frame (last FCS byte)
+   * - ``rxN_err``
+     - in
+     - 1
+     - ``rx_clkN``
+     - with ``rxN_eof``: bad FCS or abort
+   * - ``rxN_data``
+     - in
+     - 8
+     - ``rx_clkN``
+     - frame byte
+   * - ``dsc_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - a descriptor is offered
+   * - ``dsc_ready``
+     - in
+     - 1
+     - ``core_clk``
+     - the engine takes it
+   * - ``dsc_port``
+     - out
+     - 2
+     - ``core_clk``
+     - receive port of the frame
+   * - ``dsc_frame``
+     - out
+     - 6
+     - ``core_clk``
+     - frame number of the frame on its port
+   * - ``dsc_hit``
+     - out
+     - 1
+     - ``core_clk``
+     - the frame belongs to an installed stream
+   * - ``dsc_handle``
+     - out
+     - 8
+     - ``core_clk``
+     - stream handle (table index), 0 on a miss
+   * - ``dsc_pass``
+     - out
+     - 1
+     - ``core_clk``
+     - forward the frame (1) or discard it (0)
+   * - ``dsc_tag_op``
+     - out
+     - 2
+     - ``core_clk``
+     - R-TAG operation, see below
+   * - ``dsc_seq``
+     - out
+     - 16
+     - ``core_clk``
+     - sequence number to write into an inserted R-TAG
+   * - ``cfg_in_valid``, ``cfg_in_ready``
+     - in, out
+     - 1
+     - ``core_clk``
+     - configuration request handshake
+   * - ``cfg_in_last``
+     - in
+     - 1
+     - ``core_clk``
+     - last word of a request packet
+   * - ``cfg_in_data``
+     - in
+     - 32
+     - ``core_clk``
+     - request word
+   * - ``cfg_out_valid``, ``cfg_out_ready``
+     - out, in
+     - 1
+     - ``core_clk``
+     - configuration response handshake
+   * - ``cfg_out_last``
+     - out
+     - 1
+     - ``core_clk``
+     - last word of a response packet
+   * - ``cfg_out_data``
+     - out
+     - 32
+     - ``core_clk``
+     - response word
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - bypasses reset synchronisers and opens clock gates, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 12
+     -
+     - scan chains: 0 to 7 on ``core_clk``, 8 + N on ``rx_clkN``
+
+A transfer on a valid/ready port takes place on a rising clock edge where
+both are 1. A sender keeps valid and the data stable until the transfer.
+
+Receive stream
+--------------
+
+The stream is a tap of the MAC and has no backpressure. A frame is the bytes
+from a ``rxN_sof`` byte to the next ``rxN_eof`` byte, both with
+``rxN_valid``. A byte with ``rxN_valid`` low is ignored. Bytes outside a frame
+are ignored.
+
+- The frame number is a 6-bit counter per port. It is taken by every
+  ``rxN_sof`` byte, whatever happens to that frame, and then incremented. The
+  first frame after a port reset or a core reset has number 0, and the number
+  wraps from 63 to 0. The engine keeps the same count of start bytes on the
+  port, so a descriptor whose number skips ahead tells it that the frames in
+  between got no decision. This holds while fewer than 64 frames of one port
+  wait for their decisions.
+- A frame is *admitted* at its ``rxN_sof`` byte when the port's key buffer
+  has a free slot (32 slots). Otherwise it is *refused*.
+- A ``rxN_sof`` byte inside a frame cuts the earlier frame off and starts a
+  new one. The earlier frame gets no descriptor.
+- A frame whose ``rxN_eof`` byte has ``rxN_err`` set gets no descriptor.
+- A ``rxN_sof`` byte in the eleven cycles after a ``rxN_eof`` byte starts a
+  refused frame. A 1 Gb/s MAC always leaves at least 20 byte times
+  (interframe gap, preamble and delimiter) between frames.
+- An admitted frame that ends good is *committed* on the 11th rising edge of
+  ``rx_clkN`` after the edge that samples its ``rxN_eof`` byte at the pins.
+  A committed frame always gets exactly one descriptor. A port reset or a
+  clock stop before the commit edge loses the frame. A core reset loses every
+  frame that has not left as a descriptor.
+
+Frame parsing
+~~~~~~~~~~~~~
+
+Byte offsets count from the ``rxN_sof`` byte (offset 0). Fields that the frame
+does not hold, or that lie beyond its last byte, read as 0.
+
+- Offsets 0 to 5 are the destination address (DA), 6 to 11 the source
+  address (SA), 12 and 13 the first EtherType.
+- An EtherType of 0x8100 or 0x88A8 starts a VLAN tag of four bytes. Its VID is
+  the low 12 bits of the two bytes after the EtherType. At most two tags are
+  parsed: the first VID is the outer VID and the second the inner VID. The
+  tag count is 0, 1 or 2. After two tags, the next EtherType is not examined
+  for a third tag.
+- After the VLAN tags, an EtherType of 0xF1C1 is an R-TAG of six bytes: two
+  reserved bytes, the 16-bit sequence number and the next EtherType. Only one
+  R-TAG is parsed, and only directly after the VLAN tags (or the addresses).
+- The EtherType after these is 0x0800 for IPv4. The IPv4 header is taken as
+  present when its first byte has version 4 and an IHL of at least 5. Then
+  DSCP is the upper six bits of its second byte, the protocol is its byte 9,
+  the source address bytes 12 to 15 and the destination address bytes 16 to
+  19.
+- L4 ports are the first four bytes after the IPv4 header (at 4 x IHL bytes),
+  taken only when the protocol is 6, 17 or 132 and the fragment offset (the
+  low 13 bits of header bytes 6 and 7) is 0. Otherwise both ports are 0.
+
+All multi-byte fields are in network order: the first byte is the most
+significant.
+
+Key record
+~~~~~~~~~~
+
+The parsed fields form a 256-bit record. The record is also the stream key.
+Bits 232 to 0 are key fields. Bits 255 to 233 are frame metadata, which every
+mask clears and the stream-table compare skips.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 47:0
+     - DA
+   * - 95:48
+     - SA
+   * - 107:96
+     - outer VID
+   * - 119:108
+     - inner VID
+   * - 121:120
+     - tag count
+   * - 122
+     - IPv4 present
+   * - 154:123
+     - IPv4 source address
+   * - 186:155
+     - IPv4 destination address
+   * - 192:187
+     - DSCP
+   * - 200:193
+     - IPv4 protocol
+   * - 216:201
+     - L4 source port
+   * - 232:217
+     - L4 destination port
+   * - 248:233
+     - R-TAG sequence number (metadata)
+   * - 249
+     - R-TAG present (metadata)
+   * - 255:250
+     - frame number (metadata)
+
+When IPv4 is not present, bits 232 to 123 are 0.
+
+Stream identification
+---------------------
+
+The unit has P = 4 mask profiles (register ``PROFILES`` reads P). Each
+profile holds a 256-bit mask. For a record R and profile p, the masked key is
+``K = R & mask[p]`` with bits 255 to 233 forced to 0.
+
+Each masked key gives two table indices. With ``b[i] = K[8i+7:8i]`` for i = 0
+to 31 and ``rotl`` a left rotation of a byte:
+
+- hash A = ``b[0] ^ b[1] ^ ... ^ b[31]``
+- hash B = ``rotl(b[0], 0) ^ rotl(b[1], 1) ^ ... ^ rotl(b[i], i mod 8) ^ ... ^ rotl(b[31], 7)``
+
+The candidates are taken in this order: profile 0 hash A, profile 0 hash B,
+profile 1 hash A, and so on up to profile P-1 hash B. A candidate at index h
+hits when all of these hold:
+
+- entry h is valid,
+- bits 232 to 0 of entry h equal bits 232 to 0 of K,
+- the profile field of entry h equals the profile that made the candidate.
+
+The first candidate that hits gives the handle h. When none hits, the frame
+is a miss. When hash A and hash B of a profile are equal, the entry is simply
+compared twice.
+
+Stream table entry
+~~~~~~~~~~~~~~~~~~
+
+An entry is 256 bits. Bits 232 to 0 hold the masked key. The metadata
+positions hold the stream's settings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 232:0
+     - key
+     - compared with the masked key
+   * - 235:233
+     - profile
+     - the profile whose masked key this is
+   * - 236
+     - recover
+     - run sequence recovery on the stream's frames
+   * - 237
+     - generate
+     - run sequence generation on passed frames
+   * - 239:238
+     - tag_op
+     - copied to ``dsc_tag_op`` for passed frames
+   * - 255:240
+     - reserved
+     - written as 0, ignored
+
+The valid bit of each entry is a register apart from the table. A core reset
+clears every valid bit.
+
+Decisions
+---------
+
+Every committed frame gives one descriptor. A miss gives ``dsc_hit`` 0,
+``dsc_handle`` 0, ``dsc_pass`` 1, ``dsc_tag_op`` 0 and ``dsc_seq`` equal to the
+frame's R-TAG sequence number (0 without an R-TAG). A hit on handle h applies
+the functions below, in this order, to the stream's state, updates its
+counters, and gives ``dsc_hit`` 1 and ``dsc_handle`` h.
+
+``dsc_tag_op`` values: 0 leave the frame as it is, 1 insert an R-TAG (or
+overwrite the sequence number of an existing one) with ``dsc_seq``, 2 strip
+the R-TAG, 3 reserved. A hit that is discarded gives ``dsc_tag_op`` 0.
+
+Stream state and counters
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each handle has a 64-bit state word and a 64-bit counter word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits
+     - field
+   * - state
+     - 15:0
+     - recovery sequence number (RecovSeqNum)
+   * - state
+     - 31:16
+     - generation sequence number (GenSeqNum)
+   * - state
+     - 47:32
+     - history bitmap, bit i set when RecovSeqNum - i was passed
+   * - state
+     - 48
+     - take_any
+   * - state
+     - 56:49
+     - timer, ticks since the last passed frame
+   * - state
+     - 63:57
+     - reserved, written as 0
+   * - counters
+     - 23:0
+     - passed frames, wraps
+   * - counters
+     - 47:24
+     - discarded frames, wraps
+   * - counters
+     - 55:48
+     - latent-error difference, two's complement, saturates at -128 and +127
+   * - counters
+     - 63:56
+     - recovery resets by timeout, saturates at 255
+
+Sequence recovery
+~~~~~~~~~~~~~~~~~
+
+Recovery runs when the entry's ``recover`` bit is set. It is the vector
+recovery algorithm with history length L (register ``HISTORY_LENGTH``,
+1 to 16). With the frame's sequence number s:
+
+- A frame without an R-TAG passes when ``TAKE_NO_SEQUENCE`` is 1 and is
+  discarded otherwise. The state is not changed.
+- With take_any set, the frame passes. RecovSeqNum becomes s, the history
+  becomes 1, take_any and the timer become 0.
+- Otherwise d = s - RecovSeqNum, as a 16-bit two's-complement number.
+  If d >= L or d <= -L the frame is rogue and is discarded. If d > 0 the frame
+  passes, the history is shifted left by d with bit 0 set (bits beyond 15 are
+  lost), RecovSeqNum becomes s and the timer 0. If -L < d <= 0 the frame is
+  discarded as a duplicate when history bit -d is set. Otherwise it passes,
+  bit -d is set and the timer becomes 0.
+
+A passed frame adds 1 to the passed counter and 1 to the latent-error
+difference. A discarded frame adds 1 to the discarded counter and subtracts 1
+from the latent-error difference. With two member paths and no loss the
+difference stays at 0 or 1.
+
+Without ``recover`` every frame passes and adds 1 to the passed counter, and
+the latent-error difference is not changed.
+
+Sequence generation
+~~~~~~~~~~~~~~~~~~~
+
+When the entry's ``generate`` bit is set and the frame passed, ``dsc_seq`` is
+GenSeqNum and GenSeqNum then increments (wrapping from 0xFFFF to 0). Otherwise
+``dsc_seq`` is the frame's own sequence number (0 without an R-TAG).
+
+Timeout sweep
+~~~~~~~~~~~~~
+
+Every ``TICK_PERIOD`` core cycles one tick starts a sweep over the 256
+handles. For each valid handle with ``recover`` set and take_any clear, the
+timer increments. When it reaches ``RESET_TICKS`` the stream resets: take_any
+becomes 1, the history, timer and latent-error difference become 0, and the
+resets counter increments. A ``RESET_TICKS`` of 0 disables the reset. Ageing
+follows real time: frames that wait long in the key buffers can see their
+stream reset before they arrive, as the standard's timer would.
+
+A sweep ends within 2,048 cycles whatever the load. A tick that comes while
+a sweep is still running is counted and starts the next sweep at once, so no
+tick is lost while ``TICK_PERIOD`` is at least 2,048.
+
+Configuration
+-------------
+
+A request packet is one header word followed by data words. ``cfg_in_last``
+marks its last word. Every request gets one response packet whose first word
+is the header with the status in bits 7:0.
+
+.. list-table:: header word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:24
+     - opcode
+   * - 23:16
+     - tag, returned unchanged
+   * - 15:8
+     - index (handle, profile or register number)
+   * - 7:0
+     - 0 in a request, status in a response
+
+.. list-table:: requests
+   :header-rows: 1
+
+   * - opcode
+     - name
+     - data words in
+     - data words out
+     - action
+   * - 0x01
+     - WRITE_MASK
+     - 8
+     - 0
+     - mask of profile ``index`` (word 0 is bits 31:0)
+   * - 0x02
+     - INSTALL
+     - 12
+     - 0
+     - words 0 to 7 the entry, 8 and 9 the state (low word first), 10 and 11
+       the counters; sets the entry valid
+   * - 0x03
+     - REMOVE
+     - 0
+     - 0
+     - clears the valid bit of ``index``
+   * - 0x04
+     - WRITE_STATE
+     - 2
+     - 0
+     - the state word of ``index``
+   * - 0x05
+     - READ_STREAM
+     - 0
+     - 4
+     - counters (low word first), then state, of ``index``
+   * - 0x06
+     - WRITE_REG
+     - 1
+     - 0
+     - global register ``index``
+   * - 0x07
+     - READ_REG
+     - 0
+     - 1
+     - global register ``index``
+
+.. list-table:: status
+   :header-rows: 1
+
+   * - value
+     - meaning
+   * - 0x00
+     - done
+   * - 0x01
+     - unknown opcode
+   * - 0x02
+     - wrong number of data words
+   * - 0x03
+     - index out of range (a profile at or above P, a register not listed)
+
+A request with a status other than 0 changes nothing, and its response has
+no data words. Words are taken up to ``cfg_in_last`` whatever the header says.
+A request of over 16 words is answered with status 0x02 once its last word
+arrives.
+
+.. list-table:: global registers
+   :header-rows: 1
+
+   * - index
+     - name
+     - bits
+     - reset
+     - meaning
+   * - 0
+     - HISTORY_LENGTH
+     - 4:0
+     - 16
+     - L, 1 to 16; 0 reads as written and acts as 1, over 16 acts as 16
+   * - 1
+     - RESET_TICKS
+     - 7:0
+     - 10
+     - ticks without a passed frame before a stream resets, 0 for never
+   * - 2
+     - TICK_PERIOD
+     - 23:0
+     - 140,000
+     - core cycles per tick (1 ms); values under 2,048 act as 2,048
+   * - 3
+     - TAKE_NO_SEQUENCE
+     - 0
+     - 0
+     - pass frames without an R-TAG in recovery streams
+   * - 4
+     - PROFILES
+     - 7:0
+     - P
+     - read only; a write is ignored and returns status 0
+
+Register bits outside the listed ones read as 0.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+- Requests are executed one at a time, in order, and their responses leave in
+  the same order. ``cfg_in_ready`` may fall while a request is executing or
+  while its response waits for ``cfg_out_ready``.
+- Configuration never waits for ``dsc_ready``. A key enters identification
+  only once a descriptor queue entry is reserved for it, so every lookup
+  already started can finish with the descriptor port stalled.
+- READ_STREAM and WRITE_STATE take a slot of the read-modify-write
+  engine. A read returns the state and counters after every decision whose
+  slot came before it, and before every later one. Which frames' decisions
+  come before it is free, and is set by the slot order.
+- INSTALL and REMOVE of handle h act in this order: the valid bit of h
+  clears; every lookup that had already read a candidate finishes and passes
+  the slot; then, for INSTALL, the state and counters are written through
+  the slot, the entry is written to the table in one cycle between two
+  lookups, and the valid bit sets. A frame whose lookup overlaps these steps
+  either hits the old entry with the old state, or misses. It never hits the
+  new entry before its state is written, and its update never lands on the
+  new stream's state. Frames keep arriving and being decided throughout.
+- WRITE_MASK takes effect between two keys: each key is masked with all old
+  or all new masks of a profile.
+- WRITE_REG takes effect from the next slot. A sweep in progress finishes with
+  the old ``RESET_TICKS``.
+- Arrivals have priority at the slot. Configuration and the sweep share the
+  slots that arrivals leave, alternating when both wait, so neither waits more
+  than four slots under any traffic.
+
+Two ports carrying one stream
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Copies of a stream usually arrive on both trunks. Their frames are decided one
+at a time in the order in which their keys are fetched, which is round robin
+over the ports. Which copy is decided first is free. Exactly one copy of each
+sequence number inside the history window passes.
+
+Throughput and latency
+----------------------
+
+One decision leaves at most every 2P = 8 cycles, 17.5 Mframes/s, when keys
+wait in the buffers and the descriptor port is ready.
+
+The latency of a frame runs from its commit edge to the ``core_clk`` edge at
+which its descriptor first shows on ``dsc_valid``. It is at most 40 core
+cycles when the frame is *without contention*: ``dsc_ready`` has been 1 since
+the commit, and at most one key of another port is fetched or identified ahead
+of it. The first committed frame of a port after its reset is fetched next
+whatever the round robin says, so it meets the bound with the other three
+ports at line rate.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears
+     - keeps
+   * - ``rx_rst_nN``
+     - 4 cycles of ``rx_clkN``, counted while the clock runs
+     - port N's frame in progress and frame number, its key buffer write
+       enables
+     - the port's write pointer, committed keys, every core register, the other
+       ports
+   * - ``core_rst_n``
+     - 4 cycles of ``core_clk`` and 4 cycles of every running ``rx_clkN``
+     - the whole core (tables become invalid, state of configuration,
+       descriptor queue, sweep), every port's pointers, frame in progress
+       and frame number
+     - the contents of the SRAMs (they are unreachable until written again)
+
+- A port reset loses only the port's uncommitted frame. Each committed key
+  still gets its descriptor, also one whose fetch is under way when the reset
+  asserts. The first frame whose ``rxN_sof`` comes in the first cycle after
+  ``rx_rst_nN`` rises is taken.
+- A port whose clock is stopped stays in reset until its clock runs again.
+  Port resets may assert while the port's clock is stopped.
+- After ``core_rst_n`` rises, the core leaves reset at the second rising edge
+  of ``core_clk``. From that edge ``cfg_in_ready`` is 1 and the first
+  configuration word is taken, and keys are fetched. Frames are taken from the
+  first cycle of ``rx_clkN`` after the port's reset inputs rise. The
+  configuration source is reset with ``core_rst_n``: a packet that was cut by
+  the reset is not continued.
+- While a domain is in reset its inputs are ignored, and no ``rxN_sof`` byte
+  is counted. ``cfg_in_ready``, ``cfg_out_valid`` and ``dsc_valid`` are 0
+  while the core is in reset.

@@ -1,0 +1,354 @@
+Units and their interfaces
+==========================
+
+This note fixes the signals between the units of ``frer``, so that each unit
+can be written and tested on its own. What is seen at the block's ports is in
+the interface document (Bourree-FRER interface). Every unit lives in one file
+under ``rtl/`` with the module's name.
+
+Common rules
+------------
+
+- Package ``frer_pkg`` holds ``P`` (profiles, 4), ``DSC_DEPTH`` (8),
+  ``DRAIN_CYCLES`` (32) and the descriptor type ``dsc_t``
+  (``port[1:0]``, ``frame[5:0]``, ``hit``, ``handle[7:0]``, ``pass``,
+  ``tag_op[1:0]``, ``seq[15:0]``, 36 bits, in that order from the top).
+- Every core unit has ``clk`` (``core_clk``) and ``rst_n``, the output of the
+  core reset synchroniser. Registers reset asynchronously on ``rst_n``.
+  Registers that hold only data (record words, capture registers, pipeline
+  payload) may have no reset.
+- Cycle c is the time between rising edges c and c+1. "At edge c" means the
+  value is registered by edge c.
+- Every macro is instantiated in ``frer`` through its wrapper, as ``u_kbuf0``
+  to ``u_kbuf3``, ``u_stab0`` to ``u_stab3``, ``u_state`` and ``u_count``.
+  Units get the macro pins as ports. Macro address, data and enable inputs
+  are driven from registers, and every DOUT goes straight into a capture
+  register with no logic in between.
+
+Wrappers and cells
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - ports
+     - notes
+   * - ``sram_2p_256x32``
+     - ``a_clk, a_men, a_wen, a_addr[7:0], a_din[31:0], b_clk, b_men, b_ren,
+       b_addr[7:0], b_dout[31:0]``
+     - A writes, B reads; DLY tied to 1, byte masks to all ones, BIST off
+   * - ``sram_1p_256x64``
+     - ``clk, men, wen, ren, addr[7:0], din[63:0], dout[63:0]``
+     - the macro instance inside is ``u_mem``
+   * - ``clock_gate``
+     - ``clk, enable, test_enable, gclk``
+     - ``sg13g2_slgcp_1`` (GATE, SCE, CLK, GCLK)
+   * - ``sync_bit``
+     - ``clk, rst_n, d, q``
+     - two flops, reset to 0; the first is named ``stage1_q``
+   * - ``reset_sync``
+     - ``clk, rst_n_in, test_mode, rst_n_out``
+     - asserts at once, releases on the second edge; ``test_mode`` bypasses
+       it (``rst_n_out = rst_n_in``)
+
+Port domain: ``rx_front``
+-------------------------
+
+One per port (``u_rx_front0`` to ``u_rx_front3``), all in ``rx_clkN``.
+
+.. code-block:: systemverilog
+
+   module rx_front (
+     input  logic        rx_clk,
+     input  logic        rx_rst_n,     // port reset pin
+     input  logic        core_rst_n,   // core reset pin
+     input  logic        test_mode,
+     input  logic        rx_valid, rx_sof, rx_eof, rx_err,
+     input  logic [7:0]  rx_data,
+     output logic        kbuf_men, kbuf_wen,   // A port of u_kbufN
+     output logic [7:0]  kbuf_addr,            // {slot[4:0], word[2:0]}
+     output logic [31:0] kbuf_din,
+     output logic [5:0]  wr_ptr_gray,          // register
+     input  logic [5:0]  rd_ptr_gray           // from kbuf_reader, asynchronous
+   );
+
+- Two reset synchronisers: one from ``rx_rst_n`` and one from ``core_rst_n``.
+  The frame state, frame number and A-port enables are reset when either
+  output is low. The write pointer and the read-pointer synchroniser are
+  reset by the core one only.
+- Two register stages without reset on the stream inputs, then the parser.
+- Slot s holds word w of the record at address ``{s, w}``; word w is record
+  bits ``32w+31:32w``.
+- Pointers are 6 bits (5-bit slot and a wrap bit), Gray coded on the wire.
+  A frame is admitted at ``rx_sof`` when ``wr_ptr - rd_ptr_sync < 32``.
+- The commit (the write pointer's increment) is at the 11th edge after the
+  edge that samples ``rx_eof`` at the pins, exactly.
+
+Core: ``kbuf_reader``
+---------------------
+
+One per port (``u_kbuf_reader0`` to ``u_kbuf_reader3``).
+
+.. code-block:: systemverilog
+
+   module kbuf_reader (
+     input  logic        clk, rst_n,
+     input  logic [5:0]  wr_ptr_gray,     // from rx_front, asynchronous
+     output logic [5:0]  rd_ptr_gray,     // register
+     output logic        kbuf_men, kbuf_ren,   // B port of u_kbufN
+     output logic [7:0]  kbuf_addr,
+     input  logic [31:0] kbuf_dout,
+     output logic        key_avail,
+     input  logic        fetch,
+     output logic        word_valid,
+     output logic [2:0]  word_index,
+     output logic [31:0] word_data        // capture register at DOUT
+   );
+
+- ``key_avail`` is 1 when the reader can start a fetch and a committed key
+  waits that is not yet fetched. It comes from registers (the synchronised
+  write pointer and the reader's own fetch pointer) through a compare only.
+- ``fetch`` is a one-cycle pulse, given only with ``key_avail`` 1. Sampled at
+  edge c, it makes the macro read words 0 to 7 at edges c+1 to c+8. Word w is
+  captured at edge c+2+w, so ``word_valid`` is 1 with ``word_index`` w in
+  cycle c+2+w, eight cycles in a row.
+- A further fetch of the same port may be sampled at edge c+8 at the
+  earliest, so one port can deliver a key every eight cycles.
+- ``rd_ptr_gray`` increments at edge c+9. The write pointer goes through a
+  two-flop ``sync_bit`` per bit.
+
+Core: ``key_fetch``
+-------------------
+
+.. code-block:: systemverilog
+
+   module key_fetch (
+     input  logic             clk, rst_n,
+     input  logic [3:0]       port_rst_n,      // rx_rst_nN pins, asynchronous
+     input  logic [3:0]       key_avail,
+     output logic [3:0]       fetch,
+     input  logic [3:0]       word_valid,
+     input  logic [3:0][2:0]  word_index,
+     input  logic [3:0][31:0] word_data,
+     input  logic             dsc_credit,      // a descriptor entry can be reserved
+     output logic             key_valid,       // to ident
+     output logic [255:0]     key_data,
+     output logic [1:0]       key_port,
+     input  logic             key_take         // ident takes the key this cycle
+   );
+
+- Round robin over the ports whose ``key_avail`` is 1. A port whose
+  synchronised ``port_rst_n`` was seen low gets the next fetch once, when its
+  first key after that reset is available.
+- One fetch at a time; the next fetch starts so that one key can be handed to
+  ``ident`` every 2P cycles when keys wait.
+- ``key_valid`` is offered only with ``dsc_credit`` 1. The reservation itself
+  is made by ``ident`` (``dsc_reserve``) when it takes the key.
+
+Core: ``ident``
+---------------
+
+.. code-block:: systemverilog
+
+   module ident (
+     input  logic           clk, rst_n, scan_en,
+     input  logic           key_valid,
+     input  logic [255:0]   key_data,
+     input  logic [1:0]     key_port,
+     output logic           key_take,
+     output logic           dsc_reserve,     // pulse: one queue entry reserved
+     // mask profiles, registers behind one clock_gate each
+     input  logic [P-1:0]   mask_we,
+     input  logic [255:0]   mask_data,
+     // entry valid and recover flags, registers
+     input  logic           flag_we,
+     input  logic [7:0]     flag_index,
+     input  logic           flag_valid,
+     input  logic           flag_recover,
+     output logic [255:0]   valid,
+     output logic [255:0]   recover,
+     // stream table write, one cycle between lookups
+     input  logic           tab_req,
+     input  logic [7:0]     tab_index,
+     input  logic [255:0]   tab_data,
+     output logic           tab_gnt,         // the write happens at this edge
+     // u_stab0 to u_stab3 (bits 64i+63:64i of an entry)
+     output logic [3:0]        stab_men, stab_wen, stab_ren,
+     output logic [3:0][7:0]   stab_addr,
+     output logic [3:0][63:0]  stab_din,
+     input  logic [3:0][63:0]  stab_dout,
+     // result, one pulse per key, to rmw_engine
+     output logic           arr_valid,
+     output logic           arr_hit,
+     output logic [7:0]     arr_handle,
+     output logic [1:0]     arr_port,
+     output logic [5:0]     arr_frame,
+     output logic           arr_rtag,
+     output logic [15:0]    arr_seq,
+     output logic           arr_recover,
+     output logic           arr_generate,
+     output logic [1:0]     arr_tag_op
+   );
+
+- A key is taken only when ``key_valid`` is 1, ``ident`` can start it, and no
+  table write is due; ``key_take`` and ``dsc_reserve`` pulse together.
+- Masking and both hashes of every profile are registered in the cycle after
+  the take, then the 2P candidates are read one per cycle in the order of the
+  interface document. The valid bit of a candidate is sampled in the cycle
+  that issues its read. The compare is split in two halves (u_stab0 and
+  u_stab1, u_stab2 and u_stab3) that are registered apart and combined a
+  cycle later. A hit also needs the entry's profile field to equal the
+  candidate's profile.
+- ``tab_req`` waits at most one key (2P cycles); ``tab_gnt`` then pulses in a
+  cycle with no candidate read, and the four macros are written at that edge.
+  A key that is ready then waits that one cycle.
+- Keys follow each other every 2P cycles when they wait. ``arr_valid``
+  pulses once per key, in key order, at most once every 2P cycles.
+
+Core: ``rmw_engine``
+--------------------
+
+.. code-block:: systemverilog
+
+   module rmw_engine (
+     input  logic         clk, rst_n,
+     // arrivals, no backpressure
+     input  logic         arr_valid, arr_hit,
+     input  logic [7:0]   arr_handle,
+     input  logic [1:0]   arr_port,
+     input  logic [5:0]   arr_frame,
+     input  logic         arr_rtag,
+     input  logic [15:0]  arr_seq,
+     input  logic         arr_recover, arr_generate,
+     input  logic [1:0]   arr_tag_op,
+     // timeout sweep
+     input  logic         swp_req,
+     input  logic [7:0]   swp_handle,
+     input  logic         swp_recover,
+     output logic         swp_gnt,
+     // configuration
+     input  logic         cfg_req,
+     input  logic [1:0]   cfg_op,          // 0 read, 1 write state, 2 write state and counters
+     input  logic [7:0]   cfg_handle,
+     input  logic [63:0]  cfg_state,
+     input  logic [63:0]  cfg_counters,
+     output logic         cfg_gnt,
+     output logic         cfg_rsp_valid,   // read result, post-forwarding
+     output logic [63:0]  cfg_rsp_state,
+     output logic [63:0]  cfg_rsp_counters,
+     // global settings
+     input  logic [4:0]   history_length,
+     input  logic [7:0]   reset_ticks,
+     input  logic         take_no_sequence,
+     // u_state and u_count
+     output logic         state_men, state_wen, state_ren,
+     output logic [7:0]   state_addr,
+     output logic [63:0]  state_din,
+     input  logic [63:0]  state_dout,
+     output logic         count_men, count_wen, count_ren,
+     output logic [7:0]   count_addr,
+     output logic [63:0]  count_din,
+     input  logic [63:0]  count_dout,
+     // decisions
+     output logic         dsc_push,
+     output dsc_t         dsc_data
+   );
+
+- Slots read on even cycles and write on odd cycles, as the plan describes
+  (read at t, capture at t+1, update registered at t+2, write at t+3), with
+  forwarding from the previous slot's result register when the handles match.
+- Every arrival takes a slot, a miss too (it writes nothing), so descriptors
+  leave in key order. Arrivals win; configuration and the sweep alternate in
+  the other slots. A request is granted by ``*_gnt`` in the cycle its slot
+  starts.
+- An arrival waits at most for the next even cycle. ``dsc_push`` pulses once
+  per arrival, in order.
+
+Core: ``timeout_sweep``
+-----------------------
+
+.. code-block:: systemverilog
+
+   module timeout_sweep (
+     input  logic          clk, rst_n,
+     input  logic [23:0]   tick_period,
+     input  logic [255:0]  valid, recover,
+     output logic          swp_req,
+     output logic [7:0]    swp_handle,
+     output logic          swp_recover,
+     input  logic          swp_gnt
+   );
+
+Each tick starts one pass over the handles, skipping those that are not
+valid or not recovering. A tick during a pass is remembered and starts the
+next pass at once.
+
+Core: ``dsc_queue``
+-------------------
+
+.. code-block:: systemverilog
+
+   module dsc_queue (
+     input  logic        clk, rst_n,
+     input  logic        reserve,          // from ident
+     output logic        credit,           // reservations < DSC_DEPTH
+     input  logic        push,
+     input  dsc_t        push_data,
+     output logic        dsc_valid,        // port registers
+     input  logic        dsc_ready,
+     output dsc_t        dsc_out
+   );
+
+The output registers are the head of the queue. A reservation is returned
+when its entry leaves on the port. ``dsc_ready`` reaches only the pop logic.
+
+Core: ``cfg_unit``
+------------------
+
+.. code-block:: systemverilog
+
+   module cfg_unit (
+     input  logic          clk, rst_n,
+     input  logic          cfg_in_valid, cfg_in_last,
+     input  logic [31:0]   cfg_in_data,
+     output logic          cfg_in_ready,
+     output logic          cfg_out_valid, cfg_out_last,
+     output logic [31:0]   cfg_out_data,
+     input  logic          cfg_out_ready,
+     output logic [P-1:0]  mask_we,
+     output logic [255:0]  mask_data,
+     output logic          flag_we,
+     output logic [7:0]    flag_index,
+     output logic          flag_valid, flag_recover,
+     output logic          tab_req,
+     output logic [7:0]    tab_index,
+     output logic [255:0]  tab_data,
+     input  logic          tab_gnt,
+     output logic          rmw_req,
+     output logic [1:0]    rmw_op,
+     output logic [7:0]    rmw_handle,
+     output logic [63:0]   rmw_state, rmw_counters,
+     input  logic          rmw_gnt,
+     input  logic          rmw_rsp_valid,
+     input  logic [63:0]   rmw_rsp_state, rmw_rsp_counters,
+     output logic [4:0]    history_length,
+     output logic [7:0]    reset_ticks,
+     output logic [23:0]   tick_period,
+     output logic          take_no_sequence
+   );
+
+INSTALL and REMOVE run the steps of the interface document: clear the flags,
+wait ``DRAIN_CYCLES`` (every lookup that read a candidate before the clear has
+then passed its slot), write state and counters through the slot, request the
+table write, and set the flags. The request words are collected in a buffer
+first and checked for length; only a correct request acts.
+
+Top: ``frer``
+-------------
+
+``frer`` holds the core reset synchroniser (``u_core_rst``), the ten macro
+wrappers, the four ``rx_front`` and ``kbuf_reader`` pairs, and one of each
+core unit (``u_key_fetch``, ``u_ident``, ``u_rmw``, ``u_sweep``,
+``u_dsc_queue``, ``u_cfg``). ``scan_out`` is tied to 0 in RTL; scan insertion
+stitches the chains after placement.
