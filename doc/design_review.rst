@@ -1,0 +1,147 @@
+Design review
+=============
+
+The plan was reviewed before any design work by readers who had only the
+requirements and the plan. Each finding below has the case that fails, its
+severity, the fix that the plan or the specification now carries, and the
+test or run that covers it. A second reading of the plan (DR-16 to DR-20)
+followed the same rules. Test names are the testbench's runs (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-1
+     - A port reset between words 3 and 4 of a key fetch cleared the core
+       side of the channel, so the fetch read stale words or hung.
+     - serious
+     - A port reset never reaches a core register. Pointers and their
+       synchronisers are reset by the core reset alone, so a committed key
+       always gets its decision.
+     - ``fetch_reset``: a port reset in each of the nine fetch cycles and
+       between commit and fetch
+   * - DR-2
+     - A frame arriving at a full buffer overwrote the oldest unfetched key.
+     - serious
+     - Admission at ``rxN_sof`` from the synchronised read pointer; a
+       refused frame writes nothing.
+     - ``full``: buffers filled with ``dsc_ready`` low
+   * - DR-3
+     - The listed key fields left no room for the metadata, so a tagless
+       frame read as sequence 0.
+     - serious
+     - 233 bits of key and 23 of metadata that masks clear and the compare
+       skips.
+     - ``headers``: every header combination against the reference model and
+       the hand-derived cases
+   * - DR-4
+     - A restarted port's first key waited behind three others (about 56
+       cycles).
+     - serious
+     - The first key after a port reset gets the next fetch once.
+     - ``workload`` restarts and ``restart``; goal
+       ``bench_restart_latency_max_cycles``
+   * - DR-5
+     - A stream-table rewrite raced a frame that had already hit the old
+       entry.
+     - serious
+     - Reinstall steps of the interface document (flags clear, drain, state
+       through the slot, table write between lookups, flags set); checked in
+       the slot model.
+     - ``reinstall``; slot Murphi model
+   * - DR-6
+     - The key-buffer channels could not hold the front ends at the west
+       edge.
+     - serious
+     - The macro stack moves east; front ends sit in the logic strip.
+     - first placement density map
+   * - DR-7
+     - East outputs timed from the clock pin left no room for insertion.
+     - none
+     - Not adopted: port budgets count from the mean clock arrival at the
+       port registers.
+     - sign-off ``sdc`` and ``clocks`` checks; insertion script
+   * - DR-8
+     - Counter dumps could starve the timeout sweep.
+     - minor
+     - Configuration and the sweep alternate in slots that arrivals leave;
+       one pass per tick.
+     - ``sweep``: counter dumps under saturated traffic with a timeout due
+   * - DR-9
+     - Several macro figures were wrong (2P clock to DOUT, hold, MEN and WEN
+       setup).
+     - minor
+     - Figures corrected in the plan; byte masks tied off.
+     - placed and routed timing at the slow corner
+   * - DR-10
+     - The latency table undercounted by two cycles.
+     - minor
+     - Table corrected to 32 cycles.
+     - goal ``bench_latency_max_cycles``
+   * - DR-11
+     - The cell area was underestimated.
+     - minor
+     - Outline recomputed from the first synthesis.
+     - first synthesis and the floorplan's utilization
+   * - DR-12
+     - A frame starting in the first cycle after a port reset was lost.
+     - minor
+     - Two unreset register stages on the stream.
+     - ``resets``: ``rxN_sof`` in the first cycle after each port reset
+   * - DR-13
+     - A 256-cycle table clear after a core reset blocked configuration.
+     - minor
+     - Valid bits in registers, cleared by the reset.
+     - ``resets``: a request and frames in the first cycle after the core
+       reset
+   * - DR-14
+     - A configuration sender continuing mid-packet after a core reset.
+     - minor
+     - The source is reset with the core; bad requests get an error status.
+     - ``config``: malformed and truncated requests, a core reset mid-packet
+   * - DR-15
+     - Frames held longer than the recovery timeout see recovery reset.
+     - none
+     - Not adopted: ageing follows real time, as the standard's timer does.
+     - stated in the interface document
+   * - DR-16
+     - A good frame refused at a full buffer gets no decision, so an engine
+       pairing decisions with frames in port order applies B's decision to
+       A.
+     - serious
+     - Each record carries a 6-bit frame number counted at every
+       ``rxN_sof``, and every descriptor shows it on ``dsc_frame``.
+     - ``full``: frame numbers checked on every descriptor, gaps at refusals
+   * - DR-17
+     - The profile number was not compared, so a profile 0 candidate could
+       hit a profile 1 entry with the same masked bits.
+     - serious
+     - A candidate hits only when the entry's profile equals its own.
+     - ``headers``: the overlapping-mask case
+   * - DR-18
+     - A table write waited for an empty pipeline, which needs
+       ``dsc_ready``; with in-band configuration this could deadlock.
+     - serious
+     - A key enters identification only with a reserved descriptor entry,
+       so every lookup drains with the port stalled; configuration never
+       waits for descriptors.
+     - ``config``: an INSTALL with ``dsc_ready`` low and the queue full;
+       slot Murphi model
+   * - DR-19
+     - Five or six profiles push the one-key-ahead latency to 43 or 47
+       cycles.
+     - serious
+     - P stays 4: with one key ahead the budget is 39 of 40 cycles.
+     - goals on latency and profiles
+   * - DR-20
+     - The table barrier held fetching for about 16 cycles, pushing a
+       restarted port's first frame past 40 cycles.
+     - serious
+     - Fetching goes on during an install. Only one table cycle is taken
+       between two lookups, which delays a key by at most one cycle.
+     - ``reinstall`` with a restart at the same time

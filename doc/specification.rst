@@ -1,0 +1,176 @@
+Bourree-FRER specification
+==========================
+
+Bourree-FRER is the IEEE 802.1CB frame replication and elimination unit of
+the zonal bridge. It watches the receive streams of four 1 Gb/s ports (two
+inter-zone trunks, the host port and the edge-port aggregate), finds the
+stream of every good frame, runs sequence recovery or generation for that
+stream and hands one decision per frame to the forwarding engine. It is one
+flat block, ``frer``, in IHP SG13G2, with the core at 140 MHz and each port
+domain at 125 MHz.
+
+What is seen at the ports and in the configuration space is in the interface
+document (Bourree-FRER interface). The signals between units are in Units and
+their interfaces. The floorplan, grid and scan chains are derived in
+Bourree-FRER floorplan, and the constraints in Bourree-FRER constraints.
+
+Data path
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - domain
+     - function
+   * - ``rx_front`` (x4)
+     - ``rx_clkN``
+     - parses the frame, admits it at ``rxN_sof`` if a slot is free, writes
+       the 256-bit record as eight words and commits it
+   * - ``kbuf_reader`` (x4)
+     - ``core_clk``
+     - synchronises the write pointer, reads a slot's eight words, returns
+       the read pointer
+   * - ``key_fetch``
+     - ``core_clk``
+     - round robin over the ports, restart priority, key assembly
+   * - ``ident``
+     - ``core_clk``
+     - P mask profiles, 2P hashes, 2P candidate reads, split compare
+   * - ``rmw_engine``
+     - ``core_clk``
+     - the read-modify-write slot on the state and counter macros
+   * - ``timeout_sweep``
+     - ``core_clk``
+     - ages recovery timers, one pass per tick
+   * - ``dsc_queue``
+     - ``core_clk``
+     - descriptor FIFO with reservation, registered port
+   * - ``cfg_unit``
+     - ``core_clk``
+     - configuration requests, global registers, the reinstall steps
+
+A frame's record is written into its key buffer slot in the port domain and
+committed 11 port cycles after its last byte. The core fetches keys round
+robin, identifies each one in 2P cycles, and decides it in one slot of the
+read-modify-write engine. With P = 4 a decision leaves at most every eight
+core cycles, 17.5 Mframes/s, against 5.95 Mframes/s for four ports of
+minimum-size frames.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - macro
+     - use
+   * - ``u_kbuf0`` to ``u_kbuf3``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - key buffer, 32 slots of eight words; A writes in ``rx_clkN``, B reads
+       in ``core_clk``
+   * - ``u_stab0`` to ``u_stab3``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - stream table, bits 64i+63 to 64i of each entry
+   * - ``u_state``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - per-stream state
+   * - ``u_count``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - per-stream counters
+
+Every DOUT pin goes straight into a capture register. Clock to DOUT at the
+slow corner is 5.22 ns on the 1P macro and up to 5.35 ns on the 2P macro, or
+5.48 and 5.62 ns with the 5% derate, which leaves 1.45 and 1.31 ns for the
+wire and the register's setup. Hold into the macros is about 1.0 ns at the
+slow corner, so their inputs get delay cells in the layout.
+
+Read-modify-write slot
+----------------------
+
+The state and counter macros are single-port. A slot reads both at cycle t
+(even), captures DOUT at t+1, registers the update at t+2 and writes at t+3
+(odd). The next slot reads at t+2, before that write, so its update takes
+the previous slot's result register whenever the handles match. This is the
+only bypass, and it is enough because only the immediately preceding slot can
+be unwritten. Arrivals win the slot. Configuration and the sweep alternate in
+the other slots. Every arrival takes a slot, a miss too, so descriptors leave
+in key order.
+
+The update cycle (forward mux, 16-bit sequence difference, history shift,
+counter increments) is the block's critical register-to-register path and is
+placed in the channel between the two macros.
+
+Clocks and resets
+-----------------
+
+The five clocks are mutually asynchronous. Port clocks stop without warning
+and restart while the others run.
+
+- Each domain has a reset synchroniser with asynchronous assertion and
+  release on the second edge of its own clock. The released reset reaches
+  every register of its domain within one cycle, timed by recovery and
+  removal with no exception. ``test_mode`` bypasses the synchronisers.
+- A port reset never resets a core register. The core sees it only through a
+  level synchroniser that gives the port's next key priority.
+- A core reset clears the core and, through a second synchroniser in each
+  port domain, the port-side pointers and frame state.
+- The only crossings are the Gray write and read pointers (two-flop
+  synchronisers, bounded by a maximum delay of one core period), the two
+  reset inputs of each port domain, and the level synchroniser of each port
+  reset in the core.
+
+The minimum reset lengths are in the interface document. The 4-cycle figure
+covers the two-flop release, the two unreset stream stages, and the level
+synchroniser in the core, which needs the port reset low for more than two
+core periods (14.3 ns, against 32 ns for four port cycles).
+
+Latency
+-------
+
+From commit to decision, with the descriptor port ready:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - core cycles
+   * - write pointer through the two-flop synchroniser, with sampling
+       uncertainty
+     - 3
+   * - occupancy and arbitration
+     - 1
+   * - eight word reads and capture
+     - 9
+   * - mask and hash, registered
+     - 1
+   * - 2P = 8 candidate reads, capture, compare, halves combined, hit select
+     - 11
+   * - slot arbitration, wait for an even cycle, read, capture, update
+     - 5
+   * - descriptor queue and output register
+     - 2
+   * - total, no other key waiting
+     - 32
+   * - total, one key already fetched ahead of it
+     - 39
+
+A table write between two lookups adds at most one cycle. P is kept at 4,
+because each further profile adds two cycles to a key's own path and two to
+the wait for the key ahead, which would take the one-key-ahead case past 40.
+
+Size
+----
+
+The estimate at P = 4 is 31,000 cells. The first synthesis count and the
+choice of P are recorded with the runs.
+
+Test
+----
+
+Every register becomes a scan flop after the floorplan. Chains stay within
+one domain: eight on ``core_clk`` and one on each port clock, stitched by
+placement. No chain ends on a synchroniser's first stage. In shift mode
+``scan_en`` and ``test_mode`` are 1: reset synchronisers are bypassed and the
+clock gates on the mask profiles are open.
