@@ -273,6 +273,7 @@ package frer_model_pkg;
         foreach (data[i]) response.push_back(data[i]);
     endfunction
 
+    // header and data words of one request
     static function void request_words(byte opcode, byte tag, byte index,
                                        logic [31:0] data[$],
                                        output logic [31:0] words[$]);
@@ -284,16 +285,16 @@ package frer_model_pkg;
     // FRAME PARSER
 
     // Every parsed field lies within the first 92 bytes.
-    static function logic [7:0] byte_at(window_t frame, int offset);
-      return frame[offset];
+    static function logic [7:0] byte_at(window_t window, int offset);
+      return window[offset];
     endfunction
 
-    static function logic [15:0] word_at(window_t frame, int offset);
-      return {frame[offset], frame[offset + 1]};
+    static function logic [15:0] word_at(window_t window, int offset);
+      return {window[offset], window[offset + 1]};
     endfunction
 
-    static function logic [255:0] record(byte unsigned bytes[$], logic [5:0] frame_number);
-      window_t      frame;
+    static function logic [255:0] record(byte unsigned frame[$], logic [5:0] frame_number);
+      window_t      window;
       logic [255:0] rec;
       logic [15:0]  ethertype;
       logic [15:0]  tci;
@@ -304,24 +305,24 @@ package frer_model_pkg;
       int           tags;
       int           ip;
 
-      foreach (frame[i]) frame[i] = i < bytes.size() ? bytes[i] : 8'h00;
+      foreach (window[i]) window[i] = i < frame.size() ? frame[i] : 8'h00;
 
       rec = '0;
-      rec[47:0]  = {byte_at(frame, 0), byte_at(frame, 1), byte_at(frame, 2),
-                    byte_at(frame, 3), byte_at(frame, 4), byte_at(frame, 5)};
-      rec[95:48] = {byte_at(frame, 6), byte_at(frame, 7), byte_at(frame, 8),
-                    byte_at(frame, 9), byte_at(frame, 10), byte_at(frame, 11)};
+      rec[47:0]  = {byte_at(window, 0), byte_at(window, 1), byte_at(window, 2),
+                    byte_at(window, 3), byte_at(window, 4), byte_at(window, 5)};
+      rec[95:48] = {byte_at(window, 6), byte_at(window, 7), byte_at(window, 8),
+                    byte_at(window, 9), byte_at(window, 10), byte_at(window, 11)};
       rec[255:250] = frame_number;
 
       // VLAN tags
-      ethertype = word_at(frame, 12);
+      ethertype = word_at(window, 12);
       offset = 14;
       tags = 0;
       while (tags < 2 && (ethertype == 16'h8100 || ethertype == 16'h88A8)) begin
-        tci = word_at(frame, offset);
+        tci = word_at(window, offset);
         if (tags == 0) rec[107:96]  = tci[11:0];
         else           rec[119:108] = tci[11:0];
-        ethertype = word_at(frame, offset + 2);
+        ethertype = word_at(window, offset + 2);
         offset += 4;
         tags++;
       end
@@ -330,34 +331,35 @@ package frer_model_pkg;
       // R-TAG
       if (ethertype == 16'hF1C1) begin
         rec[249]     = 1'b1;
-        rec[248:233] = word_at(frame, offset + 2);
-        ethertype    = word_at(frame, offset + 4);
+        rec[248:233] = word_at(window, offset + 2);
+        ethertype    = word_at(window, offset + 4);
         offset += 6;
       end
 
       // IPv4 and L4 ports
       if (ethertype != 16'h0800) return rec;
       ip = offset;
-      version_ihl = byte_at(frame, ip);
+      version_ihl = byte_at(window, ip);
       if (version_ihl[7:4] != 4'd4 || version_ihl[3:0] < 4'd5) return rec;
-      service  = byte_at(frame, ip + 1);
-      protocol = byte_at(frame, ip + 9);
+      service  = byte_at(window, ip + 1);
+      protocol = byte_at(window, ip + 9);
       rec[122]     = 1'b1;
-      rec[154:123] = {word_at(frame, ip + 12), word_at(frame, ip + 14)};
-      rec[186:155] = {word_at(frame, ip + 16), word_at(frame, ip + 18)};
+      rec[154:123] = {word_at(window, ip + 12), word_at(window, ip + 14)};
+      rec[186:155] = {word_at(window, ip + 16), word_at(window, ip + 18)};
       rec[192:187] = service[7:2];
       rec[200:193] = protocol;
       if ((protocol == 8'd6 || protocol == 8'd17 || protocol == 8'd132) &&
-          (word_at(frame, ip + 6) & 16'h1FFF) == 16'h0) begin
+          (word_at(window, ip + 6) & 16'h1FFF) == 16'h0) begin
         offset = ip + 4 * int'(version_ihl[3:0]);
-        rec[216:201] = word_at(frame, offset);
-        rec[232:217] = word_at(frame, offset + 2);
+        rec[216:201] = word_at(window, offset);
+        rec[232:217] = word_at(window, offset + 2);
       end
       return rec;
     endfunction
 
     // STREAM IDENTIFICATION
 
+    // metadata cleared
     static function logic [255:0] masked_key(logic [255:0] record, logic [255:0] mask);
       return record & mask & MASK_KEY;
     endfunction
@@ -509,6 +511,7 @@ package frer_model_pkg;
 
     // BUILDERS
 
+    // entry from a masked key
     static function logic [255:0] make_entry(logic [255:0] key, int profile, bit recover,
                                              bit generation, logic [1:0] tag_op);
       entry_t entry = '0;
@@ -520,6 +523,7 @@ package frer_model_pkg;
       return entry;
     endfunction
 
+    // state that takes any sequence number
     static function logic [63:0] start_state(logic [15:0] gen_seq = '0);
       state_t state = '0;
       state.take_any = 1'b1;
@@ -527,6 +531,7 @@ package frer_model_pkg;
       return state;
     endfunction
 
+    // untagged non-IP 64-byte frame
     static function frame_fields_t default_fields();
       frame_fields_t fields;
       fields.da         = 48'h02_00_00_00_00_01;
@@ -552,11 +557,13 @@ package frer_model_pkg;
       return fields;
     endfunction
 
+    // network order
     static function void push_word(ref bytes_t frame, input logic [15:0] value);
       frame.push_back(value[15:8]);
       frame.push_back(value[7:0]);
     endfunction
 
+    // Ethernet FCS
     static function logic [31:0] crc32(bytes_t frame);
       logic [31:0] crc = 32'hFFFF_FFFF;
       foreach (frame[i]) begin
