@@ -444,9 +444,12 @@ module cfg_unit_tb;
 
     // random mix with backpressure on both sides
     for (int n = 0; n < 300; n++) begin
-      logic [7:0] opcode = 8'($urandom_range(8));
-      logic [7:0] index = ($urandom_range(3) == 0) ? 8'($urandom) : 8'($urandom_range(5));
-      int         words = data_words(opcode);
+      logic [7:0] opcode;
+      logic [7:0] index;
+      int         words;
+      opcode = 8'($urandom_range(8));
+      index  = ($urandom_range(3) == 0) ? 8'($urandom) : 8'($urandom_range(5));
+      words  = data_words(opcode);
       case ($urandom_range(9))
         0:       words = $urandom_range(20);
         1:       words = words + 1;
