@@ -24,7 +24,7 @@ signoff-early:
 
 # CI
 
-CI_STEPS = signoff-bench synth place check-floorplan eqcheck signoff-early
+CI_STEPS = signoff-bench model-selftest synth place check-floorplan eqcheck signoff-early
 
 .PHONY: ci
 ci:

@@ -206,7 +206,9 @@ Frame parsing
 ~~~~~~~~~~~~~
 
 Byte offsets count from the ``rxN_sof`` byte (offset 0). Fields that the frame
-does not hold, or that lie beyond its last byte, read as 0.
+does not hold read as 0. A field is read byte by byte: bytes beyond the frame's
+last byte read as 0 and the bytes before them are kept. A VLAN tag or R-TAG
+counts as present once both bytes of its EtherType are in the frame.
 
 - Offsets 0 to 5 are the destination address (DA), 6 to 11 the source
   address (SA), 12 and 13 the first EtherType.
@@ -407,8 +409,8 @@ recovery algorithm with history length L (register ``HISTORY_LENGTH``,
   discarded as a duplicate when history bit -d is set. Otherwise it passes,
   bit -d is set and the timer becomes 0.
 
-A passed frame adds 1 to the passed counter and 1 to the latent-error
-difference. A discarded frame adds 1 to the discarded counter and subtracts 1
+A passed frame, with or without an R-TAG, adds 1 to the passed counter and 1
+to the latent-error difference. A discarded frame adds 1 to the discarded counter and subtracts 1
 from the latent-error difference. With two member paths and no loss the
 difference stays at 0 or 1.
 
@@ -427,7 +429,8 @@ Timeout sweep
 
 Every ``TICK_PERIOD`` core cycles one tick starts a sweep over the 256
 handles. For each valid handle with ``recover`` set and take_any clear, the
-timer increments. When it reaches ``RESET_TICKS`` the stream resets: take_any
+timer increments, saturating at 255. When it is at least ``RESET_TICKS`` the
+stream resets: take_any
 becomes 1, the history, timer and latent-error difference become 0, and the
 resets counter increments. A ``RESET_TICKS`` of 0 disables the reset. Ageing
 follows real time: frames that wait long in the key buffers can see their
@@ -518,7 +521,9 @@ is the header with the status in bits 7:0.
      - index out of range (a profile at or above P, a register not listed)
 
 A request with a status other than 0 changes nothing, and its response has
-no data words. Words are taken up to ``cfg_in_last`` whatever the header says.
+no data words. When several faults meet, the status is 0x02 for a request of
+over 16 words, else 0x01, else 0x02, else 0x03. READ_REG of a register not
+listed gives status 0x03. Words are taken up to ``cfg_in_last`` whatever the header says.
 A request of over 16 words is answered with status 0x02 once its last word
 arrives.
 
@@ -556,7 +561,10 @@ arrives.
      - P
      - read only; a write is ignored and returns status 0
 
-Register bits outside the listed ones read as 0.
+Register bits outside the listed ones read as 0. The masks reset to 0. The
+state and counters of a handle are undefined until they are written. Reserved
+bits of entries and state words are kept as written, and ``dsc_tag_op`` 3 is
+copied like the other values.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
