@@ -327,15 +327,11 @@ module rx_front (
           end
         end
         F_ETYPE: begin
-          // A frame that ends on 0x81 reads 0x8100 because missing bytes read as 0
           if (!count[0]) begin
             high_8100_q <= (in2_data == 8'h81);
             high_88a8_q <= (in2_data == 8'h88);
             high_f1c1_q <= (in2_data == 8'hF1);
             high_0800_q <= (in2_data == 8'h08);
-            if (in2_eof && in2_data == 8'h81 && !rtag_q && tags_q != 2'd2) begin
-              tags_q <= tags_q + 2'd1;
-            end
           end else if (vlan_type && !rtag_q && tags_q != 2'd2) begin
             tags_q <= tags_q + 2'd1;
           end else if (rtag_type && !rtag_q) begin

@@ -59,6 +59,11 @@ module rx_front_tb;
     return {high[3:0], at(bytes, index + 1)};
   endfunction
 
+  // An EtherType counts only when both of its bytes are in the frame
+  function automatic logic [15:0] ether_at(input frame_t bytes, input int index);
+    return (index + 1 < bytes.size()) ? {bytes[index], bytes[index + 1]} : 16'h0000;
+  endfunction
+
   // Reference parse of a whole frame, by byte offsets
   function automatic logic [255:0] model_record(input frame_t b, input logic [5:0] frame);
     logic [255:0] r;
@@ -79,7 +84,7 @@ module rx_front_tb;
     end
     offset = 12;
     tags = 0;
-    ether = {at(b, offset), at(b, offset + 1)};
+    ether = ether_at(b, offset);
     while (tags < 2 && (ether == 16'h8100 || ether == 16'h88A8)) begin
       if (tags == 0) begin
         r[107:96] = vid_at(b, offset + 2);
@@ -88,14 +93,14 @@ module rx_front_tb;
       end
       tags++;
       offset += 4;
-      ether = {at(b, offset), at(b, offset + 1)};
+      ether = ether_at(b, offset);
     end
     r[121:120] = 2'(tags);
     if (ether == 16'hF1C1) begin
       r[249] = 1'b1;
       r[248:233] = {at(b, offset + 4), at(b, offset + 5)};
       offset += 6;
-      ether = {at(b, offset), at(b, offset + 1)};
+      ether = ether_at(b, offset);
     end
     if (ether == 16'h0800) begin
       ip = offset + 2;
@@ -489,7 +494,7 @@ module rx_front_tb;
     send_shape(s, 20);
     drain();
 
-    // Runts, one with the frame ending on 0x81
+    // Runts, one ending on the first byte of a VLAN EtherType
     b = {8'h01, 8'h02, 8'h03};
     send(b, 1'b0, 1'b0, 1'b0);
     idle(12);
