@@ -352,3 +352,93 @@ wrappers, the four ``rx_front`` and ``kbuf_reader`` pairs, and one of each
 core unit (``u_key_fetch``, ``u_ident``, ``u_rmw``, ``u_sweep``,
 ``u_dsc_queue``, ``u_cfg``). ``scan_out`` is tied to 0 in RTL; scan insertion
 stitches the chains after placement.
+
+Identification timing
+---------------------
+
+We count from the edge k at which a port's ``key_avail`` first shows, with
+no other fetch in progress. ``fetch`` is decoded from ``key_avail`` in the
+same cycle, so the reader samples it at edge k+1. The last word arrives in the
+reader's capture register at edge k+10, and ``key_fetch`` offers the key in
+that cycle with this word taken straight from ``word_data``. ``ident`` takes
+it at once when it is idle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - edge
+     - cycles
+   * - ``key_avail`` registered
+     - k
+     -
+   * - ``fetch`` sampled by the reader
+     - k+1
+     - 1
+   * - word 7 captured, ``key_take`` in the following cycle
+     - k+10
+     - 9
+   * - profile 0 masked and hashed into the stream-table address register
+     - k+11
+     - 1
+   * - candidates read by the macros
+     - k+12 to k+19
+     - 8
+   * - last entry captured
+     - k+20
+     - 1
+   * - compare halves registered
+     - k+21
+     - 1
+   * - halves combined, first hit selected, ``arr_valid`` registered
+     - k+22
+     - 1
+
+``arr_valid`` therefore follows ``key_take`` by exactly 2P + 4 = 12 cycles,
+and ``key_avail`` by 22. The testbenches check both figures. With one key
+of another port fetched just ahead, the fetch waits at most 7 cycles for the
+reader interface, which gives 29. A table write between two lookups adds one
+cycle. A restarted port's first key also waits at most 7 cycles for its
+fetch.
+
+Under saturation a fetch starts every 8 cycles and ``ident`` takes a key
+every 2P cycles. The next key's words start to overwrite the waiting key
+from the fourth cycle after its fetch. So while a key is still owed to
+``ident``, ``key_fetch`` starts a fetch only when ``dsc_credit`` is 1 and
+the last ``key_take`` lies at least 2P - 2 cycles back. This relies on three
+properties:
+
+- ``ident`` starts a key every 2P cycles and grants at most one table write
+  between two keys, so a key waits at most one extra cycle.
+- ``dsc_credit`` falls only through reservations made by ``ident`` and shows
+  a reservation within 2P - 2 cycles.
+- The held key is always taken before its successor's first word is written.
+  The assertion ``a_no_overwrite`` in ``key_fetch`` checks it.
+
+Points settled here:
+
+- A candidate's read is issued in the cycle in which its address sits in
+  the stream-table input registers. The macros read at the end of that
+  cycle, and its valid bit is sampled in the same cycle.
+- ``tab_gnt`` is a registered pulse in the cycle in which the write sits in
+  those registers, and the macros write at the edge that ends it.
+  ``tab_req`` must stay at 1 until ``tab_gnt`` is seen. No write is granted
+  in the cycle in which ``tab_gnt`` is 1, so a late drop of ``tab_req`` is
+  harmless. ``tab_req`` waits at most 2P cycles.
+- Profile p is masked and hashed in the cycle that issues its hash A read
+  (profile 0 in the take cycle), and not in the cycle after the take for
+  every profile. One pair of hash trees then serves all profiles, and the
+  masked key is kept for its two compares. Each key still sees either the
+  old or the new mask of a profile, and a mask write takes effect between
+  two keys for each profile.
+- Mask bits 255 to 233 are not stored, because the masked key has them at
+  0. The masks reset to 0.
+- On a miss ``arr_handle``, ``arr_recover``, ``arr_generate`` and
+  ``arr_tag_op`` are 0. Every ``arr_*`` field holds its value until the
+  next ``arr_valid``.
+- A port's restart priority is set while its synchronised reset is low, and
+  after a core reset. It is spent by the port's first fetch once the reset
+  has been released. A key committed before the reset and still waiting
+  would take the priority. This is harmless because a frame that starts
+  after the reset commits more than 60 core cycles later, and the port's
+  older keys are fetched by then unless the buffer was nearly full.

@@ -313,7 +313,7 @@ module ident
   // Metadata moves on when the last candidate issues, before the next take
   // can overwrite key_q.
   always_ff @(posedge clk) begin
-    if (issue_read && cand == LAST_CAND) begin
+    if (busy && cand == LAST_CAND) begin
       arr_meta_q <= {port_q, meta_q};
     end
   end
