@@ -399,7 +399,7 @@ and ``key_avail`` by 22. The testbenches check both figures. With one key
 of another port fetched just ahead, the fetch waits at most 7 cycles for the
 reader interface, which gives 29. A table write between two lookups adds one
 cycle. A restarted port's first key also waits at most 7 cycles for its
-fetch.
+fetch, or 8 behind a table write.
 
 Under saturation a fetch starts every 8 cycles and ``ident`` takes a key
 every 2P cycles. The next key's words start to overwrite the waiting key
