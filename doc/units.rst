@@ -442,3 +442,41 @@ Points settled here:
   would take the priority. This is harmless because a frame that starts
   after the reset commits more than 60 core cycles later, and the port's
   older keys are fetched by then unless the buffer was nearly full.
+
+Port side decisions
+-------------------
+
+These points were left open by the unit list and the interface document, and
+``rx_front``, ``kbuf_reader`` and the wrappers settle them as follows.
+
+- The frame state of ``rx_front`` is reset by one synchroniser fed by
+  ``rx_rst_n`` and ``core_rst_n`` together, and the write pointer and the
+  read-pointer synchroniser by a second one fed by ``core_rst_n`` alone. This
+  asserts and releases exactly as two synchronisers whose outputs are
+  combined, and no gate sits on a synchronised reset net.
+- The two input stages match the two-edge release of the synchroniser. A byte
+  sampled at the pins while a reset is low is ignored, and the first byte
+  sampled after the reset pin rises is taken. Bytes still in the input stages
+  when a reset asserts are dropped.
+- The eleven-cycle window after ``rxN_eof`` is started by the eof byte of
+  every frame, admitted or refused, good or in error. An eof byte outside a
+  frame is ignored and starts no window. With the eof byte sampled at edge E,
+  a sof byte sampled at E+1 to E+11 starts a refused frame and one sampled at
+  E+12 can be admitted.
+- A refused frame is not parsed. Its bytes never reach the record registers,
+  so it cannot disturb an earlier frame whose words are still being written.
+- The macro writes the eight words on edges E+4 to E+11, so word 7 is written
+  on the commit edge itself. The reader sees the new pointer only after its
+  two-flop synchroniser and reads the slot at least two core cycles later.
+- A port reset in the write window stops the writes and the commit. The slot
+  stays free and is written again by the next admitted frame.
+- Admission compares the Gray pointers directly: the buffer is full when the
+  write pointer equals the synchronised read pointer with its two upper bits
+  inverted.
+- The fragment test uses the 13-bit offset only, so a first fragment (MF set,
+  offset 0) keeps its L4 ports.
+- ``kbuf_reader`` advances its fetch pointer on the fetch edge c. Its ready
+  flag falls at c and rises at c+7, so ``key_avail`` can be 1 in cycle c+7
+  and a new fetch can be sampled at c+8. ``kbuf_men`` and ``kbuf_ren`` are one
+  register, and ``word_data`` takes DOUT on every edge without an enable.
+- ``scan_in`` is not read in RTL. Its lint waiver in ``frer`` names the reason.
