@@ -1,0 +1,104 @@
+# LIBRARIES
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set macro_masters {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set macro_lefs [lmap master $macro_masters {file join $sram_dir lef $master.lef}]
+set slow_libs [concat $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  [lmap master $macro_masters {file join $sram_dir lib ${master}_slow_1p08V_125C.lib}]]
+set fast_libs [concat $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  [lmap master $macro_masters {file join $sram_dir lib ${master}_fast_1p32V_m55C.lib}]]
+set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# DESIGN
+set design frer
+set netlist $::env(PNR_NETLIST)
+set sdc_file $::env(PNR_SDC)
+set out_dir $::env(PNR_DIR)
+set thread_count 4
+
+# Scan paths exist only in the layout, so the flow reads the constraints
+# with the test pins free and repairs those paths at the functional period.
+set ::env(FRER_TEST_PINS_FREE) 1
+
+# FLOORPLAN
+set site CoreSite
+set core_utilization 0.53
+set core_aspect 1.3                    ;# height over width
+set core_margin 20.0                   ;# ring room between core and die
+
+# Macro stack against the east edge, north to south, one pair per channel.
+# The upper macro of a pair keeps R0 so its pins face down, the lower is MX.
+set macro_pairs {
+  {u_kbuf0 u_kbuf1 130}
+  {u_kbuf2 u_kbuf3 130}
+  {u_stab0 u_stab1 90}
+  {u_stab2 u_stab3 90}
+  {u_state u_count 130}
+}
+set macro_back_gap 3.78                ;# pinless edges of two pairs, one row apart
+set macro_halo 10.0                    ;# keep-out on pinless edges
+set macro_pin_halo 1.0                 ;# rows stop short of the pin edge
+set channel_density 50                 ;# percent, placer ceiling inside a channel
+
+# Pins by edge. Ports on the west edge run north to south in port order.
+set pin_hor_layer Metal3
+set pin_ver_layer Metal2
+set west_pin_groups {}
+foreach port {0 1 2 3} {
+  lappend west_pin_groups [concat rx_clk$port rx_rst_n$port rx${port}_valid rx${port}_sof \
+    rx${port}_eof rx${port}_err [lmap bit {0 1 2 3 4 5 6 7} {string cat rx${port}_data\[$bit\]}]]
+}
+set north_pin_pattern cfg_*
+set east_pin_pattern dsc_*
+set east_pin_channel {u_state u_count}
+set clock_pins {core_clk core_rst_n}
+set clock_pin_channel {u_stab0 u_stab1}
+set south_pin_patterns {scan_en test_mode scan_in* scan_out*}
+
+# TRACKS AND LAYERS
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_x_pitch 0.48
+set track_y_pitch 0.42
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# POWER GRID
+set rail_width 0.44
+set ring_width 5.0
+set ring_spacing 2.0
+set ring_offset 4.5
+set m5_strap_width 2.2
+set m5_strap_pitch 50.0
+set m5_strap_offset 12.0
+set tm1_strap_width 2.2
+set tm1_strap_pitch 75.6
+set tm1_strap_offset 13.6
+# Macro straps cross the Metal4 supply pins of each SRAM. The pitch is under
+# the height of the shortest pin (VDD!, 38.8 um on the single-port macro) so
+# both halves of the VDD pins get a crossing.
+set macro_strap_width 2.2
+set macro_strap_pitch 20.0
+set macro_strap_offset 4.0
+
+# SCAN
+set scan_masters {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_enable_port scan_en
+set core_clock_port core_clk
+set core_chains 8
+set port_clock_ports {rx_clk0 rx_clk1 rx_clk2 rx_clk3}
+set first_port_chain 8
+set sync_first_stage *stage1_q*
+set scan_band_height 30.24             ;# eight rows per serpentine band
+
+# PLACEMENT
+set place_density 0.60
+set place_seed 1

@@ -1,0 +1,42 @@
+source [file join [file dirname [info script]] config.tcl]
+set_thread_count $thread_count
+
+foreach lib $slow_libs { read_liberty $lib }
+read_db $out_dir/3_pdn.odb
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_dont_use $dont_use
+
+# Repairs would otherwise buffer nets against crosstalk, which no limit asks
+# for and which costs thousands of buffers on this block.
+set_signoff_parts -noise_cures 0
+
+# FIRST GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+write_db $out_dir/4_1_global.odb
+
+# SCAN CHAINS
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# FINAL PLACEMENT
+global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
+estimate_parasitics -placement
+repair_design
+
+# The legalizer reads a density cap as a hard blockage and would empty the
+# channels, so the caps go once global placement has spread the cells.
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} { odb::dbBlockage_destroy $blockage }
+}
+detailed_placement
+check_placement -verbose
+
+write_db $out_dir/4_place.odb
+write_def $out_dir/4_place.def
+write_verilog $out_dir/frer_place.v

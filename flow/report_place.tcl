@@ -1,0 +1,49 @@
+source [file join [file dirname [info script]] config.tcl]
+set_thread_count $thread_count
+
+foreach lib $slow_libs { read_liberty $lib }
+read_db $out_dir/4_place.odb
+
+# Functional mode as sign-off reads it, with the test pins held.
+unset ::env(FRER_TEST_PINS_FREE)
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# SLOW CORNER WITH OCV
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+estimate_parasitics -placement
+
+set report $out_dir/4_place_timing.rpt
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 > $report
+report_checks -path_delay min -group_path_count 1 -digits 3 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+set summary {}
+foreach clock [lsort [lmap clock [all_clocks] {get_property $clock name}]] {
+  set paths [find_timing_paths -path_delay max -path_group $clock -group_path_count 1 -sort_by_slack]
+  if {[llength $paths] == 0} { error "report_place: no setup path on $clock" }
+  set wns [get_property [lindex $paths 0] slack]
+  set failing [llength [find_timing_paths -path_delay max -path_group $clock -slack_max 0 \
+    -group_path_count 100000 -endpoint_path_count 1]]
+  set hold [get_property [lindex [find_timing_paths -path_delay min -path_group $clock -group_path_count 1] 0] slack]
+  lappend summary [format "%-10s setup WNS %7.3f ns, %5d failing endpoints, hold WNS %7.3f ns" $clock $wns $failing $hold]
+}
+
+set cells 0
+set area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} { continue }
+  incr cells
+  set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+}
+lappend summary [format "standard cells %d, area %.0f um2" $cells $area]
+
+set handle [open $out_dir/4_place_summary.txt w]
+foreach line $summary {
+  puts "report_place: $line"
+  puts $handle $line
+}
+close $handle

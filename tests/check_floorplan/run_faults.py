@@ -1,0 +1,141 @@
+"""Plants faults in copies of the layout and sees the floorplan check fail on each."""
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+
+CHECK = "flow/check_floorplan.tcl"
+
+
+def run_check(stage, def_file):
+    env = dict(os.environ, PNR_CHECK_STAGE=stage, PNR_CHECK_DEF=def_file)
+    result = subprocess.run(["openroad", "-exit", "-no_init", "-no_splash", CHECK],
+                            env=env, capture_output=True, text=True)
+    return result.returncode, result.stdout + result.stderr
+
+
+def section(text, name):
+    start = text.index(f"\n{name} ")
+    end = text.index(f"\nEND {name}", start)
+    return start, end
+
+
+def flip_macro(text):
+    pattern = re.compile(r"(- u_kbuf1\S* RM_IHPSG13_\S+ \+ FIXED \( \d+ \d+ \) )FS")
+    assert pattern.search(text), "u_kbuf1 not found facing north"
+    return pattern.sub(r"\1N", text, count=1)
+
+
+def move_pin(text):
+    pattern = re.compile(r"(- rx0_valid .*?\+ (?:FIXED|PLACED) \( )\d+ \d+( \) N)", re.S)
+    assert pattern.search(text), "rx0_valid not found"
+    return pattern.sub(r"\g<1>400000 100\2", text, count=1)
+
+
+def net_pins(text):
+    start, end = section(text, "NETS")
+    pins = {}
+    for match in re.finditer(r"^    - (\S+)(.*?);$", text[start:end], re.M | re.S):
+        pins[match.group(1)] = re.findall(r"\( (\S+) (\S+) \)", match.group(2))
+    return pins
+
+
+def rename_chain_end(text):
+    pins = net_pins(text)
+    by_pin = {}
+    for net, members in pins.items():
+        for inst, pin in members:
+            by_pin[(inst, pin)] = net
+    net = by_pin[("PIN", "scan_out[8]")]
+    while True:
+        drivers = [inst for inst, pin in pins[net] if pin in ("Q", "X", "Y")]
+        assert drivers, f"no driver on {net}"
+        inst = drivers[0]
+        if ("%s" % inst, "Q") in by_pin and by_pin[(inst, "Q")] == net:
+            break
+        net = by_pin[(inst, "A")]
+    renamed = inst.replace("$", "_") + "_stage1_q"
+    return text.replace(inst + " ", renamed + " ")
+
+
+def intrude(text):
+    macro = re.search(r"- u_stab1\S* RM_IHPSG13_\S+ \+ FIXED \( (\d+) (\d+) \)", text)
+    x, y = int(macro.group(1)) - 5000, int(macro.group(2)) + 40000
+    x -= x % 480
+    y -= y % 3780
+    pattern = re.compile(r"(- \S+ sg13g2_inv_1 \+ (?:SOURCE \S+ \+ )?PLACED \( )\d+ \d+( \) \w+ ;)")
+    assert pattern.search(text), "no inverter to move"
+    return pattern.sub(rf"\g<1>{x} {y}\2", text, count=1)
+
+
+def chip_layer(text):
+    start, end = section(text, "SPECIALNETS")
+    body = text[start:end].replace("TopMetal1", "TopMetal2", 1)
+    return text[:start] + body + text[end:]
+
+
+def shrink_core(text):
+    rows = list(re.finditer(r"^ROW \S+ \S+ (\d+) (\d+) .*$", text, re.M))
+    assert rows, "no rows"
+    top = max(int(row.group(2)) for row in rows)
+    return "".join(line for line in text.splitlines(keepends=True)
+                   if not (line.startswith("ROW ") and int(line.split()[4]) > top - 200000))
+
+
+FAULTS = [
+    ("macro_orientation", "place", flip_macro, "FAIL macros:u_kbuf1:orientation"),
+    ("pin_side", "place", move_pin, "FAIL pins:sides"),
+    ("chain_end", "place", rename_chain_end, "FAIL scan:chain8"),
+    ("halo", "place", intrude, "FAIL keepout:cells"),
+    ("chip_layer", "place", chip_layer, "FAIL layers"),
+    ("utilization", "floorplan", shrink_core, "FAIL floorplan:utilization"),
+]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--floorplan", required=True)
+    parser.add_argument("--placed", required=True)
+    parser.add_argument("--work", required=True)
+    args = parser.parse_args()
+    os.makedirs(args.work, exist_ok=True)
+    sources = {"floorplan": args.floorplan, "place": args.placed}
+    passed = failed = 0
+
+    for stage, source in sources.items():
+        status, output = run_check(stage, source)
+        if status == 0 and "FAIL" not in output:
+            passed += 1
+            print(f"ok   clean {stage} layout passes")
+        else:
+            failed += 1
+            print(f"FAIL clean {stage} layout does not pass:\n{output}")
+
+    for name, stage, plant, expected in FAULTS:
+        with open(sources[stage]) as handle:
+            text = handle.read()
+        try:
+            planted = plant(text)
+        except (AssertionError, KeyError, ValueError) as error:
+            failed += 1
+            print(f"FAIL {name}: fault could not be planted ({error})")
+            continue
+        path = os.path.join(args.work, f"{name}.def")
+        with open(path, "w") as handle:
+            handle.write(planted)
+        status, output = run_check(stage, path)
+        if status != 0 and expected in output:
+            passed += 1
+            print(f"ok   {name}: {expected}")
+        else:
+            failed += 1
+            print(f"FAIL {name}: exit {status}, no '{expected}' in the check's output")
+
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
