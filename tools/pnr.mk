@@ -1,0 +1,86 @@
+# PLACE AND ROUTE
+
+PNR_DIR ?= $(BUILD)/pnr
+PNR_NETLIST ?= $(BUILD)/syn/frer.v
+PNR_SDC ?= constraints/func.sdc
+PNR_THREADS = 4
+PNR_RUN = laypnr -exit -no_splash -threads $(PNR_THREADS)
+PNR_OPENROAD = QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$(USER) \
+  openroad -exit -no_init -no_splash -threads $(PNR_THREADS)
+PNR_SETTINGS = flow/config.tcl
+PNR_RC = $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+export PNR_DIR PNR_NETLIST PNR_SDC
+
+.PHONY: floorplan scan_swap pdn place place_report place_pictures check_floorplan test_check_floorplan pnr_force
+
+floorplan: $(PNR_DIR)/1_floorplan.odb
+scan_swap: $(PNR_DIR)/2_scan_swap.odb
+pdn: $(PNR_DIR)/3_pdn.odb
+place: $(PNR_DIR)/4_place.odb
+place_report: $(PNR_DIR)/4_place_summary.txt
+place_pictures: $(PNR_DIR)/images/frer_layout.png
+
+# CONTENT STAMPS
+# A stamp holds the sums of a stage's inputs and is rewritten only when one
+# of them changes, so a stage reruns on new content and never on a new date.
+$(PNR_DIR)/%.md5: pnr_force
+	@mkdir -p $(@D)
+	@md5sum $(filter-out pnr_force,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+pnr_force:
+
+# One stage: script, stamp, outputs. The log keeps the tool's output, the
+# .time file the wall time in seconds.
+define pnr_stage
+	@rm -f $(PNR_DIR)/$(2).odb $(PNR_DIR)/$(2).def
+	@echo "pnr: $(2)"
+	@/usr/bin/time -f %e -o $(PNR_DIR)/$(2).time $(PNR_RUN) flow/$(1).tcl > $(PNR_DIR)/$(2).log 2>&1 \
+	  || { tail -n 30 $(PNR_DIR)/$(2).log; rm -f $(PNR_DIR)/$(2).odb; exit 1; }
+	@echo "pnr: $(2) done in $$(cat $(PNR_DIR)/$(2).time) s"
+endef
+
+# STAGES
+$(PNR_DIR)/1_floorplan.md5: $(PNR_SETTINGS) flow/floorplan.tcl $(PNR_NETLIST) $(PNR_SDC)
+$(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/1_floorplan.md5
+	$(call pnr_stage,floorplan,1_floorplan)
+
+$(PNR_DIR)/2_scan_swap.md5: $(PNR_SETTINGS) flow/scan_swap.tcl $(PNR_DIR)/1_floorplan.odb $(PNR_SDC)
+$(PNR_DIR)/2_scan_swap.odb: $(PNR_DIR)/2_scan_swap.md5
+	$(call pnr_stage,scan_swap,2_scan_swap)
+
+$(PNR_DIR)/3_pdn.md5: $(PNR_SETTINGS) flow/pdn.tcl $(PNR_DIR)/2_scan_swap.odb
+$(PNR_DIR)/3_pdn.odb: $(PNR_DIR)/3_pdn.md5
+	$(call pnr_stage,pdn,3_pdn)
+
+$(PNR_DIR)/4_place.md5: $(PNR_SETTINGS) flow/place.tcl flow/scan_stitch.tcl $(PNR_DIR)/3_pdn.odb $(PNR_SDC) $(PNR_RC)
+$(PNR_DIR)/4_place.odb: $(PNR_DIR)/4_place.md5
+	$(call pnr_stage,place,4_place)
+
+# REPORTS
+$(PNR_DIR)/4_report.md5: $(PNR_SETTINGS) flow/report_place.tcl $(PNR_DIR)/4_place.odb $(PNR_SDC) $(PNR_RC)
+$(PNR_DIR)/4_place_summary.txt: $(PNR_DIR)/4_report.md5
+	@rm -f $@
+	$(PNR_RUN) flow/report_place.tcl > $(PNR_DIR)/4_report.log 2>&1 || { tail -n 30 $(PNR_DIR)/4_report.log; exit 1; }
+	@for stage in 1_floorplan 2_scan_swap 3_pdn 4_place; do \
+	  echo "runtime $$stage $$(cat $(PNR_DIR)/$$stage.time) s" >> $@; done
+	@cat $@
+
+$(PNR_DIR)/images/frer_layout.png: flow/picture.tcl $(PNR_DIR)/4_place.odb
+	@mkdir -p $(@D)
+	PNR_PICTURE_DEF=$(PNR_DIR)/4_place.def PNR_PICTURE_LAYOUT=$@ \
+	PNR_PICTURE_DENSITY=$(PNR_DIR)/images/frer_density.png \
+	  $(PNR_OPENROAD) flow/picture.tcl > $(PNR_DIR)/images/picture.log 2>&1 \
+	  || { tail -n 30 $(PNR_DIR)/images/picture.log; rm -f $@; exit 1; }
+
+# CHECKS
+check_floorplan: $(PNR_DIR)/4_place.odb
+	@for stage in floorplan place; do \
+	  def=$(PNR_DIR)/1_floorplan.def; [ $$stage = place ] && def=$(PNR_DIR)/4_place.def; \
+	  PNR_CHECK_STAGE=$$stage PNR_CHECK_DEF=$$def $(PNR_OPENROAD) flow/check_floorplan.tcl \
+	    > $(PNR_DIR)/check_$$stage.log 2>&1; status=$$?; \
+	  grep -v '^\[INFO ODB' $(PNR_DIR)/check_$$stage.log; [ $$status -eq 0 ] || exit 1; done
+
+test_check_floorplan: $(PNR_DIR)/4_place.odb
+	python3 tests/check_floorplan/run_faults.py --floorplan $(PNR_DIR)/1_floorplan.def \
+	  --placed $(PNR_DIR)/4_place.def --work $(PNR_DIR)/check_faults
