@@ -293,6 +293,11 @@ package frer_model_pkg;
       return {window[offset], window[offset + 1]};
     endfunction
 
+    // An EtherType counts only when both of its bytes are in the frame.
+    static function logic [15:0] type_at(window_t window, int offset, int length);
+      return offset + 1 < length ? word_at(window, offset) : 16'h0000;
+    endfunction
+
     static function logic [255:0] record(byte unsigned frame[$], logic [5:0] frame_number);
       window_t      window;
       logic [255:0] rec;
@@ -304,8 +309,10 @@ package frer_model_pkg;
       int           offset;
       int           tags;
       int           ip;
+      int           length;
 
       foreach (window[i]) window[i] = i < frame.size() ? frame[i] : 8'h00;
+      length = frame.size();
 
       rec = '0;
       rec[47:0]  = {byte_at(window, 0), byte_at(window, 1), byte_at(window, 2),
@@ -315,14 +322,14 @@ package frer_model_pkg;
       rec[255:250] = frame_number;
 
       // VLAN tags
-      ethertype = word_at(window, 12);
+      ethertype = type_at(window, 12, length);
       offset = 14;
       tags = 0;
       while (tags < 2 && (ethertype == 16'h8100 || ethertype == 16'h88A8)) begin
         tci = word_at(window, offset);
         if (tags == 0) rec[107:96]  = tci[11:0];
         else           rec[119:108] = tci[11:0];
-        ethertype = word_at(window, offset + 2);
+        ethertype = type_at(window, offset + 2, length);
         offset += 4;
         tags++;
       end
@@ -332,7 +339,7 @@ package frer_model_pkg;
       if (ethertype == 16'hF1C1) begin
         rec[249]     = 1'b1;
         rec[248:233] = word_at(window, offset + 2);
-        ethertype    = word_at(window, offset + 4);
+        ethertype    = type_at(window, offset + 4, length);
         offset += 6;
       end
 
