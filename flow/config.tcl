@@ -34,8 +34,8 @@ set core_margin 20.0                   ;# ring room between core and die
 set macro_pairs {
   {u_kbuf0 u_kbuf1 130}
   {u_kbuf2 u_kbuf3 130}
-  {u_stab0 u_stab1 90}
-  {u_stab2 u_stab3 90}
+  {u_stab0 u_stab1 110}
+  {u_stab2 u_stab3 110}
   {u_state u_count 130}
 }
 set macro_back_gap 3.78                ;# pinless edges of two pairs, one row apart
@@ -74,7 +74,7 @@ set ring_offset 4.5
 set m5_strap_width 2.2
 set m5_strap_pitch 50.0
 set m5_strap_offset 12.0
-set tm1_strap_width 2.2
+set tm1_strap_width 4.0
 set tm1_strap_pitch 75.6
 set tm1_strap_offset 13.6
 # Macro straps cross the Metal4 supply pins of each SRAM. The pitch is under
@@ -97,7 +97,6 @@ set core_chains 8
 set port_clock_ports {rx_clk0 rx_clk1 rx_clk2 rx_clk3}
 set first_port_chain 8
 set sync_first_stage *stage1_q*
-set scan_band_height 30.24             ;# eight rows per serpentine band
 
 # PLACEMENT
 set place_density 0.60

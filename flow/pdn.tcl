@@ -31,7 +31,7 @@ add_pdn_stripe -grid sram -layer Metal5 -width $macro_strap_width -pitch $macro_
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
-pdngen
+pdngen -feed_rail_ends
 
 # CHECKS
 set failed 0

@@ -31,6 +31,16 @@ foreach clock [lsort [lmap clock [all_clocks] {get_property $clock name}]] {
   lappend summary [format "%-10s setup WNS %7.3f ns, %5d failing endpoints, hold WNS %7.3f ns" $clock $wns $failing $hold]
 }
 
+# STATIC IR DROP
+# Instance power at the constraints' clocks and the default activity.
+foreach net {VDD VSS} {
+  with_output_to_variable grid_report { analyze_power_grid -net $net }
+  if {![regexp {Worstcase IR drop:\s*(\S+) V.*Percentage drop\s*:\s*(\S+) %} $grid_report -> drop percent]} {
+    error "report_place: no IR result for $net"
+  }
+  lappend summary [format "%-10s static IR drop %.1f mV, %.2f%% of the supply" $net [expr {1000 * $drop}] $percent]
+}
+
 set cells 0
 set area 0.0
 foreach inst [[ord::get_db_block] getInsts] {

@@ -50,38 +50,49 @@ foreach root [dict keys $domains] {
 }
 
 # CHAIN ORDER
-# Each chain runs north over the even bands and back south over the odd
-# ones, so both ends lie near the south edge where the scan pins are.
+# Flops follow a Hilbert curve over the bounding box of their chain. The
+# curve keeps neighbours close and starts and ends on the south side of the
+# box, where the scan pins are.
 proc flop_centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc serpentine {flops band} {
-  set ymin inf
-  foreach inst $flops { set ymin [expr {min($ymin, [lindex [flop_centre $inst] 1])}] }
-  set bands {}
-  foreach inst $flops {
-    lassign [flop_centre $inst] x y
-    dict lappend bands [expr {int(($y - $ymin) / $band)}] [list $x $inst]
+proc hilbert_index {size x y} {
+  set index 0
+  for {set step [expr {$size / 2}]} {$step > 0} {set step [expr {$step / 2}]} {
+    set right [expr {($x & $step) > 0}]
+    set up [expr {($y & $step) > 0}]
+    incr index [expr {$step * $step * ((3 * $right) ^ $up)}]
+    if {!$up} {
+      if {$right} {
+        set x [expr {$size - 1 - $x}]
+        set y [expr {$size - 1 - $y}]
+      }
+      lassign [list $y $x] x y
+    }
   }
-  set count [expr {[tcl::mathfunc::max {*}[dict keys $bands]] + 1}]
-  set visit {}
-  for {set index 0} {$index < $count} {incr index 2} { lappend visit $index }
-  for {set index [expr {$count - 1 - ($count % 2 == 0 ? 0 : 1)}]} {$index > 0} {incr index -2} { lappend visit $index }
-  set order {}
-  set eastward 1
-  foreach index $visit {
-    if {![dict exists $bands $index]} { continue }
-    set row [lsort -real -index 0 [dict get $bands $index]]
-    if {!$eastward} { set row [lreverse $row] }
-    foreach entry $row { lappend order [lindex $entry 1] }
-    set eastward [expr {!$eastward}]
-  }
-  return $order
+  return $index
 }
 
-proc split_chains {flops count band} {
+proc hilbert_order {flops} {
+  set size 256
+  set xs [lmap inst $flops { lindex [flop_centre $inst] 0 }]
+  set ys [lmap inst $flops { lindex [flop_centre $inst] 1 }]
+  set xmin [tcl::mathfunc::min {*}$xs]
+  set ymin [tcl::mathfunc::min {*}$ys]
+  set xspan [expr {max(1, [tcl::mathfunc::max {*}$xs] - $xmin)}]
+  set yspan [expr {max(1, [tcl::mathfunc::max {*}$ys] - $ymin)}]
+  set keyed {}
+  foreach inst $flops x $xs y $ys {
+    set column [expr {min($size - 1, int(($x - $xmin) * $size / $xspan))}]
+    set row [expr {min($size - 1, int(($y - $ymin) * $size / $yspan))}]
+    lappend keyed [list [hilbert_index $size $column $row] $x $inst]
+  }
+  return [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $entry 2 }]
+}
+
+proc split_chains {flops count} {
   set by_x [lsort -real -index 0 [lmap inst $flops { list [lindex [flop_centre $inst] 0] $inst }]]
   set total [llength $by_x]
   set chains {}
@@ -89,7 +100,7 @@ proc split_chains {flops count band} {
     set first [expr {$chain * $total / $count}]
     set last [expr {($chain + 1) * $total / $count - 1}]
     set column [lmap entry [lrange $by_x $first $last] { lindex $entry 1 }]
-    lappend chains [serpentine $column $band]
+    lappend chains [hilbert_order $column]
   }
   return $chains
 }
@@ -111,12 +122,12 @@ proc fix_chain_end {chain} {
 }
 
 set chains {}
-foreach chain [split_chains [dict get $domains $core_clock_port] $core_chains $scan_band_height] {
+foreach chain [split_chains [dict get $domains $core_clock_port] $core_chains] {
   lappend chains [fix_chain_end $chain]
 }
 foreach port $port_clock_ports {
   if {![dict exists $domains $port]} { error "scan_stitch: no flops on $port" }
-  lappend chains [fix_chain_end [lindex [split_chains [dict get $domains $port] 1 $scan_band_height] 0]]
+  lappend chains [fix_chain_end [lindex [split_chains [dict get $domains $port] 1] 0]]
 }
 
 # STITCH
@@ -184,8 +195,16 @@ foreach chain $chains {
   }
   $out_port connect $previous
 
+  set length 0
+  set previous_centre [flop_centre [lindex $chain 0]]
+  foreach inst $chain {
+    set centre [flop_centre $inst]
+    set length [expr {$length + abs([lindex $centre 0] - [lindex $previous_centre 0]) \
+      + abs([lindex $centre 1] - [lindex $previous_centre 1])}]
+    set previous_centre $centre
+  }
   set root [clock_root [[[lindex $chain 0] findITerm CLK] getNet]]
-  puts [format "scan_stitch: chain %2d on %-8s %5d flops, ends on %s" $index $root [llength $chain] \
-    [[lindex $chain end] getName]]
+  puts [format "scan_stitch: chain %2d on %-8s %5d flops, %6.0f um between flops, ends on %s" $index $root \
+    [llength $chain] [expr {double($length) / [[$block getTech] getDbUnitsPerMicron]}] [[lindex $chain end] getName]]
   incr index
 }
