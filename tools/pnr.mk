@@ -5,7 +5,7 @@ PNR_NETLIST ?= $(BUILD)/syn/frer.v
 PNR_SDC ?= constraints/func.sdc
 PNR_THREADS = 4
 PNR_RUN = laypnr -exit -no_splash -threads $(PNR_THREADS)
-PNR_OPENROAD = QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$(USER) \
+PNR_OPENROAD = QT_QPA_PLATFORM=offscreen \
   openroad -exit -no_init -no_splash -threads $(PNR_THREADS)
 PNR_SETTINGS = flow/config.tcl
 PNR_RC = $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
