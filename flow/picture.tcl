@@ -18,7 +18,7 @@ save_image -width 1200 \
 set block [ord::get_db_block]
 set dbu [[$block getTech] getDbUnitsPerMicron]
 set bin [expr {20 * $dbu}]
-set scale 4
+set scale 6
 set die [$block getDieArea]
 set columns [expr {int(ceil(double([$die xMax]) / $bin))}]
 set rows [expr {int(ceil(double([$die yMax]) / $bin))}]
