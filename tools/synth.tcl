@@ -41,7 +41,7 @@ read_sdc -read_dir /opt/signoff constraints/func.sdc
 # SYNTHESIS
 
 file mkdir $out_dir/stages
-synthesize -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/stages
 
 # REPORTS
 
