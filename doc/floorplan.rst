@@ -1,0 +1,423 @@
+Bourree-FRER floorplan
+======================
+
+``frer`` is placed as one flat block. The ten SRAMs stand in a single stack
+against the east edge of the core, one macro per row, and the logic fills a
+strip about 700 um wide that runs the full height west of the stack. Pairs of
+macros face each other across a channel that holds the logic next to their
+pins, so the capture registers sit close to DOUT and the read-modify-write
+update sits between ``u_state`` and ``u_count``. This note derives the
+outline, the channels, the pins, the power grid and the scan chains, and
+records the first placement.
+
+Outline
+-------
+
+The core is sized from the synthesized netlist so that the standard cells and
+the macros fill 53% of it at the floorplan. It is 1.3 times as tall as it is
+wide, with the long edges west and east.
+
+.. code-block:: text
+
+   core area = (cell area + macro area) / 0.53
+   width     = sqrt(core area / 1.3), rounded up to the 0.48 um site
+   height    = 1.3 x width, rounded up to the 3.78 um row
+
+The die adds 20.16 um on the west and east sides and 22.68 um on the south
+and north sides for the power ring. Both margins are whole sites and rows, so
+the routing tracks (0.48 um in x, 0.42 um in y from the die origin) line up
+with the cells. The floorplan stage repeats the sum on every netlist it reads,
+so the outline follows the netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - plan estimate
+     - first placement
+   * - standard-cell area
+     - 0.57 mm2
+     - 0.627 mm2
+   * - macro area
+     - 0.944 mm2
+     - 0.944 mm2
+   * - core
+     - about 1,480 x 1,930 um
+     - 1,510.08 x 1,965.60 um
+   * - die
+     -
+     - 1,550.40 x 2,010.96 um
+   * - utilization at the floorplan
+     - 53%
+     - 52.9%
+
+Macro stack
+-----------
+
+The stack runs north to south in this order. In each pair the upper macro
+keeps R0, so its pins (all on the bottom edge, Metal2) face down into the
+channel, and the lower one is mirrored (MX) so that its pins face up. The
+pinless edges of neighbouring pairs stand back to back, one row apart after
+rounding to the row grid. Every macro is flush with the east edge of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pair
+     - macro
+     - size (um)
+     - channel (um)
+   * - ``u_kbuf0``, ``u_kbuf1``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.83 x 136.97
+     - 130
+   * - ``u_kbuf2``, ``u_kbuf3``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.83 x 136.97
+     - 130
+   * - ``u_stab0``, ``u_stab1``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78
+     - 110
+   * - ``u_stab2``, ``u_stab3``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78
+     - 110
+   * - ``u_state``, ``u_count``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78
+     - 130
+
+The macros add up to 1,260.6 um of height and the channels to 610 um. With the
+four back-to-back gaps the stack is 1,902 um tall, which leaves about 60 um of
+core below ``u_count``. The macros are found by their master names and placed
+by the wrapper's instance name, so a change in the netlist's hierarchy
+separator does not move them.
+
+The channels are sized from the nets that leave them westward. Each macro
+pair brings its functional pins into its channel. Tied pins (BIST, byte masks,
+DLY) take a tie cell each and stay local.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - functional nets
+     - horizontal tracks after the routing adjustments
+   * - key buffers, 130 um
+     - 2 x 86 = 172
+     - 155 on Metal3 and 263 on Metal5
+   * - stream table, 110 um
+     - 2 x 140 = 280
+     - 131 on Metal3 and 223 on Metal5
+   * - state and counters, 130 um
+     - 2 x 140 = 280, and the descriptor queue
+     - 155 on Metal3 and 263 on Metal5
+
+The plan gave the stream-table channels 90 um, which is 289 tracks for 280
+nets before the channel's own logic. Global routing of the first placement
+overflowed at the mouths of both stream-table channels, so we widened them to
+110 um (see the run record below).
+
+Keep-outs
+~~~~~~~~~
+
+- Rows stop 10 um short of the west and east edges of each macro and 1 um
+  short of its pin edge.
+- A hard placement blockage 10 um deep runs along the pinless edge of each
+  macro (the north edge of an R0 macro, the south edge of an MX one).
+- Each channel gets a placement blockage with a 50% density cap. The
+  legalizer reads a capped blockage as a hard one and would empty the
+  channels, so the caps are removed after the last global placement.
+- The macros block Metal1 to Metal4 by their LEF obstructions. Only Metal5
+  crosses them.
+
+Pins
+----
+
+Signal pins are on Metal3 on the west and east edges and on Metal2 on the
+north and south edges. The regions are computed from the placed stack, never
+typed as coordinates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - region
+   * - west
+     - ``rx_clkN``, ``rx_rst_nN``, ``rxN_*``
+     - four equal slices of the core height, port 0 northmost
+   * - north
+     - ``cfg_*``
+     - over the logic strip
+   * - east
+     - ``dsc_*``
+     - the mouth of the ``u_state``/``u_count`` channel
+   * - east
+     - ``core_clk``, ``core_rst_n``
+     - the middle 20 um of the ``u_stab0``/``u_stab1`` channel
+   * - south
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - under the logic strip
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width (um)
+     - pitch (um)
+   * - Metal1
+     - rails on every row
+     - 0.44
+     - 3.78
+   * - Metal5
+     - horizontal straps over each SRAM, crossing its Metal4 supply pins
+     - 2.2
+     - 20
+   * - TopMetal1
+     - vertical straps over the whole core, also the block's supply pins
+     - 4.0
+     - 75.6
+   * - Metal5 and TopMetal1
+     - ring 4.5 um outside the core
+     - 5.0
+     -
+
+Nothing is drawn on TopMetal2, which belongs to the chip. The rails connect
+straight up to TopMetal1. Metal5 carries no straps over the logic, where it
+is the top signal layer. Over the SRAMs the Metal5 straps take ``VDD!``,
+``VDDARRAY!`` and ``VSS!`` from their Metal4 stripes and hand them to the
+TopMetal1 straps. Their 20 um pitch is under the height of the shortest
+supply stripe (``VDD!``, 38.8 um on the single-port macro), so both halves of
+the VDD pins are crossed in either orientation. Rails that run on past their
+last strap next to the stack get short straps of their own. The grid stage
+fails unless both nets pass the grid connectivity check and every supply pin
+of every SRAM has a Metal4 to Metal5 via of its net.
+
+IR drop
+~~~~~~~
+
+The limit is 3% of the supply on each rail, 32 mV at the slow corner's
+1.08 V. We size the grid against the placed netlist's power at the slow
+corner with the default activity, 124 mW, of which the standard cells draw
+about 99 mW (92 mA) and the SRAMs 25 mW.
+
+- The logic strip is crossed by about ten VDD straps, so one strap carries
+  about 9 mA. A 4 um TopMetal1 strap over the 1,966 um core height is
+  0.021 x 1966 / 4 = 10.3 ohm. Fed only at its two ends by the ring, with
+  the load spread along it, it drops I R / 8 = 11.6 mV, 1.1%.
+- A rail of 0.44 um Metal1 has 0.31 ohm/um and carries about 0.45 uA/um.
+  Between straps 75.6 um apart it drops under 0.1 mV.
+- A via stack from Metal1 to TopMetal1 carries about 30 uA, well under a
+  millivolt.
+
+The bound is 1.1% with the straps fed at their ends alone. A 2.2 um strap
+would have given 2.0%, too close to the limit once the local density and the
+final netlist's power are counted, hence 4 um. The static analysis of
+the first placement found 4.4 mV on VDD and 3.9 mV on VSS (0.41% and
+0.36%).
+
+Scan chains
+-----------
+
+Every flop becomes a scan flop once the floorplan is made, before the power
+grid is built. The swap keeps each register's instance name, which the
+constraints use to find the synchroniser stages. Chains are stitched after
+the first global placement, each within one clock domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - ports
+   * - 0 to 7
+     - ``core_clk``
+     - ``scan_in[0]`` to ``scan_in[7]``, ``scan_out[0]`` to ``scan_out[7]``
+   * - 8 + N
+     - ``rx_clkN``
+     - ``scan_in[8+N]``, ``scan_out[8+N]``
+
+- The clock pin of each flop is traced back through buffers and clock gates
+  to its port, which gives its domain. A flop on any other clock stops the
+  stage.
+- The core flops are cut by x into eight columns of equal count. Within a
+  column, and within each port domain, the flops follow a Hilbert curve over
+  their bounding box. The curve keeps neighbours close and both of its ends
+  lie on the south side of the box, near the scan pins.
+- A chain that would end on a synchroniser's first stage (``stage1_q``) has
+  its last other flop moved to the end.
+- ``scan_out`` is tied low in the netlist. The stitch moves each port to the
+  end of its chain and removes the tie logic that drove it.
+- ``scan_en`` drives every scan enable. Repair then builds its buffer tree
+  within the library's fanout limit of 8.
+
+Flow
+----
+
+Each stage is one script that reads the previous stage's database and writes
+its own database and DEF under ``build/pnr``. The settings are OpenROAD
+commands and variables, grouped by stage in ``flow/config.tcl``, with four
+threads. The make targets and the tool that runs each script are in
+``tools/``. A stage reruns only when the content of one of its inputs
+changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - result
+   * - ``floorplan``
+     - ``flow/floorplan.tcl``
+     - outline, tracks, macro stack, keep-outs, pins
+   * - ``scan_swap``
+     - ``flow/scan_swap.tcl``
+     - scan flops
+   * - ``pdn``
+     - ``flow/pdn.tcl``
+     - power grid and its checks
+   * - ``place``
+     - ``flow/place.tcl``, ``flow/scan_stitch.tcl``
+     - timing-driven global placement, scan stitch, incremental placement,
+       design repair, legalization, ``frer_place.v``
+   * - ``place_report``
+     - ``flow/report_place.tcl``
+     - slow-corner timing in functional mode, static IR drop, runtimes
+   * - ``place_pictures``
+     - ``flow/picture.tcl``
+     - layout and density pictures
+   * - ``check_floorplan``
+     - ``flow/check_floorplan.tcl``
+     - the checks below
+
+Crosstalk repair is turned off, since no limit asks for it. The timing report
+reads the constraints as sign-off does (test pins held), with the 5%
+derates, the full clock uncertainty, scan flops and clock gates, and ideal
+clocks.
+
+Checks
+~~~~~~
+
+``check_floorplan`` reads the floorplan and placed DEFs and the flow's
+settings. It fails on any of these:
+
+- utilization at the floorplan outside 53% +-1 point, or an aspect ratio other
+  than 1.3,
+- a macro out of order, in the wrong orientation, off the east edge, or with a
+  channel that differs from its setting by more than 4 um,
+- a standard cell within 10 um of a pinless macro edge, or unplaced,
+- a channel filled above its cap by more than 5 points,
+- a pin off its edge or region, or the ports out of order on the west edge,
+- a signal pin or wire outside Metal1 to Metal5, a supply pin off TopMetal1,
+  or any shape on TopMetal2,
+- a plain flop left, a chain that is broken, crosses a domain, ends on a
+  ``stage1_q`` flop or misses its ports, a scan flop on no chain, or a
+  ``scan_en`` net over eight loads.
+
+``test_check_floorplan`` plants six faults in copies of the layouts (a
+flipped macro, a pin on the wrong edge, a chain ending on a first stage, a
+cell in a keep-out, a supply shape on TopMetal2, a shrunk core) and passes
+only if the check fails on each and passes the clean layouts.
+
+First placement
+---------------
+
+The RTL is not complete yet, so this run used a stand-in netlist with the
+real ports, macros and unit names (31,144 cells, 8,151 registers). Its logic
+is rough, and the timing below says more about the flow than about the
+design. The pictures were made by the flow at commit dd9a5e1.
+
+.. image:: images/floorplan_layout.png
+   :width: 60%
+
+.. image:: images/floorplan_density.png
+   :width: 60%
+
+In the density map each 20 um bin is coloured by its cell area, blue for
+empty through green and yellow to red for full, and the macros are grey. The
+strip sits near the 60% target. The channels hold 20% to 29% of their area,
+under the 50% cap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - setup WNS (ns)
+     - failing endpoints
+     - hold WNS (ns)
+   * - ``core_clk``
+     - -0.584
+     - 36
+     - -0.708
+   * - ``rx_clk0``
+     - 3.159
+     - 0
+     - -0.407
+   * - ``rx_clk1``
+     - 3.129
+     - 0
+     - -0.596
+   * - ``rx_clk2``
+     - 2.931
+     - 0
+     - -0.405
+   * - ``rx_clk3``
+     - 3.169
+     - 0
+     - -0.459
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wall time (s)
+   * - floorplan
+     - 0.46
+   * - scan swap
+     - 0.10
+   * - power grid
+     - 0.56
+   * - placement
+     - 7.21
+
+The worst ``core_clk`` paths start at ``dsc_ready``, whose budget leaves
+2.3 ns, and run through the stand-in's descriptor queue, which pops through an
+eight-way multiplexer. The real queue lets ``dsc_ready`` reach only its pop
+logic. Every hold miss ends at an SRAM input, whose library hold time is 0.7
+to 1.0 ns. Hold repair after the clock tree pads these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - before
+     - after
+   * - stream-table channels 90 to 110 um
+     - 254 gcell edges over capacity by 361 tracks
+     - 10 edges by 10 tracks
+   * - scan order, 30 um bands to Hilbert curve
+     - 661 mm of scan wire
+     - 242 mm
+   * - short straps on rail ends beside the stack
+     - worst VDD drop 15 mV
+     - 4.4 mV
+   * - channel caps removed before legalization
+     - channels emptied, 992 um largest move, wire length +47%
+     - 130 um largest move, +1%
+
+Open points
+~~~~~~~~~~~
+
+- The figures above come from the stand-in netlist and must be taken again
+  from the synthesized RTL. The floorplan follows the netlist on its own, but
+  the channel widths and the channel cap should be read again from its
+  density map and global routes.
+- The interactive viewer's density map cannot be saved in a batch run, so
+  ``flow/picture.tcl`` bins the cells itself.
+- Hold at the SRAM inputs, the clock trees and routing are later stages.
