@@ -132,6 +132,8 @@ Keep-outs
 - The macros block Metal1 to Metal4 by their LEF obstructions. Only Metal5
   crosses them.
 
+The IHP SG13G2 cells need no well taps, so the floorplan places none.
+
 Pins
 ----
 

@@ -1,7 +1,3 @@
-# Holds a layout and the flow's settings to the floorplan and scan plan.
-# PNR_CHECK_STAGE is floorplan (the floorplan DEF, for the utilization) or
-# place (the placed DEF, for everything else).
-
 set passed 0
 set failed 0
 proc verdict {name ok detail} {
@@ -35,6 +31,8 @@ proc fail_run {message} {
   exit 1
 }
 
+# The utilization is judged on the floorplan DEF (stage floorplan), all else
+# on the placed DEF (stage place).
 if {[catch {
   set stage $::env(PNR_CHECK_STAGE)
   set def_file $::env(PNR_CHECK_DEF)

@@ -1,5 +1,3 @@
-# Sourced by place.tcl after the first global placement.
-
 set block [ord::get_db_block]
 set scan_cells [dict values $scan_masters]
 

@@ -1,5 +1,3 @@
-"""Plants faults in copies of the layout and sees the floorplan check fail on each."""
-
 import argparse
 import os
 import re
