@@ -1,0 +1,590 @@
+`timescale 1ns / 1ps
+
+package frer_sb_pkg;
+
+  import frer_pkg::*;
+  import frer_model_pkg::*;
+  import frer_stim_pkg::*;
+
+  localparam int SLOTS = 32;              // key buffer slots per port
+  localparam int LATENCY_BOUND = 40;      // core cycles, commit to descriptor
+  localparam longint COMMIT_EDGES = 11;       // port edges from the end byte to the commit
+
+  typedef enum int {F_OPEN, F_PENDING, F_COMMITTED, F_DROPPED} frame_state_e;
+
+  class frame_rec;
+    int           port;
+    int           serial;
+    logic [5:0]   number;
+    bytes_t       data;
+    logic [255:0] record;
+    frame_state_e state = F_OPEN;
+    string        reason;
+    longint       commit_edge;
+    realtime      t_commit;
+    longint       core_commit;            // core edges seen at the commit
+    bit           may_refuse;             // the port's buffer can be full
+    bit           must_refuse;            // start byte within eleven cycles of an end byte
+    bit           no_slot;                // no slot can be free
+    bit           after_restart;
+    int           same_ahead;
+    int           other_ahead;
+    longint       shows_at_commit;
+    rx_job        job;
+  endclass
+
+  // INSTALL or REMOVE between its last request word and its response
+  class change_rec;
+    int          handle;
+    bit          install;
+    logic [31:0] words [$];
+    bit          applied;
+    logic [31:0] response [$];
+  endclass
+
+  // READ_STREAM: every state the stream passes through until the answer is placed
+  class read_rec;
+    int          handle;
+    logic [63:0] counters [$];
+    logic [63:0] states [$];
+    bit          answered;
+    bit          resolved;
+    logic [63:0] got_counters;
+    logic [63:0] got_state;
+    int          decisions_after;
+  endclass
+
+  class request_rec;
+    longint      serial;
+    logic [31:0] words [$];
+    logic [31:0] response [$];
+    bit          model_check = 1'b1;
+    bit          answered;
+    change_rec   change;
+    read_rec     read;
+    realtime     t_sent;
+    realtime     t_answered;
+  endclass
+
+  typedef struct {
+    longint  index;
+    int      port;
+    realtime t_commit;
+  } show_t;
+
+  class frer_scoreboard;
+
+    frer_model model;
+    int        errors;
+    int        error_prints = 200;
+
+    // FRAME TRACKING
+
+    frame_rec   frames [4][$];            // in start order, until a later descriptor passes them
+    frame_rec   open_frame [4];
+    frame_rec   pending [4][$];           // good end byte seen, waiting for the commit edge
+    logic [5:0] next_number [4];
+    longint     last_eof_edge [4];
+    int         undecided [4];            // committed frames without a descriptor
+    bit         restart_flag [4];
+    int         serial;
+    realtime    show_times [4][$];
+    show_t      recent [$];
+    longint     shows;
+    longint     last_ready_low;           // last core edge that sampled dsc_ready low
+
+    // RESULTS
+
+    int decisions;
+    int lost;
+    int spurious;
+    int corrupted;
+    int refused;
+    int refused_port [4];
+    int hand_checks;
+    int hand_mismatches;
+    int latency_max = -1;
+    int latency_count;
+    int latency_max_any = -1;
+    int restart_max = -1;
+    int restart_count [4];
+    int committed_count;
+    int hits;
+    int passes;
+    int discards;
+
+    // CONFIGURATION
+
+    request_rec requests [$];
+    change_rec  changes [$];
+    read_rec    reads [$];
+    longint     requests_sent;
+    longint     responses;
+    bit         timer_mask;
+
+    function new();
+      model = new();
+      foreach (next_number[p]) begin
+        next_number[p]   = '0;
+        last_eof_edge[p] = -1000;
+        undecided[p]     = 0;
+        restart_flag[p]  = 1'b0;
+        open_frame[p]    = null;
+      end
+      last_ready_low = 0;
+    endfunction
+
+    function void fail(string message);
+      errors++;
+      if (errors > error_prints) return;
+`ifdef VERILATOR
+      // A $error ends a Verilator run at once, so the run goes on with a printed
+      // error and is judged by its closing line.
+      $display("%%Error: %0.3f ns: %s", $realtime, message);
+`else
+      $error("%0.3f ns: %s", $realtime, message);
+`endif
+    endfunction
+
+    function string describe(frame_rec f);
+      return $sformatf("port %0d frame %0d serial %0d %s%s", f.port, f.number, f.serial,
+                       f.state.name(), f.reason == "" ? "" : {" (", f.reason, ")"});
+    endfunction
+
+    function string dsc_text(dsc_t d);
+      return $sformatf("port %0d frame %0d hit %0d handle %0d pass %0d tag_op %0d seq %04h",
+                       d.port, d.frame, d.hit, d.handle, d.pass, d.tag_op, d.seq);
+    endfunction
+
+    function void drop(frame_rec f, string reason);
+      if (f.state == F_COMMITTED) undecided[f.port]--;
+      f.state  = F_DROPPED;
+      f.reason = reason;
+    endfunction
+
+    function int recent_shows(int port, realtime now);
+      while (show_times[port].size() > 0 && now - show_times[port][0] > 30.0)
+        void'(show_times[port].pop_front());
+      return show_times[port].size();
+    endfunction
+
+    // RECEIVE SIDE
+
+    function void commit_due(int port, longint edge_index, realtime now, longint core_edges);
+      frame_rec f;
+      while (pending[port].size() > 0 && pending[port][0].commit_edge <= edge_index) begin
+        f = pending[port].pop_front();
+        if (f.state != F_PENDING) continue;
+        f.state       = F_COMMITTED;
+        f.t_commit    = now;
+        f.core_commit = core_edges;
+        f.same_ahead  = undecided[port];
+        f.other_ahead = 0;
+        foreach (undecided[q]) if (q != port) f.other_ahead += undecided[q];
+        f.shows_at_commit = shows;
+        f.after_restart   = restart_flag[port];
+        restart_flag[port] = 1'b0;
+        undecided[port]++;
+        committed_count++;
+      end
+    endfunction
+
+    // One sampled byte; active is 0 while the port's domain is in reset.
+    function void rx_edge(int port, longint edge_index, bit active, bit first_edge,
+                          bit valid, bit sof, bit eof, bit err, logic [7:0] data,
+                          rx_job job, realtime now, longint core_edges);
+      frame_rec f;
+
+      commit_due(port, edge_index, now, core_edges);
+      if (!valid) return;
+      if (first_edge && sof) fail($sformatf("bench: port %0d start byte at the first edge after a reset", port));
+      if (!active) return;
+
+      if (sof) begin
+        if (open_frame[port] != null) drop(open_frame[port], "cut by a start byte");
+        f = new();
+        f.port        = port;
+        f.serial      = serial++;
+        f.number      = next_number[port];
+        f.job         = job;
+        f.must_refuse = edge_index - last_eof_edge[port] <= COMMIT_EDGES;
+        f.may_refuse  = f.must_refuse || undecided[port] + recent_shows(port, now) >= SLOTS;
+        f.no_slot     = undecided[port] >= SLOTS + DSC_DEPTH + 2;
+        next_number[port]++;
+        frames[port].push_back(f);
+        open_frame[port] = f;
+      end
+
+      f = open_frame[port];
+      if (f == null) return;
+      f.data.push_back(data);
+      if (eof) begin
+        last_eof_edge[port] = edge_index;
+        open_frame[port] = null;
+        if (err) begin
+          drop(f, "error at its end byte");
+        end else if (f.must_refuse) begin
+          drop(f, "started within eleven cycles of an end byte");
+        end else begin
+          f.state       = F_PENDING;
+          f.commit_edge = edge_index + COMMIT_EDGES;
+          f.record      = frer_model::record(f.data, f.number);
+          pending[port].push_back(f);
+        end
+      end
+    endfunction
+
+    function void port_reset(int port);
+      if (open_frame[port] != null) drop(open_frame[port], "port reset");
+      open_frame[port] = null;
+      foreach (pending[port][i])
+        if (pending[port][i].state == F_PENDING) drop(pending[port][i], "reset before its commit");
+      pending[port].delete();
+      next_number[port]   = '0;
+      last_eof_edge[port] = -1000;
+    endfunction
+
+    function void core_reset();
+      foreach (frames[p]) begin
+        port_reset(p);
+        foreach (frames[p][i]) if (frames[p][i].state != F_DROPPED) drop(frames[p][i], "core reset");
+        frames[p].delete();
+        undecided[p] = 0;
+        show_times[p].delete();
+        restart_flag[p] = 1'b0;
+      end
+      recent.delete();
+      model = new();
+      foreach (requests[i]) requests[i].answered = 1'b1;
+      requests.delete();
+      changes.delete();
+      reads.delete();
+    endfunction
+
+    function int outstanding();
+      int count = 0;
+      foreach (undecided[p]) count += undecided[p];
+      foreach (pending[p]) foreach (pending[p][i]) if (pending[p][i].state == F_PENDING) count++;
+      return count;
+    endfunction
+
+    // DECISIONS
+
+    function dsc_t miss(int port, logic [255:0] rec);
+      dsc_t d = '0;
+      d.port  = 2'(port);
+      d.frame = rec[255:250];
+      d.pass  = 1'b1;
+      d.seq   = rec[249] ? rec[248:233] : 16'h0;
+      return d;
+    endfunction
+
+    function void apply_change(change_rec c);
+      model.execute(c.words, c.response);
+      c.applied = 1'b1;
+      snapshot(c.handle);
+    endfunction
+
+    // While an INSTALL or REMOVE of h is under way, a frame that hit the old entry
+    // may also miss, and the new entry counts from its first hit.
+    function dsc_t expected(int port, logic [255:0] rec, dsc_t got);
+      int look;
+      if (changes.size() == 0) return model.decide(2'(port), rec);
+      look = model.lookup(rec);
+      if (got.hit)
+        foreach (changes[i])
+          if (!changes[i].applied && changes[i].install && changes[i].handle == int'(got.handle) &&
+              look != int'(got.handle))
+            apply_change(changes[i]);
+      look = model.lookup(rec);
+      if (!got.hit && look >= 0)
+        foreach (changes[i])
+          if (!changes[i].applied && changes[i].handle == look) return miss(port, rec);
+      return model.decide(2'(port), rec);
+    endfunction
+
+    function void hand_check(frame_rec f, dsc_t d);
+      rx_job j = f.job;
+      bit    bad = 1'b0;
+      if (j == null) return;
+      if (j.expect_hit < 0 && j.expect_handle < 0 && j.expect_pass < 0 && j.expect_tag_op < 0 &&
+          j.expect_seq < 0) return;
+      hand_checks++;
+      if (j.expect_hit >= 0 && int'(d.hit) != j.expect_hit) bad = 1'b1;
+      if (j.expect_handle >= 0 && int'(d.handle) != j.expect_handle) bad = 1'b1;
+      if (j.expect_pass >= 0 && int'(d.pass) != j.expect_pass) bad = 1'b1;
+      if (j.expect_tag_op >= 0 && int'(d.tag_op) != j.expect_tag_op) bad = 1'b1;
+      if (j.expect_seq >= 0 && int'(d.seq) != j.expect_seq) bad = 1'b1;
+      if (bad) begin
+        hand_mismatches++;
+        fail($sformatf("%s: descriptor %s, expected hit %0d handle %0d pass %0d tag_op %0d seq %04h",
+                       j.label, dsc_text(d), j.expect_hit, j.expect_handle, j.expect_pass,
+                       j.expect_tag_op, j.expect_seq));
+      end
+    endfunction
+
+    function void descriptor(dsc_t d, realtime now, longint show_edge);
+      int       port = int'(d.port);
+      int       index = -1;
+      int       latency;
+      int       later = 0;
+      bit       ready_ok;
+      frame_rec f;
+      dsc_t     want;
+      string    what;
+      show_t    entry;
+
+      shows++;
+      decisions++;
+      show_times[port].push_back(now);
+      foreach (reads[i]) if (reads[i].answered) reads[i].decisions_after++;
+
+      foreach (frames[port][i])
+        if (frames[port][i].state == F_COMMITTED && frames[port][i].number == d.frame) begin
+          index = i;
+          break;
+        end
+      if (index < 0) begin
+        spurious++;
+        what = "no such frame";
+        foreach (frames[port][i])
+          if (frames[port][i].number == d.frame) begin
+            what = describe(frames[port][i]);
+            break;
+          end
+        fail($sformatf("spurious descriptor %s: %s", dsc_text(d), what));
+        expire_reads();
+        return;
+      end
+
+      for (int i = 0; i < index; i++) begin
+        f = frames[port][i];
+        if (f.state != F_COMMITTED) continue;
+        undecided[port]--;
+        f.state = F_DROPPED;
+        if (f.may_refuse) begin
+          refused++;
+          refused_port[port]++;
+        end else begin
+          lost++;
+          fail($sformatf("lost decision: %s, committed at %0.3f ns, skipped by frame %0d",
+                         describe(f), f.t_commit, d.frame));
+        end
+      end
+      f = frames[port][index];
+      frames[port] = frames[port][index + 1 : $];
+      undecided[port]--;
+      f.state = F_DROPPED;
+      f.reason = "decided";
+
+      if (f.no_slot)
+        fail($sformatf("%s admitted while no key buffer slot could be free", describe(f)));
+
+      want = expected(port, f.record, d);
+      if (want !== d) begin
+        corrupted++;
+        fail($sformatf("corrupted decision: got %s, expected %s (frame serial %0d)",
+                       dsc_text(d), dsc_text(want), f.serial));
+      end
+      if (want.hit) snapshot(int'(want.handle));
+      if (d.hit) hits++;
+      if (d.pass) passes++;
+      else discards++;
+      hand_check(f, d);
+
+      // latency from the commit edge
+      latency = int'(show_edge - f.core_commit);
+      if (latency > latency_max_any) latency_max_any = latency;
+      ready_ok = last_ready_low <= f.core_commit;
+      foreach (recent[i])
+        if (recent[i].index >= f.shows_at_commit && recent[i].port != port &&
+            recent[i].t_commit > f.t_commit) later++;
+      if (ready_ok && f.same_ahead == 0 && f.other_ahead + later <= 1) begin
+        latency_count++;
+        if (latency > latency_max) latency_max = latency;
+        if (latency > LATENCY_BOUND)
+          fail($sformatf("latency %0d cycles without contention: %s, committed at %0.3f ns",
+                         latency, describe(f), f.t_commit));
+      end
+      if (f.after_restart && ready_ok && f.same_ahead == 0) begin
+        restart_count[port]++;
+        if (latency > restart_max) restart_max = latency;
+        if (latency > LATENCY_BOUND)
+          fail($sformatf("first frame after a restart took %0d cycles: %s, committed at %0.3f ns",
+                         latency, describe(f), f.t_commit));
+      end
+
+      entry.index = shows;
+      entry.port = port;
+      entry.t_commit = f.t_commit;
+      recent.push_back(entry);
+      if (recent.size() > 256) void'(recent.pop_front());
+      expire_reads();
+    endfunction
+
+    // CONFIGURATION
+
+    function bit well_formed(logic [31:0] words[$]);
+      int count;
+      case (words[0][31:24])
+        8'h01:   count = 8;
+        8'h02:   count = 12;
+        8'h03:   count = 0;
+        8'h04:   count = 2;
+        8'h05:   count = 0;
+        8'h06:   count = 1;
+        8'h07:   count = 0;
+        default: return 1'b0;
+      endcase
+      return words.size() == count + 1;
+    endfunction
+
+    function bit read_matches(read_rec r, logic [63:0] counters, logic [63:0] state);
+      logic [63:0] mask = timer_mask ? ~(64'hFF << 49) : '1;
+      return counters == r.got_counters && (state & mask) == (r.got_state & mask);
+    endfunction
+
+    function void snapshot(int handle);
+      logic [63:0] counters;
+      logic [63:0] state;
+      foreach (reads[i]) begin
+        if (reads[i].handle != handle || reads[i].resolved) continue;
+        model.read_stream(handle, counters, state);
+        reads[i].counters.push_back(counters);
+        reads[i].states.push_back(state);
+        if (reads[i].answered && read_matches(reads[i], counters, state)) reads[i].resolved = 1'b1;
+      end
+      prune_reads();
+    endfunction
+
+    function void prune_reads();
+      read_rec keep [$];
+      foreach (reads[i]) if (!reads[i].resolved) keep.push_back(reads[i]);
+      reads = keep;
+    endfunction
+
+    // An answer that no decision order explains stays open until every decision
+    // that could have come ahead of it has left the queue.
+    function void expire_reads();
+      foreach (reads[i]) begin
+        if (!reads[i].answered || reads[i].resolved) continue;
+        if (reads[i].decisions_after > DSC_DEPTH + 4) begin
+          fail($sformatf("READ_STREAM of %0d gave counters %016h state %016h, which no decision order gives (last model value %016h %016h)",
+                         reads[i].handle, reads[i].got_counters, reads[i].got_state,
+                         reads[i].counters[$], reads[i].states[$]));
+          reads[i].resolved = 1'b1;
+        end
+      end
+      prune_reads();
+    endfunction
+
+    function request_rec request_sent(logic [31:0] words[$], bit model_check, realtime now);
+      request_rec  r = new();
+      logic [7:0]  opcode = words[0][31:24];
+      int          index = int'(words[0][15:8]);
+      logic [63:0] counters;
+      logic [63:0] state;
+
+      r.serial      = requests_sent++;
+      r.words       = words;
+      r.model_check = model_check;
+      r.t_sent      = now;
+      if (model_check && well_formed(words)) begin
+        if (opcode == OP_INSTALL || opcode == OP_REMOVE) begin
+          r.change = new();
+          r.change.handle  = index;
+          r.change.install = opcode == OP_INSTALL;
+          r.change.words   = words;
+          changes.push_back(r.change);
+        end
+        if (opcode == OP_READ_STREAM) begin
+          r.read = new();
+          r.read.handle = index;
+          model.read_stream(index, counters, state);
+          r.read.counters.push_back(counters);
+          r.read.states.push_back(state);
+          reads.push_back(r.read);
+        end
+      end
+      requests.push_back(r);
+      return r;
+    endfunction
+
+    function void compare_words(string what, logic [31:0] got[$], logic [31:0] want[$]);
+      string text = "";
+      bit    bad = got.size() != want.size();
+      foreach (want[i]) if (i < got.size() && got[i] !== want[i]) bad = 1'b1;
+      if (!bad) return;
+      foreach (got[i]) text = {text, $sformatf(" %08h", got[i])};
+      text = {text, " expected"};
+      foreach (want[i]) text = {text, $sformatf(" %08h", want[i])};
+      fail($sformatf("%s response:%s", what, text));
+    endfunction
+
+    function void response(logic [31:0] words[$], realtime now);
+      request_rec  r;
+      logic [31:0] want [$];
+      change_rec   keep [$];
+
+      if (requests.size() == 0) begin
+        fail($sformatf("configuration response %08h without a request", words[0]));
+        return;
+      end
+      r = requests.pop_front();
+      r.response   = words;
+      r.answered   = 1'b1;
+      r.t_answered = now;
+      responses++;
+
+      if (words[0][31:8] !== r.words[0][31:8])
+        fail($sformatf("response header %08h for request %08h", words[0], r.words[0]));
+
+      if (r.change != null) begin
+        if (!r.change.applied) apply_change(r.change);
+        foreach (changes[i]) if (changes[i] != r.change) keep.push_back(changes[i]);
+        changes = keep;
+        compare_words("INSTALL or REMOVE", words, r.change.response);
+      end else if (r.read != null) begin
+        if (words.size() != 5 || words[0][7:0] != 8'h00) begin
+          compare_words("READ_STREAM", words, '{{r.words[0][31:8], 8'h00}, 32'h0, 32'h0, 32'h0, 32'h0});
+          r.read.resolved = 1'b1;
+        end else begin
+          r.read.answered     = 1'b1;
+          r.read.got_counters = {words[2], words[1]};
+          r.read.got_state    = {words[4], words[3]};
+          foreach (r.read.counters[i])
+            if (read_matches(r.read, r.read.counters[i], r.read.states[i])) r.read.resolved = 1'b1;
+        end
+        prune_reads();
+      end else if (r.model_check) begin
+        model.execute(r.words, want);
+        compare_words($sformatf("request %08h", r.words[0]), words, want);
+        if (r.words[0][31:24] == OP_WRITE_STATE && words[0][7:0] == 8'h00)
+          snapshot(int'(r.words[0][15:8]));
+      end
+    endfunction
+
+    function void finish();
+      foreach (frames[p]) begin
+        foreach (frames[p][i]) begin
+          if (frames[p][i].state != F_COMMITTED) continue;
+          if (frames[p][i].may_refuse) begin
+            refused++;
+            refused_port[p]++;
+          end else begin
+            lost++;
+            fail($sformatf("lost decision: %s, committed at %0.3f ns, never decided",
+                           describe(frames[p][i]), frames[p][i].t_commit));
+          end
+        end
+      end
+      if (requests.size() > 0)
+        fail($sformatf("%0d configuration requests without a response", requests.size()));
+      foreach (reads[i])
+        if (!reads[i].resolved)
+          fail($sformatf("READ_STREAM of %0d never matched the model", reads[i].handle));
+    endfunction
+
+  endclass
+
+endpackage
