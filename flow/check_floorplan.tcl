@@ -155,7 +155,8 @@ foreach pair $macro_pairs {
       [format "east edge %.2f, core edge %.2f" $east $core_ux]
   }
   set gap [expr {$uly - $luy}]
-  verdict macros:$upper_unit:channel [expr {abs($gap - $channel) < 4.0}] [format "channel %.2f um, planned %s" $gap $channel]
+  verdict macros:$upper_unit:channel [expr {$gap >= $channel_min_share * $channel - 4.0 && $gap <= $channel + 4.0}] \
+    [format "channel %.2f um, planned %s" $gap $channel]
   if {$previous_lower ne ""} {
     set back [expr {$previous_bottom - $uuy}]
     verdict macros:$upper_unit:back [expr {$back >= 0 && $back <= $back_gap_limit}] [format "%.2f um below %s" $back $previous_lower]

@@ -38,6 +38,7 @@ set macro_pairs {
   {u_stab2 u_stab3 110}
   {u_state u_count 130}
 }
+set channel_min_share 0.85             ;# least share of a planned channel on a short core
 set macro_back_gap 3.78                ;# pinless edges of two pairs, one row apart
 set macro_halo 10.0                    ;# keep-out on pinless edges
 set macro_pin_halo 1.0                 ;# rows stop short of the pin edge

@@ -70,36 +70,59 @@ set core_lx $margin_x
 set core_ly $margin_y
 set core_ux [expr {$margin_x + $core_width}]
 set core_uy [expr {$margin_y + $core_height}]
-set top $core_uy
-set stack_west $core_ux
-set channels {}
-foreach pair $macro_pairs {
-  lassign $pair upper_unit lower_unit channel
-  set upper [find_macro $upper_unit]
-  set lower [find_macro $lower_unit]
 
-  set width [um [[$upper getMaster] getWidth]]
-  set height [um [[$upper getMaster] getHeight]]
-  set x [snap_down [expr {$core_ux - $width}] $core_lx $site_width]
-  set y [snap_down [expr {$top - $height}] $core_ly $row_height]
-  place_macro -macro_name [$upper getName] -location [list $x $y] -orientation R0 -exact
-  set channel_top $y
-  set stack_west [expr {min($stack_west, $x)}]
+# Channels keep their planned heights while the stack fits the core. On a
+# shorter core they shrink in proportion, down to channel_min_share.
+proc stack_layout {share} {
+  global macro_pairs core_lx core_ly core_ux core_uy site_width row_height macro_back_gap
+  set top $core_uy
+  set west $core_ux
+  set spans {}
+  set places {}
+  foreach pair $macro_pairs {
+    lassign $pair upper_unit lower_unit channel
+    set upper [find_macro $upper_unit]
+    set lower [find_macro $lower_unit]
 
-  set width [um [[$lower getMaster] getWidth]]
-  set height [um [[$lower getMaster] getHeight]]
-  set x [snap_down [expr {$core_ux - $width}] $core_lx $site_width]
-  set y [snap_down [expr {$channel_top - $channel - $height}] $core_ly $row_height]
-  place_macro -macro_name [$lower getName] -location [list $x $y] -orientation MX -exact
-  set channel_bottom [expr {$y + $height}]
-  set stack_west [expr {min($stack_west, $x)}]
+    set width [um [[$upper getMaster] getWidth]]
+    set height [um [[$upper getMaster] getHeight]]
+    set x [snap_down [expr {$core_ux - $width}] $core_lx $site_width]
+    set y [snap_down [expr {$top - $height}] $core_ly $row_height]
+    lappend places [list [$upper getName] $x $y R0]
+    set channel_top $y
+    set west [expr {min($west, $x)}]
 
-  dict set channels "$upper_unit $lower_unit" [list $channel_bottom $channel_top]
-  set top [expr {$y - $macro_back_gap}]
+    set width [um [[$lower getMaster] getWidth]]
+    set height [um [[$lower getMaster] getHeight]]
+    set x [snap_down [expr {$core_ux - $width}] $core_lx $site_width]
+    set y [snap_down [expr {$channel_top - $share * $channel - $height}] $core_ly $row_height]
+    lappend places [list [$lower getName] $x $y MX]
+    set west [expr {min($west, $x)}]
+
+    dict set spans "$upper_unit $lower_unit" [list [expr {$y + $height}] $channel_top]
+    set top [expr {$y - $macro_back_gap}]
+  }
+  return [list [expr {$top + $macro_back_gap}] $west $spans $places]
 }
-if {$top + $macro_back_gap - $macro_halo < $core_ly} {
-  error [format "floorplan: the macro stack ends %.1f um below the core" [expr {$core_ly - $top}]]
+
+set planned 0.0
+foreach pair $macro_pairs { set planned [expr {$planned + [lindex $pair 2]}] }
+set share 1.0
+lassign [stack_layout $share] bottom stack_west channels places
+while {$bottom < $core_ly - 1e-6} {
+  set share [expr {$share - ($core_ly - $bottom + $row_height) / $planned}]
+  if {$share < $channel_min_share} {
+    error [format "floorplan: the macro stack needs channels at %.0f%% of their plan, under the %.0f%% allowed" \
+      [expr {100 * $share}] [expr {100 * $channel_min_share}]]
+  }
+  lassign [stack_layout $share] bottom stack_west channels places
 }
+foreach place $places {
+  lassign $place name x y orientation
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+}
+puts [format "floorplan: channels at %.1f%% of their plan, %.1f um of core below the stack" \
+  [expr {100 * $share}] [expr {$bottom - $core_ly}]]
 foreach inst $macros { $inst setPlacementStatus LOCKED }
 
 # KEEP-OUTS
