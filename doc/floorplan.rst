@@ -34,22 +34,22 @@ so the outline follows the netlist.
 
    * - quantity
      - plan estimate
-     - first placement
+     - synthesized RTL
    * - standard-cell area
      - 0.57 mm2
-     - 0.627 mm2
+     - 0.476 mm2
    * - macro area
      - 0.944 mm2
      - 0.944 mm2
    * - core
      - about 1,480 x 1,930 um
-     - 1,510.08 x 1,965.60 um
+     - 1,435.68 x 1,867.32 um
    * - die
      -
-     - 1,550.40 x 2,010.96 um
+     - 1,476.00 x 1,912.68 um
    * - utilization at the floorplan
      - 53%
-     - 52.9%
+     - 53.0%
 
 Macro stack
 -----------
@@ -89,10 +89,12 @@ rounding to the row grid. Every macro is flush with the east edge of the core.
      - 130
 
 The macros add up to 1,260.6 um of height and the channels to 610 um. With the
-four back-to-back gaps the stack is 1,902 um tall, which leaves about 60 um of
-core below ``u_count``. The macros are found by their master names and placed
-by the wrapper's instance name, so a change in the netlist's hierarchy
-separator does not move them.
+four back-to-back gaps the stack is 1,902 um tall. The synthesized RTL gives a
+core only 1,867 um tall, so the floorplan shrinks every channel by the same
+share until the stack fits (93% here, giving 123.9, 104.2 and 123.1 um). It
+stops with an error below 85%, where the outline itself has to change. The
+macros are found by their master names and placed by the wrapper's instance
+name, so a change in the netlist's hierarchy separator does not move them.
 
 The channels are sized from the nets that leave them westward. Each macro
 pair brings its functional pins into its channel. Tied pins (BIST, byte masks,
@@ -205,24 +207,23 @@ IR drop
 ~~~~~~~
 
 The limit is 3% of the supply on each rail, 32 mV at the slow corner's
-1.08 V. We size the grid against the placed netlist's power at the slow
-corner with the default activity, 124 mW, of which the standard cells draw
-about 99 mW (92 mA) and the SRAMs 25 mW.
+1.08 V. The placed RTL draws 64 mW at the slow corner with the default
+activity, and the read-modify-write engine is still missing from it. We size
+the grid for 130 mW, of which the standard cells draw about 105 mW (97 mA).
 
-- The logic strip is crossed by about ten VDD straps, so one strap carries
-  about 9 mA. A 4 um TopMetal1 strap over the 1,966 um core height is
-  0.021 x 1966 / 4 = 10.3 ohm. Fed only at its two ends by the ring, with
-  the load spread along it, it drops I R / 8 = 11.6 mV, 1.1%.
-- A rail of 0.44 um Metal1 has 0.31 ohm/um and carries about 0.45 uA/um.
-  Between straps 75.6 um apart it drops under 0.1 mV.
-- A via stack from Metal1 to TopMetal1 carries about 30 uA, well under a
+- The logic strip is crossed by about nine VDD straps, so one strap carries
+  about 11 mA. A 4 um TopMetal1 strap over the 1,867 um core height is
+  0.021 x 1867 / 4 = 9.8 ohm. Fed only at its two ends by the ring, with the
+  load spread along it, it drops I R / 8 = 13.5 mV, 1.3%.
+- A rail of 0.44 um Metal1 has 0.31 ohm/um and carries about 0.56 uA/um.
+  Between straps 75.6 um apart it drops about 0.1 mV.
+- A via stack from Metal1 to TopMetal1 carries about 42 uA, under half a
   millivolt.
 
-The bound is 1.1% with the straps fed at their ends alone. A 2.2 um strap
-would have given 2.0%, too close to the limit once the local density and the
-final netlist's power are counted, hence 4 um. The static analysis of
-the first placement found 4.4 mV on VDD and 3.9 mV on VSS (0.41% and
-0.36%).
+The bound is 1.3% with the straps fed at their ends alone. A 2.2 um strap
+would have given 2.3%, too close to the limit once the local density is
+counted, hence 4 um. The static analysis of the placed RTL found 4.7 mV on
+VDD and 5.5 mV on VSS (0.44% and 0.51%).
 
 Scan chains
 -----------
@@ -312,7 +313,7 @@ settings. It fails on any of these:
 - utilization at the floorplan outside 53% +-1 point, or an aspect ratio other
   than 1.3,
 - a macro out of order, in the wrong orientation, off the east edge, or with a
-  channel that differs from its setting by more than 4 um,
+  channel more than 4 um over its setting or under 85% of it,
 - a standard cell within 10 um of a pinless macro edge, or unplaced,
 - a channel filled above its cap by more than 5 points,
 - a pin off its edge or region, or the ports out of order on the west edge,
@@ -330,10 +331,10 @@ only if the check fails on each and passes the clean layouts.
 First placement
 ---------------
 
-The RTL is not complete yet, so this run used a stand-in netlist with the
-real ports, macros and unit names (31,144 cells, 8,151 registers). Its logic
-is rough, and the timing below says more about the flow than about the
-design. The pictures were made by the flow at commit dd9a5e1.
+The RTL still lacks the read-modify-write engine, so this run placed the
+synthesized RTL with a stand-in for that unit (24,146 cells, 6,334
+registers). Its figures say more about the flow than about the final
+design. The pictures were made by the flow at commit 960f4bb.
 
 .. image:: images/floorplan_layout.png
    :width: 60%
@@ -343,8 +344,10 @@ design. The pictures were made by the flow at commit dd9a5e1.
 
 In the density map each 20 um bin is coloured by its cell area, blue for
 empty through green and yellow to red for full, and the macros are grey. The
-strip sits near the 60% target. The channels hold 20% to 29% of their area,
-under the 50% cap.
+strip sits near the 60% target and leaves its north-west corner empty. The
+channels hold 16% to 27% of their area, under the 50% cap. After placement
+there are 30,558 standard cells (611,262 um2), with the scan flops, 2,250 tie
+cells for the SRAMs' fixed pins and the repair buffers.
 
 .. list-table::
    :header-rows: 1
@@ -354,25 +357,25 @@ under the 50% cap.
      - failing endpoints
      - hold WNS (ns)
    * - ``core_clk``
-     - -0.584
-     - 36
-     - -0.708
+     - -0.025
+     - 1
+     - -0.630
    * - ``rx_clk0``
-     - 3.159
+     - 3.067
      - 0
-     - -0.407
+     - -0.501
    * - ``rx_clk1``
-     - 3.129
+     - 2.882
      - 0
-     - -0.596
+     - -0.425
    * - ``rx_clk2``
-     - 2.931
+     - 3.274
      - 0
-     - -0.405
+     - -0.455
    * - ``rx_clk3``
-     - 3.169
+     - 3.061
      - 0
-     - -0.459
+     - -0.167
 
 .. list-table::
    :header-rows: 1
@@ -380,19 +383,27 @@ under the 50% cap.
    * - stage
      - wall time (s)
    * - floorplan
-     - 0.46
+     - 0.32
    * - scan swap
-     - 0.10
+     - 0.07
    * - power grid
-     - 0.56
+     - 0.37
    * - placement
-     - 7.21
+     - 6.06
 
-The worst ``core_clk`` paths start at ``dsc_ready``, whose budget leaves
-2.3 ns, and run through the stand-in's descriptor queue, which pops through an
-eight-way multiplexer. The real queue lets ``dsc_ready`` reach only its pop
-logic. Every hold miss ends at an SRAM input, whose library hold time is 0.7
-to 1.0 ns. Hold repair after the clock tree pads these.
+The one failing ``core_clk`` endpoint is in the descriptor queue, reached
+from ``dsc_ready``. The pin is on the east edge at the mouth of the
+``u_state``/``u_count`` channel, while the queue was placed in the strip
+about 1 mm to the west. Every hold miss ends at an SRAM input, whose library hold
+time is 0.7 to 1.0 ns. Hold repair after the clock tree pads these. The
+twelve chains hold 384 to 600 flops each and 189 mm of scan wire.
+
+Global routing of this placement overflows 140 gcell edges by 167 tracks,
+at the mouths of the stream-table channels and of the state channel, which
+are at 93% of plan here.
+
+The changes below were measured on an earlier stand-in netlist of 31,144
+cells, whose core left the channels at their full plan.
 
 .. list-table::
    :header-rows: 1
@@ -416,10 +427,17 @@ to 1.0 ns. Hold repair after the clock tree pads these.
 Open points
 ~~~~~~~~~~~
 
-- The figures above come from the stand-in netlist and must be taken again
-  from the synthesized RTL. The floorplan follows the netlist on its own, but
-  the channel widths and the channel cap should be read again from its
-  density map and global routes.
+- The figures must be taken again once the read-modify-write engine is in.
+  The channel widths and caps should then be read again from its density map
+  and global routes.
+- The stack needs 35 um more core height than 53% and 1.3 give on the
+  synthesized RTL. The channels absorb it for now, at the cost of the
+  congestion above.
+- A region that holds ``u_dsc_queue`` in the state channel took the
+  ``dsc_ready`` path from -0.03 to +0.31 ns in a trial, but the push path
+  from the read-modify-write stand-in in the strip then missed by 0.46 ns. The
+  two units together need 115% of the channel. The flow sets no region
+  until the engine's size is known.
 - The interactive viewer's density map cannot be saved in a batch run, so
   ``flow/picture.tcl`` bins the cells itself.
 - Hold at the SRAM inputs, the clock trees and routing are later stages.
