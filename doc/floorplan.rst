@@ -6,9 +6,7 @@ against the east edge of the core, one macro per row, and the logic fills a
 strip about 700 um wide that runs the full height west of the stack. Pairs of
 macros face each other across a channel that holds the logic next to their
 pins, so the capture registers sit close to DOUT and the read-modify-write
-update sits between ``u_state`` and ``u_count``. This note derives the
-outline, the channels, the pins, the power grid and the scan chains, and
-records the first placement.
+update sits between ``u_state`` and ``u_count``.
 
 Outline
 -------
@@ -119,7 +117,7 @@ DLY) take a tie cell each and stay local.
 The plan gave the stream-table channels 90 um, which is 289 tracks for 280
 nets before the channel's own logic. Global routing of the first placement
 overflowed at the mouths of both stream-table channels, so we widened them to
-110 um (see the run record below).
+110 um (see First placement).
 
 Keep-outs
 ~~~~~~~~~
