@@ -12,8 +12,8 @@ foreach {layer adjustment} $layer_adjustments {
 }
 set_dont_use $dont_use
 
-# Repairs would otherwise buffer nets against crosstalk, which no limit asks
-# for and which costs thousands of buffers on this block.
+# Repairs would otherwise also buffer nets against crosstalk, which no limit
+# asks for.
 set_signoff_parts -noise_cures 0
 
 # FIRST GLOBAL PLACEMENT
