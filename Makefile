@@ -9,6 +9,7 @@ all: sim
 include $(wildcard tools/*.mk)
 include $(wildcard flow/*.mk)
 include $(wildcard tb/*.mk)
+include $(wildcard model/murphi/*.mk)
 
 # SIGN-OFF
 

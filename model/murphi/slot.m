@@ -1,0 +1,489 @@
+-- SIZES
+const
+  VARIANT : 0;         -- 0 as planned, 1 no forwarding, 2 short drain, 3 no reservation
+  HANDLES : 2;
+  GENS : 2;            -- installs of one handle told apart
+  VALUES : 2;          -- state and counter data, modulo
+  CANDIDATES : 2;      -- 2P with P = 1
+  POSITIONS : 1;       -- candidate positions that the handle may take
+  KEY_GAP : 4;         -- cycles between two keys taken by ident
+  ARR_LATENCY : 6;     -- take to arr_valid
+  DRAIN : 5;           -- DRAIN_CYCLES
+  SHORT_DRAIN : 4;
+  DSC_DEPTH : 2;
+  SLOT_WAIT_MAX : 4;   -- slots a configuration or sweep request may wait
+  TABLE_WAIT_MAX : 5;  -- cycles from tab_req to tab_gnt
+  SERIALS : 2;         -- key order, modulo
+
+type
+  handle_t : scalarset(HANDLES);
+  gen_t : 0..GENS-1;
+  value_t : 0..VALUES-1;
+  serial_t : 0..SERIALS-1;
+  cand_t : 0..POSITIONS-1;
+  kind_t : enum { ARRIVAL, CONFIG, SWEEP };
+  op_t : enum { READ_STREAM, WRITE_STATE, INSTALL, REMOVE };
+  step_t : enum { IDLE, FLAG_CLEAR, DRAINING, SLOT, RESPONSE, TABLE_WRITE, FLAG_SET };
+
+  state_r : record
+    gen : gen_t;         -- the install that the data belongs to
+    value : value_t;
+  end;
+
+  lookup_r : record
+    busy : boolean;
+    age : 0..ARR_LATENCY;
+    handle : handle_t;
+    cand : cand_t;       -- candidate position of the handle, undefined once read
+    hit : boolean;
+    gen : gen_t;
+    serial : serial_t;
+  end;
+
+  arrival_r : record
+    busy : boolean;
+    hit : boolean;
+    handle : handle_t;
+    gen : gen_t;
+    serial : serial_t;
+  end;
+
+  capture_r : record
+    busy : boolean;
+    kind : kind_t;
+    op : op_t;
+    handle : handle_t;
+    hit : boolean;
+    gen : gen_t;         -- gen of the entry hit or being installed
+    serial : serial_t;
+    state : state_r;
+    count : value_t;
+  end;
+
+  result_r : record
+    busy : boolean;      -- a write is pending
+    handle : handle_t;
+    state : state_r;
+    count : value_t;
+  end;
+
+  config_r : record
+    step : step_t;
+    op : op_t;
+    handle : handle_t;
+    gen : gen_t;         -- gen of the entry being installed
+    drain : 0..DRAIN;
+    wait : 0..TABLE_WAIT_MAX;
+  end;
+
+  sweep_r : record
+    busy : boolean;
+    handle : handle_t;
+  end;
+
+var
+  even : boolean;
+
+  -- tables
+  valid : array [handle_t] of boolean;
+  entry : array [handle_t] of gen_t;
+  state_mem : array [handle_t] of state_r;
+  count_mem : array [handle_t] of value_t;
+
+  -- ident and the slot pipeline
+  lookup : array [0..1] of lookup_r;
+  arrival : arrival_r;
+  capture : capture_r;
+  result : result_r;
+  last_config : boolean;       -- configuration had the last shared slot
+  config_slots : 0..SLOT_WAIT_MAX;
+  sweep_slots : 0..SLOT_WAIT_MAX;
+
+  -- descriptor queue
+  reserved : 0..DSC_DEPTH;
+  queued : 0..DSC_DEPTH;
+
+  -- requesters
+  config : config_r;
+  sweep : sweep_r;
+
+  -- abstract stream state after every slot so far
+  stream : array [handle_t] of state_r;
+  stream_count : array [handle_t] of value_t;
+  key_serial : serial_t;
+  push_serial : serial_t;
+
+-- HELPERS
+function drain_cycles() : 0..DRAIN;
+begin
+  return (VARIANT = 2) ? SHORT_DRAIN : DRAIN;
+end;
+
+procedure config_done();
+begin
+  undefine config;
+  config.step := IDLE;
+end;
+
+-- SLOT UPDATE (odd cycles)
+procedure slot_update();
+var in_state : state_r;
+var in_count : value_t;
+var h : handle_t;
+var write : boolean;
+begin
+  -- the previous result reaches the macros
+  if result.busy then
+    state_mem[result.handle] := result.state;
+    count_mem[result.handle] := result.count;
+  end;
+
+  if !capture.busy then
+    undefine result;
+    result.busy := false;
+    return;
+  end;
+
+  h := capture.handle;
+  if VARIANT != 1 & result.busy & result.handle = h then
+    in_state := result.state;
+    in_count := result.count;
+  else
+    in_state := capture.state;
+    in_count := capture.count;
+  end;
+
+  write := true;
+  switch capture.kind
+  case ARRIVAL:
+    assert capture.serial = push_serial "decision out of key order";
+    push_serial := (push_serial + 1) % SERIALS;
+    assert queued < DSC_DEPTH "descriptor queue overflow";
+    queued := queued + 1;
+    if capture.hit then
+      assert in_state.gen = capture.gen "frame updates a stream that it did not hit";
+      assert in_state = stream[h] "arrival reads a stale state";
+      assert in_count = stream_count[h] "arrival reads stale counters";
+      in_state.value := (in_state.value + 1) % VALUES;
+      in_count := (in_count + 1) % VALUES;
+    else
+      write := false;
+    end;
+
+  case SWEEP:
+    assert in_state = stream[h] "sweep reads a stale state";
+    assert in_count = stream_count[h] "sweep reads stale counters";
+    in_state.value := (in_state.value + 1) % VALUES;
+
+  case CONFIG:
+    switch capture.op
+    case READ_STREAM:
+      assert in_state = stream[h] "READ_STREAM returns a stale state";
+      assert in_count = stream_count[h] "READ_STREAM returns stale counters";
+      write := false;
+      config_done();
+    case WRITE_STATE:
+      assert in_count = stream_count[h] "WRITE_STATE writes back stale counters";
+      in_state.gen := stream[h].gen;
+      in_state.value := 0;
+    case INSTALL:
+      in_state.gen := capture.gen;
+      in_state.value := 0;
+      in_count := 0;
+    end;
+  end;
+
+  if write then
+    stream[h] := in_state;
+    stream_count[h] := in_count;
+    result.busy := true;
+    result.handle := h;
+    result.state := in_state;
+    result.count := in_count;
+  else
+    undefine result;
+    result.busy := false;
+  end;
+  undefine capture;
+  capture.busy := false;
+end;
+
+-- SLOT START (even cycles)
+procedure slot_start();
+var config_req : boolean;
+var sweep_req : boolean;
+var pick : kind_t;
+var h : handle_t;
+var granted : boolean;
+begin
+  -- a sweep skips a handle that is not valid when its slot would start
+  if sweep.busy & !valid[sweep.handle] then
+    undefine sweep;
+    sweep.busy := false;
+    sweep_slots := 0;
+  end;
+
+  config_req := config.step = SLOT;
+  sweep_req := sweep.busy;
+  granted := true;
+  if arrival.busy then
+    pick := ARRIVAL;
+  elsif config_req & (!sweep_req | !last_config) then
+    pick := CONFIG;
+  elsif sweep_req then
+    pick := SWEEP;
+  else
+    granted := false;
+  end;
+
+  if config_req & !(granted & pick = CONFIG) then
+    assert config_slots < SLOT_WAIT_MAX "configuration waits too long for a slot";
+    config_slots := config_slots + 1;
+  end;
+  if sweep_req & !(granted & pick = SWEEP) then
+    assert sweep_slots < SLOT_WAIT_MAX "sweep waits too long for a slot";
+    sweep_slots := sweep_slots + 1;
+  end;
+  if !granted then return; end;
+
+  capture.busy := true;
+  capture.kind := pick;
+  switch pick
+  case ARRIVAL:
+    h := arrival.handle;
+    capture.hit := arrival.hit;
+    if arrival.hit then capture.gen := arrival.gen; end;
+    capture.serial := arrival.serial;
+    undefine arrival;
+    arrival.busy := false;
+  case CONFIG:
+    h := config.handle;
+    capture.op := config.op;
+    if config.op = INSTALL then capture.gen := config.gen; end;
+    last_config := true;
+    config_slots := 0;
+    if config.op = INSTALL then
+      config.step := TABLE_WRITE;
+      config.wait := 0;
+    elsif config.op = READ_STREAM then
+      config.step := RESPONSE;
+    else
+      config_done();
+    end;
+  case SWEEP:
+    h := sweep.handle;
+    last_config := false;
+    sweep_slots := 0;
+    undefine sweep;
+    sweep.busy := false;
+  end;
+  capture.handle := h;
+  capture.state := state_mem[h];
+  capture.count := count_mem[h];
+end;
+
+-- CLOCK
+procedure cycle_begin(var step : step_t; var table_write : boolean);
+var read_now : boolean;
+begin
+  -- registered requests as they stand at the start of the cycle
+  step := config.step;
+
+  -- slot pipeline
+  if even then slot_start(); else slot_update(); end;
+
+  -- ident: candidate reads, results
+  read_now := false;
+  for i : 0..1 do
+    if lookup[i].busy then
+      lookup[i].age := lookup[i].age + 1;
+      if !isundefined(lookup[i].cand) & lookup[i].age = 1 + lookup[i].cand then
+        lookup[i].hit := valid[lookup[i].handle];
+        if lookup[i].hit then lookup[i].gen := entry[lookup[i].handle]; end;
+        undefine lookup[i].cand;
+      end;
+      if lookup[i].age <= CANDIDATES then read_now := true; end;
+    end;
+  end;
+  for i : 0..1 do
+    if lookup[i].busy & lookup[i].age = ARR_LATENCY then
+      assert !arrival.busy "arrival overrun";
+      arrival.busy := true;
+      arrival.hit := lookup[i].hit;
+      arrival.handle := lookup[i].handle;
+      if lookup[i].hit then arrival.gen := lookup[i].gen; end;
+      arrival.serial := lookup[i].serial;
+      undefine lookup[i];
+      lookup[i].busy := false;
+    end;
+  end;
+
+  -- ident: table write in a cycle without a candidate read
+  table_write := false;
+  if step = TABLE_WRITE then
+    if !read_now then
+      table_write := true;
+    else
+      assert config.wait < TABLE_WAIT_MAX "table write waits too long";
+      config.wait := config.wait + 1;
+    end;
+  end;
+end;
+
+-- ident: take a key with a reserved queue entry
+procedure take(h : handle_t; c : cand_t; step : step_t);
+var free : 0..2;
+begin
+  if (forall i : 0..1 do !lookup[i].busy | lookup[i].age >= KEY_GAP end)
+     & step != TABLE_WRITE & (VARIANT = 3 | reserved < DSC_DEPTH) then
+    free := 2;
+    for i : 0..1 do if !lookup[i].busy then free := i; end; end;
+    assert free < 2 "ident overrun";
+    lookup[free].busy := true;
+    lookup[free].age := 0;
+    lookup[free].handle := h;
+    lookup[free].cand := c;
+    undefine lookup[free].hit;
+    undefine lookup[free].gen;
+    lookup[free].serial := key_serial;
+    key_serial := (key_serial + 1) % SERIALS;
+    if VARIANT != 3 then reserved := reserved + 1; end;
+  end;
+end;
+
+procedure cycle_end(step : step_t; table_write : boolean; ready : boolean);
+begin
+  -- configuration steps
+  switch step
+  case FLAG_CLEAR:
+    valid[config.handle] := false;
+    config.step := DRAINING;
+    config.drain := 0;
+  case DRAINING:
+    config.drain := config.drain + 1;
+    if config.drain = drain_cycles() then
+      if config.op = INSTALL then
+        config.step := SLOT;
+        undefine config.drain;
+      else
+        config_done();
+      end;
+    end;
+  case TABLE_WRITE:
+    if table_write then
+      entry[config.handle] := config.gen;
+      config.step := FLAG_SET;
+      undefine config.wait;
+    end;
+  case FLAG_SET:
+    valid[config.handle] := true;
+    config_done();
+  else
+  end;
+
+  -- descriptor port
+  if queued > 0 & ready then
+    queued := queued - 1;
+    if VARIANT != 3 then reserved := reserved - 1; end;
+  end;
+
+  even := !even;
+end;
+
+ruleset h : handle_t; c : cand_t; ready : boolean do
+  rule "cycle with a key offered" true
+  ==>
+  var step : step_t;
+  var table_write : boolean;
+  begin
+    cycle_begin(step, table_write);
+    take(h, c, step);
+    cycle_end(step, table_write, ready);
+  end;
+end;
+
+ruleset ready : boolean do
+  rule "cycle" true
+  ==>
+  var step : step_t;
+  var table_write : boolean;
+  begin
+    cycle_begin(step, table_write);
+    cycle_end(step, table_write, ready);
+  end;
+end;
+
+-- REQUESTERS
+ruleset op : op_t; h : handle_t do
+  rule "configuration request"
+    config.step = IDLE
+  ==>
+  begin
+    config.op := op;
+    config.handle := h;
+    if op = INSTALL | op = REMOVE then
+      config.step := FLAG_CLEAR;
+      if op = INSTALL then config.gen := (entry[h] + 1) % GENS; end;
+    else
+      config.step := SLOT;
+    end;
+    config_slots := 0;
+  end;
+end;
+
+ruleset h : handle_t do
+  rule "sweep request"
+    !sweep.busy & valid[h]
+  ==>
+  begin
+    sweep.busy := true;
+    sweep.handle := h;
+    sweep_slots := 0;
+  end;
+end;
+
+startstate
+begin
+  even := true;
+  for h : handle_t do
+    valid[h] := true;
+    entry[h] := 0;
+    state_mem[h].gen := 0;
+    state_mem[h].value := 0;
+    count_mem[h] := 0;
+    stream[h] := state_mem[h];
+    stream_count[h] := 0;
+  end;
+  for i : 0..1 do
+    undefine lookup[i];
+    lookup[i].busy := false;
+  end;
+  undefine arrival;
+  arrival.busy := false;
+  undefine capture;
+  capture.busy := false;
+  undefine result;
+  result.busy := false;
+  last_config := false;
+  config_slots := 0;
+  sweep_slots := 0;
+  reserved := 0;
+  queued := 0;
+  undefine config;
+  config.step := IDLE;
+  undefine sweep;
+  sweep.busy := false;
+  key_serial := 0;
+  push_serial := 0;
+end;
+
+-- PROPERTIES
+invariant "every queued or pending decision holds a reservation"
+  VARIANT = 3 |
+  queued + (arrival.busy ? 1 : 0) + (capture.busy & capture.kind = ARRIVAL ? 1 : 0)
+    + (lookup[0].busy ? 1 : 0) + (lookup[1].busy ? 1 : 0) = reserved;
+
+invariant "a valid entry hits the state of its own install"
+  forall h : handle_t do
+    valid[h] -> (stream[h].gen = entry[h])
+  end;
