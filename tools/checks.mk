@@ -24,7 +24,7 @@ define check_run
 	else echo "$(1): FAIL (exit $$status, $$seconds s), see $(2)"; exit 1; fi
 endef
 
-.PHONY: scan_shift scan_shift_fault xcheck xcheck_netlist xcheck_fault
+.PHONY: scan_shift scan_shift_fault xcheck xcheck_rtl xcheck_netlist xcheck_fault
 
 # SCAN SHIFT
 SCAN_NETLIST ?= $(BUILD)/pnr/frer_place.v
@@ -72,15 +72,18 @@ XCHECK_NETLIST ?= $(BUILD)/syn/frer.v
 XCHECK_DIR = $(CHECK_DIR)/xcheck
 XCHECK_BENCH = --top xcheck_tb $(CHECK_CELLS) $(CHECK_SRAMS)
 
-xcheck:
-	@test -n "$(XCHECK_RTL)" || { echo "xcheck: $(DESIGN_JSON) lists no RTL files" >&2; exit 1; }
-	@for file in $(XCHECK_RTL); do test -f $$file || { echo "xcheck: no RTL file $$file" >&2; exit 1; }; done
+xcheck: xcheck_rtl xcheck_netlist
+
+xcheck_rtl:
+	@test -n "$(XCHECK_RTL)" || { echo "xcheck_rtl: $(DESIGN_JSON) lists no RTL files" >&2; exit 1; }
+	@for file in $(XCHECK_RTL); do test -f $$file || { echo "xcheck_rtl: no RTL file $$file" >&2; exit 1; }; done
 	@mkdir -p $(XCHECK_DIR)
-	$(call check_run,xcheck,$(XCHECK_DIR)/rtl.log,XCHECK PASS,\
+	$(call check_run,xcheck_rtl,$(XCHECK_DIR)/rtl.log,XCHECK PASS,\
 	  $(XCHECK_BENCH) --cache $(XCHECK_DIR)/cache $(XCHECK_RTL) tests/xcheck/xcheck_tb.sv)
 
-xcheck_netlist:
-	@test -f $(XCHECK_NETLIST) || { echo "xcheck_netlist: no netlist $(XCHECK_NETLIST)" >&2; exit 1; }
+# The netlist is a prerequisite, so synthesis reruns first when the RTL has
+# changed since the last run.
+xcheck_netlist: $(XCHECK_NETLIST)
 	@mkdir -p $(XCHECK_DIR)
 	@echo "xcheck_netlist: $(XCHECK_NETLIST), $$(md5sum < $(XCHECK_NETLIST) | cut -c1-12)"
 	$(call check_run,xcheck_netlist,$(XCHECK_DIR)/netlist.log,XCHECK PASS,\
