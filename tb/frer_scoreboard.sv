@@ -35,11 +35,19 @@ package frer_sb_pkg;
 
   // INSTALL or REMOVE between its last request word and its response
   class change_rec;
-    int          handle;
-    bit          install;
-    logic [31:0] words [$];
-    bit          applied;
-    logic [31:0] response [$];
+    int           handle;
+    bit           install;
+    logic [31:0]  words [$];
+    bit           applied;
+    logic [31:0]  response [$];
+    // the entry before the change, for decisions that left their slot earlier
+    // but show after the response
+    bit           window;
+    int           after_answer;
+    logic [255:0] old_entry;
+    bit           old_valid;
+    logic [63:0]  old_state;
+    logic [63:0]  old_counts;
   endclass
 
   // READ_STREAM: every state the stream passes through until the answer is placed
@@ -117,6 +125,7 @@ package frer_sb_pkg;
 
     request_rec requests [$];
     change_rec  changes [$];
+    change_rec  windows [$];
     read_rec    reads [$];
     longint     requests_sent;
     longint     responses;
@@ -258,6 +267,7 @@ package frer_sb_pkg;
       foreach (requests[i]) requests[i].answered = 1'b1;
       requests.delete();
       changes.delete();
+      windows.delete();
       reads.delete();
     endfunction
 
@@ -279,23 +289,83 @@ package frer_sb_pkg;
       return d;
     endfunction
 
-    function void apply_change(change_rec c);
+    // At its response a change is applied, but up to a queue of decisions taken
+    // before it may still show; they may hit the old entry with the old words.
+    function void apply_change(change_rec c, bit at_response);
+      int h = c.handle;
+      c.old_entry  = model.entries[h];
+      c.old_valid  = model.valid[h];
+      c.old_state  = model.states[h];
+      c.old_counts = model.counts[h];
       model.execute(c.words, c.response);
       c.applied = 1'b1;
-      snapshot(c.handle);
+      if (at_response) begin
+        c.window = 1'b1;
+        windows.push_back(c);
+      end
+      snapshot(h);
+    endfunction
+
+    function void swap_old(change_rec c);
+      int           h = c.handle;
+      logic [255:0] entry = model.entries[h];
+      bit           valid = model.valid[h];
+      logic [63:0]  state = model.states[h];
+      logic [63:0]  counts = model.counts[h];
+      model.entries[h] = c.old_entry;
+      model.valid[h]   = c.old_valid;
+      model.states[h]  = c.old_state;
+      model.counts[h]  = c.old_counts;
+      c.old_entry  = entry;
+      c.old_valid  = valid;
+      c.old_state  = state;
+      c.old_counts = counts;
+    endfunction
+
+    function int old_lookup(change_rec c, logic [255:0] rec);
+      int look;
+      swap_old(c);
+      look = model.lookup(rec);
+      swap_old(c);
+      return look;
+    endfunction
+
+    function dsc_t old_decide(change_rec c, int port, logic [255:0] rec);
+      dsc_t d;
+      swap_old(c);
+      d = model.decide(2'(port), rec);
+      swap_old(c);
+      return d;
     endfunction
 
     // While an INSTALL or REMOVE of h is under way, a frame that hit the old entry
     // may also miss, and the new entry counts from its first hit.
     function dsc_t expected(int port, logic [255:0] rec, dsc_t got);
-      int look;
+      int        look;
+      int        old;
+      change_rec open [$];
+
+      foreach (windows[i]) begin
+        change_rec c = windows[i];
+        if (!c.window) continue;
+        old  = old_lookup(c, rec);
+        look = model.lookup(rec);
+        if (got.hit && int'(got.handle) == c.handle) begin
+          if (old == c.handle && look != c.handle) return old_decide(c, port, rec);
+          if (look == c.handle) c.window = 1'b0;
+        end
+        if (c.window && !got.hit && (old == c.handle || look == c.handle)) return miss(port, rec);
+      end
+      foreach (windows[i]) if (windows[i].window) open.push_back(windows[i]);
+      windows = open;
+
       if (changes.size() == 0) return model.decide(2'(port), rec);
       look = model.lookup(rec);
       if (got.hit)
         foreach (changes[i])
           if (!changes[i].applied && changes[i].install && changes[i].handle == int'(got.handle) &&
               look != int'(got.handle))
-            apply_change(changes[i]);
+            apply_change(changes[i], 1'b0);
       look = model.lookup(rec);
       if (!got.hit && look >= 0)
         foreach (changes[i])
@@ -336,6 +406,8 @@ package frer_sb_pkg;
 
       shows++;
       decisions++;
+      foreach (windows[i])
+        if (++windows[i].after_answer > DSC_DEPTH + 2) windows[i].window = 1'b0;
       show_times[port].push_back(now);
       foreach (reads[i]) if (reads[i].answered) reads[i].decisions_after++;
 
@@ -540,7 +612,7 @@ package frer_sb_pkg;
         fail($sformatf("response header %08h for request %08h", words[0], r.words[0]));
 
       if (r.change != null) begin
-        if (!r.change.applied) apply_change(r.change);
+        if (!r.change.applied) apply_change(r.change, 1'b1);
         foreach (changes[i]) if (changes[i] != r.change) keep.push_back(changes[i]);
         changes = keep;
         compare_words("INSTALL or REMOVE", words, r.change.response);

@@ -126,6 +126,7 @@ module frer_tb;
       core_clk = 1'b1;
       core_edges++;
       core_last_rise = $realtime;
+      core_next_rise = t + core_period;
       t += core_period / 2.0;
       #(t - $realtime);
       core_clk = 1'b0;
@@ -155,6 +156,7 @@ module frer_tb;
           rx_clk[n] = 1'b1;
           rx_edges[n]++;
           rx_last_rise[n] = $realtime;
+          rx_next_rise[n] = t + rx_period[n];
           if (rx_edges[n] == rx_stop_at[n]) rx_run[n] = 1'b0;
           t += rx_period[n] / 2.0;
           #(t - $realtime);
@@ -303,15 +305,19 @@ module frer_tb;
     return s.sent[n];
   endfunction
 
+  int longest = 1518;
+
   function automatic int frame_length(traffic_e mode);
     int roll;
+    int length;
     if (mode == T_MIN) return 64;
     roll = pick(0, 99);
-    if (roll < 50) return 64;
-    if (roll < 80) return pick(65, 256);
-    if (roll < 95) return pick(257, 600);
-    if (roll < 99) return pick(601, 1000);
-    return 1518;
+    if (roll < 50) length = 64;
+    else if (roll < 80) length = pick(65, 256);
+    else if (roll < 95) length = pick(257, 600);
+    else if (roll < 99) length = pick(601, 1000);
+    else length = 1518;
+    return length < longest ? length : longest;
   endfunction
 
   function automatic header_t miss_header();
@@ -967,7 +973,7 @@ module frer_tb;
     miss_percent = 15;
 
     // mixed traffic at line rate
-    $display("workload: mixed traffic");
+    $display("%0.1f us: workload: mixed traffic", $realtime / 1000.0);
     foreach (traffic[n]) traffic[n] = T_MIXED;
     ready_bursts = 1'b1;
     dumping = 1'b1;
@@ -977,7 +983,7 @@ module frer_tb;
     wait_us(40.0);
 
     // saturation: the queue and every key buffer fill, then the port opens
-    $display("workload: saturated phase");
+    $display("%0.1f us: workload: saturated phase", $realtime / 1000.0);
     dumping = 1'b0;
     ready_bursts = 1'b0;
     ready_mode = R_LOW;
@@ -1001,7 +1007,8 @@ module frer_tb;
     wait_us(3.0);
 
     // port clock stops, each restarted under reset while the others run
-    $display("workload: port stops");
+    $display("%0.1f us: workload: port stops", $realtime / 1000.0);
+    longest = 300;
     foreach (traffic[n]) traffic[n] = T_MIXED;
     ready_mode = R_HIGH;
     fork
@@ -1073,7 +1080,7 @@ module frer_tb;
     rsp_stalls = 1'b1;
 
     // each reset alone in mid-traffic
-    $display("resets: alone in traffic");
+    $display("%0.1f us: resets: alone in traffic", $realtime / 1000.0);
     foreach (traffic[n]) traffic[n] = T_MIXED;
     ready_bursts = 1'b1;
     wait_us(4.0);
@@ -1087,7 +1094,7 @@ module frer_tb;
     wait_us(3.0);
 
     // together, each at its minimum, in traffic
-    $display("resets: together at minimum length");
+    $display("%0.1f us: resets: together at minimum length", $realtime / 1000.0);
     async_point();
     core_rst_n = 1'b0;
     foreach (rx_rst_n[n]) rx_rst_n[n] = 1'b0;
@@ -1110,7 +1117,7 @@ module frer_tb;
     wait_us(3.0);
 
     // accesses in the first cycle after each reset ends
-    $display("resets: first cycle after release");
+    $display("%0.1f us: resets: first cycle after release", $realtime / 1000.0);
     ready_bursts = 1'b0;
     quiesce();
     starts = first_edge_starts;
@@ -1144,7 +1151,7 @@ module frer_tb;
     end
 
     // a port reset at each step of the pointer transfer and the key fetch
-    $display("resets: port reset swept over commit and fetch");
+    $display("%0.1f us: resets: port reset swept over commit and fetch", $realtime / 1000.0);
     for (int n = 0; n < 4; n++)
       for (int k = -3; k <= 18; k++) begin
         frame_then_reset(n, (k + uniform(0.0, 1.0)) * core_period, 1'b0);
@@ -1152,7 +1159,7 @@ module frer_tb;
       end
 
     // the core reset swept the same way
-    $display("resets: core reset swept over commit and fetch");
+    $display("%0.1f us: resets: core reset swept over commit and fetch", $realtime / 1000.0);
     for (int k = -3; k <= 18; k++) begin
       frame_then_reset(pick(0, 3), (k + uniform(0.0, 1.0)) * core_period, 1'b1);
       setup_small();
@@ -1164,7 +1171,7 @@ module frer_tb;
     end
 
     // a port restarted while the others run at line rate
-    $display("resets: restarts under line-rate traffic");
+    $display("%0.1f us: resets: restarts under line-rate traffic", $realtime / 1000.0);
     for (int n = 0; n < 4; n++) begin
       foreach (traffic[m]) traffic[m] = T_MIN;
       ready_mode = R_HIGH;
@@ -1188,7 +1195,7 @@ module frer_tb;
     setup_standard();
     foreach (noise[n]) noise[n] = 1'b1;
 
-    $display("full: filling the buffers with dsc_ready low");
+    $display("%0.1f us: full: filling the buffers with dsc_ready low", $realtime / 1000.0);
     ready_mode = R_LOW;
     foreach (traffic[n]) traffic[n] = T_MIN;
     waited = 0;
@@ -1201,7 +1208,7 @@ module frer_tb;
     wait_us(3.0);
 
     // configuration never waits for the descriptor port
-    $display("full: configuration with the queue full");
+    $display("%0.1f us: full: configuration with the queue full", $realtime / 1000.0);
     s = new_stream("late", 0, 4'b0000, 1'b1, 1'b0, 2'd2);
     s.header.tags = 1;
     s.header.rtag = 1'b1;
@@ -1518,7 +1525,7 @@ module frer_tb;
     rsp_stalls = 1'b1;
     cfg_gaps = 1'b1;
 
-    $display("headers: combinations");
+    $display("%0.1f us: headers: combinations", $realtime / 1000.0);
     for (int tags = 0; tags <= 3; tags++)
       for (int tpid = 0; tpid <= 1; tpid++)
         for (int rtag = 0; rtag <= 2; rtag++)
@@ -1531,7 +1538,7 @@ module frer_tb;
           end
     if (batch.size() > 0) header_batch(batch);
 
-    $display("headers: directed cases");
+    $display("%0.1f us: headers: directed cases", $realtime / 1000.0);
     foreach (noise[n]) noise[n] = 1'b0;
     rsp_stalls = 1'b0;
     cfg_gaps = 1'b0;
@@ -1584,7 +1591,7 @@ module frer_tb;
     end
 
     // timeouts while counters are dumped under saturated traffic
-    $display("recovery: timeout under saturated traffic");
+    $display("%0.1f us: recovery: timeout under saturated traffic", $realtime / 1000.0);
     timed = streams[0];
     set_reg(REG_HISTORY_LENGTH, 16);
     set_reg(REG_TAKE_NO_SEQUENCE, 0);
@@ -1700,14 +1707,14 @@ module frer_tb;
     foreach (noise[n]) noise[n] = 1'b1;
     rsp_stalls = 1'b1;
     cfg_gaps = 1'b1;
-    foreach (traffic[n]) traffic[n] = T_SPARSE;
-    ready_bursts = 1'b1;
 
     // malformed and truncated requests change nothing
-    $display("config: malformed requests");
+    $display("%0.1f us: config: malformed requests", $realtime / 1000.0);
     set_reg(REG_HISTORY_LENGTH, 9);
     set_reg(REG_RESET_TICKS, 44);
     set_reg(REG_TAKE_NO_SEQUENCE, 1);
+    foreach (traffic[n]) traffic[n] = T_SPARSE;
+    ready_bursts = 1'b1;
     foreach (unknown[i]) bad_request(packet(unknown[i], pick(0, 255), zeros_of(pick(0, 10))), 8'h01);
     bad_request(packet(OP_WRITE_MASK, 0, zeros_of(7)), 8'h02);
     bad_request(packet(OP_WRITE_MASK, 1, zeros_of(9)), 8'h02);
@@ -1732,7 +1739,9 @@ module frer_tb;
     check_registers();
     foreach (streams[i]) cfg(packet(OP_READ_STREAM, streams[i].handle));
 
-    // register widths and the read-only count
+    // register widths and the read-only count, with no frame in flight
+    ready_bursts = 1'b0;
+    quiesce();
     set_reg(REG_HISTORY_LENGTH, 32'hFFFF_FFE3);
     set_reg(REG_RESET_TICKS, 32'hFFFF_FF00);
     set_reg(REG_TICK_PERIOD, 32'hAB00_0800);
@@ -1743,9 +1752,11 @@ module frer_tb;
     set_reg(REG_RESET_TICKS, 10);
     set_reg(REG_TICK_PERIOD, 32'h00FF_FFFF);
     set_reg(REG_TAKE_NO_SEQUENCE, 0);
+    foreach (traffic[n]) traffic[n] = T_SPARSE;
+    ready_bursts = 1'b1;
 
     // a core reset cuts a packet, and a response that waits
-    $display("config: core reset in mid-packet");
+    $display("%0.1f us: config: core reset in mid-packet", $realtime / 1000.0);
     foreach (cut[i]) begin
       j = post(pkt_install(streams[0].handle, streams[0].entry, '0, '0));
       j.stop_after = cut[i];
@@ -1773,7 +1784,7 @@ module frer_tb;
     setup_standard(2, 1, 2);
 
     // a handle reinstalled under traffic
-    $display("config: reinstall under traffic");
+    $display("%0.1f us: config: reinstall under traffic", $realtime / 1000.0);
     quiesce();
     a = streams[0];
     b = new_stream("replacement", 0, 4'b1100, 1'b1, 1'b0, 2'd2);
