@@ -1,0 +1,63 @@
+{
+  "top": "frer",
+  "files": [
+    "rtl/frer_pkg.sv",
+    "rtl/sram_2p_256x32.sv",
+    "rtl/sram_1p_256x64.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sync_bit.sv",
+    "rtl/reset_sync.sv",
+    "rtl/rx_front.sv",
+    "rtl/kbuf_reader.sv",
+    "rtl/key_fetch.sv",
+    "rtl/ident.sv",
+    "rtl/rmw_engine.sv",
+    "rtl/timeout_sweep.sv",
+    "rtl/dsc_queue.sv",
+    "rtl/cfg_unit.sv",
+    "rtl/frer.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 7.143, "target_ns": 7.143},
+    {"port": "rx_clk0", "period_ns": 8.0, "target_ns": 8.0},
+    {"port": "rx_clk1", "period_ns": 8.0, "target_ns": 8.0},
+    {"port": "rx_clk2", "period_ns": 8.0, "target_ns": 8.0},
+    {"port": "rx_clk3", "period_ns": 8.0, "target_ns": 8.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "rx_rst_n0", "active": "low", "sync": false},
+    {"port": "rx_rst_n1", "active": "low", "sync": false},
+    {"port": "rx_rst_n2", "active": "low", "sync": false},
+    {"port": "rx_rst_n3", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "frer_tb",
+    "files": [
+      "model/frer_model_pkg.sv",
+      "tb/frer_stim_pkg.sv",
+      "tb/frer_scoreboard.sv",
+      "tb/frer_tb.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases"],
+    "timescale": "1ns/1ps",
+    "seconds": 30,
+    "plusargs": [
+      "+test=workload",
+      "+test=resets",
+      "+test=full",
+      "+test=headers",
+      "+test=recovery",
+      "+test=config"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/frer_model_pkg.sv",
+  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
