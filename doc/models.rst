@@ -1,0 +1,337 @@
+Protocol models
+===============
+
+We check two protocols of the block with the explicit-state model checker
+Rumur before their RTL is written. The recovery model covers the messages:
+the frames of one stream arriving over two member paths into sequence
+recovery. The slot model covers the read-modify-write pipeline on ``u_state``
+and ``u_count`` cycle by cycle, with its requesters and the stream-table
+barrier of INSTALL and REMOVE. Both are in ``model/murphi`` and run with
+``make model``, outside CI. ``make model-variants`` runs the variants with a
+planted fault, each of which must fail with its expected message.
+
+Each model has a constant ``VARIANT`` that is 0 in the committed file. The
+variant runs make a copy with another value, so every variant is checked from
+the same source.
+
+Recovery model
+--------------
+
+The sender emits every sequence number once and sends one copy on each path,
+or loses either copy. Each path holds up to two frames and delivers them in
+order. With ``REORDER`` set, a path may also deliver its second frame first.
+The receiver decides one frame at a time, as the slot does, with the vector
+recovery algorithm of Bourree-FRER interface, section Sequence recovery. A
+tick rule ages the stream at any moment while take_any is clear and resets it
+at ``RESET_TICKS``, so frames can wait any time in the paths relative to the
+timer.
+
+A ghost record of every number in the window notes whether a copy has
+passed since the last reset, whether a copy was lost or discarded as rogue,
+and whether a reset came after the number was sent.
+
+.. list-table:: recovery model sizes
+   :header-rows: 1
+
+   * - constant
+     - model
+     - block
+   * - sequence space
+     - 8 (3 bits)
+     - 65,536
+   * - L (``HISTORY_LENGTH``)
+     - 3
+     - 1 to 16
+   * - frames per path
+     - 2
+     - key buffer, 32 per port
+   * - window kept by the sender (``SPAN``)
+     - 4, half the space
+     - not bounded
+   * - ``RESET_TICKS``
+     - 2
+     - 0 to 255
+   * - passed and discarded counters
+     - modulo 4
+     - modulo 2^24
+   * - latent-error difference
+     - saturates at -4 and +4
+     - saturates at -128 and +127
+   * - resets counter
+     - saturates at 2
+     - saturates at 255
+
+Checks:
+
+- No duplicate passes unless a timeout reset came between the two copies.
+- A frame discarded as a duplicate has a copy that passed since the last
+  reset, so no first copy inside the window is lost.
+- A frame discarded as rogue is L or more away from RecovSeqNum, counted
+  without wrap.
+- With paths that keep order, a frame passes behind a higher number only if a
+  copy of it was lost or discarded as rogue, or a reset came after it was
+  sent.
+- Passed plus discarded equals the number of decisions.
+- Without loss, rogue frames or resets, the latent-error difference equals
+  the number of sequence numbers of which exactly one copy has been decided.
+- Bit 0 of the history is set whenever take_any is clear, and every history
+  bit stands for a number that passed.
+- No deadlock.
+
+The model leaves out frames without an R-TAG, streams without ``recover``,
+sequence generation and ``RESET_TICKS`` of 0, because none of them changes
+the recovery state. It also leaves out a gap of half the sequence space or
+more between the sender and RecovSeqNum: the sender waits instead. In the
+block such a gap needs 32,768 lost frames, and the timeout normally resets the
+stream long before. A larger ``RESET_TICKS`` at line rate can let the gap
+alias, which is the standard's own behaviour and is not checked here.
+
+Slot model
+----------
+
+The model advances one ``core_clk`` cycle per step. It holds the valid bits,
+the stream table (reduced to the install each entry belongs to), both
+single-port macros, an abstract ident with two lookups in flight, the
+arrival register, the capture and result registers of the slot, the
+descriptor queue with its reservations, ``cfg_unit`` and ``timeout_sweep``.
+Every cycle it may offer a key, and ``dsc_ready`` is free every cycle, so the
+runs where it stays low are included.
+
+Timing is as in Units and their interfaces, section rmw_engine. A slot starts
+on an even cycle by reading both macros, the data is captured and updated in
+the next cycle, the result register is loaded at the edge after that, and the
+macros are written from it in the following odd cycle. The only bypass is from
+the result register of the previous slot when the handles match. Arrivals win
+the slot. Configuration and the sweep alternate in the others.
+
+Ident takes a key only with a free queue reservation and no table write due.
+It reads the candidate of the stream's handle one cycle after the take,
+sampling the valid bit and the entry in that cycle, and raises ``arr_valid``
+``ARR_LATENCY`` cycles after the take. INSTALL clears the flags, waits the
+drain, writes state and counters through a slot, requests the table write,
+which is granted in a cycle without a candidate read, and sets the flags.
+REMOVE stops after the drain.
+
+.. list-table:: slot model sizes
+   :header-rows: 1
+
+   * - constant
+     - model
+     - block
+   * - handles
+     - 2
+     - 256
+   * - profiles P, candidate reads per key
+     - 1, 2
+     - 4, 8
+   * - cycles between keys
+     - 4
+     - 8
+   * - take to ``arr_valid`` (``ARR_LATENCY``)
+     - 6
+     - set by ident
+   * - ``DRAIN_CYCLES``
+     - 5
+     - 32
+   * - ``DSC_DEPTH``
+     - 2
+     - 8
+   * - installs of one handle told apart
+     - 2
+     - not applicable
+   * - state and counter data
+     - modulo 2 each
+     - 64 bits each
+
+The drain has to cover the time from the last candidate read that saw the
+valid bit set to the slot of that arrival. The read can be in the cycle that
+asserts ``flag_we``, and the arrival can take a slot from ``ARR_LATENCY``
+cycles later, so the drain must be at least ``ARR_LATENCY - 1`` cycles. The
+model uses exactly that, because arrivals win a slot that configuration also
+requests. In the block, 32 cycles must cover ident's latency from its first
+candidate read to ``arr_valid`` plus two cycles.
+
+Checks:
+
+- The input of every slot, after forwarding, equals the abstract state and
+  counters of its handle after all earlier slots. This covers lost updates,
+  stale reads and READ_STREAM results.
+- An arrival that hit updates the state of the install that it hit, so a
+  frame never updates the new stream's state after a reinstall, and never
+  hits the new entry before its state is written.
+- A valid entry always has the state of its own install.
+- Decisions reach the queue in key order, and the queue never overflows.
+- Every key in flight or queued holds one reservation.
+- Configuration and the sweep wait at most four slots, and the table write at
+  most five cycles, with ``dsc_ready`` held low too. With the fixed drain this
+  bounds every configuration request, so INSTALL and REMOVE complete while
+  the descriptor port is stalled.
+- No deadlock.
+
+The model leaves out the other candidates of a key except as cycles that
+block the table write, and places the stream's candidate first. That is the
+longest time from the read to the slot, which is the case the drain has to
+cover. It leaves out the recovery arithmetic (the recovery model covers it),
+WRITE_MASK, WRITE_REG, key fetch and the port domains. Keys are offered at
+most every 4 cycles rather than every 2P = 2 cycles of the reduced ident,
+because at one arrival per slot configuration and the sweep would never get a
+slot. The block leaves three slots of four to them.
+
+Results
+-------
+
+Both models run with 4 threads and ``--pack-state off``, compiled with
+``cc -O2 -mcx16``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - states
+     - rules fired
+     - time
+     - result
+   * - recovery, paths in order
+     - 39,567,959
+     - 172,101,119
+     - 124 s
+     - no error
+   * - recovery, paths that reorder
+     - over 167,400,000
+     - over 194,000,000
+     - cut at 600 s
+     - undecided
+   * - slot
+     - 33,961,456
+     - 232,422,176
+     - 174 s
+     - no error
+
+The slot model first ran with P = 2 and all four candidate positions and
+passed 50 million states in 8 minutes. We cut it to the sizes above to stay
+under five minutes. ``make model`` runs the recovery model with paths in
+order and the slot model.
+
+The recovery model with ``REORDER`` set found no error in the states it
+reached, but it did not finish within ten minutes, so reordering inside a
+path is not checked. It is left out of ``make model``. A smaller window or
+smaller counters would be needed to close it.
+
+Decisions
+---------
+
+These points were not fixed by Bourree-FRER interface or Units and their
+interfaces, and the models take them as stated. The RTL must follow them or
+the models must be run again.
+
+- The history is held as L bits in the models. Bits at or above L are never
+  read, because a duplicate test uses bit -d with -d < L, so their contents
+  do not matter.
+- RecovSeqNum is not read while take_any is set. The models leave it
+  undefined. The RTL keeps its last value, which READ_STREAM shows.
+- A duplicate after a timeout reset passes. The reset clears the history, so
+  this is expected and is not an error.
+- The passed order is not kept when a copy is lost or arrives L or more
+  ahead. The interface does not promise order, and the check allows these
+  cases only.
+- Every slot that writes, writes both words. The word that the operation does
+  not change is written back as read after forwarding.
+- A miss and READ_STREAM write nothing. Their slot leaves the result register
+  empty, so the next slot reads the macro, which the slot before has written
+  by then.
+- The sweep request is qualified by the valid bit of its handle when the slot
+  starts, not when the sweep picked the handle. A request for a handle that
+  is no longer valid is dropped. Otherwise a sweep that waited through an
+  INSTALL could age the new stream between its state write and its flag set.
+- ``cfg_unit`` raises ``tab_req`` in the cycle after its slot grant and sets
+  the flags in the cycle after ``tab_gnt``. The new state is then in the
+  result register or the macro before any lookup can see the valid bit.
+- The drain counts from the cycle that asserts ``flag_we``, because a
+  candidate read in that cycle still sees the bit set.
+- An arrival takes the first even cycle after ``arr_valid``. Configuration and
+  the sweep keep one bit that says which of them had the last shared slot.
+- WRITE_STATE writes a new state for the installed stream and keeps the
+  counters.
+
+Counterexamples
+---------------
+
+Each counterexample is a case for the testbench. Trace lengths count rules
+after the start state. The verifier uses 4 threads, so a trace is the first
+one found and not always the shortest.
+
+Latent-error difference with two paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Bourree-FRER interface, section Sequence recovery, states that with two member
+paths and no loss the difference stays at 0 or 1. Variant 2 of the recovery
+model checks that sentence and fails in 4 steps:
+
+.. code-block:: text
+
+   emit 0 on both paths
+   emit 1 on both paths
+   path 0 delivers 0    pass, difference 1
+   path 0 delivers 1    pass, difference 2
+
+The difference equals the number of sequence numbers whose first copy has
+been decided and whose second has not, so it reaches the path skew in frames.
+The sentence holds only while the two paths are less than one frame apart.
+The default model checks the corrected statement, which passes. Testbench
+case: send two frames of one stream on port 0 and their copies on port 1 only
+after both are decided, and expect READ_STREAM to show a difference of 2, then
+0 once the copies are discarded.
+
+Late pass after a rogue first copy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first order check allowed a late pass only after a loss or a reset. It
+failed with L = 3 and paths in order. Numbers 2 and 3 are lost on path 0, so
+its copy of 4 arrives while RecovSeqNum is 1 and is rogue. Path 1 then
+delivers 3, which passes, path 0 delivers 5, which passes, and path 1
+delivers 4 with d = -1 and bit 1 clear, so 4 passes after 5. This follows the
+algorithm, and we widened the check. Testbench case: the sequence above with
+``HISTORY_LENGTH`` 3, expecting the decisions pass (3), pass (5), pass (4),
+and discards for the rogue copy.
+
+Distance without wrap (planted)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Variant 1 takes d = s - RecovSeqNum without the 16-bit wrap. It fails in 15
+to 18 steps over our runs: RecovSeqNum reaches the top of the space, and the next number after
+the wrap comes out as a large negative distance and is discarded as rogue.
+Testbench case: a stream whose numbers run through 0xFFFF to 0 with losses
+on both paths, expecting every first copy to pass.
+
+No forwarding (planted)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Variant 1 of the slot model drops the bypass. It fails in 6 to 9 steps over
+our runs. In the 9-step trace WRITE_STATE of handle 1 takes a slot, a sweep
+of handle 1 takes the next one, and a READ_STREAM of handle 1 in the slot
+after that reads the macro before the sweep's write, so it returns a stale
+state. Testbench case: configuration and sweep
+slots back to back on one handle, then READ_STREAM of it.
+
+Drain one cycle short (planted)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Variant 2 drains ``ARR_LATENCY - 2`` cycles. It fails in 11 steps: ident takes
+a key of handle 1 and reads its candidate in the cycle that clears the flag,
+so it hits the old entry. The drain ends and the INSTALL state write gets the
+slot in the same cycle that the arrival appears. The arrival takes the next
+slot and forwards the new stream's state, and its update lands on the new
+stream. Testbench case: INSTALL of a handle while a frame of its old stream
+is in ident with its candidate read just before the clear. The frame must hit
+the old entry and the new stream's counters must read as installed.
+
+Keys without reservation (planted)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Variant 3 lets ident take keys without a reservation. It fails in 19 steps:
+with ``dsc_ready`` low, three keys are taken, and the third decision finds
+the queue full. The engine has no backpressure, so the decision would be
+lost, and a stalling engine would instead hold the barrier of a pending
+INSTALL. Testbench case: hold ``dsc_ready`` low with keys waiting on all
+ports, run INSTALL and READ_STREAM, and expect both responses and exactly
+``DSC_DEPTH`` descriptors.
