@@ -412,7 +412,9 @@ recovery algorithm with history length L (register ``HISTORY_LENGTH``,
 A passed frame, with or without an R-TAG, adds 1 to the passed counter and 1
 to the latent-error difference. A discarded frame adds 1 to the discarded counter and subtracts 1
 from the latent-error difference. With two member paths and no loss the
-difference stays at 0 or 1.
+difference equals the number of sequence numbers of which one copy has been
+decided and the other not yet, so it stays at 0 or 1 only while the paths are
+less than one frame apart.
 
 Without ``recover`` every frame passes and adds 1 to the passed counter, and
 the latent-error difference is not changed.
