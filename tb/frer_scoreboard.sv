@@ -246,7 +246,7 @@ package frer_sb_pkg;
     function void port_reset(int port);
       if (open_frame[port] != null) drop(open_frame[port], "port reset");
       open_frame[port] = null;
-      foreach (pending[port][i])
+      for (int i = 0; i < pending[port].size(); i++)
         if (pending[port][i].state == F_PENDING) drop(pending[port][i], "reset before its commit");
       pending[port].delete();
       next_number[port]   = '0;
@@ -256,7 +256,7 @@ package frer_sb_pkg;
     function void core_reset();
       foreach (frames[p]) begin
         port_reset(p);
-        foreach (frames[p][i]) if (frames[p][i].state != F_DROPPED) drop(frames[p][i], "core reset");
+        for (int i = 0; i < frames[p].size(); i++) if (frames[p][i].state != F_DROPPED) drop(frames[p][i], "core reset");
         frames[p].delete();
         undecided[p] = 0;
         show_times[p].delete();
@@ -274,7 +274,7 @@ package frer_sb_pkg;
     function int outstanding();
       int count = 0;
       foreach (undecided[p]) count += undecided[p];
-      foreach (pending[p]) foreach (pending[p][i]) if (pending[p][i].state == F_PENDING) count++;
+      foreach (pending[p]) for (int i = 0; i < pending[p].size(); i++) if (pending[p][i].state == F_PENDING) count++;
       return count;
     endfunction
 
@@ -411,7 +411,7 @@ package frer_sb_pkg;
       show_times[port].push_back(now);
       foreach (reads[i]) if (reads[i].answered) reads[i].decisions_after++;
 
-      foreach (frames[port][i])
+      for (int i = 0; i < frames[port].size(); i++)
         if (frames[port][i].state == F_COMMITTED && frames[port][i].number == d.frame) begin
           index = i;
           break;
@@ -419,7 +419,7 @@ package frer_sb_pkg;
       if (index < 0) begin
         spurious++;
         what = "no such frame";
-        foreach (frames[port][i])
+        for (int i = 0; i < frames[port].size(); i++)
           if (frames[port][i].number == d.frame) begin
             what = describe(frames[port][i]);
             break;
@@ -638,7 +638,7 @@ package frer_sb_pkg;
 
     function void finish();
       foreach (frames[p]) begin
-        foreach (frames[p][i]) begin
+        for (int i = 0; i < frames[p].size(); i++) begin
           if (frames[p][i].state != F_COMMITTED) continue;
           if (frames[p][i].may_refuse) begin
             refused++;

@@ -36,7 +36,7 @@ package frer_stim_pkg;
   // Wider than the model's builder: a third tag, any IPv4 version and IHL,
   // IPv4 flags, and frames cut short inside their headers.
 
-  typedef byte unsigned bytes_t[$];
+  import frer_model_pkg::bytes_t;
 
   typedef struct {
     logic [47:0] da;

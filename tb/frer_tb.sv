@@ -340,7 +340,7 @@ module frer_tb;
     int        candidates [$];
 
     if (port_streams[n].size() > 0) begin
-      foreach (port_streams[n][i])
+      for (int i = 0; i < port_streams[n].size(); i++)
         if (streams[port_streams[n][i]].active) candidates.push_back(port_streams[n][i]);
     end else begin
       foreach (streams[i]) if (streams[i].ports[n] && streams[i].active) candidates.push_back(i);
