@@ -1,0 +1,64 @@
+source [file join [file dirname [info script]] config.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+set_thread_count $thread_count
+
+read_corner_libraries {slow fast}
+read_db $out_dir/7_eco.odb
+
+# FILL
+# Plain fill cells only. The decap cells break Metal1 spacing (M1.b) next
+# to routed wires.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# CHECKS
+file delete $out_dir/8_final_drc.rpt
+detailed_route -check_only -output_drc $out_dir/8_final_drc.rpt
+if {![file exists $out_dir/8_final_drc.rpt]} { error "final: the router's check wrote no report" }
+set handle [open $out_dir/8_final_drc.rpt r]
+set violations [regexp -all -line {^violation type:} [read $handle]]
+close $handle
+set antennas [check_antennas -report_file $out_dir/8_final_antenna.rpt]
+set wiring [check_wiring]
+
+# FINAL LAYOUT
+# The DEF for sign-off is written ahead of extraction, which drops the
+# router's patches from the session's copy.
+write_db $out_dir/8_final.odb
+write_def $out_dir/final.def
+write_verilog $out_dir/frer_final.v
+
+# PARASITICS
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+write_corner_spefs $out_dir/final
+read_corner_spefs $out_dir/final {slow fast}
+
+# REPORTS
+set summary [timing_summary {slow fast}]
+set block [ord::get_db_block]
+set cells 0
+set fill 0
+set area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} { continue }
+  if {[$master getName] in $fill_cells} {
+    incr fill
+    continue
+  }
+  incr cells
+  set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+}
+lappend summary [format "standard cells %d, area %.0f um2, fill cells %d" $cells $area $fill]
+lappend summary "router violations $violations, antenna violations $antennas, wiring faults $wiring"
+
+set handle [open $out_dir/8_final_summary.txt w]
+foreach line $summary {
+  puts "final: $line"
+  puts $handle $line
+}
+close $handle

@@ -1,0 +1,57 @@
+source [file join [file dirname [info script]] config.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+set_thread_count $thread_count
+
+read_corner_libraries {slow fast}
+read_db $out_dir/5_cts.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_dont_use $dont_use
+
+# GLOBAL ROUTE
+# Without -allow_congestion an overflow stops the stage here, before any
+# time goes into detailed routing.
+global_route -congestion_report_file $out_dir/6_route_congestion.rpt
+write_db $out_dir/6_1_global.odb
+
+# REPAIR ON GLOBAL ROUTES
+set setup_margin 0.0
+set hold_margin 0.1
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/6_route_congestion.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+foreach line [timing_summary {slow fast}] { puts "route: global $line" }
+
+# ANTENNAS
+repair_antennas sg13g2_antennanp -ratio_margin 10
+check_placement -verbose
+write_db $out_dir/6_2_antenna.odb
+
+# DETAILED ROUTE
+detailed_route -output_drc $out_dir/6_route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5
+
+set markers [finish_route]
+set antennas [check_antennas -report_file $out_dir/6_route_antenna.rpt]
+puts "route: $markers router markers, $antennas antenna violations, [check_wiring] wiring faults"
+
+write_db $out_dir/6_route.odb
+write_def $out_dir/6_route.def
+
+# ROUTED TIMING
+# The repair stage starts from these parasitics.
+write_corner_spefs $out_dir/6_route
+read_corner_spefs $out_dir/6_route {slow fast}
+foreach line [timing_summary {slow fast}] { puts "route: routed $line" }

@@ -1,0 +1,87 @@
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+CHECK = "flow/check_clocks.tcl"
+CORNERS = ("slow", "typ", "fast")
+
+
+def run_check(def_file, spef_stem, sdc):
+    env = dict(os.environ, CHECK_CLOCKS_DEF=def_file, CHECK_CLOCKS_SPEF_STEM=spef_stem, CHECK_CLOCKS_SDC=sdc)
+    result = subprocess.run(["openroad", "-exit", "-no_init", "-no_splash", CHECK],
+                            env=env, capture_output=True, text=True)
+    return result.returncode, result.stdout + result.stderr
+
+
+def slow_wires(text):
+    text, count = re.subn(r"^\*C_UNIT \S+ PF$", "*C_UNIT 15 PF", text, count=1, flags=re.M)
+    assert count == 1, "no C_UNIT line"
+    return text
+
+
+def slow_macro_leaf(text):
+    # The leaf net of u_kbuf0's write clock gets 40 kohm and 40 fF at the
+    # pin, over a nanosecond late, yet within the insertion limit.
+    match = re.search(r"^\*(\d+) u_kbuf0\\?\.u_mem$", text, re.M)
+    assert match, "u_kbuf0.u_mem not in the name map"
+    pin = rf"\*{match.group(1)}:A_CLK"
+    net = re.search(rf"^\*D_NET \S+ \S+\n\*CONN\n(?:\*[IP] .*\n)*?\*I {pin} I", text, re.M)
+    assert net, "no net reaches u_kbuf0.u_mem/A_CLK"
+    start = net.start()
+    end = text.index("*END", start)
+    body, count = re.subn(rf"^(\d+ \S+ {pin} )\S+$", r"\g<1>40000", text[start:end], flags=re.M)
+    assert count >= 1, "no resistor ends at u_kbuf0.u_mem/A_CLK"
+    body, count = re.subn(rf"^(\d+ {pin} )\S+$", r"\g<1>0.04", body, flags=re.M)
+    assert count == 1, "no capacitance at u_kbuf0.u_mem/A_CLK"
+    return text[:start] + body + text[end:]
+
+
+def plant(work, name, spef_stem, change):
+    stem = os.path.join(work, name, "final")
+    os.makedirs(os.path.dirname(stem), exist_ok=True)
+    for corner in CORNERS:
+        target = f"{stem}_{corner}.spef"
+        if change is None:
+            continue
+        with open(f"{spef_stem}_{corner}.spef") as handle:
+            text = handle.read()
+        with open(target, "w") as handle:
+            handle.write(change(text))
+    return stem
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--spef", required=True, help="SPEF stem, without _CORNER.spef")
+    parser.add_argument("--sdc", required=True)
+    parser.add_argument("--work", required=True)
+    args = parser.parse_args()
+    shutil.rmtree(args.work, ignore_errors=True)
+
+    cases = [
+        ("clean", args.spef, 0, None),
+        ("slow_wires", plant(args.work, "slow_wires", args.spef, slow_wires), 1, "insertion over"),
+        ("slow_macro_leaf", plant(args.work, "slow_macro_leaf", args.spef, slow_macro_leaf), 1, "skew over"),
+        ("missing_spef", plant(args.work, "missing_spef", args.spef, None), 1, "no file"),
+    ]
+    passed = failed = 0
+    for name, stem, expected, says in cases:
+        status, output = run_check(args.def_file, stem, args.sdc)
+        ok = (status == 0) == (expected == 0) and (says is None or says in output)
+        with open(os.path.join(args.work, f"{name}.log"), "w") as handle:
+            handle.write(output)
+        print(f"{'PASS' if ok else 'FAIL'} {name}: check_clocks exit {status}, expected {'0' if expected == 0 else 'non-zero'}")
+        if not ok:
+            print(output[-2000:])
+        passed += ok
+        failed += not ok
+    print(f"test_check_clocks: {passed} passed, {failed} failed")
+    sys.exit(failed > 0)
+
+
+if __name__ == "__main__":
+    main()
