@@ -84,3 +84,55 @@ check_floorplan: $(PNR_DIR)/4_place.odb
 test_check_floorplan: $(PNR_DIR)/4_place.odb
 	python3 tests/check_floorplan/run_faults.py --floorplan $(PNR_DIR)/1_floorplan.def \
 	  --placed $(PNR_DIR)/4_place.def --work $(PNR_DIR)/check_faults
+
+# CLOCK TREE TO FINAL LAYOUT
+
+PNR_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+PNR_CORNERS = slow typ fast
+PNR_MODES = func shift
+PNR_LYT = $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt
+PNR_KLAYOUT = $(PYTHON_EXE)
+
+.PHONY: cts route eco final gds views check_clocks check_top_metal route_pictures test_check_clocks test_check_top_metal
+
+cts: $(PNR_DIR)/5_cts.odb
+route: $(PNR_DIR)/6_route.odb
+eco: $(PNR_DIR)/7_eco.odb
+final: $(PNR_DIR)/8_final.odb
+gds: $(PNR_DIR)/final.gds
+views: $(PNR_DIR)/views/frer.lef
+route_pictures: $(PNR_DIR)/images/frer_route.png
+
+$(PNR_DIR)/5_cts.md5: $(PNR_SETTINGS) flow/corners.tcl flow/cts.tcl $(PNR_DIR)/4_place.odb $(PNR_SDC) $(PNR_RC)
+$(PNR_DIR)/5_cts.odb: $(PNR_DIR)/5_cts.md5
+	$(call pnr_stage,cts,5_cts)
+
+$(PNR_DIR)/6_route.md5: $(PNR_SETTINGS) flow/corners.tcl flow/route.tcl $(PNR_DIR)/5_cts.odb $(PNR_SDC) $(PNR_RC) $(PNR_RULES)
+$(PNR_DIR)/6_route.odb: $(PNR_DIR)/6_route.md5
+	$(call pnr_stage,route,6_route)
+
+$(PNR_DIR)/7_eco.md5: $(PNR_SETTINGS) flow/corners.tcl flow/eco.tcl $(PNR_DIR)/6_route.odb $(PNR_SDC) $(PNR_RC) $(PNR_RULES)
+$(PNR_DIR)/7_eco.odb: $(PNR_DIR)/7_eco.md5
+	$(call pnr_stage,eco,7_eco)
+
+# The final stage also reports each mode as sign-off reads it.
+$(PNR_DIR)/8_final.md5: $(PNR_SETTINGS) flow/corners.tcl flow/final.tcl flow/report_final.tcl \
+  $(PNR_DIR)/7_eco.odb constraints/func.sdc constraints/shift.sdc $(PNR_RULES)
+$(PNR_DIR)/8_final.odb: $(PNR_DIR)/8_final.md5
+	$(call pnr_stage,final,8_final)
+	@for mode in $(PNR_MODES); do \
+	  PNR_REPORT_MODE=$$mode $(PNR_RUN) flow/report_final.tcl > $(PNR_DIR)/8_report_$$mode.log 2>&1 \
+	    || { tail -n 30 $(PNR_DIR)/8_report_$$mode.log; rm -f $@; exit 1; }; done
+	@cat $(PNR_DIR)/8_final_summary.txt $(PNR_DIR)/8_final_summary_func.txt $(PNR_DIR)/8_final_summary_shift.txt
+
+# CLOCK AND LAYER CHECKS
+PNR_CLOCKS_ENV = CHECK_CLOCKS_DEF=$(PNR_DIR)/final.def CHECK_CLOCKS_SPEF_STEM=$(PNR_DIR)/final \
+  CHECK_CLOCKS_SDC=constraints/func.sdc
+
+check_clocks: $(PNR_DIR)/8_final.odb
+	@$(PNR_CLOCKS_ENV) $(PNR_OPENROAD) flow/check_clocks.tcl > $(PNR_DIR)/check_clocks.log 2>&1; status=$$?; \
+	  grep -v '^\[INFO\|^\[WARNING' $(PNR_DIR)/check_clocks.log; exit $$status
+
+test_check_clocks: $(PNR_DIR)/8_final.odb
+	python3 tests/check_clocks/run_faults.py --def $(PNR_DIR)/final.def --spef $(PNR_DIR)/final \
+	  --sdc constraints/func.sdc --work $(PNR_DIR)/check_clocks_faults
