@@ -21,11 +21,11 @@ signoff-bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS)
 
 signoff-early:
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/pnr/frer_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/pnr/4_place.def
 
 # CI
 
-CI_STEPS = signoff-bench model-selftest synth place check-floorplan eqcheck signoff-early
+CI_STEPS = signoff-bench model-selftest synth place check_floorplan test_check_floorplan eqcheck signoff-early
 
 .PHONY: ci
 ci:
