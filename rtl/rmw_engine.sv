@@ -278,109 +278,123 @@ module rmw_engine
   end
 
   // UPDATE
-  // This odd cycle is the block's critical path. The sequence difference is
-  // taken from both sources at once and then selected, so the forward select
-  // does not sit in front of the subtractor.
+  // This odd cycle is the block's critical path. The recovery step is worked
+  // out on both the captured and the forwarded word, so the forward bit only
+  // selects finished results and the subtractor does not wait for it.
+  typedef struct packed {
+    logic        pass;
+    logic [15:0] recov_seq;
+    logic [15:0] history;
+    logic        take_any;
+    logic [7:0]  timer;
+  } step_t;
+
+  function automatic step_t recovery_step(input logic [15:0] recov_seq, input logic [15:0] history,
+                                          input logic take_any, input logic [7:0] timer);
+    step_t       step;
+    logic [15:0] difference;
+    logic        behind;
+    logic [15:0] distance;
+    logic [4:0]  limit;
+    logic        rogue;
+    logic        ahead;
+    logic [15:0] back_bit;
+    logic        duplicate;
+
+    // d = s - RecovSeqNum; a negative d is rogue when -d >= L, so ~d >= L - 1
+    difference = held_seq - recov_seq;
+    behind     = difference[15];
+    distance   = behind ? ~difference : difference;
+    limit      = behind ? window_less : window;
+    rogue      = (distance[15:5] != '0) || (distance[4:0] >= limit);
+    ahead      = !behind && difference != '0;
+    back_bit   = 16'd1 << (4'd0 - difference[3:0]);
+    duplicate  = (history & back_bit) != '0;
+
+    step.recov_seq = recov_seq;
+    step.history   = history;
+    step.take_any  = take_any;
+    step.timer     = timer;
+    if (!held_recover) begin
+      step.pass = 1'b1;
+    end else if (!held_rtag) begin
+      step.pass = take_no_sequence;
+    end else if (take_any) begin
+      step.pass      = 1'b1;
+      step.recov_seq = held_seq;
+      step.history   = 16'd1;
+      step.take_any  = 1'b0;
+      step.timer     = 8'd0;
+    end else if (rogue) begin
+      step.pass = 1'b0;
+    end else if (ahead) begin
+      step.pass      = 1'b1;
+      step.recov_seq = held_seq;
+      step.history   = (history << difference[3:0]) | 16'd1;
+      step.timer     = 8'd0;
+    end else if (duplicate) begin
+      step.pass = 1'b0;
+    end else begin
+      step.pass    = 1'b1;
+      step.history = history | back_bit;
+      step.timer   = 8'd0;
+    end
+    return step;
+  endfunction
+
   logic [63:0] result_state;
   logic [63:0] result_count;
   logic [63:0] old_state;
   logic [63:0] old_count;
+  step_t       captured_step;
+  step_t       result_step;
+  step_t       step;
+  logic        pass;
 
-  assign old_state = forward ? result_state : captured_state;
-  assign old_count = forward ? result_count : captured_count;
+  assign old_state     = forward ? result_state : captured_state;
+  assign old_count     = forward ? result_count : captured_count;
+  assign captured_step = recovery_step(captured_state[15:0], captured_state[47:32], captured_state[48],
+                                       captured_state[56:49]);
+  assign result_step   = recovery_step(result_state[15:0], result_state[47:32], result_state[48],
+                                       result_state[56:49]);
+  assign step          = forward ? result_step : captured_step;
+  assign pass          = step.pass;
 
   logic [15:0] old_gen_seq;
-  logic [15:0] old_history;
   logic        old_take_any;
   logic [7:0]  old_timer;
-  logic [23:0] old_passed;
-  logic [23:0] old_discarded;
   logic [7:0]  old_latent;
   logic [7:0]  old_resets;
 
-  assign old_gen_seq   = old_state[31:16];
-  assign old_history   = old_state[47:32];
-  assign old_take_any  = old_state[48];
-  assign old_timer     = old_state[56:49];
-  assign old_passed    = old_count[23:0];
-  assign old_discarded = old_count[47:24];
-  assign old_latent    = old_count[55:48];
-  assign old_resets    = old_count[63:56];
-
-  // sequence difference d = s - RecovSeqNum
-  logic [15:0] difference;
-  logic        behind;
-  logic [15:0] distance;
-  logic [4:0]  limit;
-  logic        rogue;
-  logic        ahead;
-  logic [3:0]  back;
-  logic [15:0] back_bit;
-  logic        duplicate;
-  logic [15:0] shifted;
-
-  assign difference = forward ? held_seq - result_state[15:0] : held_seq - captured_state[15:0];
-  assign behind     = difference[15];
-
-  // A negative d is rogue when -d >= L, which is ~d >= L - 1.
-  assign distance = behind ? ~difference : difference;
-  assign limit    = behind ? window_less : window;
-  assign rogue    = (distance[15:5] != '0) || (distance[4:0] >= limit);
-  assign ahead    = !behind && difference != '0;
-
-  assign back      = 4'd0 - difference[3:0];
-  assign back_bit  = 16'd1 << back;
-  assign duplicate = (old_history & back_bit) != '0;
-  assign shifted   = (old_history << difference[3:0]) | 16'd1;
-
-  // decision
-  logic sequenced;
-  logic pass;
-
-  assign sequenced = held_recover && held_rtag;
-
-  always_comb begin
-    if (!held_recover) begin
-      pass = 1'b1;
-    end else if (!held_rtag) begin
-      pass = take_no_sequence;
-    end else if (old_take_any) begin
-      pass = 1'b1;
-    end else if (rogue) begin
-      pass = 1'b0;
-    end else if (ahead) begin
-      pass = 1'b1;
-    end else begin
-      pass = !duplicate;
-    end
-  end
+  assign old_gen_seq  = old_state[31:16];
+  assign old_take_any = old_state[48];
+  assign old_timer    = old_state[56:49];
+  assign old_latent   = old_count[55:48];
+  assign old_resets   = old_count[63:56];
 
   // arrival update
+  // Increments are also taken from both sources, so that the late pass
+  // decision only picks between finished values.
   logic [63:0] arrival_state;
   logic [63:0] arrival_count;
   logic [15:0] gen_seq_next;
+  logic [23:0] passed_next;
+  logic [23:0] discarded_next;
   logic [7:0]  latent_up;
   logic [7:0]  latent_down;
 
-  assign gen_seq_next = old_gen_seq + 1'b1;
-  assign latent_up    = (old_latent == 8'h7f) ? old_latent : old_latent + 1'b1;
-  assign latent_down  = (old_latent == 8'h80) ? old_latent : old_latent - 1'b1;
+  assign gen_seq_next   = forward ? result_state[31:16] + 1'b1 : captured_state[31:16] + 1'b1;
+  assign passed_next    = forward ? result_count[23:0] + 1'b1 : captured_count[23:0] + 1'b1;
+  assign discarded_next = forward ? result_count[47:24] + 1'b1 : captured_count[47:24] + 1'b1;
+  assign latent_up      = (old_latent == 8'h7f) ? old_latent : old_latent + 1'b1;
+  assign latent_down    = (old_latent == 8'h80) ? old_latent : old_latent - 1'b1;
 
   always_comb begin
-    arrival_state = old_state;
-    if (sequenced && old_take_any) begin
-      arrival_state[15:0]  = held_seq;
-      arrival_state[47:32] = 16'd1;
-      arrival_state[48]    = 1'b0;
-      arrival_state[56:49] = 8'd0;
-    end else if (sequenced && !rogue && ahead) begin
-      arrival_state[15:0]  = held_seq;
-      arrival_state[47:32] = shifted;
-      arrival_state[56:49] = 8'd0;
-    end else if (sequenced && !rogue && !duplicate) begin
-      arrival_state[47:32] = old_history | back_bit;
-      arrival_state[56:49] = 8'd0;
-    end
+    arrival_state        = old_state;
+    arrival_state[15:0]  = step.recov_seq;
+    arrival_state[47:32] = step.history;
+    arrival_state[48]    = step.take_any;
+    arrival_state[56:49] = step.timer;
     if (held_generate && pass) begin
       arrival_state[31:16] = gen_seq_next;
     end
@@ -389,9 +403,9 @@ module rmw_engine
   always_comb begin
     arrival_count = old_count;
     if (pass) begin
-      arrival_count[23:0] = old_passed + 1'b1;
+      arrival_count[23:0] = passed_next;
     end else begin
-      arrival_count[47:24] = old_discarded + 1'b1;
+      arrival_count[47:24] = discarded_next;
     end
     if (held_recover) begin
       arrival_count[55:48] = pass ? latent_up : latent_down;
@@ -463,16 +477,15 @@ module rmw_engine
     end
   end
 
+  // dsc_data is loaded every cycle: the queue takes it only with dsc_push.
   always_ff @(posedge clk) begin
-    if (odd) begin
-      dsc_data.port   <= held_port;
-      dsc_data.frame  <= held_frame;
-      dsc_data.hit    <= held_hit;
-      dsc_data.handle <= held_hit ? held_handle : 8'd0;
-      dsc_data.pass   <= !held_hit || pass;
-      dsc_data.tag_op <= (held_hit && pass) ? held_tag_op : 2'd0;
-      dsc_data.seq    <= (held_hit && held_generate && pass) ? old_gen_seq : held_seq;
-    end
+    dsc_data.port   <= held_port;
+    dsc_data.frame  <= held_frame;
+    dsc_data.hit    <= held_hit;
+    dsc_data.handle <= held_hit ? held_handle : 8'd0;
+    dsc_data.pass   <= !held_hit || pass;
+    dsc_data.tag_op <= (held_hit && pass) ? held_tag_op : 2'd0;
+    dsc_data.seq    <= (held_hit && held_generate && pass) ? old_gen_seq : held_seq;
   end
 
   // ASSERTIONS

@@ -199,6 +199,10 @@ module rmw_engine_tb;
   int       cfg_wait_max = 0;
   int       swp_wait_max = 0;
   int       latency_max = 0;
+  int       forwards = 0;
+  int       last_slot_cycle = -10;
+  logic [7:0] last_slot_handle = '0;
+  logic     last_slot_writes = 1'b0;
 
   always @(posedge clk) begin
     if (rst_n) begin
@@ -220,6 +224,24 @@ module rmw_engine_tb;
       end
 
       // the slot of this cycle
+      if (cycle % 2 == 0 && (waiting.size() != 0 || cfg_gnt || swp_gnt)) begin
+        logic [7:0] handle;
+        logic       writes;
+        if (waiting.size() != 0) begin
+          handle = waiting[0].handle;
+          writes = waiting[0].hit;
+        end else begin
+          handle = cfg_gnt ? cfg_handle : swp_handle;
+          writes = swp_gnt || cfg_op != 2'd0;
+        end
+        if (last_slot_writes && last_slot_cycle == cycle - 2 && last_slot_handle == handle
+            && (waiting.size() == 0 || waiting[0].hit)) begin
+          forwards++;
+        end
+        last_slot_cycle  = cycle;
+        last_slot_handle = handle;
+        last_slot_writes = writes;
+      end
       if (cycle % 2 == 0 && waiting.size() != 0) begin
         if (cfg_gnt || swp_gnt) begin
           $error("configuration or sweep granted over an arrival");
@@ -444,14 +466,25 @@ module rmw_engine_tb;
     read_all();
     settle();
 
-    // one handle, back-to-back arrivals every 2P cycles: forwarding every slot
+    // one handle, arrivals every 2P cycles with sweep and read slots of the
+    // same handle between them, so that most slots forward
     handle_low = 8'd5;
     handle_high = 8'd5;
     arrival_gap_max = 2 * P;
     seq_spread = 3;
-    traffic(400);
+    reset_ticks = 8'd0;
+    fork
+      traffic(800);
+      sweep_all(100);
+      repeat (100) cfg_slot(2'd0, 8'd5, 'x, 'x);
+    join
     seq_spread = 20;
-    traffic(400);
+    fork
+      traffic(800);
+      sweep_all(100);
+      repeat (50) cfg_slot(2'd1, 8'd5, make_state(16'($urandom), 16'hfffe, 16'($urandom), 1'b0, 8'd0), 'x);
+    join
+    reset_ticks = 8'd10;
     settle();
 
     // two handles, mixed gaps, hits and misses, read after update
@@ -565,13 +598,13 @@ module rmw_engine_tb;
       $error("slot waits of %0d (configuration) and %0d (sweep) cycles", cfg_wait_max, swp_wait_max);
       errors++;
     end
-    if (decisions < 1000 || reads < 300) begin
-      $error("only %0d decisions and %0d reads", decisions, reads);
+    if (decisions < 1000 || reads < 300 || forwards < 200) begin
+      $error("only %0d decisions, %0d reads and %0d forwarded slots", decisions, reads, forwards);
       errors++;
     end
     if (errors == 0) begin
-      $display("rmw_engine_tb: %0d decisions, %0d reads, latency %0d, waits %0d and %0d cycles",
-               decisions, reads, latency_max, cfg_wait_max, swp_wait_max);
+      $display("rmw_engine_tb: %0d decisions, %0d reads, %0d forwarded slots, latency %0d, waits %0d and %0d cycles",
+               decisions, reads, forwards, latency_max, cfg_wait_max, swp_wait_max);
       $display("PASS");
     end else begin
       $display("FAIL: %0d errors", errors);
