@@ -255,7 +255,7 @@ module cfg_unit_tb;
           $error("INSTALL: flags %0d then %0d", events[0].op, events[3].op);
           errors++;
         end
-        if (events[1].cycle - events[0].cycle < DRAIN_CYCLES) begin
+        if (events[1].cycle - events[0].cycle < DRAIN_CYCLES + 1) begin
           $error("INSTALL: slot %0d cycles after the flags cleared", events[1].cycle - events[0].cycle);
           errors++;
         end
