@@ -92,18 +92,19 @@ xcheck_netlist: $(XCHECK_NETLIST)
 # The fault takes the reset off dsc_valid in a copy of the descriptor queue.
 # The bench must then fail on dsc_valid.
 XCHECK_FAULT_DIR = $(XCHECK_DIR)/fault
+XCHECK_QUEUE = $(filter %dsc_queue.sv,$(XCHECK_RTL))
 
 xcheck_fault:
-	@test -n "$(filter rtl/dsc_queue.sv,$(XCHECK_RTL))" || { echo "xcheck_fault: rtl/dsc_queue.sv is not in the RTL list" >&2; exit 1; }
+	@test -n "$(XCHECK_QUEUE)" || { echo "xcheck_fault: no dsc_queue.sv in the RTL list" >&2; exit 1; }
 	@mkdir -p $(XCHECK_FAULT_DIR)
-	perl -0pe "s/(if \(!rst_n\) begin\n)\s*dsc_valid <= 1'b0;\n/\$$1/" rtl/dsc_queue.sv > $(XCHECK_FAULT_DIR)/dsc_queue.sv
-	@if cmp -s rtl/dsc_queue.sv $(XCHECK_FAULT_DIR)/dsc_queue.sv; then \
+	perl -0pe "s/(if \(!rst_n\) begin\n)\s*dsc_valid <= 1'b0;\n/\$$1/" $(XCHECK_QUEUE) > $(XCHECK_FAULT_DIR)/dsc_queue.sv
+	@if cmp -s $(XCHECK_QUEUE) $(XCHECK_FAULT_DIR)/dsc_queue.sv; then \
 	  echo "xcheck_fault: the dsc_valid reset was not found, no fault planted" >&2; exit 1; fi
 	@$(CHECK_SIM) $(XCHECK_BENCH) --cache $(XCHECK_FAULT_DIR)/cache \
-	  $(patsubst rtl/dsc_queue.sv,$(XCHECK_FAULT_DIR)/dsc_queue.sv,$(XCHECK_RTL)) tests/xcheck/xcheck_tb.sv \
+	  $(patsubst $(XCHECK_QUEUE),$(XCHECK_FAULT_DIR)/dsc_queue.sv,$(XCHECK_RTL)) tests/xcheck/xcheck_tb.sv \
 	  > $(XCHECK_FAULT_DIR)/rtl.log 2>&1; status=$$?; \
 	if [ $$status -ne 0 ] && grep -q 'XCHECK FAIL' $(XCHECK_FAULT_DIR)/rtl.log \
 	    && grep -q 'dsc_valid unknown' $(XCHECK_FAULT_DIR)/rtl.log; then \
-	  grep -m 1 -o 'dsc_valid unknown.*' $(XCHECK_FAULT_DIR)/rtl.log; \
+	  grep -m 1 -o 'dsc_valid unknown.*' $(XCHECK_FAULT_DIR)/rtl.log; grep 'XCHECK FAIL' $(XCHECK_FAULT_DIR)/rtl.log; \
 	  echo "xcheck_fault: failed the bench as it should"; \
 	else echo "xcheck_fault: NOT caught by the bench (exit $$status), see $(XCHECK_FAULT_DIR)/rtl.log"; exit 1; fi
