@@ -125,6 +125,14 @@ $(PNR_DIR)/8_final.odb: $(PNR_DIR)/8_final.md5
 	    || { tail -n 30 $(PNR_DIR)/8_report_$$mode.log; rm -f $@; exit 1; }; done
 	@cat $(PNR_DIR)/8_final_summary.txt $(PNR_DIR)/8_final_summary_func.txt $(PNR_DIR)/8_final_summary_shift.txt
 
+# GDS
+# The DEF is merged with the kit's cell and SRAM layouts.
+$(PNR_DIR)/final.gds: flow/gds.py $(PNR_DIR)/8_final.odb $(PNR_LYT)
+	@rm -f $@
+	$(PNR_KLAYOUT) flow/gds.py --def $(PNR_DIR)/final.def --top frer --lyt $(PNR_LYT) -o $@ \
+	  > $(PNR_DIR)/gds.log 2>&1 || { tail -n 20 $(PNR_DIR)/gds.log; rm -f $@; exit 1; }
+	@tail -n 1 $(PNR_DIR)/gds.log
+
 # CLOCK AND LAYER CHECKS
 PNR_CLOCKS_ENV = CHECK_CLOCKS_DEF=$(PNR_DIR)/final.def CHECK_CLOCKS_SPEF_STEM=$(PNR_DIR)/final \
   CHECK_CLOCKS_SDC=constraints/func.sdc
