@@ -4,14 +4,14 @@
 module xcheck_tb;
 
   // CLOCKS
-  // The port clocks sit a little apart around 125 MHz, so the five domains
-  // drift against each other as they do in the system.
+  // The port clocks sit apart within the 100 ppm allowed around 125 MHz, so
+  // the five domains drift against each other as they do in the system.
   logic       core_clk = 1'b0;
   logic [3:0] rx_clk = '0;
 
   always #3.5715 core_clk = ~core_clk;
 
-  localparam realtime RX_HALF [4] = '{4.0, 3.9996, 4.0004, 3.9992};
+  localparam realtime RX_HALF [4] = '{4.0, 3.9996, 4.0004, 4.0002};
 
   for (genvar port = 0; port < 4; port++) begin : g_rx_clock
     initial begin
