@@ -1,0 +1,153 @@
+Tests
+=====
+
+Scan shift
+----------
+
+The twelve scan chains exist only in the layout, and the sign-off gate
+simulation does not follow them, so we shift them in a bench of our own.
+``make scan_shift`` runs it on the stitched netlist, ``build/pnr/frer_place.v``
+by default. ``SCAN_NETLIST`` selects another one, for example the routed
+netlist.
+
+The chain list is traced from the netlist by ``tests/scan/chains.py``. It
+walks back from each ``scan_out`` pin through buffers, inverters and scan
+flops (from ``SCD`` to the ``Q`` that drives it) until it reaches the
+``scan_in`` pin of the same chain, and it traces every clock pin through
+buffers and clock gates to its port. The trace fails the check when
+
+- a chain is broken or loops, or reaches a constant, other logic or the
+  ``scan_in`` pin of another chain,
+- a chain holds a flop of another clock or ends on a ``stage1_q`` flop,
+- a flop has no scan, or a scan flop is on no chain or on two,
+- a chain's length is off the scan plan, which splits the ``core_clk`` flops
+  into eight chains whose lengths differ by at most one and puts every flop
+  of ``rx_clkN`` on chain 8 + N.
+
+The bench runs the netlist with the kit's cell models and SRAM models,
+timing off, in shift mode. ``scan_en``, ``test_mode`` and every reset pin
+are held at 1 and every other input at 0. All five clocks run at 40 ns, with the
+port clocks a few nanoseconds apart. Each chain gets its own pseudo-random
+sequence (a 16-bit LFSR). A chain of L flops is shifted 2L + 32 times. The
+first L shifts flush the unknown start state, and from then on every bit at
+``scan_out`` must equal the bit that entered L shifts earlier. An unknown or
+wrong bit fails the chain, and the bench then reports after how many shifts
+the chain's own data did arrive, if it arrived at all.
+
+The reset synchroniser flops are on the chains, and outside test mode
+their outputs reset their domains. The mask registers are clocked through
+clock gates. A pass therefore also shows that ``test_mode`` bypasses every
+synchroniser and opens every gate. Without the bypass, a 0 shifted through a
+synchroniser would clear its whole domain in the middle of the shift.
+
+The check leaves out
+
+- timing, because the run is zero-delay (shift timing belongs to the
+  ``shift`` mode of static timing),
+- capture, and ``scan_out`` before the flush,
+- the SRAMs, which are on no chain.
+
+``make scan_shift_fault`` plants three faults in copies of the netlist under
+``build/simcheck``. Each must fail the trace and, run with the chain list of
+the clean netlist, fail the bench on the chain where it sits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - trace
+     - bench
+   * - scan inputs of a chain 0 flop and a chain 1 flop swapped
+     - chain 0 reaches ``scan_in[1]``
+     - chain 0, 329 wrong bits, its own pattern never arrives
+   * - scan input of a chain 9 flop tied low
+     - chain 9 reaches a constant
+     - chain 9, 206 wrong bits, its own pattern never arrives
+   * - a chain 4 flop left out of its chain
+     - a scan flop on no chain, and chain 4 holds 600 flops where the plan
+       gives 601
+     - chain 4, 324 wrong bits, its data arrives after 600 shifts
+
+The bench runs in the simulator only (see ``tools/``). A Verilator build of
+it took 195 s, and the kit's flop models stay in reset there, because their
+delayed reset net is driven only by a timing check, which Verilator leaves
+out.
+
+Four-state check
+----------------
+
+``make xcheck`` runs ``tests/xcheck/xcheck_tb.sv`` from an unknown start
+state, once on the RTL of ``design.json`` (``xcheck_rtl``) and once on the
+synthesized netlist with the kit's cell models and timing off
+(``xcheck_netlist``). The SRAM models start unknown as well.
+
+The bench asserts ``core_rst_n`` and all four ``rx_rst_nN`` at time 0, holds
+them for the minimum length of the interface (four rising edges of every
+clock) and releases them. The clocks run at their functional periods, the
+port clocks up to 100 ppm off 125 MHz. The bench then installs one stream,
+writes and reads registers and sends an unknown opcode. At the same time it
+sends both copies of the stream on ports 0 and 1, and other traffic with one
+bad frame on ports 2 and 3. ``dsc_ready`` drops for 12 of every 64 cycles. Later it
+resets port 2 in the middle of a frame and resets the core while frames are
+in flight, each for the minimum length again.
+
+At the falling edge of every ``core_clk`` cycle from the first reset on,
+the bench fails on
+
+- an unknown ``dsc_valid``, ``cfg_in_ready``, ``cfg_out_valid`` or
+  ``cfg_out_last``,
+- an unknown descriptor field while ``dsc_valid`` is 1, or an unknown
+  ``cfg_out_data`` while ``cfg_out_valid`` is 1,
+- ``dsc_valid``, ``cfg_in_ready`` or ``cfg_out_valid`` other than 0 while
+  ``core_rst_n`` is low.
+
+It also fails when no descriptor or no hit came out, or when a request got
+no response, since the outputs would then not have been exercised. The
+descriptor fields are data while ``dsc_valid`` is 0 and are not checked then.
+The check does not cover the outputs with ``test_mode`` or ``scan_en`` at 1,
+or a port whose clock stops.
+
+``make xcheck_fault`` removes the reset of ``dsc_valid`` in a copy of
+``rtl/dsc_queue.sv`` and passes only when the bench fails on ``dsc_valid``.
+The bench failed from the first cycle of the reset on, with 1,437 errors.
+
+Results
+-------
+
+We ran every target at commit 623e704, which holds the read-modify-write
+engine. The RTL was exported from the commit, synthesized and placed by the
+flow into ``build/simcheck``, since ``build/pnr`` still held a placement of
+a stand-in netlist. The placed netlist has 31,712 cells and 6,344 scan flops,
+4,808 of them on ``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - input
+     - result
+     - wall time (s)
+   * - ``scan_shift``
+     - placed netlist, md5 ``2a50c871``
+     - pass, chains 0 to 7 of 601 flops, chains 8 to 11 of 384
+     - 3.0 (0.8 in the simulator)
+   * - ``scan_shift_fault``
+     - the same netlist with three faults
+     - pass, every fault failed the trace and the bench
+     - 12.6
+   * - ``xcheck_rtl``
+     - RTL
+     - pass, 1,700 core cycles, 31 descriptors (12 hits), 8 requests and
+       8 responses
+     - 0.2
+   * - ``xcheck_netlist``
+     - synthesized netlist (25,008 cells), md5 ``92b7d1ea``
+     - pass, the same counts
+     - 0.8
+   * - ``xcheck_fault``
+     - RTL with the ``dsc_valid`` reset removed
+     - pass, the bench failed on ``dsc_valid``
+     - 0.2
+
+The scan shift has not yet run on the routed netlist, and it must run again
+once the clock tree and hold repair have added buffers to the chains.
