@@ -480,3 +480,87 @@ These points were left open by the unit list and the interface document, and
   and a new fetch can be sampled at c+8. ``kbuf_men`` and ``kbuf_ren`` are one
   register, and ``word_data`` takes DOUT on every edge without an enable.
 - ``scan_in`` is not read in RTL. Its lint waiver in ``frer`` names the reason.
+
+Slot and configuration decisions
+--------------------------------
+
+These points were left open by the unit list and the interface document.
+``rmw_engine``, ``timeout_sweep``, ``dsc_queue`` and ``cfg_unit`` settle them
+as follows, and the slot keeps to the decisions of the protocol models
+(Protocol models, Decisions).
+
+A slot granted in even cycle g runs as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - step
+   * - g+1
+     - read address and enables registered, slot enters stage 1
+   * - g+2
+     - both macros read
+   * - g+3
+     - DOUT captured, slot enters stage 2, forward select registered
+   * - g+4
+     - result registered (``state_din``, ``count_din``), ``dsc_push`` or
+       ``cfg_rsp_valid`` set
+   * - g+5
+     - both macros written
+
+- An arrival takes the slot of its ``arr_valid`` cycle when that cycle is
+  even, and of the next cycle otherwise. The ``arr_*`` outputs of ``ident``
+  are the arrival register of the slot model, so this is the model's order.
+  ``dsc_push`` comes 4 or 5 cycles after ``arr_valid``.
+- The engine copies the arrival fields at every ``arr_valid``. Arrivals are
+  at least 2P cycles apart, which an assertion checks, so the copy holds until
+  its slot has registered the result.
+- Arrivals never forward from each other, because they are four slots apart.
+  Forwarding happens between an arrival and a configuration or sweep slot, or
+  between two of those.
+- The configuration data is registered at ``cfg_gnt``. ``cfg_unit`` never asks
+  for a slot within four cycles of a grant, and an assertion checks it.
+- ``cfg_rsp_state`` and ``cfg_rsp_counters`` are the result register, valid
+  with the ``cfg_rsp_valid`` pulse.
+- The update is worked out on both the captured and the forwarded word, and
+  the registered forward bit selects the finished results. State bits 63 to
+  57 are kept as written.
+- Both macros share one set of address and enable registers.
+- ``timeout_sweep`` looks at one handle per cycle in ascending order.
+  ``swp_req`` is the valid and recover flag of ``swp_handle`` at that moment,
+  so a handle whose flags clear before its slot starts is dropped.
+  ``swp_recover`` is the recover flag of the same handle.
+- Between two passes ``swp_req`` is 0 and ``swp_handle`` is 0 for at least one
+  cycle. The engine takes ``RESET_TICKS`` in such a cycle and carries it with
+  every sweep slot, so a pass in progress finishes with the old value.
+- The tick counter runs from 1 and ticks when it reaches the larger of
+  ``TICK_PERIOD`` and 2,048. A smaller ``TICK_PERIOD`` therefore takes effect
+  at once. One tick that comes during a pass is kept; a second would be lost,
+  which an assertion reports.
+- A pass takes one cycle to start, one cycle per handle that is not
+  recovering, and two to six cycles per recovering handle: the grant parity,
+  one arrival slot and one configuration slot. That is at most 1,537 cycles.
+  With every request waiting four slots, the unit testbench measures 2,046
+  cycles from the first request to the last grant.
+- ``dsc_queue`` is the head register and a store of ``DSC_DEPTH`` - 1 entries.
+  A push goes straight to the head only when the head and the store are
+  empty. When the head leaves in the cycle of a push into an empty store, the
+  new entry shows one cycle later. With ``dsc_ready`` high and pushes 2P cycles
+  apart, every descriptor shows on the edge after its push. ``credit`` is
+  decoded from the reservation count.
+- ``cfg_unit`` keeps the header and 12 data words. Words 13 to 16 are counted
+  and dropped, and a 17th word marks the request as over-length.
+  ``mask_data`` and ``tab_data`` are data words 0 to 7 and hold until the next
+  request.
+- ``cfg_in_ready`` is low from the last request word until the last response
+  word is taken. It is its register ANDed with ``rst_n``, so it is 0 in reset
+  and 1 from the edge at which the core leaves reset.
+- INSTALL and REMOVE assert ``flag_we`` with both flags 0. ``rmw_req`` rises
+  ``DRAIN_CYCLES`` + 1 cycles after the cycle of ``flag_we``, which is the
+  drain of the slot model, and REMOVE answers after the same wait. INSTALL
+  writes state and counters (``rmw_op`` 2), raises ``tab_req`` in the cycle
+  after ``rmw_gnt``, and asserts ``flag_we`` with valid 1 and recover from
+  entry bit 236 in the cycle after ``tab_gnt``.
+- WRITE_STATE uses ``rmw_op`` 1 and READ_STREAM ``rmw_op`` 0. Both answer
+  after the grant, READ_STREAM once ``rmw_rsp_valid`` has come, with the words
+  kept in the buffer.
