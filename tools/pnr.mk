@@ -144,3 +144,10 @@ check_clocks: $(PNR_DIR)/8_final.odb
 test_check_clocks: $(PNR_DIR)/8_final.odb
 	python3 tests/check_clocks/run_faults.py --def $(PNR_DIR)/final.def --spef $(PNR_DIR)/final \
 	  --sdc constraints/func.sdc --work $(PNR_DIR)/check_clocks_faults
+
+check_top_metal: $(PNR_DIR)/final.gds
+	$(PNR_KLAYOUT) flow/check_top_metal.py $(PNR_DIR)/final.gds --top frer
+
+test_check_top_metal: $(PNR_DIR)/final.gds
+	$(PNR_KLAYOUT) tests/check_top_metal/run_faults.py --gds $(PNR_DIR)/final.gds --top frer \
+	  --work $(PNR_DIR)/check_top_metal_faults
