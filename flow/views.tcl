@@ -1,0 +1,45 @@
+source [file join [file dirname [info script]] config.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+set_thread_count $thread_count
+
+# One session per view. A corner's Liberty is written with only that
+# corner loaded, since a session with several gives the fast view the slow
+# clock-to-output and hides hold misses at the top.
+set view $::env(PNR_VIEW)
+set view_dir $out_dir/views
+file mkdir $view_dir
+unset -nocomplain ::env(FRER_TEST_PINS_FREE)
+set ::clock_tree_built 1
+
+if {$view in [dict keys $corner_libs]} {
+  foreach lib [dict get $corner_libs $view] { read_liberty $lib }
+  read_db $out_dir/8_final.odb
+
+  # The input drivers stay out of the model, which would count them into
+  # every arc, the clock ports' included. The parent gives its own.
+  set source [open $sdc_file r]
+  set sdc [read $source]
+  close $source
+  set model_sdc $view_dir/frer_model_$view.sdc
+  set target [open $model_sdc w]
+  puts -nonewline $target [regsub -all -line {^set_driving_cell .*$} $sdc ""]
+  close $target
+  read_sdc $model_sdc
+  set_propagated_clock [all_clocks]
+  read_spef $out_dir/final_$view.spef
+
+  write_timing_model -library_name frer_$view $view_dir/frer_$view.lib
+  file copy -force $out_dir/final_$view.spef $view_dir/frer_$view.spef
+} elseif {$view in {func shift}} {
+  foreach lib $slow_libs { read_liberty $lib }
+  read_db $out_dir/8_final.odb
+  read_sdc constraints/$view.sdc
+  set_propagated_clock [all_clocks]
+  read_spef $out_dir/final_slow.spef
+  write_sdc $view_dir/frer_$view.sdc
+  if {$view eq "func"} {
+    write_abstract_lef $view_dir/frer.lef
+  }
+} else {
+  error "views: no view $view"
+}
