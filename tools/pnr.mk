@@ -151,3 +151,16 @@ check_top_metal: $(PNR_DIR)/final.gds
 test_check_top_metal: $(PNR_DIR)/final.gds
 	$(PNR_KLAYOUT) tests/check_top_metal/run_faults.py --gds $(PNR_DIR)/final.gds --top frer \
 	  --work $(PNR_DIR)/check_top_metal_faults
+
+# HAND-OFF VIEWS
+# Each corner's Liberty and each mode's SDC come from a session of their own.
+PNR_VIEWS = $(PNR_CORNERS) $(PNR_MODES)
+
+$(PNR_DIR)/views.md5: $(PNR_SETTINGS) flow/corners.tcl flow/views.tcl $(PNR_DIR)/8_final.odb \
+  constraints/func.sdc constraints/shift.sdc
+$(PNR_DIR)/views/frer.lef: $(PNR_DIR)/views.md5
+	@rm -rf $(PNR_DIR)/views
+	@for view in $(PNR_VIEWS); do echo "pnr: view $$view"; \
+	  PNR_VIEW=$$view $(PNR_RUN) flow/views.tcl > $(PNR_DIR)/views_$$view.log 2>&1 \
+	    || { tail -n 30 $(PNR_DIR)/views_$$view.log; rm -f $@; exit 1; }; done
+	@ls $(PNR_DIR)/views
