@@ -649,8 +649,9 @@ Resets
 - A port whose clock is stopped stays in reset until its clock runs again.
   Port resets may assert while the port's clock is stopped.
 - After ``core_rst_n`` rises, the core leaves reset at the second rising edge
-  of ``core_clk``. From that edge ``cfg_in_ready`` is 1 and the first
-  configuration word is taken, and keys are fetched. Frames are taken from the
+  of ``core_clk`` and keys are fetched from then on. ``cfg_in_ready`` rises at
+  the third edge, the first that the released core clocks, so the first
+  configuration word is taken in the first cycle after the reset ends. Frames are taken from the
   first cycle of ``rx_clkN`` after the port's reset inputs rise. The
   configuration source is reset with ``core_rst_n``: a packet that was cut by
   the reset is not continued.

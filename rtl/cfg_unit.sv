@@ -91,7 +91,7 @@ module cfg_unit
   logic in_take;
 
   assign in_take      = cfg_in_valid && cfg_in_ready;
-  assign cfg_in_ready = accept && rst_n;  // high from the edge at which the core leaves reset
+  assign cfg_in_ready = accept;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -191,7 +191,7 @@ module cfg_unit
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase      <= RECEIVE;
-      accept     <= 1'b1;
+      accept     <= 1'b0;
       drain_left <= '0;
       rsp_left   <= '0;
     end else begin
@@ -200,6 +200,8 @@ module cfg_unit
           if (in_take && cfg_in_last) begin
             phase  <= DECODE;
             accept <= 1'b0;
+          end else begin
+            accept <= 1'b1;
           end
         end
         DECODE: begin
