@@ -10,6 +10,12 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 
+# PORT BUFFERS
+# Sign-off wants a buffer between every port that switches and the logic.
+# The repairs keep the buffers of this command.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
+detailed_placement
+
 # CLOCK TREES
 # Leaves drive at most 8 sinks, the library's fanout limit. The skew bound
 # is half of the 0.6 ns allowed in a domain, leaving the rest for routing
