@@ -2,7 +2,11 @@ source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 set_thread_count $thread_count
 
-read_corner_libraries {slow fast}
+# The slow corner alone. With the fast corner loaded as well, the timing
+# of the global router ends its congestion rounds early and leaves three
+# times the gcell edges over the adjusted capacity. Hold at the fast corner
+# is repaired before this stage and after it.
+read_corner_libraries {slow}
 read_db $out_dir/5_cts.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -33,7 +37,7 @@ global_route -end_incremental -congestion_report_file $out_dir/6_route_congestio
 check_placement -verbose
 
 estimate_parasitics -global_routing
-foreach line [timing_summary {slow fast}] { puts "route: global $line" }
+foreach line [timing_summary {slow}] { puts "route: global $line" }
 
 # ANTENNAS
 repair_antennas sg13g2_antennanp -ratio_margin 10
@@ -53,5 +57,5 @@ write_def $out_dir/6_route.def
 # ROUTED TIMING
 # The repair stage starts from these parasitics.
 write_corner_spefs $out_dir/6_route
-read_corner_spefs $out_dir/6_route {slow fast}
-foreach line [timing_summary {slow fast}] { puts "route: routed $line" }
+read_corner_spefs $out_dir/6_route {slow}
+foreach line [timing_summary {slow}] { puts "route: routed $line" }
