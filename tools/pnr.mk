@@ -164,3 +164,13 @@ $(PNR_DIR)/views/frer.lef: $(PNR_DIR)/views.md5
 	  PNR_VIEW=$$view $(PNR_RUN) flow/views.tcl > $(PNR_DIR)/views_$$view.log 2>&1 \
 	    || { tail -n 30 $(PNR_DIR)/views_$$view.log; rm -f $@; exit 1; }; done
 	@ls $(PNR_DIR)/views
+
+# PICTURES
+# The routed layout without fill, its clock nets alone, and the congestion
+# of the first global route.
+$(PNR_DIR)/images/frer_route.png: flow/route_picture.tcl $(PNR_DIR)/8_final.odb
+	@mkdir -p $(@D)
+	PNR_PICTURE_DEF=$(PNR_DIR)/final.def PNR_PICTURE_DIR=$(@D) \
+	PNR_PICTURE_CONGESTION=$(PNR_DIR)/6_route_congestion.rpt \
+	  $(PNR_OPENROAD) flow/route_picture.tcl > $(@D)/route_picture.log 2>&1 \
+	  || { tail -n 30 $(@D)/route_picture.log; rm -f $@; exit 1; }
