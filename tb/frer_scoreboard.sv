@@ -25,7 +25,7 @@ package frer_sb_pkg;
     longint       core_commit;            // core edges seen at the commit
     bit           may_refuse;             // the port's buffer can be full
     bit           must_refuse;            // start byte within eleven cycles of an end byte
-    bit           no_slot;                // no slot can be free
+    frame_rec     waiting [$];            // committed frames of the port without a descriptor at the start byte
     bit           after_restart;
     int           same_ahead;
     int           other_ahead;
@@ -169,6 +169,7 @@ package frer_sb_pkg;
       if (f.state == F_COMMITTED) undecided[f.port]--;
       f.state  = F_DROPPED;
       f.reason = reason;
+      f.waiting.delete();
     endfunction
 
     function int recent_shows(int port, realtime now);
@@ -218,7 +219,8 @@ package frer_sb_pkg;
         f.job         = job;
         f.must_refuse = edge_index - last_eof_edge[port] <= COMMIT_EDGES;
         f.may_refuse  = f.must_refuse || undecided[port] + recent_shows(port, now) >= SLOTS;
-        f.no_slot     = undecided[port] >= SLOTS + DSC_DEPTH + 2;
+        for (int i = 0; i < frames[port].size(); i++)
+          if (frames[port][i].state == F_COMMITTED) f.waiting.push_back(frames[port][i]);
         next_number[port]++;
         frames[port].push_back(f);
         open_frame[port] = f;
@@ -398,6 +400,7 @@ package frer_sb_pkg;
       int       index = -1;
       int       latency;
       int       later = 0;
+      int       ahead;
       bit       ready_ok;
       frame_rec f;
       dsc_t     want;
@@ -434,6 +437,8 @@ package frer_sb_pkg;
         if (f.state != F_COMMITTED) continue;
         undecided[port]--;
         f.state = F_DROPPED;
+        f.reason = "refused";
+        f.waiting.delete();
         if (f.may_refuse) begin
           refused++;
           refused_port[port]++;
@@ -449,8 +454,14 @@ package frer_sb_pkg;
       f.state = F_DROPPED;
       f.reason = "decided";
 
-      if (f.no_slot)
-        fail($sformatf("%s admitted while no key buffer slot could be free", describe(f)));
+      // Admitted keys ahead of it that were still undecided at its start byte: at most
+      // DSC_DEPTH + 1 of them can have left the buffer, so more than SLOTS + that
+      // means it was admitted with no free slot.
+      ahead = 0;
+      foreach (f.waiting[i]) if (f.waiting[i].reason == "decided") ahead++;
+      if (ahead >= SLOTS + DSC_DEPTH + 2)
+        fail($sformatf("%s admitted with %0d admitted keys of its port undecided", describe(f), ahead));
+      f.waiting.delete();
 
       want = expected(port, f.record, d);
       if (want !== d) begin

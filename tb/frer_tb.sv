@@ -464,8 +464,8 @@ module frer_tb;
       dsc_held = 1'b0;
       rsp_held = 1'b0;
     end else begin
-      if (core_since_release == 3 && cfg_in_ready !== 1'b1)
-        sb.fail("cfg_in_ready is not 1 after the edge at which the core leaves reset");
+      if (core_since_release == 4 && cfg_in_ready !== 1'b1)
+        sb.fail("cfg_in_ready is not 1 in the first cycle after the core leaves reset");
 
       // descriptor port
       d = dsc_pins();
@@ -1188,8 +1188,10 @@ module frer_tb;
   task automatic test_full();
     int        least;
     int        waited;
+    int        total;
+    int        admitted [4];
     stream_def s;
-    words_t    answer;
+    frame_rec  held [4][$];
 
     power_on();
     setup_standard();
@@ -1221,6 +1223,16 @@ module frer_tb;
     cfg(pkt_install(s.handle, s.entry, frer_model::start_state(), '0), 1'b1, 3000);
     if (dsc_ready !== 1'b0) sb.fail("bench: dsc_ready rose during the full-queue requests");
 
+    // With the port stalled and no frame in progress, every buffer holds SLOTS
+    // keys and the queue DSC_DEPTH, with at most one key assembled ahead of it.
+    foreach (traffic[n]) traffic[n] = T_OFF;
+    foreach (traffic[n]) wait_port_idle(n);
+    wait_cycles(40);
+    foreach (held[p])
+      for (int i = 0; i < sb.frames[p].size(); i++)
+        if (sb.frames[p][i].state == F_COMMITTED) held[p].push_back(sb.frames[p][i]);
+    foreach (traffic[n]) traffic[n] = T_MIN;
+
     // the late stream joins the traffic while the buffers drain
     s.ports = 4'b0011;
     ready_mode = R_RANDOM;
@@ -1234,6 +1246,18 @@ module frer_tb;
     quiesce();
     foreach (sb.refused_port[n])
       if (sb.refused_port[n] == 0) sb.fail($sformatf("port %0d refused no frame with its buffer full", n));
+    total = 0;
+    foreach (held[p]) begin
+      admitted[p] = 0;
+      foreach (held[p][i]) if (held[p][i].reason == "decided") admitted[p]++;
+      total += admitted[p];
+      if (admitted[p] < SLOTS || admitted[p] > SLOTS + DSC_DEPTH + 1)
+        sb.fail($sformatf("port %0d held %0d admitted keys with the queue full", p, admitted[p]));
+    end
+    if (total < 4 * SLOTS + DSC_DEPTH || total > 4 * SLOTS + DSC_DEPTH + 1)
+      sb.fail($sformatf("%0d keys admitted with every buffer and the queue full", total));
+    $display("full: admitted keys with the queue full %0d %0d %0d %0d", admitted[0], admitted[1],
+             admitted[2], admitted[3]);
     $display("full: refused frames per port %0d %0d %0d %0d",
              sb.refused_port[0], sb.refused_port[1], sb.refused_port[2], sb.refused_port[3]);
   endtask
@@ -1828,6 +1852,7 @@ module frer_tb;
   // RUN CONTROL
 
   real watchdog_us = 3000.0;
+  bit  settings_read;
 
   function automatic string fixed2(real value);
     return $sformatf("%0.2f", value);
@@ -1901,16 +1926,60 @@ module frer_tb;
     end
     $display("run %s, seed %0d, core period %0.3f ns", test_name, seed_value, core_period);
 
-    case (test_name)
-      "workload": test_workload();
-      "resets":   test_resets();
-      "full":     test_full();
-      "headers":  test_headers();
-      "recovery": test_recovery();
-      "config":   test_config();
-      default:    sb.fail({"unknown test ", test_name});
-    endcase
-    finish_run(1'b1);
+    if (!(test_name inside {"workload", "resets", "full", "headers", "recovery", "config"})) begin
+      sb.fail({"unknown test ", test_name});
+      finish_run(1'b0);
+    end
+    settings_read = 1'b1;
+  end
+
+  // One process for each run keeps the generated code of each in a unit of its own.
+  initial begin
+    wait (settings_read);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run(1'b1);
+    end
+  end
+
+  initial begin
+    wait (settings_read);
+    if (test_name == "resets") begin
+      test_resets();
+      finish_run(1'b1);
+    end
+  end
+
+  initial begin
+    wait (settings_read);
+    if (test_name == "full") begin
+      test_full();
+      finish_run(1'b1);
+    end
+  end
+
+  initial begin
+    wait (settings_read);
+    if (test_name == "headers") begin
+      test_headers();
+      finish_run(1'b1);
+    end
+  end
+
+  initial begin
+    wait (settings_read);
+    if (test_name == "recovery") begin
+      test_recovery();
+      finish_run(1'b1);
+    end
+  end
+
+  initial begin
+    wait (settings_read);
+    if (test_name == "config") begin
+      test_config();
+      finish_run(1'b1);
+    end
   end
 
 endmodule
