@@ -36,6 +36,85 @@ foreach clock [all_clocks] {
   }
 }
 
+# MACRO LEAVES
+# The tree gives each facing pair of SRAMs one leaf. Its free places go to
+# the registers that capture the SRAMs' read data, nearest to each clock
+# pin first and taken in turn for the two macros, so that a read starts and
+# ends on one leaf buffer. A capture register is found through at most 8
+# levels of logic behind DOUT.
+proc capture_registers {inst side} {
+  set frontier {}
+  foreach term [$inst getITerms] {
+    if {[string match ${side}_DOUT* [[$term getMTerm] getName]] && [$term getNet] ne "NULL"} {
+      lappend frontier [$term getNet]
+    }
+  }
+  set registers {}
+  set seen [dict create]
+  for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      foreach load [$net getITerms] {
+        set cell [$load getInst]
+        if {![$load isInputSignal] || [dict exists $seen $cell] || [[$cell getMaster] isBlock]} { continue }
+        dict set seen $cell 1
+        if {[$cell findITerm CLK] ne "NULL"} {
+          lappend registers $cell
+          continue
+        }
+        foreach output [$cell getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $registers
+}
+
+set block [ord::get_db_block]
+set leaves [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  foreach side {A B} {
+    set clock_term [$inst findITerm ${side}_CLK]
+    if {$clock_term eq "NULL" || [$clock_term getNet] eq "NULL"} { continue }
+    if {[[$clock_term getNet] getSigType] ne "CLOCK"} { continue }
+    lassign [$clock_term getAvgXY] - x y
+    set candidates {}
+    foreach register [capture_registers $inst $side] {
+      set term [$register findITerm CLK]
+      if {[$term getNet] eq [$clock_term getNet]} { continue }
+      lassign [$term getAvgXY] - register_x register_y
+      lappend candidates [list [expr {abs($register_x - $x) + abs($register_y - $y)}] $term]
+    }
+    dict lappend leaves [$clock_term getNet] [lsort -real -index 0 $candidates]
+  }
+}
+
+set moved 0
+dict for {leaf queues} $leaves {
+  set room [expr {$cts_cluster_size - [llength [$leaf getITerms]] + 1}]
+  while {$room > 0 && [llength [join $queues]]} {
+    set remaining {}
+    foreach queue $queues {
+      if {$room > 0 && [llength $queue]} {
+        set term [lindex $queue 0 1]
+        set queue [lrange $queue 1 end]
+        if {[$term getNet] ne $leaf} {
+          $term disconnect
+          $term connect $leaf
+          incr room -1
+          incr moved
+        }
+      }
+      lappend remaining $queue
+    }
+    set queues $remaining
+  }
+}
+puts "cts: $moved capture registers moved onto the leaves of their SRAMs"
+
 # PORT BUDGETS
 # The budgets count from the mean register arrival, which exists only now.
 set ::clock_tree_built 1
