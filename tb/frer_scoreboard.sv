@@ -665,7 +665,9 @@ package frer_sb_pkg;
         fail($sformatf("%0d configuration requests without a response", requests.size()));
       foreach (reads[i])
         if (!reads[i].resolved)
-          fail($sformatf("READ_STREAM of %0d never matched the model", reads[i].handle));
+          fail($sformatf("READ_STREAM of %0d gave counters %016h state %016h, never the model's (last %016h %016h)",
+                         reads[i].handle, reads[i].got_counters, reads[i].got_state,
+                         reads[i].counters[$], reads[i].states[$]));
     endfunction
 
   endclass

@@ -886,6 +886,11 @@ module frer_tb;
 
     while (rx_run[n] || rx_clk[n]) @(posedge core_clk);
     rx_stop_at[n] = -1;
+    if (chance(50)) begin
+      // the MAC drops its partial frame, otherwise the rest arrives without a start byte
+      drv_job[n] = null;
+      drv_gap[n] = 0;
+    end
     #(uniform(20.0, 300.0));
     if (rx_rst_n[n]) begin
       async_point();
@@ -901,10 +906,19 @@ module frer_tb;
     stops[n]++;
   endtask
 
+  // The next stop waits for the first decision after the restart, so that every
+  // restart is measured.
   task automatic stop_loop(int n, int count);
+    int waited;
     for (int i = 0; i < count; i++) begin
       #(uniform(300.0, 1500.0));
       stop_and_restart(n, i % 4);
+      waited = 0;
+      while (sb.restart_flag[n] && waited < 2000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      wait_cycles(60);
     end
   endtask
 
@@ -1249,7 +1263,7 @@ module frer_tb;
     total = 0;
     foreach (held[p]) begin
       admitted[p] = 0;
-      foreach (held[p][i]) if (held[p][i].reason == "decided") admitted[p]++;
+      for (int i = 0; i < held[p].size(); i++) if (held[p][i].reason == "decided") admitted[p]++;
       total += admitted[p];
       if (admitted[p] < SLOTS || admitted[p] > SLOTS + DSC_DEPTH + 1)
         sb.fail($sformatf("port %0d held %0d admitted keys with the queue full", p, admitted[p]));
@@ -1619,6 +1633,13 @@ module frer_tb;
     timed = streams[0];
     set_reg(REG_HISTORY_LENGTH, 16);
     set_reg(REG_TAKE_NO_SEQUENCE, 0);
+
+    // a stream whose resets counter is already at its limit
+    s = new_stream("saturated", 0, 4'b0000, 1'b1, 1'b0, 2'd2);
+    s.header.tags = 1;
+    s.header.rtag = 1'b1;
+    install_stream(s, make_state(16'h0100, 16'h0, 16'h0001, 1'b0), make_counters(24'd5, 24'd1, 8'h05, 8'hFF));
+
     set_reg(REG_RESET_TICKS, 3);
     set_reg(REG_TICK_PERIOD, 2048);
     sb.timer_mask = 1'b1;
@@ -1677,6 +1698,22 @@ module frer_tb;
     set_reg(REG_TICK_PERIOD, 32'h00FF_FFFF);
     wait_cycles(4200);
     sb.timer_mask = 1'b0;
+    read_all_streams();
+
+    // With RESET_TICKS 0 the timer counts on and holds at 255.
+    $display("%0.1f us: recovery: timer at its limit", $realtime / 1000.0);
+    set_reg(REG_RESET_TICKS, 0);
+    cfg(pkt_write_state(s.handle, make_state(16'h0100, 16'h0, 16'h0001, 1'b0, 8'hFE)));
+    set_reg(REG_TICK_PERIOD, 2048);
+    wait_cycles(4 * 2048);
+    set_reg(REG_TICK_PERIOD, 32'h00FF_FFFF);
+    wait_cycles(4200);
+    cfg_answer(packet(OP_READ_STREAM, s.handle), answer, 1'b0);
+    if (answer.size() != 5 || answer[4][24:17] != 8'hFF || answer[4][16])
+      sb.fail($sformatf("timer of an idle stream with RESET_TICKS 0 is not held at 255: state %08h%08h",
+                        answer.size() == 5 ? answer[4] : 32'hx, answer.size() == 5 ? answer[3] : 32'hx));
+    // every other recovering stream is in take-any, so only this one ages
+    repeat (4) sb.model.tick();
     read_all_streams();
 
     // take-any after the timeout: a far sequence number passes
@@ -1893,7 +1930,8 @@ module frer_tb;
       if (sat_count < 20) sb.fail($sformatf("saturated phase measured only %0d decisions", sat_count));
       if (sb.latency_count == 0) sb.fail("no frame without contention was measured");
       foreach (sb.restart_count[n])
-        if (sb.restart_count[n] == 0) sb.fail($sformatf("no restart of port %0d was measured", n));
+        if (sb.restart_count[n] < 20)
+          sb.fail($sformatf("only %0d restarts of port %0d were measured", sb.restart_count[n], n));
       if (least < 20) sb.fail($sformatf("a port clock stopped only %0d times", least));
       $display("FIGURE profiles %0d", profiles);
       $display("FIGURE decision_interval_cycles %0d", sat_min_spacing);
