@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source $::env(PNR_HOOKS)
 set_thread_count $thread_count
 
 # Hold is repaired at both corners, so the session carries both from here on.
@@ -9,6 +10,7 @@ read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
+no_crosstalk_repair
 
 # PORT BUFFERS
 # Sign-off wants a buffer between every port that switches and the logic.
@@ -22,7 +24,7 @@ detailed_placement
 # and the fast corner.
 set cts_cluster_size 8
 set cts_max_skew 0.3
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size {*}[tree_skew_options $cts_max_skew]
 report_cts -out_file $out_dir/5_cts_tree.rpt
 
 # A clock of a few registers can be left without a tree, which sign-off

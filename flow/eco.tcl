@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source $::env(PNR_HOOKS)
 set_thread_count $thread_count
 
 read_corner_libraries {slow fast}
@@ -13,6 +14,7 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set_dont_use $dont_use
+no_crosstalk_repair
 read_corner_spefs $out_dir/6_route {slow fast}
 foreach line [timing_summary {slow fast}] { puts "eco: before $line" }
 
@@ -55,11 +57,11 @@ for {set round 1} {[check_antennas] > 0 && $round <= 3} {incr round} {
   detailed_route -output_drc $out_dir/7_eco_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5
 }
 
-# The router leaves the odd ring of wire, which the trace of sign-off's
-# checks would read as a fault. finish_route opens it.
-set markers [finish_route]
+# The router can leave a ring of wire, which sign-off's trace of the nets
+# would read as a fault, so the route is cleaned up once more.
+set markers [clean_route]
 set antennas [check_antennas -report_file $out_dir/7_eco_antenna.rpt]
-puts "eco: $markers router markers, $antennas antenna violations, [check_wiring] wiring faults"
+puts "eco: $markers router markers, $antennas antenna violations, [wiring_faults] wiring faults"
 
 write_db $out_dir/7_eco.odb
 write_def $out_dir/7_eco.def

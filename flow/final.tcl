@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source $::env(PNR_HOOKS)
 set_thread_count $thread_count
 
 read_corner_libraries {slow fast}
@@ -14,14 +15,9 @@ global_connect
 check_placement -verbose
 
 # CHECKS
-file delete $out_dir/8_final_drc.rpt
-detailed_route -check_only -output_drc $out_dir/8_final_drc.rpt
-if {![file exists $out_dir/8_final_drc.rpt]} { error "final: the router's check wrote no report" }
-set handle [open $out_dir/8_final_drc.rpt r]
-set violations [regexp -all -line {^violation type:} [read $handle]]
-close $handle
+set violations [router_violations $out_dir/8_final_drc.rpt]
 set antennas [check_antennas -report_file $out_dir/8_final_antenna.rpt]
-set wiring [check_wiring]
+set wiring [wiring_faults]
 
 # FINAL LAYOUT
 # The DEF for sign-off is written ahead of extraction, which drops the

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source $::env(PNR_HOOKS)
 set_thread_count $thread_count
 
 # The slow corner alone. With the fast corner loaded as well, the timing
@@ -17,6 +18,7 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set_dont_use $dont_use
+no_crosstalk_repair
 
 # GLOBAL ROUTE
 # Without -allow_congestion an overflow stops the stage here, before any
@@ -47,9 +49,9 @@ write_db $out_dir/6_2_antenna.odb
 # DETAILED ROUTE
 detailed_route -output_drc $out_dir/6_route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5
 
-set markers [finish_route]
+set markers [clean_route]
 set antennas [check_antennas -report_file $out_dir/6_route_antenna.rpt]
-puts "route: $markers router markers, $antennas antenna violations, [check_wiring] wiring faults"
+puts "route: $markers router markers, $antennas antenna violations, [wiring_faults] wiring faults"
 
 write_db $out_dir/6_route.odb
 write_def $out_dir/6_route.def

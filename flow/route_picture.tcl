@@ -7,7 +7,7 @@ read_def $::env(PNR_PICTURE_DEF)
 set images $::env(PNR_PICTURE_DIR)
 
 # ROUTED LAYOUT
-save_image -width 1400 \
+save_image -width 1000 \
   -display_option {{Nets/Power} false} \
   -display_option {{Nets/Ground} false} \
   -display_option {{Instances/Physical/Fill cell} false} \
@@ -15,7 +15,7 @@ save_image -width 1400 \
 
 # CLOCK TREES
 # Clock nets alone over the cells, so the trees and the macro leaves show.
-save_image -width 1400 \
+save_image -width 1000 \
   -display_option {{Nets/Power} false} \
   -display_option {{Nets/Ground} false} \
   -display_option {{Nets/Signal} false} \
