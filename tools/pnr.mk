@@ -9,7 +9,8 @@ PNR_OPENROAD = QT_QPA_PLATFORM=offscreen \
   openroad -exit -no_init -no_splash -threads $(PNR_THREADS)
 PNR_SETTINGS = flow/config.tcl
 PNR_RC = $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-export PNR_DIR PNR_NETLIST PNR_SDC
+PNR_HOOKS = tools/pnr_hooks.tcl
+export PNR_DIR PNR_NETLIST PNR_SDC PNR_HOOKS
 
 .PHONY: floorplan scan_swap pdn place place_report place_pictures check_floorplan test_check_floorplan pnr_force
 
@@ -103,20 +104,20 @@ gds: $(PNR_DIR)/final.gds
 views: $(PNR_DIR)/views/frer.lef
 route_pictures: $(PNR_DIR)/images/frer_route.png
 
-$(PNR_DIR)/5_cts.md5: $(PNR_SETTINGS) flow/corners.tcl flow/cts.tcl $(PNR_DIR)/4_place.odb $(PNR_SDC) $(PNR_RC)
+$(PNR_DIR)/5_cts.md5: $(PNR_SETTINGS) $(PNR_HOOKS) flow/corners.tcl flow/cts.tcl $(PNR_DIR)/4_place.odb $(PNR_SDC) $(PNR_RC)
 $(PNR_DIR)/5_cts.odb: $(PNR_DIR)/5_cts.md5
 	$(call pnr_stage,cts,5_cts)
 
-$(PNR_DIR)/6_route.md5: $(PNR_SETTINGS) flow/corners.tcl flow/route.tcl $(PNR_DIR)/5_cts.odb $(PNR_SDC) $(PNR_RC) $(PNR_RULES)
+$(PNR_DIR)/6_route.md5: $(PNR_SETTINGS) $(PNR_HOOKS) flow/corners.tcl flow/route.tcl $(PNR_DIR)/5_cts.odb $(PNR_SDC) $(PNR_RC) $(PNR_RULES)
 $(PNR_DIR)/6_route.odb: $(PNR_DIR)/6_route.md5
 	$(call pnr_stage,route,6_route)
 
-$(PNR_DIR)/7_eco.md5: $(PNR_SETTINGS) flow/corners.tcl flow/eco.tcl $(PNR_DIR)/6_route.odb $(PNR_SDC) $(PNR_RC) $(PNR_RULES)
+$(PNR_DIR)/7_eco.md5: $(PNR_SETTINGS) $(PNR_HOOKS) flow/corners.tcl flow/eco.tcl $(PNR_DIR)/6_route.odb $(PNR_SDC) $(PNR_RC) $(PNR_RULES)
 $(PNR_DIR)/7_eco.odb: $(PNR_DIR)/7_eco.md5
 	$(call pnr_stage,eco,7_eco)
 
 # The final stage also reports each mode as sign-off reads it.
-$(PNR_DIR)/8_final.md5: $(PNR_SETTINGS) flow/corners.tcl flow/final.tcl flow/report_final.tcl \
+$(PNR_DIR)/8_final.md5: $(PNR_SETTINGS) $(PNR_HOOKS) flow/corners.tcl flow/final.tcl flow/report_final.tcl \
   $(PNR_DIR)/7_eco.odb constraints/func.sdc constraints/shift.sdc $(PNR_RULES)
 $(PNR_DIR)/8_final.odb: $(PNR_DIR)/8_final.md5
 	$(call pnr_stage,final,8_final)

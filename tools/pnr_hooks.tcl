@@ -1,0 +1,37 @@
+# ROUTER HOOKS
+# The layout scripts keep to OpenROAD's commands. What laypnr does with
+# commands or options of its own is called through these procs, which the
+# make stages load from PNR_HOOKS.
+
+# No repair buffers against crosstalk, which no limit asks for. The setting
+# is kept in the database.
+proc no_crosstalk_repair {} {
+  set_signoff_parts -noise_cures 0
+}
+
+# The tree builder spends skew on timing unless -max_skew bounds it.
+proc tree_skew_options {max_skew} {
+  return [list -max_skew $max_skew]
+}
+
+# Mends the router's last markers and opens rings of wire. Returns the
+# markers left.
+proc clean_route {} {
+  return [finish_route]
+}
+
+# Opens, dead ends and rings by metal alone.
+proc wiring_faults {} {
+  return [check_wiring]
+}
+
+# The router's own checker on the routed layout, without routing.
+proc router_violations {report} {
+  file delete $report
+  detailed_route -check_only -output_drc $report
+  if {![file exists $report]} { error "router_violations: the checker wrote no report" }
+  set handle [open $report r]
+  set count [regexp -all -line {^violation type:} [read $handle]]
+  close $handle
+  return $count
+}
