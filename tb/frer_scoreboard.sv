@@ -13,65 +13,65 @@ package frer_sb_pkg;
   typedef enum int {F_OPEN, F_PENDING, F_COMMITTED, F_DROPPED} frame_state_e;
 
   class frame_rec;
-    int           port;
-    int           serial;
-    logic [5:0]   number;
+    int           port = 0;
+    int           serial = 0;
+    logic [5:0]   number = '0;
     bytes_t       data;
-    logic [255:0] record;
+    logic [255:0] record = '0;
     frame_state_e state = F_OPEN;
     string        reason;
-    longint       commit_edge;
-    realtime      t_commit;
-    longint       core_commit;            // core edges seen at the commit
-    bit           may_refuse;             // the port's buffer can be full
-    bit           must_refuse;            // start byte within eleven cycles of an end byte
+    longint       commit_edge = 0;
+    realtime      t_commit = 0.0;
+    longint       core_commit = 0;  // core edges seen at the commit
+    bit           may_refuse = 0;  // the port's buffer can be full
+    bit           must_refuse = 0;  // start byte within eleven cycles of an end byte
     frame_rec     waiting [$];            // committed frames of the port without a descriptor at the start byte
-    bit           after_restart;
-    int           same_ahead;
-    int           other_ahead;
-    longint       shows_at_commit;
+    bit           after_restart = 0;
+    int           same_ahead = 0;
+    int           other_ahead = 0;
+    longint       shows_at_commit = 0;
     rx_job        job;
   endclass
 
   // INSTALL or REMOVE between its last request word and its response
   class change_rec;
-    int           handle;
-    bit           install;
+    int           handle = 0;
+    bit           install = 0;
     logic [31:0]  words [$];
-    bit           applied;
+    bit           applied = 0;
     logic [31:0]  response [$];
     // the entry before the change, for decisions that left their slot earlier
     // but show after the response
-    bit           window;
-    int           after_answer;
-    logic [255:0] old_entry;
-    bit           old_valid;
-    logic [63:0]  old_state;
-    logic [63:0]  old_counts;
+    bit           window = 0;
+    int           after_answer = 0;
+    logic [255:0] old_entry = '0;
+    bit           old_valid = 0;
+    logic [63:0]  old_state = '0;
+    logic [63:0]  old_counts = '0;
   endclass
 
   // READ_STREAM: every state the stream passes through until the answer is placed
   class read_rec;
-    int          handle;
+    int          handle = 0;
     logic [63:0] counters [$];
     logic [63:0] states [$];
-    bit          answered;
-    bit          resolved;
-    logic [63:0] got_counters;
-    logic [63:0] got_state;
-    int          decisions_after;
+    bit          answered = 0;
+    bit          resolved = 0;
+    logic [63:0] got_counters = '0;
+    logic [63:0] got_state = '0;
+    int          decisions_after = 0;
   endclass
 
   class request_rec;
-    longint      serial;
+    longint      serial = 0;
     logic [31:0] words [$];
     logic [31:0] response [$];
     bit          model_check = 1'b1;
-    bit          answered;
+    bit          answered = 0;
     change_rec   change;
     read_rec     read;
-    realtime     t_sent;
-    realtime     t_answered;
+    realtime     t_sent = 0.0;
+    realtime     t_answered = 0.0;
   endclass
 
   typedef struct {
@@ -83,7 +83,7 @@ package frer_sb_pkg;
   class frer_scoreboard;
 
     frer_model model;
-    int        errors;
+    int        errors = 0;
     int        error_prints = 200;
 
     // FRAME TRACKING
@@ -91,35 +91,35 @@ package frer_sb_pkg;
     frame_rec   frames [4][$];            // in start order, until a later descriptor passes them
     frame_rec   open_frame [4];
     frame_rec   pending [4][$];           // good end byte seen, waiting for the commit edge
-    logic [5:0] next_number [4];
-    longint     last_eof_edge [4];
-    int         undecided [4];            // committed frames without a descriptor
-    bit         restart_flag [4];
-    int         serial;
+    logic [5:0] next_number [4] = '{default: '0};
+    longint     last_eof_edge [4] = '{default: 0};
+    int         undecided [4] = '{default: 0};  // committed frames without a descriptor
+    bit         restart_flag [4] = '{default: 0};
+    int         serial = 0;
     realtime    show_times [4][$];
     show_t      recent [$];
-    longint     shows;
-    longint     last_ready_low;           // last core edge that sampled dsc_ready low
+    longint     shows = 0;
+    longint     last_ready_low = 0;  // last core edge that sampled dsc_ready low
 
     // RESULTS
 
-    int decisions;
-    int lost;
-    int spurious;
-    int corrupted;
-    int refused;
-    int refused_port [4];
-    int hand_checks;
-    int hand_mismatches;
+    int decisions = 0;
+    int lost = 0;
+    int spurious = 0;
+    int corrupted = 0;
+    int refused = 0;
+    int refused_port [4] = '{default: 0};
+    int hand_checks = 0;
+    int hand_mismatches = 0;
     int latency_max = -1;
-    int latency_count;
+    int latency_count = 0;
     int latency_max_any = -1;
     int restart_max = -1;
-    int restart_count [4];
-    int committed_count;
-    int hits;
-    int passes;
-    int discards;
+    int restart_count [4] = '{default: 0};
+    int committed_count = 0;
+    int hits = 0;
+    int passes = 0;
+    int discards = 0;
 
     // CONFIGURATION
 
@@ -127,9 +127,9 @@ package frer_sb_pkg;
     change_rec  changes [$];
     change_rec  windows [$];
     read_rec    reads [$];
-    longint     requests_sent;
-    longint     responses;
-    bit         timer_mask;
+    longint     requests_sent = 0;
+    longint     responses = 0;
+    bit         timer_mask = 0;
 
     function new();
       model = new();

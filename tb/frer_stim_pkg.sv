@@ -117,9 +117,9 @@ package frer_stim_pkg;
 
   function automatic bytes_t build_frame(header_t h);
     bytes_t      data;
-    int          ip_start;
-    int          body;
-    logic [31:0] fcs;
+    int          ip_start = 0;
+    int          body = 0;
+    logic [31:0] fcs = '0;
 
     for (int i = 5; i >= 0; i--) data.push_back(h.da[8*i +: 8]);
     for (int i = 5; i >= 0; i--) data.push_back(h.sa[8*i +: 8]);
@@ -173,7 +173,7 @@ package frer_stim_pkg;
   class rx_job;
     bytes_t data;
     bit     eof = 1'b1;          // 0: the frame stops without an end byte
-    bit     err;
+    bit     err = 0;
     int     gap_after = 20;      // idle cycles after the last byte
     int     holes [$];           // byte positions preceded by one cycle with valid low
     int     stream = -1;         // index in the bench's stream list, -1 for none
@@ -189,19 +189,19 @@ package frer_stim_pkg;
   // STREAMS
 
   class stream_def;
-    int           index;
+    int           index = 0;
     string        name;
     header_t      header;
-    int           profile;
+    int           profile = 0;
     int           handle = -1;
-    bit           recover;
-    bit           gen;
-    logic [1:0]   tag_op;
+    bit           recover = 0;
+    bit           gen = 0;
+    logic [1:0]   tag_op = '0;
     bit [3:0]     ports;
     bit           active = 1'b1;
-    logic [255:0] entry;
-    logic [15:0]  talker;               // newest sequence number of the talker
-    logic [15:0]  sent [4];             // last sequence number each port carried
+    logic [255:0] entry = '0;
+    logic [15:0]  talker = '0;  // newest sequence number of the talker
+    logic [15:0]  sent [4] = '{default: '0};  // last sequence number each port carried
   endclass
 
 endpackage

@@ -18,18 +18,18 @@ module frer_tb;
   string test_name = "workload";
   int    seed_value = 1;
   real   core_period = 7.143;
-  real   rx_period [4];
-  real   rx_phase [4];
-  bit    started;
+  real   rx_period [4] = '{default: 0.0};
+  real   rx_phase [4] = '{default: 0.0};
+  bit    started = 0;
 
   frer_scoreboard sb = new();
 
   // PINS
 
   logic        core_clk = 1'b0;
-  logic        core_rst_n = 1'b0;
+  logic        core_rst_n = 1'b1;
   logic        rx_clk [4] = '{default: 1'b0};
-  logic        rx_rst_n [4] = '{default: 1'b0};
+  logic        rx_rst_n [4] = '{default: 1'b1};
   logic        rx_valid [4] = '{default: 1'b0};
   logic        rx_sof [4] = '{default: 1'b0};
   logic        rx_eof [4] = '{default: 1'b0};
@@ -112,8 +112,8 @@ module frer_tb;
   // Edges are placed from an absolute schedule, so a ppm offset below the time
   // precision still accumulates.
 
-  longint  core_edges;
-  realtime core_next_rise;
+  longint  core_edges = 0;
+  realtime core_next_rise = 0.0;
   realtime core_last_rise = -100.0;
 
   initial begin
@@ -134,10 +134,10 @@ module frer_tb;
     end
   end
 
-  bit      rx_run [4];
-  longint  rx_edges [4];
-  longint  rx_stop_at [4] = '{default: -1};    // the clock stops after this edge
-  realtime rx_next_rise [4];
+  bit      rx_run [4] = '{default: 0};
+  longint  rx_edges [4] = '{default: 0};
+  longint  rx_stop_at [4] = '{default: -1};  // the clock stops after this edge
+  realtime rx_next_rise [4] = '{default: 0.0};
   realtime rx_last_rise [4] = '{default: -100.0};
 
   for (genvar n = 0; n < 4; n++) begin : g_rx_clock
@@ -186,24 +186,24 @@ module frer_tb;
   // RECEIVE DRIVERS AND MONITORS
 
   traffic_e traffic [4] = '{default: T_OFF};
-  bit       noise [4];
+  bit       noise [4] = '{default: 0};
   rx_job    jobs [4][$];
   rx_job    sof_jobs [4][$];         // jobs whose start byte is on the pins
   rx_job    drv_job [4];
-  int       drv_pos [4];
-  int       drv_gap [4];
-  bit       drv_hole [4];
-  int       since_release [4];       // port edges since both reset inputs rose
+  int       drv_pos [4] = '{default: 0};
+  int       drv_gap [4] = '{default: 0};
+  bit       drv_hole [4] = '{default: 0};
+  int       since_release [4] = '{default: 0};  // port edges since both reset inputs rose
   longint   last_eof_seen [4] = '{default: -1};
-  realtime  last_eof_time [4];
-  int       first_edge_starts [4];   // frames started at the first edge that takes them
-  int       stops [4];
+  realtime  last_eof_time [4] = '{default: 0.0};
+  int       first_edge_starts [4] = '{default: 0};  // frames started at the first edge that takes them
+  int       stops [4] = '{default: 0};
   int       port_streams [4][$];     // streams a port may carry, empty for all
   int       miss_percent = 15;
-  int       rogue_percent;
-  int       untagged_percent;
-  int       old_percent;
-  int       holes_percent;
+  int       rogue_percent = 0;
+  int       untagged_percent = 0;
+  int       old_percent = 0;
+  int       holes_percent = 0;
 
   function automatic bit may_start(int n);
     return rx_rst_n[n] && core_rst_n && since_release[n] >= 1;
@@ -282,7 +282,7 @@ module frer_tb;
   // STREAMS AND TRAFFIC
 
   logic [255:0] masks [P];
-  bit           used [256];
+  bit           used [256] = '{default: 0};
   stream_def    streams [$];
 
   function automatic logic [255:0] header_record(header_t h);
@@ -394,33 +394,33 @@ module frer_tb;
   endclass
 
   cfg_job  cfg_queue [$];
-  int      cfg_pos;
-  int      cfg_tag;
-  bit      cfg_took;
-  bit      cfg_gaps;
-  bit      rsp_stalls;
-  bit      rsp_hold_low;
+  int      cfg_pos = 0;
+  int      cfg_tag = 0;
+  bit      cfg_took = 0;
+  bit      cfg_gaps = 0;
+  bit      rsp_stalls = 0;
+  bit      rsp_hold_low = 0;
   ready_e  ready_mode = R_HIGH;
   int      ready_percent = 90;
 
-  int      core_since_release;
-  bit      check_outputs;
-  bit      dsc_held;
-  dsc_t    dsc_last;
-  bit      rsp_held;
-  logic [32:0] rsp_last;
+  int      core_since_release = 0;
+  bit      check_outputs = 0;
+  bit      dsc_held = 0;
+  dsc_t    dsc_last = '0;
+  bit      rsp_held = 0;
+  logic [32:0] rsp_last = '0;
   words_t  rsp_words;
-  longint  transfers;
-  realtime last_pass_time [256];
+  longint  transfers = 0;
+  realtime last_pass_time [256] = '{default: 0.0};
 
   // saturated decision rate
-  bit      sat_active;
-  int      sat_seen;
-  int      sat_count;
-  longint  sat_prev_edge;
+  bit      sat_active = 0;
+  int      sat_seen = 0;
+  int      sat_count = 0;
+  longint  sat_prev_edge = 0;
   longint  sat_min_spacing = 1 << 30;
-  realtime sat_first;
-  realtime sat_last;
+  realtime sat_first = 0.0;
+  realtime sat_last = 0.0;
 
   function automatic dsc_t dsc_pins();
     dsc_t d;
@@ -774,9 +774,14 @@ module frer_tb;
     rx_rst_n[n] = 1'b1;
   endtask
 
-  // Resets are low from time zero; each is released at its minimum length.
+  // The resets fall before the first clock edge, so that every asynchronous reset
+  // sees an edge whatever the start state, and each is released at its minimum length.
   task automatic power_on();
     longint r0 [4];
+    #0.2;
+    core_rst_n = 1'b0;
+    foreach (rx_rst_n[n]) rx_rst_n[n] = 1'b0;
+    #0.2;
     foreach (rx_run[n]) rx_run[n] = 1'b1;
     started = 1'b1;
     repeat (2) @(posedge core_clk);
@@ -924,7 +929,7 @@ module frer_tb;
 
   // READY PATTERNS
 
-  bit ready_bursts;
+  bit ready_bursts = 0;
 
   initial begin
     forever begin
@@ -943,7 +948,7 @@ module frer_tb;
   end
 
   // Long stalls that let every key buffer fill, then drain at the full rate.
-  bit ready_slow;
+  bit ready_slow = 0;
 
   initial begin
     forever begin
@@ -965,7 +970,7 @@ module frer_tb;
     if (answer.size() == 2) profiles = int'(answer[1]);
   endtask
 
-  bit dumping;
+  bit dumping = 0;
 
   task automatic dump_loop();
     while (dumping) begin
@@ -1350,12 +1355,12 @@ module frer_tb;
   // Directed cases: one 256-bit word per token, as the reference model's self-test reads them.
   logic [255:0] script [16384];
   logic [255:0] shadow [16384];
-  int           script_position;
+  int           script_position = 0;
   string        script_name;
-  int           case_number;
-  int           cases_run;
-  int           cases_cut;
-  int           case_checks;
+  int           case_number = 0;
+  int           cases_run = 0;
+  int           cases_cut = 0;
+  int           case_checks = 0;
 
   function automatic logic [255:0] next_word();
     if (script_position >= 16384 || script[script_position] !== shadow[script_position]) begin
@@ -1889,7 +1894,7 @@ module frer_tb;
   // RUN CONTROL
 
   real watchdog_us = 3000.0;
-  bit  settings_read;
+  bit  settings_read = 0;
 
   function automatic string fixed2(real value);
     return $sformatf("%0.2f", value);
