@@ -43,7 +43,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",
-    "seconds": 30,
+    "seconds": 5,
     "plusargs": [
       "+test=workload",
       "+test=resets",
