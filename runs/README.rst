@@ -1,0 +1,78 @@
+Layout runs
+===========
+
+Each row is one run of the layout flow that decided something. The record
+of each run is in this folder under the run's number. Slacks are the flow's
+own figures on extracted parasitics of the final layout, worst over both
+modes: setup at the slow corner and hold at the fast corner. Congestion is
+counted at the first global route, as gcell edges over the adjusted
+capacity and the tracks by which they are over. No run had an edge over
+its real capacity. DRC counts the router's own check of the final layout.
+Area is the standard cells without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - netlist
+     - stage reached
+     - setup WNS (ns)
+     - setup TNS (ns)
+     - hold WNS (ns)
+     - congestion (edges, tracks)
+     - DRC
+     - area (um2)
+   * - 01 stand-in
+     - stand-in for the engine
+     - GDS
+     - 0.100
+     - 0
+     - 0.114
+     - 75, 86
+     - 0
+     - 841,043
+   * - 02 full RTL
+     - complete RTL
+     - GDS
+     - 0.572
+     - 0
+     - 0.116
+     - 512, 716
+     - 0
+     - 657,181
+   * - 03 port buffers
+     - complete RTL
+     - GDS
+     - 0.041
+     - 0
+     - 0.121
+     - 1,284, 1,890
+     - 0
+     - 657,379
+   * - 04 slow global route
+     - complete RTL
+     - GDS
+     - 0.268
+     - 0
+     - 0.117
+     - 455, 617
+     - 0
+     - 656,791
+   * - 05 macro leaves
+     - complete RTL
+     - GDS
+     - 0.403
+     - 0
+     - 0.117
+     - 436, 593
+     - 0
+     - 660,048
+   * - 06 current RTL
+     - RTL of commit 8e355fe
+     - GDS, views
+     - 0.574
+     - 0
+     - 0.122
+     - 78, 93
+     - 0
+     - 660,681
