@@ -60,9 +60,9 @@ Clock trees
 -----------
 
 Each of ``core_clk`` and ``rx_clk0`` to ``rx_clk3`` gets a buffer tree of
-its own from its port. The tree uses the ``sg13g2_buf`` family in sizes 1
-to 16. Registers, the SRAM clock pins and the clock gates of ``u_ident``
-are its sinks.
+its own from its port, built from the ``sg13g2_buf`` family in sizes 1 to
+16. The sinks are the registers, those behind the clock gates of
+``u_ident`` included, and the SRAM clock pins.
 
 .. list-table::
    :header-rows: 1
