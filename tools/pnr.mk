@@ -120,6 +120,7 @@ $(PNR_DIR)/7_eco.odb: $(PNR_DIR)/7_eco.md5
 $(PNR_DIR)/8_final.md5: $(PNR_SETTINGS) $(PNR_HOOKS) flow/corners.tcl flow/final.tcl flow/report_final.tcl \
   $(PNR_DIR)/7_eco.odb constraints/func.sdc constraints/shift.sdc $(PNR_RULES)
 $(PNR_DIR)/8_final.odb: $(PNR_DIR)/8_final.md5
+	@rm -f $(PNR_DIR)/final.def $(PNR_DIR)/final_*.spef
 	$(call pnr_stage,final,8_final)
 	@for mode in $(PNR_MODES); do \
 	  PNR_REPORT_MODE=$$mode $(PNR_RUN) flow/report_final.tcl > $(PNR_DIR)/8_report_$$mode.log 2>&1 \
