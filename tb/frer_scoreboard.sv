@@ -84,6 +84,7 @@ package frer_sb_pkg;
 
     frer_model model;
     int        errors = 0;
+    bit        trace = 0;
     int        error_prints = 200;
 
     // FRAME TRACKING
@@ -196,6 +197,7 @@ package frer_sb_pkg;
         restart_flag[port] = 1'b0;
         undecided[port]++;
         committed_count++;
+        if (trace) $display("%0.3f ns: commit port %0d frame %0d at core edge %0d", now, port, f.number, core_edges);
       end
     endfunction
 
@@ -409,6 +411,7 @@ package frer_sb_pkg;
 
       shows++;
       decisions++;
+      if (trace) $display("%0.3f ns: descriptor %s, set at core edge %0d", now, dsc_text(d), show_edge);
       foreach (windows[i])
         if (++windows[i].after_answer > DSC_DEPTH + 2) windows[i].window = 1'b0;
       show_times[port].push_back(now);
@@ -481,13 +484,13 @@ package frer_sb_pkg;
       ready_ok = last_ready_low <= f.core_commit;
       foreach (recent[i])
         if (recent[i].index >= f.shows_at_commit && recent[i].port != port &&
-            recent[i].t_commit > f.t_commit) later++;
+            recent[i].t_commit >= f.t_commit) later++;
       if (ready_ok && f.same_ahead == 0 && f.other_ahead + later <= 1) begin
         latency_count++;
         if (latency > latency_max) latency_max = latency;
         if (latency > LATENCY_BOUND)
-          fail($sformatf("latency %0d cycles without contention: %s, committed at %0.3f ns",
-                         latency, describe(f), f.t_commit));
+          fail($sformatf("latency %0d cycles without contention: %s, committed at %0.3f ns, %0d keys of other ports undecided then, %0d committed with it or later and decided first",
+                         latency, describe(f), f.t_commit, f.other_ahead, later));
       end
       if (f.after_restart && ready_ok && f.same_ahead == 0) begin
         restart_count[port]++;

@@ -196,6 +196,7 @@ module frer_tb;
   int       since_release [4] = '{default: 0};  // port edges since both reset inputs rose
   longint   last_eof_seen [4] = '{default: -1};
   realtime  last_eof_time [4] = '{default: 0.0};
+  realtime  last_sof_time [4] = '{default: 0.0};
   int       first_edge_starts [4] = '{default: 0};  // frames started at the first edge that takes them
   int       stops [4] = '{default: 0};
   int       port_streams [4][$];     // streams a port may carry, empty for all
@@ -268,6 +269,7 @@ module frer_tb;
       sb.rx_edge(n, rx_edges[n], since_release[n] >= 2, since_release[n] == 1,
                  rx_valid[n], rx_sof[n], rx_eof[n], rx_err[n], rx_data[n], job,
                  $realtime, core_edges);
+      if (rx_valid[n] && rx_sof[n] && since_release[n] >= 2) last_sof_time[n] = $realtime;
       if (rx_valid[n] && rx_eof[n] && since_release[n] >= 2) begin
         last_eof_seen[n] = rx_edges[n];
         last_eof_time[n] = $realtime;
@@ -1038,6 +1040,10 @@ module frer_tb;
     join
     wait_us(2.0);
 
+    // restarts whose first key comes with a key of each other port
+    for (int n = 0; n < 4; n++)
+      for (int k = -1; k <= 2; k++) aligned_restart(n, 4.0 * k);
+
     quiesce();
     read_all_streams();
   endtask
@@ -1087,6 +1093,45 @@ module frer_tb;
       port_reset_pulse(n, 4);
       sb.restart_flag[n] = 1'b1;
     end
+  endtask
+
+  // The other three ports send minimum frames in step, and the restarted port's
+  // first frame starts offset ns after theirs, so that three keys become ready
+  // with it; only the restart priority keeps it within the bound.
+  task automatic aligned_restart(int n, real offset);
+    int      other = (n + 1) % 4;
+    realtime seen;
+    realtime target;
+    int      waited = 0;
+
+    foreach (traffic[m]) traffic[m] = T_OFF;
+    foreach (traffic[m]) wait_port_idle(m);
+    rx_stop_at[n] = rx_edges[n] + 1;
+    while (rx_run[n] || rx_clk[n]) @(posedge core_clk);
+    rx_stop_at[n] = -1;
+    async_point();
+    rx_rst_n[n] = 1'b0;
+    wait_cycles(20);
+
+    seen = last_sof_time[other];
+    foreach (traffic[m]) if (m != n) traffic[m] = T_MIN;
+    while (last_sof_time[other] == seen && waited < 1000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    target = last_sof_time[other] + 84.0 * RX_PERIOD + offset;
+
+    // the clock runs 6 cycles in reset, and the start byte comes at the second edge after release
+    #(target - 8.5 * rx_period[n] - $realtime);
+    rx_run[n] = 1'b1;
+    jobs[n].push_back(single_frame(n));
+    #(target - 1.5 * rx_period[n] - $realtime);
+    async_point();
+    rx_rst_n[n] = 1'b1;
+    sb.restart_flag[n] = 1'b1;
+    stops[n]++;
+    wait_port_idle(n);
+    wait_cycles(80);
   endtask
 
   task automatic test_resets();
@@ -1191,13 +1236,14 @@ module frer_tb;
 
     // a port restarted while the others run at line rate
     $display("%0.1f us: resets: restarts under line-rate traffic", $realtime / 1000.0);
+    ready_mode = R_HIGH;
     for (int n = 0; n < 4; n++) begin
       foreach (traffic[m]) traffic[m] = T_MIN;
-      ready_mode = R_HIGH;
       for (int i = 0; i < 3; i++) begin
         wait_us(1.0);
         stop_and_restart(n, i);
       end
+      for (int k = -4; k <= 4; k++) aligned_restart(n, 4.0 * k);
     end
     quiesce();
   endtask
@@ -1963,6 +2009,7 @@ module frer_tb;
     if ($value$plusargs("test=%s", test_name)) ;
     if ($value$plusargs("seed=%d", seed_value)) ;
     seed(seed_value);
+    sb.trace = $test$plusargs("trace");
     foreach (rx_period[n]) begin
       rx_period[n] = RX_PERIOD * (1.0 + uniform(-100.0, 100.0) * 1.0e-6);
       rx_phase[n]  = uniform(0.5, RX_PERIOD);
