@@ -1627,6 +1627,25 @@ module frer_tb;
           end
     if (batch.size() > 0) header_batch(batch);
 
+    // A start byte in the eleven cycles after an end byte starts a refused frame,
+    // which still takes a frame number.
+    $display("%0.1f us: headers: start bytes close behind an end byte", $realtime / 1000.0);
+    for (int gap = 0; gap <= 14; gap++) begin
+      int    n = gap % 4;
+      rx_job first = new();
+      rx_job second = new();
+      rx_job third = new();
+      first.data = build_frame(default_header());
+      first.gap_after = gap;
+      second.data = build_frame(default_header());
+      second.gap_after = 24;
+      third.data = build_frame(default_header());
+      jobs[n].push_back(first);
+      jobs[n].push_back(second);
+      jobs[n].push_back(third);
+      drain();
+    end
+
     $display("%0.1f us: headers: directed cases", $realtime / 1000.0);
     foreach (noise[n]) noise[n] = 1'b0;
     rsp_stalls = 1'b0;
