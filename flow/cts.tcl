@@ -74,6 +74,21 @@ proc capture_registers {inst side} {
   return $registers
 }
 
+# The port whose tree drives a clock net through buffers alone, or nothing
+# for a net behind a clock gate. Only registers on a plain leaf of the
+# macro's own clock may move, or a move would change the function.
+proc tree_port {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} { return "" }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
 set block [ord::get_db_block]
 set leaves [dict create]
 foreach inst [$block getInsts] {
@@ -82,11 +97,14 @@ foreach inst [$block getInsts] {
     set clock_term [$inst findITerm ${side}_CLK]
     if {$clock_term eq "NULL" || [$clock_term getNet] eq "NULL"} { continue }
     if {[[$clock_term getNet] getSigType] ne "CLOCK"} { continue }
+    set port [tree_port [$clock_term getNet]]
+    if {$port eq ""} { continue }
     lassign [$clock_term getAvgXY] - x y
     set candidates {}
     foreach register [capture_registers $inst $side] {
       set term [$register findITerm CLK]
-      if {[$term getNet] eq [$clock_term getNet]} { continue }
+      if {[$term getNet] eq "NULL" || [$term getNet] eq [$clock_term getNet]} { continue }
+      if {[tree_port [$term getNet]] ne $port} { continue }
       lassign [$term getAvgXY] - register_x register_y
       lappend candidates [list [expr {abs($register_x - $x) + abs($register_y - $y)}] $term]
     }
