@@ -19,7 +19,7 @@ read_corner_spefs $out_dir/6_route {slow fast}
 foreach line [timing_summary {slow fast}] { puts "eco: before $line" }
 
 # REPAIR
-# Only new and resized cells may move, so every placed cell is locked
+# Only new and resized cells may move, so every other cell is locked
 # around the legalizer and released after it.
 set setup_margin 0.0
 set hold_margin 0.1
