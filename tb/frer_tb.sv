@@ -1096,8 +1096,8 @@ module frer_tb;
   endtask
 
   // The other three ports send minimum frames in step, and the restarted port's
-  // first frame starts offset ns after theirs, so that three keys become ready
-  // with it; only the restart priority keeps it within the bound.
+  // first frame starts offset ns after theirs. Three keys then become ready with
+  // it, and only the restart priority keeps it within the bound.
   task automatic aligned_restart(int n, real offset);
     int      other = (n + 1) % 4;
     realtime seen;
@@ -1681,7 +1681,7 @@ module frer_tb;
     rsp_stalls = 1'b1;
 
     foreach (lengths[i]) begin
-      $display("recovery: HISTORY_LENGTH %0d, TAKE_NO_SEQUENCE %0d", lengths[i], i % 2);
+      $display("%0.1f us: recovery: HISTORY_LENGTH %0d, TAKE_NO_SEQUENCE %0d", $realtime / 1000.0, lengths[i], i % 2);
       quiesce();
       set_reg(REG_HISTORY_LENGTH, lengths[i]);
       set_reg(REG_TAKE_NO_SEQUENCE, i % 2);
@@ -1697,6 +1697,39 @@ module frer_tb;
       quiesce();
       read_all_streams();
     end
+
+    // The sweep ages the recovering streams while their frames are decided at the
+    // full rate. With RESET_TICKS 0 a tick changes only the timer, which is left out
+    // of the comparison, and every state is written back from the model afterwards.
+    $display("%0.1f us: recovery: sweep under saturated traffic", $realtime / 1000.0);
+    set_reg(REG_RESET_TICKS, 0);
+    set_reg(REG_TICK_PERIOD, 2048);
+    sb.timer_mask = 1'b1;
+    foreach (port_streams[n]) port_streams[n] = {0, 1};
+    miss_percent = 0;
+    rogue_percent = 0;
+    untagged_percent = 0;
+    foreach (traffic[n]) traffic[n] = T_MIN;
+    ready_slow = 1'b1;
+    for (int i = 0; i < 12; i++) begin
+      wait_us(20.0);
+      cfg(packet(OP_READ_STREAM, streams[i % 2].handle));
+    end
+    ready_slow = 1'b0;
+    quiesce();
+    set_reg(REG_TICK_PERIOD, 32'h00FF_FFFF);
+    wait_cycles(4200);
+    read_all_streams();
+    foreach (port_streams[n]) port_streams[n].delete();
+    foreach (streams[i])
+      if (streams[i].recover) begin
+        logic [63:0] counters_now;
+        logic [63:0] state_now;
+        sb.model.read_stream(streams[i].handle, counters_now, state_now);
+        cfg(pkt_write_state(streams[i].handle, state_now));
+      end
+    sb.timer_mask = 1'b0;
+    read_all_streams();
 
     // timeouts while counters are dumped under saturated traffic
     $display("%0.1f us: recovery: timeout under saturated traffic", $realtime / 1000.0);
