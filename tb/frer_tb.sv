@@ -436,7 +436,9 @@ module frer_tb;
     return d;
   endfunction
 
-  function automatic void saturation(longint show_edge);
+  int      sat_port_count [4] = '{default: 0};
+
+  function automatic void saturation(longint show_edge, int port);
     int least = 1 << 30;
     if (!sat_active) return;
     sat_seen++;
@@ -451,6 +453,7 @@ module frer_tb;
     if (sat_count == 0) sat_first = $realtime;
     sat_last = $realtime;
     sat_count++;
+    sat_port_count[port]++;
     sat_prev_edge = show_edge;
   endfunction
 
@@ -477,7 +480,7 @@ module frer_tb;
       if (dsc_valid === 1'b1 && !dsc_held) begin
         sb.descriptor(d, $realtime, core_edges - 1);
         if (d.hit && d.pass) last_pass_time[d.handle] = $realtime;
-        saturation(core_edges - 1);
+        saturation(core_edges - 1, int'(d.port));
       end
       if (dsc_valid === 1'b1 && dsc_ready === 1'b1) transfers++;
       dsc_held = dsc_valid === 1'b1 && dsc_ready !== 1'b1;
@@ -2031,6 +2034,13 @@ module frer_tb;
     if (test_name == "workload") begin
       if (profiles < 0) sb.fail("PROFILES could not be read");
       if (sat_count < 20) sb.fail($sformatf("saturated phase measured only %0d decisions", sat_count));
+      // keys wait in every buffer, so the round robin gives each port a quarter
+      foreach (sat_port_count[n])
+        if (sat_port_count[n] < sat_count / 4 - 2)
+          sb.fail($sformatf("port %0d got %0d of %0d decisions while every buffer held keys",
+                            n, sat_port_count[n], sat_count));
+      $display("saturated decisions per port %0d %0d %0d %0d", sat_port_count[0], sat_port_count[1],
+               sat_port_count[2], sat_port_count[3]);
       if (sb.latency_count == 0) sb.fail("no frame without contention was measured");
       foreach (sb.restart_count[n])
         if (sb.restart_count[n] < 20)
