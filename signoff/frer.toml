@@ -2,10 +2,13 @@ include = "signoff/frer.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+pnr = "build/pnr"                      # layout folder of the flow
+
 [files]
 synth = "build/syn/frer.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
+def = "$pnr/final.def"
+gds = "$pnr/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -39,6 +42,34 @@ input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
 driver = "sg13g2_buf_2"
 load_ff = 10
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_kbuf_reader*.rd_ptr_gray", "u_rx_front*.wr_ptr_gray"]
+reason = "Gray pointers of the key buffers, each bit into a two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rx_rst_n*"]
+to = ["u_rx_front*.u_frame_rst.u_sync.q", "u_rx_front*.u_frame_rst.u_sync.stage*_q"]
+reason = "port reset pin into the port's frame reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rx_rst_n*"]
+to = ["u_key_fetch.g_port[*].u_rst_sync.stage1_q"]
+reason = "port reset pin into the core's level synchroniser, which only gives the port's next key priority"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_core_rst.u_sync.q", "u_core_rst.u_sync.stage1_q", "u_rx_front*.u_core_rst.u_sync.q", "u_rx_front*.u_core_rst.u_sync.stage*_q", "u_rx_front*.u_frame_rst.u_sync.q", "u_rx_front*.u_frame_rst.u_sync.stage*_q"]
+reason = "core reset pin into the core's synchroniser and into both synchronisers of each port domain"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
