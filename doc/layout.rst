@@ -271,7 +271,9 @@ This is the functional mode. No path fails, so TNS is 0 in both modes. In
 shift mode the worst setup slack is 1.840 ns at the slow corner, on the
 bounded reset paths, and the worst hold slack 0.129 ns at the fast corner.
 Sign-off's slack check read 0.542 ns of setup and 0.117 ns of hold on the
-same DEF.
+same DEF. Its electrical, clocks, routing, antenna, placement, grid and
+macros checks passed too, and the equivalence check proved the final
+netlist equal to the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -345,11 +347,17 @@ west mouths of the stream-table and state channels.
 Open points
 -----------
 
+- The kit's DRC deck finds two NW.b1 markers along the pin edges of
+  ``u_stab1`` and ``u_stab3``, where the first channel row is flipped and
+  its wells come within 1.57 um of the SRAM's. With the floorplan's
+  pin-edge keep-out at 2.5 um instead of 1.0 the deck passed (run 07). That
+  setting is the floorplan's to change.
+
 - One ring of wire on a signal net is left at Metal1. The route clean-up
   gives up on it, and the trace of sign-off's routing check passed with
   it.
-- The DRC and LVS decks, IR drop and the full sign-off run have not been
-  run on this layout.
+- LVS, IR drop and the full sign-off run have not been run on this
+  layout.
 - Over the last three runs the flow's setup slack was within 66 ps of
   sign-off's and its hold slack within 14 ps, the latter on the optimistic
   side. The flow times both corners in one session and sign-off one corner

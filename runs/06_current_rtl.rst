@@ -41,6 +41,16 @@ again made the same ring. Sign-off's routing check passed with it.
    PASS  clocks       34 of 34 items passed, 214 s
    figures: wire_length_um=2.5928e+06 period_ns=7.143 setup_slack_ns=0.54154 hold_slack_ns=0.11664
 
-The flow read setup 32 ps better and hold 5 ps better than sign-off. The
-DRC and LVS decks, IR drop and the full sign-off run were not made on this
-layout.
+The flow read setup 32 ps better and hold 5 ps better than sign-off.
+Sign-off's placement, grid and macros checks passed as well.
+
+The equivalence check proved the final netlist, with its port buffers,
+clock trees, moved capture registers and hold buffers, equal to the RTL
+with ``scan_en`` held at 0.
+
+.. code-block:: text
+
+   Verdict: EQUIVALENT (exit 0) ... instances dropped: 0 in the golden, 90845 in the candidate
+
+The 90,845 dropped instances are the fill cells. LVS, IR drop and the full
+sign-off run were not made on this layout.

@@ -76,3 +76,12 @@ Area is the standard cells without fill.
      - 78, 93
      - 0
      - 660,681
+   * - 07 pin halo
+     - RTL of commit 8e355fe
+     - GDS
+     - 0.325
+     - 0
+     - 0.125
+     - 48, 51
+     - 0
+     - 661,697
