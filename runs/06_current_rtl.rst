@@ -52,5 +52,6 @@ with ``scan_en`` held at 0.
 
    Verdict: EQUIVALENT (exit 0) ... instances dropped: 0 in the golden, 90845 in the candidate
 
-The 90,845 dropped instances are the fill cells. LVS, IR drop and the full
+The 90,845 dropped instances are the fill cells. The kit's DRC deck found
+two markers of one rule, which run 07 traces. LVS, IR drop and the full
 sign-off run were not made on this layout.

@@ -1,5 +1,5 @@
-Run 07: Metal1 wells beside the SRAM pin edges
-==============================================
+Run 07: wells beside the SRAM pin edges
+=======================================
 
 The kit's DRC deck, run by sign-off on the GDS of run 06, found two markers
 of one rule. The GDS was held to the database without a difference.
