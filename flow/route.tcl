@@ -3,10 +3,10 @@ source [file join [file dirname [info script]] corners.tcl]
 source $::env(PNR_HOOKS)
 set_thread_count $thread_count
 
-# The slow corner alone. With the fast corner loaded as well, the timing
-# of the global router ends its congestion rounds early and leaves three
-# times the gcell edges over the adjusted capacity. Hold at the fast corner
-# is repaired before this stage and after it.
+# The slow corner alone. With the fast corner loaded as well, the global
+# router once ended its congestion rounds early and left three times the
+# gcell edges over the adjusted capacity. Hold at the fast corner is
+# repaired before this stage and after it.
 read_corner_libraries {slow}
 read_db $out_dir/5_cts.odb
 set ::clock_tree_built 1
@@ -35,7 +35,7 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $out_dir/6_route_congestion.rpt
+global_route -end_incremental -congestion_report_file $out_dir/6_route_congestion_repair.rpt
 check_placement -verbose
 
 estimate_parasitics -global_routing
