@@ -271,9 +271,9 @@ This is the functional mode. No path fails, so TNS is 0 in both modes. In
 shift mode the worst setup slack is 1.840 ns at the slow corner, on the
 bounded reset paths, and the worst hold slack 0.129 ns at the fast corner.
 Sign-off's slack check read 0.542 ns of setup and 0.117 ns of hold on the
-same DEF. Its electrical, clocks, routing, antenna, placement, grid and
-macros checks passed too, and the equivalence check proved the final
-netlist equal to the RTL.
+same DEF. Its electrical, clocks, routing, antenna, placement, grid,
+macros and LVS checks passed too, and the equivalence check proved the
+final netlist equal to the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -356,7 +356,7 @@ Open points
 - One ring of wire on a signal net is left at Metal1. The route clean-up
   gives up on it, and the trace of sign-off's routing check passed with
   it.
-- LVS, IR drop and the full sign-off run have not been run on this
+- IR drop, power and the full sign-off run have not been run on this
   layout.
 - Over the last three runs the flow's setup slack was within 66 ps of
   sign-off's and its hold slack within 14 ps, the latter on the optimistic

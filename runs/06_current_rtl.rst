@@ -52,6 +52,7 @@ with ``scan_en`` held at 0.
 
    Verdict: EQUIVALENT (exit 0) ... instances dropped: 0 in the golden, 90845 in the candidate
 
-The 90,845 dropped instances are the fill cells. The kit's DRC deck found
-two markers of one rule, which run 07 traces. LVS, IR drop and the full
-sign-off run were not made on this layout.
+The 90,845 dropped instances are the fill cells. Sign-off's LVS passed on
+the GDS, 11 of 11 items. The kit's DRC deck found two markers of one rule,
+which run 07 traces. IR drop, power and the full sign-off run were not made
+on this layout.
