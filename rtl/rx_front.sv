@@ -380,10 +380,18 @@ module rx_front (
             l4_protocol_q <= (in2_data == 8'd6) | (in2_data == 8'd17) | (in2_data == 8'd132);
           end
           if (count[5:2] == 4'd3) begin
-            ip_src_q[31-8*count[1:0] -: 8] <= in2_data;
+            for (int i = 0; i < 4; i++) begin
+              if (count[1:0] == 2'(i)) begin
+                ip_src_q[31-8*i -: 8] <= in2_data;
+              end
+            end
           end
           if (count[5:2] == 4'd4) begin
-            ip_dst_q[31-8*count[1:0] -: 8] <= in2_data;
+            for (int i = 0; i < 4; i++) begin
+              if (count[1:0] == 2'(i)) begin
+                ip_dst_q[31-8*i -: 8] <= in2_data;
+              end
+            end
           end
         end
         F_L4: begin
