@@ -41,6 +41,14 @@ check_placement -verbose
 estimate_parasitics -global_routing
 foreach line [timing_summary {slow}] { puts "route: global $line" }
 
+# Detailed routing only for a layout whose setup is within 5% of the
+# shortest period, which the repair on the routed layout can still close.
+set period [tcl::mathfunc::min {*}[lmap clock [all_clocks] {get_property $clock period}]]
+set worst [get_property [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0] slack]
+if {$worst < -0.05 * $period} {
+  error [format "route: setup misses by %.3f ns on global routes, over 5%% of %.3f ns" [expr {-$worst}] $period]
+}
+
 # ANTENNAS
 repair_antennas sg13g2_antennanp -ratio_margin 10
 check_placement -verbose
