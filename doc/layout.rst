@@ -147,7 +147,8 @@ early and left three times the gcell edges over the adjusted capacity
 after it.
 
 An overflow over the real capacity stops the route stage before detailed
-routing. Edges over the adjusted capacity alone are reported and counted
+routing, and so does a setup miss on global routes of over 5% of the
+shortest period, which the later repair could not close. Edges over the adjusted capacity alone are reported and counted
 in the run records. After detailed routing the route is cleaned up once
 more, which opens rings of wire that a trace of the nets would read as
 faults.
