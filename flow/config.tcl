@@ -41,7 +41,7 @@ set macro_pairs {
 set channel_min_share 0.85             ;# least share of a planned channel on a short core
 set macro_back_gap 3.78                ;# pinless edges of two pairs, one row apart
 set macro_halo 10.0                    ;# keep-out on pinless edges
-set macro_pin_halo 1.0                 ;# rows stop short of the pin edge
+set macro_pin_halo 2.5                 ;# rows stop short of the pin edge, wells clear of the SRAM's (NW.b1)
 set channel_density 50                 ;# percent, placer ceiling inside a channel
 
 # Pins by edge. Ports on the west edge run north to south in port order.

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] config.tcl]
+source $::env(PNR_HOOKS)
 set_thread_count $thread_count
 
 foreach lib $slow_libs { read_liberty $lib }
@@ -14,7 +15,7 @@ set_dont_use $dont_use
 
 # Repairs would otherwise also buffer nets against crosstalk, which no limit
 # asks for.
-set_signoff_parts -noise_cures 0
+no_crosstalk_repair
 
 # FIRST GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density -random_seed $place_seed
