@@ -5,7 +5,9 @@ The plan was reviewed before any design work by readers who had only the
 requirements and the plan. Each finding below has the case that fails, its
 severity, the fix that the plan or the specification now carries, and the
 test or run that covers it. A second reading of the plan (DR-16 to DR-20)
-followed the same rules. Test names are the testbench's runs (``+test=NAME``).
+followed the same rules. Test names are the testbench's runs (``+test=NAME``),
+and "slot model" is the Murphi model of the read-modify-write slot (Protocol
+models).
 
 .. list-table::
    :header-rows: 1
@@ -23,8 +25,8 @@ followed the same rules. Test names are the testbench's runs (``+test=NAME``).
      - A port reset never reaches a core register. Pointers and their
        synchronisers are reset by the core reset alone, so a committed key
        always gets its decision.
-     - ``fetch_reset``: a port reset in each of the nine fetch cycles and
-       between commit and fetch
+     - ``resets``: a port reset and a core reset swept over the commit and
+       every cycle of the fetch
    * - DR-2
      - A frame arriving at a full buffer overwrote the oldest unfetched key.
      - serious
@@ -44,8 +46,8 @@ followed the same rules. Test names are the testbench's runs (``+test=NAME``).
        cycles).
      - serious
      - The first key after a port reset gets the next fetch once.
-     - ``workload`` restarts and ``restart``; goal
-       ``bench_restart_latency_max_cycles``
+     - ``workload`` port stops and ``resets`` restarts under line-rate
+       traffic; goal ``bench_restart_latency_max_cycles``
    * - DR-5
      - A stream-table rewrite raced a frame that had already hit the old
        entry.
@@ -53,7 +55,7 @@ followed the same rules. Test names are the testbench's runs (``+test=NAME``).
      - Reinstall steps of the interface document (flags clear, drain, state
        through the slot, table write between lookups, flags set); checked in
        the slot model.
-     - ``reinstall``; slot Murphi model
+     - ``config``: reinstall under traffic; slot model
    * - DR-6
      - The key-buffer channels could not hold the front ends at the west
        edge.
@@ -71,7 +73,8 @@ followed the same rules. Test names are the testbench's runs (``+test=NAME``).
      - minor
      - Configuration and the sweep alternate in slots that arrivals leave;
        one pass per tick.
-     - ``sweep``: counter dumps under saturated traffic with a timeout due
+     - ``recovery``: sweep and timeout under saturated traffic;
+       ``workload`` counter dumps
    * - DR-9
      - Several macro figures were wrong (2P clock to DOUT, hold, MEN and WEN
        setup).
@@ -92,18 +95,17 @@ followed the same rules. Test names are the testbench's runs (``+test=NAME``).
      - A frame starting in the first cycle after a port reset was lost.
      - minor
      - Two unreset register stages on the stream.
-     - ``resets``: ``rxN_sof`` in the first cycle after each port reset
+     - ``resets``: first cycle after release
    * - DR-13
      - A 256-cycle table clear after a core reset blocked configuration.
      - minor
      - Valid bits in registers, cleared by the reset.
-     - ``resets``: a request and frames in the first cycle after the core
-       reset
+     - ``resets``: first cycle after release
    * - DR-14
      - A configuration sender continuing mid-packet after a core reset.
      - minor
      - The source is reset with the core; bad requests get an error status.
-     - ``config``: malformed and truncated requests, a core reset mid-packet
+     - ``config``: malformed requests, core reset in mid-packet
    * - DR-15
      - Frames held longer than the recovery timeout see recovery reset.
      - none
@@ -130,8 +132,7 @@ followed the same rules. Test names are the testbench's runs (``+test=NAME``).
      - A key enters identification only with a reserved descriptor entry,
        so every lookup drains with the port stalled; configuration never
        waits for descriptors.
-     - ``config``: an INSTALL with ``dsc_ready`` low and the queue full;
-       slot Murphi model
+     - ``full``: configuration with the queue full; slot model
    * - DR-19
      - Five or six profiles push the one-key-ahead latency to 43 or 47
        cycles.
@@ -144,4 +145,5 @@ followed the same rules. Test names are the testbench's runs (``+test=NAME``).
      - serious
      - Fetching goes on during an install. Only one table cycle is taken
        between two lookups, which delays a key by at most one cycle.
-     - ``reinstall`` with a restart at the same time
+     - ``config``: reinstall under traffic; ``resets``: restarts under
+       line-rate traffic
