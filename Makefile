@@ -36,3 +36,28 @@ ci:
 	done; \
 	echo "ci: $$pass passed, $$fail failed"; \
 	test $$fail -eq 0
+
+# FULL SIGN-OFF
+# Rebuilds every stage from synthesis to the GDS and the hand-off views, runs
+# the sign-off command, then the project's own checks on the final layout.
+# Each own check runs beside a copy of its input with a planted fault.
+
+SIGNOFF_OWN = check_floorplan test_check_floorplan check_clocks test_check_clocks \
+  check_top_metal test_check_top_metal scan_shift scan_shift_fault xcheck xcheck_fault
+
+.PHONY: signoff signoff-own
+signoff:
+	$(MAKE) --no-print-directory synth gds views route_pictures
+	@status=0; signoff run $(SIGNOFF_CONFIG) -j $(NPROC) || status=1; \
+	$(MAKE) --no-print-directory signoff-own || status=1; \
+	exit $$status
+
+signoff-own:
+	@pass=0; fail=0; \
+	for step in $(SIGNOFF_OWN); do \
+	  if $(MAKE) --no-print-directory $$step SCAN_NETLIST=$(BUILD)/pnr/frer_final.v; then \
+	    pass=$$((pass + 1)); echo "own $$step: pass"; \
+	  else fail=$$((fail + 1)); echo "own $$step: FAIL"; fi; \
+	done; \
+	echo "own checks: $$pass passed, $$fail failed"; \
+	test $$fail -eq 0
