@@ -14,11 +14,11 @@ include $(wildcard model/murphi/*.mk)
 # SIGN-OFF
 
 SIGNOFF_CONFIG = signoff/frer.toml
-CI_SIGNOFF_CHECKS = lock,design,bench
+CI_SIGNOFF_CHECKS = lock,design,bench,coverage,mutants
 
 .PHONY: signoff-bench signoff-early
 signoff-bench:
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS)
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) -j $(NPROC)
 
 signoff-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/pnr/4_place.def

@@ -13,6 +13,13 @@ save_image -width 1000 \
   -display_option {{Instances/Physical/Fill cell} false} \
   $images/frer_route.png
 
+# SMALL VIEW FOR THE README
+save_image -width 360 \
+  -display_option {{Nets/Power} false} \
+  -display_option {{Nets/Ground} false} \
+  -display_option {{Instances/Physical/Fill cell} false} \
+  $images/frer_small.png
+
 # CLOCK TREES
 # Clock nets alone over the cells, so the trees and the macro leaves show.
 save_image -width 1000 \
