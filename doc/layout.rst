@@ -339,8 +339,8 @@ final netlist equal to the RTL.
 .. image:: images/route_congestion.png
    :width: 40%
 
-The first picture is the routed layout without fill, the second the clock
-nets alone. In the congestion map each 20 um bin is coloured by the tracks
+The pictures come from run 08, the sign-off build at commit b655442. The
+first is the routed layout without fill, the second the clock nets alone. In the congestion map each 20 um bin is coloured by the tracks
 of the global-route markers over it, blue for none through green and yellow
 to red for 8 or more, and the macros are grey. What is left lies at the
 west mouths of the stream-table and state channels.
@@ -348,17 +348,13 @@ west mouths of the stream-table and state channels.
 Open points
 -----------
 
-- The kit's DRC deck finds two NW.b1 markers along the pin edges of
-  ``u_stab1`` and ``u_stab3``, where the first channel row is flipped and
-  its wells come within 1.57 um of the SRAM's. With the floorplan's
-  pin-edge keep-out at 2.5 um instead of 1.0 the deck passed (run 07). That
-  setting is the floorplan's to change.
-
+- The kit's DRC deck found two NW.b1 markers along the pin edges of
+  ``u_stab1`` and ``u_stab3`` in run 06, where the first channel row is
+  flipped and its wells came within 1.57 um of the SRAM's. The floorplan's
+  pin-edge keep-out is now 2.5 um, and the deck passed in runs 07 and 08.
 - One ring of wire on a signal net is left at Metal1. The route clean-up
   gives up on it, and the trace of sign-off's routing check passed with
   it.
-- IR drop, power and the full sign-off run have not been run on this
-  layout.
 - Over the last three runs the flow's setup slack was within 66 ps of
   sign-off's and its hold slack within 14 ps, the latter on the optimistic
   side. The flow times both corners in one session and sign-off one corner
