@@ -8,7 +8,8 @@ modes: setup at the slow corner and hold at the fast corner. Congestion is
 counted at the first global route, as gcell edges over the adjusted
 capacity and the tracks by which they are over. No run had an edge over
 its real capacity. DRC counts the router's own check of the final layout.
-Area is the standard cells without fill.
+Area is the standard cells without fill. Run 08 gives sign-off's own
+slacks. Run 00 records the cell count that set the profile count.
 
 .. list-table::
    :header-rows: 1
@@ -82,6 +83,15 @@ Area is the standard cells without fill.
      - 0.325
      - 0
      - 0.125
+     - 48, 51
+     - 0
+     - 661,697
+   * - 08 sign-off
+     - RTL of commit b655442
+     - GDS, views, full sign-off
+     - 0.291
+     - 0
+     - 0.120
      - 48, 51
      - 0
      - 661,697
