@@ -62,6 +62,18 @@ package frer_sb_pkg;
     int          decisions_after = 0;
   endclass
 
+  // WRITE_MASK from its last request word until a few decisions after its response
+  class mask_rec;
+    int           profile = 0;
+    logic [255:0] mask = '0;
+    logic [255:0] old_mask = '0;
+    bit           applied = 0;
+    bit           new_seen = 0;
+    bit           window = 1;
+    bit           answered = 0;
+    int           after_answer = 0;
+  endclass
+
   class request_rec;
     longint      serial = 0;
     logic [31:0] words [$];
@@ -70,6 +82,7 @@ package frer_sb_pkg;
     bit          answered = 0;
     change_rec   change;
     read_rec     read;
+    mask_rec     mask_change;
     realtime     t_sent = 0.0;
     realtime     t_answered = 0.0;
   endclass
@@ -119,6 +132,8 @@ package frer_sb_pkg;
     int restart_count [4] = '{default: 0};
     int committed_count = 0;
     int hits = 0;
+    int mask_old = 0;  // decisions in a WRITE_MASK window that used the old mask
+    int mask_new = 0;
     int passes = 0;
     int discards = 0;
 
@@ -127,6 +142,7 @@ package frer_sb_pkg;
     request_rec requests [$];
     change_rec  changes [$];
     change_rec  windows [$];
+    mask_rec    mask_windows [$];
     read_rec    reads [$];
     longint     requests_sent = 0;
     longint     responses = 0;
@@ -272,6 +288,7 @@ package frer_sb_pkg;
       requests.delete();
       changes.delete();
       windows.delete();
+      mask_windows.delete();
       reads.delete();
     endfunction
 
@@ -342,12 +359,53 @@ package frer_sb_pkg;
       return d;
     endfunction
 
+    // A key is masked with all old or all new masks of a profile, and once one key
+    // has seen the new mask every later key does.
+    function bit old_mask_decision(int port, logic [255:0] rec, dsc_t got, output dsc_t want);
+      mask_rec      open [$];
+      logic [255:0] keep;
+      int           now_look;
+      int           alt_look;
+      int           got_look = got.hit ? int'(got.handle) : -1;
+
+      foreach (mask_windows[i]) begin
+        mask_rec m = mask_windows[i];
+        if (!m.window) continue;
+        keep = model.masks[m.profile];
+        now_look = model.lookup(rec);
+        model.masks[m.profile] = m.applied ? m.old_mask : m.mask;
+        alt_look = model.lookup(rec);
+        model.masks[m.profile] = keep;
+        if (now_look == alt_look) continue;
+        if (got_look == (m.applied ? now_look : alt_look)) mask_new++;
+        else if (got_look == (m.applied ? alt_look : now_look)) mask_old++;
+        if (got_look == alt_look && !m.applied) begin
+          model.masks[m.profile] = m.mask;
+          m.applied  = 1'b1;
+          m.new_seen = 1'b1;
+        end else if (got_look == alt_look && !m.new_seen) begin
+          model.masks[m.profile] = m.old_mask;
+          want = model.decide(2'(port), rec);
+          model.masks[m.profile] = keep;
+          return 1'b1;
+        end else if (got_look == now_look && m.applied) begin
+          m.new_seen = 1'b1;
+        end
+      end
+      foreach (mask_windows[i]) if (mask_windows[i].window) open.push_back(mask_windows[i]);
+      mask_windows = open;
+      return 1'b0;
+    endfunction
+
     // While an INSTALL or REMOVE of h is under way, a frame that hit the old entry
     // may also miss, and the new entry counts from its first hit.
     function dsc_t expected(int port, logic [255:0] rec, dsc_t got);
       int        look;
       int        old;
       change_rec open [$];
+      dsc_t      want;
+
+      if (old_mask_decision(port, rec, got, want)) return want;
 
       foreach (windows[i]) begin
         change_rec c = windows[i];
@@ -414,6 +472,11 @@ package frer_sb_pkg;
       if (trace) $display("%0.3f ns: descriptor %s, set at core edge %0d", now, dsc_text(d), show_edge);
       foreach (windows[i])
         if (++windows[i].after_answer > DSC_DEPTH + 2) windows[i].window = 1'b0;
+      foreach (mask_windows[i])
+        if (mask_windows[i].answered) begin
+          mask_windows[i].after_answer++;
+          if (mask_windows[i].after_answer > DSC_DEPTH + 2) mask_windows[i].window = 1'b0;
+        end
       show_times[port].push_back(now);
       foreach (reads[i]) if (reads[i].answered) reads[i].decisions_after++;
 
@@ -583,6 +646,13 @@ package frer_sb_pkg;
           r.change.words   = words;
           changes.push_back(r.change);
         end
+        if (opcode == OP_WRITE_MASK && index < P) begin
+          r.mask_change = new();
+          r.mask_change.profile  = index;
+          r.mask_change.old_mask = model.masks[index];
+          for (int i = 0; i < 8; i++) r.mask_change.mask[32*i +: 32] = words[1 + i];
+          mask_windows.push_back(r.mask_change);
+        end
         if (opcode == OP_READ_STREAM) begin
           r.read = new();
           r.read.handle = index;
@@ -645,6 +715,10 @@ package frer_sb_pkg;
       end else if (r.model_check) begin
         model.execute(r.words, want);
         compare_words($sformatf("request %08h", r.words[0]), words, want);
+        if (r.mask_change != null) begin
+          r.mask_change.applied  = 1'b1;
+          r.mask_change.answered = 1'b1;
+        end
         if (r.words[0][31:24] == OP_WRITE_STATE && words[0][7:0] == 8'h00)
           snapshot(int'(r.words[0][15:8]));
       end

@@ -176,6 +176,7 @@ package frer_stim_pkg;
     bit     err = 0;
     int     gap_after = 20;      // idle cycles after the last byte
     int     holes [$];           // byte positions preceded by one cycle with valid low
+    bit     stray = 0;           // valid bytes with no start byte, outside any frame
     int     stream = -1;         // index in the bench's stream list, -1 for none
     // hand-derived decision, checked in addition to the model; -1 for none
     int     expect_hit = -1;

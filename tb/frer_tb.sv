@@ -52,6 +52,8 @@ module frer_tb;
   logic        cfg_out_ready = 1'b1;
   logic        cfg_out_last;
   logic [31:0] cfg_out_data;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
   logic [11:0] scan_out;
 
   frer dut (
@@ -102,8 +104,8 @@ module frer_tb;
     .cfg_out_ready (cfg_out_ready),
     .cfg_out_last  (cfg_out_last),
     .cfg_out_data  (cfg_out_data),
-    .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
     .scan_in       (12'd0),
     .scan_out      (scan_out)
   );
@@ -246,11 +248,11 @@ module frer_tb;
     end
     drv_hole[n] = 1'b0;
     rx_valid[n] = 1'b1;
-    rx_sof[n]   = drv_pos[n] == 0;
+    rx_sof[n]   = !j.stray && drv_pos[n] == 0;
     rx_eof[n]   = j.eof && drv_pos[n] == j.data.size() - 1;
     rx_err[n]   = rx_eof[n] && j.err;
     rx_data[n]  = j.data[drv_pos[n]];
-    if (drv_pos[n] == 0) sof_jobs[n].push_back(j);
+    if (drv_pos[n] == 0 && !j.stray) sof_jobs[n].push_back(j);
     drv_pos[n]++;
     if (drv_pos[n] == j.data.size()) begin
       drv_gap[n] = j.gap_after;
@@ -1249,6 +1251,47 @@ module frer_tb;
       for (int k = -4; k <= 4; k++) aligned_restart(n, 4.0 * k);
     end
     quiesce();
+    test_mode_phase();
+  endtask
+
+  // In test mode the reset pins act without their synchronisers. No mask or entry
+  // is written, so every decision is a miss whatever the clock gates do.
+  task automatic test_mode_phase();
+    $display("%0.1f us: resets: test mode", $realtime / 1000.0);
+    reset_stream = null;
+    check_outputs = 1'b0;
+    async_point();
+    core_rst_n = 1'b0;
+    foreach (rx_rst_n[n]) rx_rst_n[n] = 1'b0;
+    test_mode = 1'b1;
+    wait_cycles(6);
+    async_point();
+    foreach (rx_rst_n[n]) rx_rst_n[n] = 1'b1;
+    core_rst_n = 1'b1;
+
+    // The monitors skip the two cycles in which a functional core is still in
+    // reset, and in test mode the core already runs then, so requests wait.
+    wait_cycles(4);
+    for (int n = 0; n < 4; n++) repeat (3) jobs[n].push_back(traffic_job(n));
+    set_reg(REG_HISTORY_LENGTH, 7);
+    cfg(packet(OP_READ_REG, REG_HISTORY_LENGTH));
+    cfg(packet(OP_READ_REG, REG_PROFILES));
+    drain();
+    for (int n = 0; n < 4; n++) begin
+      port_reset_pulse(n, 4);
+      repeat (2) jobs[n].push_back(traffic_job(n));
+    end
+    drain();
+
+    async_point();
+    core_rst_n = 1'b0;
+    wait_cycles(2);
+    test_mode = 1'b0;
+    check_outputs = 1'b1;
+    wait_cycles(4);
+    async_point();
+    core_rst_n = 1'b1;
+    wait_cycles(4);
   endtask
 
   // FULL BUFFERS
@@ -1365,7 +1408,7 @@ module frer_tb;
     return h;
   endfunction
 
-  task automatic header_batch(header_t batch [$]);
+  task automatic header_batch(header_t batch [$], bit every_hole = 1'b0);
     rx_job        job;
     logic [255:0] rec;
     logic [255:0] key;
@@ -1378,7 +1421,8 @@ module frer_tb;
       job = new();
       job.data = build_frame(batch[i]);
       job.gap_after = pick(20, 40);
-      if (chance(20)) for (int p = 1; p < job.data.size(); p += pick(3, 20)) job.holes.push_back(p);
+      if (every_hole) for (int p = 1; p < job.data.size(); p++) job.holes.push_back(p);
+      else if (chance(20)) for (int p = 1; p < job.data.size(); p += pick(3, 20)) job.holes.push_back(p);
       rec = frer_model::record(job.data, 6'd0);
       key = frer_model::masked_key(rec, MASK_KEY);
       handle = -1;
@@ -1604,7 +1648,8 @@ module frer_tb;
   endtask
 
   task automatic test_headers();
-    header_t batch [$];
+    header_t     batch [$];
+    logic [15:0] known_types [4] = '{16'h8100, 16'h88A8, 16'hF1C1, 16'h0800};
     string   files [6] = '{"records.hex", "hashes.hex", "recovery.hex", "generation.hex",
                            "overlap.hex", "config.hex"};
 
@@ -1630,22 +1675,63 @@ module frer_tb;
           end
     if (batch.size() > 0) header_batch(batch);
 
+    // EtherTypes one bit away from each one the parser knows, each on every port,
+    // with valid low before every byte
+    $display("%0.1f us: headers: EtherTypes one bit off", $realtime / 1000.0);
+    foreach (known_types[k])
+      for (int b = 0; b < 16; b++)
+        for (int n = 0; n < 4; n++) begin
+          header_t h = default_header();
+          h.ethertype = known_types[k] ^ (16'd1 << b);
+          batch.push_back(h);
+          if (batch.size() == 48) begin
+            header_batch(batch, 1'b1);
+            batch.delete();
+          end
+        end
+    if (batch.size() > 0) header_batch(batch, 1'b1);
+    batch.delete();
+
     // A start byte in the eleven cycles after an end byte starts a refused frame,
     // which still takes a frame number.
     $display("%0.1f us: headers: start bytes close behind an end byte", $realtime / 1000.0);
     for (int gap = 0; gap <= 14; gap++) begin
-      int    n = gap % 4;
-      rx_job first = new();
-      rx_job second = new();
-      rx_job third = new();
-      first.data = build_frame(default_header());
-      first.gap_after = gap;
-      second.data = build_frame(default_header());
-      second.gap_after = 24;
-      third.data = build_frame(default_header());
-      jobs[n].push_back(first);
-      jobs[n].push_back(second);
-      jobs[n].push_back(third);
+      for (int n = 0; n < 4; n++) begin
+        rx_job first = new();
+        rx_job second = new();
+        rx_job third = new();
+        first.data = build_frame(default_header());
+        first.gap_after = gap;
+        second.data = build_frame(default_header());
+        second.gap_after = 24;
+        third.data = build_frame(default_header());
+        jobs[n].push_back(first);
+        jobs[n].push_back(second);
+        jobs[n].push_back(third);
+      end
+      drain();
+    end
+
+    // Valid bytes between frames, the last with an end byte, are ignored: the
+    // next start byte follows them closely and is still admitted.
+    $display("%0.1f us: headers: stray bytes between frames", $realtime / 1000.0);
+    for (int gap = 0; gap <= 11; gap++) begin
+      for (int n = 0; n < 4; n++) begin
+        rx_job first = new();
+        rx_job stray = new();
+        rx_job second = new();
+        first.data = build_frame(default_header());
+        first.gap_after = 14;
+        stray.stray = 1'b1;
+        stray.err = gap % 3 == 2;
+        repeat (1 + gap % 3) stray.data.push_back(8'(rnd()));
+        stray.gap_after = gap;
+        second.data = build_frame(default_header());
+        second.gap_after = 24;
+        jobs[n].push_back(first);
+        jobs[n].push_back(stray);
+        jobs[n].push_back(second);
+      end
       drain();
     end
 
@@ -1660,6 +1746,89 @@ module frer_tb;
   endtask
 
   // RECOVERY, GENERATION AND TIMEOUTS
+
+  // An untagged frame of a recovering stream passes only under TAKE_NO_SEQUENCE 1,
+  // and leaves the state as it is, take_any included.
+  task automatic untagged_frames(stream_def s, bit take_no_sequence);
+    logic [63:0] start = take_no_sequence ? make_state(16'h4321, 16'h0, 16'h0001, 1'b0)
+                                          : make_state(16'h0000, 16'h0, 16'h0000, 1'b1);
+    set_reg(REG_TAKE_NO_SEQUENCE, take_no_sequence);
+    cfg(pkt_write_state(s.handle, start));
+    for (int n = 0; n < 4; n++) begin
+      rx_job   job = new();
+      header_t h = s.header;
+      h.rtag = 1'b0;
+      job.data = build_frame(h);
+      job.expect_hit = 1;
+      job.expect_handle = s.handle;
+      job.expect_pass = take_no_sequence;
+      job.expect_tag_op = take_no_sequence ? int'(s.tag_op) : 0;
+      job.expect_seq = 0;
+      job.label = $sformatf("frame without an R-TAG on port %0d, TAKE_NO_SEQUENCE %0d", n, take_no_sequence);
+      jobs[n].push_back(job);
+    end
+    drain();
+    cfg(packet(OP_READ_STREAM, s.handle));
+  endtask
+
+  // A stream at handle 0, the first that a pass reaches, times out in the first
+  // pass after RESET_TICKS was raised from 0 with no pass running. It never shows
+  // its timer at RESET_TICKS with take_any still clear.
+  task automatic handle_zero_timeout();
+    stream_def    z;
+    logic [255:0] key;
+    words_t       answer;
+    logic [63:0]  counters;
+    logic [63:0]  state;
+    bit           reset_seen = 1'b0;
+    longint       start;
+
+    $display("%0.1f us: recovery: timeout at handle 0", $realtime / 1000.0);
+    if (used[0]) begin
+      sb.fail("bench: handle 0 is taken before its timeout case");
+      return;
+    end
+    z = new_stream("handle0", 0, 4'b0000, 1'b1, 1'b0, 2'd2);
+    z.header.tags = 1;
+    z.header.rtag = 1'b1;
+    for (int tries = 0; tries < 10000; tries++) begin
+      key = frer_model::masked_key(header_record(z.header), masks[0]);
+      if (frer_model::hash_a(key) == 8'd0) break;
+      z.header.da = unicast({rnd(), 16'(rnd())});
+    end
+    if (frer_model::hash_a(key) != 8'd0) begin
+      sb.fail("bench: no key found for handle 0");
+      return;
+    end
+    install_stream(z, make_state(16'h2000, 16'h0, 16'h0001, 1'b0, 8'd2), '0);
+
+    set_reg(REG_RESET_TICKS, 3);
+    set_reg(REG_TICK_PERIOD, 2048);
+    start = core_edges;
+    while (core_edges < start + 3 * 2048) begin
+      cfg_answer(packet(OP_READ_STREAM, z.handle), answer, 1'b0);
+      if (answer.size() != 5) begin
+        sb.fail("READ_STREAM of handle 0 gave no data");
+        break;
+      end
+      counters = {answer[2], answer[1]};
+      state = {answer[4], answer[3]};
+      if (state[48]) begin
+        reset_seen = 1'b1;
+        if (state[47:32] != 0 || state[56:49] != 0 || counters[63:48] != 16'h0100)
+          sb.fail($sformatf("handle 0 reset by timeout reads counters %016h state %016h", counters, state));
+      end else if (reset_seen || state[56:49] < 8'd2 || state[56:49] >= 8'd3) begin
+        sb.fail($sformatf("handle 0 with RESET_TICKS 3 reads counters %016h state %016h", counters, state));
+      end
+    end
+    if (!reset_seen) sb.fail("the timeout never reset the stream at handle 0");
+    set_reg(REG_TICK_PERIOD, 32'h00FF_FFFF);
+    wait_cycles(4200);
+
+    // every recovering stream has timed out, however many passes ran
+    repeat (4) sb.model.tick();
+    read_all_streams();
+  endtask
 
   task automatic test_recovery();
     int          lengths [5] = '{16, 4, 0, 1, 20};
@@ -1700,6 +1869,11 @@ module frer_tb;
       quiesce();
       read_all_streams();
     end
+
+    // frames without an R-TAG on every port
+    $display("%0.1f us: recovery: frames without an R-TAG", $realtime / 1000.0);
+    untagged_frames(streams[0], 1'b1);
+    untagged_frames(streams[0], 1'b0);
 
     // The sweep ages the recovering streams while their frames are decided at the
     // full rate. With RESET_TICKS 0 a tick changes only the timer, which is left out
@@ -1749,13 +1923,18 @@ module frer_tb;
     set_reg(REG_RESET_TICKS, 3);
     set_reg(REG_TICK_PERIOD, 2048);
     sb.timer_mask = 1'b1;
+    // new sequence numbers, so that every one of them passes
     for (int i = 0; i < 4; i++) begin
       job = new();
       begin
         header_t h = timed.header;
-        h.seq = next_seq(timed, 0);
+        timed.talker = timed.talker + 16'd1;
+        timed.sent[i % 2] = timed.talker;
+        h.seq = timed.talker;
         job.data = build_frame(h);
       end
+      job.expect_pass = 1;
+      job.label = "fresh frame before a timeout";
       jobs[i % 2].push_back(job);
     end
     drain();
@@ -1821,6 +2000,8 @@ module frer_tb;
     // every other recovering stream is in take-any, so only this one ages
     repeat (4) sb.model.tick();
     read_all_streams();
+
+    handle_zero_timeout();
 
     // take-any after the timeout: a far sequence number passes
     job = new();
@@ -1990,6 +2171,21 @@ module frer_tb;
     quiesce();
     cfg(packet(OP_READ_STREAM, a.handle));
     foreach (port_streams[n]) port_streams[n].delete();
+
+    // profile 1 loses and regains DSCP while its stream arrives at the full rate
+    $display("%0.1f us: config: masks rewritten under traffic", $realtime / 1000.0);
+    foreach (streams[i]) streams[i].active = streams[i].profile == 1;
+    foreach (streams[i]) if (streams[i].profile == 1) foreach (port_streams[n]) port_streams[n].push_back(i);
+    foreach (traffic[n]) traffic[n] = T_MIN;
+    for (int i = 0; i < 16; i++) begin
+      wait_cycles(pick(150, 260));
+      write_mask(1, i % 2 ? MASK_DA | MASK_OUTER_VID | MASK_DSCP : MASK_DA | MASK_OUTER_VID);
+    end
+    quiesce();
+    foreach (port_streams[n]) port_streams[n].delete();
+    foreach (streams[i]) cfg(packet(OP_READ_STREAM, streams[i].handle));
+    $display("config: %0d keys in a mask change took the old mask, %0d the new", sb.mask_old, sb.mask_new);
+    if (sb.mask_old == 0 || sb.mask_new == 0) sb.fail("no key met a mask change");
   endtask
 
   // RUN CONTROL
