@@ -1923,7 +1923,12 @@ module frer_tb;
     set_reg(REG_RESET_TICKS, 3);
     set_reg(REG_TICK_PERIOD, 2048);
     sb.timer_mask = 1'b1;
-    // new sequence numbers, so that every one of them passes
+    // The stream restarts from the talker's number, whatever the earlier rogue
+    // and old frames left, and every frame below then passes.
+    sb.model.read_stream(timed.handle, counters, state);
+    state[15:0]  = timed.talker;
+    state[56:32] = {8'd0, 1'b0, 16'h0001};
+    cfg(pkt_write_state(timed.handle, state));
     for (int i = 0; i < 4; i++) begin
       job = new();
       begin
