@@ -206,6 +206,7 @@ module frer_tb;
   int       rogue_percent = 0;
   int       untagged_percent = 0;
   int       old_percent = 0;
+  int       fixed_seq = -1;          // every R-TAG of stream traffic carries it, -1 for none
   int       holes_percent = 0;
 
   function automatic bit may_start(int n);
@@ -357,7 +358,7 @@ module frer_tb;
     end else begin
       h = s.header;
       j.stream = s.index;
-      if (h.rtag) h.seq = next_seq(s, n);
+      if (h.rtag) h.seq = fixed_seq >= 0 ? 16'(fixed_seq) : next_seq(s, n);
       if (s.recover && untagged_percent > 0 && chance(untagged_percent)) h.rtag = 1'b0;
       if (s.recover && rogue_percent > 0 && chance(rogue_percent)) h.seq = h.seq + 16'(pick(16, 40000));
     end
@@ -1771,6 +1772,46 @@ module frer_tb;
     cfg(packet(OP_READ_STREAM, s.handle));
   endtask
 
+  // Every port repeats one sequence number at the full decision rate while the
+  // state is rewritten again and again, each time so that the number is a
+  // duplicate at history bit 0 to 15 or rogue on either side. Every frame is then
+  // discarded whichever write it follows, including one decided in the slot right
+  // after a write.
+  task automatic discards_after_writes(stream_def s);
+    logic [15:0] number = 16'h7000;
+    int          kind;
+    int          keep_old = old_percent;
+
+    $display("%0.1f us: recovery: duplicates and rogue frames behind state writes", $realtime / 1000.0);
+    set_reg(REG_HISTORY_LENGTH, 16);
+    cfg(pkt_write_state(s.handle, make_state(number, 16'h0, 16'h0001, 1'b0)));
+    foreach (port_streams[n]) port_streams[n] = {s.index};
+    miss_percent = 0;
+    rogue_percent = 0;
+    untagged_percent = 0;
+    old_percent = 0;
+    fixed_seq = number;
+    foreach (traffic[n]) traffic[n] = T_MIN;
+    ready_slow = 1'b1;
+    for (int i = 0; i < 480; i++) begin
+      kind = i % 20;
+      if (kind < 16)
+        cfg(pkt_write_state(s.handle, make_state(number + 16'(kind), 16'h0, 16'd1 << kind, 1'b0)));
+      else if (kind % 2)
+        cfg(pkt_write_state(s.handle, make_state(number + 16'(16 + pick(0, 300)), 16'h0, 16'(rnd()), 1'b0)));
+      else
+        cfg(pkt_write_state(s.handle, make_state(number - 16'(16 + pick(0, 300)), 16'h0, 16'(rnd()), 1'b0)));
+    end
+    ready_slow = 1'b0;
+    quiesce();
+    fixed_seq = -1;
+    old_percent = keep_old;
+    foreach (port_streams[n]) port_streams[n].delete();
+    cfg(packet(OP_READ_STREAM, s.handle));
+    cfg(pkt_write_state(s.handle, make_state(s.talker, 16'h0, 16'h0001, 1'b0)));
+    foreach (s.sent[n]) s.sent[n] = s.talker;
+  endtask
+
   // A stream at handle 0, the first that a pass reaches, times out in the first
   // pass after RESET_TICKS was raised from 0 with no pass running. It never shows
   // its timer at RESET_TICKS with take_any still clear.
@@ -1874,6 +1915,7 @@ module frer_tb;
     $display("%0.1f us: recovery: frames without an R-TAG", $realtime / 1000.0);
     untagged_frames(streams[0], 1'b1);
     untagged_frames(streams[0], 1'b0);
+    discards_after_writes(streams[1]);
 
     // The sweep ages the recovering streams while their frames are decided at the
     // full rate. With RESET_TICKS 0 a tick changes only the timer, which is left out
@@ -2092,6 +2134,21 @@ module frer_tb;
     check_registers();
     foreach (streams[i]) cfg(packet(OP_READ_STREAM, streams[i].handle));
 
+    // requests queued behind a response that waits for cfg_out_ready
+    begin
+      cfg_job queued [$];
+      rsp_hold_low = 1'b1;
+      queued.push_back(post(packet(OP_READ_REG, REG_HISTORY_LENGTH)));
+      queued.push_back(post(pkt_write_reg(REG_RESET_TICKS, 33)));
+      queued.push_back(post(packet(OP_READ_STREAM, streams[0].handle)));
+      queued.push_back(post(packet(OP_READ_REG, REG_RESET_TICKS)));
+      queued.push_back(post(pkt_write_state(streams[1].handle, make_state(16'h0100, 16'h0, 16'h0001, 1'b0))));
+      queued.push_back(post(packet(OP_READ_STREAM, streams[1].handle)));
+      wait_cycles(60);
+      rsp_hold_low = 1'b0;
+      foreach (queued[i]) complete(queued[i]);
+    end
+
     // register widths and the read-only count, with no frame in flight
     ready_bursts = 1'b0;
     quiesce();
@@ -2161,7 +2218,7 @@ module frer_tb;
     ready_bursts = 1'b0;
     ready_mode = R_HIGH;
     foreach (traffic[n]) traffic[n] = T_MIN;
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 32; i++) begin
       stream_def now = i % 2 ? a : b;
       wait_us(uniform(0.5, 2.0));
       if (i % 3 == 2) begin
