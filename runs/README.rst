@@ -8,7 +8,7 @@ modes: setup at the slow corner and hold at the fast corner. Congestion is
 counted at the first global route, as gcell edges over the adjusted
 capacity and the tracks by which they are over. No run had an edge over
 its real capacity. DRC counts the router's own check of the final layout.
-Area is the standard cells without fill. Run 08 gives sign-off's own
+Area is the standard cells without fill. Runs 08 and 09 give sign-off's own
 slacks. Run 00 records the cell count that set the profile count.
 
 .. list-table::
@@ -95,3 +95,15 @@ slacks. Run 00 records the cell count that set the profile count.
      - 48, 51
      - 0
      - 661,697
+   * - 09 sign-off pass
+     - RTL of commit 9d1a4ea, bench of e356f7e
+     - GDS, views, full sign-off
+     - 0.291
+     - 0
+     - 0.120
+     - 48, 51
+     - 0
+     - 661,697
+
+The RTL is frozen at commit 9d1a4ea. After it, an RTL change needs a reason
+from a report, a review or a failing test.
