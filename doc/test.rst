@@ -11,6 +11,11 @@ cases in ``tests/cases`` by ``make model-selftest``. The bench covers 99.8%
 of the RTL's lines and branches, and catches 28 of the 30 mutants drawn over
 all modules and 19 of the 20 in control logic (sign-off's default draw).
 
+The unit testbenches in ``tests/unit`` were run by hand in Verilator and
+the simulator while each unit was written, each with planted faults. No
+make target runs them, and their file lists are not committed, so they are
+not part of CI or sign-off.
+
 Known gaps
 ----------
 
