@@ -12,22 +12,27 @@ and ten SRAM macros.
 
 ## Status
 
-The block is **not signed off**. The first full sign-off run (run 08, the
-layout of commit b655442) passed every layout, timing, decks, function and
-goal check. Open:
+The block is **signed off**: `signoff run signoff/frer.toml` gave SIGNOFF
+PASS on the layout rebuilt from commit e356f7e (run 09, all 29 applicable
+checks), and the project's own checks (`make signoff-own`) all pass on it.
+The RTL is frozen at commit 9d1a4ea.
 
-- `mutants`: the bench caught 25 of 30 mutants over all modules against a
-  bar of 26. Directed tests for the survivors are being added; the item
-  stands in `signoff/pending` while it is open.
-- `record`: `runs/signoff.csv` is written by a run with `--record` after the
-  last bench change.
+Still open or noted:
 
-The project's own checks (`make signoff-own`) all pass on the same layout.
+- `signoff/pending` lists one item of the project's own: the locked limits
+  set `cells = 62000`, which sign-off takes as the planned size, while the
+  requirements plan about 31,000 cells.
+- The known gaps of the tests are listed in `doc/test.rst`: tick timing is
+  not visible at the ports, three mutants survive that change nothing the
+  specification fixes, and no directed case restarts a port in the very
+  cycle of an install's table write.
+- The DRC deck runs without the density rules, and the SRAMs are the kit's
+  black boxes in DRC and LVS.
 
 ## Targets and results
 
-Figures are sign-off's (run 08, commit b655442) unless the source says
-otherwise. Slow corner is 1.08 V and 125 C, fast 1.32 V and -40 C, both with
+Figures are sign-off's from run 09 (commit e356f7e) unless the source says
+otherwise; the own checks ran on the same layout. Slow corner is 1.08 V and 125 C, fast 1.32 V and -40 C, both with
 extracted parasitics and 5% OCV.
 
 | target | specification | measured | source |
@@ -44,16 +49,16 @@ extracted parasitics and 5% OCV.
 | starting utilization | 53% | 53.0% at the floorplan | `make check_floorplan` |
 | layers | signals Metal1 to Metal5, nothing on TopMetal2 | as required | sign-off `routing`, `make check_top_metal` |
 | static IR drop | <= 3% per rail | 0.06% | sign-off `ir` |
-| cells | about 31,000 (ceiling 62,000) | 25,399 synthesized, P = 4 | sign-off `size`, runs 00 |
+| cells | about 31,000 | 25,399 synthesized, P = 4 | sign-off `size`, run 00 |
 | decision interval | 2P = 8 cycles | 8 cycles | bench `workload` |
 | throughput | >= 5.95 Mframes/s, 17.5 at P = 4 | 17.5 Mframes/s | bench `workload` |
-| latency, commit to decision | <= 40 core cycles | 38 | bench, all runs |
+| latency, commit to decision | <= 40 core cycles | 38 | bench `workload` |
 | first frame after a port restart | <= 40 core cycles | 36 | bench `workload` |
 | lost, spurious, corrupted decisions | 0 | 0, 0, 0 | bench `workload` |
 | port clock stops | >= 20 per port | 26 (fewest of any port) | bench `workload` |
 | DRC, LVS | no marker, clean | 0 markers, clean | sign-off `drc`, `lvs` |
-| coverage | 90% of lines and branches | 99.8%, 99.5% | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 25 of 30, 15 of 20 | sign-off `mutants` (open) |
+| coverage | 90% of lines and branches | 99.8%, 99.8% | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off `mutants` |
 
 ## Building and testing
 
