@@ -61,3 +61,7 @@ sim-poppy: $(DESIGN_JSON) $(SIM_RTL) $(SIM_BENCH)
 	      grep -m 5 'ERROR\|Error' $$log; fi; \
 	  done; \
 	  echo "sim-poppy: $$pass passed, $$fail failed"; test $$fail -eq 0 -a $$pass -gt 0; }
+
+# Tool-neutral name used by the README
+.PHONY: sim-events
+sim-events: sim-poppy

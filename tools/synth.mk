@@ -78,3 +78,7 @@ endif
 	  "log_file: 'eqcheck.log'" > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
 	  tail -5 run.log; echo "eqcheck: exit $$status"; test $$status -eq 0
+
+# Tool-neutral name used by the top Makefile
+.PHONY: equivalence
+equivalence: eqcheck
