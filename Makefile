@@ -25,7 +25,7 @@ signoff-early:
 
 # CI
 
-CI_STEPS = signoff-bench model-selftest synth place check_floorplan test_check_floorplan eqcheck signoff-early
+CI_STEPS = signoff-bench model-selftest synth place check_floorplan test_check_floorplan equivalence signoff-early
 
 .PHONY: ci
 ci:

@@ -81,7 +81,7 @@ Other targets:
 
 | target | what it does |
 |---|---|
-| `make sim`, `make sim-poppy` | every bench run in Verilator or the simulator |
+| `make sim`, `make sim-events` | every bench run in Verilator or in the event simulator |
 | `make gds views` | the routed block, its GDS, LEF, Liberty and SPEF per corner, SDC per mode |
 | `make signoff` | everything from synthesis to GDS and views, the sign-off command, then the own checks |
 | `make model` | the two protocol models (outside CI, needs the `rumur` package) |
