@@ -61,6 +61,13 @@ name = ["*"]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
+# OUTLINE
+
+[[goal]]
+figure = "die_area_um2"                # 1.3:1 outline at 53% starting utilization, fixed at RTL freeze (2.842 mm2)
+min = 2.78e6
+max = 2.90e6
+
 # THROUGHPUT AND THE STOP/RESTART RUN
 
 [[goal]]
