@@ -3,6 +3,7 @@
 PNR_DIR ?= $(BUILD)/pnr
 PNR_NETLIST ?= $(BUILD)/syn/frer.v
 PNR_SDC ?= constraints/func.sdc
+PNR_LAYOUT_SDC = constraints/layout.sdc
 PNR_THREADS = 4
 PNR_RUN = laypnr -exit -no_splash -threads $(PNR_THREADS)
 PNR_OPENROAD = QT_QPA_PLATFORM=offscreen \
@@ -42,11 +43,11 @@ define pnr_stage
 endef
 
 # STAGES
-$(PNR_DIR)/1_floorplan.md5: $(PNR_SETTINGS) flow/floorplan.tcl $(PNR_NETLIST) $(PNR_SDC)
+$(PNR_DIR)/1_floorplan.md5: $(PNR_SETTINGS) flow/floorplan.tcl $(PNR_NETLIST) $(PNR_SDC) $(PNR_LAYOUT_SDC)
 $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/1_floorplan.md5
 	$(call pnr_stage,floorplan,1_floorplan)
 
-$(PNR_DIR)/2_scan_swap.md5: $(PNR_SETTINGS) flow/scan_swap.tcl $(PNR_DIR)/1_floorplan.odb $(PNR_SDC)
+$(PNR_DIR)/2_scan_swap.md5: $(PNR_SETTINGS) flow/scan_swap.tcl $(PNR_DIR)/1_floorplan.odb $(PNR_SDC) $(PNR_LAYOUT_SDC)
 $(PNR_DIR)/2_scan_swap.odb: $(PNR_DIR)/2_scan_swap.md5
 	$(call pnr_stage,scan_swap,2_scan_swap)
 
@@ -54,7 +55,7 @@ $(PNR_DIR)/3_pdn.md5: $(PNR_SETTINGS) flow/pdn.tcl $(PNR_DIR)/2_scan_swap.odb
 $(PNR_DIR)/3_pdn.odb: $(PNR_DIR)/3_pdn.md5
 	$(call pnr_stage,pdn,3_pdn)
 
-$(PNR_DIR)/4_place.md5: $(PNR_SETTINGS) $(PNR_HOOKS) flow/place.tcl flow/scan_stitch.tcl $(PNR_DIR)/3_pdn.odb $(PNR_SDC) $(PNR_RC)
+$(PNR_DIR)/4_place.md5: $(PNR_SETTINGS) $(PNR_HOOKS) flow/place.tcl flow/scan_stitch.tcl $(PNR_DIR)/3_pdn.odb $(PNR_SDC) $(PNR_LAYOUT_SDC) $(PNR_RC)
 $(PNR_DIR)/4_place.odb: $(PNR_DIR)/4_place.md5
 	$(call pnr_stage,place,4_place)
 
@@ -94,7 +95,8 @@ PNR_MODES = func shift
 PNR_LYT = $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt
 PNR_KLAYOUT = $(PYTHON_EXE)
 
-.PHONY: cts route eco final gds views check_clocks check_top_metal route_pictures test_check_clocks test_check_top_metal
+.PHONY: cts route eco final gds views check_clocks check_top_metal route_pictures test_check_clocks test_check_top_metal \
+  cell_classes
 
 cts: $(PNR_DIR)/5_cts.odb
 route: $(PNR_DIR)/6_route.odb
@@ -104,21 +106,21 @@ gds: $(PNR_DIR)/final.gds
 views: $(PNR_DIR)/views/frer.lef
 route_pictures: $(PNR_DIR)/images/frer_route.png
 
-$(PNR_DIR)/5_cts.md5: $(PNR_SETTINGS) $(PNR_HOOKS) flow/corners.tcl flow/cts.tcl $(PNR_DIR)/4_place.odb $(PNR_SDC) $(PNR_RC)
+$(PNR_DIR)/5_cts.md5: $(PNR_SETTINGS) $(PNR_HOOKS) flow/corners.tcl flow/cts.tcl $(PNR_DIR)/4_place.odb $(PNR_SDC) $(PNR_LAYOUT_SDC) $(PNR_RC)
 $(PNR_DIR)/5_cts.odb: $(PNR_DIR)/5_cts.md5
 	$(call pnr_stage,cts,5_cts)
 
-$(PNR_DIR)/6_route.md5: $(PNR_SETTINGS) $(PNR_HOOKS) flow/corners.tcl flow/route.tcl $(PNR_DIR)/5_cts.odb $(PNR_SDC) $(PNR_RC) $(PNR_RULES)
+$(PNR_DIR)/6_route.md5: $(PNR_SETTINGS) $(PNR_HOOKS) flow/corners.tcl flow/route.tcl $(PNR_DIR)/5_cts.odb $(PNR_SDC) $(PNR_LAYOUT_SDC) $(PNR_RC) $(PNR_RULES)
 $(PNR_DIR)/6_route.odb: $(PNR_DIR)/6_route.md5
 	$(call pnr_stage,route,6_route)
 
-$(PNR_DIR)/7_eco.md5: $(PNR_SETTINGS) $(PNR_HOOKS) flow/corners.tcl flow/eco.tcl $(PNR_DIR)/6_route.odb $(PNR_SDC) $(PNR_RC) $(PNR_RULES)
+$(PNR_DIR)/7_eco.md5: $(PNR_SETTINGS) $(PNR_HOOKS) flow/corners.tcl flow/eco.tcl $(PNR_DIR)/6_route.odb $(PNR_SDC) $(PNR_LAYOUT_SDC) $(PNR_RC) $(PNR_RULES)
 $(PNR_DIR)/7_eco.odb: $(PNR_DIR)/7_eco.md5
 	$(call pnr_stage,eco,7_eco)
 
 # The final stage also reports each mode as sign-off reads it.
 $(PNR_DIR)/8_final.md5: $(PNR_SETTINGS) $(PNR_HOOKS) flow/corners.tcl flow/final.tcl flow/report_final.tcl \
-  $(PNR_DIR)/7_eco.odb constraints/func.sdc constraints/shift.sdc $(PNR_RULES)
+  $(PNR_DIR)/7_eco.odb constraints/func.sdc $(PNR_LAYOUT_SDC) constraints/shift.sdc $(PNR_RULES)
 $(PNR_DIR)/8_final.odb: $(PNR_DIR)/8_final.md5
 	@rm -f $(PNR_DIR)/final.def $(PNR_DIR)/final_*.spef
 	$(call pnr_stage,final,8_final)
@@ -155,17 +157,25 @@ test_check_top_metal: $(PNR_DIR)/final.gds
 	  --work $(PNR_DIR)/check_top_metal_faults
 
 # HAND-OFF VIEWS
-# Each corner's Liberty and each mode's SDC come from a session of their own.
-PNR_VIEWS = $(PNR_CORNERS) $(PNR_MODES)
+# Each corner's Liberty and each mode's SDC come from a session of their
+# own, the netlists, abstract and GDS from one more. A view that is missing
+# or empty fails the target.
+PNR_VIEWS = $(PNR_CORNERS) $(PNR_MODES) layout
+PNR_VIEW_FILES = frer.gds frer.lef frer.v frer_physical.v \
+  $(foreach corner,$(PNR_CORNERS),frer_$(corner).lib frer_$(corner).spef) \
+  $(foreach mode,$(PNR_MODES),frer_$(mode).sdc)
 
 $(PNR_DIR)/views.md5: $(PNR_SETTINGS) flow/corners.tcl flow/views.tcl $(PNR_DIR)/8_final.odb \
-  constraints/func.sdc constraints/shift.sdc
+  $(PNR_DIR)/final.gds constraints/func.sdc constraints/shift.sdc
 $(PNR_DIR)/views/frer.lef: $(PNR_DIR)/views.md5
-	@rm -rf $(PNR_DIR)/views
+	@rm -rf $(PNR_DIR)/views $(PNR_DIR)/views_work
 	@for view in $(PNR_VIEWS); do echo "pnr: view $$view"; \
 	  PNR_VIEW=$$view $(PNR_RUN) flow/views.tcl > $(PNR_DIR)/views_$$view.log 2>&1 \
 	    || { tail -n 30 $(PNR_DIR)/views_$$view.log; rm -f $@; exit 1; }; done
-	@ls $(PNR_DIR)/views
+	@missing=0; for file in $(PNR_VIEW_FILES); do \
+	  if [ ! -s $(PNR_DIR)/views/$$file ]; then echo "views: $$file missing or empty" >&2; missing=1; fi; done; \
+	  if [ $$missing -ne 0 ]; then rm -f $@; exit 1; fi
+	@ls -l $(PNR_DIR)/views
 
 # PICTURES
 # The routed layout without fill, its clock nets alone, and the congestion
@@ -176,3 +186,44 @@ $(PNR_DIR)/images/frer_route.png: flow/route_picture.tcl $(PNR_DIR)/8_final.odb
 	PNR_PICTURE_CONGESTION=$(PNR_DIR)/6_route_congestion.rpt \
 	  $(PNR_OPENROAD) flow/route_picture.tcl > $(@D)/route_picture.log 2>&1 \
 	  || { tail -n 30 $(@D)/route_picture.log; rm -f $@; exit 1; }
+
+# CELLS BY CLASS
+# One session a stage, joined into one table.
+PNR_CELL_STAGES = 4_place 5_cts 6_route 7_eco 8_final
+
+cell_classes: $(PNR_DIR)/8_final.odb
+	@for stage in $(PNR_CELL_STAGES); do \
+	  PNR_CELL_STAGE=$$stage $(PNR_RUN) flow/report_cells.tcl > $(PNR_DIR)/cell_classes_$$stage.log 2>&1 \
+	    || { tail -n 20 $(PNR_DIR)/cell_classes_$$stage.log; exit 1; }; done
+	@cd $(PNR_DIR) && cp cell_classes_4_place.txt cell_classes.txt && \
+	  for stage in $(filter-out 4_place,$(PNR_CELL_STAGES)); do \
+	    cut -d' ' -f2 cell_classes_$$stage.txt | paste -d' ' cell_classes.txt - > cell_classes.new && \
+	    mv cell_classes.new cell_classes.txt; done && column -t cell_classes.txt | tee cell_classes.table
+
+# VIEW READ-BACK
+# The Liberty model and abstract against the routed netlist and its SPEF,
+# both under the func SDC view at the slow corner. The planted fault hands
+# the model side the fast corner's Liberty.
+PNR_VIEW_CHECK = $(PNR_DIR)/check_views
+
+define check_views_run
+	@mkdir -p $(1)
+	CHECK_VIEWS_SIDE=flat CHECK_VIEWS_DIR=$(PNR_DIR)/views CHECK_VIEWS_LIB=$(2) CHECK_VIEWS_FLAT=$(1)/flat.txt \
+	CHECK_VIEWS_WORK=$(1) $(PNR_RUN) flow/check_views.tcl > $(1)/flat.log 2>&1 || { tail -n 20 $(1)/flat.log; exit 1; }
+	CHECK_VIEWS_SIDE=model CHECK_VIEWS_DIR=$(PNR_DIR)/views CHECK_VIEWS_LIB=$(2) CHECK_VIEWS_FLAT=$(1)/flat.txt \
+	CHECK_VIEWS_WORK=$(1) $(PNR_RUN) flow/check_views.tcl > $(1)/model.log 2>&1; status=$$?; \
+	  grep '^check_views:' $(1)/model.log; exit $$status
+endef
+
+.PHONY: check_views test_check_views
+check_views: $(PNR_DIR)/views/frer.lef
+	$(call check_views_run,$(PNR_VIEW_CHECK),$(PNR_DIR)/views/frer_slow.lib)
+
+test_check_views: $(PNR_DIR)/views/frer.lef
+	@if $(MAKE) --no-print-directory check_views_fault; then \
+	  echo "test_check_views: the fast Liberty passed as the slow one" >&2; exit 1; \
+	else echo "test_check_views: the planted fault was caught"; fi
+
+.PHONY: check_views_fault
+check_views_fault:
+	$(call check_views_run,$(PNR_VIEW_CHECK)_fault,$(PNR_DIR)/views/frer_fast.lib)

@@ -35,3 +35,19 @@ proc router_violations {report} {
   close $handle
   return $count
 }
+
+# The same faults as a list of {net layer x y}, places in microns. A fault
+# line that can't be read is an error, so no fault goes unrepaired unseen.
+proc wiring_fault_list {} {
+  set count [tee -variable text -quiet {check_wiring -verbose}]
+  set faults {}
+  foreach line [split $text \n] {
+    if {[regexp {^[A-Z][a-z ]+ (\S+) (\S+) \(([-0-9.]+), ([-0-9.]+)\)$} $line -> net layer x y]} {
+      lappend faults [list $net $layer $x $y]
+    }
+  }
+  if {[llength $faults] != $count} {
+    error "wiring_fault_list: read [llength $faults] of $count faults"
+  }
+  return $faults
+}
