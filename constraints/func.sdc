@@ -11,14 +11,10 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # TEST PINS
 
-# The layout flow sets FRER_TEST_PINS_FREE so that scan paths, which it adds,
-# are repaired at the functional period. Every other reader holds both pins.
-if {![info exists ::env(FRER_TEST_PINS_FREE)]} {
-    # Functional mode: scan shift is off
-    set_case_analysis 0 [get_ports scan_en]
-    # Functional mode: reset synchronisers in use, clock gates under their enables
-    set_case_analysis 0 [get_ports test_mode]
-}
+# Functional mode: scan shift off, clock gates under their enables
+set_case_analysis 0 [get_ports scan_en]
+# Functional mode: reset synchronisers in use
+set_case_analysis 0 [get_ports test_mode]
 
 # DRIVERS AND LOADS
 
@@ -99,10 +95,3 @@ foreach port {0 1 2 3} {
 set async_inputs [get_ports {core_rst_n rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3}]
 set_max_delay 7.143 -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
-
-if {[info exists ::env(FRER_TEST_PINS_FREE)]} {
-    # Static during shift and capture, and fanned out to every clock
-    set test_inputs [get_ports {scan_en test_mode}]
-    set_max_delay 7.143 -ignore_clock_latency -from $test_inputs
-    set_false_path -hold -from $test_inputs
-}

@@ -10,9 +10,9 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # TEST PINS
 
-# Shift mode: every register takes its scan input
+# Shift mode: every register takes its scan input, clock gates open
 set_case_analysis 1 [get_ports scan_en]
-# Shift mode: reset synchronisers bypassed, clock gates open
+# Shift mode: reset synchronisers bypassed
 set_case_analysis 1 [get_ports test_mode]
 
 # DRIVERS AND LOADS

@@ -97,12 +97,18 @@ Sign-off holds the test pins by case analysis in each mode:
 - func: ``scan_en`` = 0 and ``test_mode`` = 0,
 - shift: ``scan_en`` = 1 and ``test_mode`` = 1.
 
-In the layout flow both pins must be left free, because the scan chains are
-stitched there and their shift paths need hold repair. The flow therefore
-reads ``func.sdc`` with the environment variable ``FRER_TEST_PINS_FREE``
-set. The case analysis is then skipped, and the two pins are bounded like the
-resets (7.143 ns, no hold check), because they are static during shift and
-capture and fan out to every clock.
+``func.sdc`` always holds both pins at 0, and it is the file that sign-off
+and chip integration read. In the layout flow both pins must be left free,
+because the scan chains are stitched there and their shift paths need hold
+repair. The layout stages therefore read ``layout.sdc`` after ``func.sdc``.
+It takes the case analysis off both pins and bounds them like the resets
+(7.143 ns, no hold check), because they are static during shift and capture
+and fan out to every clock. No other reader takes ``layout.sdc``.
+
+Reading the two files in turn gave the same slacks on the placed layout of
+run 09 as the single file with its former layout switch, and shift-mode hold
+at the fast corner, where the scan paths are repaired, is compared in the
+run record of run 10.
 
 Crossings
 ---------

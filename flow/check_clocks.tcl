@@ -23,7 +23,6 @@ if {[info exists ::env(CHECK_CLOCKS_CORNER)]} {
     set ::env(PNR_DIR) unused
     source [file join [file dirname [info script]] config.tcl]
     source [file join [file dirname [info script]] corners.tcl]
-    unset ::env(FRER_TEST_PINS_FREE)
     foreach file [list $def_file $spef_file] {
       if {![file exists $file]} { error "no file $file" }
     }

@@ -16,12 +16,16 @@ set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set design frer
 set netlist $::env(PNR_NETLIST)
 set sdc_file $::env(PNR_SDC)
+set layout_sdc constraints/layout.sdc
 set out_dir $::env(PNR_DIR)
 set thread_count 4
 
-# Scan paths exist only in the layout, so the flow reads the constraints
-# with the test pins free and repairs those paths at the functional period.
-set ::env(FRER_TEST_PINS_FREE) 1
+# The layout stages read their own constraints after the functional ones.
+proc read_layout_constraints {} {
+  global sdc_file layout_sdc
+  read_sdc $sdc_file
+  read_sdc $layout_sdc
+}
 
 # FLOORPLAN
 set site CoreSite

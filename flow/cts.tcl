@@ -6,7 +6,7 @@ set_thread_count $thread_count
 # Hold is repaired at both corners, so the session carries both from here on.
 read_corner_libraries {slow fast}
 read_db $out_dir/4_place.odb
-read_sdc $sdc_file
+read_layout_constraints
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
@@ -138,7 +138,7 @@ puts "cts: $moved capture registers moved onto the leaves of their SRAMs"
 # PORT BUDGETS
 # The budgets count from the mean register arrival, which exists only now.
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_layout_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -6,7 +6,7 @@ set_thread_count $thread_count
 read_corner_libraries {slow fast}
 read_db $out_dir/6_route.odb
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_layout_constraints
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers

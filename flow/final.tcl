@@ -28,7 +28,7 @@ write_verilog $out_dir/frer_final.v
 
 # PARASITICS
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_layout_constraints
 set_propagated_clock [all_clocks]
 write_corner_spefs $out_dir/final
 read_corner_spefs $out_dir/final {slow fast}

@@ -7,7 +7,7 @@ foreach lef $macro_lefs { read_lef $lef }
 foreach lib $slow_libs { read_liberty $lib }
 read_verilog $netlist
 link_design $design
-read_sdc $sdc_file
+read_layout_constraints
 
 set block [ord::get_db_block]
 set dbu [[$block getTech] getDbUnitsPerMicron]

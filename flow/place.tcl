@@ -4,7 +4,7 @@ set_thread_count $thread_count
 
 foreach lib $slow_libs { read_liberty $lib }
 read_db $out_dir/3_pdn.odb
-read_sdc $sdc_file
+read_layout_constraints
 source $platform_dir/setRC.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers

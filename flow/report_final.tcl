@@ -4,7 +4,6 @@ set_thread_count $thread_count
 
 # Each mode is read as sign-off reads it, with the test pins held.
 set mode $::env(PNR_REPORT_MODE)
-unset -nocomplain ::env(FRER_TEST_PINS_FREE)
 read_corner_libraries {slow fast}
 read_db $out_dir/8_final.odb
 set ::clock_tree_built 1

@@ -5,7 +5,6 @@ foreach lib $slow_libs { read_liberty $lib }
 read_db $out_dir/4_place.odb
 
 # Functional mode as sign-off reads it, with the test pins held.
-unset ::env(FRER_TEST_PINS_FREE)
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -3,7 +3,7 @@ set_thread_count $thread_count
 
 foreach lib $slow_libs { read_liberty $lib }
 read_db $out_dir/1_floorplan.odb
-read_sdc $sdc_file
+read_layout_constraints
 
 set db [ord::get_db]
 set block [ord::get_db_block]

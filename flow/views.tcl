@@ -8,7 +8,6 @@ set_thread_count $thread_count
 set view $::env(PNR_VIEW)
 set view_dir $out_dir/views
 file mkdir $view_dir
-unset -nocomplain ::env(FRER_TEST_PINS_FREE)
 set ::clock_tree_built 1
 
 if {$view in [dict keys $corner_libs]} {
