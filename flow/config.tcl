@@ -106,3 +106,10 @@ set sync_first_stage *stage1_q*
 # PLACEMENT
 set place_density 0.60
 set place_seed 1
+
+# DECOUPLING CAPACITANCE
+# About four times what the workload switches in a cycle (222 pF, from
+# 44.7 mW at 1.2 V and 140 MHz), in a third of the free core area. Each
+# cell's capacitance comes from the deck in flow/decap_capacitance.sp.
+set decap_target 1000.0                                        ;# pF
+set decap_cells {sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179}  ;# pF, typical corner at 1.2 V

@@ -7,8 +7,9 @@ read_corner_libraries {slow fast}
 read_db $out_dir/7_eco.odb
 
 # FILL
-# Plain fill cells only. The decap cells break Metal1 spacing (M1.b) next
-# to routed wires.
+# Plain fill cells only. The decap cells were placed before detailed
+# routing, and placed now they would break Metal1 spacing (M1.b) next to
+# routed wires.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 filler_placement $fill_cells
 global_connect
@@ -39,6 +40,8 @@ set block [ord::get_db_block]
 set cells 0
 set fill 0
 set area 0.0
+set decap_count 0
+set decap_capacitance 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} { continue }
@@ -46,10 +49,16 @@ foreach inst [$block getInsts] {
     incr fill
     continue
   }
+  if {[dict exists $decap_cells [$master getName]]} {
+    incr decap_count
+    set decap_capacitance [expr {$decap_capacitance + [dict get $decap_cells [$master getName]]}]
+    continue
+  }
   incr cells
   set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
 }
 lappend summary [format "standard cells %d, area %.0f um2, fill cells %d" $cells $area $fill]
+lappend summary [format "decap cells %d, %.0f pF" $decap_count $decap_capacitance]
 lappend summary "router violations $violations, antenna violations $antennas, wiring faults $wiring"
 
 set handle [open $out_dir/8_final_summary.txt w]

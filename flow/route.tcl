@@ -54,6 +54,68 @@ repair_antennas sg13g2_antennanp -ratio_margin 10
 check_placement -verbose
 write_db $out_dir/6_2_antenna.odb
 
+# DECOUPLING CAPACITANCE
+# Decap cells go in before detailed routing, so that the router sees their
+# Metal1. Placed into a routed layout, they break M1.b next to its wires.
+# The target is placed where the grid's IR drop is highest. Every clock
+# buffer then gets a decap cell on each side where its row is still free,
+# since it switches every cycle.
+analyze_power_grid -net VDD
+insert_decap -target_cap $decap_target -cells $decap_cells
+
+set block [ord::get_db_block]
+set occupied [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock]} { continue }
+  dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set row_spans [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+proc span_free {spans left right} {
+  foreach span $spans {
+    lassign $span span_left span_right
+    if {$left < $span_right && $right > $span_left} { return 0 }
+  }
+  return 1
+}
+
+proc span_inside {spans left right} {
+  foreach span $spans {
+    lassign $span span_left span_right
+    if {$left >= $span_left && $right <= $span_right} { return 1 }
+  }
+  return 0
+}
+
+set clock_decap_master [[ord::get_db] findMaster sg13g2_decap_4]
+set clock_decap_width [$clock_decap_master getWidth]
+set clock_decaps 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} { continue }
+  set box [$inst getBBox]
+  set y [$box yMin]
+  foreach left [list [expr {[$box xMin] - $clock_decap_width}] [$box xMax]] {
+    set right [expr {$left + $clock_decap_width}]
+    if {![dict exists $row_spans $y] || ![span_inside [dict get $row_spans $y] $left $right]} { continue }
+    if {[dict exists $occupied $y] && ![span_free [dict get $occupied $y] $left $right]} { continue }
+    set decap [odb::dbInst_create $block $clock_decap_master clock_decap_$clock_decaps]
+    $decap setOrient [$inst getOrient]
+    $decap setLocation $left $y
+    $decap setPlacementStatus PLACED
+    dict lappend occupied $y [list $left $right]
+    incr clock_decaps
+  }
+}
+set clock_decap_capacitance [expr {$clock_decaps * [dict get $decap_cells sg13g2_decap_4]}]
+puts [format "route: %d decap cells beside clock buffers, %.1f pF" $clock_decaps $clock_decap_capacitance]
+global_connect
+check_placement -verbose
+
 # DETAILED ROUTE
 detailed_route -output_drc $out_dir/6_route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5
 
