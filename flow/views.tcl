@@ -7,7 +7,8 @@ set_thread_count $thread_count
 # clock-to-output and hides hold misses at the top.
 set view $::env(PNR_VIEW)
 set view_dir $out_dir/views
-file mkdir $view_dir
+set work_dir $out_dir/views_work
+file mkdir $view_dir $work_dir
 set ::clock_tree_built 1
 
 if {$view in [dict keys $corner_libs]} {
@@ -19,7 +20,7 @@ if {$view in [dict keys $corner_libs]} {
   set source [open $sdc_file r]
   set sdc [read $source]
   close $source
-  set model_sdc $view_dir/frer_model_$view.sdc
+  set model_sdc $work_dir/frer_model_$view.sdc
   set target [open $model_sdc w]
   puts -nonewline $target [regsub -all -line {^set_driving_cell .*$} $sdc ""]
   close $target
@@ -36,9 +37,26 @@ if {$view in [dict keys $corner_libs]} {
   set_propagated_clock [all_clocks]
   read_spef $out_dir/final_slow.spef
   write_sdc $view_dir/frer_$view.sdc
-  if {$view eq "func"} {
-    write_abstract_lef $view_dir/frer.lef
+} elseif {$view eq "layout"} {
+  foreach lib $slow_libs { read_liberty $lib }
+  read_db $out_dir/8_final.odb
+
+  # NETLISTS
+  # The logical netlist leaves out fill and decap, which have no function.
+  # The physical one keeps every cell and the supply connections.
+  set physical_only {}
+  foreach master [[[ord::get_db] findLib sg13g2_stdcell] getMasters] {
+    if {[string match sg13g2_fill_* [$master getName]] || [string match sg13g2_decap_* [$master getName]]} {
+      lappend physical_only [$master getName]
+    }
   }
+  if {![llength $physical_only]} { error "views: no fill or decap masters found" }
+  write_verilog -remove_cells $physical_only $view_dir/frer.v
+  write_verilog -include_pwr_gnd $view_dir/frer_physical.v
+
+  # ABSTRACT
+  write_abstract_lef $view_dir/frer.lef
+  file copy -force $out_dir/final.gds $view_dir/frer.gds
 } else {
   error "views: no view $view"
 }

@@ -1,0 +1,188 @@
+source [file join [file dirname [info script]] config.tcl]
+set_thread_count $thread_count
+
+# Two sessions read the hand-off views as a parent would. The flat side
+# times the routed netlist with its SPEF, the model side the abstract and
+# the Liberty model in a wrapper. Both take the func SDC view at the slow
+# corner and give each port's worst setup and hold slack.
+set side $::env(CHECK_VIEWS_SIDE)
+set view_dir $::env(CHECK_VIEWS_DIR)
+set model_lib $::env(CHECK_VIEWS_LIB)
+set flat_table $::env(CHECK_VIEWS_FLAT)
+set ::clock_tree_built 1
+
+proc port_slacks {} {
+  set rows {}
+  foreach port [lsort [lmap port [all_inputs] {get_full_name $port}]] {
+    if {[get_full_name [get_ports $port]] in {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3}} { continue }
+    lappend rows [list $port in {*}[worst_slacks -from [get_ports $port]]]
+  }
+  foreach port [lsort [lmap port [all_outputs] {get_full_name $port}]] {
+    lappend rows [list $port out {*}[worst_slacks -to [get_ports $port]]]
+  }
+  return $rows
+}
+
+proc worst_slacks {args} {
+  set result {}
+  foreach delay {max min} {
+    set paths [find_timing_paths {*}$args -path_delay $delay -group_path_count 1]
+    if {[llength $paths]} {
+      set path [lindex $paths 0]
+      lappend result [get_name [get_property $path endpoint_clock]] [format %.3f [get_property $path slack]]
+    } else {
+      lappend result - -
+    }
+  }
+  return $result
+}
+
+if {$side eq "flat"} {
+  # FLAT NETLIST
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach lef $macro_lefs { read_lef $lef }
+  foreach lib $slow_libs { read_liberty $lib }
+  read_verilog $view_dir/frer.v
+  link_design frer
+  read_sdc $view_dir/frer_func.sdc
+  read_spef $view_dir/frer_slow.spef
+
+  # The port budgets count from a reference register's clock arrival, which
+  # a model session has no register for.
+  set latencies [dict create]
+  set source [open $view_dir/frer_func.sdc r]
+  foreach line [split [read $source] \n] {
+    if {[regexp {\-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{(\S+)\}\]} $line -> clock pin]} {
+      set pin_object [get_pins $pin]
+      set latency [expr {([get_property $pin_object arrival_max_rise] + [get_property $pin_object arrival_min_rise]) / 2}]
+      dict set latencies $clock $latency
+    }
+  }
+  close $source
+
+  set handle [open $flat_table w]
+  dict for {clock latency} $latencies { puts $handle "latency $clock [format %.3f $latency]" }
+  foreach row [port_slacks] { puts $handle "port $row" }
+  close $handle
+} elseif {$side eq "model"} {
+  # MODEL IN A WRAPPER
+  read_lef $tech_lef
+  read_lef $cell_lef
+  read_lef $view_dir/frer.lef
+  read_liberty [lindex $slow_libs 0]
+  read_liberty $model_lib
+
+  set ports {}
+  foreach term [[[ord::get_db] findMaster frer] getMTerms] {
+    if {[$term getSigType] in {POWER GROUND}} { continue }
+    lappend ports [list [$term getName] [string tolower [$term getIoType]]]
+  }
+  set directions [dict create]
+  set bits [dict create]
+  foreach port $ports {
+    lassign $port name direction
+    if {[regexp {^(\S+)\[([0-9]+)\]$} $name -> base bit]} {
+      dict set directions $base $direction
+      dict lappend bits $base $bit
+    } else {
+      dict set directions $name $direction
+      dict set bits $name {}
+    }
+  }
+  set wrapper $::env(CHECK_VIEWS_WORK)/frer_wrapper.v
+  set handle [open $wrapper w]
+  puts $handle "module frer_wrapper ([join [dict keys $directions] {, }]);"
+  dict for {name direction} $directions {
+    set indices [dict get $bits $name]
+    if {[llength $indices]} {
+      puts $handle "  $direction \[[tcl::mathfunc::max {*}$indices]:[tcl::mathfunc::min {*}$indices]\] $name;"
+    } else {
+      puts $handle "  $direction $name;"
+    }
+  }
+  puts $handle "  frer u_frer ([join [lmap name [dict keys $directions] {string cat .$name ($name)}] {, }]);"
+  puts $handle "endmodule"
+  close $handle
+  read_verilog $wrapper
+  link_design frer_wrapper
+
+  # The func view without its exceptions on inner cells, and with port
+  # budgets that count from the clock port.
+  set source [open $view_dir/frer_func.sdc r]
+  set text [read $source]
+  close $source
+  set command ""
+  set kept {}
+  foreach line [split $text \n] {
+    append command $line \n
+    if {![info complete $command]} { continue }
+    if {![regexp {get_cells|get_pins \{u_} $command] || [string match "set_*_delay *-reference_pin*" [string trim $command]]} {
+      lappend kept [regsub {\-reference_pin \[get_pins \{[^\}]*\}\] } $command ""]
+    }
+    set command ""
+  }
+  set model_sdc $::env(CHECK_VIEWS_WORK)/frer_wrapper.sdc
+  set handle [open $model_sdc w]
+  puts -nonewline $handle [join $kept ""]
+  close $handle
+  read_sdc $model_sdc
+
+  # COMPARISON
+  # An input's budget counts from the reference register in the block, so
+  # the model reads its slack one latency better, an output's one worse.
+  set flat [dict create]
+  set latencies [dict create]
+  set source [open $flat_table r]
+  foreach line [split [read $source] \n] {
+    switch [lindex $line 0] {
+      latency { dict set latencies [lindex $line 1] [lindex $line 2] }
+      port { dict set flat [lindex $line 1] [lrange $line 2 end] }
+    }
+  }
+  close $source
+  if {![dict size $flat]} { error "check_views: no ports in $flat_table" }
+
+  set compared 0
+  set outside 0
+  set report [open $::env(CHECK_VIEWS_WORK)/ports.txt w]
+  puts $report [format "%-18s %-4s %-8s %8s %8s %8s %8s %8s %8s" port dir clock flat_set model_set diff_set flat_hld model_hld diff_hld]
+  foreach row [port_slacks] {
+    lassign $row port direction model_setup_clock model_setup model_hold_clock model_hold
+    if {![dict exists $flat $port]} { error "check_views: $port is missing on the flat side" }
+    lassign [dict get $flat $port] - flat_setup_clock flat_setup flat_hold_clock flat_hold
+    if {$flat_setup eq "-" && $model_setup eq "-"} { continue }
+    if {$flat_setup eq "-" || $model_setup eq "-"} {
+      puts $report "$port: timed on one side only (flat $flat_setup, model $model_setup)"
+      incr outside
+      continue
+    }
+    set clock $flat_setup_clock
+    set shift [expr {[dict exists $latencies $clock] ? [dict get $latencies $clock] : 0.0}]
+    if {$direction eq "out"} { set shift [expr {-$shift}] }
+    set period [get_property [get_clocks $clock] period]
+    set tolerance [expr {0.02 * $period}]
+    set setup_gap [expr {$model_setup - $flat_setup - $shift}]
+    if {$flat_hold eq "-" || $model_hold eq "-"} {
+      set hold_gap [expr {$flat_hold eq $model_hold ? 0.0 : 1e9}]
+    } else {
+      set hold_gap [expr {$model_hold - $flat_hold + $shift}]
+    }
+    set flag ""
+    if {abs($setup_gap) > $tolerance || abs($hold_gap) > $tolerance} {
+      set flag " outside"
+      incr outside
+    }
+    incr compared
+    set hold_text [expr {$hold_gap == 0.0 && $flat_hold eq "-" ? "-" : [format %.3f $hold_gap]}]
+    puts $report [format "%-18s %-4s %-8s %8s %8s %8.3f %8s %8s %8s%s" $port $direction $clock \
+      $flat_setup $model_setup $setup_gap $flat_hold $model_hold $hold_text $flag]
+  }
+  close $report
+  puts [exec cat $::env(CHECK_VIEWS_WORK)/ports.txt]
+  dict for {clock latency} $latencies { puts "check_views: $clock reference latency $latency ns" }
+  puts "check_views: $compared ports compared, $outside outside 2% of their clock period"
+  if {$outside || !$compared} { error "check_views: the model and the routed netlist disagree" }
+} else {
+  error "check_views: no side $side"
+}
