@@ -25,7 +25,8 @@ signoff-early:
 
 # CI
 
-CI_STEPS = signoff-bench model-selftest synth place check_floorplan test_check_floorplan equivalence signoff-early
+CI_STEPS = signoff-bench model-selftest unit unit_fault synth place check_floorplan test_check_floorplan equivalence \
+  signoff-early
 
 .PHONY: ci
 ci:
@@ -43,11 +44,12 @@ ci:
 # Each own check runs beside a copy of its input with a planted fault.
 
 SIGNOFF_OWN = check_floorplan test_check_floorplan check_clocks test_check_clocks \
-  check_top_metal test_check_top_metal scan_shift scan_shift_fault xcheck xcheck_fault
+  check_top_metal test_check_top_metal check_views test_check_views scan_shift scan_shift_fault \
+  xcheck xcheck_fault
 
 .PHONY: signoff signoff-own
 signoff:
-	$(MAKE) --no-print-directory synth gds views route_pictures
+	$(MAKE) --no-print-directory synth gds views route_pictures cell_classes
 	@status=0; signoff run $(SIGNOFF_CONFIG) -j $(NPROC) || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	exit $$status
