@@ -401,8 +401,16 @@ module cfg_unit_tb;
     repeat (3) @(posedge clk);
     #1 rst_n = 1'b1;
     #1;
+    if (cfg_in_ready !== 1'b0 || cfg_out_valid !== 1'b0) begin
+      $error("before the first edge: cfg_in_ready %b, cfg_out_valid %b", cfg_in_ready, cfg_out_valid);
+      errors++;
+    end
+
+    // cfg_in_ready is a register, so it rises at the first edge after reset
+    @(posedge clk);
+    #1;
     if (cfg_in_ready !== 1'b1 || cfg_out_valid !== 1'b0) begin
-      $error("after reset: cfg_in_ready %b, cfg_out_valid %b", cfg_in_ready, cfg_out_valid);
+      $error("after the first edge: cfg_in_ready %b, cfg_out_valid %b", cfg_in_ready, cfg_out_valid);
       errors++;
     end
 
@@ -467,19 +475,20 @@ module cfg_unit_tb;
       $error("only %0d responses", responses);
       errors++;
     end
+    $display("cfg_unit_tb: %0d requests answered", responses);
     if (errors == 0) begin
-      $display("cfg_unit_tb: %0d requests answered", responses);
-      $display("PASS");
+      $display("BENCH PASS");
     end else begin
-      $display("FAIL: %0d errors", errors);
+      $display("BENCH FAIL: %0d errors", errors);
+      $fatal(1);
     end
     $finish;
   end
 
   initial begin
     #2_000_000;
-    $error("watchdog");
-    $finish;
+    $display("BENCH FAIL: watchdog");
+    $fatal(1);
   end
 
 endmodule

@@ -142,19 +142,20 @@ module dsc_queue_tb;
       $error("only %0d descriptors left the queue", popped);
       errors++;
     end
+    $display("dsc_queue_tb: %0d descriptors checked", popped);
     if (errors == 0) begin
-      $display("dsc_queue_tb: %0d descriptors checked", popped);
-      $display("PASS");
+      $display("BENCH PASS");
     end else begin
-      $display("FAIL: %0d errors", errors);
+      $display("BENCH FAIL: %0d errors", errors);
+      $fatal(1);
     end
     $finish;
   end
 
   initial begin
     #1_000_000;
-    $error("watchdog");
-    $finish;
+    $display("BENCH FAIL: watchdog");
+    $fatal(1);
   end
 
 endmodule

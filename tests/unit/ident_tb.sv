@@ -355,8 +355,10 @@ module ident_tb;
     write_flags(index, 1'b1, settings[0]);
   endtask
 
+  // One draw per word, because a replicated draw gives keys whose hashes collide
   function automatic logic [255:0] random_record();
-    logic [255:0] record = {8{$urandom}};
+    logic [255:0] record;
+    for (int i = 0; i < 8; i++) record[32*i +: 32] = $urandom;
     return record;
   endfunction
 
@@ -409,6 +411,21 @@ module ident_tb;
   logic [255:0] pool [16];
   logic [255:0] base_mask [P];
 
+  // The directed cases expect each of their candidates at its own index.
+  function automatic bit index_shared(int record_number);
+    for (int cand = 0; cand < CANDIDATES; cand++) begin
+      for (int other = 0; other <= record_number; other++) begin
+        for (int other_cand = 0; other_cand < CANDIDATES; other_cand++) begin
+          if ((other != record_number || other_cand != cand)
+              && candidate_index(pool[record_number], cand) == candidate_index(pool[other], other_cand)) begin
+            return 1'b1;
+          end
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
   initial begin
     model_valid = '0;
     model_recover = '0;
@@ -429,7 +446,9 @@ module ident_tb;
     base_mask[3] = '1;
     for (int profile = 0; profile < P; profile++) write_mask(profile, base_mask[profile % 4]);
 
-    for (int i = 0; i < 16; i++) pool[i] = random_record();
+    for (int i = 0; i < 16; i++) begin
+      do pool[i] = random_record(); while (i < 7 && index_shared(i));
+    end
 
     // directed: hash A hit, hash B hit, a later profile, a miss
     install(candidate_index(pool[0], 0), masked_key(pool[0], 0), 0, 4'b0101);
@@ -517,14 +536,15 @@ module ident_tb;
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL: %0d errors", errors);
+      $fatal(1);
     end
     $finish;
   end
 
   initial begin
     #(2 * HALF_NS * 60000);
-    $error("watchdog: the testbench did not finish");
-    $finish;
+    $display("BENCH FAIL: watchdog");
+    $fatal(1);
   end
 
 endmodule

@@ -71,6 +71,7 @@ module kbuf_reader_tb;
   int unsigned  words_checked = 0;
   int unsigned  back_to_back = 0;
   int unsigned  waiting = 0;
+  int unsigned  errors = 0;
   bit           eager = 1'b0;
   bit           fetch_enable = 1'b0;
 
@@ -155,31 +156,38 @@ module kbuf_reader_tb;
 
       if (kbuf_men !== read_due || kbuf_ren !== read_due) begin
         $error("edge %0d: macro enables %b %b, expected %b", edge_count, kbuf_men, kbuf_ren, read_due);
+        errors++;
       end
       if (read_due && kbuf_addr !== addr_due) begin
         $error("edge %0d: read address %h, expected %h", edge_count, kbuf_addr, addr_due);
+        errors++;
       end
       if (word_valid !== word_due) begin
         $error("edge %0d: word_valid %b, expected %b", edge_count, word_valid, word_due);
+        errors++;
       end
       if (word_due) begin
         if (word_index !== index_due || word_data !== data_due) begin
           $error("edge %0d: word %0d %h, expected %0d %h", edge_count, word_index, word_data, index_due, data_due);
+          errors++;
         end
         words_checked++;
       end
       if (rd_ptr_gray !== to_gray(done)) begin
         $error("edge %0d: read pointer %b after %0d finished fetches", edge_count, rd_ptr_gray, done);
+        errors++;
       end
 
       // key_avail never runs ahead of the commits, and follows them within a few cycles
       if (key_avail && fetched >= committed) begin
         $error("edge %0d: key_avail with every committed key fetched", edge_count);
+        errors++;
       end
       if (!key_avail && fetched < committed && !read_due) begin
         waiting++;
         if (waiting > 4) begin
           $error("edge %0d: a committed key waits without key_avail", edge_count);
+          errors++;
         end
       end else begin
         waiting = 0;
@@ -224,6 +232,7 @@ module kbuf_reader_tb;
     repeat (12) @(posedge clk);
     if (back_to_back != 19) begin
       $error("%0d back-to-back fetches of 19", back_to_back);
+      errors++;
     end
 
     // Random fetch and commit times, wrapping the pointers
@@ -241,14 +250,21 @@ module kbuf_reader_tb;
              back_to_back);
     if (words_checked != 8 * committed) begin
       $error("%0d words checked for %0d keys", words_checked, committed);
+      errors++;
     end
-    $display("BENCH PASS");
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+      $fatal(1);
+    end
     $finish;
   end
 
   initial begin
     #5ms;
-    $fatal(1, "watchdog");
+    $display("BENCH FAIL: watchdog");
+    $fatal(1);
   end
 
 endmodule

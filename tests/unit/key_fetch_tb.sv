@@ -128,7 +128,8 @@ module key_fetch_tb;
   logic [3:0] avail_before = '0;
 
   function automatic logic [255:0] make_record(int port, int number);
-    logic [255:0] record = {8{$urandom}};
+    logic [255:0] record;
+    for (int i = 0; i < 8; i++) record[32*i +: 32] = $urandom;
     record[255:250] = 6'(number);
     record[248:233] = 16'(port * 4096 + number);
     return record;
@@ -354,7 +355,7 @@ module key_fetch_tb;
     $display("key_fetch_tb: restart, cycles from key_avail to fetch %p", restart_waits);
 
     // random load with table writes and a slow descriptor port
-    pop_chance = 10;
+    pop_chance = 5;
     fork
       for (int n = 0; n < 200; n++) begin
         commit_key($urandom % 4);
@@ -384,8 +385,12 @@ module key_fetch_tb;
                decided);
       $display("key_fetch_tb: %0d cycles without credit, %0d keys one cycle late behind a table write",
                credit_stalls, slipped_takes);
-      if (committed != fetches || fetches != takes || takes != decided || credit_stalls == 0 || slipped_takes == 0) begin
+      if (committed != fetches || fetches != takes || takes != decided) begin
         $error("keys lost or repeated");
+        errors++;
+      end
+      if (credit_stalls == 0 || slipped_takes == 0) begin
+        $error("the credit never ran out with a key waiting, or no take slipped behind a table write");
         errors++;
       end
     end
@@ -393,14 +398,15 @@ module key_fetch_tb;
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL: %0d errors", errors);
+      $fatal(1);
     end
     $finish;
   end
 
   initial begin
     #(2 * HALF_NS * 60000);
-    $error("watchdog: the testbench did not finish");
-    $finish;
+    $display("BENCH FAIL: watchdog");
+    $fatal(1);
   end
 
 endmodule

@@ -53,6 +53,8 @@ module rmw_engine_tb;
 
   always #5 clk = ~clk;
 
+  int errors = 0;
+
   // MACRO MODELS
   // DOUT is scrambled on every edge without a read, so a capture taken at the
   // wrong edge shows.
@@ -62,6 +64,7 @@ module rmw_engine_tb;
   always @(posedge clk) begin
     if (state_men && state_wen && state_ren) begin
       $error("state macro read and written at once");
+      errors++;
     end
     if (state_men && state_wen) begin
       state_mem[state_addr] <= state_din;
@@ -187,7 +190,6 @@ module rmw_engine_tb;
   // The cycle in which rst_n rises is even. An arrival takes the slot of its
   // own cycle when that is even, else of the next one.
   int       cycle = 0;
-  int       errors = 0;
   arrival_t waiting [$];
   dsc_t     expected_dsc [$];
   int       expected_cycle [$];
@@ -602,20 +604,21 @@ module rmw_engine_tb;
       $error("only %0d decisions, %0d reads and %0d forwarded slots", decisions, reads, forwards);
       errors++;
     end
+    $display("rmw_engine_tb: %0d decisions, %0d reads, %0d forwarded slots, latency %0d, waits %0d and %0d cycles",
+             decisions, reads, forwards, latency_max, cfg_wait_max, swp_wait_max);
     if (errors == 0) begin
-      $display("rmw_engine_tb: %0d decisions, %0d reads, %0d forwarded slots, latency %0d, waits %0d and %0d cycles",
-               decisions, reads, forwards, latency_max, cfg_wait_max, swp_wait_max);
-      $display("PASS");
+      $display("BENCH PASS");
     end else begin
-      $display("FAIL: %0d errors", errors);
+      $display("BENCH FAIL: %0d errors", errors);
+      $fatal(1);
     end
     $finish;
   end
 
   initial begin
     #5_000_000;
-    $error("watchdog");
-    $finish;
+    $display("BENCH FAIL: watchdog");
+    $fatal(1);
   end
 
 endmodule

@@ -242,6 +242,7 @@ module rx_front_tb;
   int unsigned  checks = 0;
   int unsigned  commits_seen = 0;
   int unsigned  refused_seen = 0;
+  int unsigned  errors = 0;
 
   logic [31:0]  kbuf[256];
   logic [7:0]   written[32];
@@ -256,12 +257,15 @@ module rx_front_tb;
     if (kbuf_men !== 1'b0 && !core_in_reset) begin
       if (kbuf_wen !== 1'b1) begin
         $error("enable without write at edge %0d", edge_count);
+        errors++;
       end
       if (kbuf_addr[7:3] != 5'(commits_seen)) begin
         $error("write to slot %0d while slot %0d is next", kbuf_addr[7:3], commits_seen % 32);
+        errors++;
       end
       if (commits_seen - released >= 32) begin
         $error("write while the buffer is full");
+        errors++;
       end
       kbuf[kbuf_addr] = kbuf_din;
       written[kbuf_addr[7:3]][kbuf_addr[2:0]] = 1'b1;
@@ -277,9 +281,11 @@ module rx_front_tb;
       slot = 5'(commits_seen);
       if (wr_ptr_gray != to_gray(commits_seen + 1)) begin
         $error("write pointer %b after %0d commits", wr_ptr_gray, commits_seen);
+        errors++;
       end
       if (expected.size() == 0) begin
         $error("spurious commit at edge %0d", edge_count);
+        errors++;
       end else begin
         want = expected.pop_front();
         for (int w = 0; w < 8; w++) begin
@@ -287,12 +293,15 @@ module rx_front_tb;
         end
         if (written[slot] != 8'hFF) begin
           $error("slot %0d committed with words %b written", slot, written[slot]);
+          errors++;
         end
         if (edge_count != want.edge_due) begin
           $error("commit at edge %0d, expected %0d", edge_count, want.edge_due);
+          errors++;
         end
         if (got !== want.record) begin
           $error("record mismatch at commit %0d\n  got  %h\n  want %h", commits_seen, got, want.record);
+          errors++;
         end
         checks++;
       end
@@ -370,7 +379,8 @@ module rx_front_tb;
     for (int i = 0; i < count && released < commits_seen; i++) begin
       released++;
     end
-    @(negedge rx_clk);
+    // An idle cycle, so that a one-byte frame is not sent twice
+    idle_cycle();
     rd_ptr_gray = to_gray(released);
     idle(4);
   endtask
@@ -522,6 +532,7 @@ module rx_front_tb;
     drain();
     if (expected.size() != 0) begin
       $error("guard test left %0d commits", expected.size());
+      errors++;
     end
 
     // Full buffer
@@ -594,18 +605,26 @@ module rx_front_tb;
 
     if (expected.size() != 0) begin
       $error("%0d commits never came", expected.size());
+      errors++;
     end
     $display("rx_front_tb: %0d commits checked, %0d frames refused", checks, refused_seen);
     if (checks < 100 || refused_seen < 10) begin
       $error("too little was exercised");
+      errors++;
     end
-    $display("BENCH PASS");
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+      $fatal(1);
+    end
     $finish;
   end
 
   initial begin
     #20ms;
-    $fatal(1, "watchdog");
+    $display("BENCH FAIL: watchdog");
+    $fatal(1);
   end
 
 endmodule

@@ -200,19 +200,20 @@ module timeout_sweep_tb;
       $error("a pass took %0d cycles", pass_cycles_max);
       errors++;
     end
+    $display("timeout_sweep_tb: %0d passes, longest %0d cycles", passes, pass_cycles_max);
     if (errors == 0) begin
-      $display("timeout_sweep_tb: %0d passes, longest %0d cycles", passes, pass_cycles_max);
-      $display("PASS");
+      $display("BENCH PASS");
     end else begin
-      $display("FAIL: %0d errors", errors);
+      $display("BENCH FAIL: %0d errors", errors);
+      $fatal(1);
     end
     $finish;
   end
 
   initial begin
     #2_000_000;
-    $error("watchdog");
-    $finish;
+    $display("BENCH FAIL: watchdog");
+    $fatal(1);
   end
 
 endmodule

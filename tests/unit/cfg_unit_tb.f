@@ -1,0 +1,3 @@
+rtl/frer_pkg.sv
+rtl/cfg_unit.sv
+tests/unit/cfg_unit_tb.sv

@@ -1,0 +1,6 @@
+-v $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+-v $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+rtl/frer_pkg.sv
+rtl/clock_gate.sv
+rtl/ident.sv
+tests/unit/ident_tb.sv

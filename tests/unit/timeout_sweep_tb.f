@@ -1,0 +1,2 @@
+rtl/timeout_sweep.sv
+tests/unit/timeout_sweep_tb.sv
