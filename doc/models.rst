@@ -30,35 +30,48 @@ A ghost record of every number in the window notes whether a copy has
 passed since the last reset, whether a copy was lost or discarded as rogue,
 and whether a reset came after the number was sent.
 
+``make model`` runs the model twice, with paths in order and with paths that
+reorder. The second run is a copy of ``recovery.m`` with ``REORDER`` set,
+which also selects smaller counters (see Results).
+
 .. list-table:: recovery model sizes
    :header-rows: 1
 
    * - constant
-     - model
+     - paths in order
+     - paths that reorder
      - block
    * - sequence space
+     - 8 (3 bits)
      - 8 (3 bits)
      - 65,536
    * - L (``HISTORY_LENGTH``)
      - 3
+     - 3
      - 1 to 16
    * - frames per path
+     - 2
      - 2
      - key buffer, 32 per port
    * - window kept by the sender (``SPAN``)
      - 4, half the space
+     - 4, half the space
      - not bounded
    * - ``RESET_TICKS``
      - 2
+     - 2
      - 0 to 255
-   * - passed and discarded counters
+   * - passed and discarded counters (``COUNT_MOD``)
      - modulo 4
+     - modulo 2
      - modulo 2^24
    * - latent-error difference
      - saturates at -4 and +4
+     - saturates at -4 and +4
      - saturates at -128 and +127
-   * - resets counter
+   * - resets counter (``RESETS_MAX``)
      - saturates at 2
+     - saturates at 1
      - saturates at 255
 
 Checks:
@@ -70,7 +83,8 @@ Checks:
   without wrap.
 - With paths that keep order, a frame passes behind a higher number only if a
   copy of it was lost or discarded as rogue, or a reset came after it was
-  sent.
+  sent. The run with paths that reorder leaves this check out, because there
+  a late pass is normal.
 - Passed plus discarded equals the number of decisions.
 - Without loss, rogue frames or resets, the latent-error difference equals
   the number of sequence numbers of which exactly one copy has been decided.
@@ -197,10 +211,10 @@ Both models run with 4 threads and ``--pack-state off``, compiled with
      - 124 s
      - no error
    * - recovery, paths that reorder
-     - over 167,400,000
-     - over 194,000,000
-     - cut at 600 s
-     - undecided
+     - 25,443,060
+     - 118,374,619
+     - 88 s
+     - no error
    * - slot
      - 33,961,456
      - 232,422,176
@@ -209,13 +223,34 @@ Both models run with 4 threads and ``--pack-state off``, compiled with
 
 The slot model first ran with P = 2 and all four candidate positions and
 passed 50 million states in 8 minutes. We cut it to the sizes above to stay
-under five minutes. ``make model`` runs the recovery model with paths in
-order and the slot model.
+under five minutes. ``make model`` runs all three and fails on a time-out
+(``MODEL_LIMIT``, 300 s) or on any result other than no error.
 
-The recovery model with ``REORDER`` set found no error in the states it
-reached, but it did not finish within ten minutes, so reordering inside a
-path is not checked. It is left out of ``make model``. A smaller window or
-smaller counters would be needed to close it.
+The recovery model with paths that reorder passed 167 million states in ten
+minutes without finishing when it had the counters of the in-order run. We
+kept the window, the history, the sequence space and the path depth, and cut
+only the counters, which hold no recovery state:
+
+- Passed and discarded wrap at 2 instead of 4. With these alone the run takes
+  43,202,468 states and 148 s.
+- The resets counter saturates at 1 instead of 2. No check reads it, and this
+  brings the run to 88 s, which leaves a margin under the limit when the
+  machine is busy.
+
+The cut loses little. The passed-plus-discarded check no longer sees a
+miscount by an even number in the reordering run, but the counting does not
+depend on the order of arrival, and the in-order run checks it modulo 4. The
+resets counter saturating at 2 is left to the in-order run as well.
+
+Both recovery runs share the sizes that they do not reach. A path holds two
+frames, so reordering inside a path moves a frame by one place, and the skew
+between the paths is at most three numbers. With L = 3 a late frame is at
+most two numbers behind RecovSeqNum before it counts as rogue, so only
+history bits 1 and 2 are ever tested by a late frame. The algorithm treats
+every distance inside the window the same way, so a fault in it shows at
+these sizes. A fault that needs a deeper reorder or a longer history, such
+as a wrong width of the history vector or its shift for L near 16, is left
+to the testbench.
 
 Decisions
 ---------
@@ -293,6 +328,29 @@ delivers 4 with d = -1 and bit 1 clear, so 4 passes after 5. This follows the
 algorithm, and we widened the check. Testbench case: the sequence above with
 ``HISTORY_LENGTH`` 3, expecting the decisions pass (3), pass (5), pass (4),
 and discards for the rogue copy.
+
+Late pass left out of the history (planted)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Variant 3 passes a frame behind RecovSeqNum without setting its history bit.
+It runs with paths that reorder and fails in 7 steps:
+
+.. code-block:: text
+
+   emit 0, lost on both paths
+   emit 1 on path 0 only
+   emit 2 on both paths
+   emit 3 on path 1 only
+   path 1 delivers 3    take_any, pass, RecovSeqNum 3
+   path 0 delivers 2    d = -1, bit 1 clear, pass, bit left clear
+   path 1 delivers 2    duplicate passed
+
+The same variant finds no error with paths in order (47,417,869 states,
+158 s). There the other copy of a late frame has already been decided or
+lost, so the history bit of a late pass is never read again, and only the
+reordering run checks it. Testbench case: on one port send 3 before 2, then
+2 on the other port, with ``HISTORY_LENGTH`` 3, and expect pass (3), pass
+(2) and a discard for the second copy of 2.
 
 Distance without wrap (planted)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

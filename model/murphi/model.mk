@@ -11,6 +11,15 @@ $(MODEL_BUILD)/%.c: model/murphi/%.m
 	mkdir -p $(@D)
 	rumur $(RUMUR_FLAGS) --output $@ $<
 
+$(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
+	rumur $(RUMUR_FLAGS) --output $@ $<
+
+# Paths that reorder, with the sizes that REORDER selects
+$(MODEL_BUILD)/recovery_reorder.m: model/murphi/recovery.m
+	mkdir -p $(@D)
+	sed 's/^  REORDER : false;/  REORDER : true;/' $< > $@
+	grep -q '^  REORDER : true;' $@
+
 $(MODEL_BUILD)/%: $(MODEL_BUILD)/%.c
 	$(MODEL_CC) -o $@ $< -lpthread
 
@@ -21,13 +30,16 @@ define model_run
 
 endef
 
-model: $(MODEL_BUILD)/recovery $(MODEL_BUILD)/slot
+model: $(MODEL_BUILD)/recovery $(MODEL_BUILD)/recovery_reorder $(MODEL_BUILD)/slot
 	$(call model_run,recovery)
+	$(call model_run,recovery_reorder)
 	$(call model_run,slot)
 
 # A variant must fail, and with the expected message.
+model_source = $(or $(wildcard model/murphi/$(1).m),$(MODEL_BUILD)/$(1).m)
+
 define model_variant
-	sed 's/^  VARIANT : 0;/  VARIANT : $(2);/' model/murphi/$(1).m > $(MODEL_BUILD)/$(1)_v$(2).m
+	sed 's/^  VARIANT : 0;/  VARIANT : $(2);/' $(call model_source,$(1)) > $(MODEL_BUILD)/$(1)_v$(2).m
 	grep -q '^  VARIANT : $(2);' $(MODEL_BUILD)/$(1)_v$(2).m
 	rumur $(RUMUR_FLAGS) --output $(MODEL_BUILD)/$(1)_v$(2).c $(MODEL_BUILD)/$(1)_v$(2).m
 	$(MODEL_CC) -o $(MODEL_BUILD)/$(1)_v$(2) $(MODEL_BUILD)/$(1)_v$(2).c -lpthread
@@ -37,10 +49,10 @@ define model_variant
 
 endef
 
-model-variants:
-	mkdir -p $(MODEL_BUILD)
+model-variants: $(MODEL_BUILD)/recovery_reorder.m
 	$(call model_variant,recovery,1,frame inside the window discarded as rogue)
 	$(call model_variant,recovery,2,difference stays at 0 or 1 without loss)
+	$(call model_variant,recovery_reorder,3,duplicate passed)
 	$(call model_variant,slot,1,stale)
 	$(call model_variant,slot,2,frame updates a stream that it did not hit)
 	$(call model_variant,slot,3,descriptor queue overflow)

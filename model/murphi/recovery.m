@@ -1,15 +1,19 @@
 -- SIZES
 const
-  VARIANT : 0;         -- 0 as specified, 1 distance without wrap, 2 difference claim
+  VARIANT : 0;         -- 0 as specified, 1 distance without wrap, 2 difference claim,
+                       -- 3 late pass left out of the history
   M : 8;               -- sequence space (3-bit sequence numbers)
   L : 3;               -- HISTORY_LENGTH
   SPAN : 4;            -- frames in flight and RecovSeqNum stay within SPAN of the newest
   DEPTH : 2;           -- frames a path holds
   REORDER : false;     -- a path may also deliver its second frame
   RESET_TICKS : 2;
-  COUNT_MOD : 4;       -- passed and discarded counters wrap here
+
+  -- Reordering more than quadruples the states, so its run takes smaller
+  -- counters to finish within the time limit. No check reads the resets counter.
+  COUNT_MOD : REORDER ? 2 : 4;   -- passed and discarded counters wrap here
   DIFF_MAX : 4;        -- latent-error difference saturates here
-  RESETS_MAX : 2;      -- resets counter saturates here
+  RESETS_MAX : REORDER ? 1 : 2;  -- resets counter saturates here
 
 type
   seq_t : 0..M-1;
@@ -149,7 +153,7 @@ begin
       "frame passed behind a later number";
     end;
     ghost[s].pass := PASSED;
-    history[-d] := true;
+    if VARIANT != 3 then history[-d] := true; end;
     count_pass();
   end;
 end;
