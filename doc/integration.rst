@@ -41,8 +41,113 @@ port budgets count from the mean clock arrival at the port registers.
 Reset and clock note for crossing checks
 ----------------------------------------
 
-Every crossing inside the block is listed here. The chip's crossing check
-can take these as verified inside the block.
+The block has five clock domains. Data crosses between them only through
+the Gray pointers of the key buffers and inside the key buffer macros. The
+reset pins enter through synchronisers. The chip's crossing check can take
+every crossing below as verified inside the block. Register names are those
+of the routed netlist of run 09, where the layout kept the RTL names and
+synthesis added a suffix (``$_DFF_PN0_``, ``$_DFF_PP0_``, ``$_DFFE_PP0P_``).
+In the netlist each name is an escaped identifier.
+
+Clock and reset pins
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - domain
+     - polarity
+     - synchroniser and release
+     - acts on
+   * - ``core_clk``
+     - core
+     - rising edge
+     -
+     - every core unit, port B of ``u_kbuf0`` to ``u_kbuf3``, ``u_stab0``
+       to ``u_stab3``, ``u_state``, ``u_count``
+   * - ``rx_clkN``
+     - port N
+     - rising edge
+     -
+     - ``u_rx_frontN`` and port A of ``u_kbufN``
+   * - ``core_rst_n``
+     - core and every port
+     - active low, asserts asynchronously
+     - ``u_core_rst`` on ``core_clk``, ``u_rx_frontN.u_core_rst`` and
+       ``u_rx_frontN.u_frame_rst`` on each ``rx_clkN``. Each domain leaves
+       reset at the second rising edge of its own clock after the pin rises.
+     - every core register, including the valid bits, masks and global
+       registers, and in each port the write pointer, the read pointer
+       synchroniser, the frame state, the frame number and the key buffer
+       write enables
+   * - ``rx_rst_nN``
+     - port N
+     - active low, asserts asynchronously
+     - ``u_rx_frontN.u_frame_rst`` on ``rx_clkN``, fed with the AND of
+       ``rx_rst_nN`` and ``core_rst_n``. Port N leaves reset at the second
+       rising edge of ``rx_clkN`` after both pins are high.
+     - port N's frame state, frame number and key buffer write enables.
+       The core samples the pin as data in
+       ``u_key_fetch.g_port[N].u_rst_sync``.
+
+The minimum lengths are those of the interface (Bourree-FRER interface,
+Resets). They follow from the synchronisers:
+
+- Assertion is asynchronous, so a domain enters reset as soon as the pin
+  falls, with or without its clock. Release takes two rising edges of the
+  domain's own clock.
+- The level synchroniser of a port reset in the core must see the pin low
+  at a clean ``core_clk`` edge, which needs more than two core periods
+  (14.3 ns). Four ``rx_clkN`` cycles (32 ns) cover that.
+- The edge counts hold for a pin that rises clear of the clock edge. A rise
+  inside the recovery window of the first stage is released one edge later.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A port reset while the core runs clears port N's frame in progress and its
+frame number. The write pointer and the read pointer synchroniser are reset
+by the core reset alone, so every key that was committed before stays valid
+and is fetched and decided while the port is held. No core register is
+reset. The core only marks the port, so that its next key after the release
+is fetched first. The other ports, configuration and the descriptor port go
+on as before. The forwarding engine must restart its count of port N's start
+bytes on the same reset, because ``dsc_frame`` restarts at 0.
+
+A core reset is a reset of the whole block. Each port domain is reset
+through its own two synchronisers, and the pointers on both sides of each
+key buffer are 0 from the assertion until both domains are released, so the
+order in which the five domains leave reset does not matter. Descriptors not
+yet taken and a response in progress are lost, and ``dsc_valid``,
+``cfg_in_ready`` and ``cfg_out_valid`` are 0 until the core leaves reset. A
+port whose clock is stopped stays in reset until its clock runs again. The
+SRAM contents are kept but the block does not read them before they are
+written again.
+
+Two points need care at the chip:
+
+- ``dsc_frame`` agrees with the engine's count of start bytes only if both
+  see the same first cycle after a port reset. A ``rxN_sof`` byte sampled at
+  the first rising edge after the release may or may not be taken (see
+  above). The chip must therefore release the port reset together with the
+  MAC, whose first byte follows at least eight byte times of preamble, or
+  keep ``rxN_valid`` low in the first two cycles after the release.
+- In the commit cycle, the write pointer (reset by the core reset only)
+  takes its increment from ``commit_step_q``, which the port reset clears
+  asynchronously, and the key buffer writes the record's last word at the
+  same edge under ``kbuf_men``, which the port reset also clears. On the
+  routed layout of port 0 at the slow corner, the reset reaches ``A_MEN``
+  of ``u_kbuf0`` 2.55 ns after the pin and the pointer's D pins 2.8 to
+  4.9 ns after it. A port reset that asserts about 2.5 ns before the commit
+  edge can therefore advance the pointer over a key whose last word was not
+  written, and that key's descriptor carries a wrong frame number and
+  sequence number. The chip must assert ``rx_rst_nN`` only while
+  ``rx_clkN`` is stopped, as the requirements have it (LR-10 in the design
+  review).
+
+Crossings
+~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -50,45 +155,129 @@ can take these as verified inside the block.
    * - from
      - to
      - scheme
-     - bound
-   * - ``rx_front`` N write pointer (6-bit Gray, ``rx_clkN``)
-     - ``kbuf_reader`` N, two-flop synchronisers on ``core_clk``
-     - Gray pointer
-     - maximum delay 7.143 ns, hold check removed
-   * - ``kbuf_reader`` N read pointer (6-bit Gray, ``core_clk``)
-     - ``rx_front`` N, two-flop synchronisers on ``rx_clkN``
-     - Gray pointer
-     - maximum delay 7.143 ns, hold check removed
-   * - key buffer N word data (macro A port, ``rx_clkN``)
-     - macro B port read on ``core_clk``
-     - data held by the pointer protocol
-     - inside the macro
+     - bound in ``constraints/func.sdc``
+   * - ``u_rx_frontN.wr_ptr_gray[b]$_DFFE_PP0P_``, b = 0 to 5, on
+       ``rx_clkN``
+     - ``u_kbuf_readerN.g_wr_sync[b].u_sync.stage1_q$_DFF_PP0_``, then
+       ``.q$_DFF_PP0_``, on ``core_clk``
+     - 6-bit Gray pointer, one two-flop synchroniser per bit
+     - ``set_max_delay 7.143 -ignore_clock_latency -from $writer -to
+       $write_sync`` and ``set_false_path -hold -from $writer -to
+       $write_sync`` (pointer crossings)
+   * - ``u_kbuf_readerN.rd_ptr_gray[b]$_DFFE_PP0P_``, b = 0 to 5, on
+       ``core_clk``
+     - ``u_rx_frontN.g_rd_sync[b].u_sync.stage1_q$_DFF_PP0_``, then
+       ``.q$_DFF_PP0_``, on ``rx_clkN``
+     - 6-bit Gray pointer, one two-flop synchroniser per bit
+     - ``set_max_delay 7.143 -ignore_clock_latency -from $reader -to
+       $read_sync`` and ``set_false_path -hold -from $reader -to
+       $read_sync`` (pointer crossings)
+   * - ``u_kbufN.u_mem`` port A, written on ``rx_clkN``
+     - ``u_kbufN.u_mem`` port B, read on ``core_clk`` into
+       ``u_kbuf_readerN.word_data``
+     - data held by the pointers. A slot is read only after its commit
+       has passed the write pointer synchroniser, and written again only
+       after the read pointer has passed back, so the two ports never meet
+       on one address.
+     - none, each port is timed in its own clock
    * - ``core_rst_n`` pin
-     - core reset synchroniser and one synchroniser in each port domain
-     - reset synchroniser
-     - asynchronous assertion, release on the second edge
+     - ``RESET_B`` of ``u_core_rst.u_sync.stage1_q$_DFF_PN0_`` and
+       ``.q$_DFF_PN0_``, and of ``u_rx_frontN.u_core_rst.u_sync`` and
+       ``u_rx_frontN.u_frame_rst.u_sync`` (``stage1_q`` and ``q``)
+     - reset synchroniser, asynchronous assertion, release on the second
+       edge
+     - ``set_max_delay 7.143 -ignore_clock_latency -from $async_inputs``
+       and ``set_false_path -hold -from $async_inputs`` (asynchronous
+       inputs)
    * - ``rx_rst_nN`` pin
-     - ``rx_front`` N reset synchroniser
-     - reset synchroniser
+     - ``RESET_B`` of ``u_rx_frontN.u_frame_rst.u_sync.stage1_q$_DFF_PN0_``
+       and ``.q$_DFF_PN0_``, through an AND with ``core_rst_n``
+     - reset synchroniser, as above
      - as above
    * - ``rx_rst_nN`` pin
-     - ``key_fetch`` level synchroniser on ``core_clk``
-     - level synchroniser
-     - priority hint only, no data
+     - ``D`` of ``u_key_fetch.g_port[N].u_rst_sync.stage1_q$_DFF_PP0_``,
+       then ``.q$_DFF_PP0_``, on ``core_clk``
+     - level synchroniser, gives the port's next key priority only
+     - as above
 
-Resets at the pins are asynchronous, active low, and need the lengths in the
-interface document (at least four cycles of every running clock that they
-reset). A port reset may assert while its clock is stopped. The port then
-stays in reset until its clock runs again.
+In the routed netlist each pointer bit reaches its first stage directly or
+through buffers and inverter pairs, with no other logic. The released resets
+reach their registers through a ``test_mode`` multiplexer and are timed by
+recovery and removal in their own domain with no exception. The functional
+constraints hold ``scan_en`` and ``test_mode`` at 0 by case analysis. The
+same crossings are declared to sign-off in ``signoff/frer.toml``.
 
-In ``shift`` mode (``test_mode`` = 1, ``scan_en`` = 1) the reset synchronisers
-are bypassed, so the reset pins act on the registers directly, and the clock
-gates are open.
+Stopped port clocks
+~~~~~~~~~~~~~~~~~~~
 
-Scan
-----
+A port clock may stop and restart at any time. Every cycle, including the
+last before a stop and the first after a restart, must be at least 7.999 ns
+long, with no runt pulse, because a short cycle can break the Gray step of
+the write pointer.
 
-Twelve chains: ``scan_in[7:0]`` to ``scan_out[7:0]`` on ``core_clk``, and
-``scan_in[8+N]`` to ``scan_out[8+N]`` on ``rx_clkN``. Chains do not cross
-domains, so no lockup latch is needed. In functional mode ``scan_out`` shows
-the last register of its chain, so the chip must not use it outside test.
+- While the clock is stopped, port N's registers hold. A frame in progress
+  and a commit in progress wait for the clock. The core keeps fetching and
+  deciding the keys that were already committed, and its read pointer moves
+  on unseen by the port. The port's copy of the read pointer is then old,
+  which can only make the buffer look fuller than it is.
+- A reset asserted while the clock is stopped takes effect at once, since
+  the synchronisers assert asynchronously. The port stays in reset until
+  its clock runs again, however long the pin has been high.
+- After a restart under reset, the port leaves reset at the second rising
+  edge after both reset pins are high and the clock runs. The read pointer
+  synchroniser holds the current read pointer from the second edge, before
+  the first frame can be admitted. The stream registers are not reset, but
+  the byte that they hold at the first active edge is the one sampled at
+  the first edge after the release.
+- A restart without a reset continues where the clock stopped. What the
+  block then sees is whatever the MAC sends, so the chip should reset the
+  port whenever its clock stops.
+
+Shift mode
+~~~~~~~~~~
+
+Shift mode is ``scan_en`` = 1 and ``test_mode`` = 1, with every clock at
+40 ns.
+
+- ``test_mode`` bypasses every reset synchroniser. The reset pins then act
+  on their registers directly (``rx_rst_nN`` and ``core_rst_n`` through the
+  AND on the port side).
+- ``scan_en`` selects the scan input of every flop and opens the four clock
+  gates of the mask registers (``u_ident.g_mask[p].u_mask_gate``).
+- The SRAMs are on no chain. Their enables come from flops that shift, so
+  shifting writes the key buffers and tables at random.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops per chain
+   * - ``scan_in[0]`` to ``scan_in[7]``, ``scan_out[0]`` to ``scan_out[7]``
+     - ``core_clk``
+     - 601
+   * - ``scan_in[8+N]``, ``scan_out[8+N]``
+     - ``rx_clkN``
+     - 384
+
+The lengths were traced from ``scan_in`` through the ``SCD`` and ``Q`` pins
+of the scan flops in the routed netlist of run 09 (6,344 scan flops, 4,808 of
+them on ``core_clk``). A chain stays within one domain, so no lockup latch is
+needed and the five clocks may be skewed against each other while shifting.
+No chain ends on a synchroniser's first stage.
+
+While the chains shift the chip must hold
+
+- ``scan_en`` and ``test_mode`` at 1,
+- ``core_rst_n`` and every ``rx_rst_nN`` at 1, since a low reset pin clears
+  its registers in the middle of the shift,
+- the functional inputs (``rxN_*``, ``dsc_ready``, ``cfg_in_*``,
+  ``cfg_out_ready``) still, since the shift constraints give them only a
+  16 ns bound and no hold check.
+
+The functional outputs toggle while shifting and must be ignored. In
+functional mode ``scan_out`` shows the last register of its chain, so the
+chip must not use it outside test. After test, the chip returns both test
+pins to 0 and then resets the core and every port for the minimum lengths,
+because the synchroniser flops hold shifted values. The streams must then be
+installed again.

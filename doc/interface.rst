@@ -158,12 +158,13 @@ register.
      - in
      - 1
      -
-     - scan shift enable, 0 in functional mode
+     - scan shift enable, also opens the clock gates of the mask registers,
+       0 in functional mode
    * - ``test_mode``
      - in
      - 1
      -
-     - bypasses reset synchronisers and opens clock gates, 0 in functional mode
+     - bypasses the reset synchronisers, 0 in functional mode
    * - ``scan_in``, ``scan_out``
      - in, out
      - 12
@@ -198,9 +199,10 @@ are ignored.
   (interframe gap, preamble and delimiter) between frames.
 - An admitted frame that ends good is *committed* on the 11th rising edge of
   ``rx_clkN`` after the edge that samples its ``rxN_eof`` byte at the pins.
-  A committed frame always gets exactly one descriptor. A port reset or a
-  clock stop before the commit edge loses the frame. A core reset loses every
-  frame that has not left as a descriptor.
+  A committed frame always gets exactly one descriptor. A port reset before
+  the commit edge loses the frame. A clock that stops only delays the
+  commit, which comes once the clock has given the remaining edges. A core
+  reset loses every frame that has not left as a descriptor.
 
 Frame parsing
 ~~~~~~~~~~~~~
@@ -571,39 +573,123 @@ copied like the other values.
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
-- Requests are executed one at a time, in order, and their responses leave in
-  the same order. ``cfg_in_ready`` may fall while a request is executing or
-  while its response waits for ``cfg_out_ready``.
+- Requests are executed one at a time, in order, and their responses leave
+  in the same order. ``cfg_in_ready`` is 1 while a request's words arrive,
+  falls after its last word and rises again after the last word of its
+  response, so the next request's first word can transfer in the cycle
+  after that. No request is taken while a response
+  waits for ``cfg_out_ready``.
+- A request has taken effect by the edge at which its response header
+  first shows on ``cfg_out_valid``. Holding ``cfg_out_ready`` low delays
+  only the response and the next request. Frames are decided and the sweep
+  runs as before.
+- A frame committed after a request's last word is decided after the
+  request has taken effect. It sees the new mask, ``HISTORY_LENGTH`` and
+  ``TAKE_NO_SEQUENCE`` and the written state, and a READ_STREAM does not
+  include it.
 - Configuration never waits for ``dsc_ready``. A key enters identification
   only once a descriptor queue entry is reserved for it, so every lookup
-  already started can finish with the descriptor port stalled.
-- READ_STREAM and WRITE_STATE take a slot of the read-modify-write
-  engine. A read returns the state and counters after every decision whose
-  slot came before it, and before every later one. Which frames' decisions
-  come before it is free, and is set by the slot order.
+  already started can finish with the descriptor port stalled. The queue
+  holds 8 descriptors, the one on the port included. With ``dsc_ready`` low,
+  at most 8 frames are decided ahead of the port and later keys wait in the
+  key buffers.
+- The state and counters of all handles are updated in slots of the
+  read-modify-write engine. Each arrival takes a slot, a miss too, and has
+  priority. Configuration (READ_STREAM, WRITE_STATE, INSTALL) and the sweep
+  share the slots that arrivals leave, alternating when both wait, and a
+  waiting request is granted within three slots (six core cycles). Slots
+  act in order, and each sees the result of the slot before it.
+- READ_STREAM reads state and counters in one slot, so the four words are
+  one snapshot. It includes the decisions of earlier slots and none of the
+  later ones. Descriptors leave in slot order, so these are a leading part of
+  the descriptor sequence: at least every decision whose descriptor showed on
+  ``dsc_valid`` before the request's last word, and none of a frame committed
+  after it. Which frames in between are included is free.
+- WRITE_STATE replaces the state word in its slot. The counters keep the
+  update of every decision before and after it.
 - INSTALL and REMOVE of handle h act in this order: the valid bit of h
   clears; every lookup that had already read a candidate finishes and passes
   the slot; then, for INSTALL, the state and counters are written through
   the slot, the entry is written to the table in one cycle between two
   lookups, and the valid bit sets. A frame whose lookup overlaps these steps
-  either hits the old entry with the old state, or misses. It never hits the
-  new entry before its state is written, and its update never lands on the
-  new stream's state. Frames keep arriving and being decided throughout.
-- WRITE_MASK takes effect between two keys: each key is masked with all old
-  or all new masks of a profile.
-- WRITE_REG takes effect from the next slot. A sweep in progress finishes with
-  the old ``RESET_TICKS``.
-- Arrivals have priority at the slot. Configuration and the sweep share the
-  slots that arrivals leave, alternating when both wait, so neither waits more
-  than four slots under any traffic.
+  hits the old entry with the old state, misses, or hits the new entry after
+  its state is written. Its update never lands on the new stream's state. A
+  frame committed after the request's last word never hits the old entry,
+  and one committed after the response header hits the new entry when its
+  key matches it (INSTALL) or misses on h (REMOVE). Frames keep arriving
+  and being decided throughout.
+- WRITE_MASK changes the mask of its profile in one cycle. A key is masked
+  once per profile, for both hashes and the compare, so each key uses either
+  the old or the new mask of that profile.
+- WRITE_REG of ``HISTORY_LENGTH`` or ``TAKE_NO_SEQUENCE`` applies to every
+  slot that starts after the response header. ``RESET_TICKS`` is taken when a
+  pass of the sweep starts, so a pass in progress finishes with the old
+  value. ``TICK_PERIOD`` acts on the running tick count at once, so a period
+  at or below the cycles already counted gives a tick in the next cycle.
+- The sweep skips a handle while its valid or recover bit is clear. A sweep
+  slot granted before an INSTALL clears the flags acts before the INSTALL
+  writes the state.
 
 Two ports carrying one stream
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Copies of a stream usually arrive on both trunks. Their frames are decided one
-at a time in the order in which their keys are fetched, which is round robin
-over the ports. Which copy is decided first is free. Exactly one copy of each
+Copies of a stream usually arrive on both trunks. Keys are fetched one at a
+time, round robin over the ports, and each key is decided in its own slot in
+fetch order. Which copy is decided first is free, also when both commit in
+the same cycle. The descriptors leave in the order of the decisions, so a
+testbench can replay recovery in descriptor order. Exactly one copy of each
 sequence number inside the history window passes.
+
+Conflicts on shared resources
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+     - specified in
+   * - arrival, sweep and configuration wait for a slot
+     - arrival first, then configuration and sweep in turn, each granted
+       within three slots
+     - Requests that meet
+   * - arrivals, sweep and WRITE_STATE on one handle
+     - slot order, each slot on the result of the one before, WRITE_STATE
+       keeps the counters
+     - Requests that meet
+   * - two ports carry one stream in the same cycle
+     - one key at a time in fetch order, first copy free, descriptor order
+       is decision order
+     - Two ports carrying one stream
+   * - INSTALL or REMOVE against lookups of h
+     - old entry, miss, or new entry after its state, and the new entry for
+       frames committed after the response
+     - Requests that meet
+   * - INSTALL or REMOVE against the sweep
+     - handle skipped while its flags are clear
+     - Requests that meet
+   * - WRITE_MASK against a lookup
+     - old or new mask of the profile, never a mix
+     - Requests that meet
+   * - WRITE_REG against decisions and the sweep
+     - new value from the response header, ``RESET_TICKS`` per pass,
+       ``TICK_PERIOD`` at once
+     - Requests that meet
+   * - READ_STREAM against updates
+     - one snapshot at its slot, a leading part of the descriptor sequence
+     - Requests that meet
+   * - full descriptor queue against configuration
+     - configuration goes on, at most 8 frames decided ahead of the port
+     - Requests that meet
+   * - ``cfg_out_ready`` low
+     - response held, next request not taken, decisions go on
+     - Requests that meet
+   * - table write against a key
+     - write first, key delayed by one cycle at most
+     - Throughput and latency
+   * - frame arrival against a full key buffer
+     - frame refused at its ``rxN_sof`` byte
+     - Receive stream
 
 Throughput and latency
 ----------------------
@@ -615,9 +701,11 @@ The latency of a frame runs from its commit edge to the ``core_clk`` edge at
 which its descriptor first shows on ``dsc_valid``. It is at most 40 core
 cycles when the frame is *without contention*: ``dsc_ready`` has been 1 since
 the commit, and at most one key of another port is fetched or identified ahead
-of it. The first committed frame of a port after its reset is fetched next
-whatever the round robin says, so it meets the bound with the other three
-ports at line rate.
+of it. The next key of a port after its reset is fetched first whatever the
+round robin says. When no key committed before the reset still waits, that
+is the port's first frame after the reset, and it meets the bound with the
+other three ports at line rate. A table write between two lookups delays a
+key by one cycle at most.
 
 Resets
 ------
@@ -658,3 +746,6 @@ Resets
 - While a domain is in reset its inputs are ignored, and no ``rxN_sof`` byte
   is counted. ``cfg_in_ready``, ``cfg_out_valid`` and ``dsc_valid`` are 0
   while the core is in reset.
+- The edge counts above hold for a reset input that rises clear of the clock
+  edge. One that rises inside the recovery window of the synchroniser's
+  first stage may be released one edge later.

@@ -553,8 +553,8 @@ A slot granted in even cycle g runs as below.
   ``mask_data`` and ``tab_data`` are data words 0 to 7 and hold until the next
   request.
 - ``cfg_in_ready`` is low from the last request word until the last response
-  word is taken. It is its register ANDed with ``rst_n``, so it is 0 in reset
-  and 1 from the edge at which the core leaves reset.
+  word is taken. It comes straight from its register, so it is 0 in reset
+  and rises at the first edge after the core leaves reset.
 - INSTALL and REMOVE assert ``flag_we`` with both flags 0. ``rmw_req`` rises
   ``DRAIN_CYCLES`` + 1 cycles after the cycle of ``flag_we``, which is the
   drain of the slot model, and REMOVE answers after the same wait. INSTALL
