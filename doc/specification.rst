@@ -163,8 +163,12 @@ the wait for the key ahead, which would take the one-key-ahead case past 40.
 Size
 ----
 
-The estimate at P = 4 is 31,000 cells. The first synthesis count and the
-choice of P are recorded with the runs.
+The planned size is the measured one at P = 4: 25,399 standard cells in
+the synthesized netlist, of which 24,071 are logic without buffers and tie
+cells, against an estimate of 31,000 before the RTL. The number of
+profiles, and with it the size, is fixed by the 40-cycle latency bound
+(DR-19), so the size is not a free choice. The first synthesis count and
+the choice of P are recorded with the runs.
 
 Test
 ----
