@@ -20,10 +20,10 @@
   "inc": [],
   "clocks": [
     {"port": "core_clk", "period_ns": 7.143, "target_ns": 7.143},
-    {"port": "rx_clk0", "period_ns": 8.0, "target_ns": 8.0},
-    {"port": "rx_clk1", "period_ns": 8.0, "target_ns": 8.0},
-    {"port": "rx_clk2", "period_ns": 8.0, "target_ns": 8.0},
-    {"port": "rx_clk3", "period_ns": 8.0, "target_ns": 8.0}
+    {"port": "rx_clk0", "period_ns": 7.999, "target_ns": 7.999},
+    {"port": "rx_clk1", "period_ns": 7.999, "target_ns": 7.999},
+    {"port": "rx_clk2", "period_ns": 7.999, "target_ns": 7.999},
+    {"port": "rx_clk3", "period_ns": 7.999, "target_ns": 7.999}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [
