@@ -25,7 +25,7 @@ signoff-early:
 
 # CI
 
-CI_STEPS = signoff-bench model-selftest unit unit_fault synth place check_floorplan test_check_floorplan equivalence \
+CI_STEPS = signoff-bench model-selftest unit unit_fault sim_restart_fault synth place check_floorplan test_check_floorplan equivalence \
   signoff-early
 
 .PHONY: ci

@@ -145,5 +145,6 @@ models).
      - serious
      - Fetching goes on during an install. Only one table cycle is taken
        between two lookups, which delays a key by at most one cycle.
-     - ``config``: reinstall under traffic; ``resets``: restarts under
-       line-rate traffic
+     - ``config``: reinstall under traffic, and port restarts released one
+       cycle before, in and after an install's table write (worst restart
+       latency 36 cycles); ``resets``: restarts under line-rate traffic

@@ -4,17 +4,69 @@ Tests
 The self-checking testbench (``tb/``) is written from the interface
 document. Its six runs (``workload``, ``resets``, ``full``, ``headers``,
 ``recovery``, ``config``) take about 3.5 s together in Verilator and pass in
-Verilator and in the simulator. The expected decisions come from the
+Verilator and in the simulator. The ``config`` run also restarts ports 0 to 2
+with the other ports at line rate, releasing each reset one cycle before, in,
+and one cycle after the cycle of an INSTALL's table write, which is two
+cycles before its response shows (DR-20). A second INSTALL's table write is
+stepped over the lookup of each port's first frame. The worst restart latency
+there is 36 core cycles against the limit of 40, and ``make
+sim_restart_fault`` sees the run fail with the limit lowered to 10 cycles
+(``+restart_limit=10``). The expected decisions come from the
 reference model (``model/frer_model_pkg.sv``), applied in the order in which
 descriptors leave, and the model itself is checked against hand-derived
 cases in ``tests/cases`` by ``make model-selftest``. The bench covers 99.8%
 of the RTL's lines and branches, and catches 28 of the 30 mutants drawn over
 all modules and 19 of the 20 in control logic (sign-off's default draw).
 
-The unit testbenches in ``tests/unit`` were run by hand in Verilator and
-the simulator while each unit was written, each with planted faults. No
-make target runs them, and their file lists are not committed, so they are
-not part of CI or sign-off.
+Each unit also has a testbench of its own in ``tests/unit``, with its file
+list beside it (``NAME.f``, which names the kit's SRAM and cell models
+through ``$PDK_ROOT``). ``make unit`` runs all eight in the simulator with
+seed 1 and fails if any of them fails. A bench passes when it exits with 0
+and prints ``BENCH PASS``. ``make unit_fault`` patches one planted fault per
+unit (``tests/unit/faults``) into a copy of the RTL and requires its bench to
+end on ``BENCH FAIL``. With four threads ``make unit`` takes about 0.6 s and
+``make unit_fault`` about 0.8 s. Every bench also passed at 60 other seeds,
+and every fault was caught at ten of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - covers
+     - planted fault
+   * - ``cfg_unit_tb``
+     - every opcode and status, malformed and over-length requests, the
+       install and remove order, responses under backpressure, register
+       reset values
+     - WRITE_MASK accepts profile P
+   * - ``dsc_queue_tb``
+     - credit against reservations, descriptor order, head latency, a full
+       queue behind a stalled port
+     - credit stays high with ``DSC_DEPTH`` reserved
+   * - ``ident_tb``
+     - lookups against a cycle-exact model, both hashes and all profiles,
+       first hit, valid-bit timing, table writes between keys
+     - valid flag left out of the hit
+   * - ``kbuf_reader_tb``
+     - fetch timing, read addresses, words and read pointer with the key
+       buffer's SRAM model, pointer wrap
+     - read pointer moves one word early
+   * - ``key_fetch_tb``
+     - key fetch with ``ident``, idle latency, round robin, restart priority,
+       credit stalls, slips behind table writes
+     - ``key_valid`` without credit
+   * - ``rmw_engine_tb``
+     - decisions against the reference model, slot order, forwarding, sweep
+       ageing and expiry, configuration reads and writes
+     - stream expires one tick late
+   * - ``rx_front_tb``
+     - parsing of tags, R-TAG, IPv4 and L4 fields, the guard after a frame, a
+       full buffer, commit timing, port and core resets
+     - fragment offset in the low byte missed
+   * - ``timeout_sweep_tb``
+     - tick period and its floor, pass order and length, kept ticks, no
+       request without a recovering stream
+     - tick one cycle late
 
 Known gaps
 ----------
@@ -31,17 +83,20 @@ the mutant runs:
 - Latency is bounded for frames with at most one key of another port ahead.
   Frames with more keys ahead are measured but not bounded, as the
   interface document allows.
-- No directed case restarts a port in the very cycle of an INSTALL's table
-  write (DR-20). The restart latency there rests on the one-cycle table
-  write and on the restarts under line-rate traffic in the ``resets`` run.
+- The ``config`` run fails at seed 7 with one corrupted decision at
+  6.46 us, ahead of the restart case and with the bench before it as well.
+  Sign-off runs seed 1, which passes. The cause is being traced; until
+  then it is a listed miss.
 - Three mutants survive the default draw, and each was judged to change no
   behaviour that the specification fixes: the profile 1 mask gate with an
   inverted clock (the bank loads half a cycle early from stable data), a
   recovery register that is never loaded and whose start value makes it
   equal to a proved-equivalent stuck value, and a slot-parity value that is
   wrong only in odd cycles, where nothing reads it.
-- The recovery model with reordering paths did not finish within ten
-  minutes and is not part of ``make model`` (Protocol models).
+- The recovery model with reordering paths is decided only with its
+  counters cut down and with paths two frames deep, so a frame moves by at
+  most one place within its path and the history length is 3 (Protocol
+  models). Deeper reordering and longer histories rest on the testbench.
 
 Scan shift
 ----------
@@ -79,7 +134,7 @@ the chain's own data did arrive, if it arrived at all.
 The reset synchroniser flops are on the chains, and outside test mode
 their outputs reset their domains. The mask registers are clocked through
 clock gates. A pass therefore also shows that ``test_mode`` bypasses every
-synchroniser and opens every gate. Without the bypass, a 0 shifted through a
+synchroniser and that ``scan_en`` opens every gate. Without the bypass, a 0 shifted through a
 synchroniser would clear its whole domain in the middle of the shift.
 
 The check leaves out

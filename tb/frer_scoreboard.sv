@@ -129,6 +129,9 @@ package frer_sb_pkg;
     int latency_count = 0;
     int latency_max_any = -1;
     int restart_max = -1;
+    int restart_last = -1;             // latest first frame after a restart
+    longint restart_commit = -1;       // and the core edge of its commit
+    int restart_limit = LATENCY_BOUND;
     int restart_count [4] = '{default: 0};
     int committed_count = 0;
     int hits = 0;
@@ -557,8 +560,10 @@ package frer_sb_pkg;
       end
       if (f.after_restart && ready_ok && f.same_ahead == 0) begin
         restart_count[port]++;
+        restart_last = latency;
+        restart_commit = f.core_commit;
         if (latency > restart_max) restart_max = latency;
-        if (latency > LATENCY_BOUND)
+        if (latency > restart_limit)
           fail($sformatf("first frame after a restart took %0d cycles: %s, committed at %0.3f ns",
                          latency, describe(f), f.t_commit));
       end

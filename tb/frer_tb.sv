@@ -395,6 +395,7 @@ module frer_tb;
     bit         model_check = 1'b1;
     int         stop_after = 1 << 30;     // words sent before valid stays low
     bit         aborted;
+    longint     taken = -1;               // core edge that took the last word
     request_rec rec;
   endclass
 
@@ -413,6 +414,8 @@ module frer_tb;
   bit      dsc_held = 0;
   dsc_t    dsc_last = '0;
   bit      rsp_held = 0;
+  bit      rsp_offered = 0;
+  longint  rsp_rise = -1;        // first cycle of the latest response with cfg_out_valid 1
   logic [32:0] rsp_last = '0;
   words_t  rsp_words;
   longint  transfers = 0;
@@ -471,6 +474,7 @@ module frer_tb;
         sb.fail("dsc_valid, cfg_in_ready or cfg_out_valid is not 0 while the core is in reset");
       dsc_held = 1'b0;
       rsp_held = 1'b0;
+      rsp_offered = 1'b0;
     end else begin
       if (core_since_release == 4 && cfg_in_ready !== 1'b1)
         sb.fail("cfg_in_ready is not 1 in the first cycle after the core leaves reset");
@@ -493,6 +497,7 @@ module frer_tb;
       if (cfg_in_valid && cfg_in_ready === 1'b1) begin
         cfg_took = 1'b1;
         if (cfg_in_last && cfg_queue.size() > 0) begin
+          cfg_queue[0].taken = core_edges;
           cfg_queue[0].rec = sb.request_sent(cfg_queue[0].words, cfg_queue[0].model_check, $realtime);
           void'(cfg_queue.pop_front());
           cfg_pos = 0;
@@ -502,6 +507,8 @@ module frer_tb;
       end
 
       // response port
+      if (cfg_out_valid === 1'b1 && !rsp_offered) rsp_rise = core_edges - 1;
+      rsp_offered = cfg_out_valid === 1'b1;
       if (rsp_held && (cfg_out_valid !== 1'b1 || {cfg_out_last, cfg_out_data} !== rsp_last))
         sb.fail("response word changed before its transfer");
       if (cfg_out_valid === 1'b1 && cfg_out_ready) begin
@@ -659,7 +666,7 @@ module frer_tb;
 
   // The handle comes from the key's hashes; a stream whose two candidates are
   // taken gets new addresses and tries again.
-  task automatic install_stream(stream_def s, logic [63:0] state, logic [63:0] counters);
+  function automatic bit place_stream(stream_def s);
     logic [255:0] key;
     int           handle = -1;
     for (int tries = 0; tries < 64 && handle < 0; tries++) begin
@@ -675,14 +682,19 @@ module frer_tb;
     end
     if (handle < 0) begin
       sb.fail($sformatf("bench: no free handle for stream %s", s.name));
-      return;
+      return 1'b0;
     end
     used[handle] = 1'b1;
     s.handle = handle;
     s.entry  = frer_model::make_entry(key, s.profile, s.recover, s.gen, s.tag_op);
-    cfg(pkt_install(handle, s.entry, state, counters));
-    if (sb.model.lookup(header_record(s.header)) != handle)
-      sb.fail($sformatf("bench: stream %s does not hit its own handle %0d", s.name, handle));
+    return 1'b1;
+  endfunction
+
+  task automatic install_stream(stream_def s, logic [63:0] state, logic [63:0] counters);
+    if (!place_stream(s)) return;
+    cfg(pkt_install(s.handle, s.entry, state, counters));
+    if (sb.model.lookup(header_record(s.header)) != s.handle)
+      sb.fail($sformatf("bench: stream %s does not hit its own handle %0d", s.name, s.handle));
   endtask
 
   function automatic stream_def new_stream(string name, int profile, bit [3:0] ports, bit recover,
@@ -2248,6 +2260,193 @@ module frer_tb;
     foreach (streams[i]) cfg(packet(OP_READ_STREAM, streams[i].handle));
     $display("config: %0d keys in a mask change took the old mask, %0d the new", sb.mask_old, sb.mask_new);
     if (sb.mask_old == 0 || sb.mask_new == 0) sb.fail("no key met a mask change");
+
+    restarts_at_install();
+  endtask
+
+  // RESTARTS AT A TABLE WRITE
+
+  // An install writes its entry two cycles before its response shows. With no
+  // arrival or lookup in its way, the write comes 36 cycles after the edge that
+  // took its last word, or 37 when the slot waits for a cycle of its parity.
+  int restart_limit = LATENCY_BOUND;
+  int slot_parity = 0;
+  int install_restart_worst = -1;
+
+  function automatic longint write_due(longint taken);
+    longint due = taken + 36;
+    if (due % 2 != slot_parity) due++;
+    return due;
+  endfunction
+
+  function automatic longint cycle_at(realtime t);
+    if (t < core_next_rise) return core_edges;
+    return core_edges + 1 + longint'($floor((t - core_next_rise) / core_period));
+  endfunction
+
+  function automatic stream_def install_target(string name);
+    stream_def s = new_stream(name, 0, 4'b0000, 1'b0, 1'b0, 2'(pick(0, 3)));
+    s.header.tags = 1;
+    s.header.tci[0] = 16'(rnd());
+    void'(place_stream(s));
+    return s;
+  endfunction
+
+  // Port n is reset in its traffic and released in the cycle `offset` from the
+  // table write of install A. Install B is timed to write `position` cycles
+  // after the commit of the port's first frame, a frame of A, so that its write
+  // can meet that frame's lookup. Returned are the release cycle and B's write
+  // as seen from the response pins, and the frame's restart latency.
+  task automatic restart_at_write(int n, int offset, int position, output int release_at,
+                                  output int write_at, output int latency);
+    stream_def a = install_target($sformatf("restart%0d_a", n));
+    stream_def b = install_target($sformatf("restart%0d_b", n));
+    rx_job     first = new();
+    rx_job     second = new();
+    cfg_job    job_a;
+    cfg_job    job_b;
+    longint    released;
+    longint    write_a;
+    longint    write_b;
+    longint    commit;
+    longint    last_word;
+    longint    r0;
+    realtime   t0;
+    int        waited;
+
+    release_at = 99;
+    write_at = 99;
+    latency = -1;
+    if (a.handle < 0 || b.handle < 0) return;
+
+    // reset in mid-traffic, the partial frame dropped
+    wait_us(uniform(0.5, 1.0));
+    traffic[n] = T_OFF;
+    async_point();
+    rx_rst_n[n] = 1'b0;
+    drv_job[n] = null;
+    drv_gap[n] = 0;
+    r0 = rx_edges[n];
+    while (rx_edges[n] < r0 + 4) @(posedge core_clk);
+
+    first.data = build_frame(a.header);
+    first.expect_hit = 1;
+    first.expect_handle = a.handle;
+    first.label = "first frame after a restart at an install";
+    jobs[n].push_back(first);
+    job_a = post(pkt_install(a.handle, a.entry, '0, '0));
+    job_b = post(pkt_install(b.handle, b.entry, '0, '0));
+    job_b.stop_after = job_b.words.size() - 1;
+
+    // release in the cycle offset from the write of A
+    waited = 0;
+    while (job_a.taken < 0 && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    released = write_due(job_a.taken) + offset;
+    do @(negedge core_clk); while (core_edges < released);
+    async_point();
+    released = core_edges;
+    t0 = $realtime;
+    rx_rst_n[n] = 1'b1;
+    sb.restart_flag[n] = 1'b1;
+    sb.restart_last = -1;
+    complete(job_a);
+    write_a = rsp_rise - 2;
+    release_at = int'(released - write_a);
+    if (write_a - job_a.taken <= 37) slot_parity = int'(write_a % 2);
+
+    // B's last word, from the commit that the first start byte gives
+    waited = 0;
+    while (last_sof_time[n] < t0 && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    commit = cycle_at(last_sof_time[n] + (first.data.size() - 1 + COMMIT_EDGES) * rx_period[n]);
+    last_word = commit + position - 36;
+    while (core_edges < last_word - 1) @(posedge core_clk);
+    job_b.stop_after = 1 << 30;
+    complete(job_b);
+    write_b = rsp_rise - 2;
+    if (write_b - job_b.taken <= 37) slot_parity = int'(write_b % 2);
+
+    // a frame of B, then traffic again
+    a.ports[n] = 1'b1;
+    b.ports[n] = 1'b1;
+    second.data = build_frame(b.header);
+    second.expect_hit = 1;
+    second.expect_handle = b.handle;
+    second.label = "first frame of an install that met a restarted port's first lookup";
+    jobs[n].push_back(second);
+    traffic[n] = T_MIXED;
+    waited = 0;
+    while (sb.restart_last < 0 && waited < 1000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    latency = sb.restart_last;
+    if (latency < 0) sb.fail($sformatf("bench: port %0d's first frame after its restart was not measured", n));
+    else write_at = int'(write_b - sb.restart_commit);
+  endtask
+
+  // Offsets -1, 0 and +1 on ports 0, 1 and 2, with the other ports at line rate.
+  // For each offset B's write is stepped over the cycles in which the first
+  // frame's key is fetched and offered. A try whose release missed its cycle,
+  // through a lookup or an arrival that moved A's write, is repeated.
+  task automatic restarts_at_install();
+    int  offsets [3] = '{-1, 0, 1};
+    int  release_at;
+    int  write_at;
+    int  latency;
+    int  tries;
+    int  worst;
+    int  restarts = 0;
+    int  low = 1 << 30;
+    int  high = -(1 << 30);
+    bit  gaps = cfg_gaps;
+    int  keep_longest = longest;
+
+    $display("%0.1f us: config: port restarts at an install's table write", $realtime / 1000.0);
+    cfg_gaps = 1'b0;
+    rsp_stalls = 1'b0;
+    ready_bursts = 1'b0;
+    ready_mode = R_HIGH;
+    miss_percent = 15;
+    longest = 300;
+    foreach (streams[i]) streams[i].active = 1'b1;
+    foreach (traffic[n]) traffic[n] = T_MIXED;
+    foreach (offsets[i]) begin
+      worst = -1;
+      for (int position = 8; position <= 16; position++) begin
+        tries = 0;
+        do begin
+          restart_at_write(i, offsets[i], position, release_at, write_at, latency);
+          tries++;
+        end while (release_at != offsets[i] && tries < 8);
+        if (release_at != offsets[i]) begin
+          sb.fail($sformatf("bench: port %0d not released at offset %0d from a table write in 8 tries (last %0d)",
+                            i, offsets[i], release_at));
+          continue;
+        end
+        restarts++;
+        if (latency > worst) worst = latency;
+        if (write_at < low) low = write_at;
+        if (write_at > high) high = write_at;
+      end
+      $display("config: port %0d released at offset %0d from a table write, worst restart latency %0d cycles",
+               i, offsets[i], worst);
+      if (worst > install_restart_worst) install_restart_worst = worst;
+    end
+    $display("config: %0d restarts, the second table write %0d to %0d cycles after the first frame's commit",
+             restarts, low, high);
+    quiesce();
+    read_all_streams();
+    cfg_gaps = gaps;
+    longest = keep_longest;
+    if (install_restart_worst > sb.restart_limit)
+      sb.fail($sformatf("restart latency at an install %0d cycles, over the limit of %0d",
+                        install_restart_worst, sb.restart_limit));
   endtask
 
   // RUN CONTROL
@@ -2311,6 +2510,10 @@ module frer_tb;
       $display("FIGURE restart_latency_max_cycles %0d", sb.restart_max);
       $display("FIGURE port_stops_min %0d", least);
     end
+    if (test_name == "config") begin
+      if (install_restart_worst < 0) sb.fail("no restart was measured at an install");
+      $display("FIGURE restart_latency_at_install_cycles %0d", install_restart_worst);
+    end
     $display("FIGURE lost_decisions %0d", sb.lost);
     $display("FIGURE spurious_decisions %0d", sb.spurious);
     $display("FIGURE corrupted_decisions %0d", sb.corrupted);
@@ -2328,6 +2531,8 @@ module frer_tb;
     if ($value$plusargs("period_ns=%f", core_period)) ;
     if ($value$plusargs("test=%s", test_name)) ;
     if ($value$plusargs("seed=%d", seed_value)) ;
+    if ($value$plusargs("restart_limit=%d", restart_limit)) ;
+    sb.restart_limit = restart_limit;
     seed(seed_value);
     sb.trace = $test$plusargs("trace");
     foreach (rx_period[n]) begin
