@@ -227,3 +227,11 @@ test_check_views: $(PNR_DIR)/views/frer.lef
 .PHONY: check_views_fault
 check_views_fault:
 	$(call check_views_run,$(PNR_VIEW_CHECK)_fault,$(PNR_DIR)/views/frer_fast.lib)
+
+# SHIFT-PATH HOLD
+# The worst hold into the scan data pins and scan outputs, shift mode, fast
+# corner, one line per clock.
+.PHONY: scan_hold
+scan_hold: $(PNR_DIR)/8_final.odb
+	@$(PNR_RUN) flow/report_scan_hold.tcl > $(PNR_DIR)/scan_hold.log 2>&1 || { tail -n 20 $(PNR_DIR)/scan_hold.log; exit 1; }
+	@cat $(PNR_DIR)/scan_hold.txt
