@@ -42,6 +42,7 @@ ci:
 # Rebuilds every stage from synthesis to the GDS and the hand-off views, runs
 # the sign-off command, then the project's own checks on the final layout.
 # Each own check runs beside a copy of its input with a planted fault.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 
 SIGNOFF_OWN = check_floorplan test_check_floorplan check_clocks test_check_clocks \
   check_top_metal test_check_top_metal check_views test_check_views scan_shift scan_shift_fault \
@@ -49,8 +50,8 @@ SIGNOFF_OWN = check_floorplan test_check_floorplan check_clocks test_check_clock
 
 .PHONY: signoff signoff-own
 signoff:
-	$(MAKE) --no-print-directory synth gds views route_pictures cell_classes
-	@status=0; signoff run $(SIGNOFF_CONFIG) -j $(NPROC) || status=1; \
+	$(MAKE) --no-print-directory synth gds views route_pictures cell_classes scan_hold
+	@status=0; signoff run $(SIGNOFF_CONFIG) -j $(NPROC) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	exit $$status
 
