@@ -494,26 +494,28 @@ package frer_model_pkg;
     // RESET_TICKS resets the stream, so lowering RESET_TICKS takes effect on
     // the next tick.
     function void tick();
+      for (int h = 0; h < HANDLES; h++) tick_handle(h);
+    endfunction
+
+    function void tick_handle(int h);
       entry_t    entry;
       state_t    state;
       counters_t counters;
 
-      for (int h = 0; h < HANDLES; h++) begin
-        entry    = entry_t'(entries[h]);
-        state    = state_t'(states[h]);
-        counters = counters_t'(counts[h]);
-        if (!valid[h] || !entry.recover || state.take_any) continue;
-        if (state.timer != 8'hFF) state.timer = state.timer + 1'b1;
-        if (reset_ticks != 0 && state.timer >= reset_ticks) begin
-          state.take_any  = 1'b1;
-          state.history   = '0;
-          state.timer     = '0;
-          counters.latent = '0;
-          if (counters.resets != 8'hFF) counters.resets = counters.resets + 1'b1;
-        end
-        states[h] = state;
-        counts[h] = counters;
+      entry    = entry_t'(entries[h]);
+      state    = state_t'(states[h]);
+      counters = counters_t'(counts[h]);
+      if (!valid[h] || !entry.recover || state.take_any) return;
+      if (state.timer != 8'hFF) state.timer = state.timer + 1'b1;
+      if (reset_ticks != 0 && state.timer >= reset_ticks) begin
+        state.take_any  = 1'b1;
+        state.history   = '0;
+        state.timer     = '0;
+        counters.latent = '0;
+        if (counters.resets != 8'hFF) counters.resets = counters.resets + 1'b1;
       end
+      states[h] = state;
+      counts[h] = counters;
     endfunction
 
     // BUILDERS

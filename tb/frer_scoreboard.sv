@@ -23,6 +23,7 @@ package frer_sb_pkg;
     longint       commit_edge = 0;
     realtime      t_commit = 0.0;
     longint       core_commit = 0;  // core edges seen at the commit
+    int           commit_index = 0;  // commits of all ports before this one
     bit           may_refuse = 0;  // the port's buffer can be full
     bit           must_refuse = 0;  // start byte within eleven cycles of an end byte
     frame_rec     waiting [$];            // committed frames of the port without a descriptor at the start byte
@@ -52,6 +53,7 @@ package frer_sb_pkg;
 
   // READ_STREAM: every state the stream passes through until the answer is placed
   class read_rec;
+    longint      serial = 0;
     int          handle = 0;
     logic [63:0] counters [$];
     logic [63:0] states [$];
@@ -61,6 +63,23 @@ package frer_sb_pkg;
     logic [63:0] got_state = '0;
     int          decisions_after = 0;
   endclass
+
+  // WRITE_STATE from its last request word until no decision of an earlier slot
+  // can still show
+  class write_rec;
+    longint      serial = 0;
+    int          handle = 0;
+    logic [63:0] state = '0;
+    int          commits_before = 0;  // frames committed by its last word
+  endclass
+
+  // One order of the open writes of a handle against its decisions. Only the
+  // frames committed before a write's last word may take either side of it.
+  typedef struct {
+    int          applied;  // open writes of the handle in effect
+    logic [63:0] state;
+    logic [63:0] counts;
+  } branch_t;
 
   // WRITE_MASK from its last request word until a few decisions after its response
   class mask_rec;
@@ -82,6 +101,7 @@ package frer_sb_pkg;
     bit          answered = 0;
     change_rec   change;
     read_rec     read;
+    write_rec    write;
     mask_rec     mask_change;
     realtime     t_sent = 0.0;
     realtime     t_answered = 0.0;
@@ -150,6 +170,8 @@ package frer_sb_pkg;
     longint     requests_sent = 0;
     longint     responses = 0;
     bit         timer_mask = 0;
+    write_rec   state_writes [$];
+    branch_t    branches [HANDLES][$];
 
     function new();
       model = new();
@@ -208,6 +230,7 @@ package frer_sb_pkg;
         f.state       = F_COMMITTED;
         f.t_commit    = now;
         f.core_commit = core_edges;
+        f.commit_index = committed_count;
         f.same_ahead  = undecided[port];
         f.other_ahead = 0;
         foreach (undecided[q]) if (q != port) f.other_ahead += undecided[q];
@@ -293,6 +316,8 @@ package frer_sb_pkg;
       windows.delete();
       mask_windows.delete();
       reads.delete();
+      state_writes.delete();
+      foreach (branches[h]) branches[h].delete();
     endfunction
 
     function int outstanding();
@@ -300,6 +325,162 @@ package frer_sb_pkg;
       foreach (undecided[p]) count += undecided[p];
       foreach (pending[p]) for (int i = 0; i < pending[p].size(); i++) if (pending[p][i].state == F_PENDING) count++;
       return count;
+    endfunction
+
+    // STATE WRITES
+
+    function void open_writes(int handle, output write_rec list [$]);
+      list = {};
+      foreach (state_writes[i]) if (state_writes[i].handle == handle) list.push_back(state_writes[i]);
+    endfunction
+
+    function void keep_branch(int handle, branch_t b);
+      foreach (branches[handle][i])
+        if (branches[handle][i].applied == b.applied && branches[handle][i].state === b.state &&
+            branches[handle][i].counts === b.counts) return;
+      branches[handle].push_back(b);
+    endfunction
+
+    // The model holds the first order, which reads, changes and the bench use.
+    function void show_branch(int handle);
+      if (branches[handle].size() == 0) return;
+      model.states[handle] = branches[handle][0].state;
+      model.counts[handle] = branches[handle][0].counts;
+    endfunction
+
+    // Writes in effect in every order are closed, and a handle left with one
+    // order and no open write needs no branches.
+    function void retire(int handle);
+      write_rec list [$];
+      write_rec keep [$];
+      int       done = HANDLES;
+      int       seen = 0;
+
+      open_writes(handle, list);
+      foreach (branches[handle][i]) if (branches[handle][i].applied < done) done = branches[handle][i].applied;
+      foreach (state_writes[i]) begin
+        if (state_writes[i].handle == handle && seen < done) begin
+          seen++;
+          continue;
+        end
+        keep.push_back(state_writes[i]);
+      end
+      state_writes = keep;
+      for (int i = 0; i < branches[handle].size(); i++) branches[handle][i].applied -= seen;
+      if (branches[handle].size() == 1 && seen == list.size()) branches[handle].delete();
+    endfunction
+
+    // at least the first count open writes of the handle in effect
+    function void advance(int handle, int count);
+      write_rec list [$];
+      branch_t  old [$];
+      branch_t  b;
+
+      open_writes(handle, list);
+      if (count > list.size()) count = list.size();
+      old = branches[handle];
+      branches[handle].delete();
+      foreach (old[i]) begin
+        b = old[i];
+        if (b.applied < count) begin
+          b.state   = list[count - 1].state;
+          b.applied = count;
+        end
+        keep_branch(handle, b);
+      end
+      show_branch(handle);
+      retire(handle);
+    endfunction
+
+    // An INSTALL or REMOVE of the handle comes after its earlier writes.
+    function void close_writes(int handle);
+      advance(handle, HANDLES);
+      show_branch(handle);
+      branches[handle].delete();
+    endfunction
+
+    // A frame committed after a write's last word is decided after the write,
+    // and its descriptor leaves after every one of an earlier slot.
+    function void order_before(frame_rec f);
+      write_rec all [$] = state_writes;
+      write_rec list [$];
+      bit       done [HANDLES];
+      int       count;
+
+      foreach (all[i]) begin
+        int h = all[i].handle;
+        if (done[h]) continue;
+        done[h] = 1'b1;
+        open_writes(h, list);
+        count = 0;
+        foreach (list[k]) if (list[k].commits_before <= f.commit_index) count = k + 1;
+        advance(h, count);
+      end
+    endfunction
+
+    function bit free_frames_left(int commits_before);
+      foreach (frames[p])
+        for (int i = 0; i < frames[p].size(); i++)
+          if (frames[p][i].state == F_COMMITTED && frames[p][i].commit_index < commits_before) return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // A write is in effect once no frame committed before its last word waits.
+    function void settle_writes();
+      write_rec all [$] = state_writes;
+      write_rec list [$];
+      foreach (all[i]) begin
+        if (free_frames_left(all[i].commits_before)) continue;
+        open_writes(all[i].handle, list);
+        foreach (list[k]) if (list[k] == all[i]) advance(all[i].handle, k + 1);
+      end
+    endfunction
+
+    // Each order of the open writes that gives the descriptor seen is kept. With
+    // none, the latest place of every write gives the expected descriptor.
+    function dsc_t decide_in_order(int port, logic [255:0] rec, dsc_t got);
+      int       h = model.lookup(rec);
+      write_rec list [$];
+      branch_t  old [$];
+      branch_t  first;
+      dsc_t     d;
+      dsc_t     want;
+
+      if (h < 0 || branches[h].size() == 0) return model.decide(2'(port), rec);
+      open_writes(h, list);
+      old = branches[h];
+      branches[h].delete();
+      foreach (old[i])
+        for (int j = old[i].applied; j <= list.size(); j++) begin
+          model.states[h] = j > old[i].applied ? list[j - 1].state : old[i].state;
+          model.counts[h] = old[i].counts;
+          d = model.decide(2'(port), rec);
+          if (i == 0 && j == old[0].applied) begin
+            want  = d;
+            first = '{j, model.states[h], model.counts[h]};
+          end
+          if (d === got) keep_branch(h, '{j, model.states[h], model.counts[h]});
+        end
+      if (branches[h].size() == 0) branches[h].push_back(first);
+      else want = got;
+      show_branch(h);
+      retire(h);
+      return want;
+    endfunction
+
+    // The sweep ages every order alike.
+    function void tick();
+      model.tick();
+      foreach (branches[h]) begin
+        for (int i = 0; i < branches[h].size(); i++) begin
+          model.states[h] = branches[h][i].state;
+          model.counts[h] = branches[h][i].counts;
+          model.tick_handle(h);
+          branches[h][i].state  = model.states[h];
+          branches[h][i].counts = model.counts[h];
+        end
+        show_branch(h);
+      end
     endfunction
 
     // DECISIONS
@@ -317,6 +498,7 @@ package frer_sb_pkg;
     // before it may still show; they may hit the old entry with the old words.
     function void apply_change(change_rec c, bit at_response);
       int h = c.handle;
+      close_writes(h);
       c.old_entry  = model.entries[h];
       c.old_valid  = model.valid[h];
       c.old_state  = model.states[h];
@@ -424,7 +606,7 @@ package frer_sb_pkg;
       foreach (windows[i]) if (windows[i].window) open.push_back(windows[i]);
       windows = open;
 
-      if (changes.size() == 0) return model.decide(2'(port), rec);
+      if (changes.size() == 0) return decide_in_order(port, rec, got);
       look = model.lookup(rec);
       if (got.hit)
         foreach (changes[i])
@@ -435,7 +617,7 @@ package frer_sb_pkg;
       if (!got.hit && look >= 0)
         foreach (changes[i])
           if (!changes[i].applied && changes[i].handle == look) return miss(port, rec);
-      return model.decide(2'(port), rec);
+      return decide_in_order(port, rec, got);
     endfunction
 
     function void hand_check(frame_rec f, dsc_t d);
@@ -532,6 +714,7 @@ package frer_sb_pkg;
         fail($sformatf("%s admitted with %0d admitted keys of its port undecided", describe(f), ahead));
       f.waiting.delete();
 
+      order_before(f);
       want = expected(port, f.record, d);
       if (want !== d) begin
         corrupted++;
@@ -564,8 +747,8 @@ package frer_sb_pkg;
         restart_commit = f.core_commit;
         if (latency > restart_max) restart_max = latency;
         if (latency > restart_limit)
-          fail($sformatf("first frame after a restart took %0d cycles: %s, committed at %0.3f ns",
-                         latency, describe(f), f.t_commit));
+          fail($sformatf("first frame after a restart took %0d cycles: %s, committed at %0.3f ns, %0d keys of other ports undecided then, %0d committed with it or later and decided first",
+                         latency, describe(f), f.t_commit, f.other_ahead, later));
       end
 
       entry.index = shows;
@@ -573,6 +756,7 @@ package frer_sb_pkg;
       entry.t_commit = f.t_commit;
       recent.push_back(entry);
       if (recent.size() > 256) void'(recent.pop_front());
+      settle_writes();
       expire_reads();
     endfunction
 
@@ -598,16 +782,35 @@ package frer_sb_pkg;
       return counters == r.got_counters && (state & mask) == (r.got_state & mask);
     endfunction
 
-    function void snapshot(int handle);
+    // A read sees every write requested ahead of it and none behind it.
+    function void record_read(read_rec r);
+      write_rec    list [$];
       logic [63:0] counters;
       logic [63:0] state;
-      foreach (reads[i]) begin
-        if (reads[i].handle != handle || reads[i].resolved) continue;
-        model.read_stream(handle, counters, state);
-        reads[i].counters.push_back(counters);
-        reads[i].states.push_back(state);
-        if (reads[i].answered && read_matches(reads[i], counters, state)) reads[i].resolved = 1'b1;
+      int          ahead = 0;
+
+      if (branches[r.handle].size() == 0) begin
+        model.read_stream(r.handle, counters, state);
+        r.counters.push_back(counters);
+        r.states.push_back(state);
+        if (r.answered && read_matches(r, counters, state)) r.resolved = 1'b1;
+        return;
       end
+      open_writes(r.handle, list);
+      foreach (list[k]) if (list[k].serial < r.serial) ahead = k + 1;
+      foreach (branches[r.handle][i]) begin
+        if (branches[r.handle][i].applied > ahead) continue;
+        counters = branches[r.handle][i].counts;
+        state = branches[r.handle][i].applied < ahead ? list[ahead - 1].state : branches[r.handle][i].state;
+        r.counters.push_back(counters);
+        r.states.push_back(state);
+        if (r.answered && read_matches(r, counters, state)) r.resolved = 1'b1;
+      end
+    endfunction
+
+    function void snapshot(int handle);
+      foreach (reads[i])
+        if (reads[i].handle == handle && !reads[i].resolved) record_read(reads[i]);
       prune_reads();
     endfunction
 
@@ -636,8 +839,6 @@ package frer_sb_pkg;
       request_rec  r = new();
       logic [7:0]  opcode = words[0][31:24];
       int          index = int'(words[0][15:8]);
-      logic [63:0] counters;
-      logic [63:0] state;
 
       r.serial      = requests_sent++;
       r.words       = words;
@@ -660,11 +861,21 @@ package frer_sb_pkg;
         end
         if (opcode == OP_READ_STREAM) begin
           r.read = new();
+          r.read.serial = r.serial;
           r.read.handle = index;
-          model.read_stream(index, counters, state);
-          r.read.counters.push_back(counters);
-          r.read.states.push_back(state);
+          record_read(r.read);
           reads.push_back(r.read);
+        end
+        if (opcode == OP_WRITE_STATE) begin
+          r.write = new();
+          r.write.serial = r.serial;
+          r.write.handle = index;
+          r.write.state = {words[2], words[1]};
+          r.write.commits_before = committed_count;
+          if (branches[index].size() == 0)
+            branches[index].push_back('{0, model.states[index], model.counts[index]});
+          state_writes.push_back(r.write);
+          settle_writes();
         end
       end
       requests.push_back(r);
@@ -717,6 +928,10 @@ package frer_sb_pkg;
             if (read_matches(r.read, r.read.counters[i], r.read.states[i])) r.read.resolved = 1'b1;
         end
         prune_reads();
+      end else if (r.write != null) begin
+        compare_words("WRITE_STATE", words, '{{r.words[0][31:8], STATUS_DONE}});
+        settle_writes();
+        snapshot(r.write.handle);
       end else if (r.model_check) begin
         model.execute(r.words, want);
         compare_words($sformatf("request %08h", r.words[0]), words, want);
@@ -724,8 +939,6 @@ package frer_sb_pkg;
           r.mask_change.applied  = 1'b1;
           r.mask_change.answered = 1'b1;
         end
-        if (r.words[0][31:24] == OP_WRITE_STATE && words[0][7:0] == 8'h00)
-          snapshot(int'(r.words[0][15:8]));
       end
     endfunction
 

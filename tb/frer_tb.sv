@@ -665,14 +665,21 @@ module frer_tb;
   endfunction
 
   // The handle comes from the key's hashes; a stream whose two candidates are
-  // taken gets new addresses and tries again.
+  // taken gets new addresses and tries again. The recovery run keeps handle 0
+  // for its timeout case.
+  bit keep_handle_zero = 1'b0;
+
+  function automatic bit handle_free(logic [7:0] handle);
+    return !used[handle] && !(keep_handle_zero && handle == 8'd0);
+  endfunction
+
   function automatic bit place_stream(stream_def s);
     logic [255:0] key;
     int           handle = -1;
     for (int tries = 0; tries < 64 && handle < 0; tries++) begin
       key = frer_model::masked_key(header_record(s.header), masks[s.profile]);
-      if (!used[frer_model::hash_a(key)]) handle = int'(frer_model::hash_a(key));
-      else if (!used[frer_model::hash_b(key)]) handle = int'(frer_model::hash_b(key));
+      if (handle_free(frer_model::hash_a(key))) handle = int'(frer_model::hash_a(key));
+      else if (handle_free(frer_model::hash_b(key))) handle = int'(frer_model::hash_b(key));
       if (handle < 0) begin
         s.header.da     = unicast({rnd(), 16'(rnd())});
         s.header.sa     = unicast({rnd(), 16'(rnd())});
@@ -1841,6 +1848,7 @@ module frer_tb;
       sb.fail("bench: handle 0 is taken before its timeout case");
       return;
     end
+    keep_handle_zero = 1'b0;
     z = new_stream("handle0", 0, 4'b0000, 1'b1, 1'b0, 2'd2);
     z.header.tags = 1;
     z.header.rtag = 1'b1;
@@ -1879,7 +1887,7 @@ module frer_tb;
     wait_cycles(4200);
 
     // every recovering stream has timed out, however many passes ran
-    repeat (4) sb.model.tick();
+    repeat (4) sb.tick();
     read_all_streams();
   endtask
 
@@ -2038,7 +2046,7 @@ module frer_tb;
 
     // Every recovering stream has now been idle past RESET_TICKS, so the model's
     // ticks can be applied at once.
-    repeat (4) sb.model.tick();
+    repeat (4) sb.tick();
     set_reg(REG_TICK_PERIOD, 32'h00FF_FFFF);
     wait_cycles(4200);
     sb.timer_mask = 1'b0;
@@ -2057,7 +2065,7 @@ module frer_tb;
       sb.fail($sformatf("timer of an idle stream with RESET_TICKS 0 is not held at 255: state %08h%08h",
                         answer.size() == 5 ? answer[4] : 32'hx, answer.size() == 5 ? answer[3] : 32'hx));
     // every other recovering stream is in take-any, so only this one ages
-    repeat (4) sb.model.tick();
+    repeat (4) sb.tick();
     read_all_streams();
 
     handle_zero_timeout();
@@ -2584,6 +2592,7 @@ module frer_tb;
   initial begin
     wait (settings_read);
     if (test_name == "recovery") begin
+      keep_handle_zero = 1'b1;
       test_recovery();
       finish_run(1'b1);
     end
