@@ -83,10 +83,27 @@ the mutant runs:
 - Latency is bounded for frames with at most one key of another port ahead.
   Frames with more keys ahead are measured but not bounded, as the
   interface document allows.
-- The ``config`` run fails at seed 7 with one corrupted decision at
-  6.46 us, ahead of the restart case and with the bench before it as well.
-  Sign-off runs seed 1, which passes. The cause is being traced; until
-  then it is a listed miss.
+- The ``config`` run failed at seed 7 because the bench applied a
+  WRITE_STATE at its response, while a frame committed before the
+  request's last word had been decided in the slot ahead of the write and
+  showed one cycle after the response header, as the interface allows. The
+  scoreboard now keeps every place of an open write that the descriptors
+  seen so far allow, and forces the write in ahead of any frame committed
+  after its last word. Writes of different handles are placed on their
+  own, so their order against each other is not checked.
+- ``make sim_seeds`` runs every run at seeds 1 to 40 (sign-off runs seed
+  1). 235 of 240 pass. The five misses are all in ``workload`` (seeds 10,
+  20, 25, 26 and 27), where a port's first frame after a restart took 41 to
+  45 cycles against the bound of 40. In each, two keys of other ports were
+  decided ahead of it, because another port had restarted a few cycles
+  before or after and its first key took the same priority. The interface
+  gives the restarted port's key the next fetch, which holds the bound
+  against keys of running ports but not against a second restarted port.
+  Between two restarted ports the round robin decides, whatever their
+  commit order, and with two keys ahead a key needs
+  about 47 cycles, so no fetch order holds the bound for every frame when
+  two ports restart together. The requirement is missed there, and the row
+  ``restart-collision`` in ``signoff/pending`` holds it.
 - Three mutants survive the default draw, and each was judged to change no
   behaviour that the specification fixes: the profile 1 mask gate with an
   inverted clock (the bank loads half a cycle early from stable data), a
