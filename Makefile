@@ -52,8 +52,15 @@ SIGNOFF_OWN = check_floorplan test_check_floorplan check_clocks test_check_clock
 signoff:
 	$(MAKE) --no-print-directory synth gds views route_pictures cell_classes scan_hold
 	@status=0; signoff run $(SIGNOFF_CONFIG) -j $(NPROC) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory path_excerpt || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	exit $$status
+
+# The worst path of each group in each mode, from sign-off's timing reports
+.PHONY: path_excerpt
+path_excerpt:
+	python3 flow/path_excerpt.py $(BUILD)/signoff/frer/timing > $(BUILD)/signoff/path_excerpt.txt
+	@cat $(BUILD)/signoff/path_excerpt.txt
 
 signoff-own:
 	@pass=0; fail=0; \
