@@ -24,7 +24,8 @@ def scan_data(text, instance):
     if not header:
         sys.exit(f"plant_fault: no instance {instance}")
     end = text.index(";", header.end())
-    pin = re.compile(r"\.SCD\(\s*(.*?)\s*\)").search(text, header.end(), end)
+    # An escaped net name keeps the blank that ends it.
+    pin = re.compile(r"\.SCD\(\s*(\\\S+\s|[^()]*?)\s*\)").search(text, header.end(), end)
     if not pin:
         sys.exit(f"plant_fault: {instance} has no SCD pin")
     return pin.span(1)
