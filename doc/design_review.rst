@@ -148,3 +148,93 @@ models).
      - ``config``: reinstall under traffic, and port restarts released one
        cycle before, in and after an install's table write (worst restart
        latency 36 cycles); ``resets``: restarts under line-rate traffic
+
+Layout review
+-------------
+
+A reading of the landed block after run 09 (constraints, floorplan, layout
+pictures, run records and tests) gave the findings below. Each was fixed
+at its cause or is listed as open, and the RTL was not changed. The
+figures are those of run 10, a fresh build from an empty folder (Layout
+runs), unless the row names another run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - item
+     - finding
+     - fix, or reason for none
+     - shown by
+   * - LR-1
+     - The final layout carried no decoupling capacitance, because decap
+       cells placed as fill broke M1.b next to routed wires.
+     - Decap cells are placed before detailed routing: 1 nF where the IR
+       drop is highest, then one ``sg13g2_decap_4`` beside each clock
+       buffer where the row is free.
+     - run 10: 30,299 decap cells, 1,013 pF, 4,556 of them within 10 um of
+       a clock buffer; sign-off ``drc`` and ``lvs`` clean
+   * - LR-2
+     - ``func.sdc`` changed what it constrained under a layout switch.
+     - ``func.sdc`` always holds the test pins; the layout stages read
+       ``layout.sdc`` after it.
+     - the layouts before and after the move wrote the same DEF, with
+       0.141 ns of worst shift-mode hold into the core scan data pins at the
+       fast corner (``make scan_hold``)
+   * - LR-3
+     - 25,399 synthesized cells became 35,304 placed ones.
+     - Hold cells on SRAM inputs are not most of the growth, so the clock
+       tree is unchanged. Most of it is buffering under the library's
+       fanout limit of 8 and one tie cell for each tied SRAM pin (Layout,
+       Cells by class).
+     - ``make cell_classes`` in run 10
+   * - LR-4
+     - A ring of Metal1 on a signal net survived the route clean-up.
+     - The repair stage mirrors the cell whose pin holds a ring and routes
+       its nets again.
+     - run 10: ring on ``net5032`` removed, 0 wiring faults, sign-off
+       ``routing`` passed
+   * - LR-5
+     - The recovery model with reordering paths was undecided at ten
+       minutes and left out of ``make model``.
+     - Its passed, discarded and reset counters wrap sooner; window,
+       history, sequence space and path depth are kept.
+     - ``make model``: no error in 25,443,060 states (88 s), and a planted
+       variant caught
+   * - LR-6
+     - The unit testbenches had no file lists and no target.
+     - File lists, ``make unit`` and ``make unit_fault`` (one planted fault
+       a unit), both in CI.
+     - 8 of 8 pass, 8 of 8 faults caught
+   * - LR-7
+     - No directed case restarted a port in the cycle of an INSTALL's table
+       write (DR-20).
+     - The ``config`` run restarts ports 0 to 2 one cycle before, in and
+       one cycle after the write.
+     - worst restart latency 36 of 40 cycles; ``make sim_restart_fault``
+   * - LR-8
+     - The pending list held the locked cell figure as a miss.
+     - It is the ceiling of sign-off's size check, which the netlist meets;
+       the row is gone and the specification plans the measured size.
+     - sign-off ``size``
+   * - LR-9
+     - ``design.json`` gave the port clocks 8.0 ns.
+     - 7.999 ns, as in the constraints and the limits.
+     - sign-off ``design``
+   * - LR-10
+     - Found while completing the crossing note: a port reset asserted 2.5
+       to 4.9 ns before a commit edge clears the key buffer's write enable
+       ahead of the pointer's increment, so a key whose last word was not
+       written can be published.
+     - None in the RTL. The requirements have port resets assert while
+       their clocks are stopped, and the integration notes make that a
+       rule for the chip.
+     - slow-corner timing of port 0 on the routed netlist of run 09
+   * - LR-11
+     - Found by a sweep of the bench over 40 seeds: when two ports restart
+       within a few cycles, one first frame can have two keys ahead and
+       take 41 to 45 cycles.
+     - None. With two keys ahead no fetch order meets 40 cycles at an
+       8-cycle decision interval, so the miss is listed.
+     - ``make sim_seeds``: 5 of 40 ``workload`` seeds; ``restart-collision``
+       in the pending list

@@ -1,9 +1,90 @@
 Integration notes
 =================
 
-``frer`` is delivered as a routed hard block with its GDS, LEF, Liberty for
-the slow, typical and fast corners, netlist, SPEF and one SDC per mode
-(``func`` and ``shift``). ``make views`` writes them from the routed database.
+``frer`` is delivered as a routed hard block. ``make views`` writes its
+views from the routed database of the final stage and from nothing else,
+each corner's Liberty and each mode's SDC in a session of its own, and
+fails if a view is missing or empty.
+
+Views
+-----
+
+The views below come from run 11, the release build (Layout runs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file in ``build/pnr/views``
+     - corner or mode
+   * - layout
+     - ``frer.gds``
+     - the final DEF merged with the kit's cell and SRAM layouts
+   * - abstract
+     - ``frer.lef``
+     - pins on Metal2 and Metal3, supply pins ``VDD`` and ``VSS`` on
+       TopMetal1, obstructions up to TopMetal1
+   * - timing model
+     - ``frer_slow.lib``, ``frer_typ.lib``, ``frer_fast.lib``
+     - slow (1.08 V, 125 C), typical (1.2 V, 25 C), fast (1.32 V, -40 C)
+   * - netlist
+     - ``frer.v``
+     - routed, without fill and decap cells
+   * - physical netlist
+     - ``frer_physical.v``
+     - routed, every cell with its supply connections
+   * - parasitics
+     - ``frer_slow.spef``, ``frer_typ.spef``, ``frer_fast.spef``
+     - extracted once, capacitance scaled by 1.12, 1.0 and 0.88
+   * - constraints
+     - ``frer_func.sdc``, ``frer_shift.sdc``
+     - functional and shift mode, as sign-off reads them
+
+The Liberty models are written from the functional constraints without
+their input drivers, which the parent gives. Their arcs contain the block's
+clock insertion. The port budgets of the SDC count from a reference
+register inside the block (the register nearest to the mean arrival of its
+clock), so a parent that times the model against the SDC view must add
+that register's clock arrival to each input delay and take it from each
+output delay. The arrivals at the slow corner are given in the read-back
+below.
+
+We read the views back once as a parent would (``make check_views``). One
+session reads the routed netlist with its SPEF, the other the abstract and
+the slow Liberty model in a wrapper, both under the func SDC view at the
+slow corner, and the worst setup and hold slack of every port is compared.
+The check fails when a port differs by more than 2% of its clock period,
+the tolerance of sign-off's run record for slack. It was seen to fail with
+the fast Liberty in place of the slow one (``make test_check_views``, 178
+of 185 ports outside).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (run 10)
+     - value
+   * - ports compared
+     - 185, none outside the tolerance
+   * - largest setup difference
+     - 0.145 ns, ``core_rst_n`` into the ``rx_clk0`` domain (2% of 7.999 ns
+       is 0.160 ns)
+   * - largest setup difference on a port with a budget
+     - 0.077 ns (``cfg_in_data[12]``)
+   * - largest hold difference
+     - 0.085 ns (``cfg_in_data[29]``)
+   * - reference register clock arrival, slow corner
+     - ``core_clk`` 1.522 ns, ``rx_clk0`` to ``rx_clk3`` 0.917, 0.902,
+       0.912 and 1.087 ns
+
+The differences come from two places. The model takes each input's arcs to
+the register it reaches, while the reference arrival is that of one
+register near the mean of its clock, so a port whose register lies early or
+late on the tree differs by that register's offset (up to about 0.1 ns
+here). The reset ports are bounded by ``set_max_delay`` with no clock
+latency in the block, while the model's recovery arcs include the capture
+register's latency, so those differ by the same offset. No port's slack
+through the Liberty model differs from the block's own by more than the
+tolerance.
 
 Supplies and layers
 -------------------

@@ -4,8 +4,9 @@ Bourree-FRER layout from clock tree to GDS
 ``frer`` is routed flat on the placed database described in the floorplan
 note. Five clock trees are built, timing is repaired at the slow and fast
 corners, signals are routed on Metal1 to Metal5, and a repair stage on the
-routed layout closes hold on extracted parasitics. The final layout is
-filled with plain fill cells, written as the DEF that sign-off reads, and
+routed layout closes hold on extracted parasitics. Decap cells are placed
+before detailed routing, and the final layout is filled with plain fill
+cells, written as the DEF that sign-off reads, and
 merged with the kit's cell and SRAM layouts into the GDS. The block's
 hand-off views are written from the same database.
 
@@ -28,10 +29,11 @@ script is named in ``tools/``.
    * - ``route``
      - ``flow/route.tcl``
      - global route and its congestion report, repair, antenna repair,
-       detailed route, SPEF of the routed layout
+       decap cells, detailed route, SPEF of the routed layout
    * - ``eco``
      - ``flow/eco.tcl``
-     - repair on extracted parasitics, incremental global and detailed route
+     - repair on extracted parasitics, incremental global and detailed route,
+       removal of rings of wire
    * - ``final``
      - ``flow/final.tcl``, ``flow/report_final.tcl``
      - fill, ``final.def``, netlist, SPEF per corner, timing of both modes
@@ -40,7 +42,16 @@ script is named in ``tools/``.
      - ``final.gds``
    * - ``views``
      - ``flow/views.tcl``
-     - LEF, Liberty and SPEF per corner, SDC per mode
+     - the hand-off views (Integration notes, Views)
+   * - ``check_views``
+     - ``flow/check_views.tcl``
+     - the Liberty model and abstract read back against the routed netlist
+   * - ``cell_classes``
+     - ``flow/report_cells.tcl``
+     - cells of each stage by class
+   * - ``scan_hold``
+     - ``flow/report_scan_hold.tcl``
+     - hold of the shift paths at the fast corner
    * - ``route_pictures``
      - ``flow/route_picture.tcl``
      - pictures of the routed layout, its clock nets and its congestion
@@ -128,9 +139,9 @@ Repair
 
 The SRAM inputs ask for 0.7 to 1.0 ns of hold at the slow corner, which
 the margin applies on top of. Crosstalk repair stays off, as at
-placement, since no limit asks for it. The constraints are the functional
-ones with the test pins free, so the scan paths are repaired at the
-functional period.
+placement, since no limit asks for it. Every stage reads ``func.sdc`` and
+then ``layout.sdc``, which frees the test pins, so the scan paths are
+repaired at the functional period (Constraints, Test pins).
 
 Routing
 -------
@@ -148,10 +159,26 @@ after it.
 
 An overflow over the real capacity stops the route stage before detailed
 routing, and so does a setup miss on global routes of over 5% of the
-shortest period, which the later repair could not close. Edges over the adjusted capacity alone are reported and counted
-in the run records. After detailed routing the route is cleaned up once
-more, which opens rings of wire that a trace of the nets would read as
-faults.
+shortest period, which the later repair could not close. Edges over the
+adjusted capacity alone are reported and counted in the run records. After
+detailed routing the route is cleaned up once more, which opens most rings
+of wire that a trace of the nets would read as faults.
+
+Decoupling capacitance
+----------------------
+
+Decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) are placed after
+antenna repair and before detailed routing, so that the router sees their
+Metal1. Placed after routing, as fill, they broke M1.b next to routed
+wires. The target is 1 nF, about four times the capacitance that the
+workload switches in a cycle (222 pF from 44.7 mW at 1.2 V and 140 MHz,
+run 09), and it takes about a third of the free core area. The insertion
+follows the IR drop of the grid. Every clock buffer then gets a
+``sg13g2_decap_4`` on each side where its row is still free, since it
+switches in every cycle. The cells' capacitance comes from a small-signal
+simulation of the kit's cell netlists at the typical corner and 1.2 V
+(``make decap_capacitance``): 35.5 fF for ``sg13g2_decap_8`` and 17.9 fF for
+``sg13g2_decap_4``.
 
 Parasitics
 ----------
@@ -173,11 +200,19 @@ changed are routed again in detail. Antenna repair and routing are repeated
 up to three times while the check finds violations. In run 06 the stage
 added 623 hold buffers for the fast corner and left setup as it was.
 
+A ring of wire through a cell's pin can outlast the route clean-up and a
+reroute of its net in place, since the router finds the same way into the
+pin. The stage reads every fault of the wiring trace, mirrors the cell
+whose pin holds the ring in its row, and routes that cell's nets again.
+In run 09 one such ring stood on ``net5032`` through the output of
+``rebuffer5032``. In run 10 it was removed this way, and the router's check
+and sign-off's routing check passed after it.
+
 Final layout and views
 ----------------------
 
-Fill uses ``sg13g2_fill_1`` to ``sg13g2_fill_8`` only. The decap cells break
-the Metal1 spacing rule M1.b next to routed wires. The final stage then
+Fill uses ``sg13g2_fill_1`` to ``sg13g2_fill_8`` only, in the space that the
+decap cells left. The final stage then
 counts the router's markers, antenna violations and wiring faults, writes
 ``final.def`` and the netlist, and extracts. Its reports read each mode as
 sign-off does, with the test pins held.
@@ -194,6 +229,79 @@ from the functional constraints without ``set_driving_cell``, which the
 timing model would otherwise count into every arc. The model leaves out
 the exceptions with ``-to`` (the pointer crossings), so it is tighter than
 the block there. Each mode's SDC comes from a session of its own.
+
+Cells by class
+--------------
+
+The 25,399 standard cells of the synthesized netlist become 35,187 in the
+final layout of run 10, decap and fill aside (``make cell_classes``, which
+classes each cell by its master and by the name that the repair or the
+tree builder gave it).
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - synthesized
+     - placed
+     - final
+     - added by
+   * - logic and registers, clock gates
+     - 24,071
+     - 23,580
+     - 23,429
+     - placement drops inverter pairs, the repairs remap a few gates
+   * - synthesis buffers
+     - 1,314
+     - 0
+     - 0
+     - dropped by timing-driven placement
+   * - placement buffers and inverters
+     - 0
+     - 5,597
+     - 5,577
+     - timing-driven placement, under the fanout limit of 8 and timing
+   * - fanout buffers
+     - 0
+     - 318
+     - 1,158
+     - repair at placement, 840 more on global routes
+   * - tie cells
+     - 14
+     - 2,254
+     - 2,254
+     - one for each tied SRAM pin (bit masks, BIST and delay pins)
+   * - clock buffers
+     - 0
+     - 0
+     - 1,092
+     - the five trees
+   * - port buffers
+     - 0
+     - 0
+     - 174
+     - one at each switching port
+   * - hold cells
+     - 0
+     - 0
+     - 1,501
+     - 556 in the tree stage, 229 on global routes, 716 after extraction
+   * - antenna diodes
+     - 0
+     - 0
+     - 2
+     - antenna repair
+
+Of the 9,788 added cells, buffering under the library's fanout limit of 8
+(the placement and fanout buffers less the synthesis buffers) accounts for
+5,421 and the tie cells for 2,240. Hold cells are 1,501, and 1,123 of them
+sit on chains that end on SRAM inputs, which ask for 0.7 to 1.0 ns of hold
+at the slow corner. Hold on the SRAM inputs is therefore 11% of the growth
+and not its cause, so the clock tree was left as it is.
+
+The final layout also holds 30,299 decap cells (1,013 pF, Decoupling
+capacitance), 4,556 of them within 10 um of a clock buffer, and 62,491
+fill cells.
 
 Checks
 ------
@@ -231,8 +339,9 @@ outline.
 Results
 -------
 
-These figures are from run 06, the RTL of commit 8e355fe, made by the flow
-at commit 21fa19c.
+These figures are from run 10, the fresh build of commit 2e09fe7 on the
+frozen RTL (Layout runs). The first table is the flow's own reading of the
+functional mode after the final stage.
 
 .. list-table::
    :header-rows: 1
@@ -243,38 +352,37 @@ at commit 21fa19c.
      - setup WNS fast (ns)
      - hold WNS fast (ns)
    * - ``core_clk``
-     - 0.574
-     - 0.392
-     - 1.608
-     - 0.131
+     - 0.332
+     - 0.241
+     - 1.507
+     - 0.098
    * - ``rx_clk0``
-     - 2.981
+     - 3.232
      - 0.399
-     - 3.823
-     - 0.131
+     - 3.819
+     - 0.129
    * - ``rx_clk1``
-     - 3.037
-     - 0.416
-     - 3.795
-     - 0.137
+     - 3.293
+     - 0.394
+     - 3.821
+     - 0.125
    * - ``rx_clk2``
-     - 3.046
-     - 0.384
-     - 3.827
-     - 0.137
+     - 3.205
+     - 0.397
+     - 3.802
+     - 0.134
    * - ``rx_clk3``
-     - 2.883
-     - 0.414
-     - 3.711
-     - 0.122
+     - 2.855
+     - 0.424
+     - 3.705
+     - 0.126
 
-This is the functional mode. No path fails, so TNS is 0 in both modes. In
-shift mode the worst setup slack is 1.840 ns at the slow corner, on the
-bounded reset paths, and the worst hold slack 0.129 ns at the fast corner.
-Sign-off's slack check read 0.542 ns of setup and 0.117 ns of hold on the
-same DEF. Its electrical, clocks, routing, antenna, placement, grid,
-macros and LVS checks passed too, and the equivalence check proved the
-final netlist equal to the RTL.
+No path fails, so TNS is 0 in both modes. In shift mode the worst setup
+slack is 2.181 ns at the slow corner, on the bounded reset paths, and the
+worst hold slack 0.098 ns at the fast corner. Sign-off read 0.293 ns of
+setup and 0.088 ns of hold on the same layout and passed every check.
+
+The second table is ``make check_clocks`` on the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -285,50 +393,52 @@ final netlist equal to the RTL.
      - skew typical (ns)
      - skew fast (ns)
    * - ``core_clk``
-     - 1.604
-     - 0.318
-     - 0.188
-     - 0.107
+     - 1.703
+     - 0.290
+     - 0.182
+     - 0.120
    * - ``rx_clk0``
-     - 0.987
-     - 0.233
-     - 0.143
-     - 0.093
+     - 0.977
+     - 0.244
+     - 0.153
+     - 0.100
    * - ``rx_clk1``
-     - 1.101
-     - 0.256
-     - 0.161
-     - 0.109
+     - 0.971
+     - 0.240
+     - 0.150
+     - 0.100
    * - ``rx_clk2``
-     - 0.851
-     - 0.217
-     - 0.132
-     - 0.084
+     - 0.975
+     - 0.235
+     - 0.144
+     - 0.093
    * - ``rx_clk3``
-     - 1.107
-     - 0.225
-     - 0.143
-     - 0.097
+     - 1.155
+     - 0.216
+     - 0.135
+     - 0.090
 
 .. list-table::
    :header-rows: 1
 
-   * - figure
+   * - figure (run 10)
      - value
-   * - standard cells, without fill
-     - 35,311
+   * - standard cells, without fill and decap
+     - 35,187
    * - standard-cell area
-     - 660,681 um2
+     - 660,658 um2
+   * - decap cells
+     - 30,299 (1,013 pF)
    * - fill cells
-     - 90,845
+     - 62,491
    * - gcell edges over the adjusted capacity at the first global route
-     - 78, by 93 tracks
-   * - router markers, antenna violations
-     - 0, 0
+     - 40, by 51 tracks
+   * - router markers, antenna violations, wiring faults
+     - 0, 0, 0
    * - wire length
-     - 2,593 mm
+     - 2,608 mm
    * - wall time, clock tree to final DEF
-     - 60 s
+     - 46 s
 
 .. image:: images/route_layout.png
    :width: 60%
@@ -339,11 +449,12 @@ final netlist equal to the RTL.
 .. image:: images/route_congestion.png
    :width: 40%
 
-The pictures come from run 08, the sign-off build at commit b655442. The
-first is the routed layout without fill, the second the clock nets alone. In the congestion map each 20 um bin is coloured by the tracks
-of the global-route markers over it, blue for none through green and yellow
-to red for 8 or more, and the macros are grey. What is left lies at the
-west mouths of the stream-table and state channels.
+The pictures come from run 10. The first is the routed layout without fill,
+the second the clock nets alone. In the congestion map each 20 um bin is
+coloured by the tracks of the global-route markers over it, blue for none
+through green and yellow to red for 8 or more, and the macros are grey.
+What is left lies at the west mouths of the stream-table and state
+channels.
 
 Open points
 -----------
@@ -352,10 +463,7 @@ Open points
   ``u_stab1`` and ``u_stab3`` in run 06, where the first channel row is
   flipped and its wells came within 1.57 um of the SRAM's. The floorplan's
   pin-edge keep-out is now 2.5 um, and the deck passed in runs 07 and 08.
-- One ring of wire on a signal net is left at Metal1. The route clean-up
-  gives up on it, and the trace of sign-off's routing check passed with
-  it.
-- Over the last three runs the flow's setup slack was within 66 ps of
+- Over runs 08 to 10 the flow's setup slack was within 66 ps of
   sign-off's and its hold slack within 14 ps, the latter on the optimistic
   side. The flow times both corners in one session and sign-off one corner
   a session, and the reference register of the port budgets can differ

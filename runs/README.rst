@@ -8,8 +8,8 @@ modes: setup at the slow corner and hold at the fast corner. Congestion is
 counted at the first global route, as gcell edges over the adjusted
 capacity and the tracks by which they are over. No run had an edge over
 its real capacity. DRC counts the router's own check of the final layout.
-Area is the standard cells without fill. Runs 08 and 09 give sign-off's own
-slacks. Run 00 records the cell count that set the profile count.
+Area is the standard cells without fill and decap. Runs 08 to 10 give
+sign-off's own slacks. Run 00 records the cell count that set the profile count.
 
 .. list-table::
    :header-rows: 1
@@ -86,6 +86,15 @@ slacks. Run 00 records the cell count that set the profile count.
      - 48, 51
      - 0
      - 661,697
+   * - 10 closure
+     - RTL of commit 9d1a4ea, flow of 2e09fe7
+     - fresh build, GDS, views, full sign-off, own checks
+     - 0.293
+     - 0
+     - 0.088
+     - 40, 51
+     - 0
+     - 660,658
    * - 08 sign-off
      - RTL of commit b655442
      - GDS, views, full sign-off
@@ -95,6 +104,15 @@ slacks. Run 00 records the cell count that set the profile count.
      - 48, 51
      - 0
      - 661,697
+   * - 10 closure
+     - RTL of commit 9d1a4ea, flow of 2e09fe7
+     - fresh build, GDS, views, full sign-off, own checks
+     - 0.293
+     - 0
+     - 0.088
+     - 40, 51
+     - 0
+     - 660,658
    * - 09 sign-off pass
      - RTL of commit 9d1a4ea, bench of e356f7e
      - GDS, views, full sign-off
@@ -104,6 +122,15 @@ slacks. Run 00 records the cell count that set the profile count.
      - 48, 51
      - 0
      - 661,697
+   * - 10 closure
+     - RTL of commit 9d1a4ea, flow of 2e09fe7
+     - fresh build, GDS, views, full sign-off, own checks
+     - 0.293
+     - 0
+     - 0.088
+     - 40, 51
+     - 0
+     - 660,658
 
 The RTL is frozen at commit 9d1a4ea. After it, an RTL change needs a reason
 from a report, a review or a failing test.
