@@ -61,7 +61,7 @@ of 185 ports outside).
 .. list-table::
    :header-rows: 1
 
-   * - figure (run 10)
+   * - figure (runs 10 and 11)
      - value
    * - ports compared
      - 185, none outside the tolerance
@@ -126,7 +126,7 @@ The block has five clock domains. Data crosses between them only through
 the Gray pointers of the key buffers and inside the key buffer macros. The
 reset pins enter through synchronisers. The chip's crossing check can take
 every crossing below as verified inside the block. Register names are those
-of the routed netlist of run 09, where the layout kept the RTL names and
+of the routed netlists of runs 09 to 11, where the layout kept the RTL names and
 synthesis added a suffix (``$_DFF_PN0_``, ``$_DFF_PP0_``, ``$_DFFE_PP0P_``).
 In the netlist each name is an escaped identifier.
 

@@ -95,6 +95,15 @@ sign-off's own slacks. Run 00 records the cell count that set the profile count.
      - 40, 51
      - 0
      - 660,658
+   * - 11 release 1.0
+     - RTL of commit 9d1a4ea, release commit 933a400
+     - fresh build, GDS, views, full sign-off, own checks
+     - 0.293
+     - 0
+     - 0.088
+     - 40, 51
+     - 0
+     - 660,658
    * - 08 sign-off
      - RTL of commit b655442
      - GDS, views, full sign-off
@@ -106,6 +115,15 @@ sign-off's own slacks. Run 00 records the cell count that set the profile count.
      - 661,697
    * - 10 closure
      - RTL of commit 9d1a4ea, flow of 2e09fe7
+     - fresh build, GDS, views, full sign-off, own checks
+     - 0.293
+     - 0
+     - 0.088
+     - 40, 51
+     - 0
+     - 660,658
+   * - 11 release 1.0
+     - RTL of commit 9d1a4ea, release commit 933a400
      - fresh build, GDS, views, full sign-off, own checks
      - 0.293
      - 0
@@ -131,6 +149,17 @@ sign-off's own slacks. Run 00 records the cell count that set the profile count.
      - 40, 51
      - 0
      - 660,658
+   * - 11 release 1.0
+     - RTL of commit 9d1a4ea, release commit 933a400
+     - fresh build, GDS, views, full sign-off, own checks
+     - 0.293
+     - 0
+     - 0.088
+     - 40, 51
+     - 0
+     - 660,658
 
-The RTL is frozen at commit 9d1a4ea. After it, an RTL change needs a reason
-from a report, a review or a failing test.
+Release 1.0 is commit 933a400, built and signed off in run 11 (SIGNOFF
+PASS, all twelve own checks passed). The RTL is frozen at commit 9d1a4ea.
+After it, an RTL change needs a reason from a report, a review or a failing
+test.
