@@ -342,7 +342,7 @@ Shift mode is ``scan_en`` = 1 and ``test_mode`` = 1, with every clock at
      - 384
 
 The lengths were traced from ``scan_in`` through the ``SCD`` and ``Q`` pins
-of the scan flops in the routed netlist of run 09 (6,344 scan flops, 4,808 of
+of the scan flops in the routed netlist of run 11 (6,344 scan flops, 4,808 of
 them on ``core_clk``). A chain stays within one domain, so no lockup latch is
 needed and the five clocks may be skewed against each other while shifting.
 No chain ends on a synchroniser's first stage.
