@@ -592,7 +592,8 @@ Requests that meet
   already started can finish with the descriptor port stalled. The queue
   holds 8 descriptors, the one on the port included. With ``dsc_ready`` low,
   at most 8 frames are decided ahead of the port and later keys wait in the
-  key buffers.
+  key buffers. A buffer slot is freed when ``ident`` takes its key, so a key
+  assembled in ``key_fetch`` still holds its slot.
 - The state and counters of all handles are updated in slots of the
   read-modify-write engine. Each arrival takes a slot, a miss too, and has
   priority. Configuration (READ_STREAM, WRITE_STATE, INSTALL) and the sweep
@@ -635,7 +636,7 @@ Two ports carrying one stream
 
 Copies of a stream usually arrive on both trunks. Keys are fetched one at a
 time, round robin over the ports, and each key is decided in its own slot in
-fetch order. Which copy is decided first is free, also when both commit in
+the order in which ``ident`` takes them. Which copy is decided first is free, also when both commit in
 the same cycle. The descriptors leave in the order of the decisions, so a
 testbench can replay recovery in descriptor order. Exactly one copy of each
 sequence number inside the history window passes.
@@ -658,8 +659,8 @@ Conflicts on shared resources
        keeps the counters
      - Requests that meet
    * - two ports carry one stream in the same cycle
-     - one key at a time in fetch order, first copy free, descriptor order
-       is decision order
+     - one key at a time in the order ``ident`` takes them, first copy free,
+       descriptor order is decision order
      - Two ports carrying one stream
    * - INSTALL or REMOVE against lookups of h
      - old entry, miss, or new entry after its state, and the new entry for
@@ -685,8 +686,13 @@ Conflicts on shared resources
      - response held, next request not taken, decisions go on
      - Requests that meet
    * - table write against a key
-     - write first, key delayed by one cycle at most
+     - write first, key delayed by one cycle at most; a restart key goes
+       before the write
      - Throughput and latency
+   * - restart key against keys of other ports
+     - restart key fetched first, keys not yet taken by ``ident`` dropped
+       and fetched again, each port's order kept
+     - Restart keys
    * - frame arrival against a full key buffer
      - frame refused at its ``rxN_sof`` byte
      - Receive stream
@@ -700,12 +706,52 @@ wait in the buffers and the descriptor port is ready.
 The latency of a frame runs from its commit edge to the ``core_clk`` edge at
 which its descriptor first shows on ``dsc_valid``. It is at most 40 core
 cycles when the frame is *without contention*: ``dsc_ready`` has been 1 since
-the commit, and at most one key of another port is fetched or identified ahead
-of it. The next key of a port after its reset is fetched first whatever the
-round robin says. When no key committed before the reset still waits, that
-is the port's first frame after the reset, and it meets the bound with the
-other three ports at line rate. A table write between two lookups delays a
-key by one cycle at most.
+the commit, at most one key of another port is fetched or identified ahead
+of it, and no restart key of another port is decided ahead of it after its
+commit. A table write between two lookups delays a key by one cycle at most.
+
+Restart keys
+~~~~~~~~~~~~
+
+The first key of a port after its reset (``rx_rst_nN`` or ``core_rst_n``)
+is a *restart key*. When no key committed before the reset still waits in
+the port's buffer, it is the port's first frame after the reset. A restart
+key is fetched ahead of every other key, and its fetch drops every key of
+another port that ``ident`` has not taken yet. A dropped key is read again
+from its buffer slot, which stays allocated until ``ident`` takes the key,
+so nothing is lost and each port's keys keep their order. Restart keys are
+fetched oldest first, 8 cycles apart, and a restart key goes ahead of a
+table write.
+
+.. list-table:: worst latency of a restart key, ``dsc_ready`` 1
+   :header-rows: 1
+
+   * - restart keys committed in the same cycle
+     - release 1.1
+     - release 1.0
+   * - one, other ports at line rate
+     - 32
+     - 39
+   * - two
+     - 40
+     - 47
+   * - three
+     - 48
+     - 55
+   * - four
+     - 56
+     - 63
+
+The n-th of several restart keys meets the 40-cycle bound when it commits
+at least 8 (n - 2) cycles after the first. Three or four restarted ports
+whose first frames commit closer together than that exceed it. This is a
+limit of the decision interval of 2P = 8 cycles and is listed as open.
+
+A key that restart keys overtake is decided as the next decision after the
+last of them, 8 cycles later (9 behind a table write), when it has no other
+contention. Its latency grows by up to 17 cycles for each overtaking restart
+key. The decision rate and the order of each port's descriptors are not
+changed.
 
 Resets
 ------

@@ -156,7 +156,44 @@ From commit to decision, with the descriptor port ready:
    * - total, one key already fetched ahead of it
      - 39
 
-A table write between two lookups adds at most one cycle. P is kept at 4,
+A table write between two lookups adds at most one cycle.
+
+A port's first key after its reset is a restart key. Release 1.0 fetched it
+ahead of the other ports' waiting keys but behind a fetch already under way,
+and restart keys went round robin among themselves. A restart key then
+waited up to 7 cycles for a running key's fetch and 8 for each restart key
+fetched before it, so with one or two other ports restarting in the same
+cycle the first frame after a restart took up to 47 or 55 cycles. The bench
+saw 41 to 45 at five workload seeds.
+
+Release 1.1 lets a restart fetch drop every key that ``ident`` has not taken
+yet (such a key is read again from its buffer slot), fetches restart keys
+oldest first, and puts a restart key ahead of a table write. Nothing then
+stands ahead of a restart key except restart keys older than it and the one
+key already in ``ident``, which finishes during the restart key's own fetch.
+
+.. list-table:: worst latency of a restart key
+   :header-rows: 1
+
+   * - restart keys committed in the same cycle
+     - release 1.0
+     - release 1.1
+   * - one
+     - 39
+     - 32
+   * - two
+     - 47
+     - 40
+   * - three
+     - 55
+     - 48
+
+The third and fourth restart keys of a burst are held to 32 + 8 (n - 1)
+cycles by the decision interval. They meet 40 only when they commit at least
+8 (n - 2) cycles after the first. A key overtaken by restart keys is decided
+8 cycles after the last of them.
+
+P is kept at 4,
 because each further profile adds two cycles to a key's own path and two to
 the wait for the key ahead, which would take the one-key-ahead case past 40.
 

@@ -101,6 +101,9 @@ One per port (``u_kbuf_reader0`` to ``u_kbuf_reader3``).
      input  logic [31:0] kbuf_dout,
      output logic        key_avail,
      input  logic        fetch,
+     input  logic        release_slot,    // ident takes this port's key
+     input  logic        drop,            // forget the keys not yet taken
+     output logic        untaken,         // a fetched key is not yet taken
      output logic        word_valid,
      output logic [2:0]  word_index,
      output logic [31:0] word_data        // capture register at DOUT
@@ -115,8 +118,13 @@ One per port (``u_kbuf_reader0`` to ``u_kbuf_reader3``).
   cycle c+2+w, eight cycles in a row.
 - A further fetch of the same port may be sampled at edge c+8 at the
   earliest, so one port can deliver a key every eight cycles.
-- ``rd_ptr_gray`` increments at edge c+9. The write pointer goes through a
-  two-flop ``sync_bit`` per bit.
+- ``rd_ptr_gray`` increments at the edge that ends a ``release_slot`` cycle,
+  so a slot stays allocated until ``ident`` takes its key (release 1.0
+  incremented it at edge c+9). The write pointer goes through a two-flop
+  ``sync_bit`` per bit.
+- ``drop`` sets the fetch pointer back to the read pointer after this
+  cycle's release and stops a fetch under way, so the keys not yet taken are
+  fetched again in order. It never comes with ``fetch``.
 
 Core: ``key_fetch``
 -------------------
@@ -127,7 +135,10 @@ Core: ``key_fetch``
      input  logic             clk, rst_n,
      input  logic [3:0]       port_rst_n,      // rx_rst_nN pins, asynchronous
      input  logic [3:0]       key_avail,
+     input  logic [3:0]       untaken,
      output logic [3:0]       fetch,
+     output logic [3:0]       drop,
+     output logic [3:0]       release_slot,
      input  logic [3:0]       word_valid,
      input  logic [3:0][2:0]  word_index,
      input  logic [3:0][31:0] word_data,
@@ -135,12 +146,20 @@ Core: ``key_fetch``
      output logic             key_valid,       // to ident
      output logic [255:0]     key_data,
      output logic [1:0]       key_port,
+     output logic             key_restart,     // the offered key is a restart key
      input  logic             key_take         // ident takes the key this cycle
    );
 
 - Round robin over the ports whose ``key_avail`` is 1. A port whose
-  synchronised ``port_rst_n`` was seen low gets the next fetch once, when its
-  first key after that reset is available.
+  synchronised ``port_rst_n`` was seen low, or every port after the core
+  reset, gets a restart fetch for its next key once no key of the port waits
+  untaken. Restart fetches go oldest first (by the cycle in which each
+  became due), round robin among equals.
+- A restart fetch drops every key of another port that is fetched or held
+  and not taken, except restart keys. It needs 8 cycles since the last
+  restart fetch, and with a restart key still owed, the same condition on
+  ``dsc_credit`` and the last take as below.
+- A port with an untaken restart key gets no other fetch.
 - One fetch at a time; the next fetch starts so that one key can be handed to
   ``ident`` every 2P cycles when keys wait.
 - ``key_valid`` is offered only with ``dsc_credit`` 1. The reservation itself
@@ -156,6 +175,7 @@ Core: ``ident``
      input  logic           key_valid,
      input  logic [255:0]   key_data,
      input  logic [1:0]     key_port,
+     input  logic           key_restart,
      output logic           key_take,
      output logic           dsc_reserve,     // pulse: one queue entry reserved
      // mask profiles, registers behind one clock_gate each
@@ -192,7 +212,9 @@ Core: ``ident``
    );
 
 - A key is taken only when ``key_valid`` is 1, ``ident`` can start it, and no
-  table write is due; ``key_take`` and ``dsc_reserve`` pulse together.
+  table write is due; ``key_take`` and ``dsc_reserve`` pulse together. A
+  restart key (``key_restart``) is taken ahead of a due table write, which
+  then waits for the next gap between lookups (release 1.1).
 - Masking and both hashes of every profile are registered in the cycle after
   the take, then the 2P candidates are read one per cycle in the order of the
   interface document. The valid bit of a candidate is sampled in the cycle
@@ -399,7 +421,9 @@ and ``key_avail`` by 22. The testbenches check both figures. With one key
 of another port fetched just ahead, the fetch waits at most 7 cycles for the
 reader interface, which gives 29. A table write between two lookups adds one
 cycle. A restarted port's first key also waits at most 7 cycles for its
-fetch, or 8 behind a table write.
+fetch, or 8 behind a table write, in release 1.0. Release 1.1 drops a running
+fetch for it and lets it go ahead of the table write, so it is never delayed
+when it is the only restart key.
 
 Under saturation a fetch starts every 8 cycles and ``ident`` takes a key
 every 2P cycles. The next key's words start to overwrite the waiting key
