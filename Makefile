@@ -10,6 +10,7 @@ include $(wildcard tools/*.mk)
 include $(wildcard flow/*.mk)
 include $(wildcard tb/*.mk)
 include $(wildcard model/murphi/*.mk)
+include $(wildcard eco/*.mk)
 
 # SIGN-OFF
 
