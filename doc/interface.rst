@@ -747,9 +747,11 @@ at least 8 (n - 2) cycles after the first. Three or four restarted ports
 whose first frames commit closer together than that exceed it. This is a
 limit of the decision interval of 2P = 8 cycles and is listed as open.
 
-A key that restart keys overtake is decided as the next decision after the
-last of them, 8 cycles later (9 behind a table write), when it has no other
-contention. Its latency grows by up to 17 cycles for each overtaking restart
+Keys that restart keys overtake are decided next, in the order of their
+fetch, one every 8 cycles. A key that is the only one overtaken and has no
+other contention shows on ``dsc_valid`` 8 cycles after the last restart key,
+or 10 when a table write comes between them, because a slot starts on an
+even cycle. Its latency grows by up to 17 cycles for each overtaking restart
 key. The decision rate and the order of each port's descriptors are not
 changed.
 

@@ -191,7 +191,7 @@ key already in ``ident``, which finishes during the restart key's own fetch.
 The third and fourth restart keys of a burst are held to 32 + 8 (n - 1)
 cycles by the decision interval. They meet 40 only when they commit at least
 8 (n - 2) cycles after the first. A key overtaken by restart keys is decided
-8 cycles after the last of them.
+8 cycles after the last of them, 10 behind a table write.
 
 P is kept at 4,
 because each further profile adds two cycles to a key's own path and two to

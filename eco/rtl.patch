@@ -219,7 +219,7 @@
    input  logic             key_take
  );
  
-@@ -45,7 +49,44 @@
+@@ -45,7 +49,53 @@
      end
    end
  
@@ -245,6 +245,13 @@
 +      for (int b = 0; b < 4; b++) begin
 +        if (urgent[b] && !urgent_q[b]) begin
 +          for (int a = 0; a < 4; a++) begin
++            older[b][a] <= 1'b0;
++          end
++        end
++      end
++      for (int b = 0; b < 4; b++) begin
++        if (urgent[b] && !urgent_q[b]) begin
++          for (int a = 0; a < 4; a++) begin
 +            older[a][b] <= urgent_q[a];
 +          end
 +        end
@@ -252,11 +259,13 @@
 +    end
 +  end
 +
++  // A port that becomes due in this cycle has no order yet: it is younger
++  // than every port that was already due.
 +  always_comb begin
 +    for (int b = 0; b < 4; b++) begin
 +      oldest[b] = urgent[b];
 +      for (int a = 0; a < 4; a++) begin
-+        if (urgent[a] && older[a][b]) begin
++        if (urgent[a] && (urgent_q[b] ? older[a][b] : urgent_q[a])) begin
 +          oldest[b] = 1'b0;
 +        end
 +      end
@@ -265,7 +274,7 @@
  
    // ROUND ROBIN
  
-@@ -53,7 +94,7 @@
+@@ -53,7 +103,7 @@
    logic [3:0] grant;
    logic [1:0] last_port;
  
@@ -274,7 +283,7 @@
  
    always_comb begin
      grant = '0;
-@@ -83,24 +124,39 @@
+@@ -83,24 +133,39 @@
    // still owed to ident, fetch only when ident is sure to take it by then:
    // ident starts a key every 2P cycles, one table write can delay it by a
    // cycle, and the credit can only fall through ident's own reservations.
@@ -317,7 +326,7 @@
        end else if (gap_count != '0) begin
          gap_count <= gap_count - 1'b1;
        end
-@@ -111,7 +167,37 @@
+@@ -111,7 +176,37 @@
          take_age <= take_age + 1'b1;
        end
  
@@ -356,7 +365,7 @@
      end
    end
  
-@@ -156,6 +242,8 @@
+@@ -156,6 +251,8 @@
        held <= 1'b0;
      end else if (key_take) begin
        held <= 1'b0;
@@ -365,7 +374,7 @@
      end else if (last_word) begin
        held <= 1'b1;
      end
-@@ -165,6 +253,7 @@
+@@ -165,6 +262,7 @@
    assign key_valid = (last_word || held) && dsc_credit;
    assign key_data = {held ? words[7] : word_in, words[6:0]};
    assign key_port = held ? held_port : word_port;
@@ -373,7 +382,7 @@
  
    // ASSERTIONS
  
-@@ -186,4 +275,10 @@
+@@ -186,4 +284,10 @@
    a_owed : assert property (@(posedge clk) disable iff (!rst_n)
      owed != 2'd3);
  
