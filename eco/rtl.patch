@@ -219,7 +219,7 @@
    input  logic             key_take
  );
  
-@@ -45,7 +49,53 @@
+@@ -45,7 +49,65 @@
      end
    end
  
@@ -228,7 +228,19 @@
 +  // left from before the reset, so that the port's keys stay in order.
 +  logic [3:0] restart_key;     // a fetched restart key is not yet taken
 +
-+  assign urgent = key_avail & restart & port_up & ~untaken;
++  // The condition on the port's own state is registered. It can show one
++  // cycle late only while key_avail is low after a fetch of that port.
++  logic [3:0] eligible;
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      eligible <= '0;
++    end else begin
++      eligible <= restart & port_up & ~untaken;
++    end
++  end
++
++  assign urgent = key_avail & eligible;
 +
 +  // OLDEST RESTART FIRST
 +
@@ -274,7 +286,7 @@
  
    // ROUND ROBIN
  
-@@ -53,7 +103,7 @@
+@@ -53,7 +115,7 @@
    logic [3:0] grant;
    logic [1:0] last_port;
  
@@ -283,7 +295,7 @@
  
    always_comb begin
      grant = '0;
-@@ -83,24 +133,39 @@
+@@ -83,24 +145,41 @@
    // still owed to ident, fetch only when ident is sure to take it by then:
    // ident starts a key every 2P cycles, one table write can delay it by a
    // cycle, and the credit can only fall through ident's own reservations.
@@ -298,6 +310,7 @@
    logic                can_fetch;
 +  logic                can_restart;
 +  logic                restart_fetch;
++  logic                fetch_any;       // a fetch starts, whichever port
 +  logic                restart_take;
  
 +  assign take_due = dsc_credit && take_age == AGE_BITS'(TAKE_GAP);
@@ -308,8 +321,9 @@
 +                     && (owed == 2'd0 || (owed == 2'd1 && take_due));
 +  assign can_restart = (gap_count == '0 || !last_restart)
 +                       && (owed_restart == 2'd0 || (owed_restart == 2'd1 && take_due));
-+  assign restart_fetch = urgent != '0 && can_restart;
-+  assign fetch = restart_fetch ? grant : (urgent == '0 && can_fetch) ? grant : '0;
++  assign restart_fetch = oldest != '0 && can_restart;
++  assign fetch_any = request != '0 && (restart_fetch || (urgent == '0 && can_fetch));
++  assign fetch = fetch_any ? grant : '0;
 +  assign restart_take = key_take && key_restart;
  
    always_ff @(posedge clk or negedge rst_n) begin
@@ -320,13 +334,14 @@
 +      owed_restart <= '0;
 +      last_restart <= 1'b0;
      end else begin
-       if (fetch != '0) begin
+-      if (fetch != '0) begin
++      if (fetch_any) begin
          gap_count <= GAP_BITS'(FETCH_GAP - 1);
 +        last_restart <= restart_fetch;
        end else if (gap_count != '0) begin
          gap_count <= gap_count - 1'b1;
        end
-@@ -111,7 +176,37 @@
+@@ -111,7 +190,38 @@
          take_age <= take_age + 1'b1;
        end
  
@@ -335,7 +350,7 @@
 +      if (restart_fetch) begin
 +        owed <= owed_restart + 2'd1 - 2'(restart_take);
 +      end else begin
-+        owed <= owed + 2'(fetch != '0) - 2'(key_take);
++        owed <= owed + 2'(fetch_any) - 2'(key_take);
 +      end
 +    end
 +  end
@@ -347,7 +362,7 @@
 +      restart_key <= '0;
 +    end else begin
 +      for (int port = 0; port < 4; port++) begin
-+        if (restart_fetch && fetch[port]) begin
++        if (fetch[port] && urgent[port]) begin
 +          restart_key[port] <= 1'b1;
 +        end else if (key_take && key_port == 2'(port)) begin
 +          restart_key[port] <= 1'b0;
@@ -357,15 +372,16 @@
 +  end
 +
 +  // A restart fetch drops the running keys of the other ports, and their
-+  // readers fetch them again from the released slot.
++  // readers fetch them again from the released slot. A port that is due
++  // has no key to drop, so the grant is left out of the condition.
 +  always_comb begin
 +    for (int port = 0; port < 4; port++) begin
-+      drop[port] = restart_fetch && !fetch[port] && !restart_key[port];
++      drop[port] = restart_fetch && !urgent[port] && !restart_key[port];
 +      release_slot[port] = key_take && key_port == 2'(port);
      end
    end
  
-@@ -156,6 +251,8 @@
+@@ -156,6 +266,8 @@
        held <= 1'b0;
      end else if (key_take) begin
        held <= 1'b0;
@@ -374,7 +390,7 @@
      end else if (last_word) begin
        held <= 1'b1;
      end
-@@ -165,6 +262,7 @@
+@@ -165,6 +277,7 @@
    assign key_valid = (last_word || held) && dsc_credit;
    assign key_data = {held ? words[7] : word_in, words[6:0]};
    assign key_port = held ? held_port : word_port;
@@ -382,7 +398,23 @@
  
    // ASSERTIONS
  
-@@ -186,4 +284,10 @@
+@@ -174,6 +287,15 @@
+   a_fetch_single : assert property (@(posedge clk) disable iff (!rst_n)
+     $onehot0(fetch));
+ 
++  a_fetch_any : assert property (@(posedge clk) disable iff (!rst_n)
++    fetch_any == (fetch != '0));
++
++  a_urgent_idle : assert property (@(posedge clk) disable iff (!rst_n)
++    (urgent & untaken) == '0);
++
++  a_oldest : assert property (@(posedge clk) disable iff (!rst_n)
++    urgent != '0 |-> oldest != '0);
++
+   a_words_single : assert property (@(posedge clk) disable iff (!rst_n)
+     $onehot0(word_valid));
+ 
+@@ -186,4 +308,10 @@
    a_owed : assert property (@(posedge clk) disable iff (!rst_n)
      owed != 2'd3);
  
