@@ -219,7 +219,7 @@
    input  logic             key_take
  );
  
-@@ -45,7 +49,65 @@
+@@ -45,26 +49,100 @@
      end
    end
  
@@ -286,16 +286,46 @@
  
    // ROUND ROBIN
  
-@@ -53,7 +115,7 @@
++  // Restart keys of the same age go by port number, so that their arbiter
++  // runs beside the round robin of the running keys.
+   logic [3:0] request;
++  logic [3:0] running_grant;
++  logic [3:0] restart_grant;
    logic [3:0] grant;
    logic [1:0] last_port;
  
 -  assign request = (urgent != '0) ? urgent : key_avail;
-+  assign request = (urgent != '0) ? oldest : key_avail & ~restart_key;
++  assign request = key_avail & ~restart_key;
  
    always_comb begin
-     grant = '0;
-@@ -83,24 +145,41 @@
+-    grant = '0;
++    running_grant = '0;
+     for (int step = 4; step >= 1; step--) begin
+       if (request[last_port + 2'(step)]) begin
+-        grant = '0;
+-        grant[last_port + 2'(step)] = 1'b1;
++        running_grant = '0;
++        running_grant[last_port + 2'(step)] = 1'b1;
+       end
+     end
+   end
+ 
++  always_comb begin
++    restart_grant = '0;
++    for (int port = 3; port >= 0; port--) begin
++      if (oldest[port]) begin
++        restart_grant = '0;
++        restart_grant[port] = 1'b1;
++      end
++    end
++  end
++
++  assign grant = (urgent != '0) ? restart_grant : running_grant;
++
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       last_port <= 2'd3;
+@@ -83,24 +161,41 @@
    // still owed to ident, fetch only when ident is sure to take it by then:
    // ident starts a key every 2P cycles, one table write can delay it by a
    // cycle, and the credit can only fall through ident's own reservations.
@@ -322,7 +352,7 @@
 +  assign can_restart = (gap_count == '0 || !last_restart)
 +                       && (owed_restart == 2'd0 || (owed_restart == 2'd1 && take_due));
 +  assign restart_fetch = oldest != '0 && can_restart;
-+  assign fetch_any = request != '0 && (restart_fetch || (urgent == '0 && can_fetch));
++  assign fetch_any = (urgent != '0) ? restart_fetch : request != '0 && can_fetch;
 +  assign fetch = fetch_any ? grant : '0;
 +  assign restart_take = key_take && key_restart;
  
@@ -341,7 +371,7 @@
        end else if (gap_count != '0) begin
          gap_count <= gap_count - 1'b1;
        end
-@@ -111,7 +190,38 @@
+@@ -111,7 +206,48 @@
          take_age <= take_age + 1'b1;
        end
  
@@ -372,16 +402,44 @@
 +  end
 +
 +  // A restart fetch drops the running keys of the other ports, and their
-+  // readers fetch them again from the released slot. A port that is due
-+  // has no key to drop, so the grant is left out of the condition.
++  // readers fetch them again from the released slot. The readers act on
++  // the drop one cycle later, so a word that they deliver in that cycle is
++  // ignored here. A port that is due has no key to drop.
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      drop <= '0;
++    end else begin
++      for (int port = 0; port < 4; port++) begin
++        drop[port] <= restart_fetch && !urgent[port] && !restart_key[port];
++      end
++    end
++  end
++
 +  always_comb begin
 +    for (int port = 0; port < 4; port++) begin
-+      drop[port] = restart_fetch && !urgent[port] && !restart_key[port];
 +      release_slot[port] = key_take && key_port == 2'(port);
      end
    end
  
-@@ -156,6 +266,8 @@
+@@ -131,7 +267,7 @@
+     word_in = '0;
+     word_port = '0;
+     for (int port = 0; port < 4; port++) begin
+-      if (word_valid[port]) begin
++      if (word_valid[port] && !drop[port]) begin
+         word_at = word_at | word_index[port];
+         word_in = word_in | word_data[port];
+         word_port = word_port | 2'(port);
+@@ -139,7 +275,7 @@
+     end
+   end
+ 
+-  assign word_live = word_valid != '0;
++  assign word_live = (word_valid & ~drop) != '0;
+   assign last_word = word_live && word_at == 3'd7;
+ 
+   always_ff @(posedge clk) begin
+@@ -156,6 +292,8 @@
        held <= 1'b0;
      end else if (key_take) begin
        held <= 1'b0;
@@ -390,7 +448,7 @@
      end else if (last_word) begin
        held <= 1'b1;
      end
-@@ -165,6 +277,7 @@
+@@ -165,6 +303,7 @@
    assign key_valid = (last_word || held) && dsc_credit;
    assign key_data = {held ? words[7] : word_in, words[6:0]};
    assign key_port = held ? held_port : word_port;
@@ -398,7 +456,7 @@
  
    // ASSERTIONS
  
-@@ -174,6 +287,15 @@
+@@ -174,6 +313,15 @@
    a_fetch_single : assert property (@(posedge clk) disable iff (!rst_n)
      $onehot0(fetch));
  
@@ -414,7 +472,7 @@
    a_words_single : assert property (@(posedge clk) disable iff (!rst_n)
      $onehot0(word_valid));
  
-@@ -186,4 +308,10 @@
+@@ -186,4 +334,10 @@
    a_owed : assert property (@(posedge clk) disable iff (!rst_n)
      owed != 2'd3);
  
