@@ -50,15 +50,16 @@
      .word_valid  (word_valid[3]),
      .word_index  (word_index[3]),
      .word_data   (word_data[3])
-@@ -292,6 +307,7 @@
+@@ -292,14 +307,18 @@
    logic         key_valid;
    logic [255:0] key_data;
    logic [1:0]   key_port;
+-  logic         key_take;
 +  logic         key_restart;
-   logic         key_take;
++  (* keep *) logic key_take;           // kept whole for the layout's ECO
  
    key_fetch u_key_fetch (
-@@ -299,7 +315,10 @@
+     .clk        (core_clk),
      .rst_n      (rst_n),
      .port_rst_n (rx_rst_n),
      .key_avail  (key_avail),
@@ -95,9 +96,14 @@
    output logic                key_take,
    output logic                dsc_reserve,
    input  logic [P-1:0]        mask_we,
-@@ -117,7 +118,9 @@
-   logic                 issue_read;
-   logic                 issue_write;
+@@ -114,10 +115,12 @@
+ 
+   logic                 busy;        // candidates 1 to 2P-1 of a key remain
+   logic [CAND_BITS-1:0] cand;        // candidate issued this cycle
+-  logic                 issue_read;
+-  logic                 issue_write;
++  (* keep *) logic      issue_read;   // kept whole for the layout's ECO
++  (* keep *) logic      issue_write;
  
 -  assign issue_write = !busy && tab_req && !tab_gnt;
 +  // A restarted port's first key goes ahead of a table write, to keep the
@@ -403,8 +409,8 @@
 +
 +  // A restart fetch drops the running keys of the other ports, and their
 +  // readers fetch them again from the released slot. The readers act on
-+  // the drop one cycle later, so a word that they deliver in that cycle is
-+  // ignored here. A port that is due has no key to drop.
++  // the drop one cycle later, so a last word that they deliver in that
++  // cycle completes no key. A port that is due has no key to drop.
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      drop <= '0;
@@ -421,24 +427,15 @@
      end
    end
  
-@@ -131,7 +267,7 @@
-     word_in = '0;
-     word_port = '0;
-     for (int port = 0; port < 4; port++) begin
--      if (word_valid[port]) begin
-+      if (word_valid[port] && !drop[port]) begin
-         word_at = word_at | word_index[port];
-         word_in = word_in | word_data[port];
-         word_port = word_port | 2'(port);
-@@ -139,7 +275,7 @@
-     end
+@@ -140,7 +276,7 @@
    end
  
--  assign word_live = word_valid != '0;
-+  assign word_live = (word_valid & ~drop) != '0;
-   assign last_word = word_live && word_at == 3'd7;
+   assign word_live = word_valid != '0;
+-  assign last_word = word_live && word_at == 3'd7;
++  assign last_word = word_live && word_at == 3'd7 && (word_valid & drop) == '0;
  
    always_ff @(posedge clk) begin
+     if (word_live) begin
 @@ -156,6 +292,8 @@
        held <= 1'b0;
      end else if (key_take) begin
