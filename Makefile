@@ -15,19 +15,24 @@ include $(wildcard eco/*.mk)
 # SIGN-OFF
 
 SIGNOFF_CONFIG = signoff/frer.toml
+ECO_SIGNOFF_CONFIG = signoff/frer_eco.toml
 CI_SIGNOFF_CHECKS = lock,design,bench,coverage,mutants
 
-.PHONY: signoff-bench signoff-early
+.PHONY: signoff-bench signoff-eco-bench signoff-early
 signoff-bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) -j $(NPROC)
+
+# The restart ECO's patched RTL and testbench under its own configuration
+signoff-eco-bench: eco_sources
+	signoff run $(ECO_SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) -j $(NPROC) --out $(BUILD)/signoff/frer_eco_bench
 
 signoff-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/pnr/4_place.def
 
 # CI
 
-CI_STEPS = signoff-bench model-selftest unit unit_fault sim_restart_fault synth place check_floorplan test_check_floorplan equivalence \
-  signoff-early
+CI_STEPS = signoff-bench signoff-eco-bench model-selftest unit unit_fault sim_restart_fault synth place check_floorplan \
+  test_check_floorplan equivalence signoff-early
 
 .PHONY: ci
 ci:
@@ -55,13 +60,24 @@ signoff:
 	@status=0; signoff run $(SIGNOFF_CONFIG) -j $(NPROC) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory path_excerpt || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
+	$(MAKE) --no-print-directory eco_signoff || status=1; \
 	exit $$status
 
 # The worst path of each group in each mode, from sign-off's timing reports
-.PHONY: path_excerpt
+.PHONY: path_excerpt eco_signoff
 path_excerpt:
 	python3 flow/path_excerpt.py $(BUILD)/signoff/frer/timing > $(BUILD)/signoff/path_excerpt.txt
 	@cat $(BUILD)/signoff/path_excerpt.txt
+
+# The restart ECO on release 1.0's routed layout: its layout, equivalence,
+# its own sign-off configuration and the own checks on its layout.
+eco_signoff:
+	$(MAKE) --no-print-directory eco_final eco_gds eco_views eco_pictures eco_equivalence
+	@status=0; signoff run $(ECO_SIGNOFF_CONFIG) -j $(NPROC) $(SIGNOFF_FLAGS) || status=1; \
+	python3 flow/path_excerpt.py $(BUILD)/signoff/frer_eco/timing > $(BUILD)/signoff/path_excerpt_eco.txt \
+	  && cat $(BUILD)/signoff/path_excerpt_eco.txt || status=1; \
+	$(MAKE) --no-print-directory eco_signoff_own || status=1; \
+	exit $$status
 
 signoff-own:
 	@pass=0; fail=0; \

@@ -238,3 +238,86 @@ runs), unless the row names another run.
        8-cycle decision interval, so the miss is listed.
      - ``make sim_seeds``: 5 of 40 ``workload`` seeds; ``restart-collision``
        in the pending list
+
+Restart ECO review
+------------------
+
+The restart change of release 1.1 (Bourree-FRER specification, section
+Latency) went to a reader who had no part in it, with the requirements,
+the specification and the RTL patch only. The reader worked the listed
+cases through the patched RTL in a simulator of its own and reported only
+what it could show. It had the patch as first written. A sweep of the
+bench over 40 seeds found ER-0 in the same version.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - ER-0
+     - A port that became due in the cycle of a restart fetch had no age
+       yet and tied with an older port, so the older one could lose the
+       round robin and take 45 to 46 cycles.
+     - serious
+     - A port due in this cycle counts as the youngest.
+     - ``collision`` at seeds 1 to 40
+   * - ER-1
+     - All four ports restart; port 0 stops again one port cycle after its
+       first commit. Its stale age bits and port 1's made each older than
+       the other, no port was oldest, and key fetch stopped for good with
+       every buffer full.
+     - serious
+     - A port's row of age bits is cleared when it becomes due, a restart
+       fetch needs an oldest port, and the assertion ``a_oldest`` holds
+       that one exists whenever a port is due.
+     - ``collision``: second stop before the first key is decided, with
+       ``dsc_ready`` high and after a credit stall
+   * - ER-2
+     - A port stops right after a commit and restarts 45 ns later. The key
+       from before the reset still waits and takes the restart priority;
+       the first full frame after the restart is a running key and takes
+       53 cycles behind three other ports' keys.
+     - medium
+     - None in release 1.1. The interface document gives the priority to
+       the port's oldest waiting key. Marking the first slot written after
+       the reset would fix it and is listed as open.
+     - ``collision``: key from before the reset, figure only;
+       ``restart-old-key`` in the pending list
+   * - ER-3
+     - A running key overtaken by one restart key took 47 cycles with one
+       other key ahead, where release 1.0 allowed 40.
+     - medium
+     - None. Dropping the running keys for a lone restart key is what
+       holds two and three restart keys to the bound, and the running
+       key's decision goes 8 cycles after the restart key's. The interface
+       document counts a restart key decided ahead as contention.
+     - the scoreboard's overtaken-key check in every run
+   * - ER-4
+     - A table write due while four restart keys arrive waited 32 cycles,
+       where the units note said one key.
+     - low
+     - Units and their interfaces gives the wait as one key plus one for
+       each restart key taken back to back.
+     - ``config``: restarts at an install's table write
+   * - ER-5
+     - Under saturation a restart fetch leaves ident idle for up to 9
+       cycles, which the interface document did not say.
+     - low
+     - The interface document says so.
+     - ``workload`` decision interval
+   * - ER-6
+     - The reader saw the patch without its test patch: ``collision`` did
+       not exist and ``full`` expected the release's admission count.
+     - low
+     - The test patch in ``eco/`` holds the run and the changed checks.
+     - ``make eco_sim``
+   * - ER-7
+     - The unit testbenches of ``key_fetch``, ``kbuf_reader`` and ``ident``
+       do not cover the new ports.
+     - low
+     - None in release 1.1; listed in the test plan's known gaps.
+     - the top-level runs only

@@ -714,8 +714,10 @@ Restart keys
 ~~~~~~~~~~~~
 
 The first key of a port after its reset (``rx_rst_nN`` or ``core_rst_n``)
-is a *restart key*. When no key committed before the reset still waits in
-the port's buffer, it is the port's first frame after the reset. A restart
+is a *restart key*. It is the oldest key waiting in the port's buffer, so a
+key committed before the reset that still waits takes the priority, and the
+port's first full frame after the reset is then a running key. Otherwise
+the restart key is the port's first frame after the reset. A restart
 key is fetched ahead of every other key, and its fetch drops every key of
 another port that ``ident`` has not taken yet. A dropped key is read again
 from its buffer slot, which stays allocated until ``ident`` takes the key,
@@ -747,8 +749,10 @@ at least 8 (n - 2) cycles after the first. Three or four restarted ports
 whose first frames commit closer together than that exceed it. This is a
 limit of the decision interval of 2P = 8 cycles and is listed as open.
 
-Keys that restart keys overtake are decided next, in the order of their
-fetch, one every 8 cycles. A key that is the only one overtaken and has no
+A restart fetch that drops a running fetch can leave ``ident`` idle for up
+to 9 cycles once, so a run of keys at the full rate loses at most one
+decision slot for each restart. Keys that restart keys overtake are decided
+next, in the order of their fetch, one every 8 cycles. A key that is the only one overtaken and has no
 other contention shows on ``dsc_valid`` 8 cycles after the last restart key,
 or 10 when a table write comes between them, because a slot starts on an
 even cycle. Its latency grows by up to 17 cycles for each overtaking restart

@@ -2,13 +2,14 @@ Protocol models
 ===============
 
 We check two protocols of the block with the explicit-state model checker
-Rumur before their RTL is written. The recovery model covers the messages:
-the frames of one stream arriving over two member paths into sequence
-recovery. The slot model covers the read-modify-write pipeline on ``u_state``
-and ``u_count`` cycle by cycle, with its requesters and the stream-table
-barrier of INSTALL and REMOVE. Both are in ``model/murphi`` and run with
-``make model``, outside CI. ``make model-variants`` runs the variants with a
-planted fault, each of which must fail with its expected message.
+Rumur before their RTL is written. The recovery model covers the messages: the
+frames of one stream arriving over two member paths into sequence recovery.
+The slot model covers the read-modify-write pipeline on ``u_state`` and
+``u_count`` cycle by cycle, with its requesters, the stream-table barrier of
+INSTALL and REMOVE, and the restart keys of release 1.1 that go ahead of a
+table write. Both are in ``model/murphi`` and run with ``make model``, outside
+CI. ``make model-variants`` runs the variants with a planted fault, each of
+which must fail with its expected message.
 
 Each model has a constant ``VARIANT`` that is 0 in the committed file. The
 variant runs make a copy with another value, so every variant is checked from
@@ -118,13 +119,13 @@ macros are written from it in the following odd cycle. The only bypass is from
 the result register of the previous slot when the handles match. Arrivals win
 the slot. Configuration and the sweep alternate in the others.
 
-Ident takes a key only with a free queue reservation and no table write due.
-It reads the candidate of the stream's handle one cycle after the take,
-sampling the valid bit and the entry in that cycle, and raises ``arr_valid``
-``ARR_LATENCY`` cycles after the take. INSTALL clears the flags, waits the
-drain, writes state and counters through a slot, requests the table write,
-which is granted in a cycle without a candidate read, and sets the flags.
-REMOVE stops after the drain.
+Ident takes a normal key only with a free queue reservation and no table
+write due. It reads the candidate of the stream's handle one cycle after the
+take, sampling the valid bit and the entry in that cycle, and raises
+``arr_valid`` ``ARR_LATENCY`` cycles after the take. INSTALL clears the
+flags, waits the drain, writes state and counters through a slot, requests
+the table write, which is granted in a cycle without a candidate read, and
+sets the flags. REMOVE stops after the drain.
 
 .. list-table:: slot model sizes
    :header-rows: 1
@@ -150,6 +151,9 @@ REMOVE stops after the drain.
    * - ``DSC_DEPTH``
      - 2
      - 8
+   * - restart keys during one configuration request (``RESTART_KEYS``)
+     - 4
+     - one per port, 4
    * - installs of one handle told apart
      - 2
      - not applicable
@@ -176,10 +180,15 @@ Checks:
 - A valid entry always has the state of its own install.
 - Decisions reach the queue in key order, and the queue never overflows.
 - Every key in flight or queued holds one reservation.
-- Configuration and the sweep wait at most four slots, and the table write at
-  most five cycles, with ``dsc_ready`` held low too. With the fixed drain this
-  bounds every configuration request, so INSTALL and REMOVE complete while
-  the descriptor port is stalled.
+- Configuration and the sweep wait at most three slots, the figure of
+  Bourree-FRER interface, section Requests that meet. The table write waits
+  at most 6 cycles and INSTALL completes within 22 cycles of its request
+  (both derived under Restart keys below). All three hold with ``dsc_ready``
+  held low too, and with the fixed drain they bound every configuration
+  request, so INSTALL and REMOVE complete while the descriptor port is
+  stalled.
+- A restart key is taken within two cycles of its offer, the reads of the key
+  before it, also when a table write is due.
 - No deadlock.
 
 The model leaves out the other candidates of a key except as cycles that
@@ -191,11 +200,90 @@ most every 4 cycles rather than every 2P = 2 cycles of the reduced ident,
 because at one arrival per slot configuration and the sweep would never get a
 slot. The block leaves three slots of four to them.
 
+Restart keys
+~~~~~~~~~~~~
+
+Release 1.1 lets the first key of a restarted port go ahead of a table write
+that is due (``issue_write`` yields while ``key_valid`` and ``key_restart``
+are set). A normal key still yields to the write. Restart keys also overtake
+other keys at the fetch stage, but the model offers keys abstractly and has
+no fetch stage, so only the priority over the table write is new to it.
+
+A restart key stays offered from its first cycle until ident takes it, and no
+other key is offered meanwhile. It is offered only with a free reservation,
+because ``key_valid`` needs ``dsc_credit``, and only the key itself can then
+take that reservation. Ident takes it in the first cycle without a candidate
+read, so it skips the ``KEY_GAP`` pause of normal keys. In the block a key and
+a due write meet in the cycle after the last candidate, and a restart key held
+back by the pause would leave that cycle to the write and hide the priority.
+
+Restart keys are offered only while a configuration request is in progress,
+at most four per request. In the block a port gives one restart key per port
+reset. Its next one needs another reset and a frame that commits more than 60
+core cycles after that reset is released, so two restart keys of one port are
+more than 120 cycles apart. A block INSTALL takes about 85 cycles at most
+(the drain of 33, the slot within 7, the table write within 41 and the two
+flag cycles), so one restart key per port, four in all, is what a request can
+meet. Restart keys at any time did not fit the time limit (see Results).
+
+The table write waits for the reads of a key in progress, at most
+``CANDIDATES`` = 2 cycles. It then waits for every restart key that ident
+takes while it is due, each adding its take cycle and its two reads. The chain
+ends when a restart key finds no free reservation. A key holds its
+reservation for at least 9 cycles, through ``ARR_LATENCY``, its slot and the
+push, until the descriptor leaves, so at most ``DSC_DEPTH`` = 2 keys are taken
+3 cycles apart. The longest wait is two restart keys back to back from the
+first cycle of ``tab_req``, ``DSC_DEPTH * (CANDIDATES + 1)`` = 6 cycles. With
+a key already in progress only one restart key fits, and the wait is 2 + 3 =
+5 cycles. INSTALL adds its fixed steps and its slot to this.
+
+.. list-table:: INSTALL, request to flag set, in cycles
+   :header-rows: 1
+
+   * - step
+     - without restart keys
+     - with restart keys
+   * - flag clear
+     - 1
+     - 1
+   * - drain
+     - 5
+     - 5
+   * - state and counter slot, entered on an odd cycle, three slots lost
+     - 8
+     - 8
+   * - table write, grant included
+     - 3
+     - 7
+   * - flag set
+     - 1
+     - 1
+   * - total (``INSTALL_CYCLES``)
+     - 18
+     - 22
+
+In the block the queue does not cut the chain short. Keys 2P apart hold at
+most three of its 8 reservations while ``dsc_ready`` is 1, so four restart
+keys, one per port, can delay the table write by (1 + 4) 2P = 40 cycles.
+Units and their interfaces, section ident, still gives one key (2P cycles) as
+the longest wait of ``tab_req``, which is the figure of release 1.0.
+
+For restart keys the model leaves out the fetch stage (the restart fetch, the
+dropped keys and each port's order), restart keys outside a configuration
+request, and chains of more than two restart keys against one table write,
+which its queue of two cuts short. The block's chain of four above is worked
+out by hand. Restart keys can follow each other 3 cycles apart in the
+model, closer than normal keys, which never happens in the block. The slot
+waits still hold at three slots.
+
 Results
 -------
 
 Both models run with 4 threads and ``--pack-state off``, compiled with
-``cc -O2 -mcx16``.
+``cc -O3 -mcx16``. Release 1.1 moved from ``-O2`` to ``-O3``, which takes 30
+to 40% off every run at the same states (the in-order recovery run went from
+133 s to 81 s on the same machine). Times given below for earlier runs were
+taken at ``-O2``.
 
 .. list-table::
    :header-rows: 1
@@ -208,23 +296,104 @@ Both models run with 4 threads and ``--pack-state off``, compiled with
    * - recovery, paths in order
      - 39,567,959
      - 172,101,119
-     - 124 s
+     - 81 s
      - no error
    * - recovery, paths that reorder
      - 25,443,060
      - 118,374,619
-     - 88 s
+     - 60 s
      - no error
    * - slot
-     - 33,961,456
-     - 232,422,176
-     - 174 s
+     - 24,380,644
+     - 175,311,448
+     - 97 s
      - no error
+
+``make model`` builds and runs all three in 4 min 4 s, against 6 min 37 s
+for the release 1.0 models at ``-O2``. It fails on a time-out of any run
+(``MODEL_LIMIT``, 300 s) or on any result other than no error.
 
 The slot model first ran with P = 2 and all four candidate positions and
 passed 50 million states in 8 minutes. We cut it to the sizes above to stay
-under five minutes. ``make model`` runs all three and fails on a time-out
-(``MODEL_LIMIT``, 300 s) or on any result other than no error.
+under five minutes.
+
+For release 1.1 we first changed two encodings of the slot model. Neither
+changes a check, and together they cut the states of the release 1.0 model
+to little more than a third:
+
+- The two lookups are kept in age order, the older in ``lookup[0]``. A new
+  lookup used to take whichever entry was free, so most states with a lookup
+  in flight were held twice.
+- Serials count places from the oldest decision in flight instead of running
+  modulo 2, and a push moves every later decision up one place. A decision
+  must still be the oldest when it is pushed, and the global serial no longer
+  doubles the states.
+
+Restart keys offered at any time, with two refilled at each table write,
+passed 65 million states in 300 s without finishing. Offering them only
+during configuration requests keeps the part that meets the table write and
+the configuration slot, and the run fits the limit.
+
+.. list-table:: slot model runs, 4 threads
+   :header-rows: 1
+
+   * - slot model
+     - states
+     - time
+   * - release 1.0
+     - 33,961,456
+     - 171 s at ``-O2``
+   * - lookups in age order, relative serials, no restart keys
+     - 12,412,472
+     - 62 s at ``-O2``, 43 s at ``-O3``
+   * - restart keys at any time, two per table write
+     - over 65 million, not finished
+     - over 300 s at ``-O2``
+   * - restart keys during requests, four per request
+     - 21,976,484
+     - 85 s at ``-O3``
+   * - as committed, with the INSTALL cycle count
+     - 24,380,644
+     - 97 s at ``-O3``
+
+Every bound of the committed model is reached. A copy with the bound one
+lower fails, and a copy without restart keys (``RESTART_KEYS`` 0) gives the
+bounds that they raise. These copies are not part of ``make model``.
+
+.. list-table:: slot model bounds
+   :header-rows: 1
+
+   * - bound
+     - release 1.0 model
+     - without restart keys
+     - with restart keys
+     - one lower fails with
+   * - slot wait, configuration or sweep
+     - 4 slots
+     - 3 slots
+     - 3 slots
+     - sweep waits too long for a slot, 15 steps
+   * - table write (``TABLE_WAIT_MAX``)
+     - 5 cycles
+     - 2 cycles
+     - 6 cycles
+     - table write waits too long, 23 steps (10 without restart keys)
+   * - INSTALL, request to flag set (``INSTALL_CYCLES``)
+     - not checked
+     - 18 cycles
+     - 22 cycles
+     - INSTALL takes too long, 26 steps
+   * - restart key offered (``RESTART_WAIT_MAX``)
+     - not modelled
+     - not applicable
+     - 2 cycles
+     - restart key waits too long, 4 steps
+
+The release 1.0 column gives the bounds that model checked. The copy without
+restart keys passes with 2 and 18 in 12,972,344 states. With one restart key
+per request the table write reaches 5 cycles, as worked out in Restart keys,
+and a second one brings it to 6. More than two add nothing at these sizes,
+because a third restart key in a row finds no reservation.
 
 The recovery model with paths that reorder passed 167 million states in ten
 minutes without finishing when it had the counters of the in-order run. We
@@ -234,8 +403,8 @@ only the counters, which hold no recovery state:
 - Passed and discarded wrap at 2 instead of 4. With these alone the run takes
   43,202,468 states and 148 s.
 - The resets counter saturates at 1 instead of 2. No check reads it, and this
-  brings the run to 88 s, which leaves a margin under the limit when the
-  machine is busy.
+  brings the run to 88 s (60 s at ``-O3``), which leaves a margin under the
+  limit when the machine is busy.
 
 The cut loses little. The passed-plus-discarded check no longer sees a
 miscount by an even number in the reordering run, but the counting does not
@@ -333,7 +502,8 @@ Late pass left out of the history (planted)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Variant 3 passes a frame behind RecovSeqNum without setting its history bit.
-It runs with paths that reorder and fails in 7 steps:
+It runs with paths that reorder and fails in 5 to 7 steps over our runs, for
+example:
 
 .. code-block:: text
 
@@ -345,18 +515,18 @@ It runs with paths that reorder and fails in 7 steps:
    path 0 delivers 2    d = -1, bit 1 clear, pass, bit left clear
    path 1 delivers 2    duplicate passed
 
-The same variant finds no error with paths in order (47,417,869 states,
-158 s). There the other copy of a late frame has already been decided or
+The same variant finds no error with paths in order (47,417,869 states, 158 s
+at ``-O2``). There the other copy of a late frame has already been decided or
 lost, so the history bit of a late pass is never read again, and only the
-reordering run checks it. Testbench case: on one port send 3 before 2, then
-2 on the other port, with ``HISTORY_LENGTH`` 3, and expect pass (3), pass
-(2) and a discard for the second copy of 2.
+reordering run checks it. Testbench case: on one port send 3 before 2, then 2
+on the other port, with ``HISTORY_LENGTH`` 3, and expect pass (3), pass (2)
+and a discard for the second copy of 2.
 
 Distance without wrap (planted)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Variant 1 takes d = s - RecovSeqNum without the 16-bit wrap. It fails in 15
-to 18 steps over our runs: RecovSeqNum reaches the top of the space, and the next number after
+Variant 1 takes d = s - RecovSeqNum without the 16-bit wrap. It fails in 13
+to 19 steps over our runs: RecovSeqNum reaches the top of the space, and the next number after
 the wrap comes out as a large negative distance and is discarded as rogue.
 Testbench case: a stream whose numbers run through 0xFFFF to 0 with losses
 on both paths, expecting every first copy to pass.
@@ -365,31 +535,61 @@ No forwarding (planted)
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Variant 1 of the slot model drops the bypass. It fails in 6 to 9 steps over
-our runs. In the 9-step trace WRITE_STATE of handle 1 takes a slot, a sweep
+our runs. In one 9-step trace WRITE_STATE of handle 1 takes a slot, a sweep
 of handle 1 takes the next one, and a READ_STREAM of handle 1 in the slot
 after that reads the macro before the sweep's write, so it returns a stale
-state. Testbench case: configuration and sweep
-slots back to back on one handle, then READ_STREAM of it.
+state. In the 9-step trace of the release 1.1 model two sweep slots of one
+handle follow each other, and the second reads the macro before the first
+has written it. Testbench case: configuration and sweep slots back to back
+on one handle, then READ_STREAM of it.
 
 Drain one cycle short (planted)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Variant 2 drains ``ARR_LATENCY - 2`` cycles. It fails in 11 steps: ident takes
-a key of handle 1 and reads its candidate in the cycle that clears the flag,
-so it hits the old entry. The drain ends and the INSTALL state write gets the
-slot in the same cycle that the arrival appears. The arrival takes the next
-slot and forwards the new stream's state, and its update lands on the new
-stream. Testbench case: INSTALL of a handle while a frame of its old stream
-is in ident with its candidate read just before the clear. The frame must hit
-the old entry and the new stream's counters must read as installed.
+Variant 2 drains ``ARR_LATENCY - 2`` cycles. It fails in 11 to 13 steps: ident
+takes a key of handle 1 and reads its candidate in the cycle that clears the
+flag, so it hits the old entry. The drain ends and the INSTALL state write
+gets the slot in the same cycle that the arrival appears. The arrival takes
+the next slot and forwards the new stream's state, and its update lands on the
+new stream. Testbench case: INSTALL of a handle while a frame of its old
+stream is in ident with its candidate read just before the clear. The frame
+must hit the old entry and the new stream's counters must read as installed.
 
 Keys without reservation (planted)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Variant 3 lets ident take keys without a reservation. It fails in 19 steps:
-with ``dsc_ready`` low, three keys are taken, and the third decision finds
-the queue full. The engine has no backpressure, so the decision would be
-lost, and a stalling engine would instead hold the barrier of a pending
-INSTALL. Testbench case: hold ``dsc_ready`` low with keys waiting on all
-ports, run INSTALL and READ_STREAM, and expect both responses and exactly
-``DSC_DEPTH`` descriptors.
+Variant 3 lets ident take keys without a reservation. It fails in 17 to 20
+steps over our runs: with ``dsc_ready`` low, three keys are taken, and the
+third decision finds the queue full. The engine has no backpressure, so the
+decision would be lost, and a stalling engine would instead hold the barrier
+of a pending INSTALL. Testbench case: hold ``dsc_ready`` low with keys
+waiting on all ports, run INSTALL and READ_STREAM, and expect both responses
+and exactly ``DSC_DEPTH`` descriptors.
+
+This variant offers one restart key per request instead of four. Without
+reservations a chain of restart keys is not cut short by the queue, and with
+four the table write's bound failed first in one of our runs (20 steps).
+
+Table write ahead of a restart key (planted)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Variant 4 lets the table write take a free cycle although a restart key is
+offered, which is the order of release 1.0. Only the restart key's bound
+catches it. With that bound raised to 20 cycles the variant passes every other
+check in 24,174,788 states. It fails in 9 to 17 steps over our runs, with the
+restart key waiting 3 cycles. The 9-step trace:
+
+.. code-block:: text
+
+   INSTALL of handle 1 requested
+   4 cycles                     flags cleared, drain
+   key taken                    one cycle before the drain ends
+   restart key offered          waits, candidate read, drain ends
+   cycle                        waits, candidate read, INSTALL slot granted
+   cycle                        table write due, takes the free cycle
+
+Testbench case: restart a port so that its first key becomes valid while
+``ident`` reads the candidates of another key, and run INSTALL so that
+``tab_req`` rises before the last of those reads. Expect ``key_take`` of the
+restart key in the first cycle after the reads and ``tab_gnt`` one key
+later.

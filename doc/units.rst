@@ -222,9 +222,10 @@ Core: ``ident``
   u_stab1, u_stab2 and u_stab3) that are registered apart and combined a
   cycle later. A hit also needs the entry's profile field to equal the
   candidate's profile.
-- ``tab_req`` waits at most one key (2P cycles); ``tab_gnt`` then pulses in a
-  cycle with no candidate read, and the four macros are written at that edge.
-  A key that is ready then waits that one cycle.
+- ``tab_req`` waits at most one key (2P cycles), and 2P more for each
+  restart key taken back to back ahead of it (release 1.1); ``tab_gnt`` then
+  pulses in a cycle with no candidate read, and the four macros are written
+  at that edge. A running key that is ready then waits that one cycle.
 - Keys follow each other every 2P cycles when they wait. ``arr_valid``
   pulses once per key, in key order, at most once every 2P cycles.
 

@@ -193,7 +193,13 @@ verdict keepout:cells [expr {[llength $intruders] == 0}] \
   "[llength $intruders] cells unplaced or within $target_halo um of a pinless macro edge [lrange $intruders 0 4]"
 
 # Channel fill stays near the placer's cap.
+# The ceiling binds the placer. A routed layout holds clock buffers, repair
+# cells, decap and fill in the channels, so there it is not judged.
 foreach pair $macro_pairs {
+  if {$stage eq "routed"} {
+    puts "SKIP channel: the placer's ceiling is judged on the placed layout only"
+    break
+  }
   set unit [lindex $pair 0]
   if {![dict exists $channels $unit]} { continue }
   lassign [dict get $channels $unit] lx ly ux uy
@@ -301,10 +307,13 @@ foreach net [$block getNets] {
     }
   }
   set wire [$net getWire]
-  if {$wire ne "NULL" && ![[$net getSigType] in {POWER GROUND}]} {
-    foreach shape [$wire getShapes] {
-      if {[$shape isVia]} { continue }
-      set layer [[$shape getTechLayer] getName]
+  if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    for {set opcode [$decoder next]} {$opcode != $odb::dbWireDecoder_END_DECODE} {set opcode [$decoder next]} {
+      if {$opcode ni [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                           $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_RECT]} { continue }
+      set layer [[$decoder getLayer] getName]
       if {$layer ni $allowed_layers} { lappend wrong "[$net getName] wire on $layer" }
     }
   }

@@ -15,7 +15,8 @@ import random
 import re
 import sys
 
-WIDTH = 512
+WIDTH = 8192
+RARE = 192     # a value with fewer ones or zeros than this is not trusted to match
 MASK = (1 << WIDTH) - 1
 
 # LIBERTY
@@ -191,8 +192,16 @@ def is_tie(library, cell):
     return info is not None and any(function in ('0', '1') for function in info['outputs'].values())
 
 
+SALT = ['']
+
+
 def anchor_value(key):
-    return random.Random(repr(key)).getrandbits(WIDTH)
+    return random.Random(SALT[0] + repr(key)).getrandbits(WIDTH)
+
+
+def rare(value):
+    ones = bin(value).count('1')
+    return ones < RARE or ones > WIDTH - RARE
 
 
 def simulate(netlist, library, functions):
@@ -355,7 +364,7 @@ class RoutedGraph:
                 continue
             fan_in.add(net)
             stack += [input_net for _, input_net in self.gate[net][1]]
-        candidates = [net for net in fan_in if self.value[net] not in synth_values]
+        candidates = [net for net in fan_in if self.value[net] not in synth_values and not rare(self.value[net])]
 
         # Changed registers reached from each net, as bit masks, in both netlists
         index = {}
@@ -423,7 +432,7 @@ class RoutedGraph:
         for net in candidates:
             by_reach[routed_reach[net]].append(net)
         novel = [net for net in synth_nets if synth_value[net] not in routed_values and synth_reach[net]
-                 and is_logic(library, synth.insts[synth.driver[net][0]][0])]
+                 and not rare(synth_value[net]) and is_logic(library, synth.insts[synth.driver[net][0]][0])]
         novel.sort(key=lambda net: (-bin(synth_reach[net]).count('1'), -synth_level[net]))
         substitutions = []
         used = set()
@@ -455,8 +464,6 @@ class RoutedGraph:
                     for distance, _, _, net, inverted in ranked[:6]:
                         new_value = wanted ^ MASK if inverted else wanted
                         fixed, broken, trial = self.trial(net, new_value, target)
-                        if 'ECO_TRACE' in __import__('os').environ and bin(wanted_reach).count('1') > 100:
-                            print(f'trial {synth_net} reach {bin(wanted_reach).count("1")} at {net} d {distance} fixed {fixed} broken {broken}', file=sys.stderr)
                         if fixed >= least and not broken:
                             print(f'eco_netlist: patch point {net} takes {"inverted " if inverted else ""}{synth_net}: '
                                   f'{fixed} registers fixed', file=sys.stderr)
@@ -579,9 +586,11 @@ def main():
     for point, _, _ in substitutions:
         graph.value[point] = routed_value[point]
     routed_value = graph.value
+    # Rare values (a wide compare, say) look alike under random simulation,
+    # so a net with one is always built from gates and never matched.
     by_value = collections.defaultdict(list)
     for net, value in routed_value.items():
-        if net in routed.driver:
+        if net in routed.driver and not rare(value):
             by_value[value].append(net)
 
     # Of the routed nets that carry a value, the one nearest its source comes
@@ -833,7 +842,12 @@ def main():
     # SELF-CHECK
     # The edited netlist is simulated again from the same register values,
     # and every register, macro and port input must match synthesis.
+    # Fresh register values, so that a match that held by chance in the
+    # search does not hold here too.
+    SALT[0] = 'check '
     patched_value = simulate(patched, library, functions)
+    synth_value = simulate(synth, library, functions)
+    rare_pins = 0
     mismatches = 0
     for key, synth_name in synth_regs.items():
         cell, pins = synth.insts[synth_name]
@@ -842,6 +856,8 @@ def main():
         for pin, net in pins.items():
             if is_output(library, cell, pin) or pin in skip_pins or pin in ('CLK', 'RESET_B'):
                 continue
+            if rare(synth_value[net]):
+                rare_pins += 1
             if patched_value.get(routed_pins.get(pin)) != synth_value[net]:
                 mismatches += 1
                 print(f'eco_netlist: {routed_name}/{pin} differs after the edits', file=sys.stderr)
@@ -849,6 +865,8 @@ def main():
         if not port.startswith('scan_out') and patched_value.get(port) != synth_value.get(port):
             mismatches += 1
             print(f'eco_netlist: port {port} differs after the edits', file=sys.stderr)
+    print(f'eco_netlist: {rare_pins} register pins carry rare values, which random simulation '
+          f'does not tell apart; the equivalence check covers them', file=sys.stderr)
     if mismatches:
         if 'ECO_DEBUG' in __import__('os').environ:
             synth_by_value = {value: net for net, value in synth_value.items()}

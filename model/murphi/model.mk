@@ -3,7 +3,7 @@
 MODEL_BUILD := $(BUILD)/model
 MODEL_LIMIT := 300
 RUMUR_FLAGS := --threads 4 --pack-state off
-MODEL_CC := cc -O2 -mcx16
+MODEL_CC := cc -O3 -mcx16
 
 .PHONY: model model-variants
 
@@ -56,3 +56,4 @@ model-variants: $(MODEL_BUILD)/recovery_reorder.m
 	$(call model_variant,slot,1,stale)
 	$(call model_variant,slot,2,frame updates a stream that it did not hit)
 	$(call model_variant,slot,3,descriptor queue overflow)
+	$(call model_variant,slot,4,restart key waits too long)

@@ -1,6 +1,7 @@
 -- SIZES
 const
-  VARIANT : 0;         -- 0 as planned, 1 no forwarding, 2 short drain, 3 no reservation
+  VARIANT : 0;         -- 0 as planned, 1 no forwarding, 2 short drain, 3 no reservation,
+                       -- 4 table write ahead of a restart key
   HANDLES : 2;
   GENS : 2;            -- installs of one handle told apart
   VALUES : 2;          -- state and counter data, modulo
@@ -11,15 +12,22 @@ const
   DRAIN : 5;           -- DRAIN_CYCLES
   SHORT_DRAIN : 4;
   DSC_DEPTH : 2;
-  SLOT_WAIT_MAX : 4;   -- slots a configuration or sweep request may wait
-  TABLE_WAIT_MAX : 5;  -- cycles from tab_req to tab_gnt
-  SERIALS : 2;         -- key order, modulo
+
+  -- Variant 3 takes one restart key per request. Its keys hold no reservation,
+  -- so longer chains of restart keys also break the table write's bound, and
+  -- the run could stop there before the overflow that the variant is for.
+  RESTART_KEYS : (VARIANT = 3) ? 1 : 4;   -- per configuration request
+  SLOT_WAIT_MAX : 3;   -- slots a configuration or sweep request may wait
+  RESTART_WAIT_MAX : CANDIDATES;   -- cycles a restart key is offered
+  TABLE_WAIT_MAX : DSC_DEPTH * (CANDIDATES + 1);   -- tab_req to tab_gnt
+  INSTALL_CYCLES : 1 + DRAIN + (2 * SLOT_WAIT_MAX + 2) + (TABLE_WAIT_MAX + 1) + 1;
+  IN_FLIGHT : 4;       -- decisions from take to push, also without reservations
 
 type
   handle_t : scalarset(HANDLES);
   gen_t : 0..GENS-1;
   value_t : 0..VALUES-1;
-  serial_t : 0..SERIALS-1;
+  serial_t : 0..IN_FLIGHT;   -- place in key order, 0 the oldest decision in flight
   cand_t : 0..POSITIONS-1;
   kind_t : enum { ARRIVAL, CONFIG, SWEEP };
   op_t : enum { READ_STREAM, WRITE_STATE, INSTALL, REMOVE };
@@ -74,11 +82,19 @@ type
     gen : gen_t;         -- gen of the entry being installed
     drain : 0..DRAIN;
     wait : 0..TABLE_WAIT_MAX;
+    cycles : 0..INSTALL_CYCLES;   -- since the request, INSTALL only
   end;
 
   sweep_r : record
     busy : boolean;
     handle : handle_t;
+  end;
+
+  restart_r : record
+    busy : boolean;      -- offered and not yet taken
+    handle : handle_t;
+    cand : cand_t;
+    wait : 0..RESTART_WAIT_MAX;
   end;
 
 var
@@ -91,7 +107,7 @@ var
   count_mem : array [handle_t] of value_t;
 
   -- ident and the slot pipeline
-  lookup : array [0..1] of lookup_r;
+  lookup : array [0..1] of lookup_r;   -- lookup[0] is the older
   arrival : arrival_r;
   capture : capture_r;
   result : result_r;
@@ -106,12 +122,13 @@ var
   -- requesters
   config : config_r;
   sweep : sweep_r;
+  restart : restart_r;
+  restart_budget : 0..RESTART_KEYS;
 
   -- abstract stream state after every slot so far
   stream : array [handle_t] of state_r;
   stream_count : array [handle_t] of value_t;
-  key_serial : serial_t;
-  push_serial : serial_t;
+  key_serial : serial_t;     -- place of the next key taken
 
 -- HELPERS
 function drain_cycles() : 0..DRAIN;
@@ -119,10 +136,27 @@ begin
   return (VARIANT = 2) ? SHORT_DRAIN : DRAIN;
 end;
 
+function credit() : boolean;
+begin
+  return VARIANT = 3 | reserved < DSC_DEPTH;
+end;
+
 procedure config_done();
 begin
   undefine config;
   config.step := IDLE;
+  restart_budget := RESTART_KEYS;
+end;
+
+-- Serials are kept relative to the oldest decision in flight, so a push moves
+-- every later decision one place up. Absolute serials would double the states.
+procedure serials_advance();
+begin
+  for i : 0..1 do
+    if lookup[i].busy then lookup[i].serial := lookup[i].serial - 1; end;
+  end;
+  if arrival.busy then arrival.serial := arrival.serial - 1; end;
+  key_serial := key_serial - 1;
 end;
 
 -- SLOT UPDATE (odd cycles)
@@ -156,8 +190,8 @@ begin
   write := true;
   switch capture.kind
   case ARRIVAL:
-    assert capture.serial = push_serial "decision out of key order";
-    push_serial := (push_serial + 1) % SERIALS;
+    assert capture.serial = 0 "decision out of key order";
+    serials_advance();
     assert queued < DSC_DEPTH "descriptor queue overflow";
     queued := queued + 1;
     if capture.hit then
@@ -283,8 +317,7 @@ begin
 end;
 
 -- CLOCK
-procedure cycle_begin(var step : step_t; var table_write : boolean);
-var read_now : boolean;
+procedure cycle_begin(var step : step_t; var read_now : boolean);
 begin
   -- registered requests as they stand at the start of the cycle
   step := config.step;
@@ -305,54 +338,81 @@ begin
       if lookup[i].age <= CANDIDATES then read_now := true; end;
     end;
   end;
-  for i : 0..1 do
-    if lookup[i].busy & lookup[i].age = ARR_LATENCY then
-      assert !arrival.busy "arrival overrun";
-      arrival.busy := true;
-      arrival.hit := lookup[i].hit;
-      arrival.handle := lookup[i].handle;
-      if lookup[i].hit then arrival.gen := lookup[i].gen; end;
-      arrival.serial := lookup[i].serial;
-      undefine lookup[i];
-      lookup[i].busy := false;
-    end;
+  if lookup[0].busy & lookup[0].age = ARR_LATENCY then
+    assert !arrival.busy "arrival overrun";
+    arrival.busy := true;
+    arrival.hit := lookup[0].hit;
+    arrival.handle := lookup[0].handle;
+    if lookup[0].hit then arrival.gen := lookup[0].gen; end;
+    arrival.serial := lookup[0].serial;
+    lookup[0] := lookup[1];
+    undefine lookup[1];
+    lookup[1].busy := false;
   end;
-
-  -- ident: table write in a cycle without a candidate read
-  table_write := false;
-  if step = TABLE_WRITE then
-    if !read_now then
-      table_write := true;
-    else
-      assert config.wait < TABLE_WAIT_MAX "table write waits too long";
-      config.wait := config.wait + 1;
-    end;
-  end;
+  assert !(lookup[1].busy & lookup[1].age = ARR_LATENCY) "lookups out of order";
 end;
 
 -- ident: take a key with a reserved queue entry
-procedure take(h : handle_t; c : cand_t; step : step_t);
-var free : 0..2;
+procedure take(h : handle_t; c : cand_t);
+var free : 0..1;
 begin
+  assert !lookup[1].busy "ident overrun";
+  free := lookup[0].busy ? 1 : 0;
+  lookup[free].busy := true;
+  lookup[free].age := 0;
+  lookup[free].handle := h;
+  lookup[free].cand := c;
+  undefine lookup[free].hit;
+  undefine lookup[free].gen;
+  lookup[free].serial := key_serial;
+  key_serial := key_serial + 1;
+  if VARIANT != 3 then reserved := reserved + 1; end;
+end;
+
+-- A normal key waits KEY_GAP cycles after the last take and yields to a due
+-- table write. The table write goes in a cycle without a candidate read.
+procedure key_issue(h : handle_t; c : cand_t; step : step_t; read_now : boolean;
+                    var table_write : boolean);
+begin
+  table_write := step = TABLE_WRITE & !read_now;
   if (forall i : 0..1 do !lookup[i].busy | lookup[i].age >= KEY_GAP end)
-     & step != TABLE_WRITE & (VARIANT = 3 | reserved < DSC_DEPTH) then
-    free := 2;
-    for i : 0..1 do if !lookup[i].busy then free := i; end; end;
-    assert free < 2 "ident overrun";
-    lookup[free].busy := true;
-    lookup[free].age := 0;
-    lookup[free].handle := h;
-    lookup[free].cand := c;
-    undefine lookup[free].hit;
-    undefine lookup[free].gen;
-    lookup[free].serial := key_serial;
-    key_serial := (key_serial + 1) % SERIALS;
-    if VARIANT != 3 then reserved := reserved + 1; end;
+     & step != TABLE_WRITE & credit() then
+    take(h, c);
+  end;
+end;
+
+-- A restart key goes as soon as ident has read the last candidate of the key
+-- before, without the KEY_GAP pause, and ahead of a due table write. The write
+-- yields only to a key that can be taken, with its reservation.
+procedure restart_issue(step : step_t; read_now : boolean;
+                        var table_write : boolean);
+var go : boolean;
+begin
+  go := restart.busy & !read_now & credit();
+  if VARIANT = 4 then
+    table_write := step = TABLE_WRITE & !read_now;
+    go := go & !table_write;
+  else
+    table_write := step = TABLE_WRITE & !read_now & !go;
+  end;
+
+  if go then
+    take(restart.handle, restart.cand);
+    undefine restart;
+    restart.busy := false;
+  elsif restart.busy then
+    assert restart.wait < RESTART_WAIT_MAX "restart key waits too long";
+    restart.wait := restart.wait + 1;
   end;
 end;
 
 procedure cycle_end(step : step_t; table_write : boolean; ready : boolean);
 begin
+  if config.step != IDLE & config.op = INSTALL then
+    assert config.cycles < INSTALL_CYCLES "INSTALL takes too long";
+    config.cycles := config.cycles + 1;
+  end;
+
   -- configuration steps
   switch step
   case FLAG_CLEAR:
@@ -374,6 +434,9 @@ begin
       entry[config.handle] := config.gen;
       config.step := FLAG_SET;
       undefine config.wait;
+    else
+      assert config.wait < TABLE_WAIT_MAX "table write waits too long";
+      config.wait := config.wait + 1;
     end;
   case FLAG_SET:
     valid[config.handle] := true;
@@ -391,13 +454,35 @@ begin
 end;
 
 ruleset h : handle_t; c : cand_t; ready : boolean do
-  rule "cycle with a key offered" true
+  rule "cycle with a key offered"
+    !restart.busy
   ==>
   var step : step_t;
+  var read_now : boolean;
   var table_write : boolean;
   begin
-    cycle_begin(step, table_write);
-    take(h, c, step);
+    cycle_begin(step, read_now);
+    key_issue(h, c, step, read_now, table_write);
+    cycle_end(step, table_write, ready);
+  end;
+
+  -- A restart key comes only while a configuration request is in progress, and
+  -- only with a free reservation because key_valid needs dsc_credit. It stays
+  -- offered until ident takes it, and no other key is offered meanwhile.
+  rule "cycle with a restart key"
+    !restart.busy & restart_budget > 0 & credit() & config.step != IDLE
+  ==>
+  var step : step_t;
+  var read_now : boolean;
+  var table_write : boolean;
+  begin
+    restart.busy := true;
+    restart.handle := h;
+    restart.cand := c;
+    restart.wait := 0;
+    restart_budget := restart_budget - 1;
+    cycle_begin(step, read_now);
+    restart_issue(step, read_now, table_write);
     cycle_end(step, table_write, ready);
   end;
 end;
@@ -406,9 +491,11 @@ ruleset ready : boolean do
   rule "cycle" true
   ==>
   var step : step_t;
+  var read_now : boolean;
   var table_write : boolean;
   begin
-    cycle_begin(step, table_write);
+    cycle_begin(step, read_now);
+    restart_issue(step, read_now, table_write);
     cycle_end(step, table_write, ready);
   end;
 end;
@@ -421,6 +508,11 @@ ruleset op : op_t; h : handle_t do
   begin
     config.op := op;
     config.handle := h;
+    if op = INSTALL then config.cycles := 0; end;
+
+    -- a restart key still offered from the last request counts here
+    restart_budget := RESTART_KEYS - (restart.busy ? 1 : 0);
+
     if op = INSTALL | op = REMOVE then
       config.step := FLAG_CLEAR;
       if op = INSTALL then config.gen := (entry[h] + 1) % GENS; end;
@@ -473,8 +565,10 @@ begin
   config.step := IDLE;
   undefine sweep;
   sweep.busy := false;
+  undefine restart;
+  restart.busy := false;
+  restart_budget := RESTART_KEYS;
   key_serial := 0;
-  push_serial := 0;
 end;
 
 -- PROPERTIES

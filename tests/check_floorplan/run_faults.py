@@ -74,6 +74,15 @@ def chip_layer(text):
     return text[:start] + body + text[end:]
 
 
+def wire_on_chip_layer(text):
+    start, end = section(text, "NETS")
+    body = text[start:end]
+    match = re.search(r"(\+ ROUTED |NEW )Metal4 ", body)
+    assert match, "no Metal4 wire"
+    body = body[:match.start()] + match.group(1) + "TopMetal2 " + body[match.end():]
+    return text[:start] + body + text[end:]
+
+
 def shrink_core(text):
     rows = list(re.finditer(r"^ROW \S+ \S+ (\d+) (\d+) .*$", text, re.M))
     assert rows, "no rows"
@@ -89,6 +98,8 @@ FAULTS = [
     ("halo", "place", intrude, "FAIL keepout:cells"),
     ("chip_layer", "place", chip_layer, "FAIL layers"),
     ("utilization", "floorplan", shrink_core, "FAIL floorplan:utilization"),
+    ("routed_pin_side", "routed", move_pin, "FAIL pins:sides"),
+    ("routed_wire_layer", "routed", wire_on_chip_layer, "FAIL layers"),
 ]
 
 
@@ -96,10 +107,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
+    parser.add_argument("--routed", help="a routed layout, checked in the routed mode")
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
     sources = {"floorplan": args.floorplan, "place": args.placed}
+    if args.routed:
+        sources["routed"] = args.routed
+    else:
+        print("note: no routed layout given, the routed mode's faults are not run")
     passed = failed = 0
 
     for stage, source in sources.items():
@@ -112,6 +128,8 @@ def main():
             print(f"FAIL clean {stage} layout does not pass:\n{output}")
 
     for name, stage, plant, expected in FAULTS:
+        if stage not in sources:
+            continue
         with open(sources[stage]) as handle:
             text = handle.read()
         try:

@@ -1,0 +1,293 @@
+source [file join [file dirname [info script]] config.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] eco_config.tcl]
+source $::env(PNR_HOOKS)
+set_thread_count $thread_count
+
+read_corner_libraries {slow fast}
+read_db $::env(ECO_START_ODB)
+set ::clock_tree_built 1
+read_layout_constraints
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_dont_use $dont_use
+no_crosstalk_repair
+read_corner_spefs $::env(ECO_START_SPEF) {slow fast}
+foreach line [timing_summary {slow fast}] { puts "eco: release $line" }
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set masters_before [dict create]
+set places_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  dict set places_before [$inst getName] [$inst getLocation]
+}
+
+# NETLIST EDITS
+# The edits come from the comparison of the routed netlist with the new
+# synthesis. Plain fill goes first and is placed again by the final stage.
+# Decap cells stay where they are.
+set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set fill_removed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $fill_masters} {
+    odb::dbInst_destroy $inst
+    incr fill_removed
+  }
+}
+puts "eco: $fill_removed fill cells taken out"
+global_route -start_incremental
+source $::env(ECO_PATCH)
+puts "eco: [llength $eco_new_insts] cells added, [llength $eco_dead] cells to remove"
+
+foreach name $eco_dead {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "eco: no instance $name to remove" }
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend eco_touched_nets [$net getName] }
+  }
+  odb::dbInst_destroy $inst
+}
+
+# SCAN
+# Each new flop goes into its domain's chain just ahead of the nearest flop
+# of the same clock, which then shifts from the new flop's output.
+foreach insert $eco_chain_inserts {
+  lassign $insert name twin
+  set flop [$block findInst $name]
+  set next [$block findInst $twin]
+  set next_scan [$next findITerm SCD]
+  set chain_net [$next_scan getNet]
+  $next_scan disconnect
+  [$flop findITerm SCD] connect $chain_net
+  $next_scan connect [[$flop findITerm Q] getNet]
+  lappend eco_touched_nets [$chain_net getName] [[[$flop findITerm Q] getNet] getName]
+}
+
+# Nets that lost every pin go
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} { continue }
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+
+# PLACEMENT
+# A new cell starts at the middle of the cells it connects to, leaving out
+# clock, reset and scan enable nets, then the legalizer moves only new and
+# resized cells.
+proc connected_centre {inst} {
+  set xs {}
+  set ys {}
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+    if {[llength [$net getITerms]] > 24} { continue }
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell eq $inst || ![$cell isPlaced]} { continue }
+      set box [$other getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  if {![llength $xs]} { return {} }
+  return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+               [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+}
+
+for {set pass 0} {$pass < $eco_place_passes} {incr pass} {
+  foreach inst $eco_new_insts {
+    set centre [connected_centre $inst]
+    if {![llength $centre]} { continue }
+    $inst setLocation {*}$centre
+    $inst setPlacementStatus PLACED
+  }
+}
+foreach inst $eco_new_insts {
+  if {![$inst isPlaced]} { error "eco: [$inst getName] has no placed neighbour" }
+}
+
+# Decap cells within reach of a new cell give way, so that the new logic
+# lands beside what it connects to. The capacitance is made up after the
+# placement.
+set clear [expr {round($decap_clearance * $dbu)}]
+set decap_removed 0
+set decap_boxes {}
+foreach inst $eco_new_insts {
+  lassign [$inst getLocation] x y
+  lappend decap_boxes [list [expr {$x - $clear}] [expr {$y - $clear}] [expr {$x + $clear}] [expr {$y + $clear}]]
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $decap_cells [[$inst getMaster] getName]]} { continue }
+  lassign [$inst getLocation] x y
+  foreach box $decap_boxes {
+    lassign $box x_min y_min x_max y_max
+    if {$x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max} {
+      odb::dbInst_destroy $inst
+      incr decap_removed
+      break
+    }
+  }
+}
+puts "eco: $decap_removed decap cells taken out beside the new cells"
+
+proc legalize_changed {masters_before} {
+  set block [ord::get_db_block]
+  set locked {}
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+      incr changed
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+  return $changed
+}
+
+legalize_changed $masters_before
+
+# The release's parasitics are read again, so that the nets with new or
+# moved pins are estimated from the legal places.
+read_corner_spefs $::env(ECO_START_SPEF) {slow fast}
+
+# REPAIR
+foreach line [timing_summary {slow fast}] { puts "eco: placed $line" }
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
+repair_timing -hold -hold_margin $eco_hold_margin
+set changed [legalize_changed $masters_before]
+puts "eco: $changed cells added or resized"
+foreach line [timing_summary {slow fast}] { puts "eco: repaired $line" }
+
+# Wires of every net whose pins changed or moved are taken up
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set moved [expr {![dict exists $places_before $name] || [dict get $places_before $name] ne [$inst getLocation]
+                   || [dict get $masters_before $name] ne [[$inst getMaster] getName]}]
+  if {!$moved} { continue }
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend eco_touched_nets [$net getName] }
+  }
+}
+set rerouted 0
+foreach name [lsort -unique $eco_touched_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { continue }
+  incr rerouted
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "eco: $rerouted nets rerouted"
+global_route -end_incremental -congestion_report_file $out_dir/6_eco_congestion.rpt
+
+# DECAP
+# The release's decap stays in place but for the cells that gave way. The
+# legalizer inserts decap only into a layout that holds none, so what the
+# new cells displaced is reported, not made up.
+set decap_now 0.0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $decap_cells $master]} {
+    set decap_now [expr {$decap_now + [dict get $decap_cells $master]}]
+  }
+}
+puts [format "eco: decap %.0f pF in place, %.0f pF under the target of %.0f pF" \
+  $decap_now [expr {max(0.0, $decap_target - $decap_now)}] $decap_target]
+
+# ROUTE
+detailed_route -output_drc $out_dir/6_eco_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5
+for {set round 1} {[check_antennas] > 0 && $round <= 3} {incr round} {
+  repair_antennas sg13g2_antennanp -ratio_margin 10
+  detailed_route -output_drc $out_dir/6_eco_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5
+}
+set markers [clean_route]
+
+# RINGS OF WIRE
+# As in the release's repair stage, a cell whose pin holds a ring is
+# mirrored in its row and its nets are routed again.
+set rings [wiring_fault_list]
+if {[llength $rings]} {
+  set mirrored {}
+  global_route -start_incremental
+  foreach ring $rings {
+    lassign $ring name layer x y
+    set point_x [expr {round($x * $dbu)}]
+    set point_y [expr {round($y * $dbu)}]
+    set found ""
+    foreach term [[$block findNet $name] getITerms] {
+      set box [$term getBBox]
+      if {$point_x >= [$box xMin] && $point_x <= [$box xMax] && $point_y >= [$box yMin] && $point_y <= [$box yMax]} {
+        set found [$term getInst]
+      }
+    }
+    if {$found eq ""} { error "eco: no pin of $name holds the ring at ($x, $y)" }
+    $found setOrient [dict get {R0 MY MY R0 MX R180 R180 MX} [$found getOrient]]
+    foreach term [$found getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "eco: ring on $name at ($x, $y), [$found getName] mirrored"
+    lappend mirrored $found
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {$inst ni $mirrored && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  global_route -end_incremental
+  check_placement -verbose
+  detailed_route -output_drc $out_dir/6_eco_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5
+  set markers [clean_route]
+}
+set antennas [check_antennas -report_file $out_dir/6_eco_antenna.rpt]
+puts "eco: $markers router markers, $antennas antenna violations, [wiring_faults] wiring faults"
+
+# CHANGES
+# Cells of the release that the ECO removed, moved or resized, by name,
+# for the frozen check's exceptions.
+set changes [open $out_dir/6_eco_changes.txt w]
+set seen [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  dict set seen $name 1
+  set master [[$inst getMaster] getName]
+  if {$master in $fill_masters} { continue }
+  if {![dict exists $masters_before $name]} {
+    puts $changes "added $name $master"
+  } elseif {[dict get $masters_before $name] ne $master} {
+    puts $changes "resized $name $master"
+  } elseif {[dict get $places_before $name] ne [$inst getLocation]} {
+    puts $changes "moved $name $master"
+  }
+}
+dict for {name master} $masters_before {
+  if {![dict exists $seen $name] && $master ni $fill_masters} { puts $changes "removed $name $master" }
+}
+puts $changes "rerouted $rerouted"
+close $changes
+
+# The database takes the place of the routed stage in the ECO's folder, so
+# that the release's repair, final, GDS and view stages run on it.
+write_db $out_dir/6_route.odb
+write_def $out_dir/6_route.def
+
+write_corner_spefs $out_dir/6_route
+read_corner_spefs $out_dir/6_route {slow fast}
+foreach line [timing_summary {slow fast}] { puts "eco: after $line" }
