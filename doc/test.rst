@@ -92,18 +92,23 @@ the mutant runs:
   after its last word. Writes of different handles are placed on their
   own, so their order against each other is not checked.
 - ``make sim_seeds`` runs every run at seeds 1 to 40 (sign-off runs seed
-  1). 235 of 240 pass. The five misses are all in ``workload`` (seeds 10,
-  20, 25, 26 and 27), where a port's first frame after a restart took 41 to
-  45 cycles against the bound of 40. In each, two keys of other ports were
-  decided ahead of it, because another port had restarted a few cycles
-  before or after and its first key took the same priority. The interface
-  gives the restarted port's key the next fetch, which holds the bound
-  against keys of running ports but not against a second restarted port.
-  Between two restarted ports the round robin decides, whatever their
-  commit order, and with two keys ahead a key needs
-  about 47 cycles, so no fetch order holds the bound for every frame when
-  two ports restart together. The requirement is missed there, and the row
-  ``restart-collision`` in ``signoff/pending`` holds it.
+  1). On release 1.0, 235 of 240 passed. The five misses were in
+  ``workload`` (seeds 10, 20, 25, 26 and 27), where a port's first frame
+  after a restart took 41 to 45 cycles against the bound of 40, with a
+  second restarted port's key and a running key fetched ahead of it. Release
+  1.1 (the restart ECO, ``eco/``) changes the fetch so that a restart fetch
+  drops the running keys not yet taken, and adds the ``collision`` run;
+  ``make eco_sim_seeds`` passes all 280 runs of its seven runs at seeds 1
+  to 40. Three restarted ports whose first frames commit within 8 cycles
+  still take up to 48 cycles, which the interface document states and
+  ``restart-collision`` in ``signoff/pending`` keeps open.
+- The ECO's test patch checks an overtaken key's 8 (10) cycles only when it
+  is the one key overtaken. Where two keys are overtaken together, or where
+  a key from before a port's reset may have taken the restart priority, the
+  bench counts the case and does not bound it.
+- The unit testbenches are those of release 1.0. They do not drive the new
+  ports of ``key_fetch``, ``kbuf_reader`` and ``ident`` (design review
+  ER-7); the new logic is tested by the top-level runs only.
 - Three mutants survive the default draw, and each was judged to change no
   behaviour that the specification fixes: the profile 1 mask gate with an
   inverted clock (the bank loads half a cycle early from stable data), a

@@ -124,25 +124,23 @@
    output logic        word_valid,
    output logic [2:0]  word_index,
    output logic [31:0] word_data
-@@ -38,6 +41,25 @@
+@@ -38,6 +41,23 @@
      );
    end
  
 +  // RELEASE POINTER
 +
 +  // A slot is released when ident takes its key, not when its last word is
-+  // read, so that a dropped fetch can read the slot again.
-+  logic [5:0] release_gray;
++  // read, so that a dropped fetch can read the slot again. A drop never
++  // comes with a release, so it rewinds to the registered pointer.
 +  logic [4:0] release_slot_q;
-+
-+  assign release_gray = release_slot ? gray_increment(rd_ptr_gray) : rd_ptr_gray;
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      rd_ptr_gray <= 6'd0;
 +      release_slot_q <= 5'd0;
 +    end else if (release_slot) begin
-+      rd_ptr_gray <= release_gray;
++      rd_ptr_gray <= gray_increment(rd_ptr_gray);
 +      release_slot_q <= release_slot_q + 5'd1;
 +    end
 +  end
@@ -150,7 +148,7 @@
    // FETCH POINTER
  
    logic [5:0] fetch_gray_q;
-@@ -45,12 +67,17 @@
+@@ -45,12 +65,17 @@
    logic       ready_q;
  
    assign key_avail = ready_q & (wr_ptr_sync != fetch_gray_q);
@@ -162,13 +160,13 @@
        fetch_slot_q <= 5'd0;
        ready_q <= 1'b1;
 +    end else if (drop) begin
-+      fetch_gray_q <= release_gray;
-+      fetch_slot_q <= release_slot_q + 5'(release_slot);
++      fetch_gray_q <= rd_ptr_gray;
++      fetch_slot_q <= release_slot_q;
 +      ready_q <= 1'b1;
      end else if (fetch) begin
        fetch_gray_q <= gray_increment(fetch_gray_q);
        fetch_slot_q <= fetch_slot_q + 5'd1;
-@@ -72,7 +99,10 @@
+@@ -72,7 +97,10 @@
        kbuf_men <= 1'b0;
        read_q <= 1'b0;
        word_valid <= 1'b0;
@@ -180,7 +178,7 @@
      end else begin
        if (fetch) begin
          kbuf_men <= 1'b1;
-@@ -82,10 +112,6 @@
+@@ -82,10 +110,6 @@
  
        read_q <= kbuf_men;
        word_valid <= read_q;
@@ -191,7 +189,7 @@
      end
    end
  
-@@ -101,4 +127,12 @@
+@@ -101,4 +125,15 @@
      word_data <= kbuf_dout;
    end
  
@@ -202,6 +200,9 @@
 +
 +  a_release_untaken : assert property (@(posedge clk) disable iff (!rst_n)
 +    release_slot |-> untaken);
++
++  a_drop_release : assert property (@(posedge clk) disable iff (!rst_n)
++    !(drop && release_slot));
 +
  endmodule
 --- a/rtl/key_fetch.sv

@@ -5,10 +5,15 @@
 # neighbours.
 set decap_clearance 25.0               ;# um
 
-# Repair margins, as in the release's repair stage
-set eco_setup_margin 0.0
+# Repair margins. Setup keeps 0.2 ns in hand, since sign-off read up to
+# 0.12 ns less than the flow on the first ECO layout.
+set eco_setup_margin 0.2
 set eco_hold_margin 0.1
 
 # First places: each round puts every new cell at the middle of its
 # neighbours, new cells included, so that chains of new gates straighten.
 set eco_place_passes 15
+
+# A leaf of a clock tree takes a new flop only below the library's fanout
+# limit of 8
+set leaf_fanout 8

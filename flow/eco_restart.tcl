@@ -55,21 +55,6 @@ foreach name $eco_dead {
   odb::dbInst_destroy $inst
 }
 
-# SCAN
-# Each new flop goes into its domain's chain just ahead of the nearest flop
-# of the same clock, which then shifts from the new flop's output.
-foreach insert $eco_chain_inserts {
-  lassign $insert name twin
-  set flop [$block findInst $name]
-  set next [$block findInst $twin]
-  set next_scan [$next findITerm SCD]
-  set chain_net [$next_scan getNet]
-  $next_scan disconnect
-  [$flop findITerm SCD] connect $chain_net
-  $next_scan connect [[$flop findITerm Q] getNet]
-  lappend eco_touched_nets [$chain_net getName] [[[$flop findITerm Q] getNet] getName]
-}
-
 # Nets that lost every pin go
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} { continue }
@@ -80,7 +65,7 @@ foreach net [$block getNets] {
 
 # PLACEMENT
 # A new cell starts at the middle of the cells it connects to, leaving out
-# clock, reset and scan enable nets, then the legalizer moves only new and
+# clock, reset and scan pins, then the legalizer moves only new and
 # resized cells.
 proc connected_centre {inst} {
   set xs {}
@@ -88,6 +73,7 @@ proc connected_centre {inst} {
   foreach term [$inst getITerms] {
     set net [$term getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+    if {[[$term getMTerm] getName] in {CLK RESET_B SCD SCE}} { continue }
     if {[llength [$net getITerms]] > 24} { continue }
     foreach other [$net getITerms] {
       set cell [$other getInst]
@@ -158,6 +144,78 @@ proc legalize_changed {masters_before} {
 }
 
 legalize_changed $masters_before
+
+# CLOCK LEAVES AND SCAN
+# Once the new flops stand, each takes the nearest leaf of its clock tree
+# that still has room under the library's fanout limit, and goes into its
+# domain's chain just ahead of the nearest chained flop of the same clock,
+# which then shifts from the new flop's output.
+proc distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+set new_flops [lmap insert $eco_chain_inserts {$block findInst [lindex $insert 0]}]
+set leaves [dict create]
+foreach net [$block getNets] {
+  if {![regexp {^clknet_leaf_\d+_(\S+)$} [$net getName] -> clock]} { continue }
+  set driver ""
+  set sinks 0
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} { set driver [$term getInst] } else { incr sinks }
+  }
+  if {$driver ne ""} { dict lappend leaves $clock [list $net $driver $sinks] }
+}
+set chained [dict create]
+foreach inst [$block getInsts] {
+  if {$inst in $new_flops} { continue }
+  set scan [$inst findITerm SCD]
+  set clock_term [$inst findITerm CLK]
+  if {$scan eq "NULL" || $clock_term eq "NULL" || [$scan getNet] eq "NULL" || [$clock_term getNet] eq "NULL"} { continue }
+  if {[regexp {^clknet_leaf_\d+_(\S+)$} [[$clock_term getNet] getName] -> clock]} {
+    dict lappend chained $clock $inst
+  }
+}
+
+foreach flop $new_flops {
+  set clock_term [$flop findITerm CLK]
+  if {![regexp {^clknet_leaf_\d+_(\S+)$} [[$clock_term getNet] getName] -> clock]} {
+    error "eco: [$flop getName] is not on a leaf of a clock tree"
+  }
+  set best ""
+  set best_distance 0
+  set index 0
+  foreach leaf [dict get $leaves $clock] {
+    lassign $leaf net driver sinks
+    if {$sinks < $leaf_fanout} {
+      set gap [distance $flop $driver]
+      if {$best eq "" || $gap < $best_distance} {
+        set best $index
+        set best_distance $gap
+      }
+    }
+    incr index
+  }
+  if {$best eq ""} { error "eco: no leaf of $clock has room for [$flop getName]" }
+  lassign [lindex [dict get $leaves $clock] $best] net driver sinks
+  $clock_term disconnect
+  $clock_term connect $net
+  dict set leaves $clock [lreplace [dict get $leaves $clock] $best $best [list $net $driver [expr {$sinks + 1}]]]
+  lappend eco_touched_nets [$net getName]
+
+  set next ""
+  foreach inst [dict get $chained $clock] {
+    if {$next eq "" || [distance $flop $inst] < [distance $flop $next]} { set next $inst }
+  }
+  set next_scan [$next findITerm SCD]
+  set chain_net [$next_scan getNet]
+  $next_scan disconnect
+  [$flop findITerm SCD] connect $chain_net
+  $next_scan connect [[$flop findITerm Q] getNet]
+  lappend eco_touched_nets [$chain_net getName] [[[$flop findITerm Q] getNet] getName]
+}
+
 
 # The release's parasitics are read again, so that the nets with new or
 # moved pins are estimated from the legal places.

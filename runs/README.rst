@@ -86,24 +86,6 @@ sign-off's own slacks. Run 00 records the cell count that set the profile count.
      - 48, 51
      - 0
      - 661,697
-   * - 10 closure
-     - RTL of commit 9d1a4ea, flow of 2e09fe7
-     - fresh build, GDS, views, full sign-off, own checks
-     - 0.293
-     - 0
-     - 0.088
-     - 40, 51
-     - 0
-     - 660,658
-   * - 11 release 1.0
-     - RTL of commit 9d1a4ea, release commit 933a400
-     - fresh build, GDS, views, full sign-off, own checks
-     - 0.293
-     - 0
-     - 0.088
-     - 40, 51
-     - 0
-     - 660,658
    * - 08 sign-off
      - RTL of commit b655442
      - GDS, views, full sign-off
@@ -113,24 +95,6 @@ sign-off's own slacks. Run 00 records the cell count that set the profile count.
      - 48, 51
      - 0
      - 661,697
-   * - 10 closure
-     - RTL of commit 9d1a4ea, flow of 2e09fe7
-     - fresh build, GDS, views, full sign-off, own checks
-     - 0.293
-     - 0
-     - 0.088
-     - 40, 51
-     - 0
-     - 660,658
-   * - 11 release 1.0
-     - RTL of commit 9d1a4ea, release commit 933a400
-     - fresh build, GDS, views, full sign-off, own checks
-     - 0.293
-     - 0
-     - 0.088
-     - 40, 51
-     - 0
-     - 660,658
    * - 09 sign-off pass
      - RTL of commit 9d1a4ea, bench of e356f7e
      - GDS, views, full sign-off

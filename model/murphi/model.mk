@@ -3,7 +3,7 @@
 MODEL_BUILD := $(BUILD)/model
 MODEL_LIMIT := 300
 RUMUR_FLAGS := --threads 4 --pack-state off
-MODEL_CC := cc -O3 -mcx16
+MODEL_CC := cc -O2 -mcx16
 
 .PHONY: model model-variants
 
