@@ -718,12 +718,15 @@ is a *restart key*. It is the oldest key waiting in the port's buffer, so a
 key committed before the reset that still waits takes the priority, and the
 port's first full frame after the reset is then a running key. Otherwise
 the restart key is the port's first frame after the reset. A restart
-key is fetched ahead of every other key, and its fetch drops every key of
-another port that ``ident`` has not taken yet. A dropped key is read again
+key is fetched ahead of every other key while its port is out of reset,
+and its fetch drops every key of another port that ``ident`` has not taken
+yet. A dropped key is read again
 from its buffer slot, which stays allocated until ``ident`` takes the key,
 so nothing is lost and each port's keys keep their order. Restart keys are
 fetched oldest first, 8 cycles apart, and a restart key goes ahead of a
-table write.
+table write. A port that is reset again before its restart key is fetched
+loses the key's age. Once the port is out of reset the key is due again as
+the youngest restart key, and it is held to no bound.
 
 .. list-table:: worst latency of a restart key, ``dsc_ready`` 1
    :header-rows: 1

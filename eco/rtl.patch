@@ -226,7 +226,7 @@
    input  logic             key_take
  );
  
-@@ -45,26 +49,100 @@
+@@ -45,26 +49,101 @@
      end
    end
  
@@ -279,12 +279,13 @@
 +  end
 +
 +  // A port that becomes due in this cycle has no order yet: it is younger
-+  // than every port that was already due.
++  // than every port that was already due, and older than none, whatever its
++  // age bits kept from an earlier time that it was due.
 +  always_comb begin
 +    for (int b = 0; b < 4; b++) begin
 +      oldest[b] = urgent[b];
 +      for (int a = 0; a < 4; a++) begin
-+        if (urgent[a] && (urgent_q[b] ? older[a][b] : urgent_q[a])) begin
++        if (urgent[a] && urgent_q[a] && (!urgent_q[b] || older[a][b])) begin
 +          oldest[b] = 1'b0;
 +        end
 +      end
@@ -332,7 +333,7 @@
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        last_port <= 2'd3;
-@@ -83,24 +161,41 @@
+@@ -83,24 +162,41 @@
    // still owed to ident, fetch only when ident is sure to take it by then:
    // ident starts a key every 2P cycles, one table write can delay it by a
    // cycle, and the credit can only fall through ident's own reservations.
@@ -378,7 +379,7 @@
        end else if (gap_count != '0) begin
          gap_count <= gap_count - 1'b1;
        end
-@@ -111,7 +206,48 @@
+@@ -111,7 +207,48 @@
          take_age <= take_age + 1'b1;
        end
  
@@ -428,7 +429,7 @@
      end
    end
  
-@@ -140,7 +276,7 @@
+@@ -140,7 +277,7 @@
    end
  
    assign word_live = word_valid != '0;
@@ -437,7 +438,7 @@
  
    always_ff @(posedge clk) begin
      if (word_live) begin
-@@ -156,6 +292,8 @@
+@@ -156,6 +293,8 @@
        held <= 1'b0;
      end else if (key_take) begin
        held <= 1'b0;
@@ -446,7 +447,7 @@
      end else if (last_word) begin
        held <= 1'b1;
      end
-@@ -165,6 +303,7 @@
+@@ -165,6 +304,7 @@
    assign key_valid = (last_word || held) && dsc_credit;
    assign key_data = {held ? words[7] : word_in, words[6:0]};
    assign key_port = held ? held_port : word_port;
@@ -454,7 +455,7 @@
  
    // ASSERTIONS
  
-@@ -174,6 +313,15 @@
+@@ -174,6 +314,15 @@
    a_fetch_single : assert property (@(posedge clk) disable iff (!rst_n)
      $onehot0(fetch));
  
@@ -470,7 +471,7 @@
    a_words_single : assert property (@(posedge clk) disable iff (!rst_n)
      $onehot0(word_valid));
  
-@@ -186,4 +334,10 @@
+@@ -186,4 +335,10 @@
    a_owed : assert property (@(posedge clk) disable iff (!rst_n)
      owed != 2'd3);
  
