@@ -55,7 +55,7 @@
    logic [255:0] key_data;
    logic [1:0]   key_port;
 -  logic         key_take;
-+  logic         key_restart;
++  logic         restart_owed;
 +  (* keep *) logic key_take;           // kept whole for the layout's ECO
  
    key_fetch u_key_fetch (
@@ -74,7 +74,7 @@
      .key_valid  (key_valid),
      .key_data   (key_data),
      .key_port   (key_port),
-+    .key_restart (key_restart),
++    .restart_owed (restart_owed),
      .key_take   (key_take)
    );
  
@@ -82,7 +82,7 @@
      .key_valid    (key_valid),
      .key_data     (key_data),
      .key_port     (key_port),
-+    .key_restart  (key_restart),
++    .restart_owed (restart_owed),
      .key_take     (key_take),
      .dsc_reserve  (dsc_reserve),
      .mask_we      (mask_we),
@@ -92,11 +92,11 @@
    input  logic                key_valid,
    input  logic [255:0]        key_data,
    input  logic [1:0]          key_port,
-+  input  logic                key_restart,
++  input  logic                restart_owed,
    output logic                key_take,
    output logic                dsc_reserve,
    input  logic [P-1:0]        mask_we,
-@@ -114,10 +115,12 @@
+@@ -114,10 +115,13 @@
  
    logic                 busy;        // candidates 1 to 2P-1 of a key remain
    logic [CAND_BITS-1:0] cand;        // candidate issued this cycle
@@ -106,9 +106,10 @@
 +  (* keep *) logic      issue_write;
  
 -  assign issue_write = !busy && tab_req && !tab_gnt;
-+  // A restarted port's first key goes ahead of a table write, to keep the
-+  // second of two restarted ports within the latency bound.
-+  assign issue_write = !busy && tab_req && !tab_gnt && !(key_valid && key_restart);
++  // A table write waits while a restarted port's first key is owed, so
++  // that the key never waits for it. The condition is a register, which
++  // keeps it off the paths into the key and write registers.
++  assign issue_write = !busy && tab_req && !tab_gnt && !restart_owed;
    assign key_take = !busy && !issue_write && key_valid;
    assign dsc_reserve = key_take;
    assign issue_read = key_take || busy;
@@ -222,11 +223,11 @@
    output logic             key_valid,
    output logic [255:0]     key_data,
    output logic [1:0]       key_port,
-+  output logic             key_restart,
++  output logic             restart_owed,    // a restart key is fetched and not taken
    input  logic             key_take
  );
  
-@@ -45,26 +49,101 @@
+@@ -45,26 +49,102 @@
      end
    end
  
@@ -234,6 +235,7 @@
 +  // A restarted port's first key is fetched only once the port has no key
 +  // left from before the reset, so that the port's keys stay in order.
 +  logic [3:0] restart_key;     // a fetched restart key is not yet taken
++  logic       key_restart;     // the offered key is a restart key
 +
 +  // The condition on the port's own state is registered. It can show one
 +  // cycle late only while key_avail is low after a fetch of that port.
@@ -333,7 +335,7 @@
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        last_port <= 2'd3;
-@@ -83,24 +162,41 @@
+@@ -83,24 +163,41 @@
    // still owed to ident, fetch only when ident is sure to take it by then:
    // ident starts a key every 2P cycles, one table write can delay it by a
    // cycle, and the credit can only fall through ident's own reservations.
@@ -379,7 +381,7 @@
        end else if (gap_count != '0) begin
          gap_count <= gap_count - 1'b1;
        end
-@@ -111,7 +207,48 @@
+@@ -111,7 +208,48 @@
          take_age <= take_age + 1'b1;
        end
  
@@ -429,7 +431,7 @@
      end
    end
  
-@@ -140,7 +277,7 @@
+@@ -140,7 +278,7 @@
    end
  
    assign word_live = word_valid != '0;
@@ -438,7 +440,7 @@
  
    always_ff @(posedge clk) begin
      if (word_live) begin
-@@ -156,6 +293,8 @@
+@@ -156,6 +294,8 @@
        held <= 1'b0;
      end else if (key_take) begin
        held <= 1'b0;
@@ -447,15 +449,16 @@
      end else if (last_word) begin
        held <= 1'b1;
      end
-@@ -165,6 +304,7 @@
+@@ -165,6 +305,8 @@
    assign key_valid = (last_word || held) && dsc_credit;
    assign key_data = {held ? words[7] : word_in, words[6:0]};
    assign key_port = held ? held_port : word_port;
 +  assign key_restart = restart_key[key_port];
++  assign restart_owed = owed_restart != 2'd0;
  
    // ASSERTIONS
  
-@@ -174,6 +314,15 @@
+@@ -174,6 +316,15 @@
    a_fetch_single : assert property (@(posedge clk) disable iff (!rst_n)
      $onehot0(fetch));
  
@@ -471,7 +474,7 @@
    a_words_single : assert property (@(posedge clk) disable iff (!rst_n)
      $onehot0(word_valid));
  
-@@ -186,4 +335,10 @@
+@@ -186,4 +337,10 @@
    a_owed : assert property (@(posedge clk) disable iff (!rst_n)
      owed != 2'd3);
  

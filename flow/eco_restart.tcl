@@ -208,6 +208,18 @@ foreach flop $new_flops {
   foreach inst [dict get $chained $clock] {
     if {$next eq "" || [distance $flop $inst] < [distance $flop $next]} { set next $inst }
   }
+
+  # Reset and scan enable come from the same neighbour's nets, which spreads
+  # the new loads over the trees that already feed the flops around.
+  foreach pin {RESET_B SCE} {
+    set term [$flop findITerm $pin]
+    set source [[$next findITerm $pin] getNet]
+    if {$term eq "NULL" || $source eq "NULL"} { continue }
+    if {[$term getNet] ne "NULL"} { lappend eco_touched_nets [[$term getNet] getName] }
+    $term disconnect
+    $term connect $source
+    lappend eco_touched_nets [$source getName]
+  }
   set next_scan [$next findITerm SCD]
   set chain_net [$next_scan getNet]
   $next_scan disconnect
