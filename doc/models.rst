@@ -280,10 +280,8 @@ Results
 -------
 
 Both models run with 4 threads and ``--pack-state off``, compiled with
-``cc -O3 -mcx16``. Release 1.1 moved from ``-O2`` to ``-O3``, which takes 30
-to 40% off every run at the same states (the in-order recovery run went from
-133 s to 81 s on the same machine). Times given below for earlier runs were
-taken at ``-O2``.
+``cc -O2 -mcx16``. The times below are from one ``make model`` on a machine
+that was running a layout stage and simulations beside it.
 
 .. list-table::
    :header-rows: 1
@@ -296,21 +294,21 @@ taken at ``-O2``.
    * - recovery, paths in order
      - 39,567,959
      - 172,101,119
-     - 81 s
+     - 132 s
      - no error
    * - recovery, paths that reorder
      - 25,443,060
      - 118,374,619
-     - 60 s
+     - 93 s
      - no error
    * - slot
      - 24,380,644
      - 175,311,448
-     - 97 s
+     - 139 s
      - no error
 
-``make model`` builds and runs all three in 4 min 4 s, against 6 min 37 s
-for the release 1.0 models at ``-O2``. It fails on a time-out of any run
+``make model`` builds and runs all three in 6 min 11 s, each run well under
+five minutes. It fails on a time-out of any run
 (``MODEL_LIMIT``, 300 s) or on any result other than no error.
 
 The slot model first ran with P = 2 and all four candidate positions and
@@ -345,16 +343,16 @@ the configuration slot, and the run fits the limit.
      - 171 s at ``-O2``
    * - lookups in age order, relative serials, no restart keys
      - 12,412,472
-     - 62 s at ``-O2``, 43 s at ``-O3``
+     - 62 s
    * - restart keys at any time, two per table write
      - over 65 million, not finished
      - over 300 s at ``-O2``
    * - restart keys during requests, four per request
      - 21,976,484
-     - 85 s at ``-O3``
+     - 85 s at ``-O3`` (a trial compiled with ``-O3``)
    * - as committed, with the INSTALL cycle count
      - 24,380,644
-     - 97 s at ``-O3``
+     - 139 s (``make model`` above)
 
 Every bound of the committed model is reached. A copy with the bound one
 lower fails, and a copy without restart keys (``RESTART_KEYS`` 0) gives the
@@ -403,7 +401,7 @@ only the counters, which hold no recovery state:
 - Passed and discarded wrap at 2 instead of 4. With these alone the run takes
   43,202,468 states and 148 s.
 - The resets counter saturates at 1 instead of 2. No check reads it, and this
-  brings the run to 88 s (60 s at ``-O3``), which leaves a margin under the
+  brings the run to 88 s, which leaves a margin under the
   limit when the machine is busy.
 
 The cut loses little. The passed-plus-discarded check no longer sees a
