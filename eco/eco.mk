@@ -73,7 +73,7 @@ eco_netlist: $(ECO_PNR)/eco_patch.tcl
 # Starts from release 1.0's routed database and writes the ECO's routed
 # database as 6_route.odb in its own folder. The release's repair, final,
 # GDS and view stages then run there as they do for the release.
-$(ECO_PNR)/6_eco.md5: $(PNR_SETTINGS) $(PNR_HOOKS) flow/corners.tcl flow/eco_config.tcl flow/eco_restart.tcl \
+$(ECO_PNR)/6_eco.md5: $(PNR_SETTINGS) $(PNR_HOOKS) tools/eco_hooks.tcl flow/corners.tcl flow/eco_config.tcl flow/eco_restart.tcl \
   $(ECO_PNR)/eco_patch.tcl $(BUILD)/pnr/8_final.odb $(PNR_SDC) $(PNR_LAYOUT_SDC) $(PNR_RC) $(PNR_RULES)
 # Only in the outer make: the release's stages in the ECO's folder take
 # this database as made.
@@ -81,7 +81,7 @@ ifneq ($(abspath $(PNR_DIR)),$(abspath $(ECO_PNR)))
 $(ECO_PNR)/6_route.odb: $(ECO_PNR)/6_eco.md5
 	@rm -f $@
 	@echo "pnr: eco"
-	@PNR_DIR=$(ECO_PNR) ECO_START_ODB=$(BUILD)/pnr/8_final.odb ECO_START_SPEF=$(BUILD)/pnr/final \
+	@PNR_DIR=$(ECO_PNR) ECO_HOOKS=tools/eco_hooks.tcl ECO_START_ODB=$(BUILD)/pnr/8_final.odb ECO_START_SPEF=$(BUILD)/pnr/final \
 	  ECO_PATCH=$(ECO_PNR)/eco_patch.tcl /usr/bin/time -f %e -o $(ECO_PNR)/6_eco.time \
 	  $(PNR_RUN) flow/eco_restart.tcl > $(ECO_PNR)/6_eco.log 2>&1 \
 	  || { tail -n 30 $(ECO_PNR)/6_eco.log; rm -f $@; exit 1; }

@@ -5,9 +5,9 @@
 # neighbours.
 set decap_clearance 25.0               ;# um
 
-# Repair margins. Setup keeps 0.2 ns in hand, since sign-off read up to
-# 0.12 ns less than the flow on the first ECO layout.
-set eco_setup_margin 0.2
+# Repair margins. Setup keeps 0.5 ns in hand before routing: the wires of
+# the new nets came out up to 0.7 ns slower routed than estimated.
+set eco_setup_margin 0.5
 set eco_hold_margin 0.1
 
 # First places: each round puts every new cell at the middle of its

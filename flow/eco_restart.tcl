@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] eco_config.tcl]
 source $::env(PNR_HOOKS)
+source $::env(ECO_HOOKS)
 set_thread_count $thread_count
 
 read_corner_libraries {slow fast}
@@ -235,6 +236,7 @@ read_corner_spefs $::env(ECO_START_SPEF) {slow fast}
 
 # REPAIR
 foreach line [timing_summary {slow fast}] { puts "eco: placed $line" }
+eco_repair_effort
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $eco_hold_margin
