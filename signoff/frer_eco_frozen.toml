@@ -6,16 +6,16 @@ start = "build/pnr/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "the ECO removes the logic that the patched RTL dropped, adds its new logic and flops, and repairs timing; the cells below are those changes, by name"
 except = [
-  # removed: logic of release 1.0 that the patched RTL no longer uses (400)
+  # removed: logic of release 1.0 that the patched RTL no longer uses (372)
   "_20112_",
   "_20113_",
   "_20131_",
   "_21983_",
-  "_22025_",
   "_23773_",
   "_23779_",
   "_23780_",
   "_23919_",
+  "_24434_",
   "_24435_",
   "_24701_",
   "_25059_",
@@ -24,10 +24,13 @@ except = [
   "_25513_",
   "_25514_",
   "_25515_",
+  "_25857_",
   "_25949_",
+  "_25950_",
   "_25951_",
   "_25952_",
   "_25953_",
+  "_25954_",
   "_25955_",
   "_25956_",
   "_25957_",
@@ -36,13 +39,13 @@ except = [
   "_26273_",
   "_26274_",
   "_26275_",
-  "_26291_",
   "_26292_",
-  "_26293_",
   "_26294_",
+  "_26295_",
   "_26296_",
   "_26306_",
   "_26307_",
+  "_26329_",
   "_26330_",
   "_26331_",
   "_26332_",
@@ -53,7 +56,6 @@ except = [
   "_26344_",
   "_26345_",
   "_26346_",
-  "_26348_",
   "_26349_",
   "_26350_",
   "_26351_",
@@ -67,6 +69,8 @@ except = [
   "_26360_",
   "_26361_",
   "_26362_",
+  "_26497_",
+  "_26500_",
   "_26501_",
   "_26615_",
   "_26616_",
@@ -74,6 +78,7 @@ except = [
   "_26748_",
   "_26750_",
   "_26770_",
+  "_26848_",
   "_26849_",
   "_26851_",
   "_26852_",
@@ -81,7 +86,6 @@ except = [
   "_26854_",
   "_26855_",
   "_26856_",
-  "_26898_",
   "_26915_",
   "_26919_",
   "_26922_",
@@ -115,13 +119,15 @@ except = [
   "_27595_",
   "_27596_",
   "_27599_",
-  "_27602_",
   "_27641_",
   "_27643_",
   "_27644_",
   "_27646_",
   "_27649_",
+  "_27650_",
+  "_27651_",
   "_27652_",
+  "_27655_",
   "_27656_",
   "_27657_",
   "_27658_",
@@ -135,15 +141,15 @@ except = [
   "_27666_",
   "_27667_",
   "_27668_",
-  "_27669_",
   "_27673_",
-  "_27674_",
   "_27675_",
   "_27676_",
   "_27677_",
   "_27678_",
+  "_27993_",
   "_27995_",
   "_27996_",
+  "_27999_",
   "_28000_",
   "_28087_",
   "_28089_",
@@ -151,18 +157,19 @@ except = [
   "_28091_",
   "_28092_",
   "_28093_",
-  "_28094_",
   "_28095_",
   "_28096_",
   "_28098_",
   "_28099_",
-  "_28100_",
   "_28101_",
   "_28102_",
   "_28103_",
   "_28104_",
   "_28368_",
   "_28369_",
+  "_28370_",
+  "_28371_",
+  "_28372_",
   "_28373_",
   "_28374_",
   "_28375_",
@@ -180,9 +187,6 @@ except = [
   "_28697_",
   "_28699_",
   "_28700_",
-  "_28711_",
-  "_28712_",
-  "_28713_",
   "_28714_",
   "_28715_",
   "_28716_",
@@ -216,7 +220,6 @@ except = [
   "_32442_",
   "_32443_",
   "_32444_",
-  "_32445_",
   "_32446_",
   "_32447_",
   "_32448_",
@@ -232,42 +235,28 @@ except = [
   "_34708_",
   "_34709_",
   "_34710_",
-  "_34711_",
   "_34714_",
   "_34715_",
   "_34716_",
   "_34925_",
-  "_34926_",
   "_34927_",
   "_34928_",
   "_34932_",
   "_34933_",
-  "_34934_",
-  "_34935_",
-  "_34936_",
   "_34937_",
   "_34938_",
-  "_34939_",
-  "_34940_",
   "_34941_",
   "_34942_",
   "_34943_",
   "_34944_",
   "_34945_",
-  "_34946_",
   "_34948_",
-  "_34949_",
   "_34950_",
   "_34951_",
   "_34952_",
   "_34953_",
   "_34954_",
-  "_34957_",
   "_34958_",
-  "_34959_",
-  "_34960_",
-  "_34961_",
-  "_34962_",
   "_34963_",
   "_34964_",
   "_34965_",
@@ -288,8 +277,6 @@ except = [
   "_35003_",
   "_35005_",
   "_35006_",
-  "_35013_",
-  "_35014_",
   "_35015_",
   "_35016_",
   "_35019_",
@@ -300,37 +287,25 @@ except = [
   "_35031_",
   "_35034_",
   "_35035_",
-  "_35041_",
-  "_35042_",
   "_35043_",
   "_35044_",
   "_35097_",
-  "_35098_",
   "_35099_",
   "_35100_",
   "_35102_",
   "_35103_",
-  "_35104_",
-  "_35105_",
-  "_35106_",
   "_35107_",
   "_35108_",
-  "_35110_",
   "_35111_",
   "_35112_",
   "_35115_",
   "_35116_",
   "_35119_",
   "_35120_",
-  "_35121_",
   "_35122_",
   "_35123_",
-  "_35125_",
   "_35126_",
   "_35127_",
-  "_35128_",
-  "_35129_",
-  "_35130_",
   "_35131_",
   "_35132_",
   "_35135_",
@@ -344,7 +319,6 @@ except = [
   "_35246_",
   "_35247_",
   "_35248_",
-  "_35368_",
   "_35369_",
   "_35370_",
   "_35371_",
@@ -356,20 +330,18 @@ except = [
   "_38544_",
   "_38545_",
   "_38546_",
-  "_38547_",
   "_38548_",
-  "_38549_",
   "_38550_",
   "_38551_",
   "_38552_",
   "_38554_",
+  "fanout13188",
   "rebuffer11349",
   "rebuffer11451",
+  "rebuffer11483",
   "rebuffer11492",
   "rebuffer11493",
-  "rebuffer1488",
-  "rebuffer2024",
-  "rebuffer2045",
+  "rebuffer2057",
   "rebuffer3777",
   "rebuffer4018",
   "rebuffer4020",
@@ -381,6 +353,7 @@ except = [
   "rebuffer4217",
   "rebuffer4218",
   "rebuffer4220",
+  "rebuffer6090",
   "rebuffer6598",
   "rebuffer7299",
   "rebuffer7804",
@@ -397,7 +370,6 @@ except = [
   "remap11682",
   "remap11683",
   "remap11684",
-  "remap11693",
   "remap11708",
   "remap11709",
   "remap11710",
@@ -407,126 +379,157 @@ except = [
   "remap11714",
   "remap11715",
   "remap11716",
-  # resized: cells that timing repair gave another size, which moved them (165)
-  "_20137_",
+  # resized: cells that timing repair gave another size, which moved them (201)
+  "_20124_",
+  "_20138_",
+  "_20563_",
+  "_20783_",
+  "_20830_",
+  "_20835_",
   "_20864_",
-  "_22237_",
-  "_23924_",
+  "_20867_",
+  "_20907_",
+  "_20921_",
+  "_24330_",
+  "_24348_",
   "_24379_",
-  "_24697_",
-  "_24699_",
-  "_25060_",
-  "_25152_",
+  "_24384_",
+  "_24520_",
   "_25407_",
-  "_25449_",
+  "_25746_",
   "_25808_",
   "_25810_",
-  "_26201_",
+  "_25824_",
+  "_25865_",
+  "_25869_",
+  "_25907_",
+  "_25935_",
+  "_26166_",
+  "_26169_",
+  "_26309_",
+  "_26317_",
   "_26318_",
   "_26325_",
-  "_26453_",
-  "_26455_",
-  "_29072_",
-  "_29092_",
-  "_35403_",
-  "_35424_",
-  "_35635_",
-  "fanout10804",
-  "fanout10962",
-  "fanout10967",
+  "_26403_",
+  "_26407_",
+  "_26475_",
+  "_26788_",
+  "_26908_",
+  "_34947_",
+  "_35045_",
+  "fanout10718",
+  "fanout10746",
+  "fanout10897",
+  "fanout10968",
   "fanout10972",
-  "fanout10973",
   "fanout10975",
   "fanout10982",
-  "fanout10983",
-  "fanout10984",
+  "fanout10988",
+  "fanout11200",
   "fanout11212",
+  "fanout12558",
   "fanout12728",
   "fanout12784",
   "fanout12786",
+  "fanout12837",
   "fanout12848",
+  "fanout12891",
+  "fanout12903",
+  "fanout12912",
+  "fanout12935",
+  "fanout12986",
+  "fanout12988",
+  "fanout13011",
   "fanout13038",
-  "fanout13052",
-  "fanout13055",
-  "fanout13059",
+  "fanout13039",
   "fanout13082",
   "fanout13083",
   "fanout13107",
-  "fanout13111",
-  "fanout13124",
   "fanout13125",
-  "fanout13131",
+  "fanout13126",
   "fanout13132",
-  "fanout13148",
   "fanout13163",
   "fanout13169",
-  "fanout13177",
+  "fanout13176",
   "fanout13180",
   "fanout13181",
+  "fanout13183",
   "fanout13187",
   "fanout13190",
   "fanout13191",
   "fanout13193",
-  "fanout13194",
   "fanout13195",
   "fanout13196",
   "fanout13197",
+  "fanout13198",
   "fanout13200",
   "fanout13201",
   "fanout13204",
   "fanout13208",
   "fanout13209",
+  "fanout13210",
   "fanout13211",
   "fanout13212",
-  "fanout13214",
-  "fanout13259",
-  "input11015",
-  "input11080",
-  "rebuffer11292",
+  "rebuffer11296",
   "rebuffer11344",
+  "rebuffer11372",
   "rebuffer11397",
-  "rebuffer11484",
-  "rebuffer11487",
-  "rebuffer11514",
+  "rebuffer11401",
+  "rebuffer11506",
+  "rebuffer11547",
+  "rebuffer11553",
   "rebuffer11556",
-  "rebuffer11557",
   "rebuffer11558",
   "rebuffer11561",
+  "rebuffer1484",
+  "rebuffer1592",
+  "rebuffer1614",
+  "rebuffer1627",
+  "rebuffer1633",
+  "rebuffer1689",
+  "rebuffer1698",
   "rebuffer2033",
-  "rebuffer2077",
-  "rebuffer2078",
-  "rebuffer2079",
+  "rebuffer2064",
+  "rebuffer2746",
   "rebuffer2867",
+  "rebuffer2899",
+  "rebuffer2900",
+  "rebuffer4092",
   "rebuffer4096",
-  "rebuffer4168",
-  "rebuffer4402",
-  "rebuffer4405",
-  "rebuffer5219",
-  "rebuffer5289",
+  "rebuffer5520",
+  "rebuffer5522",
+  "rebuffer5523",
+  "rebuffer5526",
+  "rebuffer5550",
+  "rebuffer5570",
+  "rebuffer5573",
+  "rebuffer5575",
+  "rebuffer5580",
+  "rebuffer5581",
+  "rebuffer5585",
+  "rebuffer5589",
   "rebuffer5668",
-  "rebuffer5694",
+  "rebuffer5672",
+  "rebuffer5686",
+  "rebuffer5687",
+  "rebuffer5699",
+  "rebuffer5703",
   "rebuffer5706",
+  "rebuffer5718",
+  "rebuffer5723",
+  "rebuffer5725",
   "rebuffer5726",
-  "rebuffer5763",
-  "rebuffer5780",
-  "rebuffer5980",
-  "rebuffer5998",
+  "rebuffer5727",
+  "rebuffer5731",
+  "rebuffer5735",
+  "rebuffer6047",
   "rebuffer6049",
   "rebuffer6050",
-  "rebuffer6052",
-  "rebuffer6054",
-  "rebuffer6056",
-  "rebuffer6061",
-  "rebuffer6064",
-  "rebuffer6068",
-  "rebuffer6073",
+  "rebuffer6058",
+  "rebuffer6067",
   "rebuffer6079",
   "rebuffer6080",
-  "rebuffer6082",
-  "rebuffer6086",
   "rebuffer6089",
-  "rebuffer6091",
-  "rebuffer6100",
   "rebuffer6110",
   "rebuffer6113",
   "rebuffer6115",
@@ -534,69 +537,89 @@ except = [
   "rebuffer6120",
   "rebuffer6151",
   "rebuffer6154",
-  "rebuffer6166",
-  "rebuffer6168",
   "rebuffer6169",
   "rebuffer6184",
+  "rebuffer6185",
+  "rebuffer6187",
   "rebuffer6190",
   "rebuffer6191",
   "rebuffer6200",
-  "rebuffer6201",
   "rebuffer6202",
+  "rebuffer6203",
+  "rebuffer6250",
+  "rebuffer6267",
+  "rebuffer6271",
   "rebuffer6285",
-  "rebuffer6583",
   "rebuffer6590",
-  "rebuffer6603",
-  "rebuffer6783",
-  "rebuffer6811",
-  "rebuffer7248",
-  "rebuffer7298",
-  "rebuffer7300",
-  "rebuffer7302",
-  "rebuffer7303",
-  "rebuffer7786",
-  "rebuffer7789",
-  "rebuffer7838",
-  "rebuffer7951",
+  "rebuffer6686",
+  "rebuffer6742",
+  "rebuffer6795",
+  "rebuffer6914",
+  "rebuffer7147",
+  "rebuffer7420",
+  "rebuffer7426",
+  "rebuffer7439",
+  "rebuffer7677",
+  "rebuffer7792",
+  "rebuffer7839",
+  "rebuffer7862",
+  "rebuffer8002",
   "rebuffer8023",
+  "rebuffer8025",
   "rebuffer8063",
+  "rebuffer8094",
   "rebuffer8242",
-  "rebuffer8249",
-  "rebuffer8311",
-  "rebuffer8319",
-  "rebuffer8328",
-  "rebuffer8336",
-  "rebuffer8397",
-  "rebuffer8408",
-  "rebuffer8414",
+  "rebuffer8268",
+  "rebuffer8269",
+  "rebuffer8341",
+  "rebuffer8389",
+  "remap11615",
+  "remap11690",
+  "remap11692",
+  "u_dsc_queue.dsc_out[15]$_DFFE_PP_",
+  "u_dsc_queue.dsc_valid$_DFFE_PP0P_",
+  "u_dsc_queue.reserved[2]$_DFF_PP0_",
   "u_dsc_queue.reserved[3]$_DFF_PP0_",
-  "u_kbuf_reader0.rd_ptr_gray[2]$_DFFE_PP0P_",
-  "u_kbuf_reader1.rd_ptr_gray[3]$_DFFE_PP0P_",
-  "u_kbuf_reader2.fetch_slot_q[0]$_DFFE_PP0P_",
-  # moved: cells that timing repair moved to shorten a late path, or that the legalizer shifted (23)
-  "_27363_",
+  "u_ident.addr_q[2]$_DFFE_PP_",
+  # moved: cells that timing repair moved to shorten a late path, or that the legalizer shifted (38)
+  "_23924_",
+  "_26314_",
+  "_27373_",
+  "_27376_",
   "_27378_",
-  "_27446_",
+  "_27380_",
+  "_27432_",
   "_27454_",
   "_27491_",
-  "_27521_",
-  "_27543_",
-  "_27588_",
-  "_28046_",
-  "_30251_",
-  "_38505_",
-  "fanout13023",
+  "_27507_",
+  "_27534_",
+  "_27544_",
+  "_27551_",
+  "_27564_",
+  "_27565_",
+  "_27568_",
+  "_27653_",
+  "_35089_",
+  "_35092_",
+  "_35238_",
+  "_35241_",
   "hold12187",
-  "rebuffer1603",
+  "rebuffer11292",
   "rebuffer1645",
+  "rebuffer2747",
+  "rebuffer6055",
+  "rebuffer6064",
   "rebuffer6681",
-  "rebuffer679",
-  "rebuffer7206",
-  "rebuffer7329",
+  "rebuffer7422",
+  "rebuffer8296",
+  "rebuffer845",
   "rebuffer850",
-  "u_ident.din_q[235]$_DFFE_PP_",
+  "u_cfg.words[6][1]$_DFFE_PP_",
+  "u_ident.din_q[157]$_DFFE_PP_",
+  "u_ident.din_q[229]$_DFFE_PP_",
   "u_ident.entry3[157]$_DFF_P_",
   "u_ident.entry3[184]$_DFF_P_",
+  "u_rmw.config_counters[26]$_DFFE_PP_",
   # added flops: registers that the patched RTL adds, each a new sink of its clock tree (55)
   "u_kbuf_reader0.release_slot_q[0]$_DFFE_PP0P_",
   "u_kbuf_reader0.release_slot_q[1]$_DFFE_PP0P_",
