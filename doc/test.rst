@@ -106,6 +106,15 @@ the mutant runs:
   is the one key overtaken. Where two keys are overtaken together, or where
   a key from before a port's reset may have taken the restart priority, the
   bench counts the case and does not bound it.
+- The ``collision`` run does not bound a first frame after a restart whose
+  port is reset again before the frame is decided. The bench cannot see the
+  fetch, so the decision is taken as the point at which the key loses its
+  age, and such a key is still counted among the restart keys ahead of
+  another port's first frame when it is decided first. Nor is a port's
+  first full frame bounded when a key from before its reset takes the
+  restart priority. Both are measured and reported as the figures
+  ``collision_stopped_again_worst_cycles`` and
+  ``collision_old_key_first_frame_cycles``.
 - The unit testbenches are those of release 1.0. They do not drive the new
   ports of ``key_fetch``, ``kbuf_reader`` and ``ident`` (design review
   ER-7); the new logic is tested by the top-level runs only.

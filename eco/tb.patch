@@ -1,16 +1,17 @@
 --- a/tb/frer_scoreboard.sv
 +++ b/tb/frer_scoreboard.sv
-@@ -28,6 +28,9 @@
+@@ -28,6 +28,10 @@
      bit           must_refuse = 0;  // start byte within eleven cycles of an end byte
      frame_rec     waiting [$];            // committed frames of the port without a descriptor at the start byte
      bit           after_restart = 0;
 +    bit           restart = 0;            // a restart key, or possibly one
 +    bit           restart_unsure = 0;     // keys from before its port's reset still waited
++    bit           age_lost = 0;           // its port was reset again before the decision
 +    int           restart_ahead = 0;      // restart keys of other ports undecided at the commit
      int           same_ahead = 0;
      int           other_ahead = 0;
      longint       shows_at_commit = 0;
-@@ -111,8 +114,22 @@
+@@ -111,8 +115,22 @@
      longint  index;
      int      port;
      realtime t_commit;
@@ -26,30 +27,32 @@
 +    longint commit;
 +    int     latency;
 +    int     position;  // older restart keys decided ahead of it, plus one
-+    int     limit;
++    int     limit;     // -1 for a key that lost its age
 +    bit     burst;     // held to the decision interval, not to the bound
 +  } restart_t;
 +
    class frer_scoreboard;
  
      frer_model model;
-@@ -129,6 +146,9 @@
+@@ -129,6 +147,10 @@
      longint     last_eof_edge [4] = '{default: 0};
      int         undecided [4] = '{default: 0};  // committed frames without a descriptor
      bit         restart_flag [4] = '{default: 0};
 +    bit         restart_due [4] = '{default: 0};   // the port's next commit is a restart key
 +    bit         restart_sure [4] = '{default: 0};
++    bit         key_waits [4] = '{default: 0};    // set by the bench before a release
 +    longint     table_writes [$];
      int         serial = 0;
      realtime    show_times [4][$];
      show_t      recent [$];
-@@ -153,6 +173,17 @@
+@@ -153,6 +175,18 @@
      longint restart_commit = -1;       // and the core edge of its commit
      int restart_limit = LATENCY_BOUND;
      int restart_count [4] = '{default: 0};
 +    int restart_held_max = -1;         // first frames held to restart_limit
 +    int restart_burst_max = -1;        // n-th of n >= 3 restart keys committed too close
 +    int restart_burst_count = 0;
++    int age_lost_count = 0;            // first frames whose port was reset again before the decision
 +    restart_t restart_log [$];
 +    int latency_limit = LATENCY_BOUND;
 +    int overtake_limit = 8;            // cycles from the last overtaking restart key
@@ -61,7 +64,7 @@
      int committed_count = 0;
      int hits = 0;
      int mask_old = 0;  // decisions in a WRITE_MASK window that used the old mask
-@@ -180,6 +211,8 @@
+@@ -180,6 +214,8 @@
          last_eof_edge[p] = -1000;
          undecided[p]     = 0;
          restart_flag[p]  = 1'b0;
@@ -70,7 +73,7 @@
          open_frame[p]    = null;
        end
        last_ready_low = 0;
-@@ -237,6 +270,16 @@
+@@ -237,6 +273,16 @@
          f.shows_at_commit = shows;
          f.after_restart   = restart_flag[port];
          restart_flag[port] = 1'b0;
@@ -87,14 +90,39 @@
          undecided[port]++;
          committed_count++;
          if (trace) $display("%0.3f ns: commit port %0d frame %0d at core edge %0d", now, port, f.number, core_edges);
-@@ -299,6 +342,29 @@
+@@ -295,10 +341,54 @@
+       for (int i = 0; i < pending[port].size(); i++)
+         if (pending[port][i].state == F_PENDING) drop(pending[port][i], "reset before its commit");
+       pending[port].delete();
++
++      // The bench cannot see the fetch, so a restart key still undecided at
++      // the reset is taken to have lost its age, and it is held to no bound.
++      for (int i = 0; i < frames[port].size(); i++)
++        if (frames[port][i].state == F_COMMITTED && frames[port][i].restart) frames[port][i].age_lost = 1'b1;
++
+       next_number[port]   = '0;
        last_eof_edge[port] = -1000;
      endfunction
  
 +    // The port's next key is a restart key. Where keys from before the reset
 +    // still wait, the first of them fetched after the release takes the
 +    // priority instead, and the bench cannot tell which, so all of them may be.
++    // A bench that knows the oldest of them is still in the buffer sets
++    // key_waits, and then that key alone is the restart key.
 +    function void port_release(int port);
++      bit first = 1'b1;
++      if (key_waits[port]) begin
++        key_waits[port] = 1'b0;
++        for (int i = 0; i < frames[port].size(); i++)
++          if (frames[port][i].state == F_COMMITTED) begin
++            frames[port][i].restart        = first;
++            frames[port][i].restart_unsure = 1'b0;
++            first = 1'b0;
++          end
++        restart_due[port]  = first;
++        restart_sure[port] = 1'b1;
++        return;
++      end
 +      restart_due[port]  = 1'b1;
 +      restart_sure[port] = undecided[port] == 0;
 +      for (int i = 0; i < frames[port].size(); i++)
@@ -117,7 +145,7 @@
      function void core_reset();
        foreach (frames[p]) begin
          port_reset(p);
-@@ -307,6 +373,8 @@
+@@ -307,6 +397,8 @@
          undecided[p] = 0;
          show_times[p].delete();
          restart_flag[p] = 1'b0;
@@ -126,7 +154,7 @@
        end
        recent.delete();
        model = new();
-@@ -645,6 +713,17 @@
+@@ -645,6 +737,17 @@
        int       index = -1;
        int       latency;
        int       later = 0;
@@ -144,7 +172,7 @@
        int       ahead;
        bit       ready_ok;
        frame_rec f;
-@@ -731,29 +810,91 @@
+@@ -731,29 +834,101 @@
        latency = int'(show_edge - f.core_commit);
        if (latency > latency_max_any) latency_max_any = latency;
        ready_ok = last_ready_low <= f.core_commit;
@@ -173,7 +201,7 @@
 +          end
 +        end
 +
-+      if (ready_ok && f.same_ahead == 0 && f.other_ahead + later <= 1 && restarts_ahead == 0) begin
++      if (ready_ok && !f.age_lost && f.same_ahead == 0 && f.other_ahead + later <= 1 && restarts_ahead == 0) begin
          latency_count++;
          if (latency > latency_max) latency_max = latency;
 -        if (latency > LATENCY_BOUND)
@@ -181,6 +209,7 @@
            fail($sformatf("latency %0d cycles without contention: %s, committed at %0.3f ns, %0d keys of other ports undecided then, %0d committed with it or later and decided first",
                           latency, describe(f), f.t_commit, f.other_ahead, later));
        end
+-      if (f.after_restart && ready_ok && f.same_ahead == 0) begin
 +
 +      // A key that restart keys overtake, with no other contention, is the next
 +      // decision after the last of them. One key of another port may be ahead
@@ -205,9 +234,19 @@
 +        end
 +      end
 +
++      // first frame whose port was reset again, measured only
++      if (f.after_restart && f.age_lost && ready_ok && f.same_ahead == 0) begin
++        age_lost_count++;
++        restart_log.push_back('{port, f.core_commit, latency, position, -1, 1'b0});
++        if (restart_log.size() > 64) void'(restart_log.pop_front());
++      end
++
 +      // The n-th restart key is held to the bound when it commits at least
 +      // 8 (n - 2) cycles after the first, and to the decision interval otherwise.
-       if (f.after_restart && ready_ok && f.same_ahead == 0) begin
++      // A key of another port decided ahead of it counts among the n at its
++      // commit, even when that port was reset again before the decision,
++      // because it can have been fetched before the reset reached the core.
++      if (f.after_restart && !f.age_lost && ready_ok && f.same_ahead == 0) begin
 +        burst = position >= 3 && f.core_commit - first_restart < 8 * (position - 2);
 +        limit = burst ? restart_limit + 8 * (position - 2) : restart_limit;
          restart_count[port]++;
@@ -288,7 +327,7 @@
      $display("full: admitted keys with the queue full %0d %0d %0d %0d", admitted[0], admitted[1],
               admitted[2], admitted[3]);
      $display("full: refused frames per port %0d %0d %0d %0d",
-@@ -2457,10 +2464,230 @@
+@@ -2457,10 +2464,545 @@
                          install_restart_worst, sb.restart_limit));
    endtask
  
@@ -302,17 +341,18 @@
 +  localparam int RESET_EDGES = 6;
 +  localparam int COLLISION_LEAD = 220;     // core cycles from the plan to the first commit
 +
-+  typedef enum int {E_RUN, E_RELEASE, E_SEND} step_e;
++  // E_RELEASE makes the port's next commit its restart key. E_REOPEN leaves
++  // that to the scoreboard, for a port whose older keys may still wait.
++  typedef enum int {E_RUN, E_RELEASE, E_REOPEN, E_SEND, E_STOP, E_RESET, E_READY} step_e;
 +
 +  typedef struct {
 +    realtime at;
 +    step_e   kind;
 +    int      port;
++    rx_job   job;
++    rx_job   lead;
 +  } step_t;
 +
-+  rx_job  first_job [4];
-+  rx_job  lead_job [4];
-+  rx_job  timed_job [4];
 +  int     collision_cases = 0;
 +  int     collision_together [4] = '{default: 0};  // cases whose restart keys all committed in one cycle
 +  int     collision_worst [4][13];                 // by restarted ports and commit spread
@@ -334,6 +374,46 @@
 +    return j;
 +  endfunction
 +
++  function automatic step_t plan_step(realtime at, step_e kind, int port, rx_job job = null);
++    step_t step;
++    step.at   = at;
++    step.kind = kind;
++    step.port = port;
++    step.job  = job;
++    step.lead = null;
++    return step;
++  endfunction
++
++  // Port m, whose clock runs, sends a minimum frame that commits at its edge
++  // nearest the middle of core cycle `cycle`, behind a lead frame at line rate
++  // when `lead` is set. `commit` returns the core cycle of that edge, and
++  // `edge_time` its time.
++  function automatic step_t timed_send(int m, longint cycle, bit lead, output longint commit,
++                                       output realtime edge_time);
++    step_t step;
++    int    length;
++    edge_time = port_edge_near(m, core_rise(cycle) + core_period / 2.0);
++    step = plan_step(0.0, E_SEND, m, short_job(m));
++    length = step.job.data.size() + 10;
++    if (lead) begin
++      step.lead = short_job(m);
++      length += step.lead.data.size() + step.lead.gap_after;
++    end
++    step.at = edge_time - (length + 0.75) * rx_period[m];
++    commit = cycle_at(edge_time);
++    return step;
++  endfunction
++
++  // The clock of port n stops one edge after its commit edge at `edge_time`,
++  // and its reset asserts once the clock is low. Returned is the time of the
++  // reset.
++  function automatic realtime stop_steps(int n, realtime edge_time, ref step_t plan [$]);
++    realtime reset_at = edge_time + 1.5 * rx_period[n] + 0.5;
++    plan.push_back(plan_step(edge_time - 2.0, E_STOP, n));
++    plan.push_back(plan_step(reset_at, E_RESET, n));
++    return reset_at;
++  endfunction
++
 +  task automatic stop_clock(int n);
 +    rx_stop_at[n] = rx_edges[n] + 1;
 +    while (rx_next_rise[n] < 1.0e14 || rx_clk[n]) @(posedge core_clk);
@@ -342,28 +422,69 @@
 +    drv_gap[n] = 0;
 +  endtask
 +
-+  // The ports in `restarted` are stopped, reset while stopped and started
-+  // again so that their first frames commit `offsets` cycles after the
-+  // planned cycle. Each running port sends two frames at line rate, the
-+  // second committing `aligns` cycles from it.
-+  task automatic collision_case(int restarted [$], int offsets [$], int running [$], int aligns [$]);
-+    step_t    plan [$];
-+    step_t    step;
-+    longint   start;
-+    realtime  commit;
-+    realtime  edge_time;
-+    int       length;
-+    int       waited = 0;
-+    int       spread = 0;
-+    int       worst = -1;
-+    int       found;
-+    bit       together = 1'b1;
++  task automatic run_plan(step_t plan [$]);
++    step_t step;
++    plan.sort(x) with (x.at);
++    foreach (plan[i]) begin
++      step = plan[i];
++      if (step.at > $realtime) #(step.at - $realtime);
++      case (step.kind)
++        E_RUN: begin
++          rx_run[step.port] = 1'b1;
++          if (step.job != null) jobs[step.port].push_back(step.job);
++        end
++        E_RELEASE, E_REOPEN: begin
++          async_point();
++          rx_rst_n[step.port] = 1'b1;
++          if (step.kind == E_RELEASE) sb.restart_flag[step.port] = 1'b1;
++          stops[step.port]++;
++        end
++        E_STOP: rx_stop_at[step.port] = rx_edges[step.port] + 2;
++        E_RESET: begin
++          if (rx_run[step.port] || rx_clk[step.port])
++            sb.fail($sformatf("bench: port %0d's clock still ran at its planned reset", step.port));
++          async_point();
++          rx_rst_n[step.port] = 1'b0;
++          rx_stop_at[step.port] = -1;
++          drv_job[step.port] = null;
++          drv_gap[step.port] = 0;
++        end
++        E_READY: ready_mode = R_HIGH;
++        default: begin
++          if (step.lead != null) jobs[step.port].push_back(step.lead);
++          jobs[step.port].push_back(step.job);
++        end
++      endcase
++    end
++  endtask
 +
++  task automatic collision_idle();
++    int waited = 0;
 +    foreach (traffic[n]) wait_port_idle(n);
 +    while (sb.outstanding() > 0 && waited < 2000) begin
 +      @(posedge core_clk);
 +      waited++;
 +    end
++  endtask
++
++  // The ports in `restarted` are stopped, reset while stopped and started
++  // again so that their first frames commit `offsets` cycles after the
++  // planned cycle. Each running port sends two frames at line rate, the
++  // second committing `aligns` cycles from it. With `after_running` the
++  // offsets count from the cycle in which the first running port's frame
++  // actually commits. Port `again` is stopped and reset once more right
++  // after its first frame's commit. `commits` returns the commit cycle of
++  // each port's planned frame.
++  task automatic collision_plan(int restarted [$], int offsets [$], int running [$], int aligns [$],
++                                bit after_running, int again, bit stalled, output longint commits [4]);
++    step_t   plan [$];
++    longint  start;
++    longint  base;
++    realtime commit;
++    realtime edge_time;
++    realtime run_at;
++    int      length;
++
 +    foreach (restarted[i]) stop_clock(restarted[i]);
 +    foreach (restarted[i]) begin
 +      async_point();
@@ -371,51 +492,33 @@
 +    end
 +    sb.restart_log.delete();
 +
-+    // plan
 +    start = core_edges + COLLISION_LEAD;
++    foreach (running[i]) plan.push_back(timed_send(running[i], start + aligns[i], 1'b1, commits[running[i]], edge_time));
++    base = after_running ? commits[running[0]] : start;
 +    foreach (restarted[i]) begin
-+      int n = restarted[i];
-+      first_job[n] = short_job(n);
-+      length = first_job[n].data.size();
-+      commit = core_rise(start + offsets[i]) + core_period / 2.0;
-+      plan.push_back('{commit - (RESET_EDGES + length + 11.5) * rx_period[n], E_RUN, n});
-+      plan.push_back('{commit - (length + 11.5) * rx_period[n], E_RELEASE, n});
-+      if (offsets[i] > spread) spread = offsets[i];
-+      if (offsets[i] != offsets[0]) together = 1'b0;
++      int    n = restarted[i];
++      rx_job first = short_job(n);
++      length = first.data.size();
++      commits[n] = base + offsets[i];
++      commit = core_rise(commits[n]) + core_period / 2.0;
++      plan.push_back(plan_step(commit - (RESET_EDGES + length + 11.5) * rx_period[n], E_RUN, n, first));
++      plan.push_back(plan_step(commit - (length + 11.5) * rx_period[n], E_RELEASE, n));
++      if (n == again) begin
++        // four port periods stopped in reset, then the minimum of four edges running
++        run_at = stop_steps(n, commit, plan) + 4.0 * rx_period[n];
++        plan.push_back(plan_step(run_at, E_RUN, n));
++        plan.push_back(plan_step(run_at + 4.0 * rx_period[n], E_REOPEN, n));
++        if (stalled) plan.push_back(plan_step(commit + 40.0 * core_period, E_READY, n));
++      end
 +    end
-+    foreach (running[i]) begin
-+      int m = running[i];
-+      lead_job[m] = short_job(m);
-+      timed_job[m] = short_job(m);
-+      edge_time = port_edge_near(m, core_rise(start + aligns[i]) + core_period / 2.0);
-+      length = timed_job[m].data.size() + 10 + lead_job[m].data.size() + lead_job[m].gap_after;
-+      plan.push_back('{edge_time - (length + 0.75) * rx_period[m], E_SEND, m});
-+    end
-+    plan.sort(x) with (x.at);
++    run_plan(plan);
++  endtask
 +
-+    foreach (plan[i]) begin
-+      step = plan[i];
-+      if (step.at > $realtime) #(step.at - $realtime);
-+      case (step.kind)
-+        E_RUN: begin
-+          rx_run[step.port] = 1'b1;
-+          jobs[step.port].push_back(first_job[step.port]);
-+        end
-+        E_RELEASE: begin
-+          async_point();
-+          rx_rst_n[step.port] = 1'b1;
-+          sb.restart_flag[step.port] = 1'b1;
-+          stops[step.port]++;
-+        end
-+        default: begin
-+          jobs[step.port].push_back(lead_job[step.port]);
-+          jobs[step.port].push_back(timed_job[step.port]);
-+        end
-+      endcase
-+    end
-+
-+    // every first frame measured, in its planned cycle
-+    waited = 0;
++  // Every first frame measured, in its planned cycle
++  task automatic collision_measure(int restarted [$], longint commits [4], output int worst);
++    int waited = 0;
++    int found;
++    worst = -1;
 +    while (sb.restart_log.size() < restarted.size() && waited < 400) begin
 +      @(posedge core_clk);
 +      waited++;
@@ -425,23 +528,256 @@
 +      foreach (sb.restart_log[k])
 +        if (sb.restart_log[k].port == restarted[i]) begin
 +          found++;
-+          if (sb.restart_log[k].commit != start + offsets[i])
++          if (sb.restart_log[k].commit != commits[restarted[i]])
 +            sb.fail($sformatf("bench: port %0d's first frame committed in cycle %0d, planned %0d",
-+                              restarted[i], sb.restart_log[k].commit, start + offsets[i]));
++                              restarted[i], sb.restart_log[k].commit, commits[restarted[i]]));
 +          if (sb.restart_log[k].latency > worst) worst = sb.restart_log[k].latency;
 +        end
 +      if (found != 1)
 +        sb.fail($sformatf("bench: port %0d's first frame after its restart measured %0d times", restarted[i], found));
++    end
++  endtask
++
++  task automatic collision_case(int restarted [$], int offsets [$], int running [$], int aligns [$]);
++    longint commits [4];
++    int     spread = 0;
++    int     worst;
++    bit     together = 1'b1;
++
++    collision_idle();
++    collision_plan(restarted, offsets, running, aligns, 1'b0, -1, 1'b0, commits);
++    collision_measure(restarted, commits, worst);
++    foreach (offsets[i]) begin
++      if (offsets[i] > spread) spread = offsets[i];
++      if (offsets[i] != offsets[0]) together = 1'b0;
 +    end
 +    collision_cases++;
 +    if (together) collision_together[restarted.size()]++;
 +    if (worst > collision_worst[restarted.size()][spread]) collision_worst[restarted.size()][spread] = worst;
 +  endtask
 +
++  // DECISIONS OF PLANNED FRAMES
++
++  // The core edge that showed the latest decision of a frame of the port
++  // committed in the cycles given, or -1.
++  function automatic longint decision_of(int port, longint first, longint last);
++    longint shown = -1;
++    foreach (sb.recent[i])
++      if (sb.recent[i].port == port && sb.recent[i].commit >= first && sb.recent[i].commit <= last)
++        shown = sb.recent[i].show_edge;
++    return shown;
++  endfunction
++
++  task automatic wait_decision(int port, longint first, longint last, int limit, output longint shown);
++    int waited = 0;
++    shown = decision_of(port, first, last);
++    while (shown < 0 && waited < limit) begin
++      @(posedge core_clk);
++      waited++;
++      shown = decision_of(port, first, last);
++    end
++  endtask
++
++  // Three minimum frames on every port, all of which must be decided. A key
++  // fetch that has stopped shows here as frames left without a decision.
++  task automatic traffic_decided(string what);
++    int waited = 0;
++    foreach (jobs[n]) repeat (3) jobs[n].push_back(short_job(n));
++    foreach (traffic[n]) wait_port_idle(n);
++    while (sb.outstanding() > 0 && waited < 1000) begin
++      @(posedge core_clk);
++      waited++;
++    end
++    if (sb.outstanding() > 0)
++      sb.fail($sformatf("%s: %0d committed frames still undecided %0d cycles after the traffic that followed",
++                        what, sb.outstanding(), waited));
++  endtask
++
++  // RESTART KEY AGAINST ONE RUNNING KEY
++
++  int alone_cases = 0;
++  int alone_ahead = 0;       // restart key decided first
++  int alone_worst = -1;
++  int alone_overtaken = 0;   // running keys held to the overtaken-key rule
++
++  // Port n's first frame commits `delay` cycles after a frame of port m, while
++  // m's key is fetched, held or identified. Up to 9 cycles the restart fetch
++  // comes before ident takes m's key, and it must drop it. One cycle of that
++  // is left for the sampling of the write pointers.
++  task automatic alone_case(int n, int m, int delay);
++    longint commits [4];
++    int     worst;
++    int     checked = sb.overtaken_checked;
++    longint restart_shown;
++    longint running_shown;
++
++    collision_idle();
++    collision_plan('{n}, '{delay}, '{m}, '{0}, 1'b1, -1, 1'b0, commits);
++    collision_measure('{n}, commits, worst);
++    wait_decision(m, commits[m], commits[m], 200, running_shown);
++    restart_shown = decision_of(n, commits[n], commits[n]);
++    alone_cases++;
++    if (worst > alone_worst) alone_worst = worst;
++    if (running_shown < 0 || restart_shown < 0) begin
++      sb.fail($sformatf("alone: port %0d's key committed in cycle %0d or port %0d's first frame in cycle %0d not decided",
++                        m, commits[m], n, commits[n]));
++      return;
++    end
++    if (restart_shown < running_shown) begin
++      alone_ahead++;
++      if (sb.overtaken_checked == checked)
++        sb.fail($sformatf("alone: port %0d's key overtaken by port %0d's restart key was not checked", m, n));
++      else alone_overtaken++;
++    end else if (delay <= 8) begin
++      sb.fail($sformatf("alone: port %0d's restart key, committed %0d cycles after port %0d's key, was decided %0d cycles after it",
++                        n, delay, m, restart_shown - running_shown));
++    end
++  endtask
++
++  // A STOP BEFORE THE FIRST DECISION
++
++  int again_cases = 0;
++  int again_stalled = 0;
++  int again_worst = -1;
++
++  // All four ports restart with first frames 0, 0, 1 and 2 cycles apart, and
++  // the port at `position` stops again one edge after its first commit, while
++  // the other restart keys wait. With `stalled` the descriptor queue is full
++  // until 40 cycles after that commit, well after the second release, so
++  // that every restart key waits on the credit. The stopped port's first
++  // frame, when it is still undecided at the second reset, is only measured.
++  task automatic again_case(int first_port, int position, bit stalled);
++    int     restarted [$];
++    int     offsets [$] = '{0, 0, 1, 2};
++    int     none [$];
++    longint commits [4];
++    int     worst;
++    int     waited = 0;
++    string  what;
++
++    for (int i = 0; i < 4; i++) restarted.push_back((first_port + i) % 4);
++    collision_idle();
++    if (stalled) begin
++      ready_mode = R_LOW;
++      foreach (jobs[n]) repeat (DSC_DEPTH / 4) jobs[n].push_back(short_job(n));
++      foreach (traffic[n]) wait_port_idle(n);
++      wait_cycles(100);
++      if (sb.outstanding() != DSC_DEPTH - 1)
++        sb.fail($sformatf("bench: %0d frames undecided with the queue full, expected %0d",
++                          sb.outstanding(), DSC_DEPTH - 1));
++    end
++    collision_plan(restarted, offsets, none, none, 1'b0, restarted[position], stalled, commits);
++    if (stalled) begin
++      while (sb.outstanding() > 0 && waited < 600) begin
++        @(posedge core_clk);
++        waited++;
++      end
++      if (sb.outstanding() > 0)
++        sb.fail($sformatf("again: %0d committed frames undecided %0d cycles after a credit stall, port %0d stopped again",
++                          sb.outstanding(), waited, restarted[position]));
++      again_stalled++;
++    end else begin
++      collision_measure(restarted, commits, worst);
++      foreach (sb.restart_log[k])
++        if (sb.restart_log[k].port == restarted[position] && sb.restart_log[k].limit < 0 &&
++            sb.restart_log[k].latency > again_worst)
++          again_worst = sb.restart_log[k].latency;
++    end
++    again_cases++;
++    what = $sformatf("again: port %0d stopped again", restarted[position]);
++    if (stalled) what = {what, " after a credit stall"};
++    traffic_decided(what);
++  endtask
++
++  // A KEY FROM BEFORE THE RESET
++
++  int old_key_cases = 0;
++  int old_key_ahead = 0;      // keys from before a reset decided ahead of a key of another port
++  int old_key_worst = -1;
++
++  // Port n commits a frame, its clock stops at the next edge and it is reset
++  // while stopped. That key still waits when the port is released, because
++  // a key of each other port committed just before it, so it takes the
++  // restart priority. The port's first full frame after the restart is then
++  // a running key, committed just after a frame of each other port, and its
++  // latency is only reported.
++  task automatic old_key_case(int n);
++    step_t   plan [$];
++    int      others [$];
++    longint  commits [4];
++    longint  first;
++    longint  second;
++    longint  cycle;
++    realtime edge_time;
++    realtime other_edge;
++    realtime earliest;
++    rx_job   job = short_job(n);
++    int      length = job.data.size();
++    longint  old_shown;
++    longint  new_shown;
++    longint  shown;
++    int      latency;
++    int      passed = 0;
++    int      behind = 0;
++
++    for (int i = 1; i < 4; i++) others.push_back((n + i) % 4);
++    collision_idle();
++
++    // the key from before the reset, with a key of each other port just ahead
++    plan.push_back(timed_send(n, core_edges + COLLISION_LEAD, 1'b1, first, edge_time));
++    foreach (others[i]) plan.push_back(timed_send(others[i], first - 4 + i, 1'b1, commits[others[i]], other_edge));
++
++    // the restart, four port periods after the reset at the earliest
++    earliest = stop_steps(n, edge_time, plan) + (4.0 + RESET_EDGES + length + 11.5) * rx_period[n];
++    second = cycle_at(earliest - core_period / 2.0) + 1;
++    edge_time = core_rise(second) + core_period / 2.0;
++    plan.push_back(plan_step(edge_time - (RESET_EDGES + length + 11.5) * rx_period[n], E_RUN, n, job));
++    plan.push_back(plan_step(edge_time - (length + 11.5) * rx_period[n], E_REOPEN, n));
++    foreach (others[i]) plan.push_back(timed_send(others[i], second - 4 + i, 1'b0, cycle, other_edge));
++    sb.key_waits[n] = 1'b1;
++    run_plan(plan);
++
++    wait_decision(n, second, second, 400, new_shown);
++    old_shown = decision_of(n, first, first);
++    old_key_cases++;
++    if (old_shown < 0 || new_shown < 0) begin
++      sb.fail($sformatf("old key: port %0d's key committed in cycle %0d before its reset or its first frame after it, committed in cycle %0d, was not decided",
++                        n, first, second));
++      return;
++    end
++    latency = int'(new_shown - second);
++    if (latency > old_key_worst) old_key_worst = latency;
++    $display("collision: port %0d's first full frame after a restart behind a key from before it, %0d cycles",
++             n, latency);
++
++    // The key from before the reset is fetched ahead of the other ports' keys
++    // that ident has not taken when the port comes up, and the first full
++    // frame, a running key, cannot pass the key fetched before its own pointer
++    // was seen.
++    foreach (others[i]) begin
++      shown = decision_of(others[i], first - 5, first - 1);
++      if (shown < 0) sb.fail($sformatf("bench: port %0d's frame just before port %0d's key from before its reset is missing or off its cycle",
++                                       others[i], n));
++      else if (shown > old_shown) passed++;
++      wait_decision(others[i], second - 5, second - 1, 200, shown);
++      if (shown < 0) sb.fail($sformatf("bench: port %0d's frame just before port %0d's first frame after its restart is missing or off its cycle",
++                                       others[i], n));
++      else if (shown < new_shown) behind++;
++    end
++    if (passed == 0)
++      sb.fail($sformatf("old key: port %0d's key from before its reset was decided after every key committed just before it, without the restart priority",
++                        n));
++    else old_key_ahead++;
++    if (behind == 0)
++      sb.fail($sformatf("old key: port %0d's first frame after its restart was decided ahead of every key committed just before it, as only a restart key can be",
++                        n));
++  endtask
++
 +  // One, two and then three ports restart together or a few cycles apart,
 +  // while a running port's key is committed from 22 cycles ahead of the
 +  // first restart key to 2 cycles behind it. Further running ports commit a
-+  // key at a random point from 40 cycles ahead to 4 behind.
++  // key at a random point from 40 cycles ahead to 4 behind. Then the cases
++  // above, each on every port.
 +  task automatic test_collision();
 +    int align [8] = '{-22, -18, -14, -10, -7, -4, -1, 2};
 +    int pairs [6][2] = '{'{0, 1}, '{2, 3}, '{0, 2}, '{1, 3}, '{0, 3}, '{1, 2}};
@@ -506,6 +842,24 @@
 +        if (collision_worst[count][spread] >= 0)
 +          $display("collision: %0d ports, commits %0d cycles apart, worst first frame %0d cycles",
 +                   count, spread, collision_worst[count][spread]);
++
++    $display("%0.1f us: collision: one restart key against one running key", $realtime / 1000.0);
++    for (int n = 0; n < 4; n++)
++      for (int delay = 1; delay <= 10; delay++) alone_case(n, (n + 1 + delay % 3) % 4, delay);
++    $display("collision: %0d restart keys 1 to 10 cycles behind a running key, %0d decided ahead of it, worst %0d cycles, %0d overtaken keys checked",
++             alone_cases, alone_ahead, alone_worst, alone_overtaken);
++
++    $display("%0.1f us: collision: key from before a reset", $realtime / 1000.0);
++    for (int n = 0; n < 4; n++) old_key_case(n);
++    $display("collision: %0d of %0d keys from before a reset took the restart priority",
++             old_key_ahead, old_key_cases);
++
++    $display("%0.1f us: collision: port stopped again before its first decision", $realtime / 1000.0);
++    for (int stalled = 0; stalled < 2; stalled++)
++      for (int position = 0; position < 4; position++) again_case(stalled, position, stalled);
++    $display("collision: %0d ports stopped again, %0d of them after a credit stall, %0d first frames decided after the second reset, worst %0d cycles",
++             again_cases, again_stalled, sb.age_lost_count, again_worst);
++
 +    quiesce();
 +    read_all_streams();
 +  endtask
@@ -519,7 +873,7 @@
  
    function automatic string fixed2(real value);
      return $sformatf("%0.2f", value);
-@@ -2522,6 +2749,19 @@
+@@ -2522,6 +3064,26 @@
        if (install_restart_worst < 0) sb.fail("no restart was measured at an install");
        $display("FIGURE restart_latency_at_install_cycles %0d", install_restart_worst);
      end
@@ -528,10 +882,17 @@
 +        sb.fail("no two or three restart keys committed in one cycle");
 +      if (sb.restart_burst_count == 0) sb.fail("no restart key was measured against the decision interval");
 +      if (sb.overtaken_checked == 0) sb.fail("no key overtaken by restart keys was measured");
++      if (alone_overtaken == 0) sb.fail("no restart key alone overtook a running key");
++      if (old_key_cases < 4 || old_key_worst < 0) sb.fail("not every port restarted behind a key from before its reset");
++      if (again_cases < 8 || again_stalled < 4 || again_worst < 0)
++        sb.fail("not every port was stopped again before its first decision, with and without a credit stall");
 +      $display("collision: %0d cases, %0d with two and %0d with three restart keys committed in one cycle",
 +               collision_cases, collision_together[2], collision_together[3]);
 +      $display("FIGURE collision_worst_cycles %0d", sb.restart_held_max);
 +      $display("FIGURE collision_three_worst_cycles %0d", sb.restart_burst_max);
++      $display("FIGURE collision_alone_worst_cycles %0d", alone_worst);
++      $display("FIGURE collision_stopped_again_worst_cycles %0d", again_worst);
++      $display("FIGURE collision_old_key_first_frame_cycles %0d", old_key_worst);
 +    end
 +    $display("keys overtaken by restart keys: %0d checked, largest gap %0d cycles; %0d behind another overtaken key, largest gap %0d; %0d behind a possible restart key",
 +             sb.overtaken_checked, sb.overtaken_gap_max, sb.overtaken_shared, sb.overtaken_shared_max,
@@ -539,7 +900,7 @@
      $display("FIGURE lost_decisions %0d", sb.lost);
      $display("FIGURE spurious_decisions %0d", sb.spurious);
      $display("FIGURE corrupted_decisions %0d", sb.corrupted);
-@@ -2540,7 +2780,11 @@
+@@ -2540,7 +3102,11 @@
      if ($value$plusargs("test=%s", test_name)) ;
      if ($value$plusargs("seed=%d", seed_value)) ;
      if ($value$plusargs("restart_limit=%d", restart_limit)) ;
@@ -551,7 +912,7 @@
      seed(seed_value);
      sb.trace = $test$plusargs("trace");
      foreach (rx_period[n]) begin
-@@ -2549,7 +2793,7 @@
+@@ -2549,7 +3115,7 @@
      end
      $display("run %s, seed %0d, core period %0.3f ns", test_name, seed_value, core_period);
  
@@ -560,7 +921,7 @@
        sb.fail({"unknown test ", test_name});
        finish_run(1'b0);
      end
-@@ -2605,5 +2849,13 @@
+@@ -2605,5 +3171,13 @@
        finish_run(1'b1);
      end
    end

@@ -97,11 +97,16 @@ max = 40
 figure = "bench_restart_latency_max_cycles"
 max = 40
 
-# Three restart keys committed closer than 8 cycles: the decision interval's
-# bound, 32 + 8 (n - 1)
+# A restart key alone against a running key
+[[goal]]
+figure = "bench_collision_alone_worst_cycles"
+max = 32
+
+# Bursts of three or four restart keys committed closer than 8 (n - 2)
+# cycles: the decision interval's bound, 32 + 8 (n - 1), 56 for four
 [[goal]]
 figure = "bench_collision_three_worst_cycles"
-max = 48
+max = 56
 
 # The change stays an ECO: bounds on what it adds, removes and moves
 [[goal]]
