@@ -912,6 +912,23 @@ def main():
         for pin, net in sorted(connections.items()):
             out.write(f'[$inst findITerm {pin}] connect [eco_net {tcl(net)}]\n')
             out.write(f'lappend eco_touched_nets {tcl(net)}\n')
+    # Routed registers that share each new flop's reset in synthesis, from
+    # which the layout stage takes the nearest one's reset net.
+    out.write('set eco_reset_groups [dict create]\nset eco_reset_of [dict create]\n')
+    groups_written = set()
+    for synth_name, master, connections, pins in added_flops:
+        reset_net = pins.get('RESET_B')
+        if reset_net is None:
+            continue
+        if reset_net not in groups_written:
+            members = sorted({routed_regs[register_key(load)] for load, load_pin in synth.loads.get(reset_net, [])
+                              if load_pin == 'RESET_B' and register_key(load) in routed_regs})
+            if not members:
+                raise ValueError(f'no routed register shares the reset {reset_net}')
+            out.write(f'dict set eco_reset_groups {tcl(reset_net)} [list ' +
+                      ' '.join(tcl(member) for member in members) + ']\n')
+            groups_written.add(reset_net)
+        out.write(f'dict set eco_reset_of {tcl(synth_name)} {tcl(reset_net)}\n')
     out.write('set eco_chain_inserts {}\n')
     for kind, name, twin in edits:
         out.write(f'lappend eco_chain_inserts [list {tcl(name)} {tcl(twin)}]\n')

@@ -210,12 +210,17 @@ foreach flop $new_flops {
     if {$next eq "" || [distance $flop $inst] < [distance $flop $next]} { set next $inst }
   }
 
-  # Reset and scan enable come from the same neighbour's nets, which spreads
-  # the new loads over the trees that already feed the flops around.
-  foreach pin {RESET_B SCE} {
+  # Scan enable comes from the chain neighbour, the reset from the nearest
+  # flop that shares the flop's reset in synthesis. Both spread the new
+  # loads over the trees that already feed the flops around.
+  set reset_twin ""
+  foreach name [dict get $eco_reset_groups [dict get $eco_reset_of [$flop getName]]] {
+    set inst [$block findInst $name]
+    if {$reset_twin eq "" || [distance $flop $inst] < [distance $flop $reset_twin]} { set reset_twin $inst }
+  }
+  foreach {pin twin} [list SCE $next RESET_B $reset_twin] {
     set term [$flop findITerm $pin]
-    set source [[$next findITerm $pin] getNet]
-    if {$term eq "NULL" || $source eq "NULL"} { continue }
+    set source [[$twin findITerm $pin] getNet]
     if {[$term getNet] ne "NULL"} { lappend eco_touched_nets [[$term getNet] getName] }
     $term disconnect
     $term connect $source
