@@ -379,7 +379,7 @@ except = [
   "remap11714",
   "remap11715",
   "remap11716",
-  # resized: cells that timing repair gave another size, which moved them (201)
+  # resized: cells that timing repair gave another size, which moved them (207)
   "_20124_",
   "_20138_",
   "_20563_",
@@ -444,6 +444,7 @@ except = [
   "fanout13039",
   "fanout13082",
   "fanout13083",
+  "fanout13089",
   "fanout13107",
   "fanout13125",
   "fanout13126",
@@ -470,12 +471,15 @@ except = [
   "fanout13210",
   "fanout13211",
   "fanout13212",
+  "input11015",
+  "input11080",
   "rebuffer11296",
   "rebuffer11344",
   "rebuffer11372",
   "rebuffer11397",
   "rebuffer11401",
   "rebuffer11506",
+  "rebuffer11530",
   "rebuffer11547",
   "rebuffer11553",
   "rebuffer11556",
@@ -559,6 +563,7 @@ except = [
   "rebuffer7420",
   "rebuffer7426",
   "rebuffer7439",
+  "rebuffer7663",
   "rebuffer7677",
   "rebuffer7792",
   "rebuffer7839",
@@ -571,6 +576,7 @@ except = [
   "rebuffer8242",
   "rebuffer8268",
   "rebuffer8269",
+  "rebuffer8296",
   "rebuffer8341",
   "rebuffer8389",
   "remap11615",
@@ -581,7 +587,7 @@ except = [
   "u_dsc_queue.reserved[2]$_DFF_PP0_",
   "u_dsc_queue.reserved[3]$_DFF_PP0_",
   "u_ident.addr_q[2]$_DFFE_PP_",
-  # moved: cells that timing repair moved to shorten a late path, or that the legalizer shifted (38)
+  # moved: cells that timing repair moved to shorten a late path, or that the legalizer shifted (37)
   "_23924_",
   "_26314_",
   "_27373_",
@@ -611,7 +617,6 @@ except = [
   "rebuffer6064",
   "rebuffer6681",
   "rebuffer7422",
-  "rebuffer8296",
   "rebuffer845",
   "rebuffer850",
   "u_cfg.words[6][1]$_DFFE_PP_",
