@@ -280,7 +280,7 @@ bench over 40 seeds found ER-0 in the same version.
      - A port stops right after a commit and restarts 45 ns later. The key
        from before the reset still waits and takes the restart priority;
        the first full frame after the restart is a running key and takes
-       53 cycles behind three other ports' keys.
+       53 cycles behind three other ports' keys (50 in the collision run).
      - medium
      - None in release 1.1. The interface document gives the priority to
        the port's oldest waiting key. Marking the first slot written after

@@ -9,7 +9,16 @@ fails if a view is missing or empty.
 Views
 -----
 
-The views below come from run 11, the release build (Layout runs).
+Release 1.1 is the restart ECO on release 1.0's routed layout (Layout
+runs, run 12). Its views have the same names and are written the same way
+into ``build/eco/pnr/views`` by ``make eco_views``. The ports, pins, pin
+order and outline are those of release 1.0, which sign-off's frozen check
+holds, so a parent can take the release 1.1 views in place of release
+1.0's. The scan chains gain the 55 flops that the ECO adds, each next to a
+flop of its own clock, so the chain lengths that a tester loads are read
+from the release 1.1 netlist.
+
+The views below come from run 11, the release 1.0 build.
 
 .. list-table::
    :header-rows: 1

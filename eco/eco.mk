@@ -148,7 +148,9 @@ eco_signoff_own:
 	echo "eco own checks: $$pass passed, $$fail failed"; \
 	test $$fail -eq 0
 
+# The congestion picture shows the ECO's incremental global route.
 eco_pictures: eco_final
+	cp $(ECO_PNR)/6_eco_congestion.rpt $(ECO_PNR)/6_route_congestion.rpt
 	@$(ECO_STAGES) route_pictures
 
 # FROZEN TABLE
