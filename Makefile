@@ -72,7 +72,7 @@ path_excerpt:
 # The restart ECO on release 1.0's routed layout: its layout, equivalence,
 # its own sign-off configuration and the own checks on its layout.
 eco_signoff:
-	$(MAKE) --no-print-directory eco_final eco_gds eco_views eco_pictures eco_equivalence
+	$(MAKE) --no-print-directory eco_final eco_gds eco_views eco_pictures eco_equivalence $(ECO_PNR)/frozen.toml
 	@status=0; signoff run $(ECO_SIGNOFF_CONFIG) -j $(NPROC) $(SIGNOFF_FLAGS) || status=1; \
 	python3 flow/path_excerpt.py $(BUILD)/signoff/frer_eco/timing > $(BUILD)/signoff/path_excerpt_eco.txt \
 	  && cat $(BUILD)/signoff/path_excerpt_eco.txt || status=1; \

@@ -171,6 +171,11 @@ class Netlist:
                     self.loads[net].append((name, pin))
 
 
+def db_name(name):
+    """A new instance's name as the database keeps the release's: brackets escaped."""
+    return name.replace('[', '\\[').replace(']', '\\]')
+
+
 def is_output(library, cell, pin):
     return cell in library and pin.split('[')[0] in library[cell]['outputs']
 
@@ -907,7 +912,7 @@ def main():
         out.write(f'$term connect [eco_net {tcl(net)}]\n')
         out.write(f'lappend eco_touched_nets {tcl(net)}\n')
     for name, cell, connections in new_insts:
-        out.write(f'set inst [odb::dbInst_create $block [$db findMaster {cell}] {tcl(name)}]\n')
+        out.write(f'set inst [odb::dbInst_create $block [$db findMaster {cell}] {tcl(db_name(name))}]\n')
         out.write('lappend eco_new_insts $inst\n')
         for pin, net in sorted(connections.items()):
             out.write(f'[$inst findITerm {pin}] connect [eco_net {tcl(net)}]\n')
@@ -928,10 +933,10 @@ def main():
             out.write(f'dict set eco_reset_groups {tcl(reset_net)} [list ' +
                       ' '.join(tcl(member) for member in members) + ']\n')
             groups_written.add(reset_net)
-        out.write(f'dict set eco_reset_of {tcl(synth_name)} {tcl(reset_net)}\n')
+        out.write(f'dict set eco_reset_of {tcl(db_name(synth_name))} {tcl(reset_net)}\n')
     out.write('set eco_chain_inserts {}\n')
     for kind, name, twin in edits:
-        out.write(f'lappend eco_chain_inserts [list {tcl(name)} {tcl(twin)}]\n')
+        out.write(f'lappend eco_chain_inserts [list {tcl(db_name(name))} {tcl(twin)}]\n')
     out.write('set eco_dead {}\n')
     for name in sorted(dead) + sorted(removed_names - set(dead)):
         out.write(f'lappend eco_dead {tcl(name)}\n')
