@@ -300,8 +300,10 @@ bench over 40 seeds found ER-0 in the same version.
      - A table write due while four restart keys arrive waited 32 cycles,
        where the units note said one key.
      - low
-     - Units and their interfaces gives the wait as one key plus one for
-       each restart key taken back to back.
+     - Units and their interfaces gives the wait: a write now waits while a
+       restart key is owed, so each restart key in a row adds its fetch and
+       one key; the slot model checks a bound of 6 cycles for its two-key
+       queue.
      - ``config``: restarts at an install's table write
    * - ER-5
      - Under saturation a restart fetch leaves ident idle for up to 9

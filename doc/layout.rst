@@ -456,6 +456,28 @@ through green and yellow to red for 8 or more, and the macros are grey.
 What is left lies at the west mouths of the stream-table and state
 channels.
 
+Restart ECO
+-----------
+
+Release 1.1 changes key fetch, the key buffer readers and ident by an ECO
+on release 1.0's final database (Layout runs, runs 12 and 13). The stage
+``flow/eco_restart.tcl`` takes the edits that ``flow/eco_netlist.py``
+derives from the patched synthesis, removes the plain fill, places the new
+cells beside their neighbours with every other cell locked, clears decap
+within 25 um of them, hangs each new flop on the nearest clock leaf under
+the fanout limit of 8 and stitches it into its clock's chain, repairs
+timing with 0.5 ns of setup in hand, reroutes the touched nets and writes
+``6_route.odb`` in the ECO's folder (``build/eco/pnr``). The release's
+repair, final, GDS and view stages then run there unchanged. Its settings
+are in ``flow/eco_config.tcl``.
+
+- The ECO's decap is 901 pF, 99 pF under the release's target, because
+  the legalizer inserts decap only into a layout without it and the cells
+  that gave way were not put back.
+- The frozen check's exceptions are written by ``flow/eco_frozen.py`` from
+  the two final DEFs and kept in ``signoff/frer_eco_frozen.toml``; sign-off
+  compares the committed table with the built one.
+
 Open points
 -----------
 

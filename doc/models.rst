@@ -204,8 +204,11 @@ Restart keys
 ~~~~~~~~~~~~
 
 Release 1.1 lets the first key of a restarted port go ahead of a table write
-that is due (``issue_write`` yields while ``key_valid`` and ``key_restart``
-are set). A normal key still yields to the write. Restart keys also overtake
+that is due. The model has the write yield to a restart key that is offered.
+The RTL holds the write from the restart key's fetch on (``restart_owed``),
+up to 10 cycles before the key is offered, to keep the condition off the
+timing paths; the model has no fetch stage and does not check that longer
+wait. A normal key still yields to the write. Restart keys also overtake
 other keys at the fetch stage, but the model offers keys abstractly and has
 no fetch stage, so only the priority over the table write is new to it.
 

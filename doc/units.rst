@@ -146,7 +146,7 @@ Core: ``key_fetch``
      output logic             key_valid,       // to ident
      output logic [255:0]     key_data,
      output logic [1:0]       key_port,
-     output logic             key_restart,     // the offered key is a restart key
+     output logic             restart_owed,    // a restart key is fetched, not taken
      input  logic             key_take         // ident takes the key this cycle
    );
 
@@ -175,7 +175,7 @@ Core: ``ident``
      input  logic           key_valid,
      input  logic [255:0]   key_data,
      input  logic [1:0]     key_port,
-     input  logic           key_restart,
+     input  logic           restart_owed,    // a restart key is fetched, not taken
      output logic           key_take,
      output logic           dsc_reserve,     // pulse: one queue entry reserved
      // mask profiles, registers behind one clock_gate each
@@ -213,8 +213,8 @@ Core: ``ident``
 
 - A key is taken only when ``key_valid`` is 1, ``ident`` can start it, and no
   table write is due; ``key_take`` and ``dsc_reserve`` pulse together. A
-  restart key (``key_restart``) is taken ahead of a due table write, which
-  then waits for the next gap between lookups (release 1.1).
+  table write does not start while ``restart_owed`` is 1, so a restart key
+  never waits for one (release 1.1).
 - Masking and both hashes of every profile are registered in the cycle after
   the take, then the 2P candidates are read one per cycle in the order of the
   interface document. The valid bit of a candidate is sampled in the cycle
@@ -222,8 +222,9 @@ Core: ``ident``
   u_stab1, u_stab2 and u_stab3) that are registered apart and combined a
   cycle later. A hit also needs the entry's profile field to equal the
   candidate's profile.
-- ``tab_req`` waits at most one key (2P cycles), and 2P more for each
-  restart key taken back to back ahead of it (release 1.1); ``tab_gnt`` then
+- ``tab_req`` waits at most one key (2P cycles). In release 1.1 it also
+  waits while ``restart_owed`` is 1, a restart key fetched and not yet taken,
+  so each restart key in a row can add its fetch and 2P cycles; ``tab_gnt`` then
   pulses in a cycle with no candidate read, and the four macros are written
   at that edge. A running key that is ready then waits that one cycle.
 - Keys follow each other every 2P cycles when they wait. ``arr_valid``
