@@ -29,7 +29,8 @@ endef
 # SCAN SHIFT
 SCAN_NETLIST ?= $(BUILD)/pnr/frer_place.v
 SCAN_DIR = $(CHECK_DIR)/scan
-SCAN_TRACE = python3 tests/scan/chains.py --liberty $(CHECK_LIBERTY)
+SCAN_SPREAD ?= 0
+SCAN_TRACE = python3 tests/scan/chains.py --liberty $(CHECK_LIBERTY) --spread $(SCAN_SPREAD)
 SCAN_BENCH = -nospecify --top scan_shift_tb --cache $(SCAN_DIR)/cache $(CHECK_CELLS) $(CHECK_SRAMS)
 
 scan_shift:
