@@ -125,8 +125,11 @@ eco_equivalence: eco_final
 # The floorplan check runs in its mode for a routed layout.
 ECO_OWN = eco_check_floorplan eco_test_check_floorplan check_clocks test_check_clocks check_top_metal \
   test_check_top_metal check_views test_check_views scan_shift scan_shift_fault xcheck xcheck_fault
+# The ECO puts each new flop into the chain of its nearest neighbour, so
+# its core chains hold 601 to 643 flops where the release's stitching gives
+# 607 or 608. The chain trace allows that spread here.
 ECO_CHECK_VARS = PNR_DIR=$(ECO_PNR) SCAN_NETLIST=$(ECO_PNR)/frer_final.v DESIGN_JSON=$(ECO_DESIGN) \
-  XCHECK_NETLIST=$(ECO_PNR)/frer_final.v CHECK_DIR=$(ECO_DIR)/simcheck
+  XCHECK_NETLIST=$(ECO_PNR)/frer_final.v CHECK_DIR=$(ECO_DIR)/simcheck SCAN_SPREAD=40
 
 .PHONY: eco_check_floorplan eco_test_check_floorplan eco_signoff_own eco_pictures
 

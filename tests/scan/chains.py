@@ -360,6 +360,8 @@ def main():
     parser.add_argument("--top", default="frer")
     parser.add_argument("--core-clock", default="core_clk")
     parser.add_argument("--core-chains", type=int, default=8)
+    parser.add_argument("--spread", type=int, default=0,
+                        help="flops by which a core chain may differ from an even share")
     parser.add_argument("--port-clocks", default="rx_clk0,rx_clk1,rx_clk2,rx_clk3")
     parser.add_argument("--chains", required=True, help="chain list for the testbench")
     parser.add_argument("--flops", required=True, help="flop listing, chain by chain")
@@ -436,12 +438,13 @@ def main():
             continue
         length = len(chains[index][0])
         if clock == args.core_clock:
-            allowed = {core_flops // args.core_chains, -(-core_flops // args.core_chains)}
+            allowed = set(range(core_flops // args.core_chains - args.spread,
+                                -(-core_flops // args.core_chains) + args.spread + 1))
         else:
             allowed = {sum(1 for root in domains.values() if root == clock)}
         if length not in allowed:
             errors.append(f"chain {index} holds {length} flops, the plan gives "
-                          f"{' or '.join(str(value) for value in sorted(allowed))}")
+                          f"{min(allowed)} to {max(allowed)}")
 
     # OUTPUT
     with open(args.chains, "w") as handle:
