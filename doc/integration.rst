@@ -15,8 +15,9 @@ into ``build/eco/pnr/views`` by ``make eco_views``. The ports, pins, pin
 order and outline are those of release 1.0, which sign-off's frozen check
 holds, so a parent can take the release 1.1 views in place of release
 1.0's. The scan chains gain the 55 flops that the ECO adds, each next to a
-flop of its own clock, so the chain lengths that a tester loads are read
-from the release 1.1 netlist.
+flop of its own clock. Release 1.1's core chains hold 601, 601, 601, 601,
+602, 602, 643 and 612 flops (``scan_in[0]`` to ``scan_in[7]``, traced from
+run 13's routed netlist, 6,399 scan flops); the port chains are unchanged.
 
 The views below come from run 11, the release 1.0 build.
 

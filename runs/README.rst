@@ -122,8 +122,31 @@ sign-off's own slacks. Run 00 records the cell count that set the profile count.
      - 40, 51
      - 0
      - 660,658
+   * - 12 restart ECO
+     - release 1.0 and the ECO of commit 5f47101
+     - fresh build, release sign-off; the ECO's sign-off failed rebuilt, parasitics and power
+     - +0.094
+     - 0
+     - +0.088
+     - ECO's incremental route
+     - 0
+     - 678,168
+   * - 13 release 1.1
+     - release 1.0 and the ECO of commit 2c97b70
+     - fresh build, GDS, views, both sign-offs, own checks
+     - +0.089
+     - 0
+     - +0.088
+     - ECO's incremental route
+     - 0
+     - 678,168
 
 Release 1.0 is commit 933a400, built and signed off in run 11 (SIGNOFF
 PASS, all twelve own checks passed). The RTL is frozen at commit 9d1a4ea.
 After it, an RTL change needs a reason from a report, a review or a failing
 test.
+
+Release 1.1 is commit 1affd0e: the restart ECO on release 1.0's routed
+layout, built and signed off in run 13 (SIGNOFF PASS for both
+configurations) with its own checks passed after the chain trace's
+spread (Runs 12 and 13: release 1.1, the restart ECO).

@@ -23,3 +23,32 @@ frer,setup_slack_ns,0.293142
 frer,synth_cells,25399
 frer,timed_endpoints,30756
 frer,wire_length_um,2.60825e+06
+frer_eco,bench_collision_alone_worst_cycles,30
+frer_eco,bench_collision_old_key_first_frame_cycles,50
+frer_eco,bench_collision_stopped_again_worst_cycles,53
+frer_eco,bench_collision_three_worst_cycles,52
+frer_eco,bench_collision_worst_cycles,38
+frer_eco,bench_corrupted_decisions,0
+frer_eco,bench_decision_interval_cycles,8
+frer_eco,bench_latency_max_cycles,38
+frer_eco,bench_lost_decisions,0
+frer_eco,bench_mframes_per_s,17.5
+frer_eco,bench_port_stops_min,26
+frer_eco,bench_profiles,4
+frer_eco,bench_restart_latency_at_install_cycles,30
+frer_eco,bench_restart_latency_max_cycles,35
+frer_eco,bench_spurious_decisions,0
+frer_eco,cell_area_um2,678168
+frer_eco,core_area_um2,2.69893e+06
+frer_eco,die_area_um2,2.84165e+06
+frer_eco,excepted_endpoints,5538
+frer_eco,exceptions,20
+frer_eco,hold_slack_ns,0.088224
+frer_eco,interval_per_profile,2
+frer_eco,max_delays_ns,23.143
+frer_eco,period_ns,7.143
+frer_eco,power_mw,45.3899
+frer_eco,setup_slack_ns,0.088686
+frer_eco,synth_cells,26040
+frer_eco,timed_endpoints,31086
+frer_eco,wire_length_um,2.73795e+06
