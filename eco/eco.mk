@@ -1,12 +1,33 @@
-# RESTART ECO
-# Release 1.0's RTL and testbench stay as they are. The ECO's sources are a
-# copy under the build folder with the patches in eco/ applied, listed in
-# eco/design.json.
+# FUNCTIONAL ECOS
+# Release 1.0's RTL and testbench stay as they are. An ECO's sources are a
+# copy under the build folder with its patches applied, listed in its
+# design.json. ECO names the release: eco is release 1.1 (the restart ECO on
+# release 1.0's routed database), eco2 is release 1.2 (the restart mark on
+# release 1.1's). Each stage below serves both, and eco2_* runs it for 1.2.
 
-ECO_DIR = $(BUILD)/eco
+ECO ?= eco
+ECO_DIR = $(BUILD)/$(ECO)
 ECO_SRC = $(ECO_DIR)/src
-ECO_DESIGN = eco/design.json
+ECO_DESIGN = $(ECO)/design.json
+
+ifeq ($(ECO),eco2)
+ECO_PATCHES = $(sort $(wildcard eco/*.patch)) $(sort $(wildcard eco2/*.patch))
+ECO_START = $(BUILD)/eco/pnr
+ECO_SETTINGS = flow/eco2_config.tcl
+ECO_RELEASE = 1.2
+ECO_START_RELEASE = 1.1
+ECO_SCAN_SPREAD = 0
+else
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_START = $(BUILD)/pnr
+ECO_SETTINGS = flow/eco_config.tcl
+ECO_RELEASE = 1.1
+ECO_START_RELEASE = 1.0
+# The restart ECO puts each new flop into the chain of its nearest
+# neighbour, so its core chains hold 601 to 643 flops where the release's
+# stitching gives 607 or 608. The chain trace allows that spread there.
+ECO_SCAN_SPREAD = 40
+endif
 ECO_SOURCES = $(shell jq -r '.files[], .bench.files[]' $(ECO_DESIGN) 2>/dev/null | grep '^$(ECO_SRC)/')
 
 .PHONY: eco_sources eco_sim eco_sim_seeds eco_force
@@ -46,7 +67,7 @@ eco_synth: eco_sources
 	@$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO_DESIGN) SYN_DIR=$(ECO_DIR)/syn
 
 # NETLIST EDITS
-# The routed netlist of release 1.0 against the new synthesis. The edits
+# The routed netlist of the start release against the new synthesis. The edits
 # are written as database commands for the layout stage.
 ECO_PNR = $(ECO_DIR)/pnr
 ECO_LIBERTY = $(STDCELL_LIB) $(MACRO_LIBS)
@@ -57,10 +78,10 @@ $(ECO_PNR)/%.md5: eco_force
 	@md5sum $(filter-out eco_force,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(ECO_PNR)/eco_patch.md5: flow/eco_netlist.py $(BUILD)/pnr/frer_final.v $(BUILD)/pnr/final.def $(ECO_SYN)
+$(ECO_PNR)/eco_patch.md5: flow/eco_netlist.py $(ECO_START)/frer_final.v $(ECO_START)/final.def $(ECO_SYN)
 $(ECO_PNR)/eco_patch.tcl: $(ECO_PNR)/eco_patch.md5
 	@rm -f $@
-	python3 flow/eco_netlist.py --routed $(BUILD)/pnr/frer_final.v --def $(BUILD)/pnr/final.def \
+	python3 flow/eco_netlist.py --routed $(ECO_START)/frer_final.v --def $(ECO_START)/final.def \
 	  --synth $(ECO_SYN) $(addprefix --liberty ,$(ECO_LIBERTY)) --scan-map "$(ECO_SCAN_MAP)" \
 	  --tcl $@.new --report $(ECO_PNR)/eco_netlist.txt > $(ECO_PNR)/eco_netlist.log 2>&1 \
 	  || { tail -n 20 $(ECO_PNR)/eco_netlist.log; exit 1; }
@@ -70,18 +91,20 @@ $(ECO_PNR)/eco_patch.tcl: $(ECO_PNR)/eco_patch.md5
 eco_netlist: $(ECO_PNR)/eco_patch.tcl
 
 # LAYOUT STAGE
-# Starts from release 1.0's routed database and writes the ECO's routed
-# database as 6_route.odb in its own folder. The release's repair, final,
+# Starts from the start release's final database and writes the ECO's
+# routed database as 6_route.odb in its own folder. The release's repair, final,
 # GDS and view stages then run there as they do for the release.
-$(ECO_PNR)/6_eco.md5: $(PNR_SETTINGS) $(PNR_HOOKS) tools/eco_hooks.tcl flow/corners.tcl flow/eco_config.tcl flow/eco_restart.tcl \
-  $(ECO_PNR)/eco_patch.tcl $(BUILD)/pnr/8_final.odb $(PNR_SDC) $(PNR_LAYOUT_SDC) $(PNR_RC) $(PNR_RULES)
+$(ECO_PNR)/6_eco.md5: $(PNR_SETTINGS) $(PNR_HOOKS) tools/eco_hooks.tcl flow/corners.tcl flow/eco_config.tcl $(ECO_SETTINGS) \
+  flow/eco_restart.tcl flow/ring_repair.tcl $(ECO_PNR)/eco_patch.tcl $(ECO_START)/8_final.odb $(PNR_SDC) $(PNR_LAYOUT_SDC) \
+  $(PNR_RC) $(PNR_RULES)
 # Only in the outer make: the release's stages in the ECO's folder take
 # this database as made.
 ifneq ($(abspath $(PNR_DIR)),$(abspath $(ECO_PNR)))
 $(ECO_PNR)/6_route.odb: $(ECO_PNR)/6_eco.md5
 	@rm -f $@
 	@echo "pnr: eco"
-	@PNR_DIR=$(ECO_PNR) ECO_HOOKS=tools/eco_hooks.tcl ECO_START_ODB=$(BUILD)/pnr/8_final.odb ECO_START_SPEF=$(BUILD)/pnr/final \
+	@PNR_DIR=$(ECO_PNR) ECO_HOOKS=tools/eco_hooks.tcl ECO_SETTINGS=$(ECO_SETTINGS) \
+	  ECO_START_ODB=$(ECO_START)/8_final.odb ECO_START_SPEF=$(ECO_START)/final \
 	  ECO_PATCH=$(ECO_PNR)/eco_patch.tcl /usr/bin/time -f %e -o $(ECO_PNR)/6_eco.time \
 	  $(PNR_RUN) flow/eco_restart.tcl > $(ECO_PNR)/6_eco.log 2>&1 \
 	  || { tail -n 30 $(ECO_PNR)/6_eco.log; rm -f $@; exit 1; }
@@ -106,7 +129,7 @@ eco_gds: eco_layout
 eco_views: eco_layout
 	@$(ECO_STAGES) views
 
-$(BUILD)/pnr/frer_final.v $(BUILD)/pnr/final.def: $(BUILD)/pnr/8_final.odb ;
+$(ECO_START)/frer_final.v $(ECO_START)/final.def: $(ECO_START)/8_final.odb ;
 
 # Only in the outer make, since the synthesis target's own make has this
 # file as its netlist.
@@ -118,18 +141,15 @@ endif
 # The ECO's netlist against the patched RTL, with scan held off.
 eco_equivalence: eco_final
 	@$(MAKE) --no-print-directory equivalence DESIGN_JSON=$(ECO_DESIGN) SYN_DIR=$(ECO_DIR)/syn \
-	  EQ_NETLIST=$(ECO_PNR)/frer_final.v EQ_DIR=$(realpath $(BUILD))/eco/eq
+	  EQ_NETLIST=$(ECO_PNR)/frer_final.v EQ_DIR=$(realpath $(BUILD))/$(ECO)/eq
 
 # OWN CHECKS ON THE ECO'S LAYOUT
 # The release's checks, pointed at the ECO's folder, netlist and sources.
 # The floorplan check runs in its mode for a routed layout.
 ECO_OWN = eco_check_floorplan eco_test_check_floorplan check_clocks test_check_clocks check_top_metal \
   test_check_top_metal check_views test_check_views scan_shift scan_shift_fault xcheck xcheck_fault
-# The ECO puts each new flop into the chain of its nearest neighbour, so
-# its core chains hold 601 to 643 flops where the release's stitching gives
-# 607 or 608. The chain trace allows that spread here.
 ECO_CHECK_VARS = PNR_DIR=$(ECO_PNR) SCAN_NETLIST=$(ECO_PNR)/frer_final.v DESIGN_JSON=$(ECO_DESIGN) \
-  XCHECK_NETLIST=$(ECO_PNR)/frer_final.v CHECK_DIR=$(ECO_DIR)/simcheck SCAN_SPREAD=40
+  XCHECK_NETLIST=$(ECO_PNR)/frer_final.v CHECK_DIR=$(ECO_DIR)/simcheck SCAN_SPREAD=$(ECO_SCAN_SPREAD)
 
 .PHONY: eco_check_floorplan eco_test_check_floorplan eco_signoff_own eco_pictures
 
@@ -157,12 +177,28 @@ eco_pictures: eco_final
 	@$(ECO_STAGES) route_pictures
 
 # FROZEN TABLE
-$(ECO_PNR)/frozen.toml: flow/eco_frozen.py $(BUILD)/pnr/final.def $(ECO_PNR)/final.def
-	python3 flow/eco_frozen.py --start $(BUILD)/pnr/final.def --start-path build/pnr/final.def \
-	  --eco $(ECO_PNR)/final.def -o $@
+$(ECO_PNR)/frozen.toml: flow/eco_frozen.py $(ECO_START)/final.def $(ECO_PNR)/final.def
+	python3 flow/eco_frozen.py --start $(ECO_START)/final.def --start-path $(patsubst $(BUILD)/%,build/%,$(ECO_START))/final.def \
+	  --eco $(ECO_PNR)/final.def --release $(ECO_RELEASE) --start-release $(ECO_START_RELEASE) -o $@
 
 $(ECO_PNR)/final.def: eco_final ;
 
 .PHONY: eco_frozen
 eco_frozen: $(ECO_PNR)/frozen.toml
-	cp $(ECO_PNR)/frozen.toml signoff/frer_eco_frozen.toml
+	cp $(ECO_PNR)/frozen.toml signoff/frer_$(ECO)_frozen.toml
+
+# RELEASE 1.2
+# Each eco2_* target is the eco_* stage for release 1.2. Its layout starts
+# from release 1.1's final database, which the outer make builds first.
+ECO2_SOURCE_STAGES = sources sim sim_seeds synth
+ECO2_LAYOUT_STAGES = netlist layout repair final gds views equivalence check_floorplan test_check_floorplan \
+  signoff_own pictures frozen
+
+.PHONY: $(addprefix eco2_,$(ECO2_SOURCE_STAGES) $(ECO2_LAYOUT_STAGES))
+
+$(addprefix eco2_,$(ECO2_SOURCE_STAGES)):
+	@$(MAKE) --no-print-directory eco_$(patsubst eco2_%,%,$@) ECO=eco2
+
+$(addprefix eco2_,$(ECO2_LAYOUT_STAGES)):
+	@$(MAKE) --no-print-directory eco_final ECO=eco
+	@$(MAKE) --no-print-directory eco_$(patsubst eco2_%,%,$@) ECO=eco2

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source $::env(PNR_HOOKS)
+source [file join [file dirname [info script]] ring_repair.tcl]
 set_thread_count $thread_count
 
 read_corner_libraries {slow fast}
@@ -61,38 +62,7 @@ for {set round 1} {[check_antennas] > 0 && $round <= 3} {incr round} {
 # would read as a fault, so the route is cleaned up once more.
 set markers [clean_route]
 
-# RINGS OF WIRE
-# A ring through a cell's pin outlives the clean-up and a reroute in place,
-# since the router finds the same way into the pin. That cell is mirrored in
-# its row and its nets are routed again.
-set rings [wiring_fault_list]
-if {[llength $rings]} {
-  set dbu [$block getDbUnitsPerMicron]
-  global_route -start_incremental
-  foreach ring $rings {
-    lassign $ring name layer x y
-    set point_x [expr {round($x * $dbu)}]
-    set point_y [expr {round($y * $dbu)}]
-    set found ""
-    foreach term [[$block findNet $name] getITerms] {
-      set box [$term getBBox]
-      if {$point_x >= [$box xMin] && $point_x <= [$box xMax] && $point_y >= [$box yMin] && $point_y <= [$box yMax]} {
-        set found [$term getInst]
-      }
-    }
-    if {$found eq ""} { error "eco: no pin of $name holds the ring at ($x, $y)" }
-    $found setOrient [dict get {R0 MY MY R0 MX R180 R180 MX} [$found getOrient]]
-    foreach term [$found getITerms] {
-      set net [$term getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    puts "eco: ring on $name at ($x, $y), [$found getName] mirrored"
-  }
-  global_route -end_incremental
-  check_placement -verbose
-  detailed_route -output_drc $out_dir/7_eco_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5
-  set markers [clean_route]
-}
+set markers [repair_rings $out_dir/7_eco_drc.rpt $markers]
 set antennas [check_antennas -report_file $out_dir/7_eco_antenna.rpt]
 puts "eco: $markers router markers, $antennas antenna violations, [wiring_faults] wiring faults"
 

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
-"""Frozen table of the restart ECO's sign-off configuration.
+"""Frozen table of a functional ECO's sign-off configuration.
 
-Compares release 1.0's final DEF with the ECO's and names every logic cell
+Compares the start release's final DEF with the ECO's and names every logic cell
 that the ECO removed, or moved with or without a new size, and every flop it added to the
 clock tree. Fill and decap are physical only and left out, as the frozen
 check leaves them out.
@@ -12,6 +12,12 @@ import re
 import sys
 
 PHYSICAL = ('sg13g2_fill', 'sg13g2_decap')
+
+# What each ECO changes, for the table's header
+CHANGES = {
+    '1.1': 'The restart ECO changes key_fetch, the four key buffer readers and ident.',
+    '1.2': 'The restart mark ECO changes key_fetch and the four key buffer readers, and evens out the core scan chains.',
+}
 
 
 def components(path):
@@ -43,9 +49,11 @@ def components(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument('--start', required=True, help='DEF of release 1.0')
+    parser.add_argument('--start', required=True, help='DEF of the start release')
     parser.add_argument('--start-path', required=True, help='the start as the configuration names it')
     parser.add_argument('--eco', required=True, help='DEF of the ECO')
+    parser.add_argument('--release', default='1.1', choices=sorted(CHANGES), help='release that the ECO makes')
+    parser.add_argument('--start-release', default='1.0', help='release that the ECO starts from')
     parser.add_argument('-o', '--output', required=True)
     args = parser.parse_args()
 
@@ -68,14 +76,14 @@ def main():
             groups['added flops'].append(name)
 
     reasons = {
-        'removed': 'logic of release 1.0 that the patched RTL no longer uses',
+        'removed': f'logic of release {args.start_release} that the patched RTL no longer uses',
         'resized': 'cells that timing repair gave another size, which moved them',
         'moved': 'cells that timing repair moved to shorten a late path, or that the legalizer shifted',
         'added flops': 'registers that the patched RTL adds, each a new sink of its clock tree',
     }
     with open(args.output, 'w') as out:
-        out.write('# Written by flow/eco_frozen.py from the final DEFs of release 1.0 and the ECO.\n')
-        out.write('# The restart ECO changes key_fetch, the four key buffer readers and ident.\n\n')
+        out.write(f'# Written by flow/eco_frozen.py from the final DEFs of release {args.start_release} and the ECO.\n')
+        out.write(f'# {CHANGES[args.release]}\n\n')
         out.write('[frozen]\n')
         out.write(f'start = "{args.start_path}"\n')
         out.write('keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]\n')

@@ -1,8 +1,9 @@
 source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] corners.tcl]
-source [file join [file dirname [info script]] eco_config.tcl]
+source $::env(ECO_SETTINGS)
 source $::env(PNR_HOOKS)
 source $::env(ECO_HOOKS)
+source [file join [file dirname [info script]] ring_repair.tcl]
 set_thread_count $thread_count
 
 read_corner_libraries {slow fast}
@@ -292,47 +293,8 @@ for {set round 1} {[check_antennas] > 0 && $round <= 3} {incr round} {
 }
 set markers [clean_route]
 
-# RINGS OF WIRE
-# As in the release's repair stage, a cell whose pin holds a ring is
-# mirrored in its row and its nets are routed again.
-set rings [wiring_fault_list]
-if {[llength $rings]} {
-  set mirrored {}
-  global_route -start_incremental
-  foreach ring $rings {
-    lassign $ring name layer x y
-    set point_x [expr {round($x * $dbu)}]
-    set point_y [expr {round($y * $dbu)}]
-    set found ""
-    foreach term [[$block findNet $name] getITerms] {
-      set box [$term getBBox]
-      if {$point_x >= [$box xMin] && $point_x <= [$box xMax] && $point_y >= [$box yMin] && $point_y <= [$box yMax]} {
-        set found [$term getInst]
-      }
-    }
-    if {$found eq ""} { error "eco: no pin of $name holds the ring at ($x, $y)" }
-    $found setOrient [dict get {R0 MY MY R0 MX R180 R180 MX} [$found getOrient]]
-    foreach term [$found getITerms] {
-      set net [$term getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    puts "eco: ring on $name at ($x, $y), [$found getName] mirrored"
-    lappend mirrored $found
-  }
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {$inst ni $mirrored && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked { $inst setPlacementStatus PLACED }
-  global_route -end_incremental
-  check_placement -verbose
-  detailed_route -output_drc $out_dir/6_eco_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5
-  set markers [clean_route]
-}
+# A ring of wire through a pin is repaired as in the release's repair stage
+set markers [repair_rings $out_dir/6_eco_drc.rpt $markers]
 set antennas [check_antennas -report_file $out_dir/6_eco_antenna.rpt]
 puts "eco: $markers router markers, $antennas antenna violations, [wiring_faults] wiring faults"
 
