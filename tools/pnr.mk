@@ -114,7 +114,7 @@ $(PNR_DIR)/6_route.md5: $(PNR_SETTINGS) $(PNR_HOOKS) flow/corners.tcl flow/route
 $(PNR_DIR)/6_route.odb: $(PNR_DIR)/6_route.md5
 	$(call pnr_stage,route,6_route)
 
-$(PNR_DIR)/7_eco.md5: $(PNR_SETTINGS) $(PNR_HOOKS) flow/corners.tcl flow/eco.tcl $(PNR_DIR)/6_route.odb $(PNR_SDC) $(PNR_LAYOUT_SDC) $(PNR_RC) $(PNR_RULES)
+$(PNR_DIR)/7_eco.md5: $(PNR_SETTINGS) $(PNR_HOOKS) flow/corners.tcl flow/eco.tcl flow/ring_repair.tcl $(PNR_DIR)/6_route.odb $(PNR_SDC) $(PNR_LAYOUT_SDC) $(PNR_RC) $(PNR_RULES)
 $(PNR_DIR)/7_eco.odb: $(PNR_DIR)/7_eco.md5
 	$(call pnr_stage,eco,7_eco)
 
