@@ -624,9 +624,15 @@ def main():
     new_insts = []
     counter = [0]
 
+    # New names skip those that an earlier ECO left in the routed netlist
+    taken = set(routed.insts) | set(routed.driver) | set(routed.loads)
+
     def fresh(prefix):
-        counter[0] += 1
-        return f'eco_{prefix}_{counter[0]}'
+        while True:
+            counter[0] += 1
+            name = f'eco_{prefix}_{counter[0]}'
+            if name not in taken:
+                return name
 
     realized = {}
     realized_support = collections.defaultdict(set)
