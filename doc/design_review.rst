@@ -323,3 +323,74 @@ bench over 40 seeds found ER-0 in the same version.
      - low
      - None in release 1.1; listed in the test plan's known gaps.
      - the top-level runs only
+
+Restart mark review
+-------------------
+
+The restart mark of release 1.2 (Bourree-FRER specification, section
+Latency, and the interface document, section Restart keys) went to a reader
+who had no part in it, with the requirements, the specification and the RTL
+patch only. The reader worked the cases below through the patched RTL and
+measured the ones that need exact cycles in a simulation of its own: a
+restart with a key from before the reset waiting, a second reset before the
+restart key is fetched, a reset during the write of the first key after a
+reset, a reset while a key from before it is fetched, held or taken, all
+four ports restarting with keys from before their resets waiting, a restart
+during an INSTALL's table write, a full descriptor queue, a core reset,
+pointer wrap-around, a reset in the cycle of a fetch or a take, and a drop
+and a release in one cycle. It found no lost, duplicated or misordered
+decision. Its four findings are below. Release 1.2 also closes ER-2 (the
+mark) and ER-7 (unit testbenches of the three units, each with a planted
+fault).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - RM-1
+     - A port is reset 1 ns after a commit. The pointer crossing may show
+       the new pointer a cycle after the reset has reached the core, so the
+       reader saw the key committed while armed and marked it. That key from
+       before the reset took the restart priority and another port's frame,
+       without contention, took 42 to 44 cycles.
+     - serious
+     - A pointer seen to move while the port is in reset marks a key only if
+       the mark was armed before this reset (``armed_up``). A restart key
+       committed just before a further reset keeps its priority.
+     - ``kbuf_reader`` unit testbench: reset in the cycle of a commit, with
+       the mark armed by that reset and by the one before
+   * - RM-2
+     - ``dsc_ready`` is low with a restart key fetched. The table write of
+       an INSTALL waited while the restart key was owed, so configuration
+       waited for the descriptor port, about 3,000 cycles in the reader's
+       run. Release 1.1 does the same.
+     - serious
+     - A restart key counts as owed to the table write only while the
+       descriptor queue has room to take it.
+     - ``key_fetch`` unit testbench: ``restart_owed`` in every cycle against
+       the credit
+   * - RM-3
+     - Keys from before the reset that wait when the restart key commits go
+       12 cycles apart, not 8, and the contention rule did not count a
+       port's own earlier keys.
+     - medium
+     - The interface document gives 12 cycles and 34 + 12n for the restart
+       key, and the contention rule counts the port's own waiting keys.
+     - ``key_fetch`` unit testbench: one to three older keys, with and
+       without other ports' keys waiting
+   * - RM-4
+     - A restart key behind keys of its own port that are fetched back to
+       back as running keys goes in their stream as a running key (45 cycles
+       after a ``dsc_ready`` stall in the reader's run).
+     - medium
+     - The interface document states it. Blocking a marked port's running
+       fetches was written, but the ECO's netlist edits for it were not
+       proven equal to the RTL (the equivalence check found ``u_kbuf2``'s
+       read address different), so the change was not taken.
+     - ``key_fetch`` unit testbench: a marked port's running fetch only
+       while its own key before is untaken

@@ -707,32 +707,62 @@ The latency of a frame runs from its commit edge to the ``core_clk`` edge at
 which its descriptor first shows on ``dsc_valid``. It is at most 40 core
 cycles when the frame is *without contention*: ``dsc_ready`` has been 1 since
 the commit, at most one key of another port is fetched or identified ahead
-of it, and no restart key of another port is decided ahead of it after its
-commit. A table write between two lookups delays a key by one cycle at most.
+of it, no earlier key of its own port still waits, and no restart key of
+another port is decided ahead of it after its commit. A table write between two lookups delays a key by one cycle at most.
 
 Restart keys
 ~~~~~~~~~~~~
 
-The first key of a port after its reset (``rx_rst_nN`` or ``core_rst_n``)
-is a *restart key*. It is the oldest key waiting in the port's buffer, so a
-key committed before the reset that still waits takes the priority, and the
-port's first full frame after the reset is then a running key. Otherwise
-the restart key is the port's first frame after the reset. A restart
-key is fetched ahead of every other key while its port is out of reset,
-and its fetch drops every key of another port that ``ident`` has not taken
-yet. A dropped key is read again
-from its buffer slot, which stays allocated until ``ident`` takes the key,
-so nothing is lost and each port's keys keep their order. Restart keys are
-fetched oldest first, 8 cycles apart, and a restart key goes ahead of a
-table write. A port that is reset again before its restart key is fetched
-loses the key's age. Once the port is out of reset the key is due again as
-the youngest restart key, and it is held to no bound.
+The first key that a port commits after its reset (``rx_rst_nN`` or
+``core_rst_n``) is its *restart key*. The port's write pointer stands still
+while the port is in reset, so the core marks the slot at the pointer that it
+sees during the reset, and the key committed into that slot is the restart
+key. A key committed before the reset is a running key and is decided in the
+port's order, ahead of the restart key. Release 1.1 gave the priority to the
+port's oldest waiting key instead, so a key from before the reset took it and
+the first frame after the reset went as a running key.
+
+A restart key is fetched ahead of every other key once it is committed, and
+its fetch drops every key of another port that ``ident`` has not taken yet.
+A dropped key is read again from its buffer slot, which stays allocated until
+``ident`` takes the key, so nothing is lost and each port's keys keep their
+order. Restart keys are fetched oldest first, 8 cycles apart. A restart key
+goes ahead of a table write while the descriptor queue has room for it, and
+a table write goes ahead of a restart key that has to wait for
+``dsc_ready``, so configuration never waits for the descriptor port. The
+priority holds until ``ident`` takes the restart key, also while the port is
+in reset again, so a committed restart key keeps its age through a further
+reset.
+
+- A frame cut by the reset is never committed. The write pointer does not
+  move, so the first frame after the reset is written into the same slot and
+  is the restart key.
+- A reset while the restart key is fetched or identified changes nothing for
+  that key. The port's first key after the new reset is its next restart key.
+- A second reset after the restart key is committed and before it is fetched
+  leaves it a restart key with its age. The first key after the second reset
+  is the next restart key and follows it in the port's order. A pointer that
+  the core sees move only after the second reset has reached it still marks
+  the key of the first reset. A key committed just before a reset that found
+  no restart key waiting is a running key, however late its pointer is seen.
+- Keys from before the reset that still wait when the restart key is
+  committed are fetched ahead of it, in the port's order. With keys of other
+  ports waiting they go with the restart priority, one every 12 cycles,
+  because each must be taken before the next can be due. With no other key
+  waiting, or behind a key of the port that is already fetched, they and the
+  restart key are fetched in the port's running stream, 8 cycles apart. The
+  restart key then shows at most 34 + 12n cycles after its commit, with n such
+  keys (46 for one). With ``dsc_ready`` at 1 and frames at the minimum
+  Ethernet spacing a key from before the reset is decided long before the
+  next frame commits, so this needs a stall of the descriptor port or several
+  restart keys of other ports ahead of the old key.
+- Restart keys of several ports go oldest first, as in the table below.
 
 .. list-table:: worst latency of a restart key, ``dsc_ready`` 1
    :header-rows: 1
 
    * - restart keys committed in the same cycle
-     - release 1.1
+     - releases 1.1 and 1.2
      - release 1.0
    * - one, other ports at line rate
      - 32

@@ -193,6 +193,182 @@ cycles by the decision interval. They meet 40 only when they commit at least
 8 (n - 2) cycles after the first. A key overtaken by restart keys is decided
 8 cycles after the last of them, 10 behind a table write.
 
+Release 1.2 marks the slot at a port's write pointer while the port is in
+reset, and the key committed there is the restart key. Release 1.1 gave the
+priority to the port's oldest waiting key, which could be a key from before
+the reset, and a restart key was due only while its port was out of reset.
+The two cases below show the cost of that in the collision run and what the
+mark changes. The burst figures above hold for both releases.
+
+Two cases of the collision run (seed 1) decide where the restart priority
+goes when a port's reset does not line up with its keys. We traced both
+cycle by cycle with the same stimulus on release 1.1 and release 1.2.
+Cycles are core cycles counted from the cycle in which the measured frame
+commits, so the cycle in which ``dsc_valid`` rises for it is its latency. A
+signal given at cycle n is high in core cycle n. A port's reset reaches the
+core when ``port_up`` in ``key_fetch`` falls, two cycles after the reset
+asserts.
+
+Key from before the reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Port 0 commits a key (the old key) 2 to 3 cycles after a key of each other
+port. Its clock stops one edge later and the port is reset while stopped.
+The old key still waits when the port is released. The port's first full
+frame after the restart commits at cycle 0, 2 to 4 cycles after a further
+key of each other port.
+
+.. list-table:: port 0, key from before the reset
+   :header-rows: 1
+
+   * - step
+     - release 1.1
+     - release 1.2
+   * - keys of ports 1, 2 and 3 committed
+     - -101, -101, -100
+     - -101, -101, -100
+   * - old key committed
+     - -98
+     - -98
+   * - reset reaches the core (``port_up`` falls)
+     - -95
+     - -95
+   * - release reaches the core (``port_up`` rises)
+     - -82
+     - -82
+   * - old key fetched
+     - -81, with ``urgent``
+     - -75, running key
+   * - running key dropped by that fetch (``drop``)
+     - port 3's, fetched at -83 and again at -73
+     - none
+   * - old key taken by ``ident`` (``key_take``)
+     - -71, with ``restart_key``
+     - -65
+   * - old key shown on ``dsc_valid``
+     - -54 (44 cycles)
+     - -48 (50 cycles)
+   * - keys of ports 1, 2 and 3 committed
+     - -4, -2, -2
+     - -4, -2, -2
+   * - port 1's key fetched
+     - -2
+     - -2, dropped at 3, fetched again at 10
+   * - first frame committed
+     - 0
+     - 0
+   * - first frame fetched
+     - 22, running key, after ports 2 and 3 at 6 and 14
+     - 2, with ``urgent``
+   * - first frame taken by ``ident``
+     - 32
+     - 12, with ``restart_key``
+   * - first frame shown on ``dsc_valid``
+     - 50
+     - 30
+   * - keys of ports 1, 2 and 3 shown
+     - 26, 34, 42 (30, 36 and 44 cycles)
+     - 38, 46, 54 (42, 48 and 56 cycles)
+
+On release 1.1 the old key takes the restart fetch at cycle -81, one cycle
+after the release reaches the core, and drops port 3's key. The priority is
+then spent, so the first frame is a running key. It waits in the round
+robin behind the three keys committed 2 to 4 cycles before it, which are
+fetched 8 cycles apart from -2, and it is fetched at 22 and shown at 50.
+
+On release 1.2 the old key goes in its round robin turn at -75, which costs
+it 6 cycles. The reader has marked the slot at the write pointer seen during
+the reset, so the first frame is the restart key. It is fetched at 2, as
+soon as its pointer is seen, drops port 1's key and is shown at 30, the
+figure of a single restart key. The three running keys committed just ahead
+of it follow 8 cycles apart and are each decided 12 cycles later than on
+release 1.1, so the slowest of them takes 56 cycles.
+
+Port reset again before its restart key is fetched
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All four ports restart together. Their first frames commit at cycle 0
+(ports 0 and 1), 1 (port 2) and 2 (port 3). One port stops one edge after
+its commit and is held in reset for four port periods, while the restart
+keys wait. Port 1 gives release 1.1's worst case.
+
+.. list-table:: port 1 reset again
+   :header-rows: 1
+
+   * - step
+     - release 1.1
+     - release 1.2
+   * - first frame committed
+     - 0
+     - 0
+   * - ports 0 and 1 raise ``urgent``, port 0 fetched
+     - 2
+     - 2
+   * - second reset reaches the core (``port_up`` falls)
+     - 4
+     - 4
+   * - port 1's ``urgent``
+     - falls at 5
+     - held
+   * - restart fetches of the other ports
+     - port 2 at 10, port 3 at 18
+     - port 2 at 18, port 3 at 26
+   * - release reaches the core (``port_up`` rises)
+     - 13
+     - 13
+   * - port 1's ``urgent`` rises again, as the youngest
+     - 14
+     - no change
+   * - first frame fetched, with ``urgent``
+     - 26
+     - 10, with the port still in reset
+   * - first frame taken by ``ident``, with ``restart_key``
+     - 36
+     - 20
+   * - first frame shown on ``dsc_valid``
+     - 53
+     - 37
+   * - first frames of ports 2 and 3 shown
+     - 37, 45 (36 and 43 cycles)
+     - 45, 53 (44 and 51 cycles)
+
+On release 1.1 a restart key is due only while its port is up, so port 1's
+key, due at 2 beside port 0's, drops out at 5 when the second reset reaches
+the core. It comes back at 14 as the youngest restart key, behind ports 2
+and 3. It is fetched third at 26 instead of second at 10, which adds 16
+cycles.
+
+On release 1.2 the mark keeps the key due through the reset, with its age.
+It is fetched second at 10, while the port is still in reset, and shown at
+37. Ports 2 and 3 now follow it, so the worst first frame is port 3's at
+51, the fourth restart key of four. Port 3 gives the same 51 when it is
+the port reset again, on both releases, because it is fetched last at 26
+either way.
+
+.. list-table:: first frame latency in the collision run, core cycles
+   :header-rows: 1
+
+   * - case
+     - release 1.1
+     - release 1.2
+   * - first full frame after a key from before the reset
+     - 50
+     - 30
+   * - port reset again before its restart key is fetched, worst
+     - 53
+     - 51
+
+Release 1.1 gives 50 cycles for the first frame after a key from before the
+reset and 53 for a port reset again. Release 1.2 gives 30 and 51. On
+release 1.2 a second reset no longer moves a restart key, so 51 is the wait
+of the last of four restart keys committed 0, 0, 1 and 2 cycles apart. It
+stays within 32 + 8 (n - 1) = 56 cycles for n = 4.
+
+With keys from before the reset still waiting when the restart key commits,
+the restart key waits for them in the port's order: up to 34 + 12n cycles
+with n of them (the interface document, Restart keys). With ``dsc_ready`` at
+1 this needs several restart keys of other ports ahead of the old key.
+
 P is kept at 4,
 because each further profile adds two cycles to a key's own path and two to
 the wait for the key ahead, which would take the one-key-ahead case past 40.

@@ -468,6 +468,23 @@ Points settled here:
   would take the priority. This is harmless because a frame that starts
   after the reset commits more than 60 core cycles later, and the port's
   older keys are fetched by then unless the buffer was nearly full.
+  Release 1.2 replaces this by the restart mark below.
+- Release 1.2: each ``kbuf_reader`` keeps the mark. While ``port_up`` (the
+  synchronised port reset, now an output of ``key_fetch``) is low, the
+  reader copies its synchronised write pointer into ``mark_gray`` and sets
+  ``armed``. The first pointer change seen while armed is the restart key's
+  commit: ``armed`` clears, ``marked_gray`` takes the slot and ``pending``
+  is set until the release of that slot. A change seen while the port is in
+  reset marks a key only if the reader was already armed when the port was
+  last out of reset (``armed_up``), since the key is otherwise from before
+  this reset. ``marked`` is high while armed with the fetch pointer at the
+  mark, or while pending. ``key_fetch`` registers ``marked & ~untaken`` as
+  the port's eligibility for a restart fetch, and no longer looks at
+  ``port_up`` for it, so a pending restart key stays due through a further
+  reset.
+- Release 1.2: ``restart_owed`` to ``ident`` is 1 only while the descriptor
+  queue has a credit, so a table write never waits for a restart key that
+  has to wait for ``dsc_ready``.
 
 Port side decisions
 -------------------

@@ -1,4 +1,4 @@
-// Unit testbench of ident against a cycle-exact lookup model.
+// Unit testbench of ident against a cycle-exact lookup model, with restart_owed where RESTART_OWED is defined.
 module ident_tb;
   import frer_pkg::*;
 
@@ -16,6 +16,9 @@ module ident_tb;
   logic                key_valid = 1'b0;
   logic [255:0]        key_data = '0;
   logic [1:0]          key_port = '0;
+`ifdef RESTART_OWED
+  logic                restart_owed = 1'b0;
+`endif
   logic                key_take;
   logic                dsc_reserve;
   logic [P-1:0]        mask_we = '0;
@@ -49,7 +52,11 @@ module ident_tb;
 
   ident dut (
     .clk, .rst_n, .scan_en(1'b0),
+`ifdef RESTART_OWED
+    .key_valid, .key_data, .key_port, .restart_owed, .key_take, .dsc_reserve,
+`else
     .key_valid, .key_data, .key_port, .key_take, .dsc_reserve,
+`endif
     .mask_we, .mask_data,
     .flag_we, .flag_index, .flag_valid, .flag_recover, .valid, .recover,
     .tab_req, .tab_index, .tab_data, .tab_gnt,
@@ -140,6 +147,12 @@ module ident_tb;
   int tab_wait_max = 0;
   int spacing_checked = 0;
   bit waiting = 1'b0;
+`ifdef RESTART_OWED
+  bit gnt_due = 1'b0;           // a write issues in this cycle, so tab_gnt follows
+  int owed_waits = 0;           // table requests held back by restart_owed
+  int owed_takes = 0;           // keys taken past a held table request
+  int owed_cycles = 0;          // cycles with restart_owed and a request waiting
+`endif
   logic [255:0] key_queue [$];
   logic [1:0]   port_queue [$];
   bit           hold_keys = 1'b0;
@@ -157,6 +170,31 @@ module ident_tb;
     end
 
     #0.5;
+`ifdef RESTART_OWED
+
+    // issue order: a table write needs an idle slot and no restart key owed
+    begin
+      bit busy_now;
+      bit write_now;
+      busy_now = cycle - last_take >= 1 && cycle - last_take < CANDIDATES;
+      write_now = tab_req && !tab_gnt && !busy_now && !restart_owed;
+      if (tab_gnt !== gnt_due) begin
+        $error("tab_gnt %b in cycle %0d, expected %b", tab_gnt, cycle, gnt_due);
+        errors++;
+      end
+      if (key_take !== (key_valid && !busy_now && !write_now)) begin
+        $error("key_take %b in cycle %0d, expected %b (restart_owed %b, tab_req %b)", key_take, cycle,
+               key_valid && !busy_now && !write_now, restart_owed, tab_req);
+        errors++;
+      end
+      if (restart_owed && tab_req && !tab_gnt) begin
+        owed_cycles++;
+        if (!busy_now) owed_waits++;
+        if (key_take) owed_takes++;
+      end
+      gnt_due = write_now;
+    end
+`endif
 
     if (key_take !== dsc_reserve) begin
       $error("dsc_reserve differs from key_take in cycle %0d", cycle);
@@ -318,6 +356,9 @@ module ident_tb;
   endtask
 
   // Holds tab_req until the grant, as the configuration unit does.
+`ifdef RESTART_OWED
+  // The wait is counted from the last cycle with restart_owed high.
+`endif
   task automatic write_table(logic [7:0] index, logic [255:0] entry);
     int wait_cycles;
     next_cycle();
@@ -325,10 +366,18 @@ module ident_tb;
     tab_index = index;
     tab_data = entry;
     tab_req_cycle = cycle;
+`ifdef RESTART_OWED
+    wait_cycles = 0;
+`endif
     do begin
       #1;
+`ifndef RESTART_OWED
       wait_cycles = cycle - tab_req_cycle;
+`endif
       if (tab_gnt) break;
+`ifdef RESTART_OWED
+      wait_cycles = restart_owed ? 0 : wait_cycles + 1;
+`endif
       next_cycle();
     end while (1);
     tab_waits++;
@@ -495,8 +544,62 @@ module ident_tb;
     write_flags(candidate_index(pool[6], 2), 1'b0, 1'b0);
     valid_edge(pool[6], 2, 1'b1, 0, 1'b0);
 
+`ifdef RESTART_OWED
+    // a table write waits while a restart key is owed
+    begin
+      automatic int gnt_cycle = -1;
+      automatic int fall_cycle;
+      automatic int takes_before = takes;
+      restart_owed = 1'b1;
+      for (int n = 0; n < 4; n++) send(pool[8 + n]);
+      next_cycle();
+      tab_req = 1'b1;
+      tab_index = 8'd200;
+      tab_data = {8{$urandom}};
+      repeat (4 * CANDIDATES) begin
+        next_cycle();
+        #1;
+        if (tab_gnt) begin
+          $error("table write granted in cycle %0d with restart_owed high", cycle);
+          errors++;
+        end
+      end
+      if (takes - takes_before != 4) begin
+        $error("%0d keys taken past a held table write, expected 4", takes - takes_before);
+        errors++;
+      end
+      next_cycle();
+      restart_owed = 1'b0;
+      fall_cycle = cycle;
+      do begin
+        next_cycle();
+        #1;
+        if (tab_gnt) gnt_cycle = cycle;
+      end while (gnt_cycle < 0 && cycle < fall_cycle + 3 * CANDIDATES);
+      if (gnt_cycle < 0 || gnt_cycle - fall_cycle > CANDIDATES + 1) begin
+        $error("table write not granted within %0d cycles of restart_owed falling", CANDIDATES + 1);
+        errors++;
+      end
+      $display("ident_tb: restart_owed held a table write, granted %0d cycles after it fell",
+               gnt_cycle - fall_cycle);
+      next_cycle();
+      tab_req = 1'b0;
+      drain();
+    end
+`endif
+
     // back-to-back keys with table writes and flag changes under way
     fork
+`ifdef RESTART_OWED
+      begin
+        for (int n = 0; n < 40; n++) begin
+          repeat ($urandom % 40) next_cycle();
+          restart_owed = 1'b1;
+          repeat (1 + $urandom % (3 * CANDIDATES)) next_cycle();
+          restart_owed = 1'b0;
+        end
+      end
+`endif
       begin
         for (int n = 0; n < 300; n++) begin
           send(($urandom % 3 == 0) ? random_record() : pool[$urandom % 16]);
@@ -526,6 +629,14 @@ module ident_tb;
     end
     drain();
 
+`ifdef RESTART_OWED
+    if (owed_waits == 0 || owed_takes == 0) begin
+      $error("no table write was held by restart_owed past a key");
+      errors++;
+    end
+    $display("ident_tb: %0d cycles of a table write held by restart_owed, %0d keys taken past it",
+             owed_cycles, owed_takes);
+`endif
     if (spacing_checked == 0) begin
       $error("no back-to-back keys were seen");
       errors++;

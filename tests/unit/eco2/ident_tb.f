@@ -1,0 +1,7 @@
++define+RESTART_OWED
+-v $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+-v $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+build/eco2/src/rtl/frer_pkg.sv
+build/eco2/src/rtl/clock_gate.sv
+build/eco2/src/rtl/ident.sv
+tests/unit/ident_tb.sv
