@@ -15,16 +15,19 @@ include $(wildcard eco/*.mk)
 # SIGN-OFF
 
 SIGNOFF_CONFIG = signoff/frer.toml
-ECO_SIGNOFF_CONFIG = signoff/frer_eco.toml
+ECO_SIGNOFF_CONFIG = signoff/frer_$(ECO).toml
 CI_SIGNOFF_CHECKS = lock,design,bench,coverage,mutants
 
-.PHONY: signoff-bench signoff-eco-bench signoff-early
+.PHONY: signoff-bench signoff-eco-bench signoff-eco2-bench signoff-early
 signoff-bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) -j $(NPROC)
 
-# The restart ECO's patched RTL and testbench under its own configuration
+# An ECO's patched RTL and testbench under its own configuration
 signoff-eco-bench: eco_sources
-	signoff run $(ECO_SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) -j $(NPROC) --out $(BUILD)/signoff/frer_eco_bench
+	signoff run $(ECO_SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) -j $(NPROC) --out $(BUILD)/signoff/frer_$(ECO)_bench
+
+signoff-eco2-bench:
+	@$(MAKE) --no-print-directory signoff-eco-bench ECO=eco2
 
 signoff-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/pnr/4_place.def
@@ -61,6 +64,7 @@ signoff:
 	$(MAKE) --no-print-directory path_excerpt || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	$(MAKE) --no-print-directory eco_signoff || status=1; \
+	$(MAKE) --no-print-directory eco2_signoff || status=1; \
 	exit $$status
 
 # The worst path of each group in each mode, from sign-off's timing reports
@@ -69,13 +73,14 @@ path_excerpt:
 	python3 flow/path_excerpt.py $(BUILD)/signoff/frer/timing > $(BUILD)/signoff/path_excerpt.txt
 	@cat $(BUILD)/signoff/path_excerpt.txt
 
-# The restart ECO on release 1.0's routed layout: its layout, equivalence,
-# its own sign-off configuration and the own checks on its layout.
+# An ECO on its start release's layout (ECO=eco for release 1.1, eco2_signoff
+# for release 1.2): its layout, equivalence, its own sign-off configuration
+# and the own checks on its layout.
 eco_signoff:
 	$(MAKE) --no-print-directory eco_final eco_gds eco_views eco_pictures eco_equivalence $(ECO_PNR)/frozen.toml
 	@status=0; signoff run $(ECO_SIGNOFF_CONFIG) -j $(NPROC) $(SIGNOFF_FLAGS) || status=1; \
-	python3 flow/path_excerpt.py $(BUILD)/signoff/frer_eco/timing > $(BUILD)/signoff/path_excerpt_eco.txt \
-	  && cat $(BUILD)/signoff/path_excerpt_eco.txt || status=1; \
+	python3 flow/path_excerpt.py $(BUILD)/signoff/frer_$(ECO)/timing > $(BUILD)/signoff/path_excerpt_$(ECO).txt \
+	  && cat $(BUILD)/signoff/path_excerpt_$(ECO).txt || status=1; \
 	$(MAKE) --no-print-directory eco_signoff_own || status=1; \
 	exit $$status
 

@@ -472,11 +472,47 @@ repair, final, GDS and view stages then run there unchanged. Its settings
 are in ``flow/eco_config.tcl``.
 
 - The ECO's decap is 901 pF, 99 pF under the release's target, because
-  the legalizer inserts decap only into a layout without it and the cells
-  that gave way were not put back.
+  the cells that gave way were not put back. This note said that the
+  legalizer inserts decap only into a layout without it. Tried in release
+  1.2's work, the legalizer's insertion did not refuse, but it placed decap
+  over routed Metal1 (Restart mark ECO below).
 - The frozen check's exceptions are written by ``flow/eco_frozen.py`` from
   the two final DEFs and kept in ``signoff/frer_eco_frozen.toml``; sign-off
   compares the committed table with the built one.
+
+Restart mark ECO
+----------------
+
+Release 1.2 runs the same stage on release 1.1's final database, with the
+start database, patches, settings and folder (``build/eco2/pnr``) as make
+parameters (``ECO=eco2``, targets ``eco2_*``). Its settings,
+``flow/eco2_config.tcl``, take release 1.1's and switch on two steps that
+release 1.1 does not run, so release 1.1 rebuilds to the same DEF:
+
+- A flop that the patched RTL removes leaves its chain, and what it drove
+  (the next flop or a hold buffer on the way) takes its scan input.
+- Even core chains (``flow/scan_rebalance.tcl``). The release stitches the
+  core chains column by column, so they join end to end into one order. The
+  stage cuts that order again into eight even shares, each cut placed where
+  it adds the least wire and not on a synchroniser's first stage, and
+  reconnects only the links that change. No flop moves. Release 1.1's
+  chains of 601 to 643 flops (694 with release 1.2's new flops) became 614
+  or 615, with 21 links moved and 1.4 mm of scan wire added in the trial
+  run.
+- Decap back to the target (``flow/eco_decap.tcl``), after repair and
+  before detailed routing. The legalizer's own insertion, tried on a copy of
+  release 1.1's layout with all decap taken out, placed 1 nF but put 3,026
+  cells within the Metal1 spacing of existing signal wiring, and the router
+  reported 7,119 Metal1 spacing violations in its first pass and rerouted
+  1,691 untouched nets to clear them. The refill instead places decap only
+  in free row sites whose box, widened by the Metal1 spacing, touches no
+  Metal1 or Via1 shape of a routed signal net: sites that held decap in the
+  start layout first, then other free sites spread over the core. The trial
+  run placed 2,725 decap_8 and 269 decap_4 cells, from 898 pF to 1,000 pF,
+  and the router's first pass found nothing near them.
+- The ring repair of the release's repair stage is one procedure
+  (``flow/ring_repair.tcl``) that the repair stage and the ECO stage
+  source.
 
 Open points
 -----------

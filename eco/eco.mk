@@ -17,6 +17,7 @@ ECO_SETTINGS = flow/eco2_config.tcl
 ECO_RELEASE = 1.2
 ECO_START_RELEASE = 1.1
 ECO_SCAN_SPREAD = 0
+ECO_OWN_EXTRA = eco_check_decap eco_test_check_decap
 else
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_START = $(BUILD)/pnr
@@ -147,11 +148,28 @@ eco_equivalence: eco_final
 # The release's checks, pointed at the ECO's folder, netlist and sources.
 # The floorplan check runs in its mode for a routed layout.
 ECO_OWN = eco_check_floorplan eco_test_check_floorplan check_clocks test_check_clocks check_top_metal \
-  test_check_top_metal check_views test_check_views scan_shift scan_shift_fault xcheck xcheck_fault
+  test_check_top_metal check_views test_check_views scan_shift scan_shift_fault xcheck xcheck_fault \
+  $(ECO_OWN_EXTRA)
 ECO_CHECK_VARS = PNR_DIR=$(ECO_PNR) SCAN_NETLIST=$(ECO_PNR)/frer_final.v DESIGN_JSON=$(ECO_DESIGN) \
   XCHECK_NETLIST=$(ECO_PNR)/frer_final.v CHECK_DIR=$(ECO_DIR)/simcheck SCAN_SPREAD=$(ECO_SCAN_SPREAD)
 
-.PHONY: eco_check_floorplan eco_test_check_floorplan eco_signoff_own eco_pictures
+.PHONY: eco_check_floorplan eco_test_check_floorplan eco_check_decap eco_test_check_decap eco_signoff_own eco_pictures
+
+# Release 1.2 makes the decap up to the layout's target, which sign-off
+# carries no figure for. The fault takes the larger decap cells out of a
+# copy of the DEF.
+eco_check_decap:
+	python3 flow/check_decap.py --def $(ECO_PNR)/final.def --settings flow/config.tcl
+
+eco_test_check_decap:
+	@mkdir -p $(ECO_PNR)/check_decap_fault
+	grep -v ' sg13g2_decap_8 ' $(ECO_PNR)/final.def > $(ECO_PNR)/check_decap_fault/final.def
+	@if python3 flow/check_decap.py --def $(ECO_PNR)/check_decap_fault/final.def --settings flow/config.tcl \
+	  > $(ECO_PNR)/check_decap_fault/run.log 2>&1; then \
+	  echo "eco_test_check_decap: the check passed a layout without its decap_8 cells"; exit 1; fi
+	@grep -q 'under the target' $(ECO_PNR)/check_decap_fault/run.log \
+	  || { echo "eco_test_check_decap: the check failed for another reason"; cat $(ECO_PNR)/check_decap_fault/run.log; exit 1; }
+	@echo "eco_test_check_decap: $$(grep 'under the target' $(ECO_PNR)/check_decap_fault/run.log)"
 
 eco_check_floorplan:
 	@PNR_CHECK_STAGE=routed PNR_CHECK_DEF=$(ECO_PNR)/final.def PNR_DIR=$(ECO_PNR) $(PNR_OPENROAD) \
@@ -192,7 +210,7 @@ eco_frozen: $(ECO_PNR)/frozen.toml
 # from release 1.1's final database, which the outer make builds first.
 ECO2_SOURCE_STAGES = sources sim sim_seeds synth
 ECO2_LAYOUT_STAGES = netlist layout repair final gds views equivalence check_floorplan test_check_floorplan \
-  signoff_own pictures frozen
+  signoff_own pictures frozen signoff
 
 .PHONY: $(addprefix eco2_,$(ECO2_SOURCE_STAGES) $(ECO2_LAYOUT_STAGES))
 

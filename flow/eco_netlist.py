@@ -511,8 +511,17 @@ def read_def_locations(path):
 
 # ECO
 
-def main():
+class Mismatch(Exception):
+    """Register pins that the self-check found different, by synthesis net."""
+
+    def __init__(self, nets):
+        super().__init__(f'{len(nets)} pins differ')
+        self.nets = nets
+
+
+def main(force=frozenset()):
     sys.setrecursionlimit(100000)
+    SALT[0] = ''
     parser = argparse.ArgumentParser()
     parser.add_argument('--routed', required=True, help='netlist written from the routed database')
     parser.add_argument('--def', dest='def_file', required=True, help='DEF of the routed database')
@@ -643,7 +652,7 @@ def main():
         """Routed net that carries the new netlist's net, built if needed."""
         value = synth_value[net]
         for candidate in by_value.get(value, []):
-            if candidate not in banned:
+            if candidate not in banned and net not in force:
                 return candidate
         if net in realized and not (banned & realized_support[net]):
             return realized[net]
@@ -714,7 +723,7 @@ def main():
             rewired.append((load_name, load_pin, net))
 
     for routed_name, pin, routed_net, synth_net in endpoints:
-        if routed_net is None or routed_value.get(routed_net) != synth_value[synth_net]:
+        if routed_net is None or routed_value.get(routed_net) != synth_value[synth_net] or synth_net in force:
             rewired.append((routed_name, pin, realize(synth_net)))
 
     for port in synth.outputs:
@@ -860,6 +869,7 @@ def main():
     synth_value = simulate(synth, library, functions)
     rare_pins = 0
     mismatches = 0
+    missed = set()
     for key, synth_name in synth_regs.items():
         cell, pins = synth.insts[synth_name]
         routed_name = routed_regs.get(key, synth_name)
@@ -871,10 +881,13 @@ def main():
                 rare_pins += 1
             if patched_value.get(routed_pins.get(pin)) != synth_value[net]:
                 mismatches += 1
+                missed.add(net)
                 print(f'eco_netlist: {routed_name}/{pin} differs after the edits', file=sys.stderr)
+    port_mismatches = 0
     for port in synth.outputs:
         if not port.startswith('scan_out') and patched_value.get(port) != synth_value.get(port):
             mismatches += 1
+            port_mismatches += 1
             print(f'eco_netlist: port {port} differs after the edits', file=sys.stderr)
     print(f'eco_netlist: {rare_pins} register pins carry rare values, which random simulation '
           f'does not tell apart; the equivalence check covers them', file=sys.stderr)
@@ -894,7 +907,25 @@ def main():
                             if not is_output(library, cell, pin):
                                 show(input_net, depth + 1)
             show(patched.insts[name][1]['D'], 0)
-        sys.exit(f'eco_netlist: {mismatches} pins differ from synthesis after the edits')
+        print(f'eco_netlist: {mismatches} pins differ from synthesis after the edits', file=sys.stderr)
+        if force or port_mismatches:
+            sys.exit(f'eco_netlist: {mismatches} pins differ from synthesis after the edits')
+
+        # The logic cones of those pins in synthesis, up to registers and
+        # ports, are then built from gates, with no net matched by value
+        cone = set()
+        stack = list(missed)
+        while stack:
+            net = stack.pop()
+            driver = synth.driver.get(net)
+            if net in cone or driver is None or driver[0] == 'port':
+                continue
+            cell, pins = synth.insts[driver[0]]
+            if not is_logic(library, cell):
+                continue
+            cone.add(net)
+            stack += [input_net for input_pin, input_net in pins.items() if not is_output(library, cell, input_pin)]
+        raise Mismatch(frozenset(missed | cone))
 
     # TCL
     out = open(args.tcl, 'w')
@@ -970,4 +1001,12 @@ def main():
 
 
 if __name__ == '__main__':
-    main()
+    # Patch points that matched by chance under the first values can leave
+    # pins that the self-check finds different. The edits are then made again
+    # with those pins' cones built from gates.
+    try:
+        main()
+    except Mismatch as missed:
+        print(f'eco_netlist: edits made again with {len(missed.nets)} nets of synthesis built from gates',
+              file=sys.stderr)
+        main(missed.nets)

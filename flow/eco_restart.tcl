@@ -50,6 +50,24 @@ puts "eco: [llength $eco_new_insts] cells added, [llength $eco_dead] cells to re
 foreach name $eco_dead {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} { error "eco: no instance $name to remove" }
+
+  # A removed flop leaves its scan chain. What it still drives, which can
+  # only be the chain's next flop or a hold buffer on the way, takes the
+  # removed flop's scan input instead.
+  set scan [$inst findITerm SCD]
+  if {$scan ne "NULL" && [$scan getNet] ne "NULL"} {
+    set chain_in [$scan getNet]
+    set chain_out [[$inst findITerm Q] getNet]
+    if {[llength [$chain_out getBTerms]]} { error "eco: removed flop $name ends a scan chain" }
+    foreach term [$chain_out getITerms] {
+      set load [$term getInst]
+      if {$load eq $inst || [$load getName] in $eco_dead} { continue }
+      $term disconnect
+      $term connect $chain_in
+      puts "eco: [$load getName] takes [$chain_in getName] in place of removed $name"
+    }
+    lappend eco_touched_nets [$chain_in getName]
+  }
   foreach term [$inst getITerms] {
     set net [$term getNet]
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend eco_touched_nets [$net getName] }
@@ -103,8 +121,8 @@ foreach inst $eco_new_insts {
 }
 
 # Decap cells within reach of a new cell give way, so that the new logic
-# lands beside what it connects to. The capacitance is made up after the
-# placement.
+# lands beside what it connects to. Only eco_decap_refill makes the
+# capacitance up again, after repair and before detailed routing.
 set clear [expr {round($decap_clearance * $dbu)}]
 set decap_removed 0
 set decap_boxes {}
@@ -235,6 +253,12 @@ foreach flop $new_flops {
   lappend eco_touched_nets [$chain_net getName] [[[$flop findITerm Q] getNet] getName]
 }
 
+# The core chains are cut again into even shares before repair, so that
+# hold is repaired on their new links.
+if {[info exists eco_scan_even] && $eco_scan_even} {
+  source [file join [file dirname [info script]] scan_rebalance.tcl]
+  even_scan_chains
+}
 
 # The release's parasitics are read again, so that the nets with new or
 # moved pins are estimated from the legal places.
@@ -269,12 +293,19 @@ foreach name [lsort -unique $eco_touched_nets] {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 puts "eco: $rerouted nets rerouted"
+
+# DECAP REFILL
+if {[info exists eco_decap_refill] && $eco_decap_refill} {
+  source [file join [file dirname [info script]] eco_decap.tcl]
+  refill_decap
+}
 global_route -end_incremental -congestion_report_file $out_dir/6_eco_congestion.rpt
 
 # DECAP
-# The release's decap stays in place but for the cells that gave way. The
-# legalizer inserts decap only into a layout that holds none, so what the
-# new cells displaced is reported, not made up.
+# Without the refill, the release's decap stays in place but for the cells
+# that gave way, and what they displaced is only reported. The legalizer's
+# own insertion was seen to place decap over routed Metal1, so the refill
+# above takes free sites clear of the existing wiring instead.
 set decap_now 0.0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
