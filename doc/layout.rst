@@ -510,6 +510,15 @@ release 1.1 does not run, so release 1.1 rebuilds to the same DEF:
   start layout first, then other free sites spread over the core. The trial
   run placed 2,725 decap_8 and 269 decap_4 cells, from 898 pF to 1,000 pF,
   and the router's first pass found nothing near them.
+- New leaf buffers for far flops. Release 1.2's 60 new flops sit by the
+  key buffer readers, whose clock leaves already hold 8 sinks, the
+  library's fanout limit. Hung on the nearest leaves with room, 450 um and
+  more away, they took those leaves' clock slew to 161 to 275 ps at the
+  typical corner, over sign-off's 150 ps. A flop with no leaf with room
+  within 100 um now gets a leaf buffer beside it (the master of the nearest
+  leaf buffer), on the parent net of the nearest leaf whose parent has
+  room, and far flops within reach share it. The trial run added 8 such
+  buffers, and the frozen table lists them beside the new flops.
 - The ring repair of the release's repair stage is one procedure
   (``flow/ring_repair.tcl``) that the repair stage and the ECO stage
   source.

@@ -71,15 +71,21 @@ def main():
             groups['resized'].append(name)
         else:
             groups['moved'].append(name)
+    buffers = []
     for name, (master, x, y, orient) in sorted(eco.items()):
         if name not in start and 'dfrbp' in master:
             groups['added flops'].append(name)
+        if name not in start and name.startswith('clkbuf_'):
+            buffers.append(name)
+    if buffers:
+        groups['added clock buffers'] = buffers
 
     reasons = {
         'removed': f'logic of release {args.start_release} that the patched RTL no longer uses',
         'resized': 'cells that timing repair gave another size, which moved them',
         'moved': 'cells that timing repair moved to shorten a late path, or that the legalizer shifted',
         'added flops': 'registers that the patched RTL adds, each a new sink of its clock tree',
+        'added clock buffers': 'leaf buffers for new flops with no clock leaf with room within reach',
     }
     with open(args.output, 'w') as out:
         out.write(f'# Written by flow/eco_frozen.py from the final DEFs of release {args.start_release} and the ECO.\n')

@@ -198,6 +198,54 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A new leaf buffer takes the master of the nearest leaf buffer and the
+# first free leaf number from 1000 on. Returns its index in the clock's
+# leaves, which a far flop within reach of a new leaf reuses.
+proc new_leaf {flop clock} {
+  global leaves leaf_fanout eco_leaf_reach dbu block eco_touched_nets new_leaf_count
+  set reach [expr {round($eco_leaf_reach * $dbu)}]
+  set index 0
+  foreach leaf [dict get $leaves $clock] {
+    lassign $leaf net driver sinks
+    if {[string match clkbuf_leaf_1???_* [$driver getName]] && $sinks < $leaf_fanout
+        && [distance $flop $driver] <= $reach} {
+      return $index
+    }
+    incr index
+  }
+  set order [lsort -integer -index 0 [lmap leaf [dict get $leaves $clock] {
+    list [distance $flop [lindex $leaf 1]] [lindex $leaf 1]
+  }]]
+  set parent ""
+  foreach entry $order {
+    set driver [lindex $entry 1]
+    set input [[$driver findITerm A] getNet]
+    set loads [llength [lsearch -all -inline -not [lmap term [$input getITerms] {$term isOutputSignal}] 1]]
+    if {$loads < $leaf_fanout} {
+      set parent $input
+      set master [$driver getMaster]
+      break
+    }
+  }
+  if {$parent eq ""} { return "" }
+  set number 1000
+  while {[$block findNet clknet_leaf_${number}_$clock] ne "NULL"} { incr number }
+  set net [odb::dbNet_create $block clknet_leaf_${number}_$clock]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $master clkbuf_leaf_${number}_$clock]
+  lassign [$flop getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm X] connect $net
+  lappend eco_touched_nets [$parent getName] [$net getName]
+  incr new_leaf_count
+  puts "eco: new leaf clkbuf_leaf_${number}_$clock ([$master getName]) on [$parent getName] for [$flop getName]"
+  dict lappend leaves $clock [list $net $buffer 0]
+  return [expr {[llength [dict get $leaves $clock]] - 1}]
+}
+
+set new_leaf_count 0
 foreach flop $new_flops {
   set clock_term [$flop findITerm CLK]
   if {![regexp {^clknet_leaf_\d+_(\S+)$} [[$clock_term getNet] getName] -> clock]} {
@@ -216,6 +264,12 @@ foreach flop $new_flops {
       }
     }
     incr index
+  }
+  # Where no leaf with room lies within reach, the flop gets a leaf buffer
+  # of its own beside it, on the parent net of the nearest leaf whose parent
+  # has room, and later far flops share it.
+  if {[info exists eco_leaf_reach] && ($best eq "" || $best_distance > round($eco_leaf_reach * $dbu))} {
+    set best [new_leaf $flop $clock]
   }
   if {$best eq ""} { error "eco: no leaf of $clock has room for [$flop getName]" }
   lassign [lindex [dict get $leaves $clock] $best] net driver sinks
