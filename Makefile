@@ -34,8 +34,8 @@ signoff-early:
 
 # CI
 
-CI_STEPS = signoff-bench signoff-eco-bench model-selftest unit unit_fault sim_restart_fault synth place check_floorplan \
-  test_check_floorplan equivalence signoff-early
+CI_STEPS = signoff-bench signoff-eco-bench signoff-eco2-bench model-selftest unit unit_fault eco2_unit eco2_unit_fault \
+  sim_restart_fault synth place check_floorplan test_check_floorplan equivalence signoff-early
 
 .PHONY: ci
 ci:

@@ -7,9 +7,13 @@ frames of one stream arriving over two member paths into sequence recovery.
 The slot model covers the read-modify-write pipeline on ``u_state`` and
 ``u_count`` cycle by cycle, with its requesters, the stream-table barrier of
 INSTALL and REMOVE, and the restart keys of release 1.1 that go ahead of a
-table write. Both are in ``model/murphi`` and run with ``make model``, outside
-CI. ``make model-variants`` runs the variants with a planted fault, each of
-which must fail with its expected message.
+table write. A second run of the slot model takes its keys from two ports
+through the fetch stage and checks the restart mark of release 1.2. Both
+models are in ``model/murphi`` and run with ``make model``, outside CI.
+``make model-variants`` runs the variants with a planted fault, each of which
+must fail with its expected message. It is also run by hand. The
+``model-selftest`` step of CI checks the reference model of the testbench and
+does not run these models.
 
 Each model has a constant ``VARIANT`` that is 0 in the committed file. The
 variant runs make a copy with another value, so every variant is checked from
@@ -207,10 +211,10 @@ Release 1.1 lets the first key of a restarted port go ahead of a table write
 that is due. The model has the write yield to a restart key that is offered.
 The RTL holds the write from the restart key's fetch on (``restart_owed``),
 up to 10 cycles before the key is offered, to keep the condition off the
-timing paths; the model has no fetch stage and does not check that longer
+timing paths. The first run has no fetch stage and does not check that longer
 wait. A normal key still yields to the write. Restart keys also overtake
-other keys at the fetch stage, but the model offers keys abstractly and has
-no fetch stage, so only the priority over the table write is new to it.
+other keys at the fetch stage. The first run offers keys abstractly, and the
+run with ports (see Restart mark) has the fetch stage.
 
 A restart key stays offered from its first cycle until ident takes it, and no
 other key is offered meanwhile. It is offered only with a free reservation,
@@ -221,7 +225,7 @@ a due write meet in the cycle after the last candidate, and a restart key held
 back by the pause would leave that cycle to the write and hide the priority.
 
 Restart keys are offered only while a configuration request is in progress,
-at most four per request. In the block a port gives one restart key per port
+at most four per request. In release 1.1 a port gives one restart key per port
 reset. Its next one needs another reset and a frame that commits more than 60
 core cycles after that reset is released, so two restart keys of one port are
 more than 120 cycles apart. A block INSTALL takes about 85 cycles at most
@@ -271,13 +275,133 @@ keys, one per port, can delay the table write by (1 + 4) 2P = 40 cycles.
 Units and their interfaces, section ident, still gives one key (2P cycles) as
 the longest wait of ``tab_req``, which is the figure of release 1.0.
 
-For restart keys the model leaves out the fetch stage (the restart fetch, the
-dropped keys and each port's order), restart keys outside a configuration
+For restart keys the first run leaves out the fetch stage (the restart fetch,
+the dropped keys and each port's order), restart keys outside a configuration
 request, and chains of more than two restart keys against one table write,
 which its queue of two cuts short. The block's chain of four above is worked
 out by hand. Restart keys can follow each other 3 cycles apart in the
 model, closer than normal keys, which never happens in the block. The slot
 waits still hold at three slots.
+
+Restart mark
+~~~~~~~~~~~~
+
+Release 1.2 marks the slot at a port's write pointer while the port is in
+reset, and the key committed into that slot is the restart key
+(Bourree-FRER interface, section Restart keys). The slot pipeline sees the
+same arrivals in the same key order, and ident sees the same two kinds of
+key, so the checks of the first run stand. What changes is which keys reach
+ident as restart keys and which key may overtake which:
+
+- Keys committed before the reset go as running keys while the marked slot
+  is empty, and restart keys of other ports can overtake them.
+- Once the marked key is committed, the keys of its port still ahead of it
+  go with the restart priority, and then the marked key. A reset gives a run
+  of restart keys, one more than the keys that wait ahead of the marked key,
+  instead of one.
+- The marked key keeps the priority and its age until ident takes it, also
+  while its port is in reset again. A second reset marks the next slot, and
+  once that slot is committed, the keys between the two marks go with the
+  priority too.
+
+The first run cuts a chain of restart keys at two through its queue, so its
+bounds still hold. In the block every key with the priority adds its fetch
+and 2P cycles to the wait of ``tab_req``, and up to 31 keys can wait ahead of
+a marked key. The figure of 40 cycles under Restart keys is therefore a
+figure of release 1.1 only, and release 1.2 has no worked-out bound for the
+table write.
+
+The second run (``slot_fetch``, a copy of ``slot.m`` with ``FETCH`` set)
+replaces the abstract key offer by two ports and the fetch stage of
+``key_fetch`` and ``kbuf_reader``. The keys of port p look up handle p. A
+port commits a key at any time while it is out of reset and has a free slot,
+and its reset asserts and releases at any time. The mark follows the RTL.
+While the port is in reset the mark follows the write pointer, the commit
+into the marked slot sets ``pending``, and the release of that slot clears
+it. A port is eligible in the cycle after it is marked with no key untaken,
+as the registered ``eligible``, and it is due when it also has a key to
+fetch. Due ports go oldest first, and a tie goes either way. A restart fetch
+drops a running fetch of the other port, whose reader then rewinds to its
+oldest slot. A restart key holds the table write from its fetch on while
+the descriptor queue has credit, as ``restart_owed`` does.
+
+.. list-table:: slot model sizes, run with ports
+   :header-rows: 1
+
+   * - constant
+     - model
+     - block
+   * - ports
+     - 2
+     - 4
+   * - key buffer slots per port (``PORT_KEYS``)
+     - 3
+     - 32
+   * - fetches in progress or held
+     - 1
+     - 2
+   * - fetch to ``key_valid`` (``FETCH_CYCLES``)
+     - 2 cycles
+     - about 10 cycles
+   * - port resets in a run (``RESETS``)
+     - 2
+     - not bounded
+   * - keys committed in a run (``KEYS``)
+     - 4
+     - not bounded
+   * - configuration requests in a run
+     - one INSTALL
+     - not bounded
+   * - sweep
+     - none
+     - every valid handle
+
+Four keys and two resets are the smallest size that holds every case of the
+new rule. A port can have a key from before its reset waiting, its marked key
+committed, a second reset before that key is fetched and the next restart key
+behind it, which fills its three slots, while the other port commits a key
+after the mark. We checked that these states are reached with temporary
+invariants, each of which failed in 5 to 7 steps.
+
+Checks added in this run:
+
+- Ident takes every key at its port's read pointer, so no key is skipped or
+  taken twice, across a second reset as well. With the key order check of
+  the first run this keeps each port's decision order.
+- A running key of the other port that was committed after a marked key's
+  commit is never taken while that marked key waits for ident. This is the
+  ordering form of the restart key's bound, and it also holds while the
+  marked key's port is in reset again.
+- A committed marked slot lies in its port's buffer, the mark never passes
+  the write pointer, and every restart key offered to ident comes from a
+  restart fetch.
+
+The other checks of the first run apply, except the bounds of the table
+write and of INSTALL. A restart key is still taken within two cycles of
+``key_valid``. The interface document gives no cycle bound for a marked key
+with keys ahead of it, and the fetch latency is cut, so the run checks the
+order and not a cycle count. Each new check was seen to fail once on a copy
+with a fault: a drop without the rewind, a marked slot that does not move
+with the release, a mark that stays armed after its commit, and a restart key
+offered from a running fetch.
+
+The run leaves out:
+
+- A second fetch while a key is held, and with it the pacing on the last
+  take and ``dsc_credit`` and the drop of two running keys.
+- The synchronisers of the write pointer and the port reset. A commit and a
+  reset are seen by the core at once, so a commit that shows in the first
+  cycle of a reset is not covered.
+- More than two ports, so the oldest-first order among three or four due
+  ports is left to the testbench.
+- The sweep, READ_STREAM, WRITE_STATE and REMOVE, and more than one INSTALL,
+  which the first run covers.
+
+The table write has no bound in this run. Release 1.2 holds it only while
+a restart key is owed and the descriptor queue has credit (design review
+RM-2), and the run does the same, so with the queue full and ``dsc_ready``
+low the write goes on. With the credit, each key with the priority adds
+its fetch, and the run's sizes do not fix how many there are.
 
 Results
 -------
@@ -297,21 +421,26 @@ that was running a layout stage and simulations beside it.
    * - recovery, paths in order
      - 39,567,959
      - 172,101,119
-     - 132 s
+     - 129 s
      - no error
    * - recovery, paths that reorder
      - 25,443,060
      - 118,374,619
-     - 93 s
+     - 87 s
      - no error
    * - slot
      - 24,380,644
      - 175,311,448
-     - 139 s
+     - 150 s
+     - no error
+   * - slot, with ports
+     - 7,211,401
+     - 38,558,714
+     - 55 s
      - no error
 
-``make model`` builds and runs all three in 6 min 11 s, each run well under
-five minutes. It fails on a time-out of any run
+``make model`` builds and runs all four in 7 min 13 s, each run well under
+five minutes. The slot run has the same states as in release 1.1. It fails on a time-out of any run
 (``MODEL_LIMIT``, 300 s) or on any result other than no error.
 
 The slot model first ran with P = 2 and all four candidate positions and
@@ -355,9 +484,48 @@ the configuration slot, and the run fits the limit.
      - 85 s at ``-O3`` (a trial compiled with ``-O3``)
    * - as committed, with the INSTALL cycle count
      - 24,380,644
-     - 139 s (``make model`` above)
+     - 139 s, 149 s in the last ``make model``
 
-Every bound of the committed model is reached. A copy with the bound one
+The run with ports did not fit at first. Every row below has two ports, two
+resets, three slots per port and 4 threads at ``-O2``, and each cut keeps the
+case of a key from before the reset and a second reset:
+
+.. list-table:: slot model runs with ports
+   :header-rows: 1
+
+   * - run with ports
+     - states
+     - time
+   * - keys not bounded, sweep and every operation, 3-cycle fetch, ports
+       restarted by the core reset
+     - over 52 million, not finished
+     - over 300 s
+   * - INSTALL only, no sweep
+     - over 49 million, not finished
+     - over 300 s
+   * - at most 3 keys a run
+     - 10,386,286
+     - 77 s
+   * - at most 4 keys a run, ports running at the start
+     - over 40 million, not finished
+     - over 300 s
+   * - 2-cycle fetch
+     - about 38 million, not finished
+     - over 300 s
+   * - one INSTALL a run, as committed
+     - 7,211,401
+     - 55 s
+
+Three keys cannot hold a key from before the reset and two marked keys of one
+port beside a key of the other port, so we kept four and cut the
+configuration instead. Starting with both ports running loses nothing,
+because the restart keys of a core reset are those of a port reset with an
+empty buffer, which the run covers. The 2-cycle fetch is still longer than
+the one cycle that a due port needs to drop a running fetch that started
+just before the mark was seen, which is the race that the ordering check
+covers.
+
+Every bound of the first slot run is reached. A copy with the bound one
 lower fails, and a copy without restart keys (``RESTART_KEYS`` 0) gives the
 bounds that they raise. These copies are not part of ``make model``.
 
@@ -594,3 +762,24 @@ Testbench case: restart a port so that its first key becomes valid while
 ``tab_req`` rises before the last of those reads. Expect ``key_take`` of the
 restart key in the first cycle after the reads and ``tab_gnt`` one key
 later.
+
+Mark held off in reset (planted)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Variant 5 of the run with ports makes a port eligible only while it is out
+of reset, as the restart flag of release 1.1 was. A marked key then loses the
+priority while its port is in reset again. It fails in 9 to 11 steps over
+our runs, for example:
+
+.. code-block:: text
+
+   port 1 reset, released
+   key committed on port 1      marked key, pending
+   key committed on port 0      after the mark
+   port 1 reset again
+   4 cycles                     port 0's running key fetched and taken
+
+Testbench case: let the first frame after a reset of port 1 commit, commit a
+frame on port 0 just after it, and assert the reset of port 1 again before
+its key is fetched, for example while a restart key of port 2 is owed. The
+descriptor of port 1's frame must leave ahead of that of port 0.

@@ -68,6 +68,39 @@ and every fault was caught at ten of them.
        request without a recovering stream
      - tick one cycle late
 
+Releases 1.1 and 1.2 change ``key_fetch``, ``kbuf_reader`` and ``ident``.
+Their unit testbenches for the patched units (``tests/unit/eco2``, run on the
+copy in ``build/eco2/src`` by ``make eco2_unit`` and ``make eco2_unit_fault``)
+drive every port that the two releases add. ``ident_tb`` serves both, with
+``RESTART_OWED`` defined for the patched unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - covers
+     - planted fault
+   * - ``ident_tb``
+     - ``restart_owed``: a table write held while it is 1, keys taken past
+       the held write, the write granted once it falls, in a per-cycle model
+     - the table write ignores ``restart_owed``
+   * - ``kbuf_reader_tb``
+     - release, drop and rewind to the read pointer, ``untaken``, the mark
+       taken while ``port_up`` is low, ``marked`` at the mark and while a
+       committed restart key is pending, held through a further reset,
+       released with its slot, a reset in the cycle of a commit with the
+       mark armed by that reset and by the one before (design review RM-1)
+     - a further reset clears the mark of a committed restart key
+   * - ``key_fetch_tb``
+     - with ``ident`` and four modelled readers: ``port_up`` after its
+       synchroniser, restart fetches oldest first, drops one cycle after a
+       restart fetch, ``release_slot`` on each take, ``restart_owed`` only
+       with a credit (RM-2), one to three older keys ahead of a restart key
+       with and without other ports' keys (RM-3, 12 cycles apart with the
+       priority), a marked port's running fetch only behind its own untaken
+       key (RM-4)
+     - the restart arbiter takes the lowest due port instead of the oldest
+
 Known gaps
 ----------
 
@@ -99,25 +132,41 @@ the mutant runs:
   1.1 (the restart ECO, ``eco/``) changes the fetch so that a restart fetch
   drops the running keys not yet taken, and adds the ``collision`` run;
   ``make eco_sim_seeds`` passes all 280 runs of its seven runs at seeds 1
-  to 40. Three restarted ports whose first frames commit within 8 cycles
+  to 40, and so does ``make eco2_sim_seeds`` on release 1.2 (the restart
+  mark, ``eco2/``) with its test patch. Three restarted ports whose first frames commit within 8 cycles
   still take up to 48 cycles, which the interface document states and
   ``restart-collision`` in ``signoff/pending`` keeps open.
 - The ECO's test patch checks an overtaken key's 8 (10) cycles only when it
   is the one key overtaken. Where two keys are overtaken together, or where
   a key from before a port's reset may have taken the restart priority, the
   bench counts the case and does not bound it.
-- The ``collision`` run does not bound a first frame after a restart whose
-  port is reset again before the frame is decided. The bench cannot see the
-  fetch, so the decision is taken as the point at which the key loses its
-  age, and such a key is still counted among the restart keys ahead of
-  another port's first frame when it is decided first. Nor is a port's
-  first full frame bounded when a key from before its reset takes the
-  restart priority. Both are measured and reported as the figures
-  ``collision_stopped_again_worst_cycles`` and
-  ``collision_old_key_first_frame_cycles``.
-- The unit testbenches are those of release 1.0. They do not drive the new
-  ports of ``key_fetch``, ``kbuf_reader`` and ``ident`` (design review
-  ER-7); the new logic is tested by the top-level runs only.
+- On release 1.1 the ``collision`` run did not bound a first frame after a
+  restart whose port was reset again before the frame was decided, nor a
+  port's first full frame when a key from before its reset took the restart
+  priority. Release 1.2's test patch (``eco2/tb.patch``) holds both to 40
+  cycles: the key from before the reset must be decided as a running key
+  behind the keys committed just before it, and in ``reset_again`` a port's
+  restart key, committed 1 to 3 cycles after another port's, is reset again
+  for 150 to 300 cycles before its fetch and must be decided within 40
+  cycles, as must the port's first frame after the second reset. Both checks
+  fail on release 1.1's RTL (50 and 53 cycles). ``ahead`` fills the
+  descriptor queue while a port's restart key commits behind two keys of its
+  own from before the reset, and ``wrap`` checks that the 65th key after a
+  restart, on the restart key's pointer value again, goes as a running key.
+  A stopped-again port inside a burst of four restart keys is held to its
+  place in the burst (56 cycles for the fourth).
+- A key that may have been fetched with the restart priority ahead of a
+  port's restart key, because it waited when the restart key committed, is
+  counted and not held to the overtaken-key rule, since the bench cannot
+  see the fetch.
+- A draw of mutants at another seed (not sign-off's) left ``!restart_owed``
+  in ``ident``'s table write stuck at 1 alive: no top-level run checks that
+  a restart key goes ahead of a table write. The ``ident`` unit testbench
+  checks it.
+- Release 1.2's ``kbuf_reader_tb`` hands the write pointer over on the core
+  clock, so a pointer arriving between core edges is not exercised, and
+  ``key_fetch_tb`` runs against modelled readers, not the reader's RTL. The
+  three benches run at seed 1 only.
 - Three mutants survive the default draw, and each was judged to change no
   behaviour that the specification fixes: the profile 1 mask gate with an
   inverted clock (the bank loads half a cycle early from stable data), a

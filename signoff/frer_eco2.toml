@@ -107,6 +107,10 @@ max = 40
 figure = "bench_collision_reset_again_cycles"
 max = 40
 
+[[goal]]
+figure = "bench_collision_reset_again_next_cycles"
+max = 40
+
 # A restart key alone against a running key
 [[goal]]
 figure = "bench_collision_alone_worst_cycles"

@@ -20,6 +20,12 @@ $(MODEL_BUILD)/recovery_reorder.m: model/murphi/recovery.m
 	sed 's/^  REORDER : false;/  REORDER : true;/' $< > $@
 	grep -q '^  REORDER : true;' $@
 
+# Keys from two ports through the fetch stage, with the sizes that FETCH selects
+$(MODEL_BUILD)/slot_fetch.m: model/murphi/slot.m
+	mkdir -p $(@D)
+	sed 's/^  FETCH : false;/  FETCH : true;/' $< > $@
+	grep -q '^  FETCH : true;' $@
+
 $(MODEL_BUILD)/%: $(MODEL_BUILD)/%.c
 	$(MODEL_CC) -o $@ $< -lpthread
 
@@ -30,10 +36,11 @@ define model_run
 
 endef
 
-model: $(MODEL_BUILD)/recovery $(MODEL_BUILD)/recovery_reorder $(MODEL_BUILD)/slot
+model: $(MODEL_BUILD)/recovery $(MODEL_BUILD)/recovery_reorder $(MODEL_BUILD)/slot $(MODEL_BUILD)/slot_fetch
 	$(call model_run,recovery)
 	$(call model_run,recovery_reorder)
 	$(call model_run,slot)
+	$(call model_run,slot_fetch)
 
 # A variant must fail, and with the expected message.
 model_source = $(or $(wildcard model/murphi/$(1).m),$(MODEL_BUILD)/$(1).m)
@@ -49,7 +56,7 @@ define model_variant
 
 endef
 
-model-variants: $(MODEL_BUILD)/recovery_reorder.m
+model-variants: $(MODEL_BUILD)/recovery_reorder.m $(MODEL_BUILD)/slot_fetch.m
 	$(call model_variant,recovery,1,frame inside the window discarded as rogue)
 	$(call model_variant,recovery,2,difference stays at 0 or 1 without loss)
 	$(call model_variant,recovery_reorder,3,duplicate passed)
@@ -57,3 +64,4 @@ model-variants: $(MODEL_BUILD)/recovery_reorder.m
 	$(call model_variant,slot,2,frame updates a stream that it did not hit)
 	$(call model_variant,slot,3,descriptor queue overflow)
 	$(call model_variant,slot,4,restart key waits too long)
+	$(call model_variant,slot_fetch,5,running key goes ahead of a due marked key)

@@ -1,7 +1,8 @@
 -- SIZES
 const
   VARIANT : 0;         -- 0 as planned, 1 no forwarding, 2 short drain, 3 no reservation,
-                       -- 4 table write ahead of a restart key
+                       -- 4 table write ahead of a restart key, 5 mark held off in reset
+  FETCH : false;       -- keys come from two ports through the fetch stage
   HANDLES : 2;
   GENS : 2;            -- installs of one handle told apart
   VALUES : 2;          -- state and counter data, modulo
@@ -22,6 +23,12 @@ const
   TABLE_WAIT_MAX : DSC_DEPTH * (CANDIDATES + 1);   -- tab_req to tab_gnt
   INSTALL_CYCLES : 1 + DRAIN + (2 * SLOT_WAIT_MAX + 2) + (TABLE_WAIT_MAX + 1) + 1;
   IN_FLIGHT : 4;       -- decisions from take to push, also without reservations
+
+  -- fetch stage, FETCH only, one port per handle
+  PORT_KEYS : 3;       -- key buffer slots per port
+  FETCH_CYCLES : 2;    -- fetch to key_valid
+  RESETS : 2;          -- port resets in a run
+  KEYS : 4;            -- keys committed in a run
 
 type
   handle_t : scalarset(HANDLES);
@@ -97,6 +104,28 @@ type
     wait : 0..RESTART_WAIT_MAX;
   end;
 
+  -- Places count from the port's oldest key that ident has not taken.
+  port_r : record
+    up : boolean;
+    waiting : 0..PORT_KEYS;      -- committed and not taken
+    fetch_at : 0..PORT_KEYS;     -- fetch pointer
+    armed : boolean;             -- the marked slot is not committed yet
+    mark : 0..PORT_KEYS;
+    pending : boolean;           -- a committed marked key is not taken
+    marked_at : 0..PORT_KEYS-1;
+    eligible : boolean;
+    urgent_q : boolean;
+    later : 0..PORT_KEYS;        -- first key committed after the other port's mark
+  end;
+
+  fetch_r : record
+    busy : boolean;      -- fetched or held, not taken
+    port : handle_t;
+    restart : boolean;
+    count : 0..FETCH_CYCLES;
+    place : 0..PORT_KEYS;
+  end;
+
 var
   even : boolean;
 
@@ -124,6 +153,15 @@ var
   sweep : sweep_r;
   restart : restart_r;
   restart_budget : 0..RESTART_KEYS;
+
+  -- fetch stage
+  port : array [handle_t] of port_r;
+  fetch : fetch_r;
+  older : handle_t;          -- due first of two due ports, undefined for a tie
+  last_port : handle_t;
+  resets : 0..RESETS;
+  keys : 0..KEYS;
+  installed : boolean;       -- the one INSTALL of a run has been requested
 
   -- abstract stream state after every slot so far
   stream : array [handle_t] of state_r;
@@ -372,21 +410,19 @@ end;
 -- A normal key waits KEY_GAP cycles after the last take and yields to a due
 -- table write. The table write goes in a cycle without a candidate read.
 procedure key_issue(h : handle_t; c : cand_t; step : step_t; read_now : boolean;
-                    var table_write : boolean);
+                    var table_write : boolean; var taken : boolean);
 begin
   table_write := step = TABLE_WRITE & !read_now;
-  if (forall i : 0..1 do !lookup[i].busy | lookup[i].age >= KEY_GAP end)
-     & step != TABLE_WRITE & credit() then
-    take(h, c);
-  end;
+  taken := (forall i : 0..1 do !lookup[i].busy | lookup[i].age >= KEY_GAP end)
+           & step != TABLE_WRITE & credit();
+  if taken then take(h, c); end;
 end;
 
 -- A restart key goes as soon as ident has read the last candidate of the key
 -- before, without the KEY_GAP pause, and ahead of a due table write. The write
 -- yields only to a key that can be taken, with its reservation.
 procedure restart_issue(step : step_t; read_now : boolean;
-                        var table_write : boolean);
-var go : boolean;
+                        var table_write : boolean; var go : boolean);
 begin
   go := restart.busy & !read_now & credit();
   if VARIANT = 4 then
@@ -400,7 +436,7 @@ begin
     take(restart.handle, restart.cand);
     undefine restart;
     restart.busy := false;
-  elsif restart.busy then
+  elsif restart.busy & credit() then
     assert restart.wait < RESTART_WAIT_MAX "restart key waits too long";
     restart.wait := restart.wait + 1;
   end;
@@ -408,7 +444,7 @@ end;
 
 procedure cycle_end(step : step_t; table_write : boolean; ready : boolean);
 begin
-  if config.step != IDLE & config.op = INSTALL then
+  if config.step != IDLE & config.op = INSTALL & !FETCH then
     assert config.cycles < INSTALL_CYCLES "INSTALL takes too long";
     config.cycles := config.cycles + 1;
   end;
@@ -434,6 +470,10 @@ begin
       entry[config.handle] := config.gen;
       config.step := FLAG_SET;
       undefine config.wait;
+    elsif FETCH then
+      -- The write waits while a restart key that can be taken is owed. Its
+      -- bound rests on the number of keys with the priority, which this
+      -- run does not fix.
     else
       assert config.wait < TABLE_WAIT_MAX "table write waits too long";
       config.wait := config.wait + 1;
@@ -455,14 +495,15 @@ end;
 
 ruleset h : handle_t; c : cand_t; ready : boolean do
   rule "cycle with a key offered"
-    !restart.busy
+    !FETCH & !restart.busy
   ==>
   var step : step_t;
   var read_now : boolean;
   var table_write : boolean;
+  var taken : boolean;
   begin
     cycle_begin(step, read_now);
-    key_issue(h, c, step, read_now, table_write);
+    key_issue(h, c, step, read_now, table_write, taken);
     cycle_end(step, table_write, ready);
   end;
 
@@ -470,11 +511,12 @@ ruleset h : handle_t; c : cand_t; ready : boolean do
   -- only with a free reservation because key_valid needs dsc_credit. It stays
   -- offered until ident takes it, and no other key is offered meanwhile.
   rule "cycle with a restart key"
-    !restart.busy & restart_budget > 0 & credit() & config.step != IDLE
+    !FETCH & !restart.busy & restart_budget > 0 & credit() & config.step != IDLE
   ==>
   var step : step_t;
   var read_now : boolean;
   var table_write : boolean;
+  var taken : boolean;
   begin
     restart.busy := true;
     restart.handle := h;
@@ -482,36 +524,243 @@ ruleset h : handle_t; c : cand_t; ready : boolean do
     restart.wait := 0;
     restart_budget := restart_budget - 1;
     cycle_begin(step, read_now);
-    restart_issue(step, read_now, table_write);
+    restart_issue(step, read_now, table_write, taken);
     cycle_end(step, table_write, ready);
   end;
 end;
 
 ruleset ready : boolean do
-  rule "cycle" true
+  rule "cycle" !FETCH
+  ==>
+  var step : step_t;
+  var read_now : boolean;
+  var table_write : boolean;
+  var taken : boolean;
+  begin
+    cycle_begin(step, read_now);
+    restart_issue(step, read_now, table_write, taken);
+    cycle_end(step, table_write, ready);
+  end;
+end;
+
+-- FETCH STAGE
+function untaken(p : handle_t) : boolean;
+begin
+  return fetch.busy & fetch.port = p;
+end;
+
+function key_avail(p : handle_t) : boolean;
+begin
+  return !untaken(p) & port[p].waiting > port[p].fetch_at;
+end;
+
+function marked(p : handle_t) : boolean;
+begin
+  return (port[p].armed & port[p].fetch_at = port[p].mark) | port[p].pending;
+end;
+
+-- ident takes the port's oldest key and releases its slot
+procedure release(p : handle_t);
+begin
+  port[p].waiting := port[p].waiting - 1;
+  port[p].fetch_at := port[p].fetch_at - 1;
+  if port[p].armed then
+    assert port[p].mark > 0 "marked slot taken before its commit";
+    port[p].mark := port[p].mark - 1;
+  end;
+  if port[p].pending then
+    if port[p].marked_at = 0 then
+      port[p].pending := false;
+      undefine port[p].marked_at;
+      for q : handle_t do
+        if q != p then undefine port[q].later; end;
+      end;
+    else
+      port[p].marked_at := port[p].marked_at - 1;
+    end;
+  end;
+  if !isundefined(port[p].later) then
+    if port[p].later > 0 then port[p].later := port[p].later - 1; end;
+  end;
+  undefine fetch;
+  fetch.busy := false;
+end;
+
+-- The held key goes to ident. A restart key goes ahead of a table write from
+-- its fetch on while the descriptor queue has credit, as restart_owed does.
+procedure fetch_offer(step : step_t; read_now : boolean; var table_write : boolean);
+var taken : boolean;
+var p : handle_t;
+begin
+  taken := false;
+  if fetch.busy & fetch.restart then
+    restart_issue(step, read_now, table_write, taken);
+    if credit() then table_write := false; end;
+  elsif fetch.busy & fetch.count = 0 then
+    key_issue(fetch.port, 0, step, read_now, table_write, taken);
+  else
+    table_write := step = TABLE_WRITE & !read_now;
+  end;
+
+  if taken then
+    p := fetch.port;
+    assert fetch.place = 0 "key taken out of its port's order";
+    assert fetch.restart | isundefined(port[p].later) | port[p].later > 0
+      "running key goes ahead of a due marked key";
+    release(p);
+  end;
+end;
+
+procedure fetch_start(p : handle_t; due : boolean);
+begin
+  if fetch.busy then
+    port[fetch.port].fetch_at := 0;   -- drop, the reader rewinds
+  end;
+  fetch.busy := true;
+  fetch.port := p;
+  fetch.restart := due;
+  fetch.count := FETCH_CYCLES;
+  fetch.place := port[p].fetch_at;
+  port[p].fetch_at := port[p].fetch_at + 1;
+  last_port := p;
+end;
+
+-- Due ports go oldest first. A restart fetch drops a running key that ident
+-- has not taken, and waits while a restart key is owed.
+procedure fetch_stage(pick : handle_t);
+var urgent : array [handle_t] of boolean;
+var oldest : array [handle_t] of boolean;
+var chosen : handle_t;
+var started : boolean;
+begin
+  for p : handle_t do
+    urgent[p] := key_avail(p) & port[p].eligible;
+  end;
+  for b : handle_t do
+    oldest[b] := urgent[b];
+    for a : handle_t do
+      if a != b & urgent[a] & port[a].urgent_q
+         & (!port[b].urgent_q | (!isundefined(older) & older = a)) then
+        oldest[b] := false;
+      end;
+    end;
+  end;
+
+  started := false;
+  if exists p : handle_t do urgent[p] end then
+    if !(fetch.busy & fetch.restart) then
+      chosen := pick;
+      for p : handle_t do
+        if !oldest[pick] & oldest[p] then chosen := p; end;
+      end;
+      fetch_start(chosen, true);
+      started := true;
+    end;
+  elsif !fetch.busy & (exists p : handle_t do key_avail(p) end) then
+    chosen := pick;
+    for p : handle_t do
+      if key_avail(p) & (!key_avail(chosen) | chosen = last_port) then chosen := p; end;
+    end;
+    fetch_start(chosen, false);
+    started := true;
+  end;
+
+  -- key words arrive
+  if fetch.busy & !started & fetch.count > 0 then
+    fetch.count := fetch.count - 1;
+    if fetch.count = 0 & fetch.restart then
+      restart.busy := true;
+      restart.handle := fetch.port;
+      restart.cand := 0;
+      restart.wait := 0;
+    end;
+  end;
+
+  -- registered priority and age
+  for b : handle_t do
+    for a : handle_t do
+      if a != b then
+        if !(urgent[a] & urgent[b]) then
+          undefine older;
+        elsif urgent[b] & !port[b].urgent_q & port[a].urgent_q then
+          older := a;
+        elsif !port[a].urgent_q & !port[b].urgent_q then
+          undefine older;
+        end;
+      end;
+    end;
+  end;
+  for p : handle_t do
+    port[p].urgent_q := urgent[p];
+    port[p].eligible := marked(p) & !untaken(p) & (VARIANT != 5 | port[p].up);
+  end;
+end;
+
+ruleset pick : handle_t; ready : boolean do
+  rule "cycle with ports"
+    FETCH
   ==>
   var step : step_t;
   var read_now : boolean;
   var table_write : boolean;
   begin
     cycle_begin(step, read_now);
-    restart_issue(step, read_now, table_write);
+    fetch_offer(step, read_now, table_write);
     cycle_end(step, table_write, ready);
+    fetch_stage(pick);
+  end;
+end;
+
+-- PORTS
+ruleset p : handle_t do
+  rule "key committed"
+    FETCH & port[p].up & port[p].waiting < PORT_KEYS & keys < KEYS
+  ==>
+  begin
+    keys := keys + 1;
+    if port[p].armed & port[p].mark = port[p].waiting then
+      port[p].armed := false;
+      port[p].pending := true;
+      port[p].marked_at := port[p].mark;
+      undefine port[p].mark;
+      for q : handle_t do
+        if q != p & isundefined(port[q].later) then port[q].later := port[q].waiting; end;
+      end;
+    end;
+    port[p].waiting := port[p].waiting + 1;
+  end;
+
+  rule "port reset"
+    FETCH & port[p].up & resets < RESETS
+  ==>
+  begin
+    port[p].up := false;
+    port[p].armed := true;
+    port[p].mark := port[p].waiting;
+    resets := resets + 1;
+  end;
+
+  rule "port reset released"
+    FETCH & !port[p].up
+  ==>
+  begin
+    port[p].up := true;
   end;
 end;
 
 -- REQUESTERS
 ruleset op : op_t; h : handle_t do
   rule "configuration request"
-    config.step = IDLE
+    config.step = IDLE & (!FETCH | (op = INSTALL & !installed))
   ==>
   begin
+    if FETCH then installed := true; end;
     config.op := op;
     config.handle := h;
     if op = INSTALL then config.cycles := 0; end;
 
     -- a restart key still offered from the last request counts here
-    restart_budget := RESTART_KEYS - (restart.busy ? 1 : 0);
+    if !FETCH then restart_budget := RESTART_KEYS - (restart.busy ? 1 : 0); end;
 
     if op = INSTALL | op = REMOVE then
       config.step := FLAG_CLEAR;
@@ -525,7 +774,7 @@ end;
 
 ruleset h : handle_t do
   rule "sweep request"
-    !sweep.busy & valid[h]
+    !FETCH & !sweep.busy & valid[h]
   ==>
   begin
     sweep.busy := true;
@@ -569,6 +818,29 @@ begin
   restart.busy := false;
   restart_budget := RESTART_KEYS;
   key_serial := 0;
+
+  -- The ports start running. The restart keys of a core reset are those of a
+  -- port reset with an empty buffer.
+  undefine port;
+  undefine fetch;
+  fetch.busy := false;
+  undefine older;
+  undefine last_port;
+  resets := 0;
+  keys := 0;
+  installed := false;
+  if FETCH then
+    for p : handle_t do
+      port[p].up := true;
+      port[p].waiting := 0;
+      port[p].fetch_at := 0;
+      port[p].armed := false;
+      port[p].pending := false;
+      port[p].eligible := false;
+      port[p].urgent_q := false;
+      last_port := p;
+    end;
+  end;
 end;
 
 -- PROPERTIES
@@ -581,3 +853,14 @@ invariant "a valid entry hits the state of its own install"
   forall h : handle_t do
     valid[h] -> (stream[h].gen = entry[h])
   end;
+
+invariant "a marked key is in its port's buffer"
+  FETCH ->
+  forall p : handle_t do
+    (port[p].pending -> port[p].marked_at < port[p].waiting)
+    & (port[p].armed -> port[p].mark <= port[p].waiting)
+    & port[p].fetch_at <= port[p].waiting
+  end;
+
+invariant "a restart key comes from a restart fetch"
+  FETCH & restart.busy -> fetch.busy & fetch.restart & fetch.port = restart.handle;
