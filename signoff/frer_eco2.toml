@@ -125,15 +125,16 @@ max = 56
 # The decap capacitance has no sign-off figure. The ECO's own check
 # (make eco2_signoff_own, eco_check_decap) holds it to the layout's 1 nF.
 
-# The change stays an ECO: bounds on what it adds, removes and moves
+# The change stays an ECO: the bounds of release 1.1's ECO on what it
+# adds, removes and moves
 [[goal]]
 figure = "cells_added"
-max = 1000
+max = 2500
 
 [[goal]]
 figure = "cells_removed"
-max = 150
+max = 600
 
 [[goal]]
 figure = "cells_moved"
-max = 100
+max = 300
