@@ -19,6 +19,16 @@ flop of its own clock. Release 1.1's core chains hold 601, 601, 601, 601,
 602, 602, 643 and 612 flops (``scan_in[0]`` to ``scan_in[7]``, traced from
 run 13's routed netlist, 6,399 scan flops); the port chains are unchanged.
 
+Release 1.2 is the restart mark ECO on release 1.1's routed layout (Layout
+runs, run 14). Its views are written the same way into
+``build/eco2/pnr/views`` by ``make eco2_views``, and sign-off's frozen check
+holds ports, pins, pin order, outline, placement and clock tree against
+release 1.1, so the views of either can stand in for the other's. Release
+1.2 adds 60 flops and removes 4, and cuts the core chains again into even
+shares: 615 flops on ``scan_in[0]`` to ``scan_in[6]`` and 614 on
+``scan_in[7]`` (4,919 core scan flops). The port chains are unchanged. A
+parent's test program must take the new chain lengths.
+
 The views below come from run 11, the release 1.0 build.
 
 .. list-table::

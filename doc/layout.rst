@@ -496,9 +496,8 @@ release 1.1 does not run, so release 1.1 rebuilds to the same DEF:
   stage cuts that order again into eight even shares, each cut placed where
   it adds the least wire and not on a synchroniser's first stage, and
   reconnects only the links that change. No flop moves. Release 1.1's
-  chains of 601 to 643 flops (694 with release 1.2's new flops) became 614
-  or 615, with 21 links moved and 1.4 mm of scan wire added in the trial
-  run.
+  chains of 601 to 643 flops (698 with release 1.2's new flops) became 614
+  or 615, with 21 links moved and 1.4 mm of scan wire added (run 14).
 - Decap back to the target (``flow/eco_decap.tcl``), after repair and
   before detailed routing. The legalizer's own insertion, tried on a copy of
   release 1.1's layout with all decap taken out, placed 1 nF but put 3,026
@@ -507,9 +506,9 @@ release 1.1 does not run, so release 1.1 rebuilds to the same DEF:
   1,691 untouched nets to clear them. The refill instead places decap only
   in free row sites whose box, widened by the Metal1 spacing, touches no
   Metal1 or Via1 shape of a routed signal net: sites that held decap in the
-  start layout first, then other free sites spread over the core. The trial
-  run placed 2,725 decap_8 and 269 decap_4 cells, from 898 pF to 1,000 pF,
-  and the router's first pass found nothing near them.
+  start layout first, then other free sites spread over the core. Run 14
+  placed 2,721 decap_8 and 277 decap_4 cells, from 898 pF to 1,000 pF, and
+  the router ended with no marker.
 - New leaf buffers for far flops. Release 1.2's 60 new flops sit by the
   key buffer readers, whose clock leaves already hold 8 sinks, the
   library's fanout limit. Hung on the nearest leaves with room, 450 um and
@@ -517,11 +516,18 @@ release 1.1 does not run, so release 1.1 rebuilds to the same DEF:
   typical corner, over sign-off's 150 ps. A flop with no leaf with room
   within 100 um now gets a leaf buffer beside it (the master of the nearest
   leaf buffer), on the parent net of the nearest leaf whose parent has
-  room, and far flops within reach share it. The trial run added 8 such
-  buffers, and the frozen table lists them beside the new flops.
+  room, and far flops within reach share it. Run 14 added 8 such buffers,
+  and the frozen table lists them beside the new flops. The worst clock
+  slew is 115.6 ps at the typical corner.
+
 - The ring repair of the release's repair stage is one procedure
   (``flow/ring_repair.tcl``) that the repair stage and the ECO stage
   source.
+
+The routed layout and the congestion map of release 1.2 (run 14) are
+``doc/images/eco2_route_layout.png`` and
+``doc/images/eco2_route_congestion.png``. The changes are local to the
+readers and do not show at that scale.
 
 Open points
 -----------

@@ -140,6 +140,15 @@ sign-off's own slacks. Run 00 records the cell count that set the profile count.
      - ECO's incremental route
      - 0
      - 678,168
+   * - 14 release 1.2
+     - releases 1.0, 1.1 and the restart mark ECO of commit 2214822
+     - fresh build, GDS, views, three sign-offs, own checks
+     - +0.297
+     - 0
+     - +0.088
+     - ECO's incremental route
+     - 0
+     - 690,497
 
 Release 1.0 is commit 933a400, built and signed off in run 11 (SIGNOFF
 PASS, all twelve own checks passed). The RTL is frozen at commit 9d1a4ea.
@@ -150,3 +159,9 @@ Release 1.1 is commit 1affd0e: the restart ECO on release 1.0's routed
 layout, built and signed off in run 13 (SIGNOFF PASS for both
 configurations) with its own checks passed after the chain trace's
 spread (Runs 12 and 13: release 1.1, the restart ECO).
+
+Release 1.2 is commit d0f3ebd: the restart mark ECO on release 1.1's
+routed layout, built in run 14 from commit 2214822 with releases 1.0 and
+1.1 (same final DEFs as run 13), and signed off once the ECO's own size
+goals took release 1.1's bounds (Run 14: release 1.2, the restart mark
+ECO).
