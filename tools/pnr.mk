@@ -8,10 +8,12 @@ PNR_THREADS = 4
 PNR_RUN = laypnr -exit -no_splash -threads $(PNR_THREADS)
 PNR_OPENROAD = QT_QPA_PLATFORM=offscreen \
   openroad -exit -no_init -no_splash -threads $(PNR_THREADS)
-PNR_SETTINGS = flow/config.tcl
+# A release's own settings, sourced at the end of flow/config.tcl
+PNR_OVERRIDES ?=
+PNR_SETTINGS = flow/config.tcl $(PNR_OVERRIDES)
 PNR_RC = $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 PNR_HOOKS = tools/pnr_hooks.tcl
-export PNR_DIR PNR_NETLIST PNR_SDC PNR_HOOKS
+export PNR_DIR PNR_NETLIST PNR_SDC PNR_HOOKS PNR_OVERRIDES
 
 .PHONY: floorplan scan_swap pdn place place_report place_pictures check_floorplan test_check_floorplan pnr_force
 
