@@ -11,6 +11,7 @@ include $(wildcard flow/*.mk)
 include $(wildcard tb/*.mk)
 include $(wildcard model/murphi/*.mk)
 include $(wildcard eco/*.mk)
+include $(wildcard r13/*.mk)
 
 # SIGN-OFF
 

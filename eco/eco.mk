@@ -10,7 +10,11 @@ ECO_DIR = $(BUILD)/$(ECO)
 ECO_SRC = $(ECO_DIR)/src
 ECO_DESIGN = $(ECO)/design.json
 
-ifeq ($(ECO),eco2)
+ifeq ($(ECO),r13)
+# Release 1.3 is no ECO: it lays release 1.2's RTL out afresh (r13/r13.mk)
+# and takes only the sources, simulation and synthesis stages from here.
+ECO_PATCHES = $(sort $(wildcard eco/*.patch)) $(sort $(wildcard eco2/*.patch)) $(sort $(wildcard r13/*.patch))
+else ifeq ($(ECO),eco2)
 ECO_PATCHES = $(sort $(wildcard eco/*.patch)) $(sort $(wildcard eco2/*.patch))
 ECO_START = $(BUILD)/eco/pnr
 ECO_SETTINGS = flow/eco2_config.tcl

@@ -113,3 +113,10 @@ set place_seed 1
 # cell's capacitance comes from the deck in flow/decap_capacitance.sp.
 set decap_target 1000.0                                        ;# pF
 set decap_cells {sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179}  ;# pF, typical corner at 1.2 V
+
+# RELEASE SETTINGS
+# A release laid out afresh names a file of its own settings, which come
+# last and change only what it names.
+if {[info exists ::env(PNR_OVERRIDES)] && $::env(PNR_OVERRIDES) ne ""} {
+  source $::env(PNR_OVERRIDES)
+}
