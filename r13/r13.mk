@@ -32,3 +32,10 @@ endif
 
 $(addprefix r13_,$(R13_LAYOUT_STAGES)): $(R13_SYN)
 	@$(R13_STAGES) $(patsubst r13_%,%,$@)
+
+# EQUIVALENCE
+# The final netlist against the release's patched RTL, with scan held off.
+.PHONY: r13_equivalence
+r13_equivalence: r13_final
+	@$(MAKE) --no-print-directory equivalence DESIGN_JSON=$(R13_DESIGN) SYN_DIR=$(R13_DIR)/syn \
+	  EQ_NETLIST=$(R13_PNR)/frer_final.v EQ_DIR=$(realpath $(BUILD))/r13/eq
