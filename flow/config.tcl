@@ -106,6 +106,7 @@ set sync_first_stage *stage1_q*
 # PLACEMENT
 set place_density 0.60
 set place_seed 1
+set tie_share_loads 1                  ;# tied SRAM pins on one tie cell, 1 keeps one each
 
 # DECOUPLING CAPACITANCE
 # About four times what the workload switches in a cycle (222 pF, from

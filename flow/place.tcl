@@ -28,6 +28,9 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
 estimate_parasitics -placement
 repair_design
+if {$tie_share_loads > 1} {
+  source [file join [file dirname [info script]] tie_share.tcl]
+}
 
 # The legalizer reads a density cap as a hard blockage and would empty the
 # channels, so the caps go once global placement has spread the cells.
