@@ -57,7 +57,7 @@ $(PNR_DIR)/3_pdn.md5: $(PNR_SETTINGS) flow/pdn.tcl $(PNR_DIR)/2_scan_swap.odb
 $(PNR_DIR)/3_pdn.odb: $(PNR_DIR)/3_pdn.md5
 	$(call pnr_stage,pdn,3_pdn)
 
-$(PNR_DIR)/4_place.md5: $(PNR_SETTINGS) $(PNR_HOOKS) flow/place.tcl flow/scan_stitch.tcl $(PNR_DIR)/3_pdn.odb $(PNR_SDC) $(PNR_LAYOUT_SDC) $(PNR_RC)
+$(PNR_DIR)/4_place.md5: $(PNR_SETTINGS) $(PNR_HOOKS) flow/place.tcl flow/scan_stitch.tcl flow/tie_share.tcl $(PNR_DIR)/3_pdn.odb $(PNR_SDC) $(PNR_LAYOUT_SDC) $(PNR_RC)
 $(PNR_DIR)/4_place.odb: $(PNR_DIR)/4_place.md5
 	$(call pnr_stage,place,4_place)
 
