@@ -108,6 +108,9 @@ set place_density 0.60
 set place_seed 1
 set tie_share_loads 1                  ;# tied SRAM pins on one tie cell, 1 keeps one each
 
+# CLOCK TREES
+set macro_clock_early 0                ;# SRAM clock pins on their leaf's parent net
+
 # DECOUPLING CAPACITANCE
 # About four times what the workload switches in a cycle (222 pF, from
 # 44.7 mW at 1.2 V and 140 MHz), in a third of the free core area. Each

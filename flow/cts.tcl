@@ -135,6 +135,41 @@ dict for {leaf queues} $leaves {
 }
 puts "cts: $moved capture registers moved onto the leaves of their SRAMs"
 
+# EARLY MACRO CLOCKS
+# SRAM inputs ask for 0.33 ns of hold at the fast corner and 0.83 ns at the
+# slow one, more than a register's clock-to-output, and their addresses and
+# data have over 5 ns of setup slack. Each SRAM clock pin moves from its leaf
+# to the leaf's parent net where that has room under the fanout limit, so
+# that the SRAM is clocked one buffer earlier. A leaf buffer left without
+# loads goes.
+if {$macro_clock_early} {
+  set early 0
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+  }
+  foreach inst $macros {
+    foreach side {A B} {
+      set clock_term [$inst findITerm ${side}_CLK]
+      if {$clock_term eq "NULL" || [$clock_term getNet] eq "NULL"} { continue }
+      set leaf [$clock_term getNet]
+      if {[$leaf getSigType] ne "CLOCK" || [$leaf getFirstOutput] eq "NULL"} { continue }
+      set leaf_buffer [[$leaf getFirstOutput] getInst]
+      if {![string match clkbuf_* [$leaf_buffer getName]]} { continue }
+      set parent [[$leaf_buffer findITerm A] getNet]
+      if {[llength [$parent getITerms]] - 1 >= $cts_cluster_size} { continue }
+      $clock_term disconnect
+      $clock_term connect $parent
+      incr early
+      if {[llength [$leaf getITerms]] == 1} {
+        odb::dbInst_destroy $leaf_buffer
+        odb::dbNet_destroy $leaf
+      }
+    }
+  }
+  puts "cts: $early SRAM clock pins one level up their trees"
+}
+
 # PORT BUDGETS
 # The budgets count from the mean register arrival, which exists only now.
 set ::clock_tree_built 1

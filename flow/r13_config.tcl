@@ -7,3 +7,7 @@
 # which takes back about 1,950 of the 2,254 tie cells.
 set tie_share_loads 8
 set tie_share_reach 40.0               ;# um from the group's centre
+
+# CLOCK TREES
+# SRAMs clocked one buffer ahead of their leaf, for the hold of their inputs
+set macro_clock_early 1
