@@ -49,27 +49,33 @@ ci:
 	test $$fail -eq 0
 
 # FULL SIGN-OFF
-# Rebuilds every stage from synthesis to the GDS and the hand-off views, runs
-# the sign-off command, then the project's own checks on the final layout.
-# Each own check runs beside a copy of its input with a planted fault.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# Release 1.3, the hand-off: every stage from synthesis to the GDS and the
+# hand-off views, the sign-off command, the worst paths and the own checks
+# on the final layout (r13/r13.mk). Each own check runs beside a copy of
+# its input with a planted fault. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv.
+.PHONY: signoff signoff-r10 r10_layout r10_signoff_run path_excerpt eco_signoff eco_layout_all eco_signoff_run \
+  signoff-all
+signoff: r13_signoff
 
+# Release 1.0
 SIGNOFF_OWN = check_floorplan test_check_floorplan check_clocks test_check_clocks \
   check_top_metal test_check_top_metal check_views test_check_views scan_shift scan_shift_fault \
   xcheck xcheck_fault
 
-.PHONY: signoff signoff-own
-signoff:
+signoff-r10: r10_layout
+	@$(MAKE) --no-print-directory r10_signoff_run
+
+r10_layout:
 	$(MAKE) --no-print-directory synth gds views route_pictures cell_classes scan_hold
+
+r10_signoff_run:
 	@status=0; signoff run $(SIGNOFF_CONFIG) -j $(NPROC) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory path_excerpt || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
-	$(MAKE) --no-print-directory eco_signoff || status=1; \
-	$(MAKE) --no-print-directory eco2_signoff || status=1; \
 	exit $$status
 
 # The worst path of each group in each mode, from sign-off's timing reports
-.PHONY: path_excerpt eco_signoff
 path_excerpt:
 	python3 flow/path_excerpt.py $(BUILD)/signoff/frer/timing > $(BUILD)/signoff/path_excerpt.txt
 	@cat $(BUILD)/signoff/path_excerpt.txt
@@ -77,13 +83,45 @@ path_excerpt:
 # An ECO on its start release's layout (ECO=eco for release 1.1, eco2_signoff
 # for release 1.2): its layout, equivalence, its own sign-off configuration
 # and the own checks on its layout.
-eco_signoff:
+eco_signoff: eco_layout_all
+	@$(MAKE) --no-print-directory eco_signoff_run
+
+eco_layout_all:
 	$(MAKE) --no-print-directory eco_final eco_gds eco_views eco_pictures eco_equivalence $(ECO_PNR)/frozen.toml
+
+eco_signoff_run:
 	@status=0; signoff run $(ECO_SIGNOFF_CONFIG) -j $(NPROC) $(SIGNOFF_FLAGS) || status=1; \
 	python3 flow/path_excerpt.py $(BUILD)/signoff/frer_$(ECO)/timing > $(BUILD)/signoff/path_excerpt_$(ECO).txt \
 	  && cat $(BUILD)/signoff/path_excerpt_$(ECO).txt || status=1; \
 	$(MAKE) --no-print-directory eco_signoff_own || status=1; \
 	exit $$status
+
+# ALL FOUR RELEASES
+# The layouts are built one after the other, since each ECO starts from the
+# release before it. The four sign-off runs and their own checks then go
+# side by side, each on RELEASE_NPROC threads, with a log of its own.
+RELEASE_NPROC ?= 4
+RELEASE_RUNS = r10_signoff_run eco_signoff_run eco2_signoff_run r13_signoff_run
+
+signoff-all:
+	$(MAKE) --no-print-directory r10_layout
+	$(MAKE) --no-print-directory eco_layout_all
+	$(MAKE) --no-print-directory eco_layout_all ECO=eco2
+	$(MAKE) --no-print-directory r13_layout_all
+	@mkdir -p $(BUILD)/logs
+	@for run in $(RELEASE_RUNS); do \
+	  ( $(MAKE) --no-print-directory $$run NPROC=$(RELEASE_NPROC) > $(BUILD)/logs/$$run.log 2>&1; \
+	    echo $$? > $(BUILD)/logs/$$run.status ) & \
+	done; wait
+	@status=0; for run in $(RELEASE_RUNS); do \
+	  grep -h '^SIGNOFF \|checks: \|^check_clocks: [0-9]' $(BUILD)/logs/$$run.log; \
+	  if [ "$$(cat $(BUILD)/logs/$$run.status)" = 0 ]; then echo "$$run: pass"; \
+	  else echo "$$run: FAIL, see $(BUILD)/logs/$$run.log"; status=1; fi; done; \
+	exit $$status
+
+.PHONY: eco2_signoff_run
+eco2_signoff_run:
+	@$(MAKE) --no-print-directory eco_signoff_run ECO=eco2
 
 signoff-own:
 	@pass=0; fail=0; \
