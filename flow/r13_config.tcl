@@ -3,10 +3,10 @@
 # setting that differs from release 1.0 gives its reason here.
 
 # PLACEMENT
-# Tied SRAM pins share a tie cell, within the fanout limit and 40 um of it,
-# which takes back about 1,950 of the 2,254 tie cells.
+# Tied pins share a tie cell within the fanout limit and a 60 um square,
+# for the 2,254 ties of SRAM pins and the 873 buffers behind the reset tie.
 set tie_share_loads 8
-set tie_share_reach 40.0               ;# um from the group's centre
+set tie_share_reach 60.0               ;# um, band height and group span
 
 # CLOCK TREES
 # SRAMs clocked one buffer ahead of their leaf, for the hold of their inputs

@@ -40,3 +40,76 @@ $(addprefix r13_,$(R13_LAYOUT_STAGES)): $(R13_SYN)
 r13_equivalence: r13_final
 	@$(MAKE) --no-print-directory equivalence DESIGN_JSON=$(R13_DESIGN) SYN_DIR=$(R13_DIR)/syn \
 	  EQ_NETLIST=$(R13_PNR)/frer_final.v EQ_DIR=$(realpath $(BUILD))/r13/eq
+
+# CELL COUNT
+# Standard cells of the final layout, spare cells, decap, fill and taps
+# apart, against the release's bound. The fault renames the spare cells in
+# a copy of the DEF, so that they count as standard cells.
+R13_CELL_BOUND = 33000
+R13_MACROS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+R13_CELL_CHECK = python3 flow/check_cells.py --max $(R13_CELL_BOUND) --macros $(R13_MACROS)
+
+.PHONY: r13_check_cells r13_test_check_cells r13_check_decap r13_test_check_decap
+r13_check_cells:
+	$(R13_CELL_CHECK) --def $(R13_PNR)/final.def
+
+r13_test_check_cells:
+	@mkdir -p $(R13_PNR)/check_cells_fault
+	sed 's/^\( *- \)spare_/\1unspared_/' $(R13_PNR)/final.def > $(R13_PNR)/check_cells_fault/final.def
+	@if $(R13_CELL_CHECK) --def $(R13_PNR)/check_cells_fault/final.def > $(R13_PNR)/check_cells_fault/run.log 2>&1; then \
+	  echo "r13_test_check_cells: the check passed a layout whose spare cells count as standard cells"; \
+	  cat $(R13_PNR)/check_cells_fault/run.log; exit 1; fi
+	@grep -q 'over the bound' $(R13_PNR)/check_cells_fault/run.log \
+	  || { echo "r13_test_check_cells: the check failed for another reason"; cat $(R13_PNR)/check_cells_fault/run.log; exit 1; }
+	@echo "r13_test_check_cells: $$(grep 'over the bound' $(R13_PNR)/check_cells_fault/run.log)"
+
+# The decap target has no sign-off figure. The fault takes the larger decap
+# cells out of a copy of the DEF.
+r13_check_decap:
+	python3 flow/check_decap.py --def $(R13_PNR)/final.def --settings flow/config.tcl
+
+r13_test_check_decap:
+	@mkdir -p $(R13_PNR)/check_decap_fault
+	grep -v ' sg13g2_decap_8 ' $(R13_PNR)/final.def > $(R13_PNR)/check_decap_fault/final.def
+	@if python3 flow/check_decap.py --def $(R13_PNR)/check_decap_fault/final.def --settings flow/config.tcl \
+	  > $(R13_PNR)/check_decap_fault/run.log 2>&1; then \
+	  echo "r13_test_check_decap: the check passed a layout without its decap_8 cells"; exit 1; fi
+	@grep -q 'under the target' $(R13_PNR)/check_decap_fault/run.log \
+	  || { echo "r13_test_check_decap: the check failed for another reason"; cat $(R13_PNR)/check_decap_fault/run.log; exit 1; }
+	@echo "r13_test_check_decap: $$(grep 'under the target' $(R13_PNR)/check_decap_fault/run.log)"
+
+# OWN CHECKS
+# Release 1.0's checks on the new layout, and the cell and decap targets
+R13_OWN = r13_check_floorplan r13_test_check_floorplan r13_check_clocks r13_test_check_clocks r13_check_top_metal \
+  r13_test_check_top_metal r13_check_views r13_test_check_views scan_shift scan_shift_fault xcheck xcheck_fault \
+  r13_check_decap r13_test_check_decap r13_check_cells r13_test_check_cells
+R13_CHECK_VARS = PNR_DIR=$(R13_PNR) PNR_NETLIST=$(R13_SYN) PNR_OVERRIDES=$(R13_SETTINGS) SCAN_NETLIST=$(R13_PNR)/frer_final.v \
+  DESIGN_JSON=$(R13_DESIGN) SYN_DIR=$(R13_DIR)/syn XCHECK_NETLIST=$(R13_PNR)/frer_final.v CHECK_DIR=$(R13_DIR)/simcheck
+
+.PHONY: r13_signoff_own r13_layout_all r13_signoff_run r13_signoff
+r13_signoff_own:
+	@pass=0; fail=0; \
+	for step in $(R13_OWN); do \
+	  if $(MAKE) --no-print-directory $$step $(R13_CHECK_VARS); then pass=$$((pass + 1)); echo "r13 own $$step: pass"; \
+	  else fail=$$((fail + 1)); echo "r13 own $$step: FAIL"; fi; \
+	done; \
+	echo "r13 own checks: $$pass passed, $$fail failed"; \
+	test $$fail -eq 0
+
+# SIGN-OFF
+# The frozen table holds ports, pins and outline to release 1.2's final
+# layout, which is built first.
+r13_layout_all: $(R13_SYN)
+	$(MAKE) --no-print-directory eco2_final
+	$(MAKE) --no-print-directory r13_final r13_gds r13_views r13_place_pictures r13_route_pictures r13_cell_classes \
+	  r13_scan_hold r13_equivalence
+
+r13_signoff_run:
+	@status=0; signoff run signoff/frer_r13.toml -j $(NPROC) $(SIGNOFF_FLAGS) || status=1; \
+	python3 flow/path_excerpt.py $(BUILD)/signoff/frer_r13/timing > $(BUILD)/signoff/path_excerpt_r13.txt \
+	  && cat $(BUILD)/signoff/path_excerpt_r13.txt || status=1; \
+	$(MAKE) --no-print-directory r13_signoff_own || status=1; \
+	exit $$status
+
+r13_signoff: r13_layout_all
+	@$(MAKE) --no-print-directory r13_signoff_run

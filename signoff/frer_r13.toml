@@ -77,3 +77,63 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the layout flow after the floorplan"
 
+
+# FROZEN
+# The fresh layout keeps release 1.2's ports, pins, pin order and outline.
+[frozen]
+start = "build/eco2/pnr/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.3 lays release 1.2's RTL out afresh, so cells, placement and clock tree are new; only the block's boundary is held"
+
+# GOALS OF THE RELEASE
+# The bench's own bounds, as release 1.2 holds them
+[[goal]]
+figure = "bench_collision_worst_cycles"
+max = 40
+
+[[goal]]
+figure = "bench_restart_latency_max_cycles"
+max = 40
+
+[[goal]]
+figure = "bench_collision_old_key_first_frame_cycles"
+max = 40
+
+[[goal]]
+figure = "bench_collision_reset_again_cycles"
+max = 40
+
+[[goal]]
+figure = "bench_collision_reset_again_next_cycles"
+max = 40
+
+[[goal]]
+figure = "bench_collision_alone_worst_cycles"
+max = 32
+
+[[goal]]
+figure = "bench_collision_three_worst_cycles"
+max = 56
+
+# Power 10% below release 1.2's 45.8 mW, on the same workload and corner
+[[goal]]
+figure = "power_mw"
+max = 41.2
+
+# Room for metal-only ECOs: setup at the slow corner in both modes, and
+# hold at every corner in both modes
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 0.10
+
+[[goal]]
+figure = "setup_slack_shift_slow_1p08V_125C_ns"
+min = 0.10
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.05
+
+# The cell count without spare cells, decap, fill and taps has no sign-off
+# figure. The release's own check (make r13_signoff_own, r13_check_cells)
+# holds it to 33,000, as does the decap check to the layout's 1 nF.
