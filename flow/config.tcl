@@ -110,6 +110,7 @@ set tie_share_loads 1                  ;# tied SRAM pins on one tie cell, 1 keep
 
 # CLOCK TREES
 set macro_clock_early 0                ;# SRAM clock pins on their leaf's parent net
+set clock_leaf_buffer ""               ;# leaf buffer master after the tree, empty keeps the builder's
 
 # DECOUPLING CAPACITANCE
 # About four times what the workload switches in a cycle (222 pF, from

@@ -138,36 +138,103 @@ puts "cts: $moved capture registers moved onto the leaves of their SRAMs"
 # EARLY MACRO CLOCKS
 # SRAM inputs ask for 0.33 ns of hold at the fast corner and 0.83 ns at the
 # slow one, more than a register's clock-to-output, and their addresses and
-# data have over 5 ns of setup slack. Each SRAM clock pin moves from its leaf
-# to the leaf's parent net where that has room under the fanout limit, so
-# that the SRAM is clocked one buffer earlier. A leaf buffer left without
-# loads goes.
+# data have over 5 ns of setup slack. Each SRAM clock pin moves to the
+# nearest net of its own tree one level above its leaf that carries the same
+# edge, has room under the fanout limit and whose buffer lies within
+# macro_clock_reach, so that the SRAM is clocked one stage earlier. A leaf
+# buffer left without loads goes.
+proc tree_levels {root net depth parity levels} {
+  upvar $levels found
+  dict set found $net [list $root $depth $parity]
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} { continue }
+    set inst [$term getInst]
+    if {![string match clkbuf_* [$inst getName]] && ![string match clock_root* [$inst getName]]} { continue }
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} { continue }
+    set output [[$inst findITerm [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]] getNet]
+    if {$output ne "NULL"} {
+      tree_levels $root $output [expr {$depth + 1}] [expr {$parity ^ [string match sg13g2_inv_* $master]}] found
+    }
+  }
+}
+
 if {$macro_clock_early} {
-  set early 0
+  set levels [dict create]
+  foreach clock [all_clocks] {
+    set port [$block findBTerm [get_name [get_property $clock sources]]]
+    tree_levels [$port getName] [$port getNet] 0 0 levels
+  }
+  set reach [expr {$macro_clock_reach * [$block getDbUnitsPerMicron]}]
   set macros {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend macros $inst }
   }
+  set early 0
   foreach inst $macros {
     foreach side {A B} {
       set clock_term [$inst findITerm ${side}_CLK]
       if {$clock_term eq "NULL" || [$clock_term getNet] eq "NULL"} { continue }
       set leaf [$clock_term getNet]
-      if {[$leaf getSigType] ne "CLOCK" || [$leaf getFirstOutput] eq "NULL"} { continue }
-      set leaf_buffer [[$leaf getFirstOutput] getInst]
-      if {![string match clkbuf_* [$leaf_buffer getName]]} { continue }
-      set parent [[$leaf_buffer findITerm A] getNet]
-      if {[llength [$parent getITerms]] - 1 >= $cts_cluster_size} { continue }
+      if {![dict exists $levels $leaf]} { continue }
+      lassign [dict get $levels $leaf] root depth parity
+      set inverting_leaf [string match sg13g2_inv_* [[[[$leaf getFirstOutput] getInst] getMaster] getName]]
+      lassign [$clock_term getAvgXY] - x y
+      set best ""
+      dict for {net level} $levels {
+        lassign $level net_root net_depth net_parity
+        if {$net_root ne $root || $net_parity != $parity || [$net getFirstOutput] eq "NULL"} { continue }
+        if {$net_depth != $depth - 1 && !($net_depth == $depth - 2 && $inverting_leaf)} { continue }
+        if {[llength [$net getITerms]] - 1 >= $cts_cluster_size} { continue }
+        lassign [[$net getFirstOutput] getAvgXY] - net_x net_y
+        set distance [expr {abs($x - $net_x) + abs($y - $net_y)}]
+        if {$distance <= $reach && ($best eq "" || $distance < [lindex $best 1])} { set best [list $net $distance] }
+      }
+      if {$best eq ""} { continue }
       $clock_term disconnect
-      $clock_term connect $parent
+      $clock_term connect [lindex $best 0]
       incr early
       if {[llength [$leaf getITerms]] == 1} {
-        odb::dbInst_destroy $leaf_buffer
+        odb::dbInst_destroy [[$leaf getFirstOutput] getInst]
+        dict unset levels $leaf
         odb::dbNet_destroy $leaf
       }
     }
   }
   puts "cts: $early SRAM clock pins one level up their trees"
+}
+
+# LEAF BUFFER SIZE
+# A leaf drives at most 8 clock pins, and the tree builder's buf_4 spends
+# twice the internal power of a buf_2 on every edge. Each leaf buffer takes
+# the smaller cell unless that lets the slew at one of its clock pins pass
+# clock_leaf_slew at the slow corner.
+if {$clock_leaf_buffer ne ""} {
+  set small [[ord::get_db] findMaster $clock_leaf_buffer]
+  set swapped {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match clkbuf_leaf_* [$inst getName]] && [string match sg13g2_buf_* $master] && $master ne $clock_leaf_buffer} {
+      lappend swapped [list $inst [$inst getMaster]]
+      $inst swapMaster $small
+    }
+  }
+  estimate_parasitics -placement
+  set kept 0
+  foreach entry $swapped {
+    lassign $entry inst master
+    set worst 0.0
+    foreach term [[[$inst findITerm X] getNet] getITerms] {
+      if {![$term isInputSignal]} { continue }
+      set pin [get_pins [$term getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst > $clock_leaf_slew} {
+      $inst swapMaster $master
+      incr kept
+    }
+  }
+  puts "cts: [expr {[llength $swapped] - $kept}] leaf buffers now $clock_leaf_buffer, $kept kept for slew"
 }
 
 # PORT BUDGETS
