@@ -57,7 +57,7 @@ $(PNR_DIR)/3_pdn.md5: $(PNR_SETTINGS) flow/pdn.tcl $(PNR_DIR)/2_scan_swap.odb
 $(PNR_DIR)/3_pdn.odb: $(PNR_DIR)/3_pdn.md5
 	$(call pnr_stage,pdn,3_pdn)
 
-$(PNR_DIR)/4_place.md5: $(PNR_SETTINGS) $(PNR_HOOKS) flow/place.tcl flow/scan_stitch.tcl flow/tie_share.tcl $(PNR_DIR)/3_pdn.odb $(PNR_SDC) $(PNR_LAYOUT_SDC) $(PNR_RC)
+$(PNR_DIR)/4_place.md5: $(PNR_SETTINGS) $(PNR_HOOKS) flow/place.tcl flow/spare_cells.tcl flow/scan_stitch.tcl flow/tie_share.tcl $(PNR_DIR)/3_pdn.odb $(PNR_SDC) $(PNR_LAYOUT_SDC) $(PNR_RC)
 $(PNR_DIR)/4_place.odb: $(PNR_DIR)/4_place.md5
 	$(call pnr_stage,place,4_place)
 
@@ -188,6 +188,17 @@ $(PNR_DIR)/images/frer_route.png: flow/route_picture.tcl $(PNR_DIR)/8_final.odb
 	PNR_PICTURE_CONGESTION=$(PNR_DIR)/6_route_congestion.rpt \
 	  $(PNR_OPENROAD) flow/route_picture.tcl > $(@D)/route_picture.log 2>&1 \
 	  || { tail -n 30 $(@D)/route_picture.log; rm -f $@; exit 1; }
+
+# The placed layout with the spare cells highlighted, drawn by the viewer
+.PHONY: spare_pictures
+spare_pictures: $(PNR_DIR)/images/frer_spares.png
+
+$(PNR_DIR)/images/frer_spares.png: flow/spare_picture.tcl $(PNR_DIR)/4_place.odb
+	@mkdir -p $(@D)
+	@rm -f $@
+	PNR_PICTURE_DEF=$(PNR_DIR)/4_place.def PNR_PICTURE_SPARES=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_splash -threads $(PNR_THREADS) flow/spare_picture.tcl > $(@D)/spare_picture.log 2>&1 \
+	  && test -s $@ || { tail -n 30 $(@D)/spare_picture.log; rm -f $@; exit 1; }
 
 # CELLS BY CLASS
 # One session a stage, joined into one table.
