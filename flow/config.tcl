@@ -112,6 +112,14 @@ set tie_share_loads 1                  ;# tied SRAM pins on one tie cell, 1 keep
 set macro_clock_early 0                ;# SRAM clock pins on their leaf's parent net
 set clock_leaf_buffer ""               ;# leaf buffer master after the tree, empty keeps the builder's
 
+# CLOCK TREE AND PORT BUFFERS
+set macro_leaf_buffer ""               ;# least buffer on an SRAM's leaf, none unless a release names one
+set keep_input_buffers 0               ;# keep an input's placement buffer as its port buffer, off unless a release sets it
+
+# SPARE CELLS
+# Off unless a release's settings turn them on (flow/spare_cells.tcl).
+set spare_cells 0
+
 # DECOUPLING CAPACITANCE
 # About four times what the workload switches in a cycle (222 pF, from
 # 44.7 mW at 1.2 V and 140 MHz), in a third of the free core area. Each

@@ -18,6 +18,24 @@ no_crosstalk_repair
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
 detailed_placement
 
+# An input that already drives a single buffer from the placement repair
+# gets no port buffer, and a later repair can take that buffer out again
+# and leave the port on logic. A release can keep such buffers.
+if {$keep_input_buffers} {
+  set kept 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [llength [$net getITerms]] != 1} { continue }
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    if {[string match input* [$buffer getName]]} { continue }
+    if {[string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+      $buffer setDoNotTouch 1
+      incr kept
+    }
+  }
+  puts "cts: $kept placement buffers kept as port buffers"
+}
+
 # CLOCK TREES
 # Leaves drive at most 8 sinks, the library's fanout limit. The skew bound
 # is half of the 0.6 ns allowed in a domain, leaving the rest for routing
@@ -135,6 +153,33 @@ dict for {leaf queues} $leaves {
 }
 puts "cts: $moved capture registers moved onto the leaves of their SRAMs"
 
+# The builder sizes an SRAM's leaf for the macro pin alone, and a buf_1
+# there is too weak for the capture registers moved onto it. A release can
+# name a least buffer for these leaves.
+if {$macro_leaf_buffer ne ""} {
+  regexp {_([0-9]+)$} $macro_leaf_buffer -> least
+  set stronger [[ord::get_db] findMaster $macro_leaf_buffer]
+  set resized 0
+  foreach leaf [dict keys $leaves] {
+    set driver [[$leaf getFirstOutput] getInst]
+    if {[regexp {^sg13g2_buf_([0-9]+)$} [[$driver getMaster] getName] -> drive] && $drive < $least} {
+      $driver swapMaster $stronger
+      incr resized
+    }
+  }
+  puts "cts: $resized SRAM leaf buffers resized to $macro_leaf_buffer"
+}
+
+# SPARE FLOPS
+# Kept from the repairs only from here on, because the stitch, the port
+# buffers and the tree had to reconnect their pins, which a dont_touch cell
+# refuses.
+if {$spare_cells} {
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 1 }
+  }
+}
+
 # EARLY MACRO CLOCKS
 # SRAM inputs ask for 0.33 ns of hold at the fast corner and 0.83 ns at the
 # slow one, more than a register's clock-to-output, and their addresses and
@@ -206,15 +251,22 @@ if {$macro_clock_early} {
 
 # LEAF BUFFER SIZE
 # A leaf drives at most 8 clock pins, and the tree builder's buf_4 spends
-# twice the internal power of a buf_2 on every edge. Each leaf buffer takes
-# the smaller cell unless that lets the slew at one of its clock pins pass
-# clock_leaf_slew at the slow corner.
+# twice the internal power of a buf_2 on every edge. Each leaf buffer that
+# clocks no SRAM takes the smaller cell unless that lets the slew at one of
+# its clock pins pass clock_leaf_slew at the slow corner.
 if {$clock_leaf_buffer ne ""} {
   set small [[ord::get_db] findMaster $clock_leaf_buffer]
   set swapped {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match clkbuf_leaf_* [$inst getName]] && [string match sg13g2_buf_* $master] && $master ne $clock_leaf_buffer} {
+    if {![string match clkbuf_leaf_* [$inst getName]] || ![string match sg13g2_buf_* $master] || $master eq $clock_leaf_buffer} {
+      continue
+    }
+    set clocks_macro 0
+    foreach term [[[$inst findITerm X] getNet] getITerms] {
+      if {[[[$term getInst] getMaster] isBlock]} { set clocks_macro 1 }
+    }
+    if {!$clocks_macro} {
       lappend swapped [list $inst [$inst getMaster]]
       $inst swapMaster $small
     }

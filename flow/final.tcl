@@ -58,6 +58,16 @@ foreach inst [$block getInsts] {
   set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
 }
 lappend summary [format "standard cells %d, area %.0f um2, fill cells %d" $cells $area $fill]
+if {$spare_cells} {
+  set spares 0
+  set spare_area 0.0
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} { continue }
+    incr spares
+    set spare_area [expr {$spare_area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / 1e6}]
+  }
+  lappend summary [format "spare cells %d, area %.0f um2, in the standard cells" $spares $spare_area]
+}
 lappend summary [format "decap cells %d, %.0f pF" $decap_count $decap_capacitance]
 lappend summary "router violations $violations, antenna violations $antennas, wiring faults $wiring"
 

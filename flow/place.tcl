@@ -21,6 +21,12 @@ no_crosstalk_repair
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 write_db $out_dir/4_1_global.odb
 
+# SPARE CELLS
+# Placed before the stitch, so that their flops join the chains.
+if {$spare_cells} {
+  source [file join [file dirname [info script]] spare_cells.tcl]
+}
+
 # SCAN CHAINS
 source [file join [file dirname [info script]] scan_stitch.tcl]
 

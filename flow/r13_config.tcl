@@ -17,3 +17,31 @@ set macro_clock_reach 150.0            ;# um from the parent buffer to the SRAM 
 # corner, about 120 ps at the typical one against sign-off's 150 ps
 set clock_leaf_buffer sg13g2_buf_2
 set clock_leaf_slew 0.2                ;# ns, slow corner
+# SPARE CELLS
+# Releases 1.1 and 1.2 moved base layers for every fix. Spares let a small
+# functional change be made in metal alone. The mix follows the cells those
+# two ECOs added, by function.
+set spare_cells 1
+set spare_pitch 150.0                  ;# um, most between grid clusters, which bounds an ECO's new wires
+set spare_row_width 24.0               ;# um, cluster rows, so a cluster spans about 25 by 11 um
+set spare_tie_fanout 8                 ;# pins on one tie net, the library's fanout limit
+set spare_flop_master sg13g2_sdfrbpq_1 ;# the design's scan flop, so a spare is a plain chain member
+set spare_mix {
+  sg13g2_inv_1 2 sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_a22oi_1 2 sg13g2_o21ai_1 1 sg13g2_xnor2_1 1
+  sg13g2_sdfrbpq_1 1
+}                                      ;# grid cluster, the ECOs' shares of inverters, AOI, XOR and flops
+set spare_unit_mix {
+  sg13g2_inv_1 3 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_a22oi_1 3 sg13g2_o21ai_1 2 sg13g2_xor2_1 1
+  sg13g2_xnor2_1 2 sg13g2_mux2_1 1 sg13g2_sdfrbpq_1 2
+}                                      ;# unit cluster, twice the grid mix where the ECOs landed
+set spare_units {
+  u_key_fetch 2 u_kbuf_reader* 1 u_ident 2 u_rmw 2
+}                                      ;# clusters per unit, the units the ECOs changed and the slot engine
+set spare_port_flops 4                 ;# per port clock, no ECO so far added port-domain flops
+
+# CLOCK TREE AND PORT BUFFERS
+# With the spare cells placed, four SRAM leaves got a buf_1, and the capture
+# registers moved onto them gave 277 ps at a clock pin (150 ps allowed). In
+# the same layout a repair took out the only buffer on cfg_in_data[15].
+set macro_leaf_buffer sg13g2_buf_4     ;# for the macro pin and seven capture registers
+set keep_input_buffers 1               ;# every input keeps a buffer, which sign-off requires

@@ -5,12 +5,14 @@ source [file join [file dirname [info script]] config.tcl]
 # through every stage.
 set classes {logic registers ties clock_gates clock_buffers port_buffers fanout_buffers
   placement_repair hold_cells antenna_diodes decap fill macros}
+if {$spare_cells} { set classes [linsert $classes 0 spares] }
 
 proc cell_class {inst} {
   set master [$inst getMaster]
   set name [$inst getName]
   set cell [$master getName]
   if {[$master isBlock]} { return macros }
+  if {$::spare_cells && [string match spare_* $name]} { return spares }
   switch -glob $cell {
     sg13g2_fill_* { return fill }
     sg13g2_decap_* { return decap }

@@ -21,10 +21,29 @@ proc repair_rings {drc_report markers} {
       }
     }
     if {$found eq ""} { error "eco: no pin of $name holds the ring at ($x, $y)" }
+
+    # The flip turns a cell about its origin, so it moves by its width. A
+    # spare cell is firm and kept from the repairs: it is released for the
+    # flip alone and shifted back onto its own sites, since its neighbours
+    # are one site away.
+    set status [$found getPlacementStatus]
+    set kept [$found isDoNotTouch]
+    set before [$found getBBox]
+    set left [$before xMin]
+    set bottom [$before yMin]
+    $found setDoNotTouch 0
+    if {$status eq "FIRM"} { $found setPlacementStatus PLACED }
     $found setOrient [dict get {R0 MY MY R0 MX R180 R180 MX} [$found getOrient]]
+    if {$status eq "FIRM"} {
+      set after [$found getBBox]
+      lassign [$found getLocation] origin_x origin_y
+      $found setLocation [expr {$origin_x + $left - [$after xMin]}] [expr {$origin_y + $bottom - [$after yMin]}]
+    }
+    $found setPlacementStatus $status
+    $found setDoNotTouch $kept
     foreach term [$found getITerms] {
       set net [$term getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { odb::dbWire_destroy [$net getWire] }
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     puts "eco: ring on $name at ($x, $y), [$found getName] mirrored"
   }

@@ -76,6 +76,18 @@ foreach row [$block getRows] {
   dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
 }
 
+# The macros' keep-out blockages reach into some rows. A clock buffer placed
+# against one would otherwise get a decap cell inside it.
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] < [$box yMax] && [$row_box yMax] > [$box yMin]} {
+      dict lappend occupied [$row_box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+
 proc span_free {spans left right} {
   foreach span $spans {
     lassign $span span_left span_right

@@ -6,7 +6,7 @@
 # order along each band, share a new tie cell at the centre of each group
 # of at most tie_share_loads pins that spans at most tie_share_reach. The tie nets thus stay short and within the
 # library's fanout limit, and are kept from the later repairs, which would
-# split them again.
+# split them again. Ties already kept, such as the spare cells', stay.
 
 proc constant_loads {net value} {
   global constant_buffers
@@ -39,7 +39,7 @@ set ties {}
 set loads {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {$master ni {sg13g2_tiehi sg13g2_tielo}} { continue }
+  if {$master ni {sg13g2_tiehi sg13g2_tielo} || [$inst isDoNotTouch]} { continue }
   lappend ties $inst
   foreach term [$inst getITerms] {
     if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {

@@ -16,7 +16,8 @@ R13_STAGES = $(MAKE) --no-print-directory PNR_DIR=$(R13_PNR) PNR_NETLIST=$(R13_S
 R13_SOURCE_STAGES = sources sim sim_seeds synth
 R13_LAYOUT_STAGES = floorplan place place_report place_pictures cts route eco final gds views route_pictures \
   cell_classes scan_hold check_floorplan test_check_floorplan check_clocks test_check_clocks check_top_metal \
-  test_check_top_metal check_views test_check_views
+  test_check_top_metal check_views test_check_views \
+  spare_pictures
 
 .PHONY: $(addprefix r13_,$(R13_SOURCE_STAGES) $(R13_LAYOUT_STAGES))
 
