@@ -108,6 +108,9 @@ set place_density 0.60
 set place_seed 1
 set tie_share_loads 1                  ;# tied SRAM pins on one tie cell, 1 keeps one each
 
+# TIMING REPAIR
+set repair_hold_margin 0.1             ;# ns, every repair from the tree on
+
 # CLOCK TREES
 set macro_clock_early 0                ;# SRAM clock pins on their leaf's parent net
 set clock_leaf_buffer ""               ;# leaf buffer master after the tree, empty keeps the builder's

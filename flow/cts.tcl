@@ -298,7 +298,7 @@ estimate_parasitics -placement
 
 # TIMING REPAIR
 set setup_margin 0.0
-set hold_margin 0.1
+set hold_margin $repair_hold_margin
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

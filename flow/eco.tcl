@@ -23,7 +23,7 @@ foreach line [timing_summary {slow fast}] { puts "eco: before $line" }
 # Only new and resized cells may move, so every other cell is locked
 # around the legalizer and released after it.
 set setup_margin 0.0
-set hold_margin 0.1
+set hold_margin $repair_hold_margin
 set block [ord::get_db_block]
 set masters_before [dict create]
 foreach inst [$block getInsts] { dict set masters_before [$inst getName] [[$inst getMaster] getName] }

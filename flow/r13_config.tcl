@@ -8,6 +8,12 @@
 set tie_share_loads 8
 set tie_share_reach 60.0               ;# um, band height and group span
 
+# TIMING REPAIR
+# Hold is repaired to 0.07 ns, for the 0.05 ns that the release holds at
+# sign-off: the flow's hold slack read up to 14 ps above sign-off's in runs
+# 08 to 10. Most hold cells sit on paths into SRAM inputs.
+set repair_hold_margin 0.07
+
 # CLOCK TREES
 # SRAMs clocked one buffer ahead of their leaf, for the hold of their inputs
 set macro_clock_early 1

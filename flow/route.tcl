@@ -28,7 +28,7 @@ write_db $out_dir/6_1_global.odb
 
 # REPAIR ON GLOBAL ROUTES
 set setup_margin 0.0
-set hold_margin 0.1
+set hold_margin $repair_hold_margin
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
