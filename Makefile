@@ -30,13 +30,19 @@ signoff-eco-bench: eco_sources
 signoff-eco2-bench:
 	@$(MAKE) --no-print-directory signoff-eco-bench ECO=eco2
 
+# Release 1.3's patched RTL and testbench under its configuration
+.PHONY: signoff-r13-bench
+signoff-r13-bench: r13_sources
+	signoff run signoff/frer_r13.toml --only $(CI_SIGNOFF_CHECKS) -j $(NPROC) --out $(BUILD)/signoff/frer_r13_bench
+
 signoff-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/pnr/4_place.def
 
 # CI
 
-CI_STEPS = signoff-bench signoff-eco-bench signoff-eco2-bench model-selftest unit unit_fault eco2_unit eco2_unit_fault \
-  sim_restart_fault synth place check_floorplan test_check_floorplan equivalence signoff-early
+CI_STEPS = signoff-bench signoff-eco-bench signoff-eco2-bench signoff-r13-bench model-selftest unit unit_fault \
+  eco2_unit eco2_unit_fault sim_restart_fault synth place check_floorplan test_check_floorplan equivalence signoff-early \
+  r13_place r13_check_floorplan
 
 .PHONY: ci
 ci:
