@@ -37,6 +37,13 @@ EQ_CLOCKS = core_clk, rx_clk0, rx_clk1, rx_clk2, rx_clk3
 EQ_COMMA = ,
 EQ_LIBS = $(subst $(eval) ,$(EQ_COMMA) ,$(strip $(STDCELL_LIB) $(MACRO_LIBS)))
 EQ_WALL = 3600
+# The reference RTL is the synthesized one unless another is named, as for
+# a release whose RTL patch must leave the earlier release's function. Clock
+# gates may then stand for the enables that they replace, and the
+# synthesis hints, which follow the synthesized RTL, are left out.
+EQ_REF_RTL ?= $(SYN_RTL)
+EQ_CLOCK_GATES ?=
+EQ_HINTS = $(if $(filter $(SYN_RTL),$(EQ_REF_RTL)),1,0)
 
 .PHONY: eqcheck
 eqcheck: $(EQ_NETLIST) $(SYN_NETLIST)
@@ -46,7 +53,7 @@ eqcheck: $(EQ_NETLIST) $(SYN_NETLIST)
 	cp -r $(SYN_DIR)/stages $(EQ_DIR)/stages
 	gatesyn ref --top frer --lib $(STDCELL_LIB) $(addprefix --lib ,$(MACRO_LIBS)) \
 	  $(if $(filter 1,$(EQ_SCAN)),--remove-port scan_out) \
-	  --findings $(EQ_DIR)/ref/findings.txt -o $(EQ_DIR)/ref/frer.v $(SYN_RTL) > $(EQ_DIR)/ref.log 2>&1 \
+	  --findings $(EQ_DIR)/ref/findings.txt -o $(EQ_DIR)/ref/frer.v $(EQ_REF_RTL) > $(EQ_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
 ifeq ($(EQ_SCAN),1)
 	perl -0pe 's/^(module\s+frer\s*\([^;]*?),\s*scan_out\b/$$1/m; s/^\s*output\s+(\[\d+:\d+\]\s*)?scan_out\s*;/  wire $$1scan_out;/m' \
@@ -71,7 +78,8 @@ endif
 	  "reset: {core_rst_n: 0, rx_rst_n0: 0, rx_rst_n1: 0, rx_rst_n2: 0, rx_rst_n3: 0}" \
 	  "reset_cycles: 4" \
 	  $(if $(filter 1,$(EQ_SCAN)),"constants: {scan_en: 0}") \
-	  "hints: ['stages']" \
+	  $(if $(EQ_CLOCK_GATES),"clock_gates: $(EQ_CLOCK_GATES)") \
+	  $(if $(filter 1,$(EQ_HINTS)),"hints: ['stages']") \
 	  "threads: 4" \
 	  "budget_wall_s: $(EQ_WALL)" \
 	  "report_json: 'report.json'" \
