@@ -36,11 +36,20 @@ $(addprefix r13_,$(R13_LAYOUT_STAGES)): $(R13_SYN)
 	@$(R13_STAGES) $(patsubst r13_%,%,$@)
 
 # EQUIVALENCE
-# The final netlist against the release's patched RTL, with scan held off.
-.PHONY: r13_equivalence
+# The final netlist against the release's patched RTL, with scan held off,
+# and against release 1.2's RTL, with each clock gate of the release's RTL
+# patch standing for the enable that it replaces: the patch must leave the
+# function as it was.
+.PHONY: r13_equivalence r13_equivalence_release12
 r13_equivalence: r13_final
 	@$(MAKE) --no-print-directory equivalence DESIGN_JSON=$(R13_DESIGN) SYN_DIR=$(R13_DIR)/syn \
 	  EQ_NETLIST=$(R13_PNR)/frer_final.v EQ_DIR=$(realpath $(BUILD))/r13/eq
+
+r13_equivalence_release12: r13_final
+	@$(MAKE) --no-print-directory eco2_sources
+	@$(MAKE) --no-print-directory equivalence DESIGN_JSON=$(R13_DESIGN) SYN_DIR=$(R13_DIR)/syn \
+	  EQ_NETLIST=$(R13_PNR)/frer_final.v EQ_DIR=$(realpath $(BUILD))/r13/eq12 \
+	  EQ_REF_RTL="$$(jq -r '.files[]' eco2/design.json | tr '\n' ' ')" EQ_CLOCK_GATES=as_enables
 
 # CELL COUNT
 # Standard cells of the final layout, spare cells, decap, fill and taps
@@ -103,7 +112,7 @@ r13_signoff_own:
 r13_layout_all: $(R13_SYN)
 	$(MAKE) --no-print-directory eco2_final
 	$(MAKE) --no-print-directory r13_final r13_gds r13_views r13_place_pictures r13_route_pictures r13_cell_classes \
-	  r13_scan_hold r13_equivalence
+	  r13_scan_hold r13_spare_pictures r13_equivalence r13_equivalence_release12
 
 r13_signoff_run:
 	@status=0; signoff run signoff/frer_r13.toml -j $(NPROC) $(SIGNOFF_FLAGS) || status=1; \
