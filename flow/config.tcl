@@ -32,6 +32,7 @@ set site CoreSite
 set core_utilization 0.53
 set core_aspect 1.3                    ;# height over width
 set core_margin 20.0                   ;# ring room between core and die
+set core_size {}                       ;# um, width and height; none sizes the core from the cells
 
 # Macro stack against the east edge, north to south, one pair per channel.
 # The upper macro of a pair keeps R0 so its pins face down, the lower is MX.
@@ -110,6 +111,9 @@ set tie_share_loads 1                  ;# tied SRAM pins on one tie cell, 1 keep
 
 # TIMING REPAIR
 set repair_hold_margin 0.1             ;# ns, every repair from the tree on
+set ring_flip_in_place 0               ;# a cell mirrored for a ring of wire keeps its sites
+set eco_rounds 1                       ;# repair rounds on the routed layout
+set eco_hold_target 0.0                ;# ns, fast-corner hold under which another round follows
 
 # CLOCK TREES
 set macro_clock_early 0                ;# SRAM clock pins on their leaf's parent net

@@ -37,9 +37,13 @@ foreach lib [[ord::get_db] getLibs] {
     set row_height [um [$found getHeight]]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [snap_up [expr {sqrt($core_area / $core_aspect)}] 0 $site_width]
-set core_height [snap_up [expr {$core_aspect * $core_width}] 0 $row_height]
+if {[llength $core_size]} {
+  lassign $core_size core_width core_height
+} else {
+  set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+  set core_width [snap_up [expr {sqrt($core_area / $core_aspect)}] 0 $site_width]
+  set core_height [snap_up [expr {$core_aspect * $core_width}] 0 $row_height]
+}
 
 # Margins land on the cell grid so that tracks, sites and rows line up.
 set margin_x [snap_up $core_margin 0 [expr {$site_width * 1}]]

@@ -2,6 +2,11 @@
 # Read after flow/config.tcl for the fresh layout of release 1.2's RTL. Each
 # setting that differs from release 1.0 gives its reason here.
 
+# FLOORPLAN
+# The outline, pins and pin order stay release 1.2's, whose core the
+# smaller netlist would otherwise shrink.
+set core_size {1439.52 1874.88}
+
 # PLACEMENT
 # Tied pins share a tie cell within the fanout limit and a 60 um square,
 # for the 2,254 ties of SRAM pins and the 873 buffers behind the reset tie.
@@ -13,6 +18,16 @@ set tie_share_reach 60.0               ;# um, band height and group span
 # sign-off: the flow's hold slack read up to 14 ps above sign-off's in runs
 # 08 to 10. Most hold cells sit on paths into SRAM inputs.
 set repair_hold_margin 0.07
+
+# The routed repair's own new wires left one SRAM input at 0.035 ns of
+# hold, so the repair on the routed layout runs again where hold ends
+# under 0.06 ns.
+set eco_rounds 3
+set eco_hold_target 0.06               ;# ns, fast corner
+
+# A cell mirrored about its origin for a ring of wire overlapped its
+# neighbour in this layout, so it keeps its own sites.
+set ring_flip_in_place 1
 
 # CLOCK TREES
 # SRAMs clocked one buffer ahead of their leaf, for the hold of their inputs

@@ -22,10 +22,10 @@ proc repair_rings {drc_report markers} {
     }
     if {$found eq ""} { error "eco: no pin of $name holds the ring at ($x, $y)" }
 
-    # The flip turns a cell about its origin, so it moves by its width. A
-    # spare cell is firm and kept from the repairs: it is released for the
-    # flip alone and shifted back onto its own sites, since its neighbours
-    # are one site away.
+    # The flip turns a cell about its origin, so it moves by its width and
+    # can overlap its neighbour. Where the settings ask for it, and always
+    # for a firm spare cell, it is shifted back onto its own sites. A spare
+    # cell is kept from the repairs and is released for the flip alone.
     set status [$found getPlacementStatus]
     set kept [$found isDoNotTouch]
     set before [$found getBBox]
@@ -34,7 +34,7 @@ proc repair_rings {drc_report markers} {
     $found setDoNotTouch 0
     if {$status eq "FIRM"} { $found setPlacementStatus PLACED }
     $found setOrient [dict get {R0 MY MY R0 MX R180 R180 MX} [$found getOrient]]
-    if {$status eq "FIRM"} {
+    if {$status eq "FIRM" || $::ring_flip_in_place} {
       set after [$found getBBox]
       lassign [$found getLocation] origin_x origin_y
       $found setLocation [expr {$origin_x + $left - [$after xMin]}] [expr {$origin_y + $bottom - [$after yMin]}]
