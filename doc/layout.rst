@@ -529,6 +529,266 @@ The routed layout and the congestion map of release 1.2 (run 14) are
 ``doc/images/eco2_route_congestion.png``. The changes are local to the
 readers and do not show at that scale.
 
+Where area and power go in release 1.2
+--------------------------------------
+
+Release 1.2 is release 1.0's layout with two functional ECOs on top. The
+table splits its final layout by class, from sign-off's power report of
+run 14 (``power/instances.tsv``, typical corner, the bench's workload) and
+the cells' LEF areas. ``flow/power_classes.py`` writes it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - cells
+     - area (um2)
+     - internal (mW)
+     - switching (mW)
+     - total (mW)
+   * - SRAM macros
+     - 10
+     - 944,150
+     - 1.052
+     - 0.006
+     - 1.060
+   * - registers
+     - 6,455
+     - 410,156
+     - 29.036
+     - 0.232
+     - 29.272
+   * - clock gates
+     - 4
+     - 123
+     - 0.008
+     - 0.000
+     - 0.008
+   * - clock leaf buffers
+     - 900
+     - 14,804
+     - 4.165
+     - 5.155
+     - 9.320
+   * - clock buffers above the leaves
+     - 200
+     - 4,661
+     - 1.583
+     - 2.147
+     - 3.730
+   * - logic
+     - 17,699
+     - 163,292
+     - 0.181
+     - 0.563
+     - 0.746
+   * - placement buffers and inverters
+     - 7,160
+     - 54,915
+     - 0.194
+     - 1.044
+     - 1.240
+   * - fanout buffers
+     - 1,232
+     - 9,419
+     - 0.035
+     - 0.104
+     - 0.140
+   * - port buffers
+     - 174
+     - 1,571
+     - 0.038
+     - 0.247
+     - 0.285
+   * - hold cells
+     - 1,625
+     - 15,187
+     - 0.016
+     - 0.007
+     - 0.023
+   * - tie cells
+     - 2,254
+     - 16,359
+     - 0
+     - 0
+     - 0
+   * - decap and fill
+     - 94,144
+     - 990,744
+     - 0
+     - 0
+     - 0.022
+
+Power is clocking. The registers take 29.3 mW, nearly all of it internal
+power at the clock pin (the data pins switch 0.23 mW), and the clock
+network takes 13.1 mW, of which 9.3 mW is the leaf buffers driving the
+clock pins. Logic, buffers and the SRAMs together take 3.5 mW. Only the
+four mask banks of ``ident`` (932 flops) sit behind clock gates, and
+their enable (``mask_we``) is true in one cycle each of the workload's
+28,949 core cycles. Every other flop is clocked in every cycle, whether it
+loads or not.
+
+The 37,705 standard cells are 26,288 synthesized ones and these additions:
+
+- Placement buffers and inverters (7,160), added by timing-driven
+  placement and its repair under the library's fanout limit of 8. The
+  largest trees in a fresh layout of the same RTL are the reset pins of
+  the 4,395 flops without a reset, which one tie cell drove through 873
+  buffers, the core reset behind its test-mode multiplexer (1,862 reset
+  pins, 370 buffers), and the candidate selects of ``ident``'s table read
+  (``u_ident.cand``, up to 527 pins each). Of 4,953 such buffers 2,664 are
+  the least that the fanout limit needs.
+- Tie cells (2,254), one for each tied SRAM pin: the BIST inputs and
+  masks tied low, the byte masks and delay pins tied high.
+- Hold cells (1,625; 1,501 in release 1.0, of which 1,123 end on SRAM
+  inputs). An SRAM input asks for 0.33 ns of hold at the fast corner and
+  0.83 ns at the slow one, more than a register's clock-to-output (0.17
+  and 0.45 ns), so a register that drives an SRAM input directly needs two
+  or three buffers. For example ``u_ident.addr_q[3]`` reaches
+  ``u_stab0`` ``A_ADDR[3]`` through three.
+- Fanout buffers (1,232), from the repair on placement and on global
+  routes, against slew and capacitance on long nets.
+- Clock buffers (1,100), the five trees under the fanout limit of 8: 900
+  leaves for 6,455 flops and ten SRAMs.
+- Port buffers (174), one for each switching port, which sign-off asks for.
+
+Recovery measures
+-----------------
+
+Each measure was tried on the full design of release 1.3 and judged on the
+layout's own report and on sign-off's power check (Layout runs, run 15).
+The figures below are the measure's own effect on the layout it was tried
+on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - reason
+     - expected
+     - measured
+     - taken
+   * - clock gates on wide registers whose loads are rare (RTL patch,
+       design review CG-1)
+     - flops clocked in every cycle take 4.5 uW each
+     - 6 mW or more
+     - 45.9 to 20.9 mW; 26,298 to 21,986 synthesized cells, since the
+       enable multiplexers go
+     - yes
+   * - shared tie cells, at most 8 pins spanning 60 um in one band of
+       rows, and the constant buffer trees taken apart
+     - one tie for each SRAM pin, 873 buffers behind one tie
+     - about 2,000 cells
+     - 2,254 ties and 873 buffers become 878 ties
+     - yes
+   * - leaf buffers on buf_2 where the slew at each clock pin stays under
+       0.2 ns at the slow corner, SRAM leaves excepted
+     - a buf_4 spends twice a buf_2's internal energy on each edge
+     - 2 mW
+     - 45.3 to 42.7 mW before the clock gates (leaf buffers 9.1 to
+       7.1 mW); 761 to 851 leaves change
+     - yes
+   * - SRAM clock pins one stage up their own tree, onto a net of the
+       same edge within 150 um
+     - hold into SRAM inputs, whose addresses and data keep over 5 ns of
+       setup slack
+     - one hold cell for each SRAM input
+     - 14 pins moved on an early tree (1,350 to 1,018 hold cells, core
+       skew 0.52 ns at the slow corner); on later trees with inverting
+       leaves 2 to 6 pins qualify. Within 500 um, 8 moved and hold cells
+       fell by 200, but setup lost 0.3 ns and core skew reached 0.53 ns
+     - yes, within 150 um
+   * - hold repaired to 0.07 ns instead of 0.1 ns
+     - the release holds 0.05 ns at sign-off, and the flow read up to
+       14 ps above sign-off in runs 08 to 10
+     - some hold cells
+     - 1,536 to 1,350 hold cells
+     - yes
+   * - all placement buffers taken out and rebuilt by the repair
+     - buffering beyond what the limits need
+     - up to 2,300 cells
+     - 4,155 removed, 4,004 put back; the routed repair then failed on
+       an overlap
+     - no
+   * - power recovery by cell sizes after the tree repair
+     - cells on paths with slack
+     - small
+     - 602 cells resized, area 0.24% less, setup at the slow corner 0.34
+       to 0.28 ns and in shift mode 1.50 to 0.86 ns
+     - no
+
+Most of the remaining hold cells end on SRAM inputs. A fix at the clock
+arrivals of those paths is bounded by the skew limit of 0.6 ns, which
+counts the SRAM clock pins too: the SRAMs would have to be clocked about
+0.2 ns earlier at the fast corner and 0.45 ns at the slow one to do
+without hold cells.
+
+Spare cells
+-----------
+
+Release 1.3 carries spare cells for metal-only ECOs. ``flow/spare_cells.tcl``
+places them after the first global placement and before the scan stitch,
+so that the spare flops join the chains. A cluster is a short run of rows
+holding the mix below, and clusters are placed by query:
+
+- a grid of about 144 um over the logic region, with no cluster over the
+  SRAMs, their halos or the channels between them;
+- two clusters at the centre of the placed registers of ``u_key_fetch``,
+  ``u_ident`` and ``u_rmw`` (the slot engine), and one at each key buffer
+  reader's;
+- one cluster of four flops on each port clock, at the centre of that
+  domain's flops.
+
+The mix follows the logic cells that the ECOs of releases 1.1 and 1.2
+added (runs 12 and 14): AOI 21%, inverters 20%, XOR and XNOR 17%, flops
+10%, NOR 10%, NAND 9%, OAI 9%. AND and OR are made from NAND or NOR and an
+inverter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cluster
+     - gates
+     - flops
+   * - grid
+     - 2 inv_1, nand2_1, nor2_1, 2 a22oi_1, o21ai_1, xnor2_1
+     - 1 on core_clk
+   * - unit
+     - 3 inv_1, 2 nand2_1, 2 nor2_1, 3 a22oi_1, 2 o21ai_1, xor2_1,
+       2 xnor2_1, mux2_1
+     - 2 on core_clk
+   * - port
+     - none
+     - 4 on the port clock
+
+The choices that let an ECO take a spare cell by wiring alone:
+
+- Gate inputs are tied, alternately low and high, at most 8 pins to a tie
+  net and never two pins of one cell on one net, since the router closed a
+  ring of Metal1 between two pins of one cell on a shared net. Outputs are
+  open.
+- Spare flops are the design's scan flop (``sg13g2_sdfrbpq_1``). Each sits
+  on its domain's clock net before the tree is built, so the tree gives it
+  a leaf and an ECO rewires only D and Q. ``RESET_B`` is tied high, and an
+  ECO can move it to the domain's reset net. ``SCE`` is on ``scan_en`` and
+  the stitch puts the flop in its domain's chain, so the chains test it.
+- Spare gates and ties are firm and kept from the repairs from placement
+  on; spare flops from the tree on, since the stitch and the tree connect
+  their pins. The tie sharing leaves the spare ties alone.
+- Every spare instance is named ``spare_<cluster>_<cell>_<n>``, so every
+  figure counts them apart.
+
+Release 1.3 places 74 clusters (60 grid, 10 unit, 4 port) with 640 gates,
+96 flops (80 core, 16 port) and 308 tie cells: 1,044 cells and
+14,156 um2. The 736 gates and flops are 3.5% of the 20,868 synthesized
+logic cells. The spare flops on the tree add 96 clock pins to the 6,455.
+
+The spare clusters of ``u_key_fetch`` sit at the centre of its registers,
+while the request logic that RM-4 changes is placed beside the key buffer
+readers, so a grid cluster serves it better. About eight grid clusters
+lie in the empty north-west of the core, and the channels between the
+SRAMs hold logic but no cluster.
+
 Open points
 -----------
 
