@@ -8,8 +8,10 @@ PNR_THREADS = 4
 PNR_RUN = laypnr -exit -no_splash -threads $(PNR_THREADS)
 PNR_OPENROAD = QT_QPA_PLATFORM=offscreen \
   openroad -exit -no_init -no_splash -threads $(PNR_THREADS)
-# A release's own settings, sourced at the end of flow/config.tcl
+# A release's own settings, sourced at the end of flow/config.tcl, and
+# files that its floorplan reads
 PNR_OVERRIDES ?=
+PNR_FLOORPLAN_INPUTS ?=
 PNR_SETTINGS = flow/config.tcl $(PNR_OVERRIDES)
 PNR_RC = $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 PNR_HOOKS = tools/pnr_hooks.tcl
@@ -45,7 +47,7 @@ define pnr_stage
 endef
 
 # STAGES
-$(PNR_DIR)/1_floorplan.md5: $(PNR_SETTINGS) flow/floorplan.tcl $(PNR_NETLIST) $(PNR_SDC) $(PNR_LAYOUT_SDC)
+$(PNR_DIR)/1_floorplan.md5: $(PNR_SETTINGS) $(PNR_FLOORPLAN_INPUTS) flow/floorplan.tcl $(PNR_NETLIST) $(PNR_SDC) $(PNR_LAYOUT_SDC)
 $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/1_floorplan.md5
 	$(call pnr_stage,floorplan,1_floorplan)
 
