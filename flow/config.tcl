@@ -63,6 +63,7 @@ set east_pin_channel {u_state u_count}
 set clock_pins {core_clk core_rst_n}
 set clock_pin_channel {u_stab0 u_stab1}
 set south_pin_patterns {scan_en test_mode scan_in* scan_out*}
+set pin_positions ""                   ;# place_pin commands that replace the pin placer
 
 # TRACKS AND LAYERS
 set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
@@ -116,7 +117,6 @@ set eco_rounds 1                       ;# repair rounds on the routed layout
 set eco_hold_target 0.0                ;# ns, fast-corner hold under which another round follows
 
 # CLOCK TREES
-set macro_clock_early 0                ;# SRAM clock pins on their leaf's parent net
 set clock_leaf_buffer ""               ;# leaf buffer master after the tree, empty keeps the builder's
 
 # CLOCK TREE AND PORT BUFFERS

@@ -173,7 +173,11 @@ set strip_end [expr {$stack_west - $macro_halo}]
 set_io_pin_constraint -pin_names [get_ports $north_pin_pattern] -region [format "top:%.2f-%.2f" $margin_x $strip_end]
 set_io_pin_constraint -pin_names [get_ports $south_pin_patterns] -region [format "bottom:%.2f-%.2f" $margin_x $strip_end]
 
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance $core_margin
+if {$pin_positions ne ""} {
+  source $pin_positions
+} else {
+  place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance $core_margin
+}
 foreach bterm [$block getBTerms] {
   foreach pin [$bterm getBPins] { $pin setPlacementStatus FIRM }
 }

@@ -3,9 +3,11 @@
 # setting that differs from release 1.0 gives its reason here.
 
 # FLOORPLAN
-# The outline, pins and pin order stay release 1.2's, whose core the
-# smaller netlist would otherwise shrink.
+# The outline, pins and pin order stay release 1.2's. The smaller netlist
+# would shrink the core, and the pin placer orders the north pins by the
+# netlist.
 set core_size {1439.52 1874.88}
+set pin_positions flow/r13_pins.tcl    ;# release 1.2's pins, written by flow/pin_positions.py
 
 # PLACEMENT
 # Tied pins share a tie cell within the fanout limit and a 60 um square,
@@ -30,14 +32,13 @@ set eco_hold_target 0.06               ;# ns, fast corner
 set ring_flip_in_place 1
 
 # CLOCK TREES
-# SRAMs clocked one buffer ahead of their leaf, for the hold of their inputs
-set macro_clock_early 1
-set macro_clock_reach 150.0            ;# um from the parent buffer to the SRAM clock pin
-
-# Leaves on buf_2 where the clock slew stays under 0.2 ns at the slow
-# corner, about 120 ps at the typical one against sign-off's 150 ps
+# Leaves on buf_2 where the clock slew stays under 0.18 ns at the slow
+# corner on placement estimates. Chosen against 0.2 ns, the routed layout
+# read 0.210 ns at the slow corner and 0.130 ns at the typical one, against
+# sign-off's 150 ps.
 set clock_leaf_buffer sg13g2_buf_2
-set clock_leaf_slew 0.2                ;# ns, slow corner
+set clock_leaf_slew 0.18               ;# ns, slow corner
+
 # SPARE CELLS
 # Releases 1.1 and 1.2 moved base layers for every fix. Spares let a small
 # functional change be made in metal alone. The mix follows the cells those
@@ -53,12 +54,13 @@ set spare_mix {
 }                                      ;# grid cluster, the ECOs' shares of inverters, AOI, XOR and flops
 set spare_unit_mix {
   sg13g2_inv_1 3 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_a22oi_1 3 sg13g2_o21ai_1 2 sg13g2_xor2_1 1
-  sg13g2_xnor2_1 2 sg13g2_mux2_1 1 sg13g2_sdfrbpq_1 2
-}                                      ;# unit cluster, twice the grid mix where the ECOs landed
+  sg13g2_xnor2_1 2 sg13g2_mux2_1 1 sg13g2_buf_2 1 sg13g2_sdfrbpq_1 2
+}                                      ;# unit cluster, twice the grid mix where the ECOs landed, and a buffer for a reset taken from the tree
 set spare_units {
   u_key_fetch 2 u_kbuf_reader* 1 u_ident 2 u_rmw 2
 }                                      ;# clusters per unit, the units the ECOs changed and the slot engine
 set spare_port_flops 4                 ;# per port clock, no ECO so far added port-domain flops
+set spare_channel_clearance 60.0       ;# um west of an SRAM channel's mouth, the route's busiest edges
 
 # CLOCK TREE AND PORT BUFFERS
 # With the spare cells placed, four SRAM leaves got a buf_1, and the capture

@@ -85,6 +85,18 @@ start = "build/eco2/pnr/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "release 1.3 lays release 1.2's RTL out afresh, so cells, placement and clock tree are new; only the block's boundary is held"
 
+# Release 1.2's pins as the floorplan places them, written by
+# flow/pin_positions.py (make r13_pins)
+[[rebuilt]]
+committed = "flow/r13_pins.tcl"
+built = "build/r13/pnr/r13_pins.tcl"
+
+# The spare cell table of the integration notes, written by
+# flow/spare_list.py from the final layout (make r13_spare_list)
+[[rebuilt]]
+committed = "doc/spare_cells.rst"
+built = "build/r13/pnr/spare_cells.rst"
+
 # GOALS OF THE RELEASE
 # The bench's own bounds, as release 1.2 holds them
 [[goal]]
