@@ -394,3 +394,151 @@ fault).
        read address different), so the change was not taken.
      - ``key_fetch`` unit testbench: a marked port's running fetch only
        while its own key before is untaken
+
+Recovery and spare cell review
+------------------------------
+
+Release 1.3's recovery measures and spare cells (layout note, sections
+Where area and power go in release 1.2, Recovery measures and Spare cells)
+went to a reader who had no part in them, with the requirements, the
+release's settings and the scripts that they switch on, the clock gate
+patch and the release's sign-off configuration. The reader built the
+layout and measured it in both modes at the slow, typical and fast
+corners, on the extracted parasitics of the final layout, with the
+layout's own clock check and sign-off's slack, clocks, electrical and
+power checks. The cases worked were a measure that moves a path into
+violation at another corner or mode than the one it was tried at, a
+shared tie that a metal ECO has to cut, a spare flop on a clock tree and
+an ECO that uses it, and spare clusters in busy routing regions. The
+clock gates' enable paths were timed in shift mode (setup at least
+2.24 ns, hold at least 0.37 ns) and raise no finding. The scan path
+through a spare flop holds 0.12 ns at the fast corner. Hold repaired to
+0.07 ns read 0.098 ns in the flow and 0.095 ns at sign-off, so the margin
+holds, though the routed repair's two rounds raised the hold cells from
+695 to 1,562 against the 1,350 of the note. The traps of SR-3
+and SR-4 were reasoned from the layout's nets and not tried as an ECO.
+The reader fixed SR-1 and laid the release out again, with sign-off's
+slack, clocks, electrical and power checks on both layouts. The fixes of
+SR-2, SR-4 and SR-5 followed in the flow, and release 1.3's layout (Layout
+runs, run 15) carries all of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - SR-1
+     - The early SRAM clocks moved 9 clock pins one level up. At the slow
+       corner ``u_stab1`` was clocked at 1.395 ns and the gated word
+       registers of ``u_key_fetch`` at 2.006 ns, a core skew of 0.611 ns
+       against 0.6 ns (0.242 ns at the fast corner, where the measure was
+       judged). Four pins landed on ``sg13g2_buf_1`` nets that the tree
+       builder had sized for one buffer, with 161 ps of clock slew at the
+       typical corner (150 ps allowed) and 265 ps at the slow one.
+       Sign-off's clocks check passed both.
+     - serious
+     - Every SRAM stays on its own leaf, and the early clocks are taken
+       out of the flow. On the reader's layout core skew was then
+       0.420 ns at the slow corner and no clock pin passed 150 ps at the
+       typical one. Hold cells went from 1,562 to 1,694 and standard
+       cells from 30,632 to 30,822. At sign-off setup went from 0.473 to
+       0.449 ns, hold from 0.095 to 0.094 ns and power from 21.10 to
+       21.11 mW.
+     - ``make r13_check_clocks``; clock pin slew at the typical corner
+       is measured by no check yet
+   * - SR-2
+     - The buf_2 leaves are chosen on placement parasitics against
+       0.2 ns of slow-corner slew. On the routed layout the worst clock
+       pin reads 0.210 ns at the slow corner (1,283 pins over 150 ps),
+       though 0.130 ns at the typical corner meets the target.
+     - low
+     - The leaves are chosen against 0.18 ns (release 1.3's settings).
+     - sign-off clocks check at the typical corner
+   * - SR-3
+     - The shared ties put two or more pins of one instance on 346 of the
+       880 tie nets (2,249 pins, such as ``A_BM[0]`` and ``B_BM[0]`` of
+       ``u_kbuf3``), which the spare ties avoid because the router once
+       closed a ring of Metal1 between two such pins. 121 nets mix SRAM
+       pins with the ``RESET_B`` pins of flops, and 768 nets hold 8 loads.
+       An ECO that frees one pin, such as a byte mask or a reset for a
+       flop without one, cuts its stub in metal. Where the tie's route
+       runs through that pin, the cut floats the pins beyond it, and no
+       tie net has room for a ninth load to rejoin them.
+     - medium
+     - None in the flow. Sharing several pins of one SRAM is the point of
+       the measure, and a cap of 7 would cost about 120 tie cells. An ECO
+       that frees a tied pin clears the tie net's dont_touch, destroys the
+       net's wire and routes it again, as the routed repair does for every
+       touched net, and takes any new constant from a spare cluster's tie
+       cell. The spare ties keep one pin of a cell to a net.
+     - wiring faults and LVS after the ECO; a count of tie nets with two
+       pins of one cell is not written
+   * - SR-4
+     - A spare flop sits on the tree, so an ECO rewires only D and Q and
+       the chain order stays. Its clock arrival (1.755 to 1.866 ns at the
+       slow corner) lies inside its domain's range, so skew and insertion
+       do not change. The 96 flops take 0.56 mW and six leaves that clock
+       only spares take 0.12 mW (three are ``sg13g2_buf_16`` in the empty
+       north-west), 3.2% of 21.1 mW. ``RESET_B`` and D share tie nets with
+       gate inputs on 160 of 308 spare tie nets, and an ECO that needs a
+       reset must reach a reset buffer, which is at the fanout limit,
+       with no buffer in the mix.
+     - low
+     - The spare flops' ``RESET_B`` pins are on tie nets of their own,
+       shared only by a cluster's flops, and the unit mix holds a
+       ``sg13g2_buf_2`` so that a reset can be taken from the tree.
+       Recovery and removal are checked again after such an ECO.
+     - sign-off slack (recovery and removal) and ``make r13_check_clocks``
+       after the ECO
+   * - SR-5
+     - The clusters ``rmw_0``, ``rmw_1`` and ``c4r01`` stand at the west
+       mouth of the ``u_state`` and ``u_count`` channel, among the slot
+       engine's logic. Of the 146 congested gcell edges of the route, 18,
+       12 and 21 lie within 30 um of them, and the spare tie and scan nets
+       of ``rmw_0`` and ``rmw_1`` are among their nets. Clusters of
+       ``u_ident`` and ``u_key_fetch`` see none.
+     - medium
+     - Clusters keep 60 um west of every channel's mouth
+       (``spare_channel_clearance``), which moves the unit clusters and
+       drops or moves the grid points there.
+     - the route's congestion report, counted around each cluster (not
+       yet a check of the flow)
+
+Clock gate review
+-----------------
+
+Release 1.3's RTL patch puts clock gates on wide registers whose loads are
+rare in the workload (Bourree-FRER units, section Clock gates). Its row
+stands here, since it changes no function and no other review covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - CG-1
+     - Release 1.2 clocks all 6,455 flops in every cycle and takes
+       45.8 mW on the workload, above release 1.3's 41.2 mW. A gate that
+       opens in any cycle other than its registers' load changes them,
+       and a gate that is open when ``rst_n`` releases loads D at that
+       edge.
+     - serious
+     - 37 gates over 3,849 flops whose loads are rare (0.03% to 14% of
+       the workload's cycles), each opened by exactly its registers' load
+       condition and by ``scan_en`` in shift mode. Only the entry flags of
+       ``ident``, whose D at reset release is their reset value, have a
+       gate that is also open in reset. The global registers of
+       ``cfg_unit`` stay on the free clock, since a gate open at reset
+       release loaded them.
+     - equivalence of the final netlist with release 1.2's RTL, each gate
+       standing for its enable (``make r13_equivalence_release12``, with
+       a planted fault), and with the patched RTL; sign-off ``power``,
+       ``bench``, ``coverage`` and ``mutants``

@@ -52,6 +52,116 @@ Wrappers and cells
      - asserts at once, releases on the second edge; ``test_mode`` bypasses
        it (``rst_n_out = rst_n_in``)
 
+Clock gates
+-----------
+
+Release 1.3 clocks the wide data registers that load seldom through
+``clock_gate`` instances. Each gate opens in exactly the cycles in which
+its registers loaded on the free clock, so every register takes the values
+it took before, and ``scan_en`` holds it open in shift mode so that every
+flop takes the scan clock. ``rx_front``, ``key_fetch``, ``rmw_engine``,
+``dsc_queue`` and ``cfg_unit`` take ``scan_en`` from the top-level port
+through a new input, as ``ident`` already did. Where a gate covers the
+whole load condition, the registers behind it load unconditionally on the
+gated clock. A gate over registers with a reset must also be open while
+``rst_n`` is low, or a simulator that starts in reset never resets them,
+and that is sound only where the registers' next value at reset release
+is their reset value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - bits
+     - enable
+     - true in the workload
+   * - ``cfg_unit``
+     - ``words[0..11]``
+     - 384
+     - ``in_take``, or a read's response or a register read in DECODE
+     - 1.0%
+   * - ``cfg_unit``
+     - ``header``
+     - 32
+     - first word taken, or DECODE
+     - 0.49%
+   * - ``cfg_unit``
+     - ``cfg_out_data``
+     - 32
+     - ``cfg_out_ready`` while ``cfg_out_valid``, else RESPOND
+     - 1.1%
+   * - ``ident``
+     - ``valid``, ``recover`` (reset kept)
+     - 512
+     - ``flag_we``, or ``rst_n`` low
+     - 0.11%
+   * - ``ident``
+     - ``din_q``
+     - 256
+     - ``issue_write``
+     - 0.04%
+   * - ``ident``
+     - ``key_q``, ``meta_q``, ``port_q``
+     - 258
+     - ``key_take``
+     - 2.2%
+   * - ``ident``
+     - ``compare_pre``, ``compare_key``
+     - 233 each
+     - the table read's first and second stage for a new key
+     - 8.7%
+   * - ``ident``
+     - ``arr_meta_q`` and the ``arr_*`` outputs
+     - 63
+     - the last candidate's read
+     - 2.2%
+   * - ``key_fetch``
+     - ``g_word[w].word_q`` (``words`` in release 1.2), 8 gates
+     - 32 each
+     - ``word_live`` and ``word_at`` = w
+     - 2.2%
+   * - ``dsc_queue``
+     - ``store``
+     - 252
+     - ``store_write``
+     - 0.03%
+   * - ``rmw_engine``
+     - ``config_state``, ``config_counters``
+     - 128
+     - ``cfg_gnt``
+     - 0.18%
+   * - ``rmw_engine``
+     - ``held_*``
+     - 38
+     - ``arr_valid``
+     - 2.2%
+   * - ``rx_front``
+     - ``addr_q``
+     - 96
+     - a capture in the address field
+     - 8.5 to 8.7%
+   * - ``rx_front``
+     - IPv4 fields
+     - 85
+     - a capture at the start of frame or in the IPv4 fields
+     - 14.1 to 14.4%
+   * - ``rx_front``
+     - VLAN IDs, ``seq_q``, L4 ports
+     - 72
+     - a capture at the start of frame or in those fields
+     - 6.3 to 7.3%
+   * - ``rx_front``
+     - ``kbuf_addr``, ``kbuf_din``
+     - 40
+     - a commit step that does not commit at once
+     - 5.0 to 5.3%
+
+The workload is the bench's sustained run, 28,949 core cycles. The four
+mask banks of ``ident`` were gated from release 1.0 on, and their
+``mask_we`` is true in one cycle each of that run. The ``rx_front`` rows
+hold for each of the four ports.
+
 Port domain: ``rx_front``
 -------------------------
 

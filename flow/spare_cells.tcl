@@ -22,9 +22,13 @@ foreach inst [$block getInsts] {
   lappend keep_out [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
 }
+# A channel's west mouth is the busiest place of the route, so clusters keep
+# spare_channel_clearance west of it.
+set clearance [expr {round($spare_channel_clearance * $dbu)}]
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  lappend keep_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set west [expr {[$blockage getMaxDensity] > 0 ? [$box xMin] - $clearance : [$box xMin]}]
+  lappend keep_out [list $west [$box yMin] [$box xMax] [$box yMax]]
 }
 
 proc overlaps {box boxes} {
@@ -108,7 +112,9 @@ proc fit_cluster {x y width rows} {
 # CLUSTERS
 # A spare flop clocks from its domain's port net, so the tree gives it a
 # leaf, and shifts with scan_en, so the stitch puts it in its domain's
-# chain. Its data goes to a tie-low cell and its RESET_B to a tie-high cell.
+# chain. Its data goes to a tie-low cell and its RESET_B to a tie-high cell
+# that holds only the cluster's reset pins, so that an ECO can move a reset
+# without cutting a gate's input.
 # Gate inputs alternate between tie-low and tie-high nets, taken in turn, so
 # that no two pins of a cell share a tie net. Two pins of one cell on one
 # net let the router close a ring of Metal1 between them, which the wiring
@@ -124,7 +130,7 @@ proc cell_kind {master} {
 proc tie_cluster {cluster pins} {
   global block db spare_tie_fanout
   set ties {}
-  foreach level {low high} {
+  foreach level {low high reset} {
     set level_pins [lmap entry $pins { if {[lindex $entry 1] ne $level} { continue } ; lindex $entry 0 }]
     if {![llength $level_pins]} { continue }
     set per_cell [dict create]
@@ -132,9 +138,10 @@ proc tie_cluster {cluster pins} {
     set count [expr {max(([llength $level_pins] + $spare_tie_fanout - 1) / $spare_tie_fanout,
       [tcl::mathfunc::max {*}[dict values $per_cell]])}]
     set master [expr {$level eq "low" ? "sg13g2_tielo" : "sg13g2_tiehi"}]
+    set first [llength [lsearch -all -glob [lmap tie $ties {$tie getName}] spare_${cluster}_[cell_kind $master]_*]]
     set nets {}
     for {set index 0} {$index < $count} {incr index} {
-      set tie [odb::dbInst_create $block [$db findMaster $master] spare_${cluster}_[cell_kind $master]_$index]
+      set tie [odb::dbInst_create $block [$db findMaster $master] spare_${cluster}_[cell_kind $master]_[expr {$first + $index}]]
       set net [odb::dbNet_create $block spare_${cluster}_${level}_$index]
       [$tie findITerm [expr {$level eq "low" ? "L_LO" : "L_HI"}]] connect $net
       lappend nets $net
@@ -165,7 +172,7 @@ proc build_cluster {cluster x y mix clock_net} {
           CLK { $term connect $clock_net }
           SCE { $term connect $scan_enable_net }
           SCD { }
-          RESET_B { lappend tied [list $term high] }
+          RESET_B { lappend tied [list $term reset] }
           D { lappend tied [list $term low] }
           default {
             lappend tied [list $term $level]
