@@ -250,3 +250,10 @@ check_views_fault:
 scan_hold: $(PNR_DIR)/8_final.odb
 	@$(PNR_RUN) flow/report_scan_hold.tcl > $(PNR_DIR)/scan_hold.log 2>&1 || { tail -n 20 $(PNR_DIR)/scan_hold.log; exit 1; }
 	@cat $(PNR_DIR)/scan_hold.txt
+
+# WIRE LENGTH
+# Routed signal and clock wire of the final database.
+.PHONY: wire_length
+wire_length: $(PNR_DIR)/8_final.odb
+	@$(PNR_RUN) flow/report_wires.tcl > $(PNR_DIR)/wire_length.log 2>&1 || { tail -n 20 $(PNR_DIR)/wire_length.log; exit 1; }
+	@grep '^wires:' $(PNR_DIR)/wire_length.log | tee $(PNR_DIR)/wire_length.txt
