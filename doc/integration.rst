@@ -106,6 +106,27 @@ register's latency, so those differ by the same offset. No port's slack
 through the Liberty model differs from the block's own by more than the
 tolerance.
 
+Release 1.3 is the hand-off. It lays release 1.2's RTL, with clock gates
+on the registers that load seldom, out afresh by release 1.0's flow
+(Layout runs, run 15). Its views are written the same way into
+``build/r13/pnr/views`` by ``make r13_views``. Sign-off's frozen check holds
+its ports, pins, pin order and outline against release 1.2, so its views
+can stand in for any earlier release's. The timing views change: the
+block is new inside. The chains hold every flop, the spare flops among
+them: 624 or 625 flops on ``scan_in[0]`` to ``scan_in[7]`` (4,995 core
+scan flops) and 388 on each port chain. A parent's test program must take
+the new chain lengths. ``scan_en`` also holds the new clock gates open.
+
+The spare cells of release 1.3 are listed below by cluster, from the final
+layout. A metal-only ECO takes a spare gate by moving its inputs from the
+spare tie nets and wiring its output. A spare flop is already clocked and
+in its domain's chain, with ``RESET_B`` tied high on a tie net that holds
+only its cluster's reset pins. The layout note (section Spare cells) gives
+the scheme, and ``make r13_spare_map`` shows the nets and cells of one
+such change.
+
+.. include:: spare_cells.rst
+
 Supplies and layers
 -------------------
 
