@@ -105,7 +105,10 @@ eco_signoff_run:
 # ALL FOUR RELEASES
 # The layouts are built one after the other, since each ECO starts from the
 # release before it. The four sign-off runs and their own checks then go
-# side by side, each on RELEASE_NPROC threads, with a log of its own.
+# side by side, each on RELEASE_NPROC threads, with a log of its own. Only
+# release 1.3 takes SIGNOFF_FLAGS: releases 1.0 to 1.2 rebuild to run 14's
+# layouts and their record checks compare against run 14's figures, and
+# one writer keeps runs/signoff.csv whole.
 RELEASE_NPROC ?= 4
 RELEASE_RUNS = r10_signoff_run eco_signoff_run eco2_signoff_run r13_signoff_run
 
@@ -116,7 +119,8 @@ signoff-all:
 	$(MAKE) --no-print-directory r13_layout_all
 	@mkdir -p $(BUILD)/logs
 	@for run in $(RELEASE_RUNS); do \
-	  ( $(MAKE) --no-print-directory $$run NPROC=$(RELEASE_NPROC) > $(BUILD)/logs/$$run.log 2>&1; \
+	  flags=; [ $$run = r13_signoff_run ] && flags="$(SIGNOFF_FLAGS)"; \
+	  ( $(MAKE) --no-print-directory $$run NPROC=$(RELEASE_NPROC) SIGNOFF_FLAGS="$$flags" > $(BUILD)/logs/$$run.log 2>&1; \
 	    echo $$? > $(BUILD)/logs/$$run.status ) & \
 	done; wait
 	@status=0; for run in $(RELEASE_RUNS); do \

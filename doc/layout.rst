@@ -682,7 +682,8 @@ on.
      - 2,254 ties and 873 buffers become 878 ties
      - yes
    * - leaf buffers on buf_2 where the slew at each clock pin stays under
-       0.2 ns at the slow corner, SRAM leaves excepted
+       0.18 ns at the slow corner on placement estimates, SRAM leaves
+       excepted (0.2 ns at first, design review SR-2)
      - a buf_4 spends twice a buf_2's internal energy on each edge
      - 2 mW
      - 45.3 to 42.7 mW before the clock gates (leaf buffers 9.1 to
@@ -695,9 +696,11 @@ on.
      - one hold cell for each SRAM input
      - 14 pins moved on an early tree (1,350 to 1,018 hold cells, core
        skew 0.52 ns at the slow corner); on later trees with inverting
-       leaves 2 to 6 pins qualify. Within 500 um, 8 moved and hold cells
-       fell by 200, but setup lost 0.3 ns and core skew reached 0.53 ns
-     - yes, within 150 um
+       leaves 2 to 9 pins qualify. Within 500 um, 8 moved and hold cells
+       fell by 200, but setup lost 0.3 ns and core skew reached 0.53 ns.
+       With the clock gates, core skew reached 0.611 ns at the slow
+       corner (design review SR-1)
+     - no
    * - hold repaired to 0.07 ns instead of 0.1 ns
      - the release holds 0.05 ns at sign-off, and the flow read up to
        14 ps above sign-off in runs 08 to 10
@@ -736,6 +739,8 @@ holding the mix below, and clusters are placed by query:
 - two clusters at the centre of the placed registers of ``u_key_fetch``,
   ``u_ident`` and ``u_rmw`` (the slot engine), and one at each key buffer
   reader's;
+- every cluster 60 um or more west of the mouth of an SRAM channel, the
+  busiest edges of the route (design review SR-5);
 - one cluster of four flops on each port clock, at the centre of that
   domain's flops.
 
@@ -755,7 +760,7 @@ inverter.
      - 1 on core_clk
    * - unit
      - 3 inv_1, 2 nand2_1, 2 nor2_1, 3 a22oi_1, 2 o21ai_1, xor2_1,
-       2 xnor2_1, mux2_1
+       2 xnor2_1, mux2_1, buf_2
      - 2 on core_clk
    * - port
      - none
@@ -769,25 +774,85 @@ The choices that let an ECO take a spare cell by wiring alone:
   open.
 - Spare flops are the design's scan flop (``sg13g2_sdfrbpq_1``). Each sits
   on its domain's clock net before the tree is built, so the tree gives it
-  a leaf and an ECO rewires only D and Q. ``RESET_B`` is tied high, and an
-  ECO can move it to the domain's reset net. ``SCE`` is on ``scan_en`` and
-  the stitch puts the flop in its domain's chain, so the chains test it.
+  a leaf and an ECO rewires only D and Q. ``RESET_B`` is tied high on a
+  tie net that holds only the cluster's reset pins, and an ECO can move it
+  to the domain's reset net, through the unit cluster's buffer where the
+  reset tree is at the fanout limit. ``SCE`` is on ``scan_en`` and the
+  stitch puts the flop in its domain's chain, so the chains test it.
 - Spare gates and ties are firm and kept from the repairs from placement
   on; spare flops from the tree on, since the stitch and the tree connect
   their pins. The tie sharing leaves the spare ties alone.
 - Every spare instance is named ``spare_<cluster>_<cell>_<n>``, so every
   figure counts them apart.
 
-Release 1.3 places 74 clusters (60 grid, 10 unit, 4 port) with 640 gates,
-96 flops (80 core, 16 port) and 308 tie cells: 1,044 cells and
-14,156 um2. The 736 gates and flops are 3.5% of the 20,868 synthesized
-logic cells. The spare flops on the tree add 96 clock pins to the 6,455.
+Release 1.3 places 70 clusters (56 grid, 10 unit, 4 port) with 618 gates,
+92 flops (76 core, 16 port) and 358 tie cells: 1,068 cells and
+14,072 um2 (run 15). The 710 gates and flops are 3.4% of the 20,868
+synthesized logic cells. The spare flops on the tree add 92 clock pins to
+the 6,455. The integration notes list the clusters.
 
 The spare clusters of ``u_key_fetch`` sit at the centre of its registers,
 while the request logic that RM-4 changes is placed beside the key buffer
 readers, so a grid cluster serves it better. About eight grid clusters
 lie in the empty north-west of the core, and the channels between the
 SRAMs hold logic but no cluster.
+
+RM-4 on spare cells
+~~~~~~~~~~~~~~~~~~~
+
+Design review RM-4 asks for ``request = key_avail & ~restart_key &
+~marked`` in ``key_fetch``, one AND with an inverted input for each port.
+``flow/spare_map.py`` (``make r13_spare_map``) maps that change onto the
+final layout without making it. It finds each port's request and marked
+nets by following the gates from the named registers (``restart_key[p]``
+and the reader's ``pending``), keeps only nets whose input cone ends at
+exactly the expression's registers, and checks each on every combination
+of them. It then picks the free spare NAND2 and inverter with the least
+new wire and checks the edited function on all 2^22 values of both cones'
+registers. On run 15's layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - spare cells
+     - new wire (um)
+     - farthest new input (um)
+     - loads moved
+     - net edits
+   * - 0
+     - ``spare_c4r09_inv_1``, ``spare_c4r09_nand2_0``
+     - 530
+     - 227
+     - 2
+     - 9
+   * - 1
+     - ``spare_c4r10_nand2_0``, ``spare_c4r09_inv_0``
+     - 385
+     - 151
+     - 3
+     - 10
+   * - 2
+     - ``spare_kbuf_reader2_0_inv_0``, ``spare_kbuf_reader2_0_nand2_0``
+     - 292
+     - 110
+     - 3
+     - 10
+   * - 3
+     - ``spare_kbuf_reader2_0_nand2_1``, ``spare_kbuf_reader2_0_inv_1``
+     - 357
+     - 174
+     - 3
+     - 10
+
+Eight spare cells and 39 net edits: 12 spare inputs leave their tie nets,
+the spares' outputs drive the moved loads, and no cell is added, moved or
+resized, so only metal and via layers change. The request logic sits
+beside the key buffer readers, so the readers' and the grid's clusters
+serve it, and ``u_key_fetch``'s own clusters, at the centre of its
+registers, do not. Not done here: an equivalence proof of the edited
+netlist against the RM-4 RTL, which release 1.2's attempt at RM-4 failed,
+and the timing of the new wires (up to 227 um to an input).
 
 Open points
 -----------

@@ -16,7 +16,7 @@ R13_STAGES = $(MAKE) --no-print-directory PNR_DIR=$(R13_PNR) PNR_NETLIST=$(R13_S
 
 R13_SOURCE_STAGES = sources sim sim_seeds synth
 R13_LAYOUT_STAGES = floorplan place place_report place_pictures cts route eco final gds views route_pictures \
-  cell_classes scan_hold check_floorplan test_check_floorplan check_clocks test_check_clocks check_top_metal \
+  cell_classes scan_hold wire_length check_floorplan test_check_floorplan check_clocks test_check_clocks check_top_metal \
   test_check_top_metal check_views test_check_views \
   spare_pictures
 
@@ -183,7 +183,7 @@ r13_signoff_own:
 r13_layout_all: $(R13_SYN)
 	$(MAKE) --no-print-directory r13_pins
 	$(MAKE) --no-print-directory r13_final r13_gds r13_views r13_place_pictures r13_route_pictures r13_cell_classes \
-	  r13_scan_hold r13_spare_pictures r13_spare_list r13_equivalence r13_equivalence_release12
+	  r13_scan_hold r13_wire_length r13_spare_pictures r13_spare_list r13_equivalence r13_equivalence_release12
 
 r13_signoff_run:
 	@status=0; signoff run signoff/frer_r13.toml -j $(NPROC) $(SIGNOFF_FLAGS) || status=1; \
