@@ -108,7 +108,7 @@ tolerance.
 
 Release 1.3 is the hand-off. It lays release 1.2's RTL, with clock gates
 on the registers that load seldom, out afresh by release 1.0's flow
-(Layout runs, run 15). Its views are written the same way into
+(Layout runs, run 16). Its views are written the same way into
 ``build/r13/pnr/views`` by ``make r13_views``. Sign-off's frozen check holds
 its ports, pins, pin order and outline against release 1.2, so its views
 can stand in for any earlier release's. The timing views change: the

@@ -672,7 +672,7 @@ on.
        design review CG-1)
      - flops clocked in every cycle take 4.5 uW each
      - 6 mW or more
-     - 45.9 to 20.9 mW; 26,298 to 21,986 synthesized cells, since the
+     - 45.9 to 20.9 mW; 26,288 to 21,976 synthesized cells, since the
        enable multiplexers go
      - yes
    * - shared tie cells, at most 8 pins spanning 60 um in one band of
@@ -739,10 +739,10 @@ holding the mix below, and clusters are placed by query:
 - two clusters at the centre of the placed registers of ``u_key_fetch``,
   ``u_ident`` and ``u_rmw`` (the slot engine), and one at each key buffer
   reader's;
-- every cluster 60 um or more west of the mouth of an SRAM channel, the
-  busiest edges of the route (design review SR-5);
 - one cluster of four flops on each port clock, at the centre of that
-  domain's flops.
+  domain's flops;
+- every cluster 60 um or more west of the mouth of an SRAM channel, the
+  busiest edges of the route (design review SR-5).
 
 The mix follows the logic cells that the ECOs of releases 1.1 and 1.2
 added (runs 12 and 14): AOI 21%, inverters 20%, XOR and XNOR 17%, flops
@@ -787,15 +787,25 @@ The choices that let an ECO take a spare cell by wiring alone:
 
 Release 1.3 places 70 clusters (56 grid, 10 unit, 4 port) with 618 gates,
 92 flops (76 core, 16 port) and 358 tie cells: 1,068 cells and
-14,072 um2 (run 15). The 710 gates and flops are 3.4% of the 20,868
+14,072 um2 (run 16). The 710 gates and flops are 3.4% of the 20,858
 synthesized logic cells. The spare flops on the tree add 92 clock pins to
 the 6,455. The integration notes list the clusters.
 
+.. image:: images/r13_spares.png
+   :width: 60%
+
+The picture is release 1.3's placed layout from run 16, with the spare
+cells in yellow: the grid clusters, the unit clusters beside the key
+buffer readers, ``u_ident`` and ``u_rmw``, and the port flops in the west
+strip. The routed layout and its congestion map are
+``doc/images/r13_route_layout.png`` and
+``doc/images/r13_route_congestion.png``.
+
 The spare clusters of ``u_key_fetch`` sit at the centre of its registers,
 while the request logic that RM-4 changes is placed beside the key buffer
-readers, so a grid cluster serves it better. About eight grid clusters
-lie in the empty north-west of the core, and the channels between the
-SRAMs hold logic but no cluster.
+readers, so a grid cluster serves it better. Seven of the 70 clusters, at
+the core's corners, have fewer than 20 logic cells within 100 um, and the
+channels between the SRAMs hold logic but no cluster.
 
 RM-4 on spare cells
 ~~~~~~~~~~~~~~~~~~~
@@ -809,7 +819,7 @@ and the reader's ``pending``), keeps only nets whose input cone ends at
 exactly the expression's registers, and checks each on every combination
 of them. It then picks the free spare NAND2 and inverter with the least
 new wire and checks the edited function on all 2^22 values of both cones'
-registers. On run 15's layout:
+registers. On run 16's layout:
 
 .. list-table::
    :header-rows: 1

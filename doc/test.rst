@@ -101,6 +101,18 @@ drive every port that the two releases add. ``ident_tb`` serves both, with
        key (RM-4)
      - the restart arbiter takes the lowest due port instead of the oldest
 
+Release 1.3 runs the bench unchanged: the locked testbench with both test
+patches, on release 1.2's RTL with the clock gate patch. Since the patch
+must change no function, it has no test of its own. The final netlist is
+proven equal to release 1.2's RTL with each gate standing for the enable
+it replaces (``make r13_equivalence_release12``), and that proof fails on
+a copy whose descriptor store gate never opens. Sign-off's coverage stays
+at 99.8% of lines and branches and its mutants at 29 of 30 and 19 of 20.
+The one gate over registers with a reset (the entry flags of ``ident``)
+is open in reset, since the Verilator bench starts with ``rst_n`` low and
+no falling edge, and a gated register with an asynchronous reset would
+otherwise never take its reset value there.
+
 Known gaps
 ----------
 

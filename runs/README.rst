@@ -149,6 +149,24 @@ sign-off's own slacks. Run 00 records the cell count that set the profile count.
      - ECO's incremental route
      - 0
      - 690,497
+   * - 15 recovery trials
+     - release 1.2's RTL, fresh layouts, commits 7077207 to 5f4d8ea
+     - GDS; sign-off's power, slack, clocks and electrical checks
+     - +0.306 to +0.623
+     - 0
+     - +0.079 to +0.108
+     - not counted
+     - 0
+     - 626,708 to 674,926
+   * - 16 release 1.3
+     - releases 1.0 to 1.2 and release 1.3 of commit 5f4d8ea
+     - fresh build, GDS, views, four sign-offs, own checks
+     - +0.295
+     - 0
+     - +0.086
+     - 186, 224
+     - 0
+     - 633,019
 
 Release 1.0 is commit 933a400, built and signed off in run 11 (SIGNOFF
 PASS, all twelve own checks passed). The RTL is frozen at commit 9d1a4ea.
@@ -165,3 +183,9 @@ routed layout, built in run 14 from commit 2214822 with releases 1.0 and
 1.1 (same final DEFs as run 13), and signed off once the ECO's own size
 goals took release 1.1's bounds (Run 14: release 1.2, the restart mark
 ECO).
+
+Release 1.3 is commit 5f4d8ea: release 1.2's RTL with a clock gate patch,
+laid out afresh with the recovery measures and spare cells, built with the
+three earlier releases (same final DEFs as run 14) and signed off in run
+16, all four side by side (Run 16: release 1.3). Its area includes the
+1,068 spare cells (14,072 um2).
