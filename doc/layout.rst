@@ -783,7 +783,12 @@ The choices that let an ECO take a spare cell by wiring alone:
   on; spare flops from the tree on, since the stitch and the tree connect
   their pins. The tie sharing leaves the spare ties alone.
 - Every spare instance is named ``spare_<cluster>_<cell>_<n>``, so every
-  figure counts them apart.
+  figure counts them apart. Sign-off's figures count them in: its
+  ``placed_cells``, cell area and ``power_mw`` hold the spare cells, and
+  the project's tables take them out by name.
+- Sign-off's structure check passes with the spare cells as they are,
+  since an open output has no net, so no check lists them under an
+  exception.
 
 Release 1.3 places 70 clusters (56 grid, 10 unit, 4 port) with 618 gates,
 92 flops (76 core, 16 port) and 358 tie cells: 1,068 cells and
