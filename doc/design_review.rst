@@ -448,8 +448,10 @@ runs, run 15) carries all of them.
        cells from 30,632 to 30,822. At sign-off setup went from 0.473 to
        0.449 ns, hold from 0.095 to 0.094 ns and power from 21.10 to
        21.11 mW.
-     - ``make r13_check_clocks``; clock pin slew at the typical corner
-       is measured by no check yet
+     - ``make r13_check_clocks``, which also holds the slew at every
+       register and SRAM clock pin to 150 ps at the typical corner (added
+       after run 16 and run on its layouts of all four releases: 0.116 to
+       0.122 ns at most)
    * - SR-2
      - The buf_2 leaves are chosen on placement parasitics against
        0.2 ns of slow-corner slew. On the routed layout the worst clock

@@ -310,7 +310,10 @@ Checks
 session per corner, and takes the late arrival of the rising edge at every
 register clock pin and every clocked SRAM clock pin. The BIST clocks of the
 SRAMs are tied and carry no clock. Insertion is the latest arrival, and
-skew is the latest less the earliest arrival within a domain.
+skew is the latest less the earliest arrival within a domain. At the
+typical corner the check also holds the slew at each of these pins to
+150 ps, the SRAM clock pins included, which sign-off's clock check does not
+read.
 
 .. list-table::
    :header-rows: 1
@@ -330,9 +333,10 @@ cell below it, and on an outline that is not one rectangle 1.3 times as tall
 as wide within 1%.
 
 Both checks were seen to fail. ``test_check_clocks`` plants capacitance 15
-times too high, a leaf net to one SRAM clock pin with 40 kohm and 40 fF,
-and a missing SPEF, and passes only if the check fails on each and passes
-the clean layout. ``test_check_top_metal`` plants a TopMetal2 strap, a
+times too high, a leaf net to one SRAM clock pin with 40 kohm and 40 fF
+(which must fail on skew, and on the slew at that pin), and a missing
+SPEF, and passes only if the check fails on each and passes the clean
+layout. ``test_check_top_metal`` plants a TopMetal2 strap, a
 TopMetal2 pin inside a cell, an outline 1.2 times as tall as wide and no
 outline.
 

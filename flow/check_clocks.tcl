@@ -1,6 +1,8 @@
 # LIMITS
 set max_insertion {core_clk 3.0 rx_clk0 2.7 rx_clk1 2.7 rx_clk2 2.7 rx_clk3 2.7}
 set max_skew 0.6
+set max_slew 0.150                     ;# ns at the typical corner, register and SRAM clock pins
+set slew_corner typ
 set corners {slow typ fast}
 
 proc fail_run {message} {
@@ -12,7 +14,8 @@ proc fail_run {message} {
 # MEASUREMENT
 # One session per corner, so that every arrival belongs to that corner
 # alone. A session prints one line per clock: sinks, earliest and latest
-# late arrival of the rising edge at a register or macro clock pin.
+# late arrival of the rising edge at a register or macro clock pin, and the
+# largest slew at one of them.
 if {[info exists ::env(CHECK_CLOCKS_CORNER)]} {
   if {[catch {
     set corner $::env(CHECK_CLOCKS_CORNER)
@@ -60,7 +63,15 @@ if {[info exists ::env(CHECK_CLOCKS_CORNER)]} {
   dict for {clock pins} $sinks {
     set earliest inf
     set latest -inf
+    set slowest 0.0
+    set slowest_pin none
     foreach pin $pins {
+      set slew [get_property $pin slew_max]
+      if {![string is double -strict $slew]} {
+        puts "ERROR no slew of $clock at [get_full_name $pin]"
+        exit 1
+      }
+      if {$slew > $slowest} { set slowest $slew; set slowest_pin [get_full_name $pin] }
       set arrival [get_property $pin arrival_max_rise]
       if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
         puts "ERROR no arrival of $clock at [get_full_name $pin]"
@@ -69,7 +80,7 @@ if {[info exists ::env(CHECK_CLOCKS_CORNER)]} {
       if {$arrival < $earliest} { set earliest $arrival; set first [get_full_name $pin] }
       if {$arrival > $latest} { set latest $arrival; set last [get_full_name $pin] }
     }
-    puts "CLOCK $clock [llength $pins] $earliest $latest $first $last"
+    puts "CLOCK $clock [llength $pins] $earliest $latest $first $last $slowest $slowest_pin"
   }
   exit 0
 }
@@ -95,8 +106,9 @@ foreach corner $corners {
     if {[regexp {^UNCLOCKED (\d+)$} $line -> count]} {
       puts "check_clocks: $corner, $count macro clock pins carry no clock"
     }
-    if {[regexp {^CLOCK (\S+) (\d+) (\S+) (\S+) (\S+) (\S+)$} $line -> clock count earliest latest first last]} {
-      dict set found $clock [list $count $earliest $latest $first $last]
+    if {[regexp {^CLOCK (\S+) (\d+) (\S+) (\S+) (\S+) (\S+) (\S+) (\S+)$} $line -> clock count earliest latest first last \
+        slew slew_pin]} {
+      dict set found $clock [list $count $earliest $latest $first $last $slew $slew_pin]
     }
   }
   if {$status} { fail_run "$corner: the measuring session failed" }
@@ -111,13 +123,14 @@ foreach corner $corners {
 
 set passed 0
 set failed 0
-puts [format "%-5s %-9s %6s %10s %10s %8s  %s" corner clock sinks "insertion" "earliest" skew verdict]
+puts [format "%-5s %-9s %6s %10s %10s %8s %8s  %s" corner clock sinks "insertion" "earliest" skew slew verdict]
 foreach row $rows {
-  lassign $row corner clock count earliest latest first last
+  lassign $row corner clock count earliest latest first last slew slew_pin
   set skew [expr {$latest - $earliest}]
   set misses {}
   if {$latest > [dict get $max_insertion $clock]} { lappend misses "insertion over [dict get $max_insertion $clock] ns at $last" }
   if {$skew > $max_skew} { lappend misses "skew over $max_skew ns, $first to $last" }
+  if {$corner eq $slew_corner && $slew > $max_slew} { lappend misses "slew over $max_slew ns at $slew_pin" }
   if {[llength $misses]} {
     incr failed
     set verdict "FAIL [join $misses {, }]"
@@ -125,7 +138,7 @@ foreach row $rows {
     incr passed
     set verdict PASS
   }
-  puts [format "%-5s %-9s %6d %10.3f %10.3f %8.3f  %s" $corner $clock $count $latest $earliest $skew $verdict]
+  puts [format "%-5s %-9s %6d %10.3f %10.3f %8.3f %8.3f  %s" $corner $clock $count $latest $earliest $skew $slew $verdict]
 }
 puts "check_clocks: $passed passed, $failed failed"
 exit [expr {$failed > 0}]

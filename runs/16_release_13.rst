@@ -296,6 +296,13 @@ tree builder balances gated branches against free ones only coarsely, and
 the clock wire grows by 45 mm. Shift-mode setup falls by 0.55 ns, still
 1.75 ns over its bound. The spare flops on the tree take 0.54 mW.
 
+After run 16 the own clock check also holds the slew at every register
+and SRAM clock pin to 150 ps at the typical corner, which sign-off's clock
+check reads only at registers (design review SR-1). Run on run 16's
+layouts it reads 0.116 ns at most for release 1.3 and 0.120 to 0.122 ns for
+releases 1.0 to 1.2, and its planted fault (40 kohm and 40 fF on
+``u_kbuf0``'s clock pin) fails on that pin's slew for all four.
+
 Not done in this run: no metal-only ECO was made on the spare cells, and
 the RM-4 map's edits were neither proven equal to the RM-4 RTL nor timed.
 Seven of the 70 clusters, at the core's corners, have fewer than 20 logic

@@ -66,6 +66,7 @@ def main():
         ("clean", args.spef, 0, None),
         ("slow_wires", plant(args.work, "slow_wires", args.spef, slow_wires), 1, "insertion over"),
         ("slow_macro_leaf", plant(args.work, "slow_macro_leaf", args.spef, slow_macro_leaf), 1, "skew over"),
+        ("slow_macro_slew", os.path.join(args.work, "slow_macro_leaf", "final"), 1, "slew over 0.150 ns at u_kbuf0"),
         ("missing_spef", plant(args.work, "missing_spef", args.spef, None), 1, "no file"),
     ]
     passed = failed = 0

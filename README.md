@@ -62,7 +62,7 @@ figure stands beside it.
 | port budgets | west 3.6 ns, east 4.64 ns, north 2.86 ns | applied at the mean clock arrival | | sign-off `sdc`, `clocks` |
 | clock skew in each domain | <= 0.6 ns | 0.508 ns (core, slow) | 0.349 ns | `make r13_check_clocks` |
 | insertion delay | core <= 3.0 ns, ports <= 2.7 ns | 2.019 ns, 1.375 ns (slow) | 1.774 ns, 1.159 ns | `make r13_check_clocks` |
-| clock slew at clock pins | <= 150 ps at typical | 113.0 ps | 115.6 ps | sign-off `clocks` |
+| clock slew at clock pins | <= 150 ps at typical | 113.0 ps at register pins; 116 ps with the SRAM clock pins | 115.6 ps; 122 ps | sign-off `clocks`; `make r13_check_clocks` (after run 16, on its build) |
 | outline | 1.3:1, long edges west and east; die 2.78 to 2.90 mm2 | die 1479.84 x 1920.24 um (1.298), 2.842 mm2, release 1.2's | | sign-off `goals`, `frozen`, `make check_top_metal` |
 | pins and pin order | as release 1.2 | as release 1.2 | | sign-off `frozen` |
 | starting utilization | 53% at RTL freeze | release 1.2's core, 51.9% used | 53.0% | `make r13_check_floorplan` |
@@ -113,7 +113,7 @@ Open:
 - The clock gates spread the core clock's arrivals to 0.508 ns at the slow
   corner (0.6 ns allowed), and most of the 1,581 hold cells still end on
   SRAM inputs; moving the SRAM clocks earlier broke the skew limit
-  (SR-1). No check measures the clock slew at the SRAM clock pins.
+  (SR-1).
 - Seven of the 70 spare clusters, at the core's corners, have fewer than
   20 logic cells within 100 um.
 - The known gaps of the tests (`doc/test.rst`), among them no top-level
