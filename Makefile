@@ -12,6 +12,7 @@ include $(wildcard tb/*.mk)
 include $(wildcard model/murphi/*.mk)
 include $(wildcard eco/*.mk)
 include $(wildcard r13/*.mk)
+include $(wildcard eco3/*.mk)
 
 # SIGN-OFF
 

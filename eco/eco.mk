@@ -3,14 +3,26 @@
 # copy under the build folder with its patches applied, listed in its
 # design.json. ECO names the release: eco is release 1.1 (the restart ECO on
 # release 1.0's routed database), eco2 is release 1.2 (the restart mark on
-# release 1.1's). Each stage below serves both, and eco2_* runs it for 1.2.
+# release 1.1's) and eco3 is release 1.4 (RM-4 in metal alone on release
+# 1.3's). Each stage below serves all three; eco2_* runs it for 1.2 and
+# eco3_* (eco3/eco3.mk) for 1.4.
 
 ECO ?= eco
 ECO_DIR = $(BUILD)/$(ECO)
 ECO_SRC = $(ECO_DIR)/src
 ECO_DESIGN = $(ECO)/design.json
 
-ifeq ($(ECO),r13)
+ifeq ($(ECO),eco3)
+# Release 1.4: the RM-4 change as a metal-only ECO on release 1.3's spare
+# cells (eco3/eco3.mk).
+ECO_PATCHES = $(sort $(wildcard eco/*.patch)) $(sort $(wildcard eco2/*.patch)) $(sort $(wildcard r13/*.patch)) \
+  $(sort $(wildcard eco3/*.patch))
+ECO_START = $(BUILD)/r13/pnr
+ECO_SETTINGS = flow/eco3_config.tcl
+ECO_RELEASE = 1.4
+ECO_START_RELEASE = 1.3
+ECO_SCAN_SPREAD = 0
+else ifeq ($(ECO),r13)
 # Release 1.3 is no ECO: it lays release 1.2's RTL out afresh (r13/r13.mk)
 # and takes only the sources, simulation and synthesis stages from here.
 ECO_PATCHES = $(sort $(wildcard eco/*.patch)) $(sort $(wildcard eco2/*.patch)) $(sort $(wildcard r13/*.patch))
