@@ -22,6 +22,15 @@ ECO_SETTINGS = flow/eco3_config.tcl
 ECO_RELEASE = 1.4
 ECO_START_RELEASE = 1.3
 ECO_SCAN_SPREAD = 0
+ECO_METAL_ONLY = 1
+# The nets of key_fetch that the RTL patch changes (flow/spare_map.py):
+# request for design review RM-4, urgent for ME-1
+ECO_SPARE_CHANGES = request urgent
+# Release 1.3's own checks of cells and decap, pointed at the ECO's layout,
+# and its floorplan and placement for the floorplan check's faults
+ECO_OWN_EXTRA = r13_check_decap r13_test_check_decap r13_check_cells r13_test_check_cells
+ECO_CHECK_EXTRA = R13_PNR=$(ECO_DIR)/pnr
+ECO_FLOORPLAN_PNR = $(BUILD)/r13/pnr
 else ifeq ($(ECO),r13)
 # Release 1.3 is no ECO: it lays release 1.2's RTL out afresh (r13/r13.mk)
 # and takes only the sources, simulation and synthesis stages from here.
@@ -95,6 +104,22 @@ $(ECO_PNR)/%.md5: eco_force
 	@md5sum $(filter-out eco_force,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+ifeq ($(ECO_METAL_ONLY),1)
+# A metal-only ECO takes free spare cells of the start layout. The map
+# finds the nets of the change by name and structure, checks that the new
+# synthesis forms the same function, and writes the pin moves.
+ECO_SPARE_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+$(ECO_PNR)/eco_patch.md5: flow/spare_map.py $(ECO_START)/frer_final.v $(ECO_START)/final.def $(ECO_SYN)
+$(ECO_PNR)/eco_patch.tcl: $(ECO_PNR)/eco_patch.md5
+	@rm -f $@
+	python3 flow/spare_map.py --netlist $(ECO_START)/frer_final.v --def $(ECO_START)/final.def \
+	  --liberty $(ECO_SPARE_KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib --lef $(ECO_SPARE_KIT)/lef/sg13g2_stdcell.lef \
+	  --synth $(ECO_SYN) --changes $(ECO_SPARE_CHANGES) --tcl $@.new --out $(ECO_PNR)/spare_map.txt \
+	  > $(ECO_PNR)/eco_netlist.log 2>&1 \
+	  || { tail -n 20 $(ECO_PNR)/eco_netlist.log; exit 1; }
+	@mv $@.new $@
+	@sed -n '/^THE CHANGE IN THE NEW SYNTHESIS/,$$p' $(ECO_PNR)/spare_map.txt
+else
 $(ECO_PNR)/eco_patch.md5: flow/eco_netlist.py $(ECO_START)/frer_final.v $(ECO_START)/final.def $(ECO_SYN)
 $(ECO_PNR)/eco_patch.tcl: $(ECO_PNR)/eco_patch.md5
 	@rm -f $@
@@ -104,6 +129,7 @@ $(ECO_PNR)/eco_patch.tcl: $(ECO_PNR)/eco_patch.md5
 	  || { tail -n 20 $(ECO_PNR)/eco_netlist.log; exit 1; }
 	@mv $@.new $@
 	@grep '^eco_netlist: [a-z]' $(ECO_PNR)/eco_netlist.log
+endif
 
 eco_netlist: $(ECO_PNR)/eco_patch.tcl
 
@@ -111,6 +137,46 @@ eco_netlist: $(ECO_PNR)/eco_patch.tcl
 # Starts from the start release's final database and writes the ECO's
 # routed database as 6_route.odb in its own folder. The release's repair, final,
 # GDS and view stages then run there as they do for the release.
+ifeq ($(ECO_METAL_ONLY),1)
+# A metal-only ECO: the pin moves and the cut of the wires that lose pins
+# on the start layout's DEF, the router in a scratch layout where every
+# other net is held, the splice of its wires, and the checks and timing of
+# the spliced layout, which serves as both the routed and the repaired
+# stage, since no cell may change.
+ECO_METAL_SETTING = $(shell sed -n -e 's/^set $(1) {\([^}]*\)}.*/\1/p' -e 's/^set $(1) \([^ {]*\).*/\1/p' $(ECO_SETTINGS))
+ECO_METAL_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(foreach master,2P_256x32 1P_256x64,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_$(master)_c2_bm_bist.lef)
+ECO_METAL = python3 flow/eco_metal.py
+ECO_METAL_ARGS = $(addprefix --lef ,$(ECO_METAL_LEFS)) --layers "$(call ECO_METAL_SETTING,eco_metal_layers)"
+
+$(ECO_PNR)/6_eco.md5: $(PNR_SETTINGS) $(PNR_HOOKS) flow/corners.tcl $(ECO_SETTINGS) flow/eco_metal.py flow/eco_metal_route.tcl \
+  flow/eco_metal.tcl flow/eco_dont_touch.tcl $(ECO_PNR)/eco_patch.tcl $(ECO_START)/final.def $(ECO_START)/8_final.odb \
+  $(PNR_SDC) $(PNR_LAYOUT_SDC) $(PNR_RC) $(PNR_RULES)
+ifneq ($(abspath $(PNR_DIR)),$(abspath $(ECO_PNR)))
+$(ECO_PNR)/6_route.odb: $(ECO_PNR)/6_eco.md5
+	@rm -f $@ $(ECO_PNR)/7_eco.odb
+	@echo "pnr: eco (metal only)"
+	@start=$$(date +%s); log=$(ECO_PNR)/6_eco.log; \
+	PNR_DIR=$(ECO_PNR) ECO_START_ODB=$(ECO_START)/8_final.odb ECO_DONT_TOUCH=$(ECO_PNR)/6_eco_dont_touch.txt \
+	  $(PNR_RUN) flow/eco_dont_touch.tcl > $$log 2>&1 \
+	&& $(ECO_METAL) prepare --start $(ECO_START)/final.def --edits $(ECO_PNR)/eco_patch.tcl $(ECO_METAL_ARGS) \
+	  --margin $(call ECO_METAL_SETTING,eco_hold_margin) --patched $(ECO_PNR)/6_eco_patched.def \
+	  --scratch $(ECO_PNR)/6_eco_scratch.def --plan $(ECO_PNR)/6_eco_plan.json >> $$log 2>&1 \
+	  && PNR_DIR=$(ECO_PNR) ECO_SETTINGS=$(ECO_SETTINGS) ECO_SCRATCH_DEF=$(ECO_PNR)/6_eco_scratch.def \
+	    ECO_ROUTED_DEF=$(ECO_PNR)/6_eco_routed.def ECO_SCRATCH_DRC=$(ECO_PNR)/6_eco_scratch_drc.rpt \
+	    $(PNR_RUN) flow/eco_metal_route.tcl >> $$log 2>&1 \
+	  && $(ECO_METAL) splice --patched $(ECO_PNR)/6_eco_patched.def --routed $(ECO_PNR)/6_eco_routed.def \
+	    --plan $(ECO_PNR)/6_eco_plan.json --out $(ECO_PNR)/6_eco.def $(ECO_METAL_ARGS) \
+	    --route-layers "$(call ECO_METAL_SETTING,eco_route_layers)" >> $$log 2>&1 \
+	  && PNR_DIR=$(ECO_PNR) ECO_SETTINGS=$(ECO_SETTINGS) ECO_METAL_DEF=$(ECO_PNR)/6_eco.def \
+	    ECO_DONT_TOUCH=$(ECO_PNR)/6_eco_dont_touch.txt \
+	    $(PNR_RUN) flow/eco_metal.tcl >> $$log 2>&1 \
+	  || { tail -n 30 $$log; rm -f $@ $(ECO_PNR)/7_eco.odb; exit 1; }; \
+	echo $$(( $$(date +%s) - start )) > $(ECO_PNR)/6_eco.time
+	@echo "pnr: eco done in $$(cat $(ECO_PNR)/6_eco.time) s"
+	@grep '^eco\(_metal\)*: ' $(ECO_PNR)/6_eco.log | grep -v 'rx_clk'
+endif
+else
 $(ECO_PNR)/6_eco.md5: $(PNR_SETTINGS) $(PNR_HOOKS) tools/eco_hooks.tcl flow/corners.tcl flow/eco_config.tcl $(ECO_SETTINGS) \
   flow/eco_restart.tcl flow/ring_repair.tcl $(ECO_PNR)/eco_patch.tcl $(ECO_START)/8_final.odb $(PNR_SDC) $(PNR_LAYOUT_SDC) \
   $(PNR_RC) $(PNR_RULES)
@@ -128,11 +194,15 @@ $(ECO_PNR)/6_route.odb: $(ECO_PNR)/6_eco.md5
 	@echo "pnr: eco done in $$(cat $(ECO_PNR)/6_eco.time) s"
 	@grep '^eco: ' $(ECO_PNR)/6_eco.log | grep -v 'rx_clk'
 endif
+endif
 
 eco_layout: $(ECO_PNR)/6_route.odb
 
 # The release's later stages, in the ECO's folder, with its routed stage taken as made
 ECO_STAGES = $(MAKE) --no-print-directory -o $(ECO_PNR)/6_route.odb PNR_DIR=$(ECO_PNR)
+ifeq ($(ECO_METAL_ONLY),1)
+ECO_STAGES += -o $(ECO_PNR)/7_eco.odb PNR_OVERRIDES=flow/r13_config.tcl
+endif
 
 eco_repair: eco_layout
 	@$(ECO_STAGES) eco
@@ -167,7 +237,7 @@ ECO_OWN = eco_check_floorplan eco_test_check_floorplan check_clocks test_check_c
   test_check_top_metal check_views test_check_views scan_shift scan_shift_fault xcheck xcheck_fault \
   $(ECO_OWN_EXTRA)
 ECO_CHECK_VARS = PNR_DIR=$(ECO_PNR) SCAN_NETLIST=$(ECO_PNR)/frer_final.v DESIGN_JSON=$(ECO_DESIGN) \
-  XCHECK_NETLIST=$(ECO_PNR)/frer_final.v CHECK_DIR=$(ECO_DIR)/simcheck SCAN_SPREAD=$(ECO_SCAN_SPREAD)
+  XCHECK_NETLIST=$(ECO_PNR)/frer_final.v CHECK_DIR=$(ECO_DIR)/simcheck SCAN_SPREAD=$(ECO_SCAN_SPREAD) $(ECO_CHECK_EXTRA)
 
 .PHONY: eco_check_floorplan eco_test_check_floorplan eco_check_decap eco_test_check_decap eco_signoff_own eco_pictures
 
@@ -192,9 +262,10 @@ eco_check_floorplan:
 	  flow/check_floorplan.tcl > $(ECO_PNR)/check_routed.log 2>&1; status=$$?; \
 	  grep -v '^\[INFO ODB' $(ECO_PNR)/check_routed.log; exit $$status
 
+ECO_FLOORPLAN_PNR ?= $(BUILD)/pnr
 eco_test_check_floorplan:
-	PNR_DIR=$(ECO_PNR) python3 tests/check_floorplan/run_faults.py --floorplan $(BUILD)/pnr/1_floorplan.def \
-	  --placed $(BUILD)/pnr/4_place.def --routed $(ECO_PNR)/final.def --work $(ECO_PNR)/check_faults
+	PNR_DIR=$(ECO_PNR) python3 tests/check_floorplan/run_faults.py --floorplan $(ECO_FLOORPLAN_PNR)/1_floorplan.def \
+	  --placed $(ECO_FLOORPLAN_PNR)/4_place.def --routed $(ECO_PNR)/final.def --work $(ECO_PNR)/check_faults
 
 eco_signoff_own:
 	@pass=0; fail=0; \

@@ -31,6 +31,14 @@ def main():
     for name, clock in re.findall(r'sg13g2_sdfrbpq_1\s+\\?(spare_\S+)\s*\((?:[^;]*?)\.CLK\(([^)]+)\)', text, re.S):
         clocks[name] = clock.strip()
 
+    # A spare gate is in use once its output drives a net, a spare flop once
+    # its D pin has left the tie nets.
+    used = set()
+    for name, body in re.findall(r'\s\\?(spare_\S+)\s*\(([^;]*)\);', text):
+        pins = dict(re.findall(r'\.(\w+)\(([^()]*)\)', body))
+        if pins.get('Y', '').strip() or ('D' in pins and not re.match(r'\s*spare_\S+_(low|high)_\d+', pins['D'])):
+            used.add(name)
+
     print(f'.. Written by flow/spare_list.py from the final layout of release {args.release}.')
     print()
     print('.. list-table::')
@@ -41,6 +49,8 @@ def main():
     print('     - gates')
     print('     - flops')
     print('     - tie cells')
+    if used:
+        print('     - in use')
     totals = collections.Counter()
     for cluster, cells in clusters.items():
         gates = collections.Counter(master.replace('sg13g2_', '') for _, master, _, _ in cells
@@ -58,11 +68,14 @@ def main():
         print(f"     - {', '.join(f'{count} {cell}' for cell, count in sorted(gates.items())) or 'none'}")
         print(f"     - {', '.join(f'{count} on {net}' for net, count in sorted(domains.items())) or 'none'}")
         print(f'     - {ties}')
+        if used:
+            print(f"     - {', '.join(sorted(name for name, _, _, _ in cells if name in used)) or 'none'}")
         totals['gates'] += sum(gates.values())
         totals['flops'] += len(flops)
         totals['ties'] += ties
     print()
-    print(f"{len(clusters)} clusters, {totals['gates']} gates, {totals['flops']} flops, {totals['ties']} tie cells.")
+    line = f"{len(clusters)} clusters, {totals['gates']} gates, {totals['flops']} flops, {totals['ties']} tie cells"
+    print(line + (f", {len(used)} gates or flops in use." if used else '.'))
 
 
 if __name__ == '__main__':

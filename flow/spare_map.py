@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import re
 import sys
 
@@ -84,9 +85,10 @@ def read_netlist(path):
 
 
 class Design:
-    def __init__(self, instances, cells):
+    def __init__(self, instances, cells, limit=SUPPORT_LIMIT):
         self.instances = instances
         self.cells = cells
+        self.limit = limit
         self.driver = {}
         self.loads = {}
         for name, (master, pins) in instances.items():
@@ -107,7 +109,7 @@ class Design:
         return None if cell['sequential'] or cell['outputs'][pin] is None else name
 
     def support(self, net):
-        """Source nets of net's fan-in cone, or None past SUPPORT_LIMIT."""
+        """Source nets of net's fan-in cone, or None past the design's limit."""
         if net in self.supports:
             return self.supports[net]
         self.supports[net] = None
@@ -123,7 +125,7 @@ class Design:
                     found = None
                     break
                 found |= below
-                if len(found) > SUPPORT_LIMIT:
+                if len(found) > self.limit:
                     found = None
                     break
             found = frozenset(found) if found is not None else None
@@ -257,6 +259,34 @@ def marked_function(port):
     return names, names[0], function
 
 
+def urgent_function(port):
+    reader = f'u_kbuf_reader{port}'
+    sync = [f'{reader}.g_wr_sync[{bit}].u_sync.q' for bit in range(6)]
+    fetch = [f'{reader}.fetch_gray_q[{bit}]' for bit in range(6)]
+    names = [f'u_key_fetch.eligible[{port}]', f'{reader}.ready_q'] + sync + fetch
+
+    def function(registers):
+        key_avail = registers.value(f'{reader}.ready_q') & not_equal(
+            [registers.value(name) for name in sync], [registers.value(name) for name in fetch])
+        return key_avail & registers.value(names[0]) & registers.mask
+
+    return names, names[0], function
+
+
+# THE CHANGES
+# Each gates a net of key_fetch with the reader's mark: request leaves out
+# a marked port (design review RM-4), urgent needs the mark as it is now,
+# not only as eligible registered it (ME-1). "term" is what the new net
+# leaves out, so new = old & ~term.
+
+CHANGES = [
+    {'label': 'request', 'function': request_function, 'term_is_marked': True, 'net': 'rm4_request',
+     'rule': 'request & ~marked', 'order': 1},
+    {'label': 'urgent', 'function': urgent_function, 'term_is_marked': False, 'net': 'me1_urgent',
+     'rule': 'urgent & marked', 'order': 0},
+]
+
+
 # NET IDENTIFICATION
 # Candidates are the nets within CONE_DEPTH gates of the start register
 # whose fan-in cone stops at exactly the expression's registers. Each is
@@ -338,7 +368,7 @@ def read_def_components(path, sizes):
     units = 1000.0
     components = {}
     inside = False
-    pattern = re.compile(r'\s*-\s+(\S+)\s+(\S+)\s+\+\s+(PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)')
+    pattern = re.compile(r'\s*-\s+(\S+)\s+(\S+)\s+(?:\+\s+SOURCE\s+\w+\s+)?\+\s+(PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)')
     for line in open(path):
         match = re.match(r'UNITS DISTANCE MICRONS (\d+)', line)
         if match:
@@ -420,24 +450,23 @@ GATES = {
 
 
 # The chosen plan is evaluated on the nets found, over every combination of
-# the registers of both cones, against the RM-4 expression in the old
-# request net's sense.
+# the registers of both cones, against the change's expression in the old
+# net's sense.
 
-def check_plan(design, port, request_net, marked_net, plan):
-    request_names, _start, request = request_function(port)
+def check_plan(design, port, change, old_net, marked_net, plan):
+    old_names, _start, old = change['function'](port)
     marked_names, _start, marked = marked_function(port)
-    registers = Registers(design, sorted(set(request_names) | set(marked_names)))
+    registers = Registers(design, sorted(set(old_names) | set(marked_names)))
     values = dict(registers.patterns, mask=registers.mask)
-    nets = {'R': design.evaluate(request_net, values, {}), 'M': design.evaluate(marked_net, values, {})}
+    nets = {'R': design.evaluate(old_net, values, {}), 'M': design.evaluate(marked_net, values, {})}
     for kind, sources, output in plan:
         nets[output] = GATES[kind]({pin: nets[source] for pin, source in sources.items()}, registers.mask)
-    expected = request(registers) & ~marked(registers) & registers.mask
+    mark = marked(registers)
+    expected = old(registers) & (~mark if change['term_is_marked'] else mark) & registers.mask
     if nets['new'] not in (expected, expected ^ registers.mask):
-        raise MapError(f'request[{port}]: the spare plan does not give request & ~marked')
-    old_inverted = nets['R'] != request(registers)
-    new_inverted = nets['new'] != expected
-    if old_inverted != new_inverted:
-        raise MapError(f'request[{port}]: the spare plan inverts the loads of {request_net}')
+        raise MapError(f'{change["label"]}[{port}]: the spare plan does not give {change["rule"]}')
+    if (nets['R'] != old(registers)) != (nets['new'] != expected):
+        raise MapError(f'{change["label"]}[{port}]: the spare plan inverts the loads of {old_net}')
     return len(registers.order)
 
 
@@ -448,7 +477,7 @@ def driver_centre(design, components, net):
     return name, components[name][2]
 
 
-def choose(design, components, spares, used, request, marked):
+def choose(design, components, spares, used, change, request, marked):
     """Cheapest spare pair by the summed Manhattan length of every new connection.
 
     Ports take their spares in turn, each from those the ports before it left.
@@ -456,13 +485,14 @@ def choose(design, components, spares, used, request, marked):
     request_net = request['root']
     request_loads = design.loads.get(request_net, [])
     if not request_loads:
-        raise MapError(f'request[{request["port"]}]: net {request_net} has no loads to move')
+        raise MapError(f'{change["label"]}[{request["port"]}]: net {request_net} has no loads to move')
     request_driver = driver_centre(design, components, request_net)
     load_places = [components[name][2] for name, _pin in request_loads]
     best = None
     for marked_net, marked_inverted in sorted(marked['matches'].items()):
         marked_driver = driver_centre(design, components, marked_net)
-        plan = PLANS[(request['matches'][request_net], marked_inverted)]
+        term_inverted = marked_inverted if change['term_is_marked'] else not marked_inverted
+        plan = PLANS[(request['matches'][request_net], term_inverted)]
         first = [name for name in spares[plan[0][0]] if name not in used]
         second = [name for name in spares[plan[1][0]] if name not in used]
         for one in first:
@@ -482,15 +512,99 @@ def choose(design, components, spares, used, request, marked):
                 if best is None or cost < best[0]:
                     best = (cost, plan, cells, marked_net, marked_driver)
     if best is None:
-        raise MapError(f'request[{request["port"]}]: not enough free spare cells left')
+        raise MapError(f'{change["label"]}[{request["port"]}]: not enough free spare cells left')
     cost, plan, cells, marked_net, marked_driver = best
     used.update(cells)
-    checked = check_plan(design, request['port'], request_net, marked_net, plan)
+    checked = check_plan(design, request['port'], change, request_net, marked_net, plan)
     return {
         'checked': checked, 'cost': cost, 'plan': plan, 'cells': cells, 'request_driver': request_driver,
         'marked_net': marked_net, 'marked_inverted': marked['matches'][marked_net],
         'marked_driver': marked_driver, 'loads': request_loads,
     }
+
+
+# THE CHANGE IN THE NEW SYNTHESIS
+# The resynthesized RTL must form each change's expression, with the
+# functions of the layout's nets, as one net in the fan-out of its start
+# register. Its function is checked on every combination of the
+# registers of both cones, so the edits below make what synthesis made of
+# the RTL change, and the equivalence check then proves the whole netlist.
+
+def derive(design, port, change):
+    old_names, start, old = change['function'](port)
+    marked_names, _start, marked = marked_function(port)
+    registers = Registers(design, sorted(set(old_names) | set(marked_names)))
+    mark = marked(registers)
+    expected = old(registers) & (~mark if change['term_is_marked'] else mark) & registers.mask
+    sources = frozenset(registers.nets.values())
+    compiled = {}
+    found = []
+    for net in sorted(design.forward(registers.nets[start], CONE_DEPTH)):
+        if design.support(net) != sources:
+            continue
+        got = design.evaluate(net, dict(registers.patterns, mask=registers.mask), compiled)
+        if got in (expected, expected ^ registers.mask):
+            found.append(net)
+    if not found:
+        raise MapError(f'{change["label"]}[{port}]: the new synthesis forms no net {change["rule"]} within '
+                       f'{CONE_DEPTH} gates of {start}')
+    return {'nets': found, 'checked': len(registers.order)}
+
+
+# EDITS
+# Pin moves for the ECO stage, each with the net that the pin must be on
+# before it, and the routing of every net that changes. The old request
+# net keeps its wires from its driver, cut off at the loads that leave it,
+# and the marked net keeps all of its wires, so both only join the spare
+# input at the nearest point of their wires. The new nets are routed from
+# nothing, and so are the tie nets that lose a pin (design review SR-3).
+
+def edits(design, components, found, mapping, changes):
+    moves = []
+    routes = []
+    for port in range(PORTS):
+        for change in changes:
+            label = change['label']
+            choice = mapping[label][port]
+            old_net = found[label][port]['root']
+            new_net = f'{change["net"]}_{port}'
+            inner_net = f'{change["net"]}_{port}_inner'
+            nets = {'R': old_net, 'M': choice['marked_net'], 'inner': inner_net, 'new': new_net}
+            ties = []
+            for (_kind, sources, output), name in zip(choice['plan'], choice['cells']):
+                for pin, source in sources.items():
+                    tie = design.instances[name][1][pin]
+                    ties.append(tie)
+                    moves.append([name, pin, tie, nets[source]])
+                moves.append([name, 'Y', '', nets[output]])
+            for load, pin in choice['loads']:
+                moves.append([load, pin, old_net, new_net])
+            routes += [
+                {'net': old_net, 'mode': 'keep', 'port': port},
+                {'net': choice['marked_net'], 'mode': 'keep', 'port': port},
+                {'net': new_net, 'mode': 'fresh', 'port': port},
+                {'net': inner_net, 'mode': 'fresh', 'port': port},
+            ]
+            routes += [{'net': tie, 'mode': 'fresh', 'port': port} for tie in ties]
+    unique = []
+    for route in routes:
+        if route['net'] not in [item['net'] for item in unique]:
+            unique.append(route)
+    return moves, unique
+
+
+def write_tcl(path, moves, routes, label):
+    with open(path, 'w') as handle:
+        handle.write(f'# Written by flow/spare_map.py from {label}\n')
+        handle.write('set eco_metal_moves {\n')
+        for inst, pin, old, new in moves:
+            handle.write(f'  {{{inst} {pin} {{{old}}} {new}}}\n')
+        handle.write('}\n')
+        handle.write('set eco_metal_routes {\n')
+        for route in routes:
+            handle.write('  {' + ' '.join(f'{key} {{{" ".join(value) if isinstance(value, list) else value}}}'
+                                           for key, value in route.items()) + '}\n')
+        handle.write('}\n')
 
 
 # REPORT
@@ -499,9 +613,9 @@ def sense(inverted):
     return 'complement' if inverted else 'true'
 
 
-def report(design, components, found, mapping, paths):
+def report(design, components, found, mapping, paths, changes):
     lines = [
-        'RM-4 spare map: request = key_avail & ~restart_key & ~marked in key_fetch',
+        'Spare map of ' + ', '.join(f'{change["label"]} = {change["rule"]}' for change in changes) + ' in key_fetch',
         f'layout {paths.def_file}',
         f'netlist {paths.netlist}',
         '',
@@ -514,8 +628,9 @@ def report(design, components, found, mapping, paths):
         f'{"port":<5} {"signal":<8} {"net":<12} {"sense":<11} {"driver":<22} {"cone":>5} {"inputs":>6} {"checked":>8}  copies',
     ]
     for port in range(PORTS):
-        for item in (found['request'][port], found['marked'][port]):
-            net = item['root'] if item['label'] == 'request' else mapping[port]['marked_net']
+        items = [(found[change['label']][port], found[change['label']][port]['root']) for change in changes]
+        items.append((found['marked'][port], mapping[changes[0]['label']][port]['marked_net']))
+        for item, net in items:
             name = design.driver[net][0]
             master = design.instances[name][0].replace('sg13g2_', '')
             copies = [f'{"~" if inverted else ""}{other}' for other, inverted in sorted(item['matches'].items())
@@ -525,67 +640,70 @@ def report(design, components, found, mapping, paths):
                          f'{item["checked"]:>8}  {", ".join(copies) or "-"}')
     lines.append('')
     for port in range(PORTS):
-        others = found['request'][port]['others']
-        lines.append(f'port {port}: other nets within {CONE_DEPTH} gates of restart_key[{port}] that read every register '
-                     f'of request[{port}] and do not pass through {found["request"][port]["root"]}: '
-                     f'{", ".join(others) or "none"}')
+        for change in changes:
+            item = found[change['label']][port]
+            lines.append(f'port {port}: other nets within {CONE_DEPTH} gates of the start of {change["label"]}[{port}] '
+                         f'that read every register of it and do not pass through {item["root"]}: '
+                         f'{", ".join(item["others"]) or "none"}')
     lines += ['', 'SPARE CELLS']
     total_edits = 0
     total_cells = 0
     for port in range(PORTS):
-        request = found['request'][port]
-        choice = mapping[port]
-        request_net = request['root']
-        new_net = f'rm4_request_{port}'
-        inner_net = f'rm4_request_{port}_inner'
-        nets = {'R': request_net, 'M': choice['marked_net'], 'inner': inner_net, 'new': new_net}
-        kinds = ' + '.join(step[0].upper() for step in choice['plan'])
-        lines.append('')
-        lines.append(f'port {port}: request {request_net} ({sense(request["matches"][request_net])}), '
-                     f'marked {choice["marked_net"]} ({sense(choice["marked_inverted"])}), {kinds}, '
-                     f'{choice["cost"]:.0f} um of new connections')
-        spare_inputs = 0
-        at = {name: components[name][2] for name in choice['cells']}
-        for (kind, sources, output), name in zip(choice['plan'], choice['cells']):
-            master = components[name][0]
-            lines.append(f'  {name} ({master}) at ({at[name][0]:.1f}, {at[name][1]:.1f}) um')
-            for pin, source in sources.items():
-                tie = design.instances[name][1][pin]
-                if source == 'R':
-                    where = f'{distance(at[name], choice["request_driver"][1]):.0f} um from {choice["request_driver"][0]}'
-                elif source == 'M':
-                    where = f'{distance(at[name], choice["marked_driver"][1]):.0f} um from {choice["marked_driver"][0]}'
+        for change in changes:
+            label = change['label']
+            item = found[label][port]
+            choice = mapping[label][port]
+            old_net = item['root']
+            new_net = f'{change["net"]}_{port}'
+            inner_net = f'{change["net"]}_{port}_inner'
+            nets = {'R': old_net, 'M': choice['marked_net'], 'inner': inner_net, 'new': new_net}
+            kinds = ' + '.join(step[0].upper() for step in choice['plan'])
+            lines.append('')
+            lines.append(f'port {port}: {label} {old_net} ({sense(item["matches"][old_net])}), '
+                         f'marked {choice["marked_net"]} ({sense(choice["marked_inverted"])}), {kinds}, '
+                         f'{choice["cost"]:.0f} um of new connections')
+            spare_inputs = 0
+            at = {name: components[name][2] for name in choice['cells']}
+            for (_kind, sources, output), name in zip(choice['plan'], choice['cells']):
+                master = components[name][0]
+                lines.append(f'  {name} ({master}) at ({at[name][0]:.1f}, {at[name][1]:.1f}) um')
+                for pin, source in sources.items():
+                    tie = design.instances[name][1][pin]
+                    if source == 'R':
+                        where = f'{distance(at[name], choice["request_driver"][1]):.0f} um from {choice["request_driver"][0]}'
+                    elif source == 'M':
+                        where = f'{distance(at[name], choice["marked_driver"][1]):.0f} um from {choice["marked_driver"][0]}'
+                    else:
+                        other = choice['cells'][0]
+                        where = f'{distance(at[name], at[other]):.0f} um from {other}'
+                    lines.append(f'    {pin} <- {nets[source]}, {where}, leaves {tie}')
+                    spare_inputs += 1
+                if output == 'new':
+                    reach = [distance(at[name], components[load][2]) for load, _pin in choice['loads']]
+                    lines.append(f'    Y -> {new_net}, {len(reach)} loads at {min(reach):.0f} to {max(reach):.0f} um')
                 else:
-                    other = choice['cells'][0]
-                    where = f'{distance(at[name], at[other]):.0f} um from {other}'
-                lines.append(f'    {pin} <- {nets[source]}, {where}, leaves {tie}')
-                spare_inputs += 1
-            if output == 'new':
-                reach = [distance(at[name], components[load][2]) for load, _pin in choice['loads']]
-                lines.append(f'    Y -> {new_net}, {len(reach)} loads at {min(reach):.0f} to {max(reach):.0f} um')
-            else:
-                lines.append(f'    Y -> {inner_net}')
-        lines.append(f'  loads cut from {request_net} and moved to {new_net}:')
-        for load, pin in choice['loads']:
-            master = design.instances[load][0].replace('sg13g2_', '')
-            lines.append(f'    {load}/{pin} ({master}), '
-                         f'{distance(at[choice["cells"][1]], components[load][2]):.0f} um from {choice["cells"][1]}')
-        lines.append(f'  the new net is request & ~marked in the old net\'s sense on all 2^{choice["checked"]} '
-                     f'values of both cones\' registers')
-        edits = spare_inputs + 2 + len(choice['loads']) + 2
-        lines.append(f'  net edits: {edits} ({spare_inputs} spare inputs off their tie nets, 2 spare outputs '
-                     f'connected, {len(choice["loads"])} load pins moved, 2 nets created)')
-        total_edits += edits
-        total_cells += len(choice['cells'])
+                    lines.append(f'    Y -> {inner_net}')
+            lines.append(f'  loads cut from {old_net} and moved to {new_net}:')
+            for load, pin in choice['loads']:
+                master = design.instances[load][0].replace('sg13g2_', '')
+                lines.append(f'    {load}/{pin} ({master}), '
+                             f'{distance(at[choice["cells"][1]], components[load][2]):.0f} um from {choice["cells"][1]}')
+            lines.append(f'  the new net is {change["rule"]} in the old net\'s sense on all 2^{choice["checked"]} '
+                         f'values of both cones\' registers')
+            edits = spare_inputs + 2 + len(choice['loads']) + 2
+            lines.append(f'  net edits: {edits} ({spare_inputs} spare inputs off their tie nets, 2 spare outputs '
+                         f'connected, {len(choice["loads"])} load pins moved, 2 nets created)')
+            total_edits += edits
+            total_cells += len(choice['cells'])
     lines += [
         '',
         f'Total: {total_cells} spare cells, {total_edits} net edits. No cell is added, moved or resized: '
         'every spare used is FIXED',
         'in place and keeps its master, so only metal and via layers change.',
         '',
-        'Not checked here: the equivalence of a netlist with these edits to the RM-4 RTL, the timing of the',
+        'Not checked here: the equivalence of a netlist with these edits to the RTL, the timing of the',
         'new connections, and gates with cones over '
-        f'{SUPPORT_LIMIT} registers that could form request[p] inside a larger function.',
+        f'{SUPPORT_LIMIT} registers that could form a changed net inside a larger function.',
     ]
     return '\n'.join(lines)
 
@@ -597,6 +715,9 @@ def main():
     parser.add_argument('--liberty', required=True)
     parser.add_argument('--lef', required=True)
     parser.add_argument('--out')
+    parser.add_argument('--synth', help='the resynthesized netlist that must form the change')
+    parser.add_argument('--tcl', help='the pin moves and routes for the ECO stage')
+    parser.add_argument('--changes', nargs='+', default=['request'], help='request (RM-4), urgent (ME-1)')
     paths = parser.parse_args()
     sys.setrecursionlimit(20000)
 
@@ -605,17 +726,42 @@ def main():
         design = Design(read_netlist(paths.netlist), cells)
         components = read_def_components(paths.def_file, read_lef_sizes(paths.lef))
 
-        found = {'request': [], 'marked': []}
+        selected = [change for change in CHANGES if change['label'] in paths.changes]
+        if len(selected) != len(paths.changes):
+            raise MapError(f'unknown change in {paths.changes}')
+        found = {change['label']: [] for change in selected}
+        found['marked'] = []
         for port in range(PORTS):
-            found['request'].append(identify(design, 'request', port, request_function))
-            single_source(design, found['request'][port])
+            for change in selected:
+                found[change['label']].append(identify(design, change['label'], port, change['function']))
+                single_source(design, found[change['label']][port])
             found['marked'].append(identify(design, 'marked', port, marked_function))
 
         spares = free_spares(design, components)
         used = set()
-        mapping = [choose(design, components, spares, used, found['request'][port], found['marked'][port])
-                   for port in range(PORTS)]
-        text = report(design, components, found, mapping, paths)
+        # The changes that sit on the tighter paths take their spares first:
+        # urgent leads to the restart arbiter and the fetch, request only to
+        # the round robin.
+        mapping = {change['label']: [] for change in selected}
+        for change in sorted(selected, key=lambda change: change['order']):
+            for port in range(PORTS):
+                mapping[change['label']].append(choose(design, components, spares, used, change,
+                                                       found[change['label']][port], found['marked'][port]))
+        text = report(design, components, found, mapping, paths, selected)
+        if paths.synth:
+            synth = Design(read_netlist(paths.synth), cells, limit=2 * SUPPORT_LIMIT)
+            lines = ['', 'THE CHANGE IN THE NEW SYNTHESIS', f'netlist {paths.synth}']
+            for port in range(PORTS):
+                for change in selected:
+                    derived = derive(synth, port, change)
+                    lines.append(f'port {port}: {change["rule"]} is net {", ".join(derived["nets"])}, '
+                                 f'checked on all 2^{derived["checked"]} values of its registers')
+            text += '\n' + '\n'.join(lines)
+        if paths.tcl:
+            moves, routes = edits(design, components, found, mapping, selected)
+            write_tcl(paths.tcl, moves, routes, paths.def_file)
+            text += (f'\n\nEDITS\n{len(moves)} pin moves and {len(routes)} nets routed, '
+                     f'written to {paths.tcl}')
     except (MapError, OSError) as error:
         print(f'spare_map: {error}', file=sys.stderr)
         return 1
