@@ -51,9 +51,3 @@ proc wiring_fault_list {} {
   }
   return $faults
 }
-
-# A metal-only ECO may add no cell, so the router cures antennas with
-# metal bridges alone.
-proc metal_only_route_options {} {
-  return [list -bridge_antennas]
-}
