@@ -149,7 +149,8 @@ ECO_METAL_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HO
 ECO_METAL = python3 flow/eco_metal.py
 ECO_METAL_ARGS = $(addprefix --lef ,$(ECO_METAL_LEFS)) --layers "$(call ECO_METAL_SETTING,eco_metal_layers)"
 
-$(ECO_PNR)/6_eco.md5: $(PNR_SETTINGS) $(PNR_HOOKS) flow/corners.tcl $(ECO_SETTINGS) flow/eco_metal.py flow/eco_metal_route.tcl \
+$(ECO_PNR)/6_eco.md5: $(PNR_SETTINGS) $(PNR_HOOKS) tools/metal_eco_hooks.tcl flow/corners.tcl $(ECO_SETTINGS) \
+  flow/eco_metal.py flow/eco_metal_route.tcl \
   flow/eco_metal.tcl flow/eco_dont_touch.tcl $(ECO_PNR)/eco_patch.tcl $(ECO_START)/final.def $(ECO_START)/8_final.odb \
   $(PNR_SDC) $(PNR_LAYOUT_SDC) $(PNR_RC) $(PNR_RULES)
 ifneq ($(abspath $(PNR_DIR)),$(abspath $(ECO_PNR)))
@@ -162,7 +163,8 @@ $(ECO_PNR)/6_route.odb: $(ECO_PNR)/6_eco.md5
 	&& $(ECO_METAL) prepare --start $(ECO_START)/final.def --edits $(ECO_PNR)/eco_patch.tcl $(ECO_METAL_ARGS) \
 	  --margin $(call ECO_METAL_SETTING,eco_hold_margin) --patched $(ECO_PNR)/6_eco_patched.def \
 	  --scratch $(ECO_PNR)/6_eco_scratch.def --plan $(ECO_PNR)/6_eco_plan.json >> $$log 2>&1 \
-	  && PNR_DIR=$(ECO_PNR) ECO_SETTINGS=$(ECO_SETTINGS) ECO_SCRATCH_DEF=$(ECO_PNR)/6_eco_scratch.def \
+	  && PNR_DIR=$(ECO_PNR) ECO_SETTINGS=$(ECO_SETTINGS) ECO_HOOKS=tools/metal_eco_hooks.tcl \
+	    ECO_SCRATCH_DEF=$(ECO_PNR)/6_eco_scratch.def \
 	    ECO_ROUTED_DEF=$(ECO_PNR)/6_eco_routed.def ECO_SCRATCH_DRC=$(ECO_PNR)/6_eco_scratch_drc.rpt \
 	    $(PNR_RUN) flow/eco_metal_route.tcl >> $$log 2>&1 \
 	  && $(ECO_METAL) splice --patched $(ECO_PNR)/6_eco_patched.def --routed $(ECO_PNR)/6_eco_routed.def \

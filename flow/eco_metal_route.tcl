@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] config.tcl]
 source $::env(ECO_SETTINGS)
 source $::env(PNR_HOOKS)
+source $::env(ECO_HOOKS)
 set_thread_count $thread_count
 
 # SCRATCH LAYOUT
