@@ -388,12 +388,15 @@ fault).
        back as running keys goes in their stream as a running key (45 cycles
        after a ``dsc_ready`` stall in the reader's run).
      - medium
-     - The interface document states it. Blocking a marked port's running
-       fetches was written, but the ECO's netlist edits for it were not
-       proven equal to the RTL (the equivalence check found ``u_kbuf2``'s
-       read address different), so the change was not taken.
-     - ``key_fetch`` unit testbench: a marked port's running fetch only
-       while its own key before is untaken
+     - Release 1.2 stated it in the interface document: the ECO's netlist
+       edits for blocking a marked port's running fetches were not proven
+       equal to the RTL (the equivalence check found ``u_kbuf2``'s read
+       address different). Release 1.4 makes the change, ``request =
+       key_avail & ~restart_key & ~marked``, in metal on release 1.3's
+       spare cells (metal ECO review, ME-1 to ME-6).
+     - release 1.4: the ``collision`` run's RM-4 case and the
+       ``key_fetch`` unit testbench of release 1.4 (no running fetch of a
+       marked port)
 
 Recovery and spare cell review
 ------------------------------
@@ -509,6 +512,96 @@ runs, run 15) carries all of them.
        drops or moves the grid points there.
      - the route's congestion report, counted around each cluster (not
        yet a check of the flow)
+
+Metal ECO review
+----------------
+
+Release 1.4's RTL change and its edit list on release 1.3's spare cells
+went to a reader who had no part in them, with the requirements, the RM-4
+row, the RTL patch and the spare map's report and pin moves, before the ECO
+was routed. The reader worked a port reset in the cycle where the new term
+changes (in a unit simulation of one reader with ``key_fetch``, the core
+seeing the reset 0, 1 or 2 cycles before the pointer), the new rule
+against the restart arbiter and RM-1 to RM-3 (a copy of release 1.2's
+``key_fetch`` unit testbench that fails on any running fetch of a marked
+port), scan shift and capture through the used spares, setup at the slow
+corner and hold at the fast one in both modes with the pin moves applied
+to a copy of release 1.3's database and estimated parasitics for the
+changed nets, and each tie net that loses a pin. It proved the pin moves
+applied to release 1.3's netlist equal to the patched RTL with scan held
+off. Its timing before routing left at least 1.72 ns of setup and 0.52 ns
+of hold on the paths through the spares. No tie net has a pin reached
+only through a cut pin. The reader did not route the edits or run DRC,
+LVS or antenna checks, and its own planted equivalence fault (one load
+left on the old net) did not conclude within 660 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - ME-1
+     - RM-1's case with the reset seen one cycle before the pointer:
+       ``marked`` is high for that cycle only, RM-4's term blocks the
+       running fetch, and in the next cycle the registered ``eligible``
+       still holds, so the key from before the reset goes with the restart
+       priority (three restart fetches against two). Release 1.3 has the
+       same hole when the round robin skips that cycle.
+     - serious
+     - ``urgent = key_avail & eligible & marked``: the restart priority
+       also needs the mark as it is now. The spare map makes it with two
+       more spare gates per port, 16 spare cells in all.
+     - equivalence of the final netlist with the patched RTL; the late
+       pointer unit simulation of the review
+   * - ME-2
+     - The interface document and release 1.2's ``key_fetch`` unit
+       testbench still let a marked port's keys go in its running stream
+       when it is alone or behind its own fetched key: its ``port alone``
+       case fails three times on release 1.4. Those keys now go with the
+       restart priority, 12 cycles apart, and each drops the untaken keys
+       of other ports. The bound of 34 + 12n holds.
+     - medium
+     - The interface document (Restart keys) states the new rule and the
+       drops; the RM-4 row names release 1.4's checks.
+     - the ``key_fetch`` unit testbench of release 1.4
+   * - ME-3
+     - Release 1.2's ``key_fetch`` unit testbench reports 757 corrupted or
+       misordered keys on release 1.3's and release 1.4's RTL, so no
+       ``key_fetch`` unit testbench passed on the released RTL.
+     - medium
+     - Release 1.2's bench leaves the ``scan_en`` port that release 1.3
+       added unconnected, so the word registers' clock gates see an
+       unknown test enable. Release 1.4's bench ties it low and passes.
+     - ``make eco3_unit`` and its planted fault
+   * - ME-4
+     - The edit list keeps the old request net's wires: every load leaves
+       it, so the wires stay as a dead end on the driver (29.5 fF and a
+       227 um branch on port 0).
+     - minor
+     - The ECO stage takes up every old wire that no longer joins two
+       pins, on Via3 and Metal4 too where the old wire reached its loads
+       there, and fails on any dead end, open or ring.
+     - wiring faults of the ECO stage, sign-off ``routing``
+   * - ME-5
+     - The spare cells and tie nets are dont_touch in release 1.3's
+       database, and a DEF carries no dont_touch.
+     - minor
+     - The ECO stage lists every dont_touch cell and net of the start
+       database (3,213) and sets them again on the spliced layout.
+     - the ECO stage's log
+   * - ME-6
+     - The interface document says that a key committed before a reset is
+       a running key however late its pointer is seen. With the reset seen
+       two cycles before the pointer, every release gives it the restart
+       priority. The requirements make that unreachable, since a port's
+       clock stops before its reset.
+     - minor
+     - The interface document says at most one cycle, and why.
+     - none beyond ME-1's
 
 Clock gate review
 -----------------

@@ -744,18 +744,36 @@ reset.
   is the next restart key and follows it in the port's order. A pointer that
   the core sees move only after the second reset has reached it still marks
   the key of the first reset. A key committed just before a reset that found
-  no restart key waiting is a running key, however late its pointer is seen.
-- Keys from before the reset that still wait when the restart key is
-  committed are fetched ahead of it, in the port's order. With keys of other
-  ports waiting they go with the restart priority, one every 12 cycles,
-  because each must be taken before the next can be due. With no other key
-  waiting, or behind a key of the port that is already fetched, they and the
-  restart key are fetched in the port's running stream, 8 cycles apart. The
-  restart key then shows at most 34 + 12n cycles after its commit, with n such
-  keys (46 for one). With ``dsc_ready`` at 1 and frames at the minimum
-  Ethernet spacing a key from before the reset is decided long before the
-  next frame commits, so this needs a stall of the descriptor port or several
-  restart keys of other ports ahead of the old key.
+  no restart key waiting is a running key when the core sees its pointer at
+  most one cycle after it sees the reset. The port's clock stops before its
+  reset is asserted, so the pointer is never later.
+- Keys from before the reset that still wait when the port is marked are
+  fetched ahead of its restart key, in the port's order, and each goes with
+  the restart priority: from release 1.4 a marked port takes no running
+  fetch. They go one every 12 cycles, because each must be taken before the
+  next can be due, and each fetch drops the keys of other ports that
+  ``ident`` has not taken. The restart key then shows at most 34 + 12n
+  cycles after its commit, with n such keys (46 for one). With
+  ``dsc_ready`` at 1 and frames at the minimum Ethernet spacing a key from
+  before the reset is decided long before the next frame commits, so this
+  needs a stall of the descriptor port or several restart keys of other
+  ports ahead of the old key.
+- Releases 1.1 to 1.3 fetched such keys in the port's running stream, 8
+  cycles apart, when no key of another port waited or behind a key of the
+  port that was already fetched, and a restart key behind them could go in
+  that stream as a running key (45 cycles after a ``dsc_ready`` stall,
+  design review RM-4). With a restart key of another port committed after
+  it, that restart key was dropped and took up to 49 cycles with one key
+  ahead (46 allowed).
+- Restart keys go oldest first by the cycle in which their port becomes
+  due, not by their commit. A port with a key from before its reset that
+  was fetched as a running key before the core saw the restart key's
+  commit becomes due only once that key is taken. When ``dsc_ready``
+  returns just before the commit and the restart keys of two other ports
+  commit 3 to 7 cycles after it, those ports can become due first, drop
+  the older key and go ahead. The restart key then takes up to 64 cycles
+  behind two keys of its own port (58 allowed) and 76 behind three (70
+  allowed). This is listed as open.
 - Restart keys of several ports go oldest first, as in the table below.
 
 .. list-table:: worst latency of a restart key, ``dsc_ready`` 1
