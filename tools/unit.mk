@@ -2,7 +2,8 @@
 
 # A bench set is its bench list, the folder of its benches and file lists,
 # its build folder and the RTL folder that its file lists name. Release 1.0's
-# set is the default, and eco2_unit runs the same rules on release 1.2's.
+# set is the default, and eco2_unit and eco3_unit run the same rules on
+# release 1.2's and 1.4's.
 UNIT_DIR = $(BUILD)/unit
 UNIT_THREADS = 4
 UNIT_BENCHES = cfg_unit_tb dsc_queue_tb ident_tb kbuf_reader_tb key_fetch_tb rmw_engine_tb rx_front_tb timeout_sweep_tb
@@ -81,3 +82,18 @@ eco2_unit: eco2_sources
 
 eco2_unit_fault: eco2_sources
 	@$(MAKE) --no-print-directory unit_fault $(ECO2_UNIT_SET)
+
+# RELEASE 1.4
+# Release 1.4's key_fetch bench and the late pointer bench of one reader
+# with key_fetch (design review ME-1), on the patched copy under
+# build/eco3/src/rtl
+ECO3_UNIT_SET = UNIT_BENCHES="key_fetch_tb late_pointer_tb" UNIT_BENCH_DIR=tests/unit/eco3 \
+  UNIT_DIR=$(BUILD)/eco3/unit UNIT_RTL=build/eco3/src/rtl UNIT_LABEL=eco3_unit
+
+.PHONY: eco3_unit eco3_unit_fault
+
+eco3_unit: eco3_sources
+	@$(MAKE) --no-print-directory unit $(ECO3_UNIT_SET)
+
+eco3_unit_fault: eco3_sources
+	@$(MAKE) --no-print-directory unit_fault $(ECO3_UNIT_SET)
