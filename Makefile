@@ -36,14 +36,22 @@ signoff-eco2-bench:
 signoff-r13-bench: r13_sources
 	signoff run signoff/frer_r13.toml --only $(CI_SIGNOFF_CHECKS) -j $(NPROC) --out $(BUILD)/signoff/frer_r13_bench
 
+# Release 1.4's patched RTL and testbench under its configuration
+.PHONY: signoff-eco3-bench
+signoff-eco3-bench: eco3_sources
+	signoff run signoff/frer_eco3.toml --only $(CI_SIGNOFF_CHECKS) -j $(NPROC) --out $(BUILD)/signoff/frer_eco3_bench
+
 signoff-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/pnr/4_place.def
 
 # CI
 
-CI_STEPS = signoff-bench signoff-eco-bench signoff-eco2-bench signoff-r13-bench model-selftest unit unit_fault \
-  eco2_unit eco2_unit_fault sim_restart_fault synth place check_floorplan test_check_floorplan equivalence signoff-early \
-  r13_place r13_check_floorplan
+# Release 1.4's RTL holds release 1.3's patch, so its bench, coverage and
+# mutants stand for both in CI, which keeps to about 20 minutes; release
+# 1.3's own run is in the release run (signoff-all).
+CI_STEPS = signoff-bench signoff-eco-bench signoff-eco2-bench signoff-eco3-bench model-selftest unit unit_fault \
+  eco2_unit eco2_unit_fault eco3_unit eco3_unit_fault sim_restart_fault synth place check_floorplan test_check_floorplan \
+  equivalence signoff-early r13_place r13_check_floorplan
 
 .PHONY: ci
 ci:
@@ -56,14 +64,15 @@ ci:
 	test $$fail -eq 0
 
 # FULL SIGN-OFF
-# Release 1.3, the hand-off: every stage from synthesis to the GDS and the
-# hand-off views, the sign-off command, the worst paths and the own checks
-# on the final layout (r13/r13.mk). Each own check runs beside a copy of
-# its input with a planted fault. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv.
+# Release 1.4, the hand-off: release 1.3's layout, the metal-only ECO on it,
+# its final, GDS and view stages, the sign-off command, the worst paths and
+# the own checks on the final layout (eco3/eco3.mk). Each own check runs
+# beside a copy of its input with a planted fault. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv.
 .PHONY: signoff signoff-r10 r10_layout r10_signoff_run path_excerpt eco_signoff eco_layout_all eco_signoff_run \
   signoff-all
-signoff: r13_signoff
+signoff: r13_layout_all
+	@$(MAKE) --no-print-directory eco3_signoff
 
 # Release 1.0
 SIGNOFF_OWN = check_floorplan test_check_floorplan check_clocks test_check_clocks \
@@ -103,24 +112,25 @@ eco_signoff_run:
 	$(MAKE) --no-print-directory eco_signoff_own || status=1; \
 	exit $$status
 
-# ALL FOUR RELEASES
+# ALL FIVE RELEASES
 # The layouts are built one after the other, since each ECO starts from the
-# release before it. The four sign-off runs and their own checks then go
+# release before it. The five sign-off runs and their own checks then go
 # side by side, each on RELEASE_NPROC threads, with a log of its own. Only
-# release 1.3 takes SIGNOFF_FLAGS: releases 1.0 to 1.2 rebuild to run 14's
-# layouts and their record checks compare against run 14's figures, and
+# release 1.4 takes SIGNOFF_FLAGS: releases 1.0 to 1.3 rebuild to run 16's
+# layouts and their record checks compare against run 16's figures, and
 # one writer keeps runs/signoff.csv whole.
 RELEASE_NPROC ?= 4
-RELEASE_RUNS = r10_signoff_run eco_signoff_run eco2_signoff_run r13_signoff_run
+RELEASE_RUNS = r10_signoff_run eco_signoff_run eco2_signoff_run r13_signoff_run eco3_signoff_run
 
 signoff-all:
 	$(MAKE) --no-print-directory r10_layout
 	$(MAKE) --no-print-directory eco_layout_all
 	$(MAKE) --no-print-directory eco_layout_all ECO=eco2
 	$(MAKE) --no-print-directory r13_layout_all
+	$(MAKE) --no-print-directory eco3_layout_all
 	@mkdir -p $(BUILD)/logs
 	@for run in $(RELEASE_RUNS); do \
-	  flags=; [ $$run = r13_signoff_run ] && flags="$(SIGNOFF_FLAGS)"; \
+	  flags=; [ $$run = eco3_signoff_run ] && flags="$(SIGNOFF_FLAGS)"; \
 	  ( $(MAKE) --no-print-directory $$run NPROC=$(RELEASE_NPROC) SIGNOFF_FLAGS="$$flags" > $(BUILD)/logs/$$run.log 2>&1; \
 	    echo $$? > $(BUILD)/logs/$$run.status ) & \
 	done; wait

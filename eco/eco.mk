@@ -24,8 +24,8 @@ ECO_START_RELEASE = 1.3
 ECO_SCAN_SPREAD = 0
 ECO_METAL_ONLY = 1
 # The nets of key_fetch that the RTL patch changes (flow/spare_map.py):
-# request for design review RM-4, urgent for ME-1
-ECO_SPARE_CHANGES = request urgent
+# request for design review RM-4, eligible for ME-1
+ECO_SPARE_CHANGES = request eligible
 # Release 1.3's own checks of cells and decap, pointed at the ECO's layout,
 # and its floorplan and placement for the floorplan check's faults
 ECO_OWN_EXTRA = r13_check_decap r13_test_check_decap r13_check_cells r13_test_check_cells

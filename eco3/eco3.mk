@@ -12,7 +12,7 @@ $(addprefix eco3_,$(ECO3_SOURCE_STAGES)):
 
 # Each layout target first makes release 1.3's final layout, which the ECO
 # starts from.
-ECO3_LAYOUT_STAGES = netlist layout final gds views equivalence check_floorplan test_check_floorplan signoff_own pictures
+ECO3_LAYOUT_STAGES = netlist layout final gds views equivalence check_floorplan test_check_floorplan signoff_own
 
 .PHONY: $(addprefix eco3_,$(ECO3_LAYOUT_STAGES))
 
@@ -57,3 +57,49 @@ eco3_equivalence_fault: eco3_final
 	@grep -q 'NOT-EQUIVALENT' $(ECO3_EQ_FAULT)/eq.log \
 	  || { echo "eco3_equivalence_fault: the check failed for another reason"; tail -n 20 $(ECO3_EQ_FAULT)/eq.log; exit 1; }
 	@echo "eco3_equivalence_fault: $$(grep -o 'Verdict: NOT-EQUIVALENT[^:]*' $(ECO3_EQ_FAULT)/eq.log | head -1)"
+
+# PICTURES
+# The final layout with the spare cells in use and the routed nets
+# highlighted, over the die and over the ECO's area.
+ECO3_PNR = $(BUILD)/eco3/pnr
+.PHONY: eco3_pictures
+eco3_pictures: eco3_final
+	@mkdir -p $(ECO3_PNR)/images
+	PNR_PICTURE_DEF=$(ECO3_PNR)/final.def PNR_PICTURE_DIE=$(ECO3_PNR)/images/eco3_die.png \
+	  PNR_PICTURE_AREA=$(ECO3_PNR)/images/eco3_area.png \
+	  PNR_PICTURE_NETS="$$(jq -r '.[].net' $(ECO3_PNR)/6_eco_plan.json | tr '\n' ' ')" \
+	  PNR_PICTURE_CELLS="$$(sed -n 's/^ *{\(spare_[^ ]*\) Y .*/\1/p' $(ECO3_PNR)/eco_patch.tcl | tr '\n' ' ')" \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -threads $(PNR_THREADS) flow/eco_picture.tcl \
+	  > $(ECO3_PNR)/images/eco_picture.log 2>&1 \
+	  && test -s $(ECO3_PNR)/images/eco3_area.png || { tail -n 30 $(ECO3_PNR)/images/eco_picture.log; exit 1; }
+
+# SIGN-OFF OF RELEASE 1.4
+# The layout and its reports, then sign-off, the worst paths and the own
+# checks: those of the ECO stages (eco/eco.mk) with release 1.3's cell and
+# decap checks, release 1.3's spare map and its fault on the new layout,
+# and the equivalence fault.
+.PHONY: eco3_layout_all eco3_signoff_run eco3_signoff
+eco3_layout_all:
+	$(MAKE) --no-print-directory eco3_final eco3_gds eco3_views eco3_equivalence eco3_paths eco3_spare_list \
+	  eco3_pictures
+
+ECO3_OWN_MORE = r13_spare_map r13_test_spare_map
+
+eco3_signoff_run:
+	@status=0; signoff run signoff/frer_eco3.toml -j $(NPROC) $(SIGNOFF_FLAGS) || status=1; \
+	python3 flow/path_excerpt.py $(BUILD)/signoff/frer_eco3/timing > $(BUILD)/signoff/path_excerpt_eco3.txt \
+	  && cat $(BUILD)/signoff/path_excerpt_eco3.txt || status=1; \
+	$(MAKE) --no-print-directory eco_signoff_own ECO=eco3 || status=1; \
+	pass=0; fail=0; \
+	for step in $(ECO3_OWN_MORE); do \
+	  if $(MAKE) --no-print-directory $$step R13_PNR=$(BUILD)/eco3/pnr; then pass=$$((pass + 1)); echo "eco3 own $$step: pass"; \
+	  else fail=$$((fail + 1)); echo "eco3 own $$step: FAIL"; fi; \
+	done; \
+	if $(MAKE) --no-print-directory eco3_equivalence_fault; then pass=$$((pass + 1)); echo "eco3 own eco3_equivalence_fault: pass"; \
+	else fail=$$((fail + 1)); echo "eco3 own eco3_equivalence_fault: FAIL"; fi; \
+	echo "eco3 own checks beyond the ECO stages': $$pass passed, $$fail failed"; \
+	test $$fail -eq 0 || status=1; \
+	exit $$status
+
+eco3_signoff: eco3_layout_all
+	@$(MAKE) --no-print-directory eco3_signoff_run

@@ -9,6 +9,10 @@ class EcoError(Exception):
     pass
 
 
+class Apart(EcoError):
+    pass
+
+
 # LEF
 
 def read_lef(paths):
@@ -80,6 +84,7 @@ class Def:
         self.lines = open(path).read().splitlines()
         self.units = 1000
         self.components = {}
+        self.written = {}        # names as the DEF writes them, escapes and all
         self.nets = {}
         self.order = []
         start = end = None
@@ -107,10 +112,12 @@ class Def:
                 if match:
                     name, master, _status, x, y, orient = match.groups()
                     self.components[name.replace('\\', '')] = (master, int(x), int(y), orient)
+                    self.written[name.replace('\\', '')] = name
             elif section == 'nets':
                 entry.append(line)
                 if line.rstrip().endswith(';'):
                     net = parse_net(' '.join(entry))
+                    self.written[net['name']] = net.pop('written')
                     self.nets[net['name']] = net
                     self.order.append(net['name'])
                     entry = []
@@ -138,7 +145,7 @@ class Def:
                 handle.write(line + '\n')
             handle.write(f'NETS {len(nets)} ;\n')
             for net in nets:
-                handle.write(format_net(net) + '\n')
+                handle.write(format_net(net, self.written) + '\n')
             handle.write('END NETS\n')
             for line in self.tail:
                 handle.write(line + '\n')
@@ -161,13 +168,14 @@ def parse_net(text):
         head = rest
     pins = re.findall(r'\(\s*(\S+)\s+(\S+)\s*\)', head.split('+')[0])
     properties = '+' + head.split('+', 1)[1] if '+' in head else ''
-    return {'name': name, 'pins': [list(pin) for pin in pins], 'properties': properties.strip(),
+    return {'name': name.replace('\\', ''), 'written': name,
+            'pins': [[inst.replace('\\', ''), pin] for inst, pin in pins], 'properties': properties.strip(),
             'routing': routing}
 
 
-def format_net(net):
-    pins = ' '.join(f'( {inst} {pin} )' for inst, pin in net['pins'])
-    text = f'    - {net["name"]} {pins} {net["properties"]}'.rstrip()
+def format_net(net, written):
+    pins = ' '.join(f'( {written.get(inst, inst)} {pin} )' for inst, pin in net['pins'])
+    text = f'    - {written.get(net["name"], net["name"])} {pins} {net["properties"]}'.rstrip()
     for number, element in enumerate(net['routing']):
         text += ('\n      + ROUTED ' if number == 0 else '\n      NEW ') + element
     return text + ' ;'
@@ -343,7 +351,7 @@ def keep_wires(layout, macros, widths, vias, name, routing, kept_pins, lost_pins
                 parent[find(index)] = find(('pin', number))
     roots = {find(('pin', number)) for number in range(len(kept))}
     if len(kept) > 1 and len(roots) != 1:
-        raise EcoError(f'net {name}: its kept wires fall into {len(roots)} pieces between its pins')
+        raise Apart(f'its kept wires fall into {len(roots)} pieces between its pins after the cut')
     orphans = {index for index in alive if find(index) not in roots}
     if orphans - changeable:
         raise EcoError(f'net {name}: a piece cut loose lies on a layer that stays')
@@ -380,7 +388,7 @@ def read_edits(path):
     return result['eco_metal_moves'], routes
 
 
-def special_entry(name, pins, use, element_list, widths, vias, units):
+def special_entry(name, pins, use, element_list, widths, vias, units, written):
     """Held wires as a special net: each wire a rectangle, each via a via."""
     rects = []
     paths = []
@@ -399,8 +407,8 @@ def special_entry(name, pins, use, element_list, widths, vias, units):
             if (x2 - x1) % 2 and (y2 - y1) % 2:
                 x2 += 5
             rects.append(f'+ RECT {layer} ( {x1} {y1} ) ( {x2} {y2} )')
-    connections = ' '.join(f'( {inst} {pin} )' for inst, pin in pins)
-    text = f'    - {name} {connections} {use}'
+    connections = ' '.join(f'( {written.get(inst, inst)} {pin} )' for inst, pin in pins)
+    text = f'    - {written.get(name, name)} {connections} {use}'
     if paths:
         text += '\n      + ROUTED ' + '\n      NEW '.join(paths)
     if rects:
@@ -471,8 +479,16 @@ def prepare(arguments):
         kept_pins = [pin for pin in nets[name]['pins'] if pin in before]
         lost_pins = [pin for pin in before if pin not in nets[name]['pins']]
         new_pins = [pin for pin in nets[name]['pins'] if pin not in before]
-        routing, shapes, counts = keep_wires(layout, macros, widths, vias, name, layout.nets[name]['routing'],
-                                             kept_pins, lost_pins, layers)
+        # Where the cut leaves the remaining pins apart, the net is routed
+        # again from nothing.
+        try:
+            routing, shapes, counts = keep_wires(layout, macros, widths, vias, name, layout.nets[name]['routing'],
+                                                 kept_pins, lost_pins, layers)
+        except Apart as error:
+            nets[name]['routing'] = []
+            plan.append({'net': name, 'mode': 'fresh', 'pins': nets[name]['pins']})
+            report.append(f'{name} (fresh): {error}')
+            continue
         nets[name]['routing'] = routing
         mode, route_pins = 'extend', nets[name]['pins']
         plan.append({'net': name, 'mode': mode, 'pins': route_pins, 'new_pins': new_pins,
@@ -502,7 +518,7 @@ def prepare(arguments):
             continue
         use = re.search(r'\+ USE \w+', net['properties'])
         special.append(special_entry(name, net['pins'], use.group(0) if use else '+ USE SIGNAL', net['routing'],
-                                     widths, vias, layout.units))
+                                     widths, vias, layout.units, layout.written))
     layout.write(arguments.scratch, scratch, special)
     with open(arguments.plan, 'w') as handle:
         json.dump(plan, handle, indent=1)

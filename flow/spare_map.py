@@ -273,17 +273,29 @@ def urgent_function(port):
     return names, names[0], function
 
 
+def eligible_function(port):
+    names = [f'u_key_fetch.eligible[{port}]']
+
+    def function(registers):
+        return registers.value(names[0])
+
+    return names, names[0], function
+
+
 # THE CHANGES
 # Each gates a net of key_fetch with the reader's mark: request leaves out
-# a marked port (design review RM-4), urgent needs the mark as it is now,
-# not only as eligible registered it (ME-1). "term" is what the new net
-# leaves out, so new = old & ~term.
+# a marked port (design review RM-4), and urgent needs the mark as it is
+# now, not only as eligible registered it (ME-1). eligible feeds nothing
+# but urgent in the RTL, so ME-1 gates the register's output, which reaches
+# every gate that synthesis formed urgent in. "term" is what the new net
+# leaves out, so new = old & ~term. derive names the function that the new
+# synthesis must form where it differs from the edit's own.
 
 CHANGES = [
     {'label': 'request', 'function': request_function, 'term_is_marked': True, 'net': 'rm4_request',
      'rule': 'request & ~marked', 'order': 1},
-    {'label': 'urgent', 'function': urgent_function, 'term_is_marked': False, 'net': 'me1_urgent',
-     'rule': 'urgent & marked', 'order': 0},
+    {'label': 'eligible', 'function': eligible_function, 'term_is_marked': False, 'net': 'me1_eligible',
+     'rule': 'eligible & marked', 'order': 0, 'derive': (urgent_function, 'urgent & marked')},
 ]
 
 
@@ -470,6 +482,11 @@ def check_plan(design, port, change, old_net, marked_net, plan):
     return len(registers.order)
 
 
+def functional_loads(design, net):
+    """Loads of net but for scan pins, which stay on the register's output."""
+    return [(name, pin) for name, pin in design.loads.get(net, []) if pin not in ('SCD', 'SCE')]
+
+
 def driver_centre(design, components, net):
     name = design.driver[net][0]
     if name not in components:
@@ -483,7 +500,7 @@ def choose(design, components, spares, used, change, request, marked):
     Ports take their spares in turn, each from those the ports before it left.
     """
     request_net = request['root']
-    request_loads = design.loads.get(request_net, [])
+    request_loads = functional_loads(design, request_net)
     if not request_loads:
         raise MapError(f'{change["label"]}[{request["port"]}]: net {request_net} has no loads to move')
     request_driver = driver_centre(design, components, request_net)
@@ -531,7 +548,9 @@ def choose(design, components, spares, used, change, request, marked):
 # the RTL change, and the equivalence check then proves the whole netlist.
 
 def derive(design, port, change):
-    old_names, start, old = change['function'](port)
+    function, rule = change.get('derive', (change['function'], change['rule']))
+    change = dict(change, rule=rule)
+    old_names, start, old = function(port)
     marked_names, _start, marked = marked_function(port)
     registers = Registers(design, sorted(set(old_names) | set(marked_names)))
     mark = marked(registers)
@@ -548,7 +567,7 @@ def derive(design, port, change):
     if not found:
         raise MapError(f'{change["label"]}[{port}]: the new synthesis forms no net {change["rule"]} within '
                        f'{CONE_DEPTH} gates of {start}')
-    return {'nets': found, 'checked': len(registers.order)}
+    return {'nets': found, 'checked': len(registers.order), 'rule': rule}
 
 
 # EDITS
@@ -754,7 +773,7 @@ def main():
             for port in range(PORTS):
                 for change in selected:
                     derived = derive(synth, port, change)
-                    lines.append(f'port {port}: {change["rule"]} is net {", ".join(derived["nets"])}, '
+                    lines.append(f'port {port}: {derived["rule"]} is net {", ".join(derived["nets"])}, '
                                  f'checked on all 2^{derived["checked"]} values of its registers')
             text += '\n' + '\n'.join(lines)
         if paths.tcl:
