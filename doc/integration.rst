@@ -106,7 +106,7 @@ register's latency, so those differ by the same offset. No port's slack
 through the Liberty model differs from the block's own by more than the
 tolerance.
 
-Release 1.3 is the hand-off. It lays release 1.2's RTL, with clock gates
+Release 1.3 lays release 1.2's RTL, with clock gates
 on the registers that load seldom, out afresh by release 1.0's flow
 (Layout runs, run 16). Its views are written the same way into
 ``build/r13/pnr/views`` by ``make r13_views``. Sign-off's frozen check holds
@@ -125,7 +125,47 @@ only its cluster's reset pins. The layout note (section Spare cells) gives
 the scheme, and ``make r13_spare_map`` shows the nets and cells of one
 such change.
 
-.. include:: spare_cells.rst
+Release 1.4 is the hand-off. It makes design review RM-4 and ME-1 on
+release 1.3's layout in metal alone (Layout runs, run 17), and its views
+are written into ``build/eco3/pnr/views`` by ``make eco3_views``. Every
+cell of release 1.3, fill and decap included, keeps its master, place and
+orientation, and sign-off's frozen check holds base layers, clock tree,
+ports, pins, pin order and outline against release 1.3, so the chains and
+their lengths are release 1.3's. The masks that change from release 1.3
+are Metal1, Via1, Metal2, Via2 and Metal3, which carry the new wires and
+the cuts, and Via3 and Metal4, which only lose the old wires of six edited
+nets. Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 and every
+base layer stay as release 1.3 drew them. The timing views change where
+the edited paths run.
+
+A spare cell is taken in metal by the ECO stage of ``eco/eco.mk``
+(``ECO=eco3``):
+
+- The spare map (``flow/spare_map.py``) finds the nets of the change in
+  the final netlist by register names and cone structure, checks the new
+  function on every combination of the cone's registers, checks that the
+  resynthesized RTL forms the same function, and picks free spare gates
+  (FIXED, output open, inputs on spare tie nets) by the length of the new
+  wires. It writes the pin moves, each with the net that the pin leaves.
+- The stage applies the moves to the start layout's DEF. A spare input
+  leaves its tie net, and the tie net is routed again with the pins that
+  stay on it, so no pin is left behind a cut (design review SR-3). Wires
+  of a net that lose a pin are cut at that pin, and what no longer joins
+  two pins goes.
+- The router joins the new pins in a scratch layout where every other net
+  within 40 um is held as a special net, on Metal1 to Metal3 only, with
+  antenna cures by metal bridges alone. Only the edited nets' wires are
+  taken back, and any router marker, antenna violation, open, dead end or
+  ring fails the stage.
+- The spliced layout is proven equal to the patched RTL with scan held
+  off, and sign-off's frozen check holds the cells and the layers above
+  the ones that may change.
+
+The spare cells below are release 1.4's, from its final layout, with the
+16 gates now in use named by cluster. The other 694 gates and flops and
+all 358 tie cells are left for later changes.
+
+.. include:: spare_cells_14.rst
 
 Supplies and layers
 -------------------

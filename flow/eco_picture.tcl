@@ -13,8 +13,12 @@ set dbu [$block getDbUnitsPerMicron]
 set xs {}
 set ys {}
 foreach name $::env(PNR_PICTURE_NETS) {
-  select -type Net -name $name -highlight 1
-  foreach term [[$block findNet $name] getITerms] {
+  # A bus bit's name keeps its escaped brackets in the database.
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { set net [$block findNet [string map {[ \\[ ] \\]} $name]] }
+  if {$net eq "NULL"} { puts "eco_picture: no net $name"; exit 1 }
+  select -type Net -name [string map {[ \\[ ] \\] \\ \\\\} [$net getName]] -highlight 1
+  foreach term [$net getITerms] {
     lassign [[$term getInst] getLocation] x y
     lappend xs $x
     lappend ys $y
