@@ -133,7 +133,7 @@ orientation, and sign-off's frozen check holds base layers, clock tree,
 ports, pins, pin order and outline against release 1.3, so the chains and
 their lengths are release 1.3's. The masks that change from release 1.3
 are Metal1, Via1, Metal2, Via2 and Metal3, which carry the new wires and
-the cuts, and Via3 and Metal4, which only lose the old wires of six edited
+the cuts, and Via3 and Metal4, which only lose the old wires of three edited
 nets. Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 and every
 base layer stay as release 1.3 drew them. The timing views change where
 the edited paths run.

@@ -12,11 +12,11 @@ set eco_route_bottom Metal1
 set eco_route_top Metal3
 
 # Old wires of the edited nets may also go where they no longer serve. The
-# request and urgent nets of ports 0, 1 and 3 reach their moved loads over
-# Metal4, so Via3 and Metal4 change by removal alone. Keeping those wires
-# as dead ends on their drivers hemmed in the driver's pin (a spacing
-# marker at _16950_'s output in a trial), and left up to 0.2 mm of dead
-# wire on a request net. Everything from Via4 up stays.
+# request nets of ports 0, 1 and 3 reach their moved loads over Metal4, so
+# Via3 and Metal4 change by removal alone. Keeping those wires as dead ends
+# on their drivers hemmed in a driver's pin (a spacing marker at _16950_'s
+# output in a trial) and left up to 0.2 mm of dead wire on a request net.
+# Everything from Via4 up stays.
 set eco_metal_layers {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4}
 
 # Nets whose pins or wires lie within this distance of a routed net's pins
