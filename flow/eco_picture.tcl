@@ -30,10 +30,10 @@ foreach name $::env(PNR_PICTURE_CELLS) {
 set die [$block getDieArea]
 set options {-display_option {{Nets/Power} false} -display_option {{Nets/Ground} false}}
 save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
-  -resolution 1.25 {*}$options $::env(PNR_PICTURE_DIE)
+  -resolution 1.6 {*}$options $::env(PNR_PICTURE_DIE)
 set margin [expr {20.0 * $dbu}]
 save_image -area [list [expr {([tcl::mathfunc::min {*}$xs] - $margin) / $dbu}] \
   [expr {([tcl::mathfunc::min {*}$ys] - $margin) / $dbu}] \
   [expr {([tcl::mathfunc::max {*}$xs] + $margin) / $dbu}] \
-  [expr {([tcl::mathfunc::max {*}$ys] + $margin) / $dbu}]] -resolution 0.25 {*}$options $::env(PNR_PICTURE_AREA)
+  [expr {([tcl::mathfunc::max {*}$ys] + $margin) / $dbu}]] -resolution 0.4 {*}$options $::env(PNR_PICTURE_AREA)
 exit
