@@ -154,10 +154,14 @@ min = 0.10
 figure = "hold_slack_ns"
 min = 0.05
 
-# The edit list changes 46 nets: for each port the request and urgent nets
-# and the marked net that the spare cells join, the four new nets between
-# the spare cells and the loads, and 18 tie nets that lose a spare input.
-# The router holds every other net, so none of them may be rerouted.
+# The bound is the edit list's own count of changed nets: the router holds
+# every other net, so none of them may be rerouted. The final edit list
+# changes 47 nets: for each port the request net, the eligible register's
+# output and the marked net that the spare cells join, and four new nets
+# between the spare cells and the loads, and 19 tie nets that lose a spare
+# input. It was stated as 46 for the first edit list, which gated urgent
+# (18 tie nets), before that list's first route, and restated for the
+# final one, whose tie nets follow its spare cells.
 [[goal]]
 figure = "nets_rerouted"
-max = 46
+max = 47
