@@ -113,6 +113,37 @@ is open in reset, since the Verilator bench starts with ``rst_n`` low and
 no falling edge, and a gated register with an asynchronous reset would
 otherwise never take its reset value there.
 
+Release 1.4 (``eco3/``) adds to the ``collision`` run a restart key behind
+one to three keys of its own port whose first is fetched as a running key,
+with ``dsc_ready`` back one cycle before the commit or four cycles after
+it, and another port's restart key committing 1 to 15 cycles later (48
+instances). The bench checks that every such key was still undecided at
+the commit and holds each restart key to 34 + 12n cycles for its n keys,
+the interface document's rule. On release 1.3's RTL, with the same bench,
+the case fails (47 to 49 cycles against 46, 59 and 60 against 58 over
+seeds 1 to 40); on release 1.4 it reaches 67 or 68 against 70, and
+``make eco3_sim_seeds`` passes all 280 runs. Two unit benches run on the
+patched copy (``tests/unit/eco3``, ``make eco3_unit`` and ``make
+eco3_unit_fault``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - checks
+     - planted fault
+   * - ``key_fetch_tb``
+     - release 1.2's bench with ``scan_en`` tied low; every cycle, no
+       running fetch of a marked port, a running fetch only to the round
+       robin's winner among the ports with a key, no fetched restart key
+       and no mark, and such a request served once nothing is owed
+     - a marked port takes running fetches again
+   * - ``late_pointer_tb``
+     - one reader with ``key_fetch``: the core sees a port reset 0 or 1
+       cycle before the pointer of a key committed ahead of it, which must
+       go as a running key, with two restart fetches in all (ME-1)
+     - ``urgent`` without the mark as it is now
+
 Known gaps
 ----------
 
@@ -175,6 +206,15 @@ the mutant runs:
   in ``ident``'s table write stuck at 1 alive: no top-level run checks that
   a restart key goes ahead of a table write. The ``ident`` unit testbench
   checks it.
+- Release 1.4's RM-4 case commits the younger restart key 1 to 15 cycles
+  after ``dsc_ready`` returns, with one other restarted port. With two
+  other ports committing 3 to 7 cycles after a restart key whose old key
+  was fetched as a running key, release 1.4 exceeds 34 + 12n (64 against
+  58, 76 against 70 in a scratch variant), because restart keys go oldest
+  first by the cycle their port becomes due. That variant is not in the
+  bench, and ``restart-age`` in ``signoff/pending`` keeps it open. The
+  ``key_fetch`` unit bench sees only five running fetches while a marked
+  port has a key, so its check of the new rule rests on few cycles.
 - Release 1.2's ``kbuf_reader_tb`` hands the write pointer over on the core
   clock, so a pointer arriving between core edges is not exercised, and
   ``key_fetch_tb`` runs against modelled readers, not the reader's RTL. The
