@@ -115,12 +115,15 @@ eco_signoff_run:
 # ALL FIVE RELEASES
 # The layouts are built one after the other, since each ECO starts from the
 # release before it. The five sign-off runs and their own checks then go
-# side by side, each on RELEASE_NPROC threads, with a log of its own. Only
-# release 1.4 takes SIGNOFF_FLAGS: releases 1.0 to 1.3 rebuild to run 16's
-# layouts and their record checks compare against run 16's figures, and
-# one writer keeps runs/signoff.csv whole.
+# side by side, at most RELEASE_JOBS at a time, each on RELEASE_NPROC
+# threads, with a log of its own. Five at once ran out of the machine's
+# 47 GB (the kernel killed one sign-off run and two of its tools), four fit.
+# Only release 1.4 takes SIGNOFF_FLAGS: releases 1.0 to 1.3 rebuild to run
+# 16's layouts and their record checks compare against run 16's figures,
+# and one writer keeps runs/signoff.csv whole.
 RELEASE_NPROC ?= 4
-RELEASE_RUNS = r10_signoff_run eco_signoff_run eco2_signoff_run r13_signoff_run eco3_signoff_run
+RELEASE_JOBS ?= 4
+RELEASE_RUNS = eco3_signoff_run r13_signoff_run eco2_signoff_run eco_signoff_run r10_signoff_run
 
 signoff-all:
 	$(MAKE) --no-print-directory r10_layout
@@ -129,11 +132,10 @@ signoff-all:
 	$(MAKE) --no-print-directory r13_layout_all
 	$(MAKE) --no-print-directory eco3_layout_all
 	@mkdir -p $(BUILD)/logs
-	@for run in $(RELEASE_RUNS); do \
-	  flags=; [ $$run = eco3_signoff_run ] && flags="$(SIGNOFF_FLAGS)"; \
-	  ( $(MAKE) --no-print-directory $$run NPROC=$(RELEASE_NPROC) SIGNOFF_FLAGS="$$flags" > $(BUILD)/logs/$$run.log 2>&1; \
-	    echo $$? > $(BUILD)/logs/$$run.status ) & \
-	done; wait
+	@printf '%s\n' $(RELEASE_RUNS) | xargs -P $(RELEASE_JOBS) -I RUN sh -c \
+	  'flags=; [ RUN = eco3_signoff_run ] && flags="$(SIGNOFF_FLAGS)"; \
+	   $(MAKE) --no-print-directory RUN NPROC=$(RELEASE_NPROC) SIGNOFF_FLAGS="$$flags" > $(BUILD)/logs/RUN.log 2>&1; \
+	   echo $$? > $(BUILD)/logs/RUN.status'
 	@status=0; for run in $(RELEASE_RUNS); do \
 	  grep -h '^SIGNOFF \|checks: \|^check_clocks: [0-9]' $(BUILD)/logs/$$run.log; \
 	  if [ "$$(cat $(BUILD)/logs/$$run.status)" = 0 ]; then echo "$$run: pass"; \
