@@ -553,8 +553,10 @@ left on the old net) did not conclude within 660 s.
        same hole when the round robin skips that cycle.
      - serious
      - ``urgent = key_avail & eligible & marked``: the restart priority
-       also needs the mark as it is now. The spare map makes it with two
-       more spare gates per port, 16 spare cells in all.
+       also needs the mark as it is now. The ECO gates ``eligible``'s
+       register output with the mark, since ``eligible`` feeds nothing but
+       ``urgent`` and synthesis formed ``urgent`` in two gates on port 3:
+       two more spare gates per port, 16 spare cells in all.
      - equivalence of the final netlist with the patched RTL; the late
        pointer unit simulation of the review
    * - ME-2

@@ -126,17 +126,17 @@ the scheme, and ``make r13_spare_map`` shows the nets and cells of one
 such change.
 
 Release 1.4 is the hand-off. It makes design review RM-4 and ME-1 on
-release 1.3's layout in metal alone (Layout runs, run 17), and its views
-are written into ``build/eco3/pnr/views`` by ``make eco3_views``. Every
-cell of release 1.3, fill and decap included, keeps its master, place and
-orientation, and sign-off's frozen check holds base layers, clock tree,
+release 1.3's layout in metal alone (Layout runs, runs 17 and 18), and its
+views are written into ``build/eco3/pnr/views`` by ``make eco3_views``.
+Every cell of release 1.3, fill and decap included, keeps its master, place
+and orientation, and sign-off's frozen check holds base layers, clock tree,
 ports, pins, pin order and outline against release 1.3, so the chains and
-their lengths are release 1.3's. The masks that change from release 1.3
-are Metal1, Via1, Metal2, Via2 and Metal3, which carry the new wires and
-the cuts, and Via3 and Metal4, which only lose the old wires of three edited
+their lengths are release 1.3's. The masks that change from release 1.3 are
+Metal1, Via1, Metal2, Via2 and Metal3, which carry the new wires and the
+cuts, and Via3 and Metal4, which only lose the old wires of three edited
 nets. Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 and every
-base layer stay as release 1.3 drew them. The timing views change where
-the edited paths run.
+base layer stay as release 1.3 drew them. The timing views change where the
+edited paths run.
 
 A spare cell is taken in metal by the ECO stage of ``eco/eco.mk``
 (``ECO=eco3``):

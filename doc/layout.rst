@@ -873,7 +873,7 @@ registers, do not. Not done here: an equivalence proof of the edited
 netlist against the RM-4 RTL, which release 1.2's attempt at RM-4 failed,
 and the timing of the new wires (up to 227 um to an input). Release 1.4
 makes the change, with ME-1's gate on ``eligible`` beside it, on 16 spare
-cells by the ECO stage of ``eco/eco.mk`` (Layout runs, run 17; the
+cells by the ECO stage of ``eco/eco.mk`` (Layout runs, runs 17 and 18; the
 integration notes give the procedure).
 
 Open points

@@ -167,6 +167,25 @@ sign-off's own slacks. Run 00 records the cell count that set the profile count.
      - 186, 224
      - 0
      - 633,019
+   * - 17 release 1.4, first run
+     - releases 1.0 to 1.4 of commit 305e515
+     - fresh build, GDS and views of all five; sign-offs stopped, out of
+       memory with five side by side
+     - +0.181 (flow)
+     - 0
+     - +0.094 (flow)
+     - not counted
+     - 0
+     - 633,019
+   * - 18 release 1.4
+     - releases 1.0 to 1.4 of commit a98c950
+     - fresh build, GDS, views, five sign-offs, own checks
+     - +0.291
+     - 0
+     - +0.086
+     - not counted
+     - 0
+     - 633,019
 
 Release 1.0 is commit 933a400, built and signed off in run 11 (SIGNOFF
 PASS, all twelve own checks passed). The RTL is frozen at commit 9d1a4ea.
@@ -189,3 +208,9 @@ laid out afresh with the recovery measures and spare cells, built with the
 three earlier releases (same final DEFs as run 14) and signed off in run
 16, all four side by side (Run 16: release 1.3). Its area includes the
 1,068 spare cells (14,072 um2).
+
+Release 1.4 is commit a98c950: design review RM-4, with ME-1 beside it,
+made in metal alone on release 1.3's layout with 16 of its spare cells,
+built with the four earlier releases (same final DEFs as run 16) and
+signed off in run 18, at most four sign-offs at once (Runs 17 and 18:
+release 1.4, the RM-4 metal ECO). Its area is release 1.3's.

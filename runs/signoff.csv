@@ -83,6 +83,38 @@ frer_eco2,setup_slack_ns,0.296557
 frer_eco2,synth_cells,26288
 frer_eco2,timed_endpoints,31422
 frer_eco2,wire_length_um,2.7685e+06
+frer_eco3,bench_collision_alone_worst_cycles,30
+frer_eco3,bench_collision_old_key_first_frame_cycles,30
+frer_eco3,bench_collision_own_run_first_frame_cycles,67
+frer_eco3,bench_collision_reset_again_cycles,37
+frer_eco3,bench_collision_reset_again_next_cycles,30
+frer_eco3,bench_collision_stopped_again_worst_cycles,51
+frer_eco3,bench_collision_three_worst_cycles,51
+frer_eco3,bench_collision_worst_cycles,38
+frer_eco3,bench_corrupted_decisions,0
+frer_eco3,bench_decision_interval_cycles,8
+frer_eco3,bench_latency_max_cycles,38
+frer_eco3,bench_lost_decisions,0
+frer_eco3,bench_mframes_per_s,17.5
+frer_eco3,bench_port_stops_min,26
+frer_eco3,bench_profiles,4
+frer_eco3,bench_restart_latency_at_install_cycles,30
+frer_eco3,bench_restart_latency_max_cycles,35
+frer_eco3,bench_spurious_decisions,0
+frer_eco3,cell_area_um2,633019
+frer_eco3,core_area_um2,2.69893e+06
+frer_eco3,die_area_um2,2.84165e+06
+frer_eco3,excepted_endpoints,5606
+frer_eco3,exceptions,20
+frer_eco3,hold_slack_ns,0.086151
+frer_eco3,interval_per_profile,2
+frer_eco3,max_delays_ns,23.143
+frer_eco3,period_ns,7.143
+frer_eco3,power_mw,20.8413
+frer_eco3,setup_slack_ns,0.290722
+frer_eco3,synth_cells,21750
+frer_eco3,timed_endpoints,31686
+frer_eco3,wire_length_um,2.51642e+06
 frer_r13,bench_collision_alone_worst_cycles,30
 frer_r13,bench_collision_old_key_first_frame_cycles,30
 frer_r13,bench_collision_reset_again_cycles,37

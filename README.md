@@ -10,71 +10,78 @@ synthesized cells and ten SRAM macros.
 
 <img src="doc/images/frer_small.png" width="240" alt="routed layout of frer, release 1.3: the SRAM stack on the east edge, the logic strip to its west">
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is the hand-off: release 1.2's RTL laid out afresh by release
-1.0's flow, with power and area taken back and spare cells for metal-only
-ECOs. An RTL patch (`r13/rtl.patch`, applied after `eco/` and `eco2/`)
-puts 37 clock gates on wide registers whose loads are rare in the
-workload, and the final netlist is proven equal to release 1.2's RTL with
-each gate standing for the enable it replaces. The layout shares tie
-cells, puts the clock leaves on smaller buffers where the slew allows and
-places 70 spare clusters (1,068 cells) by query. Power on the workload
-falls from 45.8 to 20.8 mW and the standard cells from 37,705 to 29,682
-(spare cells, decap and fill apart). The ports, pins, pin order and outline
-are release 1.2's. The release's settings are `flow/r13_config.tcl`, its
-make targets `r13_*` (`r13/r13.mk`), and `signoff/frer_r13.toml` its
-sign-off configuration, with the locked limits, a frozen table against
-release 1.2 and the release's goals. The layout note
-(`doc/layout.rst`) gives where release 1.2's area and power went, each
-measure with its trial, and the spare cell scheme, and
-`doc/integration.rst` lists the spare cells.
+Release 1.4 is the hand-off: release 1.3's layout with design review RM-4
+made in metal alone. A marked port now takes no running fetch, so a
+restart key can't go in its own port's running stream, and the restart
+priority also needs the reader's mark as it is now (ME-1, found by the
+review of the change). The RTL patch is `eco3/rtl.patch`, applied after
+release 1.3's, and `eco3/tb.patch` adds the RM-4 case to the collision run.
+The ECO takes 16 of release 1.3's spare gates: 56 pin moves, 47 nets routed
+again on Metal1 to Metal3, and no cell added, removed, moved, resized or
+flipped. Via3 and Metal4 only lose the old wires of three request nets,
+and every layer from Via4 up and every base layer stay as release 1.3 drew
+them. The ECO stage is `eco/eco.mk` with `ECO=eco3` and its settings
+`flow/eco3_config.tcl`, its make targets are `eco3_*` (`eco3/eco3.mk`),
+and `signoff/frer_eco3.toml` is its sign-off configuration, with the
+locked limits, a frozen table against release 1.3 and the release's goals.
+`doc/integration.rst` gives the masks that changed, the procedure by which
+a spare cell is taken and the spare cells left.
 
-Release 1.3 is commit 5f4d8ea. Run 16 rebuilt all four releases from a
+Release 1.4 is commit a98c950. Run 18 rebuilt all five releases from a
 clean checkout of that commit with an empty build folder (`make
-signoff-all RELEASE_NPROC=4 NPROC=4 SIGNOFF_FLAGS=--record`, 52 minutes on
-15 cores, 5.2 GB at most for one process): the layouts in turn, then the
-four sign-offs side by side. Releases 1.0, 1.1 and 1.2 gave run 14's final
-DEFs and SIGNOFF PASS (30, 32 and 32 checks) with their own checks (12, 12
-and 14); release 1.3 gave SIGNOFF PASS (31 checks, the frozen table and
-the release's goals among them) and its own checks passed (18 of 18).
+signoff-all RELEASE_NPROC=4 NPROC=4 SIGNOFF_FLAGS=--record`, 83 minutes on
+15 cores, at most four sign-off runs at once): the layouts in turn, then
+the five sign-offs. Releases 1.0 to 1.3 gave run 16's final DEFs and
+SIGNOFF PASS (30, 32, 32 and 32 checks) with their own checks (12, 12, 14
+and 18); release 1.4 gave SIGNOFF PASS (31 checks, the frozen table and the
+release's goals among them) and its own checks passed (19 of 19). Its
+worst setup path at the slow corner runs through a new gate at +0.291 ns
+(release 1.3: +0.295 ns), hold stays at +0.086 ns and power at 20.8 mW.
+The figures below are run 18's.
 
+Release 1.3 is commit 5f4d8ea (run 16): release 1.2's RTL with 37 clock
+gates, laid out afresh with power and area taken back (20.8 mW against
+45.8, 29,682 standard cells against 37,705) and 70 spare clusters.
 Release 1.2 is commit d0f3ebd (run 14), the restart mark ECO on release
 1.1's layout. Release 1.1 is commit 1affd0e (run 13) and release 1.0 commit
-933a400 (run 11). All three still rebuild to their final DEFs.
+933a400 (run 11). All four still rebuild to their final DEFs.
 
 ## Targets and results
 
 Slow corner is 1.08 V and 125 C, fast 1.32 V and -40 C, both with extracted
-parasitics and 5% OCV. Release 1.3's figures come from run 16
-(`runs/16_release_13.rst`); where release 1.2 (run 14) differs, its
-figure stands beside it.
+parasitics and 5% OCV. Release 1.4's figures come from run 18
+(`runs/17_metal_eco.rst`); where release 1.3 (run 16) differs, its figure
+stands beside it.
 
-| target | specification | release 1.3 (run 16) | release 1.2, where different | source |
+| target | specification | release 1.4 (run 18) | release 1.3, where different | source |
 |---|---|---|---|---|
-| power, workload at typical | 41.2 mW for release 1.3 (10% under release 1.2) | 20.8 mW, 0.54 of it in spare cells | 45.8 mW | sign-off `power`, `goals` |
-| standard cells, spare cells, decap, fill and taps apart | 33,000 for release 1.3 | 29,682 (21,976 synthesized) | 37,705 (26,288) | `make r13_signoff_own` (`r13_check_cells`) |
-| spare cells for metal-only ECOs | about 3% of the logic cells, clusters at most about 150 um apart | 70 clusters, 618 gates and 92 flops (3.4% of 20,858 logic cells) and 358 tie cells, 14,072 um2 | none | `flow/spare_cells.tcl`, `doc/spare_cells.rst` |
-| setup, slow corner | slack >= 0; >= +0.10 ns for release 1.3 | func +0.295 ns, shift +1.750 ns | +0.297 ns, +2.300 ns | sign-off `slack`, `goals` |
-| hold, all corners | slack >= 0; >= +0.05 ns for release 1.3 | func +0.086 ns, shift +0.090 ns (fast) | +0.088 ns | sign-off `slack`, `goals` |
+| metal-only change | cells, fill and decap unchanged; fewest layers | 0 cells added, removed, resized or moved; new wires on Metal1 to Metal3; Via3 and Metal4 lose old wires only; Via4 and up unchanged | | sign-off `frozen` |
+| nets rerouted | the edit list's own, no other | 47 (the edit list's 47) | | sign-off `frozen`, `goals` |
+| power, workload at typical | 21.3 mW for release 1.4 (release 1.3 plus 2%) | 20.8 mW, 0.54 of it in spare cells | | sign-off `power`, `goals` |
+| standard cells, spare cells, decap, fill and taps apart | 33,000 for release 1.3 | 29,682 (release 1.3's cells) | | `make eco3_signoff_run` (`r13_check_cells` on release 1.4) |
+| spare cells for metal-only ECOs | about 3% of the logic cells, clusters at most about 150 um apart | 70 clusters, 618 gates and 92 flops, 358 tie cells; 16 gates in use, 694 gates and flops left | none in use | `doc/spare_cells_14.rst` |
+| setup, slow corner | slack >= 0; >= +0.10 ns for releases 1.3 and 1.4 | func +0.291 ns (through the new gates), shift +1.750 ns | func +0.295 ns | sign-off `slack`, `goals` |
+| hold, all corners | slack >= 0; >= +0.05 ns for releases 1.3 and 1.4 | func +0.086 ns, shift +0.090 ns (fast) | | sign-off `slack`, `goals` |
 | recovery and removal, both corners | met, no exception | met | | sign-off `slack` |
 | uncertainty | setup 3% of the period, hold 50 ps | in both SDC files | | sign-off `sdc` |
 | port budgets | west 3.6 ns, east 4.64 ns, north 2.86 ns | applied at the mean clock arrival | | sign-off `sdc`, `clocks` |
-| clock skew in each domain | <= 0.6 ns | 0.508 ns (core, slow) | 0.349 ns | `make r13_check_clocks` |
-| insertion delay | core <= 3.0 ns, ports <= 2.7 ns | 2.019 ns, 1.375 ns (slow) | 1.774 ns, 1.159 ns | `make r13_check_clocks` |
-| clock slew at clock pins | <= 150 ps at typical | 113.0 ps at register pins; 116 ps with the SRAM clock pins | 115.6 ps; 122 ps | sign-off `clocks`; `make r13_check_clocks` (after run 16, on its build) |
-| outline | 1.3:1, long edges west and east; die 2.78 to 2.90 mm2 | die 1479.84 x 1920.24 um (1.298), 2.842 mm2, release 1.2's | | sign-off `goals`, `frozen`, `make check_top_metal` |
-| pins and pin order | as release 1.2 | as release 1.2 | | sign-off `frozen` |
-| starting utilization | 53% at RTL freeze | release 1.2's core, 51.9% used | 53.0% | `make r13_check_floorplan` |
-| layers | signals Metal1 to Metal5, nothing on TopMetal2 | as required | | sign-off `routing`, `make r13_check_top_metal` |
-| static IR drop | <= 3% per rail | 0.05% | 0.07% | sign-off `ir` |
-| decoupling capacitance | 1 nF, placed before detailed routing | 30,268 cells, 1,017 pF | 29,769 cells, 1,000 pF | `make r13_signoff_own` (`r13_check_decap`) |
-| scan chains | even share per domain | core 624 or 625, ports 388 (spare flops included) | 615 or 614, 384 | `make r13_signoff_own` (chain trace, shift bench) |
+| clock skew in each domain | <= 0.6 ns | 0.508 ns (core, slow) | | own clock check |
+| insertion delay | core <= 3.0 ns, ports <= 2.7 ns | 2.019 ns, 1.375 ns (slow) | | own clock check |
+| clock slew at clock pins | <= 150 ps at typical | 113.0 ps at register pins; 116 ps with the SRAM clock pins | | sign-off `clocks`; own clock check |
+| outline | 1.3:1, long edges west and east; die 2.78 to 2.90 mm2 | die 1479.84 x 1920.24 um (1.298), 2.842 mm2 | | sign-off `goals`, `frozen`, `make check_top_metal` |
+| pins and pin order | as release 1.3 | as release 1.3 | | sign-off `frozen` |
+| layers | signals Metal1 to Metal5, nothing on TopMetal2 | as required | | sign-off `routing`, own top metal check |
+| static IR drop | <= 3% per rail | 0.05% | | sign-off `ir` |
+| decoupling capacitance | 1 nF, placed before detailed routing | 30,268 cells, 1,017 pF (release 1.3's) | | own decap check |
+| scan chains | even share per domain | core 624 or 625, ports 388 (release 1.3's) | | own chain trace and shift bench |
 | decision interval | 2P = 8 cycles | 8 cycles | | bench `workload` |
 | throughput | >= 5.95 Mframes/s, 17.5 at P = 4 | 17.5 Mframes/s | | bench `workload` |
 | latency, commit to decision | <= 40 core cycles | 38 | | bench `workload` |
-| first frame after a port restart | <= 40 core cycles | 35 at seed 1; 39 at most over the 280 runs of seeds 1 to 40 (release 1.2's RTL) | | bench `workload`, `make eco2_sim_seeds` |
+| first frame after a port restart | <= 40 core cycles | 35 at seed 1 | | bench `workload`, `make eco3_sim_seeds` |
 | restarts of two and three ports together | <= 40 core cycles | 38 where the interface promises 40; 51 in a burst of three or four within 8 cycles (open) | | bench `collision` |
+| restart key behind n keys of its own port fetched as running keys (RM-4) | 34 + 12n core cycles | 67 for three keys (70), 67 or 68 over seeds 1 to 40; 64 against 58 in a case outside the bench (open) | 47 to 49 against 46 (the release 1.4 bench on release 1.3's RTL) | bench `collision` |
 | first frame behind a key from before the reset | <= 40 core cycles | 30 | | bench `collision` |
 | port reset again before its restart key is fetched | <= 40 core cycles | 37, and 30 for its first key after the second reset | | bench `collision` |
 | restart in the cycle of a table write | <= 40 core cycles | 30 | | bench `config` |
@@ -82,31 +89,31 @@ figure stands beside it.
 | port clock stops | >= 20 per port | 26 (fewest of any port) | | bench `workload` |
 | DRC, LVS | no marker, clean | 0 markers, clean | | sign-off `drc`, `lvs` |
 | coverage | 90% of lines and branches | 99.8%, 99.8% | | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 28 of 30, 19 of 20 | sign-off `mutants` |
-| equivalence | netlist equal to the RTL; the RTL patch changes no function | the final netlist proved equal to the patched RTL and to release 1.2's RTL (scan held off, gates as enables) | | `make r13_equivalence`, `make r13_equivalence_release12`, sign-off `equiv`, `rtl` |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all, read back within 2% of the period | | `make r13_views`, `make r13_check_views` |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | | sign-off `mutants` |
+| equivalence | netlist equal to the RTL | the final netlist proved equal to the patched RTL (scan held off); a copy with one wrong pin move is not | | `make eco3_equivalence`, `make eco3_equivalence_fault`, sign-off `equiv`, `rtl` |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all, read back within 2% of the period | | `make eco3_views`, own view check |
 
 ## Closed and open
 
-Closed: every sign-off check of the four releases (run 16); release 1.3's
-targets of power, cells and ECO room in setup and hold; the review of the
-recovery and the spare cells (`doc/design_review.rst`, Recovery and spare
-cell review, SR-1 to SR-5), whose findings are fixed in the flow or, for
-the shared tie nets (SR-3), met by the ECO procedure; the clock gate patch
-(CG-1), proven to leave release 1.2's function.
+Closed: every sign-off check of the five releases (run 18); design review
+RM-4, made in metal on release 1.3's spare cells, with ME-1 that its
+review found (`doc/design_review.rst`, Metal ECO review, ME-1 to ME-6, all
+fixed); release 1.4's goals of power, slack room and rerouted nets; release
+1.3's targets of power, cells and ECO room, its recovery and spare cell
+review (SR-1 to SR-5) and its clock gate patch (CG-1).
 
 Open:
 
 - `signoff/pending` holds `restart-collision`: three or more restarted
   ports whose first frames commit within 8 cycles of each other take up to
-  32 + 8 (n - 1) cycles (51 in the collision run's bursts of four), and a
-  restart key behind n keys of its own port from before its reset takes up
-  to 34 + 12n. The 8-cycle decision interval sets the first limit.
-- A restart key behind keys of its own port already fetched as running
-  keys goes in their stream (design review RM-4). Release 1.3 maps the
-  written RTL change onto eight spare cells (`make r13_spare_map`, 39 net
-  edits in metal), but the ECO is not made, and its edits are neither
-  proven equal to the RM-4 RTL nor timed.
+  32 + 8 (n - 1) cycles (51 in the collision run's bursts of four). The
+  8-cycle decision interval sets that limit.
+- `signoff/pending` holds `restart-age`: restart keys go oldest first by
+  the cycle their port becomes due, not by their commit, so a restart key
+  behind keys of its own port can be overtaken and dropped by younger
+  restart keys of two other ports. A scratch variant of the RM-4 case
+  measured 64 cycles against 58 for two old keys and 76 against 70 for
+  three; the bench's RM-4 case reaches 67 or 68 against 70.
 - A running key that restart keys overtake is decided 8 cycles after the
   last of them, so its latency can pass 40 cycles; the interface document
   counts a restart key as contention (design review ER-3).
@@ -114,6 +121,9 @@ Open:
   corner (0.6 ns allowed), and most of the 1,581 hold cells still end on
   SRAM inputs; moving the SRAM clocks earlier broke the skew limit
   (SR-1).
+- Release 1.4's worst setup path runs through the new gates at +0.291 ns;
+  the flow's own timing reads it at +0.181 ns. Port 3's request loads lie
+  174 to 183 um from their spare pair.
 - Seven of the 70 spare clusters, at the core's corners, have fewer than
   20 logic cells within 100 um.
 - The known gaps of the tests (`doc/test.rst`), among them no top-level
@@ -137,9 +147,10 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the bench, coverage and mutants under sign-off for release 1.0, for
-both ECOs' patched sources and for release 1.3's, the reference model
-self-test, the unit testbenches of release 1.0 and of release 1.2's patched
-units and their planted faults, the restart limit's planted fault,
+the patched sources of releases 1.1 and 1.2 and for release 1.4's, which
+hold release 1.3's patch, the reference model self-test, the unit
+testbenches of release 1.0, of release 1.2's patched units and of release
+1.4's and their planted faults, the restart limit's planted fault,
 synthesis, the layout through placement, the floorplan and scan check with
 its planted faults, the equivalence check of the placed scan netlist
 against the RTL, sign-off's early check on the placed layout, and release
@@ -152,9 +163,12 @@ Other targets:
 | `make sim`, `make sim-events` | every bench run in Verilator or in the event simulator |
 | `make sim_seeds` | every bench run at seeds 1 to 40 |
 | `make gds views` | release 1.0's routed block, its GDS and hand-off views |
-| `make signoff` | release 1.3 from synthesis to GDS and views (with release 1.2's layout, which its frozen table reads), the sign-off command, the worst paths and the own checks (`make r13_signoff`) |
-| `make signoff-all` | the four releases: their layouts in turn, then their four sign-offs and own checks side by side (`RELEASE_NPROC` threads each, logs in `build/logs`) |
-| `make signoff-r10`, `make eco_signoff`, `make eco2_signoff` | the same for release 1.0, 1.1 or 1.2 alone |
+| `make signoff` | release 1.4: release 1.3's layout, the metal ECO on it, its GDS and views, the sign-off command, the worst paths and the own checks (`make eco3_signoff`) |
+| `make signoff-all` | the five releases: their layouts in turn, then their five sign-offs and own checks side by side (`RELEASE_NPROC` threads each, logs in `build/logs`) |
+| `make signoff-r10`, `make eco_signoff`, `make eco2_signoff`, `make r13_signoff` | the same for release 1.0, 1.1, 1.2 or 1.3 alone |
+| `make eco3_layout`, `make eco3_final`, `make eco3_views`, `make eco3_equivalence`, `make eco3_equivalence_fault` | release 1.4's metal ECO stage, its final layout and views, and its netlist proved equal to its patched RTL, and a copy with one wrong pin move not |
+| `make eco3_paths`, `make eco3_spare_list`, `make eco3_pictures` | the edited paths' slack, the spare table with the cells in use, and the pictures of the ECO |
+| `make eco3_sim`, `make eco3_sim_seeds`, `make eco3_unit`, `make eco3_unit_fault` | release 1.4's patched RTL and bench, at seed 1 or at seeds 1 to 40, and its unit testbenches with their planted faults |
 | `make r13_final`, `make r13_views`, `make r13_equivalence`, `make r13_equivalence_release12` | release 1.3's layout, its views, and its netlist proved equal to its patched RTL and to release 1.2's RTL |
 | `make r13_spare_map`, `make r13_spare_list` | RM-4 mapped onto the spare cells, and the spare cell table |
 | `make eco_sim`, `make eco_sim_seeds`; `make eco2_sim`, `make eco2_sim_seeds` | release 1.1's or 1.2's patched RTL and bench, at seed 1 or at seeds 1 to 40 |
