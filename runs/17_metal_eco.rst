@@ -362,6 +362,95 @@ the cell's output net.
      - 32.052
      - 0.309
 
+.. list-table:: spare cells in use, from the spare map (Manhattan distances from each input's driver and to the loads)
+   :header-rows: 1
+
+   * - cell
+     - change
+     - place (um)
+     - inputs
+     - output
+   * - ``spare_c4r09_inv_0``
+     - port 0 request
+     - 659, 1397
+     - A 229 um
+     - the next spare cell
+   * - ``spare_c4r09_nand2_0``
+     - port 0 request
+     - 666, 1393
+     - A 11 um; B 214 um
+     - 2 loads at 39 to 41 um
+   * - ``spare_kbuf_reader1_0_inv_0``
+     - port 0 eligible
+     - 733, 1597
+     - A 69 um
+     - the next spare cell
+   * - ``spare_kbuf_reader1_0_nor2_0``
+     - port 0 eligible
+     - 734, 1593
+     - A 5 um; B 62 um
+     - 1 load at 45 um
+   * - ``spare_c4r10_nand2_0``
+     - port 1 request
+     - 666, 1540
+     - A 49 um; B 31 um
+     - the next spare cell
+   * - ``spare_kbuf_reader2_0_inv_1``
+     - port 1 request
+     - 734, 1382
+     - A 226 um
+     - 3 loads at 35 to 43 um
+   * - ``spare_c4r10_inv_1``
+     - port 1 eligible
+     - 661, 1544
+     - A 61 um
+     - the next spare cell
+   * - ``spare_c4r10_nor2_0``
+     - port 1 eligible
+     - 669, 1540
+     - A 12 um; B 29 um
+     - 1 load at 44 um
+   * - ``spare_kbuf_reader2_0_inv_2``
+     - port 2 request
+     - 736, 1382
+     - A 60 um
+     - the next spare cell
+   * - ``spare_kbuf_reader2_0_nand2_0``
+     - port 2 request
+     - 729, 1378
+     - A 11 um; B 110 um
+     - 3 loads at 37 to 41 um
+   * - ``spare_c4r09_inv_1``
+     - port 2 eligible
+     - 661, 1397
+     - A 38 um
+     - the next spare cell
+   * - ``spare_c4r09_nor2_0``
+     - port 2 eligible
+     - 669, 1393
+     - A 12 um; B 86 um
+     - 1 load at 34 um
+   * - ``spare_kbuf_reader3_0_nand2_0``
+     - port 3 request
+     - 729, 1223
+     - A 174 um; B 184 um
+     - the next spare cell
+   * - ``spare_kbuf_reader3_0_inv_0``
+     - port 3 request
+     - 732, 1227
+     - A 7 um
+     - 3 loads at 174 to 183 um
+   * - ``spare_kbuf_reader2_0_inv_0``
+     - port 3 eligible
+     - 732, 1382
+     - A 122 um
+     - the next spare cell
+   * - ``spare_kbuf_reader2_0_nor2_0``
+     - port 3 eligible
+     - 733, 1378
+     - A 5 um; B 177 um
+     - 2 loads at 110 to 115 um
+
 The longest new connections of the spare map are port 0's request, 229 um
 from its driver to ``spare_c4r09_inv_0`` and 214 um from its marked net,
 and port 1's inner net, 226 um between its two spare cells. Port 3's
