@@ -133,7 +133,9 @@ eco3_unit_fault``):
      - checks
      - planted fault
    * - ``key_fetch_tb``
-     - release 1.2's bench with ``scan_en`` tied low; every cycle, no
+     - release 1.2's bench (``tests/unit/eco2``) with
+       ``MARKED_PORT_RULE`` defined, which ties ``scan_en`` low; every
+       cycle, no
        running fetch of a marked port, a running fetch only to the round
        robin's winner among the ports with a key, no fetched restart key
        and no mark, and such a request served once nothing is owed

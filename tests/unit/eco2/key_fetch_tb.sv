@@ -3,6 +3,11 @@ module key_fetch_tb;
   import frer_pkg::*;
 
   localparam int CANDIDATES = 2 * P;
+  // MARKED_PORT_RULE: release 1.4's key_fetch, where a marked port takes no
+  // running fetch and scan_en is a port.
+`ifdef MARKED_PORT_RULE
+  localparam int FETCH_GAP = (2 * P > 8) ? 2 * P : 8;
+`endif
   localparam real HALF_NS = 3.5715;
 
   logic clk = 1'b0;
@@ -54,7 +59,11 @@ module key_fetch_tb;
   logic [255:0]     recover;
 
   key_fetch dut (
+`ifdef MARKED_PORT_RULE
+    .clk, .rst_n, .scan_en(1'b0), .port_rst_n, .key_avail, .untaken, .marked, .port_up, .fetch, .drop, .release_slot,
+`else
     .clk, .rst_n, .port_rst_n, .key_avail, .untaken, .marked, .port_up, .fetch, .drop, .release_slot,
+`endif
     .word_valid, .word_index, .word_data,
     .dsc_credit, .key_valid, .key_data, .key_port, .restart_owed, .key_take
   );
@@ -117,6 +126,9 @@ module key_fetch_tb;
   // BOOKKEEPING
 
   int cycle = 0;
+`ifdef MARKED_PORT_RULE
+  int last_fetch = -100;
+`endif
   int errors = 0;
   int fetches = 0;
   int takes = 0;
@@ -140,6 +152,12 @@ module key_fetch_tb;
   int solo_waits = 0;
   int age_decisions = 0;           // restart fetches that skipped a lower-numbered due port
   int running_marked = 0;          // running fetches of a marked port
+`ifdef MARKED_PORT_RULE
+  int running_checked = 0;         // running fetches held to the round robin
+  int running_passed = 0;          // running fetches while a marked port had a key
+  int running_due = 0;             // cycles in which a running fetch was owed
+  int last_port = 3;
+`endif
   bit directed = 1'b1;             // no slow descriptor port, so restart waits are bounded
 
   function automatic logic [255:0] make_record(int port, int number);
@@ -234,6 +252,38 @@ module key_fetch_tb;
     end
     if ($countones(due) == 1 && due_before == '0 && restart_keys == '0 && fetch != '0) solo_waits++;
 
+`ifdef MARKED_PORT_RULE
+    // running requests: a key, no restart key fetched, not marked
+    if (rst_n && due == '0) begin
+      automatic logic [3:0] request = key_avail & ~restart_keys & ~marked;
+      automatic int want = -1;
+      automatic int owed = 0;
+      for (int step = 1; step <= 4 && want < 0; step++) begin
+        if (request[(last_port + step) % 4]) want = (last_port + step) % 4;
+      end
+      for (int port = 0; port < 4; port++) owed += fetch_ptr[port] - read_ptr[port];
+      if (fetch != '0) begin
+        if ((fetch & marked) != '0) begin
+          $error("running fetch %b of a marked port in cycle %0d, marked %b untaken %b", fetch, cycle, marked, untaken);
+          errors++;
+          running_marked++;
+        end else if (want < 0 || fetch != 4'b1 << want) begin
+          $error("running fetch %b in cycle %0d, round robin from port %0d over requests %b gives port %0d", fetch,
+                 cycle, last_port, request, want);
+          errors++;
+        end
+        if ((key_avail & marked & ~restart_keys) != '0) running_passed++;
+        running_checked++;
+      end else if (want >= 0 && owed == 0 && cycle - last_fetch >= FETCH_GAP) begin
+        // nothing owed and the fetch gap over, so the request must be served
+        $error("port %0d requests a running fetch in cycle %0d with nothing owed and none given (requests %b)", want,
+               cycle, request);
+        errors++;
+      end
+      if (want >= 0 && owed == 0 && cycle - last_fetch >= FETCH_GAP) running_due++;
+    end
+
+`endif
     // fetches
     if (fetch != '0) begin
       automatic int port = 0;
@@ -263,6 +313,7 @@ module key_fetch_tb;
         restart_keys[port] = 1'b1;
         for (int p = 0; p < 4; p++) drop_due[p] = !due[p] && !restart_keys[p];
         restart_fetches++;
+`ifndef MARKED_PORT_RULE
       end else if (marked[port] && rst_n) begin
         // only in the stream of its own running keys, while the one before
         // is untaken or was taken in the cycle before
@@ -272,7 +323,12 @@ module key_fetch_tb;
           errors++;
         end
         running_marked++;
+`endif
       end
+`ifdef MARKED_PORT_RULE
+      last_port = port;
+      last_fetch = cycle;
+`endif
       begin
         automatic read_t started;
         started.port = port;
@@ -413,7 +469,8 @@ module key_fetch_tb;
   // back go ahead of its restart key, in order. With other ports' keys
   // waiting they go one by one with the restart priority, each after the
   // previous one is taken. A port alone has its keys fetched back to back
-  // in the running stream, the restart key with them.
+  // in the running stream, the restart key with them, unless the marked
+  // port rule holds: then they go by restart one by one there too.
   localparam int RESTART_SPACING = 2 * P + 4;
 
   task automatic backlog_restart(int port, int older, bit loaded);
@@ -483,7 +540,11 @@ module key_fetch_tb;
       end
     end
     for (int n = 0; n <= older && in_order; n++) begin
+`ifdef MARKED_PORT_RULE
+      if (n >= seen.size() || fetch_key_log[seen[n]] != base + 1 + n || !restart_log[seen[n]]) begin
+`else
       if (n >= seen.size() || fetch_key_log[seen[n]] != base + 1 + n || restart_log[seen[n]] != loaded) begin
+`endif
         in_order = 1'b0;
       end else if (n > 0) begin
         automatic int apart = fetch_cycle_log[seen[n]] - fetch_cycle_log[seen[n - 1]];
@@ -493,8 +554,13 @@ module key_fetch_tb;
     end
     if (!in_order || seen.size() != older + 1) begin
       in_order = 1'b0;
+`ifdef MARKED_PORT_RULE
+      $error("port %0d with older keys %0d, %s: fetched%s expected keys 1 to %0d in order, by restart from the credit on",
+             port, older, load, fetched, older + 1);
+`else
       $error("port %0d with older keys %0d, %s: fetched%s expected keys 1 to %0d in order, %s from the credit on",
              port, older, load, fetched, older + 1, loaded ? "by restart" : "running");
+`endif
       errors++;
     end
     if (loaded && others == 0) begin
@@ -610,7 +676,11 @@ module key_fetch_tb;
     join
     drain();
 
+`ifdef MARKED_PORT_RULE
+    // older keys of a marked port, by restart once the credit returns
+`else
     // older keys of a marked port fetched back to back once the credit returns
+`endif
     directed = 1'b1;
     for (int older = 1; older <= 3; older++) begin
       backlog_restart(1, older, 1'b0);
@@ -625,12 +695,21 @@ module key_fetch_tb;
       $display("key_fetch_tb: %0d restart fetches (%0d ahead of a marked key, %0d decided by age), %0d drops of untaken keys",
                restart_fetches, restart_ahead, age_decisions, drops_untaken);
       $display("key_fetch_tb: cycles from due to restart fetch %p", restart_waits);
+`ifdef MARKED_PORT_RULE
+      $display("key_fetch_tb: %0d running fetches checked, %0d of them while a marked port had a key, %0d cycles owing one, %0d running fetches of a marked port",
+               running_checked, running_passed, running_due, running_marked);
+`else
       $display("key_fetch_tb: %0d running fetches of a marked port", running_marked);
+`endif
       if (total != takes || takes != decided) begin
         $error("keys lost or repeated");
         errors++;
       end
+`ifdef MARKED_PORT_RULE
+      if (restart_ahead == 0 || age_decisions == 0 || drops_untaken == 0 || solo_waits == 0 || running_passed == 0) begin
+`else
       if (restart_ahead == 0 || age_decisions == 0 || drops_untaken == 0 || solo_waits == 0) begin
+`endif
         $error("a restart case was not reached");
         errors++;
       end
