@@ -467,7 +467,9 @@ eco3_pictures``); ``doc/images/eco3_die.png`` shows them over the die.
 CI (``make ci``, 20 steps with release 1.4's bench, coverage, mutants and
 unit benches) passed from a fresh clone of commit a98c950 with an empty
 HOME in 21 min 5 s, while run 18 built its layouts beside it, and in
-17 min 41 s from commit 851aa45, beside one sign-off run.
+17 min 41 s from commit 851aa45, beside one sign-off run. After release
+1.2's ``key_fetch`` unit bench took the release 1.4 rule behind a define
+(commit c849865), it passed in 15 min 38 s, alone on the machine.
 
 What was not checked
 --------------------
