@@ -1,0 +1,111 @@
+# Bourree-FRER, flat block, 160 MHz speed grade: the specification's limits
+# The same block and outline as the 140 MHz grade, with the core clock at
+# 160 MHz; the port clocks, scan shift and every other limit are unchanged.
+
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 62000                          # ceiling: twice the planned 31,000
+
+[limits]
+ir_drop_pct = 3                        # static drop per rail
+
+[routing]
+top_layer = "Metal5"                   # signals on Metal1 to Metal5
+top_supply_layer = "TopMetal1"         # grid on Metal5 and TopMetal1, TopMetal2 is the chip's
+
+# CLOCKS
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 6.25                       # 160 MHz
+uncertainty_ns = [0.05, 0.1875]        # hold 50 ps, setup 3% of the period
+
+[[timing.clock]]
+name = ["rx_clk0", "rx_clk1", "rx_clk2", "rx_clk3"]
+modes = ["func"]
+period_ns = 7.999                      # 125 MHz at +100 ppm
+uncertainty_ns = [0.05, 0.24]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 40.0                       # scan shift at 25 MHz on every clock
+uncertainty_ns = [0.05, 1.2]
+
+# PORTS
+
+[[timing.port]]
+name = ["rx0_*", "rx1_*", "rx2_*", "rx3_*"]
+modes = ["func"]
+input_ns = [0.0, 3.6]                  # west edge, 45% of the port clock
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = ["dsc_*"]
+modes = ["func"]
+input_ns = [0.0, 4.0625]               # east edge, 65% of the core clock
+output_ns = [0.0, 4.0625]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["func"]
+input_ns = [0.0, 2.5]                  # north edge, 40% of the core clock
+output_ns = [0.0, 2.5]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+# OUTLINE: the 140 MHz grade's, so that either grade fits the chip's floorplan
+
+[[goal]]
+figure = "die_area_um2"                # 1.3:1 outline at 53% starting utilization (2.842 mm2)
+min = 2.78e6
+max = 2.90e6
+
+# THROUGHPUT AND THE STOP/RESTART RUN
+
+[[goal]]
+figure = "bench_mframes_per_s"         # saturated decision rate: one decision every 8 cycles at 160 MHz is 20.0
+min = 19.9
+
+[[goal]]
+figure = "interval_per_profile"        # the decision interval is twice the profile count
+value = "bench_decision_interval_cycles / bench_profiles"
+max = 2.0
+
+[[goal]]
+figure = "bench_profiles"
+min = 2
+max = 6
+
+[[goal]]
+figure = "bench_latency_max_cycles"    # commit to decision, without contention
+max = 40
+
+[[goal]]
+figure = "bench_restart_latency_max_cycles"
+max = 40
+
+[[goal]]
+figure = "bench_lost_decisions"
+max = 0
+
+[[goal]]
+figure = "bench_spurious_decisions"
+max = 0
+
+[[goal]]
+figure = "bench_corrupted_decisions"
+max = 0
+
+[[goal]]
+figure = "bench_port_stops_min"        # stops of the least stopped port clock
+min = 20
