@@ -13,6 +13,7 @@ include $(wildcard model/murphi/*.mk)
 include $(wildcard eco/*.mk)
 include $(wildcard r13/*.mk)
 include $(wildcard eco3/*.mk)
+include $(wildcard g160/*.mk)
 
 # SIGN-OFF
 

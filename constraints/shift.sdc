@@ -1,3 +1,20 @@
+# CORE CLOCK GRADE
+
+# FRER_GRADE names the speed grade as in func.sdc: 140 (the default) or 160.
+# The crossing and test-pin bounds below are one core period of the grade.
+if {[info exists FRER_GRADE]} {
+    set frer_grade $FRER_GRADE
+} elseif {[info exists ::env(FRER_GRADE)]} {
+    set frer_grade $::env(FRER_GRADE)
+} else {
+    set frer_grade 140
+}
+switch -- $frer_grade {
+    140 { set core_period 7.143 }
+    160 { set core_period 6.25 }
+    default { error "FRER_GRADE $frer_grade: the grades are 140 and 160" }
+}
+
 # CLOCKS
 
 create_clock -name core_clk -period 40.0 [get_ports core_clk]
@@ -68,12 +85,12 @@ set_false_path -hold -to $unstrobed_outputs
 foreach port {0 1 2 3} {
     set writer [get_cells -hierarchical "u_rx_front${port}*wr_ptr_gray*"]
     set write_sync [get_cells -hierarchical "u_kbuf_reader${port}*g_wr_sync*stage1_q*"]
-    set_max_delay 7.143 -ignore_clock_latency -from $writer -to $write_sync
+    set_max_delay $core_period -ignore_clock_latency -from $writer -to $write_sync
     set_false_path -hold -from $writer -to $write_sync
 
     set reader [get_cells -hierarchical "u_kbuf_reader${port}*rd_ptr_gray*"]
     set read_sync [get_cells -hierarchical "u_rx_front${port}*g_rd_sync*stage1_q*"]
-    set_max_delay 7.143 -ignore_clock_latency -from $reader -to $read_sync
+    set_max_delay $core_period -ignore_clock_latency -from $reader -to $read_sync
     set_false_path -hold -from $reader -to $read_sync
 }
 
@@ -82,5 +99,5 @@ foreach port {0 1 2 3} {
 # With the synchronisers bypassed the reset pins reach every register
 # directly. The tester holds them still while the chains shift.
 set async_inputs [get_ports {core_rst_n rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3}]
-set_max_delay 7.143 -ignore_clock_latency -from $async_inputs
+set_max_delay $core_period -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs

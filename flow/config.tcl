@@ -135,8 +135,10 @@ set decap_target 1000.0                                        ;# pF
 set decap_cells {sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179}  ;# pF, typical corner at 1.2 V
 
 # RELEASE SETTINGS
-# A release laid out afresh names a file of its own settings, which come
-# last and change only what it names.
-if {[info exists ::env(PNR_OVERRIDES)] && $::env(PNR_OVERRIDES) ne ""} {
-  source $::env(PNR_OVERRIDES)
+# A release laid out afresh names files of its own settings, which come
+# last, in the order given, and change only what they name.
+if {[info exists ::env(PNR_OVERRIDES)]} {
+  foreach overrides $::env(PNR_OVERRIDES) {
+    source $overrides
+  }
 }
