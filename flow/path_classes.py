@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Setup endpoints of the core clock by unit and by path class."""Setup endpoints of the core clock by unit and by path class.
-
-Reads the endpoint table and the worst paths that flow/report_classes.tcl
-writes, and prints: WNS, TNS and failing endpoints; failing endpoints by
-unit and by class; the worst path of each class with its first points; and
-a histogram of the endpoints' slack. Every endpoint line must parse and
-every endpoint must fall into exactly one class, or the script fails.
-"""
+"""Setup endpoints of the core clock by unit and by path class."""
 import argparse
 import json
 import re
