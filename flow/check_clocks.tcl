@@ -1,6 +1,9 @@
 # LIMITS
 set max_insertion {core_clk 3.0 rx_clk0 2.7 rx_clk1 2.7 rx_clk2 2.7 rx_clk3 2.7}
 set max_skew 0.6
+# A speed grade can hold the core clock to a tighter skew.
+set max_core_skew $max_skew
+if {[info exists ::env(CHECK_CLOCKS_CORE_SKEW)]} { set max_core_skew $::env(CHECK_CLOCKS_CORE_SKEW) }
 set max_slew 0.150                     ;# ns at the typical corner, register and SRAM clock pins
 set slew_corner typ
 set corners {slow typ fast}
@@ -129,7 +132,8 @@ foreach row $rows {
   set skew [expr {$latest - $earliest}]
   set misses {}
   if {$latest > [dict get $max_insertion $clock]} { lappend misses "insertion over [dict get $max_insertion $clock] ns at $last" }
-  if {$skew > $max_skew} { lappend misses "skew over $max_skew ns, $first to $last" }
+  set skew_bound [expr {$clock eq "core_clk" ? $max_core_skew : $max_skew}]
+  if {$skew > $skew_bound} { lappend misses "skew over $skew_bound ns, $first to $last" }
   if {$corner eq $slew_corner && $slew > $max_slew} { lappend misses "slew over $max_slew ns at $slew_pin" }
   if {[llength $misses]} {
     incr failed

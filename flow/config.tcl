@@ -111,6 +111,7 @@ set place_seed 1
 set tie_share_loads 1                  ;# tied SRAM pins on one tie cell, 1 keeps one each
 
 # TIMING REPAIR
+set repair_setup_margin 0.0            ;# ns, every repair from the tree on
 set repair_hold_margin 0.1             ;# ns, every repair from the tree on
 set ring_flip_in_place 0               ;# a cell mirrored for a ring of wire keeps its sites
 set eco_rounds 1                       ;# repair rounds on the routed layout
@@ -118,6 +119,7 @@ set eco_hold_target 0.0                ;# ns, fast-corner hold under which anoth
 
 # CLOCK TREES
 set clock_leaf_buffer ""               ;# leaf buffer master after the tree, empty keeps the builder's
+set cts_max_skew 0.3                   ;# ns, the tree builder's bound: half of the 0.6 ns allowed in a domain, the rest for routing and the fast corner
 
 # CLOCK TREE AND PORT BUFFERS
 set macro_leaf_buffer ""               ;# least buffer on an SRAM's leaf, none unless a release names one

@@ -37,11 +37,8 @@ if {$keep_input_buffers} {
 }
 
 # CLOCK TREES
-# Leaves drive at most 8 sinks, the library's fanout limit. The skew bound
-# is half of the 0.6 ns allowed in a domain, leaving the rest for routing
-# and the fast corner.
+# Leaves drive at most 8 sinks, the library's fanout limit.
 set cts_cluster_size 8
-set cts_max_skew 0.3
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size {*}[tree_skew_options $cts_max_skew]
 report_cts -out_file $out_dir/5_cts_tree.rpt
 
@@ -228,7 +225,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # TIMING REPAIR
-set setup_margin 0.0
+set setup_margin $repair_setup_margin
 set hold_margin $repair_hold_margin
 repair_design
 repair_timing -setup -setup_margin $setup_margin

@@ -27,7 +27,7 @@ for {set eco_round 1} {1} {incr eco_round} {
   # REPAIR
   # Only new and resized cells may move, so every other cell is locked
   # around the legalizer and released after it.
-  set setup_margin 0.0
+  set setup_margin $repair_setup_margin
   set hold_margin $repair_hold_margin
   set block [ord::get_db_block]
   set masters_before [dict create]

@@ -7,3 +7,16 @@
 # (constraints/func.sdc): 6.25 ns, 0.1875 ns setup uncertainty, 4.0625 ns
 # on the east edge and 2.5 ns on the north edge.
 set ::env(FRER_GRADE) 160
+
+# TIMING REPAIR
+# Every repair from the tree on aims 0.25 ns past the period. The east
+# edge's dsc_ready paths, the worst class once the tree is bounded, came
+# out at 0.087 ns with no margin and 0.166 ns with this one.
+set repair_setup_margin 0.25
+
+# CLOCK TREES
+# The builder's bound of 0.3 ns gave 0.457 ns of core skew at the slow
+# corner on the routed trial layout, against the grade's 0.40 ns. A bound of
+# 0.2 ns gave 0.378 ns. Tighter bounds gave less skew but took the useful
+# skew from the SRAM read paths, whose setup then fell to 0.10 ns.
+set cts_max_skew 0.2

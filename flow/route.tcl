@@ -27,7 +27,7 @@ global_route -congestion_report_file $out_dir/6_route_congestion.rpt
 write_db $out_dir/6_1_global.odb
 
 # REPAIR ON GLOBAL ROUTES
-set setup_margin 0.0
+set setup_margin $repair_setup_margin
 set hold_margin $repair_hold_margin
 estimate_parasitics -global_routing
 repair_design

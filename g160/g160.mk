@@ -14,7 +14,7 @@ G160_SYN = $(G160_DIR)/syn/frer.v
 G160_PNR = $(G160_DIR)/pnr
 G160_SETTINGS = flow/r13_config.tcl flow/g160_config.tcl
 G160_PINS = flow/r13_pins.tcl
-G160_STAGES = FRER_GRADE=160 $(MAKE) --no-print-directory PNR_DIR=$(G160_PNR) PNR_NETLIST=$(G160_SYN) \
+G160_STAGES = FRER_GRADE=160 CHECK_CLOCKS_CORE_SKEW=$(G160_CORE_SKEW) $(MAKE) --no-print-directory PNR_DIR=$(G160_PNR) PNR_NETLIST=$(G160_SYN) \
   PNR_OVERRIDES="$(G160_SETTINGS)" PNR_FLOORPLAN_INPUTS=$(G160_PINS) DESIGN_JSON=$(G160_DESIGN) SYN_DIR=$(G160_DIR)/syn
 
 G160_SOURCE_STAGES = sources sim sim_seeds synth
@@ -55,3 +55,80 @@ g160_classes: $(G160_SYN)
 	  --paths $(G160_PNR)/classes_$(G160_CLASS_STAGE)_paths.json --period 6.25 \
 	  > $(G160_PNR)/classes_$(G160_CLASS_STAGE).txt
 	@cat $(G160_PNR)/classes_$(G160_CLASS_STAGE).txt
+
+# EQUIVALENCE
+# The placed netlist (in CI) and the final netlist against the grade's RTL,
+# with scan held off.
+.PHONY: g160_place_equivalence g160_equivalence g160_equivalence_fault
+g160_place_equivalence: g160_place
+	@$(MAKE) --no-print-directory equivalence DESIGN_JSON=$(G160_DESIGN) SYN_DIR=$(G160_DIR)/syn \
+	  EQ_NETLIST=$(G160_PNR)/frer_place.v EQ_DIR=$(realpath $(BUILD))/g160/eq_place
+
+g160_equivalence: g160_final
+	@$(MAKE) --no-print-directory equivalence DESIGN_JSON=$(G160_DESIGN) SYN_DIR=$(G160_DIR)/syn \
+	  EQ_NETLIST=$(G160_PNR)/frer_final.v EQ_DIR=$(realpath $(BUILD))/g160/eq
+
+# The fault turns the first logic NAND2 of the final netlist into a NOR2 in
+# a copy, which must not prove equal.
+G160_EQ_FAULT = $(G160_DIR)/eqfault
+g160_equivalence_fault: g160_final
+	@rm -rf $(G160_EQ_FAULT) && mkdir -p $(G160_EQ_FAULT)
+	awk '!done && /^ *sg13g2_nand2_1 _/ { sub(/sg13g2_nand2_1/, "sg13g2_nor2_1"); done = 1 } { print }' \
+	  $(G160_PNR)/frer_final.v > $(G160_EQ_FAULT)/frer_final.v
+	@if cmp -s $(G160_PNR)/frer_final.v $(G160_EQ_FAULT)/frer_final.v; then \
+	  echo "g160_equivalence_fault: no NAND2 found, no fault planted"; exit 1; fi
+	@if $(MAKE) --no-print-directory equivalence DESIGN_JSON=$(G160_DESIGN) SYN_DIR=$(G160_DIR)/syn \
+	    EQ_NETLIST=$(G160_EQ_FAULT)/frer_final.v EQ_DIR=$(realpath $(BUILD))/g160/eqfault/eq \
+	    > $(G160_EQ_FAULT)/eq.log 2>&1; then \
+	  echo "g160_equivalence_fault: the netlist with a NOR2 for a NAND2 proved equal"; exit 1; fi
+	@grep -q 'NOT-EQUIVALENT' $(G160_EQ_FAULT)/eq.log \
+	  || { echo "g160_equivalence_fault: the check failed for another reason"; tail -n 20 $(G160_EQ_FAULT)/eq.log; exit 1; }
+	@echo "g160_equivalence_fault: $$(grep -o 'Verdict: NOT-EQUIVALENT[^:]*' $(G160_EQ_FAULT)/eq.log | head -1)"
+
+# OWN CHECKS
+# Release 1.3's checks on the grade's layout, with the grade's core skew
+# bound in the clock check and its own cell bound.
+G160_CORE_SKEW = 0.40
+G160_CELL_BOUND = 34000
+G160_OWN = g160_check_floorplan g160_test_check_floorplan g160_check_clocks g160_test_check_clocks g160_check_top_metal \
+  g160_test_check_top_metal g160_check_views g160_test_check_views scan_shift scan_shift_fault xcheck xcheck_fault \
+  r13_check_decap r13_test_check_decap r13_check_cells r13_test_check_cells
+G160_CHECK_VARS = PNR_DIR=$(G160_PNR) PNR_NETLIST=$(G160_SYN) PNR_OVERRIDES="$(G160_SETTINGS)" \
+  PNR_FLOORPLAN_INPUTS=$(G160_PINS) SCAN_NETLIST=$(G160_PNR)/frer_final.v DESIGN_JSON=$(G160_DESIGN) \
+  SYN_DIR=$(G160_DIR)/syn XCHECK_NETLIST=$(G160_PNR)/frer_final.v CHECK_DIR=$(G160_DIR)/simcheck \
+  R13_PNR=$(G160_PNR) R13_CELL_BOUND=$(G160_CELL_BOUND)
+
+.PHONY: g160_signoff_own g160_layout_all g160_signoff_run g160_signoff g160_paths
+g160_signoff_own:
+	@pass=0; fail=0; \
+	for step in $(G160_OWN); do \
+	  if FRER_GRADE=160 CHECK_CLOCKS_CORE_SKEW=$(G160_CORE_SKEW) $(MAKE) --no-print-directory $$step $(G160_CHECK_VARS); then \
+	    pass=$$((pass + 1)); echo "g160 own $$step: pass"; \
+	  else fail=$$((fail + 1)); echo "g160 own $$step: FAIL"; fi; \
+	done; \
+	echo "g160 own checks: $$pass passed, $$fail failed"; \
+	test $$fail -eq 0
+
+# SIGN-OFF
+# The frozen table holds ports, pins and outline to release 1.4's final
+# layout, which is built first.
+g160_layout_all: $(G160_SYN)
+	$(MAKE) --no-print-directory eco3_final
+	$(MAKE) --no-print-directory g160_final g160_gds g160_views g160_place_pictures g160_route_pictures g160_cell_classes \
+	  g160_scan_hold g160_wire_length g160_spare_pictures g160_equivalence g160_equivalence_fault
+	$(MAKE) --no-print-directory g160_classes G160_CLASS_STAGE=8_final
+
+g160_signoff_run:
+	@status=0; signoff run signoff/frer_g160.toml -j $(NPROC) $(SIGNOFF_FLAGS) || status=1; \
+	python3 flow/path_excerpt.py $(BUILD)/signoff/frer_g160/timing > $(BUILD)/signoff/path_excerpt_g160.txt \
+	  && cat $(BUILD)/signoff/path_excerpt_g160.txt || status=1; \
+	$(MAKE) --no-print-directory g160_signoff_own || status=1; \
+	exit $$status
+
+g160_signoff: g160_layout_all
+	@$(MAKE) --no-print-directory g160_signoff_run
+
+# Release 1.5's patched RTL and testbench at 6.25 ns under its configuration
+.PHONY: signoff-g160-bench
+signoff-g160-bench: g160_sources
+	signoff run signoff/frer_g160.toml --only $(CI_SIGNOFF_CHECKS) -j $(NPROC) --out $(BUILD)/signoff/frer_g160_bench

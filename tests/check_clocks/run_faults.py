@@ -39,6 +39,23 @@ def slow_macro_leaf(text):
     return text[:start] + body + text[end:]
 
 
+def slow_core_leaf(text):
+    # The net at u_stab0's clock pin gets 10 kohm and 30 fF, about 0.3 ns
+    # late: over a speed grade's core skew bound, within the 0.6 ns.
+    match = re.search(r"^\*(\d+) u_stab0\\?\.u_mem$", text, re.M)
+    assert match, "u_stab0.u_mem not in the name map"
+    pin = rf"\*{match.group(1)}:A_CLK"
+    net = re.search(rf"^\*D_NET \S+ \S+\n\*CONN\n(?:\*[IP] .*\n)*?\*I {pin} I", text, re.M)
+    assert net, "no net reaches u_stab0.u_mem/A_CLK"
+    start = net.start()
+    end = text.index("*END", start)
+    body, count = re.subn(rf"^(\d+ \S+ {pin} )\S+$", r"\g<1>10000", text[start:end], flags=re.M)
+    assert count >= 1, "no resistor ends at u_stab0.u_mem/A_CLK"
+    body, count = re.subn(rf"^(\d+ {pin} )\S+$", r"\g<1>0.03", body, flags=re.M)
+    assert count == 1, "no capacitance at u_stab0.u_mem/A_CLK"
+    return text[:start] + body + text[end:]
+
+
 def plant(work, name, spef_stem, change):
     stem = os.path.join(work, name, "final")
     os.makedirs(os.path.dirname(stem), exist_ok=True)
@@ -69,6 +86,10 @@ def main():
         ("slow_macro_slew", os.path.join(args.work, "slow_macro_leaf", "final"), 1, "slew over 0.150 ns at u_kbuf0"),
         ("missing_spef", plant(args.work, "missing_spef", args.spef, None), 1, "no file"),
     ]
+    core_skew = os.environ.get("CHECK_CLOCKS_CORE_SKEW")
+    if core_skew:
+        cases.append(("slow_core_leaf", plant(args.work, "slow_core_leaf", args.spef, slow_core_leaf), 1,
+                      f"skew over {core_skew} ns"))
     passed = failed = 0
     for name, stem, expected, says in cases:
         status, output = run_check(args.def_file, stem, args.sdc)
