@@ -48,11 +48,12 @@ signoff-early:
 # CI
 
 # Release 1.4's RTL holds release 1.3's patch, so its bench, coverage and
-# mutants stand for both in CI, which keeps to about 20 minutes; release
-# 1.3's own run is in the release run (signoff-all).
-CI_STEPS = signoff-bench signoff-eco-bench signoff-eco2-bench signoff-eco3-bench model-selftest unit unit_fault \
-  eco2_unit eco2_unit_fault eco3_unit eco3_unit_fault sim_restart_fault synth place check_floorplan test_check_floorplan \
-  equivalence signoff-early r13_place r13_check_floorplan
+# mutants stand for both in CI; release 1.3's own run is in the release run
+# (signoff-all). Release 1.5 runs the same RTL at 6.25 ns, with its own
+# synthesis, placement and equivalence. CI keeps to 25 minutes.
+CI_STEPS = signoff-bench signoff-eco-bench signoff-eco2-bench signoff-eco3-bench signoff-g160-bench model-selftest unit \
+  unit_fault eco2_unit eco2_unit_fault eco3_unit eco3_unit_fault sim_restart_fault synth place check_floorplan \
+  test_check_floorplan equivalence signoff-early r13_place r13_check_floorplan g160_place g160_place_equivalence
 
 .PHONY: ci
 ci:
@@ -65,15 +66,19 @@ ci:
 	test $$fail -eq 0
 
 # FULL SIGN-OFF
-# Release 1.4, the hand-off: release 1.3's layout, the metal-only ECO on it,
-# its final, GDS and view stages, the sign-off command, the worst paths and
-# the own checks on the final layout (eco3/eco3.mk). Each own check runs
+# The two parts of the hand-off. Release 1.4 at 140 MHz: release 1.3's
+# layout, the metal-only ECO on it, its final, GDS and view stages
+# (eco3/eco3.mk). Release 1.5 at 160 MHz: the same RTL laid out afresh
+# (g160/g160.mk). Each then gets the sign-off command, the worst paths and
+# the own checks on its final layout, side by side. Each own check runs
 # beside a copy of its input with a planted fault. SIGNOFF_FLAGS=--record
-# renews runs/signoff.csv.
+# renews release 1.5's rows of runs/signoff.csv.
 .PHONY: signoff signoff-r10 r10_layout r10_signoff_run path_excerpt eco_signoff eco_layout_all eco_signoff_run \
   signoff-all
 signoff: r13_layout_all
-	@$(MAKE) --no-print-directory eco3_signoff
+	$(MAKE) --no-print-directory eco3_layout_all
+	$(MAKE) --no-print-directory g160_layout_all
+	@$(MAKE) --no-print-directory release-runs RELEASE_RUNS="g160_signoff_run eco3_signoff_run"
 
 # Release 1.0
 SIGNOFF_OWN = check_floorplan test_check_floorplan check_clocks test_check_clocks \
@@ -113,18 +118,20 @@ eco_signoff_run:
 	$(MAKE) --no-print-directory eco_signoff_own || status=1; \
 	exit $$status
 
-# ALL FIVE RELEASES
+# ALL SIX RELEASES
 # The layouts are built one after the other, since each ECO starts from the
-# release before it. The five sign-off runs and their own checks then go
-# side by side, at most RELEASE_JOBS at a time, each on RELEASE_NPROC
-# threads, with a log of its own. Five at once ran out of the machine's
-# 47 GB (the kernel killed one sign-off run and two of its tools), four fit.
-# Only release 1.4 takes SIGNOFF_FLAGS: releases 1.0 to 1.3 rebuild to run
-# 16's layouts and their record checks compare against run 16's figures,
-# and one writer keeps runs/signoff.csv whole.
+# release before it and release 1.5 keeps release 1.4's boundary. The
+# sign-off runs and their own checks then go side by side, at most
+# RELEASE_JOBS at a time, each on RELEASE_NPROC threads, with a log of its
+# own. Five at once ran out of the machine's 47 GB (the kernel killed one
+# sign-off run and two of its tools), four fit. Only release 1.5 takes
+# SIGNOFF_FLAGS: releases 1.0 to 1.4 rebuild to run 18's layouts and their
+# record checks compare against run 18's figures, and one writer keeps
+# runs/signoff.csv whole.
 RELEASE_NPROC ?= 4
 RELEASE_JOBS ?= 4
-RELEASE_RUNS = eco3_signoff_run r13_signoff_run eco2_signoff_run eco_signoff_run r10_signoff_run
+RELEASE_RUNS = g160_signoff_run eco3_signoff_run r13_signoff_run eco2_signoff_run eco_signoff_run r10_signoff_run
+RECORD_RUN = g160_signoff_run
 
 signoff-all:
 	$(MAKE) --no-print-directory r10_layout
@@ -132,9 +139,14 @@ signoff-all:
 	$(MAKE) --no-print-directory eco_layout_all ECO=eco2
 	$(MAKE) --no-print-directory r13_layout_all
 	$(MAKE) --no-print-directory eco3_layout_all
+	$(MAKE) --no-print-directory g160_layout_all
+	@$(MAKE) --no-print-directory release-runs
+
+.PHONY: release-runs
+release-runs:
 	@mkdir -p $(BUILD)/logs
 	@printf '%s\n' $(RELEASE_RUNS) | xargs -P $(RELEASE_JOBS) -I RUN sh -c \
-	  'flags=; [ RUN = eco3_signoff_run ] && flags="$(SIGNOFF_FLAGS)"; \
+	  'flags=; [ RUN = $(RECORD_RUN) ] && flags="$(SIGNOFF_FLAGS)"; \
 	   $(MAKE) --no-print-directory RUN NPROC=$(RELEASE_NPROC) SIGNOFF_FLAGS="$$flags" > $(BUILD)/logs/RUN.log 2>&1; \
 	   echo $$? > $(BUILD)/logs/RUN.status'
 	@status=0; for run in $(RELEASE_RUNS); do \

@@ -9,9 +9,9 @@
 set ::env(FRER_GRADE) 160
 
 # TIMING REPAIR
-# Every repair from the tree on aims 0.25 ns past the period. The east
-# edge's dsc_ready paths, the worst class once the tree is bounded, came
-# out at 0.087 ns with no margin and 0.166 ns with this one.
+# Every repair from the tree on aims 0.25 ns past the period. With the
+# tree bounded, the east edge's dsc_ready paths came out at 0.087 ns with
+# no margin and at 0.207 ns with this one.
 set repair_setup_margin 0.25
 
 # CLOCK TREES

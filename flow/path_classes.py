@@ -70,6 +70,7 @@ def main():
     parser.add_argument("--paths")
     parser.add_argument("--period", type=float)
     parser.add_argument("--select", action="store_true", help="print the worst endpoint of each class and stop")
+    parser.add_argument("--signoff", help="sign-off's setup report of the same layout, mode and corner")
     parser.add_argument("--points", type=int, default=6, help="first points of each worst path")
     args = parser.parse_args()
 
@@ -170,6 +171,39 @@ def main():
             print(f"    ... {len(points) - args.points - 1} points ...")
             print(f"    {last.get('arrival', 0.0) * 1e9:7.3f}  {last['pin']}")
     print()
+
+    if args.signoff:
+        print("FLOW AGAINST SIGN-OFF (classes with a core_clk path in sign-off's report)")
+        with open(args.signoff) as handle:
+            text = handle.read()
+        reported = {}
+        count = 0
+        for block in text.split("Startpoint: ")[1:]:
+            group = re.search(r"^Path Group: (.+)$", block, re.M)
+            end = re.search(r"^Endpoint: (\S+)", block, re.M)
+            slack = re.search(r"^\s*([-\d.]+)\s+slack \((?:MET|VIOLATED)\)", block, re.M)
+            if not (group and end and slack):
+                sys.exit("path_classes: a path of sign-off's report does not parse")
+            if group.group(1).strip() != "core_clk":
+                continue
+            count += 1
+            start = block.split()[0]
+            name = class_of(end.group(1) + ("/D" if "/" not in end.group(1) and end.group(1).startswith("u_") else ""),
+                            start)
+            if name is None:
+                continue
+            reported[name] = min(reported.get(name, 1e9), float(slack.group(1)))
+        if count == 0:
+            sys.exit("path_classes: no core_clk path in sign-off's report")
+        for name, members in order:
+            flow = min(r[2] for r in members)
+            if name in reported:
+                print(f"  {name:<58} flow {flow:7.3f}  sign-off {reported[name]:7.3f}  "
+                      f"difference {flow - reported[name]:+.3f}")
+            else:
+                print(f"  {name:<58} flow {flow:7.3f}  not in sign-off's report")
+        print(f"  ({count} core_clk paths in sign-off's report)")
+        print()
 
     print("SLACK HISTOGRAM (endpoints, ns)")
     edges = [-1.0, -0.75, -0.5, -0.4, -0.3, -0.2, -0.1, 0.0, 0.1, 0.2, 0.3, 0.5, 1.0, 2.0, args.period]

@@ -122,6 +122,7 @@ g160_signoff_run:
 	@status=0; signoff run signoff/frer_g160.toml -j $(NPROC) $(SIGNOFF_FLAGS) || status=1; \
 	python3 flow/path_excerpt.py $(BUILD)/signoff/frer_g160/timing > $(BUILD)/signoff/path_excerpt_g160.txt \
 	  && cat $(BUILD)/signoff/path_excerpt_g160.txt || status=1; \
+	$(MAKE) --no-print-directory g160_classes_signoff || status=1; \
 	$(MAKE) --no-print-directory g160_signoff_own || status=1; \
 	exit $$status
 
@@ -132,3 +133,12 @@ g160_signoff: g160_layout_all
 .PHONY: signoff-g160-bench
 signoff-g160-bench: g160_sources
 	signoff run signoff/frer_g160.toml --only $(CI_SIGNOFF_CHECKS) -j $(NPROC) --out $(BUILD)/signoff/frer_g160_bench
+
+# The worst path of each class from the flow against sign-off's report of
+# the same layout, slow corner, functional mode
+.PHONY: g160_classes_signoff
+g160_classes_signoff:
+	python3 flow/path_classes.py --endpoints $(G160_PNR)/classes_8_final.tsv \
+	  --paths $(G160_PNR)/classes_8_final_paths.json --period 6.25 \
+	  --signoff $(BUILD)/signoff/frer_g160/timing/func/slow_1p08V_125C/setup.rpt \
+	  | sed -n '/^FLOW AGAINST/,/^$$/p'
