@@ -46,6 +46,40 @@ uncertainty 50 ps, as the specification's limits require.
 Every input, clocks included, is driven by ``sg13g2_buf_2`` and every output
 carries 10 fF. Cells and nets get 5% early and late derates in both modes.
 
+Speed grades
+------------
+
+Release 1.5 runs the core at 160 MHz. The same SDC files serve both
+grades: ``FRER_GRADE``, a Tcl or environment variable, selects the core
+period and every figure derived from it, and its default of 140 gives the
+numbers of this document. The grade's layout settings set it to 160, and so
+does its sign-off configuration for each mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ns)
+     - 140 MHz
+     - 160 MHz
+   * - ``core_clk`` period
+     - 7.143
+     - 6.25
+   * - ``core_clk`` setup uncertainty, 3%
+     - 0.2143
+     - 0.1875
+   * - ``dsc_*`` budget, 65%
+     - 4.64
+     - 4.0625
+   * - ``cfg_*`` and core scan port budget, 40%
+     - 2.86
+     - 2.5
+   * - crossing, reset and test pin bounds, one core period
+     - 7.143
+     - 6.25
+
+The port clocks, the shift period and every other figure are the same in
+both grades.
+
 Port budgets
 ------------
 

@@ -639,3 +639,34 @@ stands here, since it changes no function and no other review covers it.
        standing for its enable (``make r13_equivalence_release12``, with
        a planted fault), and with the patched RTL; sign-off ``power``,
        ``bench``, ``coverage`` and ``mutants``
+
+Speed grade review
+------------------
+
+Release 1.5 runs release 1.4's RTL with the core clock at 160 MHz. Its
+trial (Layout runs, run 19) met placed timing before any change, at
++0.168 ns with no failing endpoint, against the bound of -0.31 ns up to
+which RTL changes were to go on. The one timing change tried, on the
+worst class, was withdrawn, so the grade has no RTL patch and its RTL is
+release 1.4's. Its row stands here with the trial's figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - GT-1
+     - East edge: ``dsc_ready`` arrives 4.06 ns into the 6.25 ns cycle
+       and steers 48 registers of ``dsc_queue``; worst at placement
+       +0.168 ns into ``stored[3]`` through the queue's count arithmetic.
+     - none
+     - Tried: each count and pointer with both next values ready and
+       ``dsc_ready`` selecting, every register kept. Synthesis merged the
+       selection back into the arithmetic and the class fell to
+       +0.031 ns, so the change was withdrawn. The layout's repair margin
+       (0.25 ns) brings the class to +0.207 ns on the routed layout.
+     - sign-off ``slack`` on the grade; ``make g160_classes``

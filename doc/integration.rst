@@ -167,6 +167,38 @@ all 358 tie cells are left for later changes.
 
 .. include:: spare_cells_14.rst
 
+Release 1.5 is the 160 MHz grade of release 1.4: the same RTL and the
+same function, laid out afresh by release 1.3's flow and floorplan with
+the core clock at 6.25 ns (Layout runs, run 19). Its views are written the
+same way into ``build/g160/pnr/views`` by ``make g160_views``, from the
+SDC with ``FRER_GRADE`` at 160. The two releases are the two parts of the
+hand-off, and the chip takes one of them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - core clock
+     - views
+     - make target
+   * - release 1.4
+     - 140 MHz, 7.143 ns
+     - ``build/eco3/pnr/views``
+     - ``make eco3_views``
+   * - release 1.5
+     - 160 MHz, 6.25 ns
+     - ``build/g160/pnr/views``
+     - ``make g160_views``
+
+Sign-off's frozen check holds release 1.5's ports, pins, pin order and
+outline against release 1.4's final layout, so either part drops into the
+same place in the chip's floorplan with the same pins: the abstracts differ
+only inside the block. Everything inside is new: cells, placement, clock
+tree, wiring, the timing views and the scan chains. Release 1.5's spare
+cells are listed below; none is in use.
+
+.. include:: spare_cells_15.rst
+
 Supplies and layers
 -------------------
 
@@ -188,7 +220,7 @@ Clocks
      - source
      - notes
    * - ``core_clk``
-     - 7.143 ns
+     - 7.143 ns (6.25 ns for release 1.5)
      - bridge clock generator
      - insertion at most 3.0 ns inside the block
    * - ``rx_clk0`` to ``rx_clk3``
@@ -368,6 +400,55 @@ reach their registers through a ``test_mode`` multiplexer and are timed by
 recovery and removal in their own domain with no exception. The functional
 constraints hold ``scan_en`` and ``test_mode`` at 0 by case analysis. The
 same crossings are declared to sign-off in ``signoff/frer.toml``.
+
+Crossings and resets at 160 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 has the same crossings, synchronisers and reset paths. The
+bounds of the table above become one core period of the grade, 6.25 ns.
+Every count of the interface document is made in core edges by registers,
+so none changes with the period. A port reset must be low for more than
+two core periods (12.5 ns at 160 MHz), which the four ``rx_clkN`` cycles
+of the minimum length still cover.
+
+The settling time that the layout leaves to each first stage is the setup
+slack from the first stage to the second at the slow corner. We measured it
+on release 1.5's final layout in a session with the slow corner alone
+(design review GR-8):
+
+.. list-table::
+   :header-rows: 1
+
+   * - synchronisers
+     - clock
+     - settling slack, release 1.5 (ns)
+     - release 1.4 (ns)
+   * - ``u_core_rst.u_sync``, stages 178.7 um apart
+     - ``core_clk``
+     - 5.104
+     - 6.114
+   * - ``u_kbuf_readerN.g_wr_sync``, write pointers
+     - ``core_clk``
+     - 5.228 to 5.403
+     - 6.118 to 6.239
+   * - port-clock synchronisers
+     - ``rx_clkN``
+     - 6.9 to 7.1
+     - 6.9 to 7.1
+
+More than 5 ns of resolution time is far beyond the flop's time constant.
+No check of the project reads these figures again on a new layout.
+
+``TICK_PERIOD`` counts core cycles. Its reset value of 140,000 gives the
+1 ms tick of the interface document at 140 MHz and 0.875 ms at 160 MHz, so
+a recovering stream's reset after ``RESET_TICKS`` ticks comes 12.5% early
+unless configuration writes 160,000 after every core reset of release 1.5
+(design review GR-1). The grade keeps release 1.4's RTL, and with it the
+reset value.
+
+The reset hazard of the commit cycle (LR-10 above) holds in release 1.5 as
+well; its delays were measured on release 1.3's layout and were not
+measured again on the grade's.
 
 Stopped port clocks
 ~~~~~~~~~~~~~~~~~~~

@@ -38,7 +38,7 @@ register.
      - in
      - 1
      -
-     - core clock, 140 MHz
+     - core clock, 140 MHz (160 MHz for release 1.5)
    * - ``core_rst_n``
      - in
      - 1
@@ -553,7 +553,8 @@ arrives.
      - TICK_PERIOD
      - 23:0
      - 140,000
-     - core cycles per tick (1 ms); values under 2,048 act as 2,048
+     - core cycles per tick (1 ms at 140 MHz; write 160,000 for 1 ms at
+       160 MHz); values under 2,048 act as 2,048
    * - 3
      - TAKE_NO_SEQUENCE
      - 0
@@ -700,8 +701,10 @@ Conflicts on shared resources
 Throughput and latency
 ----------------------
 
-One decision leaves at most every 2P = 8 cycles, 17.5 Mframes/s, when keys
-wait in the buffers and the descriptor port is ready.
+One decision leaves at most every 2P = 8 cycles, 17.5 Mframes/s at 140 MHz
+and 20.0 Mframes/s at 160 MHz, when keys wait in the buffers and the
+descriptor port is ready. Every cycle count in this document holds at both
+core clocks.
 
 The latency of a frame runs from its commit edge to the ``core_clk`` edge at
 which its descriptor first shows on ``dsc_valid``. It is at most 40 core

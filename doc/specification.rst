@@ -7,7 +7,8 @@ inter-zone trunks, the host port and the edge-port aggregate), finds the
 stream of every good frame, runs sequence recovery or generation for that
 stream and hands one decision per frame to the forwarding engine. It is one
 flat block, ``frer``, in IHP SG13G2, with the core at 140 MHz and each port
-domain at 125 MHz.
+domain at 125 MHz. Release 1.5 is a 160 MHz grade of the same function on
+the same outline and pins.
 
 What is seen at the ports and in the configuration space is in the interface
 document (Bourree-FRER interface). The signals between units are in Units and
@@ -54,8 +55,8 @@ A frame's record is written into its key buffer slot in the port domain and
 committed 11 port cycles after its last byte. The core fetches keys round
 robin, identifies each one in 2P cycles, and decides it in one slot of the
 read-modify-write engine. With P = 4 a decision leaves at most every eight
-core cycles, 17.5 Mframes/s, against 5.95 Mframes/s for four ports of
-minimum-size frames.
+core cycles, 17.5 Mframes/s (20.0 Mframes/s at 160 MHz), against
+5.95 Mframes/s for four ports of minimum-size frames.
 
 Memories
 --------

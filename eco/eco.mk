@@ -32,11 +32,11 @@ ECO_OWN_EXTRA = r13_check_decap r13_test_check_decap r13_check_cells r13_test_ch
 ECO_CHECK_EXTRA = R13_PNR=$(ECO_DIR)/pnr
 ECO_FLOORPLAN_PNR = $(BUILD)/r13/pnr
 else ifeq ($(ECO),g160)
-# Release 1.5 is no ECO either: release 1.4's RTL with the 160 MHz grade's
-# timing patch, laid out afresh (g160/g160.mk). Its constraints read the
-# grade from FRER_GRADE.
+# Release 1.5 is no ECO either: release 1.4's RTL and bench, unchanged,
+# laid out afresh at 160 MHz (g160/g160.mk). Its constraints read the grade
+# from FRER_GRADE.
 ECO_PATCHES = $(sort $(wildcard eco/*.patch)) $(sort $(wildcard eco2/*.patch)) $(sort $(wildcard r13/*.patch)) \
-  $(sort $(wildcard eco3/*.patch)) $(sort $(wildcard g160/*.patch))
+  $(sort $(wildcard eco3/*.patch))
 export FRER_GRADE = 160
 else ifeq ($(ECO),r13)
 # Release 1.3 is no ECO: it lays release 1.2's RTL out afresh (r13/r13.mk)

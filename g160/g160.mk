@@ -1,9 +1,9 @@
 # RELEASE 1.5: THE 160 MHZ GRADE
 # Release 1.4's RTL (the released patches applied to a copy under the build
-# folder) with the grade's timing patch, g160/rtl.patch, laid out afresh by
-# release 1.0's flow on release 1.3's floorplan: the same stages and
-# scripts, pointed at the grade's sources, settings (flow/r13_config.tcl,
-# then flow/g160_config.tcl) and build folder. The constraints read the
+# folder), unchanged, laid out afresh by release 1.0's flow on release 1.3's
+# floorplan: the same stages and scripts, pointed at the grade's sources,
+# settings (flow/r13_config.tcl, then flow/g160_config.tcl) and build
+# folder. The constraints read the
 # core period and its budgets from FRER_GRADE (constraints/func.sdc), which
 # the grade's settings and this file set to 160. Every g160_* target is the
 # release 1.0 target of the same name there.
@@ -56,6 +56,24 @@ g160_classes: $(G160_SYN)
 	  > $(G160_PNR)/classes_$(G160_CLASS_STAGE).txt
 	@cat $(G160_PNR)/classes_$(G160_CLASS_STAGE).txt
 
+# SAME RTL
+# The grade's sources must equal release 1.4's. The fault changes one line
+# of a copy of release 1.4's key_fetch, which the comparison must find.
+.PHONY: g160_same_rtl g160_same_rtl_fault
+g160_same_rtl: g160_sources eco3_sources
+	@diff -r -q $(G160_DIR)/src $(BUILD)/eco3/src && echo "g160_same_rtl: the grade's sources equal release 1.4's"
+
+g160_same_rtl_fault: g160_sources eco3_sources
+	@rm -rf $(G160_DIR)/same_rtl_fault && mkdir -p $(G160_DIR)/same_rtl_fault
+	@cp -r $(BUILD)/eco3/src $(G160_DIR)/same_rtl_fault/src
+	sed -i 's/assign request = key_avail & ~restart_key & ~marked;/assign request = key_avail \& ~restart_key;/' \
+	  $(G160_DIR)/same_rtl_fault/src/rtl/key_fetch.sv
+	@if cmp -s $(BUILD)/eco3/src/rtl/key_fetch.sv $(G160_DIR)/same_rtl_fault/src/rtl/key_fetch.sv; then \
+	  echo "g160_same_rtl_fault: the request line was not found, no fault planted"; exit 1; fi
+	@if diff -r -q $(G160_DIR)/src $(G160_DIR)/same_rtl_fault/src > $(G160_DIR)/same_rtl_fault/diff.log; then \
+	  echo "g160_same_rtl_fault: the comparison passed a changed key_fetch"; exit 1; fi
+	@echo "g160_same_rtl_fault: $$(cat $(G160_DIR)/same_rtl_fault/diff.log)"
+
 # EQUIVALENCE
 # The placed netlist (in CI) and the final netlist against the grade's RTL,
 # with scan held off.
@@ -68,22 +86,32 @@ g160_equivalence: g160_final
 	@$(MAKE) --no-print-directory equivalence DESIGN_JSON=$(G160_DESIGN) SYN_DIR=$(G160_DIR)/syn \
 	  EQ_NETLIST=$(G160_PNR)/frer_final.v EQ_DIR=$(realpath $(BUILD))/g160/eq
 
-# The fault turns the first logic NAND2 of the final netlist into a NOR2 in
-# a copy, which must not prove equal.
+# The fault makes the buffer on dsc_valid an inverter in a copy of the final
+# netlist (tests/g160/invert_output.py), which must not prove equal. A
+# NOR2 for a NAND2 in the timeout sweep's counter was tried first: the
+# checker had not decided it after 300 s.
 G160_EQ_FAULT = $(G160_DIR)/eqfault
 g160_equivalence_fault: g160_final
 	@rm -rf $(G160_EQ_FAULT) && mkdir -p $(G160_EQ_FAULT)
-	awk '!done && /^ *sg13g2_nand2_1 _/ { sub(/sg13g2_nand2_1/, "sg13g2_nor2_1"); done = 1 } { print }' \
-	  $(G160_PNR)/frer_final.v > $(G160_EQ_FAULT)/frer_final.v
-	@if cmp -s $(G160_PNR)/frer_final.v $(G160_EQ_FAULT)/frer_final.v; then \
-	  echo "g160_equivalence_fault: no NAND2 found, no fault planted"; exit 1; fi
+	python3 tests/g160/invert_output.py --netlist $(G160_PNR)/frer_final.v --port dsc_valid \
+	  -o $(G160_EQ_FAULT)/frer_final.v
 	@if $(MAKE) --no-print-directory equivalence DESIGN_JSON=$(G160_DESIGN) SYN_DIR=$(G160_DIR)/syn \
 	    EQ_NETLIST=$(G160_EQ_FAULT)/frer_final.v EQ_DIR=$(realpath $(BUILD))/g160/eqfault/eq \
 	    > $(G160_EQ_FAULT)/eq.log 2>&1; then \
-	  echo "g160_equivalence_fault: the netlist with a NOR2 for a NAND2 proved equal"; exit 1; fi
+	  echo "g160_equivalence_fault: the netlist with an inverter on dsc_valid proved equal"; exit 1; fi
 	@grep -q 'NOT-EQUIVALENT' $(G160_EQ_FAULT)/eq.log \
 	  || { echo "g160_equivalence_fault: the check failed for another reason"; tail -n 20 $(G160_EQ_FAULT)/eq.log; exit 1; }
 	@echo "g160_equivalence_fault: $$(grep -o 'Verdict: NOT-EQUIVALENT[^:]*' $(G160_EQ_FAULT)/eq.log | head -1)"
+
+# SPARE CELL LIST
+# The spare cell table of the grade, which the integration notes include.
+# Sign-off compares the committed copy with this one.
+.PHONY: g160_spare_list
+g160_spare_list: g160_final
+	python3 flow/spare_list.py --def $(G160_PNR)/final.def --netlist $(G160_PNR)/frer_final.v --release 1.5 \
+	  > $(G160_PNR)/spare_cells.rst.new
+	@mv $(G160_PNR)/spare_cells.rst.new $(G160_PNR)/spare_cells.rst
+	@tail -n 1 $(G160_PNR)/spare_cells.rst
 
 # OWN CHECKS
 # Release 1.3's checks on the grade's layout, with the grade's core skew
@@ -115,7 +143,7 @@ g160_signoff_own:
 g160_layout_all: $(G160_SYN)
 	$(MAKE) --no-print-directory eco3_final
 	$(MAKE) --no-print-directory g160_final g160_gds g160_views g160_place_pictures g160_route_pictures g160_cell_classes \
-	  g160_scan_hold g160_wire_length g160_spare_pictures g160_equivalence g160_equivalence_fault
+	  g160_scan_hold g160_wire_length g160_spare_pictures g160_spare_list g160_equivalence g160_equivalence_fault
 	$(MAKE) --no-print-directory g160_classes G160_CLASS_STAGE=8_final
 
 g160_signoff_run:

@@ -90,6 +90,12 @@ start = "build/eco3/pnr/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "release 1.5 lays release 1.4's function out afresh at 160 MHz, so cells, placement and clock tree are new; only the block's boundary is held, so that either grade fits the chip's floorplan"
 
+# The spare cell table of the integration notes, written by
+# flow/spare_list.py from the final layout (make g160_spare_list)
+[[rebuilt]]
+committed = "doc/spare_cells_15.rst"
+built = "build/g160/pnr/spare_cells.rst"
+
 # GOALS OF THE RELEASE
 # The bench's own bounds, as release 1.4 holds them
 [[goal]]

@@ -1,0 +1,229 @@
+Run 19: release 1.5, the 160 MHz grade
+=======================================
+
+Release 1.5 is release 1.4's function with the core clock at 160 MHz
+(6.25 ns) on the same outline, pins and pin order. The port clocks
+(125 MHz) and scan shift (25 MHz) are unchanged. The grade's limits set a
+setup uncertainty of 0.1875 ns, 4.0625 ns on the east edge each way and
+2.5 ns on the north edge, and a throughput of at least 19.9 Mframes/s.
+One set of constraints serves both grades: ``FRER_GRADE`` (140 by default,
+160 for the grade) selects the period and its budgets in each mode's SDC,
+and release 1.3's synthesis and placement rebuilt to the same netlist and
+placed DEF with the shared constraints.
+
+The trial before any change
+---------------------------
+
+The trial is release 1.4's RTL (release 1.3's patches with ``eco3/``)
+synthesized at 6.25 ns and laid out by release 1.3's flow on its
+floorplan (``make g160_place_report g160_classes`` at commit fd99609,
+with no ``g160/rtl.patch``). Placement holds the scan flops, the 41 clock
+gates, 5% derates and the grade's uncertainty, with ideal clocks.
+
+Synthesis gave 21,940 cells, 6,455 of them registers. Its own estimate,
+with a wire model and no repair, put the worst path at -0.668 ns (the
+48-bit result count of ``u_rmw``) and dsc_ready into the queue at
+-0.649 ns. The placed netlist, after the placement's own repair, had no
+failing endpoint:
+
+.. list-table:: Trial at placement, slow corner, core clock
+   :header-rows: 1
+
+   * - class
+     - worst (ns)
+     - failing
+     - endpoints
+   * - east edge: dsc_ready and the queue's pop
+     - 0.168
+     - 0
+     - 356
+   * - same-stream update: state and count macros into rmw
+     - 0.191
+     - 0
+     - 128
+   * - key buffer readers (SRAM read data)
+     - 0.199
+     - 0
+     - 608
+   * - 256-bit compare from the four stream table macros
+     - 0.304
+     - 0
+     - 240
+   * - configuration path
+     - 0.391
+     - 0
+     - 2,495
+   * - same-stream update: sequence compare, history and forward
+     - 0.538
+     - 0
+     - 294
+   * - timeout sweep
+     - 0.544
+     - 0
+     - 44
+   * - ident: slot and match logic
+     - 0.652
+     - 0
+     - 2,336
+   * - key fetch arbitration
+     - 1.169
+     - 0
+     - 374
+   * - SRAM inputs (address, data, enables)
+     - 3.755
+     - 0
+     - 449
+
+WNS was +0.168 ns, TNS 0 and no endpoint failed, against the bound of
+-0.31 ns (5% of the period) up to which RTL changes were to go on. The
+slack histogram of the 12,330 endpoints under one period of slack: none
+under 0.1 ns, 6 from 0.1 to 0.2 ns, 126 from 0.2 to 0.3 ns, 389 from 0.3
+to 0.5 ns, 208 from 0.5 to 1.0 ns, and the rest above 1 ns. The worst
+path of the east edge and the first points of the SRAM classes::
+
+    east edge, 0.168 ns
+      4.126  dsc_ready (input delay 4.0625 ns and the port's driver)
+      4.231  rebuffer1520/Y (sg13g2_inv_8)
+      4.442  rebuffer1521/Y (sg13g2_inv_8)
+      ... 13 points ...
+      5.530  u_dsc_queue.stored[3]/D
+    same-stream update from the macros, 0.191 ns
+      5.433  u_count.u_mem/A_DOUT[63]
+      5.547  rebuffer8827/X (sg13g2_buf_8)
+      5.548  u_rmw.captured_count[63]/D
+    key buffer readers, 0.199 ns
+      5.530  u_kbuf2.u_mem/B_DOUT[31]
+      5.530  u_kbuf_reader2.word_data[31]/D
+
+The three SRAM classes have no logic between the macro's data pin and its
+capture register: their slack is the macro's access time at the slow
+corner (about 5.3 ns) against the clock arrivals of macro and register,
+which only the clock tree sets. The east edge is bound by its budget:
+dsc_ready arrives 4.06 ns into the cycle and steers 48 registers of the
+queue.
+
+The same trial carried through the tree, routing, repair and the final
+stage met timing too. The flow read +0.168 ns of setup at the slow corner
+and +0.087 ns of hold at the fast one; sign-off's timing checks on that
+layout (``--only slack,sdc,clocks,electrical``, all four passed) read
++0.170 ns and +0.093 ns. The own clock check read 0.457 ns of core skew at
+the slow corner, over the grade's 0.40 ns, with 1,201 hold cells of which
+983 end on SRAM inputs, and 29,585 standard cells without the 1,068 spare
+cells.
+
+RTL step 1, withdrawn
+---------------------
+
+The east edge was the worst class, so the first change took dsc_ready
+out of the queue's arithmetic: each count and pointer had both next
+values ready, and dsc_ready only selected between them, with every
+register kept. Synthesis merged the selection back into the arithmetic,
+and the placed layout got worse:
+
+.. list-table:: RTL step 1 at placement, slow corner
+   :header-rows: 1
+
+   * - figure
+     - trial
+     - step 1
+   * - WNS (ns)
+     - +0.168
+     - +0.031
+   * - east edge worst (ns)
+     - 0.168 (``stored[3]``)
+     - 0.031 (``stored[2]``)
+   * - key buffer readers worst (ns)
+     - 0.199
+     - 0.199
+   * - synthesized cells
+     - 21,940
+     - 21,935
+
+The step was withdrawn. With the trial inside the bound and the remaining
+classes set by the SRAMs' access time and the clock tree, the grade has
+no RTL change: its RTL is release 1.4's, and ``g160/`` holds no RTL
+patch.
+
+Clock tree
+----------
+
+On the trial's routed layout the core's latest registers were the gated
+branches of ``u_ident`` (up to 1.796 ns at the slow corner, 233 to 512
+registers behind each gate) and the earliest were the SRAMs' leaves with
+their capture registers (1.339 ns). We first moved each of the 41 clock
+gates to the centre of the registers it clocks before the tree was built,
+since the placer had put them beside their enable logic, up to 670 um
+away. The tree builder then made the gated branches later still: core
+skew went from 0.457 to 0.615 ns on the routed layout, and at the tree
+stage from 0.390 to 0.519 ns with the builder's bound of 0.3 ns, from
+0.329 to 0.343 ns with 0.2 ns and from 0.221 to 0.355 ns with 0.15 ns.
+The gates stay where the placer puts them.
+
+The builder's skew bound and a setup margin for the repairs were then
+tried on the grade's placed database, by the flow's tree, routing, repair
+and final scripts with a settings file that added the two settings. WNS
+is the core clock's at the slow corner, one corner loaded as sign-off
+loads it; skew is the own clock check's at the slow corner.
+
+.. list-table:: Tree bound and repair margin on the routed layout
+   :header-rows: 1
+
+   * - builder bound (ns)
+     - repair margin (ns)
+     - WNS (ns)
+     - core skew (ns)
+     - worst class
+   * - 0.3 (trial)
+     - 0
+     - 0.168
+     - 0.457
+     - key buffer readers
+   * - 0.25
+     - 0.15
+     - 0.112
+     - 0.538
+     - key buffer readers
+   * - 0.2
+     - 0
+     - 0.087
+     - 0.377
+     - east edge
+   * - 0.2
+     - 0.15
+     - 0.152
+     - 0.373
+     - east edge
+   * - 0.2 (taken)
+     - 0.25
+     - 0.166
+     - 0.378
+     - key buffer readers
+   * - 0.175
+     - 0.15
+     - 0.014
+     - 0.326
+     - key buffer readers
+   * - 0.15
+     - 0
+     - 0.104
+     - 0.239
+     - key buffer readers
+   * - 0.15
+     - 0.15
+     - 0.103
+     - 0.246
+     - key buffer readers
+   * - 0.15
+     - 0.30
+     - 0.109
+     - 0.240
+     - key buffer readers
+
+Tighter bounds take the skew that the builder otherwise spends on the
+SRAM read paths, whose setup then stops near 0.10 ns, which the repair
+cannot improve since those paths hold no logic. With the bound at 0.2 ns the
+margin brings the east edge from 0.087 to 0.207 ns, and the key buffer
+readers bind at 0.166 ns. The builder's result does not move
+evenly with its bound (0.175 ns gave a deeper tree, 1.876 ns of insertion
+and 0.014 ns of slack). The grade takes 0.2 ns and 0.25 ns
+(``flow/g160_config.tcl``); ``make g160_final`` reproduces that row.
