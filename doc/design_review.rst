@@ -650,6 +650,21 @@ which RTL changes were to go on. The one timing change tried, on the
 worst class, was withdrawn, so the grade has no RTL patch and its RTL is
 release 1.4's. Its row stands here with the trial's figure.
 
+The grade then went to a reader who had no part in it, with the
+requirements, the trial's classes, the withdrawn change and the grade's
+settings, on the routed layout of commit 349979f (the layout had been
+routed before the review). The reader confirmed that the grade's sources
+equal release 1.4's and worked a port reset and a clock stop on the
+synchronisers and restart marking, back-to-back frames of one stream
+through the update and compare, ``dsc_ready`` toggling every cycle from a
+full queue (forced into the bench's runs by a monitor, without a source
+change), the settling time of every synchroniser, hold at the fast corner
+on the new tree, and scan shift through all twelve chains. Timing was read
+in sessions with one corner each. The reader did not run the sign-off
+command, the full bench in the event simulator, equivalence, power or IR
+drop, and traced three of the 39 scoreboard errors under the forced
+``dsc_ready``.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 30 22
@@ -670,3 +685,101 @@ release 1.4's. Its row stands here with the trial's figure.
        +0.031 ns, so the change was withdrawn. The layout's repair margin
        (0.25 ns) brings the class to +0.207 ns on the routed layout.
      - sign-off ``slack`` on the grade; ``make g160_classes``
+   * - GR-1
+     - ``TICK_PERIOD`` resets to 140,000 core cycles, the 1 ms of the
+       interface document at 140 MHz. At 160 MHz that is 0.875 ms, so a
+       recovering stream is reset after 8.75 ms with ``RESET_TICKS`` at 10
+       instead of 10 ms.
+     - moderate
+     - The grade keeps release 1.4's RTL, so the reset value stays; the
+       interface document and the integration notes tell configuration to
+       write 160,000 after every core reset at 160 MHz. A grade-specific
+       reset value would change the register against release 1.4 and the
+       reference model that both grades' benches share.
+     - none: the benches set the register themselves (listed in the test
+       document's gaps)
+   * - GR-2
+     - The documents gave 140 MHz figures only (17.5 Mframes/s, 7.143 ns
+       bounds, two core periods of 14.3 ns for a port reset).
+     - minor
+     - The interface, specification, constraints and integration
+       documents name both grades and their figures.
+     - reading
+   * - GR-3
+     - The grade's make rules would take any ``g160/*.patch`` into its
+       sources without notice, though the grade has no RTL change.
+     - minor
+     - The pattern is gone, and ``make g160_same_rtl`` compares the
+       grade's sources with release 1.4's, with a planted change seen to
+       fail (``make g160_same_rtl_fault``), both in CI.
+     - ``make g160_same_rtl``, ``make g160_same_rtl_fault``
+   * - GR-4
+     - The bench runs 1,171 back-to-back arrivals of one stream at the
+       8-cycle minimum, but the path that passes an update to the next
+       slot works only when configuration or the sweep sits beside a frame
+       (91 times). With that path disabled 6 of 7 runs pass; only
+       ``recovery`` fails. The ``rmw_engine`` unit bench catches it at once
+       but ran on release 1.0's file only.
+     - minor
+     - See the unit benches of the grade in the test document.
+     - ``make g160_unit``, ``make g160_unit_fault``
+   * - GR-5
+     - No run toggles ``dsc_ready`` every cycle from a full queue. Forced
+       into the bench, ``resets``, ``headers`` and ``recovery`` showed no
+       error; ``config`` reported 26 corrupted decisions and 13
+       READ_STREAM mismatches, of which the three traced were scoreboard
+       limits (a configuration change finishing while earlier decisions
+       still wait in the stalled queue), with the block following the
+       interface document. The same holds at 7.143 ns.
+     - moderate
+     - The locked bench can't take a new check. A directed phase in the
+       ``dsc_queue`` unit bench toggles ``dsc_ready`` every cycle from a
+       full and from an empty queue. The scoreboard limit stays listed in
+       the test document's gaps.
+     - ``make g160_unit``, ``make g160_unit_fault``
+   * - GR-6
+     - East edge at both corners.
+     - none
+     - ``dsc_ready`` setup +0.207 ns at the slow corner (release 1.4:
+       +0.357 ns), output hold +0.198 ns at the fast one.
+     - sign-off ``slack``; ``make g160_classes``
+   * - GR-7
+     - The grade's settings named the east edge as the class at 0.166 ns;
+       on the routed layout that is the ``u_kbuf2`` read.
+     - minor
+     - Comment corrected.
+     - reading
+   * - GR-8
+     - Synchroniser settling at 6.25 ns.
+     - none
+     - At least 5.104 ns of setup slack from first to second stage
+       (``u_core_rst``, stages 178.7 um apart), 5.228 to 5.403 ns on the
+       write pointers (release 1.4: 6.114 and 6.118 to 6.239 ns); the
+       port-clock synchronisers keep 6.9 to 7.1 ns.
+     - the reader's session only; no check of the project reads it
+   * - GR-9
+     - Hold at the fast corner on the grade's tree.
+     - none
+     - Worst +0.074 ns (core clock, ``scan_out[4]``), +0.097 ns on
+       ``rx_clk3``; 1,090 hold cells end on SRAM inputs (release 1.3:
+       1,109).
+     - sign-off ``slack`` and ``goals`` (at least +0.05 ns)
+   * - GR-10
+     - The flow's final report loads the slow and fast corners together,
+       so the port budgets take their reference from both corners'
+       arrivals: it reads +0.119 ns of fast hold for the core clock where
+       a session with the fast corner alone reads +0.074 ns on
+       ``scan_out[4]``.
+     - minor
+     - The grade's recorded hold figures are sign-off's, which loads one
+       corner a session. The flow's report is shared with releases 1.0 to
+       1.4, which must rebuild unchanged, so it stays.
+     - sign-off ``slack``
+   * - GR-11
+     - Scan shift through the grade's netlist.
+     - none
+     - All 12 chains pass: 624 or 625 flops on each core chain, 388 on
+       each port chain, 6,547 scan flops, as in release 1.4; the three
+       planted faults are caught.
+     - ``make scan_shift``, ``make scan_shift_fault`` (own checks)
+

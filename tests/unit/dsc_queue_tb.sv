@@ -14,7 +14,12 @@ module dsc_queue_tb;
   logic dsc_ready = 1'b0;
   dsc_t dsc_out;
 
+  // SCAN_EN_PORT: the clock-gated unit from release 1.3 on, with scan_en tied low
+`ifdef SCAN_EN_PORT
+  dsc_queue dut (.*, .scan_en(1'b0));
+`else
   dsc_queue dut (.*);
+`endif
 
   always #5 clk = ~clk;
 
@@ -27,6 +32,8 @@ module dsc_queue_tb;
   int   push_cycle [$];
   int   cycle = 0;
   int   max_wait = 0;
+  logic toggling = 1'b0;  // dsc_ready of this cycle set by the toggle
+  int   toggle_pops = 0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -48,6 +55,7 @@ module dsc_queue_tb;
           void'(push_cycle.pop_front());
         end
         popped++;
+        if (toggling) toggle_pops++;
       end
       if (push) begin
         expected.push_back(push_data);
@@ -67,6 +75,7 @@ module dsc_queue_tb;
   int ready_pct;
   int push_gap;
   int since_push = 100;
+  bit ready_toggles = 1'b0;
 
   always @(negedge clk) begin
     if (rst_n) begin
@@ -79,7 +88,14 @@ module dsc_queue_tb;
         push <= 1'b0;
         since_push++;
       end
-      dsc_ready <= $urandom_range(99) < ready_pct;
+      if (!ready_toggles) begin
+        dsc_ready <= $urandom_range(99) < ready_pct;
+      end else if (!toggling) begin
+        dsc_ready <= 1'b1;
+      end else begin
+        dsc_ready <= !dsc_ready;
+      end
+      toggling <= ready_toggles;
     end
   end
 
@@ -103,8 +119,26 @@ module dsc_queue_tb;
     end
   endtask
 
+  // dsc_ready is high in the first cycle and toggles after that, while
+  // reserves and pushes follow the credit. The task returns a cycle after the
+  // last toggled one, because the pop of that cycle is counted at the same edge.
+  task automatic toggle_ready(input int cycles);
+    reserve_pct   = 100;
+    push_pct      = 100;
+    push_gap      = 0;
+    toggle_pops   = 0;
+    ready_toggles = 1'b1;
+    repeat (cycles) @(posedge clk);
+    ready_toggles = 1'b0;
+    @(posedge clk);
+  endtask
+
+  localparam int TOGGLE_CYCLES = 240;  // even
+
   initial begin
     int seed;
+    int full_pops;
+    int empty_pops;
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
     end
@@ -137,6 +171,32 @@ module dsc_queue_tb;
     end
     run(200, 100, 100, 100, 0);
     drain();
+
+    // dsc_ready toggled from a full queue: every high cycle pops
+    run(40, 100, 100, 0, 0);
+    if (credit || outstanding != DSC_DEPTH || expected.size() != DSC_DEPTH) begin
+      $error("queue not full before toggling: credit %0b, %0d outstanding, %0d held", credit, outstanding,
+             expected.size());
+      errors++;
+    end
+    toggle_ready(TOGGLE_CYCLES);
+    full_pops = toggle_pops;
+    drain();
+
+    // dsc_ready toggled from an empty queue
+    // The first high cycle finds the queue empty. The first push follows in
+    // the low cycle after it and must be at the head for the second.
+    toggle_ready(TOGGLE_CYCLES);
+    empty_pops = toggle_pops;
+    drain();
+
+    $display("dsc_queue_tb: dsc_ready toggled for %0d cycles, %0d pops from full, %0d from empty",
+             TOGGLE_CYCLES, full_pops, empty_pops);
+    if (full_pops != TOGGLE_CYCLES / 2 || empty_pops != TOGGLE_CYCLES / 2 - 1) begin
+      $error("dsc_ready toggled: %0d pops from full and %0d from empty, expected %0d and %0d", full_pops, empty_pops,
+             TOGGLE_CYCLES / 2, TOGGLE_CYCLES / 2 - 1);
+      errors++;
+    end
 
     if (popped < 1000) begin
       $error("only %0d descriptors left the queue", popped);

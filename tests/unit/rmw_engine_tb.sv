@@ -49,7 +49,12 @@ module rmw_engine_tb;
   logic         dsc_push;
   dsc_t         dsc_data;
 
+  // SCAN_EN_PORT: the clock-gated unit from release 1.3 on, with scan_en tied low
+`ifdef SCAN_EN_PORT
+  rmw_engine dut (.*, .scan_en(1'b0));
+`else
   rmw_engine dut (.*);
+`endif
 
   always #5 clk = ~clk;
 
