@@ -97,3 +97,18 @@ eco3_unit: eco3_sources
 
 eco3_unit_fault: eco3_sources
 	@$(MAKE) --no-print-directory unit_fault $(ECO3_UNIT_SET)
+
+# RELEASE 1.5
+# The rmw_engine and dsc_queue benches on the grade's patched copy under
+# build/g160/src/rtl, where release 1.3's clock gates give both units a
+# scan_en port (SCAN_EN_PORT in the file lists)
+G160_UNIT_SET = UNIT_BENCHES="dsc_queue_tb rmw_engine_tb" UNIT_BENCH_DIR=tests/unit/g160 \
+  UNIT_DIR=$(BUILD)/g160/unit UNIT_RTL=build/g160/src/rtl UNIT_LABEL=g160_unit
+
+.PHONY: g160_unit g160_unit_fault
+
+g160_unit: g160_sources
+	@$(MAKE) --no-print-directory unit $(G160_UNIT_SET)
+
+g160_unit_fault: g160_sources
+	@$(MAKE) --no-print-directory unit_fault $(G160_UNIT_SET)
