@@ -51,10 +51,10 @@ signoff-early:
 # mutants stand for both in CI; release 1.3's own run is in the release run
 # (signoff-all). Release 1.5 runs the same RTL at 6.25 ns, with its own
 # synthesis, placement and equivalence. CI keeps to 25 minutes.
-CI_STEPS = signoff-bench signoff-eco-bench signoff-eco2-bench signoff-eco3-bench signoff-g160-bench model-selftest unit \
-  unit_fault eco2_unit eco2_unit_fault eco3_unit eco3_unit_fault sim_restart_fault synth place check_floorplan \
-  test_check_floorplan equivalence signoff-early r13_place r13_check_floorplan g160_same_rtl g160_same_rtl_fault g160_unit g160_unit_fault g160_place \
-  g160_place_equivalence
+CI_STEPS = signoff-bench signoff-eco-bench signoff-eco2-bench signoff-eco3-bench signoff-g160-bench model-selftest \
+  unit unit_fault eco2_unit eco2_unit_fault eco3_unit eco3_unit_fault sim_restart_fault synth place check_floorplan \
+  test_check_floorplan equivalence signoff-early r13_place r13_check_floorplan g160_same_rtl g160_same_rtl_fault \
+  g160_unit g160_unit_fault g160_place g160_place_equivalence
 
 .PHONY: ci
 ci:
