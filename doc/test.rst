@@ -146,6 +146,36 @@ eco3_unit_fault``):
        go as a running key, with two restart fetches in all (ME-1)
      - ``urgent`` without the mark as it is now
 
+Release 1.5 runs release 1.4's RTL and bench with the core clock at
+6.25 ns (``make g160_sim``, ``make g160_sim_seeds``, and under sign-off
+``make signoff-g160-bench``, in CI). All seven runs pass at seed 1 with
+the same bounds as release 1.4: 20.0 Mframes/s, at most 38 cycles of
+latency, 36 for a restart, 68 for the RM-4 case against 70. Coverage
+(99.8% of lines and branches) and mutants (29 of 30, 19 of 20) are those of
+release 1.4. The seed sweep passes 274 of 280 runs; the six failures, all
+in ``collision``, are the bench's and are listed below. Release 1.0's
+``rmw_engine`` and ``dsc_queue`` unit benches also run on the grade's
+patched units (``tests/unit/g160``, ``make g160_unit`` and ``make
+g160_unit_fault``), with ``SCAN_EN_PORT`` tying the new ``scan_en`` port
+low. ``dsc_queue_tb`` now ends, in both sets, with ``dsc_ready`` toggling
+every cycle for 240 cycles from a full queue and then from an empty one,
+while reserves and pushes follow the credit, and checks the pop count of
+each (120 and 119) besides order, loss and credit (design review GR-5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench (grade's set)
+     - planted fault
+   * - ``rmw_engine_tb``
+     - the same-stream forward of an update to the next slot switched off
+       (241 errors; the top-level bench catches it only in ``recovery``,
+       design review GR-4)
+   * - ``dsc_queue_tb``
+     - a push into an empty queue reaches the head only with ``dsc_ready``
+       high, else a cycle late; only the toggling phase catches it (118
+       pops from empty against 119)
+
 Known gaps
 ----------
 
@@ -217,6 +247,32 @@ the mutant runs:
   bench, and ``restart-age`` in ``signoff/pending`` keeps it open. The
   ``key_fetch`` unit bench sees only five running fetches while a marked
   port has a key, so its check of the new rule rests on few cycles.
+- At 6.25 ns the seed sweep fails 6 of 280 runs, all in ``collision``,
+  from two assumptions of the bench that hold less often at the grade's
+  clock ratio (32:25). The bench plans each commit on the port edge nearest
+  the middle of a core cycle, which can lie up to 4 ns away, more than
+  half a core period, so two ports' commits planned one cycle apart can
+  swap: the round robin then fetches the key of a port that the ``wrap``
+  and ``old key`` checks expect to wait, as a running key (``urgent`` and
+  ``marked`` low in the trace), and the checks blame the restart priority
+  (seeds 4, 13, 22, 36). ``cycle_at()`` counts in unrounded time, so a port
+  edge less than 1 ps before a core edge is given the earlier cycle, while
+  the scoreboard and the RTL give the later one, and the ``alone`` check
+  looks its decision up in the wrong cycle (seeds 15, 39; no decision is
+  lost). Commits fell outside their planned cycle in 21% of sends at
+  6.25 ns and 10.4% at 7.143 ns, where seeds 41 to 200 of ``collision``
+  gave one failure of the first kind (seed 124). The bench is the locked
+  one, so the failures stay listed (``g160-seed-sweep`` in
+  ``signoff/pending``); no rule of the interface document was broken in
+  any of the six traces.
+- The bench never changes ``TICK_PERIOD`` from its reset value and then
+  measures a tick, so release 1.5's 0.875 ms tick at the reset value
+  (design review GR-1) shows in no run.
+- With ``dsc_ready`` forced to toggle every cycle from a full queue, the
+  ``config`` run's scoreboard reported corrupted decisions and READ_STREAM
+  mismatches when a configuration change finished while earlier decisions
+  still waited in the queue; the three traced were limits of the
+  scoreboard, not of the block (design review GR-5).
 - Release 1.2's ``kbuf_reader_tb`` hands the write pointer over on the core
   clock, so a pointer arriving between core edges is not exercised, and
   ``key_fetch_tb`` runs against modelled readers, not the reader's RTL. The

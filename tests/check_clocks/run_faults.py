@@ -40,7 +40,7 @@ def slow_macro_leaf(text):
 
 
 def slow_core_leaf(text):
-    # The net at u_stab0's clock pin gets 10 kohm and 30 fF, about 0.3 ns
+    # The net at u_stab0's clock pin gets 15 kohm and 30 fF, about 0.5 ns
     # late: over a speed grade's core skew bound, within the 0.6 ns.
     match = re.search(r"^\*(\d+) u_stab0\\?\.u_mem$", text, re.M)
     assert match, "u_stab0.u_mem not in the name map"
@@ -49,7 +49,7 @@ def slow_core_leaf(text):
     assert net, "no net reaches u_stab0.u_mem/A_CLK"
     start = net.start()
     end = text.index("*END", start)
-    body, count = re.subn(rf"^(\d+ \S+ {pin} )\S+$", r"\g<1>10000", text[start:end], flags=re.M)
+    body, count = re.subn(rf"^(\d+ \S+ {pin} )\S+$", r"\g<1>15000", text[start:end], flags=re.M)
     assert count >= 1, "no resistor ends at u_stab0.u_mem/A_CLK"
     body, count = re.subn(rf"^(\d+ {pin} )\S+$", r"\g<1>0.03", body, flags=re.M)
     assert count == 1, "no capacitance at u_stab0.u_mem/A_CLK"
@@ -89,7 +89,7 @@ def main():
     core_skew = os.environ.get("CHECK_CLOCKS_CORE_SKEW")
     if core_skew:
         cases.append(("slow_core_leaf", plant(args.work, "slow_core_leaf", args.spef, slow_core_leaf), 1,
-                      f"skew over {core_skew} ns"))
+                      f"skew over {float(core_skew):g} ns"))
     passed = failed = 0
     for name, stem, expected, says in cases:
         status, output = run_check(args.def_file, stem, args.sdc)

@@ -4,11 +4,33 @@ Bourree-FRER is the IEEE 802.1CB frame replication and elimination unit of a
 zonal Ethernet bridge. It taps the receive streams of four 1 Gb/s ports,
 identifies the stream of every good frame, runs sequence recovery or
 generation for it, and hands one decision per frame to the forwarding engine.
-It is one flat hard block, `frer`, in IHP SG13G2: a 140 MHz core, four
-125 MHz port domains whose clocks may stop at any time, about 22,000
-synthesized cells and ten SRAM macros.
+It is one flat hard block, `frer`, in IHP SG13G2: a 140 MHz core (160 MHz
+in release 1.5), four 125 MHz port domains whose clocks may stop at any
+time, about 22,000 synthesized cells and ten SRAM macros.
 
 <img src="doc/images/frer_small.png" width="240" alt="routed layout of frer, release 1.3: the SRAM stack on the east edge, the logic strip to its west">
+
+## Release 1.5
+
+Release 1.5 is a 160 MHz grade of release 1.4: the same RTL, bench and
+function, with the core clock at 6.25 ns, on the same outline, pins and
+pin order, so that either part drops into the chip's floorplan. One
+decision every 8 cycles is then 20.0 Mframes/s. The grade's limits are
+`signoff/frer_g160.limits.toml`, and one set of constraints serves both
+grades through `FRER_GRADE` (`doc/constraints.rst`, Speed grades). A
+trial of release 1.4's RTL at 6.25 ns met placed timing with +0.168 ns
+and no failing endpoint, and the one RTL change tried on the worst class
+(the east edge) came out worse, so the grade has no RTL patch
+(`make g160_same_rtl` compares its sources with release 1.4's). The
+layout is release 1.3's flow and floorplan with a tighter skew bound for
+the tree builder and a setup margin for every repair
+(`flow/g160_config.tcl`), which took core skew from 0.457 to 0.378 ns at
+the slow corner. Its make targets are `g160_*` (`g160/g160.mk`), and
+`signoff/frer_g160.toml` is its sign-off configuration, with the locked
+limits, a frozen table against release 1.4's boundary and the grade's
+goals. The trial, the withdrawn change and the tree trials are in
+`runs/19_speed_grade.rst`; the review of the grade is in
+`doc/design_review.rst` (Speed grade review, GR-1 to GR-11).
 
 ## Release 1.4
 
