@@ -22,38 +22,33 @@ def slow_wires(text):
     return text
 
 
-def slow_macro_leaf(text):
-    # The leaf net of u_kbuf0's write clock gets 40 kohm and 40 fF at the
-    # pin, over a nanosecond late, yet within the insertion limit.
-    match = re.search(r"^\*(\d+) u_kbuf0\\?\.u_mem$", text, re.M)
-    assert match, "u_kbuf0.u_mem not in the name map"
+def slow_clock_pin(text, macro, resistance, capacitance):
+    # The wires that end at MACRO's A_CLK pin get RESISTANCE ohm each and the
+    # pin CAPACITANCE pF, so that its clock arrives late.
+    match = re.search(rf"^\*(\d+) {macro}\\?\.u_mem$", text, re.M)
+    assert match, f"{macro}.u_mem not in the name map"
     pin = rf"\*{match.group(1)}:A_CLK"
     net = re.search(rf"^\*D_NET \S+ \S+\n\*CONN\n(?:\*[IP] .*\n)*?\*I {pin} I", text, re.M)
-    assert net, "no net reaches u_kbuf0.u_mem/A_CLK"
+    assert net, f"no net reaches {macro}.u_mem/A_CLK"
     start = net.start()
     end = text.index("*END", start)
-    body, count = re.subn(rf"^(\d+ \S+ {pin} )\S+$", r"\g<1>40000", text[start:end], flags=re.M)
-    assert count >= 1, "no resistor ends at u_kbuf0.u_mem/A_CLK"
-    body, count = re.subn(rf"^(\d+ {pin} )\S+$", r"\g<1>0.04", body, flags=re.M)
-    assert count == 1, "no capacitance at u_kbuf0.u_mem/A_CLK"
+    body, count = re.subn(rf"^(\d+ \S+ {pin} )\S+$", rf"\g<1>{resistance}", text[start:end], flags=re.M)
+    assert count >= 1, f"no resistor ends at {macro}.u_mem/A_CLK"
+    body, count = re.subn(rf"^(\d+ {pin} )\S+$", rf"\g<1>{capacitance}", body, flags=re.M)
+    assert count == 1, f"no capacitance at {macro}.u_mem/A_CLK"
     return text[:start] + body + text[end:]
+
+
+def slow_macro_leaf(text):
+    # u_kbuf0's write clock over a nanosecond late, yet within the insertion
+    # limit
+    return slow_clock_pin(text, "u_kbuf0", 40000, 0.04)
 
 
 def slow_core_leaf(text):
-    # The net at u_stab0's clock pin gets 15 kohm and 30 fF, about 0.5 ns
-    # late: over a speed grade's core skew bound, within the 0.6 ns.
-    match = re.search(r"^\*(\d+) u_stab0\\?\.u_mem$", text, re.M)
-    assert match, "u_stab0.u_mem not in the name map"
-    pin = rf"\*{match.group(1)}:A_CLK"
-    net = re.search(rf"^\*D_NET \S+ \S+\n\*CONN\n(?:\*[IP] .*\n)*?\*I {pin} I", text, re.M)
-    assert net, "no net reaches u_stab0.u_mem/A_CLK"
-    start = net.start()
-    end = text.index("*END", start)
-    body, count = re.subn(rf"^(\d+ \S+ {pin} )\S+$", r"\g<1>15000", text[start:end], flags=re.M)
-    assert count >= 1, "no resistor ends at u_stab0.u_mem/A_CLK"
-    body, count = re.subn(rf"^(\d+ {pin} )\S+$", r"\g<1>0.03", body, flags=re.M)
-    assert count == 1, "no capacitance at u_stab0.u_mem/A_CLK"
-    return text[:start] + body + text[end:]
+    # u_stab0's clock about 0.5 ns late: over a speed grade's core skew
+    # bound, within the 0.6 ns
+    return slow_clock_pin(text, "u_stab0", 15000, 0.03)
 
 
 def plant(work, name, spef_stem, change):
