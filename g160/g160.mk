@@ -170,3 +170,14 @@ g160_classes_signoff:
 	  --paths $(G160_PNR)/classes_8_final_paths.json --period 6.25 \
 	  --signoff $(BUILD)/signoff/frer_g160/timing/func/slow_1p08V_125C/setup.rpt \
 	  | sed -n '/^FLOW AGAINST/,/^$$/p'
+
+# CELLS BY UNIT
+# Release 1.4's and the grade's final layouts by unit (flow/unit_cells.py),
+# for the release record
+UNIT_CELLS = python3 flow/unit_cells.py --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(foreach master,2P_256x32 1P_256x64,--lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_$(master)_c2_bm_bist.lef)
+.PHONY: g160_unit_cells
+g160_unit_cells: g160_final
+	@$(MAKE) --no-print-directory eco3_final
+	@echo "release 1.4"; $(UNIT_CELLS) --def $(BUILD)/eco3/pnr/final.def
+	@echo "release 1.5"; $(UNIT_CELLS) --def $(G160_PNR)/final.def
