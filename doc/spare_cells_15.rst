@@ -8,11 +8,6 @@
      - gates
      - flops
      - tie cells
-   * - c0r00
-     - 89, 95
-     - 2 a22oi_1, 2 inv_1, 1 nand2_1, 1 nor2_1, 1 o21ai_1, 1 xnor2_1
-     - 1 on core_clk
-     - 5
    * - c0r01
      - 89, 238
      - 2 a22oi_1, 2 inv_1, 1 nand2_1, 1 nor2_1, 1 o21ai_1, 1 xnor2_1
@@ -40,36 +35,6 @@
      - 5
    * - c0r06
      - 89, 960
-     - 2 a22oi_1, 2 inv_1, 1 nand2_1, 1 nor2_1, 1 o21ai_1, 1 xnor2_1
-     - 1 on core_clk
-     - 5
-   * - c0r07
-     - 89, 1104
-     - 2 a22oi_1, 2 inv_1, 1 nand2_1, 1 nor2_1, 1 o21ai_1, 1 xnor2_1
-     - 1 on core_clk
-     - 5
-   * - c0r08
-     - 89, 1248
-     - 2 a22oi_1, 2 inv_1, 1 nand2_1, 1 nor2_1, 1 o21ai_1, 1 xnor2_1
-     - 1 on core_clk
-     - 5
-   * - c0r09
-     - 89, 1391
-     - 2 a22oi_1, 2 inv_1, 1 nand2_1, 1 nor2_1, 1 o21ai_1, 1 xnor2_1
-     - 1 on core_clk
-     - 5
-   * - c0r10
-     - 89, 1539
-     - 2 a22oi_1, 2 inv_1, 1 nand2_1, 1 nor2_1, 1 o21ai_1, 1 xnor2_1
-     - 1 on core_clk
-     - 5
-   * - c0r11
-     - 89, 1682
-     - 2 a22oi_1, 2 inv_1, 1 nand2_1, 1 nor2_1, 1 o21ai_1, 1 xnor2_1
-     - 1 on core_clk
-     - 5
-   * - c0r12
-     - 89, 1826
      - 2 a22oi_1, 2 inv_1, 1 nand2_1, 1 nor2_1, 1 o21ai_1, 1 xnor2_1
      - 1 on core_clk
      - 5
@@ -120,21 +85,6 @@
      - 5
    * - c1r09
      - 233, 1391
-     - 2 a22oi_1, 2 inv_1, 1 nand2_1, 1 nor2_1, 1 o21ai_1, 1 xnor2_1
-     - 1 on core_clk
-     - 5
-   * - c1r10
-     - 233, 1539
-     - 2 a22oi_1, 2 inv_1, 1 nand2_1, 1 nor2_1, 1 o21ai_1, 1 xnor2_1
-     - 1 on core_clk
-     - 5
-   * - c1r11
-     - 233, 1682
-     - 2 a22oi_1, 2 inv_1, 1 nand2_1, 1 nor2_1, 1 o21ai_1, 1 xnor2_1
-     - 1 on core_clk
-     - 5
-   * - c1r12
-     - 233, 1826
      - 2 a22oi_1, 2 inv_1, 1 nand2_1, 1 nor2_1, 1 o21ai_1, 1 xnor2_1
      - 1 on core_clk
      - 5
@@ -288,6 +238,106 @@
      - 2 a22oi_1, 2 inv_1, 1 nand2_1, 1 nor2_1, 1 o21ai_1, 1 xnor2_1
      - 1 on core_clk
      - 5
+   * - c5r01
+     - 809, 238
+     - 2 a22oi_1, 2 inv_1, 1 nand2_1, 1 nor2_1, 1 o21ai_1, 1 xnor2_1
+     - 1 on core_clk
+     - 5
+   * - c5r03
+     - 809, 533
+     - 2 a22oi_1, 2 inv_1, 1 nand2_1, 1 nor2_1, 1 o21ai_1, 1 xnor2_1
+     - 1 on core_clk
+     - 5
+   * - c5r08
+     - 809, 1248
+     - 2 a22oi_1, 2 inv_1, 1 nand2_1, 1 nor2_1, 1 o21ai_1, 1 xnor2_1
+     - 1 on core_clk
+     - 5
+   * - c5r11
+     - 809, 1682
+     - 2 a22oi_1, 2 inv_1, 1 nand2_1, 1 nor2_1, 1 o21ai_1, 1 xnor2_1
+     - 1 on core_clk
+     - 5
+   * - c6r01
+     - 953, 238
+     - 2 a22oi_1, 2 inv_1, 1 nand2_1, 1 nor2_1, 1 o21ai_1, 1 xnor2_1
+     - 1 on core_clk
+     - 5
+   * - c6r03
+     - 953, 533
+     - 2 a22oi_1, 2 inv_1, 1 nand2_1, 1 nor2_1, 1 o21ai_1, 1 xnor2_1
+     - 1 on core_clk
+     - 5
+   * - c6r08
+     - 953, 1248
+     - 2 a22oi_1, 2 inv_1, 1 nand2_1, 1 nor2_1, 1 o21ai_1, 1 xnor2_1
+     - 1 on core_clk
+     - 5
+   * - c6r11
+     - 953, 1682
+     - 2 a22oi_1, 2 inv_1, 1 nand2_1, 1 nor2_1, 1 o21ai_1, 1 xnor2_1
+     - 1 on core_clk
+     - 5
+   * - c7r01
+     - 1097, 238
+     - 2 a22oi_1, 2 inv_1, 1 nand2_1, 1 nor2_1, 1 o21ai_1, 1 xnor2_1
+     - 1 on core_clk
+     - 5
+   * - c7r03
+     - 1097, 533
+     - 2 a22oi_1, 2 inv_1, 1 nand2_1, 1 nor2_1, 1 o21ai_1, 1 xnor2_1
+     - 1 on core_clk
+     - 5
+   * - c7r08
+     - 1097, 1248
+     - 2 a22oi_1, 2 inv_1, 1 nand2_1, 1 nor2_1, 1 o21ai_1, 1 xnor2_1
+     - 1 on core_clk
+     - 5
+   * - c7r11
+     - 1097, 1682
+     - 2 a22oi_1, 2 inv_1, 1 nand2_1, 1 nor2_1, 1 o21ai_1, 1 xnor2_1
+     - 1 on core_clk
+     - 5
+   * - c8r01
+     - 1241, 238
+     - 2 a22oi_1, 2 inv_1, 1 nand2_1, 1 nor2_1, 1 o21ai_1, 1 xnor2_1
+     - 1 on core_clk
+     - 5
+   * - c8r03
+     - 1241, 533
+     - 2 a22oi_1, 2 inv_1, 1 nand2_1, 1 nor2_1, 1 o21ai_1, 1 xnor2_1
+     - 1 on core_clk
+     - 5
+   * - c8r08
+     - 1241, 1248
+     - 2 a22oi_1, 2 inv_1, 1 nand2_1, 1 nor2_1, 1 o21ai_1, 1 xnor2_1
+     - 1 on core_clk
+     - 5
+   * - c8r11
+     - 1241, 1682
+     - 2 a22oi_1, 2 inv_1, 1 nand2_1, 1 nor2_1, 1 o21ai_1, 1 xnor2_1
+     - 1 on core_clk
+     - 5
+   * - c9r01
+     - 1385, 238
+     - 2 a22oi_1, 2 inv_1, 1 nand2_1, 1 nor2_1, 1 o21ai_1, 1 xnor2_1
+     - 1 on core_clk
+     - 5
+   * - c9r03
+     - 1385, 533
+     - 2 a22oi_1, 2 inv_1, 1 nand2_1, 1 nor2_1, 1 o21ai_1, 1 xnor2_1
+     - 1 on core_clk
+     - 5
+   * - c9r08
+     - 1385, 1248
+     - 2 a22oi_1, 2 inv_1, 1 nand2_1, 1 nor2_1, 1 o21ai_1, 1 xnor2_1
+     - 1 on core_clk
+     - 5
+   * - c9r11
+     - 1385, 1682
+     - 2 a22oi_1, 2 inv_1, 1 nand2_1, 1 nor2_1, 1 o21ai_1, 1 xnor2_1
+     - 1 on core_clk
+     - 5
    * - ident_0
      - 473, 786
      - 3 a22oi_1, 1 buf_2, 3 inv_1, 1 mux2_1, 2 nand2_1, 2 nor2_1, 2 o21ai_1, 2 xnor2_1, 1 xor2_1
@@ -299,7 +349,7 @@
      - 2 on core_clk
      - 7
    * - kbuf_reader0_0
-     - 728, 1625
+     - 877, 1666
      - 3 a22oi_1, 1 buf_2, 3 inv_1, 1 mux2_1, 2 nand2_1, 2 nor2_1, 2 o21ai_1, 2 xnor2_1, 1 xor2_1
      - 2 on core_clk
      - 7
@@ -309,12 +359,12 @@
      - 2 on core_clk
      - 7
    * - kbuf_reader2_0
-     - 727, 1379
+     - 871, 1334
      - 3 a22oi_1, 1 buf_2, 3 inv_1, 1 mux2_1, 2 nand2_1, 2 nor2_1, 2 o21ai_1, 2 xnor2_1, 1 xor2_1
      - 2 on core_clk
      - 7
    * - kbuf_reader3_0
-     - 731, 1220
+     - 880, 1266
      - 3 a22oi_1, 1 buf_2, 3 inv_1, 1 mux2_1, 2 nand2_1, 2 nor2_1, 2 o21ai_1, 2 xnor2_1, 1 xor2_1
      - 2 on core_clk
      - 7
@@ -329,12 +379,12 @@
      - 2 on core_clk
      - 7
    * - rmw_0
-     - 646, 283
+     - 685, 253
      - 3 a22oi_1, 1 buf_2, 3 inv_1, 1 mux2_1, 2 nand2_1, 2 nor2_1, 2 o21ai_1, 2 xnor2_1, 1 xor2_1
      - 2 on core_clk
      - 7
    * - rmw_1
-     - 617, 283
+     - 646, 283
      - 3 a22oi_1, 1 buf_2, 3 inv_1, 1 mux2_1, 2 nand2_1, 2 nor2_1, 2 o21ai_1, 2 xnor2_1, 1 xor2_1
      - 2 on core_clk
      - 7
@@ -359,4 +409,4 @@
      - 4 on rx_clk3
      - 2
 
-70 clusters, 618 gates, 92 flops, 358 tie cells.
+80 clusters, 698 gates, 102 flops, 408 tie cells.

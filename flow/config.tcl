@@ -119,6 +119,7 @@ set eco_hold_target 0.0                ;# ns, fast-corner hold under which anoth
 
 # CLOCK TREES
 set clock_leaf_buffer ""               ;# leaf buffer master after the tree, empty keeps the builder's
+set cts_leaf_buffer ""                 ;# leaf buffer master for the tree builder, empty lets it choose
 set cts_max_skew 0.3                   ;# ns, the tree builder's bound: half of the 0.6 ns allowed in a domain, the rest for routing and the fast corner
 
 # CLOCK TREE AND PORT BUFFERS
@@ -128,6 +129,9 @@ set keep_input_buffers 0               ;# keep an input's placement buffer as it
 # SPARE CELLS
 # Off unless a release's settings turn them on (flow/spare_cells.tcl).
 set spare_cells 0
+set spare_channel_clusters 0           ;# grid clusters may stand in the SRAM channels, east of their clearance
+set spare_min_logic 0                  ;# logic cells a grid cluster needs within spare_logic_reach, 0 for none
+set spare_logic_reach 100.0            ;# um
 
 # DECOUPLING CAPACITANCE
 # About four times what the workload switches in a cycle (222 pF, from

@@ -39,7 +39,8 @@ if {$keep_input_buffers} {
 # CLOCK TREES
 # Leaves drive at most 8 sinks, the library's fanout limit.
 set cts_cluster_size 8
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size {*}[tree_skew_options $cts_max_skew]
+set leaf_options [expr {$cts_leaf_buffer ne "" ? [list -sink_clustering_buffer $cts_leaf_buffer] : {}}]
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size {*}$leaf_options {*}[tree_skew_options $cts_max_skew]
 report_cts -out_file $out_dir/5_cts_tree.rpt
 
 # A clock of a few registers can be left without a tree, which sign-off

@@ -23,12 +23,18 @@ foreach inst [$block getInsts] {
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
 }
 # A channel's west mouth is the busiest place of the route, so clusters keep
-# spare_channel_clearance west of it.
+# spare_channel_clearance west of it. A release can let clusters into the
+# channels themselves, east of that strip.
 set clearance [expr {round($spare_channel_clearance * $dbu)}]
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  set west [expr {[$blockage getMaxDensity] > 0 ? [$box xMin] - $clearance : [$box xMin]}]
-  lappend keep_out [list $west [$box yMin] [$box xMax] [$box yMax]]
+  if {[$blockage getMaxDensity] == 0} {
+    lappend keep_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  } elseif {$spare_channel_clusters} {
+    lappend keep_out [list [expr {[$box xMin] - $clearance}] [$box yMin] [$box xMin] [$box yMax]]
+  } else {
+    lappend keep_out [list [expr {[$box xMin] - $clearance}] [$box yMin] [$box xMax] [$box yMax]]
+  }
 }
 
 proc overlaps {box boxes} {
@@ -270,7 +276,30 @@ foreach port $port_clock_ports {
 
 # GRID CLUSTERS
 # An even grid over the core at no more than the pitch. A grid point over a
-# macro, a halo or a channel gets no cluster.
+# macro, a halo or a channel gets no cluster. A release can also leave out
+# grid points with fewer than spare_min_logic logic cells within
+# spare_logic_reach, where no change would find its nets.
+set logic_centres {}
+if {$spare_min_logic > 0} {
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE" || [string match spare_* [$inst getName]]} { continue }
+    set box [$inst getBBox]
+    lappend logic_centres [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+}
+set reach [expr {$spare_logic_reach * $dbu}]
+
+proc logic_near {x y} {
+  global logic_centres reach
+  set count 0
+  foreach {cx cy} $logic_centres {
+    if {hypot($cx - $x, $cy - $y) <= $reach} { incr count }
+  }
+  return $count
+}
+
+set sparse_points {}
 set core [$block getCoreArea]
 set pitch [expr {$spare_pitch * $dbu}]
 set columns [expr {int(ceil([$core dx] / $pitch))}]
@@ -283,6 +312,13 @@ for {set row 0} {$row < $grid_rows} {incr row} {
     set y [expr {round([$core yMin] + ($row + 0.5) * $y_pitch)}]
     if {![in_logic_region $x $y]} { continue }
     set cluster [format "c%dr%02d" $column $row]
+    if {$spare_min_logic > 0} {
+      set near [logic_near $x $y]
+      if {$near < $spare_min_logic} {
+        lappend sparse_points [format "%s (%d)" $cluster $near]
+        continue
+      }
+    }
     build_cluster $cluster $x $y $spare_mix $core_clock_net
     lappend clusters [list $cluster grid $x $y]
   }
@@ -317,6 +353,10 @@ puts [format "spare_cells: %d clusters (%d grid, %d unit, %d port), grid pitch %
   [llength $clusters] [llength [lsearch -all $kinds grid]] [llength [lsearch -all $kinds unit]] \
   [llength [lsearch -all $kinds port]] [expr {$x_pitch / $dbu}] [expr {$y_pitch / $dbu}] $columns $grid_rows]
 puts [format "spare_cells: %d cells, %.0f um2" $total $spare_area]
+if {[llength $sparse_points]} {
+  puts "spare_cells: grid points left out with fewer than $spare_min_logic logic cells within\
+    $spare_logic_reach um: [join $sparse_points {, }]"
+}
 foreach entry $clusters {
   lassign $entry cluster kind x y
   puts [format "spare_cells: cluster %-16s %-4s target %7.1f %7.1f um" $cluster $kind \
