@@ -876,6 +876,31 @@ makes the change, with ME-1's gate on ``eligible`` beside it, on 16 spare
 cells by the ECO stage of ``eco/eco.mk`` (Layout runs, runs 17 and 18; the
 integration notes give the procedure).
 
+The 160 MHz grade
+-----------------
+
+Release 1.5 lays release 1.4's RTL out at 6.25 ns with release 1.3's
+floorplan, pins and flow (``flow/g160_config.tcl``, read after
+``flow/r13_config.tcl``). No path class of the trial pointed at the
+floorplan, so the macro places, channels and power grid are release 1.3's
+(Layout runs, run 19). Three settings differ:
+
+- The tree builder drives its leaf clusters with ``sg13g2_buf_2`` and
+  keeps its skew within 0.2 ns. Release 1.3 takes the builder's leaf
+  buffers down to buf_2 after the tree for power, and that step, which the
+  builder never balanced, raised core skew past the grade's 0.40 ns.
+- Every repair from the tree on aims 0.15 ns past the period, for the
+  east edge's ``dsc_ready`` paths.
+- Spare clusters also stand in the SRAM channels east of the clearance at
+  each mouth, and a grid point with fewer than 20 logic cells within
+  100 um gets none (80 clusters).
+
+Moving each clock gate to the centre of its registers before the tree was
+tried and raised core skew (0.457 to 0.615 ns), so the gates stay where
+the placer puts them. The SRAM read paths bind setup: they hold no logic,
+and only the clock arrivals of macro and capture register set their
+slack.
+
 Open points
 -----------
 

@@ -225,5 +225,173 @@ cannot improve since those paths hold no logic. With the bound at 0.2 ns the
 margin brings the east edge from 0.087 to 0.207 ns, and the key buffer
 readers bind at 0.166 ns. The builder's result does not move
 evenly with its bound (0.175 ns gave a deeper tree, 1.876 ns of insertion
-and 0.014 ns of slack). The grade takes 0.2 ns and 0.25 ns
-(``flow/g160_config.tcl``); ``make g160_final`` reproduces that row.
+and 0.014 ns of slack). These settings were first taken (0.2 ns and
+0.25 ns, commit 349979f), and the review worked on that layout.
+
+Spare cells and the leaf buffers
+--------------------------------
+
+Release 1.3's spare scheme had two findings open: seven grid clusters at
+the core's corners with fewer than 20 logic cells within 100 um, and no
+cluster in the SRAM channels, which hold logic. The grade lets grid points
+in the channels take clusters, east of the clearance at each mouth
+(design review SR-5), and leaves out grid points with fewer than 20 logic
+cells within 100 um of them (``spare_channel_clusters`` and
+``spare_min_logic``, off in the released layouts). That gave 80 clusters
+where release 1.3 has 70: 66 grid clusters, 20 of them in the channels,
+and 10 grid points left out along the west edge and at the south-west
+corner, where no logic stands (north-west 0 to 6 logic cells).
+
+The new placement undid the tree settings. With the same bound and margin
+core skew came to 0.422 ns and setup to +0.090 ns, and with a bound of
+0.15 ns to 0.508 to 0.528 ns, though the builder reported a tree of 182 ps
+(CTS-0901). The skew came after the builder: release 1.3 takes the tree's
+leaf buffers down to buf_2 once the tree is built (774 of them in the
+first layout), for power, and the builder never saw those cells. The
+grade has the builder drive its clusters with buf_2 itself
+(``cts_leaf_buffer``), so that the later step changes almost nothing (14
+leaves). On the new placement:
+
+.. list-table:: Leaf buffer, builder bound and repair margin on the routed layout
+   :header-rows: 1
+
+   * - leaves
+     - builder bound (ns)
+     - repair margin (ns)
+     - WNS (ns)
+     - core skew (ns)
+   * - downsized after the tree
+     - 0.2
+     - 0.25
+     - 0.090
+     - 0.422
+   * - downsized after the tree
+     - 0.2
+     - 0.15
+     - 0.094
+     - 0.407
+   * - downsized after the tree
+     - 0.15
+     - 0.15 to 0.4
+     - 0.022 to 0.039
+     - 0.508 to 0.528
+   * - builder's own, not downsized
+     - 0.2
+     - 0.25
+     - 0.109
+     - 0.254
+   * - builder's own, not downsized
+     - 0.15
+     - 0.25
+     - 0.034
+     - 0.264
+   * - buf_2 from the builder
+     - 0.25
+     - 0.25
+     - 0.178
+     - 0.442
+   * - buf_2 from the builder
+     - 0.15
+     - 0.25
+     - 0.053
+     - 0.249
+   * - buf_2 from the builder
+     - 0.2
+     - 0.25
+     - 0.211
+     - 0.306
+   * - buf_2 from the builder (taken)
+     - 0.2
+     - 0.15
+     - 0.221
+     - 0.299
+
+The grade takes buf_2 from the builder, 0.2 ns and 0.15 ns
+(``flow/g160_config.tcl``, commit d296213); ``make g160_final`` reproduces
+that row. The hold cells fell to 1,111, 1,025 of them on SRAM inputs.
+
+The grade's layout
+------------------
+
+``make g160_layout_all`` lays the grade out with those settings: release
+1.3's floorplan and pins, 70 spare clusters, 1 nF of decap placed before
+detailed routing, fill, GDS and views. The repair stage on the routed
+database (``7_eco``, the flow's ECO stage, with the grade's margin and
+release 1.3's three rounds) took the fast corner's hold from +0.001 to
++0.105 ns with 564 cells added or resized, and left setup at +0.166 ns.
+The layout has 29,476 standard cells without the 1,068 spare cells, 1,302
+hold cells of which 1,090 end on SRAM inputs (release 1.3: 1,581 and
+1,109), no router marker and no antenna violation. The macro places,
+channels and power grid are release 1.3's: no class of the trial pointed
+at the floorplan.
+
+.. image:: ../doc/images/g160_route.png
+   :width: 320
+   :alt: routed layout of release 1.5
+
+The flow's class report on the final layout against sign-off's report of
+the same layout (``make g160_classes_signoff``): sign-off lists the five
+worst core_clk paths, all of the key buffer readers, so only that class
+can be compared. The flow reads it at +0.166 ns and sign-off at
++0.201 ns, 0.035 ns apart (2% of the period is 0.125 ns). The other
+classes are not in sign-off's report and were not compared.
+
+.. list-table:: Worst path of each class on the final layout, slow corner
+   :header-rows: 1
+
+   * - class
+     - trial, placed (ns)
+     - release 1.5, routed (ns)
+   * - key buffer readers
+     - 0.199
+     - 0.166 (sign-off 0.201)
+   * - east edge: dsc_ready and the queue's pop
+     - 0.168
+     - 0.207
+   * - 256-bit compare from the four stream table macros
+     - 0.304
+     - 0.293
+   * - same-stream update: sequence compare, history and forward
+     - 0.538
+     - 0.348
+   * - same-stream update: state and count macros into rmw
+     - 0.191
+     - 0.373
+   * - ident: slot and match logic
+     - 0.652
+     - 0.419
+   * - configuration path
+     - 0.391
+     - 0.533
+   * - timeout sweep
+     - 0.544
+     - 0.795
+   * - key fetch arbitration
+     - 1.169
+     - 1.332
+   * - SRAM inputs
+     - 3.755
+     - 3.283
+
+The review
+----------
+
+The grade went to a reader with the requirements, the trial's classes,
+the withdrawn change and the settings, on the routed layout of commit
+349979f. Its rows are GR-1 to GR-11 in the design review (Speed grade
+review). Nothing it found is a fault of the block at 160 MHz. Two rows are
+moderate: ``TICK_PERIOD``'s reset value gives a 0.875 ms tick at 160 MHz
+(GR-1, documented in the interface and integration notes, since the grade
+keeps release 1.4's RTL), and no run toggled ``dsc_ready`` every cycle
+from a full queue (GR-5, now a phase of the ``dsc_queue`` unit bench,
+which runs on the grade's patched unit too). Synchronisers keep at least
+5.104 ns of settling slack at 6.25 ns (GR-8). The grade's make rules no
+longer take a ``g160/`` patch, and ``make g160_same_rtl`` compares the
+sources (GR-3).
+
+The seed sweep at 6.25 ns passed 274 of 280 runs. The six failures, all
+in ``collision``, were traced cycle by cycle to two planning assumptions
+of the locked bench that fail more often at the grade's clock ratio, and
+the same kind of failure was found at 7.143 ns (seed 124 of 41 to 200).
+They stay listed (``g160-seed-sweep`` in ``signoff/pending``, and the test
+document's known gaps).
