@@ -187,9 +187,13 @@ def main():
             if group.group(1).strip() != "core_clk":
                 continue
             count += 1
+            # Sign-off names a register or macro by its instance alone, so
+            # a pin is added for the class patterns.
             start = block.split()[0]
-            name = class_of(end.group(1) + ("/D" if "/" not in end.group(1) and end.group(1).startswith("u_") else ""),
-                            start)
+            start = start + "/Q" if "/" not in start and start.startswith("u_") else start
+            finish = end.group(1)
+            finish = finish + "/D" if "/" not in finish and finish.startswith("u_") else finish
+            name = class_of(finish, start)
             if name is None:
                 continue
             reported[name] = min(reported.get(name, 1e9), float(slack.group(1)))

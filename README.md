@@ -73,47 +73,48 @@ Release 1.2 is commit d0f3ebd (run 14), the restart mark ECO on release
 ## Targets and results
 
 Slow corner is 1.08 V and 125 C, fast 1.32 V and -40 C, both with extracted
-parasitics and 5% OCV. Release 1.4's figures come from run 18
-(`runs/17_metal_eco.rst`); where release 1.3 (run 16) differs, its figure
-stands beside it.
+parasitics and 5% OCV. Release 1.5's figures come from run 19 and release
+1.4's from run 18 (`runs/19_speed_grade.rst`, `runs/17_metal_eco.rst`).
+Where a release has its own bound, the specification column gives it.
 
-| target | specification | release 1.4 (run 18) | release 1.3, where different | source |
+| target | specification | release 1.5, 160 MHz (run 19) | release 1.4, 140 MHz (run 18) | source |
 |---|---|---|---|---|
-| metal-only change | cells, fill and decap unchanged; fewest layers | 0 cells added, removed, resized or moved; new wires on Metal1 to Metal3; Via3 and Metal4 lose old wires only; Via4 and up unchanged | | sign-off `frozen` |
-| nets rerouted | the edit list's own, no other | 47 (the edit list's 47) | | sign-off `frozen`, `goals` |
-| power, workload at typical | 21.3 mW for release 1.4 (release 1.3 plus 2%) | 20.8 mW, 0.54 of it in spare cells | | sign-off `power`, `goals` |
-| standard cells, spare cells, decap, fill and taps apart | 33,000 for release 1.3 | 29,682 (release 1.3's cells) | | `make eco3_signoff_run` (`r13_check_cells` on release 1.4) |
-| spare cells for metal-only ECOs | about 3% of the logic cells, clusters at most about 150 um apart | 70 clusters, 618 gates and 92 flops, 358 tie cells; 16 gates in use, 694 gates and flops left | none in use | `doc/spare_cells_14.rst` |
-| setup, slow corner | slack >= 0; >= +0.10 ns for releases 1.3 and 1.4 | func +0.291 ns (through the new gates), shift +1.750 ns | func +0.295 ns | sign-off `slack`, `goals` |
-| hold, all corners | slack >= 0; >= +0.05 ns for releases 1.3 and 1.4 | func +0.086 ns, shift +0.090 ns (fast) | | sign-off `slack`, `goals` |
-| recovery and removal, both corners | met, no exception | met | | sign-off `slack` |
-| uncertainty | setup 3% of the period, hold 50 ps | in both SDC files | | sign-off `sdc` |
-| port budgets | west 3.6 ns, east 4.64 ns, north 2.86 ns | applied at the mean clock arrival | | sign-off `sdc`, `clocks` |
-| clock skew in each domain | <= 0.6 ns | 0.508 ns (core, slow) | | own clock check |
-| insertion delay | core <= 3.0 ns, ports <= 2.7 ns | 2.019 ns, 1.375 ns (slow) | | own clock check |
-| clock slew at clock pins | <= 150 ps at typical | 113.0 ps at register pins; 116 ps with the SRAM clock pins | | sign-off `clocks`; own clock check |
-| outline | 1.3:1, long edges west and east; die 2.78 to 2.90 mm2 | die 1479.84 x 1920.24 um (1.298), 2.842 mm2 | | sign-off `goals`, `frozen`, `make check_top_metal` |
-| pins and pin order | as release 1.3 | as release 1.3 | | sign-off `frozen` |
-| layers | signals Metal1 to Metal5, nothing on TopMetal2 | as required | | sign-off `routing`, own top metal check |
-| static IR drop | <= 3% per rail | 0.05% | | sign-off `ir` |
-| decoupling capacitance | 1 nF, placed before detailed routing | 30,268 cells, 1,017 pF (release 1.3's) | | own decap check |
-| scan chains | even share per domain | core 624 or 625, ports 388 (release 1.3's) | | own chain trace and shift bench |
-| decision interval | 2P = 8 cycles | 8 cycles | | bench `workload` |
-| throughput | >= 5.95 Mframes/s, 17.5 at P = 4 | 17.5 Mframes/s | | bench `workload` |
-| latency, commit to decision | <= 40 core cycles | 38 | | bench `workload` |
-| first frame after a port restart | <= 40 core cycles | 35 at seed 1 | | bench `workload`, `make eco3_sim_seeds` |
-| restarts of two and three ports together | <= 40 core cycles | 38 where the interface promises 40; 51 in a burst of three or four within 8 cycles (open) | | bench `collision` |
-| restart key behind n keys of its own port fetched as running keys (RM-4) | 34 + 12n core cycles | 67 for three keys (70), 67 or 68 over seeds 1 to 40; 64 against 58 in a case outside the bench (open) | 47 to 49 against 46 (the release 1.4 bench on release 1.3's RTL) | bench `collision` |
-| first frame behind a key from before the reset | <= 40 core cycles | 30 | | bench `collision` |
-| port reset again before its restart key is fetched | <= 40 core cycles | 37, and 30 for its first key after the second reset | | bench `collision` |
-| restart in the cycle of a table write | <= 40 core cycles | 30 | | bench `config` |
-| lost, spurious, corrupted decisions | 0 | 0, 0, 0 | | bench, every run |
-| port clock stops | >= 20 per port | 26 (fewest of any port) | | bench `workload` |
-| DRC, LVS | no marker, clean | 0 markers, clean | | sign-off `drc`, `lvs` |
-| coverage | 90% of lines and branches | 99.8%, 99.8% | | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | | sign-off `mutants` |
-| equivalence | netlist equal to the RTL | the final netlist proved equal to the patched RTL (scan held off); a copy with one wrong pin move is not | | `make eco3_equivalence`, `make eco3_equivalence_fault`, sign-off `equiv`, `rtl` |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all, read back within 2% of the period | | `make eco3_views`, own view check |
+| core clock | 140 MHz; 160 MHz for release 1.5 | 6.25 ns | 7.143 ns | sign-off `sdc` |
+| RTL | release 1.5: release 1.4's function and cycle counts | release 1.4's RTL, unchanged | RM-4 and ME-1 on release 1.3's | `make g160_same_rtl`, sign-off `equiv`, `rtl` |
+| change against the earlier release | release 1.5: same outline, pins and pin order as 1.4; release 1.4: metal only | new layout inside the same ports, pins, pin order and outline | 0 cells added, removed, resized or moved; 47 nets rerouted, the edit list's; new wires on Metal1 to Metal3; Via3 and Metal4 lose old wires only | sign-off `frozen`, `goals` |
+| power, workload at typical | 25.0 mW for release 1.5; 21.3 mW for release 1.4 | 22.6 mW | 20.8 mW | sign-off `power`, `goals` |
+| standard cells, spare cells, decap, fill and taps apart | 34,000 for release 1.5; 33,000 for release 1.3 | 29,476 | 29,682 (release 1.3's cells) | own cell check |
+| spare cells for metal-only ECOs | about 3% of the logic cells, clusters at most about 150 um apart | 70 clusters, 618 gates and 92 flops, none in use | 16 gates in use, 694 gates and flops left | `doc/spare_cells_15.rst`, `doc/spare_cells_14.rst` |
+| setup, slow corner | slack >= 0; >= +0.10 ns from release 1.3 on | func +0.201 ns, shift +2.150 ns | func +0.291 ns, shift +1.750 ns | sign-off `slack`, `goals` |
+| hold, all corners | slack >= 0; >= +0.05 ns from release 1.3 on | func +0.098 ns, shift +0.098 ns (fast) | func +0.086 ns, shift +0.090 ns (fast) | sign-off `slack`, `goals` |
+| recovery and removal, both corners | met, no exception | met | met | sign-off `slack` |
+| uncertainty | setup 3% of the period, hold 50 ps | 0.1875 ns, 0.05 ns | 0.2143 ns, 0.05 ns | sign-off `sdc` |
+| port budgets | west 3.6 ns; east and north 65% and 40% of the core period | 3.6, 4.0625, 2.5 ns | 3.6, 4.64, 2.86 ns | sign-off `sdc`, `clocks` |
+| clock skew in each domain | <= 0.6 ns; core <= 0.40 ns for release 1.5 | core 0.378 ns, ports 0.180 to 0.202 ns (slow) | core 0.508 ns, ports 0.273 to 0.337 ns | own clock check |
+| insertion delay | core <= 3.0 ns, ports <= 2.7 ns | 1.685 ns, 0.908 to 1.066 ns (slow) | 2.019 ns, 1.125 to 1.375 ns | own clock check |
+| clock slew at clock pins | <= 150 ps at typical | 102.3 ps at register pins; 103 ps with the SRAM clock pins | 113.0 ps; 116 ps | sign-off `clocks`; own clock check |
+| hold cells on SRAM inputs | release 1.5: fewer than release 1.3's 1,109 | 1,090 of 1,302 | 1,109 of 1,581 (release 1.3's) | `make g160_cell_classes` |
+| outline | 1.3:1, long edges west and east; die 2.78 to 2.90 mm2 | die 1479.84 x 1920.24 um, 2.842 mm2 | the same | sign-off `goals`, `frozen`, `make check_top_metal` |
+| layers | signals Metal1 to Metal5, nothing on TopMetal2 | as required | as required | sign-off `routing`, own top metal check |
+| static IR drop | <= 3% per rail | 0.09% | 0.05% | sign-off `ir` |
+| decoupling capacitance | 1 nF, placed before detailed routing | 30,251 cells, 1,016 pF | 30,268 cells, 1,017 pF | own decap check |
+| scan chains | even share per domain | core 624 or 625, ports 388 | the same (release 1.3's) | own chain trace and shift bench |
+| decision interval | 2P = 8 cycles | 8 cycles | 8 cycles | bench `workload` |
+| throughput | >= 19.9 Mframes/s for release 1.5; >= 5.95 for release 1.4 | 20.0 Mframes/s | 17.5 Mframes/s | bench `workload` |
+| latency, commit to decision | <= 40 core cycles | 38 (238 ns) | 38 (271 ns) | bench `workload` |
+| first frame after a port restart | <= 40 core cycles | 36 | 35 | bench `workload` |
+| restarts of two and three ports together | <= 40 core cycles | 38; 52 in a burst of three or four within 8 cycles (open) | 38; 51 (open) | bench `collision` |
+| restart key behind n keys of its own port fetched as running keys (RM-4) | 34 + 12n core cycles | 68 for three keys (70) | 67 (70) | bench `collision` |
+| first frame behind a key from before the reset; port reset again | <= 40 core cycles | 30; 37 and 30 | 30; 37 and 30 | bench `collision` |
+| restart in the cycle of a table write | <= 40 core cycles | 30 | 30 | bench `config` |
+| lost, spurious, corrupted decisions | 0 | 0, 0, 0 | 0, 0, 0 | bench, every run |
+| port clock stops | >= 20 per port | 26 | 26 | bench `workload` |
+| seed sweep, seeds 1 to 40 | every run passes | 274 of 280 (six bench planning misses, open) | 280 of 280 | `make g160_sim_seeds`, `make eco3_sim_seeds` |
+| DRC, LVS | no marker, clean | 0 markers, clean | 0 markers, clean | sign-off `drc`, `lvs` |
+| coverage | 90% of lines and branches | 99.8%, 99.8% | 99.8%, 99.8% | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | sign-off `mutants` |
+| equivalence | netlist equal to the RTL | the final netlist proved equal to the grade's RTL (scan held off); a copy with dsc_valid's buffer inverted is not | the final netlist proved equal to the patched RTL; a copy with one wrong pin move is not | `make g160_equivalence`, `make g160_equivalence_fault`, sign-off `equiv`, `rtl` |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all, read back within 2% of the period | all, read back within 2% | `make g160_views`, `make eco3_views`, own view check |
 
 ## Closed and open
 
