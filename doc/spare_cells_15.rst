@@ -238,103 +238,43 @@
      - 2 a22oi_1, 2 inv_1, 1 nand2_1, 1 nor2_1, 1 o21ai_1, 1 xnor2_1
      - 1 on core_clk
      - 5
-   * - c5r01
-     - 809, 238
+   * - ch0c0
+     - 957, 1690
      - 2 a22oi_1, 2 inv_1, 1 nand2_1, 1 nor2_1, 1 o21ai_1, 1 xnor2_1
      - 1 on core_clk
      - 5
-   * - c5r03
-     - 809, 533
+   * - ch1c0
+     - 783, 1297
      - 2 a22oi_1, 2 inv_1, 1 nand2_1, 1 nor2_1, 1 o21ai_1, 1 xnor2_1
      - 1 on core_clk
      - 5
-   * - c5r08
-     - 809, 1248
+   * - ch1c1
+     - 1128, 1289
      - 2 a22oi_1, 2 inv_1, 1 nand2_1, 1 nor2_1, 1 o21ai_1, 1 xnor2_1
      - 1 on core_clk
      - 5
-   * - c5r11
-     - 809, 1682
+   * - ch2c0
+     - 844, 915
      - 2 a22oi_1, 2 inv_1, 1 nand2_1, 1 nor2_1, 1 o21ai_1, 1 xnor2_1
      - 1 on core_clk
      - 5
-   * - c6r01
-     - 953, 238
+   * - ch2c1
+     - 1234, 915
      - 2 a22oi_1, 2 inv_1, 1 nand2_1, 1 nor2_1, 1 o21ai_1, 1 xnor2_1
      - 1 on core_clk
      - 5
-   * - c6r03
-     - 953, 533
+   * - ch3c0
+     - 1025, 567
      - 2 a22oi_1, 2 inv_1, 1 nand2_1, 1 nor2_1, 1 o21ai_1, 1 xnor2_1
      - 1 on core_clk
      - 5
-   * - c6r08
-     - 953, 1248
+   * - ch4c0
+     - 796, 208
      - 2 a22oi_1, 2 inv_1, 1 nand2_1, 1 nor2_1, 1 o21ai_1, 1 xnor2_1
      - 1 on core_clk
      - 5
-   * - c6r11
-     - 953, 1682
-     - 2 a22oi_1, 2 inv_1, 1 nand2_1, 1 nor2_1, 1 o21ai_1, 1 xnor2_1
-     - 1 on core_clk
-     - 5
-   * - c7r01
-     - 1097, 238
-     - 2 a22oi_1, 2 inv_1, 1 nand2_1, 1 nor2_1, 1 o21ai_1, 1 xnor2_1
-     - 1 on core_clk
-     - 5
-   * - c7r03
-     - 1097, 533
-     - 2 a22oi_1, 2 inv_1, 1 nand2_1, 1 nor2_1, 1 o21ai_1, 1 xnor2_1
-     - 1 on core_clk
-     - 5
-   * - c7r08
-     - 1097, 1248
-     - 2 a22oi_1, 2 inv_1, 1 nand2_1, 1 nor2_1, 1 o21ai_1, 1 xnor2_1
-     - 1 on core_clk
-     - 5
-   * - c7r11
-     - 1097, 1682
-     - 2 a22oi_1, 2 inv_1, 1 nand2_1, 1 nor2_1, 1 o21ai_1, 1 xnor2_1
-     - 1 on core_clk
-     - 5
-   * - c8r01
-     - 1241, 238
-     - 2 a22oi_1, 2 inv_1, 1 nand2_1, 1 nor2_1, 1 o21ai_1, 1 xnor2_1
-     - 1 on core_clk
-     - 5
-   * - c8r03
-     - 1241, 533
-     - 2 a22oi_1, 2 inv_1, 1 nand2_1, 1 nor2_1, 1 o21ai_1, 1 xnor2_1
-     - 1 on core_clk
-     - 5
-   * - c8r08
-     - 1241, 1248
-     - 2 a22oi_1, 2 inv_1, 1 nand2_1, 1 nor2_1, 1 o21ai_1, 1 xnor2_1
-     - 1 on core_clk
-     - 5
-   * - c8r11
-     - 1241, 1682
-     - 2 a22oi_1, 2 inv_1, 1 nand2_1, 1 nor2_1, 1 o21ai_1, 1 xnor2_1
-     - 1 on core_clk
-     - 5
-   * - c9r01
-     - 1385, 238
-     - 2 a22oi_1, 2 inv_1, 1 nand2_1, 1 nor2_1, 1 o21ai_1, 1 xnor2_1
-     - 1 on core_clk
-     - 5
-   * - c9r03
-     - 1385, 533
-     - 2 a22oi_1, 2 inv_1, 1 nand2_1, 1 nor2_1, 1 o21ai_1, 1 xnor2_1
-     - 1 on core_clk
-     - 5
-   * - c9r08
-     - 1385, 1248
-     - 2 a22oi_1, 2 inv_1, 1 nand2_1, 1 nor2_1, 1 o21ai_1, 1 xnor2_1
-     - 1 on core_clk
-     - 5
-   * - c9r11
-     - 1385, 1682
+   * - ch4c1
+     - 1122, 212
      - 2 a22oi_1, 2 inv_1, 1 nand2_1, 1 nor2_1, 1 o21ai_1, 1 xnor2_1
      - 1 on core_clk
      - 5
@@ -349,7 +289,7 @@
      - 2 on core_clk
      - 7
    * - kbuf_reader0_0
-     - 877, 1666
+     - 728, 1625
      - 3 a22oi_1, 1 buf_2, 3 inv_1, 1 mux2_1, 2 nand2_1, 2 nor2_1, 2 o21ai_1, 2 xnor2_1, 1 xor2_1
      - 2 on core_clk
      - 7
@@ -359,12 +299,12 @@
      - 2 on core_clk
      - 7
    * - kbuf_reader2_0
-     - 871, 1334
+     - 727, 1379
      - 3 a22oi_1, 1 buf_2, 3 inv_1, 1 mux2_1, 2 nand2_1, 2 nor2_1, 2 o21ai_1, 2 xnor2_1, 1 xor2_1
      - 2 on core_clk
      - 7
    * - kbuf_reader3_0
-     - 880, 1266
+     - 731, 1220
      - 3 a22oi_1, 1 buf_2, 3 inv_1, 1 mux2_1, 2 nand2_1, 2 nor2_1, 2 o21ai_1, 2 xnor2_1, 1 xor2_1
      - 2 on core_clk
      - 7
@@ -379,12 +319,12 @@
      - 2 on core_clk
      - 7
    * - rmw_0
-     - 685, 253
+     - 646, 283
      - 3 a22oi_1, 1 buf_2, 3 inv_1, 1 mux2_1, 2 nand2_1, 2 nor2_1, 2 o21ai_1, 2 xnor2_1, 1 xor2_1
      - 2 on core_clk
      - 7
    * - rmw_1
-     - 646, 283
+     - 617, 283
      - 3 a22oi_1, 1 buf_2, 3 inv_1, 1 mux2_1, 2 nand2_1, 2 nor2_1, 2 o21ai_1, 2 xnor2_1, 1 xor2_1
      - 2 on core_clk
      - 7
@@ -409,4 +349,4 @@
      - 4 on rx_clk3
      - 2
 
-80 clusters, 698 gates, 102 flops, 408 tie cells.
+68 clusters, 602 gates, 90 flops, 348 tie cells.

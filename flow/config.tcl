@@ -129,7 +129,7 @@ set keep_input_buffers 0               ;# keep an input's placement buffer as it
 # SPARE CELLS
 # Off unless a release's settings turn them on (flow/spare_cells.tcl).
 set spare_cells 0
-set spare_channel_clusters 0           ;# grid clusters may stand in the SRAM channels, east of their clearance
+set spare_channel_logic 0              ;# logic cells in an SRAM channel for each cluster there, 0 for none
 set spare_min_logic 0                  ;# logic cells a grid cluster needs within spare_logic_reach, 0 for none
 set spare_logic_reach 100.0            ;# um
 

@@ -29,8 +29,8 @@ set cts_max_skew 0.2
 # Release 1.3's scheme with its review's findings: seven of its grid
 # clusters stood at the core's corners with fewer than 20 logic cells
 # within 100 um, and the channels between the SRAMs held logic but no
-# cluster. Grid points in the channels now take clusters east of the
-# clearance at their mouths, and no grid point takes one with fewer than
-# 20 logic cells around it.
-set spare_channel_clusters 1
+# cluster. Each channel now takes a cluster for every 300 of its 440 to
+# 827 logic cells, east of the clearance at its mouth, and no grid point
+# takes one with fewer than 20 logic cells around it.
+set spare_channel_logic 300
 set spare_min_logic 20

@@ -23,19 +23,23 @@ foreach inst [$block getInsts] {
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
 }
 # A channel's west mouth is the busiest place of the route, so clusters keep
-# spare_channel_clearance west of it. A release can let clusters into the
-# channels themselves, east of that strip.
+# spare_channel_clearance west of it. Only a release's channel clusters may
+# stand in a channel itself, east of that strip.
 set clearance [expr {round($spare_channel_clearance * $dbu)}]
+set keep_hard $keep_out
+set channels {}
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  if {[$blockage getMaxDensity] == 0} {
-    lappend keep_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  } elseif {$spare_channel_clusters} {
-    lappend keep_out [list [expr {[$box xMin] - $clearance}] [$box yMin] [$box xMin] [$box yMax]]
+  set west [expr {[$blockage getMaxDensity] > 0 ? [$box xMin] - $clearance : [$box xMin]}]
+  lappend keep_out [list $west [$box yMin] [$box xMax] [$box yMax]]
+  if {[$blockage getMaxDensity] > 0} {
+    lappend keep_hard [list $west [$box yMin] [$box xMin] [$box yMax]]
+    lappend channels [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   } else {
-    lappend keep_out [list [expr {[$box xMin] - $clearance}] [$box yMin] [$box xMax] [$box yMax]]
+    lappend keep_hard [list $west [$box yMin] [$box xMax] [$box yMax]]
   }
 }
+set fit_keep $keep_out
 
 proc overlaps {box boxes} {
   lassign $box x0 y0 x1 y1
@@ -80,7 +84,7 @@ set cluster_margin [expr {round(2.0 * $dbu)}]
 set taken {}
 
 proc fit_cluster {x y width rows} {
-  global block dbu row_ys row_height site_width keep_out taken cluster_margin
+  global block dbu row_ys row_height site_width fit_keep taken cluster_margin
   set step [expr {10 * $site_width}]
   set origin [[$block getCoreArea] xMin]
   set centre_row 0
@@ -98,7 +102,7 @@ proc fit_cluster {x y width rows} {
         if {![in_rows $x0 $x1 $first $rows]} { continue }
         set y0 [lindex $row_ys $first]
         set y1 [expr {$y0 + $rows * $row_height}]
-        if {[overlaps [list $x0 $y0 $x1 $y1] $keep_out]} { continue }
+        if {[overlaps [list $x0 $y0 $x1 $y1] $fit_keep]} { continue }
         set spaced [list [expr {$x0 - $cluster_margin}] [expr {$y0 - $cluster_margin}] \
           [expr {$x1 + $cluster_margin}] [expr {$y1 + $cluster_margin}]]
         if {[overlaps $spaced $taken]} { continue }
@@ -274,13 +278,11 @@ foreach port $port_clock_ports {
   lappend clusters [list $port port $x $y]
 }
 
-# GRID CLUSTERS
-# An even grid over the core at no more than the pitch. A grid point over a
-# macro, a halo or a channel gets no cluster. A release can also leave out
-# grid points with fewer than spare_min_logic logic cells within
-# spare_logic_reach, where no change would find its nets.
+# LOGIC CELLS
+# The centres of the placed logic, for the channel clusters and the grid's
+# test of empty places
 set logic_centres {}
-if {$spare_min_logic > 0} {
+if {$spare_min_logic > 0 || $spare_channel_logic > 0} {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] ne "CORE" || [string match spare_* [$inst getName]]} { continue }
@@ -289,6 +291,44 @@ if {$spare_min_logic > 0} {
   }
 }
 set reach [expr {$spare_logic_reach * $dbu}]
+
+# CHANNEL CLUSTERS
+# The placer puts logic into the SRAM channels up to the channel density,
+# where the grid, which keeps out of them, reaches none. A release can give
+# a channel one cluster for every spare_channel_logic logic cells in it,
+# each at the centre of an equal share of those cells taken west to east.
+if {$spare_channel_logic > 0} {
+  set fit_keep $keep_hard
+  set channel_index 0
+  foreach channel [lsort -integer -decreasing -index 1 $channels] {
+    lassign $channel cx0 cy0 cx1 cy1
+    set inside {}
+    foreach {x y} $logic_centres {
+      if {$x >= $cx0 && $x <= $cx1 && $y >= $cy0 && $y <= $cy1} { lappend inside [list $x $y] }
+    }
+    set count [expr {[llength $inside] / $spare_channel_logic}]
+    set inside [lsort -integer -index 0 $inside]
+    for {set share 0} {$share < $count} {incr share} {
+      set members [lrange $inside [expr {$share * [llength $inside] / $count}] \
+        [expr {($share + 1) * [llength $inside] / $count - 1}]]
+      set x [expr {round([tcl::mathop::+ {*}[lmap m $members {lindex $m 0}]] / double([llength $members]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap m $members {lindex $m 1}]] / double([llength $members]))}]
+      set cluster [format "ch%dc%d" $channel_index $share]
+      build_cluster $cluster $x $y $spare_mix $core_clock_net
+      lappend clusters [list $cluster channel $x $y]
+    }
+    puts [format "spare_cells: channel %d, %.0f to %.0f um, %d logic cells, %d clusters" $channel_index \
+      [expr {$cy0 / double($dbu)}] [expr {$cy1 / double($dbu)}] [llength $inside] $count]
+    incr channel_index
+  }
+  set fit_keep $keep_out
+}
+
+# GRID CLUSTERS
+# An even grid over the core at no more than the pitch. A grid point over a
+# macro, a halo or a channel gets no cluster. A release can also leave out
+# grid points with fewer than spare_min_logic logic cells within
+# spare_logic_reach, where no change would find its nets.
 
 proc logic_near {x y} {
   global logic_centres reach
@@ -349,9 +389,10 @@ foreach master [lsort [dict keys $spare_counts]] {
   incr total [dict get $spare_counts $master]
 }
 set kinds [lmap entry $clusters { lindex $entry 1 }]
-puts [format "spare_cells: %d clusters (%d grid, %d unit, %d port), grid pitch %.1f x %.1f um over %d x %d points" \
+puts [format "spare_cells: %d clusters (%d grid, %d unit, %d port, %d channel), grid pitch %.1f x %.1f um over %d x %d points" \
   [llength $clusters] [llength [lsearch -all $kinds grid]] [llength [lsearch -all $kinds unit]] \
-  [llength [lsearch -all $kinds port]] [expr {$x_pitch / $dbu}] [expr {$y_pitch / $dbu}] $columns $grid_rows]
+  [llength [lsearch -all $kinds port]] [llength [lsearch -all $kinds channel]] [expr {$x_pitch / $dbu}] \
+  [expr {$y_pitch / $dbu}] $columns $grid_rows]
 puts [format "spare_cells: %d cells, %.0f um2" $total $spare_area]
 if {[llength $sparse_points]} {
   puts "spare_cells: grid points left out with fewer than $spare_min_logic logic cells within\
