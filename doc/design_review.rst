@@ -664,8 +664,9 @@ in sessions with one corner each. The reader did not run the sign-off
 command, the full bench in the event simulator, equivalence, power or IR
 drop, and traced three of the 39 scoreboard errors under the forced
 ``dsc_ready``. After the review the grade's layout changed twice (Layout
-runs, run 19): spare clusters in the SRAM channels and none in empty
-corners, and the tree builder driving its leaves with buf_2. The reader's
+runs, run 19): spare clusters in the SRAM channels by their logic and
+none in empty corners, and the tree builder driving its leaves with
+buf_2. The reader's
 figures of hold, settling and the east edge are those of the reviewed
 layout; the final layout's are sign-off's and the run record's.
 

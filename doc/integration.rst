@@ -196,10 +196,10 @@ same place in the chip's floorplan with the same pins: the abstracts differ
 only inside the block. Everything inside is new: cells, placement, clock
 tree, wiring, the timing views and the scan chains. Release 1.5's spare
 cells are listed below; none is in use. Their scheme is release 1.3's
-with two changes: clusters also stand in the SRAM channels, where logic
-stands, and no grid cluster stands where fewer than 20 logic cells lie
-within 100 um, so the empty west edge and south-west corner have none (80
-clusters in all).
+with two changes: each SRAM channel has one cluster for every 300 of its
+logic cells (``ch`` clusters), and no grid cluster stands where fewer than
+20 logic cells lie within 100 um, so the empty west edge and south-west
+corner have none (68 clusters in all).
 
 .. include:: spare_cells_15.rst
 

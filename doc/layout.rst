@@ -891,9 +891,10 @@ floorplan, so the macro places, channels and power grid are release 1.3's
   builder never balanced, raised core skew past the grade's 0.40 ns.
 - Every repair from the tree on aims 0.15 ns past the period, for the
   east edge's ``dsc_ready`` paths.
-- Spare clusters also stand in the SRAM channels east of the clearance at
-  each mouth, and a grid point with fewer than 20 logic cells within
-  100 um gets none (80 clusters).
+- Each SRAM channel takes one spare cluster for every 300 of its logic
+  cells, at the centre of its share of them and east of the clearance at
+  its mouth, and a grid point with fewer than 20 logic cells within
+  100 um gets none (68 clusters: 46 grid, 8 channel, 10 unit, 4 port).
 
 Moving each clock gate to the centre of its registers before the tree was
 tried and raised core skew (0.457 to 0.615 ns), so the gates stay where

@@ -233,16 +233,27 @@ Spare cells and the leaf buffers
 
 Release 1.3's spare scheme had two findings open: seven grid clusters at
 the core's corners with fewer than 20 logic cells within 100 um, and no
-cluster in the SRAM channels, which hold logic. The grade lets grid points
-in the channels take clusters, east of the clearance at each mouth
-(design review SR-5), and leaves out grid points with fewer than 20 logic
-cells within 100 um of them (``spare_channel_clusters`` and
-``spare_min_logic``, off in the released layouts). That gave 80 clusters
-where release 1.3 has 70: 66 grid clusters, 20 of them in the channels,
-and 10 grid points left out along the west edge and at the south-west
-corner, where no logic stands (north-west 0 to 6 logic cells).
+cluster in the SRAM channels, which hold logic. The grade leaves out grid
+points with fewer than 20 logic cells within 100 um (``spare_min_logic``):
+10 points along the west edge and at the south-west corner, with 0 to 6.
+For the channels we first let the grid points that fall into them take
+clusters, east of the clearance at each mouth (commit d296213). That put
+six clusters into each of the two key buffer channels and none into the
+stream table channels, which hold the most logic, because the grid rows
+missed those narrower channels. A channel now takes one cluster for every
+300 of its logic cells instead, at the centre of its share of them taken
+west to east (``spare_channel_logic``): 1, 2, 2, 1 and 2 clusters for
+573, 722, 608, 440 and 827 logic cells, north to south. The grade has 68
+clusters (46 grid, 8 channel, 10 unit, 4 port) and 1,040 spare cells,
+where release 1.3 has 70 and 1,068. Both settings are off in the released
+layouts.
 
-The new placement undid the tree settings. With the same bound and margin
+.. image:: ../doc/images/g160_spares.png
+   :width: 320
+   :alt: placed layout of release 1.5 with the spare cells in yellow
+
+The first new placement (grid clusters in the channels) undid the tree
+settings. With the same bound and margin
 core skew came to 0.422 ns and setup to +0.090 ns, and with a bound of
 0.15 ns to 0.508 to 0.528 ns, though the builder reported a tree of 182 ps
 (CTS-0901). The skew came after the builder: release 1.3 takes the tree's
@@ -307,23 +318,25 @@ leaves). On the new placement:
      - 0.299
 
 The grade takes buf_2 from the builder, 0.2 ns and 0.15 ns
-(``flow/g160_config.tcl``, commit d296213); ``make g160_final`` reproduces
-that row. The hold cells fell to 1,111, 1,025 of them on SRAM inputs.
+(``flow/g160_config.tcl``, commit d296213). With the channel clusters of
+commit bb60479 the same settings give +0.155 ns and 0.371 ns, and ``make
+g160_final`` reproduces those.
 
 The grade's layout
 ------------------
 
-``make g160_layout_all`` lays the grade out with those settings: release
-1.3's floorplan and pins, 70 spare clusters, 1 nF of decap placed before
-detailed routing, fill, GDS and views. The repair stage on the routed
-database (``7_eco``, the flow's ECO stage, with the grade's margin and
-release 1.3's three rounds) took the fast corner's hold from +0.001 to
-+0.105 ns with 564 cells added or resized, and left setup at +0.166 ns.
-The layout has 29,476 standard cells without the 1,068 spare cells, 1,302
-hold cells of which 1,090 end on SRAM inputs (release 1.3: 1,581 and
-1,109), no router marker and no antenna violation. The macro places,
-channels and power grid are release 1.3's: no class of the trial pointed
-at the floorplan.
+``make g160_layout_all`` lays the grade out with the final settings
+(commit bb60479): release 1.3's floorplan and pins, 68 spare clusters,
+1 nF of decap placed before detailed routing, fill, GDS and views. The
+repair stage on the routed database (``7_eco``, the flow's ECO stage, with
+the grade's margin and release 1.3's three rounds) took the fast corner's
+hold from 0.000 to +0.080 ns with 455 cells added or resized, and left
+setup at +0.155 ns. The layout has 29,836 standard cells without the
+1,040 spare cells, 1,815 clock buffers, 1,147 hold cells of which 1,092
+end on SRAM inputs (release 1.3: 1,581 and 1,109), no router marker and
+no antenna violation. Core skew is 0.371 ns and insertion 1.660 ns at the
+slow corner. The macro places, channels and power grid are release 1.3's:
+no class of the trial pointed at the floorplan.
 
 .. image:: ../doc/images/g160_route.png
    :width: 320
@@ -331,47 +344,59 @@ at the floorplan.
 
 The flow's class report on the final layout against sign-off's report of
 the same layout (``make g160_classes_signoff``): sign-off lists the five
-worst core_clk paths, all of the key buffer readers, so only that class
-can be compared. The flow reads it at +0.166 ns and sign-off at
-+0.201 ns, 0.035 ns apart (2% of the period is 0.125 ns). The other
-classes are not in sign-off's report and were not compared.
+worst core_clk paths, of two classes, and the flow agrees with it within
+0.010 ns on both (2% of the period is 0.125 ns). The other classes are
+not in sign-off's report and were not compared. A first version of the
+comparison took the state macro's read path for the sequence compare
+(sign-off names the macro without a pin) and showed 0.112 ns there.
 
-.. list-table:: Worst path of each class on the final layout, slow corner
+.. list-table:: Worst path of each class, slow corner
    :header-rows: 1
 
    * - class
      - trial, placed (ns)
-     - release 1.5, routed (ns)
+     - release 1.5, routed, flow (ns)
+     - sign-off (ns)
    * - key buffer readers
      - 0.199
-     - 0.166 (sign-off 0.201)
+     - 0.155
+     - SO_KBR
    * - east edge: dsc_ready and the queue's pop
      - 0.168
-     - 0.207
-   * - 256-bit compare from the four stream table macros
-     - 0.304
-     - 0.293
+     - 0.197
+     - 
    * - same-stream update: sequence compare, history and forward
      - 0.538
-     - 0.348
+     - 0.241
+     - 
+   * - 256-bit compare from the four stream table macros
+     - 0.304
+     - 0.285
+     - 
    * - same-stream update: state and count macros into rmw
      - 0.191
-     - 0.373
+     - 0.312
+     - 
    * - ident: slot and match logic
      - 0.652
-     - 0.419
+     - 0.337
+     - 
    * - configuration path
      - 0.391
-     - 0.533
+     - 0.528
+     - 
    * - timeout sweep
      - 0.544
-     - 0.795
+     - 0.768
+     - 
    * - key fetch arbitration
      - 1.169
-     - 1.332
+     - 1.212
+     - 
    * - SRAM inputs
      - 3.755
-     - 3.283
+     - 2.878
+     - 
 
 The review
 ----------
