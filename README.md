@@ -22,10 +22,12 @@ trial of release 1.4's RTL at 6.25 ns met placed timing with +0.168 ns
 and no failing endpoint, and the one RTL change tried on the worst class
 (the east edge) came out worse, so the grade has no RTL patch
 (`make g160_same_rtl` compares its sources with release 1.4's). The
-layout is release 1.3's flow and floorplan with a tighter skew bound for
-the tree builder and a setup margin for every repair
-(`flow/g160_config.tcl`), which took core skew from 0.457 to 0.378 ns at
-the slow corner. Its make targets are `g160_*` (`g160/g160.mk`), and
+layout is release 1.3's flow and floorplan with the tree builder driving
+its leaves with the buf_2 cells that release 1.3 put in after the tree, a
+tighter skew bound for it and a setup margin for every repair, which took
+core skew from the trial's 0.457 to 0.371 ns at the slow corner, and with
+spare clusters in the SRAM channels by their logic and none in empty
+corners (`flow/g160_config.tcl`). Its make targets are `g160_*` (`g160/g160.mk`), and
 `signoff/frer_g160.toml` is its sign-off configuration, with the locked
 limits, a frozen table against release 1.4's boundary and the grade's
 goals. The trial, the withdrawn change and the tree trials are in
@@ -170,14 +172,17 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the bench, coverage and mutants under sign-off for release 1.0, for
-the patched sources of releases 1.1 and 1.2 and for release 1.4's, which
-hold release 1.3's patch, the reference model self-test, the unit
-testbenches of release 1.0, of release 1.2's patched units and of release
-1.4's and their planted faults, the restart limit's planted fault,
-synthesis, the layout through placement, the floorplan and scan check with
-its planted faults, the equivalence check of the placed scan netlist
-against the RTL, sign-off's early check on the placed layout, and release
-1.3's synthesis and placement with the floorplan check.
+the patched sources of releases 1.1 and 1.2, for release 1.4's, which
+hold release 1.3's patch, and for release 1.5's at 6.25 ns, the reference
+model self-test, the unit testbenches of release 1.0, of release 1.2's and
+1.4's patched units and of release 1.5's and their planted faults, the
+restart limit's planted fault, synthesis, the layout through placement,
+the floorplan and scan check with its planted faults, the equivalence
+check of the placed scan netlist against the RTL, sign-off's early check
+on the placed layout, release 1.3's synthesis and placement with the
+floorplan check, and release 1.5's comparison of its sources with release
+1.4's (with a planted change), synthesis, placement and placed
+equivalence.
 
 Other targets:
 
@@ -186,9 +191,12 @@ Other targets:
 | `make sim`, `make sim-events` | every bench run in Verilator or in the event simulator |
 | `make sim_seeds` | every bench run at seeds 1 to 40 |
 | `make gds views` | release 1.0's routed block, its GDS and hand-off views |
-| `make signoff` | release 1.4: release 1.3's layout, the metal ECO on it, its GDS and views, the sign-off command, the worst paths and the own checks (`make eco3_signoff`) |
-| `make signoff-all` | the five releases: their layouts in turn, then their five sign-offs and own checks side by side (`RELEASE_NPROC` threads each, logs in `build/logs`) |
-| `make signoff-r10`, `make eco_signoff`, `make eco2_signoff`, `make r13_signoff` | the same for release 1.0, 1.1, 1.2 or 1.3 alone |
+| `make signoff` | the two parts of the hand-off: release 1.4 (release 1.3's layout and the metal ECO on it) and release 1.5, their GDS and views, then both sign-offs, worst paths and own checks side by side |
+| `make signoff-all` | the six releases: their layouts in turn, then their sign-offs and own checks, at most four at once (`RELEASE_NPROC` threads each, logs in `build/logs`) |
+| `make g160_final`, `make g160_views`, `make g160_equivalence`, `make g160_equivalence_fault`, `make g160_signoff` | release 1.5's layout, views, its netlist proved equal to its RTL and a copy with an inverted output buffer not, and its sign-off and own checks |
+| `make g160_classes`, `make g160_classes_signoff`, `make g160_unit_cells` | setup endpoints by unit and path class (`G160_CLASS_STAGE=4_place` or `8_final`), the flow against sign-off per class, cells by unit of releases 1.4 and 1.5 |
+| `make g160_sim`, `make g160_sim_seeds`, `make g160_unit`, `make g160_unit_fault`, `make g160_same_rtl` | release 1.5's bench at 6.25 ns, at seed 1 or seeds 1 to 40, its unit benches with their planted faults, and the comparison of its sources with release 1.4's |
+| `make signoff-r10`, `make eco_signoff`, `make eco2_signoff`, `make r13_signoff`, `make eco3_signoff` | the same for release 1.0, 1.1, 1.2, 1.3 or 1.4 alone |
 | `make eco3_layout`, `make eco3_final`, `make eco3_views`, `make eco3_equivalence`, `make eco3_equivalence_fault` | release 1.4's metal ECO stage, its final layout and views, and its netlist proved equal to its patched RTL, and a copy with one wrong pin move not |
 | `make eco3_paths`, `make eco3_spare_list`, `make eco3_pictures` | the edited paths' slack, the spare table with the cells in use, and the pictures of the ECO |
 | `make eco3_sim`, `make eco3_sim_seeds`, `make eco3_unit`, `make eco3_unit_fault` | release 1.4's patched RTL and bench, at seed 1 or at seeds 1 to 40, and its unit testbenches with their planted faults |
