@@ -343,12 +343,13 @@ no class of the trial pointed at the floorplan.
    :alt: routed layout of release 1.5
 
 The flow's class report on the final layout against sign-off's report of
-the same layout (``make g160_classes_signoff``): sign-off lists the five
-worst core_clk paths, of two classes, and the flow agrees with it within
-0.010 ns on both (2% of the period is 0.125 ns). The other classes are
-not in sign-off's report and were not compared. A first version of the
-comparison took the state macro's read path for the sequence compare
-(sign-off names the macro without a pin) and showed 0.112 ns there.
+the same layout (``make g160_classes_signoff``, run 19): sign-off lists the
+five worst core_clk paths, all of the key buffer readers, and the flow
+reads that class at +0.155 ns against sign-off's +0.153 ns (2% of the
+period is 0.125 ns). The other classes are not in sign-off's report and
+were not compared. A first version of the comparison took the state
+macro's read path for the sequence compare (sign-off names the macro
+without a pin) and showed 0.112 ns there; it was corrected before run 19.
 
 .. list-table:: Worst path of each class, slow corner
    :header-rows: 1
@@ -360,7 +361,7 @@ comparison took the state macro's read path for the sequence compare
    * - key buffer readers
      - 0.199
      - 0.155
-     - SO_KBR
+     - 0.153
    * - east edge: dsc_ready and the queue's pop
      - 0.168
      - 0.197
@@ -420,3 +421,135 @@ of the locked bench that fail more often at the grade's clock ratio, and
 the same kind of failure was found at 7.143 ns (seed 124 of 41 to 200).
 They stay listed (``g160-seed-sweep`` in ``signoff/pending``, and the test
 document's known gaps).
+
+Run 19: six releases
+--------------------
+
+Run 19 rebuilt all six releases from a fresh clone of commit bb60479
+with an empty build folder (``make signoff-all RELEASE_NPROC=4 NPROC=4
+SIGNOFF_FLAGS=--record``, at most four sign-off runs at once). A first
+attempt on the same commit ran the disk full during the sign-off runs and
+was discarded; the run below started again from an empty build folder.
+The layouts took 23 minutes. Releases 1.0 to 1.4 rebuilt to run 18's final
+DEFs (bc59f98a, 71eab802, 22a0d694, cbf51d8b, edfbae76) and release 1.5's
+is 4b6dc76d, the same as the development build's.
+
+The six sign-off runs and their own checks then ran, at most four at
+once, and the whole run took 77 minutes on 15 cores (5.1 GB at most for
+one process):
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - sign-off
+     - own checks
+   * - 1.0
+     - SIGNOFF PASS frer, 30 checks
+     - 12 of 12
+   * - 1.1
+     - SIGNOFF PASS frer_eco, 32 checks
+     - 12 of 12
+   * - 1.2
+     - SIGNOFF PASS frer_eco2, 32 checks
+     - 14 of 14
+   * - 1.3
+     - SIGNOFF PASS frer_r13, 32 checks
+     - 18 of 18
+   * - 1.4
+     - SIGNOFF PASS frer_eco3, 32 checks
+     - 16 of 16
+   * - 1.5
+     - SIGNOFF PASS frer_g160, 31 checks (its first record, written by
+       this run)
+     - 16 of 16
+
+Release 1.5's equivalence proved the final netlist equal to its RTL with
+scan held off (EQUIVALENT), and the copy with ``dsc_valid``'s buffer
+inverted was NOT-EQUIVALENT. Its goals passed, the frozen table against
+release 1.4's final layout among them.
+
+.. list-table:: Release 1.4 (run 18) against release 1.5 (run 19), sign-off's figures unless named
+   :header-rows: 1
+
+   * - figure
+     - release 1.4, 140 MHz
+     - release 1.5, 160 MHz
+   * - setup WNS func, slow / typical / fast (ns)
+     - +0.291 / +1.040 / +1.480
+     - +0.153 / +0.935 / +1.297
+   * - setup WNS shift, slow / typical / fast (ns)
+     - +1.750 / +3.831 / +5.039
+     - +1.939 / +3.636 / +4.597
+   * - hold WNS func, slow / typical / fast (ns)
+     - +0.293 / +0.169 / +0.086
+     - +0.278 / +0.160 / +0.089
+   * - hold WNS shift, slow / typical / fast (ns)
+     - +0.301 / +0.198 / +0.090
+     - +0.278 / +0.189 / +0.095
+   * - setup TNS, every mode and corner
+     - 0
+     - 0
+   * - core skew and insertion, slow (own clock check, ns)
+     - 0.508, 2.019
+     - 0.371, 1.660
+   * - port clocks skew and insertion, slow (own clock check, ns)
+     - 0.273 to 0.337, 1.125 to 1.375
+     - 0.090 to 0.158, 0.983 to 1.066
+   * - register clock skew and mean latency (sign-off, ns)
+     - 0.471, 1.786
+     - 0.265, 1.467
+   * - clock slew at register pins, typical (ps)
+     - 113.0
+     - 105.4
+   * - hold cells, on SRAM inputs (flow)
+     - 1,581, 1,109 (release 1.3's)
+     - 1,147, 1,092
+   * - power on the workload, typical (mW)
+     - 20.84
+     - 21.93
+   * - clock, sequential, combinational, macros, leakage (mW)
+     - 6.20, 11.25, 2.33, 1.06, 0.03
+     - 6.03, 12.29, 2.58, 1.03, 0.03
+   * - standard cells (sign-off), own count without spares, decap, fill, taps
+     - 30,750; 29,682
+     - 30,876; 29,836
+   * - spare cells, clusters
+     - 1,068, 70 (16 gates in use)
+     - 1,040, 68 (none in use)
+   * - cell area (um2)
+     - 633,019
+     - 632,416
+   * - wire (um), vias
+     - 2,516,417; 256,823
+     - 2,519,301; 255,185
+   * - DRC, LVS
+     - 0, clean
+     - 0, clean
+   * - throughput (Mframes/s), latency and restart latency (cycles)
+     - 17.5; 38 and 35
+     - 20.0; 38 and 36
+   * - collision worst three, RM-4 case (cycles)
+     - 51, 67
+     - 52, 68
+
+Power is sign-off's on its workload at the signed-off period; the 160 MHz
+run takes 201 us for the 207 us of the 140 MHz one. The grade's power
+rises by 5%, not by the clock ratio: the workload's activity per second
+rises by 3% only, and the clock's share fell from 6.20 to 6.03 mW, which
+was not analysed further. Cells by unit (``make g160_unit_cells``) differ only in the unnamed
+logic of synthesis and the flow: the registers and clock gates keep their
+units' names and counts in both releases (``u_ident`` 2,823, ``u_rx_front``
+1,552, ``u_rmw`` 542, ``u_cfg`` 523, ``u_kbuf_reader`` 396,
+``u_key_fetch`` 320, ``u_dsc_queue`` 304, ``u_sweep`` 34).
+
+The worst paths of release 1.5 from sign-off's reports::
+
+    func setup at slow
+      core_clk       0.153 ns  u_kbuf1.u_mem -> u_kbuf_reader1.word_data[10]
+                     5.585 ns  u_kbuf1.u_mem/B_DOUT[10] (RM_IHPSG13_2P_256x32_c2_bm_bist)
+      asynchronous   1.718 ns  u_core_rst.u_sync.q -> u_ident.g_mask[1].bank[22]
+    func hold at fast
+      core_clk       0.103 ns  u_kbuf_reader3.kbuf_men -> u_kbuf3.u_mem
+      rx_clk0        0.095 ns  u_rx_front0.kbuf_men -> u_kbuf0.u_mem
+

@@ -186,6 +186,15 @@ sign-off's own slacks. Run 00 records the cell count that set the profile count.
      - not counted
      - 0
      - 633,019
+   * - 19 release 1.5
+     - releases 1.0 to 1.5 of commit bb60479
+     - fresh build, GDS, views, six sign-offs, own checks
+     - +0.153
+     - 0
+     - +0.089
+     - not counted
+     - 0
+     - 632,416
 
 Release 1.0 is commit 933a400, built and signed off in run 11 (SIGNOFF
 PASS, all twelve own checks passed). The RTL is frozen at commit 9d1a4ea.
@@ -214,3 +223,10 @@ made in metal alone on release 1.3's layout with 16 of its spare cells,
 built with the four earlier releases (same final DEFs as run 16) and
 signed off in run 18, at most four sign-offs at once (Runs 17 and 18:
 release 1.4, the RM-4 metal ECO). Its area is release 1.3's.
+
+Release 1.5 is commit bb60479: release 1.4's RTL laid out afresh at
+160 MHz on the same outline and pins, built with the five earlier releases
+(same final DEFs as run 18) and signed off in run 19, six sign-offs with
+at most four at once (Run 19: release 1.5, the 160 MHz grade). Its
+figures are sign-off's (setup at the slow corner, hold at the fast one).
+

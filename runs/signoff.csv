@@ -115,6 +115,38 @@ frer_eco3,setup_slack_ns,0.290722
 frer_eco3,synth_cells,21750
 frer_eco3,timed_endpoints,31686
 frer_eco3,wire_length_um,2.51642e+06
+frer_g160,bench_collision_alone_worst_cycles,30
+frer_g160,bench_collision_old_key_first_frame_cycles,30
+frer_g160,bench_collision_own_run_first_frame_cycles,68
+frer_g160,bench_collision_reset_again_cycles,37
+frer_g160,bench_collision_reset_again_next_cycles,30
+frer_g160,bench_collision_stopped_again_worst_cycles,52
+frer_g160,bench_collision_three_worst_cycles,52
+frer_g160,bench_collision_worst_cycles,38
+frer_g160,bench_corrupted_decisions,0
+frer_g160,bench_decision_interval_cycles,8
+frer_g160,bench_latency_max_cycles,38
+frer_g160,bench_lost_decisions,0
+frer_g160,bench_mframes_per_s,20
+frer_g160,bench_port_stops_min,26
+frer_g160,bench_profiles,4
+frer_g160,bench_restart_latency_at_install_cycles,30
+frer_g160,bench_restart_latency_max_cycles,36
+frer_g160,bench_spurious_decisions,0
+frer_g160,cell_area_um2,632416
+frer_g160,core_area_um2,2.69893e+06
+frer_g160,die_area_um2,2.84165e+06
+frer_g160,excepted_endpoints,5606
+frer_g160,exceptions,20
+frer_g160,hold_slack_ns,0.089272
+frer_g160,interval_per_profile,2
+frer_g160,max_delays_ns,22.25
+frer_g160,period_ns,6.25
+frer_g160,power_mw,21.9326
+frer_g160,setup_slack_ns,0.152723
+frer_g160,synth_cells,21930
+frer_g160,timed_endpoints,31682
+frer_g160,wire_length_um,2.5193e+06
 frer_r13,bench_collision_alone_worst_cycles,30
 frer_r13,bench_collision_old_key_first_frame_cycles,30
 frer_r13,bench_collision_reset_again_cycles,37

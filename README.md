@@ -84,22 +84,22 @@ Where a release has its own bound, the specification column gives it.
 | core clock | 140 MHz; 160 MHz for release 1.5 | 6.25 ns | 7.143 ns | sign-off `sdc` |
 | RTL | release 1.5: release 1.4's function and cycle counts | release 1.4's RTL, unchanged | RM-4 and ME-1 on release 1.3's | `make g160_same_rtl`, sign-off `equiv`, `rtl` |
 | change against the earlier release | release 1.5: same outline, pins and pin order as 1.4; release 1.4: metal only | new layout inside the same ports, pins, pin order and outline | 0 cells added, removed, resized or moved; 47 nets rerouted, the edit list's; new wires on Metal1 to Metal3; Via3 and Metal4 lose old wires only | sign-off `frozen`, `goals` |
-| power, workload at typical | 25.0 mW for release 1.5; 21.3 mW for release 1.4 | 22.6 mW | 20.8 mW | sign-off `power`, `goals` |
-| standard cells, spare cells, decap, fill and taps apart | 34,000 for release 1.5; 33,000 for release 1.3 | 29,476 | 29,682 (release 1.3's cells) | own cell check |
-| spare cells for metal-only ECOs | about 3% of the logic cells, clusters at most about 150 um apart | 70 clusters, 618 gates and 92 flops, none in use | 16 gates in use, 694 gates and flops left | `doc/spare_cells_15.rst`, `doc/spare_cells_14.rst` |
-| setup, slow corner | slack >= 0; >= +0.10 ns from release 1.3 on | func +0.201 ns, shift +2.150 ns | func +0.291 ns, shift +1.750 ns | sign-off `slack`, `goals` |
-| hold, all corners | slack >= 0; >= +0.05 ns from release 1.3 on | func +0.098 ns, shift +0.098 ns (fast) | func +0.086 ns, shift +0.090 ns (fast) | sign-off `slack`, `goals` |
+| power, workload at typical | 25.0 mW for release 1.5; 21.3 mW for release 1.4 | 21.9 mW | 20.8 mW | sign-off `power`, `goals` |
+| standard cells, spare cells, decap, fill and taps apart | 34,000 for release 1.5; 33,000 for release 1.3 | 29,836 | 29,682 (release 1.3's cells) | own cell check |
+| spare cells for metal-only ECOs | about 3% of the logic cells, clusters at most about 150 um apart | 68 clusters (8 in the SRAM channels), 602 gates and 90 flops, none in use | 16 gates in use, 694 gates and flops left | `doc/spare_cells_15.rst`, `doc/spare_cells_14.rst` |
+| setup, slow corner | slack >= 0; >= +0.10 ns from release 1.3 on | func +0.153 ns, shift +1.939 ns | func +0.291 ns, shift +1.750 ns | sign-off `slack`, `goals` |
+| hold, all corners | slack >= 0; >= +0.05 ns from release 1.3 on | func +0.089 ns, shift +0.095 ns (fast) | func +0.086 ns, shift +0.090 ns (fast) | sign-off `slack`, `goals` |
 | recovery and removal, both corners | met, no exception | met | met | sign-off `slack` |
 | uncertainty | setup 3% of the period, hold 50 ps | 0.1875 ns, 0.05 ns | 0.2143 ns, 0.05 ns | sign-off `sdc` |
 | port budgets | west 3.6 ns; east and north 65% and 40% of the core period | 3.6, 4.0625, 2.5 ns | 3.6, 4.64, 2.86 ns | sign-off `sdc`, `clocks` |
-| clock skew in each domain | <= 0.6 ns; core <= 0.40 ns for release 1.5 | core 0.378 ns, ports 0.180 to 0.202 ns (slow) | core 0.508 ns, ports 0.273 to 0.337 ns | own clock check |
-| insertion delay | core <= 3.0 ns, ports <= 2.7 ns | 1.685 ns, 0.908 to 1.066 ns (slow) | 2.019 ns, 1.125 to 1.375 ns | own clock check |
-| clock slew at clock pins | <= 150 ps at typical | 102.3 ps at register pins; 103 ps with the SRAM clock pins | 113.0 ps; 116 ps | sign-off `clocks`; own clock check |
-| hold cells on SRAM inputs | release 1.5: fewer than release 1.3's 1,109 | 1,090 of 1,302 | 1,109 of 1,581 (release 1.3's) | `make g160_cell_classes` |
+| clock skew in each domain | <= 0.6 ns; core <= 0.40 ns for release 1.5 | core 0.371 ns, ports 0.090 to 0.158 ns (slow) | core 0.508 ns, ports 0.273 to 0.337 ns | own clock check |
+| insertion delay | core <= 3.0 ns, ports <= 2.7 ns | 1.660 ns, 0.983 to 1.066 ns (slow) | 2.019 ns, 1.125 to 1.375 ns | own clock check |
+| clock slew at clock pins | <= 150 ps at typical | 105.4 ps at register pins; 108 ps with the SRAM clock pins | 113.0 ps; 116 ps | sign-off `clocks`; own clock check |
+| hold cells on SRAM inputs | release 1.5: fewer than release 1.3's 1,109 | 1,092 of 1,147 | 1,109 of 1,581 (release 1.3's) | `make g160_cell_classes` |
 | outline | 1.3:1, long edges west and east; die 2.78 to 2.90 mm2 | die 1479.84 x 1920.24 um, 2.842 mm2 | the same | sign-off `goals`, `frozen`, `make check_top_metal` |
 | layers | signals Metal1 to Metal5, nothing on TopMetal2 | as required | as required | sign-off `routing`, own top metal check |
-| static IR drop | <= 3% per rail | 0.09% | 0.05% | sign-off `ir` |
-| decoupling capacitance | 1 nF, placed before detailed routing | 30,251 cells, 1,016 pF | 30,268 cells, 1,017 pF | own decap check |
+| static IR drop | <= 3% per rail | 0.06% | 0.05% | sign-off `ir` |
+| decoupling capacitance | 1 nF, placed before detailed routing | 30,655 cells, 1,023 pF | 30,268 cells, 1,017 pF | own decap check |
 | scan chains | even share per domain | core 624 or 625, ports 388 | the same (release 1.3's) | own chain trace and shift bench |
 | decision interval | 2P = 8 cycles | 8 cycles | 8 cycles | bench `workload` |
 | throughput | >= 19.9 Mframes/s for release 1.5; >= 5.95 for release 1.4 | 20.0 Mframes/s | 17.5 Mframes/s | bench `workload` |
@@ -120,7 +120,7 @@ Where a release has its own bound, the specification column gives it.
 
 ## Closed and open
 
-Closed: every sign-off check of the five releases (run 18); design review
+Closed: RELEASE19_CLOSED; design review
 RM-4, made in metal on release 1.3's spare cells, with ME-1 that its
 review found (`doc/design_review.rst`, Metal ECO review, ME-1 to ME-6, all
 fixed); release 1.4's goals of power, slack room and rerouted nets; release
@@ -129,6 +129,19 @@ review (SR-1 to SR-5) and its clock gate patch (CG-1).
 
 Open:
 
+- Release 1.5's seed sweep at 6.25 ns passes 274 of 280 runs
+  (`g160-seed-sweep` in `signoff/pending`). The six `collision` failures
+  were traced to two planning assumptions of the locked bench (commits
+  planned on the port edge nearest a cycle's middle, and its cycle
+  rounding), which also fail once at 7.143 ns over seeds 41 to 200; no
+  rule of the interface document was broken.
+- Release 1.5's `TICK_PERIOD` resets to 140,000 core cycles, 0.875 ms at
+  160 MHz; configuration must write 160,000 for the interface document's
+  1 ms (design review GR-1).
+- The flow's final timing report loads both corners in one session and
+  reads fast-corner hold up to 0.045 ns better than a session with the
+  fast corner alone (design review GR-10); the recorded figures are
+  sign-off's.
 - `signoff/pending` holds `restart-collision`: three or more restarted
   ports whose first frames commit within 8 cycles of each other take up to
   32 + 8 (n - 1) cycles (51 in the collision run's bursts of four). The
@@ -142,15 +155,16 @@ Open:
 - A running key that restart keys overtake is decided 8 cycles after the
   last of them, so its latency can pass 40 cycles; the interface document
   counts a restart key as contention (design review ER-3).
-- The clock gates spread the core clock's arrivals to 0.508 ns at the slow
-  corner (0.6 ns allowed), and most of the 1,581 hold cells still end on
-  SRAM inputs; moving the SRAM clocks earlier broke the skew limit
-  (SR-1).
+- In release 1.4 the clock gates spread the core clock's arrivals to
+  0.508 ns at the slow corner (0.6 ns allowed), and most of the 1,581
+  hold cells end on SRAM inputs (SR-1); release 1.5 has 0.371 ns and
+  1,092 of 1,147.
 - Release 1.4's worst setup path runs through the new gates at +0.291 ns;
   the flow's own timing reads it at +0.181 ns. Port 3's request loads lie
   174 to 183 um from their spare pair.
-- Seven of the 70 spare clusters, at the core's corners, have fewer than
-  20 logic cells within 100 um.
+- Seven of release 1.3's and 1.4's 70 spare clusters, at the core's
+  corners, have fewer than 20 logic cells within 100 um, and their SRAM
+  channels have none; release 1.5 places them by the logic.
 - The known gaps of the tests (`doc/test.rst`), among them no top-level
   check that a restart key goes ahead of a table write.
 - A port reset must assert while its clock is stopped, as the requirements
