@@ -34,9 +34,21 @@ goals. The trial, the withdrawn change and the tree trials are in
 `runs/19_speed_grade.rst`; the review of the grade is in
 `doc/design_review.rst` (Speed grade review, GR-1 to GR-11).
 
+Release 1.5 is commit bb60479. Run 19 rebuilt all six releases from a
+clean checkout of that commit with an empty build folder (`make
+signoff-all RELEASE_NPROC=4 NPROC=4 SIGNOFF_FLAGS=--record`, 77 minutes
+on 15 cores, at most four sign-off runs at once). Releases 1.0 to 1.4 gave
+run 18's final DEFs and SIGNOFF PASS with their own checks, and release
+1.5 gave SIGNOFF PASS (31 checks, the frozen table and the grade's goals
+among them) with its own checks (16 of 16): setup +0.153 ns at the slow
+corner, hold +0.089 ns, core skew 0.371 ns, 21.9 mW and 29,836 standard
+cells. The figures below for release 1.5 are run 19's. `doc/integration.rst`
+names the two parts of the hand-off and gives the crossing and reset note
+at 160 MHz.
+
 ## Release 1.4
 
-Release 1.4 is the hand-off: release 1.3's layout with design review RM-4
+Release 1.4 is the 140 MHz part of the hand-off: release 1.3's layout with design review RM-4
 made in metal alone. A marked port now takes no running fetch, so a
 restart key can't go in its own port's running stream, and the restart
 priority also needs the reader's mark as it is now (ME-1, found by the
@@ -120,7 +132,10 @@ Where a release has its own bound, the specification column gives it.
 
 ## Closed and open
 
-Closed: RELEASE19_CLOSED; design review
+Closed: every sign-off check of the six releases (run 19); release 1.5's
+goals (bench bounds, setup and hold room, power, cells), its core skew of
+at most 0.40 ns and its review's findings (GR-1 to GR-11, with GR-1 and
+GR-5 documented or covered as listed); design review
 RM-4, made in metal on release 1.3's spare cells, with ME-1 that its
 review found (`doc/design_review.rst`, Metal ECO review, ME-1 to ME-6, all
 fixed); release 1.4's goals of power, slack room and rerouted nets; release
