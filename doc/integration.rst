@@ -416,9 +416,10 @@ two core periods (12.5 ns at 160 MHz), which the four ``rx_clkN`` cycles
 of the minimum length still cover.
 
 The settling time that the layout leaves to each first stage is the setup
-slack from the first stage to the second at the slow corner. We measured it
-on release 1.5's final layout in a session with the slow corner alone
-(design review GR-8):
+slack from the first stage to the second at the slow corner. It was
+measured in a session with the slow corner alone on the grade's layout as
+reviewed (commit 349979f, design review GR-8), before the final layout's
+spare clusters and leaf buffers; the final layout was not measured again:
 
 .. list-table::
    :header-rows: 1
