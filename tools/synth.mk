@@ -7,8 +7,11 @@ SYN_RTL = $(shell jq -r '.files[]' $(DESIGN_JSON) 2>/dev/null)
 
 KIT_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 STDCELL_LIB = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-MACRO_LIBS = $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
-             $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+# The memories that the design instantiates (the 512-stream derivative names
+# its own); the synthesis script reads the same list.
+SYN_MACROS ?= RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+export SYN_MACROS
+MACRO_LIBS = $(foreach macro,$(SYN_MACROS),$(KIT_LIBS)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
 .PHONY: synth
 synth: $(SYN_NETLIST)
