@@ -14,6 +14,7 @@ include $(wildcard eco/*.mk)
 include $(wildcard r13/*.mk)
 include $(wildcard eco3/*.mk)
 include $(wildcard g160/*.mk)
+include $(wildcard s512/*.mk)
 
 # SIGN-OFF
 

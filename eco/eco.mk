@@ -38,6 +38,12 @@ else ifeq ($(ECO),g160)
 ECO_PATCHES = $(sort $(wildcard eco/*.patch)) $(sort $(wildcard eco2/*.patch)) $(sort $(wildcard r13/*.patch)) \
   $(sort $(wildcard eco3/*.patch))
 export FRER_GRADE = 160
+else ifeq ($(ECO),s512)
+# The 512-stream derivative is no ECO either: release 1.4's RTL and bench
+# with the stream count at 512 (s512/s512.mk). Its model is patched too.
+ECO_PATCHES = $(sort $(wildcard eco/*.patch)) $(sort $(wildcard eco2/*.patch)) $(sort $(wildcard r13/*.patch)) \
+  $(sort $(wildcard eco3/*.patch)) $(sort $(wildcard s512/*.patch))
+ECO_COPY_EXTRA = model/frer_model_pkg.sv
 else ifeq ($(ECO),r13)
 # Release 1.3 is no ECO: it lays release 1.2's RTL out afresh (r13/r13.mk)
 # and takes only the sources, simulation and synthesis stages from here.
@@ -68,7 +74,7 @@ ECO_SOURCES = $(shell jq -r '.files[], .bench.files[]' $(ECO_DESIGN) 2>/dev/null
 # The copy is made anew whenever a source or a patch changes its content.
 $(ECO_DIR)/sources.md5: eco_force
 	@mkdir -p $(@D)
-	@md5sum rtl/*.sv tb/*.sv $(ECO_PATCHES) > $@.new
+	@md5sum rtl/*.sv tb/*.sv $(ECO_COPY_EXTRA) $(ECO_PATCHES) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 eco_force:
@@ -77,6 +83,7 @@ $(ECO_DIR)/sources.done: $(ECO_DIR)/sources.md5
 	@rm -rf $(ECO_SRC) $@
 	@mkdir -p $(ECO_SRC)
 	@cp -r rtl tb $(ECO_SRC)/
+	@$(foreach file,$(ECO_COPY_EXTRA),mkdir -p $(ECO_SRC)/$(dir $(file)) && cp $(file) $(ECO_SRC)/$(file) &&) true
 	@for patch in $(ECO_PATCHES); do \
 	  echo "eco: $$patch"; patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
 	@touch $@

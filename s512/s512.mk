@@ -1,0 +1,69 @@
+# THE 512-STREAM DERIVATIVE
+# Release 1.4's RTL and bench with s512/rtl.patch and s512/tb.patch on top
+# (eco/eco.mk, ECO=s512). The stream count is the package parameter STREAMS.
+# The derivative's own memories are named here for synthesis and the
+# equivalence check.
+
+S512_DIR = $(BUILD)/s512
+S512_DESIGN = s512/design.json
+S512_SYN = $(S512_DIR)/syn/frer.v
+S512_MACROS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+
+S512_SOURCE_STAGES = sources sim sim_seeds synth
+
+.PHONY: $(addprefix s512_,$(S512_SOURCE_STAGES))
+
+$(addprefix s512_,$(S512_SOURCE_STAGES)):
+	@$(MAKE) --no-print-directory eco_$(patsubst s512_%,%,$@) ECO=s512 SYN_MACROS="$(S512_MACROS)"
+
+# AT 256 STREAMS
+# A copy of the derivative's sources with STREAMS set to 256, synthesized
+# with release 1.4's memories, must prove equal to release 1.4's RTL. The
+# fault inverts cfg_in_ready in the configuration unit of a second copy, a
+# change that shows in the first cycles after reset. The generate scopes that
+# choose a memory wrapper (g_stab, g_state) are dropped from the memories'
+# instance names in a copy of each netlist, so that the memories pair by
+# name with release 1.4's; the check compares them at their pins.
+S512_PAIR_NAMES = sed -E 's/\\g_(stab|state)\.(u_(stab[0-3]|state|count)\.u_mem )/\\\2/'
+S512_RTL256 = $(S512_DIR)/rtl256
+S512_RTL256_FAULT = $(S512_DIR)/rtl256_fault
+S512_RELEASE_RTL = $(shell jq -r '.files[]' eco3/design.json | tr '\n' ' ')
+
+.PHONY: s512_rtl256 s512_equivalence_256 s512_equivalence_256_fault
+
+s512_rtl256: s512_sources eco3_sources
+	@rm -rf $(S512_RTL256) && mkdir -p $(S512_RTL256)
+	@cp -r $(S512_DIR)/src/rtl $(S512_RTL256)/rtl
+	sed -i 's/^\(  localparam int STREAMS = \)512;/\1256;/' $(S512_RTL256)/rtl/frer_pkg.sv
+	@test "$$(diff $(S512_DIR)/src/rtl/frer_pkg.sv $(S512_RTL256)/rtl/frer_pkg.sv | grep -c '^>')" = 1 \
+	  || { echo "s512_rtl256: the STREAMS line was not changed exactly once" >&2; exit 1; }
+	sed 's#$(S512_DIR)/src/rtl/#$(S512_RTL256)/rtl/#; /sram_1p_512x64/d' $(S512_DESIGN) \
+	  | jq '.macros = ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"]' > $(S512_RTL256)/design.json
+
+s512_equivalence_256: s512_rtl256
+	@$(MAKE) --no-print-directory synth DESIGN_JSON=$(S512_RTL256)/design.json SYN_DIR=$(S512_RTL256)/syn \
+	  > $(S512_RTL256)/synth.log 2>&1 || { tail -n 20 $(S512_RTL256)/synth.log; exit 1; }
+	$(S512_PAIR_NAMES) $(S512_RTL256)/syn/frer.v > $(S512_RTL256)/syn/frer_paired.v
+	@test "$$(grep -c '^  RM_IHPSG13_[^ ]* \\u_[a-z0-9]*\.u_mem ' $(S512_RTL256)/syn/frer_paired.v)" = 10 \
+	  || { echo "s512_equivalence_256: the ten memories do not stand under release 1.4's names" >&2; exit 1; }
+	@$(MAKE) --no-print-directory equivalence DESIGN_JSON=$(S512_RTL256)/design.json SYN_DIR=$(S512_RTL256)/syn \
+	  EQ_NETLIST=$(S512_RTL256)/syn/frer_paired.v EQ_SCAN=0 EQ_DIR=$(realpath $(BUILD))/s512/eq256 \
+	  EQ_REF_RTL="$(S512_RELEASE_RTL)"
+
+s512_equivalence_256_fault: s512_rtl256
+	@rm -rf $(S512_RTL256_FAULT) && mkdir -p $(S512_RTL256_FAULT)
+	@cp -r $(S512_RTL256)/rtl $(S512_RTL256_FAULT)/rtl
+	sed -i 's/assign cfg_in_ready = accept;/assign cfg_in_ready = !accept;/' $(S512_RTL256_FAULT)/rtl/cfg_unit.sv
+	@if cmp -s $(S512_RTL256)/rtl/cfg_unit.sv $(S512_RTL256_FAULT)/rtl/cfg_unit.sv; then \
+	  echo "s512_equivalence_256_fault: the cfg_in_ready line was not found, no fault planted" >&2; exit 1; fi
+	sed 's#$(S512_RTL256)/rtl/#$(S512_RTL256_FAULT)/rtl/#' $(S512_RTL256)/design.json > $(S512_RTL256_FAULT)/design.json
+	@$(MAKE) --no-print-directory synth DESIGN_JSON=$(S512_RTL256_FAULT)/design.json SYN_DIR=$(S512_RTL256_FAULT)/syn \
+	  > $(S512_RTL256_FAULT)/synth.log 2>&1 || { tail -n 20 $(S512_RTL256_FAULT)/synth.log; exit 1; }
+	$(S512_PAIR_NAMES) $(S512_RTL256_FAULT)/syn/frer.v > $(S512_RTL256_FAULT)/syn/frer_paired.v
+	@if $(MAKE) --no-print-directory equivalence DESIGN_JSON=$(S512_RTL256_FAULT)/design.json SYN_DIR=$(S512_RTL256_FAULT)/syn \
+	    EQ_NETLIST=$(S512_RTL256_FAULT)/syn/frer_paired.v EQ_SCAN=0 EQ_DIR=$(realpath $(BUILD))/s512/eq256_fault \
+	    EQ_REF_RTL="$(S512_RELEASE_RTL)" > $(S512_RTL256_FAULT)/eq.log 2>&1; then \
+	  echo "s512_equivalence_256_fault: an inverted cfg_in_ready proved equal to release 1.4"; exit 1; fi
+	@grep -q 'NOT-EQUIVALENT' $(S512_RTL256_FAULT)/eq.log \
+	  || { echo "s512_equivalence_256_fault: the check failed for another reason"; tail -n 20 $(S512_RTL256_FAULT)/eq.log; exit 1; }
+	@echo "s512_equivalence_256_fault: $$(grep -o 'Verdict: NOT-EQUIVALENT[^:]*' $(S512_RTL256_FAULT)/eq.log | head -1)"
