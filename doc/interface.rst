@@ -855,3 +855,118 @@ Resets
 - The edge counts above hold for a reset input that rises clear of the clock
   edge. One that rises inside the recovery window of the synchroniser's
   first stage may be released one edge later.
+
+512-stream derivative
+---------------------
+
+The derivative (sign-off configuration ``frer_s512``) is the block above
+with a 512-entry stream table. Its ports, clocks, resets, modes, timing
+budgets, profiles, decision interval, latency and restart rules are the
+256-stream part's. It is not a drop-in for the 256-stream part, because the
+handle gains a bit and the outline grows. This section gives every
+difference. The RTL takes the stream count from the package parameter
+``STREAMS`` (256 or 512), and at 256 it is the 256-stream part.
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``dsc_handle``
+     - out
+     - 9
+     - ``core_clk``
+     - stream handle (table index, 0 to 511), 0 on a miss; bit 8 is one
+       more pin on the east edge
+
+Hashes
+~~~~~~
+
+Each masked key K gives two 9-bit table indices. Bits 7:0 of each are the
+256-stream part's hash A and hash B (Stream identification). Bit 8 takes one
+bit of each byte of K, on a diagonal:
+
+- hash A bit 8 = ``K[0] ^ K[9] ^ K[18] ^ ... ^ K[8i + (i mod 8)] ^ ... ^ K[255]``
+- hash B bit 8 = ``K[4] ^ K[13] ^ ... ^ K[8i + ((i + 4) mod 8)] ^ ... ^ K[251]``
+
+for i = 0 to 31. No sum of the bits of the byte fold gives either diagonal,
+so bit 8 splits the entries that share a 256-stream index. Software that
+places entries computes both 9-bit hashes, and a stream's candidates are
+taken in the released order.
+
+Configuration index
+~~~~~~~~~~~~~~~~~~~
+
+The index of a request is 9 bits. Bits 7:0 are header bits 15:8 as on the
+256-stream part, and bit 8 is header bit 0, which the 256-stream part
+requires to be 0 in a request.
+
+.. list-table:: header word of a request
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:24
+     - opcode
+   * - 23:16
+     - tag, returned unchanged
+   * - 15:8
+     - index bits 7:0
+   * - 7:1
+     - 0
+   * - 0
+     - index bit 8
+
+- The response header is the request header with bits 7:0 replaced by the
+  status, as on the 256-stream part, so index bit 8 does not come back.
+  Software matches responses by tag or by order.
+- The range checks take the 9-bit index. WRITE_MASK needs an index below
+  P, and WRITE_REG and READ_REG an index of 4 or less, so a request of
+  these with bit 0 set gets status 0x03.
+- A 256-stream part's packets have bits 7:0 at 0, so the derivative reads
+  them exactly as the 256-stream part does, on handles 0 to 255. The
+  256-stream part ignores bit 0, so a derivative's request for handle h of
+  256 or more acts on handle h - 256 there.
+
+Changed counts
+~~~~~~~~~~~~~~
+
+These are the only cycle counts that change. Both are 8 cycles per stream.
+
+.. list-table::
+   :header-rows: 1
+
+   * - count
+     - 256-stream part
+     - derivative
+   * - a sweep ends within, whatever the load
+     - 2,048 cycles
+     - 4,096 cycles
+   * - ``TICK_PERIOD`` floor (smaller values act as the floor)
+     - 2,048 cycles
+     - 4,096 cycles
+
+A sweep visits handles 0 to 511 in order. A handle that requests waits for
+its slot, which arrivals and configuration delay by up to 6 cycles (three
+slots), so a sweep over 512 recovering handles takes about 3,072 cycles under
+full load, inside the 4,096-cycle bound.
+A tick during a sweep is counted and starts the next sweep at once, so no
+tick is lost while ``TICK_PERIOD`` is at least 4,096. ``TICK_PERIOD`` still
+resets to 140,000 (1 ms at 140 MHz).
+
+Requests that meet on one handle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every rule of Requests that meet and every outcome of Conflicts on shared
+resources holds with 9-bit handles. Two handles are the same only when all
+nine bits are equal, so handles 255 and 256, or 511 and 255, which share
+bits 7:0, are two streams: a slot on one never forwards its result to a slot
+on the other, and an INSTALL, REMOVE or WRITE_STATE of one leaves the
+other's entry, flags, state and counters as they were. Frames on the two
+handles back to back take consecutive slots, each on its own state.
