@@ -51,21 +51,40 @@ signoff-early:
 # Release 1.4's RTL holds release 1.3's patch, so its bench, coverage and
 # mutants stand for both in CI; release 1.3's own run is in the release run
 # (signoff-all). Release 1.5 runs the same RTL at 6.25 ns, with its own
-# synthesis, placement and equivalence. CI keeps to 25 minutes.
-CI_STEPS = signoff-bench signoff-eco-bench signoff-eco2-bench signoff-eco3-bench signoff-g160-bench model-selftest \
-  unit unit_fault eco2_unit eco2_unit_fault eco3_unit eco3_unit_fault sim_restart_fault synth place check_floorplan \
-  test_check_floorplan equivalence signoff-early r13_place r13_check_floorplan g160_same_rtl g160_same_rtl_fault \
-  g160_unit g160_unit_fault g160_place g160_place_equivalence
+# synthesis, placement and equivalence. The 512-stream derivative adds its
+# synthesis and the proof at 256 streams. CI keeps to 25 minutes.
+#
+# The steps run in four lanes side by side, each lane in order. A lane keeps
+# to the build folders of its own releases, and every release's sources are
+# copied first, one after the other, so that no two makes write one folder.
+CI_PREPARE = eco_sources eco2_sources r13_sources eco3_sources g160_sources s512_sources
+CI_LANE_1 = signoff-bench model-selftest unit unit_fault sim_restart_fault synth place check_floorplan \
+  test_check_floorplan equivalence signoff-early
+CI_LANE_2 = signoff-eco-bench signoff-eco2-bench signoff-eco3-bench eco2_unit eco2_unit_fault eco3_unit \
+  eco3_unit_fault r13_place r13_check_floorplan
+CI_LANE_3 = signoff-g160-bench g160_same_rtl g160_same_rtl_fault g160_unit g160_unit_fault g160_place \
+  g160_place_equivalence
+CI_LANE_4 = s512_synth s512_equivalence_256 s512_equivalence_256_fault
+CI_STEPS = $(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3) $(CI_LANE_4)
+CI_NPROC = 4
+
+define ci_lane
+( for step in $(2); do \
+    if $(MAKE) --no-print-directory $$step NPROC=$(CI_NPROC) > $(BUILD)/ci/$$step.log 2>&1; then \
+      echo "CI $$step: pass"; else echo "CI $$step: FAIL"; fi; \
+  done > $(BUILD)/ci/lane$(1).txt )
+endef
 
 .PHONY: ci
 ci:
-	@pass=0; fail=0; \
-	for step in $(CI_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then pass=$$((pass + 1)); echo "CI $$step: pass"; \
-	  else fail=$$((fail + 1)); echo "CI $$step: FAIL"; fi; \
-	done; \
-	echo "ci: $$pass passed, $$fail failed"; \
-	test $$fail -eq 0
+	@for step in $(CI_PREPARE); do $(MAKE) --no-print-directory $$step || exit 1; done
+	@rm -rf $(BUILD)/ci && mkdir -p $(BUILD)/ci
+	@$(call ci_lane,1,$(CI_LANE_1)) & $(call ci_lane,2,$(CI_LANE_2)) & \
+	  $(call ci_lane,3,$(CI_LANE_3)) & $(call ci_lane,4,$(CI_LANE_4)) & wait
+	@for step in $(CI_STEPS); do echo "==== $$step"; cat $(BUILD)/ci/$$step.log; done
+	@cat $(BUILD)/ci/lane*.txt
+	@pass=$$(cat $(BUILD)/ci/lane*.txt | grep -c ': pass$$'); fail=$$(cat $(BUILD)/ci/lane*.txt | grep -c ': FAIL$$'); \
+	  echo "ci: $$pass passed, $$fail failed"; test $$fail -eq 0 && test $$pass -eq $(words $(CI_STEPS))
 
 # FULL SIGN-OFF
 # The two parts of the hand-off. Release 1.4 at 140 MHz: release 1.3's
