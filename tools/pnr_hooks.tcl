@@ -51,3 +51,10 @@ proc wiring_fault_list {} {
   }
   return $faults
 }
+
+# The builder makes the latency that the constraints set on a clock pin
+# into skew on purpose and removes the latency, so early SRAM clocks come
+# from the tree itself.
+proc tree_latency_options {} {
+  return [list -latency_as_skew]
+}
