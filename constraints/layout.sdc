@@ -27,3 +27,21 @@ unset_case_analysis [get_ports test_mode]
 set test_inputs [get_ports {scan_en test_mode}]
 set_max_delay $core_period -ignore_clock_latency -from $test_inputs
 set_false_path -hold -from $test_inputs
+
+# EARLY SRAM CLOCKS
+
+# A layout whose settings plan an advance for the SRAMs of one master
+# (macro_clock_advance, macro_advance_master) times their port A clocks
+# that much early until the tree is built, which then delivers it.
+if {[info exists ::macro_clock_advance] && $::macro_clock_advance > 0} {
+    set advanced_clock_pins [get_pins -quiet -of_objects [get_cells -filter "ref_name == $::macro_advance_master" *] \
+        -filter "name == A_CLK"]
+    if {[llength $advanced_clock_pins] == 0} {
+        error "layout.sdc: no A_CLK pin of $::macro_advance_master"
+    }
+    if {[info exists ::clock_tree_built]} {
+        unset_clock_latency $advanced_clock_pins
+    } else {
+        set_clock_latency [expr {-$::macro_clock_advance}] $advanced_clock_pins
+    }
+}

@@ -144,6 +144,17 @@ run 09 as the single file with its former layout switch, and shift-mode hold
 at the fast corner, where the scan paths are repaired, is compared in the
 run record of run 10.
 
+Early SRAM clocks
+-----------------
+
+A layout whose settings plan early clocks for the SRAMs of one master
+(the 512-stream derivative's six 512x64 macros, 0.45 ns) gets that advance
+from ``layout.sdc`` as negative clock latency on their ``A_CLK`` pins
+while the clocks are ideal. Once the tree is built the latency is removed,
+since the tree itself then delivers the advance. The releases plan none, so
+``layout.sdc`` sets nothing for them, and sign-off never reads the
+latency.
+
 Crossings
 ---------
 

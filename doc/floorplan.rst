@@ -439,3 +439,149 @@ Open points
 - The interactive viewer's density map cannot be saved in a batch run, so
   ``flow/picture.tcl`` bins the cells itself.
 - Hold at the SRAM inputs, the clock trees and routing are later stages.
+
+512-stream derivative
+---------------------
+
+The derivative in ``s512/`` doubles the stream table. The four stream-table
+macros and the state and count macros become
+RM_IHPSG13_1P_512x64_c2_bm_bist (784.48 x 191.34 um, pins on the bottom
+edge like the 256x64), and the key buffers stay RM_IHPSG13_2P_256x32. Its
+settings are ``flow/s512_config.tcl``, read after ``flow/config.tcl``, and
+its stages are the ``s512_*`` targets of ``s512/layout.mk``, in
+``build/s512/pnr``.
+
+Outline
+~~~~~~~
+
+The outline follows the same sum as the release's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - standard-cell area (synthesized, 25,419 cells)
+     - 508,890 um2
+   * - macro area (ten macros)
+     - 1,285,681 um2
+   * - core
+     - 1,614.24 x 2,101.68 um, 3.393 mm2
+   * - die (20.16 and 22.68 um margins)
+     - 1,654.56 x 2,147.04 um, 3.552 mm2
+   * - utilization at the floorplan
+     - 52.9%
+
+The released stack does not fit. With the 191 um macros and 110 to 130 um
+channels it would be about 2,300 um tall against the core's 2,102 um, and
+the channels cannot shrink, since the stream-table channels overflowed at
+90 um and now carry a ninth address bit.
+
+Macro groups
+~~~~~~~~~~~~
+
+The setting ``macro_groups`` replaces the stack when it is not empty. Each
+group names the core edge it stands against, the end it starts from and
+its facing pairs, and every macro of the netlist must be in one group.
+Pairs keep the stack's orientations (R0 above, MX below, pins into the
+channel).
+
+- An east or west group is flush with its edge and stacks its pairs from
+  its north or south end, back to back one row apart.
+- A north or south group sets its pairs side by side along its edge, the
+  outer ones flush with the west and east edges and the rest of the width
+  in equal gaps between them. Every channel then opens into a gap.
+
+The derivative has two groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - macros, north to south or west to east
+     - place (um)
+   * - stream, east edge from the north
+     - ``g_stab.u_stab0``/``u_stab1``, ``g_stab.u_stab2``/``u_stab3``,
+       ``g_state.u_state``/``u_count``
+     - 784.48 x 1,518.12 at (849.60, 604.80)
+   * - key, south edge, spread
+     - ``u_kbuf2``/``u_kbuf3``, ``u_kbuf0``/``u_kbuf1``
+     - 1,613.87 x 352.43 at (20.16, 22.68), a 208 um gap between the
+       pairs
+
+The stream group stands by the compare, the update engine and the
+descriptor queue, and the key buffers lie under the port fronts with
+their channels opening into the gap, where the readers and the key fetch
+sit. A band of 230 um runs between the groups over the full width, and
+the logic strip west of the stream group is 819 um wide.
+
+A first trial stood the key buffers as a column against the west edge
+from the south. The groups then overlapped by 99 um of height, joined only
+by a corridor 106 um wide, and the first global route of the placed trial
+put 346 gcell edges over the adjusted capacity by 574 tracks, most at the
+mouth of the upper key-buffer channel and in the die margin beside it.
+The band gave 62 edges by 95 tracks on the same netlist.
+
+Channels
+~~~~~~~~
+
+A channel is as high as the larger of two needs, rounded up to rows.
+
+- Nets: Metal3 and Metal5 run horizontally, with 0.5 and 0.85 of their
+  0.42 um tracks free after the routing adjustments, 3.21 tracks per um
+  of height. The functional nets of the two macros (tied pins aside) may
+  take 70% of them (``channel_track_share``), 0.444 um a net. The
+  release's stream-table channels routed at 79% (280 nets in 110 um) and
+  overflowed at 97% (90 um). In the derivative's trial 75% still left
+  overflow at the mouth of the state channel, and 70% took most of it
+  away.
+- Cells: the cells that drive the macros' inputs and those that their
+  outputs drive, under the channel's 50% density cap along the macro's
+  length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - pins, nets
+     - for the nets (um)
+     - for the cells (um)
+     - height (um)
+   * - ``u_stab0``, ``u_stab1``
+     - 282, 269
+     - 119.6
+     - 33.4
+     - 122.40
+   * - ``u_stab2``, ``u_stab3``
+     - 266, 253
+     - 112.4
+     - 31.4
+     - 114.84
+   * - ``u_state``, ``u_count``
+     - 282, 269
+     - 119.6
+     - 33.5
+     - 122.40
+   * - ``u_kbuf2``, ``u_kbuf3`` and ``u_kbuf0``, ``u_kbuf1``
+     - 172, 169
+     - 75.1
+     - 23.1
+     - 78.49
+
+Nets shared by two pins count once. The height is that of the gap between
+the two macros once each is on the row grid. The keep-outs, channel caps,
+power grid and taps are the release's.
+
+Pins
+~~~~
+
+The pins keep the release's edges and order. The regions are computed
+from the placed groups: the west ports share the longest stretch of the
+west edge that no macro stands against (385.11 to 2,124.36 um, four
+slices of 434.8 um, port 0 northmost), the north pins take the stretch
+west of the stream group (20.16 to 839.60 um) and the south pins the gap
+between the key-buffer pairs (732.99 to 921.20 um). ``dsc_*``, now with
+``dsc_handle[8]``, stand at the mouth of the state channel on the east
+edge, and ``core_clk`` and ``core_rst_n`` in the middle 20 um of the
+``u_stab0``/``u_stab1`` channel, as in the release. The pin placer places
+them within these regions.

@@ -110,6 +110,29 @@ Once the trees stand, the stage sets ``::clock_tree_built`` and reads the
 constraints again. The port budgets then count from the mean register
 arrival of each clock, as in sign-off, and the repairs see them so.
 
+Early SRAM clocks
+~~~~~~~~~~~~~~~~~
+
+A layout can give the SRAMs of one master their clocks early by a planned
+advance (``macro_clock_advance`` and ``macro_advance_master``, off in every
+release). Until the tree stands, ``layout.sdc`` times their ``A_CLK`` pins
+that much early as clock latency, so that placement and its repairs see
+the read as the tree will deliver it. The tree builder then builds that
+latency as skew on purpose and removes it (its option is named in
+``tools/``), and the constraints read after the tree take it off the pins
+for good. The capture registers of these SRAMs stay on plain leaves: moved
+onto the SRAMs' early leaves they would be early too, and the read would
+gain nothing.
+
+The 0.6 ns skew limit of the clock check counts the SRAM clock pins, so
+the advance must stay under 0.6 ns less the spread from the register mean
+to the latest register. ``flow/report_macro_clocks.tcl`` measures, one
+corner a session, on the tree stage's placement estimates or on the final
+layout's SPEF: the clock check's skew and insertion over every register
+and SRAM clock pin, each early SRAM's advance against the register mean,
+its read's setup, its capture registers' arrival and the hold of its
+input paths.
+
 Repair
 ------
 

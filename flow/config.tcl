@@ -49,6 +49,13 @@ set macro_halo 10.0                    ;# keep-out on pinless edges
 set macro_pin_halo 2.5                 ;# rows stop short of the pin edge, wells clear of the SRAM's (NW.b1)
 set channel_density 50                 ;# percent, placer ceiling inside a channel
 
+# Macro groups in place of the stack, each {name edge from pairs}. An east
+# or west group stands flush against its edge from its north or south end,
+# pairs listed north to south. A north or south group spreads its pairs
+# along its edge, listed west to east. Empty keeps the stack above.
+set macro_groups {}
+set channel_track_share 0.70           ;# most of a group channel's free horizontal tracks that its macros' nets take
+
 # Pins by edge. Ports on the west edge run north to south in port order.
 set pin_hor_layer Metal3
 set pin_ver_layer Metal2
@@ -121,6 +128,12 @@ set eco_hold_target 0.0                ;# ns, fast-corner hold under which anoth
 set clock_leaf_buffer ""               ;# leaf buffer master after the tree, empty keeps the builder's
 set cts_leaf_buffer ""                 ;# leaf buffer master for the tree builder, empty lets it choose
 set cts_max_skew 0.3                   ;# ns, the tree builder's bound: half of the 0.6 ns allowed in a domain, the rest for routing and the fast corner
+
+# Early SRAM clocks: the SRAMs of one master get their clocks this much
+# before the registers' mean. Until the tree stands, the advance is timed as
+# latency on their clock pins (constraints/layout.sdc).
+set macro_clock_advance 0.0            ;# ns, none unless a layout plans it
+set macro_advance_master ""
 
 # CLOCK TREE AND PORT BUFFERS
 set macro_leaf_buffer ""               ;# least buffer on an SRAM's leaf, none unless a release names one

@@ -40,7 +40,12 @@ if {$keep_input_buffers} {
 # Leaves drive at most 8 sinks, the library's fanout limit.
 set cts_cluster_size 8
 set leaf_options [expr {$cts_leaf_buffer ne "" ? [list -sink_clustering_buffer $cts_leaf_buffer] : {}}]
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size {*}$leaf_options {*}[tree_skew_options $cts_max_skew]
+
+# Early SRAM clocks are the latency that layout.sdc puts on their clock
+# pins, which the builder delivers as skew.
+set advance_options [expr {$macro_clock_advance > 0 ? [tree_latency_options] : {}}]
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size {*}$leaf_options {*}[tree_skew_options $cts_max_skew] \
+  {*}$advance_options
 report_cts -out_file $out_dir/5_cts_tree.rpt
 
 # A clock of a few registers can be left without a tree, which sign-off
@@ -105,10 +110,13 @@ proc tree_port {net} {
   return ""
 }
 
+# The capture registers of early SRAMs stay on plain leaves, since on the
+# SRAMs' early leaf they would be early too and the read would gain nothing.
 set block [ord::get_db_block]
 set leaves [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} { continue }
+  if {$macro_clock_advance > 0 && [[$inst getMaster] getName] eq $macro_advance_master} { continue }
   foreach side {A B} {
     set clock_term [$inst findITerm ${side}_CLK]
     if {$clock_term eq "NULL" || [$clock_term getNet] eq "NULL"} { continue }

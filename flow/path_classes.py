@@ -17,16 +17,16 @@ UNITS = [
     ("rx_front", r"^u_rx_front\d\."),
     ("reset", r"^u_core_rst\."),
     ("key buffer SRAM", r"^u_kbuf\d\.u_mem/"),
-    ("stream table SRAM", r"^u_stab\d\.u_mem/"),
-    ("state SRAM", r"^u_state\.u_mem/"),
-    ("count SRAM", r"^u_count\.u_mem/"),
+    ("stream table SRAM", r"^(g_stab\.)?u_stab\d\.u_mem/"),
+    ("state SRAM", r"^(g_state\.)?u_state\.u_mem/"),
+    ("count SRAM", r"^(g_state\.)?u_count\.u_mem/"),
     ("output port", r"^(dsc_|cfg_|scan_out)"),
     ("spare cells", r"^spare_"),
 ]
 
 # Path classes, first match wins: (name, endpoint pattern, startpoint pattern).
 # A None pattern matches anything.
-SRAM = r"^u_(kbuf\d|stab\d|state|count)\.u_mem/"
+SRAM = r"^(g_(stab|state)\.)?u_(kbuf\d|stab\d|state|count)\.u_mem/"
 CLASSES = [
     ("scan inputs (SCD, shift paths held off in this mode)", r"/SCD$", None),
     ("east edge: dsc_ready and the queue's pop", r"^(u_dsc_queue\.|dsc_)", None),
@@ -35,9 +35,9 @@ CLASSES = [
     ("configuration path", None, r"^(cfg_|u_cfg\.)"),
     ("timeout sweep", r"^u_sweep\.", None),
     ("SRAM inputs (address, data, enables)", SRAM, None),
-    ("256-bit compare from the four stream table macros", r"^u_ident\.", r"^u_stab\d\.u_mem/"),
+    ("256-bit compare from the four stream table macros", r"^u_ident\.", r"^(g_stab\.)?u_stab\d\.u_mem/"),
     ("ident: slot and match logic", r"^u_ident\.", None),
-    ("same-stream update: state and count macros into rmw", r"^u_rmw\.", r"^u_(state|count)\.u_mem/"),
+    ("same-stream update: state and count macros into rmw", r"^u_rmw\.", r"^(g_state\.)?u_(state|count)\.u_mem/"),
     ("same-stream update: sequence compare, history and forward", r"^u_rmw\.", None),
     ("key fetch arbitration", r"^u_key_fetch\.", None),
     ("key buffer readers", r"^u_kbuf_reader\d\.", None),

@@ -15,6 +15,11 @@ if {$stage eq "4_place"} {
   foreach lib $slow_libs { read_liberty $lib }
   read_db $out_dir/4_place.odb
   read_sdc $sdc_file
+  # A planned SRAM clock advance is timed as the placement saw it.
+  if {$macro_clock_advance > 0} {
+    set_clock_latency [expr {-$macro_clock_advance}] [get_pins -of_objects \
+      [get_cells -filter "ref_name == $macro_advance_master" *] -filter "name == A_CLK"]
+  }
   source $platform_dir/setRC.tcl
   set_routing_layers -signal $signal_layers -clock $clock_layers
   set_timing_derate -early 0.95

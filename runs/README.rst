@@ -195,6 +195,15 @@ sign-off's own slacks. Run 00 records the cell count that set the profile count.
      - not counted
      - 0
      - 632,416
+   * - 20 512-stream trial
+     - the 512-stream derivative
+     - final layout, no GDS or sign-off
+     - +0.124 (flow)
+     - 0
+     - +0.082 (flow)
+     - 158, 217
+     - 0
+     - 680,946
 
 Release 1.0 is commit 933a400, built and signed off in run 11 (SIGNOFF
 PASS, all twelve own checks passed). The RTL is frozen at commit 9d1a4ea.
