@@ -6,9 +6,8 @@ CHECK_THREADS = 4
 CHECK_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECK_CELLS = $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
               $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-CHECK_SRAMS = $(addprefix $(CHECK_KIT)/sg13g2_sram/verilog/, \
-                RM_IHPSG13_2P_256x32_c2_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-                RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+CHECK_SRAMS = $(addprefix $(CHECK_KIT)/sg13g2_sram/verilog/, $(addsuffix .v,$(SYN_MACROS)) \
+                RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
 CHECK_LIBERTY = $(CHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 CHECK_SIM = poppy sim +define+FUNCTIONAL --timescale 1ns/1ps --seed 1 \
   --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
