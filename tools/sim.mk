@@ -11,9 +11,8 @@ SIM_SEED ?= 1
 
 SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-SIM_MACROS = $(SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+SIM_MACROS = $(addprefix $(SRAM_MODELS)/,$(addsuffix .v,$(SYN_MACROS))) \
              $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-             $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
              $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
              -v $(CELL_MODELS)/sg13g2_udp.v -v $(CELL_MODELS)/sg13g2_stdcell.v
 
