@@ -889,16 +889,18 @@ Hashes
 ~~~~~~
 
 Each masked key K gives two 9-bit table indices. Bits 7:0 of each are the
-256-stream part's hash A and hash B (Stream identification). Bit 8 takes one
-bit of each byte of K, on a diagonal:
+256-stream part's hash A and hash B (Stream identification). Bit 8 is the
+parity of half of the bytes ``b[i]`` of K:
 
-- hash A bit 8 = ``K[0] ^ K[9] ^ K[18] ^ ... ^ K[8i + (i mod 8)] ^ ... ^ K[255]``
-- hash B bit 8 = ``K[4] ^ K[13] ^ ... ^ K[8i + ((i + 4) mod 8)] ^ ... ^ K[251]``
+- hash A bit 8 = the XOR of every bit of ``b[0], b[2], ..., b[30]`` (the even bytes)
+- hash B bit 8 = the XOR of every bit of ``b[1], b[3], ..., b[31]`` (the odd bytes)
 
-for i = 0 to 31. No sum of the bits of the byte fold gives either diagonal,
-so bit 8 splits the entries that share a 256-stream index. Software that
-places entries computes both 9-bit hashes, and a stream's candidates are
-taken in the released order.
+Bytes 30 and 31 and the top bit of byte 29 are 0 in every masked key. No
+sum of the bits of either byte fold gives these parities, and two adjacent
+bytes always fall into different halves, so keys that differ within one
+byte and the next, such as consecutive VLAN IDs or port numbers, spread
+over all 512 indices. Software that places entries computes both 9-bit
+hashes, and a stream's candidates are taken in the released order.
 
 Configuration index
 ~~~~~~~~~~~~~~~~~~~

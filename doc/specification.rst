@@ -392,3 +392,84 @@ one domain: eight on ``core_clk`` and one on each port clock, stitched by
 placement. No chain ends on a synchroniser's first stage. In shift mode
 ``scan_en`` and ``test_mode`` are 1: reset synchronisers are bypassed and the
 clock gates on the mask profiles are open.
+
+512-stream derivative
+---------------------
+
+The derivative (``s512/``, sign-off configuration ``frer_s512``) is
+release 1.4's function with a 512-entry stream table at 140 MHz. Its
+interface differences are in the interface document (512-stream
+derivative). The RTL takes the stream count from the package parameter
+``STREAMS``, applied by ``s512/rtl.patch`` after release 1.4's patches, and
+at 256 it is proved equal to release 1.4's RTL (``make
+s512_equivalence_256``).
+
+.. list-table:: memories of the derivative
+   :header-rows: 1
+
+   * - instances
+     - macro
+     - use
+   * - ``u_kbuf0`` to ``u_kbuf3``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - key buffers, unchanged
+   * - ``g_stab.u_stab0`` to ``g_stab.u_stab3``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist (784.48 x 191.34 um)
+     - stream table, 512 entries
+   * - ``g_state.u_state``, ``g_state.u_count``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - per-stream state and counters, 512 entries
+
+The generate scopes ``g_stab`` and ``g_state`` choose the 256x64 or the
+512x64 wrapper by ``STREAMS``.
+
+Early SRAM clocks
+~~~~~~~~~~~~~~~~~
+
+Clock to DOUT of the 512x64 macro at the slow corner is 6.48 ns at a
+layout's clock slew and load, 6.81 ns with the 5% derate. With about
+0.28 ns of setup at the capture register that is 7.09 ns against
+7.143 - 0.214 = 6.93 ns before any wire. A second cycle for the read is not
+open, because the stream table is read every cycle and the read-modify-write
+slot reads and writes the state macros within two cycles. The six 512x64
+macros therefore get their clocks early by a planned advance of 0.45 ns.
+
+- Placement times the advance as clock latency on their ``A_CLK`` pins
+  (``constraints/layout.sdc``, only before the tree is built).
+- The tree builder delivers it as skew on those leaves. The capture
+  registers stay on plain leaves, so the read gains the whole advance.
+- The advance is bounded below by the read's +0.10 ns setup goal and above
+  by the core skew limit of 0.6 ns, which counts every register and SRAM
+  clock pin. At the slow corner the window on the routed trial was 0.342 to
+  0.533 ns and the six macros got 0.365 to 0.492 ns (run 20).
+- Paths into the macros have over 3.6 ns of setup slack and lose the
+  advance. Their hold gains it.
+
+Banked 256x64 memories (two per memory, selected by handle bit 8) were the
+other way. They keep the 5.22 ns read and the released tree, at the cost of
+six more macros, about 0.22 mm2 of macro area and 384 capture registers.
+The trial met timing with the advance, so the banks were not taken (design
+review, 512-stream derivative review).
+
+Floorplan
+~~~~~~~~~
+
+The released single east stack does not fit the derivative's core, so the
+macros form two groups placed by the data flow (Bourree-FRER floorplan,
+512-stream derivative). The six 512x64 macros stand as three facing pairs
+against the east edge, by the compare, the update engine and the
+descriptor queue. The four key buffers stand as two pairs along the south
+edge, under the port fronts and the key fetch. Pins keep the 256-stream
+part's edges and port order, with ``dsc_handle[8]`` on the east edge.
+
+.. list-table:: outline of the derivative (first synthesis, 53% at the floorplan, 1.3:1)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - core
+     - 1,614.24 x 2,101.68 um, 3.393 mm2
+   * - die (core and the ring margin, 20.16 um east and west, 22.68 um north and south)
+     - 1,654.56 x 2,147.04 um, 3.552 mm2
+   * - utilization at the floorplan
+     - 52.9% (508,890 um2 of cells and 1,285,681 um2 of macros)

@@ -7,12 +7,24 @@ import klayout.db as db
 
 PDK = os.path.expandvars("$PDK_ROOT/ihp-sg13g2")
 PLATFORM = os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2")
-MACROS = ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"]
 
-LEF_FILES = [f"{PLATFORM}/lef/sg13g2_tech.lef", f"{PLATFORM}/lef/sg13g2_stdcell.lef"] + \
-    [f"{PDK}/libs.ref/sg13g2_sram/lef/{name}.lef" for name in MACROS]
-GDS_FILES = [f"{PDK}/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds"] + \
-    [f"{PDK}/libs.ref/sg13g2_sram/gds/{name}.gds" for name in MACROS]
+
+def def_macros(def_file):
+    """The SRAM masters that the DEF places, two-port first as the kit lists them."""
+    with open(def_file) as handle:
+        text = handle.read()
+    section = re.search(r"^COMPONENTS \d+ ;\n(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not section:
+        fail(f"{def_file} has no COMPONENTS section")
+    return sorted(set(re.findall(r"^\s*- \S+ (RM_IHPSG13_\w+)", section.group(1), re.M)), reverse=True)
+
+
+def kit_files(macros):
+    lef_files = [f"{PLATFORM}/lef/sg13g2_tech.lef", f"{PLATFORM}/lef/sg13g2_stdcell.lef"] + \
+        [f"{PDK}/libs.ref/sg13g2_sram/lef/{name}.lef" for name in macros]
+    gds_files = [f"{PDK}/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds"] + \
+        [f"{PDK}/libs.ref/sg13g2_sram/gds/{name}.gds" for name in macros]
+    return lef_files, gds_files
 
 # The SRAMs' GDS holds empty placeholder cells of the bit-cell kit.
 EMPTY_ALLOWED = re.compile(r"RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)")
@@ -46,7 +58,10 @@ def main():
     parser.add_argument("-o", dest="output", required=True)
     args = parser.parse_args()
 
-    for path in [args.def_file, args.lyt, *LEF_FILES, *GDS_FILES]:
+    if not os.path.isfile(args.def_file):
+        fail(f"no file {args.def_file}")
+    lef_files, gds_files = kit_files(def_macros(args.def_file))
+    for path in [args.lyt, *lef_files, *gds_files]:
         if not os.path.isfile(path):
             fail(f"no file {path}")
 
@@ -58,10 +73,10 @@ def main():
     technology.load(args.lyt)
     options = technology.load_layout_options
     config = options.lefdef_config
-    config.lef_files = LEF_FILES
+    config.lef_files = lef_files
     config.map_file = os.path.join(os.path.dirname(args.lyt), "sg13g2.map")
     config.read_lef_with_def = False
-    config.macro_layout_files = GDS_FILES
+    config.macro_layout_files = gds_files
     config.macro_resolution_mode = 2
     config.produce_cell_outlines = False
     options.lefdef_config = config

@@ -65,8 +65,33 @@ set keep_input_buffers 1
 # early. Placement times the advance as latency on their clock pins. The
 # builder delivers the stream-table memories about 0.08 ns more than the
 # state and count memories: planned at 0.40 ns, the state memory got
-# 0.343 ns at the slow corner and its read +0.062 ns. At 0.45 ns the six
-# get 0.415 to 0.502 ns, every read at least +0.138 ns, and core skew is
-# 0.557 ns of the 0.6 ns allowed.
+# 0.343 ns at the slow corner on placement estimates and its read +0.062 ns.
+# At 0.45 ns the routed trial gave the six 0.365 to 0.492 ns, every read at
+# least +0.124 ns and core skew 0.559 ns of the 0.6 ns allowed (run 20).
 set macro_clock_advance 0.45           ;# ns
 set macro_advance_master RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# SPARE CELLS
+# Release 1.5's scheme: release 1.3's clusters and mix, a cluster for every
+# 300 logic cells of an SRAM channel, and no grid cluster with fewer than 20
+# logic cells within 100 um.
+set spare_cells 1
+set spare_pitch 150.0                  ;# um
+set spare_row_width 24.0               ;# um
+set spare_tie_fanout 8
+set spare_flop_master sg13g2_sdfrbpq_1
+set spare_mix {
+  sg13g2_inv_1 2 sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_a22oi_1 2 sg13g2_o21ai_1 1 sg13g2_xnor2_1 1
+  sg13g2_sdfrbpq_1 1
+}
+set spare_unit_mix {
+  sg13g2_inv_1 3 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_a22oi_1 3 sg13g2_o21ai_1 2 sg13g2_xor2_1 1
+  sg13g2_xnor2_1 2 sg13g2_mux2_1 1 sg13g2_buf_2 1 sg13g2_sdfrbpq_1 2
+}
+set spare_units {
+  u_key_fetch 2 u_kbuf_reader* 1 u_ident 2 u_rmw 2 u_sweep 1 u_cfg 1
+}                                      ;# release 1.3's units, and the sweep and configuration unit that the derivative changed
+set spare_port_flops 4
+set spare_channel_clearance 60.0       ;# um
+set spare_channel_logic 300
+set spare_min_logic 20

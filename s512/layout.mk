@@ -16,8 +16,9 @@ S512_STAGES = $(MAKE) --no-print-directory $(S512_VARS) PNR_DIR=$(S512_PNR) PNR_
 S512_IDEAL_STAGES = $(MAKE) --no-print-directory $(S512_VARS) PNR_DIR=$(S512_IDEAL_PNR) \
   PNR_OVERRIDES="$(S512_IDEAL_SETTINGS)"
 
-S512_LAYOUT_STAGES = floorplan scan_swap pdn place place_report place_pictures cts route eco final check_clocks cell_classes \
-  route_pictures
+S512_LAYOUT_STAGES = floorplan scan_swap pdn place place_report place_pictures cts route eco final gds views check_clocks \
+  test_check_clocks cell_classes scan_hold wire_length route_pictures spare_pictures check_top_metal test_check_top_metal \
+  check_views test_check_views check_floorplan test_check_floorplan
 S512_IDEAL_STAGES_LIST = floorplan place place_report place_pictures cts
 
 .PHONY: $(addprefix s512_,$(S512_LAYOUT_STAGES)) $(addprefix s512_ideal_,$(S512_IDEAL_STAGES_LIST))

@@ -67,3 +67,40 @@ s512_equivalence_256_fault: s512_rtl256
 	@grep -q 'NOT-EQUIVALENT' $(S512_RTL256_FAULT)/eq.log \
 	  || { echo "s512_equivalence_256_fault: the check failed for another reason"; tail -n 20 $(S512_RTL256_FAULT)/eq.log; exit 1; }
 	@echo "s512_equivalence_256_fault: $$(grep -o 'Verdict: NOT-EQUIVALENT[^:]*' $(S512_RTL256_FAULT)/eq.log | head -1)"
+
+# SIGN-OFF OF THE FIRST FULL PASS
+# The sign-off command on the derivative's final layout in both modes, the
+# worst paths, and release 1.5's own checks pointed at the derivative, with
+# the core skew bound of 0.6 ns over every register and SRAM clock pin. The
+# cell bound is the planned 33,000 plus about 15%.
+S512_CELL_BOUND = 38000
+S512_CORE_SKEW = 0.6
+S512_OWN = s512_check_floorplan s512_test_check_floorplan s512_check_clocks s512_test_check_clocks s512_check_top_metal \
+  s512_test_check_top_metal s512_check_views s512_test_check_views scan_shift scan_shift_fault xcheck xcheck_fault \
+  r13_check_decap r13_test_check_decap r13_check_cells r13_test_check_cells
+S512_CHECK_VARS = SCAN_NETLIST=$(S512_DIR)/pnr/frer_final.v DESIGN_JSON=$(S512_DESIGN) SYN_DIR=$(S512_DIR)/syn \
+  SYN_MACROS="$(S512_MACROS)" XCHECK_NETLIST=$(S512_DIR)/pnr/frer_final.v CHECK_DIR=$(S512_DIR)/simcheck \
+  R13_PNR=$(S512_DIR)/pnr R13_CELL_BOUND=$(S512_CELL_BOUND) R13_MACROS="$(S512_MACROS)"
+
+.PHONY: s512_signoff_own s512_signoff_run s512_equivalence
+s512_signoff_own:
+	@pass=0; fail=0; \
+	for step in $(S512_OWN); do \
+	  if CHECK_CLOCKS_CORE_SKEW=$(S512_CORE_SKEW) $(MAKE) --no-print-directory $$step $(S512_CHECK_VARS); then \
+	    pass=$$((pass + 1)); echo "s512 own $$step: pass"; \
+	  else fail=$$((fail + 1)); echo "s512 own $$step: FAIL"; fi; \
+	done; \
+	echo "s512 own checks: $$pass passed, $$fail failed"; \
+	test $$fail -eq 0
+
+s512_signoff_run:
+	@status=0; signoff run signoff/frer_s512.toml -j $(NPROC) $(SIGNOFF_FLAGS) || status=1; \
+	python3 flow/path_excerpt.py $(BUILD)/signoff/frer_s512/timing > $(BUILD)/signoff/path_excerpt_s512.txt \
+	  && cat $(BUILD)/signoff/path_excerpt_s512.txt || status=1; \
+	$(MAKE) --no-print-directory s512_signoff_own || status=1; \
+	exit $$status
+
+# The final netlist against the derivative's RTL, with scan held off
+s512_equivalence: s512_final
+	@$(MAKE) --no-print-directory equivalence DESIGN_JSON=$(S512_DESIGN) SYN_DIR=$(S512_DIR)/syn SYN_MACROS="$(S512_MACROS)" \
+	  EQ_NETLIST=$(S512_DIR)/pnr/frer_final.v EQ_DIR=$(realpath $(BUILD))/s512/eq

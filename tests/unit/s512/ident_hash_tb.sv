@@ -94,7 +94,7 @@ module ident_hash_tb;
     return key;
   endfunction
 
-  // Bit 8 of hash A takes bit i mod 8 of each byte i, and of hash B bit (i + 4) mod 8.
+  // Bit 8 of hash A is the parity of the even bytes, of hash B the parity of the odd bytes.
   function automatic logic [8:0] ref_hash(logic [255:0] key, bit second);
     logic [7:0] fold;
     logic       high;
@@ -102,7 +102,7 @@ module ident_hash_tb;
     high = 1'b0;
     for (int i = 0; i < 32; i++) begin
       fold ^= second ? rotate_left(key[8*i +: 8], i % 8) : key[8*i +: 8];
-      high ^= key[8*i + (second ? (i + 4) % 8 : i % 8)];
+      if ((i % 2 == 1) == second) high ^= ^key[8*i +: 8];
     end
     return {high, fold};
   endfunction
