@@ -897,10 +897,14 @@ parity of half of the bytes ``b[i]`` of K:
 
 Bytes 30 and 31 and the top bit of byte 29 are 0 in every masked key. No
 sum of the bits of either byte fold gives these parities, and two adjacent
-bytes always fall into different halves, so keys that differ within one
-byte and the next, such as consecutive VLAN IDs or port numbers, spread
-over all 512 indices. Software that places entries computes both 9-bit
-hashes, and a stream's candidates are taken in the released order.
+bytes always fall into different halves. So 512 keys that differ only in
+nine consecutive bits, such as consecutive VLAN IDs or port numbers, take
+512 different hash A values wherever the nine bits lie, and 512 different
+hash B values where they start at bit 0 or bit 7 of a byte. Elsewhere hash B
+takes 256, because its rotation folds bits of two adjacent bytes onto one,
+as on the 256-stream part. Such a set therefore places in full on hash A.
+Software that places entries computes both 9-bit hashes, and a stream's
+candidates are taken in the released order.
 
 Configuration index
 ~~~~~~~~~~~~~~~~~~~
