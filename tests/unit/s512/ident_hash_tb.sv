@@ -79,10 +79,10 @@ module ident_hash_tb;
   logic [HANDLES-1:0] model_valid = '0;
   logic [255:0] model_table [HANDLES];
 
-  function automatic logic [7:0] rotate_left(logic [7:0] value, int amount);
-    logic [7:0] result;
-    for (int bit_index = 0; bit_index < 8; bit_index++) begin
-      result[(bit_index + amount) % 8] = value[bit_index];
+  function automatic logic [8:0] rotate_left(logic [8:0] value, int amount);
+    logic [8:0] result;
+    for (int bit_index = 0; bit_index < 9; bit_index++) begin
+      result[(bit_index + amount) % 9] = value[bit_index];
     end
     return result;
   endfunction
@@ -94,17 +94,16 @@ module ident_hash_tb;
     return key;
   endfunction
 
-  // Bit 8 of hash A is the parity of the even bytes, of hash B the parity of the odd bytes.
+  // Hash A folds the key in 9-bit parts, hash B with part i rotated left by i mod 9.
   function automatic logic [8:0] ref_hash(logic [255:0] key, bit second);
-    logic [7:0] fold;
-    logic       high;
+    logic [260:0] wide;
+    logic [8:0]   fold;
+    wide = 261'(key);
     fold = '0;
-    high = 1'b0;
-    for (int i = 0; i < 32; i++) begin
-      fold ^= second ? rotate_left(key[8*i +: 8], i % 8) : key[8*i +: 8];
-      if ((i % 2 == 1) == second) high ^= ^key[8*i +: 8];
+    for (int i = 0; i < 29; i++) begin
+      fold ^= second ? rotate_left(wide[9*i +: 9], i % 9) : wide[9*i +: 9];
     end
-    return {high, fold};
+    return fold;
   endfunction
 
   function automatic logic [8:0] candidate_index(logic [255:0] record, int cand);
