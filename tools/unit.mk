@@ -115,9 +115,10 @@ g160_unit_fault: g160_sources
 
 # 512-STREAM DERIVATIVE
 # The benches of the units that s512/rtl.patch changes, on the patched copy
-# under build/s512/src/rtl. ident and timeout_sweep have two benches each,
+# under build/s512/src/rtl. ident has three benches and timeout_sweep two,
 # so that each change in them carries a planted fault of its own.
-S512_UNIT_SET = UNIT_BENCHES="cfg_unit_tb ident_flag_tb ident_hash_tb sweep_tick_tb timeout_sweep_tb" \
+S512_UNIT_SET = UNIT_BENCHES="cfg_unit_tb ident_flag_tb ident_hash_tb ident_place_tb rmw_engine_tb sweep_tick_tb \
+  timeout_sweep_tb" \
   UNIT_BENCH_DIR=tests/unit/s512 UNIT_DIR=$(BUILD)/s512/unit UNIT_RTL=build/s512/src/rtl UNIT_LABEL=s512_unit
 
 .PHONY: s512_unit s512_unit_fault
