@@ -888,23 +888,21 @@ Ports
 Hashes
 ~~~~~~
 
-Each masked key K gives two 9-bit table indices. Bits 7:0 of each are the
-256-stream part's hash A and hash B (Stream identification). Bit 8 is the
-parity of half of the bytes ``b[i]`` of K:
+Each masked key K gives two 9-bit table indices. They are the released
+hashes (Stream identification) with 9-bit parts in place of bytes. With
+``p[i] = K[9i+8:9i]`` for i = 0 to 28 (bits above 232 are 0) and ``rotl9`` a
+left rotation of a 9-bit part:
 
-- hash A bit 8 = the XOR of every bit of ``b[0], b[2], ..., b[30]`` (the even bytes)
-- hash B bit 8 = the XOR of every bit of ``b[1], b[3], ..., b[31]`` (the odd bytes)
+- hash A = ``p[0] ^ p[1] ^ ... ^ p[28]``
+- hash B = ``rotl9(p[0], 0) ^ rotl9(p[1], 1) ^ ... ^ rotl9(p[i], i mod 9) ^ ... ^ rotl9(p[28], 1)``
 
-Bytes 30 and 31 and the top bit of byte 29 are 0 in every masked key. No
-sum of the bits of either byte fold gives these parities, and two adjacent
-bytes always fall into different halves. So 512 keys that differ only in
-nine consecutive bits, such as consecutive VLAN IDs or port numbers, take
-512 different hash A values wherever the nine bits lie, and 512 different
-hash B values where they start at bit 0 or bit 7 of a byte. Elsewhere hash B
-takes 256, because its rotation folds bits of two adjacent bytes onto one,
-as on the 256-stream part. Such a set therefore places in full on hash A.
-Software that places entries computes both 9-bit hashes, and a stream's
-candidates are taken in the released order.
+The candidates are taken in the released order. Software that places
+entries computes both 9-bit hashes. Hash A gives 512 keys that differ only
+in nine consecutive bits 512 different indices wherever the nine bits lie,
+so a field that runs through 512 consecutive values from a multiple of 512
+(VLAN IDs, MAC or IPv4 addresses, port numbers) places in full. A run that
+starts elsewhere spans ten bits, so some pairs of keys share both
+candidates and a stream can find both taken, as on the 256-stream part.
 
 Configuration index
 ~~~~~~~~~~~~~~~~~~~

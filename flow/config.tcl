@@ -134,6 +134,8 @@ set cts_max_skew 0.3                   ;# ns, the tree builder's bound: half of 
 # latency on their clock pins (constraints/layout.sdc).
 set macro_clock_advance 0.0            ;# ns, none unless a layout plans it
 set macro_advance_master ""
+set macro_advance_trim_cells {}        ;# buffers, first the one inserted, that may delay an early SRAM delivered too early
+set macro_advance_tolerance 0.03       ;# ns, early delivery that is kept
 
 # CLOCK TREE AND PORT BUFFERS
 set macro_leaf_buffer ""               ;# least buffer on an SRAM's leaf, none unless a release names one

@@ -46,6 +46,65 @@ set leaf_options [expr {$cts_leaf_buffer ne "" ? [list -sink_clustering_buffer $
 set advance_options [expr {$macro_clock_advance > 0 ? [tree_latency_options] : {}}]
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size {*}$leaf_options {*}[tree_skew_options $cts_max_skew] \
   {*}$advance_options
+
+# EARLY SRAM CLOCK TRIM
+# The builder meets each early SRAM's planned latency only to within about
+# 0.1 ns, unevenly by place: 0.46 to 0.56 ns for a plan of 0.45 ns on the
+# derivative's first full pass, which broke the 0.6 ns core skew. Building
+# the tree again with each latency corrected by its error moved the leaves
+# by whole buffer levels and did not converge. So an SRAM delivered more
+# than the tolerance early gets one buffer at its clock pin, of the size
+# that brings its advance closest to the plan, measured against the register
+# mean at the slow corner on placement estimates.
+proc early_sram_advances {} {
+  global macro_advance_master
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] core_clk] < 0} { continue }
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  set mean [expr {$sum / $count}]
+  set advances {}
+  foreach inst [get_cells -filter "ref_name == $macro_advance_master" *] {
+    set pin [get_pins [get_full_name $inst]/A_CLK]
+    lappend advances [get_full_name $pin] [expr {$mean - [get_property $pin arrival_max_rise]}]
+  }
+  return $advances
+}
+
+if {$macro_clock_advance > 0 && [llength $macro_advance_trim_cells]} {
+  estimate_parasitics -placement
+  set trimmed 0
+  foreach {name advance} [early_sram_advances] {
+    if {$advance - $macro_clock_advance <= $macro_advance_tolerance} {
+      puts [format "cts: %s advance %.3f, kept" $name $advance]
+      continue
+    }
+    insert_buffer -buffer_cell [lindex $macro_advance_trim_cells 0] -load_pins [get_pins $name] \
+      -buffer_name clock_trim_$trimmed -net_name clock_trim_net_$trimmed
+    set trim [[[[ord::get_db_block] findITerm $name] getNet] getFirstOutput]
+    set trim_inst [$trim getInst]
+    set best ""
+    set best_error inf
+    foreach master $macro_advance_trim_cells {
+      $trim_inst swapMaster [[ord::get_db] findMaster $master]
+      estimate_parasitics -placement
+      set delivered [dict get [early_sram_advances] $name]
+      if {abs($delivered - $macro_clock_advance) < $best_error} {
+        set best $master
+        set best_error [expr {abs($delivered - $macro_clock_advance)}]
+      }
+    }
+    $trim_inst swapMaster [[ord::get_db] findMaster $best]
+    estimate_parasitics -placement
+    puts [format "cts: %s advance %.3f, %s %s brings it to %.3f" $name $advance [$trim_inst getName] $best \
+      [dict get [early_sram_advances] $name]]
+    incr trimmed
+  }
+  puts "cts: $trimmed early SRAM clocks trimmed"
+}
 report_cts -out_file $out_dir/5_cts_tree.rpt
 
 # A clock of a few registers can be left without a tree, which sign-off

@@ -71,6 +71,11 @@ set keep_input_buffers 1
 set macro_clock_advance 0.45           ;# ns
 set macro_advance_master RM_IHPSG13_1P_512x64_c2_bm_bist
 
+# With spare cells the builder delivered 0.462 to 0.561 ns, and core skew
+# read 0.643 ns. An SRAM delivered over 0.03 ns early gets a buffer at its
+# clock pin.
+set macro_advance_trim_cells {sg13g2_buf_2 sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd1_1}
+
 # SPARE CELLS
 # Release 1.5's scheme: release 1.3's clusters and mix, a cluster for every
 # 300 logic cells of an SRAM channel, and no grid cluster with fewer than 20
