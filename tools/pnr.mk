@@ -87,9 +87,12 @@ check_floorplan: $(PNR_DIR)/4_place.odb
 	    > $(PNR_DIR)/check_$$stage.log 2>&1; status=$$?; \
 	  grep -v '^\[INFO ODB' $(PNR_DIR)/check_$$stage.log; [ $$status -eq 0 ] || exit 1; done
 
+# A layout of macro groups sets PNR_CHECK_FAULTS=groups for the group faults.
+PNR_CHECK_FAULTS ?= stack
+
 test_check_floorplan: $(PNR_DIR)/4_place.odb
 	python3 tests/check_floorplan/run_faults.py --floorplan $(PNR_DIR)/1_floorplan.def \
-	  --placed $(PNR_DIR)/4_place.def --work $(PNR_DIR)/check_faults
+	  --placed $(PNR_DIR)/4_place.def --work $(PNR_DIR)/check_faults --faults $(PNR_CHECK_FAULTS)
 
 # CLOCK TREE TO FINAL LAYOUT
 
