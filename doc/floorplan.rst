@@ -585,3 +585,64 @@ between the key-buffer pairs (732.99 to 921.20 um). ``dsc_*``, now with
 edge, and ``core_clk`` and ``core_rst_n`` in the middle 20 um of the
 ``u_stab0``/``u_stab1`` channel, as in the release. The pin placer places
 them within these regions.
+
+Checks
+~~~~~~
+
+With ``macro_groups`` set, ``check_floorplan`` checks the groups in place of
+the stack. The keep-outs, channel caps, layers, scan chains and the
+floorplan's utilization are checked as in the release. It fails on any of
+these:
+
+- a macro that is not found by its unit name as the floorplan finds it, a
+  macro in no group, or a pair out of its orientations (R0 above, MX
+  below),
+- a macro off its group's edge. In an east or west group every macro must
+  be within 1 um of the edge. In a north or south group the macro at the
+  edge must be, and its partner must stand in line with it. The first pair
+  of an east or west group must reach its end of the core (within one
+  row), and the outer pairs of a north or south group the west and east
+  edges,
+- a channel lower than planned or more than one row higher,
+- back-to-back pairs more than 8 um apart, side-by-side pairs or two
+  groups less than two halos (20 um) apart,
+- a west port, north pin or south pin outside the longest stretch of its
+  edge that no macro stands against, a ``dsc_*`` pin (``dsc_handle[8]``
+  among them) outside the mouth of the state channel, or the clock and
+  reset pins outside the ``u_stab0``/``u_stab1`` channel.
+
+The planned height is sized again from the nets and cell area that the
+floorplan logs for each channel (``1_floorplan.log`` beside the DEF),
+the way the floorplan sizes it, and the log's figure for the nets must
+agree. A missing log fails every channel.
+
+``s512_test_check_floorplan`` plants the release's faults that apply to
+the derivative (a flipped ``u_kbuf1``, a west pin on the south edge, a
+chain ending on a first stage, a cell in the keep-out of
+``g_stab.u_stab1``, a supply shape on TopMetal2, a shrunk core) and six of
+the groups' own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - planted
+     - failing check
+   * - ``group_edge``
+     - ``g_stab.u_stab2`` moved 19.2 um west, off the east edge
+     - ``macros:g_stab.u_stab2:edge``
+   * - ``group_channel``
+     - ``g_stab.u_stab1`` one row up, the channel 118.62 um against 120.96
+     - ``macros:g_stab.u_stab0:channel``
+   * - ``groups_apart``
+     - the stream group 220 um down, 9.69 um above the key group
+     - ``groups:stream/key:apart``
+   * - ``loose_macro``
+     - ``u_kbuf3`` renamed to ``u_kbuf9``
+     - ``macros:grouped``
+   * - ``dsc_side``
+     - ``dsc_handle[8]`` on the north edge
+     - ``pins:sides``
+   * - ``cfg_region``
+     - ``cfg_in_valid`` on the north edge over the stream group
+     - ``pins:sides``

@@ -23,6 +23,7 @@ set supply_pin_layer TopMetal1
 set max_enable_fanout 8
 set macro_pattern RM_IHPSG13_*
 set east_tolerance 1.0
+set edge_tolerance 1.0
 set back_gap_limit 8.0
 
 proc fail_run {message} {
@@ -128,8 +129,6 @@ if {$stage eq "floorplan"} {
 }
 
 # MACROS
-verdict macros:count [expr {[llength $macros] == 2 * [llength $macro_pairs]}] "[llength $macros] macros"
-
 proc macro_of {unit} {
   foreach inst $::macros {
     if {[regexp "^${unit}\[./\]" [$inst getName]]} { return $inst }
@@ -137,43 +136,219 @@ proc macro_of {unit} {
   return ""
 }
 
-set order {}
-set previous_bottom inf
-set previous_lower ""
-set stack_west $core_ux
-set channels {}
-foreach pair $macro_pairs {
-  lassign $pair upper_unit lower_unit channel
-  set upper [macro_of $upper_unit]
-  set lower [macro_of $lower_unit]
-  if {$upper eq "" || $lower eq ""} {
-    verdict macros:$upper_unit/$lower_unit 0 "macro not found"
-    continue
-  }
-  lassign [box_um [$upper getBBox]] ulx uly uux uuy
-  lassign [box_um [$lower getBBox]] llx lly lux luy
-  set stack_west [expr {min($stack_west, $ulx, $llx)}]
+if {[llength $macro_groups]} {
+  # MACRO GROUPS
+  set pair_count 0
+  foreach group $macro_groups { incr pair_count [llength [lindex $group 3]] }
+  verdict macros:count [expr {[llength $macros] == 2 * $pair_count}] "[llength $macros] macros"
 
-  verdict macros:$upper_unit:orientation [expr {[$upper getOrient] eq "R0"}] "[$upper getOrient], pins face south"
-  verdict macros:$lower_unit:orientation [expr {[$lower getOrient] eq "MX"}] "[$lower getOrient], pins face north"
-  verdict macros:$upper_unit:order [expr {$uuy <= $previous_bottom + 1e-6 && $luy <= $uly + 1e-6}] \
-    [format "%.2f to %.2f, above %s" $uly $uuy $lower_unit]
-  foreach inst [list $upper $lower] unit [list $upper_unit $lower_unit] {
-    set east [um [[$inst getBBox] xMax]]
-    verdict macros:$unit:east [expr {$core_ux - $east <= $east_tolerance && $east <= $core_ux + 1e-6}] \
-      [format "east edge %.2f, core edge %.2f" $east $core_ux]
+  # Channel plan
+  # The floorplan logs the nets and cell area of each channel. The height is
+  # sized again from them as the floorplan does it, and the height for the
+  # nets must match the logged one, so that a change in the sizing shows.
+  set plan_file [file join [file dirname $def_file] 1_floorplan.log]
+  if {[info exists ::env(PNR_CHECK_PLAN)]} { set plan_file $::env(PNR_CHECK_PLAN) }
+  set plan {}
+  if {[file readable $plan_file]} {
+    set handle [open $plan_file]
+    foreach line [split [read $handle] \n] {
+      if {[regexp {^floorplan: channel (.+), \d+ pins on (\d+) nets, (\d+) um2 of cells: ([0-9.]+) um for the nets} \
+             $line -> key nets area logged]} {
+        dict set plan $key [list $nets $area $logged]
+      }
+    }
+    close $handle
   }
-  set gap [expr {$uly - $luy}]
-  verdict macros:$upper_unit:channel [expr {$gap >= $channel_min_share * $channel - 4.0 && $gap <= $channel + 4.0}] \
-    [format "channel %.2f um, planned %s" $gap $channel]
-  if {$previous_lower ne ""} {
-    set back [expr {$previous_bottom - $uuy}]
-    verdict macros:$upper_unit:back [expr {$back >= 0 && $back <= $back_gap_limit}] [format "%.2f um below %s" $back $previous_lower]
+  verdict groups:plan [expr {[dict size $plan] == $pair_count}] "[dict size $plan] of $pair_count channels sized in $plan_file"
+
+  set horizontal_tracks 0.0
+  foreach {layer adjustment} $layer_adjustments {
+    if {[[[$block getTech] findLayer $layer] getDirection] eq "HORIZONTAL"} {
+      set horizontal_tracks [expr {$horizontal_tracks + (1.0 - $adjustment) / $track_y_pitch}]
+    }
   }
-  dict set channels $upper_unit [list [expr {max($ulx, $llx)}] $luy $core_ux $uly $channel]
-  dict set channels "$upper_unit $lower_unit" [list $luy $uly]
-  set previous_bottom $lly
-  set previous_lower $lower_unit
+  set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+
+  set grouped {}
+  set group_boxes {}
+  set channels {}
+  set channel_pairs {}
+  foreach group $macro_groups {
+    lassign $group name edge from pairs
+    set boxes {}
+    set previous {}
+    foreach pair $pairs {
+      lassign $pair upper_unit lower_unit
+      set upper [macro_of $upper_unit]
+      set lower [macro_of $lower_unit]
+      lappend grouped {*}[lsearch -all -inline -not [list $upper $lower] {}]
+      if {$upper eq "" || $lower eq ""} {
+        verdict macros:$upper_unit/$lower_unit 0 "macro not found"
+        continue
+      }
+      lassign [box_um [$upper getBBox]] ulx uly uux uuy
+      lassign [box_um [$lower getBBox]] llx lly lux luy
+
+      verdict macros:$upper_unit:orientation [expr {[$upper getOrient] eq "R0"}] "[$upper getOrient], pins face south"
+      verdict macros:$lower_unit:orientation [expr {[$lower getOrient] eq "MX"}] "[$lower getOrient], pins face north"
+
+      # Flush with the group's edge
+      switch $edge {
+        east {
+          foreach east [list $uux $lux] unit [list $upper_unit $lower_unit] {
+            verdict macros:$unit:edge [expr {$core_ux - $east <= $edge_tolerance && $east <= $core_ux + 1e-6}] \
+              [format "east edge %.2f, core edge %.2f" $east $core_ux]
+          }
+        }
+        west {
+          foreach west [list $ulx $llx] unit [list $upper_unit $lower_unit] {
+            verdict macros:$unit:edge [expr {$west - $core_lx <= $edge_tolerance && $west >= $core_lx - 1e-6}] \
+              [format "west edge %.2f, core edge %.2f" $west $core_lx]
+          }
+        }
+        south {
+          verdict macros:$lower_unit:edge [expr {$lly - $core_ly <= $edge_tolerance && $lly >= $core_ly - 1e-6}] \
+            [format "south edge %.2f, core edge %.2f" $lly $core_ly]
+          verdict macros:$upper_unit:edge [expr {abs($ulx - $llx) <= $edge_tolerance}] \
+            [format "west edge %.2f, %s at %.2f" $ulx $lower_unit $llx]
+        }
+        north {
+          verdict macros:$upper_unit:edge [expr {$core_uy - $uuy <= $row_height && $uuy <= $core_uy + 1e-6}] \
+            [format "north edge %.2f, core edge %.2f" $uuy $core_uy]
+          verdict macros:$lower_unit:edge [expr {abs($ulx - $llx) <= $edge_tolerance}] \
+            [format "west edge %.2f, %s at %.2f" $llx $upper_unit $ulx]
+        }
+      }
+
+      # Channel against its plan
+      # Both macros land on the row grid, so the gap is the planned height
+      # or up to one row more.
+      set gap [expr {$uly - $luy}]
+      set key "$upper_unit $lower_unit"
+      if {[dict exists $plan $key]} {
+        lassign [dict get $plan $key] nets area logged
+        set length [expr {min([um [[$upper getMaster] getWidth]], [um [[$lower getMaster] getWidth]])}]
+        set routing [expr {$nets / ($channel_track_share * $horizontal_tracks)}]
+        set logic [expr {$area / ($channel_density / 100.0) / $length}]
+        set planned [expr {ceil(max($routing, $logic) / $row_height - 1e-9) * $row_height}]
+        verdict macros:$upper_unit:channel \
+          [expr {abs($routing - $logged) <= 0.06 && $gap >= $planned - 1e-3 && $gap <= $planned + $row_height + 1e-3}] \
+          [format "channel %.2f um, planned %.2f um (%d nets need %.1f um, logged %s, cells %.1f um)" \
+            $gap $planned $nets $routing $logged $logic]
+      } else {
+        verdict macros:$upper_unit:channel 0 [format "channel %.2f um, not sized in the floorplan log" $gap]
+      }
+
+      # Order within the group
+      if {$edge in {east west}} {
+        if {[llength $previous]} {
+          lassign $previous previous_lower previous_bottom
+          set back [expr {$previous_bottom - $uuy}]
+          verdict macros:$upper_unit:back [expr {$back >= 0 && $back <= $back_gap_limit}] \
+            [format "%.2f um below %s" $back $previous_lower]
+        }
+        set previous [list $lower_unit $lly]
+      } else {
+        set west [expr {min($ulx, $llx)}]
+        if {[llength $previous]} {
+          lassign $previous previous_lower previous_east
+          set apart [expr {$west - $previous_east}]
+          verdict macros:$upper_unit:order [expr {$apart >= 2 * $target_halo}] \
+            [format "%.2f um east of %s" $apart $previous_lower]
+        }
+        set previous [list $lower_unit [expr {max($uux, $lux)}]]
+      }
+
+      lappend boxes [list [expr {min($ulx, $llx)}] $lly [expr {max($uux, $lux)}] $uuy]
+      dict set channels $upper_unit [list [expr {max($ulx, $llx)}] $luy [expr {min($uux, $lux)}] $uly]
+      dict set channels $key [list $luy $uly]
+      lappend channel_pairs $pair
+    }
+    if {![llength $boxes]} { continue }
+
+    # Group ends
+    if {$edge in {north south}} {
+      set west [lindex $boxes 0 0]
+      set east [lindex $boxes end 2]
+      verdict groups:$name:ends [expr {$west - $core_lx <= $edge_tolerance && $west >= $core_lx - 1e-6 && \
+        $core_ux - $east <= $edge_tolerance && $east <= $core_ux + 1e-6}] \
+        [format "pairs from %.2f to %.2f, core from %.2f to %.2f" $west $east $core_lx $core_ux]
+    } elseif {$from eq "north"} {
+      set top [lindex $boxes 0 3]
+      verdict groups:$name:ends [expr {$core_uy - $top <= $row_height && $top <= $core_uy + 1e-6}] \
+        [format "north end %.2f, core edge %.2f" $top $core_uy]
+    } else {
+      set bottom [lindex $boxes end 1]
+      verdict groups:$name:ends [expr {$bottom - $core_ly <= $edge_tolerance && $bottom >= $core_ly - 1e-6}] \
+        [format "south end %.2f, core edge %.2f" $bottom $core_ly]
+    }
+    set box [lindex $boxes 0]
+    foreach pair_box $boxes {
+      lassign $box lx ly ux uy
+      lassign $pair_box plx ply pux puy
+      set box [list [expr {min($lx, $plx)}] [expr {min($ly, $ply)}] [expr {max($ux, $pux)}] [expr {max($uy, $puy)}]]
+    }
+    dict set group_boxes $name $box
+  }
+
+  set loose [lmap inst $macros { expr {$inst in $grouped ? [continue] : [$inst getName]} }]
+  verdict macros:grouped [expr {[llength $loose] == 0}] \
+    "[llength $grouped] of [llength $macros] macros in [llength $macro_groups] groups [lrange $loose 0 4]"
+
+  # Groups apart
+  set names [dict keys $group_boxes]
+  for {set first 0} {$first < [llength $names]} {incr first} {
+    for {set second [expr {$first + 1}]} {$second < [llength $names]} {incr second} {
+      lassign [dict get $group_boxes [lindex $names $first]] alx aly aux auy
+      lassign [dict get $group_boxes [lindex $names $second]] blx bly bux buy
+      set gap_x [expr {max($blx - $aux, $alx - $bux)}]
+      set gap_y [expr {max($bly - $auy, $aly - $buy)}]
+      verdict groups:[lindex $names $first]/[lindex $names $second]:apart [expr {max($gap_x, $gap_y) >= 2 * $target_halo}] \
+        [format "%.2f um apart across x and %.2f um across y" $gap_x $gap_y]
+    }
+  }
+} else {
+  verdict macros:count [expr {[llength $macros] == 2 * [llength $macro_pairs]}] "[llength $macros] macros"
+
+  set order {}
+  set previous_bottom inf
+  set previous_lower ""
+  set stack_west $core_ux
+  set channels {}
+  foreach pair $macro_pairs {
+    lassign $pair upper_unit lower_unit channel
+    set upper [macro_of $upper_unit]
+    set lower [macro_of $lower_unit]
+    if {$upper eq "" || $lower eq ""} {
+      verdict macros:$upper_unit/$lower_unit 0 "macro not found"
+      continue
+    }
+    lassign [box_um [$upper getBBox]] ulx uly uux uuy
+    lassign [box_um [$lower getBBox]] llx lly lux luy
+    set stack_west [expr {min($stack_west, $ulx, $llx)}]
+
+    verdict macros:$upper_unit:orientation [expr {[$upper getOrient] eq "R0"}] "[$upper getOrient], pins face south"
+    verdict macros:$lower_unit:orientation [expr {[$lower getOrient] eq "MX"}] "[$lower getOrient], pins face north"
+    verdict macros:$upper_unit:order [expr {$uuy <= $previous_bottom + 1e-6 && $luy <= $uly + 1e-6}] \
+      [format "%.2f to %.2f, above %s" $uly $uuy $lower_unit]
+    foreach inst [list $upper $lower] unit [list $upper_unit $lower_unit] {
+      set east [um [[$inst getBBox] xMax]]
+      verdict macros:$unit:east [expr {$core_ux - $east <= $east_tolerance && $east <= $core_ux + 1e-6}] \
+        [format "east edge %.2f, core edge %.2f" $east $core_ux]
+    }
+    set gap [expr {$uly - $luy}]
+    verdict macros:$upper_unit:channel [expr {$gap >= $channel_min_share * $channel - 4.0 && $gap <= $channel + 4.0}] \
+      [format "channel %.2f um, planned %s" $gap $channel]
+    if {$previous_lower ne ""} {
+      set back [expr {$previous_bottom - $uuy}]
+      verdict macros:$upper_unit:back [expr {$back >= 0 && $back <= $back_gap_limit}] [format "%.2f um below %s" $back $previous_lower]
+    }
+    dict set channels $upper_unit [list [expr {max($ulx, $llx)}] $luy $core_ux $uly $channel]
+    dict set channels "$upper_unit $lower_unit" [list $luy $uly]
+    set previous_bottom $lly
+    set previous_lower $lower_unit
+  }
+  set channel_pairs $macro_pairs
 }
 
 # KEEP-OUTS
@@ -204,7 +379,7 @@ verdict keepout:cells [expr {[llength $intruders] == 0}] \
 # Channel fill stays near the placer's cap.
 # The ceiling binds the placer. A routed layout holds clock buffers, repair
 # cells, decap and fill in the channels, so there it is not judged.
-foreach pair $macro_pairs {
+foreach pair $channel_pairs {
   if {$stage eq "routed"} {
     puts "SKIP channel: the placer's ceiling is judged on the placed layout only"
     break
@@ -243,6 +418,51 @@ proc pin_centre {bterm} {
   return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
+# Regions
+# With macro groups the west ports, north pins and south pins keep to the
+# longest stretch of their edge that no macro stands against, as the
+# floorplan sets them.
+proc free_stretch {side} {
+  global macros macro_halo core_lx core_ly core_ux core_uy
+  if {$side eq "west"} {
+    set stretches [list [list $core_ly $core_uy]]
+  } else {
+    set stretches [list [list $core_lx $core_ux]]
+  }
+  foreach inst $macros {
+    lassign [box_um [$inst getBBox]] lx ly ux uy
+    switch $side {
+      west { set against [expr {$lx < $core_lx + $macro_halo}]; set low $ly; set high $uy }
+      north { set against [expr {$uy > $core_uy - $macro_halo}]; set low $lx; set high $ux }
+      south { set against [expr {$ly < $core_ly + $macro_halo}]; set low $lx; set high $ux }
+    }
+    if {!$against} { continue }
+    set low [expr {$low - $macro_halo}]
+    set high [expr {$high + $macro_halo}]
+    set kept {}
+    foreach stretch $stretches {
+      lassign $stretch begin end
+      if {$begin < $low} { lappend kept [list $begin [expr {min($end, $low)}]] }
+      if {$end > $high} { lappend kept [list [expr {max($begin, $high)}] $end] }
+    }
+    set stretches $kept
+  }
+  if {![llength $stretches]} { return {inf -inf} }
+  return [lrange [lindex [lsort -real -decreasing -index 2 [lmap stretch $stretches {
+    list {*}$stretch [expr {[lindex $stretch 1] - [lindex $stretch 0]}]
+  }]] 0] 0 1]
+}
+
+if {[llength $macro_groups]} {
+  lassign [free_stretch west] west_low west_high
+  lassign [free_stretch north] north_low north_high
+  lassign [free_stretch south] south_low south_high
+} else {
+  lassign [list -inf inf] west_low west_high
+  lassign [list -inf $stack_west] north_low north_high
+  lassign [list -inf $stack_west] south_low south_high
+}
+
 set misplaced {}
 set port_spans {}
 foreach bterm [$block getBTerms] {
@@ -256,10 +476,14 @@ foreach bterm [$block getBTerms] {
   set edge [pin_edge $bterm]
   if {[regexp {^rx_clk([0-3])$|^rx_rst_n([0-3])$|^rx([0-3])_} $name -> a b c]} {
     set port "$a$b$c"
-    if {$edge ne "west"} { lappend misplaced "$name on $edge" }
+    if {$edge ne "west"} {
+      lappend misplaced "$name on $edge"
+    } elseif {$y < $west_low || $y > $west_high} {
+      lappend misplaced "$name on $edge at y $y"
+    }
     dict lappend port_spans $port $y
   } elseif {[string match $north_pin_pattern $name]} {
-    if {$edge ne "north" || $x > $stack_west} { lappend misplaced "$name on $edge at x $x" }
+    if {$edge ne "north" || $x < $north_low || $x > $north_high} { lappend misplaced "$name on $edge at x $x" }
   } elseif {[string match $east_pin_pattern $name]} {
     lassign [dict get $channels $east_pin_channel] low high
     if {$edge ne "east" || $y < $low || $y > $high} { lappend misplaced "$name on $edge at y $y" }
@@ -271,7 +495,7 @@ foreach bterm [$block getBTerms] {
     foreach pattern $south_pin_patterns { if {[string match $pattern $name]} { set south 1 } }
     if {!$south} {
       lappend misplaced "$name has no planned edge"
-    } elseif {$edge ne "south" || $x > $stack_west} {
+    } elseif {$edge ne "south" || $x < $south_low || $x > $south_high} {
       lappend misplaced "$name on $edge at x $x"
     }
   }
