@@ -62,18 +62,16 @@ set keep_input_buffers 1
 # EARLY SRAM CLOCKS
 # The 512x64 read takes 6.81 ns from the clock with the 5% derate and
 # misses the period before any wire, so the six memories get their clocks
-# early. Placement times the advance as latency on their clock pins. The
-# builder delivers the stream-table memories about 0.08 ns more than the
-# state and count memories: planned at 0.40 ns, the state memory got
-# 0.343 ns at the slow corner on placement estimates and its read +0.062 ns.
-# At 0.45 ns the routed trial gave the six 0.365 to 0.492 ns, every read at
-# least +0.124 ns and core skew 0.559 ns of the 0.6 ns allowed (run 20).
-set macro_clock_advance 0.45           ;# ns
+# early. Placement times the advance as latency on their clock pins, and the
+# builder delivers it, unevenly by place: at 0.45 ns it gave 0.462 to
+# 0.561 ns with spare cells in the layout, and core skew read 0.643 ns. An
+# SRAM delivered more than 0.03 ns early therefore gets a buffer at its clock
+# pin. Trimmed to 0.418 to 0.438 ns, the reads of the state and count
+# memories fell to +0.039 and +0.052 ns, since their capture registers sit
+# further off, so the plan is 0.50 ns: 0.429 to 0.484 ns on the routed layout,
+# reads at least +0.134 ns and core skew 0.563 ns (run 21).
+set macro_clock_advance 0.50           ;# ns
 set macro_advance_master RM_IHPSG13_1P_512x64_c2_bm_bist
-
-# With spare cells the builder delivered 0.462 to 0.561 ns, and core skew
-# read 0.643 ns. An SRAM delivered over 0.03 ns early gets a buffer at its
-# clock pin.
 set macro_advance_trim_cells {sg13g2_buf_2 sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd1_1}
 
 # SPARE CELLS
