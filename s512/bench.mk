@@ -1,0 +1,76 @@
+# BENCH OF THE 512-STREAM DERIVATIVE
+
+# AT 256 STREAMS
+# The same bench on a copy of the derivative's RTL with STREAMS at 256.
+.PHONY: s512_sim_256
+s512_sim_256: s512_rtl256
+	@$(MAKE) --no-print-directory sim DESIGN_JSON=$(S512_RTL256)/design.json SIM_DIR=$(S512_DIR)/sim256
+
+# PLANTED FAULTS
+# Each fault changes one line of a copy of the derivative's RTL, and one run
+# of the bench in the event simulator must fail on it with the message
+# given: $(call s512_fault,NAME,FILE,SED,RUN,MESSAGE).
+S512_FAULT_DIR = $(BUILD)/s512/fault
+
+define s512_fault
+	@rm -rf $(S512_FAULT_DIR)/$(1) && mkdir -p $(S512_FAULT_DIR)/$(1)
+	@cp -r $(S512_DIR)/src $(S512_FAULT_DIR)/$(1)/src
+	sed -i "$(3)" $(S512_FAULT_DIR)/$(1)/src/rtl/$(2)
+	@if cmp -s $(S512_DIR)/src/rtl/$(2) $(S512_FAULT_DIR)/$(1)/src/rtl/$(2); then \
+	  echo "s512 fault $(1): the line was not found in $(2), no fault planted"; exit 1; fi
+	@sed 's#$(S512_DIR)/src/#$(S512_FAULT_DIR)/$(1)/src/#' $(S512_DESIGN) \
+	  | jq '.bench.plusargs = ["+test=$(4)"]' > $(S512_FAULT_DIR)/$(1)/design.json
+	@if $(MAKE) --no-print-directory sim-events DESIGN_JSON=$(S512_FAULT_DIR)/$(1)/design.json SYN_MACROS="$(S512_MACROS)" \
+	    SIM_DIR=$(S512_FAULT_DIR)/$(1)/sim > $(S512_FAULT_DIR)/$(1)/run.log 2>&1; then \
+	  echo "s512 fault $(1): the $(4) run passed"; exit 1; fi
+	@grep -rqsI -- '$(5)' $(S512_FAULT_DIR)/$(1)/sim \
+	  || { echo "s512 fault $(1): the $(4) run failed for another reason"; tail -n 20 $(S512_FAULT_DIR)/$(1)/run.log; exit 1; }
+	@echo "s512 fault $(1): the $(4) run failed: $$(grep -rIhm 1 -- '$(5)' $(S512_FAULT_DIR)/$(1)/sim | cut -c 1-200)"
+endef
+
+S512_FAULTS = floor late_tick half_pass handle_high forward_low range_low index_high hash_a_high hash_b_high \
+  mask_range
+
+.PHONY: s512_bench_faults $(addprefix s512_fault_,$(S512_FAULTS))
+s512_bench_faults: $(addprefix s512_fault_,$(S512_FAULTS))
+
+# the released floor of 2,048 cycles
+s512_fault_floor: s512_sources
+	$(call s512_fault,floor,timeout_sweep.sv,s/24'(8 \* STREAMS)/24'd2048/,recovery,ticks with TICK_PERIOD at the floor)
+
+# a tick only when the count meets the period, so a period written below the
+# cycles already counted gives no tick until the count wraps
+s512_fault_late_tick: s512_sources
+	$(call s512_fault,late_tick,timeout_sweep.sv,s/tick_count >= period/tick_count == period/,recovery,ticks with TICK_PERIOD at the floor)
+
+# a pass ends at handle 255 and the next one at 511
+s512_fault_half_pass: s512_sources
+	$(call s512_fault,half_pass,timeout_sweep.sv,s/swp_handle != HANDLE_BITS'(STREAMS - 1)/swp_handle[7:0] != 8'hff/,recovery,ticks with TICK_PERIOD at the floor)
+
+# dsc_handle bit 8 held at 0
+s512_fault_handle_high: s512_sources
+	$(call s512_fault,handle_high,rmw_engine.sv,s/held_hit ? held_handle :/held_hit ? held_handle \& 9'h0ff :/,workload,entries gave a hit)
+
+# the same-stream forward compares the low eight handle bits
+s512_fault_forward_low: s512_sources
+	$(call s512_fault,forward_low,rmw_engine.sv,s/first_handle == second_handle/first_handle[7:0] == second_handle[7:0]/,config,corrupted decision)
+
+# READ_REG checks its index without bit 8
+s512_fault_range_low: s512_sources
+	$(call s512_fault,range_low,cfg_unit.sv,s/OP_READ_REG:    in_range = index <= HANDLE_BITS'(4)/OP_READ_REG:    in_range = index[7:0] <= 8'd4/,config,expected status 03)
+
+# request bit 0 never taken as index bit 8
+s512_fault_index_high: s512_sources
+	$(call s512_fault,index_high,cfg_unit.sv,s/index_high <= cfg_in_data\[0\];/index_high <= 1'b0;/,config,corrupted decision)
+
+# hash A's 9-bit parts taken one bit higher
+s512_fault_hash_a_high: s512_sources
+	$(call s512_fault,hash_a_high,ident.sv,s/sum = sum ^ wide\[HANDLE_BITS\*i +: HANDLE_BITS\];/sum = sum ^ wide[HANDLE_BITS*i + 1 +: HANDLE_BITS];/,workload,corrupted decision)
+
+# hash B's parts rotated one place too far
+s512_fault_hash_b_high: s512_sources
+	$(call s512_fault,hash_b_high,ident.sv,s/(part << (i % HANDLE_BITS))/(part << ((i + 1) % HANDLE_BITS))/,workload,corrupted decision)
+
+# WRITE_MASK checks its index without bit 8
+s512_fault_mask_range: s512_sources
+	$(call s512_fault,mask_range,cfg_unit.sv,s/in_range   = index < HANDLE_BITS'(P)/in_range   = index[7:0] < 8'(P)/,config,expected status 03)
