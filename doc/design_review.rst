@@ -788,3 +788,105 @@ layout; the final layout's are sign-off's and the run record's.
        planted faults are caught.
      - ``make scan_shift``, ``make scan_shift_fault`` (own checks)
 
+
+512-stream derivative review
+----------------------------
+
+The derivative doubles the stream table (interface document, 512-stream
+derivative). Its trial (Layout runs, run 20) decided how the 512x64 read
+meets the period, and its row stands first. The derivative then went to a
+reader who had no part in it, with the requirements, the plan's
+derivative section and its rows on the early clocks, the sweep and the
+floorplan, the RTL patch, the trial and the choice of early clocks, on the
+routed trial layout of commit 73f7186, before the first full pass was
+taken. The reader worked handles 255 against 256 and 511 against 255 in
+consecutive slots (simulation of a widened copy of the update engine's unit
+bench), configuration writes to an entry while a frame hits it (argument
+from the RTL with the unit benches), the sweep at the tick floor with 512
+recovering entries, arrivals at full rate and configuration back to back
+(simulation of the sweep, configuration unit and update engine together,
+and with the released floor planted), a port reset and a clock stop during
+an INSTALL (argument from the RTL only, as no top-level bench of the
+derivative ran then), scan shift and hold at the fast corner around the
+six early memories (timing on the routed layout, one corner and mode per
+session, and the scan shift simulation), and a full table with placement
+of structured stream sets (a placement script on the RTL's hash functions).
+The reader did not run the sign-off command, the top-level bench,
+equivalence at 256 streams, power or IR drop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - ST-1
+     - The 512x64 read: 6.81 ns from the clock with the 5% derate and about
+       0.28 ns of setup against 6.93 ns. With every clock ideal the placed
+       trial failed all 368 read endpoints of the six memories by up to
+       0.157 ns.
+     - serious
+     - Early clocks on the six 512x64 memories, planned at 0.45 ns in the
+       trial and 0.50 ns in the first full pass, delivered by the tree and
+       trimmed by one buffer where the tree gives more than 0.03 ns too
+       much. Routed (run 21): advance 0.429 to 0.484 ns, reads at least
+       +0.134 ns, core skew 0.563 ns over every register and SRAM clock pin
+       (0.6 ns allowed), hold into the memories +0.284 ns at the slow
+       corner. Banked 256x64 memories were not taken: six more macros,
+       about 0.22 mm2, 384 capture registers and a select after them.
+     - ``make s512_check_clocks``, ``make s512_macro_clocks``, sign-off
+       ``slack`` and ``clocks``
+   * - SV-1
+     - Full table: the ninth hash bit took one bit of each byte on a
+       diagonal, a copy of a bit of the byte fold for keys that differ
+       within one byte and the next. 512 streams keyed by VLAN IDs 0 to 511
+       took 256 hash A values, and only 256 of them placed.
+     - serious
+     - A first fix, the parity of the even bytes for hash A and of the odd
+       bytes for hash B, placed aligned runs in full but as few as 384 of
+       512 consecutive values that start off a multiple of 512. Both
+       hashes now fold the key in 9-bit parts (the released hashes with
+       parts as wide as a handle), which gives 512 hash A values for any
+       nine consecutive key bits. Still equal to release 1.4 at 256 streams.
+     - ``ident_place_tb`` (fault: the diagonal bit), ``ident_hash_tb``,
+       ``make s512_equivalence_256``
+   * - SV-2
+     - No top-level simulation of the derivative could run: the simulation
+       had no 512x64 model, the model was the 256-stream one and no bench
+       patch existed yet.
+     - moderate
+     - The memory models follow the design's macro list; ``s512/model.patch``
+       and ``s512/tb.patch`` take the stream count from the design's
+       handle.
+     - ``make s512_sim``, sign-off ``bench`` on ``frer_s512``
+   * - SV-3
+     - The scan shift check's memory models were release 1.4's, so it could
+       not run on the derivative's netlist.
+     - moderate
+     - The models follow the design's macro list; scan shift, its planted
+       faults and the scan hold report are among the derivative's own
+       checks (12 chains pass).
+     - ``make s512_signoff_own``
+   * - SV-4
+     - Core skew left 41 ps under 0.6 ns, most of it uneven delivery of the
+       advance (0.365 to 0.492 ns). With spare cells the next layout read
+       0.643 ns.
+     - moderate
+     - The trim buffer at an early memory's clock pin (ST-1): 0.563 ns.
+     - ``make s512_check_clocks`` after every layout
+   * - SV-5
+     - The derivative's unit benches left out the update engine, whose
+       forward compare the patch widens to nine bits.
+     - minor
+     - ``rmw_engine_tb`` at 512 handles with handles 0, 255, 256 and 511 in
+       consecutive slots.
+     - ``make s512_unit_fault`` (fault: the compare cut to bits 7:0)
+   * - SV-6
+     - Documents: the settings quoted tree-stage estimates as results, and
+       the hash formulas listed key bits that are always 0.
+     - minor
+     - Corrected with the hash change.
+     - this review

@@ -70,11 +70,12 @@ s512_equivalence_256_fault: s512_rtl256
 
 # SIGN-OFF OF THE FIRST FULL PASS
 # The sign-off command on the derivative's final layout in both modes, the
-# worst paths, and release 1.5's own checks pointed at the derivative, with
-# the core skew bound of 0.6 ns over every register and SRAM clock pin. The
-# cell bound is the planned 33,000 plus about 15%.
+# worst paths, and release 1.5's own checks pointed at the derivative. The
+# clock check bounds core skew by the 0.6 ns of every domain, over every
+# register and SRAM clock pin. The cell bound is the planned 33,000 plus
+# about 15%.
 S512_CELL_BOUND = 38000
-S512_CORE_SKEW = 0.6
+
 S512_OWN = s512_check_floorplan s512_test_check_floorplan s512_check_clocks s512_test_check_clocks s512_check_top_metal \
   s512_test_check_top_metal s512_check_views s512_test_check_views scan_shift scan_shift_fault xcheck xcheck_fault \
   r13_check_decap r13_test_check_decap r13_check_cells r13_test_check_cells
@@ -86,7 +87,7 @@ S512_CHECK_VARS = SCAN_NETLIST=$(S512_DIR)/pnr/frer_final.v DESIGN_JSON=$(S512_D
 s512_signoff_own:
 	@pass=0; fail=0; \
 	for step in $(S512_OWN); do \
-	  if CHECK_CLOCKS_CORE_SKEW=$(S512_CORE_SKEW) $(MAKE) --no-print-directory $$step $(S512_CHECK_VARS); then \
+	  if $(MAKE) --no-print-directory $$step $(S512_CHECK_VARS); then \
 	    pass=$$((pass + 1)); echo "s512 own $$step: pass"; \
 	  else fail=$$((fail + 1)); echo "s512 own $$step: FAIL"; fi; \
 	done; \
@@ -104,3 +105,13 @@ s512_signoff_run:
 s512_equivalence: s512_final
 	@$(MAKE) --no-print-directory equivalence DESIGN_JSON=$(S512_DESIGN) SYN_DIR=$(S512_DIR)/syn SYN_MACROS="$(S512_MACROS)" \
 	  EQ_NETLIST=$(S512_DIR)/pnr/frer_final.v EQ_DIR=$(realpath $(BUILD))/s512/eq
+
+# CI
+# The derivative's bench, coverage and mutants under its configuration, and
+# sign-off's early check on its placed layout.
+.PHONY: signoff-s512-bench signoff-s512-early
+signoff-s512-bench: s512_sources
+	signoff run signoff/frer_s512.toml --only $(CI_SIGNOFF_CHECKS) -j $(NPROC) --out $(BUILD)/signoff/frer_s512_bench
+
+signoff-s512-early: s512_place
+	signoff run signoff/frer_s512.toml --early $(S512_DIR)/pnr/4_place.def --out $(BUILD)/signoff/frer_s512_early

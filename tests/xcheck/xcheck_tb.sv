@@ -37,7 +37,7 @@ module xcheck_tb;
   wire        dsc_valid, dsc_hit, dsc_pass;
   wire [1:0]  dsc_port, dsc_tag_op;
   wire [5:0]  dsc_frame;
-  wire [7:0]  dsc_handle;
+  wire [8:0]  dsc_handle;
   wire [15:0] dsc_seq;
   wire        cfg_in_ready, cfg_out_valid, cfg_out_last;
   wire [31:0] cfg_out_data;
@@ -194,17 +194,28 @@ module xcheck_tb;
     requests++;
   endtask
 
-  function automatic logic [31:0] header(logic [7:0] opcode, logic [7:0] index);
-    return {opcode, 8'(requests), index, 8'h00};
+  // The stream count follows the design's handle, 8 or 9 bits. A 9-bit
+  // index takes bit 8 from header bit 0.
+  function automatic int handle_bits();
+    frer_pkg::dsc_t dsc;
+    return $bits(dsc.handle);
+  endfunction
+
+  localparam int HANDLE_BITS = handle_bits();
+
+  function automatic logic [31:0] header(logic [7:0] opcode, logic [8:0] index);
+    return {opcode, 8'(requests), index[7:0], 7'h00, index[8]};
   endfunction
 
   // One stream keyed on the destination address alone, in profile 0.
   localparam logic [47:0] STREAM_DA = 48'h02_00_5E_10_20_31;
   localparam logic [47:0] OTHER_DA  = 48'h02_00_5E_77_66_55;
 
-  function automatic logic [7:0] hash_a(logic [255:0] key);
-    logic [7:0] hash = '0;
-    for (int index = 0; index < 32; index++) hash ^= key[8 * index +: 8];
+  // Hash A folds the key in parts as wide as a handle.
+  function automatic logic [8:0] hash_a(logic [255:0] key);
+    logic [260:0] wide = 261'(key);
+    logic [8:0]   hash = '0;
+    for (int index = 0; index < 261 / HANDLE_BITS; index++) hash ^= 9'(wide[HANDLE_BITS * index +: HANDLE_BITS]);
     return hash;
   endfunction
 
