@@ -52,7 +52,9 @@ signoff-early:
 # mutants stand for both in CI; release 1.3's own run is in the release run
 # (signoff-all). Release 1.5 runs the same RTL at 6.25 ns, with its own
 # synthesis, placement and equivalence. The 512-stream derivative adds its
-# synthesis and the proof at 256 streams. CI keeps to 25 minutes.
+# bench, coverage and mutants, its unit benches with their faults, its
+# synthesis, the proof at 256 streams with its fault, and sign-off's early
+# check on its placed layout. CI keeps to 25 minutes.
 #
 # The steps run in four lanes side by side, each lane in order. A lane keeps
 # to the build folders of its own releases, and every release's sources are
@@ -64,7 +66,8 @@ CI_LANE_2 = signoff-eco-bench signoff-eco2-bench signoff-eco3-bench eco2_unit ec
   eco3_unit_fault r13_place r13_check_floorplan
 CI_LANE_3 = signoff-g160-bench g160_same_rtl g160_same_rtl_fault g160_unit g160_unit_fault g160_place \
   g160_place_equivalence
-CI_LANE_4 = s512_unit s512_unit_fault s512_synth s512_equivalence_256 s512_equivalence_256_fault
+CI_LANE_4 = signoff-s512-bench s512_unit s512_unit_fault s512_synth s512_equivalence_256 s512_equivalence_256_fault \
+  signoff-s512-early
 CI_STEPS = $(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3) $(CI_LANE_4)
 CI_NPROC = 4
 

@@ -176,6 +176,89 @@ each (120 and 119) besides order, loss and credit (design review GR-5).
        high, else a cycle late; only the toggling phase catches it (118
        pops from empty against 119)
 
+512-stream derivative
+---------------------
+
+The derivative's bench is release 1.4's locked bench with
+``s512/tb.patch`` on top, and its reference model the released model with
+``s512/model.patch``. Both take the stream count from the width of the
+design's descriptor handle, so the same sources run the derivative at 512
+streams, its RTL with ``STREAMS`` at 256 (``make s512_sim_256``) and
+release 1.4's RTL. The model's hashes fold the key in parts as wide as a
+handle, its request index takes bit 8 from header bit 0, and its tick
+floor and sweep bound are 8 cycles a stream. The tick bounds and drains of
+the bench follow the floor (2,048 and 4,200 cycles at 256 streams, 4,096
+and 8,400 at 512).
+
+- ``workload`` installs a profile 0 stream at every free handle, aimed
+  through hash A on even handles and hash B on odd ones by the low nine DA
+  bits, sends a frame of every stream and prints ``FIGURE streams_hit``.
+  Throughput is still measured in the saturated phase.
+- ``recovery`` ends at the tick floor: every entry recovers and gets rogue
+  frames only, with ``RESET_TICKS`` at 0, the ports at line rate,
+  ``dsc_ready`` stalling and opening so that decisions run at the full rate,
+  and READ_STREAM requests back to back. ``TICK_PERIOD`` is written with
+  the floor, after five ticks with half the floor (which acts as the
+  floor), and after ten ticks with 0xFFFFFF, and every entry's timer must
+  show the ticks between those writes (``FIGURE floor_ticks``).
+- ``config`` adds the bank boundary: streams at handles 255, 256 and 511 in
+  consecutive decision slots in every order, each installed, removed,
+  reinstalled, written and read while frames of the other two are decided,
+  with the sweep at the floor, and requests with header bit 0 set to
+  WRITE_MASK, WRITE_REG and READ_REG, which must give status 0x03.
+- ``headers`` replays the directed cases. An entry that a case installs at
+  a byte-fold index goes to the 9-bit hash of the same kind, and the case's
+  later uses of that handle follow it. The overlap case is not run at 512
+  streams, because it rests on one index that the 256-stream part's hash A
+  of a frame and another stream's install share.
+- Two faults of the locked bench's commit planning, which made release 1.5
+  fail 6 of 280 runs (``g160-seed-sweep``), are corrected in their own
+  blocks, with a third that the new checks found:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - fault
+     - cause
+     - fix
+     - covering check
+   * - commits planned on the port edge nearest a cycle's middle (seeds 4,
+       13, 22, 36 at 6.25 ns)
+     - a port edge can lie 4 ns from the planned cycle's middle, more than
+       half a 6.25 ns period, so two ports planned a cycle apart commit in
+       the other order
+     - a running port commits only on an edge at least a sixteenth of a
+       period inside its cycle, or moves to the nearest cycle that has one,
+       keeping the plan's order
+     - a send whose edge lies outside its planned cycle fails the run, and
+       the checks look each key up in its planned cycle
+   * - ``cycle_at()`` rounding (seeds 15, 39)
+     - an edge less than 1 ps before a core edge was given the earlier cycle
+     - edges counted on the 1 ps grid, an edge on a core edge in the later
+       cycle
+     - every planned commit is compared with the cycle it commits in
+   * - sends due before their plan began (about 100 a run at 6.25 ns)
+     - a plan started 220 core cycles ahead, less than a send's lead
+     - the plan starts two cycles before its first send
+     - a send more than 0.5 ns late fails the run
+
+Ten planted faults in the derivative's changed lines (``make
+s512_bench_faults``) must each fail one run with its message: the tick
+floor at 2,048, a tick only at an equal count, a pass ending at handle 255,
+``dsc_handle`` bit 8 held at 0, an 8-bit forward compare, READ_REG and
+WRITE_MASK ranges without bit 8, header bit 0 not taken, and either hash's
+parts misplaced. Sign-off draws its mutants over the whole design and has
+no key that points them at chosen lines, so these faults stand for a draw
+over the changed logic.
+
+Seven unit benches cover the changed units (``make s512_unit``, each with a
+planted fault in ``make s512_unit_fault``): the hashes and candidate
+addresses, table placement of 512 consecutive VLAN IDs, MAC and IPv4
+addresses and port numbers, the valid and recover flops, the update engine
+at 512 handles with handles 0, 255, 256 and 511 in consecutive slots, the
+sweep's order and bound, the tick floor, and the configuration index.
+
 Known gaps
 ----------
 

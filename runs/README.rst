@@ -204,6 +204,15 @@ sign-off's own slacks. Run 00 records the cell count that set the profile count.
      - 158, 217
      - 0
      - 680,946
+   * - 21 512-stream first pass
+     - the 512-stream derivative, commit 7740c0c
+     - final layout, GDS, views, sign-off in both modes, own checks
+     - +0.128
+     - 0
+     - +0.099
+     - 158, 375
+     - 0
+     - 701,293
 
 Release 1.0 is commit 933a400, built and signed off in run 11 (SIGNOFF
 PASS, all twelve own checks passed). The RTL is frozen at commit 9d1a4ea.

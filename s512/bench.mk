@@ -74,3 +74,19 @@ s512_fault_hash_b_high: s512_sources
 # WRITE_MASK checks its index without bit 8
 s512_fault_mask_range: s512_sources
 	$(call s512_fault,mask_range,cfg_unit.sv,s/in_range   = index < HANDLE_BITS'(P)/in_range   = index[7:0] < 8'(P)/,config,expected status 03)
+
+# RELEASE 1.5 ON THE CORRECTED BENCH
+# Release 1.4's RTL at 6.25 ns, as release 1.5 runs it, with the model and
+# bench of s512/model.patch and s512/tb.patch in place of the locked ones,
+# at seeds 1 to 40: the evidence for the planning corrections. Release
+# 1.5's own bench and files stay as they are.
+G160_FIXED_DIR = $(BUILD)/s512/g160_fixed
+.PHONY: s512_g160_fixed_seeds
+s512_g160_fixed_seeds: eco3_sources
+	@rm -rf $(G160_FIXED_DIR) && mkdir -p $(G160_FIXED_DIR)/src/model
+	@cp -r $(BUILD)/eco3/src/rtl $(BUILD)/eco3/src/tb $(G160_FIXED_DIR)/src/
+	@cp model/frer_model_pkg.sv $(G160_FIXED_DIR)/src/model/
+	@for patch in s512/model.patch s512/tb.patch; do patch -p1 -s -d $(G160_FIXED_DIR)/src < $$patch || exit 1; done
+	sed 's#build/g160/src/#$(G160_FIXED_DIR)/src/#; s#"model/frer_model_pkg.sv"#"$(G160_FIXED_DIR)/src/model/frer_model_pkg.sv"#' \
+	  g160/design.json > $(G160_FIXED_DIR)/design.json
+	@$(MAKE) --no-print-directory sim_seeds DESIGN_JSON=$(G160_FIXED_DIR)/design.json SIM_DIR=$(G160_FIXED_DIR)/sim
