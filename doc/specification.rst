@@ -432,24 +432,28 @@ layout's clock slew and load, 6.81 ns with the 5% derate. With about
 7.143 - 0.214 = 6.93 ns before any wire. A second cycle for the read is not
 open, because the stream table is read every cycle and the read-modify-write
 slot reads and writes the state macros within two cycles. The six 512x64
-macros therefore get their clocks early by a planned advance of 0.45 ns.
+macros therefore get their clocks early by a planned advance of 0.50 ns.
 
 - Placement times the advance as clock latency on their ``A_CLK`` pins
   (``constraints/layout.sdc``, only before the tree is built).
-- The tree builder delivers it as skew on those leaves. The capture
-  registers stay on plain leaves, so the read gains the whole advance.
+- The tree builder delivers it as skew on those leaves, and a memory that
+  it delivers more than 0.03 ns early gets one buffer at its clock pin.
+  The capture registers stay on plain leaves, so the read gains the whole
+  advance.
 - The advance is bounded below by the read's +0.10 ns setup goal and above
   by the core skew limit of 0.6 ns, which counts every register and SRAM
-  clock pin. At the slow corner the window on the routed trial was 0.342 to
-  0.533 ns and the six macros got 0.365 to 0.492 ns (run 20).
+  clock pin. At the slow corner the window on the first full pass was
+  0.395 to 0.521 ns and the six macros got 0.429 to 0.484 ns, with core
+  skew at 0.563 ns (run 21).
 - Paths into the macros have over 3.6 ns of setup slack and lose the
   advance. Their hold gains it.
 
 Banked 256x64 memories (two per memory, selected by handle bit 8) were the
 other way. They keep the 5.22 ns read and the released tree, at the cost of
 six more macros, about 0.22 mm2 of macro area and 384 capture registers.
-The trial met timing with the advance, so the banks were not taken (design
-review, 512-stream derivative review).
+The trial and the first full pass met timing with the advance, so the
+banks were not taken (design review, 512-stream derivative review, ST-1).
+The outline below is the RTL freeze's (run 21).
 
 Floorplan
 ~~~~~~~~~
@@ -468,8 +472,8 @@ part's edges and port order, with ``dsc_handle[8]`` on the east edge.
    * - figure
      - value
    * - core
-     - 1,614.24 x 2,101.68 um, 3.393 mm2
+     - 1,614.72 x 2,101.68 um, 3.3937 mm2
    * - die (core and the ring margin, 20.16 um east and west, 22.68 um north and south)
-     - 1,654.56 x 2,147.04 um, 3.552 mm2
+     - 1,655.04 x 2,147.04 um, 3.5534 mm2
    * - utilization at the floorplan
-     - 52.9% (508,890 um2 of cells and 1,285,681 um2 of macros)
+     - 52.9% (510,322 um2 of cells and 1,285,681 um2 of macros)
