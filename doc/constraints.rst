@@ -148,7 +148,7 @@ Early SRAM clocks
 -----------------
 
 A layout whose settings plan early clocks for the SRAMs of one master
-(the 512-stream derivative's six 512x64 macros, 0.45 ns) gets that advance
+(the 512-stream derivative's six 512x64 macros, 0.50 ns) gets that advance
 from ``layout.sdc`` as negative clock latency on their ``A_CLK`` pins
 while the clocks are ideal. Once the tree is built the latency is removed,
 since the tree itself then delivers the advance. The releases plan none, so

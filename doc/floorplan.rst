@@ -461,14 +461,14 @@ The outline follows the same sum as the release's.
 
    * - quantity
      - value
-   * - standard-cell area (synthesized, 25,419 cells)
-     - 508,890 um2
+   * - standard-cell area (synthesis of the RTL freeze, 25,546 cells)
+     - 510,322 um2
    * - macro area (ten macros)
      - 1,285,681 um2
    * - core
-     - 1,614.24 x 2,101.68 um, 3.393 mm2
+     - 1,614.72 x 2,101.68 um, 3.3937 mm2
    * - die (20.16 and 22.68 um margins)
-     - 1,654.56 x 2,147.04 um, 3.552 mm2
+     - 1,655.04 x 2,147.04 um, 3.5534 mm2
    * - utilization at the floorplan
      - 52.9%
 
