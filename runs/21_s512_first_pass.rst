@@ -166,8 +166,35 @@ placed its stream by the 8-bit hash and saw no hit, and now takes the hash
 and index of the design's handle width. The view check found two reset
 inputs outside 2% of their period (below), which stays open.
 
-The second sign-off run, with the derivative's bench, is recorded below
-(Run 21b).
+Run 21b: with the derivative's bench
+------------------------------------
+
+``make s512_signoff_run NPROC=8 SIGNOFF_FLAGS=--record`` on the same layout
+at commit 052ced8, with the derivative's bench and model:
+
+.. code-block:: text
+
+   SIGNOFF FAIL frer_s512 (not signed off): 28 passed; failed: goals; not applicable: frozen,
+     rebuilt, levels, faults, record
+   FAIL  goals        17 of 19 items passed
+         fail bench_restart_latency_max_cycles: 45 (at most 40)
+   PASS  bench        14 of 14 items passed
+   PASS  coverage     lines 99.793 % (966 of 968), branches 99.782 % (457 of 458)
+   PASS  mutants      29 of 30 caught, control 19 of 20
+   PASS  power        23.1 mW on the run test=workload, corner typ_1p20V_25C
+   PASS  ir           0.134 % on VDD, 0.067 % on VSS
+
+The one failing goal is the workload's restart latency at seed 1 (45
+cycles, ``s512-restart-latency`` in ``signoff/pending``): restart keys
+that commit in a burst, the limit of the 8-cycle decision interval that
+``restart-collision`` lists. The bench's figures at seed 1 are
+``streams_hit`` 512, 17.50 Mframes/s, latency 38, collision worst 38,
+three 51, alone 30, old key 30, reset again 37 and 30, own run 67, no lost,
+spurious or corrupted decision, and 10 ticks counted at the floor. Seeds 1
+to 40 pass 280 of 280 runs (``make s512_sim_seeds``). The uncovered line and
+branch are the sweep's kept tick, which no load reaches at the floor, as in
+release 1.4. The record check wrote the derivative's first 34 rows to
+``runs/signoff.csv``.
 
 RTL freeze
 ----------

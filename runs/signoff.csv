@@ -178,3 +178,37 @@ frer_r13,setup_slack_ns,0.295232
 frer_r13,synth_cells,21976
 frer_r13,timed_endpoints,31686
 frer_r13,wire_length_um,2.51458e+06
+frer_s512,bench_collision_alone_worst_cycles,30
+frer_s512,bench_collision_old_key_first_frame_cycles,30
+frer_s512,bench_collision_own_run_first_frame_cycles,67
+frer_s512,bench_collision_reset_again_cycles,37
+frer_s512,bench_collision_reset_again_next_cycles,30
+frer_s512,bench_collision_stopped_again_worst_cycles,51
+frer_s512,bench_collision_three_worst_cycles,51
+frer_s512,bench_collision_worst_cycles,38
+frer_s512,bench_corrupted_decisions,0
+frer_s512,bench_decision_interval_cycles,8
+frer_s512,bench_floor_ticks,10
+frer_s512,bench_latency_max_cycles,38
+frer_s512,bench_lost_decisions,0
+frer_s512,bench_mframes_per_s,17.5
+frer_s512,bench_port_stops_min,26
+frer_s512,bench_profiles,4
+frer_s512,bench_restart_latency_at_install_cycles,30
+frer_s512,bench_restart_latency_max_cycles,45
+frer_s512,bench_spurious_decisions,0
+frer_s512,bench_streams_hit,512
+frer_s512,cell_area_um2,701293
+frer_s512,core_area_um2,3.39362e+06
+frer_s512,die_area_um2,3.55344e+06
+frer_s512,excepted_endpoints,6628
+frer_s512,exceptions,20
+frer_s512,hold_slack_ns,0.099168
+frer_s512,interval_per_profile,2
+frer_s512,max_delays_ns,23.143
+frer_s512,period_ns,7.143
+frer_s512,power_mw,23.0979
+frer_s512,setup_slack_ns,0.128407
+frer_s512,synth_cells,25536
+frer_s512,timed_endpoints,34889
+frer_s512,wire_length_um,2.84725e+06
