@@ -70,7 +70,8 @@ scan_shift_fault:
 XCHECK_RTL ?= $(shell jq -r '.files[]' $(DESIGN_JSON) 2>/dev/null)
 XCHECK_NETLIST ?= $(BUILD)/syn/frer.v
 XCHECK_DIR = $(CHECK_DIR)/xcheck
-XCHECK_BENCH = --top xcheck_tb $(CHECK_CELLS) $(CHECK_SRAMS)
+XCHECK_DEFINES ?=
+XCHECK_BENCH = --top xcheck_tb $(XCHECK_DEFINES) $(CHECK_CELLS) $(CHECK_SRAMS)
 
 xcheck: xcheck_rtl xcheck_netlist
 
