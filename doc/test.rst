@@ -265,6 +265,17 @@ Known gaps
 These are weaknesses of the tests as they stand, found by reasoning or by
 the mutant runs:
 
+- At 512 streams the overlap directed case is not run (512-stream
+  derivative), and no top-level run places a field's consecutive values
+  that start off a multiple of 512; the unit bench ``ident_place_tb``
+  places aligned runs only.
+- The derivative's workload run reaches 45 cycles of restart latency at
+  seed 1 and 43 and 42 at seeds 24 and 36 (``s512-restart-latency``); the
+  bench holds a key of a burst to 40 + 8 (n - 2), so those runs pass while
+  the sign-off goal fails.
+- The sweep's kept tick (a tick while a pass runs) is reached by no
+  top-level run at the derivative's floor either, only by the unit bench
+  ``timeout_sweep_tb`` with grants 8 cycles late.
 - When a sweep tick lands cannot be seen at the ports, so the timer field
   is left out of state comparisons while the sweep runs under traffic, and
   timeouts are judged against bounds rather than an exact tick.

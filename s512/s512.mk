@@ -81,7 +81,8 @@ S512_OWN = s512_check_floorplan s512_test_check_floorplan s512_check_clocks s512
   r13_check_decap r13_test_check_decap r13_check_cells r13_test_check_cells
 S512_CHECK_VARS = SCAN_NETLIST=$(S512_DIR)/pnr/frer_final.v DESIGN_JSON=$(S512_DESIGN) SYN_DIR=$(S512_DIR)/syn \
   SYN_MACROS="$(S512_MACROS)" XCHECK_NETLIST=$(S512_DIR)/pnr/frer_final.v CHECK_DIR=$(S512_DIR)/simcheck \
-  R13_PNR=$(S512_DIR)/pnr R13_CELL_BOUND=$(S512_CELL_BOUND) R13_MACROS="$(S512_MACROS)"
+  R13_PNR=$(S512_DIR)/pnr R13_CELL_BOUND=$(S512_CELL_BOUND) R13_MACROS="$(S512_MACROS)" \
+  XCHECK_DEFINES=+define+XCHECK_HANDLE_BITS=9
 
 .PHONY: s512_signoff_own s512_signoff_run s512_equivalence
 s512_signoff_own:

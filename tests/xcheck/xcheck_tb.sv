@@ -3,6 +3,14 @@
 
 module xcheck_tb;
 
+  // Handle width of the design: 8 for the 256-stream part, 9 for the
+  // 512-stream derivative, given as XCHECK_HANDLE_BITS.
+`ifdef XCHECK_HANDLE_BITS
+  localparam int HANDLE_BITS = `XCHECK_HANDLE_BITS;
+`else
+  localparam int HANDLE_BITS = 8;
+`endif
+
   // CLOCKS
   // The port clocks sit apart within the 100 ppm allowed around 125 MHz, so
   // the five domains drift against each other as they do in the system.
@@ -37,7 +45,7 @@ module xcheck_tb;
   wire        dsc_valid, dsc_hit, dsc_pass;
   wire [1:0]  dsc_port, dsc_tag_op;
   wire [5:0]  dsc_frame;
-  wire [8:0]  dsc_handle;
+  wire [HANDLE_BITS-1:0] dsc_handle;
   wire [15:0] dsc_seq;
   wire        cfg_in_ready, cfg_out_valid, cfg_out_last;
   wire [31:0] cfg_out_data;
@@ -194,14 +202,7 @@ module xcheck_tb;
     requests++;
   endtask
 
-  // The stream count follows the design's handle, 8 or 9 bits. A 9-bit
-  // index takes bit 8 from header bit 0.
-  function automatic int handle_bits();
-    frer_pkg::dsc_t dsc;
-    return $bits(dsc.handle);
-  endfunction
-
-  localparam int HANDLE_BITS = handle_bits();
+  // A 9-bit index takes bit 8 from header bit 0.
 
   function automatic logic [31:0] header(logic [7:0] opcode, logic [8:0] index);
     return {opcode, 8'(requests), index[7:0], 7'h00, index[8]};
