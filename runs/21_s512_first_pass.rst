@@ -196,6 +196,13 @@ branch are the sweep's kept tick, which no load reaches at the floor, as in
 release 1.4. The record check wrote the derivative's first 34 rows to
 ``runs/signoff.csv``.
 
+Release 1.5's own checks passed 14 of 16. The view check failed as in run
+21 (``s512-views``). The four-state check failed on the netlist: its bench
+now read the handle width from the RTL's package, which a netlist does not
+have. The width is now given to the bench (``XCHECK_HANDLE_BITS``), and the
+check passes on the derivative's RTL and final netlist, and on release
+1.4's as before.
+
 RTL freeze
 ----------
 

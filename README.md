@@ -10,6 +10,83 @@ time, about 22,000 synthesized cells and ten SRAM macros.
 
 <img src="doc/images/frer_small.png" width="240" alt="routed layout of frer, release 1.3: the SRAM stack on the east edge, the logic strip to its west">
 
+## 512-stream derivative (in progress)
+
+The derivative, `frer_s512`, is release 1.4's function with a 512-entry
+stream table at 140 MHz, for bridges that terminate more streams. It is
+not a drop-in for the 256-stream part: `dsc_handle` has nine bits and the
+outline is larger. Its limits are `signoff/frer_s512.limits.toml`, its
+sign-off configuration `signoff/frer_s512.toml`, and it builds in
+`build/s512` with the `s512_*` targets (`s512/s512.mk`, `s512/layout.mk`,
+`s512/bench.mk`), adding nothing to the released parts' builds.
+
+- RTL: `s512/rtl.patch` after release 1.4's patches. The stream count is
+  the package parameter `STREAMS` (256 or 512); the hashes fold the key in
+  parts as wide as a handle, index bit 8 of a request is header bit 0, the
+  tick floor and the sweep's bound are 8 cycles a stream, and each memory
+  type has its wrapper. At 256 streams the patched RTL is proved equal to
+  release 1.4's (`make s512_equivalence_256`, with a planted fault that
+  must fail). The interface document's section "512-stream derivative"
+  gives every difference.
+- Memories: the stream table, state and counters are six
+  RM_IHPSG13_1P_512x64 macros, whose read misses the period by about
+  0.16 ns before any wire. The tree gives them their clocks early by a
+  planned 0.50 ns, trimmed per memory (runs 20 and 21, design review ST-1);
+  banked 256x64 memories were not needed.
+- Floorplan: two macro groups by the data flow, the six 512x64 on the east
+  edge and the key buffers as two pairs on the south edge (floorplan note,
+  512-stream derivative).
+- Bench: `s512/tb.patch` and `s512/model.patch` take the stream count from
+  the design; the sustained run installs and hits all 512 entries, a case
+  at the tick floor counts the ticks, and handles 255, 256 and 511 meet in
+  consecutive slots and across configuration writes (test document,
+  512-stream derivative).
+
+RTL freeze: the derivative's RTL is frozen at commit 052ced8. Its outline
+from the floorplan script on that synthesis, at 53% and 1.3:1: core
+1,614.72 x 2,101.68 um (3.3937 mm2), die 1,655.04 x 2,147.04 um
+(3.5534 mm2), 52.9% utilization.
+
+First full pass (run 21, layout of commit 7740c0c, whose RTL and layout
+files equal the freeze's): scan chains, the tree with the early clocks,
+routing with 1,027 pF of decap placed before detailed routing, release
+1.5's spare scheme (1,288 spare cells), fill, GDS and views; 35,247
+standard cells. Sign-off's figures: setup +0.128 ns (functional, slow),
++1.933 ns (shift, slow); hold +0.099 ns (functional, fast), +0.103 ns
+(shift, fast); core skew 0.563 ns over every register and SRAM clock pin;
+DRC 0 and LVS clean; 23.1 mW. With release 1.4's bench, which places
+streams by the 8-bit hashes, sign-off failed the bench and every check
+that needs it (run 21). With the derivative's bench (run 21b, commit
+052ced8): SIGNOFF FAIL, 28 checks passed and one failed, the goals, on the
+workload's restart latency of 45 cycles at seed 1 (40 allowed); bench,
+coverage (99.79% of lines), mutants (29 of 30, 19 of 20), gate-level
+simulation, power and IR drop passed, and `streams_hit` is 512. Release
+1.5's own checks on the derivative passed 14 of 16 in that run: the view
+check fails on two reset inputs (`s512-views`), and the four-state check
+failed on its own bench, which read the handle width from the RTL's
+package that a netlist does not have; with the width given to the bench it
+passes on the derivative's final netlist and RTL. The derivative is not
+signed off.
+
+Closed for the derivative: the RTL with its proof at 256 streams, the
+bench with `streams_hit` 512 and every locked bench goal but the restart
+latency at seed 1, seeds 1 to 40 (280 of 280), seven unit benches with
+their faults, the macro clock choice, the review's findings (SV-1 to
+SV-6), the first full pass and the RTL freeze.
+
+Open for the derivative:
+
+- `s512-restart-latency` in `signoff/pending`: the workload run reaches 45
+  cycles of restart latency at seed 1 (40 allowed), from restart keys that
+  commit in a burst, the limit listed as `restart-collision`.
+- `s512-views`: the timing view of two reset inputs differs from the
+  routed netlist by up to 0.189 ns, over 2% of their period.
+- Core skew is 0.563 ns of the 0.6 ns allowed at the slow corner.
+- The overlap directed case is not run at 512 streams, and consecutive
+  values of a field that do not start at a multiple of 512 may leave a
+  stream unplaced (interface document, Hashes).
+- Closure and the release follow; the die area joins the locked limits.
+
 ## Release 1.5
 
 Release 1.5 is a 160 MHz grade of release 1.4: the same RTL, bench and
@@ -209,9 +286,12 @@ restart limit's planted fault, synthesis, the layout through placement,
 the floorplan and scan check with its planted faults, the equivalence
 check of the placed scan netlist against the RTL, sign-off's early check
 on the placed layout, release 1.3's synthesis and placement with the
-floorplan check, and release 1.5's comparison of its sources with release
+floorplan check, release 1.5's comparison of its sources with release
 1.4's (with a planted change), synthesis, placement and placed
-equivalence.
+equivalence, and the 512-stream derivative's bench, coverage and mutants,
+unit benches with their planted faults, synthesis, proof at 256 streams
+with its planted fault, and sign-off's early check on its placed layout.
+The steps run in four lanes side by side.
 
 Other targets:
 
@@ -234,6 +314,11 @@ Other targets:
 | `make eco_sim`, `make eco_sim_seeds`; `make eco2_sim`, `make eco2_sim_seeds` | release 1.1's or 1.2's patched RTL and bench, at seed 1 or at seeds 1 to 40 |
 | `make eco_final`, `make eco_equivalence`; `make eco2_final`, `make eco2_equivalence` | an ECO's layout, and its netlist proved equal to its patched RTL |
 | `make eco2_unit`, `make eco2_unit_fault` | unit testbenches of the units that releases 1.1 and 1.2 patch |
+| `make s512_sim`, `make s512_sim_seeds`, `make s512_sim_256`, `make s512_bench_faults` | the derivative's bench at seed 1 or seeds 1 to 40, on its RTL at 256 streams, and ten planted RTL faults it must catch |
+| `make s512_unit`, `make s512_unit_fault`, `make s512_equivalence_256`, `make s512_equivalence_256_fault` | the derivative's unit benches and their faults, and its proof at 256 streams against release 1.4 |
+| `make s512_final`, `make s512_gds`, `make s512_views`, `make s512_signoff_run`, `make s512_equivalence` | the derivative's layout, GDS and views, its sign-off with release 1.5's own checks, and its final netlist against its RTL |
+| `make s512_classes`, `make s512_macro_clocks`, `make s512_place_route`, `make s512_ideal_classes` | path classes (`S512_CLASS_STAGE`), the early SRAM clocks per corner (`S512_CLOCK_STAGE`), the placement's global route, and the trial with every clock ideal |
+| `make s512_g160_fixed_seeds` | release 1.5 at 6.25 ns on the derivative's corrected bench, seeds 1 to 40 |
 | `make model` | the four protocol model runs (outside CI, needs the `rumur` package) |
 
 ## Documents
