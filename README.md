@@ -72,7 +72,9 @@ Closed for the derivative: the RTL with its proof at 256 streams, the
 bench with `streams_hit` 512 and every locked bench goal but the restart
 latency at seed 1, seeds 1 to 40 (280 of 280), seven unit benches with
 their faults, the macro clock choice, the review's findings (SV-1 to
-SV-6), the first full pass and the RTL freeze.
+SV-6), the first full pass and the RTL freeze. The released parts' six
+layouts rebuilt from a clean checkout of commit 7740c0c to run 19's final
+DEFs; their sign-offs were not run again.
 
 Open for the derivative:
 
