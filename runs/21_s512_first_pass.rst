@@ -228,8 +228,10 @@ test. The outline, from the floorplan script on the synthesized netlist at
 Open
 ----
 
-- The view check: the timing view of ``core_rst_n`` and ``rx_rst_n1``
-  (recovery into ``rx_clk0`` and ``rx_clk1``) differs from the routed
-  netlist by 0.189 and 0.172 ns, over 2% of 7.999 ns.
+- The view check: the timing view reads the recovery slack of
+  ``core_rst_n`` into ``rx_clk0`` and of ``rx_rst_n1`` into ``rx_clk1``
+  0.189 and 0.172 ns lower than the routed netlist, over 2% of 7.999 ns.
+  The view is pessimistic there, and the other reset inputs differ by 0.094
+  to 0.147 ns.
 - Core skew is 0.563 ns of 0.6 ns at the slow corner.
 - The workload's restart latency (below).

@@ -81,8 +81,9 @@ Open for the derivative:
 - `s512-restart-latency` in `signoff/pending`: the workload run reaches 45
   cycles of restart latency at seed 1 (40 allowed), from restart keys that
   commit in a burst, the limit listed as `restart-collision`.
-- `s512-views`: the timing view of two reset inputs differs from the
-  routed netlist by up to 0.189 ns, over 2% of their period.
+- `s512-views`: the timing view reads the recovery slack of two reset
+  inputs up to 0.189 ns lower than the routed netlist, over 2% of their
+  period.
 - Core skew is 0.563 ns of the 0.6 ns allowed at the slow corner.
 - The overlap directed case is not run at 512 streams, and consecutive
   values of a field that do not start at a multiple of 512 may leave a
