@@ -1,7 +1,7 @@
 # Bourree-FRER, 512-stream derivative, flat block: the specification's limits
 # The same clocks, modes, port budgets, layers and bench targets as the
 # 256-stream part; the stream table and the state and counter memories are
-# 512 entries deep. The outline's die area is added at RTL freeze.
+# 512 entries deep. The outline's die area is the RTL freeze's.
 
 kind = "block"
 kit = "ihp-sg13g2"
@@ -63,6 +63,13 @@ load_ff = 10
 name = ["*"]
 driver = "sg13g2_buf_2"
 load_ff = 10
+
+# OUTLINE
+
+[[goal]]
+figure = "die_area_um2"                # 1.3:1 outline at 53% starting utilization, fixed at RTL freeze (1,655.04 x 2,147.04 um, 3.553 mm2)
+min = 3.48e6
+max = 3.62e6
 
 # THROUGHPUT AND THE STOP/RESTART RUN
 
