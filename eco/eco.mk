@@ -44,6 +44,12 @@ else ifeq ($(ECO),s512)
 ECO_PATCHES = $(sort $(wildcard eco/*.patch)) $(sort $(wildcard eco2/*.patch)) $(sort $(wildcard r13/*.patch)) \
   $(sort $(wildcard eco3/*.patch)) $(sort $(wildcard s512/*.patch))
 ECO_COPY_EXTRA = model/frer_model_pkg.sv
+# A restart latency change goes on top: its RTL as s512/restart/NAME.patch,
+# any bench change as s512/restart/NAME_tb.patch.
+S512_RESTART ?=
+ifneq ($(S512_RESTART),)
+ECO_PATCHES += s512/restart/$(S512_RESTART).patch $(wildcard s512/restart/$(S512_RESTART)_tb.patch)
+endif
 else ifeq ($(ECO),r13)
 # Release 1.3 is no ECO: it lays release 1.2's RTL out afresh (r13/r13.mk)
 # and takes only the sources, simulation and synthesis stages from here.

@@ -23,7 +23,8 @@ $(addprefix s512_,$(S512_SOURCE_STAGES)):
 # change that shows in the first cycles after reset. The generate scopes that
 # choose a memory wrapper (g_stab, g_state) are dropped from the memories'
 # instance names in a copy of each netlist, so that the memories pair by
-# name with release 1.4's; the check compares them at their pins.
+# name with release 1.4's; the check compares them at their pins. A restart
+# latency change (S512_RESTART) changes cycles, so the copy leaves it out.
 S512_PAIR_NAMES = sed -E 's/\\g_(stab|state)\.(u_(stab[0-3]|state|count)\.u_mem )/\\\2/'
 S512_RTL256 = $(S512_DIR)/rtl256
 S512_RTL256_FAULT = $(S512_DIR)/rtl256_fault
@@ -34,6 +35,8 @@ S512_RELEASE_RTL = $(shell jq -r '.files[]' eco3/design.json | tr '\n' ' ')
 s512_rtl256: s512_sources eco3_sources
 	@rm -rf $(S512_RTL256) && mkdir -p $(S512_RTL256)
 	@cp -r $(S512_DIR)/src/rtl $(S512_RTL256)/rtl
+	@if [ -n "$(S512_RESTART)" ]; then \
+	  patch -R -p1 -s -d $(S512_RTL256) < s512/restart/$(S512_RESTART).patch || exit 1; fi
 	sed -i 's/^\(  localparam int STREAMS = \)512;/\1256;/' $(S512_RTL256)/rtl/frer_pkg.sv
 	@test "$$(diff $(S512_DIR)/src/rtl/frer_pkg.sv $(S512_RTL256)/rtl/frer_pkg.sv | grep -c '^>')" = 1 \
 	  || { echo "s512_rtl256: the STREAMS line was not changed exactly once" >&2; exit 1; }
