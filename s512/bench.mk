@@ -90,3 +90,47 @@ s512_g160_fixed_seeds: eco3_sources
 	sed 's#build/g160/src/#$(G160_FIXED_DIR)/src/#; s#"model/frer_model_pkg.sv"#"$(G160_FIXED_DIR)/src/model/frer_model_pkg.sv"#' \
 	  g160/design.json > $(G160_FIXED_DIR)/design.json
 	@$(MAKE) --no-print-directory sim_seeds DESIGN_JSON=$(G160_FIXED_DIR)/design.json SIM_DIR=$(G160_FIXED_DIR)/sim
+
+# RESTART LATENCY OVER SEEDS
+# The workload run's restart latency maximum at seeds 1 to 40, release 1.4
+# on the locked bench beside the derivative on its own, one row a seed.
+RESTART_SEEDS_DIR = $(S512_DIR)/restart_seeds
+RESTART_SEEDS_R14 = $(BUILD)/eco3/sim
+
+.PHONY: s512_restart_seeds
+s512_restart_seeds: eco3_sources s512_sources
+	@$(MAKE) --no-print-directory $(RESTART_SEEDS_R14)/verilator/frer_tb DESIGN_JSON=eco3/design.json SIM_DIR=$(RESTART_SEEDS_R14)
+	@$(MAKE) --no-print-directory $(S512_DIR)/sim/verilator/frer_tb DESIGN_JSON=$(S512_DESIGN) SIM_DIR=$(S512_DIR)/sim \
+	  SYN_MACROS="$(S512_MACROS)"
+	@rm -rf $(RESTART_SEEDS_DIR) && mkdir -p $(RESTART_SEEDS_DIR)
+	@for seed in $$(seq 1 $(SIM_SEEDS)); do \
+	  echo "$(RESTART_SEEDS_R14)/verilator/frer_tb r14 $$seed"; \
+	  echo "$(S512_DIR)/sim/verilator/frer_tb s512 $$seed"; done | \
+	  xargs -P 4 -L 1 sh -c '$$0 +test=workload +seed=$$2 +period_ns=7.143 > $(RESTART_SEEDS_DIR)/$$1.$$2.log 2>&1'
+	@{ echo "seed release_1.4 derivative"; for seed in $$(seq 1 $(SIM_SEEDS)); do \
+	  row="$$seed"; for part in r14 s512; do \
+	    log=$(RESTART_SEEDS_DIR)/$$part.$$seed.log; \
+	    if [ "$$(grep -v '^- ' $$log | tail -1)" != "BENCH PASS" ]; then echo "s512_restart_seeds: $$log did not pass" >&2; exit 1; fi; \
+	    figure=$$(sed -n 's/^FIGURE restart_latency_max_cycles \([0-9]*\)$$/\1/p' $$log); \
+	    [ -n "$$figure" ] || { echo "s512_restart_seeds: no restart figure in $$log" >&2; exit 1; }; \
+	    row="$$row $$figure"; done; echo "$$row"; done; } > $(RESTART_SEEDS_DIR)/table.txt
+	@cat $(RESTART_SEEDS_DIR)/table.txt
+
+# RESTART TRACE
+# The workload run at seed 1 with the bench's trace and a bound core-cycle
+# monitor (tests/s512/restart_trace.sv). The slowest first frame after a
+# restart is traced from the first commit of its burst to its descriptor
+# (tests/s512/restart_trace.py); it must be the bench's own figure.
+RESTART_TRACE_DIR = $(S512_DIR)/restart_trace
+
+.PHONY: s512_restart_trace
+s512_restart_trace: s512_sources
+	@rm -rf $(RESTART_TRACE_DIR) && mkdir -p $(RESTART_TRACE_DIR)
+	jq '.bench.files += ["tests/s512/restart_trace.sv"]' $(S512_DESIGN) > $(RESTART_TRACE_DIR)/design.json
+	@$(MAKE) --no-print-directory $(RESTART_TRACE_DIR)/sim/verilator/frer_tb DESIGN_JSON=$(RESTART_TRACE_DIR)/design.json \
+	  SIM_DIR=$(RESTART_TRACE_DIR)/sim SYN_MACROS="$(S512_MACROS)"
+	$(RESTART_TRACE_DIR)/sim/verilator/frer_tb +test=workload +seed=1 +period_ns=7.143 +trace > $(RESTART_TRACE_DIR)/workload.log 2>&1
+	@test "$$(grep -v '^- ' $(RESTART_TRACE_DIR)/workload.log | tail -1)" = "BENCH PASS" \
+	  || { echo "s512_restart_trace: the traced run did not pass" >&2; exit 1; }
+	python3 tests/s512/restart_trace.py $(RESTART_TRACE_DIR)/workload.log > $(RESTART_TRACE_DIR)/trace.txt
+	@cat $(RESTART_TRACE_DIR)/trace.txt
