@@ -90,19 +90,21 @@ ci:
 	  echo "ci: $$pass passed, $$fail failed"; test $$fail -eq 0 && test $$pass -eq $(words $(CI_STEPS))
 
 # FULL SIGN-OFF
-# The two parts of the hand-off. Release 1.4 at 140 MHz: release 1.3's
+# The three parts of the hand-off. Release 1.4 at 140 MHz: release 1.3's
 # layout, the metal-only ECO on it, its final, GDS and view stages
 # (eco3/eco3.mk). Release 1.5 at 160 MHz: the same RTL laid out afresh
-# (g160/g160.mk). Each then gets the sign-off command, the worst paths and
-# the own checks on its final layout, side by side. Each own check runs
+# (g160/g160.mk). Release 1.6, the 512-stream derivative, laid out from its
+# own floorplan (s512/). Each then gets the sign-off command, the worst paths
+# and the own checks on its final layout, side by side. Each own check runs
 # beside a copy of its input with a planted fault. SIGNOFF_FLAGS=--record
-# renews release 1.5's rows of runs/signoff.csv.
+# renews the derivative's rows of runs/signoff.csv.
 .PHONY: signoff signoff-r10 r10_layout r10_signoff_run path_excerpt eco_signoff eco_layout_all eco_signoff_run \
   signoff-all
 signoff: r13_layout_all
 	$(MAKE) --no-print-directory eco3_layout_all
 	$(MAKE) --no-print-directory g160_layout_all
-	@$(MAKE) --no-print-directory release-runs RELEASE_RUNS="g160_signoff_run eco3_signoff_run"
+	$(MAKE) --no-print-directory s512_layout_all
+	@$(MAKE) --no-print-directory release-runs RELEASE_RUNS="s512_signoff_run g160_signoff_run eco3_signoff_run"
 
 # Release 1.0
 SIGNOFF_OWN = check_floorplan test_check_floorplan check_clocks test_check_clocks \
@@ -142,31 +144,52 @@ eco_signoff_run:
 	$(MAKE) --no-print-directory eco_signoff_own || status=1; \
 	exit $$status
 
-# ALL SIX RELEASES
-# The layouts are built one after the other, since each ECO starts from the
-# release before it and release 1.5 keeps release 1.4's boundary. The
-# sign-off runs and their own checks then go side by side, at most
-# RELEASE_JOBS at a time, each on RELEASE_NPROC threads, with a log of its
-# own. Five at once ran out of the machine's 47 GB (the kernel killed one
-# sign-off run and two of its tools), four fit. Only release 1.5 takes
-# SIGNOFF_FLAGS: releases 1.0 to 1.4 rebuild to run 18's layouts and their
-# record checks compare against run 18's figures, and one writer keeps
-# runs/signoff.csv whole.
+# ALL SEVEN RELEASES
+# The released layouts are built one after the other, since each ECO starts
+# from the release before it and release 1.5 keeps release 1.4's boundary.
+# Their sign-off runs and own checks then go side by side, each on
+# RELEASE_NPROC threads with a log of its own. The derivative (release 1.6)
+# has a layout of its own, which takes longer than the six others, so it is
+# built and signed off in a second lane beside them, and the first lane runs
+# one sign-off fewer at a time: at most RELEASE_JOBS sign-off runs at once.
+# Five at once ran out of the machine's 47 GB (the kernel killed one
+# sign-off run and two of its tools), four fit. Only the derivative takes
+# SIGNOFF_FLAGS: releases 1.0 to 1.5 rebuild to the layouts of their
+# release runs and their record checks compare against those figures, and
+# one writer keeps runs/signoff.csv whole.
 RELEASE_NPROC ?= 4
 RELEASE_JOBS ?= 4
 RELEASE_RUNS = g160_signoff_run eco3_signoff_run r13_signoff_run eco2_signoff_run eco_signoff_run r10_signoff_run
-RECORD_RUN = g160_signoff_run
+RECORD_RUN = s512_signoff_run
 
-signoff-all:
+.PHONY: release-layouts release-runs
+release-layouts:
 	$(MAKE) --no-print-directory r10_layout
 	$(MAKE) --no-print-directory eco_layout_all
 	$(MAKE) --no-print-directory eco_layout_all ECO=eco2
 	$(MAKE) --no-print-directory r13_layout_all
 	$(MAKE) --no-print-directory eco3_layout_all
 	$(MAKE) --no-print-directory g160_layout_all
-	@$(MAKE) --no-print-directory release-runs
 
-.PHONY: release-runs
+signoff-all:
+	@mkdir -p $(BUILD)/logs
+	@for sources in $(CI_PREPARE); do $(MAKE) --no-print-directory $$sources || exit 1; done
+	@( $(MAKE) --no-print-directory release-layouts > $(BUILD)/logs/release_layouts.log 2>&1 \
+	     && $(MAKE) --no-print-directory release-runs RELEASE_JOBS=$$(($(RELEASE_JOBS) - 1)); \
+	   echo $$? > $(BUILD)/logs/released.status ) & \
+	( { $(MAKE) --no-print-directory s512_layout_all NPROC=$(RELEASE_NPROC) \
+	     && $(MAKE) --no-print-directory s512_signoff_run NPROC=$(RELEASE_NPROC) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"; } \
+	     > $(BUILD)/logs/s512_signoff_run.log 2>&1; \
+	   echo $$? > $(BUILD)/logs/s512_signoff_run.status ) & \
+	wait
+	@grep -h '^SIGNOFF \|checks: \|^check_clocks: [0-9]' $(BUILD)/logs/s512_signoff_run.log || true
+	@status=0; \
+	if [ "$$(cat $(BUILD)/logs/s512_signoff_run.status)" = 0 ]; then echo "s512_signoff_run: pass"; \
+	else echo "s512_signoff_run: FAIL, see $(BUILD)/logs/s512_signoff_run.log"; status=1; fi; \
+	if [ "$$(cat $(BUILD)/logs/released.status)" != 0 ]; then \
+	  echo "released layouts or runs: FAIL, see $(BUILD)/logs/release_layouts.log and the run logs"; status=1; fi; \
+	exit $$status
+
 release-runs:
 	@mkdir -p $(BUILD)/logs
 	@printf '%s\n' $(RELEASE_RUNS) | xargs -P $(RELEASE_JOBS) -I RUN sh -c \

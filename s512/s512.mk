@@ -105,6 +105,15 @@ s512_signoff_run:
 	$(MAKE) --no-print-directory s512_signoff_own || status=1; \
 	exit $$status
 
+# The final layout with its GDS, views, pictures and reports, the early
+# SRAM clocks at each corner and the worst paths by class
+.PHONY: s512_layout_all
+s512_layout_all: $(S512_SYN)
+	$(MAKE) --no-print-directory s512_final s512_gds s512_views s512_place_pictures s512_route_pictures s512_cell_classes \
+	  s512_scan_hold s512_wire_length s512_spare_pictures s512_equivalence
+	$(MAKE) --no-print-directory s512_macro_clocks S512_CLOCK_STAGE=8_final
+	$(MAKE) --no-print-directory s512_classes S512_CLASS_STAGE=8_final
+
 # The final netlist against the derivative's RTL, with scan held off
 s512_equivalence: s512_final
 	@$(MAKE) --no-print-directory equivalence DESIGN_JSON=$(S512_DESIGN) SYN_DIR=$(S512_DIR)/syn SYN_MACROS="$(S512_MACROS)" \
