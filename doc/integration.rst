@@ -59,6 +59,11 @@ The views below come from run 11, the release 1.0 build.
    * - constraints
      - ``frer_func.sdc``, ``frer_shift.sdc``
      - functional and shift mode, as sign-off reads them
+   * - reset arrivals
+     - ``frer_slow_resets.txt``, ``frer_typ_resets.txt``,
+       ``frer_fast_resets.txt``
+     - per corner, the clock arrival at the synchroniser of each reset pin
+       and clock, which a parent adds under the reset bound (below)
 
 The Liberty models are written from the functional constraints without
 their input drivers, which the parent gives. Their arcs contain the block's
@@ -69,14 +74,35 @@ that register's clock arrival to each input delay and take it from each
 output delay. The arrivals at the slow corner are given in the read-back
 below.
 
+The reset pins ``core_rst_n`` and ``rx_rst_n0`` to ``rx_rst_n3`` are
+bounded by one core period on the wire with clock latency ignored (Timing
+constraints, Crossings). A Liberty model cannot leave out its own clock
+latency: each recovery or setup arc of a reset pin already holds the early
+clock arrival at the synchroniser register that the pin reaches, counted
+from the block's clock pin. A parent that times the model under the same
+bound therefore reads each reset pin's slack better than the block does,
+by that arrival. The parent must add the arrival to the reset pin's
+arrival, or take it from the bound, separately for each clock that the pin
+reaches. The view ``frer_<corner>_resets.txt`` lists the arrival for every
+reset pin and clock, one line each, with the register that sets the arc.
+At the slow corner the arrivals are 0.72 to 1.39 ns on release 1.0 and
+0.83 to 1.49 ns on releases 1.3 and 1.4. A parent that times the reset
+pins with its clocks propagated and without the bound needs no correction,
+because the arcs then meet its own clock arrival at the block's pin.
+
 We read the views back once as a parent would (``make check_views``). One
 session reads the routed netlist with its SPEF, the other the abstract and
 the slow Liberty model in a wrapper, both under the func SDC view at the
 slow corner, and the worst setup and hold slack of every port is compared.
-The check fails when a port differs by more than 2% of its clock period,
-the tolerance of sign-off's run record for slack. It was seen to fail with
-the fast Liberty in place of the slow one (``make test_check_views``, 178
-of 185 ports outside).
+A reset pin is compared once for each clock that it reaches, with the
+model's slack less the arrival from ``frer_slow_resets.txt``. The check
+fails when a port, or a reset pin at one clock, differs by more than 2% of
+its clock period, the tolerance of sign-off's run record for slack, and
+when a reset pin and clock is missing on either side or in the list.
+``make test_check_views`` plants two faults. The fast Liberty in place of
+the slow one put 178 of 185 ports outside in run 11. The fast corner's
+arrivals with the slow Liberty must put reset pins outside and no other
+port, which they do on every release (13 of 13 pairs).
 
 .. list-table::
    :header-rows: 1
@@ -100,11 +126,20 @@ The differences come from two places. The model takes each input's arcs to
 the register it reaches, while the reference arrival is that of one
 register near the mean of its clock, so a port whose register lies early or
 late on the tree differs by that register's offset (up to about 0.1 ns
-here). The reset ports are bounded by ``set_max_delay`` with no clock
-latency in the block, while the model's recovery arcs include the capture
-register's latency, so those differ by the same offset. No port's slack
-through the Liberty model differs from the block's own by more than the
-tolerance.
+here). No port's slack through the Liberty model differs from the block's
+own by more than the tolerance.
+
+In runs 10 and 11 the reset pins were compared after the reference
+register's arrival, like the ports with a budget. That left three terms
+between the two sides: the synchroniser's place on the tree against the
+reference register, the early clock arrival against the mean of early and
+late, and the clock pin's driver, which the reference arrival holds and
+the model does not. On release 1.0 these came to 0.145 ns on ``core_rst_n``,
+just inside the tolerance. The read-back now takes the listed arrival
+instead, and the reset pins then differ by 0.034 to 0.052 ns on release 1.0
+and by at most 0.065 ns on any release. The rest is the effect of the input
+slews at the pins, which the model takes from its tables and the routed
+netlist from its first cells.
 
 Release 1.3 lays release 1.2's RTL, with clock gates
 on the registers that load seldom, out afresh by release 1.0's flow

@@ -238,6 +238,11 @@ eco_gds: eco_layout
 eco_views: eco_layout
 	@$(ECO_STAGES) views
 
+# The view read-back and its planted faults on the ECO's views
+.PHONY: eco_check_views eco_test_check_views
+eco_check_views eco_test_check_views:
+	@$(ECO_STAGES) $(patsubst eco_%,%,$@)
+
 $(ECO_START)/frer_final.v $(ECO_START)/final.def: $(ECO_START)/8_final.odb ;
 
 # Only in the outer make, since the synthesis target's own make has this

@@ -4,10 +4,12 @@ set_thread_count $thread_count
 # Two sessions read the hand-off views as a parent would. The flat side
 # times the routed netlist with its SPEF, the model side the abstract and
 # the Liberty model in a wrapper. Both take the func SDC view at the slow
-# corner and give each port's worst setup and hold slack.
+# corner and give each port's worst setup and hold slack, and each reset
+# pin's worst setup or recovery slack per clock.
 set side $::env(CHECK_VIEWS_SIDE)
 set view_dir $::env(CHECK_VIEWS_DIR)
 set model_lib $::env(CHECK_VIEWS_LIB)
+set reset_arrivals $::env(CHECK_VIEWS_RESETS)
 set flat_table $::env(CHECK_VIEWS_FLAT)
 set ::clock_tree_built 1
 
@@ -19,6 +21,31 @@ proc port_slacks {} {
   }
   foreach port [lsort [lmap port [all_outputs] {get_full_name $port}]] {
     lappend rows [list $port out {*}[worst_slacks -to [get_ports $port]]]
+  }
+  return $rows
+}
+
+# Inputs without a budget, the reset pins under their bound, start
+# unclocked. Each gives one row per clock that it reaches.
+proc reset_slacks {} {
+  set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+  set rows {}
+  foreach port [lsort [lmap port [all_inputs] {get_full_name $port}]] {
+    if {$port in $clock_ports} { continue }
+    set unclocked 0
+    foreach path [find_timing_paths -from [get_ports $port] -path_delay max -group_path_count 1] {
+      if {[get_property $path startpoint_clock] eq ""} { set unclocked 1 }
+    }
+    if {!$unclocked} { continue }
+    foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+      set worst ""
+      foreach path [find_timing_paths -from [get_ports $port] -to [get_clocks $clock] -path_delay max -group_path_count 1] {
+        if {[get_property $path startpoint_clock] ne ""} { continue }
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+      }
+      if {$worst ne ""} { lappend rows [list $port $clock [format %.3f $worst]] }
+    }
   }
   return $rows
 }
@@ -64,6 +91,7 @@ if {$side eq "flat"} {
   set handle [open $flat_table w]
   dict for {clock latency} $latencies { puts $handle "latency $clock [format %.3f $latency]" }
   foreach row [port_slacks] { puts $handle "port $row" }
+  foreach row [reset_slacks] { puts $handle "reset $row" }
   close $handle
 } elseif {$side eq "model"} {
   # MODEL IN A WRAPPER
@@ -132,16 +160,31 @@ if {$side eq "flat"} {
   # An input's budget counts from the reference register in the block, so
   # the model reads its slack one latency better, an output's one worse.
   set flat [dict create]
+  set flat_resets [dict create]
   set latencies [dict create]
   set source [open $flat_table r]
   foreach line [split [read $source] \n] {
     switch [lindex $line 0] {
       latency { dict set latencies [lindex $line 1] [lindex $line 2] }
       port { dict set flat [lindex $line 1] [lrange $line 2 end] }
+      reset { dict set flat_resets [lindex $line 1] [lindex $line 2] [lindex $line 3] }
     }
   }
   close $source
   if {![dict size $flat]} { error "check_views: no ports in $flat_table" }
+
+  # The view's table of synchroniser arrivals, one per reset pin and clock
+  set arrivals [dict create]
+  set source [open $reset_arrivals r]
+  set lines [split [string trim [read $source]] \n]
+  close $source
+  if {[lindex $lines 0] ne "pin clock endpoint arrival"} { error "check_views: $reset_arrivals has no table header" }
+  foreach line [lrange $lines 1 end] {
+    if {![regexp {^(\S+) (\S+) (\S+) ([0-9.]+)$} $line -> port clock endpoint arrival]} {
+      error "check_views: unreadable line in $reset_arrivals: $line"
+    }
+    dict set arrivals $port $clock [list $endpoint $arrival]
+  }
 
   set compared 0
   set outside 0
@@ -150,6 +193,7 @@ if {$side eq "flat"} {
   foreach row [port_slacks] {
     lassign $row port direction model_setup_clock model_setup model_hold_clock model_hold
     if {![dict exists $flat $port]} { error "check_views: $port is missing on the flat side" }
+    if {[dict exists $flat_resets $port]} { continue }
     lassign [dict get $flat $port] - flat_setup_clock flat_setup flat_hold_clock flat_hold
     if {$flat_setup eq "-" && $model_setup eq "-"} { continue }
     if {$flat_setup eq "-" || $model_setup eq "-"} {
@@ -178,11 +222,53 @@ if {$side eq "flat"} {
     puts $report [format "%-18s %-4s %-8s %8s %8s %8.3f %8s %8s %8s%s" $port $direction $clock \
       $flat_setup $model_setup $setup_gap $flat_hold $model_hold $hold_text $flag]
   }
+
+  # RESET PINS
+  # The block bounds a reset pin with clock latency ignored, while the
+  # model's arc holds the early clock arrival at the synchroniser. The view
+  # lists that arrival, which a parent adds, so the model's slack less the
+  # arrival must match the block's own for every pin and clock.
+  set model_resets [dict create]
+  foreach row [reset_slacks] { dict set model_resets {*}$row }
+  set reset_compared 0
+  set reset_outside 0
+  puts $report ""
+  puts $report [format "%-18s %-8s %8s %8s %8s %8s  %s" reset clock flat_set model_set arrival diff_set synchroniser]
+  set pairs [lsort -unique [concat \
+    [concat {*}[lmap port [dict keys $flat_resets] {lmap clock [dict keys [dict get $flat_resets $port]] {list $port $clock}}]] \
+    [concat {*}[lmap port [dict keys $arrivals] {lmap clock [dict keys [dict get $arrivals $port]] {list $port $clock}}]]]]
+  foreach pair $pairs {
+    lassign $pair port clock
+    set sides {}
+    foreach {name table} [list flat $flat_resets model $model_resets view $arrivals] {
+      if {![dict exists $table $port $clock]} { lappend sides $name }
+    }
+    if {[llength $sides]} {
+      puts $report "$port $clock: missing on the [join $sides { and }] side"
+      incr reset_outside
+      continue
+    }
+    set flat_setup [dict get $flat_resets $port $clock]
+    set model_setup [dict get $model_resets $port $clock]
+    lassign [dict get $arrivals $port $clock] endpoint arrival
+    set gap [expr {$model_setup - $arrival - $flat_setup}]
+    set tolerance [expr {0.02 * [get_property [get_clocks $clock] period]}]
+    set flag ""
+    if {abs($gap) > $tolerance} {
+      set flag " outside"
+      incr reset_outside
+    }
+    incr reset_compared
+    puts $report [format "%-18s %-8s %8s %8s %8s %8.3f  %s%s" $port $clock $flat_setup $model_setup $arrival $gap $endpoint $flag]
+  }
   close $report
   puts [exec cat $::env(CHECK_VIEWS_WORK)/ports.txt]
   dict for {clock latency} $latencies { puts "check_views: $clock reference latency $latency ns" }
   puts "check_views: $compared ports compared, $outside outside 2% of their clock period"
-  if {$outside || !$compared} { error "check_views: the model and the routed netlist disagree" }
+  puts "check_views: $reset_compared reset pin and clock pairs compared after the synchroniser arrival, $reset_outside outside 2% of their clock period"
+  if {$outside || !$compared || $reset_outside || !$reset_compared} {
+    error "check_views: the model and the routed netlist disagree"
+  }
 } else {
   error "check_views: no side $side"
 }

@@ -30,6 +30,35 @@ if {$view in [dict keys $corner_libs]} {
 
   write_timing_model -library_name frer_$view $view_dir/frer_$view.lib
   file copy -force $out_dir/final_$view.spef $view_dir/frer_$view.spef
+
+  # RESET ARRIVALS
+  # The reset pins are bounded with clock latency ignored, but each of the
+  # model's recovery arcs holds the early clock arrival at its synchroniser,
+  # counted from the clock pin. A parent that keeps the bound adds the
+  # arrival listed here to the pin's. Per pin and clock the listed register
+  # is the one that sets the arc.
+  set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+  set table [open $view_dir/frer_${view}_resets.txt w]
+  puts $table "pin clock endpoint arrival"
+  foreach port [lsort [lmap port [all_inputs] {get_full_name $port}]] {
+    if {$port in $clock_ports} { continue }
+    set bound [dict create]
+    foreach path [find_timing_paths -from [get_ports $port] -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
+      set clock_pin [get_property $path endpoint_clock_pin]
+      if {[get_property $path startpoint_clock] ne "" || $clock_pin eq ""} { continue }
+      set clock [get_name [get_property $path endpoint_clock]]
+      set arrival [get_property $clock_pin arrival_min_rise]
+      set reach [expr {[get_property $path slack] + $arrival}]
+      if {![dict exists $bound $clock] || $reach < [lindex [dict get $bound $clock] 0]} {
+        dict set bound $clock [list $reach [get_full_name [get_property $path endpoint]] $arrival]
+      }
+    }
+    foreach clock [lsort [dict keys $bound]] {
+      lassign [dict get $bound $clock] - endpoint arrival
+      puts $table [format "%s %s %s %.3f" $port $clock $endpoint $arrival]
+    }
+  }
+  close $table
 } elseif {$view in {func shift}} {
   foreach lib $slow_libs { read_liberty $lib }
   read_db $out_dir/8_final.odb
