@@ -208,9 +208,40 @@ and 8,400 at 512).
   WRITE_MASK, WRITE_REG and READ_REG, which must give status 0x03.
 - ``headers`` replays the directed cases. An entry that a case installs at
   a byte-fold index goes to the 9-bit hash of the same kind, and the case's
-  later uses of that handle follow it. The overlap case is not run at 512
-  streams, because it rests on one index that the 256-stream part's hash A
-  of a frame and another stream's install share.
+  later uses of that handle follow it. The released overlap case is not
+  replayed at 512 streams, because it rests on one index that the
+  256-stream part's hash A of a frame and another stream's install share.
+  The ``overlap`` run below takes its place.
+- ``overlap`` builds its colliding keys from the hash definitions of the
+  interface document (512-stream derivative, Hashes), with a fold of its
+  own that must agree with the model's. Five profile 2 keys form a chain:
+  the first goes to its hash A, and each later key is steered through nine
+  bits of its IPv4 source address so that its hash A is the entry that the
+  key before it holds, so its INSTALL must take its hash B. Every lookup of
+  a later key therefore reads an occupied entry with another key first.
+  Each key's L4 destination port has a nonzero high byte, so a hash B part
+  that no rotation leaves unchanged feeds the placement. The released case
+  follows on the 9-bit hashes: a profile 1 stream at the profile 0 hash A
+  of another profile 1 stream's frames, and then a profile 0 stream of the
+  same key at its hash B. Each key gets one frame on every port with its
+  handle checked, then traffic, then every chain key is removed and put
+  back while all the others are checked again (``FIGURE overlap_checks``).
+  At seed 1 the chain's entries were 261, 428, 463, 382 and 496.
+- ``install_stop`` stops a port's clock while an INSTALL of a new stream is
+  under way, resets the port while its clock is stopped, restarts the clock
+  and releases the reset after four to eight port cycles. The other ports
+  run at line rate. The reset is placed at 14 points from 2 to 44 cycles
+  after the request's last word, on each port in turn, which puts it
+  before the slot grant, between the grant and the table write, and after
+  the write. Each INSTALL must answer exactly once with status 0x00 within
+  61 cycles of its last word (38 or 39 with nothing in its way, plus three
+  slots, a table write that waits one key interval and one restart key
+  ahead of it). A frame of the new stream on another port must hit it, and
+  the stopped port's first full frame after the restart must be decided
+  within the restart bound of 40 cycles. The scoreboard checks every other
+  decision and response as in the other runs (``FIGURE
+  install_stop_trials``, ``FIGURE install_answer_max_cycles`` and ``FIGURE
+  restart_latency_at_install_stop_cycles``).
 - Two faults of the locked bench's commit planning, which made release 1.5
   fail 6 of 280 runs (``g160-seed-sweep``), are corrected in their own
   blocks, with a third that the new checks found:
@@ -243,14 +274,59 @@ and 8,400 at 512).
      - the plan starts two cycles before its first send
      - a send more than 0.5 ns late fails the run
 
-Ten planted faults in the derivative's changed lines (``make
-s512_bench_faults``) must each fail one run with its message: the tick
-floor at 2,048, a tick only at an equal count, a pass ending at handle 255,
-``dsc_handle`` bit 8 held at 0, an 8-bit forward compare, READ_REG and
-WRITE_MASK ranges without bit 8, header bit 0 not taken, and either hash's
-parts misplaced. Sign-off draws its mutants over the whole design and has
-no key that points them at chosen lines, so these faults stand for a draw
-over the changed logic.
+With these two the derivative's bench has nine runs. ``make s512_sim``
+passes all nine at seed 1, ``make s512_sim_seeds`` passes all 360 runs at
+seeds 1 to 40, and ``make s512_sim_256`` passes all nine at 256 streams.
+The two new runs also pass in the event simulator at seed 1.
+Over the seeds an INSTALL met by a stop answered in 42 to 47 cycles, and
+the stopped port's first frame was decided in 30 cycles at every seed.
+
+Thirteen planted faults (``make s512_bench_faults``) must each fail one
+run in the event simulator with its message. Ten are in the derivative's
+changed lines: the tick floor at 2,048, a tick only at an equal count, a
+pass ending at handle 255, ``dsc_handle`` bit 8 held at 0, an 8-bit forward
+compare, READ_REG and WRITE_MASK ranges without bit 8, header bit 0 not
+taken, and either hash's parts misplaced. Sign-off draws its mutants over
+the whole design and has no key that points them at chosen lines, so these
+faults stand for a draw over the changed logic. The other three belong to
+the ``overlap`` and ``install_stop`` runs, as in the table below. The
+column of other runs gives the result of all nine runs in Verilator at
+seed 1 on the same faulty RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 24 16 16
+
+   * - run
+     - checks
+     - planted fault (``make`` target)
+     - message
+     - other runs
+   * - ``overlap``
+     - keys whose candidates share an entry, the second key of each pair
+       installed at its hash B, every frame's handle, removes and
+       reinstalls along the chain (169 checks at seed 1)
+     - hash B rotates part 25 by 8 places, not 7
+       (``s512_fault_part_rotation``)
+     - ``overlap frame of``
+     - all pass
+   * - ``overlap``
+     - a profile 0 candidate that holds a profile 1 entry with the same key
+       bits
+     - the profile field left out of the compare
+       (``s512_fault_profile_field``)
+     - ``overlap frame of``
+     - all pass
+   * - ``install_stop``
+     - a port stopped and reset at 14 points of an INSTALL on each port:
+       one response with status 0x00 within 61 cycles, the new entry hit,
+       the first frame after the restart within 40 cycles, no decision
+       lost, spurious or corrupted (224 checks at seed 1)
+     - the configuration unit misses its slot grant while any port is in
+       reset (``s512_fault_stop_grant``)
+     - ``INSTALL answered``
+     - ``config`` fails on the RTL assertion ``a_config_spacing``, which
+       also fires in ``install_stop``; the rest pass
 
 Seven unit benches cover the changed units (``make s512_unit``, each with a
 planted fault in ``make s512_unit_fault``): the hashes and candidate
@@ -265,10 +341,22 @@ Known gaps
 These are weaknesses of the tests as they stand, found by reasoning or by
 the mutant runs:
 
-- At 512 streams the overlap directed case is not run (512-stream
-  derivative), and no top-level run places a field's consecutive values
+- No top-level run of the derivative places a field's consecutive values
   that start off a multiple of 512; the unit bench ``ident_place_tb``
-  places aligned runs only.
+  places aligned runs only. The ``overlap`` run shares entries between
+  keys of one profile and between profiles 0 and 1, but never between
+  hash B candidates of two keys.
+- The slot grant of an INSTALL cannot be seen at the pins, so
+  ``install_stop`` sorts its resets by their distance from the table write
+  (12 or more cycles before it, closer, after it). A trace of the
+  configuration unit's grant in a scratch copy of the RTL put 34 of the 56
+  resets of seed 1 before the grant, 16 between the grant and the table
+  write and 6 after the write.
+- ``install_stop`` bounds an INSTALL's response at 61 cycles, while the
+  interface document gives no bound for it. The planted grant fault
+  answered in 64 cycles at the first stop. A fault that delays an INSTALL
+  by less than about 14 cycles (61 against the 47 seen over 40 seeds)
+  would pass.
 - The derivative's workload run reaches 45 cycles of restart latency at
   seed 1 and 43 and 42 at seeds 24 and 36 (``s512-restart-latency``); the
   bench holds a key of a burst to 40 + 8 (n - 2), so those runs pass while

@@ -10,26 +10,26 @@ s512_sim_256: s512_rtl256
 # Each fault changes one line of a copy of the derivative's RTL, and one run
 # of the bench in the event simulator must fail on it with the message
 # given: $(call s512_fault,NAME,FILE,SED,RUN,MESSAGE).
-S512_FAULT_DIR = $(BUILD)/s512/fault
+S512_BENCH_FAULT_DIR = $(BUILD)/s512/fault
 
 define s512_fault
-	@rm -rf $(S512_FAULT_DIR)/$(1) && mkdir -p $(S512_FAULT_DIR)/$(1)
-	@cp -r $(S512_DIR)/src $(S512_FAULT_DIR)/$(1)/src
-	sed -i "$(3)" $(S512_FAULT_DIR)/$(1)/src/rtl/$(2)
-	@if cmp -s $(S512_DIR)/src/rtl/$(2) $(S512_FAULT_DIR)/$(1)/src/rtl/$(2); then \
+	@rm -rf $(S512_BENCH_FAULT_DIR)/$(1) && mkdir -p $(S512_BENCH_FAULT_DIR)/$(1)
+	@cp -r $(S512_DIR)/src $(S512_BENCH_FAULT_DIR)/$(1)/src
+	sed -i "$(3)" $(S512_BENCH_FAULT_DIR)/$(1)/src/rtl/$(2)
+	@if cmp -s $(S512_DIR)/src/rtl/$(2) $(S512_BENCH_FAULT_DIR)/$(1)/src/rtl/$(2); then \
 	  echo "s512 fault $(1): the line was not found in $(2), no fault planted"; exit 1; fi
-	@sed 's#$(S512_DIR)/src/#$(S512_FAULT_DIR)/$(1)/src/#' $(S512_DESIGN) \
-	  | jq '.bench.plusargs = ["+test=$(4)"]' > $(S512_FAULT_DIR)/$(1)/design.json
-	@if $(MAKE) --no-print-directory sim-events DESIGN_JSON=$(S512_FAULT_DIR)/$(1)/design.json SYN_MACROS="$(S512_MACROS)" \
-	    SIM_DIR=$(S512_FAULT_DIR)/$(1)/sim > $(S512_FAULT_DIR)/$(1)/run.log 2>&1; then \
+	@sed 's#$(S512_DIR)/src/#$(S512_BENCH_FAULT_DIR)/$(1)/src/#' $(S512_DESIGN) \
+	  | jq '.bench.plusargs = ["+test=$(4)"]' > $(S512_BENCH_FAULT_DIR)/$(1)/design.json
+	@if $(MAKE) --no-print-directory sim-events DESIGN_JSON=$(S512_BENCH_FAULT_DIR)/$(1)/design.json SYN_MACROS="$(S512_MACROS)" \
+	    SIM_DIR=$(S512_BENCH_FAULT_DIR)/$(1)/sim > $(S512_BENCH_FAULT_DIR)/$(1)/run.log 2>&1; then \
 	  echo "s512 fault $(1): the $(4) run passed"; exit 1; fi
-	@grep -rqsI -- '$(5)' $(S512_FAULT_DIR)/$(1)/sim \
-	  || { echo "s512 fault $(1): the $(4) run failed for another reason"; tail -n 20 $(S512_FAULT_DIR)/$(1)/run.log; exit 1; }
-	@echo "s512 fault $(1): the $(4) run failed: $$(grep -rIhm 1 -- '$(5)' $(S512_FAULT_DIR)/$(1)/sim | cut -c 1-200)"
+	@grep -rqsI -- '$(5)' $(S512_BENCH_FAULT_DIR)/$(1)/sim \
+	  || { echo "s512 fault $(1): the $(4) run failed for another reason"; tail -n 20 $(S512_BENCH_FAULT_DIR)/$(1)/run.log; exit 1; }
+	@echo "s512 fault $(1): the $(4) run failed: $$(grep -rIhm 1 -- '$(5)' $(S512_BENCH_FAULT_DIR)/$(1)/sim | cut -c 1-200)"
 endef
 
 S512_FAULTS = floor late_tick half_pass handle_high forward_low range_low index_high hash_a_high hash_b_high \
-  mask_range
+  mask_range part_rotation profile_field stop_grant
 
 .PHONY: s512_bench_faults $(addprefix s512_fault_,$(S512_FAULTS))
 s512_bench_faults: $(addprefix s512_fault_,$(S512_FAULTS))
@@ -74,6 +74,18 @@ s512_fault_hash_b_high: s512_sources
 # WRITE_MASK checks its index without bit 8
 s512_fault_mask_range: s512_sources
 	$(call s512_fault,mask_range,cfg_unit.sv,s/in_range   = index < HANDLE_BITS'(P)/in_range   = index[7:0] < 8'(P)/,config,expected status 03)
+
+# hash B rotates part 25 (L4 destination port bits 15:8) by 8 places, not 7
+s512_fault_part_rotation: s512_sources
+	$(call s512_fault,part_rotation,ident.sv,s/(part << (i % HANDLE_BITS)) ^ (part >> (HANDLE_BITS - i % HANDLE_BITS))/(part << ((i + (i == 25)) % HANDLE_BITS)) ^ (part >> (HANDLE_BITS - (i + (i == 25)) % HANDLE_BITS))/,overlap,overlap frame of)
+
+# a candidate hits whatever profile its entry holds
+s512_fault_profile_field: s512_sources
+	$(call s512_fault,profile_field,ident.sv,s/ *\&\& entry3\[235:233\] == 3'(cand3\[CAND_BITS-1:1\])//,overlap,overlap frame of)
+
+# the configuration unit misses its slot grant while any port is in reset
+s512_fault_stop_grant: s512_sources
+	$(call s512_fault,stop_grant,frer.sv,s/\.rmw_gnt          (rmw_gnt)/.rmw_gnt          (rmw_gnt \&\& \&port_up)/,install_stop,INSTALL answered)
 
 # RELEASE 1.5 ON THE CORRECTED BENCH
 # Release 1.4's RTL at 6.25 ns, as release 1.5 runs it, with the model and

@@ -94,7 +94,9 @@
       "+test=headers",
       "+test=recovery",
       "+test=config",
-      "+test=collision"
+      "+test=collision",
+      "+test=overlap",
+      "+test=install_stop"
     ]
   },
   "spec": "doc/interface.rst",

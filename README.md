@@ -85,9 +85,9 @@ Open for the derivative:
   inputs up to 0.189 ns lower than the routed netlist, over 2% of their
   period.
 - Core skew is 0.563 ns of the 0.6 ns allowed at the slow corner.
-- The overlap directed case is not run at 512 streams, and consecutive
-  values of a field that do not start at a multiple of 512 may leave a
-  stream unplaced (interface document, Hashes).
+- Consecutive values of a field that do not start at a multiple of 512
+  may leave a stream unplaced (interface document, Hashes). Overlapping
+  candidates at 512 streams are covered by the `overlap` run.
 - Closure and the release follow; the die area joins the locked limits.
 
 ## Release 1.5
@@ -317,7 +317,7 @@ Other targets:
 | `make eco_sim`, `make eco_sim_seeds`; `make eco2_sim`, `make eco2_sim_seeds` | release 1.1's or 1.2's patched RTL and bench, at seed 1 or at seeds 1 to 40 |
 | `make eco_final`, `make eco_equivalence`; `make eco2_final`, `make eco2_equivalence` | an ECO's layout, and its netlist proved equal to its patched RTL |
 | `make eco2_unit`, `make eco2_unit_fault` | unit testbenches of the units that releases 1.1 and 1.2 patch |
-| `make s512_sim`, `make s512_sim_seeds`, `make s512_sim_256`, `make s512_bench_faults` | the derivative's bench at seed 1 or seeds 1 to 40, on its RTL at 256 streams, and ten planted RTL faults it must catch |
+| `make s512_sim`, `make s512_sim_seeds`, `make s512_sim_256`, `make s512_bench_faults` | the derivative's bench at seed 1 or seeds 1 to 40, on its RTL at 256 streams, and thirteen planted RTL faults it must catch |
 | `make s512_unit`, `make s512_unit_fault`, `make s512_equivalence_256`, `make s512_equivalence_256_fault` | the derivative's unit benches and their faults, and its proof at 256 streams against release 1.4 |
 | `make s512_final`, `make s512_gds`, `make s512_views`, `make s512_signoff_run`, `make s512_equivalence` | the derivative's layout, GDS and views, its sign-off with release 1.5's own checks, and its final netlist against its RTL |
 | `make s512_classes`, `make s512_macro_clocks`, `make s512_place_route`, `make s512_ideal_classes` | path classes (`S512_CLASS_STAGE`), the early SRAM clocks per corner (`S512_CLOCK_STAGE`), the placement's global route, and the trial with every clock ideal |
