@@ -233,3 +233,318 @@ the others. Traced the same way, seeds 24 and 36 are the same case: the third
 restart key of a burst whose first key committed 3 cycles earlier (43 and
 42 cycles, against F + 16 - 3 = 42 and one cycle of the synchroniser's
 sampling at seed 24).
+
+Attempts at F
+-------------
+
+Each attempt is a patch of its own after the derivative's RTL patch
+(``s512/restart``, selected by ``S512_RESTART``), so the proof at 256 streams
+still covers that patch alone. Each was estimated from the path table above,
+then run on the derivative's bench at seed 1 and at seeds 1 to 40, on its own
+bench that measures the changed cycles with a planted fault
+(``s512/restart.mk``), and placed on the freeze's floorplan with the early
+SRAM clocks (``make s512_place_report``). All three keep the profile count,
+the decision interval of 8 cycles and every interface rule that the bench
+checks, and none changes a bound of the bench, except where noted.
+
+.. list-table:: the three attempts
+   :header-rows: 1
+
+   * - attempt
+     - change
+     - F, estimated / measured
+     - seed 1
+     - seeds 1 to 40
+     - placed setup, slow (ns)
+   * - 1, fetch path (``r1_fetch``)
+     - key buffer pins driven in the fetch cycle, word registers loaded from
+       the macros' read data (fetch to take 8 cycles instead of 10)
+     - 27 / 27 (``collision_alone`` 28)
+     - 33
+     - 30 to 43, over 40 at seed 34 (43)
+     - -0.848, TNS -72.9, 291 endpoints
+   * - 2, decision path (``r2_decide``)
+     - compare and first-hit select in the capture cycle, the update slot
+       reads the arrival from its held registers (take to ``arr_valid`` 10
+       instead of 12)
+     - 27 / 27, 28 in the other slot phase (``collision_alone`` 28)
+     - 33
+     - 30 to 43, over 40 at seed 34 (43)
+     - +0.162, TNS 0
+   * - 3, fetch while the port writes (``r3_early``)
+     - a second Gray pointer that moves with the first key word, a restart
+       fetch started from it, the key taken only once its commit is seen
+     - 21 / 21 to 22 (unit bench: commit to take 4 to 5 cycles)
+     - 37
+     - 29 to 37
+     - -0.003, TNS -0.003, 1 endpoint
+
+Attempt 1 removes the two register stages of the fetch that are not word
+reads. Its own bench (``make s512_restart_unit``) counts 8 cycles from every
+fetch to the offer of its key and catches a key offered from the held
+register (9 cycles). The collision run's check of a restart key behind one
+running key assumed the 10-cycle fetch, and the attempt needed that window
+moved (``r1_fetch_tb.patch``), a change to what the bench checks. Placed,
+the read data of the south-edge key buffers reach ``key_fetch``'s word
+registers and ``ident``'s take cycle 0.67 to 0.85 ns late: 1,100 um of wire
+after a 5.43 ns clock-to-output, which no shorter hash can close. A variant
+with only the pins moved (``r1_fetch_pins.patch``, F = 28) placed at
++0.054 ns and gave 42 at seed 26.
+
+Attempt 2 removes the compare register in ``ident`` and the arrival mux in
+``rmw_engine``. Its bench (``make s512_decision_path``) counts 10 cycles from
+take to arrival and 15 or 16 to ``dsc_valid``, and catches ``arr_valid`` one
+cycle late. Every collision figure improves by 1 to 2 cycles (worst over the
+seeds: 36, 50 for three keys, 28 alone, 28 for the old key, 35 and 28 for a
+reset again, 66 for the own run). Seed 1 gives 33, not the estimated 43: the
+workload's port stops wait for decisions, so its schedule moves with the
+block's timing and the burst of the trace no longer forms at seed 1. The
+same burst forms at seed 34 and takes 43 = F + 16. Attempt 1 gives the same
+figures at every seed, since it moves every decision by the same 2 cycles.
+The attempt was taken through a full layout (``make s512_layout_all
+S512_RESTART=r2_decide`` in a build folder of its own): setup +0.157 ns and
+hold +0.097 ns in the flow, 0 router violations, but release 1.5's clock
+check fails it on core skew at the slow corner (``make s512_check_clocks``:
+0.673 ns, ``g_stab.u_stab2.u_mem/A_CLK`` to a register of ``ident``'s mask
+banks). The six memories came out 0.529 to 0.561 ns early against
+the register mean, and registers of ``ident``'s mask banks and the
+configuration unit 0.113 ns late. The stream table's read then needs its
+memory clock no later than 1.501 ns for +0.10 ns, while the latest register
+at 2.118 ns needs it no earlier than 1.518 ns for 0.6 ns of skew, so no
+advance meets both. The attempt's capture registers moved with the new
+compare, and the earliest of them is 0.26 ns ahead of the register mean.
+
+Attempt 3 hides the synchroniser and the eight word reads under the port's
+last seven word writes (7 x 7.999 ns = 7.84 core cycles). Word 7 is read at
+least 15.4 ns after it was written, and a key counts only if its commit is
+seen by that read; otherwise it is given up and fetched again once committed.
+Its bench (``make s512_early_unit``) measures 4 to 5 cycles from commit to
+take at 48 phases of the port clock and catches three planted faults. It
+meets 40 at every seed (at most 37), but placement missed the bar of
++0.10 ns on ``dsc_ready`` into the descriptor queue, a path it does not
+change (+0.226 ns on the freeze's RTL, between -0.075 and +0.163 ns over the
+trial's placements). It also leaves two rules unproven. A running key that
+commits while an early fetch is under way, behind one other running key,
+loses a fetch slot when that early fetch is given up (a port reset between
+the first key word and the commit), which can take it to about 47 cycles
+where the bound allows 40. A port clock that stops in the middle of a key
+write and resumes without a reset lets a read meet the resumed write on one
+address of the two-port macro; the key is then given up, but the read
+collides. Neither case was seen in 280 runs, and neither is excluded.
+
+Attempts 1 and 3 miss the placed setup bar, and attempt 2 misses 40 over
+the seeds and its final layout misses the skew bound, so none is taken. The
+RTL stays at its freeze, and the goal stays open in ``signoff/pending`` as
+``frer_s512:goals:bench_restart_latency_max_cycles``. Attempts 1 and 2
+together would remove 4 cycles (F = 25, 41 for a burst in one cycle). F of
+24 or less needs the fetch hidden under the port's writes, as attempt 3
+does, and that needs a proof of the bound for the keys it overtakes.
+
+.. list-table:: ``restart_latency_max_cycles`` over seeds, the three attempts
+   :header-rows: 1
+
+   * - seed
+     - release 1.4
+     - derivative at freeze
+     - attempts 1 and 2
+     - attempt 3
+   * - 1
+     - 35
+     - 45
+     - 33
+     - 37
+   * - 2
+     - 36
+     - 35
+     - 31
+     - 30
+   * - 3
+     - 37
+     - 35
+     - 35
+     - 29
+   * - 4
+     - 38
+     - 37
+     - 32
+     - 30
+   * - 5
+     - 35
+     - 37
+     - 34
+     - 30
+   * - 6
+     - 37
+     - 37
+     - 32
+     - 30
+   * - 7
+     - 34
+     - 36
+     - 35
+     - 29
+   * - 8
+     - 34
+     - 38
+     - 32
+     - 30
+   * - 9
+     - 38
+     - 38
+     - 34
+     - 34
+   * - 10
+     - 33
+     - 36
+     - 34
+     - 30
+   * - 11
+     - 37
+     - 33
+     - 35
+     - 30
+   * - 12
+     - 37
+     - 34
+     - 35
+     - 30
+   * - 13
+     - 34
+     - 30
+     - 34
+     - 30
+   * - 14
+     - 30
+     - 34
+     - 34
+     - 30
+   * - 15
+     - 35
+     - 36
+     - 34
+     - 32
+   * - 16
+     - 37
+     - 36
+     - 38
+     - 30
+   * - 17
+     - 38
+     - 37
+     - 35
+     - 30
+   * - 18
+     - 35
+     - 34
+     - 33
+     - 30
+   * - 19
+     - 36
+     - 34
+     - 32
+     - 29
+   * - 20
+     - 37
+     - 34
+     - 33
+     - 30
+   * - 21
+     - 36
+     - 38
+     - 33
+     - 30
+   * - 22
+     - 37
+     - 37
+     - 33
+     - 29
+   * - 23
+     - 37
+     - 35
+     - 35
+     - 30
+   * - 24
+     - 34
+     - 43
+     - 34
+     - 35
+   * - 25
+     - 34
+     - 36
+     - 37
+     - 30
+   * - 26
+     - 35
+     - 35
+     - 34
+     - 35
+   * - 27
+     - 37
+     - 37
+     - 36
+     - 30
+   * - 28
+     - 39
+     - 36
+     - 34
+     - 30
+   * - 29
+     - 39
+     - 37
+     - 30
+     - 29
+   * - 30
+     - 38
+     - 36
+     - 31
+     - 31
+   * - 31
+     - 37
+     - 36
+     - 35
+     - 29
+   * - 32
+     - 34
+     - 36
+     - 33
+     - 29
+   * - 33
+     - 37
+     - 37
+     - 33
+     - 30
+   * - 34
+     - 39
+     - 33
+     - 43
+     - 30
+   * - 35
+     - 35
+     - 38
+     - 32
+     - 30
+   * - 36
+     - 37
+     - 42
+     - 33
+     - 34
+   * - 37
+     - 36
+     - 34
+     - 37
+     - 30
+   * - 38
+     - 37
+     - 35
+     - 35
+     - 30
+   * - 39
+     - 35
+     - 38
+     - 35
+     - 30
+   * - 40
+     - 37
+     - 36
+     - 34
+     - 30
