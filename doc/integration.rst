@@ -238,6 +238,112 @@ corner have none (68 clusters in all).
 
 .. include:: spare_cells_15.rst
 
+512-stream derivative
+~~~~~~~~~~~~~~~~~~~~~
+
+The derivative (``frer_s512``, release 1.6) is release 1.4's function with a
+512-entry stream table (interface document, 512-stream derivative). It does
+not drop into release 1.4's place: a parent takes it as a block of its own.
+``make s512_views`` writes its views into ``build/s512/pnr/views`` from its
+final database, with the same names and in the same way as release 1.0's:
+GDS, abstract, Liberty, reset arrivals and SPEF at each corner, the two
+netlists and the SDC of both modes. The figures below are from its final
+layout (Layout runs, runs 21 and 23).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - releases 1.4 and 1.5
+     - derivative
+   * - descriptor handle
+     - ``dsc_handle[7:0]``
+     - ``dsc_handle[8:0]``, the new pin beside the other ``dsc_*`` pins on
+       the east edge
+   * - die
+     - release 1.4's outline
+     - 1,655.04 x 2,147.04 um (3.5534 mm2), core 1,614.72 x 2,101.68 um
+   * - pins
+     - release 1.4's places
+     - release 1.4's edges and order, at new places: west ports between
+       385.11 and 2,124.36 um, north pins west of the stream group, south
+       pins between the key-buffer pairs, ``dsc_*`` at the mouth of the
+       state channel on the east edge (floorplan note, 512-stream
+       derivative)
+   * - core chains ``scan_in[0]`` to ``scan_in[7]``
+     - 624 or 625 flops
+     - 693 flops on ``scan_in[0]`` to ``scan_in[6]``, 694 on
+       ``scan_in[7]`` (5,545 core scan flops)
+   * - port chains ``scan_in[8+N]``
+     - 388 flops
+     - 388 flops
+   * - memories
+     - ten, 256 entries in the stream table
+     - ``u_stab0`` to ``u_stab3``, ``u_state`` and ``u_count`` are
+       RM_IHPSG13_1P_512x64 macros under the generate scopes ``g_stab``
+       and ``g_state`` (``g_stab.u_stab0.u_mem`` and so on); the key
+       buffers are unchanged
+
+The six 512x64 memories take their clock early inside the block, by 0.43 to
+0.48 ns against the register mean at the slow corner, from the block's own
+tree and one trim buffer at a clock pin where needed. A parent sees
+``core_clk`` as one balanced pin, as on the 256-stream part, and adds
+nothing for them.
+
+The clocks, resets, synchronisers, crossings, reset lengths and shift mode
+of the sections below hold for the derivative with the same register
+names. The reset lengths of the interface document do not change. The
+clock figures at its pins are, at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - insertion, latest sink (ns)
+     - earliest sink (ns)
+     - skew (ns)
+     - reference register arrival (ns)
+   * - ``core_clk``
+     - 2.356
+     - 1.793 (``g_state.u_state.u_mem``)
+     - 0.563
+     - 2.189
+   * - ``rx_clk0``
+     - 1.622
+     - 1.424
+     - 0.198
+     - 1.509
+   * - ``rx_clk1``
+     - 1.379
+     - 1.193
+     - 0.186
+     - 1.297
+   * - ``rx_clk2``
+     - 1.326
+     - 1.263
+     - 0.064
+     - 1.261
+   * - ``rx_clk3``
+     - 1.364
+     - 1.248
+     - 0.116
+     - 1.272
+
+Core skew counts every register and SRAM clock pin, the early memories
+among them (0.324 and 0.223 ns at the typical and fast corners). The reset
+arrivals of ``frer_slow_resets.txt`` are 1.93 to 2.00 ns at the core
+clock's synchronisers (``u_core_rst.u_sync`` and the level synchronisers
+``u_key_fetch.g_port[N].u_rst_sync``) and 1.07 to 1.34 ns at the port
+clocks' (``u_rx_frontN.u_frame_rst.u_sync``).
+
+The view read-back on the derivative's final layout (``make
+s512_check_views``) compared 181 ports with none outside 2% of their clock
+period, and 13 reset pin and clock pairs after the listed arrival with none
+outside (0.021 to 0.054 ns). Both planted faults were caught: the fast
+Liberty put 181 of 181 ports and 7 of 13 reset pairs outside, and the fast
+corner's arrivals put 13 of 13 reset pairs and no port outside.
+
+
 Supplies and layers
 -------------------
 
