@@ -167,9 +167,9 @@ test_check_top_metal: $(PNR_DIR)/final.gds
 # Each corner's Liberty and each mode's SDC come from a session of their
 # own, the netlists, abstract and GDS from one more. A view that is missing
 # or empty fails the target.
-PNR_VIEWS = $(PNR_CORNERS) $(PNR_MODES) layout
+PNR_VIEWS = $(PNR_MODES) $(PNR_CORNERS) layout
 PNR_VIEW_FILES = frer.gds frer.lef frer.v frer_physical.v \
-  $(foreach corner,$(PNR_CORNERS),frer_$(corner).lib frer_$(corner).spef frer_$(corner)_resets.txt) \
+  $(foreach corner,$(PNR_CORNERS),frer_$(corner).lib frer_$(corner).spef frer_$(corner)_resets.txt frer_$(corner)_references.txt) \
   $(foreach mode,$(PNR_MODES),frer_$(mode).sdc)
 
 $(PNR_DIR)/views.md5: $(PNR_SETTINGS) flow/corners.tcl flow/views.tcl $(PNR_DIR)/8_final.odb \
@@ -221,24 +221,26 @@ cell_classes: $(PNR_DIR)/8_final.odb
 # VIEW READ-BACK
 # The Liberty model and abstract against the routed netlist and its SPEF,
 # both under the func SDC view at the slow corner, the reset pins after the
-# synchroniser arrivals of the slow view. One planted fault hands the model
-# side the fast corner's Liberty, the other the fast corner's arrivals with
-# the slow Liberty, which must fail on the reset pins alone.
+# synchroniser arrivals of the slow view, the budgeted ports after its
+# reference arrivals. One planted fault hands the model side the fast
+# corner's Liberty, one the fast corner's synchroniser arrivals with the
+# slow Liberty, which must fail on the reset pins alone, and one the fast
+# corner's reference arrivals, which must fail on the budgeted ports alone.
 PNR_VIEW_CHECK = $(PNR_DIR)/check_views
 
 define check_views_run
 	@rm -rf $(1) && mkdir -p $(1)
-	CHECK_VIEWS_SIDE=flat CHECK_VIEWS_DIR=$(PNR_DIR)/views CHECK_VIEWS_LIB=$(2) CHECK_VIEWS_RESETS=$(3) \
+	CHECK_VIEWS_SIDE=flat CHECK_VIEWS_DIR=$(PNR_DIR)/views CHECK_VIEWS_LIB=$(2) CHECK_VIEWS_RESETS=$(3) CHECK_VIEWS_REFERENCES=$(4) \
 	CHECK_VIEWS_FLAT=$(1)/flat.txt CHECK_VIEWS_WORK=$(1) $(PNR_RUN) flow/check_views.tcl > $(1)/flat.log 2>&1 \
 	  || { tail -n 20 $(1)/flat.log; exit 1; }
-	CHECK_VIEWS_SIDE=model CHECK_VIEWS_DIR=$(PNR_DIR)/views CHECK_VIEWS_LIB=$(2) CHECK_VIEWS_RESETS=$(3) \
+	CHECK_VIEWS_SIDE=model CHECK_VIEWS_DIR=$(PNR_DIR)/views CHECK_VIEWS_LIB=$(2) CHECK_VIEWS_RESETS=$(3) CHECK_VIEWS_REFERENCES=$(4) \
 	CHECK_VIEWS_FLAT=$(1)/flat.txt CHECK_VIEWS_WORK=$(1) $(PNR_RUN) flow/check_views.tcl > $(1)/model.log 2>&1; status=$$?; \
 	  grep '^check_views:' $(1)/model.log; exit $$status
 endef
 
 .PHONY: check_views test_check_views
 check_views: $(PNR_DIR)/views/frer.lef
-	$(call check_views_run,$(PNR_VIEW_CHECK),$(PNR_DIR)/views/frer_slow.lib,$(PNR_DIR)/views/frer_slow_resets.txt)
+	$(call check_views_run,$(PNR_VIEW_CHECK),$(PNR_DIR)/views/frer_slow.lib,$(PNR_DIR)/views/frer_slow_resets.txt,$(PNR_DIR)/views/frer_slow_references.txt)
 
 test_check_views: $(PNR_DIR)/views/frer.lef
 	@if $(MAKE) --no-print-directory check_views_fault; then \
@@ -251,13 +253,23 @@ test_check_views: $(PNR_DIR)/views/frer.lef
 	    $(PNR_VIEW_CHECK)_arrival_fault/model.log; then \
 	  echo "test_check_views: the planted arrival fault was caught on the reset pins"; \
 	else echo "test_check_views: the arrival fault failed for another reason" >&2; exit 1; fi
+	@if $(MAKE) --no-print-directory check_views_reference_fault; then \
+	  echo "test_check_views: the fast reference arrivals passed as the slow ones" >&2; exit 1; fi; \
+	if grep -q '^check_views: [0-9]* ports compared, [1-9][0-9]* outside' $(PNR_VIEW_CHECK)_reference_fault/model.log \
+	  && grep -q '^check_views: [0-9]* reset pin and clock pairs compared .*, 0 outside' \
+	    $(PNR_VIEW_CHECK)_reference_fault/model.log; then \
+	  echo "test_check_views: the planted reference fault was caught on the budgeted ports"; \
+	else echo "test_check_views: the reference fault failed for another reason" >&2; exit 1; fi
 
-.PHONY: check_views_fault check_views_arrival_fault
+.PHONY: check_views_fault check_views_arrival_fault check_views_reference_fault
 check_views_fault:
-	$(call check_views_run,$(PNR_VIEW_CHECK)_fault,$(PNR_DIR)/views/frer_fast.lib,$(PNR_DIR)/views/frer_slow_resets.txt)
+	$(call check_views_run,$(PNR_VIEW_CHECK)_fault,$(PNR_DIR)/views/frer_fast.lib,$(PNR_DIR)/views/frer_slow_resets.txt,$(PNR_DIR)/views/frer_slow_references.txt)
 
 check_views_arrival_fault:
-	$(call check_views_run,$(PNR_VIEW_CHECK)_arrival_fault,$(PNR_DIR)/views/frer_slow.lib,$(PNR_DIR)/views/frer_fast_resets.txt)
+	$(call check_views_run,$(PNR_VIEW_CHECK)_arrival_fault,$(PNR_DIR)/views/frer_slow.lib,$(PNR_DIR)/views/frer_fast_resets.txt,$(PNR_DIR)/views/frer_slow_references.txt)
+
+check_views_reference_fault:
+	$(call check_views_run,$(PNR_VIEW_CHECK)_reference_fault,$(PNR_DIR)/views/frer_slow.lib,$(PNR_DIR)/views/frer_slow_resets.txt,$(PNR_DIR)/views/frer_fast_references.txt)
 
 # SHIFT-PATH HOLD
 # The worst hold into the scan data pins and scan outputs, shift mode, fast
