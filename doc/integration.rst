@@ -64,15 +64,24 @@ The views below come from run 11, the release 1.0 build.
        ``frer_fast_resets.txt``
      - per corner, the clock arrival at the synchroniser of each reset pin
        and clock, which a parent adds under the reset bound (below)
+   * - reference arrivals
+     - ``frer_slow_references.txt``, ``frer_typ_references.txt``,
+       ``frer_fast_references.txt``
+     - per corner, the reference register of each clock's port budgets and
+       its late and early arrival from the clock pin (below)
 
 The Liberty models are written from the functional constraints without
 their input drivers, which the parent gives. Their arcs contain the block's
 clock insertion. The port budgets of the SDC count from a reference
 register inside the block (the register nearest to the mean arrival of its
-clock), so a parent that times the model against the SDC view must add
-that register's clock arrival to each input delay and take it from each
-output delay. The arrivals at the slow corner are given in the read-back
-below.
+clock), whose arrival the block's timing takes with the 5% derates: late
+for an input's setup, early for an input's hold, and the mean of the two
+for an output. The view ``frer_<corner>_references.txt`` lists that
+register and its late and early arrival from the block's clock pin for each
+clock. A parent that times the model against the SDC view must add to each
+input's delay the late arrival for setup and the early one for hold, and
+take the mean of the two from each output's delay, each on top of its own
+clock arrival at the block's pin.
 
 The reset pins ``core_rst_n`` and ``rx_rst_n0`` to ``rx_rst_n3`` are
 bounded by one core period on the wire with clock latency ignored (Timing
@@ -94,15 +103,19 @@ We read the views back once as a parent would (``make check_views``). One
 session reads the routed netlist with its SPEF, the other the abstract and
 the slow Liberty model in a wrapper, both under the func SDC view at the
 slow corner, and the worst setup and hold slack of every port is compared.
-A reset pin is compared once for each clock that it reaches, with the
-model's slack less the arrival from ``frer_slow_resets.txt``. The check
-fails when a port, or a reset pin at one clock, differs by more than 2% of
-its clock period, the tolerance of sign-off's run record for slack, and
-when a reset pin and clock is missing on either side or in the list.
-``make test_check_views`` plants two faults. The fast Liberty in place of
-the slow one put 178 of 185 ports outside in run 11. The fast corner's
-arrivals with the slow Liberty must put reset pins outside and no other
-port, which they do on every release (13 of 13 pairs).
+A port with a budget is compared after the reference arrivals of
+``frer_slow_references.txt`` and the wrapper's own arrival at the clock pin,
+by the rule above. A reset pin is compared once for each clock that it
+reaches, with the model's slack less the arrival from
+``frer_slow_resets.txt``. The check fails when a port, or a reset pin at
+one clock, differs by more than 2% of its clock period, the tolerance of
+sign-off's run record for slack, and when a clock, or a reset pin and
+clock, is missing on either side or in a list. ``make test_check_views``
+plants three faults. The fast Liberty in place of the slow one put 178 of
+185 ports outside in run 11. The fast corner's synchroniser arrivals with
+the slow Liberty must put reset pins outside and no other port, and the
+fast corner's reference arrivals must put budgeted ports outside and no
+reset pin.
 
 .. list-table::
    :header-rows: 1
@@ -128,6 +141,17 @@ register near the mean of its clock, so a port whose register lies early or
 late on the tree differs by that register's offset (up to about 0.1 ns
 here). No port's slack through the Liberty model differs from the block's
 own by more than the tolerance.
+
+Runs 10 and 11 shifted every port by the mean of the late and early
+reference arrivals, taken in the routed netlist's session with the SDC's
+driver on the clock pin. An input's setup and hold then differed by 5% of
+the arrival, 0.110 ns on the derivative's core inputs, the derates that
+the block applies and the mean leaves out. The read-back now takes the
+view's derated arrivals by the rule above. What is left is the driver's
+delay at the clock pin, which in the routed netlist drives the root of the
+tree and in the wrapper only the model's pin: 0.03 to 0.07 ns on the
+inputs and up to 0.08 ns of hold on the outputs of the derivative, up to
+0.096 ns on release 1.5.
 
 In runs 10 and 11 the reset pins were compared after the reference
 register's arrival, like the ports with a budget. That left three terms
@@ -302,32 +326,32 @@ clock figures at its pins are, at the slow corner:
      - insertion, latest sink (ns)
      - earliest sink (ns)
      - skew (ns)
-     - reference register arrival (ns)
+     - reference register arrival from the pin, late / early (ns)
    * - ``core_clk``
      - 2.356
      - 1.793 (``g_state.u_state.u_mem``)
      - 0.563
-     - 2.189
+     - 2.207 / 1.997
    * - ``rx_clk0``
      - 1.622
      - 1.424
      - 0.198
-     - 1.509
+     - 1.510 / 1.366
    * - ``rx_clk1``
      - 1.379
      - 1.193
      - 0.186
-     - 1.297
+     - 1.229 / 1.112
    * - ``rx_clk2``
      - 1.326
      - 1.263
      - 0.064
-     - 1.261
+     - 1.255 / 1.136
    * - ``rx_clk3``
      - 1.364
      - 1.248
      - 0.116
-     - 1.272
+     - 1.278 / 1.156
 
 Core skew counts every register and SRAM clock pin, the early memories
 among them (0.324 and 0.223 ns at the typical and fast corners). The reset
@@ -338,10 +362,12 @@ clocks' (``u_rx_frontN.u_frame_rst.u_sync``).
 
 The view read-back on the derivative's final layout (``make
 s512_check_views``) compared 181 ports with none outside 2% of their clock
-period, and 13 reset pin and clock pairs after the listed arrival with none
-outside (0.021 to 0.054 ns). Both planted faults were caught: the fast
-Liberty put 181 of 181 ports and 7 of 13 reset pairs outside, and the fast
-corner's arrivals put 13 of 13 reset pairs and no port outside.
+period (setup within -0.055 to +0.060 ns, hold within -0.055 to
++0.079 ns), and 13 reset pin and clock pairs after the listed arrival with
+none outside (0.021 to 0.054 ns). The three planted faults were caught: the
+fast Liberty put 178 of 181 ports and 7 of 13 reset pairs outside, the fast
+corner's synchroniser arrivals 13 of 13 reset pairs and no port, and the
+fast corner's reference arrivals 181 of 181 ports and no reset pair.
 
 
 Supplies and layers

@@ -442,9 +442,10 @@ macros therefore get their clocks early by a planned advance of 0.50 ns.
   advance.
 - The advance is bounded below by the read's +0.10 ns setup goal and above
   by the core skew limit of 0.6 ns, which counts every register and SRAM
-  clock pin. At the slow corner the window on the first full pass was
-  0.395 to 0.521 ns and the six macros got 0.429 to 0.484 ns, with core
-  skew at 0.563 ns (run 21).
+  clock pin. The lower bound is the largest advance that any one memory's
+  read needs. At the slow corner the window on the final layout is 0.409 to
+  0.521 ns and the six macros got 0.429 to 0.484 ns, with core skew at
+  0.563 ns (runs 21 and 23).
 - Paths into the macros have over 3.6 ns of setup slack and lose the
   advance. Their hold gains it.
 

@@ -10,6 +10,7 @@ set side $::env(CHECK_VIEWS_SIDE)
 set view_dir $::env(CHECK_VIEWS_DIR)
 set model_lib $::env(CHECK_VIEWS_LIB)
 set reset_arrivals $::env(CHECK_VIEWS_RESETS)
+set reference_arrivals $::env(CHECK_VIEWS_REFERENCES)
 set flat_table $::env(CHECK_VIEWS_FLAT)
 set ::clock_tree_built 1
 
@@ -75,21 +76,7 @@ if {$side eq "flat"} {
   read_sdc $view_dir/frer_func.sdc
   read_spef $view_dir/frer_slow.spef
 
-  # The port budgets count from a reference register's clock arrival, which
-  # a model session has no register for.
-  set latencies [dict create]
-  set source [open $view_dir/frer_func.sdc r]
-  foreach line [split [read $source] \n] {
-    if {[regexp {\-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{(\S+)\}\]} $line -> clock pin]} {
-      set pin_object [get_pins $pin]
-      set latency [expr {([get_property $pin_object arrival_max_rise] + [get_property $pin_object arrival_min_rise]) / 2}]
-      dict set latencies $clock $latency
-    }
-  }
-  close $source
-
   set handle [open $flat_table w]
-  dict for {clock latency} $latencies { puts $handle "latency $clock [format %.3f $latency]" }
   foreach row [port_slacks] { puts $handle "port $row" }
   foreach row [reset_slacks] { puts $handle "reset $row" }
   close $handle
@@ -157,21 +144,44 @@ if {$side eq "flat"} {
   read_sdc $model_sdc
 
   # COMPARISON
-  # An input's budget counts from the reference register in the block, so
-  # the model reads its slack one latency better, an output's one worse.
+  # A port's budget counts from the reference register in the block, whose
+  # derated arrivals from the clock pin the view lists. An input's setup
+  # takes the late one and its hold the early one, and an output both the
+  # mean of the two, each on top of the parent's own arrival at the pin. The
+  # model reads an input's slack better and an output's worse by that much.
   set flat [dict create]
   set flat_resets [dict create]
-  set latencies [dict create]
   set source [open $flat_table r]
   foreach line [split [read $source] \n] {
     switch [lindex $line 0] {
-      latency { dict set latencies [lindex $line 1] [lindex $line 2] }
       port { dict set flat [lindex $line 1] [lrange $line 2 end] }
       reset { dict set flat_resets [lindex $line 1] [lindex $line 2] [lindex $line 3] }
     }
   }
   close $source
   if {![dict size $flat]} { error "check_views: no ports in $flat_table" }
+
+  # The view's table of reference arrivals, one per clock
+  set references [dict create]
+  set source [open $reference_arrivals r]
+  set lines [split [string trim [read $source]] \n]
+  close $source
+  if {[lindex $lines 0] ne "clock pin late early"} { error "check_views: $reference_arrivals has no table header" }
+  foreach line [lrange $lines 1 end] {
+    if {![regexp {^(\S+) (\S+) ([0-9.]+) ([0-9.]+)$} $line -> clock pin late early]} {
+      error "check_views: unreadable line in $reference_arrivals: $line"
+    }
+    dict set references $clock [list $late $early]
+  }
+  if {![dict size $references]} { error "check_views: $reference_arrivals lists no clock" }
+
+  # The wrapper's own clock arrival at the block's pins, which a parent adds
+  set pin_arrivals [dict create]
+  dict for {clock arrivals} $references {
+    set pin [get_pins -quiet u_frer/$clock]
+    if {![llength $pin]} { error "check_views: the block has no clock pin $clock" }
+    dict set pin_arrivals $clock [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+  }
 
   # The view's table of synchroniser arrivals, one per reset pin and clock
   set arrivals [dict create]
@@ -202,15 +212,27 @@ if {$side eq "flat"} {
       continue
     }
     set clock $flat_setup_clock
-    set shift [expr {[dict exists $latencies $clock] ? [dict get $latencies $clock] : 0.0}]
-    if {$direction eq "out"} { set shift [expr {-$shift}] }
+    if {![dict exists $references $clock]} {
+      puts $report "$port: no reference arrival of $clock in the view"
+      incr outside
+      continue
+    }
+    lassign [dict get $references $clock] late early
+    lassign [dict get $pin_arrivals $clock] pin_late pin_early
+    if {$direction eq "out"} {
+      set setup_shift [expr {-($late + $early + $pin_late + $pin_early) / 2}]
+      set hold_shift $setup_shift
+    } else {
+      set setup_shift [expr {$late + $pin_late}]
+      set hold_shift [expr {$early + $pin_early}]
+    }
     set period [get_property [get_clocks $clock] period]
     set tolerance [expr {0.02 * $period}]
-    set setup_gap [expr {$model_setup - $flat_setup - $shift}]
+    set setup_gap [expr {$model_setup - $flat_setup - $setup_shift}]
     if {$flat_hold eq "-" || $model_hold eq "-"} {
       set hold_gap [expr {$flat_hold eq $model_hold ? 0.0 : 1e9}]
     } else {
-      set hold_gap [expr {$model_hold - $flat_hold + $shift}]
+      set hold_gap [expr {$model_hold - $flat_hold + $hold_shift}]
     }
     set flag ""
     if {abs($setup_gap) > $tolerance || abs($hold_gap) > $tolerance} {
@@ -263,7 +285,10 @@ if {$side eq "flat"} {
   }
   close $report
   puts [exec cat $::env(CHECK_VIEWS_WORK)/ports.txt]
-  dict for {clock latency} $latencies { puts "check_views: $clock reference latency $latency ns" }
+  dict for {clock arrivals} $references {
+    puts [format "check_views: %s reference arrival late %s ns, early %s ns, at the pin late %.3f ns, early %.3f ns" \
+      $clock {*}$arrivals {*}[dict get $pin_arrivals $clock]]
+  }
   puts "check_views: $compared ports compared, $outside outside 2% of their clock period"
   puts "check_views: $reset_compared reset pin and clock pairs compared after the synchroniser arrival, $reset_outside outside 2% of their clock period"
   if {$outside || !$compared || $reset_outside || !$reset_compared} {

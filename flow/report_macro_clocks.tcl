@@ -64,6 +64,7 @@ puts [format "macro_clocks: %s sinks %d, register mean %.3f, insertion %.3f (%s)
 # are the ends of the paths from their read data.
 set early [get_cells -filter "ref_name == $macro_advance_master" *]
 set captures {}
+set wanted -inf
 foreach inst $early {
   set pin [get_pins [get_full_name $inst]/A_CLK]
   set read [find_timing_paths -path_delay max -from $inst -group_path_count 1000 -endpoint_path_count 1]
@@ -78,6 +79,7 @@ foreach inst $early {
     lappend captures [arrival $clock_pins]
   }
   set hold [find_timing_paths -path_delay min -to $inst -group_path_count 1]
+  set wanted [expr {max($wanted, $mean - [arrival $pin] + 0.10 - [get_property [lindex $read 0] slack])}]
   puts [format "macro_clocks: %s %s arrival %.3f, advance %.3f, read setup %.3f, %d capture registers at %.3f (mean against the register mean %+.3f), input hold %.3f" \
     $corner [get_full_name $inst] [arrival $pin] [expr {$mean - [arrival $pin]}] [get_property [lindex $read 0] slack] \
     $count [expr {$capture_sum / max($count, 1)}] [expr {$capture_sum / max($count, 1) - $mean}] \
@@ -85,9 +87,11 @@ foreach inst $early {
 }
 
 # WINDOW
-# The read wants the advance that brings its worst setup to +0.10 ns. The
-# clock check's 0.6 ns counts the SRAM clock pins, so the advance may grow
-# by no more than the room left under that bound.
+# Each memory's read wants the advance that brings its own worst setup to
+# +0.10 ns, and the window starts at the largest of these. The clock check's
+# 0.6 ns counts the SRAM clock pins, so the advance may grow by no more than
+# the room left under that bound. A window that ends below its start is
+# empty.
 set read [find_timing_paths -path_delay max -from $early -group_path_count 1]
 set hold [find_timing_paths -path_delay min -to $early -group_path_count 1]
 set capture_hold [find_timing_paths -path_delay min -from $early -group_path_count 1]
@@ -95,7 +99,9 @@ set advances [lmap inst $early {expr {$mean - [arrival [get_pins [get_full_name 
 set least [tcl::mathfunc::min {*}$advances]
 set most [tcl::mathfunc::max {*}$advances]
 set slack [get_property [lindex $read 0] slack]
-puts [format "macro_clocks: %s advance %.3f to %.3f, read setup %.3f, wanted %.3f, room under the 0.6 ns skew bound %.3f, window %.3f to %.3f, input hold %.3f, read hold %.3f" \
-  $corner $least $most $slack [expr {$least + 0.10 - $slack}] [expr {0.6 - ($latest - $earliest)}] \
-  [expr {$least + 0.10 - $slack}] [expr {$most + 0.6 - ($latest - $earliest)}] \
+set window_end [expr {$most + 0.6 - ($latest - $earliest)}]
+set window [format "%.3f to %.3f" $wanted $window_end]
+if {$wanted > $window_end} { append window " (empty)" }
+puts [format "macro_clocks: %s advance %.3f to %.3f, read setup %.3f, wanted %.3f, room under the 0.6 ns skew bound %.3f, window %s, input hold %.3f, read hold %.3f" \
+  $corner $least $most $slack $wanted [expr {0.6 - ($latest - $earliest)}] $window \
   [get_property [lindex $hold 0] slack] [get_property [lindex $capture_hold 0] slack]]

@@ -59,6 +59,32 @@ if {$view in [dict keys $corner_libs]} {
     }
   }
   close $table
+
+  # REFERENCE ARRIVALS
+  # The port budgets of the SDC view count from one reference register a
+  # clock. The block times an input's setup and an output's hold against
+  # that register's late arrival, and the other two against its early one,
+  # both derated. The mode views are written first, so the pins are read
+  # from the func view.
+  set func_view $view_dir/frer_func.sdc
+  if {![file exists $func_view]} { error "views: $func_view must be written before the $view view" }
+  set source [open $func_view r]
+  set references [dict create]
+  foreach line [split [read $source] \n] {
+    if {[regexp {\-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{(\S+)\}\]} $line -> clock pin]} {
+      dict set references $clock $pin
+    }
+  }
+  close $source
+  if {![dict size $references]} { error "views: $func_view names no reference pin" }
+  set table [open $view_dir/frer_${view}_references.txt w]
+  puts $table "clock pin late early"
+  foreach clock [lsort [dict keys $references]] {
+    set pin [get_pins [dict get $references $clock]]
+    puts $table [format "%s %s %.3f %.3f" $clock [get_full_name $pin] \
+      [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+  }
+  close $table
 } elseif {$view in {func shift}} {
   foreach lib $slow_libs { read_liberty $lib }
   read_db $out_dir/8_final.odb

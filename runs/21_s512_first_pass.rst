@@ -75,7 +75,9 @@ The tree stage trimmed five of the six (buf_1 on ``g_stab.u_stab0``,
 ``u_stab3``). At the typical and fast corners the advance is 0.281 to
 0.289 ns and 0.186 to 0.196 ns, where the reads keep +2.883 and +4.430 ns.
 The window at the slow corner is 0.395 to 0.521 ns, and the six lie inside
-it. Core insertion is 2.356 ns at the slow corner (3.0 ns allowed).
+it. (The report took the least advance with the worst read of another
+memory; counted per memory, as the report does from run 23 on, the window
+is 0.409 to 0.521 ns.) Core insertion is 2.356 ns at the slow corner (3.0 ns allowed).
 
 Layout
 ------
