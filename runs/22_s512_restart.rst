@@ -90,7 +90,9 @@ release 1.4's (``make s512_equivalence_256``). The burst itself is the
 workload's: with 512 streams the keys, hashes and frame lengths of the run
 differ from release 1.4's, and at seed 1 three first frames come to commit
 in one core cycle. A third key meets 40 only with F <= 24 + s, where s is its
-spacing from the first key's commit (0 here), so F must lose 5 cycles.
+spacing from the first key's commit (0 here), so F must lose 5 cycles at
+this phase of the write pointer's sampling. At the worst phase F is 30 (the
+collision run's ``collision_alone_worst_cycles``), and it must lose 6.
 
 Release 1.4 over seeds
 ----------------------
@@ -324,16 +326,23 @@ meets 40 at every seed (at most 37), but placement missed the bar of
 +0.10 ns on ``dsc_ready`` into the descriptor queue, a path it does not
 change (+0.226 ns on the freeze's RTL, between -0.075 and +0.163 ns over the
 trial's placements). It also leaves two rules unproven. A running key that
-commits while an early fetch is under way, behind one other running key,
-loses a fetch slot when that early fetch is given up (a port reset between
-the first key word and the commit), which can take it to about 47 cycles
-where the bound allows 40. A port clock that stops in the middle of a key
+commits while an early fetch is under way loses a fetch slot when that
+early fetch is given up (a port reset between the first key word and the
+commit). A directed case on the attempt's RTL, written for the review
+(design review, release 1.6 review, RV-4), stopped port 0 after its third
+key word one cycle after port 1's running key committed: port 1's key went
+from 12 to 19 cycles between commit and take, and a key of port 2
+committed in the same cycle from 20 to 27, about 44 cycles to its decision
+with one key of another port ahead, where the bound allows 40. A port clock that stops in the middle of a key
 write and resumes without a reset lets a read meet the resumed write on one
 address of the two-port macro; the key is then given up, but the read
 collides. Neither case was seen in 280 runs, and neither is excluded.
 
-Attempts 1 and 3 miss the placed setup bar, and attempt 2 misses 40 over
-the seeds and its final layout misses the skew bound, so none is taken. The
+Attempts 1 and 2 could not have met the goal whatever their timing: with
+F = 27 the third key of a burst committed in one cycle takes 43 cycles.
+Attempts 1 and 3 miss the placed setup bar of +0.10 ns, attempt 3 breaks
+the 40-cycle bound for a running key, and attempt 2 misses 40 over the
+seeds and its final layout misses the skew bound, so none is taken. The
 RTL stays at its freeze, and the goal stays open in ``signoff/pending`` as
 ``frer_s512:goals:bench_restart_latency_max_cycles``. Attempts 1 and 2
 together would remove 4 cycles (F = 25, 41 for a burst in one cycle). F of

@@ -213,6 +213,26 @@ sign-off's own slacks. Run 00 records the cell count that set the profile count.
      - 158, 375
      - 0
      - 701,293
+   * - 22 restart attempts
+     - the derivative with the decision path attempt, commit 1c4d0da
+       (``S512_RESTART=r2_decide``)
+     - final layout, GDS, views; clock check fails (core skew 0.673 ns)
+     - +0.157 (flow)
+     - 0
+     - +0.097 (flow)
+     - not counted
+     - 0
+     - 698,361
+   * - 23 512-stream final
+     - the derivative at its freeze, run 21's layout, commit 9137d47
+     - sign-off in both modes with the overlap and install_stop runs,
+       own checks
+     - +0.128
+     - 0
+     - +0.099
+     - 158, 375
+     - 0
+     - 701,293
 
 Release 1.0 is commit 933a400, built and signed off in run 11 (SIGNOFF
 PASS, all twelve own checks passed). The RTL is frozen at commit 9d1a4ea.
