@@ -890,3 +890,106 @@ equivalence at 256 streams, power or IR drop.
      - minor
      - Corrected with the hash change.
      - this review
+
+Release 1.6 review
+------------------
+
+Before the derivative's release, a reader who had no part in the changes
+took the requirements, the plan's derivative section, what changed since
+the RTL freeze (the restart trace and attempts, the bench's overlap and
+install_stop runs, the view check), the final layout's sign-off report,
+own checks and views. The reader ran the derivative's bench and restart
+trace, the install_stop run at seeds 1 to 12, scan shift with its faults
+on the final netlist, the view check with its faults and a parent session
+of its own on the abstract and slow model, and a directed case of its own
+on the early fetch attempt's RTL. It read the decision path attempt's
+routed clock figures. It did not run the whole set of own checks, the
+seed sweeps, the bench faults, the attempts' own benches or layouts, or the
+fast and typical views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - RV-5
+     - The integration notes told a parent to add one reference arrival per
+       clock to the port budgets, but the block times an input's setup
+       against the late derated arrival and its hold against the early
+       one. In the read-back every budgeted core input differed by 5% of
+       the arrival (0.110 ns, 0.033 ns under the tolerance), and the
+       derivative's arrivals were published nowhere.
+     - serious
+     - Each corner's view lists the reference registers' late and early
+       arrivals from the clock pin (``frer_<corner>_references.txt``); the
+       notes give the rule (late for an input's setup, early for its hold,
+       the mean for an output, each on top of the parent's own pin
+       arrival) and the derivative's figures; the read-back applies the
+       rule: 0.03 to 0.08 ns left on the derivative, the clock pin
+       driver's load.
+     - ``make s512_check_views``, ``make s512_test_check_views`` (third
+       fault: the fast corner's reference arrivals fail the budgeted ports
+       alone)
+   * - RV-1
+     - The run record of the restart latency ended after the seed table,
+       with no section on the three attempts and no run table row.
+     - moderate
+     - The attempts section (Layout runs, run 22) with each attempt's F,
+       figures, placement and reason, and runs 22 and 23 in the run table.
+     - this review
+   * - RV-2
+     - Attempts 1 and 2 give F = 27, so the third key of a burst committed
+       in one cycle takes 43 cycles whatever their timing; F is 30 at the
+       worst sampling phase, not 29.
+     - moderate
+     - Stated in the run record and the pending row. No attempt with F of
+       24 or less keeps every rule; the goal stays open.
+     - sign-off ``goals`` (open row), the bench's collision figures
+   * - RV-4
+     - The early fetch attempt's residual case is real: a directed case on
+       its RTL took a running key with one key ahead to about 44 cycles
+       after an abandoned early fetch.
+     - moderate
+     - The attempt is not taken; the run record and the pending row give
+       the case.
+     - none needed while the attempt stays out
+   * - RV-3
+     - The early clock report's window took the least advance with the
+       worst read of another memory, so on the decision path attempt's
+       layout it printed 0.472 to 0.487 ns where no advance met both
+       bounds.
+     - minor
+     - The window starts at the largest advance that one memory's read
+       needs and says when it is empty (0.504 to 0.487 ns there, 0.409 to
+       0.521 ns on the final layout); the specification's figure corrected.
+     - ``make s512_macro_clocks``
+   * - RV-6
+     - ``rx_rst_n0`` reaches its first buffer over 892 um, because the tree
+       stage keeps a placement buffer as the port's buffer wherever it
+       stands; its Liberty pin capacitance is 0.104 pF against 0.005 to
+       0.011 pF on the other reset pins.
+     - minor
+     - None in this release: 5.60 ns of slack and the electrical check
+       pass, and the fix moves the layout. A parent must drive 0.104 pF
+       on ``rx_rst_n0`` (integration notes).
+     - sign-off ``electrical``, ``slack``
+   * - RV-7
+     - In the install_stop run the stopped port's restart key commits after
+       the INSTALL's response, so the restart key ahead of the table write
+       was never exercised, and a trial that could not place its handle
+       returned without a failure.
+     - minor
+     - RV7_FIX
+     - RV7_COVER
+   * - RV-8
+     - The README still listed the view item as open and gave release
+       1.4's chain lengths; the derivative's reset arrivals were not given;
+       ``collision_three_worst_cycles`` holds the four-port case.
+     - minor
+     - README and integration notes updated. The figure's name is the
+       locked bench's and stays; the test document says what it holds.
+     - this review

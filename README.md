@@ -6,28 +6,48 @@ identifies the stream of every good frame, runs sequence recovery or
 generation for it, and hands one decision per frame to the forwarding engine.
 It is one flat hard block, `frer`, in IHP SG13G2: a 140 MHz core (160 MHz
 in release 1.5), four 125 MHz port domains whose clocks may stop at any
-time, about 22,000 synthesized cells and ten SRAM macros.
+time, about 22,000 synthesized cells and ten SRAM macros. Release 1.6 is
+a derivative with a 512-entry stream table, which is not signed off (its
+section below).
 
 <img src="doc/images/frer_small.png" width="240" alt="routed layout of frer, release 1.3: the SRAM stack on the east edge, the logic strip to its west">
 
-## 512-stream derivative (in progress)
+## Release 1.6: the 512-stream derivative
 
-The derivative, `frer_s512`, is release 1.4's function with a 512-entry
-stream table at 140 MHz, for bridges that terminate more streams. It is
-not a drop-in for the 256-stream part: `dsc_handle` has nine bits and the
-outline is larger. Its limits are `signoff/frer_s512.limits.toml`, its
-sign-off configuration `signoff/frer_s512.toml`, and it builds in
-`build/s512` with the `s512_*` targets (`s512/s512.mk`, `s512/layout.mk`,
-`s512/bench.mk`), adding nothing to the released parts' builds.
+Release 1.6 is the derivative `frer_s512`: release 1.4's function with a
+512-entry stream table at 140 MHz, for bridges that terminate more
+streams. It is not a drop-in for the 256-stream part: `dsc_handle` has
+nine bits and the outline is larger. Its limits are
+`signoff/frer_s512.limits.toml`, its sign-off configuration
+`signoff/frer_s512.toml`, and it builds in `build/s512` with the `s512_*`
+targets (`s512/s512.mk`, `s512/layout.mk`, `s512/bench.mk`,
+`s512/restart.mk`), adding nothing to the released parts' builds.
 
-- RTL: `s512/rtl.patch` after release 1.4's patches. The stream count is
-  the package parameter `STREAMS` (256 or 512); the hashes fold the key in
-  parts as wide as a handle, index bit 8 of a request is header bit 0, the
-  tick floor and the sweep's bound are 8 cycles a stream, and each memory
-  type has its wrapper. At 256 streams the patched RTL is proved equal to
-  release 1.4's (`make s512_equivalence_256`, with a planted fault that
-  must fail). The interface document's section "512-stream derivative"
-  gives every difference.
+**Release 1.6 is not signed off.** Its sign-off gives SIGNOFF OPEN: every
+check passes but the goals, where the workload run's restart latency at
+seed 1 is 45 core cycles against 40
+(`frer_s512:goals:bench_restart_latency_max_cycles` in `signoff/pending`).
+Three restart keys commit in one core cycle, and the third is decided
+F + 16 cycles later, where F = 29 is a restart key's own path with nothing
+ahead and 16 two decision intervals (the limit listed as
+`restart-collision`). Meeting 40 needs F of 24 or less. Three attempts at
+F were made and none was taken (`runs/22_s512_restart.rst`): the fetch
+path (F = 27) missed placed setup by 0.848 ns, the decision path (F = 27)
+still gives 43 at seed 34 and its full layout failed the clock check on
+0.673 ns of core skew, and the fetch while the port writes (F = 21 to 22,
+at most 37 over seeds 1 to 40) missed the placed setup bar and lets a
+running key reach about 44 cycles after an abandoned early fetch. The
+RTL stays at its freeze.
+
+- RTL: `s512/rtl.patch` after release 1.4's patches, frozen at commit
+  052ced8. The stream count is the package parameter `STREAMS` (256 or
+  512); the hashes fold the key in parts as wide as a handle, index bit 8
+  of a request is header bit 0, the tick floor and the sweep's bound are 8
+  cycles a stream, and each memory type has its wrapper. At 256 streams
+  the patched RTL is proved equal to release 1.4's (`make
+  s512_equivalence_256`, with a planted fault that must fail). The
+  interface document's section "512-stream derivative" gives every
+  difference.
 - Memories: the stream table, state and counters are six
   RM_IHPSG13_1P_512x64 macros, whose read misses the period by about
   0.16 ns before any wire. The tree gives them their clocks early by a
@@ -35,60 +55,54 @@ sign-off configuration `signoff/frer_s512.toml`, and it builds in
   banked 256x64 memories were not needed.
 - Floorplan: two macro groups by the data flow, the six 512x64 on the east
   edge and the key buffers as two pairs on the south edge (floorplan note,
-  512-stream derivative).
+  512-stream derivative). Core 1,614.72 x 2,101.68 um, die 1,655.04 x
+  2,147.04 um (3.5534 mm2, the locked die area goal), fixed at the freeze.
 - Bench: `s512/tb.patch` and `s512/model.patch` take the stream count from
   the design; the sustained run installs and hits all 512 entries, a case
-  at the tick floor counts the ticks, and handles 255, 256 and 511 meet in
-  consecutive slots and across configuration writes (test document,
-  512-stream derivative).
+  at the tick floor counts the ticks, handles 255, 256 and 511 meet in
+  consecutive slots, the `overlap` run builds colliding candidates from the
+  9-bit hash definitions, and the `install_stop` run stops and resets a
+  port during an INSTALL (test document, 512-stream derivative).
+- Hand-off: `make s512_views` writes GDS, abstract, Liberty, SPEF, reset
+  and reference arrivals at three corners, both netlists and both modes'
+  SDC; `doc/integration.rst` (512-stream derivative) gives what differs
+  for a parent.
 
-RTL freeze: the derivative's RTL is frozen at commit 052ced8. Its outline
-from the floorplan script on that synthesis, at 53% and 1.3:1: core
-1,614.72 x 2,101.68 um (3.3937 mm2), die 1,655.04 x 2,147.04 um
-(3.5534 mm2), 52.9% utilization.
+The final layout is run 21's, from the freeze's RTL and floorplan: scan
+chains, the tree with the early SRAM clocks and their trim, routing with
+1,027 pF of decap placed before detailed routing, release 1.5's spare
+scheme (1,288 spare cells), fill, GDS and views; 35,247 standard cells.
+Run 23 signed it off on commit 9137d47 with the bench's new runs:
 
-First full pass (run 21, layout of commit 7740c0c, whose RTL and layout
-files equal the freeze's): scan chains, the tree with the early clocks,
-routing with 1,027 pF of decap placed before detailed routing, release
-1.5's spare scheme (1,288 spare cells), fill, GDS and views; 35,247
-standard cells. Sign-off's figures: setup +0.128 ns (functional, slow),
-+1.933 ns (shift, slow); hold +0.099 ns (functional, fast), +0.103 ns
-(shift, fast); core skew 0.563 ns over every register and SRAM clock pin;
-DRC 0 and LVS clean; 23.1 mW. With release 1.4's bench, which places
-streams by the 8-bit hashes, sign-off failed the bench and every check
-that needs it (run 21). With the derivative's bench (run 21b, commit
-052ced8): SIGNOFF FAIL, 28 checks passed and one failed, the goals, on the
-workload's restart latency of 45 cycles at seed 1 (40 allowed); bench,
-coverage (99.79% of lines), mutants (29 of 30, 19 of 20), gate-level
-simulation, power and IR drop passed, and `streams_hit` is 512. Release
-1.5's own checks on the derivative passed 14 of 16 in that run: the view
-check fails on two reset inputs (`s512-views`), and the four-state check
-failed on its own bench, which read the handle width from the RTL's
-package that a netlist does not have; with the width given to the bench it
-passes on the derivative's final netlist and RTL. The derivative is not
-signed off.
+| figure (run 23) | derivative | bound |
+|---|---|---|
+| setup, func, slow / typ / fast | +0.128 / +0.970 / +1.416 ns | >= +0.10 ns at slow |
+| setup, shift, slow / typ / fast | +1.933 / +3.913 / +5.082 ns | >= 0 |
+| hold, func, slow / typ / fast | +0.248 / +0.180 / +0.099 ns | >= +0.05 ns |
+| hold, shift, slow / typ / fast | +0.248 / +0.200 / +0.103 ns | >= +0.05 ns |
+| core skew, slow / typ / fast, every register and SRAM clock pin | 0.563 / 0.324 / 0.223 ns | <= 0.6 ns |
+| port clock skew, slow | 0.064 to 0.198 ns | <= 0.6 ns |
+| insertion, slow: core / ports | 2.356 ns / 1.326 to 1.622 ns | <= 3.0 / 2.7 ns |
+| early SRAM clocks, advance against the register mean, slow / typ / fast | 0.429 to 0.484 / 0.281 to 0.289 / 0.186 to 0.196 ns | window 0.409 to 0.521 ns at slow |
+| worst SRAM read, slow | +0.134 ns (flow), +0.128 ns (sign-off) | >= +0.10 ns |
+| power, workload at typical | 23.1 mW | |
+| static IR drop | 0.134% | <= 3% per rail |
+| standard cells, placed (synthesized) | 35,247 (25,536) | |
+| die area | 3.5534 mm2 | 3.48 to 3.62 mm2 |
+| DRC, LVS | 0 markers, clean | |
+| coverage, mutants | 99.79% lines, 99.78% branches; 29 of 30, 19 of 20 | 90%; 26 of 30, 14 of 20 |
+| streams hit, throughput, latency without contention | 512, 17.50 Mframes/s, 38 cycles | 512, 5.95, 40 |
+| first frame after a restart (workload, seed 1) | 45 cycles (open) | 40 |
+| collision run: worst, three or four, alone, old key, reset again, own run | 38, 51, 30, 30, 37 and 30, 67 | 40, 56, 32, 40, 40, 70 |
+| overlap, install_stop | 169 checks; 56 trials, answer 46 cycles, restart 30 | |
+| seeds 1 to 40 | 280 of 280 | every run passes |
+| view read-back | 181 ports and 13 reset pairs within 2% | 2% of the period |
 
-Closed for the derivative: the RTL with its proof at 256 streams, the
-bench with `streams_hit` 512 and every locked bench goal but the restart
-latency at seed 1, seeds 1 to 40 (280 of 280), seven unit benches with
-their faults, the macro clock choice, the review's findings (SV-1 to
-SV-6), the first full pass and the RTL freeze. The released parts' six
-layouts rebuilt from a clean checkout of commit 7740c0c to run 19's final
-DEFs; their sign-offs were not run again.
-
-Open for the derivative:
-
-- `s512-restart-latency` in `signoff/pending`: the workload run reaches 45
-  cycles of restart latency at seed 1 (40 allowed), from restart keys that
-  commit in a burst, the limit listed as `restart-collision`.
-- `s512-views`: the timing view reads the recovery slack of two reset
-  inputs up to 0.189 ns lower than the routed netlist, over 2% of their
-  period.
-- Core skew is 0.563 ns of the 0.6 ns allowed at the slow corner.
-- Consecutive values of a field that do not start at a multiple of 512
-  may leave a stream unplaced (interface document, Hashes). Overlapping
-  candidates at 512 streams are covered by the `overlap` run.
-- Closure and the release follow; the die area joins the locked limits.
+The figures per corner and mode, the early clocks per memory and the skew
+and insertion of each domain come from release 1.5's own checks on the
+derivative (`make s512_signoff_own`) and from `make s512_macro_clocks
+S512_CLOCK_STAGE=8_final`. The worst paths are in
+`runs/23_s512_final.rst`.
 
 ## Release 1.5
 
@@ -212,6 +226,15 @@ Where a release has its own bound, the specification column gives it.
 
 ## Closed and open
 
+Closed for release 1.6: every sign-off check of the derivative but its
+goals (run 23), with the die area goal of the locked limits; its outline,
+early SRAM clocks and their trim, the view check at its cause on every
+release with views (reset and reference arrivals published per corner),
+the overlap case at 512 streams and a port stop and reset during an
+INSTALL at the top level, each with planted faults, the restart trace
+and three attempts at the restart path, and the release review's findings
+(RV-1 to RV-8) fixed or documented as listed in `doc/design_review.rst`.
+
 Closed: every sign-off check of the six releases (run 19); release 1.5's
 goals (bench bounds, setup and hold room, power, cells), its core skew of
 at most 0.40 ns and its review's findings (GR-1 to GR-11, with GR-1 and
@@ -224,6 +247,20 @@ review (SR-1 to SR-5) and its clock gate patch (CG-1).
 
 Open:
 
+- Release 1.6 is not signed off: its workload run's restart latency at
+  seed 1 is 45 cycles against 40
+  (`frer_s512:goals:bench_restart_latency_max_cycles` in
+  `signoff/pending`, run 22). Over seeds 1 to 40 the derivative gives 30
+  to 45 and release 1.4 30 to 39.
+- The derivative's core skew is 0.563 ns of the 0.6 ns allowed at the slow
+  corner, and its worst SRAM read +0.128 ns: the early clock window is
+  0.409 to 0.521 ns wide at the final layout, and any layout change must
+  stay inside it (the decision path attempt did not).
+- `rx_rst_n0` of the derivative reaches its first buffer over 892 um and
+  shows 0.104 pF at its pin (design review RV-6); timing and the
+  electrical check pass.
+- Consecutive values of a field that do not start at a multiple of 512 may
+  leave a stream unplaced in the derivative (interface document, Hashes).
 - Release 1.5's seed sweep at 6.25 ns passes 274 of 280 runs
   (`g160-seed-sweep` in `signoff/pending`). The six `collision` failures
   were traced to two planning assumptions of the locked bench (commits
@@ -303,8 +340,8 @@ Other targets:
 | `make sim`, `make sim-events` | every bench run in Verilator or in the event simulator |
 | `make sim_seeds` | every bench run at seeds 1 to 40 |
 | `make gds views` | release 1.0's routed block, its GDS and hand-off views |
-| `make signoff` | the two parts of the hand-off: release 1.4 (release 1.3's layout and the metal ECO on it) and release 1.5, their GDS and views, then both sign-offs, worst paths and own checks side by side |
-| `make signoff-all` | the six releases: their layouts in turn, then their sign-offs and own checks, at most four at once (`RELEASE_NPROC` threads each, logs in `build/logs`) |
+| `make signoff` | the three parts of the hand-off: release 1.4 (release 1.3's layout and the metal ECO on it), release 1.5 and release 1.6, their GDS and views, then the three sign-offs, worst paths and own checks side by side |
+| `make signoff-all` | the seven releases: the six released layouts in turn and the derivative's beside them, then their sign-offs and own checks, at most four at once (`RELEASE_NPROC` threads each, logs in `build/logs`) |
 | `make g160_final`, `make g160_views`, `make g160_equivalence`, `make g160_equivalence_fault`, `make g160_signoff` | release 1.5's layout, views, its netlist proved equal to its RTL and a copy with an inverted output buffer not, and its sign-off and own checks |
 | `make g160_classes`, `make g160_classes_signoff`, `make g160_unit_cells` | setup endpoints by unit and path class (`G160_CLASS_STAGE=4_place` or `8_final`), the flow against sign-off per class, cells by unit of releases 1.4 and 1.5 |
 | `make g160_sim`, `make g160_sim_seeds`, `make g160_unit`, `make g160_unit_fault`, `make g160_same_rtl` | release 1.5's bench at 6.25 ns, at seed 1 or seeds 1 to 40, its unit benches with their planted faults, and the comparison of its sources with release 1.4's |
@@ -319,7 +356,9 @@ Other targets:
 | `make eco2_unit`, `make eco2_unit_fault` | unit testbenches of the units that releases 1.1 and 1.2 patch |
 | `make s512_sim`, `make s512_sim_seeds`, `make s512_sim_256`, `make s512_bench_faults` | the derivative's bench at seed 1 or seeds 1 to 40, on its RTL at 256 streams, and thirteen planted RTL faults it must catch |
 | `make s512_unit`, `make s512_unit_fault`, `make s512_equivalence_256`, `make s512_equivalence_256_fault` | the derivative's unit benches and their faults, and its proof at 256 streams against release 1.4 |
-| `make s512_final`, `make s512_gds`, `make s512_views`, `make s512_signoff_run`, `make s512_equivalence` | the derivative's layout, GDS and views, its sign-off with release 1.5's own checks, and its final netlist against its RTL |
+| `make s512_layout_all`, `make s512_final`, `make s512_gds`, `make s512_views`, `make s512_signoff_run`, `make s512_equivalence` | the derivative's whole layout with its reports, its layout, GDS and views, its sign-off with release 1.5's own checks, and its final netlist against its RTL |
+| `make s512_restart_trace`, `make s512_restart_seeds` | the slowest first frame after a restart at seed 1 traced cycle by cycle, and the restart latency at seeds 1 to 40 for release 1.4 and the derivative |
+| `make s512_decision_path`, `make s512_restart_unit`, `make s512_early_unit` and their faults | the benches of the three restart attempts, each with `S512_RESTART` naming its patch in `s512/restart` |
 | `make s512_classes`, `make s512_macro_clocks`, `make s512_place_route`, `make s512_ideal_classes` | path classes (`S512_CLASS_STAGE`), the early SRAM clocks per corner (`S512_CLOCK_STAGE`), the placement's global route, and the trial with every clock ideal |
 | `make s512_g160_fixed_seeds` | release 1.5 at 6.25 ns on the derivative's corrected bench, seeds 1 to 40 |
 | `make model` | the four protocol model runs (outside CI, needs the `rumur` package) |
