@@ -308,6 +308,12 @@ layout (Layout runs, runs 21 and 23).
        and ``g_state`` (``g_stab.u_stab0.u_mem`` and so on); the key
        buffers are unchanged
 
+The derivative's ``rx_rst_n0`` pin shows 0.104 pF in the timing model,
+against 0.005 to 0.011 pF on the other reset pins, because its first
+buffer stands 892 um from the pin (design review RV-6). The parent's
+driver must take that load; the pin's bound of one core period keeps 5.6 ns
+of slack at the slow corner.
+
 The six 512x64 memories take their clock early inside the block, by 0.43 to
 0.48 ns against the register mean at the slow corner, from the block's own
 tree and one trim buffer at a clock pin where needed. A parent sees

@@ -189,12 +189,16 @@ frer_s512,bench_collision_worst_cycles,38
 frer_s512,bench_corrupted_decisions,0
 frer_s512,bench_decision_interval_cycles,8
 frer_s512,bench_floor_ticks,10
+frer_s512,bench_install_answer_max_cycles,46
+frer_s512,bench_install_stop_trials,56
 frer_s512,bench_latency_max_cycles,38
 frer_s512,bench_lost_decisions,0
 frer_s512,bench_mframes_per_s,17.5
+frer_s512,bench_overlap_checks,169
 frer_s512,bench_port_stops_min,26
 frer_s512,bench_profiles,4
 frer_s512,bench_restart_latency_at_install_cycles,30
+frer_s512,bench_restart_latency_at_install_stop_cycles,30
 frer_s512,bench_restart_latency_max_cycles,45
 frer_s512,bench_spurious_decisions,0
 frer_s512,bench_streams_hit,512
