@@ -61,8 +61,8 @@ run 21 with the new runs' added: ``overlap_checks`` 169,
 ``install_stop_trials`` 56, ``install_answer_max_cycles`` 46 and
 ``restart_latency_at_install_stop_cycles`` 30.
 
-Worst paths (sign-off's timing reports, ``make path_excerpt`` style excerpt
-of ``build/signoff/path_excerpt_s512.txt``)::
+Worst paths, an excerpt of the worst path of each group that
+``make s512_signoff_run`` takes from sign-off's timing reports::
 
     func setup at slow
       core_clk       0.128 ns  g_state.u_count.u_mem -> u_rmw.captured_count[39]$_DFF_P_
