@@ -983,8 +983,18 @@ fast and typical views.
        was never exercised, and a trial that could not place its handle
        returned without a failure.
      - minor
-     - RV7_FIX
-     - RV7_COVER
+     - 24 trials more, six on each port, in which the stopped port's first
+       frame after the release commits 4 to 32 cycles after the INSTALL's
+       last word: the INSTALL is answered once within 61 cycles (49 to 55
+       when the write waits), the restart key within 40, and the table
+       write must not land while the key is fetched and not yet taken. A
+       trial that can't be set up fails the run, and the run needs all 80.
+       The band can't see a write 1 to 5 cycles after the commit (test
+       document, known gaps).
+     - ``install_stop`` run (``install_restart_inside`` 24,
+       ``install_write_held`` 12); ``make s512_fault_write_ahead`` (the
+       write no longer held while a restart key is owed) fails only this
+       run
    * - RV-8
      - The README still listed the view item as open and gave release
        1.4's chain lengths; the derivative's reset arrivals were not given;

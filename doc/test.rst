@@ -201,6 +201,10 @@ and 8,400 at 512).
   the floor, after five ticks with half the floor (which acts as the
   floor), and after ten ticks with 0xFFFFFF, and every entry's timer must
   show the ticks between those writes (``FIGURE floor_ticks``).
+- ``collision`` runs as in release 1.4. Its ``collision_three_worst_cycles``,
+  as the locked bench names it, is the worst first frame of the bursts of
+  three and of four restart keys, and the 51 cycles come from the fourth
+  key of four.
 - ``config`` adds the bank boundary: streams at handles 255, 256 and 511 in
   consecutive decision slots in every order, each installed, removed,
   reinstalled, written and read while frames of the other two are decided,
@@ -241,7 +245,27 @@ and 8,400 at 512).
   within the restart bound of 40 cycles. The scoreboard checks every other
   decision and response as in the other runs (``FIGURE
   install_stop_trials``, ``FIGURE install_answer_max_cycles`` and ``FIGURE
-  restart_latency_at_install_stop_cycles``).
+  restart_latency_at_install_stop_cycles``). In those stops the restart key
+  commits about 80 cycles after the reset, after the response, so a second
+  set of 24 trials aims the restart key at the INSTALL itself. The port is
+  stopped and reset, its first full frame after the release is planned to
+  commit 4, 12, 20, 26, 29 or 32 cycles after the INSTALL's last word, and
+  the last word is held back to that cycle. Every such key commits between
+  the last word and the table write, and from a lead of about 20 cycles the
+  write falls due while the key waits, so the write must be held back
+  behind it. Each INSTALL must answer once with status 0x00 within 61
+  cycles, the restart key must commit in its planned cycle and be decided
+  within 40 cycles, and the new entry must be hit on another port. The
+  fetch and take of the restart key do not show at the pins, so the write
+  must not land from 6 cycles after the key's commit to 12 cycles before
+  its descriptor. The RTL held back a write due 4 cycles after the commit
+  and wrote 21 cycles after it, so the band leaves 2 cycles at its start
+  and 3 or 4 at its end (``FIGURE install_restart_inside``, ``FIGURE
+  install_write_held``, ``FIGURE install_restart_answer_max_cycles`` and
+  ``FIGURE restart_latency_owed_at_install_cycles``). The run fails when a
+  handle can't be placed or a trial can't be set up, when fewer than all
+  80 trials ran, or when ``install_restart_inside`` or
+  ``install_write_held`` is 0.
 - Two faults of the locked bench's commit planning, which made release 1.5
   fail 6 of 280 runs (``g160-seed-sweep``), are corrected in their own
   blocks, with a third that the new checks found:
@@ -279,16 +303,32 @@ passes all nine at seed 1, ``make s512_sim_seeds`` passes all 360 runs at
 seeds 1 to 40, and ``make s512_sim_256`` passes all nine at 256 streams.
 The two new runs also pass in the event simulator at seed 1.
 Over the seeds an INSTALL met by a stop answered in 42 to 47 cycles, and
-the stopped port's first frame was decided in 30 cycles at every seed.
+the stopped port's first frame was decided in 30 cycles at every seed. The
+trials with a restart key at the INSTALL gave the figures below at every
+one of the 40 seeds.
 
-Thirteen planted faults (``make s512_bench_faults``) must each fail one
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - seeds 1 to 40
+   * - ``install_restart_inside``
+     - 24 of 24
+   * - ``install_write_held``
+     - 12 of 24
+   * - ``install_restart_answer_max_cycles``
+     - 55
+   * - ``restart_latency_owed_at_install_cycles``
+     - 30
+
+Fourteen planted faults (``make s512_bench_faults``) must each fail one
 run in the event simulator with its message. Ten are in the derivative's
 changed lines: the tick floor at 2,048, a tick only at an equal count, a
 pass ending at handle 255, ``dsc_handle`` bit 8 held at 0, an 8-bit forward
 compare, READ_REG and WRITE_MASK ranges without bit 8, header bit 0 not
 taken, and either hash's parts misplaced. Sign-off draws its mutants over
 the whole design and has no key that points them at chosen lines, so these
-faults stand for a draw over the changed logic. The other three belong to
+faults stand for a draw over the changed logic. The other four belong to
 the ``overlap`` and ``install_stop`` runs, as in the table below. The
 column of other runs gives the result of all nine runs in Verilator at
 seed 1 on the same faulty RTL.
@@ -327,6 +367,16 @@ seed 1 on the same faulty RTL.
      - ``INSTALL answered``
      - ``config`` fails on the RTL assertion ``a_config_spacing``, which
        also fires in ``install_stop``; the rest pass
+   * - ``install_stop``
+     - a restart key committed 4 to 32 cycles after an INSTALL's last word
+       on each port: one response with status 0x00 within 61 cycles, the
+       key in its planned cycle and within 40 cycles, no table write from 6
+       cycles after the key's commit to 12 cycles before its descriptor
+       (168 checks at seed 1)
+     - the table write not held back while a restart key is owed
+       (``s512_fault_write_ahead``)
+     - ``went ahead of the restart key``
+     - all pass
 
 Seven unit benches cover the changed units (``make s512_unit``, each with a
 planted fault in ``make s512_unit_fault``): the hashes and candidate
@@ -352,6 +402,13 @@ the mutant runs:
   configuration unit's grant in a scratch copy of the RTL put 34 of the 56
   resets of seed 1 before the grant, 16 between the grant and the table
   write and 6 after the write.
+- The restart keys that ``install_stop`` aims at an INSTALL are judged by
+  where the table write lands, because neither the key's fetch nor its take
+  shows at the pins. A write from 1 to 5 cycles after the key's commit
+  passes. With ``s512_fault_write_ahead`` at seed 1, 9 of the 24 trials
+  failed, with writes 7 to 11 cycles after the commit. All these trials
+  run with ``dsc_ready`` at 1, so a table write that goes ahead of a
+  restart key waiting for ``dsc_ready`` is not reached.
 - ``install_stop`` bounds an INSTALL's response at 61 cycles, while the
   interface document gives no bound for it. The planted grant fault
   answered in 64 cycles at the first stop. A fault that delays an INSTALL

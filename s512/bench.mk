@@ -29,7 +29,7 @@ define s512_fault
 endef
 
 S512_FAULTS = floor late_tick half_pass handle_high forward_low range_low index_high hash_a_high hash_b_high \
-  mask_range part_rotation profile_field stop_grant
+  mask_range part_rotation profile_field stop_grant write_ahead
 
 .PHONY: s512_bench_faults $(addprefix s512_fault_,$(S512_FAULTS))
 s512_bench_faults: $(addprefix s512_fault_,$(S512_FAULTS))
@@ -86,6 +86,10 @@ s512_fault_profile_field: s512_sources
 # the configuration unit misses its slot grant while any port is in reset
 s512_fault_stop_grant: s512_sources
 	$(call s512_fault,stop_grant,frer.sv,s/\.rmw_gnt          (rmw_gnt)/.rmw_gnt          (rmw_gnt \&\& \&port_up)/,install_stop,INSTALL answered)
+
+# the table write no longer held back while a restart key is owed
+s512_fault_write_ahead: s512_sources
+	$(call s512_fault,write_ahead,ident.sv,s/ \&\& tab_req \&\& !tab_gnt \&\& !restart_owed;/ \&\& tab_req \&\& !tab_gnt;/,install_stop,went ahead of the restart key)
 
 # RELEASE 1.5 ON THE CORRECTED BENCH
 # Release 1.4's RTL at 6.25 ns, as release 1.5 runs it, with the model and

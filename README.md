@@ -354,7 +354,7 @@ Other targets:
 | `make eco_sim`, `make eco_sim_seeds`; `make eco2_sim`, `make eco2_sim_seeds` | release 1.1's or 1.2's patched RTL and bench, at seed 1 or at seeds 1 to 40 |
 | `make eco_final`, `make eco_equivalence`; `make eco2_final`, `make eco2_equivalence` | an ECO's layout, and its netlist proved equal to its patched RTL |
 | `make eco2_unit`, `make eco2_unit_fault` | unit testbenches of the units that releases 1.1 and 1.2 patch |
-| `make s512_sim`, `make s512_sim_seeds`, `make s512_sim_256`, `make s512_bench_faults` | the derivative's bench at seed 1 or seeds 1 to 40, on its RTL at 256 streams, and thirteen planted RTL faults it must catch |
+| `make s512_sim`, `make s512_sim_seeds`, `make s512_sim_256`, `make s512_bench_faults` | the derivative's bench at seed 1 or seeds 1 to 40, on its RTL at 256 streams, and fourteen planted RTL faults it must catch |
 | `make s512_unit`, `make s512_unit_fault`, `make s512_equivalence_256`, `make s512_equivalence_256_fault` | the derivative's unit benches and their faults, and its proof at 256 streams against release 1.4 |
 | `make s512_layout_all`, `make s512_final`, `make s512_gds`, `make s512_views`, `make s512_signoff_run`, `make s512_equivalence` | the derivative's whole layout with its reports, its layout, GDS and views, its sign-off with release 1.5's own checks, and its final netlist against its RTL |
 | `make s512_restart_trace`, `make s512_restart_seeds` | the slowest first frame after a restart at seed 1 traced cycle by cycle, and the restart latency at seeds 1 to 40 for release 1.4 and the derivative |
