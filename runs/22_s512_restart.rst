@@ -242,7 +242,8 @@ Attempts at F
 Each attempt is a patch of its own after the derivative's RTL patch
 (``s512/restart``, selected by ``S512_RESTART``), so the proof at 256 streams
 still covers that patch alone. Each was estimated from the path table above,
-then run on the derivative's bench at seed 1 and at seeds 1 to 40, on its own
+then run on the derivative's bench at seed 1 and at seeds 1 to 40 (its seven
+runs before the ``overlap`` and ``install_stop`` runs were added), on its own
 bench that measures the changed cycles with a planted fault
 (``s512/restart.mk``), and placed on the freeze's floorplan with the early
 SRAM clocks (``make s512_place_report``). All three keep the profile count,
