@@ -62,22 +62,26 @@ signoff-early:
 # The steps run in four lanes side by side, each lane in order. A lane keeps
 # to the build folders of its own releases, and every release's sources are
 # copied first, one after the other, so that no two makes write one folder.
+# The derivative's proof at 256 streams runs in release 1.5's lane, in
+# folders of its own, since the derivative's lane is the longest. Each
+# step's time is printed after the verdicts.
 CI_PREPARE = eco_sources eco2_sources r13_sources eco3_sources g160_sources s512_sources
 CI_LANE_1 = signoff-bench model-selftest unit unit_fault sim_restart_fault synth place check_floorplan \
   test_check_floorplan equivalence signoff-early
 CI_LANE_2 = signoff-eco-bench signoff-eco2-bench signoff-eco3-bench eco2_unit eco2_unit_fault eco3_unit \
   eco3_unit_fault r13_place r13_check_floorplan
 CI_LANE_3 = signoff-g160-bench g160_same_rtl g160_same_rtl_fault g160_unit g160_unit_fault g160_place \
-  g160_place_equivalence
-CI_LANE_4 = signoff-s512-bench s512_unit s512_unit_fault s512_synth s512_equivalence_256 s512_equivalence_256_fault \
-  signoff-s512-early
+  g160_place_equivalence s512_equivalence_256 s512_equivalence_256_fault
+CI_LANE_4 = signoff-s512-bench s512_unit s512_unit_fault s512_synth signoff-s512-early
 CI_STEPS = $(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3) $(CI_LANE_4)
 CI_NPROC = 4
 
 define ci_lane
 ( for step in $(2); do \
+    start=$$(date +%s); \
     if $(MAKE) --no-print-directory $$step NPROC=$(CI_NPROC) > $(BUILD)/ci/$$step.log 2>&1; then \
       echo "CI $$step: pass"; else echo "CI $$step: FAIL"; fi; \
+    echo "lane $(1) $$step $$(($$(date +%s) - start)) s" >> $(BUILD)/ci/lane$(1).times; \
   done > $(BUILD)/ci/lane$(1).txt )
 endef
 
@@ -89,6 +93,7 @@ ci:
 	  $(call ci_lane,3,$(CI_LANE_3)) & $(call ci_lane,4,$(CI_LANE_4)) & wait
 	@for step in $(CI_STEPS); do echo "==== $$step"; cat $(BUILD)/ci/$$step.log; done
 	@cat $(BUILD)/ci/lane*.txt
+	@cat $(BUILD)/ci/lane*.times
 	@pass=$$(cat $(BUILD)/ci/lane*.txt | grep -c ': pass$$'); fail=$$(cat $(BUILD)/ci/lane*.txt | grep -c ': FAIL$$'); \
 	  echo "ci: $$pass passed, $$fail failed"; test $$fail -eq 0 && test $$pass -eq $(words $(CI_STEPS))
 
