@@ -467,6 +467,23 @@ descriptor queue. The four key buffers stand as two pairs along the south
 edge, under the port fronts and the key fetch. Pins keep the 256-stream
 part's edges and port order, with ``dsc_handle[8]`` on the east edge.
 
+Restart latency
+~~~~~~~~~~~~~~~
+
+The derivative keeps release 1.4's latency path cycle for cycle, since no
+stage depends on the stream count: a restart key with nothing ahead takes
+F = 29 or 30 cycles (2 to 3 through the write pointer synchroniser, 10 for
+the fetch, 12 in ``ident`` and 5 to ``dsc_valid``). The n-th restart key of
+a burst that commits in one cycle takes F + 8 (n - 1), so the third misses
+40 by up to 6 cycles, the restart-collision limit of every release. The
+derivative's workload meets that burst at seed 1 of the sign-off bench
+(45 cycles) and at seeds 24 and 36 (43 and 42), where release 1.4's does
+not (30 to 39 at seeds 1 to 40). Three changes to F were tried and none
+was taken (Layout runs, run 22): removing two fetch registers or the
+compare register gives F = 27, which still gives 43 for a burst in one
+cycle, and fetching a key while its port writes it gives F = 21 to 22 but
+lets an abandoned early fetch hold a running key past 40.
+
 .. list-table:: outline of the derivative (first synthesis, 53% at the floorplan, 1.3:1)
    :header-rows: 1
 
