@@ -190,7 +190,10 @@ frer_s512,bench_corrupted_decisions,0
 frer_s512,bench_decision_interval_cycles,8
 frer_s512,bench_floor_ticks,10
 frer_s512,bench_install_answer_max_cycles,46
+frer_s512,bench_install_restart_answer_max_cycles,55
+frer_s512,bench_install_restart_inside,24
 frer_s512,bench_install_stop_trials,56
+frer_s512,bench_install_write_held,12
 frer_s512,bench_latency_max_cycles,38
 frer_s512,bench_lost_decisions,0
 frer_s512,bench_mframes_per_s,17.5
@@ -200,6 +203,7 @@ frer_s512,bench_profiles,4
 frer_s512,bench_restart_latency_at_install_cycles,30
 frer_s512,bench_restart_latency_at_install_stop_cycles,30
 frer_s512,bench_restart_latency_max_cycles,45
+frer_s512,bench_restart_latency_owed_at_install_cycles,30
 frer_s512,bench_spurious_decisions,0
 frer_s512,bench_streams_hit,512
 frer_s512,cell_area_um2,701293

@@ -104,6 +104,18 @@ derivative (`make s512_signoff_own`) and from `make s512_macro_clocks
 S512_CLOCK_STAGE=8_final`. The worst paths are in
 `runs/23_s512_final.rst`.
 
+Release 1.6 is declared at commit RELEASE_COMMIT. Run 24 rebuilt all seven releases
+from a clean clone of commit 3191b54, whose code the release commit
+carries unchanged, with an empty build folder (`make signoff-all
+RELEASE_NPROC=4 NPROC=4 SIGNOFF_FLAGS=--record`, 2 h 10 min on 15 cores,
+at most four sign-off runs at once). Every layout rebuilt to its earlier
+final DEF (run 19's for releases 1.0 to 1.5, run 21's for the
+derivative). Releases 1.0 to 1.5 gave SIGNOFF PASS with all their own
+checks, the changed view check among them; release 1.6 gave SIGNOFF OPEN
+on the restart latency goal alone, with its 16 own checks passed and the
+figures above. Release 1.4 against release 1.6, figure by figure, and the
+derivative's worst paths are in `runs/24_release_16.rst`.
+
 ## Release 1.5
 
 Release 1.5 is a 160 MHz grade of release 1.4: the same RTL, bench and
@@ -235,7 +247,7 @@ INSTALL at the top level, each with planted faults, the restart trace
 and three attempts at the restart path, and the release review's findings
 (RV-1 to RV-8) fixed or documented as listed in `doc/design_review.rst`.
 
-Closed: every sign-off check of the six releases (run 19); release 1.5's
+Closed: every sign-off check of the six releases (runs 19 and 24); release 1.5's
 goals (bench bounds, setup and hold room, power, cells), its core skew of
 at most 0.40 ns and its review's findings (GR-1 to GR-11, with GR-1 and
 GR-5 documented or covered as listed); design review
