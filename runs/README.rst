@@ -233,6 +233,15 @@ sign-off's own slacks. Run 00 records the cell count that set the profile count.
      - 158, 375
      - 0
      - 701,293
+   * - 24 release 1.6
+     - releases 1.0 to 1.6 of commit 3191b54
+     - fresh build, GDS, views, seven sign-offs, own checks
+     - +0.128 (1.6)
+     - 0
+     - +0.099 (1.6)
+     - not counted
+     - 0
+     - 701,293 (1.6)
 
 Release 1.0 is commit 933a400, built and signed off in run 11 (SIGNOFF
 PASS, all twelve own checks passed). The RTL is frozen at commit 9d1a4ea.
@@ -268,3 +277,9 @@ Release 1.5 is commit bb60479: release 1.4's RTL laid out afresh at
 at most four at once (Run 19: release 1.5, the 160 MHz grade). Its
 figures are sign-off's (setup at the slow corner, hold at the fast one).
 
+Release 1.6 is commit b88ef3a: the 512-stream derivative at its RTL freeze
+on run 21's layout, built with the six earlier releases from a clean clone
+of commit 3191b54 (same final DEFs as runs 19 and 21) and signed off in run
+24, seven sign-offs with at most four at once (Run 24: release 1.6). Its
+verdict is SIGNOFF OPEN on the restart latency goal, so it is not signed
+off.

@@ -104,7 +104,7 @@ derivative (`make s512_signoff_own`) and from `make s512_macro_clocks
 S512_CLOCK_STAGE=8_final`. The worst paths are in
 `runs/23_s512_final.rst`.
 
-Release 1.6 is declared at commit RELEASE_COMMIT. Run 24 rebuilt all seven releases
+Release 1.6 is commit b88ef3a. Run 24 rebuilt all seven releases
 from a clean clone of commit 3191b54, whose code the release commit
 carries unchanged, with an empty build folder (`make signoff-all
 RELEASE_NPROC=4 NPROC=4 SIGNOFF_FLAGS=--record`, 2 h 10 min on 15 cores,
