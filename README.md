@@ -343,7 +343,11 @@ floorplan check, release 1.5's comparison of its sources with release
 equivalence, and the 512-stream derivative's bench, coverage and mutants,
 unit benches with their planted faults, synthesis, proof at 256 streams
 with its planted fault, and sign-off's early check on its placed layout.
-The steps run in four lanes side by side.
+The steps run in four lanes side by side, and each step's time is
+printed after the verdicts. From a fresh clone of commit 95333b6 (the code
+of release 1.6) with an empty `HOME`, `.ci/run` passed 34 of 34 steps in
+23 min 19 s; the longest lane, the bench sign-offs of releases 1.1, 1.2
+and 1.4, took 23 min 13 s.
 
 Other targets:
 
