@@ -143,6 +143,67 @@ S512_CLOCK_STAGE=8_final``), advance against the register mean:
 The window at the slow corner is 0.409 to 0.521 ns (the report now takes
 the largest advance that one memory's read needs, design review RV-3).
 
+View check
+----------
+
+The first pass's view check failed on two reset inputs: read through the
+Liberty model, the recovery slack of ``core_rst_n`` into ``rx_clk0`` and of
+``rx_rst_n1`` into ``rx_clk1`` came out 0.189 and 0.172 ns lower than on
+the routed netlist after the check's shift by the reference register's
+arrival, against the 2% tolerance of 0.160 ns (release 1.0: 0.145 ns on
+``core_rst_n``). The model is right. The reset pins are bounded by one core
+period with clock latency ignored, and a Liberty arc can't leave out the
+block's own clock latency: each recovery arc holds the early arrival at
+its synchroniser, counted from the clock pin (``core_rst_n`` into
+``u_rx_front0.u_frame_rst.u_sync.stage1_q``: data 1.346 + recovery 0.232 -
+clock 1.341 = 0.237 ns, the model's table entry). The old check subtracted
+the reference register's mean arrival instead, which is right only for
+ports with a budget. The gap broke down as follows (ns, slow corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - release 1.0, ``core_rst_n``
+     - derivative, ``core_rst_n``
+     - derivative, ``rx_rst_n1``
+   * - gap (model - flat - reference arrival)
+     - -0.145
+     - -0.189
+     - -0.172
+   * - the model's worst clock (``rx_clk1``) against the flat side's
+       (``rx_clk0``)
+     - 0
+     - -0.054
+     - 0
+   * - synchroniser against reference register, mean arrival
+     - -0.047
+     - -0.027
+     - -0.043
+   * - early against mean arrival (0.95 and 1.05 derates)
+     - -0.044
+     - -0.074
+     - -0.063
+   * - the clock pin's driver and its slew, in the flat session only
+     - -0.107
+     - -0.067
+     - -0.120
+   * - remainder, the input slews at the pins
+     - +0.052
+     - +0.033
+     - +0.054
+
+The derivative crossed the tolerance because its ``core_rst_n`` reaches
+its worst recovery at a different port clock on each side, and because
+``rx_clk1`` drives a heavier root net. Each corner's view now lists the
+arrival at every reset pin's synchroniser (``frer_<corner>_resets.txt``),
+which a parent adds under the reset bound, and the check compares each
+reset pin per clock after that arrival: 0.021 to 0.054 ns on the
+derivative and at most 0.065 ns on any release, with the tolerance
+unchanged. The release review then found the same kind of term on the
+budgeted ports (RV-5), and the views list the reference registers' derated
+arrivals as well (integration notes).
+
 Own checks
 ----------
 
