@@ -65,6 +65,12 @@ trials: ``install_restart_inside`` 24, ``install_write_held`` 12,
 ``install_restart_answer_max_cycles`` 55 and
 ``restart_latency_owed_at_install_cycles`` 30.
 
+``make signoff`` (releases 1.4, 1.5 and 1.6) was then started on the same
+build, with every layout up to date, at most three sign-off runs at once.
+Releases 1.4 and 1.5 gave SIGNOFF PASS again (32 checks each). Release
+1.6's sign-off and the own checks of all three had not ended when this
+record was written, so their results are not part of it.
+
 Release 1.4 against release 1.6
 -------------------------------
 

@@ -114,7 +114,12 @@ derivative). Releases 1.0 to 1.5 gave SIGNOFF PASS with all their own
 checks, the changed view check among them; release 1.6 gave SIGNOFF OPEN
 on the restart latency goal alone, with its 16 own checks passed and the
 figures above. Release 1.4 against release 1.6, figure by figure, and the
-derivative's worst paths are in `runs/24_release_16.rst`.
+derivative's worst paths are in `runs/24_release_16.rst`. After the run,
+`make signoff` (releases 1.4, 1.5 and 1.6) was started on the same build
+with every layout up to date; when this README was written, releases 1.4
+and 1.5 had given SIGNOFF PASS again and release 1.6's sign-off and the
+three releases' own checks were still running, so that second run is not
+recorded here.
 
 ## Release 1.5
 
