@@ -170,6 +170,10 @@ Crossings
    * - ``u_kbuf_readerN`` registers ``rd_ptr_gray``
      - ``u_rx_frontN`` ``g_rd_sync`` first stages (``stage1_q``)
      - 7.143
+   * - ``u_rx_frontN`` registers ``wr_count_gray`` (derivative release
+       1.7)
+     - ``u_kbuf_readerN`` ``g_count_sync`` first stages (``stage1_q``)
+     - 7.143
    * - ``core_rst_n``, ``rx_rst_n0`` to ``rx_rst_n3``
      - everything they reach
      - 7.143
@@ -179,7 +183,8 @@ Each bound is a ``set_max_delay -ignore_clock_latency`` with a
 clocks has no meaning, and the maximum delay keeps the path from being left
 untimed.
 
-- A Gray pointer changes one bit per write. We keep the spread between its
+- A Gray pointer, and the word count of release 1.7, changes one bit per
+  write. We keep the spread between its
   bits below one period of the faster capture clock, ``core_clk``, so a
   capture edge sees at most one bit in flight and reads either the old or
   the new pointer. The same 7.143 ns is used towards the port clocks, where

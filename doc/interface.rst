@@ -974,3 +974,194 @@ bits 7:0, are two streams: a slot on one never forwards its result to a slot
 on the other, and an INSTALL, REMOVE or WRITE_STATE of one leaves the
 other's entry, flags, state and counters as they were. Frames on the two
 handles back to back take consecutive slots, each on its own state.
+
+Derivative release 1.7: early fetch of the restart key
+------------------------------------------------------
+
+Release 1.7 of the derivative reads a restarted port's first key from the
+key buffer while the port is still writing it, so that the key reaches
+``ident`` 7 cycles sooner. The ports, budgets, profiles, decision interval,
+the 40-cycle latency, the next-cycle visibility of an update, the restart
+rules above, the handling of a stopped port's partial frame and scan are
+those of the derivative. The 256-stream part and release 1.6 of the
+derivative do not have it.
+
+Word count
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - clock
+     - width
+     - meaning
+   * - ``u_rx_frontN`` ``wr_count_gray``
+     - ``rx_clkN``
+     - 4
+     - Gray count, modulo 16, of the words that the port has written into
+       its key buffer
+
+- The count moves by one on each ``rx_clkN`` edge at which the key buffer
+  takes a write. A key's eight words take eight consecutive edges, and the
+  write pointer moves on the edge that writes word 7.
+- ``core_rst_n`` clears it with the pointers. A port reset and a stopped
+  clock leave it as it stands, and a frame cut by a port reset leaves the
+  words that it wrote counted. The count therefore never steps back, and
+  each move changes one bit.
+- Each bit goes into a two-flop synchroniser in the core
+  (``u_kbuf_readerN`` ``g_count_sync``). The crossing is bounded as the
+  write pointer's is, by one core period with no hold check, in both modes.
+- While the core sees the port's reset (``port_up`` low), the reader takes
+  the synchronised count as the start of the port's restart key. Word w of
+  that key counts as written once the synchronised count stands more than
+  w past the start.
+
+The fastest port clock (125 MHz + 100 ppm, 7.9992 ns) is slower than the
+core clock, so a first stage never sees two moves between two of its edges,
+and with the bits' spread held under one core period every synchronised
+value is one that the count held.
+
+Early fetch
+~~~~~~~~~~~
+
+Only the restart key is fetched before its commit: the port's first key
+after ``port_up`` rises, in the marked slot, with every earlier key of the
+port taken by ``ident``. Its early fetch starts in the first cycle in which
+the core sees the key's first word written, while the port is up, its
+commit is not yet seen, no early fetch of the same key has given up, and
+the early word registers are free. There is one set of early word
+registers, so one early fetch runs at a time, and of several ports ready in
+one cycle the lowest number goes first.
+
+- A word is read in the cycle after the core sees it written, at most one
+  word a cycle. The read of word 7 is issued only once the core also sees
+  the commit (the write pointer's move).
+- The words go to the early word registers. The fetches of committed keys
+  keep the main word registers, their arbitration and their pacing, and run
+  beside the early fetch.
+- The early fetch gives up when the synchronised count does not move for
+  three core cycles while it waits for its next word or for the commit, or
+  when the core sees the port's reset before the commit. The reader goes
+  back to the slot as after a drop, the words read are discarded, and the
+  key is fetched again after its commit as a restart key. The same key is
+  never fetched early again. The port's next early fetch is for its
+  restart key after its next reset.
+- While the port's clock runs, the seen count moves every one or two core
+  cycles. Three cycles (21.43 ns) without a move are more than a port
+  period (8.0008 ns at 125 MHz - 100 ppm) and one core cycle of
+  synchroniser spread (7.143 ns), 15.14 ns in all, so the port's clock has
+  stopped or the port is in reset.
+
+The early key is complete once word 7 is in its registers, which follows
+its commit. It is then a restart key, whose age runs from the cycle in
+which its early fetch started.
+
+- In the cycle in which the core sees the early key's commit, the running
+  keys that ``ident`` has not taken are dropped, as a restart fetch drops
+  them. From then until ``ident`` takes the early key no running key is
+  fetched. Restart fetches go on, 8 cycles apart as before.
+- A key that the main word registers hold, or complete in that cycle, is
+  offered to ``ident`` first. The early key is offered in any cycle in
+  which they have none. The early key therefore never passes a key of the
+  main registers, and their pacing holds as before.
+- ``ident`` takes the early key through the same ``key_valid``,
+  ``key_data`` and ``key_port``. Its take counts toward the decision
+  interval. A table write waits while the early key is complete and not
+  taken, as for any fetched restart key.
+- The port's later keys are fetched only after ``ident`` has taken the
+  early key, so the port's descriptors keep their order.
+
+An early fetch that gives up takes no decision slot, drops no key and holds
+no fetch of another port, since the main word registers and the fetch
+arbitration run as if it had not started. It counts as none of the keys
+ahead of another key in any rule of this document. Its only cost is to its
+own key, which is decided as a restart key fetched after its commit
+(29 to 30 cycles).
+
+Key buffer separation
+~~~~~~~~~~~~~~~~~~~~~
+
+The key buffer macro (RM_IHPSG13_2P_256x32) has no conflict handling
+between its two ports, and its datasheet gives no separation for one
+address. At the macro's pins, no read of an address may start within one
+port period (8.0 ns) after the write to it, and none before it, at every
+corner with the routed clock arrivals.
+
+A word's write and the count's move take the same port edge. The first
+stage can take the move no sooner than the count's arrival there less a
+capture window, taken as 0.3 ns. The second stage shows it one core period
+T later, the reader issues the read in that cycle and registers it at the
+next edge, and the macro takes it at the edge after. The read thus starts
+at least
+
+  3 T + d - 0.3 ns + (count launch - write pin) + (read pin - first stage)
+
+after the write, where d is the count's shortest delay from its register's
+clock to the first stage, and each clock arrival is taken at its worst: the
+count register's and the read pin's early, the write pin's and the first
+stage's late. The read of word 7 also waits for the write pointer, which
+crosses the same way, so it is no sooner.
+
+.. list-table:: separation at the key buffers, smallest of the four ports (ns)
+   :header-rows: 1
+
+   * - corner
+     - write pin
+     - count launch
+     - first stage
+     - read pin
+     - d
+     - separation
+   * - slow
+     - 1.192 to 1.424
+     - 1.178 to 1.433
+     - 2.235 to 2.301
+     - 1.923 to 1.980
+     - 0.418
+     - 21.12
+   * - typ
+     - 0.736 to 0.872
+     - 0.722 to 0.873
+     - 1.378 to 1.409
+     - 1.187 to 1.211
+     - 0.259
+     - 21.15
+   * - fast
+     - 0.482 to 0.570
+     - 0.468 to 0.564
+     - 0.897 to 0.910
+     - 0.768 to 0.791
+     - 0.170
+     - 21.14
+
+These figures are release 1.6's routed layout, with the write pointer's
+registers and synchronisers in place of the count's, which the layout puts
+beside them (flow/report_kbuf_separation.tcl, Layout runs, run 25). Release
+1.7's own figures come from its layout and replace them. The margin of
+about 13 ns covers any placement of the count's registers.
+
+No word is read before the core sees it written, so a read never starts
+before the write that it reads. The cases where the write side stops:
+
+- The port's clock stops after any word and resumes without a reset. The
+  count stands, the early fetch gives up, and every read it issued was of
+  a word already written. When the clock resumes the port writes the
+  key's remaining words, which the early fetch never reads. The key is read
+  again after its commit, which follows the write of word 7, with the
+  separation above.
+- The port's reset asserts during an early fetch, with or without its
+  clock running. The write that the reset cuts does not reach the macro and
+  does not move the count. The last read that the early fetch issues
+  reaches the macro at most 5 core cycles (36 ns) after the last count
+  move: 3 cycles through the synchroniser, then 2 to the macro. The port's
+  first write after the reset comes at least 9 port periods (72 ns) after
+  the reset asserts: 4 cycles of reset, then a one-byte frame through the
+  two input stages and the first two commit steps. A read of the cut key's
+  words therefore ends at least 36 ns before any new write to them, and the
+  next key's words are read only once the core sees them written.
+- The port's clock stops and resumes with a reset: the reset asserts while
+  the clock is stopped, and the case above applies from the release.
+
+The separation is checked in the testbench with ideal clocks, by a monitor
+on each key buffer, because the macro's model does not flag a conflict.

@@ -118,7 +118,9 @@ and restart while the others run.
 - A core reset clears the core and, through a second synchroniser in each
   port domain, the port-side pointers and frame state.
 - The only crossings are the Gray write and read pointers (two-flop
-  synchronisers, bounded by a maximum delay of one core period), the two
+  synchronisers, bounded by a maximum delay of one core period), in the
+  derivative's release 1.7 the Gray word count beside the write pointer
+  (bounded the same way), the two
   reset inputs of each port domain, and the level synchroniser of each port
   reset in the core.
 
@@ -495,3 +497,74 @@ lets an abandoned early fetch hold a running key past 40.
      - 1,655.04 x 2,147.04 um, 3.5534 mm2
    * - utilization at the floorplan
      - 52.9% (510,322 um2 of cells and 1,285,681 um2 of macros)
+
+Early fetch of the restart key (release 1.7)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.7 reads a restarted port's first key while the port writes it
+(interface document, Derivative release 1.7). It is a functional ECO on
+release 1.6's routed layout, and its RTL is ``s512/eco/rtl.patch`` after
+``s512/rtl.patch``, so the proof at 256 streams still covers that patch
+alone.
+
+.. list-table:: what the change adds
+   :header-rows: 1
+
+   * - unit
+     - addition
+   * - ``rx_front``
+     - ``wr_count_gray``, 4 flops in the port clock
+   * - ``kbuf_reader``
+     - count synchroniser (8 flops), restart key start, stall count, early
+       fetch state, the early flag on its word pipeline
+   * - ``key_fetch``
+     - eight early word registers of 32 bits, each behind its own clock
+       gate, the early key's state, the choice between the two sets of
+       word registers into ``key_data``
+
+The cycle counts below are estimates from the latency table, taken before
+the RTL, for a restart key committed in cycle 0 with ``dsc_ready`` high.
+The early key's commit is seen in cycle 2 or 3, as any commit. The read of
+word 7 is issued in that cycle, so the word is captured 3 cycles later and
+``ident`` can take the key at once, where a fetch of a committed key takes
+10 cycles. ``ident`` and the slot then take the unchanged 12 and 5.
+
+.. list-table:: restart key latency, estimate (core cycles)
+   :header-rows: 1
+
+   * - case
+     - release 1.6
+     - release 1.7
+   * - restart key with nothing ahead (F)
+     - 2 to 3 + 10 + 12 + 5 = 29 to 30
+     - 2 to 3 + 3 + 12 + 5 = 22 to 23
+   * - third of three restart keys committed in one cycle
+     - F + 16 = 45 to 46
+     - 38 to 39
+   * - fourth of four (restart-collision)
+     - F + 24 = 53 to 54
+     - 46 to 47
+   * - restart key alone, other ports at line rate
+     - 29 to 30
+     - at most 30 (up to 7 cycles for the key already in ``ident``)
+   * - a restart key of another port while an early fetch waits on a
+       stopped port (design review RV-4 case)
+     - 44 with run 22's early fetch
+     - 29 to 30, as with no early fetch
+
+For a burst of three, the early key A is taken 3 cycles after its commit
+is seen. The second key B is fetched into the main registers when its
+commit is seen and is taken 8 cycles after A, once ``ident`` is free. The
+third key C is fetched when B's take is due, 6 cycles after A's take, and
+is taken 10 cycles later, 8 cycles after B. C thus shows at F + 16, 38 or
+39 cycles, within 40. A burst of four adds one more 8-cycle step, F + 24,
+which no design with a decision every 8 cycles and F above 16 can bring
+to 40. That case stays with the restart-collision limit.
+
+The early fetch of run 22 shared the main word registers, so a key of
+another port committed while it waited could not be fetched until it gave
+up (RV-4). Release 1.7 gives it registers of its own instead. Two other
+ways were closed: letting a committed running key take the registers from
+an early fetch whose commit is not yet seen delays all three keys of a
+burst behind it (45 to 46 for the third), and starting the early fetch
+later in the key gives back about one cycle of F per word.

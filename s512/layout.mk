@@ -113,6 +113,45 @@ s512_macro_clocks: $(S512_SYN)
 s512_ideal_macro_clocks: $(S512_SYN)
 	$(call s512_macro_clocks,$(S512_IDEAL_PNR),$(S512_IDEAL_STAGES),$(S512_IDEAL_SETTINGS))
 
+# KEY BUFFER SEPARATION
+# The smallest time at each key buffer's pins from a word's write to its
+# early read, per port and corner, against one port period (interface
+# document, key buffer separation). On a layout without the word count the
+# write pointer's registers and synchronisers stand in for the count's
+# (S512_COUNT_REGISTER, S512_COUNT_SYNC). The fault counts one stage from
+# the count's move to the read in place of three, and the check must fail.
+S512_SEPARATION_PNR ?= $(S512_PNR)
+S512_COUNT_REGISTER ?= wr_ptr_gray
+S512_COUNT_SYNC ?= g_wr_sync
+define s512_separation
+	@rm -f $(S512_SEPARATION_PNR)/kbuf_separation$(2).txt
+	@for corner in $(PNR_CORNERS); do \
+	  PNR_TREE_CORNER=$$corner PNR_DIR=$(S512_SEPARATION_PNR) PNR_NETLIST=$(S512_SYN) PNR_OVERRIDES="$(S512_SETTINGS)" \
+	    COUNT_REGISTER=$(S512_COUNT_REGISTER) COUNT_SYNC=$(S512_COUNT_SYNC) $(1) \
+	    $(PNR_RUN) flow/report_kbuf_separation.tcl > $(S512_SEPARATION_PNR)/kbuf_separation$(2)_$$corner.log 2>&1; \
+	  status=$$?; grep '^kbuf_separation:' $(S512_SEPARATION_PNR)/kbuf_separation$(2)_$$corner.log \
+	    >> $(S512_SEPARATION_PNR)/kbuf_separation$(2).txt; \
+	  if [ $$status -ne 0 ]; then tail -n 5 $(S512_SEPARATION_PNR)/kbuf_separation$(2)_$$corner.log; exit 1; fi; \
+	done
+	@cat $(S512_SEPARATION_PNR)/kbuf_separation$(2).txt
+endef
+
+.PHONY: s512_kbuf_separation s512_test_kbuf_separation
+s512_kbuf_separation:
+	$(call s512_separation,,)
+
+s512_test_kbuf_separation:
+	@if $(MAKE) --no-print-directory s512_kbuf_separation_fault > /dev/null 2>&1; then \
+	  echo "s512_test_kbuf_separation: one stage from the count to the read passed"; exit 1; fi
+	@grep -q 'FAIL' $(S512_SEPARATION_PNR)/kbuf_separation_fault.txt \
+	  || { echo "s512_test_kbuf_separation: the check failed for another reason"; \
+	       tail -n 5 $(S512_SEPARATION_PNR)/kbuf_separation_fault_*.log; exit 1; }
+	@echo "s512_test_kbuf_separation: $$(grep -m 1 FAIL $(S512_SEPARATION_PNR)/kbuf_separation_fault.txt)"
+
+.PHONY: s512_kbuf_separation_fault
+s512_kbuf_separation_fault:
+	$(call s512_separation,SEPARATION_STAGES=1,_fault)
+
 # FLOORPLAN FAULTS
 # The group floorplan must stop on a macro in no group, a group taller than
 # the core and two groups that overlap, each planted by a settings file in
