@@ -18,6 +18,7 @@ include $(wildcard g160/*.mk)
 # as prerequisites.
 include s512/s512.mk
 include $(filter-out s512/s512.mk,$(wildcard s512/*.mk))
+include $(wildcard s512/eco/*.mk)
 
 # SIGN-OFF
 

@@ -1072,6 +1072,31 @@ which its early fetch started.
 - The port's later keys are fetched only after ``ident`` has taken the
   early key, so the port's descriptors keep their order.
 
+.. list-table:: worst latency of restart keys committed in one cycle, the
+   first fetched early, ``dsc_ready`` 1, no table write
+   :header-rows: 1
+
+   * - restart keys
+     - release 1.7
+     - release 1.6
+   * - one
+     - 23
+     - 30
+   * - two
+     - 31
+     - 38
+   * - three
+     - 39
+     - 46
+   * - four
+     - 47
+     - 54
+
+The n-th key of such a burst shows within 23 + 8 (n - 1) cycles. A burst
+of four restart keys therefore still exceeds 40, the restart-collision
+limit. A restart key that is not fetched early keeps release 1.6's bounds,
+whether or not an early fetch of another port runs or gives up beside it.
+
 An early fetch that gives up takes no decision slot, drops no key and holds
 no fetch of another port, since the main word registers and the fetch
 arbitration run as if it had not started. It counts as none of the keys

@@ -50,6 +50,14 @@ S512_RESTART ?=
 ifneq ($(S512_RESTART),)
 ECO_PATCHES += s512/restart/$(S512_RESTART).patch $(wildcard s512/restart/$(S512_RESTART)_tb.patch)
 endif
+else ifeq ($(ECO),s512_eco)
+# Derivative release 1.7: the early fetch of the restart key as a functional
+# ECO on release 1.6's routed database (s512/eco/eco.mk). Its RTL and bench
+# patches come after the derivative's.
+ECO_PATCHES = $(sort $(wildcard eco/*.patch)) $(sort $(wildcard eco2/*.patch)) $(sort $(wildcard r13/*.patch)) \
+  $(sort $(wildcard eco3/*.patch)) $(sort $(wildcard s512/*.patch)) $(sort $(wildcard s512/eco/*.patch))
+ECO_COPY_EXTRA = model/frer_model_pkg.sv
+ECO_DESIGN = s512/eco/design.json
 else ifeq ($(ECO),r13)
 # Release 1.3 is no ECO: it lays release 1.2's RTL out afresh (r13/r13.mk)
 # and takes only the sources, simulation and synthesis stages from here.
