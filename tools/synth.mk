@@ -11,6 +11,9 @@ STDCELL_LIB = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 # its own); the synthesis script reads the same list.
 SYN_MACROS ?= RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 export SYN_MACROS
+# Constraints that synthesis reads, in order
+SYN_SDC ?= constraints/func.sdc
+export SYN_SDC
 MACRO_LIBS = $(foreach macro,$(SYN_MACROS),$(KIT_LIBS)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
 .PHONY: synth
@@ -18,7 +21,7 @@ synth: $(SYN_NETLIST)
 
 # A constraint that synthesis cannot run is only a warning there (SDC-002),
 # so the log is searched for it and the run fails on it.
-$(SYN_NETLIST): $(DESIGN_JSON) $(SYN_RTL) tools/synth.tcl constraints/func.sdc
+$(SYN_NETLIST): $(DESIGN_JSON) $(SYN_RTL) tools/synth.tcl $(SYN_SDC)
 	@test -n "$(SYN_RTL)" || { echo "synth: $(DESIGN_JSON) lists no RTL files" >&2; exit 1; }
 	rm -rf $(SYN_NETLIST) $(SYN_DIR)/stages
 	mkdir -p $(SYN_DIR)

@@ -42,7 +42,15 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+# The derivative's release 1.7 adds its word count crossings in a file of
+# their own (SYN_SDC).
+set sdc_files constraints/func.sdc
+if {[info exists ::env(SYN_SDC)] && $::env(SYN_SDC) ne ""} {
+    set sdc_files $::env(SYN_SDC)
+}
+foreach sdc $sdc_files {
+    read_sdc -read_dir /opt/signoff $sdc
+}
 
 # SYNTHESIS
 
