@@ -109,7 +109,8 @@
   "flow": {
     "config": "flow/config.tcl",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/func.sdc",
+      "constraints/count_crossing.sdc"
     ]
   },
   "goal": {
