@@ -1054,17 +1054,23 @@ one cycle the lowest number goes first.
   stopped or the port is in reset.
 
 The early key is complete once word 7 is in its registers, which follows
-its commit. It is then a restart key, whose age runs from the cycle in
-which its early fetch started.
+its commit. It is then a restart key.
 
-- In the cycle in which the core sees the early key's commit, the running
-  keys that ``ident`` has not taken are dropped, as a restart fetch drops
-  them. From then until ``ident`` takes the early key no running key is
-  fetched. Restart fetches go on, 8 cycles apart as before.
-- A key that the main word registers hold, or complete in that cycle, is
-  offered to ``ident`` first. The early key is offered in any cycle in
-  which they have none. The early key therefore never passes a key of the
-  main registers, and their pacing holds as before.
+- From the cycle after the read of its word 7 is issued (its commit is
+  then seen) until ``ident`` takes the early key, a running key of the
+  main word registers is not offered to ``ident``. It stays in its
+  registers and is taken 8 cycles after the early key, as a key that a
+  restart key overtakes. A restart fetch would have dropped it and read it
+  again, which could not bring it back within those 8 cycles.
+- The early key is offered in every cycle from the one in which its word 7
+  is captured until ``ident`` takes it, except while the main registers
+  offer a restart key or owe two keys. A main restart key therefore goes
+  first, and a second fetch that counts on ``ident`` taking the held key
+  never finds it passed.
+- While the early key is owed, no running fetch starts behind a held key,
+  so the early key gets the next decision slot. A running fetch with
+  nothing owed still starts, and restart fetches go on, 8 cycles apart as
+  before.
 - ``ident`` takes the early key through the same ``key_valid``,
   ``key_data`` and ``key_port``. Its take counts toward the decision
   interval. A table write waits while the early key is complete and not

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/frer.sv b/rtl/frer.sv
 --- a/rtl/frer.sv	2026-12-27 09:56:03.382823519 +0000
-+++ b/rtl/frer.sv	2026-12-27 10:11:43.813272505 +0000
++++ b/rtl/frer.sv	2026-12-27 10:26:13.445222076 +0000
 @@ -86,16 +86,24 @@
    logic [3:0][7:0]  kbuf_b_addr;
    logic [3:0][31:0] kbuf_b_dout;
@@ -193,7 +193,7 @@ diff -ruN a/rtl/frer.sv b/rtl/frer.sv
      .dsc_credit (dsc_credit),
 diff -ruN a/rtl/kbuf_reader.sv b/rtl/kbuf_reader.sv
 --- a/rtl/kbuf_reader.sv	2026-12-27 09:56:03.383060502 +0000
-+++ b/rtl/kbuf_reader.sv	2026-12-27 10:11:43.813478561 +0000
++++ b/rtl/kbuf_reader.sv	2026-12-27 10:26:13.445393427 +0000
 @@ -3,19 +3,27 @@
    input  logic        clk,
    input  logic        rst_n,
@@ -422,7 +422,7 @@ diff -ruN a/rtl/kbuf_reader.sv b/rtl/kbuf_reader.sv
  
 diff -ruN a/rtl/key_fetch.sv b/rtl/key_fetch.sv
 --- a/rtl/key_fetch.sv	2026-12-27 09:56:03.382481318 +0000
-+++ b/rtl/key_fetch.sv	2026-12-27 10:11:43.812557025 +0000
++++ b/rtl/key_fetch.sv	2026-12-27 10:26:13.444551290 +0000
 @@ -7,13 +7,20 @@
    input  logic             scan_en,
    input  logic [3:0]       port_rst_n,
@@ -755,7 +755,7 @@ diff -ruN a/rtl/key_fetch.sv b/rtl/key_fetch.sv
 +  assign held_port_next = held ? held_port : word_port;
 +  assign main_restart_next = (held_next && restart_key[held_port_next])
 +                             || (last_next & ~drop_next & restart_key) != '0;
-+  assign early_next = (early_held && !early_take) || (early_last_next & early_mine) != '0;
++  assign early_next = ((early_held || early_word7) && !early_take) || (early_last_next & early_mine) != '0;
 +  assign early_owed_next = (early_owed || early_event) && !early_take && !early_gone;
 +
 +  // From the early key's last read until ident takes it, a running key of the
@@ -817,7 +817,7 @@ diff -ruN a/rtl/key_fetch.sv b/rtl/key_fetch.sv
      owed != 2'd3);
 diff -ruN a/rtl/rx_front.sv b/rtl/rx_front.sv
 --- a/rtl/rx_front.sv	2026-12-27 09:56:03.382385789 +0000
-+++ b/rtl/rx_front.sv	2026-12-27 10:11:43.812686889 +0000
++++ b/rtl/rx_front.sv	2026-12-27 10:26:13.444652199 +0000
 @@ -15,6 +15,7 @@
    output logic [7:0]  kbuf_addr,
    output logic [31:0] kbuf_din,
