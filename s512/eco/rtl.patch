@@ -1,6 +1,6 @@
 diff -ruN a/rtl/frer.sv b/rtl/frer.sv
 --- a/rtl/frer.sv	2026-12-27 09:56:03.382823519 +0000
-+++ b/rtl/frer.sv	2026-12-27 10:26:13.445222076 +0000
++++ b/rtl/frer.sv	2026-12-27 10:37:07.137676679 +0000
 @@ -86,16 +86,24 @@
    logic [3:0][7:0]  kbuf_b_addr;
    logic [3:0][31:0] kbuf_b_dout;
@@ -193,7 +193,7 @@ diff -ruN a/rtl/frer.sv b/rtl/frer.sv
      .dsc_credit (dsc_credit),
 diff -ruN a/rtl/kbuf_reader.sv b/rtl/kbuf_reader.sv
 --- a/rtl/kbuf_reader.sv	2026-12-27 09:56:03.383060502 +0000
-+++ b/rtl/kbuf_reader.sv	2026-12-27 10:26:13.445393427 +0000
++++ b/rtl/kbuf_reader.sv	2026-12-27 10:37:07.137852498 +0000
 @@ -3,19 +3,27 @@
    input  logic        clk,
    input  logic        rst_n,
@@ -242,16 +242,17 @@ diff -ruN a/rtl/kbuf_reader.sv b/rtl/kbuf_reader.sv
    // RELEASE POINTER
  
    // A slot is released when ident takes its key, not when its last word is
-@@ -66,6 +87,8 @@
+@@ -66,6 +87,9 @@
    logic [4:0] fetch_slot_q;
    logic       ready_q;
  
-+  logic lost;
++  logic lost;                  // the early fetch gives up
++  logic early_q;               // an early fetch is reading
 +
    assign key_avail = ready_q & (wr_ptr_sync != fetch_gray_q);
    assign untaken = fetch_gray_q != rd_ptr_gray;
  
-@@ -74,15 +97,15 @@
+@@ -74,15 +98,15 @@
        fetch_gray_q <= 6'd0;
        fetch_slot_q <= 5'd0;
        ready_q <= 1'b1;
@@ -270,7 +271,7 @@ diff -ruN a/rtl/kbuf_reader.sv b/rtl/kbuf_reader.sv
        ready_q <= 1'b1;
      end
    end
-@@ -139,37 +162,130 @@
+@@ -139,37 +163,129 @@
  
    assign marked = (armed && fetch_gray_q == mark_gray) || pending;
  
@@ -284,7 +285,6 @@ diff -ruN a/rtl/kbuf_reader.sv b/rtl/kbuf_reader.sv
 +  logic [3:0] count_start;     // count at the restart key's first word
 +  logic [3:0] count_last;      // count_now one cycle ago
 +  logic [3:0] written;         // words of the restart key seen written
-+  logic       early_q;         // an early fetch is reading
 +  logic [2:0] next_word;       // its next word to read
 +  logic [1:0] stall;           // cycles since the count last moved
 +  logic       given_up;        // this restart key is fetched only after its commit
@@ -422,7 +422,7 @@ diff -ruN a/rtl/kbuf_reader.sv b/rtl/kbuf_reader.sv
  
 diff -ruN a/rtl/key_fetch.sv b/rtl/key_fetch.sv
 --- a/rtl/key_fetch.sv	2026-12-27 09:56:03.382481318 +0000
-+++ b/rtl/key_fetch.sv	2026-12-27 10:26:13.444551290 +0000
++++ b/rtl/key_fetch.sv	2026-12-27 10:37:07.137103105 +0000
 @@ -7,13 +7,20 @@
    input  logic             scan_en,
    input  logic [3:0]       port_rst_n,
@@ -817,7 +817,7 @@ diff -ruN a/rtl/key_fetch.sv b/rtl/key_fetch.sv
      owed != 2'd3);
 diff -ruN a/rtl/rx_front.sv b/rtl/rx_front.sv
 --- a/rtl/rx_front.sv	2026-12-27 09:56:03.382385789 +0000
-+++ b/rtl/rx_front.sv	2026-12-27 10:26:13.444652199 +0000
++++ b/rtl/rx_front.sv	2026-12-27 10:37:07.137208372 +0000
 @@ -15,6 +15,7 @@
    output logic [7:0]  kbuf_addr,
    output logic [31:0] kbuf_din,
