@@ -1056,9 +1056,10 @@ one cycle the lowest number goes first.
 The early key is complete once word 7 is in its registers, which follows
 its commit. It is then a restart key.
 
-- From the cycle after the read of its word 7 is issued (its commit is
-  then seen) until ``ident`` takes the early key, a running key of the
-  main word registers is not offered to ``ident``. It stays in its
+- The early key is owed from the cycle after the read of its word 7 is
+  issued (its commit is then seen) until ``ident`` takes it. While it is
+  owed, a running key of the main word registers is not offered to
+  ``ident`` unless the main registers owe two keys. It stays in its
   registers and is taken 8 cycles after the early key, as a key that a
   restart key overtakes. A restart fetch would have dropped it and read it
   again, which could not bring it back within those 8 cycles.
