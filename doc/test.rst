@@ -385,12 +385,77 @@ addresses and port numbers, the valid and recover flops, the update engine
 at 512 handles with handles 0, 255, 256 and 511 in consecutive slots, the
 sweep's order and bound, the tick floor, and the configuration index.
 
+Release 1.7 of the derivative
+-----------------------------
+
+Release 1.7's bench is the derivative's with ``s512/eco/tb.patch`` on top.
+The patch only adds: a monitor on every key buffer and three runs. No bound,
+figure or check of the derivative's bench moves. The sign-off command
+allows twelve runs under 40 s and no probe inside the design, so the runs
+place every port edge themselves and judge from the interface rules whether
+each restart key is fetched early, must give up, or may do either. Every
+key is checked in decision order. A restart key must show within
+max(commit + F, previous descriptor + 8), 2 more behind a table write, with
+F = 23 for a key fetched early and 30 otherwise, and a key whose early
+fetch had to give up must take at least 29. A running key with at most one
+key of another port ahead must show within 40, and one overtaken by a
+restart key 8 cycles after the key before it. A given-up early fetch counts
+as no key.
+
+- The key buffer monitor is bound to the macro type, so it sees the macro
+  pins in the RTL and in netlists alike. It fails a read within 8.0 ns
+  after a write of its address and a write within 8.0 ns after a read of
+  it, in every run (``FIGURE kbuf_reads_checked``, ``FIGURE
+  kbuf_read_after_write_min_ns``, 21.43 ns at seed 1), and fails a run in
+  which it checked no read.
+- ``early_stop`` stops a port's clock after each of the eight words of its
+  restart key while another port's running key and a third port's restart
+  key commit together at every offset from 3 cycles before the early fetch
+  starts to 10 after (112 cases). The third port's key is held to release
+  1.6's bound of 30, and the key that stops must never be decided. It then
+  resumes the clock without a reset after every word at eight phases,
+  with the next edge 2 to 8 core cycles later: a count that stands 3
+  cycles or fewer must not give up (23), 5 or more must give up (29 to 30),
+  and 4 may do either.
+- ``early_restart`` resets a port during an early fetch after words 0 to 6,
+  with the clock running or stopped, and sends the next frame (1 or 64
+  bytes) in the first cycle after the release (28 cases). The cut key is
+  never decided and the next key is fetched early within 23 cycles with
+  the right record. The run then commits one, two, three and four restart
+  keys in one cycle: the n-th must show within 23 + 8 (n - 1), so 39 for
+  the third and 47 for the fourth.
+- ``early_clocks`` runs the stop cases, the resumes and the bursts with
+  every port clock at 7.9992 ns, then at 8.0008 ns.
+
+Each addition fails once with a planted fault (``make
+s512_eco_bench_faults``, eight targets in ``s512/eco/bench.mk``). The unit
+benches ``early_read_tb`` and ``early_offer_tb`` (``make s512_eco_unit``,
+six faults in ``make s512_eco_unit_faults``) count the early fetch's cycles
+against a port model at 7.9992, 8.0 and 8.0008 ns and an ident model.
+``make s512_eco_seed_runs`` and ``make s512_eco_seed_table`` run every run
+at seeds 1 to 40 and tabulate the workload's restart latency maximum and
+every collision and early fetch figure against its bound.
+
 Known gaps
 ----------
 
 These are weaknesses of the tests as they stand, found by reasoning or by
 the mutant runs:
 
+- Release 1.7's bench has no check that catches the early key passing a
+  restart key held in the main word registers. Only the RTL's own
+  assertion (``a_early_offer``) sees it.
+- A read of word 7 issued before the commit is seen does not show at the
+  pins with the bench's ideal clocks, because the count and the write
+  pointer cross together. Only the unit bench catches it, with the pointer
+  crossing 5 ns later than the count (``s512_eco_unit_fault_no_commit_wait``).
+- The bench checks the key buffer separation with ideal clocks. The routed
+  arrivals enter only in the layout's report (``make
+  s512_eco_kbuf_separation``).
+- A word count that stands exactly 4 core cycles may give up or not, and
+  the bench accepts either.
+- In ``early_stop`` the running key and the third port's restart key always
+  commit at the same offset. They are not swept apart.
 - No top-level run of the derivative places a field's consecutive values
   that start off a multiple of 512; the unit bench ``ident_place_tb``
   places aligned runs only. The ``overlap`` run shares entries between

@@ -96,7 +96,10 @@
       "+test=config",
       "+test=collision",
       "+test=overlap",
-      "+test=install_stop"
+      "+test=install_stop",
+      "+test=early_stop",
+      "+test=early_restart",
+      "+test=early_clocks"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/frer.sv b/rtl/frer.sv
 --- a/rtl/frer.sv	2026-12-27 09:56:03.382823519 +0000
-+++ b/rtl/frer.sv	2026-12-27 10:37:07.137676679 +0000
++++ b/rtl/frer.sv	2026-12-27 10:51:05.057904869 +0000
 @@ -86,16 +86,24 @@
    logic [3:0][7:0]  kbuf_b_addr;
    logic [3:0][31:0] kbuf_b_dout;
@@ -193,7 +193,7 @@ diff -ruN a/rtl/frer.sv b/rtl/frer.sv
      .dsc_credit (dsc_credit),
 diff -ruN a/rtl/kbuf_reader.sv b/rtl/kbuf_reader.sv
 --- a/rtl/kbuf_reader.sv	2026-12-27 09:56:03.383060502 +0000
-+++ b/rtl/kbuf_reader.sv	2026-12-27 10:37:07.137852498 +0000
++++ b/rtl/kbuf_reader.sv	2026-12-27 10:51:05.058165267 +0000
 @@ -3,19 +3,27 @@
    input  logic        clk,
    input  logic        rst_n,
@@ -422,7 +422,7 @@ diff -ruN a/rtl/kbuf_reader.sv b/rtl/kbuf_reader.sv
  
 diff -ruN a/rtl/key_fetch.sv b/rtl/key_fetch.sv
 --- a/rtl/key_fetch.sv	2026-12-27 09:56:03.382481318 +0000
-+++ b/rtl/key_fetch.sv	2026-12-27 10:37:07.137103105 +0000
++++ b/rtl/key_fetch.sv	2026-12-27 10:51:05.057185803 +0000
 @@ -7,13 +7,20 @@
    input  logic             scan_en,
    input  logic [3:0]       port_rst_n,
@@ -444,7 +444,7 @@ diff -ruN a/rtl/key_fetch.sv b/rtl/key_fetch.sv
    input  logic [3:0][2:0]  word_index,
    input  logic [3:0][31:0] word_data,
    input  logic             dsc_credit,
-@@ -46,7 +53,7 @@
+@@ -46,20 +53,22 @@
    // key of the port still ahead of it, goes with the restart priority, so a
    // key from before the reset no longer takes it.
    logic [3:0] restart_key;     // a fetched restart key is not yet taken
@@ -453,7 +453,24 @@ diff -ruN a/rtl/key_fetch.sv b/rtl/key_fetch.sv
  
    // The condition on the port's own state is registered. It can show one
    // cycle late only while key_avail is low after a fetch of that port, or
-@@ -108,6 +115,40 @@
+   // after a cycle in which the reader marked a slot that its late pointer
+   // then showed to hold a key from before the reset. urgent therefore also
+-  // takes the mark as it is now (design review ME-1).
++  // takes the mark as it is now (design review ME-1). A port whose early
++  // fetch gives up is marked and has nothing untaken from the next cycle.
+   logic [3:0] eligible;
++  logic [3:0] early_mine;      // the port of the early key, while busy
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       eligible <= '0;
+     end else begin
+-      eligible <= marked & ~untaken;
++      eligible <= (marked & ~untaken) | (early_lost & early_mine);
+     end
+   end
+ 
+@@ -108,6 +117,39 @@
      end
    end
  
@@ -472,7 +489,6 @@ diff -ruN a/rtl/key_fetch.sv b/rtl/key_fetch.sv
 +  logic       early_event;     // its last read is issued this cycle
 +  logic       early_gone;      // it gives up this cycle
 +  logic [3:0] early_start;
-+  logic [3:0] early_mine;      // the port of the early key, while busy
 +  logic       early_take;
 +  logic       sel_early;       // the early key is offered this cycle
 +
@@ -494,7 +510,7 @@ diff -ruN a/rtl/key_fetch.sv b/rtl/key_fetch.sv
    // ROUND ROBIN
  
    // Restart keys of the same age go by port number, so that their arbiter
-@@ -121,7 +162,7 @@
+@@ -121,7 +163,7 @@
    logic [3:0] grant;
    logic [1:0] last_port;
  
@@ -503,7 +519,7 @@ diff -ruN a/rtl/key_fetch.sv b/rtl/key_fetch.sv
  
    always_comb begin
      running_grant = '0;
-@@ -168,6 +209,7 @@
+@@ -168,6 +210,7 @@
    logic [GAP_BITS-1:0] gap_count;
    logic [AGE_BITS-1:0] take_age;
    logic [1:0]          owed;
@@ -511,7 +527,7 @@ diff -ruN a/rtl/key_fetch.sv b/rtl/key_fetch.sv
    logic [1:0]          owed_restart;
    logic                last_restart;   // the last fetch was a restart fetch
    logic                take_due;
-@@ -179,13 +221,13 @@
+@@ -179,13 +222,13 @@
  
    assign take_due = dsc_credit && take_age == AGE_BITS'(TAKE_GAP);
    assign can_fetch = gap_count == '0
@@ -528,7 +544,7 @@ diff -ruN a/rtl/key_fetch.sv b/rtl/key_fetch.sv
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -209,11 +251,15 @@
+@@ -209,11 +252,15 @@
        end
  
        owed_restart <= owed_restart + 2'(restart_fetch) - 2'(restart_take);
@@ -549,7 +565,7 @@ diff -ruN a/rtl/key_fetch.sv b/rtl/key_fetch.sv
      end
    end
  
-@@ -226,7 +272,7 @@
+@@ -226,7 +273,7 @@
        for (int port = 0; port < 4; port++) begin
          if (fetch[port] && urgent[port]) begin
            restart_key[port] <= 1'b1;
@@ -558,7 +574,7 @@ diff -ruN a/rtl/key_fetch.sv b/rtl/key_fetch.sv
            restart_key[port] <= 1'b0;
          end
        end
-@@ -236,14 +282,21 @@
+@@ -236,14 +283,21 @@
    // A restart fetch drops the running keys of the other ports, and their
    // readers fetch them again from the released slot. The readers act on
    // the drop one cycle later, so a last word that they deliver in that
@@ -584,7 +600,7 @@ diff -ruN a/rtl/key_fetch.sv b/rtl/key_fetch.sv
      end
    end
  
-@@ -255,6 +308,7 @@
+@@ -255,6 +309,7 @@
  
    // KEY ASSEMBLY
  
@@ -592,7 +608,7 @@ diff -ruN a/rtl/key_fetch.sv b/rtl/key_fetch.sv
    logic        word_live;
    logic [2:0]  word_at;
    logic [31:0] word_in;
-@@ -262,14 +316,18 @@
+@@ -262,14 +317,18 @@
    logic        last_word;
    logic [7:0][31:0] words;
    logic        held;
@@ -612,7 +628,7 @@ diff -ruN a/rtl/key_fetch.sv b/rtl/key_fetch.sv
          word_at = word_at | word_index[port];
          word_in = word_in | word_data[port];
          word_port = word_port | 2'(port);
-@@ -277,8 +335,8 @@
+@@ -277,8 +336,8 @@
      end
    end
  
@@ -623,7 +639,7 @@ diff -ruN a/rtl/key_fetch.sv b/rtl/key_fetch.sv
  
    // Each word has its own gate, so a fetch clocks one word register a cycle.
    for (genvar w = 0; w < 8; w++) begin : g_word
-@@ -308,26 +366,152 @@
+@@ -308,26 +367,152 @@
      end
    end
  
@@ -787,7 +803,7 @@ diff -ruN a/rtl/key_fetch.sv b/rtl/key_fetch.sv
  
    // ASSERTIONS
  
-@@ -347,13 +531,25 @@
+@@ -347,13 +532,25 @@
      urgent != '0 |-> oldest != '0);
  
    a_words_single : assert property (@(posedge clk) disable iff (!rst_n)
@@ -817,7 +833,7 @@ diff -ruN a/rtl/key_fetch.sv b/rtl/key_fetch.sv
      owed != 2'd3);
 diff -ruN a/rtl/rx_front.sv b/rtl/rx_front.sv
 --- a/rtl/rx_front.sv	2026-12-27 09:56:03.382385789 +0000
-+++ b/rtl/rx_front.sv	2026-12-27 10:37:07.137208372 +0000
++++ b/rtl/rx_front.sv	2026-12-27 10:51:05.057281482 +0000
 @@ -15,6 +15,7 @@
    output logic [7:0]  kbuf_addr,
    output logic [31:0] kbuf_din,
