@@ -1003,3 +1003,87 @@ fast and typical views.
      - README and integration notes updated. The figure's name is the
        locked bench's and stays; the test document says what it holds.
      - this review
+
+Release 1.7 plan review
+-----------------------
+
+The plan's section on release 1.7 was reviewed against the requirements,
+release 1.6's restart record and its early fetch attempt, the pending
+list, release 1.6's review rows, the interface and integration notes and
+the key buffer's datasheet. Its rows, with the check that now covers each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - EF-1
+     - A pointer that moves with the first word says nothing about the
+       later words. A port that stops after word 3 and resumes without a
+       reset while the core reads words 0 to 7 writes word 5 as it is
+       read, and the stored word can be wrong.
+     - serious
+     - Each port publishes a Gray count of the words it has written, and
+       a word is read only once the core sees it written (interface
+       document, Word count). A stop freezes the count and the early
+       fetch gives up.
+     - ``early_stop`` run (resumes without a reset after every word, at
+       eight phases), the key buffer monitor in every run;
+       ``s512_eco_fault_count_early`` and ``s512_eco_fault_count_edge``
+       fail on the monitor; ``early_read_tb``
+   * - EF-2
+     - The separation of a read from a write of the same address had no
+       source, and the monitor sees ideal clocks while the macro clock pins
+       arrive 1.2 to 2.4 ns late at the slow corner.
+     - serious
+     - The plan sets 8.0 ns at the pins, none before the write. The
+       interface document derives at least 3 T + d - 0.3 ns plus the
+       worst clock arrivals, 21.1 ns on release 1.6's routed arrivals,
+       and covers a stop after any word and a port reset up to the first
+       write after the release.
+     - ``make s512_kbuf_separation`` and ``make s512_eco_kbuf_separation``
+       (routed arrivals, every corner; ``_test_`` target with one stage
+       fails), the key buffer monitor
+   * - EF-3
+     - About 90 new core flops would hang on leaves already at eight
+       sinks, a second set of word registers needs clock gates that can't
+       join a leaf, core skew is 0.563 of 0.6 ns, and a frozen table
+       written from the result cannot fail.
+     - serious
+     - The stage states its bounds on added, removed and moved cells from
+       the patch's synthesis before the run and fails past them. New flops
+       join through leaf buffers or gates driven from existing nodes at
+       their neighbours' level, with arrivals inside release 1.6's register
+       range at each corner. The clock check and the early clock report are
+       targets of the stage.
+     - the ECO stage's bounds and arrival checks and their planted faults,
+       ``s512_eco_check_clocks``, the early clock report at every corner
+   * - EF-4
+     - Four restart keys committed within a few cycles are decided at
+       F + 24 = 45 to 47, and no design with a decision every 8 cycles and
+       F above 16 can do better.
+     - serious
+     - 40 stays the goal at the sign-off seed and for a burst of three. A
+       burst of four is bounded by 23 + 24 = 47 and stays with the
+       restart-collision row.
+     - ``early_restart`` run (bursts of one to four in one cycle: 23, 31,
+       39, 47), ``early_clocks`` at both ends of the port clock range
+   * - EF-5
+     - Letting a running key take the fetch from an early fetch whose
+       commit is not yet seen delays every key of a burst (45 to 46 for the
+       third), starting the early fetch later gives back a cycle of F a
+       word, and a test window from the early fetch's start misses a key
+       committed up to 3 cycles before it.
+     - moderate
+     - A second set of eight word registers, so that committed keys are
+       fetched beside the early fetch, which must give up once its next
+       word is late by more than a port period and the synchroniser's
+       spread (three core cycles without a move).
+     - ``early_stop`` run (commits from 3 cycles before the early fetch
+       starts to 10 after, the stop after each word, 112 cases);
+       ``s512_eco_fault_running_held``, ``s512_eco_fault_restart_waits``,
+       ``s512_eco_unit_fault_short_give_up``
