@@ -58,6 +58,18 @@ ECO_PATCHES = $(sort $(wildcard eco/*.patch)) $(sort $(wildcard eco2/*.patch)) $
   $(sort $(wildcard eco3/*.patch)) $(sort $(wildcard s512/*.patch)) $(sort $(wildcard s512/eco/*.patch))
 ECO_COPY_EXTRA = model/frer_model_pkg.sv
 ECO_DESIGN = s512/eco/design.json
+# Its layout: the stage of s512/eco/eco.mk (flow/s512_eco.tcl) on release
+# 1.6's final database, whose netlist edits build the new clock gates and
+# keep the spare cells as they are, then the derivative's stages in the
+# ECO's folder with the derivative's settings and the ECO's constraints.
+ECO_START = $(BUILD)/s512/pnr
+ECO_SETTINGS = flow/s512_eco_config.tcl
+ECO_RELEASE = 1.7
+ECO_START_RELEASE = 1.6
+ECO_SCAN_SPREAD = 0
+ECO_OWN_STAGE = 1
+ECO_NETLIST_OPTIONS = --clock-gates --prune-new --no-patch-points --keep 'spare_*'
+ECO_STAGE_VARS = PNR_OVERRIDES="$(S512_ECO_OVERRIDES)" SYN_MACROS="$(S512_MACROS)"
 else ifeq ($(ECO),r13)
 # Release 1.3 is no ECO: it lays release 1.2's RTL out afresh (r13/r13.mk)
 # and takes only the sources, simulation and synthesis stages from here.
@@ -152,7 +164,7 @@ $(ECO_PNR)/eco_patch.md5: flow/eco_netlist.py $(ECO_START)/frer_final.v $(ECO_ST
 $(ECO_PNR)/eco_patch.tcl: $(ECO_PNR)/eco_patch.md5
 	@rm -f $@
 	python3 flow/eco_netlist.py --routed $(ECO_START)/frer_final.v --def $(ECO_START)/final.def \
-	  --synth $(ECO_SYN) $(addprefix --liberty ,$(ECO_LIBERTY)) --scan-map "$(ECO_SCAN_MAP)" \
+	  --synth $(ECO_SYN) $(addprefix --liberty ,$(ECO_LIBERTY)) --scan-map "$(ECO_SCAN_MAP)" $(ECO_NETLIST_OPTIONS) \
 	  --tcl $@.new --report $(ECO_PNR)/eco_netlist.txt > $(ECO_PNR)/eco_netlist.log 2>&1 \
 	  || { tail -n 20 $(ECO_PNR)/eco_netlist.log; exit 1; }
 	@mv $@.new $@
@@ -206,7 +218,8 @@ $(ECO_PNR)/6_route.odb: $(ECO_PNR)/6_eco.md5
 	@echo "pnr: eco done in $$(cat $(ECO_PNR)/6_eco.time) s"
 	@grep '^eco\(_metal\)*: ' $(ECO_PNR)/6_eco.log | grep -v 'rx_clk'
 endif
-else
+else ifneq ($(ECO_OWN_STAGE),1)
+# (An ECO with ECO_OWN_STAGE=1 has its layout stage in its own make file.)
 $(ECO_PNR)/6_eco.md5: $(PNR_SETTINGS) $(PNR_HOOKS) tools/eco_hooks.tcl flow/corners.tcl flow/eco_config.tcl $(ECO_SETTINGS) \
   flow/eco_restart.tcl flow/ring_repair.tcl $(ECO_PNR)/eco_patch.tcl $(ECO_START)/8_final.odb $(PNR_SDC) $(PNR_LAYOUT_SDC) \
   $(PNR_RC) $(PNR_RULES)
@@ -229,7 +242,7 @@ endif
 eco_layout: $(ECO_PNR)/6_route.odb
 
 # The release's later stages, in the ECO's folder, with its routed stage taken as made
-ECO_STAGES = $(MAKE) --no-print-directory -o $(ECO_PNR)/6_route.odb PNR_DIR=$(ECO_PNR)
+ECO_STAGES = $(MAKE) --no-print-directory -o $(ECO_PNR)/6_route.odb PNR_DIR=$(ECO_PNR) $(ECO_STAGE_VARS)
 ifeq ($(ECO_METAL_ONLY),1)
 ECO_STAGES += -o $(ECO_PNR)/7_eco.odb PNR_OVERRIDES=flow/r13_config.tcl
 endif

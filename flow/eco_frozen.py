@@ -17,6 +17,9 @@ PHYSICAL = ('sg13g2_fill', 'sg13g2_decap')
 CHANGES = {
     '1.1': 'The restart ECO changes key_fetch, the four key buffer readers and ident.',
     '1.2': 'The restart mark ECO changes key_fetch and the four key buffer readers, and evens out the core scan chains.',
+    '1.7': 'The early fetch ECO of the 512-stream derivative adds a Gray word count to each port front, its synchroniser '
+           'and the early fetch to each key buffer reader, and a second set of word registers behind eight new clock '
+           'gates to key_fetch, and evens out the core scan chains.',
 }
 
 
@@ -79,6 +82,12 @@ def main():
             buffers.append(name)
     if buffers:
         groups['added clock buffers'] = buffers
+    # New clock gates are new nodes of the clock tree; listed only where an
+    # ECO adds them, so earlier tables stay as they were.
+    gates = [name for name, (master, x, y, orient) in sorted(eco.items())
+             if name not in start and master == 'sg13g2_slgcp_1']
+    if gates:
+        groups['added clock gates'] = gates
 
     reasons = {
         'removed': f'logic of release {args.start_release} that the patched RTL no longer uses',
@@ -86,7 +95,11 @@ def main():
         'moved': 'cells that timing repair moved to shorten a late path, or that the legalizer shifted',
         'added flops': 'registers that the patched RTL adds, each a new sink of its clock tree',
         'added clock buffers': 'leaf buffers for new flops with no clock leaf with room within reach',
+        'added clock gates': 'clock gates that the patched RTL adds, each a new node of the clock tree',
     }
+    if args.release == '1.7':
+        reasons['added clock buffers'] = ('leaf buffers for new flops with no clock leaf with room within reach, sibling '
+                                          'buffers for the new gates, and the buffers of the new gates\' subtrees')
     with open(args.output, 'w') as out:
         out.write(f'# Written by flow/eco_frozen.py from the final DEFs of release {args.start_release} and the ECO.\n')
         out.write(f'# {CHANGES[args.release]}\n\n')

@@ -11,6 +11,7 @@ removed. The result is a script of database edits for the layout tool.
 
 import argparse
 import collections
+import fnmatch
 import random
 import re
 import sys
@@ -39,6 +40,8 @@ def read_liberty(paths):
             match = re.match(r'\s*(?:ff|latch|statetable|clock_gating_integrated_cell)\b', line)
             if match:
                 cells[cell]['sequential'] = True
+            if re.match(r'\s*clock_gating_integrated_cell\b', line):
+                cells[cell]['gate'] = True
             match = re.match(r'\s*(?:pin|bus)\s*\(\s*"?([\w\[\]:]+)"?\s*\)', line)
             if match:
                 pin = match.group(1)
@@ -530,6 +533,15 @@ def main(force=frozenset()):
     parser.add_argument('--scan-map', required=True, help='pairs of plain and scan flop masters')
     parser.add_argument('--tcl', required=True, help='database edits, written')
     parser.add_argument('--report', required=True, help='summary, written')
+    parser.add_argument('--clock-gates', action='store_true',
+                        help='build the clock gates that synthesis adds, and clock their flops from them')
+    parser.add_argument('--no-patch-points', action='store_true',
+                        help='rewire every changed register pin on its own, with no routed net taking a new function')
+    parser.add_argument('--prune-new', action='store_true',
+                        help='leave out new cells that drive only logic that the edits leave dead')
+    parser.add_argument('--keep', action='append', default=[],
+                        help='instances of the routed netlist, by name pattern, that the ECO leaves as they are '
+                             'and out of the comparison (spare cells)')
     args = parser.parse_args()
 
     library = read_liberty(args.liberty)
@@ -541,6 +553,13 @@ def main(force=frozenset()):
     scan_map = dict(zip(args.scan_map.split()[0::2], args.scan_map.split()[1::2]))
 
     routed = Netlist(args.routed)
+    # Kept cells, such as spare cells with their inputs tied and their
+    # outputs open, stay as they are: they are no registers to match, no
+    # dead logic, and what drives them (a hold buffer of a spare flop's scan
+    # link) stays too.
+    kept = {name for name in routed.insts if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.keep)}
+    if args.keep:
+        print(f'eco_netlist: {len(kept)} routed cells kept as they are ({" ".join(args.keep)})', file=sys.stderr)
     routed.index(library)
     synth = Netlist(args.synth)
     synth.index(library)
@@ -560,6 +579,8 @@ def main(force=frozenset()):
     # of the layout against the plain flops of synthesis.
     routed_regs = {}
     for name, (cell, pins) in routed.insts.items():
+        if name in kept:
+            continue
         if cell in library and not is_logic(library, cell) and not is_tie(library, cell) \
                 and library[cell]['outputs']:
             routed_regs[register_key(name) if not cell.startswith('RM_') else name] = name
@@ -595,7 +616,12 @@ def main(force=frozenset()):
     for routed_name, pin, routed_net, synth_net in endpoints:
         if routed_net is not None:
             target[(routed_name, pin)] = synth_value[synth_net]
-    substitutions = graph.search(synth, library, synth_value, endpoints, target)
+    # With --no-patch-points every changed register pin is rewired on its own
+    # and no routed net takes a new function: a patch point is accepted on
+    # random values alone, and release 1.2's and 1.7's trials found ones that
+    # differ from the new function only in rare cases, which the
+    # equivalence check refuted.
+    substitutions = [] if args.no_patch_points else graph.search(synth, library, synth_value, endpoints, target)
     # A patch point keeps its old driver, and its loads move to the new net
     for point, _, _ in substitutions:
         graph.value[point] = routed_value[point]
@@ -762,10 +788,59 @@ def main(force=frozenset()):
             raise ValueError(f'no routed register shares {net} on {pin}')
         return best[1]
 
+    # NEW CLOCK GATES
+    # With --clock-gates, a clock gate that synthesis adds is built with its
+    # own master. Its enable is the new function, and its clock and test
+    # enable come from the routed gate that shares them in synthesis, the one
+    # of the same unit and generate index first, else the nearest. Its output
+    # is a new net that its flops take as their clock; the layout stage joins
+    # the gate to the tree and builds the tree below it.
+    def is_gate(cell):
+        return cell in library and library[cell].get('gate', False)
+
+    added_gates = []
+    gate_clock = {}          # new gate's GCLK net in synthesis -> its key
+    if args.clock_gates:
+        for key in added_regs:
+            cell, pins = synth.insts[synth_regs[key]]
+            if is_gate(cell):
+                gate_clock[pins['GCLK']] = key
+
+    def gate_twin(key):
+        """Routed gate that shares the new gate's clock in synthesis: same unit and index first, else nearest."""
+        synth_name = synth_regs[key]
+        cell, pins = synth.insts[synth_name]
+        candidates = []
+        for load_name, load_pin in synth.loads.get(pins['CLK'], []):
+            load_key = register_key(load_name)
+            if load_pin != 'CLK' or load_key not in routed_regs or not is_gate(synth.insts[load_name][0]):
+                continue
+            candidates.append(routed_regs[load_key])
+        if not candidates:
+            raise ValueError(f'{synth_name}: no routed clock gate shares its clock')
+        unit = synth_name.split('.')[0]
+        index = re.findall(r'\[(\d+)\]', synth_name)
+
+        def rank(name):
+            return (name.split('.')[0] != unit, re.findall(r'\[(\d+)\]', name) != index, name)
+        return sorted(candidates, key=rank)[0]
+
     added_flops = []
     for key in added_regs:
         synth_name = synth_regs[key]
         cell, pins = synth.insts[synth_name]
+        if args.clock_gates and is_gate(cell):
+            twin = gate_twin(key)
+            connections = {'GCLK': new_register_q(key)}
+            for pin, net in pins.items():
+                if is_output(library, cell, pin) or pin in ('CLK', 'SCE'):
+                    continue
+                connections[pin] = realize(net)
+            for pin in ('CLK', 'SCE'):
+                connections[pin] = routed.insts[twin][1][pin]
+            new_insts.append((synth_name, cell, connections))
+            added_gates.append((synth_name, twin))
+            continue
         if cell not in scan_map:
             raise ValueError(f'{synth_name}: no scan master for {cell}')
         q_net = new_register_q(key)
@@ -788,13 +863,38 @@ def main(force=frozenset()):
             points.append(locations[driver[0]])
         return points
 
+    # With --clock-gates, a new flop without a reset (its reset pin tied in
+    # synthesis) gets no routed tie net, whose shared tie cells are kept
+    # from changes and full: the layout stage gives the new tied pins tie
+    # cells of their own (eco_tied_resets).
+    tied_resets = {}
+
+    def tie_value(net):
+        driver = synth.driver.get(net)
+        if driver is None or driver[0] == 'port':
+            return None
+        cell = synth.insts[driver[0]][0]
+        if not is_tie(library, cell):
+            return None
+        return library[cell]['outputs'][driver[1]]
+
     for synth_name, master, connections, pins in added_flops:
         near = nearest(sum((net_points(net) for pin, net in connections.items() if pin != 'Q'), []))
         for pin in ('CLK', 'RESET_B'):
             if pin in pins:
+                if pin == 'CLK' and pins[pin] in gate_clock:
+                    connections[pin] = new_register_q(gate_clock[pins[pin]])
+                    continue
+                if pin == 'RESET_B' and args.clock_gates and tie_value(pins[pin]) is not None:
+                    tied_resets[synth_name] = tie_value(pins[pin])
+                    continue
                 twin = sibling(pins[pin], pin, near)
                 connections[pin] = routed.insts[twin][1][pin]
-        twin = sibling(pins['CLK'], 'CLK', near, chained=True)
+        # A flop behind a new gate is chained in the domain of the gate's clock
+        clock_net = pins['CLK']
+        if clock_net in gate_clock:
+            clock_net = synth.insts[synth_regs[gate_clock[clock_net]]][1]['CLK']
+        twin = sibling(clock_net, 'CLK', near, chained=True)
         connections['SCE'] = routed.insts[twin][1]['SCE']
         new_insts.append((synth_name, master, connections))
         edits.append(('chain', synth_name, twin))
@@ -817,7 +917,7 @@ def main(force=frozenset()):
     reached = set()
     stack = list(patched.outputs)
     for name, (cell, pins) in patched.insts.items():
-        if is_logic(library, cell) or is_tie(library, cell):
+        if (is_logic(library, cell) or is_tie(library, cell)) and name not in kept:
             continue
         for pin, net in pins.items():
             if not is_output(library, cell, pin):
@@ -841,7 +941,7 @@ def main(force=frozenset()):
                 stack.append(input_net)
     dead = []
     for name, (cell, pins) in patched.insts.items():
-        if (is_logic(library, cell) or is_tie(library, cell)) and name not in reached:
+        if (is_logic(library, cell) or is_tie(library, cell)) and name not in reached and name not in kept:
             dead.append(name)
     dead_set = set(dead)
     # Antenna diodes on nets that only dead logic drove go too
@@ -853,8 +953,19 @@ def main(force=frozenset()):
                 dead.append(name)
     new_names = {name for name, _, _ in new_insts}
     dead_new = [name for name in dead if name in new_names]
+    if dead_new and args.prune_new:
+        # A new cell can end up driving only logic that the edits leave dead,
+        # such as the inverter of a patch point whose loads all go. With
+        # --prune-new it goes with that logic and is never made.
+        print(f'eco_netlist: {len(dead_new)} new cells drive only dead logic and are not made: '
+              f'{" ".join(sorted(dead_new)[:10])}', file=sys.stderr)
+        new_insts[:] = [entry for entry in new_insts if entry[0] not in set(dead_new)]
+        dead = [name for name in dead if name not in set(dead_new)]
+        for name in dead_new:
+            del patched.insts[name]
+        dead_new = []
     if dead_new:
-        sys.exit(f'eco_netlist: {len(dead_new)} new cells drive nothing')
+        sys.exit(f'eco_netlist: {len(dead_new)} new cells drive nothing: {" ".join(sorted(dead_new)[:10])}')
     for name in dead:
         del patched.insts[name]
     patched.index(library)
@@ -960,7 +1071,7 @@ def main(force=frozenset()):
     groups_written = set()
     for synth_name, master, connections, pins in added_flops:
         reset_net = pins.get('RESET_B')
-        if reset_net is None:
+        if reset_net is None or synth_name in tied_resets:
             continue
         if reset_net not in groups_written:
             members = sorted({routed_regs[register_key(load)] for load, load_pin in synth.loads.get(reset_net, [])
@@ -974,6 +1085,15 @@ def main(force=frozenset()):
     out.write('set eco_chain_inserts {}\n')
     for kind, name, twin in edits:
         out.write(f'lappend eco_chain_inserts [list {tcl(db_name(name))} {tcl(twin)}]\n')
+    if args.clock_gates:
+        # New flops whose reset pin is tied, with the value
+        out.write('set eco_tied_resets {}\n')
+        for name, value in sorted(tied_resets.items()):
+            out.write(f'lappend eco_tied_resets [list {tcl(db_name(name))} {value}]\n')
+        # New clock gates and the routed gate whose clock each takes
+        out.write('set eco_gate_inserts {}\n')
+        for name, twin in added_gates:
+            out.write(f'lappend eco_gate_inserts [list {tcl(db_name(name))} {tcl(twin)}]\n')
     out.write('set eco_dead {}\n')
     for name in sorted(dead) + sorted(removed_names - set(dead)):
         out.write(f'lappend eco_dead {tcl(name)}\n')
@@ -989,6 +1109,8 @@ def main(force=frozenset()):
             f'logic cells removed {len(dead)}',
             f'nets added {len(new_nets)}',
         ]
+        if args.clock_gates:
+            lines += [f'clock gates added {len(added_gates)}', f'flops added {len(added_flops)}']
         for line in lines:
             print('eco_netlist: ' + line)
             report.write(line + '\n')

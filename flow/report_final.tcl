@@ -8,6 +8,8 @@ read_corner_libraries {slow fast}
 read_db $out_dir/8_final.odb
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
+# A release can name constraints of its own (extra_sdc), read after each mode's.
+if {[info exists extra_sdc]} { foreach file $extra_sdc { read_sdc $file } }
 set_propagated_clock [all_clocks]
 read_corner_spefs $out_dir/final {slow fast}
 

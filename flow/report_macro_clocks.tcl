@@ -15,6 +15,8 @@ foreach lib [dict get $corner_libs $corner] { read_liberty $lib }
 read_db $out_dir/$stage.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
+# A release can name constraints of its own (extra_sdc), read after each mode's.
+if {[info exists extra_sdc]} { foreach file $extra_sdc { read_sdc $file } }
 set_propagated_clock [all_clocks]
 if {$stage eq "5_cts"} {
   source $platform_dir/setRC.tcl

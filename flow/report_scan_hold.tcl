@@ -9,6 +9,8 @@ set ::clock_tree_built 1
 read_corner_libraries {fast}
 read_db $out_dir/8_final.odb
 read_sdc constraints/shift.sdc
+# A release can name constraints of its own (extra_sdc), read after each mode's.
+if {[info exists extra_sdc]} { foreach file $extra_sdc { read_sdc $file } }
 set_propagated_clock [all_clocks]
 read_spef -corner fast $out_dir/final_fast.spef
 

@@ -25,6 +25,8 @@ if {$view in [dict keys $corner_libs]} {
   puts -nonewline $target [regsub -all -line {^set_driving_cell .*$} $sdc ""]
   close $target
   read_sdc $model_sdc
+  # A release can name constraints of its own (extra_sdc), read after each mode's.
+  if {[info exists extra_sdc]} { foreach file $extra_sdc { read_sdc $file } }
   set_propagated_clock [all_clocks]
   read_spef $out_dir/final_$view.spef
 
@@ -89,6 +91,7 @@ if {$view in [dict keys $corner_libs]} {
   foreach lib $slow_libs { read_liberty $lib }
   read_db $out_dir/8_final.odb
   read_sdc constraints/$view.sdc
+  if {[info exists extra_sdc]} { foreach file $extra_sdc { read_sdc $file } }
   set_propagated_clock [all_clocks]
   read_spef $out_dir/final_slow.spef
   write_sdc $view_dir/frer_$view.sdc
