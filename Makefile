@@ -58,7 +58,9 @@ signoff-early:
 # synthesis, placement and equivalence. The 512-stream derivative adds its
 # bench, coverage and mutants, its unit benches with their faults, its
 # synthesis, the proof at 256 streams with its fault, and sign-off's early
-# check on its placed layout. CI keeps to 25 minutes.
+# check on its placed layout. Its release 1.7 adds its own bench, coverage
+# and mutants, the unit benches and bench faults of the early fetch, and its
+# synthesis. CI keeps to 25 minutes.
 #
 # The steps run in four lanes side by side, each lane in order. A lane keeps
 # to the build folders of its own releases, and every release's sources are
@@ -66,13 +68,13 @@ signoff-early:
 # The derivative's proof at 256 streams runs in release 1.5's lane, in
 # folders of its own, since the derivative's lane is the longest. Each
 # step's time is printed after the verdicts.
-CI_PREPARE = eco_sources eco2_sources r13_sources eco3_sources g160_sources s512_sources
+CI_PREPARE = eco_sources eco2_sources r13_sources eco3_sources g160_sources s512_sources s512_eco_sources
 CI_LANE_1 = signoff-bench model-selftest unit unit_fault sim_restart_fault synth place check_floorplan \
-  test_check_floorplan equivalence signoff-early
+  test_check_floorplan equivalence signoff-early s512_eco_unit s512_eco_unit_faults s512_eco_bench_faults
 CI_LANE_2 = signoff-eco-bench signoff-eco2-bench signoff-eco3-bench eco2_unit eco2_unit_fault eco3_unit \
   eco3_unit_fault r13_place r13_check_floorplan
 CI_LANE_3 = signoff-g160-bench g160_same_rtl g160_same_rtl_fault g160_unit g160_unit_fault g160_place \
-  g160_place_equivalence s512_equivalence_256 s512_equivalence_256_fault
+  g160_place_equivalence s512_equivalence_256 s512_equivalence_256_fault signoff-s512-eco-bench s512_eco_synth
 CI_LANE_4 = signoff-s512-bench s512_unit s512_unit_fault s512_synth signoff-s512-early
 CI_STEPS = $(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3) $(CI_LANE_4)
 CI_NPROC = 4
@@ -102,18 +104,20 @@ ci:
 # The three parts of the hand-off. Release 1.4 at 140 MHz: release 1.3's
 # layout, the metal-only ECO on it, its final, GDS and view stages
 # (eco3/eco3.mk). Release 1.5 at 160 MHz: the same RTL laid out afresh
-# (g160/g160.mk). Release 1.6, the 512-stream derivative, laid out from its
-# own floorplan (s512/). Each then gets the sign-off command, the worst paths
-# and the own checks on its final layout, side by side. Each own check runs
-# beside a copy of its input with a planted fault. SIGNOFF_FLAGS=--record
-# renews the derivative's rows of runs/signoff.csv.
+# (g160/g160.mk). Release 1.7 of the 512-stream derivative, the early fetch
+# as a functional ECO on release 1.6's layout (s512/eco/). Each then gets the
+# sign-off command, the worst paths and the own checks on its final layout,
+# side by side. Each own check runs beside a copy of its input with a
+# planted fault. SIGNOFF_FLAGS=--record renews the derivative's rows of
+# runs/signoff.csv.
 .PHONY: signoff signoff-r10 r10_layout r10_signoff_run path_excerpt eco_signoff eco_layout_all eco_signoff_run \
   signoff-all
 signoff: r13_layout_all
 	$(MAKE) --no-print-directory eco3_layout_all
 	$(MAKE) --no-print-directory g160_layout_all
 	$(MAKE) --no-print-directory s512_layout_all
-	@$(MAKE) --no-print-directory release-runs RELEASE_RUNS="s512_signoff_run g160_signoff_run eco3_signoff_run"
+	$(MAKE) --no-print-directory s512_eco_layout_all
+	@$(MAKE) --no-print-directory release-runs RELEASE_RUNS="s512_eco_signoff_run g160_signoff_run eco3_signoff_run"
 
 # Release 1.0
 SIGNOFF_OWN = check_floorplan test_check_floorplan check_clocks test_check_clocks \
@@ -153,14 +157,16 @@ eco_signoff_run:
 	$(MAKE) --no-print-directory eco_signoff_own || status=1; \
 	exit $$status
 
-# ALL SEVEN RELEASES
+# ALL EIGHT RELEASES
 # The released layouts are built one after the other, since each ECO starts
 # from the release before it and release 1.5 keeps release 1.4's boundary.
 # Their sign-off runs and own checks then go side by side, each on
 # RELEASE_NPROC threads with a log of its own. The derivative (release 1.6)
 # has a layout of its own, which takes longer than the six others, so it is
-# built and signed off in a second lane beside them, and the first lane runs
-# one sign-off fewer at a time: at most RELEASE_JOBS sign-off runs at once.
+# built and signed off in a second lane beside them, with release 1.7's ECO
+# built on it during release 1.6's sign-off and signed off after it. The
+# first lane runs one sign-off fewer at a time: at most RELEASE_JOBS sign-off
+# runs at once.
 # Five at once ran out of the machine's 47 GB (the kernel killed one
 # sign-off run and two of its tools), four fit. Only the derivative takes
 # SIGNOFF_FLAGS: releases 1.0 to 1.5 rebuild to the layouts of their
@@ -186,15 +192,20 @@ signoff-all:
 	@( $(MAKE) --no-print-directory release-layouts > $(BUILD)/logs/release_layouts.log 2>&1 \
 	     && $(MAKE) --no-print-directory release-runs RELEASE_JOBS=$$(($(RELEASE_JOBS) - 1)); \
 	   echo $$? > $(BUILD)/logs/released.status ) & \
-	( { $(MAKE) --no-print-directory s512_layout_all NPROC=$(RELEASE_NPROC) \
-	     && $(MAKE) --no-print-directory s512_signoff_run NPROC=$(RELEASE_NPROC) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"; } \
-	     > $(BUILD)/logs/s512_signoff_run.log 2>&1; \
-	   echo $$? > $(BUILD)/logs/s512_signoff_run.status ) & \
+	( $(MAKE) --no-print-directory s512_layout_all NPROC=$(RELEASE_NPROC) > $(BUILD)/logs/s512_layout.log 2>&1; \
+	   ( $(MAKE) --no-print-directory s512_signoff_run NPROC=$(RELEASE_NPROC) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" \
+	       > $(BUILD)/logs/s512_signoff_run.log 2>&1; \
+	     echo $$? > $(BUILD)/logs/s512_signoff_run.status ) & \
+	   $(MAKE) --no-print-directory s512_eco_layout_all NPROC=$(RELEASE_NPROC) > $(BUILD)/logs/s512_eco_layout.log 2>&1; \
+	   wait; \
+	   $(MAKE) --no-print-directory s512_eco_signoff_run NPROC=$(RELEASE_NPROC) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" \
+	     > $(BUILD)/logs/s512_eco_signoff_run.log 2>&1; \
+	   echo $$? > $(BUILD)/logs/s512_eco_signoff_run.status ) & \
 	wait
-	@grep -h '^SIGNOFF \|checks: \|^check_clocks: [0-9]' $(BUILD)/logs/s512_signoff_run.log || true
-	@status=0; \
-	if [ "$$(cat $(BUILD)/logs/s512_signoff_run.status)" = 0 ]; then echo "s512_signoff_run: pass"; \
-	else echo "s512_signoff_run: FAIL, see $(BUILD)/logs/s512_signoff_run.log"; status=1; fi; \
+	@status=0; for run in s512_signoff_run s512_eco_signoff_run; do \
+	  grep -h '^SIGNOFF \|checks: \|^check_clocks: [0-9]' $(BUILD)/logs/$$run.log; \
+	  if [ "$$(cat $(BUILD)/logs/$$run.status)" = 0 ]; then echo "$$run: pass"; \
+	  else echo "$$run: FAIL, see $(BUILD)/logs/$$run.log"; status=1; fi; done; \
 	if [ "$$(cat $(BUILD)/logs/released.status)" != 0 ]; then \
 	  echo "released layouts or runs: FAIL, see $(BUILD)/logs/release_layouts.log and the run logs"; status=1; fi; \
 	exit $$status
