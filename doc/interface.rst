@@ -1017,10 +1017,11 @@ Word count
   that key counts as written once the synchronised count stands more than
   w past the start.
 
-The fastest port clock (125 MHz + 100 ppm, 7.9992 ns) is slower than the
-core clock, so a first stage never sees two moves between two of its edges,
-and with the bits' spread held under one core period every synchronised
-value is one that the count held.
+The count moves at most once a fastest port period (125 MHz + 100 ppm,
+7.9992 ns), and the bits' spread is held under one core period, which is
+shorter. Every synchronised value is therefore one that the count held,
+though with the spread two moves can show in one core cycle or three
+cycles apart.
 
 Early fetch
 ~~~~~~~~~~~
@@ -1047,14 +1048,19 @@ one cycle the lowest number goes first.
   key is fetched again after its commit as a restart key. The same key is
   never fetched early again. The port's next early fetch is for its
   restart key after its next reset.
-- While the port's clock runs, the seen count moves every one or two core
-  cycles. Three cycles (21.43 ns) without a move are more than a port
-  period (8.0008 ns at 125 MHz - 100 ppm) and one core cycle of
-  synchroniser spread (7.143 ns), 15.14 ns in all, so the port's clock has
-  stopped or the port is in reset.
+- While the port's clock runs, two moves of the count reach the first
+  stages at most a port period (8.0008 ns at 125 MHz - 100 ppm) and the
+  bits' spread (one core period, 7.143 ns) apart, 15.14 ns in all. Three
+  core cycles (21.43 ns) without a move are more than that, so the port's
+  clock has stopped or the port is in reset.
 
 The early key is complete once word 7 is in its registers, which follows
-its commit. It is then a restart key.
+its commit. It is then a restart key, due from the cycle in which the read
+of its word 7 is issued. A restart key of the main word registers that was
+due at least two cycles before, fetched or not, goes first, as restart
+keys go oldest first. Restart keys that became due within those two cycles
+count as the same age as the early key, which then goes first, because
+the synchronisers can show commits of one cycle up to a cycle apart.
 
 - The early key is owed from the cycle after the read of its word 7 is
   issued (its commit is then seen) until ``ident`` takes it. While it is
@@ -1065,9 +1071,10 @@ its commit. It is then a restart key.
   again, which could not bring it back within those 8 cycles.
 - The early key is offered in every cycle from the one in which its word 7
   is captured until ``ident`` takes it, except while the main registers
-  offer a restart key or owe two keys. A main restart key therefore goes
-  first, and a second fetch that counts on ``ident`` taking the held key
-  never finds it passed.
+  offer a restart key or owe two keys, or an older restart key is still to
+  be taken. A main restart key that is complete therefore goes first, and
+  a second fetch that counts on ``ident`` taking the held key never finds
+  it passed.
 - While the early key is owed, no running fetch starts behind a held key,
   so the early key gets the next decision slot. A running fetch with
   nothing owed still starts, and restart fetches go on, 8 cycles apart as

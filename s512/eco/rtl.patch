@@ -1,6 +1,6 @@
 diff -ruN a/rtl/frer.sv b/rtl/frer.sv
 --- a/rtl/frer.sv	2026-12-27 09:56:03.382823519 +0000
-+++ b/rtl/frer.sv	2026-12-27 10:51:05.057904869 +0000
++++ b/rtl/frer.sv	2026-12-27 12:11:27.201338401 +0000
 @@ -86,16 +86,24 @@
    logic [3:0][7:0]  kbuf_b_addr;
    logic [3:0][31:0] kbuf_b_dout;
@@ -193,7 +193,7 @@ diff -ruN a/rtl/frer.sv b/rtl/frer.sv
      .dsc_credit (dsc_credit),
 diff -ruN a/rtl/kbuf_reader.sv b/rtl/kbuf_reader.sv
 --- a/rtl/kbuf_reader.sv	2026-12-27 09:56:03.383060502 +0000
-+++ b/rtl/kbuf_reader.sv	2026-12-27 10:51:05.058165267 +0000
++++ b/rtl/kbuf_reader.sv	2026-12-27 12:11:27.201750824 +0000
 @@ -3,19 +3,27 @@
    input  logic        clk,
    input  logic        rst_n,
@@ -422,7 +422,7 @@ diff -ruN a/rtl/kbuf_reader.sv b/rtl/kbuf_reader.sv
  
 diff -ruN a/rtl/key_fetch.sv b/rtl/key_fetch.sv
 --- a/rtl/key_fetch.sv	2026-12-27 09:56:03.382481318 +0000
-+++ b/rtl/key_fetch.sv	2026-12-27 10:51:05.057185803 +0000
++++ b/rtl/key_fetch.sv	2026-12-27 12:11:27.200047624 +0000
 @@ -7,13 +7,20 @@
    input  logic             scan_en,
    input  logic [3:0]       port_rst_n,
@@ -495,7 +495,7 @@ diff -ruN a/rtl/key_fetch.sv b/rtl/key_fetch.sv
 +  always_comb begin
 +    early_start = '0;
 +    for (int port = 3; port >= 0; port--) begin
-+      if (key_early[port] && !drop[port]) begin
++      if (key_early[port]) begin
 +        early_start = '0;
 +        early_start[port] = 1'b1;
 +      end
@@ -574,18 +574,19 @@ diff -ruN a/rtl/key_fetch.sv b/rtl/key_fetch.sv
            restart_key[port] <= 1'b0;
          end
        end
-@@ -236,14 +283,21 @@
+@@ -236,14 +283,22 @@
    // A restart fetch drops the running keys of the other ports, and their
    // readers fetch them again from the released slot. The readers act on
    // the drop one cycle later, so a last word that they deliver in that
 -  // cycle completes no key. A port that is due has no key to drop.
 +  // cycle completes no key. A port that is due has no key to drop, nor has
-+  // the port of the early key.
++  // the port of the early key, and a port with nothing fetched is left be,
++  // so that its early fetch can start.
 +  logic [3:0] drop_next;
 +
 +  always_comb begin
 +    for (int port = 0; port < 4; port++) begin
-+      drop_next[port] = restart_fetch && !urgent[port] && !restart_key[port] && !early_mine[port] && !fetch_early[port];
++      drop_next[port] = restart_fetch && untaken[port] && !urgent[port] && !restart_key[port] && !early_mine[port];
 +    end
 +  end
 +
@@ -600,7 +601,7 @@ diff -ruN a/rtl/key_fetch.sv b/rtl/key_fetch.sv
      end
    end
  
-@@ -255,6 +309,7 @@
+@@ -255,6 +310,7 @@
  
    // KEY ASSEMBLY
  
@@ -608,7 +609,7 @@ diff -ruN a/rtl/key_fetch.sv b/rtl/key_fetch.sv
    logic        word_live;
    logic [2:0]  word_at;
    logic [31:0] word_in;
-@@ -262,14 +317,18 @@
+@@ -262,14 +318,18 @@
    logic        last_word;
    logic [7:0][31:0] words;
    logic        held;
@@ -628,7 +629,7 @@ diff -ruN a/rtl/key_fetch.sv b/rtl/key_fetch.sv
          word_at = word_at | word_index[port];
          word_in = word_in | word_data[port];
          word_port = word_port | 2'(port);
-@@ -277,8 +336,8 @@
+@@ -277,8 +337,8 @@
      end
    end
  
@@ -639,7 +640,7 @@ diff -ruN a/rtl/key_fetch.sv b/rtl/key_fetch.sv
  
    // Each word has its own gate, so a fetch clocks one word register a cycle.
    for (genvar w = 0; w < 8; w++) begin : g_word
-@@ -308,26 +367,152 @@
+@@ -308,26 +368,185 @@
      end
    end
  
@@ -774,6 +775,39 @@ diff -ruN a/rtl/key_fetch.sv b/rtl/key_fetch.sv
 +  assign early_next = ((early_held || early_word7) && !early_take) || (early_last_next & early_mine) != '0;
 +  assign early_owed_next = (early_owed || early_event) && !early_take && !early_gone;
 +
++  // RESTART KEYS AHEAD OF THE EARLY KEY
++  // The early key is due from its last read, when its commit is seen.
++  // Restart keys of the main registers that were due at least two cycles
++  // before, fetched or not, go first. Keys that became due within the two
++  // cycles before count as the same age, since the synchronisers can show
++  // commits of one cycle a cycle apart, and the early key goes first.
++  logic [3:0] urgent_qq;
++  logic [3:0] elder_now;
++  logic [3:0] early_elder;     // main restart keys that the early key waits for
++  logic [3:0] early_elder_next;
++
++  assign elder_now = (urgent | restart_key) & ~((urgent & ~urgent_q) | (urgent_q & ~urgent_qq));
++
++  always_comb begin
++    if (early_take || early_gone) begin
++      early_elder_next = '0;
++    end else if (early_event) begin
++      early_elder_next = elder_now;
++    end else begin
++      early_elder_next = early_elder & (urgent | restart_key);
++    end
++  end
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      urgent_qq <= '0;
++      early_elder <= '0;
++    end else begin
++      urgent_qq <= urgent_q;
++      early_elder <= early_elder_next;
++    end
++  end
++
 +  // From the early key's last read until ident takes it, a running key of the
 +  // main registers is not offered, as a restart fetch would have dropped it,
 +  // unless a second fetch counts on ident taking it.
@@ -782,7 +816,7 @@ diff -ruN a/rtl/key_fetch.sv b/rtl/key_fetch.sv
 +      sel_early <= 1'b0;
 +      hold_off <= 1'b0;
 +    end else begin
-+      sel_early <= early_next && !main_restart_next && owed_next != 2'd2;
++      sel_early <= early_next && !main_restart_next && owed_next != 2'd2 && early_elder_next == '0;
 +      hold_off <= early_owed_next && !main_restart_next && owed_next != 2'd2;
      end
    end
@@ -803,7 +837,7 @@ diff -ruN a/rtl/key_fetch.sv b/rtl/key_fetch.sv
  
    // ASSERTIONS
  
-@@ -347,13 +532,25 @@
+@@ -347,13 +566,25 @@
      urgent != '0 |-> oldest != '0);
  
    a_words_single : assert property (@(posedge clk) disable iff (!rst_n)
@@ -833,7 +867,7 @@ diff -ruN a/rtl/key_fetch.sv b/rtl/key_fetch.sv
      owed != 2'd3);
 diff -ruN a/rtl/rx_front.sv b/rtl/rx_front.sv
 --- a/rtl/rx_front.sv	2026-12-27 09:56:03.382385789 +0000
-+++ b/rtl/rx_front.sv	2026-12-27 10:51:05.057281482 +0000
++++ b/rtl/rx_front.sv	2026-12-27 12:11:27.200357525 +0000
 @@ -15,6 +15,7 @@
    output logic [7:0]  kbuf_addr,
    output logic [31:0] kbuf_din,
