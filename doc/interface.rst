@@ -1055,15 +1055,16 @@ one cycle the lowest number goes first.
   clock has stopped or the port is in reset.
 
 The early key is complete once word 7 is in its registers, which follows
-its commit. It is then a restart key, due from the cycle in which the read
-of its word 7 is issued. A restart key of the main word registers that was
-due at least two cycles before, fetched or not, goes first, as restart
-keys go oldest first. Restart keys that became due within those two cycles
+its commit. It is then a restart key, due from the cycle in which the core
+sees its commit, whether or not the early fetch has read every other word
+by then. A restart key of the main word registers that was due at least
+two cycles before, fetched or not, goes first, as restart keys go oldest
+first. Restart keys that became due within those two cycles
 count as the same age as the early key, which then goes first, because
 the synchronisers can show commits of one cycle up to a cycle apart.
 
-- The early key is owed from the cycle after the read of its word 7 is
-  issued (its commit is then seen) until ``ident`` takes it. While it is
+- The early key is owed from the cycle after the core sees its commit
+  until ``ident`` takes it. While it is
   owed, a running key of the main word registers is not offered to
   ``ident`` unless the main registers owe two keys. It stays in its
   registers and is taken 8 cycles after the early key, as a key that a

@@ -26,7 +26,7 @@ define s512_eco_fault
 endef
 
 S512_ECO_FAULTS = running_held never_give_up no_rewind count_early restart_waits two_cycle_give_up count_edge \
-  given_up_kept
+  given_up_kept early_passes_elder
 
 # Arguments of the macro hold commas
 comma := ,
@@ -68,6 +68,11 @@ s512_eco_fault_count_edge: s512_eco_sources
 # is reset
 s512_eco_fault_given_up_kept: s512_eco_sources
 	$(call s512_eco_fault,given_up_kept,rtl/kbuf_reader.sv,s/^        given_up <= 1'b0;/        given_up <= given_up;/,early_stop,early resume$(comma) .*fetched early$(comma) was decided [0-9]* cycles after its commit$(comma) over 23)
+
+# the early key is offered without waiting for the main restart keys that
+# were due at least two cycles before it
+s512_eco_fault_early_passes_elder: s512_eco_sources
+	$(call s512_eco_fault,early_passes_elder,rtl/key_fetch.sv,/sel_early <=/s/ \&\& early_elder_next == '0;/;/,early_restart,restart keys out of order\|with no older restart key ahead$(comma) was decided)
 
 # SEEDS 1 TO 40
 # Every run at seeds 1 to SIM_SEEDS in Verilator, S512_ECO_SEED_JOBS at a

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/frer.sv b/rtl/frer.sv
 --- a/rtl/frer.sv	2026-12-27 09:56:03.382823519 +0000
-+++ b/rtl/frer.sv	2026-12-27 12:11:27.201338401 +0000
++++ b/rtl/frer.sv	2026-12-27 12:55:03.625768879 +0000
 @@ -86,16 +86,24 @@
    logic [3:0][7:0]  kbuf_b_addr;
    logic [3:0][31:0] kbuf_b_dout;
@@ -13,7 +13,7 @@ diff -ruN a/rtl/frer.sv b/rtl/frer.sv
    logic [3:0]       fetch;
 +  logic [3:0]       fetch_early;
 +  logic [3:0]       early_lost;
-+  logic [3:0]       early_last;
++  logic [3:0]       early_commit;
 +  logic [3:0]       early_last_next;
 +  logic [3:0]       last_next;
    logic [3:0]       drop;
@@ -73,7 +73,7 @@ diff -ruN a/rtl/frer.sv b/rtl/frer.sv
      .fetch       (fetch[0]),
 +    .fetch_early (fetch_early[0]),
 +    .early_lost  (early_lost[0]),
-+    .early_last  (early_last[0]),
++    .early_commit (early_commit[0]),
 +    .early_last_next (early_last_next[0]),
 +    .last_next   (last_next[0]),
      .release_slot (release_slot[0]),
@@ -101,7 +101,7 @@ diff -ruN a/rtl/frer.sv b/rtl/frer.sv
      .fetch       (fetch[1]),
 +    .fetch_early (fetch_early[1]),
 +    .early_lost  (early_lost[1]),
-+    .early_last  (early_last[1]),
++    .early_commit (early_commit[1]),
 +    .early_last_next (early_last_next[1]),
 +    .last_next   (last_next[1]),
      .release_slot (release_slot[1]),
@@ -129,7 +129,7 @@ diff -ruN a/rtl/frer.sv b/rtl/frer.sv
      .fetch       (fetch[2]),
 +    .fetch_early (fetch_early[2]),
 +    .early_lost  (early_lost[2]),
-+    .early_last  (early_last[2]),
++    .early_commit (early_commit[2]),
 +    .early_last_next (early_last_next[2]),
 +    .last_next   (last_next[2]),
      .release_slot (release_slot[2]),
@@ -157,7 +157,7 @@ diff -ruN a/rtl/frer.sv b/rtl/frer.sv
      .fetch       (fetch[3]),
 +    .fetch_early (fetch_early[3]),
 +    .early_lost  (early_lost[3]),
-+    .early_last  (early_last[3]),
++    .early_commit (early_commit[3]),
 +    .early_last_next (early_last_next[3]),
 +    .last_next   (last_next[3]),
      .release_slot (release_slot[3]),
@@ -181,7 +181,7 @@ diff -ruN a/rtl/frer.sv b/rtl/frer.sv
      .fetch      (fetch),
 +    .fetch_early (fetch_early),
 +    .early_lost (early_lost),
-+    .early_last (early_last),
++    .early_commit (early_commit),
 +    .early_last_next (early_last_next),
 +    .last_next  (last_next),
      .drop       (drop),
@@ -193,7 +193,7 @@ diff -ruN a/rtl/frer.sv b/rtl/frer.sv
      .dsc_credit (dsc_credit),
 diff -ruN a/rtl/kbuf_reader.sv b/rtl/kbuf_reader.sv
 --- a/rtl/kbuf_reader.sv	2026-12-27 09:56:03.383060502 +0000
-+++ b/rtl/kbuf_reader.sv	2026-12-27 12:11:27.201750824 +0000
++++ b/rtl/kbuf_reader.sv	2026-12-27 12:55:03.625977660 +0000
 @@ -3,19 +3,27 @@
    input  logic        clk,
    input  logic        rst_n,
@@ -209,7 +209,7 @@ diff -ruN a/rtl/kbuf_reader.sv b/rtl/kbuf_reader.sv
    input  logic        fetch,
 +  input  logic        fetch_early,
 +  output logic        early_lost,     // the early fetch gives up
-+  output logic        early_last,     // the early fetch issues its last read
++  output logic        early_commit,   // the early fetch sees its key's commit
 +  output logic        early_last_next, // the early key's last word shows next cycle
 +  output logic        last_next,      // a fetched key's last word shows next cycle
    input  logic        release_slot,
@@ -271,7 +271,7 @@ diff -ruN a/rtl/kbuf_reader.sv b/rtl/kbuf_reader.sv
        ready_q <= 1'b1;
      end
    end
-@@ -139,37 +163,129 @@
+@@ -139,37 +163,134 @@
  
    assign marked = (armed && fetch_gray_q == mark_gray) || pending;
  
@@ -291,6 +291,8 @@ diff -ruN a/rtl/kbuf_reader.sv b/rtl/kbuf_reader.sv
 +  logic       moved;
 +  logic       committed;
 +  logic       early_issue;
++  logic       early_last;      // the early fetch issues its last read
++  logic       commit_seen;     // the early fetch has seen its commit
 +
 +  assign count_now = {count_sync[3], count_sync[3] ^ count_sync[2], ^count_sync[3:1], ^count_sync};
 +  assign written = count_now - count_start;
@@ -301,6 +303,7 @@ diff -ruN a/rtl/kbuf_reader.sv b/rtl/kbuf_reader.sv
 +                     && wr_ptr_sync == mark_gray && written != 4'd0 && !given_up;
 +  assign early_issue = early_q && written > {1'b0, next_word} && (next_word != 3'd7 || committed);
 +  assign early_last = early_issue && next_word == 3'd7;
++  assign early_commit = early_q && committed && !commit_seen;
 +
 +  // A running port moves the seen count every one or two cycles, so three
 +  // without a move mean a stopped clock or a reset. The fetch then gives up
@@ -312,12 +315,14 @@ diff -ruN a/rtl/kbuf_reader.sv b/rtl/kbuf_reader.sv
 +    if (!rst_n) begin
 +      count_start <= 4'd0;
 +      count_last <= 4'd0;
++      commit_seen <= 1'b0;
 +      stall <= 2'd0;
 +      early_q <= 1'b0;
 +      next_word <= 3'd0;
 +      given_up <= 1'b0;
 +    end else begin
 +      count_last <= count_now;
++      commit_seen <= early_q && committed;
 +      if (!port_up) begin
 +        count_start <= count_now;
 +      end
@@ -404,7 +409,7 @@ diff -ruN a/rtl/kbuf_reader.sv b/rtl/kbuf_reader.sv
      end else if (kbuf_men) begin
        kbuf_addr[2:0] <= kbuf_addr[2:0] + 3'd1;
      end
-@@ -190,6 +306,15 @@
+@@ -190,6 +311,15 @@
    a_drop_release : assert property (@(posedge clk) disable iff (!rst_n)
      !(drop && release_slot));
  
@@ -422,7 +427,7 @@ diff -ruN a/rtl/kbuf_reader.sv b/rtl/kbuf_reader.sv
  
 diff -ruN a/rtl/key_fetch.sv b/rtl/key_fetch.sv
 --- a/rtl/key_fetch.sv	2026-12-27 09:56:03.382481318 +0000
-+++ b/rtl/key_fetch.sv	2026-12-27 12:11:27.200047624 +0000
++++ b/rtl/key_fetch.sv	2026-12-27 12:55:03.626098887 +0000
 @@ -7,13 +7,20 @@
    input  logic             scan_en,
    input  logic [3:0]       port_rst_n,
@@ -434,7 +439,7 @@ diff -ruN a/rtl/key_fetch.sv b/rtl/key_fetch.sv
    output logic [3:0]       fetch,
 +  output logic [3:0]       fetch_early,
 +  input  logic [3:0]       early_lost,
-+  input  logic [3:0]       early_last,
++  input  logic [3:0]       early_commit,
 +  input  logic [3:0]       early_last_next,
 +  input  logic [3:0]       last_next,
    output logic [3:0]       drop,
@@ -484,9 +489,9 @@ diff -ruN a/rtl/key_fetch.sv b/rtl/key_fetch.sv
 +  // slot. An early fetch that gives up leaves no trace.
 +  logic       early_busy;      // an early fetch reads, or its key waits
 +  logic [1:0] early_port;
-+  logic       early_owed;      // its last read is issued and ident has not taken it
++  logic       early_owed;      // its commit is seen and ident has not taken it
 +  logic       early_held;      // all eight words are in
-+  logic       early_event;     // its last read is issued this cycle
++  logic       early_event;     // its commit is seen this cycle
 +  logic       early_gone;      // it gives up this cycle
 +  logic [3:0] early_start;
 +  logic       early_take;
@@ -504,7 +509,7 @@ diff -ruN a/rtl/key_fetch.sv b/rtl/key_fetch.sv
 +
 +  assign fetch_early = early_busy ? '0 : early_start;
 +  assign early_mine = early_busy ? (4'b0001 << early_port) : '0;
-+  assign early_event = (early_last & early_mine) != '0;
++  assign early_event = (early_commit & early_mine) != '0;
 +  assign early_gone = (early_lost & early_mine) != '0;
 +
    // ROUND ROBIN
@@ -776,7 +781,7 @@ diff -ruN a/rtl/key_fetch.sv b/rtl/key_fetch.sv
 +  assign early_owed_next = (early_owed || early_event) && !early_take && !early_gone;
 +
 +  // RESTART KEYS AHEAD OF THE EARLY KEY
-+  // The early key is due from its last read, when its commit is seen.
++  // The early key is due from the cycle in which its commit is seen.
 +  // Restart keys of the main registers that were due at least two cycles
 +  // before, fetched or not, go first. Keys that became due within the two
 +  // cycles before count as the same age, since the synchronisers can show
@@ -794,7 +799,7 @@ diff -ruN a/rtl/key_fetch.sv b/rtl/key_fetch.sv
 +    end else if (early_event) begin
 +      early_elder_next = elder_now;
 +    end else begin
-+      early_elder_next = early_elder & (urgent | restart_key);
++      early_elder_next = early_elder & (urgent | restart_key) & ~release_slot;
 +    end
 +  end
 +
@@ -808,7 +813,7 @@ diff -ruN a/rtl/key_fetch.sv b/rtl/key_fetch.sv
 +    end
 +  end
 +
-+  // From the early key's last read until ident takes it, a running key of the
++  // From the early key's commit until ident takes it, a running key of the
 +  // main registers is not offered, as a restart fetch would have dropped it,
 +  // unless a second fetch counts on ident taking it.
 +  always_ff @(posedge clk or negedge rst_n) begin
@@ -867,7 +872,7 @@ diff -ruN a/rtl/key_fetch.sv b/rtl/key_fetch.sv
      owed != 2'd3);
 diff -ruN a/rtl/rx_front.sv b/rtl/rx_front.sv
 --- a/rtl/rx_front.sv	2026-12-27 09:56:03.382385789 +0000
-+++ b/rtl/rx_front.sv	2026-12-27 12:11:27.200357525 +0000
++++ b/rtl/rx_front.sv	2026-12-27 12:55:03.625116567 +0000
 @@ -15,6 +15,7 @@
    output logic [7:0]  kbuf_addr,
    output logic [31:0] kbuf_din,

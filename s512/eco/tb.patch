@@ -1,6 +1,6 @@
 diff -ruN a/tb/frer_scoreboard.sv b/tb/frer_scoreboard.sv
---- a/tb/frer_scoreboard.sv	2026-12-27 10:16:17.317560720 +0000
-+++ b/tb/frer_scoreboard.sv	2026-12-27 10:34:42.172136517 +0000
+--- a/tb/frer_scoreboard.sv	2026-12-27 12:15:24.210492355 +0000
++++ b/tb/frer_scoreboard.sv	2026-12-27 12:15:24.216681245 +0000
 @@ -12,6 +12,25 @@
  
    typedef enum int {F_OPEN, F_PENDING, F_COMMITTED, F_DROPPED} frame_state_e;
@@ -28,9 +28,9 @@ diff -ruN a/tb/frer_scoreboard.sv b/tb/frer_scoreboard.sv
      int           port = 0;
      int           serial = 0;
 diff -ruN a/tb/frer_tb.sv b/tb/frer_tb.sv
---- a/tb/frer_tb.sv	2026-12-27 10:16:17.317663322 +0000
-+++ b/tb/frer_tb.sv	2026-12-27 10:34:42.171829622 +0000
-@@ -4401,6 +4401,680 @@
+--- a/tb/frer_tb.sv	2026-12-27 12:15:24.211797910 +0000
++++ b/tb/frer_tb.sv	2026-12-27 12:26:57.394055778 +0000
+@@ -4401,6 +4401,854 @@
      read_all_streams();
    endtask
  
@@ -224,9 +224,28 @@ diff -ruN a/tb/frer_tb.sv b/tb/frer_tb.sv
 +  // port, shows within 40. One that restart keys overtook shows 2P cycles
 +  // after the key before it. A table write adds 2. An early fetch that gave
 +  // up is no key.
++  //
++  // Restart keys are also held to their age. A restart key that is not
++  // fetched early and has no older restart key decided ahead of it shows
++  // within 30. The n-th restart key shows within 40 when it commits at least
++  // 8 (n - 2) cycles after the first, and within 40 + 8 (n - 2) of the
++  // first's commit otherwise.
 +  int early_judged = 0;
++  int early_order_checked = 0;
 +  int early_unbounded = 0;
 +  int early_worst [3] = '{default: -1};     // running, restart fetched early, other restart keys
++
++  // RESTART KEYS BY AGE
++  // A port is due once the core sees its commit, 2 or 3 cycles after it, so
++  // restart keys committed one cycle apart may be seen in either order. The
++  // early key waits only for main restart keys seen at least two cycles
++  // before its own last read, so it may pass one committed up to 2 cycles
++  // before it, and must pass one committed with it or after it.
++  function automatic bit may_precede(key_class_e kind, longint commit, key_class_e later_kind, longint later_commit);
++    if (kind == KEY_EARLY && later_kind != KEY_EARLY) return commit - later_commit <= 2;
++    if (kind != KEY_EARLY && later_kind == KEY_EARLY) return commit < later_commit;
++    return commit - later_commit <= 1;
++  endfunction
 +
 +  task automatic early_judge(string what, longint from);
 +    show_t      e;
@@ -239,6 +258,11 @@ diff -ruN a/tb/frer_tb.sv b/tb/frer_tb.sv
 +    bit         restart_ahead;
 +    bit         overtaken;
 +    string      rule;
++    show_t      r;
++    key_class_e r_kind;
++    int         place;
++    longint     first;
++    int         extra;
 +
 +    foreach (sb.recent[i]) begin
 +      e = sb.recent[i];
@@ -265,6 +289,36 @@ diff -ruN a/tb/frer_tb.sv b/tb/frer_tb.sv
 +        if (kind == KEY_GIVEN_UP && latency < LATE_F_LEAST)
 +          sb.fail($sformatf("%s: port %0d's restart key committed in cycle %0d, whose early fetch had to give up, was decided %0d cycles after its commit, under %0d",
 +                            what, e.port, e.commit, latency, LATE_F_LEAST));
++
++        // order and place among the restart keys decided ahead of it
++        place = 1;
++        first = e.commit;
++        for (int j = 0; j < i; j++) begin
++          r = sb.recent[j];
++          if (!r.restart || r.restart_unsure || r.port == e.port || r.commit < from || r.show_edge <= e.commit)
++            continue;
++          r_kind = key_class(r.port, r.commit);
++          early_order_checked++;
++          if (!may_precede(r_kind, r.commit, kind, e.commit)) begin
++            sb.fail($sformatf("%s: restart keys out of order: port %0d's committed in cycle %0d, %s, was decided ahead of port %0d's committed in cycle %0d, %s",
++                              what, r.port, r.commit, class_text(r_kind), e.port, e.commit, class_text(kind)));
++            continue;
++          end
++          place++;
++          if (r.commit < first) first = r.commit;
++        end
++        extra = sb.table_write_between(e.commit - 20, e.show_edge) ? 2 : 0;
++        if (place == 1 && kind != KEY_EARLY && latency > LATE_F + extra)
++          sb.fail($sformatf("%s: port %0d's restart key committed in cycle %0d, %s, with no older restart key ahead, was decided %0d cycles after its commit, over %0d",
++                            what, e.port, e.commit, class_text(kind), latency, LATE_F + extra));
++        if (place > 1) begin
++          bound = e.commit + LATENCY_BOUND;
++          if (first + LATENCY_BOUND + 2 * P * (place - 2) > bound) bound = first + LATENCY_BOUND + 2 * P * (place - 2);
++          bound += extra;
++          if (e.show_edge > bound)
++            sb.fail($sformatf("%s: port %0d's restart key committed in cycle %0d, %s, restart key %0d after one committed in cycle %0d, was decided %0d cycles after its commit, over %0d",
++                              what, e.port, e.commit, class_text(kind), place, first, latency, int'(bound - e.commit)));
++        end
 +        continue;
 +      end
 +      if (e.restart) continue;
@@ -641,7 +695,116 @@ diff -ruN a/tb/frer_tb.sv b/tb/frer_tb.sv
 +      sb.fail($sformatf("bench: %s: no burst of three or of four restart keys ran", what));
 +  endtask
 +
++  // GIVEN-UP RESTART KEYS AHEAD OF AN EARLY KEY
++
++  int elder_cases = 0;
++  int elder_early_first = 0;                // cases whose early key went ahead of the given-up keys
++  int elder_main_first = 0;
++  int elder_alone_worst = -1;               // first key decided, not fetched early
++  int elder_second_worst = -1;
++  int elder_early_worst = -1;
++
++  // The ports in `stalled` restart, and each one's clock stops after the
++  // edge that writes word 2 of its first key and resumes 12 port periods
++  // later without a reset, so that its early fetch gives up and its key,
++  // committed in cycle c, is fetched after the commit. Port `early` restarts
++  // and commits in cycle c + lag, with the early word registers free again,
++  // so its key is fetched early. From lag 3 on the given-up keys were seen
++  // due at least two cycles before the early key's last read and go first.
++  task automatic early_elder_case(string what, int stalled [$], int early, int lag);
++    early_step_t plan [$];
++    rx_job       job;
++    longint      cycle;
++    longint      early_cycle;
++    longint      from;
++    longint      shown [$];
++    longint      early_shown;
++    int          latency;
++    bit          early_first = 1'b1;
++    string       keys = "keys";
++    string       place = "behind them";
++
++    if (stalled.size() == 1) keys = "key";
++    what = $sformatf("%s, %0d given-up restart %s, port %0d's early key %0d cycles later", what,
++                     stalled.size(), keys, early, lag);
++    collision_idle();
++    foreach (stalled[i]) early_hold(stalled[i], 1'b1);
++    early_hold(early, 1'b1);
++    early_keys.delete();
++    from = core_edges;
++
++    cycle = core_edges + EARLY_LEAD;
++    foreach (stalled[i]) begin
++      job = short_job(stalled[i]);
++      job.planned = cycle;
++      void'(plan_key(stalled[i], job, early_commit(cycle), RESET_EDGES, 1'b1, 2, 12.0 * rx_period[stalled[i]], plan));
++      expect_key(stalled[i], cycle, KEY_GIVEN_UP);
++    end
++    early_cycle = cycle + lag;
++    job = short_job(early);
++    job.planned = early_cycle;
++    void'(plan_key(early, job, early_commit(early_cycle), RESET_EDGES, 1'b1, -1, 0.0, plan));
++    expect_key(early, early_cycle, KEY_EARLY);
++    early_run(plan);
++
++    foreach (stalled[i]) early_decided(what, stalled[i], cycle, "restart key");
++    early_decided(what, early, early_cycle, "restart key");
++    wait_cycles(20);
++    early_judge(what, from);
++
++    early_shown = decision_of(early, early_cycle, early_cycle);
++    foreach (stalled[i]) begin
++      shown.push_back(decision_of(stalled[i], cycle, cycle));
++      if (shown[i] >= 0 && shown[i] < early_shown) early_first = 1'b0;
++    end
++    if (early_shown >= 0) begin
++      shown.push_back(early_shown);
++      latency = int'(early_shown - early_cycle);
++      if (latency > elder_early_worst) elder_early_worst = latency;
++    end
++    shown.sort();
++    if (!early_first) begin
++      latency = int'(shown[0] - cycle);
++      if (latency > elder_alone_worst) elder_alone_worst = latency;
++    end
++    if (shown.size() > 1) begin
++      latency = int'(shown[1] - (shown[1] == early_shown ? early_cycle : cycle));
++      if (latency > elder_second_worst) elder_second_worst = latency;
++    end
++    if (early_first) begin
++      elder_early_first++;
++      place = "ahead of the given-up keys";
++    end else begin
++      elder_main_first++;
++    end
++    elder_cases++;
++    $display("%s: the early key decided %0d cycles after its commit, %s", what, int'(early_shown - early_cycle), place);
++  endtask
++
++  // One and two given-up keys, the early key 1 to 8 cycles after them, on
++  // ports turned round so that every port takes each part.
++  task automatic early_elder_family(string what);
++    int stalled [$];
++    int index = 0;
++    int early_first = elder_early_first;
++    int main_first = elder_main_first;
++    for (int count = 1; count <= 2; count++)
++      for (int lag = 1; lag <= 8; lag++) begin
++        int base = index % 4;
++        stalled = {};
++        for (int k = 0; k < count; k++) stalled.push_back((base + k) % 4);
++        early_elder_case(what, stalled, (base + 2) % 4, lag);
++        index++;
++      end
++    if (elder_early_first == early_first || elder_main_first == main_first)
++      sb.fail($sformatf("bench: %s: the early key went first in %0d cases and last in %0d, each needs one",
++                        what, elder_early_first - early_first, elder_main_first - main_first));
++  endtask
++
 +  function automatic void early_clear();
++    elder_alone_worst = -1;
++    elder_second_worst = -1;
++    elder_early_worst = -1;
 +    foreach (early_worst[i]) early_worst[i] = -1;
 +    foreach (burst_worst[c, k]) burst_worst[c][k] = -1;
 +    foreach (burst_cases[c]) burst_cases[c] = 0;
@@ -676,12 +839,19 @@ diff -ruN a/tb/frer_tb.sv b/tb/frer_tb.sv
 +    quiesce();
 +  endtask
 +
++  int restart_elder_worst [3] = '{default: -1};   // first key not fetched early, second key, early key
++
 +  task automatic test_early_restart();
 +    early_setup();
 +    $display("%0.1f us: early_restart: a port reset during an early fetch", $realtime / 1000.0);
 +    early_reset_family("early reset");
 +    $display("%0.1f us: early_restart: restart keys committed in one cycle", $realtime / 1000.0);
 +    early_burst_family("early burst", 2);
++    $display("%0.1f us: early_restart: given-up restart keys ahead of an early key", $realtime / 1000.0);
++    early_elder_family("early elder");
++    restart_elder_worst = '{elder_alone_worst, elder_second_worst, elder_early_worst};
++    $display("early_restart: %0d cases of given-up keys and an early key, the early key first in %0d",
++             elder_cases, elder_early_first);
 +    quiesce();
 +  endtask
 +
@@ -689,10 +859,12 @@ diff -ruN a/tb/frer_tb.sv b/tb/frer_tb.sv
 +  // cases, with every port at that end.
 +  real clock_ends [2] = '{7.9992, 8.0008};
 +  int  clock_worst [2][4];                  // running, restart, resumed, fourth of four
++  int  clock_elder_worst [2][2];            // first key not fetched early, second key
 +
 +  task automatic test_early_clocks();
 +    early_setup();
 +    foreach (clock_worst[e, k]) clock_worst[e][k] = -1;
++    foreach (clock_elder_worst[e, k]) clock_elder_worst[e][k] = -1;
 +    foreach (clock_ends[e]) begin
 +      foreach (rx_period[n]) rx_period[n] = clock_ends[e];
 +      early_clear();
@@ -700,6 +872,8 @@ diff -ruN a/tb/frer_tb.sv b/tb/frer_tb.sv
 +      early_stop_family($sformatf("early stop at %0.4f ns", clock_ends[e]));
 +      early_resume_family($sformatf("early resume at %0.4f ns", clock_ends[e]), 4);
 +      early_burst_family($sformatf("early burst at %0.4f ns", clock_ends[e]), 1);
++      early_elder_family($sformatf("early elder at %0.4f ns", clock_ends[e]));
++      clock_elder_worst[e] = '{elder_alone_worst, elder_second_worst};
 +      clock_worst[e][0] = early_worst[0];
 +      clock_worst[e][1] = early_worst[2] > early_worst[1] ? early_worst[2] : early_worst[1];
 +      clock_worst[e][2] = resume_worst;
@@ -711,7 +885,7 @@ diff -ruN a/tb/frer_tb.sv b/tb/frer_tb.sv
    // RUN CONTROL
  
    real watchdog_us = 3000.0;
-@@ -4525,6 +5199,52 @@
+@@ -4525,6 +5373,67 @@
        $display("FIGURE collision_reset_again_next_cycles %0d", reset_again_next_worst);
        $display("FIGURE collision_own_run_first_frame_cycles %0d", own_run_worst);
      end
@@ -737,6 +911,12 @@ diff -ruN a/tb/frer_tb.sv b/tb/frer_tb.sv
 +      $display("FIGURE early_burst_two_cycles %0d", burst_worst[2][1]);
 +      $display("FIGURE early_burst_three_cycles %0d", burst_worst[3][2]);
 +      $display("FIGURE early_burst_four_cycles %0d", burst_worst[4][3]);
++      if (elder_cases != 16) sb.fail($sformatf("%0d of %0d cases of given-up keys ahead of an early key ran", elder_cases, 16), 1'b1);
++      foreach (restart_elder_worst[k])
++        if (restart_elder_worst[k] < 0) sb.fail("a key of the given-up key cases was never judged", 1'b1);
++      $display("FIGURE early_elder_first_worst_cycles %0d", restart_elder_worst[0]);
++      $display("FIGURE early_elder_second_worst_cycles %0d", restart_elder_worst[1]);
++      $display("FIGURE early_elder_early_worst_cycles %0d", restart_elder_worst[2]);
 +    end
 +    if (test_name == "early_clocks") begin
 +      foreach (clock_worst[e, k])
@@ -749,10 +929,19 @@ diff -ruN a/tb/frer_tb.sv b/tb/frer_tb.sv
 +        $display("FIGURE early_%s_resume_worst_cycles %0d", end_name, clock_worst[e][2]);
 +        $display("FIGURE early_%s_burst_four_cycles %0d", end_name, clock_worst[e][3]);
 +      end
++      if (elder_cases != 2 * 16) sb.fail($sformatf("%0d of %0d cases of given-up keys ahead of an early key ran", elder_cases, 2 * 16), 1'b1);
++      foreach (clock_elder_worst[e, k])
++        if (clock_elder_worst[e][k] < 0)
++          sb.fail($sformatf("a key of the given-up key cases at %0.4f ns was never judged", clock_ends[e]), 1'b1);
++      foreach (clock_ends[e]) begin
++        string end_name = e == 0 ? "fast" : "slow";
++        $display("FIGURE early_%s_elder_first_worst_cycles %0d", end_name, clock_elder_worst[e][0]);
++        $display("FIGURE early_%s_elder_second_worst_cycles %0d", end_name, clock_elder_worst[e][1]);
++      end
 +    end
 +    if (test_name inside {"early_stop", "early_restart", "early_clocks"})
-+      $display("early fetch: %0d keys judged, %0d running keys with more keys ahead than the bounds cover",
-+               early_judged, early_unbounded);
++      $display("early fetch: %0d keys judged, %0d running keys with more keys ahead than the bounds cover, %0d pairs of restart keys checked for their order",
++               early_judged, early_unbounded, early_order_checked);
 +    if (kbuf_reads == 0) sb.fail("the key buffer monitors checked no read", 1'b1);
 +    if (kbuf_faults > 0)
 +      sb.fail($sformatf("%0d reads or writes of a key buffer came within %0.1f ns of a write or read of their address",
@@ -764,7 +953,7 @@ diff -ruN a/tb/frer_tb.sv b/tb/frer_tb.sv
      $display("keys overtaken by restart keys: %0d checked, largest gap %0d cycles; %0d behind another overtaken key, largest gap %0d; %0d behind a possible restart key",
               sb.overtaken_checked, sb.overtaken_gap_max, sb.overtaken_shared, sb.overtaken_shared_max,
               sb.overtaken_unsure);
-@@ -4560,7 +5280,7 @@
+@@ -4560,7 +5469,7 @@
      $display("run %s, seed %0d, core period %0.3f ns", test_name, seed_value, core_period);
  
      if (!(test_name inside {"workload", "resets", "full", "headers", "recovery", "config", "collision", "overlap",
@@ -773,7 +962,7 @@ diff -ruN a/tb/frer_tb.sv b/tb/frer_tb.sv
        sb.fail({"unknown test ", test_name});
        finish_run(1'b0);
      end
-@@ -4641,4 +5361,101 @@
+@@ -4641,4 +5550,101 @@
      end
    end
  

@@ -20,7 +20,7 @@ s512_eco_unit: s512_eco_sources
 # are variables, since both hold commas:
 # $(call s512_eco_unit_fault,NAME,BENCH,FILE).
 S512_ECO_FAULT_DIR = $(S512_ECO_UNIT_DIR)/fault
-S512_ECO_FAULTS = short_give_up early_word no_commit_wait late_offer no_hold_off fetch_behind_owed
+S512_ECO_FAULTS = short_give_up early_word no_commit_wait late_offer no_hold_off fetch_behind_owed idle_dropped
 
 define s512_eco_unit_fault
 	@$(UNIT_NEEDS_KIT)
@@ -85,3 +85,11 @@ S512_ECO_MESSAGE_fetch_behind_owed = behind 1 owed key
 
 s512_eco_unit_fault_fetch_behind_owed: s512_eco_sources
 	$(call s512_eco_unit_fault,fetch_behind_owed,early_offer_tb,key_fetch.sv)
+
+# a restart fetch drops a port with nothing fetched, and the drop holds back
+# that port's early start for a cycle
+S512_ECO_SED_idle_dropped = s/restart_fetch \&\& untaken\[port\] \&\& /restart_fetch \&\& /; s/if (key_early\[port\]) begin/if (key_early[port] \&\& !drop[port]) begin/
+S512_ECO_MESSAGE_idle_dropped = early fetch started 1 cycles after its word 0 was seen written, 0 expected
+
+s512_eco_unit_fault_idle_dropped: s512_eco_sources
+	$(call s512_eco_unit_fault,idle_dropped,early_offer_tb,key_fetch.sv)

@@ -19,6 +19,12 @@ OWN_BOUNDS = {
     'early_burst_four_cycles': 47,
     'early_fast_burst_four_cycles': 47,
     'early_slow_burst_four_cycles': 47,
+    'early_elder_first_worst_cycles': 30,
+    'early_elder_second_worst_cycles': 40,
+    'early_fast_elder_first_worst_cycles': 30,
+    'early_fast_elder_second_worst_cycles': 40,
+    'early_slow_elder_first_worst_cycles': 30,
+    'early_slow_elder_second_worst_cycles': 40,
 }
 LEAST = {'kbuf_read_after_write_min_ns': 8.0}
 
@@ -36,11 +42,16 @@ COLUMNS = [
     ('early_restart', 'early_burst_three_cycles'),
     ('early_restart', 'early_burst_four_cycles'),
     ('early_restart', 'early_reset_next_worst_cycles'),
+    ('early_restart', 'early_elder_first_worst_cycles'),
+    ('early_restart', 'early_elder_second_worst_cycles'),
+    ('early_restart', 'early_elder_early_worst_cycles'),
     ('early_stop', 'early_stop_running_worst_cycles'),
     ('early_stop', 'early_stop_restart_worst_cycles'),
     ('early_stop', 'early_resume_worst_cycles'),
     ('early_clocks', 'early_fast_burst_four_cycles'),
     ('early_clocks', 'early_slow_burst_four_cycles'),
+    ('early_clocks', 'early_fast_elder_second_worst_cycles'),
+    ('early_clocks', 'early_slow_elder_second_worst_cycles'),
 ]
 
 

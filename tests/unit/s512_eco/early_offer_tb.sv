@@ -27,7 +27,7 @@ module early_offer_tb;
   logic [3:0]       kbuf_men, kbuf_ren;
   logic [3:0][7:0]  kbuf_addr;
   logic [3:0][31:0] kbuf_dout;
-  logic [3:0]       key_avail, key_early, early_lost, early_last, early_last_next, last_next;
+  logic [3:0]       key_avail, key_early, early_lost, early_commit, early_last_next, last_next;
   logic [3:0]       untaken, marked, word_valid, word_early;
   logic [3:0][2:0]  word_index;
   logic [3:0][31:0] word_data;
@@ -64,7 +64,7 @@ module early_offer_tb;
       .fetch           (fetch[port]),
       .fetch_early     (fetch_early[port]),
       .early_lost      (early_lost[port]),
-      .early_last      (early_last[port]),
+      .early_commit    (early_commit[port]),
       .early_last_next (early_last_next[port]),
       .last_next       (last_next[port]),
       .release_slot    (release_slot[port]),
@@ -92,7 +92,7 @@ module early_offer_tb;
     .fetch           (fetch),
     .fetch_early     (fetch_early),
     .early_lost      (early_lost),
-    .early_last      (early_last),
+    .early_commit    (early_commit),
     .early_last_next (early_last_next),
     .last_next       (last_next),
     .drop            (drop),
@@ -171,6 +171,17 @@ module early_offer_tb;
       1: return g_port[1].u_port.commit_cycle;
       2: return g_port[2].u_port.commit_cycle;
       default: return g_port[3].u_port.commit_cycle;
+    endcase
+  endfunction
+
+  // The cycle in which the core sees the port's last commit, from which a
+  // restart key is due.
+  function automatic longint commit_seen(input int port);
+    case (port)
+      0: return g_port[0].u_port.commit_seen;
+      1: return g_port[1].u_port.commit_seen;
+      2: return g_port[2].u_port.commit_seen;
+      default: return g_port[3].u_port.commit_seen;
     endcase
   endfunction
 
@@ -310,12 +321,13 @@ module early_offer_tb;
   // The early key is complete three cycles after its last read, when its
   // word 7 is captured. From then until its take it is offered in every
   // cycle, unless the main registers offer a restart key (a port of
-  // restart_ports) or owe two keys.
+  // restart_ports) or owe two keys, or an older restart key is not taken
+  // before cycle elder_take (-1 for none).
   task automatic check_offered(input string name, input int early_port, input logic [3:0] restart_ports,
-                               input longint issue, input longint take);
+                               input longint issue, input longint take, input longint elder_take = -1);
     int i = 0;
     for (longint now = issue + ISSUE_TO_OFFER; now <= take; now++) begin
-      if (main_owed(early_port, now) == 2) continue;
+      if (main_owed(early_port, now) == 2 || now < elder_take) continue;
       while (i < offer_cycle.size() && offer_cycle[i] < now) i++;
       if (i == offer_cycle.size() || offer_cycle[i] != now) begin
         fail($sformatf("%s: no key offered in cycle %0d, %0d cycles after the early key's last read, before its take in %0d",
@@ -330,16 +342,17 @@ module early_offer_tb;
     end
   endtask
 
-  // From the cycle after the early key's last read until its take, a
-  // running key of the main registers is offered only while they owe two
-  // keys, since the second fetch counts on ident taking the first.
+  // The early key is owed from the cycle after the core sees its commit
+  // until its take. Over those cycles a running key of the main registers
+  // is offered only while they owe two keys, since the second fetch counts
+  // on ident taking the first.
   task automatic check_held_off(input string name, input int early_port, input logic [3:0] restart_ports,
-                                input longint issue, input longint take);
+                                input longint seen, input longint take);
     foreach (offer_cycle[i])
-      if (offer_cycle[i] > issue && offer_cycle[i] <= take && offer_port[i] != early_port
+      if (offer_cycle[i] > seen && offer_cycle[i] <= take && offer_port[i] != early_port
           && !restart_ports[offer_port[i]] && main_owed(early_port, offer_cycle[i]) != 2) begin
-        fail($sformatf("%s: running key of port %0d offered in cycle %0d, %0d cycles after the early key's last read and before its take",
-                       name, offer_port[i], offer_cycle[i], offer_cycle[i] - issue));
+        fail($sformatf("%s: running key of port %0d offered in cycle %0d, %0d cycles after the early key's commit was seen and before its take",
+                       name, offer_port[i], offer_cycle[i], offer_cycle[i] - seen));
         return;
       end
   endtask
@@ -347,12 +360,12 @@ module early_offer_tb;
   // Over the same cycles no running fetch starts behind a key that the main
   // registers owe. With nothing owed it starts as before.
   task automatic check_running_fetches(input string name, input int early_port, input logic [3:0] restart_ports,
-                                       input longint issue, input longint take);
+                                       input longint seen, input longint take);
     foreach (fetch_cycle[i])
-      if (fetch_cycle[i] > issue && fetch_cycle[i] <= take && fetch_port[i] != early_port
+      if (fetch_cycle[i] > seen && fetch_cycle[i] <= take && fetch_port[i] != early_port
           && !restart_ports[fetch_port[i]] && main_owed(early_port, fetch_cycle[i]) != 0) begin
-        fail($sformatf("%s: running fetch of port %0d started in cycle %0d, %0d cycles after the early key's last read, behind %0d owed key(s)",
-                       name, fetch_port[i], fetch_cycle[i], fetch_cycle[i] - issue, main_owed(early_port, fetch_cycle[i])));
+        fail($sformatf("%s: running fetch of port %0d started in cycle %0d, %0d cycles after the early key's commit was seen, behind %0d owed key(s)",
+                       name, fetch_port[i], fetch_cycle[i], fetch_cycle[i] - seen, main_owed(early_port, fetch_cycle[i])));
         return;
       end
   endtask
@@ -366,16 +379,16 @@ module early_offer_tb;
   endtask
 
   // The first key taken after the early key, if a running key, is taken 8
-  // cycles after it when the main registers had fetched it by the early
-  // key's last read or completed it by its take. A key completed later is
-  // taken once complete.
-  task automatic check_next_take(input string name, input int early, input longint issue, input string label);
+  // cycles after it when the main registers had fetched it by the cycle
+  // that sees the early key's commit or completed it by its take. A key
+  // completed later is taken once complete.
+  task automatic check_next_take(input string name, input int early, input longint seen, input string label);
     int     next = early + 1;
     int     port;
     longint expected;
     if (early < 0 || next >= take_cycle.size()) return;
     port = take_port[next];
-    if ((first_fetch[port] >= 0 && first_fetch[port] <= issue) || complete_cycle(port) <= take_cycle[early]) begin
+    if ((first_fetch[port] >= 0 && first_fetch[port] <= seen) || complete_cycle(port) <= take_cycle[early]) begin
       expected = take_cycle[early] + TAKE_INTERVAL;
       measure({label, "held_running_take_after_early_take"}, int'(take_cycle[next] - take_cycle[early]));
     end else begin
@@ -472,15 +485,15 @@ module early_offer_tb;
 
   // A running key of port 1 and an early key of port 0, port 1's key
   // written ahead port periods before port 0's. A running key that ident
-  // has not taken by the early key's last read is held off, not dropped,
-  // and taken after the early key. Its fetch, with nothing owed, is not
+  // has not taken by the cycle that sees the early key's commit is held
+  // off, not dropped, and taken after the early key. Its fetch, with nothing owed, is not
   // held back by the early key.
   int running_held = 0;
   int running_late = 0;
 
   task automatic running_case(input int ahead, input int phase);
     string  name = $sformatf("running key %0d port periods ahead, phase %0d", ahead, phase);
-    longint issue, early_take, running_take;
+    longint issue, seen, early_take, running_take;
     int     early, running;
     clear_case();
     restart_ports(4'b0001);
@@ -498,46 +511,48 @@ module early_offer_tb;
       fail($sformatf("%s: early fetches %0d %0d on ports 0 and 1, 1 0 expected", name, early_starts[0], early_starts[1]));
     if (early < 0 || running < 0) return;
     issue = word7_read[0] - 1;
+    seen = commit_seen(0);
     early_take = take_cycle[early];
     running_take = take_cycle[running];
     check_offered(name, 0, 4'b0000, issue, early_take);
-    check_held_off(name, 0, 4'b0000, issue, early_take);
-    check_running_fetches(name, 0, 4'b0000, issue, early_take);
+    check_held_off(name, 0, 4'b0000, seen, early_take);
+    check_running_fetches(name, 0, 4'b0000, seen, early_take);
     check_kept(name, 4'b0010);
     if (first_fetch[1] != first_avail[1])
       fail($sformatf("%s: running key of port 1 fetched %0d cycles after it was available, with nothing owed",
                      name, first_fetch[1] - first_avail[1]));
 
-    // ident can take the running key up to the early key's last read
-    if (running_take <= issue) begin
+    // ident can take the running key up to the cycle that sees the early
+    // key's commit
+    if (running_take <= seen) begin
       if (early_take != (issue + ISSUE_TO_OFFER > running_take + TAKE_INTERVAL ?
                          issue + ISSUE_TO_OFFER : running_take + TAKE_INTERVAL))
-        fail($sformatf("%s: early key taken %0d cycles after its last read, behind a running key taken %0d before it",
-                       name, early_take - issue, issue - running_take));
+        fail($sformatf("%s: early key taken %0d cycles after its last read, behind a running key taken %0d cycles before its commit was seen",
+                       name, early_take - issue, seen - running_take));
       return;
     end
 
-    if (first_fetch[1] <= issue) running_held++;
+    if (first_fetch[1] <= seen) running_held++;
     else if (first_fetch[1] <= early_take) running_late++;
     if (early_take != issue + ISSUE_TO_OFFER)
       fail($sformatf("%s: early key taken %0d cycles after its last read, %0d expected",
                      name, early_take - issue, ISSUE_TO_OFFER));
     if (running_take < early_take)
       fail($sformatf("%s: running key taken %0d cycles before the early key", name, early_take - running_take));
-    check_next_take(name, early, issue, "");
+    check_next_take(name, early, seen, "");
   endtask
 
   // Running keys of ports 1 and 2, written together, and an early key of
   // port 0 written ahead port periods after them. The second running fetch
-  // can start behind the first key up to the early key's last read, and the
-  // first key then goes ahead of the early key, since that fetch counts on
-  // its take.
+  // can start behind the first key up to the cycle that sees the early
+  // key's commit, and the first key then goes ahead of the early key, since
+  // that fetch counts on its take.
   int waited_behind_owed = 0;
   int owed_two_early = 0;
 
   task automatic two_running_case(input int ahead, input int phase);
     string  name = $sformatf("two running keys, early key %0d port periods later, phase %0d", ahead, phase);
-    longint issue, early_take, first_avail_any, first_fetch_any;
+    longint issue, seen, early_take, first_avail_any, first_fetch_any;
     int     early;
     bit     waited = 1'b0;
     bit     owed_two = 1'b0;
@@ -558,12 +573,13 @@ module early_offer_tb;
                      name, early_starts[0], early_starts[1], early_starts[2]));
     if (early < 0 || take_cycle.size() != 3) return;
     issue = word7_read[0] - 1;
+    seen = commit_seen(0);
     early_take = take_cycle[early];
     check_offered(name, 0, 4'b0000, issue, early_take);
-    check_held_off(name, 0, 4'b0000, issue, early_take);
-    check_running_fetches(name, 0, 4'b0000, issue, early_take);
+    check_held_off(name, 0, 4'b0000, seen, early_take);
+    check_running_fetches(name, 0, 4'b0000, seen, early_take);
     check_kept(name, 4'b0110);
-    check_next_take(name, early, issue, "two_");
+    check_next_take(name, early, seen, "two_");
     measure("two_early_take_after_last_read", int'(early_take - issue));
 
     first_avail_any = first_avail[1] < first_avail[2] ? first_avail[1] : first_avail[2];
@@ -572,7 +588,7 @@ module early_offer_tb;
       fail($sformatf("%s: first running fetch %0d cycles after a running key was available, with nothing owed",
                      name, first_fetch_any - first_avail_any));
 
-    for (longint now = issue + 1; now <= early_take; now++) begin
+    for (longint now = seen + 1; now <= early_take; now++) begin
       if (main_owed(0, now) == 2) owed_two = 1'b1;
       for (int port = 1; port <= 2; port++)
         if (now >= first_avail[port] && now < first_fetch[port] && main_owed(0, now) == 1) waited = 1'b1;
@@ -582,18 +598,110 @@ module early_offer_tb;
   endtask
 
   // A restart key of port 1 whose early fetch gave up, fetched by the main
-  // registers after its commit, and an early key of port 0 started lag port
-  // periods after port 1's clock runs again. A key that the main registers
-  // complete in a cycle goes to ident first, and the early key goes only in
-  // a cycle in which they have none.
-  int same_cycle = 0;
-  int main_first = 0;
-  int early_first = 0;
+  // registers after its commit, and an early key of port 0. Port 1's clock
+  // runs again lag port periods before port 0's starts, or -lag after it.
+  // Each key is due from the cycle in which the core sees its commit. A main
+  // key due at least two cycles before the early key goes first, complete or
+  // not, and the early key waits for its take. A main key due later, or
+  // within those two cycles, counts as no older, and the early key goes
+  // first.
+  int elder_two_before = 0;                 // main key due 2 cycles before the early key
+  int elder_complete_later = 0;             // older main key complete after the early key
+  int same_age_one_before = 0;              // main key due 1 cycle before the early key
+  int same_age_same_cycle = 0;
+  int main_younger = 0;
 
   task automatic restart_case(input int lag, input int phase);
     string  name = $sformatf("main restart key, early key %0d port periods later, phase %0d", lag, phase);
-    longint early_done, main_done, early_take, main_take, first, second;
+    longint early_due, main_due, early_done, main_done, early_take, main_take, first, second;
     int     early, main;
+    clear_case();
+    restart_ports(4'b0011);
+    @(posedge clk);
+    #(CORE_PERIOD * phase / 2 + EDGE_OFFSET);
+    written[1] = random_key();
+    start_clock(1);
+    write_words(1, written[1], 0, 2);
+    stop_clock(1);
+    repeat (12) @(negedge clk);
+    if (first_lost[1] < 0) begin
+      fail($sformatf("%s: port 1's early fetch did not give up", name));
+      return;
+    end
+    fork
+      begin
+        #(lag < 0 ? -PORT_PERIOD * lag : 0.0);
+        start_clock(1);
+        write_words(1, written[1], 3, 7);
+        stop_clock(1);
+      end
+      send_key(0, lag > 0 ? PORT_PERIOD * lag : 0.0);
+    join
+    wait_takes(name, 2);
+    check_takes(name, 4'b0011);
+    early = take_of(0);
+    main = take_of(1);
+    if (early_starts[0] != 1 || early_starts[1] != 1)
+      fail($sformatf("%s: early fetches %0d %0d on ports 0 and 1, 1 1 expected", name, early_starts[0], early_starts[1]));
+    if (early < 0 || main < 0) return;
+    if (dropped(0, first_early[0], take_cycle[early]) || dropped(1, first_fetch[1], take_cycle[main]))
+      fail($sformatf("%s: a restart key dropped before its take", name));
+
+    // A key is complete when its word 7 is captured, two cycles after its
+    // read at the pins.
+    early_due = commit_seen(0);
+    main_due = commit_seen(1);
+    early_done = word7_read[0] + 2;
+    main_done = word7_read[1] + 2;
+    early_take = take_cycle[early];
+    main_take = take_cycle[main];
+    measure("restart_main_due_before_early_due", int'(early_due - main_due));
+    measure("restart_early_last_read_after_commit_seen", int'(word7_read[0] - 1 - early_due));
+    if (main_due <= early_due - 2) begin
+      first = main_done;
+      second = early_done > first + TAKE_INTERVAL ? early_done : first + TAKE_INTERVAL;
+      if (main_due == early_due - 2) elder_two_before++;
+      if (main_done > early_done) begin
+        elder_complete_later++;
+        measure("restart_early_take_after_elder_complete_later", int'(early_take - early_done));
+      end
+      check_offered(name, 0, 4'b0010, word7_read[0] - 1, early_take, main_take);
+      if (main_take != first || early_take != second)
+        fail($sformatf("%s: main key due in cycle %0d, early key in %0d, main key older: main and early keys complete in %0d and %0d, taken in %0d and %0d, %0d and %0d expected",
+                       name, main_due, early_due, main_done, early_done, main_take, early_take, first, second));
+    end else begin
+      first = early_done;
+      second = main_done > first + TAKE_INTERVAL ? main_done : first + TAKE_INTERVAL;
+      if (main_due == early_due - 1) same_age_one_before++;
+      else if (main_due == early_due) same_age_same_cycle++;
+      else main_younger++;
+      check_offered(name, 0, 4'b0010, word7_read[0] - 1, early_take);
+      if (early_take != first || main_take != second)
+        fail($sformatf("%s: main key due in cycle %0d, early key in %0d, main key no older: main and early keys complete in %0d and %0d, taken in %0d and %0d, %0d and %0d expected",
+                       name, main_due, early_due, main_done, early_done, main_take, early_take, second, first));
+      measure("restart_main_take_after_early_take", int'(main_take - early_take));
+    end
+  endtask
+
+  // A restart fetch of port 1, whose early fetch gave up, and port 0's
+  // restart key written so that the core first sees its word 0 about a
+  // cycle after that fetch. Port 0 has nothing fetched, so the restart fetch
+  // has nothing of it to drop, and its early fetch starts in the cycle that
+  // sees its word 0.
+  int drop_next_cycle = 0;                  // cases with word 0 seen in the cycle after the fetch
+
+  function automatic longint word0_seen(input int port);
+    case (port)
+      0: return g_port[0].u_port.seen_cycle[0];
+      1: return g_port[1].u_port.seen_cycle[0];
+      2: return g_port[2].u_port.seen_cycle[0];
+      default: return g_port[3].u_port.seen_cycle[0];
+    endcase
+  endfunction
+
+  task automatic idle_drop_case(input int step, input int phase);
+    string  name = $sformatf("restart fetch ahead of word 0, step %0d, phase %0d", step, phase);
+    longint seen;
     clear_case();
     restart_ports(4'b0011);
     @(posedge clk);
@@ -613,42 +721,23 @@ module early_offer_tb;
         write_words(1, written[1], 3, 7);
         stop_clock(1);
       end
-      send_key(0, PORT_PERIOD * lag);
+      send_key(0, PORT_PERIOD * 4 + CORE_PERIOD * step / 4);
     join
     wait_takes(name, 2);
     check_takes(name, 4'b0011);
-    early = take_of(0);
-    main = take_of(1);
-    if (early_starts[0] != 1 || early_starts[1] != 1)
-      fail($sformatf("%s: early fetches %0d %0d on ports 0 and 1, 1 1 expected", name, early_starts[0], early_starts[1]));
-    if (early < 0 || main < 0) return;
-    if (dropped(0, first_early[0], take_cycle[early]) || dropped(1, first_fetch[1], take_cycle[main]))
-      fail($sformatf("%s: a restart key dropped before its take", name));
-    check_offered(name, 0, 4'b0010, word7_read[0] - 1, take_cycle[early]);
-
-    // A key is complete when its word 7 is captured, two cycles after its
-    // read at the pins.
-    early_done = word7_read[0] + 2;
-    main_done = word7_read[1] + 2;
-    early_take = take_cycle[early];
-    main_take = take_cycle[main];
-    if (main_done <= early_done) begin
-      first = main_done;
-      second = early_done > first + TAKE_INTERVAL ? early_done : first + TAKE_INTERVAL;
-      if (main_done == early_done) same_cycle++;
-      else main_first++;
-      if (main_take != first || early_take != second)
-        fail($sformatf("%s: main key complete %0d cycles before the early key, taken in %0d and %0d, %0d and %0d expected",
-                       name, early_done - main_done, main_take, early_take, first, second));
-      if (main_done == early_done) measure("early_take_after_main_take_same_cycle", int'(early_take - main_take));
-    end else begin
-      first = early_done;
-      second = main_done > first + TAKE_INTERVAL ? main_done : first + TAKE_INTERVAL;
-      early_first++;
-      if (early_take != first || main_take != second)
-        fail($sformatf("%s: early key complete %0d cycles before the main key, taken in %0d and %0d, %0d and %0d expected",
-                       name, main_done - early_done, early_take, main_take, first, second));
+    seen = word0_seen(0);
+    if (early_starts[0] != 1 || first_fetch[1] < 0) begin
+      fail($sformatf("%s: %0d early fetches of port 0 and port 1 fetched in cycle %0d, 1 and a fetch expected",
+                     name, early_starts[0], first_fetch[1]));
+      return;
     end
+    if (seen == first_fetch[1] + 1) drop_next_cycle++;
+    measure("idle_early_start_after_word0_seen", int'(first_early[0] - seen));
+    if (first_early[0] != seen)
+      fail($sformatf("%s: port 0's early fetch started %0d cycles after its word 0 was seen written, 0 expected, port 1's restart fetch %0d cycles before that",
+                     name, first_early[0] - seen, seen - first_fetch[1]));
+    if (dropped(0, first_fetch[1], first_early[0]))
+      fail($sformatf("%s: port 0 dropped with nothing fetched", name));
   endtask
 
   initial begin
@@ -669,8 +758,12 @@ module early_offer_tb;
       for (int phase = 0; phase < 2; phase++) running_case(ahead, phase);
     for (int ahead = -3; ahead <= 20; ahead++)
       for (int phase = 0; phase < 2; phase++) two_running_case(ahead, phase);
-    for (int lag = 0; lag <= 10; lag++)
-      for (int phase = 0; phase < 2; phase++) restart_case(lag, phase);
+    // latest word 0 first, since a word 0 seen in the fetch's own cycle can
+    // leave a faulty reader stuck for the cases after it
+    for (int step = 11; step >= 0; step--)
+      for (int phase = 0; phase < 2; phase++) idle_drop_case(step, phase);
+    for (int lag = -5; lag <= 10; lag++)
+      for (int phase = 0; phase < 4; phase++) restart_case(lag, phase);
 
     if (running_held == 0 || running_late == 0)
       fail($sformatf("running keys held off behind an early key %0d times, fetched while it was owed %0d times: each needs one",
@@ -678,9 +771,12 @@ module early_offer_tb;
     if (waited_behind_owed == 0 || owed_two_early == 0)
       fail($sformatf("running fetches waiting behind an owed key %0d times, two keys owed ahead of an early key %0d times: each needs one",
                      waited_behind_owed, owed_two_early));
-    if (same_cycle == 0 || main_first == 0 || early_first == 0)
-      fail($sformatf("main and early keys complete in one cycle %0d times, main first %0d, early first %0d: each needs one",
-                     same_cycle, main_first, early_first));
+    if (drop_next_cycle == 0)
+      fail("no case saw port 0's word 0 in the cycle after port 1's restart fetch");
+    if (elder_two_before == 0 || elder_complete_later == 0 || same_age_one_before == 0 || same_age_same_cycle == 0
+        || main_younger == 0)
+      fail($sformatf("main restart keys due 2 cycles before the early key %0d times, older and complete after it %0d, due 1 cycle before %0d, in its cycle %0d, after it %0d: each needs one",
+                     elder_two_before, elder_complete_later, same_age_one_before, same_age_same_cycle, main_younger));
 
     foreach (measure_low[name]) begin
       if (measure_low[name] == measure_high[name]) $display("MEASURE %s %0d", name, measure_low[name]);
@@ -690,7 +786,12 @@ module early_offer_tb;
     $display("MEASURE running_fetches_while_early_owed %0d", running_late);
     $display("MEASURE running_fetches_waiting_behind_owed_key %0d", waited_behind_owed);
     $display("MEASURE two_owed_ahead_of_early_key %0d", owed_two_early);
-    $display("MEASURE main_and_early_complete_same_cycle %0d", same_cycle);
+    $display("MEASURE main_due_two_before_early %0d", elder_two_before);
+    $display("MEASURE older_main_complete_after_early %0d", elder_complete_later);
+    $display("MEASURE main_due_one_before_early %0d", same_age_one_before);
+    $display("MEASURE main_due_with_early %0d", same_age_same_cycle);
+    $display("MEASURE main_due_after_early %0d", main_younger);
+    $display("MEASURE word0_seen_after_restart_fetch %0d", drop_next_cycle);
     for (int port = 0; port < 4; port++) errors += port_errors(port);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);

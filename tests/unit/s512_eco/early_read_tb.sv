@@ -44,7 +44,7 @@ module early_read_tb;
 
   // CORE SIDE
 
-  logic             key_avail, key_early, early_lost, early_last, early_last_next, last_next;
+  logic             key_avail, key_early, early_lost, early_commit, early_last_next, last_next;
   logic             untaken, marked, word_valid, word_early;
   logic [2:0]       word_index;
   logic [31:0]      word_data;
@@ -68,7 +68,7 @@ module early_read_tb;
     .fetch           (fetch[0]),
     .fetch_early     (fetch_early[0]),
     .early_lost      (early_lost),
-    .early_last      (early_last),
+    .early_commit    (early_commit),
     .early_last_next (early_last_next),
     .last_next       (last_next),
     .release_slot    (release_slot[0]),
@@ -95,7 +95,7 @@ module early_read_tb;
     .fetch           (fetch),
     .fetch_early     (fetch_early),
     .early_lost      ({3'b000, early_lost}),
-    .early_last      ({3'b000, early_last}),
+    .early_commit    ({3'b000, early_commit}),
     .early_last_next ({3'b000, early_last_next}),
     .last_next       ({3'b000, last_next}),
     .drop            (drop),
@@ -313,6 +313,58 @@ module early_read_tb;
     u_port.stop_clock();
   endtask
 
+  // COUNT BITS SKEWED
+  // Each bit of the word count crosses with its own delay, up to skew ns
+  // apart, so that two moves can show in one core cycle or three cycles
+  // apart. Three cycles without a move still fall short of the give-up, and
+  // the reader must neither read a word before its write nor within a port
+  // period after it. Reads stay in word order, one a cycle, each after its
+  // word is seen written, and word 7 after the commit.
+  int skew_far_moves = 0;          // cases with two seen moves three cycles apart
+  int skew_joined_moves = 0;       // and with two moves seen in one cycle
+
+  task automatic skew_case(input realtime period, input int phase, input logic [3:0] late, input realtime skew);
+    string  name = $sformatf("count bits %b %0.1f ns late, port period %0.4f ns, phase %0d", late, skew, period, phase);
+    int     gap;
+    bit     far = 1'b0;
+    bit     joined = 1'b0;
+    longint previous = -1;
+    for (int i = 0; i < 4; i++) u_port.count_skew[i] = late[i] ? skew : 0.0;
+    clear_case();
+    restart_port();
+    start_port(period, CORE_PERIOD * phase / PHASES);
+    u_port.write_words(random_key(), 0, 7);
+    wait_take(name);
+    check_key(name);
+    check_start(name);
+    if (give_ups != 0) fail($sformatf("%s: early fetch gave up in cycle %0d with the port clock running", name, give_up));
+    if (main_fetch >= 0) fail($sformatf("%s: key fetched again after its commit", name));
+    for (int w = 1; w < 8; w++) begin
+      gap = int'(u_port.seen_cycle[w] - u_port.seen_cycle[w-1]);
+      measure("skew_seen_move_gap", gap);
+      if (gap == 0) joined = 1'b1;
+      if (gap == 3) far = 1'b1;
+    end
+    skew_far_moves += far;
+    skew_joined_moves += joined;
+    if (u_port.read_cycle.size() != 8) fail($sformatf("%s: %0d reads of the key, 8 expected", name, u_port.read_cycle.size()));
+    for (int i = 0; i < u_port.read_cycle.size(); i++) begin
+      longint read = u_port.read_cycle[i];
+      int     word = u_port.read_word[i];
+      if (word != i) fail($sformatf("%s: read %0d is of word %0d", name, i, word));
+      if (read <= previous) fail($sformatf("%s: two reads of the key in cycle %0d", name, read));
+      if (u_port.seen_cycle[word] < 0 || read <= u_port.seen_cycle[word])
+        fail($sformatf("%s: word %0d read in cycle %0d, not after the cycle it was seen written (%0d)",
+                       name, word, read, u_port.seen_cycle[word]));
+      else measure("skew_read_after_seen", int'(read - u_port.seen_cycle[word]));
+      if (word == 7 && (u_port.commit_seen < 0 || read <= u_port.commit_seen))
+        fail($sformatf("%s: word 7 read in cycle %0d, not after the commit was seen (%0d)", name, read, u_port.commit_seen));
+      previous = read;
+    end
+    u_port.stop_clock();
+    foreach (u_port.count_skew[i]) u_port.count_skew[i] = 0.0;
+  endtask
+
   // The port clock stops after word last. Up to word 6 the early fetch must
   // give up, and the key is fetched again after its commit once the clock
   // runs again. Word 7 brings the commit, so that key is fetched early.
@@ -406,6 +458,8 @@ module early_read_tb;
     u_port.stop_clock();
   endtask
 
+  logic [3:0] skew_bits [6] = '{4'b0001, 4'b0010, 4'b0100, 4'b1000, 4'b0101, 4'b1010};
+
   initial begin
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
@@ -416,6 +470,11 @@ module early_read_tb;
     for (int phase = 0; phase < PHASES; phase++) running_case(8.0008, phase, 0.0);
     for (int phase = 0; phase < PHASES; phase++) running_case(8.0, phase, 5.0);
     u_port.pointer_skew = 0.0;
+    foreach (skew_bits[k])
+      for (int phase = 0; phase < PHASES; phase++) skew_case(8.0008, phase, skew_bits[k], 7.0);
+    if (skew_far_moves == 0 || skew_joined_moves == 0)
+      fail($sformatf("count skew: moves seen three cycles apart in %0d cases, two in one cycle in %0d: each needs one",
+                     skew_far_moves, skew_joined_moves));
     for (int last = 0; last < 8; last++)
       for (int phase = 0; phase < PHASES; phase += 3) stop_case(last, phase);
     reset_case(1, 2, 0.0);
@@ -428,6 +487,8 @@ module early_read_tb;
       else $display("MEASURE %s %0d..%0d", name, measure_low[name], measure_high[name]);
     end
     $display("MEASURE least_read_after_write_ns %0.3f", u_port.least_separation);
+    $display("MEASURE skew_cases_moves_three_cycles_apart %0d", skew_far_moves);
+    $display("MEASURE skew_cases_two_moves_in_one_cycle %0d", skew_joined_moves);
     errors += u_port.errors;
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);

@@ -74,6 +74,7 @@ module port_model #(
   logic [3:0]   key_start;
   logic [7:0]   key_written;
   realtime      pointer_skew = 0.0;   // extra delay of the pointer's crossing
+  realtime      count_skew [4] = '{default: 0.0};   // extra delay of each count bit
   longint       commit_cycle;
   longint       word_cycle [8];
 
@@ -96,13 +97,15 @@ module port_model #(
       clear_timeline();
     end
     for (int w = first; w <= last; w++) begin
+      logic [3:0] next_gray;
       @(posedge rx_clk);
       memory[{key_slot, 3'(w)}] = record[32*w +: 32];
       write_time[{key_slot, 3'(w)}] = $realtime;
       key_written[w] = 1'b1;
       word_cycle[w] = core_cycle;
       count <= count + 4'd1;
-      wr_count_gray <= count_gray(count + 4'd1);
+      next_gray = count_gray(count + 4'd1);
+      for (int i = 0; i < 4; i++) wr_count_gray[i] <= #(count_skew[i]) next_gray[i];
       if (w == 7) begin
         pointer <= pointer + 6'd1;
         wr_ptr_gray <= #(pointer_skew) pointer_gray(pointer + 6'd1);
