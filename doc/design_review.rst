@@ -1087,3 +1087,91 @@ the key buffer's datasheet. Its rows, with the check that now covers each:
        starts to 10 after, the stop after each word, 112 cases);
        ``s512_eco_fault_running_held``, ``s512_eco_fault_restart_waits``,
        ``s512_eco_unit_fault_short_give_up``
+
+Release 1.7 review
+------------------
+
+A reader who had no part in the change took the requirements, the plan's
+section, the interface document's new rules and separation argument, the
+patches and the ECO layout's reports and views at commit c83707e. It ran
+directed cases of its own on the patched RTL in a copy of the bench: four
+ports restarting within 8 cycles in 28 patterns, the RV-4 case and 1,456
+neighbours with the running and restart keys swept apart, 512 stops that
+resume without a reset with the count standing exactly 3 or 4 cycles at
+both ends of the port clock range, 24 port resets around word 7, and
+``install_stop`` at seeds 1 to 6. It ran the chain check and the view check
+on the ECO's netlist and views of that commit. It did not run sign-off, the
+ECO's other own checks, the seed sweep, the bench faults, a netlist
+simulation, or an INSTALL placed in the early key's owed window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - RV7-1
+     - The early key passed older restart keys. Ports 0 and 1 restart,
+       each stops after word 2 for 12 port periods so that its early fetch
+       gives up, resumes without a reset and commits in cycle c; port 2's
+       key commits at c+3 to c+5 and is fetched early. Port 2 was decided at
+       22 to 27, port 0 at 33 to 35 and port 1, the second restart key, at
+       41 to 43. A further case came with the first fix: an early fetch
+       started just before its commit was seen took its age from its last
+       read, 8 cycles later, and the locked ``collision`` run failed at 24
+       of 40 seeds (41 to 42 cycles).
+     - serious
+     - The early key is due from the cycle in which its commit is seen,
+       and waits for main restart keys that were due at least two cycles
+       before it; keys due within those two cycles count as its age. It is
+       offered in the cycle after the older key's take.
+     - ``early_restart`` and ``early_clocks`` (given-up keys ahead of an
+       early key at 1 to 8 cycles, the order check);
+       ``s512_eco_fault_early_passes_elder``; ``collision`` at seeds 1 to
+       40; ``early_offer_tb`` (restart case)
+   * - RV7-2
+     - The bench bounded a restart key only by max(commit + F, previous
+       descriptor + 8), so a key that another overtook passed. In the
+       1,456 RV-4 neighbours, 60 cases at word 7 decided an older restart
+       key at 33 to 37 cycles and passed.
+     - moderate
+     - The judge holds restart keys to the order of their commits, with
+       the synchronisers' tolerance, and a key not fetched early with no
+       older key ahead to 30.
+     - the judge of the three ``early_*`` runs; it fails on the RTL before
+       the RV7-1 fix (``s512_eco_fault_early_passes_elder``)
+   * - RV7-3
+     - The ECO layout build stopped: a target that makes the frozen table
+       ran the layout stage again without the derivative's settings, so a
+       setting was missing and the routed database was deleted.
+     - serious
+     - The frozen table is made with the ECO's own settings, as every other
+       stage. ``make s512_eco_layout_all`` then ran through to the new
+       flops' arrival check.
+     - ``make s512_eco_layout_all`` from a clean build (run 25)
+   * - RV7-4
+     - The integration notes did not list the word count crossing, and
+       their key buffer row said that a slot is read only after its commit.
+     - moderate
+     - Row for ``wr_count_gray`` to ``g_count_sync`` added, and the key
+       buffer row gives the early read and its separation.
+     - integration notes, Crossings
+   * - RV7-5
+     - The interface document said that a first stage never sees two moves
+       between its edges and that the seen count moves every one or two
+       cycles. With the bits' spread bound at one core period, two moves
+       can show in one cycle or three apart.
+     - minor
+     - The sentences now give the spread and the 15.14 ns. The RTL gives up
+       only after three cycles without a move, which the spread allows.
+     - ``early_read_tb`` (bits of the count 7 ns late at 8.0008 ns)
+   * - RV7-6
+     - A restart fetch of another port dropped every port that was not
+       due, idle ones too, and an early fetch cannot start in a cycle with a
+       drop, so an early start in the next cycle came a cycle late (F 24).
+     - minor
+     - Only a port with a key fetched and not taken is dropped.
+     - ``early_offer_tb``; ``s512_eco_unit_fault_idle_dropped``
