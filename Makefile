@@ -58,11 +58,10 @@ signoff-early:
 # synthesis, placement and equivalence. The 512-stream derivative adds its
 # bench, coverage and mutants, its unit benches with their faults, its
 # synthesis, the proof at 256 streams with its fault, and sign-off's early
-# check on its placed layout. Its bench, coverage and mutants are release
-# 1.7's, whose bench is release 1.6's with the early fetch's runs added;
-# release 1.6's own bench runs in the release run. Release 1.7 adds the
-# unit benches and bench faults of the early fetch and its synthesis. CI
-# keeps to 25 minutes.
+# check on its placed layout. Its release 1.7 adds its own bench, coverage
+# and mutants in release 1.0's lane, which is the shortest, and the unit
+# benches and bench faults of the early fetch and its synthesis. CI keeps to
+# 25 minutes.
 #
 # The steps run in four lanes side by side, each lane in order. A lane keeps
 # to the build folders of its own releases, and every release's sources are
@@ -72,12 +71,13 @@ signoff-early:
 # step's time is printed after the verdicts.
 CI_PREPARE = eco_sources eco2_sources r13_sources eco3_sources g160_sources s512_sources s512_eco_sources
 CI_LANE_1 = signoff-bench model-selftest unit unit_fault sim_restart_fault synth place check_floorplan \
-  test_check_floorplan equivalence signoff-early s512_eco_unit s512_eco_unit_faults s512_eco_bench_faults
+  test_check_floorplan equivalence signoff-early signoff-s512-eco-bench s512_eco_unit s512_eco_unit_faults \
+  s512_eco_bench_faults
 CI_LANE_2 = signoff-eco-bench signoff-eco2-bench signoff-eco3-bench eco2_unit eco2_unit_fault eco3_unit \
   eco3_unit_fault r13_place r13_check_floorplan
 CI_LANE_3 = signoff-g160-bench g160_same_rtl g160_same_rtl_fault g160_unit g160_unit_fault g160_place \
   g160_place_equivalence s512_equivalence_256 s512_equivalence_256_fault
-CI_LANE_4 = signoff-s512-eco-bench s512_unit s512_unit_fault s512_synth signoff-s512-early s512_eco_synth
+CI_LANE_4 = signoff-s512-bench s512_unit s512_unit_fault s512_synth signoff-s512-early s512_eco_synth
 CI_STEPS = $(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3) $(CI_LANE_4)
 CI_NPROC = 4
 

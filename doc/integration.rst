@@ -549,8 +549,19 @@ Crossings
      - data held by the pointers. A slot is read only after its commit
        has passed the write pointer synchroniser, and written again only
        after the read pointer has passed back, so the two ports never meet
-       on one address.
+       on one address. In the derivative's release 1.7 a restart key's
+       words are also read before its commit, each only once the word count
+       has passed its synchroniser, at least 21 ns after the word's write
+       at the macro's pins (interface document, Key buffer separation).
      - none, each port is timed in its own clock
+   * - ``u_rx_frontN.wr_count_gray[b]$_DFFE_PP0P_``, b = 0 to 3, on
+       ``rx_clkN`` (derivative release 1.7 only)
+     - ``u_kbuf_readerN.g_count_sync[b].u_sync.stage1_q$_DFF_PP0_``, then
+       ``.q$_DFF_PP0_``, on ``core_clk``
+     - 4-bit Gray word count, one two-flop synchroniser per bit
+     - ``set_max_delay 7.143 -ignore_clock_latency`` and ``set_false_path
+       -hold`` from the count to the first stages, in both modes
+       (``constraints/count_crossing.sdc``)
    * - ``core_rst_n`` pin
      - ``RESET_B`` of ``u_core_rst.u_sync.stage1_q$_DFF_PN0_`` and
        ``.q$_DFF_PN0_``, and of ``u_rx_frontN.u_core_rst.u_sync`` and

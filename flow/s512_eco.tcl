@@ -698,6 +698,15 @@ dict for {net_name gates} $gate_groups {
   set net [$block findNet $net_name]
   set driver [net_driver $net]
   set parent [[$driver findITerm A] getNet]
+  # With eco_gate_levels_up, the siblings stand that many levels higher, at
+  # the level of the gates that hang on the mirrored net's parent.
+  if {[info exists eco_gate_levels_up]} {
+    for {set level 0} {$level < $eco_gate_levels_up} {incr level} {
+      set net $parent
+      set driver [net_driver $net]
+      set parent [[$driver findITerm A] getNet]
+    }
+  }
   set share [expr {max(1, min($leaf_fanout, $eco_gate_sibling_share))}]
   set needed [expr {([llength $gates] + $share - 1) / $share}]
   if {[sink_count $parent] + $needed > $leaf_fanout} {
@@ -713,7 +722,11 @@ dict for {net_name gates} $gate_groups {
     set number [free_leaf_number $root]
     lassign [$driver getLocation] x y
     incr gate_decap [clear_decap_around $x $y]
-    set sibling [new_tree_buffer [$driver getMaster] $parent clkbuf_leaf_${number}_$root clknet_leaf_${number}_$root $x $y]
+    set sibling_master [$driver getMaster]
+    if {[info exists eco_gate_sibling_master] && $eco_gate_sibling_master ne ""} {
+      set sibling_master [[ord::get_db] findMaster $eco_gate_sibling_master]
+    }
+    set sibling [new_tree_buffer $sibling_master $parent clkbuf_leaf_${number}_$root clknet_leaf_${number}_$root $x $y]
     foreach gate $group {
       set clock_term [$gate findITerm CLK]
       $clock_term disconnect
@@ -1167,7 +1180,7 @@ proc new_leaf {flop clock {strict 2}} {
   global leaves leaf_fanout eco_leaf_share_reach dbu block eco_touched_nets new_leaf_count leaf_ok start_leaf_arrival
   global new_leaf_parents eco_parent_new_leaves eco_parent_min_drive register_range eco_leaf_arrival_margin
   global eco_new_leaf_gain eco_new_leaf_flops eco_parent_room eco_leaf_wire_delay new_leaf_anchor
-  global eco_new_leaf_choice eco_new_leaf_at eco_new_leaf_masters
+  global eco_new_leaf_choice eco_new_leaf_at eco_new_leaf_masters eco_new_leaf_max_wire
   set reach [expr {round($eco_leaf_share_reach * $dbu)}]
   set index 0
   foreach leaf [dict get $leaves $clock] {
@@ -1212,7 +1225,12 @@ proc new_leaf {flop clock {strict 2}} {
     }
     set predicted [expr {[leaf_arrival $leaf_net] - $eco_new_leaf_gain + $wire_delay * $gap}]
     if {$strict >= 2 && ($predicted > $high - $margin || $predicted < $low + $margin)} { continue }
-    set score [expr {$eco_new_leaf_choice eq "nearest" ? double([distance $flop $parent_driver]) : $predicted}]
+    # A new leaf's wire to its flops stays within eco_new_leaf_max_wire but
+    # at the last level, which takes the nearest parent: leaves 0.8 to
+    # 2.3 mm from their flops, chosen by a least predicted arrival, broke the
+    # 150 ps clock slew limit in a trial
+    if {$strict >= 1 && $gap * 1000.0 > $eco_new_leaf_max_wire} { continue }
+    set score [expr {$eco_new_leaf_choice eq "nearest" || $strict == 0 ? double([distance $flop $parent_driver]) : $predicted}]
     if {$best eq "" || $score < $best_score} {
       set best_score $score
       set best $predicted

@@ -1,60 +1,17 @@
 # RELEASE 1.7: FUNCTIONAL ECO ON THE DERIVATIVE (flow/s512_eco.tcl)
 # Read after flow/config.tcl and the derivative's settings
-# (flow/s512_config.tcl). The stage takes release 1.2's settings of the
-# functional ECO and adds what the derivative's layout and the new clock
-# gates need. Each setting gives its reason.
+# (flow/s512_config.tcl, flow/s512_eco_sdc.tcl). The stage takes release
+# 1.2's settings of the functional ECO and adds what the derivative's layout
+# and the new clock gates need. Each setting gives its reason; the trials
+# named are those of the stage's development on release 1.7's RTL.
 source [file join [file dirname [info script]] eco_config.tcl]
 
-# Release 1.2's steps: a removed flop leaves its chain, the core chains are
-# cut again into even shares (so the chain check holds them to no spread),
-# and the decap is made up to the target before detailed routing.
+# RELEASE 1.2'S STEPS
+# A removed flop leaves its chain, the core chains are cut again into even
+# shares (so the chain check holds them to no spread), and the decap is made
+# up to the target before detailed routing.
 set eco_scan_even 1
 set eco_decap_refill 1
-
-# A new flop more than this from the nearest clock leaf with room gets a
-# new leaf buffer, on the parent net of the nearest leaf whose parent has
-# room (release 1.2's rule), beside that leaf's buffer. Release 1.2 took
-# 100 um; new leaves beside far flops delivered the port fronts' new flops
-# up to 0.09 ns after every register of their clock in a trial, so an
-# existing leaf with room is taken up to 250 um away, where its clock slew
-# at the typical corner stays well under 150 ps for a buf_2 leaf.
-set eco_leaf_reach 20.0                ;# um
-
-# A new leaf stands at its first flop, on the tree net of the leaves' level
-# whose driver is nearest; a later new flop shares it within this reach.
-set eco_leaf_share_reach 50.0          ;# um
-
-# Decap within this of the place of a new gate's twin, or of the driver
-# beside which a sibling buffer stands, gives way to the new cell.
-set gate_clearance 10.0                ;# um
-
-# LEAVES THAT A NEW FLOP MAY TAKE
-# The derivative's core skew is 0.563 ns of 0.6 ns at the slow corner, the
-# latest register at 2.356 ns. A new sink slows its leaf, so a new flop
-# takes no leaf whose sinks arrive within this margin of the latest
-# register arrival of its clock, nor one within it of the earliest, at the
-# slow corner on the start layout's parasitics. At 0.03 ns a trial still
-# put a reader's new flop 0.13 ns past the latest register. A clock whose registers'
-# range is narrower than four times the margin (the ports, 0.064 ns for
-# rx_clk2) takes a quarter of its range as the margin. A leaf that clocks an SRAM
-# takes no new flop: the early SRAMs' advance and the reads of the others
-# stay as trimmed.
-set eco_leaf_arrival_margin 0.06       ;# ns
-# A leaf's arrival at a new flop is its sinks' arrival and the wire to the
-# flop, counted at this delay a millimetre at the slow corner. In a trial
-# the port fronts' new flops on leaves up to 250 um away came 0.04 to
-# 0.08 ns after their leaves' sinks.
-set eco_leaf_wire_delay 0.35           ;# ns/mm
-
-# NEW CLOCK GATES
-# A new gate takes its clock from the net of the routed gate that it
-# mirrors (same unit and index, eco_gate_inserts) while that net has room
-# under the fanout limit, else from a new buffer of the same master beside
-# that net's driver, on the driver's own input net (a sibling at the same
-# level of the tree). Below the gate the stage builds a copy of the
-# mirrored gate's own subtree, with its masters and levels, and hands the
-# new flops to the copied leaves by place.
-set eco_gate_subtree 1
 
 # REPAIR MARGINS
 # Repair works on every path under its margin, not only the new ones. The
@@ -62,92 +19,140 @@ set eco_gate_subtree 1
 # paths between +0.07 and +0.10 ns at the fast corner, so release 1.1's
 # margins (0.5 and 0.1 ns) had repair rework the whole block: a trial on
 # the stand-in change added 949 setup buffers and 1,122 hold buffers on
-# paths that the ECO never touched. The setup margin stays just under the
-# start's worst path and over the +0.10 ns goal, and the hold margin is the
-# derivative's own (flow/s512_config.tcl), so only the ECO's paths and
-# those it slowed are repaired.
-set eco_setup_margin 0.12
+# paths that the ECO never touched. The setup margin stays near the start's
+# worst path (+0.134 ns) and over the +0.10 ns goal: at 0.12 ns the input
+# path from dsc_ready, whose budget counts from the register mean arrival
+# that the new flops move 0.014 ns later, ended at +0.103 ns. The hold
+# margin is the derivative's own, so only the ECO's paths and those it
+# slowed are repaired.
+set eco_setup_margin 0.15
 set eco_hold_margin 0.07
 
+# DATABASES
 # The stage writes a database after each step (edits and placement, clock
-# and scan, repair), for inspection and timing of each step.
+# and scan, repair, global route), for inspection and timing of each step.
 set eco_step_databases 1
 
 # SPREADING THE NEW CELLS
-# The placer spreads the new cells from their first places (flow/s512_eco.tcl,
-# SPREAD) with every other cell locked, to the derivative's own placement
-# density, routability driven.
+# Started at the middle of their neighbours, the new cells piled up where
+# their logic meets release 1.6's, and the key word registers' column
+# overflowed the global route (2,068 tracks over 1,292 gcell edges) and
+# failed setup by 1.2 ns after routing. The placer spreads the new cells
+# alone from those first places, every other cell locked, to the
+# derivative's own placement density, routability driven.
 set eco_spread_density 0.60
 set eco_spread_options {-routability_driven}
 
-# NEW LEAVES
-# A new leaf hangs only on a parent net driven by a buffer of at least this
-# drive, and only where its sibling leaves' arrival, less the gain of a
-# lightly loaded new leaf, stays inside its clock's range by the margin.
-set eco_parent_min_drive 2
-set eco_new_leaf_gain 0.03             ;# ns
-# A parent takes a new leaf only while it keeps this much room under the
-# fanout limit, and a new leaf takes at most this many flops: a buf_4 parent
-# filled to 8 with a new leaf of 8 flops delivered them 0.35 ns past the
-# latest register in a trial, and slowed its other leaves too.
-set eco_parent_room 2
-set eco_new_leaf_flops 4
-set eco_parent_new_leaves 1
-
-# A sibling buffer for new gates takes at most eco_gate_sibling_share (set
-# below): the word gates' own leaf drives seven, and their flops are among
-# the latest registers of the core clock (2.35 of 2.356 ns at the slow
-# corner), so the new gates' siblings carry less load and deliver earlier.
-
-# Inputs of new cells move to the nearest net of their buffer tree
-# (flow/s512_eco.tcl, after the first legalisation).
+# Inputs of new cells may move to the nearest net of the same polarity of
+# their buffer tree once placed; off, as the buffer trees of release 1.6
+# gave no gain that repair did not also give.
 set eco_rehang 0
 
+# NEW FLOPS ON LEAVES
+# A new flop joins an existing leaf with room only within this reach: a
+# sink 100 um away adds about 0.02 pF to a buf_2 leaf and slowed the leaf's
+# own registers by up to 0.08 ns in a trial with a reach of 250 um.
+set eco_leaf_reach 20.0                ;# um
+# The derivative's core skew is 0.563 ns of 0.6 ns at the slow corner, the
+# latest register at 2.356 ns. A new flop takes no leaf whose sinks arrive
+# within this margin of an end of its clock's register range at the slow
+# corner on the start layout's parasitics (a quarter of a narrower range,
+# the ports' 0.064 to 0.20 ns). A leaf that clocks an SRAM, a clock gate or
+# a buffer takes no new flop: the early SRAMs' advance and the reads of the
+# others stay as trimmed.
+set eco_leaf_arrival_margin 0.06       ;# ns
+# A leaf's arrival at a new flop: its sinks' arrival and the wire to the
+# flop at this delay a millimetre at the slow corner (the port fronts' new
+# flops on leaves 250 um away came 0.04 to 0.08 ns after their leaves'
+# sinks in a trial).
+set eco_leaf_wire_delay 0.35           ;# ns/mm
+
+# NEW LEAVES
+# Where no leaf lies within reach, a new leaf buffer stands beside the
+# driver of a parent net at the level of the leaves, so that the parent and
+# its other leaves see only a short wire more (a new leaf 200 um off a buf_2
+# parent slowed that parent's own registers by about 0.1 ns in a trial);
+# the longer wire is the new leaf's own, to its few flops, and by its length
+# the new leaf takes the master named here, up to that many um, whose wire
+# costs the given delay a millimetre. Of the parents whose leaves hold
+# scan flops alone and arrive inside the margin, driven by at least
+# eco_parent_min_drive (a buf_1 parent took a port front's new flops
+# 0.12 ns past the latest register of their clock), keeping eco_parent_room
+# under the fanout limit and with fewer than eco_parent_new_leaves new
+# leaves, the one with the least predicted arrival is taken: its leaves'
+# arrival less the gain of a lightly loaded leaf, and the new leaf's wire.
+# The prediction must keep the margin first; failing that, the drive rule
+# goes too, down to level eco_new_leaf_least_strict, and the arrival check
+# after the stage judges the result. Later new flops within
+# eco_leaf_share_reach of a new leaf's first flop share it, up to
+# eco_new_leaf_flops. A trial with the leaf at its first flop on the
+# nearest parent delivered the readers' new flops up to 2.53 ns, and the
+# parents' own registers up to 2.50 ns; beside the parent with the masters
+# below, 2.53 and 2.38 ns.
+set eco_new_leaf_at parent
+set eco_new_leaf_choice predicted
+set eco_new_leaf_masters {100 sg13g2_buf_2 0.35 300 sg13g2_buf_4 0.18 100000 sg13g2_buf_8 0.09}
+set eco_new_leaf_gain 0.03             ;# ns
+set eco_parent_min_drive 2
+set eco_parent_room 2
+set eco_parent_new_leaves 1
+set eco_new_leaf_least_strict 0
+set eco_leaf_share_reach 50.0          ;# um
+set eco_new_leaf_flops 4
+# A new leaf's wire to its first flop stays within this at every level but
+# the last, which takes the nearest parent: chosen by the least predicted
+# arrival alone, new leaves stood 0.8 to 2.3 mm from their flops and broke
+# the 150 ps clock slew limit at the typical corner in a trial.
+set eco_new_leaf_max_wire 150.0        ;# um
+
 # ARRIVAL ROUNDS
-# After the new flops join their leaves, each one's clock arrival at the
-# slow corner on the repair's view must keep eco_arrival_guard (a quarter of
-# a narrower range) from both ends of its clock's register range in release
-# 1.6, and eco_arrival_bias more from the upper end, the mean by which the
-# view read the final extracted arrivals of new flops early in a trial
-# (-0.04 to +0.08 ns, mean +0.03). A flop outside leaves its leaf, which
-# takes no new flop any more, and joins another, for at most this many
-# rounds; the arrival check after the stage judges the result.
+# Each new flop on a leaf may be timed on the repair's view after joining
+# (which read the final arrivals of new flops within -0.04 to +0.08 ns,
+# mean +0.03, in a trial) and moved to another leaf when it lies within
+# eco_arrival_guard, and eco_arrival_bias more at the upper end, of an end
+# of its clock's range. Off: around the key buffer readers every leaf
+# arrives near the top of the range, and four rounds moved the readers'
+# flops to farther leaves and later arrivals.
 set eco_arrival_rounds 0
 set eco_arrival_guard 0.01             ;# ns
 set eco_arrival_bias 0.03              ;# ns
 
-# Each new gate takes its clock beside its own twin's net, as many new
-# gates to a sibling buffer as that net drives word gates. Taking all of
-# them beside g_word[7]'s net, which the clock reaches 0.07 ns before the
-# others', put seven of the sibling buffers 900 um from their gates in a
-# trial and their flops' clock 0.8 ns late, so eco_gate_earliest_net is off.
-set eco_gate_earliest_net 0
+# NEW CLOCK GATES
+# Each new gate stands beside the gate that it mirrors (eco_gate_inserts)
+# and takes its clock from a new buffer of the master of the mirrored
+# gate's clock driver, on that driver's own input net (a sibling at the
+# level of the mirrored gates), at most eco_gate_sibling_share new gates a
+# sibling, so the mirrored gates' net keeps its load. With seven to one
+# sibling the new words' flops arrived up to 0.04 ns later than with four.
+# Taking all new gates beside g_word[7]'s net, which the clock reaches
+# 0.07 ns before the other word gates', put seven siblings 900 um from their
+# gates and their flops' clock 0.8 ns late, so eco_gate_earliest_net is off.
+# Decap within gate_clearance of the places of the mirrored gates, their
+# flops and the sibling buffers gives way.
+set eco_gate_subtree 1
 set eco_gate_sibling_share 4
+set eco_gate_earliest_net 0
+set gate_clearance 10.0                ;# um
 
-# A mirrored leaf holds at most this many new flops; one of more is split
-# into leaves of the same master on the same parent, its flops cut by
-# place: the mirrored leaves of five and six flops, each beside its twin's,
-# took longer wires than their twins' as the legalizer set the new flops a
-# little apart, and their flops arrived up to 0.05 ns after their twins'.
+# THE NEW GATES' SUBTREES
+# Below each new gate, a copy of the mirrored gate's subtree as the final
+# netlist of release 1.6 has it: the same masters and levels (a root
+# inverter, one or two inverters, buf_2 leaves). With "twin", each new flop
+# stands beside the flop it pairs with by name, each copied buffer beside
+# its twin, and each leaf takes the new flops whose twins its twin leaf
+# clocks; with "place", the leaves take the flops in groups cut by their
+# legal places (up to 0.08 ns later in a trial). eco_leaf_flops_max above 0
+# splits larger mirrored leaves by place (later as well in a trial, as the
+# mirrored inverters then drive more leaves).
+set eco_subtree_leaves twin
 set eco_leaf_flops_max 0
 
-# Leaves of the new gates' subtrees: "place" cuts the new flops into groups
-# by their legal places (flow/s512_eco.tcl, THE MIRROR), "twin" mirrors the
-# twin's leaves flop for flop.
-set eco_subtree_leaves twin
-
-# Where a new leaf stands ("flop": at its first flop; "parent": beside its
-# parent's driver), how its parent is chosen ("nearest": the nearest
-# driver; "predicted": the least predicted arrival), and the least strict
-# level of the parent rules (2: arrival prediction and drive, 1: drive, 0:
-# neither). Trials with the leaf beside the parent and the least predicted
-# arrival delivered the readers' new flops up to 2.70 ns at the slow corner,
-# against 2.53 ns for the leaf at its flop on the nearest parent.
-set eco_new_leaf_at parent
-set eco_new_leaf_choice predicted
-set eco_new_leaf_least_strict 0
-
-# A new leaf beside its parent's driver ("parent") takes, by its distance to
-# its first flop, the master named here, up to that many um, with the delay
-# a millimetre of its wire to the flops at the slow corner.
-set eco_new_leaf_masters {100 sg13g2_buf_2 0.35 300 sg13g2_buf_4 0.18 100000 sg13g2_buf_8 0.09}
+# The new gates' sibling buffers stand one level above the mirrored word
+# gates' net, at the level of the ident mask gates that share that net's
+# parent: beside the word gates' own net the new words' flops came up to
+# 0.08 ns after every register of release 1.6 at the slow corner, 0.06 ns
+# of it below the gates, as their flops stand farther apart than their twins.
+set eco_gate_levels_up 1
+# Their master: with the buf_16 of the net's driver the new words' flops
+# came 0.014 ns before the earliest register of release 1.6.
+set eco_gate_sibling_master sg13g2_buf_8

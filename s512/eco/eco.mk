@@ -208,7 +208,7 @@ s512_eco_signoff_run:
 s512_eco_layout_all:
 	$(MAKE) --no-print-directory s512_final
 	$(MAKE) --no-print-directory s512_eco_final s512_eco_gds s512_eco_views s512_eco_pictures s512_eco_equivalence
-	$(MAKE) --no-print-directory $(S512_ECO_PNR)/frozen.toml ECO=s512_eco
+	$(S512_ECO) $(S512_ECO_PNR)/frozen.toml
 	$(MAKE) --no-print-directory s512_eco_macro_clocks
 	$(MAKE) --no-print-directory s512_eco_arrivals
 
