@@ -561,6 +561,11 @@ is taken 10 cycles later, 8 cycles after B. C thus shows at F + 16, 38 or
 which no design with a decision every 8 cycles and F above 16 can bring
 to 40. That case stays with the restart-collision limit.
 
+The bench measured these counts on the RTL (Layout runs, run 25): F of 22
+to 23, 39 for the third key of a burst of three and 46 to 47 for the
+fourth of four, and 29 to 30 for a restart key whose early fetch gave up.
+The workload's restart latency at seeds 1 to 40 is 23 to 39, 39 at seed 1.
+
 The early fetch of run 22 shared the main word registers, so a key of
 another port committed while it waited could not be fetched until it gave
 up (RV-4). Release 1.7 gives it registers of its own instead. Two other

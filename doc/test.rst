@@ -402,6 +402,19 @@ key of another port ahead must show within 40, and one overtaken by a
 restart key 8 cycles after the key before it. A given-up early fetch counts
 as no key.
 
+The judge also holds restart keys to their age. A port becomes due when the
+core sees its commit, 2 or 3 cycles after it, so two restart keys committed
+one cycle apart may be decided in either order, and any other pair must go
+in the order of its commits. The early key waits only for main restart keys
+seen due at least two cycles before its own commit is seen: it may go ahead
+of a key committed 1 or 2 cycles before it, must go ahead of one committed
+with it or later, and must follow one committed 3 or more cycles before it. A restart
+key that is not fetched early and has no older restart key decided ahead of
+it must show within 30. The n-th restart key, counting those that may be
+decided ahead of it, must show within 40 when it commits at least 8 (n - 2)
+cycles after the first, and within 40 + 8 (n - 2) of the first's commit
+otherwise.
+
 - The key buffer monitor is bound to the macro type, so it sees the macro
   pins in the RTL and in netlists alike. It fails a read within 8.0 ns
   after a write of its address and a write within 8.0 ns after a read of
@@ -423,15 +436,43 @@ as no key.
   never decided and the next key is fetched early within 23 cycles with
   the right record. The run then commits one, two, three and four restart
   keys in one cycle: the n-th must show within 23 + 8 (n - 1), so 39 for
-  the third and 47 for the fourth.
-- ``early_clocks`` runs the stop cases, the resumes and the bursts with
-  every port clock at 7.9992 ns, then at 8.0008 ns.
+  the third and 47 for the fourth. Last come one or two restart keys
+  committed in one cycle whose early fetches give up (the clock stops after
+  word 2 for 12 port periods and resumes without a reset), and a third
+  port's early key committed 1 to 8 cycles after them (16 cases). From 3
+  cycles on the given-up keys must go first, the first within 30 and the
+  second within 40 (``FIGURE early_elder_first_worst_cycles`` and
+  ``early_elder_second_worst_cycles``, 30 and 38 at seed 1). The run fails
+  unless the early key goes first in one case and last in another.
+- ``early_clocks`` runs the stop cases, the resumes, the bursts and the
+  given-up keys ahead of an early key with every port clock at 7.9992 ns,
+  then at 8.0008 ns.
 
 Each addition fails once with a planted fault (``make
-s512_eco_bench_faults``, eight targets in ``s512/eco/bench.mk``). The unit
-benches ``early_read_tb`` and ``early_offer_tb`` (``make s512_eco_unit``,
-six faults in ``make s512_eco_unit_faults``) count the early fetch's cycles
-against a port model at 7.9992, 8.0 and 8.0008 ns and an ident model.
+s512_eco_bench_faults``, nine targets in ``s512/eco/bench.mk``). With the
+early key offered without waiting for older main restart keys
+(``s512_eco_fault_early_passes_elder``), ``early_restart`` fails on the
+order at lags 3 to 6: the first given-up key takes 34 to 37 cycles and the
+second 42 to 44. The unit benches ``early_read_tb`` and ``early_offer_tb``
+(``make s512_eco_unit``, seven faults in ``make s512_eco_unit_faults``)
+count the early fetch's cycles against a port model at 7.9992, 8.0 and
+8.0008 ns and an ident model. The reader bench also runs the port at
+8.0008 ns with one or two bits of the word count crossing 7 ns after the
+others, so that moves show in one cycle or three cycles apart: the early
+fetch must not give up, and every read must follow its word's write by
+at least 8.0 ns. The offer bench puts another port's restart fetch
+in the cycle before the early key's word 0 is first seen, and the early
+fetch must start in the cycle that sees it
+(``s512_eco_unit_fault_idle_dropped`` drops the idle port and starts it a
+cycle late).
+
+Two faults of the RTL that these checks found are fixed: the early key
+passed main restart keys due two cycles or more before it, and an early
+fetch started late took its age from its last read, so that ``collision``
+failed at 24 of 40 seeds with a restart key at 41 or 42 cycles. The early
+key is now due from the cycle in which its commit is seen (design review,
+RV7-1). At the final RTL every run passes at seeds 1 to 40 (480 of 480),
+and the unit benches pass with their seven faults.
 ``make s512_eco_seed_runs`` and ``make s512_eco_seed_table`` run every run
 at seeds 1 to 40 and tabulate the workload's restart latency maximum and
 every collision and early fetch figure against its bound.
@@ -442,9 +483,11 @@ Known gaps
 These are weaknesses of the tests as they stand, found by reasoning or by
 the mutant runs:
 
-- Release 1.7's bench has no check that catches the early key passing a
-  restart key held in the main word registers. Only the RTL's own
-  assertion (``a_early_offer``) sees it.
+- Release 1.7's order check accepts either order for an early key
+  committed 1 or 2 cycles after a main restart key, as the synchronisers
+  allow, so an early key that passes such a key is not caught at the pins.
+  A resumed key that may or may not give up (a count standing 4 cycles) is
+  judged as a key fetched after its commit.
 - A read of word 7 issued before the commit is seen does not show at the
   pins with the bench's ideal clocks, because the count and the write
   pointer cross together. Only the unit bench catches it, with the pointer

@@ -239,7 +239,7 @@ diff -ruN a/tb/frer_tb.sv b/tb/frer_tb.sv
 +  // A port is due once the core sees its commit, 2 or 3 cycles after it, so
 +  // restart keys committed one cycle apart may be seen in either order. The
 +  // early key waits only for main restart keys seen at least two cycles
-+  // before its own last read, so it may pass one committed up to 2 cycles
++  // before its own commit is seen, so it may pass one committed up to 2 cycles
 +  // before it, and must pass one committed with it or after it.
 +  function automatic bit may_precede(key_class_e kind, longint commit, key_class_e later_kind, longint later_commit);
 +    if (kind == KEY_EARLY && later_kind != KEY_EARLY) return commit - later_commit <= 2;
@@ -710,7 +710,7 @@ diff -ruN a/tb/frer_tb.sv b/tb/frer_tb.sv
 +  // committed in cycle c, is fetched after the commit. Port `early` restarts
 +  // and commits in cycle c + lag, with the early word registers free again,
 +  // so its key is fetched early. From lag 3 on the given-up keys were seen
-+  // due at least two cycles before the early key's last read and go first.
++  // due at least two cycles before the early key's commit was seen and go first.
 +  task automatic early_elder_case(string what, int stalled [$], int early, int lag);
 +    early_step_t plan [$];
 +    rx_job       job;

@@ -1,0 +1,265 @@
+Run 25: release 1.7 of the derivative, the early fetch as an ECO
+================================================================
+
+Release 1.6 of the derivative met every check but one goal: at seed 1 of
+the workload run a burst of three restart keys committed in one cycle, and
+the third was decided 45 cycles after its commit, against 40. Release 1.7
+reads a restarted port's first key while the port writes it (interface
+document, Derivative release 1.7) and is made as a functional ECO on
+release 1.6's routed database. This record covers the design, the RTL and
+its tests, the layout stage and where it stands. Release 1.7 is not
+declared: the ECO meets every layout target of the plan but one rule of
+its own, the new flops' clock arrivals inside release 1.6's register range,
+which it misses by up to 0.021 ns. Release 1.6 stays the derivative's
+release, with its open row.
+
+Design
+------
+
+Each port publishes a 4-bit Gray count of the words it has written into its
+key buffer, and the core reads a word of the restart key only once the
+synchronised count shows it written, the last word only once the commit
+shows too. A second set of eight word registers holds the early key, so
+that committed keys are fetched beside it. The early fetch gives up after
+three core cycles without a move of the count. The early key is due from
+the cycle in which its commit is seen, waits for main restart keys due at
+least two cycles before it, and holds running keys off until ``ident``
+takes it.
+
+The separation at the key buffer pins, from a word's write to its early
+read, on the ECO's routed layout (``make s512_eco_kbuf_separation``, count
+registers and synchronisers of the ECO's own netlist):
+
+.. list-table:: smallest separation of the four ports, against 8.0 ns
+   :header-rows: 1
+
+   * - corner
+     - release 1.6 (pointer registers standing in)
+     - release 1.7 ECO
+   * - slow
+     - 21.12 ns
+     - 21.08 ns
+   * - typ
+     - 21.15 ns
+     - 21.13 ns
+   * - fast
+     - 21.14 ns
+     - 21.14 ns
+
+RTL and tests
+-------------
+
+``s512/eco/rtl.patch`` after ``s512/rtl.patch``. Synthesis with the count
+crossing's constraints: 27,156 cells against release 1.6's 25,546. The
+tests found four faults of the RTL on the way, each fixed and each now with
+a planted fault that a test catches:
+
+- the early key not offered again in the cycle after its word 7 if
+  ``ident`` did not take it then (unit bench);
+- a key whose early fetch gave up one cycle before its commit was seen,
+  fetched a cycle late, 31 cycles against 29 to 30 (``early_stop``);
+- the early key passing older restart keys, the second of two restart keys
+  at 41 to 43 cycles (design review RV7-1), and with the first fix a late
+  started early fetch taking its age from its last read (``collision`` at
+  24 of 40 seeds, 41 to 42 cycles);
+- an idle port dropped by another port's restart fetch, delaying an early
+  start by a cycle (RV7-6).
+
+At the final RTL (commit 722e96b) the twelve runs of the bench pass at
+seeds 1 to 40 (480 of 480), the nine bench faults and the seven unit bench
+faults fail as planted, and the unit benches pass.
+
+.. list-table:: figures over seeds 1 to 40 (``make s512_eco_seed_table``)
+   :header-rows: 1
+
+   * - figure
+     - release 1.7
+     - bound
+   * - workload restart latency maximum
+     - 23 to 39 (39 at seed 1)
+     - 40
+   * - ``collision_worst``
+     - 35 to 38
+     - 40
+   * - ``collision_three_worst``
+     - 45
+     - 56
+   * - ``collision_alone_worst``
+     - 27 to 28
+     - 32
+   * - ``collision_own_run_first_frame``
+     - 62
+     - 70
+   * - early fetch F
+     - 22 to 23
+     - 23
+   * - burst of three in one cycle, third key
+     - 39
+     - 39
+   * - burst of four in one cycle, fourth key
+     - 46 to 47
+     - 47
+   * - first key after a reset during an early fetch
+     - 23
+     - 23
+   * - given-up keys ahead of an early key, first and second
+     - 30 and 38
+     - 30 and 40
+   * - closest read after its write at a key buffer (ideal clocks)
+     - 21.43 ns
+     - 8.0 ns
+
+.. list-table:: workload restart latency maximum per seed
+   :header-rows: 1
+
+   * - seeds
+     - release 1.4 (run 22)
+     - release 1.6 (run 22)
+     - release 1.7
+   * - 1 to 10
+     - 35 36 37 38 35 37 34 34 38 33
+     - 45 35 35 37 37 37 36 38 38 36
+     - 39 29 29 31 30 31 30 30 30 30
+   * - 11 to 20
+     - 37 37 34 30 35 37 38 35 36 37
+     - 33 34 30 34 36 36 37 34 34 34
+     - 29 30 23 34 30 30 31 30 30 30
+   * - 21 to 30
+     - 36 37 37 34 34 35 37 39 39 38
+     - 38 37 35 43 36 35 37 36 37 36
+     - 30 31 30 37 30 29 30 30 31 31
+   * - 31 to 40
+     - 37 34 37 39 35 37 36 37 35 37
+     - 36 36 37 33 38 42 34 35 38 36
+     - 30 30 30 29 33 36 30 33 30 30
+
+No seed exceeds 40, so none needed a trace beyond seed 1's. Seed 1 is the
+same burst as in release 1.6 (``make s512_eco_restart_trace``): ports 0, 2
+and 3 commit in one cycle, port 0's key is fetched early and taken at +5,
+shown at +23, port 2's at +31 and port 3's at +39, which is F + 16 with
+F = 23.
+
+The ECO
+-------
+
+``make s512_eco_layout_all`` starts from release 1.6's final database (DEF
+57a29eac, rebuilt from its floorplan with this run's scripts to the same
+DEF), compares its netlist with the patched synthesis, and adds the new
+logic with every other cell locked. The edits add 3,276 cells (403
+registers, 8 of them clock gates, 256 flops behind the new gates) and
+remove 1,779 logic cells that synthesis restructured. The bounds stated
+before the run and the result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - bound
+     - result
+   * - added
+     - 8,388
+     - 4,801
+   * - removed
+     - 1,977
+     - 1,780
+   * - moved or resized
+     - 3,376
+     - 52
+
+The eight new gates stand beside the word gates that they mirror, and each
+drives a copy of its twin's subtree (masters and levels). Their clock comes
+from sibling buffers. Beside the word gates' own net, the new words' flops
+came up to 0.09 ns after every register of release 1.6 at the slow corner
+and core skew was 0.636 ns: the twins are among the latest registers of the
+core clock, and the copies stand a little farther apart than their twins.
+We read the arrivals level by level: the gates' outputs arrive with their
+twins', and the delay grows below them. The siblings now stand one level
+up, at the level of the ident mask gates that share the word gates' net's
+parent, as buf_8. With the net driver's buf_16 the new words came up to
+0.014 ns before the earliest register, with buf_4 up to 0.067 ns after the
+latest, and copies one drive step larger came later still.
+
+.. list-table:: the ECO's layout at the final RTL, flow figures on extracted parasitics
+   :header-rows: 1
+
+   * - item
+     - release 1.6
+     - release 1.7 ECO
+   * - setup, func, slow (worst SRAM read)
+     - +0.134
+     - +0.132 (+0.132)
+   * - hold, func, slow / fast
+     - +0.244 / +0.101
+     - +0.250 / +0.107
+   * - core skew, slow / typ / fast
+     - 0.563 / 0.324 / 0.223
+     - 0.595 / 0.344 / 0.230
+   * - core insertion, slow
+     - 2.356
+     - 2.390
+   * - port skew, slow
+     - 0.064 to 0.198
+     - 0.067 to 0.207
+   * - early SRAM advances, slow (window)
+     - 0.429 to 0.484 (0.409 to 0.521)
+     - 0.441 to 0.497 (0.417 to 0.502)
+   * - standard cells placed
+     - 35,247
+     - 38,268
+   * - router markers, antenna, wiring faults
+     - 0
+     - 0
+   * - equivalence with scan held off
+     - EQUIVALENT
+     - EQUIVALENT
+
+The project's clock check passes all 15 clock and corner pairs, and every
+early SRAM advance lies inside its window at every corner. What fails is
+the stage's own rule for new flops, that their arrivals lie inside release
+1.6's register range of their clock at each corner: 80 arrivals are
+outside, by at most 0.021 ns.
+
+.. list-table:: new flops outside release 1.6's register range (``s512_eco_arrivals``)
+   :header-rows: 1
+
+   * - corner
+     - core clock range / new flops / outside
+     - ports
+   * - slow
+     - 2.159 to 2.356 / 2.159 to 2.390 / 3
+     - rx_clk0, 1, 3: 10 count flops up to 0.020 late
+   * - typ
+     - 1.328 to 1.444 / 1.325 to 1.465 / 10
+     - rx_clk0, 1, 3: 9 count flops up to 0.007 late
+   * - fast
+     - 0.860 to 0.942 / 0.851 to 0.938 / 28
+     - rx_clk0, 3: 5 count flops up to 0.007 late
+
+At the fast corner the new words' own arrivals spread over 0.087 ns, more
+than the 0.082 ns of the range, so no shift of their siblings alone can
+close it. The count flops of the ports join leaves of their clocks, whose
+ranges are 0.04 to 0.11 ns wide. Release 1.7 is therefore not declared,
+and neither the release run nor the fallback of a fresh layout was made in
+this run. The ways left are to place the copied subtrees' flops closer to
+their twins (the rows beside them are full), to choose each new gate's
+sibling master by its own copy's arrivals, and to give the ports' count
+flops leaves by measured rather than predicted arrival.
+
+Sign-off of the ECO's layout
+----------------------------
+
+``make s512_eco_signoff_run`` on the layout above (without ``--record``,
+since the release is not declared) is recorded in the README with its
+verdict. An earlier layout of the same stage, at an earlier RTL and with the
+siblings beside the word gates' net, gave 31 checks passed and only
+``record`` failing (no recorded row for ``frer_s512_eco``), with setup
++0.121 ns and hold +0.104 ns in sign-off.
+
+What was not run
+----------------
+
+- No release run, no ``make signoff`` of releases 1.4, 1.5 and 1.7, and no
+  fresh layout of release 1.7.
+- Design review RV-6 (``rx_rst_n0``) was not attempted.
+- The frozen table is the final layout's and would be rewritten by the
+  release's own layout.

@@ -8,9 +8,49 @@ It is one flat hard block, `frer`, in IHP SG13G2: a 140 MHz core (160 MHz
 in release 1.5), four 125 MHz port domains whose clocks may stop at any
 time, about 22,000 synthesized cells and ten SRAM macros. Release 1.6 is
 a derivative with a 512-entry stream table, which is not signed off (its
-section below).
+section below). Its release 1.7, the early fetch of the restart key, is
+under way and not released.
 
 <img src="doc/images/frer_small.png" width="240" alt="routed layout of frer, release 1.3: the SRAM stack on the east edge, the logic strip to its west">
+
+## Release 1.7 of the derivative: under way, not released
+
+Release 1.7 reads a restarted port's first key from its key buffer while
+the port writes it, so that a burst of three restart keys committed in one
+cycle is decided within 40 cycles (interface document, Derivative release
+1.7). It is made as a functional ECO on release 1.6's routed database
+(`s512/eco/`, `make s512_eco_layout_all`). Its RTL and tests are complete
+at commit 722e96b; its layout at commit a6c7dc1 misses one rule of the
+stage, so release 1.7 is not declared and release 1.6 stays the
+derivative's release with its open row. The figures below are run 25's
+(`runs/25_s512_early_fetch.rst`).
+
+| item | release 1.6 | release 1.7 (run 25) |
+|---|---|---|
+| workload restart latency, seed 1 (goal 40) | 45 | 39 |
+| workload restart latency, seeds 1 to 40 | 30 to 45 | 23 to 39 |
+| restart key with nothing ahead (F) | 29 to 30 | 22 to 23 |
+| burst of three / four restart keys in one cycle | 45 to 46 / 53 to 54 | 39 / 46 to 47 |
+| bench runs at seeds 1 to 40 | 360 of 360 | 480 of 480 (three runs added) |
+| key buffer separation, worst port and corner (8.0 ns allowed) | | 21.08 ns |
+| setup func slow, worst SRAM read (flow) | +0.134 | +0.132 |
+| hold func slow / fast (flow) | +0.244 / +0.101 | +0.250 / +0.107 |
+| core skew slow / typ / fast (0.6 allowed) | 0.563 / 0.324 / 0.223 | 0.595 / 0.344 / 0.230 |
+| early SRAM advances, slow, window | 0.429 to 0.484, 0.409 to 0.521 | 0.441 to 0.497, 0.417 to 0.502 |
+| cells added / removed / moved by the ECO (bounds) | | 4,801 / 1,780 / 52 (8,388 / 1,977 / 3,376) |
+| new flops outside release 1.6's register range | | 80, by at most 0.021 ns |
+| equivalence of the ECO netlist with scan held off | | EQUIVALENT |
+
+Closed for release 1.7: the design and the separation argument, the RTL
+with its unit benches and bench additions (each with planted faults), the
+plan review's rows EF-1 to EF-5 and the release review's RV7-1 to RV7-6
+(`doc/design_review.rst`), and every layout target of the plan: setup,
+hold, core skew, insertion, the early SRAM windows, the cell bounds, the
+routed checks and the equivalence. Open: the stage's rule that each new
+flop's clock arrival lies inside release 1.6's register range of its clock
+at every corner (80 arrivals outside, by at most 0.021 ns), and with it the
+release's sign-off, its release run and `make signoff` of releases 1.4, 1.5
+and 1.7.
 
 ## Release 1.6: the 512-stream derivative
 
@@ -243,6 +283,8 @@ Where a release has its own bound, the specification column gives it.
 
 ## Closed and open
 
+Closed and open for release 1.7 of the derivative: its section above.
+
 Closed for release 1.6: every sign-off check of the derivative but its
 goals (run 23), with the die area goal of the locked limits; its outline,
 early SRAM clocks and their trim, the view check at its cause on every
@@ -347,7 +389,9 @@ floorplan check, release 1.5's comparison of its sources with release
 1.4's (with a planted change), synthesis, placement and placed
 equivalence, and the 512-stream derivative's bench, coverage and mutants,
 unit benches with their planted faults, synthesis, proof at 256 streams
-with its planted fault, and sign-off's early check on its placed layout.
+with its planted fault, and sign-off's early check on its placed layout,
+and its release 1.7's bench, coverage and mutants, unit benches and bench
+faults and synthesis.
 The steps run in four lanes side by side, and each step's time is
 printed after the verdicts. From a fresh clone of commit 95333b6 (the code
 of release 1.6) with an empty `HOME`, `.ci/run` passed 34 of 34 steps in
@@ -382,6 +426,9 @@ Other targets:
 | `make s512_decision_path`, `make s512_restart_unit`, `make s512_early_unit` and their faults | the benches of the three restart attempts, each with `S512_RESTART` naming its patch in `s512/restart` |
 | `make s512_classes`, `make s512_macro_clocks`, `make s512_place_route`, `make s512_ideal_classes` | path classes (`S512_CLASS_STAGE`), the early SRAM clocks per corner (`S512_CLOCK_STAGE`), the placement's global route, and the trial with every clock ideal |
 | `make s512_g160_fixed_seeds` | release 1.5 at 6.25 ns on the derivative's corrected bench, seeds 1 to 40 |
+| `make s512_eco_sim`, `make s512_eco_seed_runs`, `make s512_eco_seed_table`, `make s512_eco_bench_faults` | release 1.7's bench at seed 1, its runs at seeds 1 to 40 and their table, and nine planted faults it must catch |
+| `make s512_eco_unit`, `make s512_eco_unit_faults`, `make s512_eco_restart_trace` | release 1.7's unit benches that count the early fetch's cycles, their seven faults, and the restart trace at `S512_ECO_TRACE_SEED` |
+| `make s512_eco_layout_all`, `make s512_eco_signoff_run`, `make s512_eco_arrivals`, `make s512_eco_check_bounds`, `make s512_eco_kbuf_separation` | release 1.7's ECO on release 1.6's layout with its reports, its sign-off and own checks, the new flops' clock arrivals, the cell bounds, and the key buffer separation on routed arrivals |
 | `make model` | the four protocol model runs (outside CI, needs the `rumur` package) |
 
 ## Documents
