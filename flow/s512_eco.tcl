@@ -371,6 +371,25 @@ if {[info exists eco_spread_density] && $eco_spread_density > 0} {
   puts "eco: new cells spread by the placer to a density of $eco_spread_density, [llength $locked] cells locked"
 }
 
+# A new flop with a twin of release 1.6 (eco_flop_twins) starts at its
+# twin's place, so that it can share the twin's leaf with a short wire.
+if {[info exists eco_flop_twins]} {
+  set beside 0
+  foreach inst $eco_new_insts {
+    foreach {pattern replacement} $eco_flop_twins {
+      set twin_name [regsub $pattern [$inst getName] $replacement]
+      if {$twin_name eq [$inst getName]} { continue }
+      set twin [$block findInst $twin_name]
+      if {$twin eq "NULL"} { continue }
+      $inst setLocation {*}[$twin getLocation]
+      $inst setPlacementStatus PLACED
+      incr beside
+      break
+    }
+  }
+  puts "eco: $beside new flops start beside their twins"
+}
+
 # Decap cells within reach of a new cell give way, so that the new logic
 # lands beside what it connects to. eco_decap_refill makes the capacitance
 # up again, after repair and before detailed routing.
@@ -725,6 +744,9 @@ dict for {net_name gates} $gate_groups {
     set sibling_master [$driver getMaster]
     if {[info exists eco_gate_sibling_master] && $eco_gate_sibling_master ne ""} {
       set sibling_master [[ord::get_db] findMaster $eco_gate_sibling_master]
+    }
+    if {[info exists eco_gate_sibling_masters] && [dict exists $eco_gate_sibling_masters $net_name]} {
+      set sibling_master [[ord::get_db] findMaster [dict get $eco_gate_sibling_masters $net_name]]
     }
     set sibling [new_tree_buffer $sibling_master $parent clkbuf_leaf_${number}_$root clknet_leaf_${number}_$root $x $y]
     foreach gate $group {
@@ -1261,9 +1283,43 @@ set new_leaf_anchor [dict create]
 set bad_leaves [dict create]
 proc join_flop {flop} {
   global flop_clock leaves leaf_fanout eco_leaf_reach dbu eco_touched_nets bad_leaves new_leaf_anchor eco_new_leaf_least_strict
-  global eco_parent_room eco_parent_min_drive new_leaf_parents
+  global eco_parent_room eco_parent_min_drive new_leaf_parents eco_flop_twins block eco_twin_leaf_reach eco_twin_wire_delay
   set clock_term [$flop findITerm CLK]
   set clock [dict get $flop_clock [$flop getName]]
+
+  # A new flop with a twin of release 1.6 (eco_flop_twins) stands beside its
+  # twin and joins, of the leaves with room within eco_twin_leaf_reach of it,
+  # the one whose sinks arrive first at the slow corner, its wire counted:
+  # the twin's own leaf where it has room and is not the latest.
+  if {[info exists eco_flop_twins]} {
+    foreach {pattern replacement} $eco_flop_twins {
+      set twin_name [regsub $pattern [$flop getName] $replacement]
+      if {$twin_name eq [$flop getName]} { continue }
+      if {[$block findInst $twin_name] eq "NULL"} { continue }
+      set reach [expr {round($eco_twin_leaf_reach * $dbu)}]
+      set best ""
+      set index 0
+      foreach leaf [dict get $leaves $clock] {
+        lassign $leaf net driver sinks
+        if {$sinks < $leaf_fanout && [leaf_usable $net] && ![dict exists $bad_leaves [$net getName]]
+            && [leaf_arrival $net] > -inf && [distance $flop $driver] <= $reach} {
+          set score [expr {[leaf_arrival $net] + [distance $flop $driver] / double($dbu) * $eco_twin_wire_delay / 1000.0}]
+          if {$best eq "" || $score < $best_score} {
+            set best $index
+            set best_score $score
+          }
+        }
+        incr index
+      }
+      if {$best eq ""} { break }
+      lassign [lindex [dict get $leaves $clock] $best] net driver sinks
+      $clock_term connect $net
+      dict set leaves $clock [lreplace [dict get $leaves $clock] $best $best [list $net $driver [expr {$sinks + 1}]]]
+      lappend eco_touched_nets [$net getName]
+      puts [format "eco: %s joins %s beside its twin %s, predicted %.3f ns" [$flop getName] [$net getName] $twin_name $best_score]
+      return
+    }
+  }
   set best ""
   set best_distance 0
   set index 0

@@ -156,3 +156,26 @@ set eco_gate_levels_up 1
 # Their master: with the buf_16 of the net's driver the new words' flops
 # came 0.014 ns before the earliest register of release 1.6.
 set eco_gate_sibling_master sg13g2_buf_8
+# By the mirrored gates' net: g_word[7]'s own net (clknet_leaf_10) reaches
+# its gate 0.07 ns before the other word gates' net, so its new word took
+# its clock 0.009 ns before the earliest register at the fast corner with a
+# buf_8 sibling.
+set eco_gate_sibling_masters {clknet_leaf_10_core_clk sg13g2_buf_4}
+
+# NEW FLOPS WITH A TWIN
+# A new flop whose name maps to a register of release 1.6 by these patterns
+# is placed beside it and takes a leaf near it: the ports' word counts came
+# up to 0.02 ns after their clock's latest register on new leaves of their
+# own, and up to 0.09 ns after it on their twins' leaves while placed where
+# the placer spread them.
+set eco_flop_twins {{wr_count_gray} {wr_ptr_gray} {g_count_sync} {g_wr_sync}}
+# Such a flop starts at its twin's place and joins, of the usable leaves
+# with room within this reach, the one whose sinks arrive first with the
+# wire counted: on their twins' own leaves a port's count flops came up to
+# 0.003 ns after their clock's latest register, and rx_clk2's write pointer
+# leaves are full.
+set eco_twin_leaf_reach 60.0           ;# um
+# The wire to such a leaf is counted at this delay a millimetre at the slow
+# corner. Within 150 um and at 1.0 ns/mm, more count flops ended outside
+# their clock's range than within 60 um and at 0.35.
+set eco_twin_wire_delay 0.35           ;# ns/mm
