@@ -10,7 +10,7 @@ release 1.6's routed database. This record covers the design, the RTL and
 its tests, the layout stage and where it stands. Release 1.7 is not
 declared: the ECO meets every layout target of the plan but one rule of
 its own, the new flops' clock arrivals inside release 1.6's register range,
-which it misses by up to 0.021 ns. Release 1.6 stays the derivative's
+which four flops miss by up to 0.026 ns. Release 1.6 stays the derivative's
 release, with its open row.
 
 Design
@@ -38,13 +38,13 @@ registers and synchronisers of the ECO's own netlist):
      - release 1.7 ECO
    * - slow
      - 21.12 ns
-     - 21.08 ns
+     - 21.10 ns
    * - typ
      - 21.15 ns
-     - 21.13 ns
+     - 21.14 ns
    * - fast
      - 21.14 ns
-     - 21.14 ns
+     - 21.16 ns
 
 RTL and tests
 -------------
@@ -158,13 +158,13 @@ before the run and the result:
      - result
    * - added
      - 8,388
-     - 4,801
+     - 4,759
    * - removed
      - 1,977
-     - 1,780
+     - 1,779
    * - moved or resized
      - 3,376
-     - 52
+     - 47
 
 The eight new gates stand beside the word gates that they mirror, and each
 drives a copy of its twin's subtree (masters and levels). Their clock comes
@@ -175,9 +175,18 @@ core clock, and the copies stand a little farther apart than their twins.
 We read the arrivals level by level: the gates' outputs arrive with their
 twins', and the delay grows below them. The siblings now stand one level
 up, at the level of the ident mask gates that share the word gates' net's
-parent, as buf_8. With the net driver's buf_16 the new words came up to
-0.014 ns before the earliest register, with buf_4 up to 0.067 ns after the
-latest, and copies one drive step larger came later still.
+parent, as buf_8, and g_word[7]'s copy, whose twin's net reaches its gate
+0.07 ns before the others', as buf_4. With the net driver's buf_16 the new
+words came up to 0.014 ns before the earliest register, with buf_4 for all
+up to 0.067 ns after the latest, and copies one drive step larger came
+later still.
+
+The ports' word counts and the readers' count synchronisers first took new
+leaves of their own, where they arrived up to 0.02 and 0.03 ns after the
+latest register of their clock, and up to 0.09 ns after it on their
+twins' leaves (the write pointers' and the pointer synchronisers') while
+they stood where the placer had spread them. They now start at their
+twin's place and take the earliest usable leaf with room within 60 um.
 
 .. list-table:: the ECO's layout at the final RTL, flow figures on extracted parasitics
    :header-rows: 1
@@ -187,25 +196,28 @@ latest, and copies one drive step larger came later still.
      - release 1.7 ECO
    * - setup, func, slow (worst SRAM read)
      - +0.134
-     - +0.132 (+0.132)
+     - +0.133 (+0.133)
    * - hold, func, slow / fast
      - +0.244 / +0.101
-     - +0.250 / +0.107
+     - +0.255 / +0.108
+   * - setup / hold, shift, slow; hold, shift, fast
+     - +1.933 / +0.248; +0.103 (sign-off)
+     - +1.391 / +0.255; +0.121
    * - core skew, slow / typ / fast
      - 0.563 / 0.324 / 0.223
-     - 0.595 / 0.344 / 0.230
+     - 0.570 / 0.334 / 0.230
    * - core insertion, slow
      - 2.356
-     - 2.390
+     - 2.368
    * - port skew, slow
      - 0.064 to 0.198
-     - 0.067 to 0.207
+     - 0.067 to 0.202
    * - early SRAM advances, slow (window)
      - 0.429 to 0.484 (0.409 to 0.521)
-     - 0.441 to 0.497 (0.417 to 0.502)
+     - 0.440 to 0.494 (0.419 to 0.524)
    * - standard cells placed
      - 35,247
-     - 38,268
+     - 38,227
    * - router markers, antenna, wiring faults
      - 0
      - 0
@@ -216,34 +228,30 @@ latest, and copies one drive step larger came later still.
 The project's clock check passes all 15 clock and corner pairs, and every
 early SRAM advance lies inside its window at every corner. What fails is
 the stage's own rule for new flops, that their arrivals lie inside release
-1.6's register range of their clock at each corner: 80 arrivals are
-outside, by at most 0.021 ns.
+1.6's register range of their clock at each corner: six arrivals of four
+flops are outside.
 
-.. list-table:: new flops outside release 1.6's register range (``s512_eco_arrivals``)
+.. list-table:: new flops outside release 1.6's register range (``make s512_eco_arrivals``)
    :header-rows: 1
 
-   * - corner
-     - core clock range / new flops / outside
-     - ports
-   * - slow
-     - 2.159 to 2.356 / 2.159 to 2.390 / 3
-     - rx_clk0, 1, 3: 10 count flops up to 0.020 late
-   * - typ
-     - 1.328 to 1.444 / 1.325 to 1.465 / 10
-     - rx_clk0, 1, 3: 9 count flops up to 0.007 late
-   * - fast
-     - 0.860 to 0.942 / 0.851 to 0.938 / 28
-     - rx_clk0, 3: 5 count flops up to 0.007 late
+   * - flop
+     - clock
+     - arrival against the range's end, slow / typ / fast (ns)
+   * - ``u_rx_front1.wr_count_gray[1]``
+     - ``rx_clk1``
+     - +0.026 / +0.020 / +0.012
+   * - ``u_rx_front3.wr_count_gray[0]`` and ``[2]``
+     - ``rx_clk3``
+     - +0.003 / inside / inside
+   * - ``u_kbuf_reader3.g_count_sync[1]`` first stage
+     - ``core_clk``
+     - under +0.001 / inside / inside
 
-At the fast corner the new words' own arrivals spread over 0.087 ns, more
-than the 0.082 ns of the range, so no shift of their siblings alone can
-close it. The count flops of the ports join leaves of their clocks, whose
-ranges are 0.04 to 0.11 ns wide. Release 1.7 is therefore not declared,
-and neither the release run nor the fallback of a fresh layout was made in
-this run. The ways left are to place the copied subtrees' flops closer to
-their twins (the rows beside them are full), to choose each new gate's
-sibling master by its own copy's arrivals, and to give the ports' count
-flops leaves by measured rather than predicted arrival.
+A wider reach or a heavier count of the wire for these leaves left more
+arrivals outside (15 in one trial), so the remaining cases need a leaf
+chosen by measured rather than predicted arrival, or room made beside the
+twins. Release 1.7 is therefore not declared, and neither the release run
+nor the fallback of a fresh layout was made in this run.
 
 Sign-off of the ECO's layout
 ----------------------------

@@ -245,12 +245,12 @@ sign-off's own slacks. Run 00 records the cell count that set the profile count.
    * - 25 release 1.7 ECO
      - the derivative's early fetch, commit 722e96b's RTL, on run 24's layout of release 1.6
      - ECO stage, final, GDS, views; new flops' arrivals outside release 1.6's range
-     - +0.132
+     - +0.133
      - 0
-     - +0.107
+     - +0.108
      - not counted
      - 0
-     - 750,813
+     - 750,325
 
 Release 1.0 is commit 933a400, built and signed off in run 11 (SIGNOFF
 PASS, all twelve own checks passed). The RTL is frozen at commit 9d1a4ea.
@@ -294,6 +294,6 @@ verdict is SIGNOFF OPEN on the restart latency goal, so it is not signed
 off.
 
 Release 1.7 of the derivative is not declared: run 25's ECO meets every
-layout target of the plan, but 80 new flops' clock arrivals lie outside
-release 1.6's register range of their clock, by at most 0.021 ns (Run 25:
+layout target of the plan, but four new flops' clock arrivals lie outside
+release 1.6's register range of their clock, by at most 0.026 ns (Run 25:
 release 1.7 of the derivative).

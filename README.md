@@ -20,7 +20,7 @@ the port writes it, so that a burst of three restart keys committed in one
 cycle is decided within 40 cycles (interface document, Derivative release
 1.7). It is made as a functional ECO on release 1.6's routed database
 (`s512/eco/`, `make s512_eco_layout_all`). Its RTL and tests are complete
-at commit 722e96b; its layout at commit a6c7dc1 misses one rule of the
+at commit 722e96b; its layout at commit 3eb9545 misses one rule of the
 stage, so release 1.7 is not declared and release 1.6 stays the
 derivative's release with its open row. The figures below are run 25's
 (`runs/25_s512_early_fetch.rst`).
@@ -32,13 +32,13 @@ derivative's release with its open row. The figures below are run 25's
 | restart key with nothing ahead (F) | 29 to 30 | 22 to 23 |
 | burst of three / four restart keys in one cycle | 45 to 46 / 53 to 54 | 39 / 46 to 47 |
 | bench runs at seeds 1 to 40 | 360 of 360 | 480 of 480 (three runs added) |
-| key buffer separation, worst port and corner (8.0 ns allowed) | | 21.08 ns |
-| setup func slow, worst SRAM read (flow) | +0.134 | +0.132 |
-| hold func slow / fast (flow) | +0.244 / +0.101 | +0.250 / +0.107 |
-| core skew slow / typ / fast (0.6 allowed) | 0.563 / 0.324 / 0.223 | 0.595 / 0.344 / 0.230 |
-| early SRAM advances, slow, window | 0.429 to 0.484, 0.409 to 0.521 | 0.441 to 0.497, 0.417 to 0.502 |
-| cells added / removed / moved by the ECO (bounds) | | 4,801 / 1,780 / 52 (8,388 / 1,977 / 3,376) |
-| new flops outside release 1.6's register range | | 80, by at most 0.021 ns |
+| key buffer separation, worst port and corner (8.0 ns allowed) | | 21.10 ns |
+| setup func slow, worst SRAM read (flow) | +0.134 | +0.133 |
+| hold func slow / fast (flow) | +0.244 / +0.101 | +0.255 / +0.108 |
+| core skew slow / typ / fast (0.6 allowed) | 0.563 / 0.324 / 0.223 | 0.570 / 0.334 / 0.230 |
+| early SRAM advances, slow, window | 0.429 to 0.484, 0.409 to 0.521 | 0.440 to 0.494, 0.419 to 0.524 |
+| cells added / removed / moved by the ECO (bounds) | | 4,759 / 1,779 / 47 (8,388 / 1,977 / 3,376) |
+| new flop arrivals outside release 1.6's register range | | 6 of 4 flops, by at most 0.026 ns |
 | equivalence of the ECO netlist with scan held off | | EQUIVALENT |
 
 Closed for release 1.7: the design and the separation argument, the RTL
@@ -48,7 +48,8 @@ plan review's rows EF-1 to EF-5 and the release review's RV7-1 to RV7-6
 hold, core skew, insertion, the early SRAM windows, the cell bounds, the
 routed checks and the equivalence. Open: the stage's rule that each new
 flop's clock arrival lies inside release 1.6's register range of its clock
-at every corner (80 arrivals outside, by at most 0.021 ns), and with it the
+at every corner (six arrivals of four count flops outside, by at most
+0.026 ns), and with it the
 release's sign-off, its release run and `make signoff` of releases 1.4, 1.5
 and 1.7.
 
