@@ -415,12 +415,17 @@ decided ahead of it, must show within 40 when it commits at least 8 (n - 2)
 cycles after the first, and within 40 + 8 (n - 2) of the first's commit
 otherwise.
 
-- The key buffer monitor is bound to the macro type, so it sees the macro
-  pins in the RTL and in netlists alike. It fails a read within 8.0 ns
-  after a write of its address and a write within 8.0 ns after a read of
-  it, in every run (``FIGURE kbuf_reads_checked``, ``FIGURE
-  kbuf_read_after_write_min_ns``, 21.43 ns at seed 1), and fails a run in
-  which it checked no read.
+- The key buffer monitor (``tests/s512/kbuf_monitor.sv``) is bound to the
+  macro type, so it sees the macro pins in the RTL and in netlists alike.
+  It fails a read within 8.0 ns after a write of its address and a write
+  within 8.0 ns after a read of it (``FIGURE kbuf_reads_checked``,
+  ``FIGURE kbuf_read_after_write_min_ns``, 21.46 ns at seed 1), and fails
+  a run in which it checked no read. Sign-off's design check refuses a
+  bench that reaches inside the design, and a bind does, so the monitor
+  stands in a file of its own that ``make s512_eco_sim``, the seed runs,
+  the bench faults and the restart trace add to every run, and whose
+  figures each of their logs must hold. Sign-off's own bench runs without
+  it.
 - ``early_stop`` stops a port's clock after each of the eight words of its
   restart key while another port's running key and a third port's restart
   key commit together at every offset from 3 cycles before the early fetch
@@ -492,6 +497,11 @@ the mutant runs:
   pins with the bench's ideal clocks, because the count and the write
   pointer cross together. Only the unit bench catches it, with the pointer
   crossing 5 ns later than the count (``s512_eco_unit_fault_no_commit_wait``).
+  Sign-off's mutant draw on release 1.7 leaves the same change as a
+  survivor (``next_word != 3'd7 || committed`` stuck at 1 in a reader),
+  which that unit bench kills.
+- Sign-off's bench on release 1.7 runs without the key buffer monitor, so
+  the separation is checked only in the project's own runs of the bench.
 - The bench checks the key buffer separation with ideal clocks. The routed
   arrivals enter only in the layout's report (``make
   s512_eco_kbuf_separation``).

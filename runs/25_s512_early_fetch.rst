@@ -263,6 +263,11 @@ siblings beside the word gates' net, gave 31 checks passed and only
 ``record`` failing (no recorded row for ``frer_s512_eco``), with setup
 +0.121 ns and hold +0.104 ns in sign-off.
 
+The stage's script, ``flow/s512_eco.tcl``, repeats parts of release 1.1's
+stage (``flow/eco_restart.tcl``), of the tie sharing and of the scan
+stitching. They are kept apart so that the released ECOs rebuild with
+their own scripts unchanged.
+
 What was not run
 ----------------
 

@@ -1,6 +1,22 @@
 # BENCH OF DERIVATIVE RELEASE 1.7
 # The runs early_stop, early_restart and early_clocks of s512/eco/tb.patch,
-# and the key buffer monitor that every run carries.
+# and the key buffer monitor (tests/s512/kbuf_monitor.sv) that every run of
+# these targets carries. Sign-off's bench may not reach inside the design,
+# so the monitor is bound only here: S512_ECO_MONITORED is the design file
+# with it added, and every run's log must hold its figures.
+S512_ECO_MONITORED = $(BUILD)/s512_eco/monitored.json
+
+$(S512_ECO_MONITORED): s512/eco/design.json tests/s512/kbuf_monitor.sv
+	@mkdir -p $(@D)
+	jq '.bench.files += ["tests/s512/kbuf_monitor.sv"]' s512/eco/design.json > $@
+
+S512_ECO_MONITOR_CHECK = for log in $(1); do grep -q '^FIGURE kbuf_reads_checked [1-9]' $$log \
+  || { echo "$$log: no key buffer monitor figures" >&2; exit 1; }; done
+
+.PHONY: s512_eco_sim
+s512_eco_sim: s512_eco_sources $(S512_ECO_MONITORED)
+	@$(MAKE) --no-print-directory sim DESIGN_JSON=$(S512_ECO_MONITORED) SIM_DIR=$(S512_ECO_DIR)/sim SYN_MACROS="$(S512_MACROS)"
+	@$(call S512_ECO_MONITOR_CHECK,$(S512_ECO_DIR)/sim/test=*.log)
 
 # PLANTED FAULTS
 # Each fault changes one line of a copy of release 1.7's patched sources
@@ -15,7 +31,7 @@ define s512_eco_fault
 	sed -i "$(3)" $(S512_ECO_BENCH_FAULT_DIR)/$(1)/src/$(2)
 	@if cmp -s $(S512_ECO_DIR)/src/$(2) $(S512_ECO_BENCH_FAULT_DIR)/$(1)/src/$(2); then \
 	  echo "s512_eco fault $(1): the line was not found in $(2), no fault planted"; exit 1; fi
-	@sed 's#$(S512_ECO_DIR)/src/#$(S512_ECO_BENCH_FAULT_DIR)/$(1)/src/#' $(S512_ECO_DESIGN) \
+	@sed 's#$(S512_ECO_DIR)/src/#$(S512_ECO_BENCH_FAULT_DIR)/$(1)/src/#' $(S512_ECO_MONITORED) \
 	  | jq '.bench.plusargs = ["+test=$(4)"]' > $(S512_ECO_BENCH_FAULT_DIR)/$(1)/design.json
 	@if $(MAKE) --no-print-directory sim-events DESIGN_JSON=$(S512_ECO_BENCH_FAULT_DIR)/$(1)/design.json \
 	    SYN_MACROS="$(S512_MACROS)" SIM_DIR=$(S512_ECO_BENCH_FAULT_DIR)/$(1)/sim > $(S512_ECO_BENCH_FAULT_DIR)/$(1)/run.log 2>&1; then \
@@ -33,6 +49,8 @@ comma := ,
 
 .PHONY: s512_eco_bench_faults $(addprefix s512_eco_fault_,$(S512_ECO_FAULTS))
 s512_eco_bench_faults: $(addprefix s512_eco_fault_,$(S512_ECO_FAULTS))
+
+$(addprefix s512_eco_fault_,$(S512_ECO_FAULTS)): $(S512_ECO_MONITORED)
 
 # a running fetch waits while an early fetch reads or its key waits, as the
 # early fetch of run 22 held the word registers (design review RV-4)
@@ -84,8 +102,8 @@ S512_ECO_SEED_JOBS ?= 3
 S512_ECO_GOALS = signoff/frer_s512.limits.toml signoff/frer_s512.toml
 
 .PHONY: s512_eco_seed_runs s512_eco_seed_table
-s512_eco_seed_runs: s512_eco_sources
-	@$(MAKE) --no-print-directory $(S512_ECO_DIR)/sim/verilator/frer_tb DESIGN_JSON=$(S512_ECO_DESIGN) \
+s512_eco_seed_runs: s512_eco_sources $(S512_ECO_MONITORED)
+	@$(MAKE) --no-print-directory $(S512_ECO_DIR)/sim/verilator/frer_tb DESIGN_JSON=$(S512_ECO_MONITORED) \
 	  SIM_DIR=$(S512_ECO_DIR)/sim SYN_MACROS="$(S512_MACROS)"
 	@rm -rf $(S512_ECO_SEED_DIR) && mkdir -p $(S512_ECO_SEED_DIR)
 	@jq -r '.bench.plusargs[]' $(S512_ECO_DESIGN) | while read -r args; do \
@@ -95,6 +113,7 @@ s512_eco_seed_runs: s512_eco_sources
 	    if [ "$$(grep -v "^- " $(S512_ECO_SEED_DIR)/$$name.$$1.log | tail -1)" = "BENCH PASS" ]; then echo "pass $$name $$1"; \
 	    else echo "FAIL $$name $$1"; fi' > $(S512_ECO_SEED_DIR)/summary.txt
 	@grep -c '^pass' $(S512_ECO_SEED_DIR)/summary.txt | sed 's/^/s512_eco_seed_runs: passed /'
+	@$(call S512_ECO_MONITOR_CHECK,$(S512_ECO_SEED_DIR)/*.log)
 	@grep '^FAIL' $(S512_ECO_SEED_DIR)/summary.txt | sort -k2,2 -k3,3n || true
 	@! grep -q '^FAIL' $(S512_ECO_SEED_DIR)/summary.txt
 
@@ -113,7 +132,7 @@ S512_ECO_TRACE_DIR = $(BUILD)/s512_eco/restart_trace
 .PHONY: s512_eco_restart_trace
 s512_eco_restart_trace: s512_eco_sources
 	@mkdir -p $(S512_ECO_TRACE_DIR)
-	jq '.bench.files += ["tests/s512/restart_trace.sv"]' $(S512_ECO_DESIGN) > $(S512_ECO_TRACE_DIR)/design.json
+	jq '.bench.files += ["tests/s512/restart_trace.sv"]' $(S512_ECO_MONITORED) > $(S512_ECO_TRACE_DIR)/design.json
 	@$(MAKE) --no-print-directory $(S512_ECO_TRACE_DIR)/sim/verilator/frer_tb DESIGN_JSON=$(S512_ECO_TRACE_DIR)/design.json \
 	  SIM_DIR=$(S512_ECO_TRACE_DIR)/sim SYN_MACROS="$(S512_MACROS)"
 	$(S512_ECO_TRACE_DIR)/sim/verilator/frer_tb +test=workload +seed=$(S512_ECO_TRACE_SEED) +period_ns=7.143 +trace \

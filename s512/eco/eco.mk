@@ -8,7 +8,7 @@ S512_ECO_DESIGN = s512/eco/design.json
 S512_ECO_SYN = $(S512_ECO_DIR)/syn/frer.v
 S512_ECO_SDC = constraints/func.sdc constraints/count_crossing.sdc
 
-S512_ECO_SOURCE_STAGES = sources sim sim_seeds synth
+S512_ECO_SOURCE_STAGES = sources synth
 
 .PHONY: $(addprefix s512_eco_,$(S512_ECO_SOURCE_STAGES))
 

@@ -1,7 +1,7 @@
 diff -ruN a/tb/frer_scoreboard.sv b/tb/frer_scoreboard.sv
---- a/tb/frer_scoreboard.sv	2026-12-27 12:15:24.210492355 +0000
-+++ b/tb/frer_scoreboard.sv	2026-12-27 12:15:24.216681245 +0000
-@@ -12,6 +12,25 @@
+--- a/tb/frer_scoreboard.sv	2026-12-27 13:59:27.619955518 +0000
++++ b/tb/frer_scoreboard.sv	2026-12-27 13:59:51.476305366 +0000
+@@ -12,6 +12,26 @@
  
    typedef enum int {F_OPEN, F_PENDING, F_COMMITTED, F_DROPPED} frame_state_e;
  
@@ -9,6 +9,7 @@ diff -ruN a/tb/frer_scoreboard.sv b/tb/frer_scoreboard.sv
 +  // Counts of the monitors bound to each key buffer macro (kbuf_monitor),
 +  // which the bench reads at its end.
 +  localparam real KBUF_SEPARATION = 8.0;  // ns, one port period
++  bit     kbuf_monitor_bound = 1'b0;  // a monitor is bound (tests/s512/kbuf_monitor.sv)
 +  longint kbuf_reads = 0;
 +  longint kbuf_writes = 0;
 +  int     kbuf_faults = 0;
@@ -28,8 +29,8 @@ diff -ruN a/tb/frer_scoreboard.sv b/tb/frer_scoreboard.sv
      int           port = 0;
      int           serial = 0;
 diff -ruN a/tb/frer_tb.sv b/tb/frer_tb.sv
---- a/tb/frer_tb.sv	2026-12-27 12:15:24.211797910 +0000
-+++ b/tb/frer_tb.sv	2026-12-27 12:26:57.394055778 +0000
+--- a/tb/frer_tb.sv	2026-12-27 13:59:27.620564058 +0000
++++ b/tb/frer_tb.sv	2026-12-27 13:59:51.478245038 +0000
 @@ -4401,6 +4401,854 @@
      read_all_streams();
    endtask
@@ -885,7 +886,7 @@ diff -ruN a/tb/frer_tb.sv b/tb/frer_tb.sv
    // RUN CONTROL
  
    real watchdog_us = 3000.0;
-@@ -4525,6 +5373,67 @@
+@@ -4525,6 +5373,73 @@
        $display("FIGURE collision_reset_again_next_cycles %0d", reset_again_next_worst);
        $display("FIGURE collision_own_run_first_frame_cycles %0d", own_run_worst);
      end
@@ -942,18 +943,24 @@ diff -ruN a/tb/frer_tb.sv b/tb/frer_tb.sv
 +    if (test_name inside {"early_stop", "early_restart", "early_clocks"})
 +      $display("early fetch: %0d keys judged, %0d running keys with more keys ahead than the bounds cover, %0d pairs of restart keys checked for their order",
 +               early_judged, early_unbounded, early_order_checked);
-+    if (kbuf_reads == 0) sb.fail("the key buffer monitors checked no read", 1'b1);
-+    if (kbuf_faults > 0)
-+      sb.fail($sformatf("%0d reads or writes of a key buffer came within %0.1f ns of a write or read of their address",
-+                        kbuf_faults, KBUF_SEPARATION), 1'b1);
-+    $display("key buffers: %0d reads and %0d writes checked, the closest read %0.3f ns after the write of its address",
-+             kbuf_reads, kbuf_writes, kbuf_closest);
-+    $display("FIGURE kbuf_reads_checked %0d", kbuf_reads);
-+    $display("FIGURE kbuf_read_after_write_min_ns %s", fixed2(kbuf_closest));
++    // The monitor stands in a file of its own (tests/s512/kbuf_monitor.sv),
++    // since sign-off's bench may not reach inside the design.
++    if (kbuf_monitor_bound) begin
++      if (kbuf_reads == 0) sb.fail("the key buffer monitors checked no read", 1'b1);
++      if (kbuf_faults > 0)
++        sb.fail($sformatf("%0d reads or writes of a key buffer came within %0.1f ns of a write or read of their address",
++                          kbuf_faults, KBUF_SEPARATION), 1'b1);
++      $display("key buffers: %0d reads and %0d writes checked, the closest read %0.3f ns after the write of its address",
++               kbuf_reads, kbuf_writes, kbuf_closest);
++      $display("FIGURE kbuf_reads_checked %0d", kbuf_reads);
++      $display("FIGURE kbuf_read_after_write_min_ns %s", fixed2(kbuf_closest));
++    end else begin
++      $display("key buffers: no monitor in this run");
++    end
      $display("keys overtaken by restart keys: %0d checked, largest gap %0d cycles; %0d behind another overtaken key, largest gap %0d; %0d behind a possible restart key",
               sb.overtaken_checked, sb.overtaken_gap_max, sb.overtaken_shared, sb.overtaken_shared_max,
               sb.overtaken_unsure);
-@@ -4560,7 +5469,7 @@
+@@ -4560,7 +5475,7 @@
      $display("run %s, seed %0d, core period %0.3f ns", test_name, seed_value, core_period);
  
      if (!(test_name inside {"workload", "resets", "full", "headers", "recovery", "config", "collision", "overlap",
@@ -962,7 +969,7 @@ diff -ruN a/tb/frer_tb.sv b/tb/frer_tb.sv
        sb.fail({"unknown test ", test_name});
        finish_run(1'b0);
      end
-@@ -4641,4 +5550,101 @@
+@@ -4641,4 +5556,29 @@
      end
    end
  
@@ -992,75 +999,3 @@ diff -ruN a/tb/frer_tb.sv b/tb/frer_tb.sv
 +
  endmodule
 +
-+// KEY BUFFER MONITOR
-+// Bound to every key buffer macro, so that it sees the macro's own pins in
-+// the RTL and in a netlist alike. The macro's model does not flag a read
-+// that meets a write of the same address, and with the bench's ideal clocks
-+// no read may start within KBUF_SEPARATION after the write of its address,
-+// nor a write follow a read of its address by less than that.
-+module kbuf_monitor (
-+  input logic       a_clk,
-+  input logic       a_men,
-+  input logic       a_wen,
-+  input logic [7:0] a_addr,
-+  input logic       b_clk,
-+  input logic       b_men,
-+  input logic       b_ren,
-+  input logic [7:0] b_addr
-+);
-+
-+  import frer_sb_pkg::*;
-+
-+  realtime written_at [256];
-+  realtime read_at [256];
-+
-+  initial begin
-+    foreach (written_at[a]) begin
-+      written_at[a] = -1.0e9;
-+      read_at[a] = -1.0e9;
-+    end
-+  end
-+
-+  always @(posedge a_clk) begin
-+    if (a_men === 1'b1 && a_wen === 1'b1) begin
-+      kbuf_writes++;
-+      if ($isunknown(a_addr)) begin
-+        kbuf_fail($sformatf("%m: write with an unknown address"));
-+      end else begin
-+        if ($realtime - read_at[a_addr] < KBUF_SEPARATION)
-+          kbuf_fail($sformatf("%m: write of slot %0d word %0d %0.3f ns after a read of it, under %0.1f ns",
-+                              a_addr[7:3], a_addr[2:0], $realtime - read_at[a_addr], KBUF_SEPARATION));
-+        written_at[a_addr] = $realtime;
-+      end
-+    end
-+  end
-+
-+  always @(posedge b_clk) begin
-+    realtime apart;
-+    if (b_men === 1'b1 && b_ren === 1'b1) begin
-+      kbuf_reads++;
-+      if ($isunknown(b_addr)) begin
-+        kbuf_fail($sformatf("%m: read with an unknown address"));
-+      end else begin
-+        apart = $realtime - written_at[b_addr];
-+        if (apart < kbuf_closest) kbuf_closest = apart;
-+        if (apart < KBUF_SEPARATION)
-+          kbuf_fail($sformatf("%m: read of slot %0d word %0d %0.3f ns after its write, under %0.1f ns",
-+                              b_addr[7:3], b_addr[2:0], apart, KBUF_SEPARATION));
-+        read_at[b_addr] = $realtime;
-+      end
-+    end
-+  end
-+
-+endmodule
-+
-+bind RM_IHPSG13_2P_256x32_c2_bm_bist kbuf_monitor u_kbuf_monitor (
-+  .a_clk  (A_CLK),
-+  .a_men  (A_MEN),
-+  .a_wen  (A_WEN),
-+  .a_addr (A_ADDR),
-+  .b_clk  (B_CLK),
-+  .b_men  (B_MEN),
-+  .b_ren  (B_REN),
-+  .b_addr (B_ADDR)
-+);
