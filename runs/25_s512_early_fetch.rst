@@ -253,15 +253,43 @@ chosen by measured rather than predicted arrival, or room made beside the
 twins. Release 1.7 is therefore not declared, and neither the release run
 nor the fallback of a fresh layout was made in this run.
 
+The routed layout and its clock nets (``make s512_eco_pictures``):
+``doc/images/s512_eco_route.png`` and ``doc/images/s512_eco_clock.png``.
+
 Sign-off of the ECO's layout
 ----------------------------
 
-``make s512_eco_signoff_run`` on the layout above (without ``--record``,
-since the release is not declared) is recorded in the README with its
-verdict. An earlier layout of the same stage, at an earlier RTL and with the
-siblings beside the word gates' net, gave 31 checks passed and only
-``record`` failing (no recorded row for ``frer_s512_eco``), with setup
-+0.121 ns and hold +0.104 ns in sign-off.
+``make s512_eco_signoff_run NPROC=4 SIGNOFF_FLAGS=--record`` on the layout
+above, with the bench of commit e3eac2b, recorded the rows of
+``frer_s512_eco`` in ``runs/signoff.csv``::
+
+    SIGNOFF PASS frer_s512_eco: 31 passed; not applicable: levels, faults, record
+
+.. list-table:: sign-off's figures
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup, slow (worst: ``g_state.u_count`` read into ``u_rmw.captured_count[39]``)
+     - +0.126 ns
+   * - hold, fast (worst: ``g_early_word[2].word_q[4]`` into ``u_ident.g_mask[3].bank[80]``)
+     - +0.103 ns
+   * - power
+     - 24.5 mW
+   * - die area (goal 3.48e6 to 3.62e6 um2)
+     - 3.553e6 um2
+   * - workload restart latency at seed 1 (goal 40)
+     - 39
+
+Release 1.5's own checks and the stage's own, run after it: 21 of 23. The
+floorplan check failed because it looked for the floorplan log in the
+ECO's folder, where no floorplan stage runs; the ECO's own target reads
+release 1.6's log, whose channels the ECO keeps, and passes 60 of 60 when
+run alone after the run. The arrival check failed as above. The clock
+check, the early clock windows, scan shift through all twelve chains (8 x
+740 or 741 core, 4 x 392 port) with its fault, the four-state run, the
+view check with its three faults, the bounds with their fault, the
+equivalence fault and the key buffer separation with its fault passed.
 
 The stage's script, ``flow/s512_eco.tcl``, repeats parts of release 1.1's
 stage (``flow/eco_restart.tcl``), of the tie sharing and of the scan
@@ -271,8 +299,9 @@ their own scripts unchanged.
 What was not run
 ----------------
 
-- No release run, no ``make signoff`` of releases 1.4, 1.5 and 1.7, and no
-  fresh layout of release 1.7.
+- No release run, no ``make signoff`` of releases 1.4, 1.5 and 1.7, no
+  fresh layout of release 1.7, and no second run of the whole own check
+  list after the floorplan check's target was corrected.
 - Design review RV-6 (``rx_rst_n0``) was not attempted.
 - The frozen table is the final layout's and would be rewritten by the
   release's own layout.

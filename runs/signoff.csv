@@ -220,3 +220,72 @@ frer_s512,setup_slack_ns,0.128407
 frer_s512,synth_cells,25536
 frer_s512,timed_endpoints,34889
 frer_s512,wire_length_um,2.84725e+06
+frer_s512_eco,bench_collision_alone_worst_cycles,27
+frer_s512_eco,bench_collision_old_key_first_frame_cycles,23
+frer_s512_eco,bench_collision_own_run_first_frame_cycles,62
+frer_s512_eco,bench_collision_reset_again_cycles,30
+frer_s512_eco,bench_collision_reset_again_next_cycles,23
+frer_s512_eco,bench_collision_stopped_again_worst_cycles,45
+frer_s512_eco,bench_collision_three_worst_cycles,45
+frer_s512_eco,bench_collision_worst_cycles,36
+frer_s512_eco,bench_corrupted_decisions,0
+frer_s512_eco,bench_decision_interval_cycles,8
+frer_s512_eco,bench_early_burst_four_cycles,47
+frer_s512_eco,bench_early_burst_three_cycles,39
+frer_s512_eco,bench_early_burst_two_cycles,31
+frer_s512_eco,bench_early_elder_early_worst_cycles,43
+frer_s512_eco,bench_early_elder_first_worst_cycles,30
+frer_s512_eco,bench_early_elder_second_worst_cycles,38
+frer_s512_eco,bench_early_fast_burst_four_cycles,47
+frer_s512_eco,bench_early_fast_elder_first_worst_cycles,30
+frer_s512_eco,bench_early_fast_elder_second_worst_cycles,38
+frer_s512_eco,bench_early_fast_restart_worst_cycles,47
+frer_s512_eco,bench_early_fast_resume_worst_cycles,30
+frer_s512_eco,bench_early_fast_running_worst_cycles,46
+frer_s512_eco,bench_early_fetch_cycles,23
+frer_s512_eco,bench_early_reset_cases,28
+frer_s512_eco,bench_early_reset_next_worst_cycles,23
+frer_s512_eco,bench_early_resume_cases,64
+frer_s512_eco,bench_early_resume_worst_cycles,30
+frer_s512_eco,bench_early_slow_burst_four_cycles,47
+frer_s512_eco,bench_early_slow_elder_first_worst_cycles,30
+frer_s512_eco,bench_early_slow_elder_second_worst_cycles,38
+frer_s512_eco,bench_early_slow_restart_worst_cycles,47
+frer_s512_eco,bench_early_slow_resume_worst_cycles,30
+frer_s512_eco,bench_early_slow_running_worst_cycles,46
+frer_s512_eco,bench_early_stop_cases,112
+frer_s512_eco,bench_early_stop_early_worst_cycles,36
+frer_s512_eco,bench_early_stop_restart_worst_cycles,32
+frer_s512_eco,bench_early_stop_running_worst_cycles,46
+frer_s512_eco,bench_floor_ticks,10
+frer_s512_eco,bench_install_answer_max_cycles,45
+frer_s512_eco,bench_install_restart_answer_max_cycles,52
+frer_s512_eco,bench_install_restart_inside,24
+frer_s512_eco,bench_install_stop_trials,56
+frer_s512_eco,bench_install_write_held,7
+frer_s512_eco,bench_latency_max_cycles,38
+frer_s512_eco,bench_lost_decisions,0
+frer_s512_eco,bench_mframes_per_s,17.5
+frer_s512_eco,bench_overlap_checks,169
+frer_s512_eco,bench_port_stops_min,26
+frer_s512_eco,bench_profiles,4
+frer_s512_eco,bench_restart_latency_at_install_cycles,27
+frer_s512_eco,bench_restart_latency_at_install_stop_cycles,28
+frer_s512_eco,bench_restart_latency_max_cycles,39
+frer_s512_eco,bench_restart_latency_owed_at_install_cycles,28
+frer_s512_eco,bench_spurious_decisions,0
+frer_s512_eco,bench_streams_hit,512
+frer_s512_eco,cell_area_um2,750325
+frer_s512_eco,core_area_um2,3.39362e+06
+frer_s512_eco,die_area_um2,3.55344e+06
+frer_s512_eco,excepted_endpoints,6970
+frer_s512_eco,exceptions,22
+frer_s512_eco,hold_slack_ns,0.102842
+frer_s512_eco,interval_per_profile,2
+frer_s512_eco,max_delays_ns,63.143
+frer_s512_eco,period_ns,7.143
+frer_s512_eco,power_mw,24.4812
+frer_s512_eco,setup_slack_ns,0.125832
+frer_s512_eco,synth_cells,27146
+frer_s512_eco,timed_endpoints,36763
+frer_s512_eco,wire_length_um,3.17485e+06

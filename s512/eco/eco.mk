@@ -168,7 +168,7 @@ s512_eco_equivalence_fault:
 # planted fault, the new flops' clock arrivals, the early SRAM clocks inside
 # their window, the key buffer separation with the word count and its fault,
 # and the equivalence fault. The floorplan check runs in its routed mode.
-S512_ECO_OWN = eco_check_floorplan s512_eco_test_check_floorplan s512_eco_check_clocks s512_eco_test_check_clocks \
+S512_ECO_OWN = s512_eco_check_floorplan s512_eco_test_check_floorplan s512_eco_check_clocks s512_eco_test_check_clocks \
   check_top_metal test_check_top_metal check_views test_check_views scan_shift scan_shift_fault xcheck xcheck_fault \
   r13_check_decap r13_test_check_decap r13_check_cells r13_test_check_cells \
   s512_eco_check_bounds s512_eco_test_bounds s512_eco_arrivals s512_eco_check_macro_clocks s512_eco_equivalence_fault \
@@ -179,7 +179,16 @@ S512_ECO_CHECK_VARS = ECO=s512_eco PNR_DIR=$(S512_ECO_PNR) SCAN_NETLIST=$(S512_E
   R13_PNR=$(S512_ECO_PNR) R13_CELL_BOUND=$(S512_CELL_BOUND) R13_MACROS="$(S512_MACROS)" \
   XCHECK_DEFINES=+define+XCHECK_HANDLE_BITS=9 PNR_OVERRIDES="$(S512_ECO_OVERRIDES)"
 
-.PHONY: s512_eco_signoff_own s512_eco_signoff_run s512_eco_signoff s512_eco_layout_all s512_eco_test_check_floorplan
+.PHONY: s512_eco_signoff_own s512_eco_signoff_run s512_eco_signoff s512_eco_layout_all s512_eco_test_check_floorplan \
+  s512_eco_check_floorplan
+# The floorplan check in its routed mode on the ECO's final DEF, against the
+# channel plan of release 1.6's floorplan log, which the ECO keeps
+s512_eco_check_floorplan:
+	@PNR_CHECK_STAGE=routed PNR_CHECK_DEF=$(S512_ECO_PNR)/final.def PNR_CHECK_PLAN=$(S512_ECO_START)/1_floorplan.log \
+	  PNR_DIR=$(S512_ECO_PNR) PNR_OVERRIDES="$(S512_ECO_OVERRIDES)" $(PNR_OPENROAD) flow/check_floorplan.tcl \
+	  > $(S512_ECO_PNR)/check_routed.log 2>&1; status=$$?; \
+	  grep -v '^\[INFO ODB' $(S512_ECO_PNR)/check_routed.log | tail -n 3; exit $$status
+
 s512_eco_test_check_floorplan:
 	PNR_DIR=$(S512_ECO_PNR) python3 tests/check_floorplan/run_faults.py --floorplan $(S512_ECO_START)/1_floorplan.def \
 	  --placed $(S512_ECO_START)/4_place.def --routed $(S512_ECO_PNR)/final.def --work $(S512_ECO_PNR)/check_faults \

@@ -40,17 +40,20 @@ derivative's release with its open row. The figures below are run 25's
 | cells added / removed / moved by the ECO (bounds) | | 4,759 / 1,779 / 47 (8,388 / 1,977 / 3,376) |
 | new flop arrivals outside release 1.6's register range | | 6 of 4 flops, by at most 0.026 ns |
 | equivalence of the ECO netlist with scan held off | | EQUIVALENT |
+| sign-off of the ECO's layout (`frer_s512_eco`, recorded) | SIGNOFF OPEN (goal) | SIGNOFF PASS, 31 checks; setup +0.126, hold +0.103 |
+| own checks on the ECO's layout | 16 of 16 | 21 of 23 (the arrival rule; the floorplan check's target, corrected and passed alone) |
 
 Closed for release 1.7: the design and the separation argument, the RTL
 with its unit benches and bench additions (each with planted faults), the
 plan review's rows EF-1 to EF-5 and the release review's RV7-1 to RV7-6
 (`doc/design_review.rst`), and every layout target of the plan: setup,
 hold, core skew, insertion, the early SRAM windows, the cell bounds, the
-routed checks and the equivalence. Open: the stage's rule that each new
-flop's clock arrival lies inside release 1.6's register range of its clock
+routed checks and the equivalence, and sign-off of the ECO's layout
+(SIGNOFF PASS). Open: the stage's rule that each new flop's clock arrival
+lies inside release 1.6's register range of its clock
 at every corner (six arrivals of four count flops outside, by at most
 0.026 ns), and with it the
-release's sign-off, its release run and `make signoff` of releases 1.4, 1.5
+release itself, its release run and `make signoff` of releases 1.4, 1.5
 and 1.7.
 
 ## Release 1.6: the 512-stream derivative
@@ -391,13 +394,18 @@ floorplan check, release 1.5's comparison of its sources with release
 equivalence, and the 512-stream derivative's bench, coverage and mutants,
 unit benches with their planted faults, synthesis, proof at 256 streams
 with its planted fault, and sign-off's early check on its placed layout,
-and its release 1.7's bench, coverage and mutants, unit benches and bench
-faults and synthesis.
+and its release 1.7's bench, coverage and mutants, its bench with the key
+buffer monitor, unit benches and bench faults and synthesis.
 The steps run in four lanes side by side, and each step's time is
-printed after the verdicts. From a fresh clone of commit 95333b6 (the code
-of release 1.6) with an empty `HOME`, `.ci/run` passed 34 of 34 steps in
-23 min 19 s; the longest lane, the bench sign-offs of releases 1.1, 1.2
-and 1.4, took 23 min 13 s.
+printed after the verdicts. From a fresh clone of commit 5ec5bce with an
+empty `HOME`, `.ci/run` passed 38 of 39 steps in 22 min 52 s (longest lane
+23 min, release 1.0's with release 1.7's bench). The failed step was
+release 1.7's bench under sign-off, whose design check refused the key
+buffer monitor's `bind` as reaching inside the design. Commit e3eac2b
+moved the monitor to the project's own runs (`make s512_eco_sim`, now in
+the derivative's lane), and sign-off's lock, design and bench then passed
+on release 1.7 (19 of 19 bench items). The whole of `.ci/run` was not run
+again after that commit.
 
 Other targets:
 
