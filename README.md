@@ -397,15 +397,13 @@ with its planted fault, and sign-off's early check on its placed layout,
 and its release 1.7's bench, coverage and mutants, its bench with the key
 buffer monitor, unit benches and bench faults and synthesis.
 The steps run in four lanes side by side, and each step's time is
-printed after the verdicts. From a fresh clone of commit 5ec5bce with an
-empty `HOME`, `.ci/run` passed 38 of 39 steps in 22 min 52 s (longest lane
-23 min, release 1.0's with release 1.7's bench). The failed step was
-release 1.7's bench under sign-off, whose design check refused the key
-buffer monitor's `bind` as reaching inside the design. Commit e3eac2b
-moved the monitor to the project's own runs (`make s512_eco_sim`, now in
-the derivative's lane), and sign-off's lock, design and bench then passed
-on release 1.7 (19 of 19 bench items). The whole of `.ci/run` was not run
-again after that commit.
+printed after the verdicts. From a fresh clone of commit 8cce250 with an
+empty `HOME`, `.ci/run` passed 40 of 40 steps in 16 min 56 s (longest lane
+1,011 s, release 1.0's with release 1.7's bench). An earlier run, from
+commit 5ec5bce, had failed release 1.7's bench under sign-off, whose design
+check refused the key buffer monitor's `bind` as reaching inside the
+design; the monitor now stands in the project's own runs
+(`make s512_eco_sim`, in the derivative's lane).
 
 Other targets:
 
