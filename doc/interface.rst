@@ -15,7 +15,7 @@ that the port admits produces exactly one descriptor on the east edge, in the
 order in which the frames ended on that port. Frames of different ports may
 leave in any order. A frame that is refused, cut off, in error or lost to a
 port reset produces no descriptor. The forwarding engine matches descriptors
-to frames by the frame number (``dsc_frame``).
+to frames by the frame number (``dsc_frame``), as Frame matching describes.
 
 Configuration packets arrive on ``cfg_in_*``. Each packet gets exactly one
 response packet on ``cfg_out_*``, in request order.
@@ -185,12 +185,26 @@ are ignored.
 - The frame number is a 6-bit counter per port. It is taken by every
   ``rxN_sof`` byte, whatever happens to that frame, and then incremented. The
   first frame after a port reset or a core reset has number 0, and the number
-  wraps from 63 to 0. The engine keeps the same count of start bytes on the
-  port, so a descriptor whose number skips ahead tells it that the frames in
-  between got no decision. This holds while fewer than 64 frames of one port
-  wait for their decisions.
-- A frame is *admitted* at its ``rxN_sof`` byte when the port's key buffer
-  has a free slot (32 slots). Otherwise it is *refused*.
+  wraps from 63 to 0.
+- A frame is *admitted* at its ``rxN_sof`` byte unless one of these rules
+  *refuses* it:
+
+  - the byte comes in the eleven cycles after the ``rxN_eof`` byte of a
+    frame (below);
+  - *full*: 32 of the port's admitted frames wait, that is, they are
+    committed and their descriptors have not been offered. A descriptor is
+    *offered* in the first core cycle in which ``dsc_valid`` shows it. For
+    a start byte sampled at ``rx_clkN`` edge E, a descriptor of the port
+    offered in a core cycle that starts 40 ns or more before E counts as
+    offered, one offered in a cycle that starts at E or later does not, and
+    one in between may count or not;
+  - *number*: the frame takes the number of the port's latest frame refused
+    by the full or number rule, and no admitted frame of the port has
+    committed since that frame's ``rxN_sof`` byte.
+
+  A port reset keeps the waiting frames and the latest refused number; a
+  core reset clears them. An admitted frame takes one of the port's 32 key
+  buffer slots.
 - A ``rxN_sof`` byte inside a frame cuts the earlier frame off and starts a
   new one. The earlier frame gets no descriptor.
 - A frame whose ``rxN_eof`` byte has ``rxN_err`` set gets no descriptor.
@@ -203,6 +217,44 @@ are ignored.
   the commit edge loses the frame. A clock that stops only delays the
   commit, which comes once the clock has given the remaining edges. A core
   reset loses every frame that has not left as a descriptor.
+
+Frame matching
+~~~~~~~~~~~~~~
+
+The forwarding engine sees every byte of the receive streams, the port
+resets and the descriptor port, so it can follow the admission of each
+frame. For each port it keeps, in start order, a list of the frames that
+end good: the ``rxN_eof`` byte comes without ``rxN_err``, no ``rxN_sof``
+byte cut the frame off, it did not start in the eleven cycles after an end
+byte, and no port reset came before its commit edge.
+
+- At each start byte it applies the full and number rules with two counts
+  of waiting frames: a low count that takes every frame in doubt as refused
+  and every descriptor offered inside the 40 ns window as offered, and a
+  high count that takes the opposite. A frame is refused if the low count
+  is 32 or the number rule holds for certain, admitted if the high count is
+  under 32 and the number rule can't hold, and *in doubt* otherwise.
+- It drops refused frames from the list. A descriptor numbered n belongs to
+  the oldest frame numbered n on its port's list. The frames ahead of it on
+  the list got no decision and leave the list with it; the decided frame
+  leaves too.
+- A descriptor settles every frame in doubt up to its own, and the engine
+  then applies the rules again, from the first settled frame on, to the
+  frames still listed.
+
+A frame is in doubt only when its start byte comes within 40 ns after a
+descriptor of its port is offered while 32 of the port's frames wait, or
+when the rules for it depend on a frame in doubt. The number rule refuses
+every later frame with the number of a refused frame until an admitted
+frame of the port commits, and that frame's descriptor comes first, so a
+refused frame in doubt is settled before any frame with its number can be
+decided. Two frames on a list therefore never stand for one descriptor,
+whatever the length of a stall on ``dsc_ready``, the number of frames
+refused in a row, or a port reset between them. This holds for releases
+1.7, 1.8 and 1.9. In releases 1.6 and earlier a slot counts as free once
+``ident`` takes its key, the number rule is missing, and the matching
+holds only while fewer than 64 start bytes of one port come between two of
+its decided frames.
 
 Frame parsing
 ~~~~~~~~~~~~~
@@ -694,8 +746,9 @@ Conflicts on shared resources
      - restart key fetched first, keys not yet taken by ``ident`` dropped
        and fetched again, each port's order kept
      - Restart keys
-   * - frame arrival against a full key buffer
-     - frame refused at its ``rxN_sof`` byte
+   * - frame arrival against 32 waiting frames of its port
+     - frame refused at its ``rxN_sof`` byte, and later frames with its
+       number until an admitted frame commits
      - Receive stream
 
 Throughput and latency
@@ -827,8 +880,8 @@ Resets
      - 4 cycles of ``rx_clkN``, counted while the clock runs
      - port N's frame in progress and frame number, its key buffer write
        enables
-     - the port's write pointer, committed keys, every core register, the other
-       ports
+     - the port's write pointer, committed keys, its latest refused number
+       (releases 1.7 to 1.9), every core register, the other ports
    * - ``core_rst_n``
      - 4 cycles of ``core_clk`` and 4 cycles of every running ``rx_clkN``
      - the whole core (tables become invalid, state of configuration,
@@ -1013,7 +1066,8 @@ Word count
   (``u_kbuf_readerN`` ``g_count_sync``). The crossing is bounded as the
   write pointer's is, by one core period with no hold check, in both modes.
 - While the core sees the port's reset (``port_up`` low), the reader takes
-  the synchronised count as the start of the port's restart key. Word w of
+  the synchronised count as the start of the port's restart key, except
+  while an early fetch that has seen its commit runs (Early fetch). Word w of
   that key counts as written once the synchronised count stands more than
   w past the start.
 
@@ -1048,6 +1102,11 @@ one cycle the lowest number goes first.
   key is fetched again after its commit as a restart key. The same key is
   never fetched early again. The port's next early fetch is for its
   restart key after its next reset.
+- Once the early fetch has seen its commit, every word is written, and it
+  reads the rest one word a cycle without giving up, whether the port's
+  clock stops or the core sees the port's reset. The count seen during
+  such a reset becomes the start of the port's next restart key when the
+  fetch ends, also when the reset has ended by then.
 - While the port's clock runs, two moves of the count reach the first
   stages at most a port period (8.0008 ns at 125 MHz - 100 ppm) and the
   bits' spread (one core period, 7.143 ns) apart, 15.14 ns in all. Three
