@@ -14,6 +14,7 @@ include $(wildcard eco/*.mk)
 include $(wildcard r13/*.mk)
 include $(wildcard eco3/*.mk)
 include $(wildcard g160/*.mk)
+include $(wildcard r18/*.mk)
 # The derivative's names first, since its layout and bench rules take them
 # as prerequisites.
 include s512/s512.mk

@@ -38,6 +38,19 @@ else ifeq ($(ECO),g160)
 ECO_PATCHES = $(sort $(wildcard eco/*.patch)) $(sort $(wildcard eco2/*.patch)) $(sort $(wildcard r13/*.patch)) \
   $(sort $(wildcard eco3/*.patch))
 export FRER_GRADE = 160
+else ifeq ($(ECO),r18)
+# Release 1.8 is no ECO either: release 1.4's RTL with the port admission
+# and refused number of r18/rtl.patch, laid out afresh at 140 MHz
+# (r18/r18.mk).
+ECO_PATCHES = $(sort $(wildcard eco/*.patch)) $(sort $(wildcard eco2/*.patch)) $(sort $(wildcard r13/*.patch)) \
+  $(sort $(wildcard eco3/*.patch)) $(sort $(wildcard r18/*.patch))
+else ifeq ($(ECO),r19)
+# Release 1.9: release 1.8's RTL and bench, unchanged, laid out afresh at
+# 160 MHz (r18/r18.mk).
+ECO_PATCHES = $(sort $(wildcard eco/*.patch)) $(sort $(wildcard eco2/*.patch)) $(sort $(wildcard r13/*.patch)) \
+  $(sort $(wildcard eco3/*.patch)) $(sort $(wildcard r18/*.patch))
+ECO_DESIGN = r18/design_160.json
+export FRER_GRADE = 160
 else ifeq ($(ECO),s512)
 # The 512-stream derivative is no ECO either: release 1.4's RTL and bench
 # with the stream count at 512 (s512/s512.mk). Its model is patched too.

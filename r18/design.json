@@ -1,0 +1,120 @@
+{
+  "top": "frer",
+  "files": [
+    "build/r18/src/rtl/frer_pkg.sv",
+    "build/r18/src/rtl/sram_2p_256x32.sv",
+    "build/r18/src/rtl/sram_1p_256x64.sv",
+    "build/r18/src/rtl/clock_gate.sv",
+    "build/r18/src/rtl/sync_bit.sv",
+    "build/r18/src/rtl/reset_sync.sv",
+    "build/r18/src/rtl/rx_front.sv",
+    "build/r18/src/rtl/kbuf_reader.sv",
+    "build/r18/src/rtl/key_fetch.sv",
+    "build/r18/src/rtl/ident.sv",
+    "build/r18/src/rtl/rmw_engine.sv",
+    "build/r18/src/rtl/timeout_sweep.sv",
+    "build/r18/src/rtl/dsc_queue.sv",
+    "build/r18/src/rtl/cfg_unit.sv",
+    "build/r18/src/rtl/frer.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 7.143,
+      "target_ns": 7.143
+    },
+    {
+      "port": "rx_clk0",
+      "period_ns": 7.999,
+      "target_ns": 7.999
+    },
+    {
+      "port": "rx_clk1",
+      "period_ns": 7.999,
+      "target_ns": 7.999
+    },
+    {
+      "port": "rx_clk2",
+      "period_ns": 7.999,
+      "target_ns": 7.999
+    },
+    {
+      "port": "rx_clk3",
+      "period_ns": 7.999,
+      "target_ns": 7.999
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rx_rst_n0",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n1",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n2",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n3",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "frer_tb",
+    "files": [
+      "model/frer_model_pkg.sv",
+      "build/r18/src/tb/frer_stim_pkg.sv",
+      "build/r18/src/tb/frer_scoreboard.sv",
+      "build/r18/src/tb/frer_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 5,
+    "plusargs": [
+      "+test=workload",
+      "+test=resets",
+      "+test=full",
+      "+test=headers",
+      "+test=recovery",
+      "+test=config",
+      "+test=collision"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/frer_model_pkg.sv",
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
