@@ -1,12 +1,14 @@
 diff -ruN a/rtl/frer.sv b/rtl/frer.sv
---- a/rtl/frer.sv	2026-12-27 09:56:03.382823519 +0000
-+++ b/rtl/frer.sv	2026-12-27 12:55:03.625768879 +0000
-@@ -86,16 +86,24 @@
+--- a/rtl/frer.sv	2026-12-27 22:41:37.481912132 +0000
++++ b/rtl/frer.sv	2026-12-27 22:41:37.485068375 +0000
+@@ -86,16 +86,26 @@
    logic [3:0][7:0]  kbuf_b_addr;
    logic [3:0][31:0] kbuf_b_dout;
    logic [3:0][5:0]  wr_ptr_gray;
 +  logic [3:0][3:0]  wr_count_gray;
    logic [3:0][5:0]  rd_ptr_gray;
++  logic [3:0][5:0]  rd_ptr_gray_free;
++  logic [3:0]       dsc_shown_q;
  
    logic [3:0]       key_avail;
 +  logic [3:0]       key_early;
@@ -26,44 +28,54 @@ diff -ruN a/rtl/frer.sv b/rtl/frer.sv
    logic [3:0][2:0]  word_index;
    logic [3:0][31:0] word_data;
  
-@@ -115,6 +123,7 @@
+@@ -115,7 +125,8 @@
      .kbuf_addr   (kbuf_a_addr[0]),
      .kbuf_din    (kbuf_a_din[0]),
      .wr_ptr_gray (wr_ptr_gray[0]),
+-    .rd_ptr_gray (rd_ptr_gray[0])
 +    .wr_count_gray (wr_count_gray[0]),
-     .rd_ptr_gray (rd_ptr_gray[0])
++    .rd_ptr_gray (rd_ptr_gray_free[0])
    );
  
-@@ -134,6 +143,7 @@
+   rx_front u_rx_front1 (
+@@ -134,7 +145,8 @@
      .kbuf_addr   (kbuf_a_addr[1]),
      .kbuf_din    (kbuf_a_din[1]),
      .wr_ptr_gray (wr_ptr_gray[1]),
+-    .rd_ptr_gray (rd_ptr_gray[1])
 +    .wr_count_gray (wr_count_gray[1]),
-     .rd_ptr_gray (rd_ptr_gray[1])
++    .rd_ptr_gray (rd_ptr_gray_free[1])
    );
  
-@@ -153,6 +163,7 @@
+   rx_front u_rx_front2 (
+@@ -153,7 +165,8 @@
      .kbuf_addr   (kbuf_a_addr[2]),
      .kbuf_din    (kbuf_a_din[2]),
      .wr_ptr_gray (wr_ptr_gray[2]),
+-    .rd_ptr_gray (rd_ptr_gray[2])
 +    .wr_count_gray (wr_count_gray[2]),
-     .rd_ptr_gray (rd_ptr_gray[2])
++    .rd_ptr_gray (rd_ptr_gray_free[2])
    );
  
-@@ -172,6 +183,7 @@
+   rx_front u_rx_front3 (
+@@ -172,7 +185,8 @@
      .kbuf_addr   (kbuf_a_addr[3]),
      .kbuf_din    (kbuf_a_din[3]),
      .wr_ptr_gray (wr_ptr_gray[3]),
+-    .rd_ptr_gray (rd_ptr_gray[3])
 +    .wr_count_gray (wr_count_gray[3]),
-     .rd_ptr_gray (rd_ptr_gray[3])
++    .rd_ptr_gray (rd_ptr_gray_free[3])
    );
  
-@@ -235,19 +247,27 @@
+   // KEY BUFFERS
+@@ -235,19 +249,29 @@
      .clk         (core_clk),
      .rst_n       (rst_n),
      .wr_ptr_gray (wr_ptr_gray[0]),
 +    .wr_count_gray (wr_count_gray[0]),
      .rd_ptr_gray (rd_ptr_gray[0]),
++    .dsc_shown   (dsc_shown_q[0]),
++    .rd_ptr_gray_free (rd_ptr_gray_free[0]),
      .kbuf_men    (kbuf_b_men[0]),
      .kbuf_ren    (kbuf_b_ren[0]),
      .kbuf_addr   (kbuf_b_addr[0]),
@@ -86,12 +98,14 @@ diff -ruN a/rtl/frer.sv b/rtl/frer.sv
      .word_index  (word_index[0]),
      .word_data   (word_data[0])
    );
-@@ -256,19 +276,27 @@
+@@ -256,19 +280,29 @@
      .clk         (core_clk),
      .rst_n       (rst_n),
      .wr_ptr_gray (wr_ptr_gray[1]),
 +    .wr_count_gray (wr_count_gray[1]),
      .rd_ptr_gray (rd_ptr_gray[1]),
++    .dsc_shown   (dsc_shown_q[1]),
++    .rd_ptr_gray_free (rd_ptr_gray_free[1]),
      .kbuf_men    (kbuf_b_men[1]),
      .kbuf_ren    (kbuf_b_ren[1]),
      .kbuf_addr   (kbuf_b_addr[1]),
@@ -114,12 +128,14 @@ diff -ruN a/rtl/frer.sv b/rtl/frer.sv
      .word_index  (word_index[1]),
      .word_data   (word_data[1])
    );
-@@ -277,19 +305,27 @@
+@@ -277,19 +311,29 @@
      .clk         (core_clk),
      .rst_n       (rst_n),
      .wr_ptr_gray (wr_ptr_gray[2]),
 +    .wr_count_gray (wr_count_gray[2]),
      .rd_ptr_gray (rd_ptr_gray[2]),
++    .dsc_shown   (dsc_shown_q[2]),
++    .rd_ptr_gray_free (rd_ptr_gray_free[2]),
      .kbuf_men    (kbuf_b_men[2]),
      .kbuf_ren    (kbuf_b_ren[2]),
      .kbuf_addr   (kbuf_b_addr[2]),
@@ -142,12 +158,14 @@ diff -ruN a/rtl/frer.sv b/rtl/frer.sv
      .word_index  (word_index[2]),
      .word_data   (word_data[2])
    );
-@@ -298,19 +334,27 @@
+@@ -298,19 +342,29 @@
      .clk         (core_clk),
      .rst_n       (rst_n),
      .wr_ptr_gray (wr_ptr_gray[3]),
 +    .wr_count_gray (wr_count_gray[3]),
      .rd_ptr_gray (rd_ptr_gray[3]),
++    .dsc_shown   (dsc_shown_q[3]),
++    .rd_ptr_gray_free (rd_ptr_gray_free[3]),
      .kbuf_men    (kbuf_b_men[3]),
      .kbuf_ren    (kbuf_b_ren[3]),
      .kbuf_addr   (kbuf_b_addr[3]),
@@ -170,7 +188,7 @@ diff -ruN a/rtl/frer.sv b/rtl/frer.sv
      .word_index  (word_index[3]),
      .word_data   (word_data[3])
    );
-@@ -330,13 +374,20 @@
+@@ -330,13 +384,20 @@
      .scan_en    (scan_en),
      .port_rst_n (rx_rst_n),
      .key_avail  (key_avail),
@@ -191,15 +209,43 @@ diff -ruN a/rtl/frer.sv b/rtl/frer.sv
      .word_index (word_index),
      .word_data  (word_data),
      .dsc_credit (dsc_credit),
+@@ -657,6 +718,25 @@
+   );
+ 
+   assign dsc_port = dsc_out.port;
++
++  // A port counts a key buffer slot as free once the descriptor of its key
++  // has been offered: the first cycle in which dsc_valid shows it. That
++  // cycle's port is registered here, at the east edge, and each reader
++  // advances its port's free pointer from it.
++  logic dsc_held_q;
++
++  always_ff @(posedge core_clk or negedge rst_n) begin
++    if (!rst_n) begin
++      dsc_held_q <= 1'b0;
++      dsc_shown_q <= 4'd0;
++    end else begin
++      dsc_held_q <= dsc_valid & ~dsc_ready;
++      for (int n = 0; n < 4; n++) begin
++        dsc_shown_q[n] <= dsc_valid & ~dsc_held_q & (dsc_out.port == 2'(n));
++      end
++    end
++  end
++
+   assign dsc_frame = dsc_out.frame;
+   assign dsc_hit = dsc_out.hit;
+   assign dsc_handle = dsc_out.handle;
 diff -ruN a/rtl/kbuf_reader.sv b/rtl/kbuf_reader.sv
---- a/rtl/kbuf_reader.sv	2026-12-27 09:56:03.383060502 +0000
-+++ b/rtl/kbuf_reader.sv	2026-12-27 12:55:03.625977660 +0000
-@@ -3,19 +3,27 @@
+--- a/rtl/kbuf_reader.sv	2026-12-27 22:41:37.482056603 +0000
++++ b/rtl/kbuf_reader.sv	2026-12-27 22:41:37.485468194 +0000
+@@ -3,19 +3,29 @@
    input  logic        clk,
    input  logic        rst_n,
    input  logic [5:0]  wr_ptr_gray,
 +  input  logic [3:0]  wr_count_gray,
    output logic [5:0]  rd_ptr_gray,
++  input  logic        dsc_shown,
++  output logic [5:0]  rd_ptr_gray_free,
    output logic        kbuf_men,
    output logic        kbuf_ren,
    output logic [7:0]  kbuf_addr,
@@ -222,7 +268,7 @@ diff -ruN a/rtl/kbuf_reader.sv b/rtl/kbuf_reader.sv
    output logic [2:0]  word_index,
    output logic [31:0] word_data
  );
-@@ -43,6 +51,19 @@
+@@ -43,6 +53,19 @@
      );
    end
  
@@ -242,7 +288,28 @@ diff -ruN a/rtl/kbuf_reader.sv b/rtl/kbuf_reader.sv
    // RELEASE POINTER
  
    // A slot is released when ident takes its key, not when its last word is
-@@ -66,6 +87,9 @@
+@@ -60,12 +83,30 @@
+     end
+   end
+ 
++  // FREE POINTER
++
++  // The port admits a frame only while fewer than 32 of its keys wait for
++  // their descriptors to be offered, so a slot counts as free for the port
++  // once the descriptor of its key shows on the descriptor port (dsc_shown,
++  // one cycle after). This pointer crosses to the port as the release
++  // pointer did, and it never passes the release pointer.
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      rd_ptr_gray_free <= 6'd0;
++    end else if (dsc_shown) begin
++      rd_ptr_gray_free <= gray_increment(rd_ptr_gray_free);
++    end
++  end
++
+   // FETCH POINTER
+ 
+   logic [5:0] fetch_gray_q;
    logic [4:0] fetch_slot_q;
    logic       ready_q;
  
@@ -252,7 +319,7 @@ diff -ruN a/rtl/kbuf_reader.sv b/rtl/kbuf_reader.sv
    assign key_avail = ready_q & (wr_ptr_sync != fetch_gray_q);
    assign untaken = fetch_gray_q != rd_ptr_gray;
  
-@@ -74,15 +98,15 @@
+@@ -74,15 +115,15 @@
        fetch_gray_q <= 6'd0;
        fetch_slot_q <= 5'd0;
        ready_q <= 1'b1;
@@ -271,7 +338,7 @@ diff -ruN a/rtl/kbuf_reader.sv b/rtl/kbuf_reader.sv
        ready_q <= 1'b1;
      end
    end
-@@ -139,37 +163,134 @@
+@@ -139,37 +180,152 @@
  
    assign marked = (armed && fetch_gray_q == mark_gray) || pending;
  
@@ -280,9 +347,15 @@ diff -ruN a/rtl/kbuf_reader.sv b/rtl/kbuf_reader.sv
 +  // The port's restart key may be read while the port writes it, word by
 +  // word once the synchronised count shows the word written. The count seen
 +  // while the port is in reset is where the key starts. The last word is
-+  // read only once the commit shows too.
++  // read only once the commit shows too. An early fetch that has seen its
++  // commit keeps its start through a port reset, since all its words are
++  // written; the count seen during that reset becomes the start once the
++  // fetch ends.
 +  logic [3:0] count_now;       // synchronised count, binary
 +  logic [3:0] count_start;     // count at the restart key's first word
++  logic [3:0] count_reset;     // count seen while the port was last in reset
++  logic       start_owed;      // a reset came while the start was kept
++  logic       start_kept;      // an early fetch that has seen its commit runs
 +  logic [3:0] count_last;      // count_now one cycle ago
 +  logic [3:0] written;         // words of the restart key seen written
 +  logic [2:0] next_word;       // its next word to read
@@ -298,6 +371,7 @@ diff -ruN a/rtl/kbuf_reader.sv b/rtl/kbuf_reader.sv
 +  assign written = count_now - count_start;
 +  assign moved = count_now != count_last;
 +  assign committed = wr_ptr_sync != rd_ptr_gray;
++  assign start_kept = early_q && committed;
 +
 +  assign key_early = port_up && armed && fetch_gray_q == mark_gray && !untaken && ready_q
 +                     && wr_ptr_sync == mark_gray && written != 4'd0 && !given_up;
@@ -314,6 +388,8 @@ diff -ruN a/rtl/kbuf_reader.sv b/rtl/kbuf_reader.sv
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      count_start <= 4'd0;
++      count_reset <= 4'd0;
++      start_owed <= 1'b0;
 +      count_last <= 4'd0;
 +      commit_seen <= 1'b0;
 +      stall <= 2'd0;
@@ -324,7 +400,16 @@ diff -ruN a/rtl/kbuf_reader.sv b/rtl/kbuf_reader.sv
 +      count_last <= count_now;
 +      commit_seen <= early_q && committed;
 +      if (!port_up) begin
++        count_reset <= count_now;
++      end
++      if (start_kept) begin
++        start_owed <= start_owed || !port_up;
++      end else if (!port_up) begin
 +        count_start <= count_now;
++        start_owed <= 1'b0;
++      end else if (start_owed) begin
++        count_start <= count_reset;
++        start_owed <= 1'b0;
 +      end
 +
 +      if (moved) begin
@@ -409,7 +494,7 @@ diff -ruN a/rtl/kbuf_reader.sv b/rtl/kbuf_reader.sv
      end else if (kbuf_men) begin
        kbuf_addr[2:0] <= kbuf_addr[2:0] + 3'd1;
      end
-@@ -190,6 +311,15 @@
+@@ -190,6 +346,21 @@
    a_drop_release : assert property (@(posedge clk) disable iff (!rst_n)
      !(drop && release_slot));
  
@@ -419,15 +504,21 @@ diff -ruN a/rtl/kbuf_reader.sv b/rtl/kbuf_reader.sv
 +  a_early_drop : assert property (@(posedge clk) disable iff (!rst_n)
 +    !(drop && (early_q || fetch_early)));
 +
++  a_start_fresh : assert property (@(posedge clk) disable iff (!rst_n)
++    fetch_early |-> !start_owed && !start_kept);
++
 +  a_early_written : assert property (@(posedge clk) disable iff (!rst_n)
 +    early_issue |-> written <= 4'd8);
++
++  a_free_behind : assert property (@(posedge clk) disable iff (!rst_n)
++    dsc_shown |-> rd_ptr_gray_free != rd_ptr_gray);
 +
    a_mark_single : assert property (@(posedge clk) disable iff (!rst_n)
      mark_commit |-> wr_ptr_sync == gray_increment(mark_gray));
  
 diff -ruN a/rtl/key_fetch.sv b/rtl/key_fetch.sv
---- a/rtl/key_fetch.sv	2026-12-27 09:56:03.382481318 +0000
-+++ b/rtl/key_fetch.sv	2026-12-27 12:55:03.626098887 +0000
+--- a/rtl/key_fetch.sv	2026-12-27 22:41:37.481773412 +0000
++++ b/rtl/key_fetch.sv	2026-12-27 22:41:37.485372125 +0000
 @@ -7,13 +7,20 @@
    input  logic             scan_en,
    input  logic [3:0]       port_rst_n,
@@ -871,8 +962,8 @@ diff -ruN a/rtl/key_fetch.sv b/rtl/key_fetch.sv
    a_owed : assert property (@(posedge clk) disable iff (!rst_n)
      owed != 2'd3);
 diff -ruN a/rtl/rx_front.sv b/rtl/rx_front.sv
---- a/rtl/rx_front.sv	2026-12-27 09:56:03.382385789 +0000
-+++ b/rtl/rx_front.sv	2026-12-27 12:55:03.625116567 +0000
+--- a/rtl/rx_front.sv	2026-12-27 22:41:37.481729390 +0000
++++ b/rtl/rx_front.sv	2026-12-27 22:41:37.485522656 +0000
 @@ -15,6 +15,7 @@
    output logic [7:0]  kbuf_addr,
    output logic [31:0] kbuf_din,
@@ -881,7 +972,71 @@ diff -ruN a/rtl/rx_front.sv b/rtl/rx_front.sv
    input  logic [5:0]  rd_ptr_gray
  );
  
-@@ -498,4 +499,22 @@
+@@ -113,9 +114,13 @@
+   logic [3:0] commit_step_q;
+   logic [5:0] frame_count_q;
+   logic [4:0] slot_q;
++  logic       refused_now_q;
++  logic       refused_hold_q;
++  logic [5:0] refused_num_q;
+ 
+   logic byte_sof;
+   logic buffer_full;
++  logic shadowed;
+   logic admit;
+   logic frame_byte;
+   logic capture;
+@@ -127,7 +132,12 @@
+ 
+   // Full when the pointers differ by exactly 32, compared in Gray code
+   assign buffer_full = (wr_ptr_gray == {~rd_ptr_sync[5:4], rd_ptr_sync[3:0]});
+-  assign admit = ~buffer_full & (guard_q == 4'd0);
++  // A frame that takes the number of the port's latest frame refused for a
++  // full buffer is refused too, until an admitted frame commits. The engine
++  // can then never hold two frames with one number of which it can't tell
++  // whether the older one was admitted.
++  assign shadowed = refused_hold_q & (frame_count_q == refused_num_q);
++  assign admit = ~buffer_full & ~shadowed & (guard_q == 4'd0);
+ 
+   assign frame_byte = in2_valid & (in2_sof | in_frame_q);
+   assign capture = in2_valid & (in2_sof ? admit : (in_frame_q & admitted_q));
+@@ -142,11 +152,13 @@
+       guard_q <= 4'd0;
+       commit_step_q <= 4'd0;
+       frame_count_q <= 6'd0;
++      refused_now_q <= 1'b0;
+     end else begin
+       if (byte_sof) begin
+         frame_count_q <= frame_count_q + 6'd1;
+         admitted_q <= admit;
+       end
++      refused_now_q <= byte_sof & (guard_q == 4'd0) & ~admit;
+ 
+       if (frame_end) begin
+         in_frame_q <= 1'b0;
+@@ -172,6 +184,21 @@
+     end
+   end
+ 
++  // Only a core reset clears the refused number, since keys of the port
++  // from before a port reset still wait. It is taken in the cycle after the
++  // refused start byte from the frame state, which the port reset holds.
++  always_ff @(posedge rx_clk or negedge core_sync_rst_n) begin
++    if (!core_sync_rst_n) begin
++      refused_hold_q <= 1'b0;
++      refused_num_q <= 6'd0;
++    end else if (refused_now_q) begin
++      refused_hold_q <= 1'b1;
++      refused_num_q <= frame_count_q - 6'd1;
++    end else if (commit_now) begin
++      refused_hold_q <= 1'b0;
++    end
++  end
++
+   logic [4:0] wr_slot;
+ 
+   assign wr_slot = 5'(gray_to_binary(wr_ptr_gray));
+@@ -498,4 +525,22 @@
      end
    end
  
