@@ -49,8 +49,8 @@ load_ff = 10
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_kbuf_reader*.rd_ptr_gray", "u_rx_front*.wr_ptr_gray"]
-reason = "Gray pointers of the key buffers, each bit into a two-flop synchroniser"
+from = ["u_kbuf_reader*.rd_ptr_gray_free", "u_rx_front*.wr_ptr_gray"]
+reason = "Gray pointers of the key buffers (the write pointer, and the free pointer that moves as the port's descriptors are offered), each bit into a two-flop synchroniser"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -69,7 +69,7 @@ scheme = "reset"
 modes = ["func"]
 from = ["rx_rst_n*"]
 to = ["u_key_fetch.g_port[*].u_rst_sync.stage1_q"]
-reason = "port reset pin into the core's level synchroniser, which only marks the port's first key after the reset for the restart priority"
+reason = "port reset pin into the core's level synchroniser (port_up): while it is low the port's reader takes the synchronised word count as the start of the port's next restart key, its fall ends an early fetch that has not seen its commit, and its rise marks the port's first key after the reset for the restart priority"
 
 [[crossing]]
 scheme = "reset"
