@@ -208,9 +208,9 @@ are ignored.
 - A ``rxN_sof`` byte inside a frame cuts the earlier frame off and starts a
   new one. The earlier frame gets no descriptor.
 - A frame whose ``rxN_eof`` byte has ``rxN_err`` set gets no descriptor.
-- A ``rxN_sof`` byte in the eleven cycles after a ``rxN_eof`` byte starts a
-  refused frame. A 1 Gb/s MAC always leaves at least 20 byte times
-  (interframe gap, preamble and delimiter) between frames.
+- A ``rxN_sof`` byte in the eleven cycles after the ``rxN_eof`` byte of a
+  frame starts a refused frame. A 1 Gb/s MAC always leaves at least 20 byte
+  times (interframe gap, preamble and delimiter) between frames.
 - An admitted frame that ends good is *committed* on the 11th rising edge of
   ``rx_clkN`` after the edge that samples its ``rxN_eof`` byte at the pins.
   A committed frame always gets exactly one descriptor. A port reset before
@@ -492,7 +492,7 @@ resets counter increments. A ``RESET_TICKS`` of 0 disables the reset. Ageing
 follows real time: frames that wait long in the key buffers can see their
 stream reset before they arrive, as the standard's timer would.
 
-A sweep ends within 2,048 cycles whatever the load. A tick that comes while
+A sweep ends within 2,048 cycles of its start whatever the load. A tick that comes while
 a sweep is still running is counted and starts the next sweep at once, so no
 tick is lost while ``TICK_PERIOD`` is at least 2,048.
 
@@ -578,10 +578,10 @@ is the header with the status in bits 7:0.
 
 A request with a status other than 0 changes nothing, and its response has
 no data words. When several faults meet, the status is 0x02 for a request of
-over 16 words, else 0x01, else 0x02, else 0x03. READ_REG of a register not
+over 16 words, the header included, else 0x01, else 0x02, else 0x03. READ_REG of a register not
 listed gives status 0x03. Words are taken up to ``cfg_in_last`` whatever the header says.
-A request of over 16 words is answered with status 0x02 once its last word
-arrives.
+A request of over 16 words, the header included, is answered with status
+0x02 once its last word arrives.
 
 .. list-table:: global registers
    :header-rows: 1
@@ -606,7 +606,7 @@ arrives.
      - 23:0
      - 140,000
      - core cycles per tick (1 ms at 140 MHz; write 160,000 for 1 ms at
-       160 MHz); values under 2,048 act as 2,048
+       160 MHz); values under 2,048 read as written and act as 2,048
    * - 3
      - TAKE_NO_SEQUENCE
      - 0
@@ -639,7 +639,7 @@ Requests that meet
 - A frame committed after a request's last word is decided after the
   request has taken effect. It sees the new mask, ``HISTORY_LENGTH`` and
   ``TAKE_NO_SEQUENCE`` and the written state, and a READ_STREAM does not
-  include it.
+  include it. INSTALL and REMOVE follow their own steps, given below.
 - Configuration never waits for ``dsc_ready``. A key enters identification
   only once a descriptor queue entry is reserved for it, so every lookup
   already started can finish with the descriptor port stalled. The queue
@@ -680,6 +680,9 @@ Requests that meet
   pass of the sweep starts, so a pass in progress finishes with the old
   value. ``TICK_PERIOD`` acts on the running tick count at once, so a period
   at or below the cycles already counted gives a tick in the next cycle.
+  The write acts in one cycle between the request's last word and its
+  response header, which cycle is free, so a tick that falls due while the
+  request is under way comes under the old or the new period.
 - The sweep skips a handle while its valid or recover bit is clear. A sweep
   slot granted before an INSTALL clears the flags acts before the INSTALL
   writes the state.
@@ -763,7 +766,8 @@ The latency of a frame runs from its commit edge to the ``core_clk`` edge at
 which its descriptor first shows on ``dsc_valid``. It is at most 40 core
 cycles when the frame is *without contention*: ``dsc_ready`` has been 1 since
 the commit, at most one key of another port is fetched or identified ahead
-of it, no earlier key of its own port still waits, and no restart key of
+of it (at the ports: at most one descriptor of another port shows between
+its commit and its own), no earlier key of its own port still waits, and no restart key of
 another port is decided ahead of it after its commit. A table write between two lookups delays a key by one cycle at most.
 
 Restart keys
@@ -857,14 +861,15 @@ whose first frames commit closer together than that exceed it. This is a
 limit of the decision interval of 2P = 8 cycles and is listed as open.
 
 A restart fetch that drops a running fetch can leave ``ident`` idle for up
-to 9 cycles once, so a run of keys at the full rate loses at most one
-decision slot for each restart. Keys that restart keys overtake are decided
+to 9 cycles once, so for a restarted port with no keys from before its
+reset a run of keys at the full rate loses at most one decision slot for
+each restart. Keys that restart keys overtake are decided
 next, in the order of their fetch, one every 8 cycles. A key that is the only one overtaken and has no
 other contention shows on ``dsc_valid`` 8 cycles after the last restart key,
 or 10 when a table write comes between them, because a slot starts on an
 even cycle. Its latency grows by up to 17 cycles for each overtaking restart
-key. The decision rate and the order of each port's descriptors are not
-changed.
+key. For a restarted port with no keys from before its reset, the decision
+rate and the order of each port's descriptors are not changed.
 
 Resets
 ------
@@ -1002,10 +1007,11 @@ These are the only cycle counts that change. Both are 8 cycles per stream.
    * - count
      - 256-stream part
      - derivative
-   * - a sweep ends within, whatever the load
+   * - a sweep ends within, of its start, whatever the load
      - 2,048 cycles
      - 4,096 cycles
-   * - ``TICK_PERIOD`` floor (smaller values act as the floor)
+   * - ``TICK_PERIOD`` floor (smaller values read as written and act as
+       the floor)
      - 2,048 cycles
      - 4,096 cycles
 
