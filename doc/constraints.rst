@@ -167,7 +167,9 @@ Crossings
    * - ``u_rx_frontN`` registers ``wr_ptr_gray``
      - ``u_kbuf_readerN`` ``g_wr_sync`` first stages (``stage1_q``)
      - 7.143
-   * - ``u_kbuf_readerN`` registers ``rd_ptr_gray``
+   * - ``u_kbuf_readerN`` registers ``rd_ptr_gray`` (releases 1.0 to 1.6)
+       or ``rd_ptr_gray_free`` (releases 1.7 to 1.9, matched by the same
+       query)
      - ``u_rx_frontN`` ``g_rd_sync`` first stages (``stage1_q``)
      - 7.143
    * - ``u_rx_frontN`` registers ``wr_count_gray`` (derivative release
@@ -195,6 +197,9 @@ untimed.
 - In shift the synchronisers are bypassed and the reset pins reach every
   register directly. The tester holds them while the chains shift, and the
   same bound applies.
+- The clocks stay unrelated in shift, so the pointer and word count bounds
+  there are the functional core period of the grade, not the 40 ns shift
+  period.
 
 The pointer bounds name the launching registers and the first stages by
 queries on their instance names. The layout flow must therefore keep the

@@ -484,7 +484,11 @@ and is fetched and decided while the port is held. No core register is
 reset. The core only marks the port, so that its next key after the release
 is fetched first. The other ports, configuration and the descriptor port go
 on as before. The forwarding engine must restart its count of port N's start
-bytes on the same reset, because ``dsc_frame`` restarts at 0.
+bytes on the same reset, because ``dsc_frame`` restarts at 0. In releases 1.7
+to 1.9 it matches descriptors to frames as the interface document's Frame
+matching gives it: the port's frames from before the reset stay on its list
+until their own descriptors or later ones settle them, and the port's latest
+refused number holds through the reset.
 
 A core reset is a reset of the whole block. Each port domain is reset
 through its own two synchronisers, and the pointers on both sides of each
@@ -535,11 +539,14 @@ Crossings
      - ``set_max_delay 7.143 -ignore_clock_latency -from $writer -to
        $write_sync`` and ``set_false_path -hold -from $writer -to
        $write_sync`` (pointer crossings)
-   * - ``u_kbuf_readerN.rd_ptr_gray[b]$_DFFE_PP0P_``, b = 0 to 5, on
-       ``core_clk``
+   * - ``u_kbuf_readerN.rd_ptr_gray[b]$_DFFE_PP0P_`` (releases 1.0 to
+       1.6) or ``u_kbuf_readerN.rd_ptr_gray_free[b]$_DFFE_PP0P_``
+       (releases 1.7 to 1.9), b = 0 to 5, on ``core_clk``
      - ``u_rx_frontN.g_rd_sync[b].u_sync.stage1_q$_DFF_PP0_``, then
        ``.q$_DFF_PP0_``, on ``rx_clkN``
-     - 6-bit Gray pointer, one two-flop synchroniser per bit
+     - 6-bit Gray pointer, one two-flop synchroniser per bit. The free
+       pointer moves one cycle after a descriptor of the port is first
+       offered, and the port admits against it
      - ``set_max_delay 7.143 -ignore_clock_latency -from $reader -to
        $read_sync`` and ``set_false_path -hold -from $reader -to
        $read_sync`` (pointer crossings)
@@ -548,7 +555,8 @@ Crossings
        ``u_kbuf_readerN.word_data``
      - data held by the pointers. A slot is read only after its commit
        has passed the write pointer synchroniser, and written again only
-       after the read pointer has passed back, so the two ports never meet
+       after the read pointer (the free pointer, which never passes it, in
+       releases 1.7 to 1.9) has passed back, so the two ports never meet
        on one address. In the derivative's release 1.7 a restart key's
        words are also read before its commit, each only once the word count
        has passed its synchroniser, at least 21 ns after the word's write
@@ -560,7 +568,8 @@ Crossings
        ``.q$_DFF_PP0_``, on ``core_clk``
      - 4-bit Gray word count, one two-flop synchroniser per bit
      - ``set_max_delay 7.143 -ignore_clock_latency`` and ``set_false_path
-       -hold`` from the count to the first stages, in both modes
+       -hold`` from the count to the first stages, in both modes, with the
+       functional period in shift as for the pointers
        (``constraints/count_crossing.sdc``)
    * - ``core_rst_n`` pin
      - ``RESET_B`` of ``u_core_rst.u_sync.stage1_q$_DFF_PN0_`` and

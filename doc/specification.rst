@@ -26,12 +26,16 @@ Data path
      - function
    * - ``rx_front`` (x4)
      - ``rx_clkN``
-     - parses the frame, admits it at ``rxN_sof`` if a slot is free, writes
-       the 256-bit record as eight words and commits it
+     - parses the frame, admits it at ``rxN_sof`` if a slot is free (in
+       releases 1.7 to 1.9, if fewer than 32 of the port's frames wait for
+       their descriptors and its number is not that of the port's latest
+       refused frame), writes the 256-bit record as eight words and commits
+       it
    * - ``kbuf_reader`` (x4)
      - ``core_clk``
      - synchronises the write pointer, reads a slot's eight words, returns
-       the read pointer
+       the read pointer (in releases 1.7 to 1.9 the free pointer, which
+       moves as the port's descriptors are offered)
    * - ``key_fetch``
      - ``core_clk``
      - round robin over the ports, restart priority, key assembly

@@ -191,7 +191,15 @@ One per port (``u_rx_front0`` to ``u_rx_front3``), all in ``rx_clkN``.
 - Slot s holds word w of the record at address ``{s, w}``; word w is record
   bits ``32w+31:32w``.
 - Pointers are 6 bits (5-bit slot and a wrap bit), Gray coded on the wire.
-  A frame is admitted at ``rx_sof`` when ``wr_ptr - rd_ptr_sync < 32``.
+  A frame is admitted at ``rx_sof`` when ``wr_ptr - rd_ptr_sync < 32``. In
+  releases 1.7 to 1.9 the synchronised pointer is the reader's free
+  pointer, and a frame whose number equals ``refused_num_q`` while
+  ``refused_hold_q`` is set is refused too.
+- ``refused_now_q`` marks, one cycle after the start byte, a frame refused
+  by the full or number rule. ``refused_num_q`` then takes its number
+  (``frame_count_q - 1``) and ``refused_hold_q`` sets, until the next commit
+  clears it. Both are reset by the core reset alone, since the port's keys
+  from before a port reset still wait (releases 1.7 to 1.9).
 - The commit (the write pointer's increment) is at the 11th edge after the
   edge that samples ``rx_eof`` at the pins, exactly.
 
@@ -235,6 +243,12 @@ One per port (``u_kbuf_reader0`` to ``u_kbuf_reader3``).
 - ``drop`` sets the fetch pointer back to the read pointer after this
   cycle's release and stops a fetch under way, so the keys not yet taken are
   fetched again in order. It never comes with ``fetch``.
+- In releases 1.7 to 1.9 ``rd_ptr_gray_free`` (a further output register)
+  increments at the edge after ``dsc_shown``, which the top level sets for
+  one cycle after a descriptor of the port is first offered on
+  ``dsc_valid`` (``dsc_shown_q``, from ``dsc_valid`` and the registered
+  ``dsc_valid & ~dsc_ready``). It goes to the port in place of
+  ``rd_ptr_gray`` and never passes it (assertion ``a_free_behind``).
 
 Core: ``key_fetch``
 -------------------
