@@ -167,8 +167,21 @@ set eco_gate_sibling_masters {clknet_leaf_10_core_clk sg13g2_buf_4}
 # is placed beside it and takes a leaf near it: the ports' word counts came
 # up to 0.02 ns after their clock's latest register on new leaves of their
 # own, and up to 0.09 ns after it on their twins' leaves while placed where
-# the placer spread them.
-set eco_flop_twins {{wr_count_gray} {wr_ptr_gray} {g_count_sync} {g_wr_sync}}
+# the placer spread them. Each twin is the register that the new flop works
+# with. Without twins, the eight refused number flops of each port took the
+# port's leaves near its front end first, and rx_clk1 had no leaf left
+# for its word count.
+set eco_flop_twins {
+  {wr_count_gray} {wr_ptr_gray}
+  {g_count_sync} {g_wr_sync}
+  {rd_ptr_gray_free} {rd_ptr_gray}
+  {count_reset} {count_start}
+  {start_owed} {given_up}
+  {refused_num_q} {frame_count_q}
+  {refused_hold_q} {frame_count_q[0]}
+  {refused_now_q} {kbuf_wen}
+  {^dsc_(shown_q\[[0-9]\]|held_q)\$_DFF_PP0_$} {u_dsc_queue.dsc_valid$_DFFE_PP0P_}
+}
 # Such a flop starts at its twin's place and joins, of the usable leaves
 # with room within this reach, the one whose sinks arrive first with the
 # wire counted: on their twins' own leaves a port's count flops came up to
