@@ -170,7 +170,9 @@ set eco_gate_sibling_masters {clknet_leaf_10_core_clk sg13g2_buf_4}
 # the placer spread them. Each twin is the register that the new flop works
 # with. Without twins, the eight refused number flops of each port took the
 # port's leaves near its front end first, and rx_clk1 had no leaf left
-# for its word count.
+# for its word count. Beside kbuf_wen, port 3's refused_now_q took a new
+# leaf and came 0.146 ns after its clock's latest register at the slow
+# corner; beside frame_count_q[0], 0.025 ns.
 set eco_flop_twins {
   {wr_count_gray} {wr_ptr_gray}
   {g_count_sync} {g_wr_sync}
@@ -179,7 +181,7 @@ set eco_flop_twins {
   {start_owed} {given_up}
   {refused_num_q} {frame_count_q}
   {refused_hold_q} {frame_count_q[0]}
-  {refused_now_q} {kbuf_wen}
+  {refused_now_q} {frame_count_q[0]}
   {^dsc_(shown_q\[[0-9]\]|held_q)\$_DFF_PP0_$} {u_dsc_queue.dsc_valid$_DFFE_PP0P_}
 }
 # Such a flop starts at its twin's place and joins, of the usable leaves
