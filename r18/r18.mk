@@ -120,10 +120,10 @@ r18_signoff_own:
 	test $$fail -eq 0
 
 # SIGN-OFF
-# The frozen table holds ports, pins and outline to release 1.4's final
+# The frozen table holds ports, pins and outline to release 1.5's final
 # layout, which is built first.
 r18_layout_all: $(R18_SYN)
-	$(MAKE) --no-print-directory eco3_final
+	$(MAKE) --no-print-directory g160_final
 	$(MAKE) --no-print-directory r18_final r18_gds r18_views r18_place_pictures r18_route_pictures r18_cell_classes \
 	  r18_scan_hold r18_wire_length r18_spare_pictures r18_spare_list r18_equivalence r18_equivalence_fault
 	$(MAKE) --no-print-directory r18_classes R18_CLASS_STAGE=8_final
@@ -265,10 +265,10 @@ r19_signoff_own:
 	test $$fail -eq 0
 
 # SIGN-OFF
-# The frozen table holds ports, pins and outline to release 1.4's final
+# The frozen table holds ports, pins and outline to release 1.5's final
 # layout, which is built first.
 r19_layout_all: $(R19_SYN)
-	$(MAKE) --no-print-directory eco3_final
+	$(MAKE) --no-print-directory g160_final
 	$(MAKE) --no-print-directory r19_final r19_gds r19_views r19_place_pictures r19_route_pictures r19_cell_classes \
 	  r19_scan_hold r19_wire_length r19_spare_pictures r19_spare_list r19_equivalence r19_equivalence_fault
 	$(MAKE) --no-print-directory r19_classes R19_CLASS_STAGE=8_final

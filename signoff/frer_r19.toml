@@ -84,9 +84,11 @@ reason = "scan flops and chains are added by the layout flow after the floorplan
 # FROZEN
 # Release 1.9 lays release 1.4's function with the frame admission mend out
 # afresh, and drops into the chip's floorplan in place of releases 1.4 and
-# 1.5: the block's boundary is held to release 1.4's final layout.
+# 1.5: the block's boundary is held to release 1.5's final layout, whose
+# own frozen check holds it to release 1.4's, so that no metal ECO of the
+# earlier releases is built for it.
 [frozen]
-start = "build/eco3/pnr/final.def"
+start = "build/g160/pnr/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "release 1.9 lays release 1.4's function, with the port admission and refused number of its RTL patch, out afresh at 160 MHz, so cells, placement and clock tree are new; only the block's boundary is held, so that it fits the chip's floorplan in place of releases 1.4 and 1.5"
 
