@@ -448,13 +448,15 @@ otherwise.
   cycles on the given-up keys must go first, the first within 30 and the
   second within 40 (``FIGURE early_elder_first_worst_cycles`` and
   ``early_elder_second_worst_cycles``, 30 and 38 at seed 1). The run fails
-  unless the early key goes first in one case and last in another.
+  unless the early key goes first in one case and last in another. A
+  fourth part resets a port after a commit that its early fetch has seen
+  (Frame admission and matching, below).
 - ``early_clocks`` runs the stop cases, the resumes, the bursts and the
   given-up keys ahead of an early key with every port clock at 7.9992 ns,
   then at 8.0008 ns.
 
 Each addition fails once with a planted fault (``make
-s512_eco_bench_faults``, nine targets in ``s512/eco/bench.mk``). With the
+s512_eco_bench_faults``, ten targets in ``s512/eco/bench.mk``). With the
 early key offered without waiting for older main restart keys
 (``s512_eco_fault_early_passes_elder``), ``early_restart`` fails on the
 order at lags 3 to 6: the first given-up key takes 34 to 37 cycles and the
@@ -482,12 +484,290 @@ and the unit benches pass with their seven faults.
 at seeds 1 to 40 and tabulate the workload's restart latency maximum and
 every collision and early fetch figure against its bound.
 
+Frame admission and matching
+----------------------------
+
+Releases 1.7, 1.8 and 1.9 admit a frame only while fewer than 32 of the
+port's frames wait for their descriptors to be offered, and they refuse a
+frame that takes the number of the port's latest refused frame until an
+admitted frame of the port commits (interface document, Receive stream).
+Release 1.8's bench is release 1.4's locked bench with ``r18/tb.patch`` on
+top, on release 1.4's RTL with ``r18/rtl.patch`` (``make r18_sources``,
+``make r18_sim``). ``make r19_sim`` runs the same sources at 6.25 ns.
+Release 1.7 takes the same bench changes in ``s512/eco/tb_frame.patch``,
+applied after ``s512/eco/tb.patch``. The targets are in ``r18/bench.mk``.
+
+Engine model
+~~~~~~~~~~~~
+
+The scoreboard no longer gives a descriptor to the first committed frame
+of its number. It asks a model of the forwarding engine
+(``tests/frame/frame_engine.sv``), written from Frame matching in the
+interface document, which every run of the three releases goes through.
+
+- Each port's list holds the frames that end good. At every start byte the
+  model applies the full and number rules with a low and a high count of
+  waiting frames. An offer dates from the start of the core cycle in which
+  ``dsc_valid`` first shows the descriptor, and the 40 ns window is counted
+  back from the port edge that samples the start byte. A start byte is
+  judged only after the bench has sampled the next core edge, so that the
+  offers of every cycle that starts before it are known.
+- The number rule is kept as the set of numbers that may be held, with a
+  flag for none, so that a frame in doubt leaves every later frame of its
+  number in doubt until it is settled.
+- A descriptor numbered n takes the oldest listed frame numbered n that
+  the rules do not refuse for certain. Frames in doubt ahead of it are
+  settled as refused, a frame in doubt that it takes as admitted, and the
+  rules are applied again. Passing an admitted frame is a lost decision.
+  A descriptor with no such frame is spurious, and the message names the
+  rule that refused the latest listed frame of that number.
+- When the frame taken is in doubt and a later listed frame has its
+  number, the model assumes every listed frame up to the later one
+  refused. Unless the rules then admit one of those for certain or refuse
+  the later frame, two frames stand for the descriptor and the run fails.
+  A first version of the model that left out the first condition failed
+  ``frame_stall`` at seed 1 on 6 descriptors, each of them a case that the
+  rules exclude.
+- A frame refused for certain is dropped at its commit edge, so it no
+  longer counts as an undecided key of its port in the latency checks.
+  Frames in doubt hold ``drain`` up. Once ``dsc_ready`` has been high for
+  200 cycles with no descriptor offered, the first frame in doubt of each
+  port that committed before then is settled as refused. The interface
+  gives no such time, so we took one well over any key's latency bound.
+
+Every run prints a line ``frame matching:`` with the frames listed,
+admitted and refused for certain (by the number rule among them), the
+frames in doubt and how each was settled. The ``full`` run now expects
+exactly 32 admitted keys a port with the queue full, 128 in all, where the
+locked bench allowed 32 to 39 a port and expected 135 in all.
+
+Runs
+~~~~
+
+- ``frame_stall`` (releases 1.7 to 1.9) sends 64-byte frames at line rate
+  on port 0, each with an R-TAG of its own sequence number and no stream
+  installed, so that ``dsc_seq`` names the frame of every descriptor and
+  is checked against it. ``dsc_ready`` is low from before the first frame
+  for 110 frame times, then high, and later low for 40 frame times. In
+  each stall exactly 33 frames must be decided: the one whose descriptor
+  is on the port and 32 that wait. The random part runs all four ports at
+  line rate with 4% of frames in error and 3% cut for 200 us, with
+  ``dsc_ready`` low for 4 to 20 us, opened for single cycles 40 to 120
+  cycles apart, random, or high. In some spans the ports send in step and
+  ``dsc_ready`` opens for one cycle aimed 0 to 60 ns before their next
+  start bytes, about once a frame time, so that each buffer stays full and
+  offers land inside and outside the window. The run fails when no frame
+  was in doubt.
+- ``frame_reset`` (releases 1.7 to 1.9) fills port 1 with ``dsc_ready``
+  low, stops its clock within a frame, resets it while the clock stands and
+  releases it after six port cycles. Its next 30 frames take the numbers
+  of its waiting frames and are refused until ``dsc_ready`` rises halfway
+  through them. The 33 frames from before the reset must be decided first,
+  each on its own frame. Port 3 repeats this with 40 and 12 frames. Then
+  each port in turn refuses frames 33 to 64, so that its latest refused
+  number is 0, has three descriptors offered, and is reset. Its first frame
+  after the reset, numbered 0 again, must be refused by the number rule,
+  and the next two must be decided.
+- ``early_reset_commit`` (release 1.7, the fourth part of
+  ``early_restart``) resets and releases two ports a and b together. Port
+  a's first frame starts at once, its clock stops 4 to 10 edges after the
+  edge that samples its end byte, inside the writes of its key, and the
+  port is reset while the clock stands. Port b's first frame starts 0 to 7
+  port cycles later, its clock stops after its commit edge and the port is
+  reset 8.4 ns after it (56 cases, ``dsc_ready`` 1, no other traffic). The
+  bench judges from the interface's cycle rules when b's early fetch can
+  start: once a's has given up, on a reset seen two or three cycles after
+  it or a count standing three to five cycles, and the early word
+  registers are free one or two cycles later. An early fetch reads one
+  word a cycle and word 7 in the cycle after the commit is seen, so a key
+  whose fetch starts six cycles or more before its commit is seen must
+  show within 23, and one that starts later but before the commit is seen
+  within 23 plus the cycles it starts late. A key that may not be fetched
+  early must show within 30. The latency is the bench's own, from the
+  commit edge to the core edge at which the descriptor first shows.
+
+Release 1.7's sign-off takes at most twelve runs, and its design check
+failed with the two frame runs added to ``s512/eco/design.json`` ("15 runs
+(at most 12)"). The frame runs are therefore added to the design file of
+``make s512_eco_sim`` with the key buffer monitor, and sign-off's twelve
+runs match their descriptors through the engine model as the others do.
+
+.. list-table:: figures at seed 1
+   :header-rows: 1
+
+   * - figure
+     - release 1.8
+     - release 1.9
+     - release 1.7
+   * - ``frame_stall_admitted`` (110 frames), ``frame_stall_short_admitted`` (40)
+     - 33, 33
+     - 33, 33
+     - 33, 33
+   * - ``frame_stall``: listed, admitted, refused for certain
+     - 1,450, 745, 692
+     - 1,612, 728, 869
+     - 1,450, 745, 692
+   * - ``frame_stall``: in doubt, settled by a descriptor as admitted and
+       as refused, by the rules after an earlier settlement, after 200
+       quiet cycles
+     - 691: 71, 13, 607, 0
+     - 650: 69, 15, 566, 0
+     - 691: 71, 13, 607, 0
+   * - ``frame_reset``: listed, admitted, refused (by the number rule)
+     - 394, 227, 167 (4)
+     - 394, 227, 167 (4)
+     - 394, 227, 167 (4)
+   * - ``frame_reset``: decided before and after each reset
+     - 33 and 15, 33 and 6
+     - 33 and 15, 33 and 6
+     - 33 and 15, 33 and 6
+   * - ``frame_same_number_checks``: descriptors that took a frame in
+       doubt with a later listed frame of its number
+     - 23
+     - 16
+     - 23
+   * - ``frame_ambiguous``
+     - 0
+     - 0
+     - 0
+   * - ``early_reset_commit_worst_cycles`` (early from the first word,
+       started late, may not be early)
+     -
+     -
+     - 30 (22 in 16 cases, 26 in 30, 30 in 10)
+
+Release 1.8's nine runs also passed at seeds 2 to 12 (108 of 108 with seed
+1). Over those seeds ``frame_stall`` had 375 to 1,069 frames in doubt, 32 to
+98 of them settled as admitted by a descriptor, 1 to 65 descriptors took a
+frame in doubt with a later listed frame of its number, and none was
+ambiguous. No frame was settled after the 200 quiet cycles. On release 1.7,
+``early_restart``, the two frame runs, ``full`` and ``workload`` passed at
+seeds 1 to 12 (60 of 60), with b's key at 22 at most when fetched early
+from its first word, 26 when its early fetch started late, and 28 or 30
+otherwise.
+
+.. list-table:: targets at seed 1
+   :header-rows: 1
+
+   * - target
+     - result
+     - wall time (s)
+   * - ``make r18_sim``
+     - 9 of 9 runs pass
+     - 155
+   * - ``make r19_sim``
+     - 9 of 9 runs pass
+     - 149
+   * - ``make s512_eco_sim``
+     - 14 of 14 runs pass, each with the key buffer monitor's figures
+     - 271
+   * - ``make r18_frame_before``
+     - both frame runs fail on release 1.4 with the required message
+     - 4
+   * - ``make r18_bench_faults``
+     - 3 of 3 faults fail their runs
+     - 7
+   * - ``make s512_eco_bench_faults``
+     - 10 of 10 faults fail their runs
+     - 37
+   * - sign-off of ``frer_s512_eco``, design and bench only
+     - pass, 14 of 14 design items and 19 of 19 bench items on the twelve
+       runs
+     - 215
+
+Before the mend
+~~~~~~~~~~~~~~~
+
+``make r18_frame_before`` applies ``r18/tb.patch`` to release 1.4's sources,
+which count a slot as free once ``ident`` takes its key and have no number
+rule, and requires each frame run to fail on a descriptor of a frame that
+the rules refuse. Both fail when ``dsc_ready`` rises, at the 34th frame of
+the stall:
+
+  spurious descriptor port 0 frame 33 ... seq 0121: no frame numbered 33 is
+  listed as admitted or in doubt; the latest to leave the list: refused for
+  certain (full)
+
+On the same sources ``workload`` and ``full`` fail the same way, and
+``resets``, ``headers``, ``recovery``, ``config`` and ``collision`` pass.
+``early_reset_commit`` was run on the derivative's RTL before the mend
+(``s512/eco/rtl.patch`` of commit f940211) in the event simulator. It
+failed with 69 errors: b's key took 34 cycles in 23 of the 56 cases, where
+26 to 30 is allowed, and 22 cycles where the early fetch had read every
+word before the core saw the reset. The planted fault
+``s512_eco_fault_start_reload`` restores that reader (the count seen during
+a reset taken as the start also while an early fetch that has seen its
+commit runs) and gives the same 69 errors.
+
+.. list-table:: planted faults, each must fail its run in the event simulator
+   :header-rows: 1
+   :widths: 26 18 14 22 20
+
+   * - fault
+     - target
+     - run
+     - message
+     - other runs of the release
+   * - the ports' synchronisers take the release pointer ``rd_ptr_gray``
+       in place of ``rd_ptr_gray_free``
+     - ``r18_fault_release_pointer``
+     - ``frame_stall``
+     - ``spurious descriptor`` ... ``refused for certain (full)``
+     - ``workload``, ``full`` and ``frame_reset`` fail, the rest pass
+   * - no number rule (``admit`` without ``~shadowed``)
+     - ``r18_fault_no_number_rule``
+     - ``frame_reset``
+     - ``spurious descriptor port 0 frame 0`` ... ``refused for certain
+       (number rule)``
+     - all pass
+   * - the refused number cleared by the port's reset
+     - ``r18_fault_number_reset``
+     - ``frame_reset``
+     - as above
+     - all pass
+   * - the count seen during a port reset reloads the start while an
+       early fetch that has seen its commit runs
+     - ``s512_eco_fault_start_reload``
+     - ``early_restart``
+     - ``commit reset`` ... ``whose early fetch started late and saw its
+       commit, was decided 34 cycles after its commit, over 26``
+     - all pass
+
 Known gaps
 ----------
 
 These are weaknesses of the tests as they stand, found by reasoning or by
 the mutant runs:
 
+- A frame in doubt whose descriptor is lost is not seen. Frame matching
+  settles a frame in doubt that a later descriptor passes as refused, so
+  the loss shows only where the rules then admit a later frame for
+  certain. Frames still in doubt once the descriptor port has been quiet
+  for 200 cycles are settled the same way, a time that the bench chose.
+- The low and high counts take frames in doubt one by one, so after one
+  frame in doubt every later frame of the port is in doubt until a
+  descriptor settles it. In ``frame_stall`` at seed 1, 607 of the 691
+  frames in doubt were of that kind.
+- The number rule is reached only by ``frame_reset``'s four cases, each
+  with a port reset between the refused frame and the frame of its
+  number. No run refuses a frame by the number rule without a reset
+  between them, and the random part of ``frame_stall`` refused none by it.
+- The 40 ns window is reached by the aimed openings of ``dsc_ready``,
+  which place offers 0 to 60 ns before start bytes. No run measures the
+  block's own delay from an offer to the port's admission.
+- Release 1.7's frame runs are outside sign-off's twelve runs, so sign-off
+  does not run them.
+- Only ``early_reset_commit`` sees a reader that takes the count seen
+  during a port reset as the start while an early fetch that has seen its
+  commit runs. The other thirteen runs of release 1.7 pass with it.
+- ``early_reset_commit`` judges its cases from the bench's reading of the
+  interface's cycle rules (a move seen in the second cycle, a port reset
+  seen in the second or third, a give-up after a count standing three to
+  five cycles, the early word registers free one or two cycles later).
+  Where these leave it open whether b's key is fetched early, the case is
+  held to 30 (10 of 56 at seed 1). The interface gives 23 for a key
+  fetched early and 30 for one fetched after its commit, and the bound of
+  23 plus the cycles of a late start is derived from its reading rules.
 - Release 1.7's order check accepts either order for an early key
   committed 1 or 2 cycles after a main restart key, as the synchronisers
   allow, so an early key that passes such a key is not caught at the pins.

@@ -77,6 +77,7 @@
     "files": [
       "model/frer_model_pkg.sv",
       "build/r18/src/tb/frer_stim_pkg.sv",
+      "tests/frame/frame_engine.sv",
       "build/r18/src/tb/frer_scoreboard.sv",
       "build/r18/src/tb/frer_tb.sv"
     ],
@@ -93,7 +94,9 @@
       "+test=headers",
       "+test=recovery",
       "+test=config",
-      "+test=collision"
+      "+test=collision",
+      "+test=frame_stall",
+      "+test=frame_reset"
     ]
   },
   "spec": "doc/interface.rst",

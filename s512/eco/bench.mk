@@ -3,12 +3,15 @@
 # and the key buffer monitor (tests/s512/kbuf_monitor.sv) that every run of
 # these targets carries. Sign-off's bench may not reach inside the design,
 # so the monitor is bound only here: S512_ECO_MONITORED is the design file
-# with it added, and every run's log must hold its figures.
+# with it added, and every run's log must hold its figures. The frame runs
+# of s512/eco/tb_frame.patch are added here too, since sign-off takes at
+# most twelve runs and design.json holds twelve.
 S512_ECO_MONITORED = $(BUILD)/s512_eco/monitored.json
 
-$(S512_ECO_MONITORED): s512/eco/design.json tests/s512/kbuf_monitor.sv
+$(S512_ECO_MONITORED): s512/eco/design.json tests/s512/kbuf_monitor.sv s512/eco/bench.mk
 	@mkdir -p $(@D)
-	jq '.bench.files += ["tests/s512/kbuf_monitor.sv"]' s512/eco/design.json > $@
+	jq '.bench.files += ["tests/s512/kbuf_monitor.sv"] | .bench.plusargs += ["+test=frame_stall", "+test=frame_reset"]' \
+	  s512/eco/design.json > $@
 
 S512_ECO_MONITOR_CHECK = for log in $(1); do grep -q '^FIGURE kbuf_reads_checked [1-9]' $$log \
   || { echo "$$log: no key buffer monitor figures" >&2; exit 1; }; done
@@ -42,7 +45,7 @@ define s512_eco_fault
 endef
 
 S512_ECO_FAULTS = running_held never_give_up no_rewind count_early restart_waits two_cycle_give_up count_edge \
-  given_up_kept early_passes_elder
+  given_up_kept early_passes_elder start_reload
 
 # Arguments of the macro hold commas
 comma := ,
@@ -92,6 +95,11 @@ s512_eco_fault_given_up_kept: s512_eco_sources
 s512_eco_fault_early_passes_elder: s512_eco_sources
 	$(call s512_eco_fault,early_passes_elder,rtl/key_fetch.sv,/sel_early <=/s/ \&\& early_elder_next == '0;/;/,early_restart,restart keys out of order\|with no older restart key ahead$(comma) was decided)
 
+# the count seen during a port reset becomes the restart key's start also
+# while an early fetch that has seen its commit runs, as before the mend
+s512_eco_fault_start_reload: s512_eco_sources
+	$(call s512_eco_fault,start_reload,rtl/kbuf_reader.sv,s/      if (start_kept) begin/      if (1'b0) begin/,early_restart,commit reset$(comma) .*whose early fetch started late and saw its commit$(comma) was decided [0-9]* cycles after its commit$(comma) over)
+
 # SEEDS 1 TO 40
 # Every run at seeds 1 to SIM_SEEDS in Verilator, S512_ECO_SEED_JOBS at a
 # time, then one row a seed: the workload's restart latency maximum, each
@@ -106,7 +114,7 @@ s512_eco_seed_runs: s512_eco_sources $(S512_ECO_MONITORED)
 	@$(MAKE) --no-print-directory $(S512_ECO_DIR)/sim/verilator/frer_tb DESIGN_JSON=$(S512_ECO_MONITORED) \
 	  SIM_DIR=$(S512_ECO_DIR)/sim SYN_MACROS="$(S512_MACROS)"
 	@rm -rf $(S512_ECO_SEED_DIR) && mkdir -p $(S512_ECO_SEED_DIR)
-	@jq -r '.bench.plusargs[]' $(S512_ECO_DESIGN) | while read -r args; do \
+	@jq -r '.bench.plusargs[]' $(S512_ECO_MONITORED) | while read -r args; do \
 	  for seed in $$(seq 1 $(SIM_SEEDS)); do echo "$$args $$seed"; done; done | \
 	  xargs -P $(S512_ECO_SEED_JOBS) -L 1 sh -c 'name=$$(echo $$0 | sed "s/^+test=//"); \
 	    $(S512_ECO_DIR)/sim/verilator/frer_tb $$0 +seed=$$1 +period_ns=7.143 > $(S512_ECO_SEED_DIR)/$$name.$$1.log 2>&1; \
@@ -117,9 +125,9 @@ s512_eco_seed_runs: s512_eco_sources $(S512_ECO_MONITORED)
 	@grep '^FAIL' $(S512_ECO_SEED_DIR)/summary.txt | sort -k2,2 -k3,3n || true
 	@! grep -q '^FAIL' $(S512_ECO_SEED_DIR)/summary.txt
 
-s512_eco_seed_table:
+s512_eco_seed_table: $(S512_ECO_MONITORED)
 	python3 tests/s512/eco_seed_table.py $(S512_ECO_SEED_DIR) --seeds $(SIM_SEEDS) --goals $(S512_ECO_GOALS) \
-	  --runs $$(jq -r '.bench.plusargs[]' $(S512_ECO_DESIGN) | sed 's/^+test=//' | paste -sd, -) \
+	  --runs $$(jq -r '.bench.plusargs[]' $(S512_ECO_MONITORED) | sed 's/^+test=//' | paste -sd, -) \
 	  > $(S512_ECO_SEED_DIR)/table.txt; status=$$?; cat $(S512_ECO_SEED_DIR)/table.txt; exit $$status
 
 # RESTART TRACE

@@ -78,6 +78,7 @@
     "files": [
       "build/s512_eco/src/model/frer_model_pkg.sv",
       "build/s512_eco/src/tb/frer_stim_pkg.sv",
+      "tests/frame/frame_engine.sv",
       "build/s512_eco/src/tb/frer_scoreboard.sv",
       "build/s512_eco/src/tb/frer_tb.sv"
     ],
