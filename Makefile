@@ -104,23 +104,24 @@ ci:
 	  echo "ci: $$pass passed, $$fail failed"; test $$fail -eq 0 && test $$pass -eq $(words $(CI_STEPS))
 
 # FULL SIGN-OFF
-# The three parts of the hand-off. Release 1.4 at 140 MHz: release 1.3's
-# layout, the metal-only ECO on it, its final, GDS and view stages
-# (eco3/eco3.mk). Release 1.5 at 160 MHz: the same RTL laid out afresh
-# (g160/g160.mk). Release 1.7 of the 512-stream derivative, the early fetch
-# as a functional ECO on release 1.6's layout (s512/eco/). Each then gets the
-# sign-off command, the worst paths and the own checks on its final layout,
-# side by side. Each own check runs beside a copy of its input with a
-# planted fault. SIGNOFF_FLAGS=--record renews the derivative's rows of
-# runs/signoff.csv.
+# The three parts of the hand-off. Release 1.8 at 140 MHz and release 1.9
+# at 160 MHz: release 1.4's RTL with the frame admission patch, laid out
+# afresh inside release 1.5's boundary (r18/r18.mk), whose final layout is
+# built first. Release 1.7 of the 512-stream derivative: the early fetch and
+# the frame admission as a functional ECO on release 1.6's layout
+# (s512/eco/). Each then gets the sign-off command, the worst paths and the
+# own checks on its final layout, side by side. Each own check runs beside a
+# copy of its input with a planted fault. SIGNOFF_FLAGS=--record renews the
+# derivative's rows of runs/signoff.csv.
 .PHONY: signoff signoff-r10 r10_layout r10_signoff_run path_excerpt eco_signoff eco_layout_all eco_signoff_run \
   signoff-all
-signoff: r13_layout_all
-	$(MAKE) --no-print-directory eco3_layout_all
-	$(MAKE) --no-print-directory g160_layout_all
+signoff:
+	$(MAKE) --no-print-directory g160_final
+	$(MAKE) --no-print-directory r18_layout_all
+	$(MAKE) --no-print-directory r19_layout_all
 	$(MAKE) --no-print-directory s512_layout_all
 	$(MAKE) --no-print-directory s512_eco_layout_all
-	@$(MAKE) --no-print-directory release-runs RELEASE_RUNS="s512_eco_signoff_run g160_signoff_run eco3_signoff_run"
+	@$(MAKE) --no-print-directory release-runs RELEASE_RUNS="s512_eco_signoff_run r19_signoff_run r18_signoff_run"
 
 # Release 1.0
 SIGNOFF_OWN = check_floorplan test_check_floorplan check_clocks test_check_clocks \
