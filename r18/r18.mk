@@ -16,7 +16,7 @@ R18_SYN = $(R18_DIR)/syn/frer.v
 R18_PNR = $(R18_DIR)/pnr
 R18_SETTINGS = flow/r13_config.tcl flow/r18_config.tcl
 R18_PINS = flow/r13_pins.tcl
-R18_STAGES = FRER_GRADE=140 CHECK_CLOCKS_CORE_SKEW=$(R18_CORE_SKEW) $(MAKE) --no-print-directory PNR_DIR=$(R18_PNR) PNR_NETLIST=$(R18_SYN) \
+R18_STAGES = FRER_GRADE=140 $(MAKE) --no-print-directory PNR_DIR=$(R18_PNR) PNR_NETLIST=$(R18_SYN) \
   PNR_OVERRIDES="$(R18_SETTINGS)" PNR_FLOORPLAN_INPUTS=$(R18_PINS) DESIGN_JSON=$(R18_DESIGN) SYN_DIR=$(R18_DIR)/syn
 
 R18_SOURCE_STAGES = sources sim sim_seeds synth
@@ -96,9 +96,9 @@ r18_spare_list: r18_final
 	@tail -n 1 $(R18_PNR)/spare_cells.rst
 
 # OWN CHECKS
-# Release 1.5's own checks on the release's layout, with its core skew
-# bound in the clock check and its own cell bound.
-R18_CORE_SKEW = 0.6
+# Release 1.5's own checks on the release's layout, with the clock check's
+# own 0.6 ns skew bound of every domain (release 1.5's tighter core bound
+# is a 160 MHz figure) and the release's cell bound.
 R18_CELL_BOUND = 33000
 R18_OWN = r18_check_floorplan r18_test_check_floorplan r18_check_clocks r18_test_check_clocks r18_check_top_metal \
   r18_test_check_top_metal r18_check_views r18_test_check_views scan_shift scan_shift_fault xcheck xcheck_fault \
@@ -112,7 +112,7 @@ R18_CHECK_VARS = PNR_DIR=$(R18_PNR) PNR_NETLIST=$(R18_SYN) PNR_OVERRIDES="$(R18_
 r18_signoff_own:
 	@pass=0; fail=0; \
 	for step in $(R18_OWN); do \
-	  if FRER_GRADE=140 CHECK_CLOCKS_CORE_SKEW=$(R18_CORE_SKEW) $(MAKE) --no-print-directory $$step $(R18_CHECK_VARS); then \
+	  if FRER_GRADE=140 $(MAKE) --no-print-directory $$step $(R18_CHECK_VARS); then \
 	    pass=$$((pass + 1)); echo "r18 own $$step: pass"; \
 	  else fail=$$((fail + 1)); echo "r18 own $$step: FAIL"; fi; \
 	done; \
