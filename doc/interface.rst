@@ -244,7 +244,13 @@ byte, and no port reset came before its commit edge.
 
 A frame is in doubt only when its start byte comes within 40 ns after a
 descriptor of its port is offered while 32 of the port's frames wait, or
-when the rules for it depend on a frame in doubt. The number rule refuses
+when the rules for it depend on a frame in doubt. While the port's count
+stays at 32, one frame in doubt leaves every later frame of the port in
+doubt until a descriptor of the port comes, so during a stall the engine
+must be able to hold many frames in doubt (over 1,000 of one port in the
+testbench's random stalls). A frame in doubt that was admitted gets its
+descriptor as any other. One that was refused leaves the list with the
+port's next descriptor. The number rule refuses
 every later frame with the number of a refused frame until an admitted
 frame of the port commits, and that frame's descriptor comes first, so a
 refused frame in doubt is settled before any frame with its number can be
