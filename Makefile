@@ -61,8 +61,10 @@ signoff-early:
 # synthesis, the proof at 256 streams with its fault, and sign-off's early
 # check on its placed layout. Its release 1.7 adds its own bench, coverage
 # and mutants in release 1.0's lane, which is the shortest, and the unit
-# benches and bench faults of the early fetch and its synthesis. CI keeps to
-# 25 minutes.
+# benches and bench faults of the early fetch and its synthesis. Releases
+# 1.8 and 1.9 add their bench, coverage and mutants, the frame runs that
+# must fail on release 1.4's RTL, their planted faults, and release 1.8's
+# placement with its equivalence. CI keeps to 25 minutes.
 #
 # The steps run in four lanes side by side, each lane in order. A lane keeps
 # to the build folders of its own releases, and every release's sources are
@@ -70,14 +72,16 @@ signoff-early:
 # The derivative's proof at 256 streams runs in release 1.5's lane, in
 # folders of its own, since the derivative's lane is the longest. Each
 # step's time is printed after the verdicts.
-CI_PREPARE = eco_sources eco2_sources r13_sources eco3_sources g160_sources s512_sources s512_eco_sources
+CI_PREPARE = eco_sources eco2_sources r13_sources eco3_sources g160_sources r18_sources r19_sources s512_sources \
+  s512_eco_sources
 CI_LANE_1 = signoff-bench model-selftest unit unit_fault sim_restart_fault synth place check_floorplan \
   test_check_floorplan equivalence signoff-early signoff-s512-eco-bench s512_eco_unit s512_eco_unit_faults \
   s512_eco_bench_faults
 CI_LANE_2 = signoff-eco-bench signoff-eco2-bench signoff-eco3-bench eco2_unit eco2_unit_fault eco3_unit \
-  eco3_unit_fault r13_place r13_check_floorplan
+  eco3_unit_fault r13_place r13_check_floorplan signoff-r18-bench r18_frame_before r18_bench_faults
 CI_LANE_3 = signoff-g160-bench g160_same_rtl g160_same_rtl_fault g160_unit g160_unit_fault g160_place \
-  g160_place_equivalence s512_equivalence_256 s512_equivalence_256_fault
+  g160_place_equivalence s512_equivalence_256 s512_equivalence_256_fault signoff-r19-bench r18_place \
+  r18_place_equivalence
 CI_LANE_4 = signoff-s512-bench s512_unit s512_unit_fault s512_synth signoff-s512-early s512_eco_synth s512_eco_sim
 CI_STEPS = $(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3) $(CI_LANE_4)
 CI_NPROC = 4
