@@ -81,7 +81,7 @@ ECO_RELEASE = 1.7
 ECO_START_RELEASE = 1.6
 ECO_SCAN_SPREAD = 0
 ECO_OWN_STAGE = 1
-ECO_NETLIST_OPTIONS = --clock-gates --prune-new --no-patch-points --keep 'spare_*'
+ECO_NETLIST_OPTIONS = --clock-gates --prune-new --no-patch-points --rebuild-new-state --keep 'spare_*'
 ECO_STAGE_VARS = PNR_OVERRIDES="$(S512_ECO_OVERRIDES)" SYN_MACROS="$(S512_MACROS)"
 else ifeq ($(ECO),r13)
 # Release 1.3 is no ECO: it lays release 1.2's RTL out afresh (r13/r13.mk)

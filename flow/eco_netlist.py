@@ -539,6 +539,9 @@ def main(force=frozenset()):
                         help='rewire every changed register pin on its own, with no routed net taking a new function')
     parser.add_argument('--prune-new', action='store_true',
                         help='leave out new cells that drive only logic that the edits leave dead')
+    parser.add_argument('--rebuild-new-state', action='store_true',
+                        help='build from gates every net of synthesis that a new register reaches, and rewire '
+                             'every register pin that such a net feeds, whatever the random values say')
     parser.add_argument('--keep', action='append', default=[],
                         help='instances of the routed netlist, by name pattern, that the ECO leaves as they are '
                              'and out of the comparison (spare cells)')
@@ -592,6 +595,33 @@ def main(force=frozenset()):
 
     added_regs = sorted(set(synth_regs) - set(routed_regs))
     removed_regs = sorted(set(routed_regs) - set(synth_regs))
+
+    # A function that reads a new register can differ from the routed one in
+    # cases too rare for random values (a 6-bit compare of two new
+    # registers, say), and the routed net would then be kept or matched by
+    # value. With --rebuild-new-state every net that a new register reaches
+    # through logic is built from gates, and every register pin on one is
+    # rewired.
+    rebuild = set()
+    if args.rebuild_new_state:
+        stack = []
+        for key in added_regs:
+            name = synth_regs[key]
+            cell, pins = synth.insts[name]
+            stack += [net for pin, net in pins.items() if is_output(library, cell, pin)]
+        while stack:
+            net = stack.pop()
+            for load_name, load_pin in synth.loads.get(net, []):
+                cell, pins = synth.insts[load_name]
+                if cell not in library or not is_logic(library, cell):
+                    continue
+                for pin, out_net in pins.items():
+                    if is_output(library, cell, pin) and out_net not in rebuild:
+                        rebuild.add(out_net)
+                        stack.append(out_net)
+        print(f'eco_netlist: {len(rebuild)} nets of synthesis read a new register and are built from gates',
+              file=sys.stderr)
+    force_or_rebuild = force | rebuild
 
     skip_pins = {'CLK', 'SCD', 'SCE', 'GCLK'}
     endpoints = []
@@ -678,7 +708,7 @@ def main(force=frozenset()):
         """Routed net that carries the new netlist's net, built if needed."""
         value = synth_value[net]
         for candidate in by_value.get(value, []):
-            if candidate not in banned and net not in force:
+            if candidate not in banned and net not in force_or_rebuild:
                 return candidate
         if net in realized and not (banned & realized_support[net]):
             return realized[net]
@@ -749,7 +779,7 @@ def main(force=frozenset()):
             rewired.append((load_name, load_pin, net))
 
     for routed_name, pin, routed_net, synth_net in endpoints:
-        if routed_net is None or routed_value.get(routed_net) != synth_value[synth_net] or synth_net in force:
+        if routed_net is None or routed_value.get(routed_net) != synth_value[synth_net] or synth_net in force_or_rebuild:
             rewired.append((routed_name, pin, realize(synth_net)))
 
     for port in synth.outputs:
