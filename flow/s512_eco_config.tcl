@@ -172,13 +172,23 @@ set eco_gate_sibling_masters {clknet_leaf_10_core_clk sg13g2_buf_4}
 # port's leaves near its front end first, and rx_clk1 had no leaf left
 # for its word count. Beside kbuf_wen, port 3's refused_now_q took a new
 # leaf and came 0.146 ns after its clock's latest register at the slow
-# corner; beside frame_count_q[0], 0.025 ns.
+# corner; beside frame_count_q[0], 0.025 ns. The readers' early fetch
+# registers stand beside the reader's own registers of release 1.6 (the
+# mark, fetch and read registers): on new leaves of their own, whose
+# arrival the stage predicts 0.1 ns early, u_kbuf_reader2.count_start[0]
+# came at 2.402 ns, past release 1.6's latest register, and core skew
+# reached 0.604 ns.
 set eco_flop_twins {
   {wr_count_gray} {wr_ptr_gray}
   {g_count_sync} {g_wr_sync}
   {rd_ptr_gray_free} {rd_ptr_gray}
-  {count_reset} {count_start}
-  {start_owed} {given_up}
+  {count_start} {mark_gray}
+  {count_reset} {marked_gray}
+  {count_last(\\?\[[0-9]\\?\])\$_DFF_PP0_} {g_wr_sync\1.u_sync.q$_DFF_PP0_}
+  {commit_seen} {read_q}
+  {(men_early|read_early)\$_DFF_PP0_} {read_q$_DFF_PP0_}
+  {(early_q|given_up|start_owed)\$} {armed_up$}
+  {(next_word|stall)(\\?\[[0-9]\\?\])} {fetch_slot_q\2}
   {refused_num_q} {frame_count_q}
   {refused_hold_q} {frame_count_q[0]}
   {refused_now_q} {frame_count_q[0]}
