@@ -178,6 +178,48 @@ frer_r13,setup_slack_ns,0.295232
 frer_r13,synth_cells,21976
 frer_r13,timed_endpoints,31686
 frer_r13,wire_length_um,2.51458e+06
+frer_r18,bench_collision_alone_worst_cycles,30
+frer_r18,bench_collision_old_key_first_frame_cycles,30
+frer_r18,bench_collision_own_run_first_frame_cycles,67
+frer_r18,bench_collision_reset_again_cycles,37
+frer_r18,bench_collision_reset_again_next_cycles,30
+frer_r18,bench_collision_stopped_again_worst_cycles,51
+frer_r18,bench_collision_three_worst_cycles,51
+frer_r18,bench_collision_worst_cycles,38
+frer_r18,bench_corrupted_decisions,0
+frer_r18,bench_decision_interval_cycles,8
+frer_r18,bench_frame_ambiguous,0
+frer_r18,bench_frame_doubt,691
+frer_r18,bench_frame_doubt_admitted,71
+frer_r18,bench_frame_doubt_refused,620
+frer_r18,bench_frame_listed,1450
+frer_r18,bench_frame_refused,692
+frer_r18,bench_frame_reset_refused_by_number,4
+frer_r18,bench_frame_same_number_checks,23
+frer_r18,bench_frame_stall_admitted,33
+frer_r18,bench_frame_stall_short_admitted,33
+frer_r18,bench_latency_max_cycles,38
+frer_r18,bench_lost_decisions,0
+frer_r18,bench_mframes_per_s,17.5
+frer_r18,bench_port_stops_min,26
+frer_r18,bench_profiles,4
+frer_r18,bench_restart_latency_at_install_cycles,30
+frer_r18,bench_restart_latency_max_cycles,38
+frer_r18,bench_spurious_decisions,0
+frer_r18,cell_area_um2,640661
+frer_r18,core_area_um2,2.69893e+06
+frer_r18,die_area_um2,2.84165e+06
+frer_r18,excepted_endpoints,5718
+frer_r18,exceptions,20
+frer_r18,hold_slack_ns,0.068167
+frer_r18,interval_per_profile,2
+frer_r18,max_delays_ns,23.143
+frer_r18,period_ns,7.143
+frer_r18,power_mw,20.791
+frer_r18,setup_slack_ns,0.519232
+frer_r18,synth_cells,22010
+frer_r18,timed_endpoints,32050
+frer_r18,wire_length_um,2.53436e+06
 frer_s512,bench_collision_alone_worst_cycles,30
 frer_s512,bench_collision_old_key_first_frame_cycles,30
 frer_s512,bench_collision_own_run_first_frame_cycles,67
