@@ -220,6 +220,48 @@ frer_r18,setup_slack_ns,0.519232
 frer_r18,synth_cells,22010
 frer_r18,timed_endpoints,32050
 frer_r18,wire_length_um,2.53436e+06
+frer_r19,bench_collision_alone_worst_cycles,30
+frer_r19,bench_collision_old_key_first_frame_cycles,30
+frer_r19,bench_collision_own_run_first_frame_cycles,68
+frer_r19,bench_collision_reset_again_cycles,37
+frer_r19,bench_collision_reset_again_next_cycles,30
+frer_r19,bench_collision_stopped_again_worst_cycles,52
+frer_r19,bench_collision_three_worst_cycles,52
+frer_r19,bench_collision_worst_cycles,38
+frer_r19,bench_corrupted_decisions,0
+frer_r19,bench_decision_interval_cycles,8
+frer_r19,bench_frame_ambiguous,0
+frer_r19,bench_frame_doubt,650
+frer_r19,bench_frame_doubt_admitted,69
+frer_r19,bench_frame_doubt_refused,581
+frer_r19,bench_frame_listed,1612
+frer_r19,bench_frame_refused,869
+frer_r19,bench_frame_reset_refused_by_number,4
+frer_r19,bench_frame_same_number_checks,16
+frer_r19,bench_frame_stall_admitted,33
+frer_r19,bench_frame_stall_short_admitted,33
+frer_r19,bench_latency_max_cycles,38
+frer_r19,bench_lost_decisions,0
+frer_r19,bench_mframes_per_s,20
+frer_r19,bench_port_stops_min,26
+frer_r19,bench_profiles,4
+frer_r19,bench_restart_latency_at_install_cycles,30
+frer_r19,bench_restart_latency_max_cycles,36
+frer_r19,bench_spurious_decisions,0
+frer_r19,cell_area_um2,646518
+frer_r19,core_area_um2,2.69893e+06
+frer_r19,die_area_um2,2.84165e+06
+frer_r19,excepted_endpoints,5716
+frer_r19,exceptions,20
+frer_r19,hold_slack_ns,0.093487
+frer_r19,interval_per_profile,2
+frer_r19,max_delays_ns,22.25
+frer_r19,period_ns,6.25
+frer_r19,power_mw,22.305
+frer_r19,setup_slack_ns,0.136643
+frer_r19,synth_cells,22021
+frer_r19,timed_endpoints,32047
+frer_r19,wire_length_um,2.55979e+06
 frer_s512,bench_collision_alone_worst_cycles,30
 frer_s512,bench_collision_old_key_first_frame_cycles,30
 frer_s512,bench_collision_own_run_first_frame_cycles,67
