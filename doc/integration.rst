@@ -262,6 +262,53 @@ corner have none (68 clusters in all).
 
 .. include:: spare_cells_15.rst
 
+Releases 1.8 and 1.9
+~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.8 (140 MHz) and 1.9 (160 MHz) replace releases 1.4 and 1.5:
+the 256-stream part with the frame admission of the interface document,
+laid out afresh. Their views have the same names and are written the same
+way into ``build/r18/pnr/views`` and ``build/r19/pnr/views`` by ``make
+r18_views`` and ``make r19_views``. Ports, pins, pin order and outline are
+release 1.5's, which are release 1.4's, so either release fits the chip's
+floorplan in their place. Each port chain gains the eight flops of the
+refused number: 396 flops on ``scan_in[8]`` to ``scan_in[11]``. The core
+chains hold 628 or 629 flops (5,026 in release 1.8, 5,025 in release
+1.9), and a parent's test program must take the new lengths. Their spare
+cells follow release 1.5's scheme (``doc/spare_cells_18.rst``, 72
+clusters; ``doc/spare_cells_19.rst``, 71 clusters); none is in use.
+
+.. list-table:: reference registers' clock arrivals, slow corner, late and
+   early (views ``frer_slow_references.txt``)
+   :header-rows: 1
+
+   * - clock
+     - release 1.8
+     - release 1.9
+   * - ``core_clk``
+     - 1.353, 1.224 ns
+     - 1.385, 1.253 ns
+   * - ``rx_clk0``
+     - 1.089, 0.985 ns
+     - 0.974, 0.881 ns
+   * - ``rx_clk1``
+     - 1.073, 0.971 ns
+     - 0.906, 0.820 ns
+   * - ``rx_clk2``
+     - 1.117, 1.011 ns
+     - 0.928, 0.839 ns
+   * - ``rx_clk3``
+     - 1.085, 0.981 ns
+     - 1.085, 0.982 ns
+
+The view check read both releases' views back: 180 ports and 13 reset
+pairs within 2% of their clock period (``make r18_check_views``, ``make
+r19_check_views``). The forwarding engine must match descriptors to frames
+as the interface document's Frame matching gives it, also across a port
+reset (Reset of one domain alone, below). A port counts a slot free only
+once the descriptor of its key has been offered, so with ``dsc_ready`` low
+it holds 32 undecided frames, where release 1.4 held up to 40.
+
 512-stream derivative
 ~~~~~~~~~~~~~~~~~~~~~
 
