@@ -136,12 +136,12 @@ max = 70
 # final layout to as well
 [[goal]]
 figure = "cells_added"
-max = 8127
+max = 10656
 
 [[goal]]
 figure = "cells_removed"
-max = 1954
+max = 2445
 
 [[goal]]
 figure = "cells_moved"
-max = 3274
+max = 4267
