@@ -53,18 +53,20 @@ signoff-early:
 
 # CI
 
-# Release 1.4's RTL holds release 1.3's patch, so its bench, coverage and
-# mutants stand for both in CI; release 1.3's own run is in the release run
-# (signoff-all). Release 1.5 runs the same RTL at 6.25 ns, with its own
-# synthesis, placement and equivalence. The 512-stream derivative adds its
-# bench, coverage and mutants, its unit benches with their faults, its
-# synthesis, the proof at 256 streams with its fault, and sign-off's early
-# check on its placed layout. Its release 1.7 adds its own bench, coverage
-# and mutants in release 1.0's lane, which is the shortest, and the unit
-# benches and bench faults of the early fetch and its synthesis. Releases
-# 1.8 and 1.9 add their bench, coverage and mutants, the frame runs that
-# must fail on release 1.4's RTL, their planted faults, and release 1.8's
-# placement with its equivalence. CI keeps to 25 minutes.
+# Release 1.0's bench, flow through placement and equivalence come first.
+# Releases 1.8 and 1.9 hold every patch of releases 1.1 to 1.4, so their
+# bench, coverage and mutants stand for those ECO releases, whose own runs
+# are left to their release commits and the release run (signoff-all);
+# with them come the frame runs that must fail on release 1.4's RTL, the
+# mend's planted faults, and release 1.8's placement with its equivalence.
+# Release 1.5 keeps its bench, synthesis, placement and equivalence at
+# 6.25 ns. The 512-stream derivative adds its bench, coverage and mutants,
+# its unit benches with their faults, its synthesis, the proof at 256
+# streams with its fault, and sign-off's early check on its placed layout,
+# and its release 1.7 its own bench, coverage and mutants, the unit benches
+# and bench faults of the early fetch, its synthesis and the project's own
+# bench runs with the key buffer monitor and the frame runs. CI keeps to
+# 25 minutes.
 #
 # The steps run in four lanes side by side, each lane in order. A lane keeps
 # to the build folders of its own releases, and every release's sources are
@@ -75,10 +77,9 @@ signoff-early:
 CI_PREPARE = eco_sources eco2_sources r13_sources eco3_sources g160_sources r18_sources r19_sources s512_sources \
   s512_eco_sources
 CI_LANE_1 = signoff-bench model-selftest unit unit_fault sim_restart_fault synth place check_floorplan \
-  test_check_floorplan equivalence signoff-early signoff-s512-eco-bench s512_eco_unit s512_eco_unit_faults \
-  s512_eco_bench_faults
-CI_LANE_2 = signoff-eco-bench signoff-eco2-bench signoff-eco3-bench eco2_unit eco2_unit_fault eco3_unit \
-  eco3_unit_fault r13_place r13_check_floorplan signoff-r18-bench r18_frame_before r18_bench_faults
+  test_check_floorplan equivalence signoff-early s512_eco_unit s512_eco_unit_faults s512_eco_bench_faults
+CI_LANE_2 = eco2_unit eco2_unit_fault eco3_unit eco3_unit_fault r13_place r13_check_floorplan signoff-r18-bench \
+  r18_frame_before r18_bench_faults signoff-s512-eco-bench
 CI_LANE_3 = signoff-g160-bench g160_same_rtl g160_same_rtl_fault g160_unit g160_unit_fault g160_place \
   g160_place_equivalence s512_equivalence_256 s512_equivalence_256_fault signoff-r19-bench r18_place \
   r18_place_equivalence

@@ -5,62 +5,96 @@ zonal Ethernet bridge. It taps the receive streams of four 1 Gb/s ports,
 identifies the stream of every good frame, runs sequence recovery or
 generation for it, and hands one decision per frame to the forwarding engine.
 It is one flat hard block, `frer`, in IHP SG13G2: a 140 MHz core (160 MHz
-in release 1.5), four 125 MHz port domains whose clocks may stop at any
-time, about 22,000 synthesized cells and ten SRAM macros. Release 1.6 is
-a derivative with a 512-entry stream table, which is not signed off (its
-section below). Its release 1.7, the early fetch of the restart key, is
-under way and not released.
+in its 160 MHz grade), four 125 MHz port domains whose clocks may stop at
+any time, about 22,000 synthesized cells and ten SRAM macros.
 
-<img src="doc/images/frer_small.png" width="240" alt="routed layout of frer, release 1.3: the SRAM stack on the east edge, the logic strip to its west">
+The hand-off is release 1.8 (140 MHz) and release 1.9 (160 MHz) of the
+256-stream part, both signed off, and release 1.7 of the 512-stream
+derivative (its section below). All three carry the frame admission and
+matching of the interface document; they supersede releases 1.4, 1.5 and
+1.6.
 
-## Release 1.7 of the derivative: under way, not released
+<img src="doc/images/r18_route.png" width="240" alt="routed layout of frer, release 1.8: the SRAM stack on the east edge, the logic strip to its west">
+
+## Releases 1.7, 1.8 and 1.9: frame admission and matching
+
+In every earlier release the frame number was a 6-bit count of start bytes,
+refused frames included, so a stall of `dsc_ready` that let 64 start bytes
+pass without a decision made one number stand for two frames that the
+forwarding engine still held, and a port reset with refused frames on both
+sides did the same. The fix (interface document, Receive stream and Frame
+matching; `runs/26_frame_admission.rst`):
+
+- A port counts a key buffer slot free once the descriptor of its key is
+  first offered on `dsc_valid`, so it refuses a frame when 32 of its frames
+  wait for their descriptors. The engine sees every offer and start byte,
+  and can follow each admission, with doubt only within 40 ns of an offer.
+- A frame that takes the number of the port's latest refused frame is
+  refused until an admitted frame of the port commits, so a refused frame
+  in doubt is settled before any frame with its number can be decided.
+- The testbench decides every descriptor of the three releases through a
+  model of the engine (`tests/frame/frame_engine.sv`). The runs
+  `frame_stall` (stalls of 110 and 40 frame times, then random stalls on
+  all ports) and `frame_reset` (refused frames on both sides of a port
+  reset) check each descriptor against its frame's own sequence number;
+  both fail on release 1.4's RTL (`make r18_frame_before`), and three
+  planted faults of the mend are each caught (`make r18_bench_faults`).
+
+Release 1.8 is release 1.4's RTL with `r18/rtl.patch`, laid out afresh at
+140 MHz, and release 1.9 the same RTL and bench at 160 MHz, both by
+release 1.5's flow and settings inside release 1.5's boundary, which is
+release 1.4's (`r18/r18.mk`, `flow/r18_config.tcl`,
+`signoff/frer_r18.toml`, `signoff/frer_r19.toml`). Release 1.7 of the
+derivative adds the same patch to its RTL, and two mends of its own (its
+section below).
+
+| figure | release 1.8, 140 MHz | release 1.9, 160 MHz | bound |
+|---|---|---|---|
+| sign-off (recorded) | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | PASS |
+| own checks | 16 of 16 | 16 of 16 | every check |
+| setup, func, slow / typ / fast | +0.519 / +1.183 / +1.545 ns | +0.137 / +0.867 / +1.248 ns | >= +0.10 ns at slow |
+| setup, shift, slow | +2.267 ns | +0.836 ns | >= +0.10 ns |
+| hold, func, slow / typ / fast | +0.230 / +0.131 / +0.068 ns | +0.274 / +0.166 / +0.093 ns | >= +0.05 ns |
+| core skew, slow (own clock check) | 0.215 ns | 0.385 ns | 0.6 ns; 0.40 ns at 160 MHz |
+| port clock skew, slow | 0.067 to 0.166 ns | 0.057 to 0.151 ns | 0.6 ns |
+| power, workload at typical | 20.79 mW | 22.31 mW | 21.3 mW; 25.0 mW |
+| static IR drop | 0.146% | 0.078% | 3% |
+| synthesized / placed standard cells | 22,010 / 30,085 | 22,021 / 30,768 | 33,000; 34,000 |
+| spare cells | 72 clusters, 634 gates, 94 flops | 71 clusters, 626 gates, 93 flops | about 3% |
+| scan chains | core 6 x 628 + 2 x 629, ports 4 x 396 | core 7 x 628 + 629, ports 4 x 396 | even share |
+| throughput, latency, restart latency (workload, seed 1) | 17.5 Mframes/s, 38, 38 cycles | 20.0 Mframes/s, 38, 36 cycles | 5.95 (19.9); 40; 40 |
+| collision run: worst, three or four | 38, 51 cycles | 38, 52 cycles | 40, 56 |
+| `frame_stall`: frames decided in each stall, frames in doubt, ambiguous | 33 and 33, 691, 0 | 33 and 33, 650, 0 | 33, any, 0 |
+| DRC, LVS | 0 markers, clean | 0 markers, clean | clean |
+
+The figures are from commit FIGURES_COMMIT (`make r18_signoff_run` and
+`make r19_signoff_run` with `SIGNOFF_FLAGS=--record`, rows in
+`runs/signoff.csv`). Release 1.8 keeps 32 waiting frames a port with the
+queue full, where release 1.4 kept 32 to 40, and its workload's restart
+latency at seeds 1 to 40 is 31 to 40 cycles.
+
+## Release 1.7 of the derivative: the early fetch and the frame admission
 
 Release 1.7 reads a restarted port's first key from its key buffer while
 the port writes it, so that a burst of three restart keys committed in one
 cycle is decided within 40 cycles (interface document, Derivative release
-1.7). It is made as a functional ECO on release 1.6's routed database
-(`s512/eco/`, `make s512_eco_layout_all`). Its RTL and tests are complete
-at commit 722e96b; its layout at commit 3eb9545 misses one rule of the
-stage, so release 1.7 is not declared and release 1.6 stays the
-derivative's release with its open row. The figures below are run 25's
-(`runs/25_s512_early_fetch.rst`).
+1.7), and it carries the frame admission and matching above. Two more
+mends: an early fetch that has seen its commit no longer gives up when its
+port is reset (it kept the key's start from the count seen during the
+reset, and took up to 34 cycles against 30; now 30 at worst over 56 cases
+in `early_restart`), and the word count crossing is bounded by the
+functional core period in shift mode too. It is made as a functional ECO on
+release 1.6's routed database (`s512/eco/`, `make s512_eco_layout_all`).
 
-| item | release 1.6 | release 1.7 (run 25) |
-|---|---|---|
-| workload restart latency, seed 1 (goal 40) | 45 | 39 |
-| workload restart latency, seeds 1 to 40 | 30 to 45 | 23 to 39 |
-| restart key with nothing ahead (F) | 29 to 30 | 22 to 23 |
-| burst of three / four restart keys in one cycle | 45 to 46 / 53 to 54 | 39 / 46 to 47 |
-| bench runs at seeds 1 to 40 | 360 of 360 | 480 of 480 (three runs added) |
-| key buffer separation, worst port and corner (8.0 ns allowed) | | 21.10 ns |
-| setup func slow, worst SRAM read (flow) | +0.134 | +0.133 |
-| hold func slow / fast (flow) | +0.244 / +0.101 | +0.255 / +0.108 |
-| core skew slow / typ / fast (0.6 allowed) | 0.563 / 0.324 / 0.223 | 0.570 / 0.334 / 0.230 |
-| early SRAM advances, slow, window | 0.429 to 0.484, 0.409 to 0.521 | 0.440 to 0.494, 0.419 to 0.524 |
-| cells added / removed / moved by the ECO (bounds) | | 4,759 / 1,779 / 47 (8,388 / 1,977 / 3,376) |
-| new flop arrivals outside release 1.6's register range | | 6 of 4 flops, by at most 0.026 ns |
-| equivalence of the ECO netlist with scan held off | | EQUIVALENT |
-| sign-off of the ECO's layout (`frer_s512_eco`, recorded) | SIGNOFF OPEN (goal) | SIGNOFF PASS, 31 checks; setup +0.126, hold +0.103 |
-| own checks on the ECO's layout | 16 of 16 | 21 of 23 (the arrival rule; the floorplan check's target, corrected and passed alone) |
+RELEASE17_TABLE
 
-Closed for release 1.7: the design and the separation argument, the RTL
-with its unit benches and bench additions (each with planted faults), the
-plan review's rows EF-1 to EF-5 and the release review's RV7-1 to RV7-6
-(`doc/design_review.rst`), and every layout target of the plan: setup,
-hold, core skew, insertion, the early SRAM windows, the cell bounds, the
-routed checks and the equivalence, and sign-off of the ECO's layout
-(SIGNOFF PASS). Open: the stage's rule that each new flop's clock arrival
-lies inside release 1.6's register range of its clock
-at every corner (six arrivals of four count flops outside, by at most
-0.026 ns), and with it the
-release itself, its release run and `make signoff` of releases 1.4, 1.5
-and 1.7.
-
+## Release 1.6: the 512-stream derivative
 ## Release 1.6: the 512-stream derivative
 
 Release 1.6 is the derivative `frer_s512`: release 1.4's function with a
 512-entry stream table at 140 MHz, for bridges that terminate more
-streams. It is not a drop-in for the 256-stream part: `dsc_handle` has
+streams, which release 1.7 supersedes. It is not a drop-in for the
+256-stream part: `dsc_handle` has
 nine bits and the outline is larger. Its limits are
 `signoff/frer_s512.limits.toml`, its sign-off configuration
 `signoff/frer_s512.toml`, and it builds in `build/s512` with the `s512_*`
@@ -167,7 +201,8 @@ recorded here.
 
 ## Release 1.5
 
-Release 1.5 is a 160 MHz grade of release 1.4: the same RTL, bench and
+Release 1.9 supersedes release 1.5. Release 1.5 is a 160 MHz grade of
+release 1.4: the same RTL, bench and
 function, with the core clock at 6.25 ns, on the same outline, pins and
 pin order, so that either part drops into the chip's floorplan. One
 decision every 8 cycles is then 20.0 Mframes/s. The grade's limits are
@@ -203,7 +238,15 @@ at 160 MHz.
 
 ## Release 1.4
 
-Release 1.4 is the 140 MHz part of the hand-off: release 1.3's layout with design review RM-4
+Release 1.8 supersedes release 1.4. It takes release 1.4's RTL patches
+but none of the layout scripts and settings of the metal ECO
+(`flow/eco_metal.py`, `flow/eco_metal.tcl`, `flow/eco_metal_route.tcl`,
+`flow/eco3_config.tcl` and the layout targets of `eco3/eco3.mk`) or of the
+restart ECOs of releases 1.1 and 1.2. They stay in the tree for the earlier releases,
+outside `make signoff` and CI, and run at the release commits named below
+(release 1.1 1affd0e, release 1.2 d0f3ebd, release 1.4 a98c950) and in
+`make signoff-all`. Release 1.4 was the 140 MHz part of
+the hand-off: release 1.3's layout with design review RM-4
 made in metal alone. A marked port now takes no running fetch, so a
 restart key can't go in its own port's running stream, and the restart
 priority also needs the reader's mark as it is now (ME-1, found by the
@@ -242,9 +285,11 @@ Release 1.2 is commit d0f3ebd (run 14), the restart mark ECO on release
 ## Targets and results
 
 Slow corner is 1.08 V and 125 C, fast 1.32 V and -40 C, both with extracted
-parasitics and 5% OCV. Release 1.5's figures come from run 19 and release
-1.4's from run 18 (`runs/19_speed_grade.rst`, `runs/17_metal_eco.rst`).
-Where a release has its own bound, the specification column gives it.
+parasitics and 5% OCV. The table gives the earlier hand-off, release 1.5
+from run 19 and release 1.4 from run 18 (`runs/19_speed_grade.rst`,
+`runs/17_metal_eco.rst`); releases 1.8 and 1.9 are held to the same
+targets, with the figures of their section above (run 26). Where a release
+has its own bound, the specification column gives it.
 
 | target | specification | release 1.5, 160 MHz (run 19) | release 1.4, 140 MHz (run 18) | source |
 |---|---|---|---|---|
@@ -287,6 +332,11 @@ Where a release has its own bound, the specification column gives it.
 
 ## Closed and open
 
+Closed: releases 1.8 and 1.9, each SIGNOFF PASS with its own checks (run
+26), the frame admission and matching in all three current releases with
+the tests that fail before the mend, the early fetch's start kept through
+a port reset after its commit, the word count's bound in shift mode, and
+the interface document's eight sentences that left an outcome open.
 Closed and open for release 1.7 of the derivative: its section above.
 
 Closed for release 1.6: every sign-off check of the derivative but its
@@ -310,6 +360,15 @@ review (SR-1 to SR-5) and its clock gate patch (CG-1).
 
 Open:
 
+- Release 1.7's ECO stage holds every new flop's clock arrival inside
+  release 1.6's register range of its clock; 123 arrivals lie outside, by
+  at most 0.040 ns (`s512-eco-arrivals` in `signoff/pending`).
+- The forwarding engine must hold a port's frames in doubt until a
+  descriptor of the port settles them, and during a stall one frame in
+  doubt can leave every later frame of the port in doubt (over 1,000 of
+  one port in the bench's random stalls; interface document, Frame
+  matching). The frame runs of release 1.7 run only in the project's own
+  bench targets, since sign-off takes at most twelve runs.
 - Release 1.6 is not signed off: its workload run's restart latency at
   seed 1 is 45 cycles against 40
   (`frer_s512:goals:bench_restart_latency_max_cycles` in
@@ -330,9 +389,9 @@ Open:
   planned on the port edge nearest a cycle's middle, and its cycle
   rounding), which also fail once at 7.143 ns over seeds 41 to 200; no
   rule of the interface document was broken.
-- Release 1.5's `TICK_PERIOD` resets to 140,000 core cycles, 0.875 ms at
-  160 MHz; configuration must write 160,000 for the interface document's
-  1 ms (design review GR-1).
+- Releases 1.5's and 1.9's `TICK_PERIOD` resets to 140,000 core cycles,
+  0.875 ms at 160 MHz; configuration must write 160,000 for the interface
+  document's 1 ms (design review GR-1).
 - The flow's final timing report loads both corners in one session and
   reads fast-corner hold up to 0.045 ns better than a session with the
   fast corner alone (design review GR-10); the recorded figures are
@@ -380,30 +439,27 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the bench, coverage and mutants under sign-off for release 1.0, for
-the patched sources of releases 1.1 and 1.2, for release 1.4's, which
-hold release 1.3's patch, and for release 1.5's at 6.25 ns, the reference
-model self-test, the unit testbenches of release 1.0, of release 1.2's and
-1.4's patched units and of release 1.5's and their planted faults, the
-restart limit's planted fault, synthesis, the layout through placement,
-the floorplan and scan check with its planted faults, the equivalence
-check of the placed scan netlist against the RTL, sign-off's early check
-on the placed layout, release 1.3's synthesis and placement with the
-floorplan check, release 1.5's comparison of its sources with release
-1.4's (with a planted change), synthesis, placement and placed
-equivalence, and the 512-stream derivative's bench, coverage and mutants,
-unit benches with their planted faults, synthesis, proof at 256 streams
-with its planted fault, and sign-off's early check on its placed layout,
-and its release 1.7's bench, coverage and mutants, its bench with the key
-buffer monitor, unit benches and bench faults and synthesis.
+It runs the bench, coverage and mutants under sign-off for release 1.0,
+for releases 1.8 and 1.9 (whose sources hold every patch of releases 1.1
+to 1.4, so these stand for those ECO releases, whose own runs are left to
+their release commits and `make signoff-all`), for release 1.5 at 6.25 ns,
+for the 512-stream derivative and for its release 1.7; the reference model
+self-test; the unit testbenches of release 1.0, of release 1.2's and 1.4's
+patched units, of release 1.5's, of the derivative and of release 1.7's
+early fetch, with their planted faults; the restart limit's planted fault;
+the frame runs of releases 1.8 and 1.9 on release 1.4's RTL, which must
+fail, and three planted faults of the mend; release 1.7's bench faults and
+its own bench runs with the key buffer monitor and the frame runs;
+synthesis and the layout through placement with the floorplan and scan
+check (and its planted faults) and the equivalence of the placed netlist
+with the RTL for releases 1.0, 1.5 and 1.8, release 1.3's placement with
+the floorplan check, and sign-off's early check on the placed layouts of
+release 1.0 and the derivative; release 1.5's comparison of its sources
+with release 1.4's (with a planted change); the derivative's synthesis,
+its proof at 256 streams with its planted fault, and release 1.7's
+synthesis.
 The steps run in four lanes side by side, and each step's time is
-printed after the verdicts. From a fresh clone of commit 8cce250 with an
-empty `HOME`, `.ci/run` passed 40 of 40 steps in 16 min 56 s (longest lane
-1,011 s, release 1.0's with release 1.7's bench). An earlier run, from
-commit 5ec5bce, had failed release 1.7's bench under sign-off, whose design
-check refused the key buffer monitor's `bind` as reaching inside the
-design; the monitor now stands in the project's own runs
-(`make s512_eco_sim`, in the derivative's lane).
+printed after the verdicts. CI_RESULT
 
 Other targets:
 
@@ -412,8 +468,10 @@ Other targets:
 | `make sim`, `make sim-events` | every bench run in Verilator or in the event simulator |
 | `make sim_seeds` | every bench run at seeds 1 to 40 |
 | `make gds views` | release 1.0's routed block, its GDS and hand-off views |
-| `make signoff` | the three parts of the hand-off: release 1.4 (release 1.3's layout and the metal ECO on it), release 1.5 and release 1.6, their GDS and views, then the three sign-offs, worst paths and own checks side by side |
-| `make signoff-all` | the seven releases: the six released layouts in turn and the derivative's beside them, then their sign-offs and own checks, at most four at once (`RELEASE_NPROC` threads each, logs in `build/logs`) |
+| `make signoff` | the three parts of the hand-off: releases 1.8 and 1.9 (release 1.5's layout first, for their boundary) and release 1.7 of the derivative (release 1.6's layout and the ECO on it), their GDS and views, then the three sign-offs, worst paths and own checks side by side |
+| `make r18_layout_all`, `make r19_layout_all`, `make r18_signoff_run`, `make r19_signoff_run` | release 1.8's or 1.9's layout with GDS, views, pictures, spare table and equivalence, and its sign-off with worst paths and own checks |
+| `make r18_sim`, `make r19_sim`, `make r18_frame_before`, `make r18_bench_faults` | releases 1.8's and 1.9's bench, the frame runs on release 1.4's RTL (which must fail), and three planted faults of the mend |
+| `make signoff-all` | releases 1.0 to 1.7: the six released layouts of the 256-stream part in turn and the derivative's with its ECO beside them, then their sign-offs and own checks, at most four at once (`RELEASE_NPROC` threads each, logs in `build/logs`); releases 1.8 and 1.9 are built by `make signoff` |
 | `make g160_final`, `make g160_views`, `make g160_equivalence`, `make g160_equivalence_fault`, `make g160_signoff` | release 1.5's layout, views, its netlist proved equal to its RTL and a copy with an inverted output buffer not, and its sign-off and own checks |
 | `make g160_classes`, `make g160_classes_signoff`, `make g160_unit_cells` | setup endpoints by unit and path class (`G160_CLASS_STAGE=4_place` or `8_final`), the flow against sign-off per class, cells by unit of releases 1.4 and 1.5 |
 | `make g160_sim`, `make g160_sim_seeds`, `make g160_unit`, `make g160_unit_fault`, `make g160_same_rtl` | release 1.5's bench at 6.25 ns, at seed 1 or seeds 1 to 40, its unit benches with their planted faults, and the comparison of its sources with release 1.4's |
