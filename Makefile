@@ -77,9 +77,9 @@ signoff-early:
 CI_PREPARE = eco_sources eco2_sources r13_sources eco3_sources g160_sources r18_sources r19_sources s512_sources \
   s512_eco_sources
 CI_LANE_1 = signoff-bench model-selftest unit unit_fault sim_restart_fault synth place check_floorplan \
-  test_check_floorplan equivalence signoff-early s512_eco_unit s512_eco_unit_faults s512_eco_bench_faults
-CI_LANE_2 = eco2_unit eco2_unit_fault eco3_unit eco3_unit_fault r13_place r13_check_floorplan signoff-r18-bench \
-  r18_frame_before r18_bench_faults signoff-s512-eco-bench
+  test_check_floorplan equivalence signoff-early s512_eco_unit s512_eco_unit_faults s512_eco_bench_faults \
+  signoff-r18-bench r18_frame_before r18_bench_faults
+CI_LANE_2 = eco2_unit eco2_unit_fault eco3_unit eco3_unit_fault r13_place r13_check_floorplan signoff-s512-eco-bench
 CI_LANE_3 = signoff-g160-bench g160_same_rtl g160_same_rtl_fault g160_unit g160_unit_fault g160_place \
   g160_place_equivalence s512_equivalence_256 s512_equivalence_256_fault signoff-r19-bench r18_place \
   r18_place_equivalence
