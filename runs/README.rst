@@ -251,6 +251,33 @@ sign-off's own slacks. Run 00 records the cell count that set the profile count.
      - not counted
      - 0
      - 750,325
+   * - 26 release 1.8
+     - release 1.4's RTL with the frame admission patch, 140 MHz
+     - fresh layout, GDS, views, sign-off (SIGNOFF PASS), own checks
+     - +0.497
+     - 0
+     - +0.074
+     - not counted
+     - 0
+     - 640,661
+   * - 26 release 1.9
+     - the same RTL at 160 MHz
+     - fresh layout, GDS, views, sign-off (SIGNOFF PASS), own checks
+     - +0.155
+     - 0
+     - +0.080
+     - not counted
+     - 0
+     - 646,518
+   * - 26 release 1.7 ECO
+     - the derivative's early fetch with the frame admission and the kept start, on release 1.6's layout
+     - ECO stage, final, GDS, views, sign-off, own checks; new flops' arrivals outside release 1.6's range
+     - +0.132
+     - 0
+     - +0.111
+     - not counted
+     - 0
+     - 764,000
 
 Release 1.0 is commit 933a400, built and signed off in run 11 (SIGNOFF
 PASS, all twelve own checks passed). The RTL is frozen at commit 9d1a4ea.
@@ -293,7 +320,12 @@ of commit 3191b54 (same final DEFs as runs 19 and 21) and signed off in run
 verdict is SIGNOFF OPEN on the restart latency goal, so it is not signed
 off.
 
-Release 1.7 of the derivative is not declared: run 25's ECO meets every
-layout target of the plan, but four new flops' clock arrivals lie outside
-release 1.6's register range of their clock, by at most 0.026 ns (Run 25:
-release 1.7 of the derivative).
+Releases 1.7, 1.8 and 1.9 are built from the code of commit 5cb8005 and
+signed off in run 26 (Run 26: frame admission and matching). Releases 1.8 and 1.9,
+release 1.4's RTL with the frame admission patch laid out afresh at 140
+and 160 MHz inside release 1.5's boundary, gave SIGNOFF PASS with all
+their own checks. Release 1.7 of the derivative, the early fetch with the
+same patch as an ECO on release 1.6's layout, gave SIGNOFF PASS; its ECO
+stage's rule on new flops' clock arrivals stays open (123 arrivals outside
+release 1.6's register range, by at most 0.040 ns), so it is not signed
+off. Releases 1.0 to 1.6 were not rebuilt in run 26.

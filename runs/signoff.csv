@@ -328,6 +328,10 @@ frer_s512_eco,bench_early_fast_resume_worst_cycles,30
 frer_s512_eco,bench_early_fast_running_worst_cycles,46
 frer_s512_eco,bench_early_fetch_cycles,23
 frer_s512_eco,bench_early_reset_cases,28
+frer_s512_eco,bench_early_reset_commit_cases,56
+frer_s512_eco,bench_early_reset_commit_early_worst_cycles,22
+frer_s512_eco,bench_early_reset_commit_late_start_worst_cycles,26
+frer_s512_eco,bench_early_reset_commit_worst_cycles,30
 frer_s512_eco,bench_early_reset_next_worst_cycles,23
 frer_s512_eco,bench_early_resume_cases,64
 frer_s512_eco,bench_early_resume_worst_cycles,30
@@ -355,21 +359,21 @@ frer_s512_eco,bench_port_stops_min,26
 frer_s512_eco,bench_profiles,4
 frer_s512_eco,bench_restart_latency_at_install_cycles,27
 frer_s512_eco,bench_restart_latency_at_install_stop_cycles,28
-frer_s512_eco,bench_restart_latency_max_cycles,39
+frer_s512_eco,bench_restart_latency_max_cycles,31
 frer_s512_eco,bench_restart_latency_owed_at_install_cycles,28
 frer_s512_eco,bench_spurious_decisions,0
 frer_s512_eco,bench_streams_hit,512
-frer_s512_eco,cell_area_um2,750325
+frer_s512_eco,cell_area_um2,764004
 frer_s512_eco,core_area_um2,3.39362e+06
 frer_s512_eco,die_area_um2,3.55344e+06
-frer_s512_eco,excepted_endpoints,6970
+frer_s512_eco,excepted_endpoints,7134
 frer_s512_eco,exceptions,22
-frer_s512_eco,hold_slack_ns,0.102842
+frer_s512_eco,hold_slack_ns,0.104378
 frer_s512_eco,interval_per_profile,2
-frer_s512_eco,max_delays_ns,63.143
+frer_s512_eco,max_delays_ns,23.143
 frer_s512_eco,period_ns,7.143
-frer_s512_eco,power_mw,24.4812
-frer_s512_eco,setup_slack_ns,0.125832
-frer_s512_eco,synth_cells,27146
-frer_s512_eco,timed_endpoints,36763
-frer_s512_eco,wire_length_um,3.17485e+06
+frer_s512_eco,power_mw,24.9415
+frer_s512_eco,setup_slack_ns,0.120826
+frer_s512_eco,synth_cells,27513
+frer_s512_eco,timed_endpoints,37249
+frer_s512_eco,wire_length_um,3.24275e+06

@@ -67,9 +67,9 @@ section below).
 | `frame_stall`: frames decided in each stall, frames in doubt, ambiguous | 33 and 33, 691, 0 | 33 and 33, 650, 0 | 33, any, 0 |
 | DRC, LVS | 0 markers, clean | 0 markers, clean | clean |
 
-The figures are from commit FIGURES_COMMIT (`make r18_signoff_run` and
-`make r19_signoff_run` with `SIGNOFF_FLAGS=--record`, rows in
-`runs/signoff.csv`). Release 1.8 keeps 32 waiting frames a port with the
+The figures are from run 26 on the code of commit 5cb8005 (`make
+r18_signoff_run` and `make r19_signoff_run` with `SIGNOFF_FLAGS=--record`,
+rows in `runs/signoff.csv`). Release 1.8 keeps 32 waiting frames a port with the
 queue full, where release 1.4 kept 32 to 40, and its workload's restart
 latency at seeds 1 to 40 is 31 to 40 cycles.
 
@@ -80,15 +80,42 @@ the port writes it, so that a burst of three restart keys committed in one
 cycle is decided within 40 cycles (interface document, Derivative release
 1.7), and it carries the frame admission and matching above. Two more
 mends: an early fetch that has seen its commit no longer gives up when its
-port is reset (it kept the key's start from the count seen during the
-reset, and took up to 34 cycles against 30; now 30 at worst over 56 cases
-in `early_restart`), and the word count crossing is bounded by the
+port is reset (the reader took the count seen during the reset as the
+key's start while the fetch still read, and the key took up to 34 cycles
+against 30; now 30 at worst over 56 cases in `early_restart`), and the
+word count crossing is bounded by the
 functional core period in shift mode too. It is made as a functional ECO on
 release 1.6's routed database (`s512/eco/`, `make s512_eco_layout_all`).
 
-RELEASE17_TABLE
+| item | release 1.6 | release 1.7 (run 26) |
+|---|---|---|
+| sign-off of the layout (`frer_s512_eco`, recorded) | SIGNOFF OPEN (restart latency goal) | SIGNOFF PASS, 31 checks |
+| own checks | 16 of 16 | 22 of 23 (the arrival rule open) |
+| workload restart latency, seed 1 (goal 40) | 45 | 31 |
+| restart key with nothing ahead (F); burst of three / four in one cycle | 29 to 30; 45 to 46 / 53 to 54 | 23; 39 / 47 |
+| late early fetch whose port is reset after its commit (56 cases) | | 30 at worst (34 before the mend) |
+| `frame_stall`, `frame_reset` (project runs) | | pass, no ambiguous descriptor |
+| setup func slow (flow; sign-off) | +0.134; +0.128 ns | +0.132; +0.121 ns |
+| hold func slow / fast (flow); sign-off worst | +0.244 / +0.101 ns | +0.246 / +0.111 ns; +0.104 ns |
+| core skew slow / fast (0.6 ns allowed) | 0.563 / 0.223 ns | 0.597 / 0.229 ns |
+| early SRAM advances, slow, and their window | 0.429 to 0.484 in 0.409 to 0.521 ns | 0.445 to 0.499 in 0.421 to 0.503 ns |
+| cells added / removed / moved by the ECO (bounds stated before the run) | | 6,235 / 2,205 / 89 (10,656 / 2,445 / 4,267) |
+| equivalence of the ECO netlist with the RTL, scan held off | | EQUIVALENT |
+| new flop arrivals outside release 1.6's register range | | 123, by at most 0.040 ns (open) |
+| power, workload at typical | 23.1 mW | 24.9 mW |
 
-## Release 1.6: the 512-stream derivative
+Release 1.7 is the derivative's release. It is not signed off while the
+ECO stage's own rule on new flops' clock arrivals stays open
+(`s512-eco-arrivals` in `signoff/pending`): the ports' new flops and some
+of the readers' come up to 0.040 ns after their clock's latest register of
+release 1.6, while core skew stays inside 0.6 ns and the early SRAM
+clocks inside their windows. To pass sign-off's equivalence, the netlist
+edits now build every net that a new register reaches from gates
+(`flow/eco_netlist.py --rebuild-new-state`): without it, 32 registers of
+the port fronts kept routed logic that random values could not tell from
+the number rule. The record is `runs/26_frame_admission.rst`; run 25
+(`runs/25_s512_early_fetch.rst`) covers the early fetch alone.
+
 ## Release 1.6: the 512-stream derivative
 
 Release 1.6 is the derivative `frer_s512`: release 1.4's function with a
