@@ -107,24 +107,24 @@ Release 1.7's ECO
 -----------------
 
 A fresh layout of the derivative's new RTL by release 1.6's flow and
-settings was tried first: its
-routing stage stopped with setup missed by 0.571 ns on global routes, as
-fresh placements of the derivative had missed before, so release 1.7
-stays an ECO on release 1.6's routed database (which rebuilt to its final
-DEF, 57a29eac). The first ECO stage on the new RTL stopped: the eight refused number flops
-of each port took the leaves near the front end, and rx_clk1 had no leaf
-left for its word count. With twins for the new flops (flow/s512_eco_config.tcl)
-it went through, but sign-off's equivalence found 32 registers of the port
-fronts whose next state differed from synthesis, and the project's own
-equivalence check was inconclusive after 3,600 s. Their cones read the
-number rule, a 6-bit compare of two new registers, which the netlist edits'
-random values almost never tell apart, so routed logic was kept or matched
-by value. ``flow/eco_netlist.py --rebuild-new-state`` now builds every net
-that a new register reaches from gates and rewires every register pin on
-one; the equivalence then proved the ECO netlist equal to the RTL in
-minutes. The readers' early fetch registers, on new leaves of their own,
-came up to 2.402 ns at the slow corner (core skew 0.604 ns); beside the
-reader's own registers of release 1.6 they come at 2.393 ns.
+settings was tried first: its routing stage stopped with setup missed by
+0.571 ns on global routes, as fresh placements of the derivative had missed
+before, so release 1.7 stays an ECO on release 1.6's routed database (which
+rebuilt to its final DEF, 57a29eac). The first ECO stage on the new RTL
+stopped: the eight refused number flops of each port took the leaves near
+the front end, and rx_clk1 had no leaf left for its word count. With twins
+for the new flops (flow/s512_eco_config.tcl) it went through, but sign-
+off's equivalence found 32 registers of the port fronts whose next state
+differed from synthesis, and the project's own equivalence check was
+inconclusive after 3,600 s. Their cones read the number rule, a 6-bit
+compare of two new registers, which the netlist edits' random values almost
+never tell apart, so routed logic was kept or matched by value.
+``flow/eco_netlist.py --rebuild-new-state`` now builds every net that a new
+register reaches from gates and rewires every register pin on one; the
+equivalence then proved the ECO netlist equal to the RTL in minutes. The
+readers' early fetch registers, on new leaves of their own, came up to
+2.402 ns at the slow corner (core skew 0.604 ns); beside the reader's own
+registers of release 1.6 they come at 2.393 ns.
 
 .. list-table:: the final ECO stage (flow figures, slow corner unless named)
    :header-rows: 1
