@@ -113,9 +113,9 @@ before, so release 1.7 stays an ECO on release 1.6's routed database (which
 rebuilt to its final DEF, 57a29eac). The first ECO stage on the new RTL
 stopped: the eight refused number flops of each port took the leaves near
 the front end, and rx_clk1 had no leaf left for its word count. With twins
-for the new flops (flow/s512_eco_config.tcl) it went through, but sign-
-off's equivalence found 32 registers of the port fronts whose next state
-differed from synthesis, and the project's own equivalence check was
+for the new flops (flow/s512_eco_config.tcl) it went through, but
+sign-off's equivalence found 32 registers of the port fronts whose next
+state differed from synthesis, and the project's own equivalence check was
 inconclusive after 3,600 s. Their cones read the number rule, a 6-bit
 compare of two new registers, which the netlist edits' random values almost
 never tell apart, so routed logic was kept or matched by value.
