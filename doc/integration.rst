@@ -423,6 +423,43 @@ corner's synchroniser arrivals 13 of 13 reset pairs and no port, and the
 fast corner's reference arrivals 181 of 181 ports and no reset pair.
 
 
+Derivative release 1.7
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.7 replaces release 1.6: the early fetch of the restart key and
+the frame admission, as a functional ECO on release 1.6's routed layout.
+Its views have the same names and are written the same way into
+``build/s512_eco/pnr/views`` by ``make s512_eco_views``. Ports, pins, pin
+order, outline and the clock tree above the new leaves are release 1.6's,
+which sign-off's frozen check holds. The chains hold 746 or 747 flops on
+``scan_in[0]`` to ``scan_in[7]`` (5,973 core scan flops) and 400 on each
+port chain, and a parent's test program must take the new lengths. The
+word count crosses from each port to the core as the write pointer does
+(Crossings, below).
+
+.. list-table:: reference registers' clock arrivals, slow corner, late and
+   early (view ``frer_slow_references.txt``)
+   :header-rows: 1
+
+   * - clock
+     - arrival
+   * - ``core_clk``
+     - 2.196, 1.987 ns
+   * - ``rx_clk0``
+     - 1.540, 1.393 ns
+   * - ``rx_clk1``
+     - 1.243, 1.125 ns
+   * - ``rx_clk2``
+     - 1.253, 1.134 ns
+   * - ``rx_clk3``
+     - 1.295, 1.171 ns
+
+The view check read the views back: 181 ports and 13 reset pairs within 2%
+of their clock period. Core insertion is 2.393 ns at the slow corner, with
+the early SRAM clocks 0.445 to 0.499 ns ahead of the register mean. The
+forwarding engine matches descriptors to frames as for releases 1.8 and
+1.9.
+
 Supplies and layers
 -------------------
 
