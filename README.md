@@ -486,7 +486,12 @@ with release 1.4's (with a planted change); the derivative's synthesis,
 its proof at 256 streams with its planted fault, and release 1.7's
 synthesis.
 The steps run in four lanes side by side, and each step's time is
-printed after the verdicts. CI_RESULT
+printed after the verdicts. From a fresh clone of commit cf4505b with an
+empty `HOME`, `.ci/run` passed 43 of 43 steps in 24 min 8 s (longest lane
+1,441 s, release 1.5's with release 1.9's bench), over the 20 minutes that
+CI aims at: the sign-off benches of releases 1.8, 1.9, 1.5, 1.0, the
+derivative and its release 1.7 take 5 to 17 minutes each, and release
+1.7's own runs with the key buffer monitor 4 more.
 
 Other targets:
 
