@@ -401,10 +401,10 @@ Open:
   (`frer_s512:goals:bench_restart_latency_max_cycles` in
   `signoff/pending`, run 22). Over seeds 1 to 40 the derivative gives 30
   to 45 and release 1.4 30 to 39.
-- The derivative's core skew is 0.563 ns of the 0.6 ns allowed at the slow
-  corner, and its worst SRAM read +0.128 ns: the early clock window is
-  0.409 to 0.521 ns wide at the final layout, and any layout change must
-  stay inside it (the decision path attempt did not).
+- Release 1.7's core skew is 0.597 ns of the 0.6 ns allowed at the slow
+  corner, and its worst SRAM read +0.121 ns (sign-off): the early clock
+  window is 0.421 to 0.503 ns wide at the final layout, with the advances
+  at 0.445 to 0.499 ns, and any further ECO must stay inside it.
 - `rx_rst_n0` of the derivative reaches its first buffer over 892 um and
   shows 0.104 pF at its pin (design review RV-6); timing and the
   electrical check pass.
