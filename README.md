@@ -402,7 +402,7 @@ Open:
   `signoff/pending`, run 22). Over seeds 1 to 40 the derivative gives 30
   to 45 and release 1.4 30 to 39.
 - Release 1.7's core skew is 0.597 ns of the 0.6 ns allowed at the slow
-  corner, and its worst SRAM read +0.121 ns (sign-off): the early clock
+  corner, and its worst setup slack +0.121 ns (sign-off): the early clock
   window is 0.421 to 0.503 ns wide at the final layout, with the advances
   at 0.445 to 0.499 ns, and any further ECO must stay inside it.
 - `rx_rst_n0` of the derivative reaches its first buffer over 892 um and
