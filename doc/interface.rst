@@ -200,7 +200,9 @@ are ignored.
     one in between may count or not;
   - *number*: the frame takes the number of the port's latest frame refused
     by the full or number rule, and no admitted frame of the port has
-    committed since that frame's ``rxN_sof`` byte.
+    committed since that frame's ``rxN_sof`` byte. A start byte is not such
+    a frame when the port's reset comes before the third rising edge of
+    ``rx_clkN`` after the edge that samples it.
 
   A port reset keeps the waiting frames and the latest refused number; a
   core reset clears them. An admitted frame takes one of the port's 32 key
